@@ -1,0 +1,309 @@
+Radar cube engine interface
+===========================
+
+This document gives what is seen at the ports and registers of the radar cube
+engine (``rce``), and the outcome wherever two requests meet on one address or
+resource. Numbers and formats of the data path are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - south
+     - core clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - south
+     - core reset, active low, at least 50 ns
+   * - ``adc_valid``
+     - in
+     - ``clk``
+     - west
+     - a sample is on ``adc_data``
+   * - ``adc_data[31:0]``
+     - in
+     - ``clk``
+     - west
+     - I in [31:16], Q in [15:0]
+   * - ``adc_channel[1:0]``
+     - in
+     - ``clk``
+     - west
+     - receive channel of the sample
+   * - ``adc_chirp_start``
+     - in
+     - ``clk``
+     - west
+     - first sample of a chirp
+   * - ``adc_frame_start``
+     - in
+     - ``clk``
+     - west
+     - first sample of a frame
+   * - ``map_valid``
+     - out
+     - ``clk``
+     - east
+     - a beat is on ``map_data``
+   * - ``map_ready``
+     - in
+     - ``clk``
+     - east
+     - the receiver takes the beat
+   * - ``map_data[31:0]``
+     - out
+     - ``clk``
+     - east
+     - lane 0 magnitude in [15:0], lane 1 in [31:16]
+   * - ``map_last``
+     - out
+     - ``clk``
+     - east
+     - last beat of the frame
+   * - ``hclk``
+     - in
+     -
+     - south
+     - AHB-Lite clock, 80 MHz
+   * - ``hresetn``
+     - in
+     - ``hclk``
+     - south
+     - bus reset, active low
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hwdata[31:0]``, ``hready``
+     - in
+     - ``hclk``
+     - south
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     - ``hclk``
+     - south
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - ``hclk``
+     - south
+     - interrupt, level, active high
+   * - ``scan_mode``
+     - in
+     - static
+     - south
+     - test mode: reset synchronizers bypassed, clock gates open
+   * - ``scan_en``
+     - in
+     - ``clk``, ``hclk``
+     - south
+     - scan shift; SRAM enables are held low
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk`` (0 to 6), ``hclk`` (7)
+     - south
+     - scan chains; ``scan_out`` is low outside scan
+
+ADC stream
+----------
+
+A sample is taken on every rising ``clk`` edge with ``adc_valid`` high. There
+is no ready, so a sample the engine cannot take is dropped, and the
+specification's ingest table says which event, if any, is raised. While the
+``clk`` domain is in reset no sample is taken.
+
+Map stream
+----------
+
+``map_valid``, ``map_data`` and ``map_last`` come straight from flip-flops and
+hold their values until a rising edge with ``map_ready`` high takes the beat.
+``map_ready`` may be high without a beat, and may stay low for any time. With
+the standard program a frame gives 4,096 beats in the magnitude pass's issue
+order. Beat ``n`` (from 0) is written as ``n = 256c + 32q + 2g + k`` with ``c``
+from 0 to 15, ``q`` from 0 to 7, ``g`` from 0 to 15 and ``k`` from 0 to 1. It
+carries the two samples at ``a[12:9] = c``, ``a[8] = k``, ``a[7:5] = q`` and
+``a[3:0] = g``, lane 0 at ``a[4] = 0`` in [15:0] and lane 1 at ``a[4] = 1`` in
+[31:16]. In bin numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - channel
+     - ``q >> 1``
+   * - Doppler bin
+     - ``(c >> 2) + 4 * (c mod 4) + 16k``
+   * - range bin, lane 0
+     - ``16 * (g mod 4) + 4 * (g >> 2) + 2 * (q mod 2)``
+   * - range bin, lane 1
+     - the lane 0 bin plus 1
+
+A core reset during the map ends the stream at once: ``map_valid`` falls with
+``rst_n`` and no ``map_last`` is sent. The receiver sees a short map and must
+take the frame as lost. The next frame's map starts with its beat 0.
+
+AHB-Lite slave
+--------------
+
+The slave takes single 32-bit transfers. ``NONSEQ`` and ``SEQ`` are treated
+alike, ``IDLE`` and ``BUSY`` get an OKAY response with no wait and no action. A
+transfer is taken in an address phase with ``hsel``, ``hready`` and
+``htrans[1]`` high. Every register and memory word is 32 bits, and ``hsize``
+other than word, ``haddr[1:0]`` not zero, or an address outside the map below,
+gets an ERROR response (two cycles, ``hreadyout`` low then high, ``hresp``
+high in both).
+
+Interrupt status and enable are held in the ``hclk`` domain and answer with no
+wait state. Every other address lies in the ``clk`` domain: the slave holds
+``hreadyout`` low until the bridge's acknowledge returns, which takes a few
+cycles of each clock (about 6 ``hclk`` cycles for a register).
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x0000
+     - ``CTRL``
+     - read/write
+     - [0] ``RUN``: process stored frames
+   * - 0x0004
+     - ``STATUS``
+     - read
+     - [0] ``BUSY``, [1] ``INGEST``, [2] ``PROCESSING``, [3] ``WAITING``,
+       [7:4] current parameter set
+   * - 0x0008
+     - ``IRQ_STATUS``
+     - read, write 1 to clear
+     - [0] frame done, [1] overrun, [2] format error, [3] parameter error
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - read/write
+     - same bits as ``IRQ_STATUS``
+   * - 0x0010
+     - ``FRAME_COUNT``
+     - read
+     - [15:0] frames done since the core reset
+   * - 0x0014
+     - ``ERROR_INFO``
+     - read
+     - [3:0] set of the last parameter error, [5:4] its rule (1 to 3), [8]
+       short frame, [9] chirp start, [10] channel overflow (cause of the last
+       format error)
+   * - 0x0018
+     - ``PEAK``
+     - read
+     - [15:0] largest magnitude of the frame
+   * - 0x001C
+     - ``PEAK_LOCATION``
+     - read
+     - [5:0] range bin, [12:8] Doppler bin, [17:16] channel
+   * - 0x0020
+     - ``SUM``
+     - read
+     - sum of all magnitudes of the frame
+   * - 0x0024
+     - ``CYCLES``
+     - read
+     - cycles from the start of processing to frame done, last frame
+   * - 0x0028
+     - ``ID``
+     - read
+     - [1:0] lane count, [4] mitigation revision
+   * - 0x0040 to 0x004C
+     - mitigation
+     - read/write
+     - reserved in ``base``: read as zero, writes ignored
+   * - 0x0100 to 0x017C
+     - ``HISTOGRAM``
+     - read
+     - bin ``n`` at 0x0100 + 4n, [15:0] count
+   * - 0x1000 to 0x11FC
+     - parameter memory
+     - read/write while idle
+     - word ``w`` of set ``s``: bits [31:0] at 0x1000 + 32s + 8w, bits [63:32]
+       4 bytes above
+   * - 0x2000 to 0x23FC
+     - window memory
+     - read/write while idle
+     - word ``n`` at 0x2000 + 4n
+
+Other addresses from 0x0000 to 0x00FF read as zero and ignore writes. Writes
+to read-only registers are ignored with an OKAY response. Registers reset to
+zero with their domain's reset, and the statistics with the core reset.
+
+The interrupt line ``irq`` is the registered OR of ``IRQ_STATUS`` and
+``IRQ_ENABLE``. A write of 1 clears a status bit, so ``irq`` falls in the
+cycle after the clearing write's data phase. An event in the same cycle as the
+clearing write sets the bit again.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - bus access to the parameter or window memory while the engine is busy
+     - ERROR, memory unchanged
+   * - bus access to the parameter memory in the cycle in which the frame is
+       stored and processing starts
+     - the bus wins. The ``clk`` half decides on the busy state registered
+       before that cycle, so the access completes and a write is seen by the
+       frame. The first fetch waits a cycle. An access one cycle later gets
+       ERROR.
+   * - ``CTRL.RUN`` cleared during processing
+     - the frame in processing completes; the next stored frame waits
+   * - frame start while the engine is busy
+     - overrun, the frame is dropped whole
+   * - two events of one kind before the status is cleared
+     - the bit stays set once; nothing counts them
+   * - event and clearing write in one ``hclk`` cycle
+     - the bit stays set
+   * - ``map_ready`` low
+     - issue stalls at the next magnitude butterfly once the buffer's credits
+       run out; nothing is lost
+   * - write-back and a read of one bank address in one cycle
+     - cannot happen: the scoreboard stalls the read
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``rst_n`` alone
+     - the ``clk`` domain clears: ingest waits for a frame start, a frame in
+       processing is lost, ``map_valid`` falls, statistics and ``FRAME_COUNT``
+       clear. Bank and memory contents are kept. The ``hclk`` side sets a flag
+       at once, and while it is set every transfer to the ``clk`` domain,
+       including one already waiting, gets ERROR. Interrupt registers are kept
+       and answer as usual. The flag clears two ``hclk`` cycles after the
+       ``clk`` domain leaves reset. An event whose crossing was under way may
+       be lost.
+   * - ``hresetn`` alone
+     - the ``hclk`` domain clears: ``hreadyout`` is high, ``hresp`` low, ``irq``
+       low, ``IRQ_STATUS`` and ``IRQ_ENABLE`` zero. A transfer whose request
+       has crossed completes in the ``clk`` domain (a write takes effect), and
+       its response is lost. A transfer is answered in the first ``hclk`` cycle
+       after ``hresetn`` rises. Events during the reset are lost.
+   * - both
+     - both domains clear as above

@@ -1,0 +1,356 @@
+Radar cube engine specification
+===============================
+
+The radar cube engine (``rce``) turns one frame of ADC samples into a
+range-Doppler magnitude map. A frame holds 64 range bins by 32 chirps by 4
+receive channels of complex samples, 16-bit I and Q in two's complement. The
+engine stores the frame in eight two-port SRAM banks, runs a programmable
+sequence of in-place FFT passes on it, and streams the magnitudes of the last
+pass out of the east edge while statistics are gathered. The standard program
+runs three radix-4 range passes and a radix-4, radix-4, radix-2 Doppler
+sequence, and the last pass forms the magnitudes.
+
+The engine is one flat level in IHP SG13G2, built in two revisions from the
+same RTL: ``base``, and ``mitigation``, which adds interference mitigation on
+the ingest path. The core clock ``clk`` runs at 100 MHz and the AHB-Lite clock
+``hclk`` at 80 MHz, asynchronous to it.
+
+Data flow
+---------
+
+Samples arrive on the ADC stream at up to one per ``clk`` cycle and are
+written through the address swizzle into the banks (port A). Once the frame's
+last sample is written and processing is enabled, the sequencer reads the
+parameter sets from the parameter memory one after the other. For each set,
+the read and write address generators walk a four-deep loop nest. Each
+butterfly is issued once the scoreboard shows no pending write to any of its
+legs. The lanes read the legs (port B), apply the window, form the butterfly
+outputs one per cycle, multiply them by their twiddle factors, scale them and
+write them back in place (port A). On the magnitude pass the lanes compute
+magnitudes instead of writing back, and the map buffer sends them as beats of
+two to the ``map_`` port while the statistics unit follows the same values.
+
+The bus side reads and writes the parameter and window memories, the control
+and status registers and the statistics through a request and acknowledge
+bridge between ``hclk`` and ``clk``.
+
+Cube layout
+-----------
+
+A sample has the 13-bit address ``a = {chirp[4:0], channel[1:0], range[5:0]}``.
+Its bank and row are
+
+.. code-block:: text
+
+   bank = a[2:0] ^ a[5:3] ^ a[8:6] ^ a[11:9] ^ {2'b00, a[12]}
+   row  = a[12:3]
+
+The map is one-to-one. Two addresses that differ in exactly one bit always lie
+in different banks, which is what keeps the two lanes and the legs of a
+butterfly apart. Each bank word holds one sample, I in bits [31:16] and Q in
+bits [15:0].
+
+Arithmetic
+----------
+
+All arithmetic is two's complement and bit-exact with the reference model.
+``sat16(x)`` clamps to [-32768, 32767]. ``>>`` is an arithmetic shift, which
+rounds toward minus infinity, so every rounding below is round half up.
+
+Window
+   On a pass with ``WINDOW_EN`` set, each leg is multiplied by the window
+   coefficient ``w`` of its FFT position ``p`` (see the parameter sets). The
+   coefficient is a signed Q1.15 value. For I and Q alike the result is
+   ``sat16((x * w + 2**14) >> 15)``. The window memory holds two coefficients
+   per word. Coefficient ``n`` lies in word ``n >> 1``, in bits [15:0] for even
+   ``n`` and [31:16] for odd ``n``.
+
+Butterfly
+   The legs ``x0`` to ``x3`` are the samples at the leg addresses in leg order.
+   A radix-4 butterfly in decimation in frequency gives
+
+   .. code-block:: text
+
+      y0 = x0 + x1 + x2 + x3
+      y1 = x0 - j*x1 - x2 + j*x3
+      y2 = x0 - x1 + x2 - x3
+      y3 = x0 + j*x1 - x2 - j*x3
+
+   and a radix-2 butterfly ``y0 = x0 + x1`` and ``y1 = x0 - x1``. Here
+   ``j*(r + j*i) = -i + j*r``. The sums are exact (18 bits). With
+   ``BUTTERFLY_EN`` clear, ``y_k = x_k``. Output ``y_k`` is written to the
+   address of leg ``k``.
+
+Twiddle
+   Output ``y_k`` is multiplied by ``W = C[e] - j*S[e]`` with the exponent
+   ``e = ((k * t) << TWIDDLE_SHIFT) mod 64``, where ``t`` is the butterfly's
+   index within its span (see the parameter sets). The table holds
+   ``C[e] = round(32768 * cos(2*pi*e/64))`` and
+   ``S[e] = round(32768 * sin(2*pi*e/64))`` as 17-bit signed values, with
+   halves rounded away from zero, so ``C[0] = 32768`` is exact. With
+   ``TWIDDLE_EN`` clear, ``e = 0``. The products are exact:
+
+   .. code-block:: text
+
+      zr = yr * C[e] + yi * S[e]
+      zi = yi * C[e] - yr * S[e]
+
+Scaling
+   Each component becomes ``sat16((z + 2**(14 + SCALE)) >> (15 + SCALE))``
+   with ``SCALE`` from 0 to 3. With a unit twiddle this is ``y / 2**SCALE``
+   rounded half up and saturated. The result is written back, or goes to the
+   magnitude on a magnitude pass.
+
+Magnitude
+   For a scaled output with components ``r`` and ``i``, let ``hi`` and ``lo``
+   be the larger and the smaller of ``|r|`` and ``|i|``. The magnitude is the
+   16-bit unsigned value ``hi + (lo >> 2) + (lo >> 3)``. It cannot exceed
+   45,056, so it is never saturated.
+
+Parameter sets
+--------------
+
+The parameter memory holds sixteen sets of four 64-bit words. Set ``s`` takes
+words ``4s`` to ``4s + 3``. Word 3 is reserved and reads back as written.
+
+.. list-table:: Word 0 of a set
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 12:0
+     - ``BASE``
+     - address of the first leg 0 of lane 0
+   * - 19:16
+     - ``LANE_BIT``
+     - lane 1 works at lane 0's address plus ``2**LANE_BIT``
+   * - 23:20
+     - ``FFT_SHIFT``
+     - lowest address bit of the FFT position (0 for range, 8 for Doppler)
+   * - 26:24
+     - ``FFT_LOG2``
+     - log2 of the FFT length (6 for range, 5 for Doppler)
+   * - 30:28
+     - ``SPAN_LOG2``
+     - log2 of the butterfly span ``S``
+   * - 34:32
+     - ``TWIDDLE_SHIFT``
+     - twiddle exponent scale
+   * - 37:36
+     - ``SCALE``
+     - right shift after the twiddle multiply
+   * - 40
+     - ``WINDOW_EN``
+     - apply the window to every leg
+   * - 41
+     - ``BUTTERFLY_EN``
+     - form butterflies (clear: pass the legs through)
+   * - 42
+     - ``TWIDDLE_EN``
+     - multiply by twiddle factors (clear: unit twiddle)
+   * - 43
+     - ``MAGNITUDE_EN``
+     - magnitude pass: no write-back, magnitudes to the map and statistics
+   * - 44
+     - ``LAST``
+     - the program ends with this set
+   * - 56:48
+     - ``WINDOW_BASE``
+     - window coefficient of FFT position 0
+
+Words 1 and 2 hold the four loops, loop 0 in bits [31:0] of word 1, loop 1 in
+bits [63:32] of word 1, loops 2 and 3 likewise in word 2. Each loop has
+``COUNT`` in bits [13:0] and ``STRIDE`` in bits [28:16] of its half. Loop 0 is
+the innermost and is the leg loop. All other bits are reserved and should be
+written as zero.
+
+For loop indices ``i0`` to ``i3`` the lane 0 address is
+``(BASE + i0*STRIDE0 + i1*STRIDE1 + i2*STRIDE2 + i3*STRIDE3) mod 8192`` and the
+lane 1 address is that value plus ``2**LANE_BIT``. The FFT position of an
+address is ``p = (a >> FFT_SHIFT) mod 2**FFT_LOG2``, its window coefficient is
+``WINDOW_BASE + p`` (mod 512) and its span index is
+``t = (a >> FFT_SHIFT) mod 2**SPAN_LOG2``. All legs of a butterfly share
+``t``, taken from leg 0.
+
+The sequencer checks each set when it fetches it and stops the frame with a
+parameter error on the first rule that fails:
+
+1. ``COUNT0`` is 4 (radix 4) or 2 (radix 2).
+2. Every loop with ``COUNT`` above 1 has a ``COUNT`` that is a power of two and
+   a ``STRIDE`` that is a nonzero power of two. A loop with ``COUNT`` 1 is
+   unused and its stride is not checked. ``COUNT`` 0 fails.
+3. Bit ``LANE_BIT`` of ``BASE`` is clear and ``LANE_BIT`` lies below 13 and
+   outside the address bits that every used loop sets, which are
+   ``log2(STRIDE)`` up to ``log2(STRIDE) + log2(COUNT) - 1``.
+
+Rule 3 makes the two lanes use different banks in every cycle. Rules 1 and 2
+make the leg bits exactly the two (radix 4) or one (radix 2) address bits that
+loop 0 sets, which the scoreboard masks. Overlapping loops, passes that read
+addresses they do not write, and sets whose twiddles do not form an FFT are
+not errors. The engine runs them as programmed.
+
+Standard program
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - pass
+     - lane bit
+     - loops (count x stride, innermost first)
+     - fields
+   * - 0
+     - range 1, radix 4
+     - 6
+     - 4x16, 16x1, 64x128
+     - FFT 0/6, span 4, shift 0, scale 2, window from 0
+   * - 1
+     - range 2, radix 4
+     - 6
+     - 4x4, 4x1, 4x16, 64x128
+     - FFT 0/6, span 2, shift 2, scale 2
+   * - 2
+     - range 3, radix 4
+     - 6
+     - 4x1, 16x4, 64x128
+     - FFT 0/6, span 0, shift 4, scale 2
+   * - 3
+     - Doppler 1, radix 4
+     - 0
+     - 4x2048, 8x256, 128x2
+     - FFT 8/5, span 3, shift 1, scale 2, window from 64
+   * - 4
+     - Doppler 2, radix 4
+     - 0
+     - 4x512, 2x256, 4x2048, 128x2
+     - FFT 8/5, span 1, shift 3, scale 2
+   * - 5
+     - Doppler 3, radix 2, magnitude
+     - 4
+     - 2x256, 16x1, 8x32, 16x512
+     - FFT 8/5, span 0, scale 1, last
+
+Unused loops have count 1 and stride 1. Every set has ``BASE`` 0 and
+``BUTTERFLY_EN`` and ``TWIDDLE_EN`` set. Each pass takes 4,096 issue cycles at
+two lanes, 24,576 in all.
+
+After the range passes, position ``16r + 4s + t`` of a range FFT holds range
+bin ``16t + 4s + r``. After the Doppler passes, chirp position
+``8u + 2v + w`` holds Doppler bin ``u + 4v + 16w``. The magnitude pass uses
+lane bit 4, so the two magnitudes of a beat are range bins ``k`` and ``k + 1``
+of one channel and Doppler bin. The statistics report locations as bin
+numbers by these two reversals, which assume the standard pass structure.
+
+Ingest
+------
+
+The ingest accepts samples from a frame start up to the 8,192nd sample of that
+frame and writes each to bank port A at the address of its chirp, channel and
+range count. ``adc_frame_start`` marks the first sample of a frame and also
+starts its chirp 0, whatever ``adc_chirp_start`` says on that sample.
+``adc_chirp_start`` marks the first sample of every later chirp. A chirp holds
+256 samples, 64 of each channel, in any interleaving of the channels.
+
+.. list-table:: Ingest outcomes
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - frame start, engine idle
+     - a new frame starts with this sample
+   * - frame start, engine busy (a frame stored or in processing)
+     - overrun event; this frame is dropped up to the next frame start
+   * - frame start before the 8,192nd sample of the current frame
+     - format error (short frame); the partial frame is discarded and a new
+       frame starts with this sample
+   * - chirp start on a sample that does not begin a chirp (frame sample
+       count not a multiple of 256)
+     - format error (chirp start); the frame is discarded
+   * - a sample that begins a chirp without chirp start
+     - format error (chirp start); the frame is discarded
+   * - the 65th sample of one channel within a chirp
+     - format error (channel overflow); the frame is discarded
+   * - samples after the 8,192nd, or outside any frame
+     - dropped without an event
+
+A discarded frame leaves the ingest waiting for the next frame start, as after
+a core reset. The sample that caused a format error is not written. Banks
+hold the discarded samples until they are overwritten.
+
+A frame is stored once its last bank write has completed. From then on the
+engine is busy. If ``CTRL.RUN`` is set, or as soon as it is set, processing
+starts. When processing ends the engine is idle again and a new frame start is
+accepted.
+
+Processing
+----------
+
+The sequencer starts at set 0, fetches each set, checks it and runs it. It
+stops after the set with ``LAST`` or after set 15. The next set is fetched
+while a pass runs, and it starts in the cycle after the last issue of the
+previous pass. A pass without a fetched set waits.
+
+Issue is decided once per butterfly. In the cycle that would issue leg 0, the
+leg-0 address of each lane is compared, with the leg bits masked, against the
+write address of every pending write of both lanes. A match, too few map
+credits for the whole butterfly on a magnitude pass, or no fetched set stalls
+both lanes in that cycle. Once leg 0 issues, the remaining legs issue in the
+following cycles. Every sample takes exactly ``LATENCY`` cycles from its issue
+to the cycle in which its write reaches the bank pins, whatever the radix and
+the stage enables. ``LATENCY`` is ``LANE_DEPTH + 4``: 14 cycles at two lanes
+and 17 at one, below the bound of 20. The scoreboard is a shift register of
+``LATENCY`` entries per lane. A pass without write-back makes no valid
+entries.
+
+With one lane, the lane takes the lane 0 and lane 1 addresses of a butterfly
+pair on alternate cycles (leg 0 of both, then leg 1 of both, and so on) and
+holds both butterflies. The bank accesses, the results and the map stream are
+the same as with two lanes, one cycle in two.
+
+Processing ends after the last beat of the map has been taken
+(``map_valid`` and ``map_ready`` high), or after the last write-back of a
+program without a magnitude pass. A frame done event follows. A parameter
+error stops issue at once. The samples in flight complete, no map last is
+sent, the frame is discarded and a parameter error event follows in place of
+frame done.
+
+Statistics
+----------
+
+The statistics unit sees every magnitude of the frame in map order. It keeps
+the largest magnitude and its location (the first one in map order on a tie,
+lane 0 before lane 1 within a beat), the 32-bit sum of all magnitudes, and a
+histogram of 32 bins of 16-bit counts, where a magnitude falls in bin
+``m >> 11``. All are cleared when processing of a frame starts and hold their
+values after it ends.
+
+Map stream
+----------
+
+Each beat carries two magnitudes: lane 0 in ``map_data[15:0]`` and lane 1 in
+``map_data[31:16]``. Beats follow the magnitude pass's issue order, and the
+last beat of the frame carries ``map_last``. The map buffer holds
+``MAP_DEPTH`` (32) beats, and issue takes credits for the whole butterfly, so
+the buffer never overflows while ``map_ready`` is low.
+
+Clocks and resets
+-----------------
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
+released through a two-flop reset synchronizer. It must stay low for at least
+50 ns. ``hresetn`` resets the ``hclk`` domain, asserted asynchronously and
+released synchronously to ``hclk`` as AMBA defines it. In scan mode every reset
+synchronizer is bypassed. The interface document gives what each reset alone
+does at the ports.
+
+Revisions
+---------
+
+``base`` reserves the mitigation registers, which read as zero and ignore
+writes. ``mitigation`` adds a running mean of sample magnitude per channel and
+chirp, a programmable threshold multiple, zeroing of each flagged sample and
+up to four neighbours on each side, and a per-frame count of zeroed samples.
+Preceding neighbours are zeroed by later writes on bank port B, which is idle
+during ingest, and a frame is stored only after the last of them.

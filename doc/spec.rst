@@ -171,7 +171,11 @@ lane 1 address is that value plus ``2**LANE_BIT``. The FFT position of an
 address is ``p = (a >> FFT_SHIFT) mod 2**FFT_LOG2``, its window coefficient is
 ``WINDOW_BASE + p`` (mod 512) and its span index is
 ``t = (a >> FFT_SHIFT) mod 2**SPAN_LOG2``. All legs of a butterfly share
-``t``, taken from leg 0.
+``t``, taken from leg 0. Both lanes take their window coefficient and span
+index from lane 0's addresses, because the lanes share one window word and one
+twiddle value in each cycle. With the standard program the lane bit lies
+outside the FFT position of every pass that uses them, so this changes
+nothing there.
 
 The sequencer checks each set when it fetches it and stops the frame with a
 parameter error on the first rule that fails:

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. The swizzle, the lane bank separation on all six
+standard passes, the cycle count, the SRAM read path, the port budgets and a
+first IR-drop estimate were worked through without a fault. Each finding below
+was fixed in the plan. The last column names the test or run that covers it
+and whether that run passes at the commit named in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A stall between the legs of one butterfly. When leg 3 waits for a
+       pending write while legs 0 to 2 have issued, a leg that matches a write
+       of its own lane's unfinished butterfly never issues, and the engine
+       hangs.
+     - Issue is decided once per butterfly at leg 0, against pending writes
+       with the leg bits masked. Every sample has the fixed latency
+       ``LATENCY`` (14 cycles at two lanes, 17 at one). The sequencer checks
+       each set when it fetches it.
+     - bench runs ``test=hazard`` (with the review's own case) and
+       ``test=params``; RTL assertion on issue-to-write latency in
+       ``rce_issue``; Murphi model of the issue pipeline
+   * - R2
+     - serious
+     - At the boundary from a radix-4 to the radix-2 pass, two outputs fall
+       in one cycle because a radix-2 butterfly completes sooner. One sample
+       is lost per frame.
+     - Fixed latency for every sample whatever the radix and stage enables.
+       Disabled stages keep their registers and each sample carries its
+       pass's settings.
+     - bench run ``test=workload`` against the model
+   * - R3
+     - serious
+     - After in-place decimation in frequency a beat split on the stride-1
+       index holds range bins 0 and 16, and the peak location is a stored
+       position.
+     - The magnitude pass uses lane bit 4, so a beat holds bins k and k+1.
+       The interface document gives the beat order and the peak location is
+       reported in bin numbers.
+     - bench run ``test=workload``: map and statistics against the model
+   * - R4
+     - serious
+     - At one lane the map beat holds Doppler positions 0 and 1, so the map
+       format depends on the lane count.
+     - With one lane the lane takes both lane addresses on alternate cycles.
+     - bench build with one lane (``RCE_LANES=1``), same expected map
+   * - R5
+     - serious
+     - ``hresetn`` alone while the acknowledge of a read is high lets the
+       next transfer return the old data, and an asynchronous clear of the
+       held address can write where no master wrote.
+     - Four-phase handshake, request only while the synchronized
+       acknowledge is low, held address and data without reset and copied on
+       the request's rising edge, each half reset by its own domain, core
+       reset flag on the bus side answering ERROR.
+     - Murphi model of the bridge with either reset at every step; bench
+       runs ``test=core_reset`` and ``test=bus_reset``
+   * - R6
+     - serious
+     - A second frame overwrites a stored frame that waits for the enable,
+       enabling mid-ingest lets ingest writes meet write-backs, a 33rd chirp
+       overwrites chirp 0, and after ``rst_n`` in mid-ingest the rest of a
+       frame is written with no frame start.
+     - Samples are taken only from a frame start up to its 8,192nd sample. A
+       stored frame counts as busy. Short frames, chirp start faults and a
+       65th sample are format errors with an interrupt event.
+     - bench runs ``test=ingest`` and ``test=core_reset``
+   * - R7
+     - serious
+     - The mitigation revision's four-sample delay line makes pass 1 read
+       stale data, and its flops push utilization past 56%.
+     - No delay line. Preceding neighbours are zeroed later on port B and the
+       frame is stored after the last of them. The mitigation unit is
+       synthesized alone before the outline is frozen.
+     - mitigation bench runs and the unit's trial synthesis (not yet run)
+   * - R8
+     - serious
+     - Lanes, issue and control in the logic core and channel centres reach
+       87% local density while the rest of the free area is near 21%.
+     - Each region keeps to about 65%. Sequencer, statistics and map buffer
+       move out along the channels, and both small memories leave the logic
+       core.
+     - first placement: density by region and congestion map in runs/
+   * - R9
+     - serious
+     - The parameter memory along the core's north edge leaves 144.5 um for
+       265 to 329 nets between channel N and the core.
+     - The parameter memory lies in channel N against bank 4's north face and
+       the window memory is turned against bank 3's east side. Halos are
+       20 um.
+     - global route overflow at the first placement
+   * - M1
+     - minor
+     - Scoreboard entries freed only by a write leave stale entries after the
+       magnitude pass.
+     - A pass without write-back makes no valid entries.
+     - bench run ``test=back_to_back``
+   * - M2
+     - minor
+     - A clearing write completes a few ``hclk`` cycles before ``irq`` falls.
+     - Interrupt status and enable live in the ``hclk`` domain and ``irq``
+       falls in the cycle after the clearing write.
+     - bench run ``test=irq``
+   * - M3
+     - minor
+     - In scan mode only the ``rst_n`` synchronizer was bypassed, so shifting
+       through others would reset bridge flops.
+     - ``scan_mode`` bypasses every reset synchronizer.
+     - scan shift simulation through every chain (not yet written)
+   * - M4
+     - minor
+     - A bus write to the parameter memory can meet the first fetch of a
+       frame.
+     - The interface document states that the bus wins.
+     - bench run ``test=back_to_back``
+   * - M5
+     - minor
+     - ``rst_n`` during the map ends it without ``map_last``.
+     - The interface document states what the receiver sees.
+     - bench run ``test=core_reset``
+   * - M6
+     - minor
+     - Halos over 33.8 um push the south pins out of the gaps between banks 5,
+       6 and 7.
+     - Halos are 20 um.
+     - floorplan check in CI

@@ -133,7 +133,7 @@ words ``4s`` to ``4s + 3``. Word 3 is reserved and reads back as written.
      - log2 of the FFT length (6 for range, 5 for Doppler)
    * - 30:28
      - ``SPAN_LOG2``
-     - log2 of the butterfly span ``S``
+     - log2 of the butterfly span ``S``, 0 to 4 (5 to 7 act as 4)
    * - 34:32
      - ``TWIDDLE_SHIFT``
      - twiddle exponent scale
@@ -170,7 +170,7 @@ For loop indices ``i0`` to ``i3`` the lane 0 address is
 lane 1 address is that value plus ``2**LANE_BIT``. The FFT position of an
 address is ``p = (a >> FFT_SHIFT) mod 2**FFT_LOG2``, its window coefficient is
 ``WINDOW_BASE + p`` (mod 512) and its span index is
-``t = (a >> FFT_SHIFT) mod 2**SPAN_LOG2``. All legs of a butterfly share
+``t = (a >> FFT_SHIFT) mod 2**min(SPAN_LOG2, 4)``. All legs of a butterfly share
 ``t``, taken from leg 0. Both lanes take their window coefficient and span
 index from lane 0's addresses, because the lanes share one window word and one
 twiddle value in each cycle. With the standard program the lane bit lies
@@ -182,17 +182,21 @@ parameter error on the first rule that fails:
 
 1. ``COUNT0`` is 4 (radix 4) or 2 (radix 2).
 2. Every loop with ``COUNT`` above 1 has a ``COUNT`` that is a power of two and
-   a ``STRIDE`` that is a nonzero power of two. A loop with ``COUNT`` 1 is
-   unused and its stride is not checked. ``COUNT`` 0 fails.
+   a ``STRIDE`` that is a nonzero power of two, the address bits that the used
+   loops set do not overlap, and ``BASE`` has no bit among loop 0's bits. A
+   loop with ``COUNT`` 1 is unused and its stride is not checked. ``COUNT`` 0
+   fails.
 3. Bit ``LANE_BIT`` of ``BASE`` is clear and ``LANE_BIT`` lies below 13 and
    outside the address bits that every used loop sets, which are
    ``log2(STRIDE)`` up to ``log2(STRIDE) + log2(COUNT) - 1``.
 
 Rule 3 makes the two lanes use different banks in every cycle. Rules 1 and 2
 make the leg bits exactly the two (radix 4) or one (radix 2) address bits that
-loop 0 sets, which the scoreboard masks. Overlapping loops, passes that read
-addresses they do not write, and sets whose twiddles do not form an FFT are
-not errors. The engine runs them as programmed.
+loop 0 sets, and only loop 0 sets them, so the scoreboard's masked compare
+finds exactly the pending writes to the legs of a butterfly. Sets whose
+twiddles do not form an FFT are not errors, and the engine runs them as
+programmed. ``ERROR_INFO`` reports the number of the rule that failed. When
+one set breaks two rules the lower number is reported.
 
 Standard program
 ~~~~~~~~~~~~~~~~
@@ -280,7 +284,9 @@ starts its chirp 0, whatever ``adc_chirp_start`` says on that sample.
      - dropped without an event
 
 A discarded frame leaves the ingest waiting for the next frame start, as after
-a core reset. The sample that caused a format error is not written. Banks
+a core reset. The sample that caused a format error is not written, except for
+a frame start that cuts a frame short, which is the first sample of the new
+frame. A sample that breaks two rules sets both cause bits. Banks
 hold the discarded samples until they are overwritten.
 
 A frame is stored once its last bank write has completed. From then on the
@@ -315,10 +321,20 @@ the same as with two lanes, one cycle in two.
 
 Processing ends after the last beat of the map has been taken
 (``map_valid`` and ``map_ready`` high), or after the last write-back of a
-program without a magnitude pass. A frame done event follows. A parameter
-error stops issue at once. The samples in flight complete, no map last is
-sent, the frame is discarded and a parameter error event follows in place of
-frame done.
+program without a magnitude pass. A frame done event follows. ``map_last``
+marks the last beat of a magnitude pass only when that pass is the program's
+last set.
+
+A set that breaks a rule is never run. The passes before it complete and
+their samples are written back, then processing ends at the point where the
+broken set would have started, the frame is discarded and a parameter error
+event follows in place of frame done. The map of such a frame has no
+``map_last``.
+
+The read and write addresses of a pass come from one loop-nest generator. The
+write address of every sample is its read address, carried in the scoreboard
+entry, because every pass works in place. A second generator would hold the
+same values.
 
 Statistics
 ----------

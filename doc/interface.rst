@@ -295,15 +295,20 @@ Resets
        processing is lost, ``map_valid`` falls, statistics and ``FRAME_COUNT``
        clear. Bank and memory contents are kept. The ``hclk`` side sets a flag
        at once, and while it is set every transfer to the ``clk`` domain,
-       including one already waiting, gets ERROR. Interrupt registers are kept
-       and answer as usual. The flag clears two ``hclk`` cycles after the
+       including one already waiting, gets ERROR. A write answered with ERROR
+       in this way may already have reached a memory whose contents the reset
+       keeps. Interrupt registers are kept and answer as usual. ``rst_n`` must
+       be low at power-up while ``hclk`` runs, because the bus side's request
+       flop takes its first value from the core reset flag. The flag clears two ``hclk`` cycles after the
        ``clk`` domain leaves reset. An event whose crossing was under way may
        be lost.
    * - ``hresetn`` alone
      - the ``hclk`` domain clears: ``hreadyout`` is high, ``hresp`` low, ``irq``
        low, ``IRQ_STATUS`` and ``IRQ_ENABLE`` zero. A transfer whose request
-       has crossed completes in the ``clk`` domain (a write takes effect), and
-       its response is lost. A transfer is answered in the first ``hclk`` cycle
-       after ``hresetn`` rises. Events during the reset are lost.
+       was raised before the reset completes in the ``clk`` domain (a write
+       takes effect) and its response is lost. A transfer is taken in the
+       first ``hclk`` cycle after ``hresetn`` rises. If it goes to the ``clk``
+       domain it can see extra wait states until the handshake left over from
+       before the reset has closed. Events during the reset are lost.
    * - both
      - both domains clear as above

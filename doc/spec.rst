@@ -183,7 +183,8 @@ parameter error on the first rule that fails:
 1. ``COUNT0`` is 4 (radix 4) or 2 (radix 2).
 2. Every loop with ``COUNT`` above 1 has a ``COUNT`` that is a power of two and
    a ``STRIDE`` that is a nonzero power of two, the address bits that the used
-   loops set do not overlap, and ``BASE`` has no bit among loop 0's bits. A
+   loops set do not overlap, and ``BASE`` has no bit among the bits that the
+   used loops set. A
    loop with ``COUNT`` 1 is unused and its stride is not checked. ``COUNT`` 0
    fails.
 3. Bit ``LANE_BIT`` of ``BASE`` is clear and ``LANE_BIT`` lies below 13 and
@@ -193,7 +194,9 @@ parameter error on the first rule that fails:
 Rule 3 makes the two lanes use different banks in every cycle. Rules 1 and 2
 make the leg bits exactly the two (radix 4) or one (radix 2) address bits that
 loop 0 sets, and only loop 0 sets them, so the scoreboard's masked compare
-finds exactly the pending writes to the legs of a butterfly. Sets whose
+finds exactly the pending writes to the legs of a butterfly. Because no loop
+field overlaps another or ``BASE``, the address sum never carries, so no carry
+can reach the lane bit. Sets whose
 twiddles do not form an FFT are not errors, and the engine runs them as
 programmed. ``ERROR_INFO`` reports the number of the rule that failed. When
 one set breaks two rules the lower number is reported.

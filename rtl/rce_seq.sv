@@ -306,7 +306,7 @@ module rce_seq
     rule1_fail = (count0 != 14'd4) && (count0 != 14'd2);
     rule2_fail = 1'b0;
     rule3_fail = (set_lane_bit > 4'd12) || set_base[set_lane_bit];
-    if ((set_base & loop_bits[0]) != '0) begin
+    if ((set_base & (loop_bits[0] | loop_bits[1] | loop_bits[2] | loop_bits[3])) != '0) begin
       rule2_fail = 1'b1;
     end
     for (int k = 0; k < 4; k++) begin

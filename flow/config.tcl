@@ -1,0 +1,173 @@
+# Keep this file plain Tcl, because the floorplan check reads it outside the layout tool.
+
+proc snap_up {value step} {
+  return [format %.3f [expr {ceil($value / $step - 1e-9) * $step}]]
+}
+
+proc snap_down {value step} {
+  return [format %.3f [expr {floor($value / $step + 1e-9) * $step}]]
+}
+
+# paths
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set design_name rce
+
+# kit
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+set manufacturing_grid 0.005
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set corner_name slow_1p08V_125C
+set macro_corner_name slow_1p08V_125C
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# macros
+set bank_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set bank_index_pattern {bank\\?[\[_]([0-9]+)}
+set bank_width 685.49
+set bank_height 385.37
+set param_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set param_width 784.48
+set param_height 64.36
+set window_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set window_width 416.64
+set window_height 118.78
+set macro_halo 20.0
+
+# floorplan
+# The outline is sized from the measured cell area at the first full pass; until
+# then the utilization target is reported but not held.
+set outline_frozen 0
+set utilization_target 0.515
+set utilization_cap 0.56
+set channel_height 180.0
+set south_pin_gap 82.0
+set core_margin_x [expr {10 * $site_width}]
+set core_margin_y $row_height
+
+# Core height is three bank strips and two channels, core width three banks and two
+# south pin gaps with a halo on each side. Both are whole rows and sites, so banks
+# on the north and east edges stop short of the core edge by less than a row or a site.
+set core_height [snap_up [expr {3 * $bank_height + 2 * $channel_height}] $row_height]
+set bank_gap [expr {$south_pin_gap + 2 * $macro_halo}]
+set core_width [snap_up [expr {3 * $bank_width + 2 * $bank_gap}] $site_width]
+
+set die_width [format %.3f [expr {$core_width + 2 * $core_margin_x}]]
+set die_height [format %.3f [expr {$core_height + 2 * $core_margin_y}]]
+
+# strips and columns, in core coordinates
+set strip_south_y 0.0
+set strip_north_y [snap_down [expr {$core_height - $bank_height}] $row_height]
+set strip_middle_y [snap_down [expr {$strip_north_y / 2}] $row_height]
+set column_west_x 0.0
+set column_middle_x [snap_down [expr {($core_width - $bank_width) / 2}] $site_width]
+set column_east_x [snap_down [expr {$core_width - $bank_width}] $site_width]
+set channel_south_bottom [format %.3f [expr {$strip_south_y + $bank_height}]]
+set channel_south_top $strip_middle_y
+set channel_north_bottom [format %.3f [expr {$strip_middle_y + $bank_height}]]
+set channel_north_top $strip_north_y
+
+# bank places by column, strip and orientation, pins towards their channel
+set bank_places [dict create \
+  0 [list $column_west_x $strip_north_y R0] \
+  1 [list $column_middle_x $strip_north_y R0] \
+  2 [list $column_east_x $strip_north_y R0] \
+  3 [list $column_west_x $strip_middle_y MX] \
+  4 [list $column_east_x $strip_middle_y R0] \
+  5 [list $column_west_x $strip_south_y MX] \
+  6 [list $column_middle_x $strip_south_y MX] \
+  7 [list $column_east_x $strip_south_y MX]]
+
+# window memory turned against the east side of bank 3, centred on it, pins east
+set window_orient R90
+set window_x [snap_up [expr {$column_west_x + $bank_width + $macro_halo}] $site_width]
+set window_y [snap_down [expr {$strip_middle_y + ($bank_height - $window_width) / 2}] $row_height]
+
+# parameter memory in channel N on the north face of bank 4, pins north
+set param_orient MX
+set param_x [snap_down [expr {$core_width - $param_width}] $site_width]
+set param_y [snap_up [expr {$channel_north_bottom + $macro_halo}] $row_height]
+
+# pins
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_groups [dict create \
+  adc {left {adc_*}} \
+  map {right {map_*}} \
+  bus {bottom {h* irq clk rst_n}} \
+  scan {bottom {scan_*}}]
+set pin_spans [dict create \
+  adc [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]] \
+  map [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]] \
+  bus [list [expr {$column_west_x + $bank_width + $macro_halo}] [expr {$column_middle_x - $macro_halo}]] \
+  scan [list [expr {$column_middle_x + $bank_width + $macro_halo}] [expr {$column_east_x - $macro_halo}]]]
+
+# strips at the ADC and map pins that hold the port registers
+set port_register_depth 40.0
+set port_register_regions [dict create \
+  adc_registers [list adc_* 0 [lindex [dict get $pin_spans adc] 0] $port_register_depth [lindex [dict get $pin_spans adc] 1]] \
+  map_registers [list map_* [expr {$core_width - $port_register_depth}] [lindex [dict get $pin_spans map] 0] $core_width [lindex [dict get $pin_spans map] 1]]]
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_layer Metal1
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 3.2
+set strap_pitch 75.6
+set strap_offset 20.0
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set bank_strap_pitch 60.0
+set bank_strap_offset 10.0
+set param_strap_pitch 40.0
+set param_strap_offset 8.0
+set metal5_free_min 0.85
+
+# routing
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2}
+
+# placement
+set place_density 0.65
+set region_density_max 0.70
+
+# Channel N above the parameter memory is a dead end that only bank 2's own pin
+# logic needs. A soft blockage keeps other logic out of it and off its mouth.
+set soft_blockages [dict create \
+  param_pocket [list $param_x [expr {$param_y + $param_height}] $core_width $strip_north_y]]
+
+# regions for the density reports
+set logic_core_west [expr {$window_x + $window_height + $macro_halo}]
+set logic_core_east [expr {$column_east_x - $macro_halo}]
+set regions [dict create \
+  logic_core [list $logic_core_west $strip_middle_y $logic_core_east $channel_north_bottom] \
+  channel_south_west [list 0 $channel_south_bottom $logic_core_west $channel_south_top] \
+  channel_south_centre [list $logic_core_west $channel_south_bottom $logic_core_east $channel_south_top] \
+  channel_south_east [list $logic_core_east $channel_south_bottom $core_width $channel_south_top] \
+  channel_north_west [list 0 $channel_north_bottom $logic_core_west $channel_north_top] \
+  channel_north_centre [list $logic_core_west $channel_north_bottom $logic_core_east $channel_north_top] \
+  channel_north_east [list $logic_core_east $channel_north_bottom $core_width $channel_north_top] \
+  gap_north_west [list $bank_width $strip_north_y $column_middle_x $core_height] \
+  gap_north_east [list [expr {$column_middle_x + $bank_width}] $strip_north_y $column_east_x $core_height] \
+  gap_south_west [list $bank_width 0 $column_middle_x $bank_height] \
+  gap_south_east [list [expr {$column_middle_x + $bank_width}] 0 $column_east_x $bank_height]]
+
+# scan
+set scan_masters [dict create \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
+set scan_clocks {clk clk clk clk clk clk clk hclk}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_row_band 60.0
+set sync_first_stage {\.stage1([^0-9A-Za-z_]|$)}

@@ -307,9 +307,12 @@ module rce_issue
 
   // a sample with write-back reaches the bank write port exactly LATENCY cycles after issue
   for (genvar l = 0; l < LANES; l++) begin : g_check
+    // a core reset inside the window clears the scoreboard, so the check skips such windows. A core
+    // reset lasts at least five cycles, so samples of the reset four cycles apart see every one.
     property write_back_latency;
       @(posedge clk) disable iff (!rst_n)
-      $past(sample_write, LATENCY) |-> (write_valid[l] && lane_write[l] && result_address[l] == $past(issued_address[l], LATENCY));
+      ($past(sample_write, LATENCY) && $past(rst_n, LATENCY) && $past(rst_n, LATENCY - 4) && $past(rst_n, LATENCY - 8)
+        && $past(rst_n, LATENCY - 12) && $past(rst_n, 2) && $past(rst_n, 1)) |-> (write_valid[l] && lane_write[l] && result_address[l] == $past(issued_address[l], LATENCY));
     endproperty
 
     assert property (write_back_latency);

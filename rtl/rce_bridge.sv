@@ -27,4 +27,197 @@ module rce_bridge (
   input  logic [3:0]  core_events
 );
 
+  // hclk half
+  logic        core_ready_synced;
+  logic        core_ready;
+  logic        core_reset;
+  logic        acknowledge_synced;
+  logic [1:0]  settle_count;
+  logic        settled;
+  logic        waiting;
+  logic        request;
+  logic        raise;
+  logic        held_write;
+  logic [15:0] held_address;
+  logic [31:0] held_write_data;
+  logic [3:0]  event_synced;
+  logic [3:0]  event_previous;
+
+  // clk half
+  logic        core_running;
+  logic        request_synced;
+  logic        armed;
+  logic        serving;
+  logic        acknowledge;
+  logic        start;
+  logic        response_error_held;
+  logic [31:0] response_read_data_held;
+  logic [3:0]  event_toggle;
+
+  // core reset flag
+  // The flag is kept as its complement (core_ready), so that every flop here
+  // has a plain reset. The synchronizer clears at once with rst_n and sets two
+  // hclk edges after core_running. Scan mode removes its asynchronous reset,
+  // as it does for every reset synchronizer.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
+  rce_sync u_core_ready_sync (
+    .clk   (hclk),
+    .rst_n (rst_n | scan_mode),
+    .d     (core_running),
+    .q     (core_ready_synced)
+  );
+
+  // The synchronizer output falls asynchronously, so it is registered once
+  // before any transfer logic sees it.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_ready_synced;
+    end
+  end
+
+  assign core_reset = ~core_ready;
+
+  rce_sync u_acknowledge_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (acknowledge),
+    .q     (acknowledge_synced)
+  );
+
+  // settling after a bus reset
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      settle_count <= 2'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign settled = settle_count == 2'd3;
+
+  // request handshake, hclk side
+  // No request is raised in the first three cycles after a bus reset. By then
+  // the synchronized acknowledge shows the real level, so an acknowledge
+  // still high from a transfer before the reset is never taken for a new one.
+  // A request cut short by the reset also stays low for at least 50 ns, so
+  // the clk half sees it fall and has copied the held fields before they
+  // change.
+  assign raise = (bus_start | waiting) & ~request & ~acknowledge_synced & ~core_reset & settled;
+  assign bus_done = waiting & (core_reset | (request & acknowledge_synced));
+  assign bus_error = core_reset | response_error_held;
+  assign bus_read_data = response_read_data_held;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      waiting <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      waiting <= (waiting | bus_start) & ~bus_done;
+      request <= (request | raise) & ~bus_done;
+    end
+  end
+
+  // rce_ahb keeps the transfer on its outputs until bus_done, so the load can
+  // wait for the acknowledge of the previous transfer to fall
+  always_ff @(posedge hclk) begin
+    if (raise) begin
+      held_write <= bus_write;
+      held_address <= bus_address;
+      held_write_data <= bus_write_data;
+    end
+  end
+
+  // request handshake, clk side
+  rce_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (request),
+    .q     (request_synced)
+  );
+
+  assign start = request_synced & armed & ~serving & ~acknowledge;
+
+  // A request that falls before its response is dropped without an
+  // acknowledge. Only a bus reset does this, and its transfer is not answered.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+      serving <= 1'b0;
+      acknowledge <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= start;
+      if (!request_synced) begin
+        armed <= 1'b1;
+      end else if (start) begin
+        armed <= 1'b0;
+      end
+      if (start) begin
+        serving <= 1'b1;
+      end else if (response_valid) begin
+        serving <= 1'b0;
+      end
+      if (serving && response_valid) begin
+        acknowledge <= request_synced & ~armed;
+      end else if (!request_synced) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // copy of the held fields, kept until the next request
+  always_ff @(posedge clk) begin
+    if (start) begin
+      request_write <= held_write;
+      request_address <= held_address;
+      request_write_data <= held_write_data;
+    end
+  end
+
+  // response, read by the hclk half while the acknowledge is high
+  always_ff @(posedge clk) begin
+    if (serving && response_valid) begin
+      response_error_held <= response_error;
+      response_read_data_held <= response_read_data;
+    end
+  end
+
+  // events cross as toggles
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_toggle <= 4'd0;
+    end else begin
+      event_toggle <= event_toggle ^ core_events;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_event
+    rce_sync u_event_sync (
+      .clk   (hclk),
+      .rst_n (hresetn),
+      .d     (event_toggle[i]),
+      .q     (event_synced[i])
+    );
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      event_previous <= 4'd0;
+    end else begin
+      event_previous <= event_synced;
+    end
+  end
+
+  // a level change seen while settling or under a core reset is not an event
+  assign bus_events = (event_synced ^ event_previous) & {4{settled & ~core_reset}};
+
 endmodule

@@ -45,4 +45,70 @@ module rce_regs #(
   input  logic [31:0] memory_read_data
 );
 
+  localparam logic [1:0] LANE_COUNT = 2'(rce_pkg::LANES);
+
+  logic        memory_access;
+  logic        memory_waiting;
+  logic        control_write;
+  logic [31:0] register_read_data;
+  logic        unused_address;
+
+  // The bridge holds the request fields until it has the response, so the
+  // decode and the memory port are driven from them directly. rce_ahb has
+  // already answered every address outside the map.
+  assign memory_access = request_address[13] | request_address[12];
+  assign control_write = request_valid & request_write & ~memory_access & (request_address[8:2] == 7'd0);
+  assign unused_address = ^{request_address[15:14], request_address[11:10], request_address[1:0]};
+
+  // register reads
+  assign histogram_index = request_address[6:2];
+
+  always_comb begin
+    register_read_data = '0;
+    if (request_address[8]) begin
+      register_read_data[15:0] = histogram_count;
+    end else begin
+      case (request_address[7:2])
+        6'h00: register_read_data[0] = run;
+        6'h01: register_read_data[7:0] = {current_set, waiting, processing, ingest, busy};
+        6'h04: register_read_data[15:0] = frame_count;
+        6'h05: register_read_data[10:0] = {format_error_cause, 2'b00, param_error_rule, param_error_set};
+        6'h06: register_read_data[15:0] = peak;
+        6'h07: register_read_data[17:0] = {peak_channel, 3'b000, peak_doppler, 2'b00, peak_range};
+        6'h08: register_read_data = sum;
+        6'h09: register_read_data = cycles;
+        6'h0A: register_read_data[4:0] = {MITIGATION, 2'b00, LANE_COUNT};
+        default: register_read_data = '0;
+      endcase
+    end
+  end
+
+  // memory access, refused while the engine is busy
+  assign memory_request = request_valid & memory_access & ~busy;
+  assign memory_window = request_address[13];
+  assign memory_write = request_write;
+  assign memory_word = request_address[9:2];
+  assign memory_write_data = request_write_data;
+
+  // registers answer in the request cycle, memories on memory_done
+  assign response_valid = (request_valid & (~memory_access | busy)) | (memory_waiting & memory_done);
+  assign response_error = request_valid & memory_access & busy;
+  assign response_read_data = memory_waiting ? memory_read_data : register_read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      memory_waiting <= 1'b0;
+    end else begin
+      if (control_write) begin
+        run <= request_write_data[0];
+      end
+      if (memory_request) begin
+        memory_waiting <= 1'b1;
+      end else if (memory_done) begin
+        memory_waiting <= 1'b0;
+      end
+    end
+  end
+
 endmodule

@@ -166,7 +166,8 @@ high in both).
 Interrupt status and enable are held in the ``hclk`` domain and answer with no
 wait state. Every other address lies in the ``clk`` domain: the slave holds
 ``hreadyout`` low until the bridge's acknowledge returns, which takes a few
-cycles of each clock (about 6 ``hclk`` cycles for a register).
+cycles of each clock: 6 or 7 ``hclk`` cycles with ``hreadyout`` low for a
+register, 8 or 9 right after another transfer, and more for the memories.
 
 Register map
 ------------
@@ -247,8 +248,8 @@ Other addresses from 0x0000 to 0x00FF read as zero and ignore writes. Writes
 to read-only registers are ignored with an OKAY response. Registers reset to
 zero with their domain's reset, and the statistics with the core reset.
 
-The interrupt line ``irq`` is the registered OR of ``IRQ_STATUS`` and
-``IRQ_ENABLE``. A write of 1 clears a status bit, so ``irq`` falls in the
+The interrupt line ``irq`` is the registered OR of the status bits whose
+enable bits are set. A write of 1 clears a status bit, so ``irq`` falls in the
 cycle after the clearing write's data phase. An event in the same cycle as the
 clearing write sets the bit again.
 
@@ -299,8 +300,9 @@ Resets
        in this way may already have reached a memory whose contents the reset
        keeps. Interrupt registers are kept and answer as usual. ``rst_n`` must
        be low at power-up while ``hclk`` runs, because the bus side's request
-       flop takes its first value from the core reset flag. The flag clears two ``hclk`` cycles after the
-       ``clk`` domain leaves reset. An event whose crossing was under way may
+       flop takes its first value from the core reset flag. The flag clears one ``clk`` and three
+       ``hclk`` edges after the ``clk`` domain leaves reset (about 50 to 65 ns
+       after ``rst_n`` rises). An event whose crossing was under way may
        be lost.
    * - ``hresetn`` alone
      - the ``hclk`` domain clears: ``hreadyout`` is high, ``hresp`` low, ``irq``
@@ -309,6 +311,9 @@ Resets
        takes effect) and its response is lost. A transfer is taken in the
        first ``hclk`` cycle after ``hresetn`` rises. If it goes to the ``clk``
        domain it can see extra wait states until the handshake left over from
-       before the reset has closed. Events during the reset are lost.
+       before the reset has closed. Events during the reset and in the three
+       ``hclk`` cycles after it are lost. A request counts as raised once the
+       ``clk`` half's synchronizer has seen it. One that the reset cuts before
+       then is dropped by the ``clk`` half without an acknowledge.
    * - both
      - both domains clear as above

@@ -1,0 +1,76 @@
+# tools of each step, with pinned thread counts
+SYNTH_THREADS := $(THREADS)
+PNR_THREADS := $(THREADS)
+SIM_THREADS := $(THREADS)
+EQUIV_THREADS := $(THREADS)
+SYNTH := gatesyn
+PNR := laypnr -threads $(PNR_THREADS) -no_splash
+SIM := poppy
+SIM_FLAGS := --threads $(SIM_THREADS)
+EQUIV := eqcheck
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELLS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_SRAMS := $(foreach sram,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# LANES=1 builds the one-lane engine
+SYNTH_DEFINES := $(if $(LANES),RCE_LANES=$(LANES))
+
+.PHONY: synth eqcheck FORCE
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/rce_func.sdc
+
+synth: $(SYNTH_DIR)/rce.v
+
+# the sum changes only with the content of the inputs, so a touched file starts nothing
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@echo "defines: $(SYNTH_DEFINES)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/rce.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $@
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_DEFINES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h -e 'FLOW-04[0-6]' -e 'PROOF-001' $(SYNTH_DIR)/synth.log
+
+# equivalence of a netlist with the RTL, by default the last netlist of the placement flow
+EQCHECK_NETLIST ?= $(BUILD)/place/rce.v
+EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_WALL_S := 3600
+comma := ,
+EQCHECK_LIBS := $(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),'$(lib)')
+
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/rce.v
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(SYNTH) ref --top rce $(addprefix -D ,$(SYNTH_DEFINES)) --lib $(SLOW_CELLS) $(addprefix --lib ,$(SLOW_SRAMS)) \
+	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v \
+	  $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 30 $(EQCHECK_DIR)/ref.log; exit 1; }
+	python3 tools/drop_outputs.py scan_out < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/rce.v
+	real=$$(cd $(EQCHECK_DIR) && pwd -P); \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/rce.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rce'"; \
+	  echo "verilog_design2_top: 'rce'"; \
+	  echo "liberty_files: [$(subst ' ','$(comma) ',$(EQCHECK_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['$$(cd $(SYNTH_DIR) && pwd -P)/stages']"; \
+	  echo "report_json: eqcheck.json"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; } > $$real/job.yaml; \
+	cd $$real && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -n 5 eqcheck.log; \
+	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi

@@ -61,13 +61,6 @@ set_output_delay {*}$bus -min 0.0 $ahb_outputs
 # arcs on those pins carry no condition on the scan enable, so the inputs are held instead
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# scan outputs, a quarter of each period, for a chain end that the mission mode does not hold low
-set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core -max 2.5 $core_chain_ends
-set_output_delay {*}$core -min 0.0 $core_chain_ends
-set_output_delay {*}$bus -max 3.125 [get_ports {scan_out[7]}]
-set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[7]}]
-
 # core reset
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 # rst_n is asserted asynchronously and released through the reset synchronizer, and it also sets the

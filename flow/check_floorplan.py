@@ -52,7 +52,7 @@ def read_settings(path):
         "utilization_cap", "outline_frozen", "region_density_max", "metal5_free_min")}
     for name in ("bank_master", "bank_index_pattern", "param_master", "window_master", "window_orient", "param_orient",
                  "signal_layer_min", "signal_layer_max", "rail_layer", "strap_layer", "macro_strap_layer",
-                 "scan_enable_port", "scan_in_port", "scan_out_port", "sync_first_stage", "power_net",
+                 "scan_enable_port", "scan_mode_port", "scan_in_port", "scan_out_port", "sync_first_stage", "power_net",
                  "ground_net"):
         settings[name] = value(name)
     settings["scan_clocks"] = list(tcl.splitlist(value("scan_clocks")))
@@ -495,7 +495,8 @@ def trace_loads(design, net, outputs, instance_pins, wanted):
             master = design.components[inst]["master"]
             if pin in outputs.get(master, ()):
                 continue
-            if re.match(r"sg13g2_buf_", master):
+            # buffers, and the gate that holds scan_out low outside scan
+            if re.match(r"sg13g2_buf_", master) or (re.match(r"scan_out_gate_\d+$", inst) and pin == "A"):
                 output = instance_pins[inst].get("X")
                 if output:
                     stack.append(output)
@@ -561,6 +562,10 @@ def check_scan(design, settings, outputs, report):
         _, reached = trace_loads(design, instance_pins[chain[-1]].get("Q"), outputs, instance_pins, set())
         out_net = port_nets.get(f"{settings['scan_out_port']}[{index}]")
         report.check(out_net in reached, f"chain {index} does not end on {settings['scan_out_port']}[{index}]")
+        gate = f"scan_out_gate_{index}"
+        mode_net = port_nets.get(settings["scan_mode_port"])
+        report.check(gate in instance_pins and instance_pins[gate].get("B") == mode_net,
+                     f"{settings['scan_out_port']}[{index}] is not gated by {settings['scan_mode_port']}")
         wrong = [flop for flop in chain if clocks.get(flop) != clock]
         report.check(not wrong, f"chain {index} on {clock} holds {len(wrong)} flops of other clocks, such as {wrong[:2]}")
         # a first stage is named so in the synchronizer wrappers; a capture flop takes D from another clock's flop

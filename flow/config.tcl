@@ -167,6 +167,7 @@ set scan_masters [dict create \
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
 set scan_clocks {clk clk clk clk clk clk clk hclk}
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_row_band 60.0

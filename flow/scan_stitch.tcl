@@ -157,8 +157,10 @@ foreach inst [lmap entry [concat {*}[dict values $domains]] {lindex $entry 0}] {
   [$inst findITerm SCE] connect $enable_net
 }
 
-# chains from scan_in to scan_out, where a buffer from the last flop replaces the tie
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+# chains from scan_in to scan_out, where an and gate with scan_mode replaces the tie, so that
+# scan_out stays low outside scan as the interface states
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set mode_net [port_net $block $scan_mode_port]
 dict for {index chain} $chains {
   set previous [port_net $block "$scan_in_port\[$index\]"]
   foreach inst $chain {
@@ -179,12 +181,13 @@ dict for {index chain} $chains {
       remove_unloaded $driver
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm X] connect $out_net
   lassign [[lindex $chain end] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 
   puts [format "scan chain %d: %s, %d flops, ends on %s" $index [lindex $scan_clocks $index] [llength $chain] [[lindex $chain end] getName]]
 }

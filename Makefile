@@ -11,3 +11,17 @@ include flow/flow.mk
 
 model:
 	$(MAKE) -C model/murphi all
+
+# sign-off of the sources: lock, design, bench and mutants
+SIGNOFF_CONFIG := signoff/rce.toml
+
+.PHONY: bench test ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+
+test: $(BUILD)/place/rce.def
+	python3 -m pytest -q tests
+
+# the checks of every landing, in this order
+ci: bench place eqcheck early check-floorplan test

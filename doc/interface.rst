@@ -295,12 +295,12 @@ Resets
      - the ``clk`` domain clears: ingest waits for a frame start, a frame in
        processing is lost, ``map_valid`` falls, statistics and ``FRAME_COUNT``
        clear. Bank and memory contents are kept. The ``hclk`` side sets a flag
-       at once, and while it is set every transfer to the ``clk`` domain,
+       at its next edge, and while it is set every transfer to the ``clk`` domain,
        including one already waiting, gets ERROR. A write answered with ERROR
        in this way may already have reached a memory whose contents the reset
-       keeps. Interrupt registers are kept and answer as usual. ``rst_n`` must
-       be low at power-up while ``hclk`` runs, because the bus side's request
-       flop takes its first value from the core reset flag. The flag clears one ``clk`` and three
+       keeps. A transfer whose acknowledge arrived before that edge completes
+       with OKAY and the data from before the reset. Interrupt registers are
+       kept and answer as usual. The flag clears one ``clk`` and three
        ``hclk`` edges after the ``clk`` domain leaves reset (about 50 to 65 ns
        after ``rst_n`` rises). An event whose crossing was under way may
        be lost.

@@ -1,12 +1,14 @@
 Model checking
 ==============
 
-Two protocols of the engine are checked as Murphi models before their RTL is
-written: the request and acknowledge crossing of the bus bridge
-(``rce_bridge``), and the read issue, scoreboard and write-back pipeline of
-``rce_issue``. Both are explicit-state models run with Rumur, at the smallest
-size at which requests collide. Each model contains the design and, behind a
-constant, known-bad versions of it, so that every check is also seen to fail.
+Two parts of the engine are checked as explicit-state Murphi models, run with
+Rumur at the smallest size at which requests collide. The bus bridge model
+follows ``rce_bridge`` flop by flop as the RTL builds it, with the two clocks
+bounded by their real ratio. The issue model covers the read issue,
+scoreboard and write-back pipeline of ``rce_issue`` cycle by cycle and was
+checked before its RTL was written. Each model contains the design and,
+behind constants, known-bad versions of it, so that every check is also seen
+to fail.
 
 ``make model`` calls ``make -C model/murphi``, which generates each verifier,
 compiles it with ``cc -O2 -mcx16`` and pthreads, and runs it with at most four
@@ -21,15 +23,16 @@ products go to ``build/model``.
 Results
 -------
 
-The figures below come from ``make -C model/murphi`` and
-``make -C model/murphi bad`` with Rumur v2025.02.02-1. Times are Rumur's own
-count in whole seconds, and they vary by a second from run to run. The whole
-of ``make -C model/murphi`` took 17.7 s of wall time, with generation and
-compilation, and the ``bad`` target 48.7 s.
+The figures below come from one run of ``make -C model/murphi all`` and one of
+``make -C model/murphi bad`` on a clean ``build/model``, with Rumur
+v2025.02.02-1. Times are Rumur's own count in whole seconds, and they vary by
+a second or two from run to run. The whole of ``make -C model/murphi all``
+took 21.8 s of wall time, with generation and compilation, and the ``bad``
+target 98.1 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 6 50
+   :widths: 28 10 10 6 46
 
    * - run
      - states
@@ -37,35 +40,60 @@ compilation, and the ``bad`` target 48.7 s.
      - time
      - result
    * - ``bridge``
-     - 32,624
-     - 168,592
-     - 0 s
-     - no error, liveness proved, four covers reached
+     - 323,280
+     - 953,694
+     - 7 s
+     - no error, liveness proved, seven covers reached
    * - ``issue``
      - 33,283
      - 102,918
-     - 5 s
+     - 4 s
      - no error, liveness proved, four covers reached
-   * - ``bridge_request_reset``
-     - 769
-     - 2,343
+   * - ``bridge_unbounded_ratio``
+     - 10,517
+     - 32,484
      - 0 s
-     - request changed before the acknowledge
+     - held registers changed within a clk period of their copy
+   * - ``bridge_slow_clk``
+     - 20,352
+     - 54,747
+     - 1 s
+     - acknowledge rose with no request raised
+   * - ``bridge_two_settle_cycles``
+     - 9,015
+     - 22,742
+     - 0 s
+     - acknowledge rose with no request raised
+   * - ``bridge_two_settle_cycles_data``
+     - 15,039
+     - 38,709
+     - 0 s
+     - read did not return the last completed write
    * - ``bridge_held_reset``
-     - 684
-     - 2,456
+     - 5,731
+     - 16,019
      - 0 s
-     - core half performed a transfer at an address no master used
+     - core half performed a transfer that no master issued, or one twice
    * - ``bridge_short_core_reset``
-     - 151
-     - 393
+     - 6,842
+     - 18,061
      - 0 s
-     - core half sampled a request that no reset has set
-   * - ``bridge_stuck_request``
-     - 2,359
-     - 10,481
+     - request rose with nothing new in the held registers
+   * - ``bridge_early_request``
+     - 27,543
+     - 72,116
      - 0 s
-     - deadlock
+     - transfer completed with the response of another transfer
+   * - ``bridge_stuck_acknowledge``
+     - 304,020
+     - 898,404
+     - 13 s
+     - liveness property "every transfer finishes once resets stop" violated
+   * - ``bridge_short_request``
+     - 5,170
+     - 14,866
+     - 1 s
+     - request fell before the acknowledge
    * - ``issue_registered_stall``
      - 2,714
      - 6,062
@@ -74,12 +102,12 @@ compilation, and the ``bad`` target 48.7 s.
    * - ``issue_per_leg``
      - 2,263
      - 3,006
-     - 1 s
+     - 0 s
      - sample written back later than LATENCY cycles after its issue
    * - ``issue_per_leg_unchecked``
      - 2,551
      - 3,607
-     - 0 s
+     - 1 s
      - read overtook a pending write
    * - ``issue_without_field_checks``
      - 1,728
@@ -91,112 +119,190 @@ Bus bridge
 ----------
 
 The model (``model/murphi/bridge.m``) has one rule for an ``hclk`` edge and
-one for a ``clk`` edge, and each rule updates every flop of its domain at
-once. The two kinds of edge interleave freely, so each two-flop synchronizer
-takes an arbitrary number of the other domain's steps and the clock ratio is
-not bounded. A bus master issues single reads and writes to two addresses with
-data 1 or 2. Address 0 stands for a register that ``rst_n`` clears to 0, and
-address 1 for a memory word that keeps its contents through a core reset.
+one for a ``clk`` edge. Each rule computes the combinational signals of its
+domain (``raise``, ``bus_done``, ``start``, ``response_valid``) from the state
+before the edge and then updates every flop of that domain, as the RTL does.
+The RTL passes every check of the model.
 
-The ``hclk`` half holds the data phase of a transfer (``hreadyout`` low), the
-request flop, the held direction, address and data, the acknowledge
-synchronizer and the core reset flag with its synchronizer. The ``clk`` half
-holds its reset synchronizer, the request synchronizer with an edge detector,
-a state (idle, copied, acknowledged), the copied registers, the acknowledge,
-the read response and the two storage words. The register block may take any
-number of ``clk`` cycles to perform a copied access. ``hresetn`` and ``rst_n``
-can each be asserted alone at every step. ``rst_n`` rises only after at least
-four ``hclk`` edges, which is how the model holds the rule that ``rst_n``
-stays low for four ``hclk`` periods. The start state is power-up, with both
-resets low and the request, the held registers and the acknowledge
-synchronizer unknown.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
 
-Each transfer that raises a request carries a tag that is not hardware, and a
-reference memory follows the completed writes. The model checks:
+   * - RTL register
+     - model variable
+     - reset
+   * - ``bus_start``, ``waiting`` and ``hreadyout`` in ``rce_ahb``, ``waiting`` in ``rce_bridge``
+     - ``slave``
+     - ``hresetn``
+   * - ``u_core_ready_sync`` (two flops)
+     - ``core_ready_meta``, ``core_ready_synced``
+     - ``rst_n``
+   * - ``core_ready``
+     - ``core_ready``
+     - ``hresetn``, to 0
+   * - ``u_acknowledge_sync`` (two flops)
+     - ``acknowledge_meta``, ``acknowledge_synced``
+     - ``hresetn``, to 0
+   * - ``settle_count``
+     - ``settle_count``
+     - ``hresetn``
+   * - ``request``
+     - ``request``
+     - ``hresetn``
+   * - ``held_write``, ``held_address``, ``held_write_data``
+     - ``held``
+     - none
+   * - ``u_reset_sync`` in ``rce``
+     - ``reset_meta``, ``core_rst_n``
+     - ``rst_n``
+   * - ``core_running``
+     - ``core_running``
+     - ``core_rst_n``
+   * - ``u_request_sync`` (two flops)
+     - ``request_meta``, ``request_synced``
+     - ``core_rst_n``
+   * - ``armed``, ``serving``, ``acknowledge``, ``request_valid``
+     - the same names
+     - ``core_rst_n``
+   * - ``request_write``, ``request_address``, ``request_write_data``
+     - ``copy``
+     - none
+   * - ``bus_stage`` in ``rce_seq``
+     - ``memory_stage``
+     - ``core_rst_n``
+   * - ``response_error_held``, ``response_read_data_held``
+     - ``response``
+     - none
 
-* every completed read returns the last completed write to its address, or
-  the reset value after a core reset. A write cut by a bus reset may land
-  once, and the reference then takes its data.
-* the ``clk`` half performs only a transfer that a master issued, with that
-  transfer's address and data, at most once, and never after a core reset.
+The clocks are bounded by their ratio. Between two ``hclk`` edges there are
+one or two ``clk`` edges (``CLK_EDGES_MIN``, ``CLK_EDGES_MAX``), and between
+two ``clk`` edges at most one ``hclk`` edge (``HCLK_EDGES_MAX``). This holds
+at 10 ns and 12.5 ns with any phase, and with any drift that keeps the
+``clk`` period between half and all of the ``hclk`` period. Within the bound
+the two kinds of edge interleave freely. A flop that samples the other domain
+takes the value from before or after the other domain's edge, which stands
+for a synchronizer flop resolving either way.
+
+``hresetn`` can be asserted at every step. It clears its flops at once and
+rises just after an ``hclk`` edge, after at least one ``hclk`` edge low.
+``rst_n`` can also be asserted at every step. It rises only after at least
+five ``clk`` edges and four ``hclk`` edges low, which the specification's
+50 ns gives. The start state is power-up, with both resets low and the held,
+copied and response registers unknown.
+
+A bus master issues single reads and writes to two addresses with data 1 or
+2, and the slave takes a transfer only with ``hreadyout`` high. Address 0
+stands for a control register, which ``rst_n`` clears, which is accessed at
+the end of the request cycle and which answers in that cycle. Address 1
+stands for a parameter memory word, which keeps its contents through a core
+reset, is accessed at the end of the request cycle and answers two cycles
+later, as ``rce_regs`` and ``rce_seq`` do while the engine is idle.
+
+Each raised request carries a tag that is not hardware. It travels with the
+held registers, the copy and the response. A reference memory follows the
+completed writes. A write cut by ``hresetn`` enters it when it is performed,
+and a write performed before ``rst_n`` falls enters it at the reset, whatever
+the slave answers. The model checks:
+
+* every read completed with OKAY returns the last completed write. A read
+  performed before a core reset and completed after it returns the value from
+  before the reset and is checked by its tag only.
+* the ``clk`` half performs only a transfer that a master issued, with its
+  direction, address and data, at most once, and never after a core reset.
 * no transfer completes with the response of another transfer.
-* every request edge and acknowledge edge arrives in a state that expects it.
-* no reachable state has only rules that leave it unchanged (Rumur's
-  deadlock check), and once resets stop, every transfer can be finished or
-  answered with ERROR and the bridge can return to idle (a liveness
-  property).
-* four cover goals are reached: a read returning written data, a transfer
-  waiting for a request left by a bus reset, a write cut by a bus reset
-  performed afterwards, and a waiting transfer meeting the core reset flag.
+* each half sees only the edges it expects. After its three settling cycles
+  the ``hclk`` half sees the synchronized acknowledge rise only while its
+  request is high. The ``clk`` half sees a request fall before its
+  acknowledge only when a bus reset has cut that request. It starts only on a
+  request whose transfer is new in the held registers, and the held
+  registers have not changed since the ``clk`` edge before, because they
+  cross without a synchronizer.
+* once resets stop, every transfer can finish and the bridge can return to
+  idle (a liveness property). Every edge changes the ratio counters, so
+  Rumur's own deadlock check cannot fire, and this property takes its place.
+* seven cover goals are reached: a read returning written data, a request cut
+  by a bus reset that is performed, one that falls before its response, one
+  that is acknowledged, a transfer after a bus reset waiting for an old
+  acknowledge, a waiting transfer meeting the core reset flag, and a
+  transfer completing with OKAY after ``rst_n`` has fallen.
 
-Rules for the RTL
-~~~~~~~~~~~~~~~~~
+To keep the state space small, a register that no later edge can read is
+undefined: the held registers once the request and its synchronizer are all
+low, the copy after its response, and the response once the acknowledge and
+its synchronizer are all low. A later read of an undefined register is an
+error, so this can only add failures. Three tags suffice, and the model
+asserts that no tag is reused while its transfer can still be performed.
 
-The model passes with the following rules, and each was a decision taken while
-it was written.
+Clock and reset rules
+~~~~~~~~~~~~~~~~~~~~~
 
-1. ``hresetn`` resets the bus-side transfer state only. The request flop, the
-   held registers and the acknowledge synchronizer have no reset. A request
-   raised before a bus reset runs its handshake to the end, and its response
-   is discarded. Variant ``bridge_request_reset`` shows the failure when they
-   are reset.
-2. The request is raised only when it is low and the synchronized acknowledge
-   is low. It is dropped whenever the synchronized acknowledge is high,
-   whatever the transfer state, which ends a handshake left by a bus reset.
-   Variant ``bridge_stuck_request`` shows the hang without this.
-3. A transfer that arrives while such a handshake is still open waits with
-   ``hreadyout`` low until the request and the synchronized acknowledge are
-   both low. The first transfer after ``hresetn`` can therefore see wait
-   states.
-4. The held direction, address and data are loaded in the ``hclk`` edge that
-   raises the request, and at no other time. They stay unchanged until the
-   next request, because that needs the acknowledge to have fallen, which the
-   ``clk`` half does only after it has copied them.
-5. While the core reset flag is set, the request is driven low at every
-   ``hclk`` edge and a waiting transfer is answered with ERROR, also in a
-   cycle in which the acknowledge returns.
-6. The core reset flag is set asynchronously while ``rst_n`` is low and is
-   released through a two-flop synchronizer that samples the ``clk`` domain's
-   synchronized reset, so that it clears two ``hclk`` edges after the ``clk``
-   domain leaves reset. ``hresetn`` does not touch it.
-7. ``rst_n`` clears the ``clk`` half's request synchronizer and edge detector.
-   A request seen high after the ``clk`` half leaves reset is therefore a new
-   rising edge.
-8. The ``clk`` half copies the held registers at the edge where it detects the
-   rising request, raises the acknowledge only after it has performed the
-   access, and drops it when it detects the falling request. A request edge in
-   any other state cannot occur.
-9. The request flop is set to a known value only by the core reset flag, so
-   ``rst_n`` must be low with ``hclk`` running at power-up. The model starts
-   with the request unknown and shows that it is known before the ``clk``
-   half samples it.
+The bridge relies on the following, which the integration must keep.
 
-Runs with ``RESET_HCLK_EDGES`` set to 1, 2 and 3 in a copy of the model also
-found no error (30,096, 30,608 and 31,616 states). One ``hclk`` edge while
-``rst_n`` is low is enough, so the four-period rule has margin. With no
-``hclk`` edge at all, variant ``bridge_short_core_reset`` fails.
+* ``clk`` must be faster than ``hclk`` at every moment, so that every
+  ``hclk`` period holds at least one rising ``clk`` edge, with jitter and
+  drift included. At the specification's 100 MHz and 80 MHz this holds with
+  a 2.5 ns margin on the period. A slower ``hclk`` is safe as far as checked,
+  since the model passes with up to six ``clk`` edges per ``hclk`` period. It
+  fails (``bridge_slow_clk``) when an ``hclk`` period may pass without a
+  ``clk`` edge. A request cut by a bus reset can then be acknowledged after
+  the three settling cycles have ended, and the next transfer takes that
+  acknowledge.
+* ``rst_n`` must stay low for 50 ns, as the specification states. The bridge
+  alone needs less. A copy of the model passes with ``rst_n`` low across one
+  ``clk`` edge and one ``hclk`` edge, and fails with one ``clk`` edge and no
+  ``hclk`` edge (``bridge_short_core_reset``).
+* ``hresetn`` must be low across one rising ``hclk`` edge, and needs no more.
 
-The model also found that a write can take effect and still be answered with
-ERROR. When the ``clk`` half has written a memory word and ``rst_n`` falls
-before the slave completes the transfer, the slave answers ERROR, and the
-memory keeps the new data through the core reset.
+Copies of the model found the margins below. None of them is part of
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change in a copy of the model
+     - result
+   * - ``SETTLE_CYCLES`` 0, 1 or 2
+     - acknowledge rose with no request raised (5,713, 5,874 and 9,015 states)
+   * - ``CLK_EDGES_MAX`` 1 (equal clocks, no drift), 3 or 6
+     - no error (197,442, 460,980 and 850,896 states)
+   * - ``rst_n`` low for one ``clk`` and one ``hclk`` edge, or two ``clk`` edges and no ``hclk`` edge
+     - no error (328,608 and 356,004 states)
+   * - ``acknowledge`` loaded with ``request_synced`` alone, without ``~armed``
+     - no error (323,280 states), so under the ratio the ``~armed`` term never decides
+   * - acknowledge synchronizer reset to 1
+     - no error (514,804 states)
+   * - unbounded ratio with the edge checks off, and with the tag check off as well
+     - transfer completed with the response of another transfer, and read did not
+       return the last completed write
+
+Three settling cycles are the least that pass, so the count has no margin in
+cycles. The counterexample of ``bridge_two_settle_cycles`` below is possible
+at the nominal periods, in a window of 2.5 ns that was worked out by hand from
+the trace.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Addresses and data are single values, and each load or copy is one event.
-  Metastability on the held registers is not modelled, which rule 4 makes
-  safe.
-* The read response crosses to ``hclk`` as one value, stable while the
-  acknowledge is high.
-* AHB pipelining, where the next address phase overlaps a data phase, and the
-  address decode, ``hsize`` checks and ERROR for the parameter and window
-  memories while the engine is busy.
-* The interrupt registers, the event toggle synchronizers and scan.
-* A meeting of a bus access with the first parameter prefetch of a frame.
+* Addresses and data are single values. Metastability and path delay on the
+  held, copy and response registers are not modelled. The model checks that
+  the held registers do not change within one ``clk`` period of their copy,
+  and two synchronizer flops stand in front of every read of the response, so
+  these paths must be constrained to less than one period of the receiving
+  clock.
+* The timing of an edge within its step, so setup and hold inside one domain.
+* AHB pipelining, where the next address phase overlaps a data phase, the
+  address decode, ``hsize`` checks and the local interrupt registers.
+* ERROR for the parameter and window memories while the engine is busy, a
+  bus access meeting the first parameter prefetch of a frame, and memory
+  latencies other than two cycles.
+* The event toggle synchronizers and ``bus_events``, and scan mode.
 
 Known-bad variants
 ~~~~~~~~~~~~~~~~~~
+
+Steps are counted from the start of the trace, and ``c`` and ``h`` mark the
+``clk`` and ``hclk`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -205,25 +311,62 @@ Known-bad variants
    * - variant
      - change
      - counterexample found
-   * - ``bridge_request_reset``
-     - ``hresetn`` clears the request and the acknowledge synchronizer
-     - A read raises its request, and the first synchronizer flop takes it in one
-       ``clk`` edge. ``hresetn`` then drops the request. The ``clk`` half still
-       sees the rising edge, copies the transfer, and then sees the request fall
-       before it has acknowledged.
+   * - ``bridge_unbounded_ratio``
+     - no bound on the clock ratio
+     - Read R0 raises its request, and the ``clk`` half takes it into both
+       synchronizer flops. ``hresetn`` cuts the request, and five ``hclk``
+       edges follow with no ``clk`` edge. Read R1 loads the held registers
+       and raises its request in the last of them. The ``clk`` half never sees
+       the request low, starts at its next edge and copies the held registers
+       that changed since its last edge.
+   * - ``bridge_slow_clk``
+     - an ``hclk`` period may pass without a ``clk`` edge, and two ``hclk``
+       edges may fall between two ``clk`` edges
+     - As in ``bridge_two_settle_cycles`` below, with two ``hclk`` edges between
+       the copy and the response, so that the third settling cycle ends before
+       the acknowledge has crossed.
+   * - ``bridge_two_settle_cycles``
+     - two settling cycles after ``hresetn``
+     - Register read R0 raises its request (h), which reaches the second
+       synchronizer flop (c0). ``hresetn`` falls, is low for one edge (h0) and
+       rises. The ``clk`` half starts R0 (c1). The first settling cycle ends
+       (h1). The register answers while ``request_synced`` is still high, so
+       the acknowledge rises (c2). The second settling cycle ends (h2). The
+       acknowledge falls (c3), and the synchronized acknowledge rises (h3)
+       with no request raised. At 10 ns and 12.5 ns this needs h0 within
+       2.5 ns after c0.
+   * - ``bridge_two_settle_cycles_data``
+     - as above, with the edge and tag checks off
+     - Write W0 is cut as above and performed. Read R1 is taken at h2 and
+       raises its request at h3, in the edge at which the synchronized
+       acknowledge of W0 rises. At the next ``hclk`` edge R1 completes with
+       OKAY and W0's response.
    * - ``bridge_held_reset``
      - ``hresetn`` clears the held address
-     - A read of address 1 raises its request, which passes the synchronizer.
-       ``hresetn`` clears the held address before the ``clk`` half detects the
-       edge, and the ``clk`` half copies and performs a read of address 0.
+     - A read of address 1 raises its request, which reaches the second
+       synchronizer flop. ``hresetn`` clears the held address, and the ``clk``
+       half copies and performs a read of address 0.
    * - ``bridge_short_core_reset``
-     - ``rst_n`` may rise before any ``hclk`` edge
-     - At power-up ``rst_n`` rises at once, the ``clk`` half leaves reset after
-       two ``clk`` edges and samples the request flop, which no edge has set.
-   * - ``bridge_stuck_request``
-     - a request left by a bus reset is never dropped
-     - A read is acknowledged, ``hresetn`` pulses, a new read waits for the old
-       request to fall, and once resets stop no rule changes the state.
+     - ``rst_n`` may rise after one ``clk`` edge and no ``hclk`` edge
+     - A read raises its request and ``rst_n`` pulses across one ``clk`` edge.
+       The ``clk`` half leaves reset two ``clk`` edges after ``rst_n`` rises
+       and takes the request into its synchronizer before the ``hclk`` half,
+       which sees the flag one edge late, drops it. The ``clk`` half then
+       starts on a transfer that the core reset has closed.
+   * - ``bridge_early_request``
+     - a request is raised without waiting for the acknowledge to fall
+     - Read R0 completes. Read R1 raises its request while the synchronized
+       acknowledge of R0 is still high, and completes at the next ``hclk``
+       edge with R0's response.
+   * - ``bridge_stuck_acknowledge``
+     - the ``clk`` half keeps the acknowledge when the request falls
+     - The first transfer completes, its acknowledge stays high, no request is
+       raised again, and once resets stop the bridge never returns to idle.
+   * - ``bridge_short_request``
+     - the request falls after one ``hclk`` cycle
+     - A read raises its request, which falls at the next ``hclk`` edge. The
+       ``clk`` half sees it high in its second synchronizer flop and then low,
+       before any acknowledge, with no bus reset.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -231,39 +374,35 @@ Testbench cases
 These cases are to be added to the bench runs ``test=bus_reset`` and
 ``test=core_reset``. Each checks the outcome against the interface document
 and, inside the design, that every access performed in the ``clk`` domain is
-one that the master issued, at its address, at most once.
+one that the master issued, at its address, at most once. The bench's
+``bus_reset_in_transfer`` moves ``hresetn`` in steps of half an ``hclk``
+period and holds it for two ``hclk`` edges, which can miss the windows below.
 
-1. Bus reset in each phase of a handshake (from ``bridge_request_reset``).
-   Write W1 to a control register, then assert ``hresetn`` for one ``hclk``
-   cycle, in turn at each of these points: in the cycle after the request
-   rises, one ``clk`` cycle later (the request is in the first synchronizer
-   flop), after the ``clk`` half has copied the transfer, while the
-   acknowledge is high, and after the request has fallen. Start a read R2 of
-   the same register in the first ``hclk`` cycle after ``hresetn`` rises. R2
-   must return the old value or W1's data and nothing else, and W1 must be
-   performed at most once.
-2. Bus reset before the copy (from ``bridge_held_reset``). Write to a
-   parameter memory word at a nonzero offset, and assert ``hresetn`` within
-   the first two ``clk`` cycles after the request rises. Only that word may
-   change.
-3. The review's case R5 (from ``bridge_stuck_request``). Read T1 of a register
-   holding one value, assert ``hresetn`` while T1's acknowledge is high, and
-   start read T2 of a register holding another value in the first ``hclk``
-   cycle after ``hresetn`` rises. T2 must complete with its own value. It
-   waits for the end of T1's handshake and then for its own, so a time-out of
-   three times the usual register access (about 18 ``hclk`` cycles) marks a
-   hang.
-4. Power-up (from ``bridge_short_core_reset``). In the four-state simulation,
-   hold ``hresetn`` and ``rst_n`` low from time zero with both clocks running,
-   release ``rst_n`` after exactly 50 ns, and check that the bridge request is
-   known before the ``clk`` domain leaves reset.
-5. Core reset during a raised request. Write to a control register and assert
-   ``rst_n`` for exactly 50 ns before the acknowledge returns. The write must
-   get ERROR and must not be performed after the reset.
-6. Core reset after the write was performed. Write to a parameter memory word
-   and assert ``rst_n`` after the acknowledge has left the ``clk`` domain and
-   before ``hreadyout`` rises. The write gets ERROR, and a later read may
-   return the new data.
+1. Acknowledge of a cut request (from ``bridge_two_settle_cycles``). Read
+   register ``ID``, and assert ``hresetn`` for exactly one rising ``hclk``
+   edge, at points 0.5 ns apart over the 40 ns after the request rises. In
+   the first ``hclk`` cycle after ``hresetn`` rises, start a read of a
+   register that holds another value. That read must return its own value.
+   Somewhere in the sweep the ``hresetn`` edge falls within 2.5 ns after the
+   ``clk`` edge that sets ``request_synced``, which is the failing case of
+   two settling cycles.
+2. A write cut at each point of its crossing (from ``bridge_held_reset`` and
+   ``bridge_short_request``). Write a parameter memory word and sweep
+   ``hresetn`` as in case 1. The word must hold its old or its new value, no
+   other word may change, and a read in the first ``hclk`` cycle after
+   ``hresetn`` must return its own word.
+3. Core reset while an acknowledge crosses (from the cover of a transfer
+   completing after ``rst_n`` has fallen). Read a control register that holds
+   a nonzero value and assert ``rst_n`` for 50 ns at points 0.5 ns apart over
+   the last two ``hclk`` cycles of the data phase. The read must complete with
+   OKAY and the value from before the reset, or with ERROR.
+4. Core reset before the request is seen (from ``bridge_short_core_reset``).
+   Write a control register and assert ``rst_n`` for exactly 50 ns in the
+   ``hclk`` cycle after the request rises. The write must get ERROR and must
+   not be performed after the reset.
+5. Clock ratio. Run ``bus_reset`` and ``core_reset`` once with ``hclk`` at
+   exactly 12.5 ns, and once with ``clk`` at 12.4 ns (``+period_ns``), near
+   the limit of the clock rule. Both must pass.
 
 Read issue and write-back
 -------------------------
@@ -464,8 +603,20 @@ Findings for the specification
   both in bank 1. A check that ``BASE`` has no bit in the field of any used
   loop would exclude this. The standard program meets it, since its bases
   are 0.
-* A transfer whose request was raised before a bus reset completes in the
-  ``clk`` domain, whether or not the request had crossed, and the first
-  transfer after ``hresetn`` may wait for it.
+* The bridge is correct only while ``clk`` is faster than ``hclk`` (see Clock
+  and reset rules above). The specification gives both frequencies but not
+  this rule, which the integration notes must carry.
+* The core reset flag is set one ``hclk`` edge after ``rst_n`` falls, because
+  ``core_ready`` registers the synchronizer output. A transfer whose
+  acknowledge has already reached the ``hclk`` half can complete in that edge
+  with OKAY and data from before the reset. The interface document
+  (Resets) says that the flag is set at once.
+* The interface document (Resets) still says that ``rst_n`` must be low at
+  power-up because the request flop takes its first value from the core
+  reset flag. In the RTL ``hresetn`` clears the request.
+* A request cut by ``hresetn`` after the ``clk`` half has taken it into its
+  synchronizer is performed, and its acknowledge may rise while the ``hclk``
+  half settles. A request cut earlier is dropped. The first transfer after
+  ``hresetn`` can wait for that acknowledge to fall.
 * A write answered with ERROR because of a core reset may already have taken
   effect in a memory that keeps its contents.

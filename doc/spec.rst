@@ -361,6 +361,10 @@ the buffer never overflows while ``map_ready`` is low.
 Clocks and resets
 -----------------
 
+The bus bridge relies on ``clk`` being faster than ``hclk`` at all times,
+jitter and drift included, so that every ``hclk`` period holds at least one
+``clk`` edge. The SoC must keep that order of the two clocks.
+
 ``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
 released through a two-flop reset synchronizer. It must stay low for at least
 50 ns. ``hresetn`` resets the ``hclk`` domain, asserted asynchronously and

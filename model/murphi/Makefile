@@ -9,24 +9,46 @@ MODEL_CFLAGS := -O2 -mcx16
 MODELS := bridge issue
 
 # known-bad variants: source model, constants to set, and the error the checker must report
-VARIANTS := bridge_request_reset bridge_held_reset bridge_short_core_reset bridge_stuck_request \
+VARIANTS := bridge_unbounded_ratio bridge_slow_clk bridge_two_settle_cycles bridge_two_settle_cycles_data \
+            bridge_held_reset bridge_short_core_reset bridge_early_request bridge_stuck_acknowledge \
+            bridge_short_request \
             issue_registered_stall issue_per_leg issue_per_leg_unchecked issue_without_field_checks
 
-bridge_request_reset_SOURCE := bridge
-bridge_request_reset_SET := VARIANT=1
-bridge_request_reset_EXPECT := request changed before the acknowledge
+bridge_unbounded_ratio_SOURCE := bridge
+bridge_unbounded_ratio_SET := RATIO_BOUND=false
+bridge_unbounded_ratio_EXPECT := held registers changed within a clk period of their copy
+
+bridge_slow_clk_SOURCE := bridge
+bridge_slow_clk_SET := CLK_EDGES_MIN=0 HCLK_EDGES_MAX=2
+bridge_slow_clk_EXPECT := acknowledge rose with no request raised
+
+bridge_two_settle_cycles_SOURCE := bridge
+bridge_two_settle_cycles_SET := SETTLE_CYCLES=2
+bridge_two_settle_cycles_EXPECT := acknowledge rose with no request raised
+
+bridge_two_settle_cycles_data_SOURCE := bridge
+bridge_two_settle_cycles_data_SET := SETTLE_CYCLES=2 CHECK_MESSAGES=false CHECK_TAGS=false
+bridge_two_settle_cycles_data_EXPECT := read did not return the last completed write
 
 bridge_held_reset_SOURCE := bridge
-bridge_held_reset_SET := VARIANT=2
-bridge_held_reset_EXPECT := core half performed a transfer at an address no master used
+bridge_held_reset_SET := VARIANT=1
+bridge_held_reset_EXPECT := core half performed a transfer that no master issued
 
 bridge_short_core_reset_SOURCE := bridge
-bridge_short_core_reset_SET := VARIANT=3
-bridge_short_core_reset_EXPECT := core half sampled a request that no reset has set
+bridge_short_core_reset_SET := RESET_CLK_EDGES=1 RESET_HCLK_EDGES=0
+bridge_short_core_reset_EXPECT := request rose with nothing new in the held registers
 
-bridge_stuck_request_SOURCE := bridge
-bridge_stuck_request_SET := VARIANT=4
-bridge_stuck_request_EXPECT := deadlock
+bridge_early_request_SOURCE := bridge
+bridge_early_request_SET := VARIANT=2
+bridge_early_request_EXPECT := transfer completed with the response of another transfer
+
+bridge_stuck_acknowledge_SOURCE := bridge
+bridge_stuck_acknowledge_SET := VARIANT=3
+bridge_stuck_acknowledge_EXPECT := liveness property
+
+bridge_short_request_SOURCE := bridge
+bridge_short_request_SET := VARIANT=4
+bridge_short_request_EXPECT := request fell before the acknowledge
 
 issue_registered_stall_SOURCE := issue
 issue_registered_stall_SET := VARIANT=1

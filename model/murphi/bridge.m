@@ -1,13 +1,26 @@
 const
-  -- 0 is the design. the others are known bad: 1 clears the request and the
-  -- acknowledge synchronizer with hresetn, 2 clears the held address with
-  -- hresetn, 3 lets rst_n rise before any hclk edge, 4 never drops a request
-  -- left over from a bus reset.
+  -- 0 is the design. the others are known bad: 1 clears the held address
+  -- with hresetn, 2 raises a request without waiting for the acknowledge to
+  -- fall, 3 never drops the acknowledge when the request falls, 4 drops the
+  -- request after one hclk cycle.
   VARIANT : 0;
+  -- false lets a known-bad version run on to the data checks
+  CHECK_MESSAGES : true;
+  CHECK_TAGS : true;
+  -- clock ratio: CLK_EDGES_MIN to CLK_EDGES_MAX clk edges between two hclk
+  -- edges, and at most HCLK_EDGES_MAX hclk edges between two clk edges. false
+  -- drops the bound, and either clock may then take any number of edges
+  -- between two edges of the other.
+  RATIO_BOUND : true;
+  CLK_EDGES_MIN : 1;
+  CLK_EDGES_MAX : 2;
+  HCLK_EDGES_MAX : 1;
+  SETTLE_CYCLES : 3;
+  RESET_CLK_EDGES : 5;
+  RESET_HCLK_EDGES : 4;
   ADDRESSES : 2;
   VALUES : 3;
   IDS : 3;
-  RESET_HCLK_EDGES : 4;
   KEPT_ADDRESS : 1;
 
 type
@@ -21,236 +34,343 @@ type
     data : value_t;
     id : id_t;
   end;
-  slave_t : enum { SLAVE_IDLE, SLAVE_DATA, SLAVE_REQUEST };
-  core_t : enum { CORE_IDLE, CORE_COPIED, CORE_ACKED };
-  edges_t : 0..RESET_HCLK_EDGES;
+  slave_t : enum { SLAVE_READY, SLAVE_START, SLAVE_WAIT, SLAVE_ERROR };
 
 var
-  -- hclk domain
+  -- hclk half, with the slave's transfer state
   hresetn : boolean;
+  hresetn_edges : 0..1;
   slave : slave_t;
   bus : transfer_t;
+  core_ready_meta : boolean;
+  core_ready_synced : boolean;
+  core_ready : boolean;
+  acknowledge_meta : boolean;
+  acknowledge_synced : boolean;
+  settle_count : 0..SETTLE_CYCLES;
   request : boolean;
   held : transfer_t;
-  ack_meta : boolean;
-  ack_sync : boolean;
-  flag_meta : boolean;
-  core_reset_flag : boolean;
 
-  -- clk domain
+  -- clk half, with the register block's response
   rst_n : boolean;
+  rst_n_clk_edges : 0..RESET_CLK_EDGES;
+  rst_n_hclk_edges : 0..RESET_HCLK_EDGES;
   reset_meta : boolean;
+  core_rst_n : boolean;
   core_running : boolean;
   request_meta : boolean;
-  request_sync : boolean;
-  request_last : boolean;
-  core : core_t;
+  request_synced : boolean;
+  armed : boolean;
+  serving : boolean;
+  acknowledge : boolean;
+  request_valid : boolean;
   copy : transfer_t;
-  ack : boolean;
+  memory_stage : 0..2;
+  read_data : value_t;
   response : value_t;
   response_id : id_t;
   storage : array [address_t] of value_t;
 
+  -- edges of each clock since the last edge of the other
+  clk_edges : 0..CLK_EDGES_MAX;
+  hclk_edges : 0..HCLK_EDGES_MAX;
+
   -- reference, not hardware
+  held_loaded : boolean;
   expected : array [address_t] of value_t;
   issued : array [id_t] of transfer_t;
   open : array [id_t] of boolean;
   done : array [id_t] of boolean;
-  aborted : array [id_t] of boolean;
+  cut : array [id_t] of boolean;
+  applied : array [id_t] of boolean;
+  before_reset : array [id_t] of boolean;
   next_id : id_t;
-  hclk_edges_in_reset : edges_t;
   resets_allowed : boolean;
 
--- the reference forgets a transfer that can neither be performed nor answered
-procedure retire();
+-- the reference takes a write into the expected memory once
+procedure apply(id : id_t);
 begin
+  if issued[id].direction = WRITE & !applied[id] then
+    expected[issued[id].address] := issued[id].data;
+  endif;
+  applied[id] := true;
+end;
+
+-- Registers that no later edge can read are undefined. A cut transfer that
+-- no register holds any more can never be performed, and the reference
+-- forgets a transfer that nothing refers to.
+procedure retire();
+var
+  held_here : boolean;
+begin
+  if !request & !request_meta & !request_synced then
+    undefine held;
+  endif;
+  if !acknowledge & !acknowledge_meta & !acknowledge_synced then
+    undefine response;
+    undefine response_id;
+  endif;
+
   for id : id_t do
-    if !isundefined(issued[id].id) & !open[id] & !(slave = SLAVE_REQUEST & bus.id = id) then
+    held_here := (slave = SLAVE_WAIT & !isundefined(bus.id) & bus.id = id)
+                 | (!isundefined(held.id) & held.id = id)
+                 | (!isundefined(copy.id) & copy.id = id)
+                 | (!isundefined(response_id) & response_id = id);
+    if cut[id] & !held_here then
+      open[id] := false;
+    endif;
+    if !isundefined(issued[id].id) & !open[id] & !held_here then
       undefine issued[id];
       done[id] := false;
-      aborted[id] := false;
+      cut[id] := false;
+      applied[id] := false;
+      before_reset[id] := false;
     endif;
   endfor;
 end;
 
-procedure check_response();
-begin
-  assert !isundefined(response_id) & response_id = bus.id & done[bus.id]
-    "transfer completed with the response of another transfer";
-  if bus.direction = READ then
-    assert !isundefined(response) & response = expected[bus.address]
-      "read did not return the last completed write";
-  else
-    expected[bus.address] := bus.data;
-  endif;
-end;
-
-procedure hclk_edge(start : boolean; direction : direction_t; address : address_t; data : value_t);
+procedure hclk_edge(take : boolean; direction : direction_t; address : address_t; data : value_t);
 var
-  flag : boolean;
-  acknowledged : boolean;
-  requesting : boolean;
+  core_reset : boolean;
+  settled : boolean;
+  waiting : boolean;
+  bus_done : boolean;
+  raise : boolean;
 begin
-  flag := core_reset_flag;
-  acknowledged := true;
-  requesting := false;
+  core_reset := !core_ready;
+  settled := settle_count = SETTLE_CYCLES;
+  waiting := slave = SLAVE_WAIT;
+  bus_done := waiting & (core_reset | (request & acknowledge_synced));
+  raise := (slave = SLAVE_START | waiting) & !request & (!acknowledge_synced | VARIANT = 2)
+           & !core_reset & settled;
 
-  -- acknowledge messages
-  if !flag then
-    acknowledged := ack_sync;
-    requesting := request;
-    if !acknowledged & ack_meta then
-      assert requesting "acknowledge rose with no request raised";
-    endif;
-    if acknowledged & !ack_meta then
-      assert !requesting "acknowledge fell while the request was high";
-    endif;
-  endif;
-
-  -- request and held registers
-  if flag then
-    request := false;
-  elsif requesting & acknowledged & (VARIANT != 4 | slave = SLAVE_REQUEST) then
-    request := false;
-  elsif !requesting & !acknowledged & hresetn & slave = SLAVE_DATA then
-    assert !open[next_id] "model limit: transfer id reused while in flight";
-    held := bus;
-    held.id := next_id;
-    bus.id := next_id;
-    request := true;
-    issued[next_id] := held;
-    open[next_id] := true;
-    done[next_id] := false;
-    aborted[next_id] := false;
-    next_id := (next_id + 1) % IDS;
-  endif;
-
-  -- bus transfer
   if hresetn then
-    if slave != SLAVE_IDLE & flag then
-      slave := SLAVE_IDLE;
-      undefine bus;
-    elsif slave = SLAVE_REQUEST & requesting & acknowledged then
-      check_response();
-      slave := SLAVE_IDLE;
-      undefine bus;
-    elsif slave = SLAVE_DATA & !requesting & !acknowledged then
-      slave := SLAVE_REQUEST;
-    elsif slave = SLAVE_IDLE & start then
-      slave := SLAVE_DATA;
-      bus.direction := direction;
-      bus.address := address;
-      if direction = WRITE then
-        bus.data := data;
-      endif;
+    -- acknowledge messages
+    if CHECK_MESSAGES & !acknowledge_synced & acknowledge_meta & settled then
+      assert request "acknowledge rose with no request raised";
     endif;
-  endif;
 
-  -- synchronizers
-  if isundefined(ack_meta) then
-    undefine ack_sync;
+    -- completion
+    if bus_done & !core_reset then
+      if CHECK_TAGS then
+        assert !isundefined(response_id) & response_id = bus.id & done[bus.id]
+          "transfer completed with the response of another transfer";
+      endif;
+      if bus.direction = READ & !before_reset[bus.id] then
+        assert !isundefined(response) & response = expected[bus.address]
+          "read did not return the last completed write";
+      endif;
+      apply(bus.id);
+    endif;
+    if bus_done & core_reset & request then
+      cut[bus.id] := true;
+    endif;
+
+    -- request and held registers
+    if raise then
+      assert !open[next_id] "model limit: transfer id reused while in flight";
+      bus.id := next_id;
+      held := bus;
+      held_loaded := true;
+      issued[next_id] := bus;
+      open[next_id] := true;
+      done[next_id] := false;
+      cut[next_id] := false;
+      applied[next_id] := false;
+      before_reset[next_id] := false;
+      next_id := (next_id + 1) % IDS;
+    endif;
+    request := ((request & VARIANT != 4) | raise) & !bus_done;
+
+    -- slave
+    switch slave
+    case SLAVE_READY:
+      if take then
+        slave := SLAVE_START;
+        bus.direction := direction;
+        bus.address := address;
+        if direction = WRITE then
+          bus.data := data;
+        endif;
+      endif;
+    case SLAVE_START:
+      slave := SLAVE_WAIT;
+    case SLAVE_WAIT:
+      if bus_done then
+        slave := core_reset ? SLAVE_ERROR : SLAVE_READY;
+        undefine bus;
+      endif;
+    case SLAVE_ERROR:
+      slave := SLAVE_READY;
+    endswitch;
+
+    if !settled then
+      settle_count := settle_count + 1;
+    endif;
+    core_ready := core_ready_synced;
+    acknowledge_synced := acknowledge_meta;
+    acknowledge_meta := acknowledge;
   else
-    ack_sync := ack_meta;
-  endif;
-  ack_meta := ack;
-  core_reset_flag := flag_meta;
-  flag_meta := !core_running;
-  if !rst_n & hclk_edges_in_reset < RESET_HCLK_EDGES then
-    hclk_edges_in_reset := hclk_edges_in_reset + 1;
+    hresetn_edges := 1;
   endif;
 
+  -- core reset flag synchronizer, cleared by rst_n
+  if rst_n then
+    core_ready_synced := core_ready_meta;
+    core_ready_meta := core_running;
+  elsif rst_n_hclk_edges < RESET_HCLK_EDGES then
+    rst_n_hclk_edges := rst_n_hclk_edges + 1;
+  endif;
+
+  if RATIO_BOUND then
+    clk_edges := 0;
+    hclk_edges := hclk_edges + 1;
+  endif;
   retire();
 end;
 
 procedure perform();
+var
+  id : id_t;
 begin
   assert !isundefined(copy.id) & open[copy.id]
-    "core half performed a transfer twice or after a core reset";
-  assert copy.direction = issued[copy.id].direction & copy.address = issued[copy.id].address
-    "core half performed a transfer at an address no master used";
+         & copy.direction = issued[copy.id].direction & copy.address = issued[copy.id].address
+         & (copy.direction = READ | copy.data = issued[copy.id].data)
+    "core half performed a transfer that no master issued, or one twice";
+  id := copy.id;
   if copy.direction = WRITE then
-    assert copy.data = issued[copy.id].data "core half wrote data no master wrote";
     storage[copy.address] := copy.data;
-    if aborted[copy.id] then
-      expected[copy.address] := copy.data;
+    if cut[id] then
+      apply(id);
     endif;
-  else
-    response := storage[copy.address];
   endif;
-  response_id := copy.id;
-  open[copy.id] := false;
-  done[copy.id] := true;
+  open[id] := false;
+  done[id] := true;
 end;
 
-procedure clk_edge(ready : boolean);
+procedure clk_edge();
 var
-  rise : boolean;
-  fall : boolean;
+  start : boolean;
+  response_valid : boolean;
 begin
-  if !core_running then
-    core_running := reset_meta;
+  if RATIO_BOUND then
+    clk_edges := clk_edges + 1;
+    hclk_edges := 0;
+  endif;
+  if !rst_n & rst_n_clk_edges < RESET_CLK_EDGES then
+    rst_n_clk_edges := rst_n_clk_edges + 1;
+  endif;
+
+  -- reset synchronizer, the rest of the half stays in reset for this edge
+  if !core_rst_n then
+    core_rst_n := reset_meta;
     reset_meta := rst_n;
+    held_loaded := false;
     return;
   endif;
 
-  assert !isundefined(request) "core half sampled a request that no reset has set";
-  rise := request_sync & !request_last;
-  fall := !request_sync & request_last;
-  switch core
-  case CORE_IDLE:
-    assert !fall "request fell while the core half was idle";
-    if rise then
-      assert !isundefined(held.id) "request rose with nothing new in the held registers";
-      copy := held;
-      undefine held;
-      core := CORE_COPIED;
-    endif;
-  case CORE_COPIED:
-    assert !rise & !fall "request changed before the acknowledge";
-    if ready then
-      perform();
-      undefine copy;
-      ack := true;
-      core := CORE_ACKED;
-    endif;
-  case CORE_ACKED:
-    assert !rise "request rose twice";
-    if fall then
-      ack := false;
-      undefine response;
-      undefine response_id;
-      core := CORE_IDLE;
-    endif;
-  endswitch;
+  start := request_synced & armed & !serving & !acknowledge;
+  response_valid := (request_valid & copy.address != KEPT_ADDRESS) | memory_stage = 2;
 
-  request_last := request_sync;
-  request_sync := request_meta;
+  -- request messages
+  if CHECK_MESSAGES & !request_meta & request_synced & !acknowledge then
+    if serving & !armed then
+      assert !isundefined(copy.id) & cut[copy.id] "request fell before the acknowledge";
+    else
+      assert !isundefined(held.id) & cut[held.id] "request fell before the acknowledge";
+    endif;
+  endif;
+
+  -- register block, with the memory answering two cycles after its access
+  if request_valid then
+    if copy.direction = READ then
+      read_data := storage[copy.address];
+    endif;
+    perform();
+  endif;
+  if memory_stage = 2 then
+    memory_stage := 0;
+  elsif memory_stage = 1 | (request_valid & copy.address = KEPT_ADDRESS) then
+    memory_stage := memory_stage + 1;
+  endif;
+
+  -- response and acknowledge
+  if serving & response_valid then
+    if copy.direction = READ then
+      response := read_data;
+    else
+      undefine response;
+    endif;
+    response_id := copy.id;
+    acknowledge := request_synced & !armed;
+  elsif !request_synced & VARIANT != 3 then
+    acknowledge := false;
+  endif;
+  if response_valid then
+    undefine copy;
+    undefine read_data;
+  endif;
+
+  -- copy of the held registers
+  if start & CHECK_MESSAGES then
+    assert !isundefined(held.id) & open[held.id]
+      "request rose with nothing new in the held registers";
+    assert !held_loaded "held registers changed within a clk period of their copy";
+  endif;
+  if start then
+    copy := held;
+    undefine held;
+  endif;
+
+  if !request_synced then
+    armed := true;
+  elsif start then
+    armed := false;
+  endif;
+  if start then
+    serving := true;
+  elsif response_valid then
+    serving := false;
+  endif;
+  request_valid := start;
+  request_synced := request_meta;
   request_meta := request;
+  core_running := true;
+  held_loaded := false;
   retire();
 end;
 
 startstate
 begin
-  -- power-up: both resets low and the unreset flops unknown
+  -- power-up: both resets low, the flops without reset unknown
   hresetn := false;
-  slave := SLAVE_IDLE;
+  hresetn_edges := 0;
+  slave := SLAVE_READY;
   undefine bus;
-  undefine request;
+  core_ready_meta := false;
+  core_ready_synced := false;
+  core_ready := false;
+  acknowledge_meta := false;
+  acknowledge_synced := false;
+  settle_count := 0;
+  request := false;
   undefine held;
-  undefine ack_meta;
-  undefine ack_sync;
-  flag_meta := true;
-  core_reset_flag := true;
 
   rst_n := false;
+  rst_n_clk_edges := 0;
+  rst_n_hclk_edges := 0;
   reset_meta := false;
+  core_rst_n := false;
   core_running := false;
   request_meta := false;
-  request_sync := false;
-  request_last := false;
-  core := CORE_IDLE;
+  request_synced := false;
+  armed := false;
+  serving := false;
+  acknowledge := false;
+  request_valid := false;
   undefine copy;
-  ack := false;
+  memory_stage := 0;
+  undefine read_data;
   undefine response;
   undefine response_id;
   for address : address_t do
@@ -258,20 +378,30 @@ begin
     expected[address] := 0;
   endfor;
 
+  clk_edges := CLK_EDGES_MIN;
+  hclk_edges := 0;
+
+  held_loaded := false;
   for id : id_t do
     undefine issued[id];
     open[id] := false;
     done[id] := false;
-    aborted[id] := false;
+    cut[id] := false;
+    applied[id] := false;
+    before_reset[id] := false;
   endfor;
   next_id := 0;
-  hclk_edges_in_reset := 0;
   resets_allowed := true;
 end;
 
 -- hclk edges
+function hclk_allowed() : boolean;
+begin
+  return !RATIO_BOUND | (clk_edges >= CLK_EDGES_MIN & hclk_edges < HCLK_EDGES_MAX);
+end;
+
 rule "hclk edge"
-  true
+  hclk_allowed()
 ==>
 begin
   hclk_edge(false, READ, 0, 0);
@@ -279,7 +409,7 @@ end;
 
 ruleset address : address_t do
   rule "hclk edge, master starts a read"
-    hresetn & slave = SLAVE_IDLE
+    hclk_allowed() & hresetn & slave = SLAVE_READY
   ==>
   begin
     hclk_edge(true, READ, address, 0);
@@ -287,7 +417,7 @@ ruleset address : address_t do
 
   ruleset data : value_t do
     rule "hclk edge, master starts a write"
-      hresetn & slave = SLAVE_IDLE & data != 0
+      hclk_allowed() & hresetn & slave = SLAVE_READY & data != 0
     ==>
     begin
       hclk_edge(true, WRITE, address, data);
@@ -295,46 +425,46 @@ ruleset address : address_t do
   endruleset;
 endruleset;
 
--- clk edges
-ruleset ready : boolean do
-  rule "clk edge"
-    true
-  ==>
-  begin
-    clk_edge(ready);
-  end;
-endruleset;
+rule "clk edge"
+  !RATIO_BOUND | clk_edges < CLK_EDGES_MAX
+==>
+begin
+  clk_edge();
+end;
 
 -- resets
 rule "hresetn asserted"
   hresetn & resets_allowed
 ==>
 begin
-  hresetn := false;
-  if slave = SLAVE_REQUEST then
-    aborted[bus.id] := true;
-    if done[bus.id] & bus.direction = WRITE then
-      expected[bus.address] := bus.data;
+  if request then
+    cut[bus.id] := true;
+    if done[bus.id] then
+      apply(bus.id);
     endif;
   endif;
-  slave := SLAVE_IDLE;
+  hresetn := false;
+  hresetn_edges := 0;
+  slave := SLAVE_READY;
   undefine bus;
-  if VARIANT = 1 then
-    request := false;
-    ack_meta := false;
-    ack_sync := false;
-  endif;
-  if VARIANT = 2 & !isundefined(held.id) then
+  core_ready := false;
+  acknowledge_meta := false;
+  acknowledge_synced := false;
+  settle_count := 0;
+  request := false;
+  if VARIANT = 1 & !isundefined(held.id) then
     held.address := 0;
   endif;
   retire();
 end;
 
+-- hresetn rises just after an hclk edge, as AMBA requires
 rule "hresetn released"
-  !hresetn
+  !hresetn & hresetn_edges = 1
 ==>
 begin
   hresetn := true;
+  hresetn_edges := 0;
 end;
 
 -- storage at KEPT_ADDRESS stands for memory, which keeps its contents through a core reset
@@ -342,43 +472,49 @@ rule "rst_n asserted"
   rst_n & resets_allowed
 ==>
 begin
-  rst_n := false;
-  reset_meta := false;
-  core_running := false;
-  request_meta := false;
-  request_sync := false;
-  request_last := false;
-  core := CORE_IDLE;
-  undefine copy;
-  ack := false;
-  undefine response;
-  undefine response_id;
+  -- a write performed before the reset stands, whatever the slave answers,
+  -- and a read performed before it may still complete with its old data
+  for id : id_t do
+    if done[id] then
+      apply(id);
+      before_reset[id] := true;
+    endif;
+    open[id] := false;
+  endfor;
   for address : address_t do
     if address != KEPT_ADDRESS then
       storage[address] := 0;
       expected[address] := 0;
     endif;
   endfor;
-  flag_meta := true;
-  core_reset_flag := true;
 
-  -- a write that reached memory stands, although the slave now answers it with ERROR
-  for id : id_t do
-    if done[id] & issued[id].direction = WRITE & issued[id].address = KEPT_ADDRESS then
-      expected[KEPT_ADDRESS] := issued[id].data;
-    endif;
-    open[id] := false;
-    done[id] := false;
-  endfor;
-  hclk_edges_in_reset := 0;
+  rst_n := false;
+  rst_n_clk_edges := 0;
+  rst_n_hclk_edges := 0;
+  reset_meta := false;
+  core_rst_n := false;
+  core_running := false;
+  request_meta := false;
+  request_synced := false;
+  armed := false;
+  serving := false;
+  acknowledge := false;
+  request_valid := false;
+  undefine copy;
+  memory_stage := 0;
+  undefine read_data;
+  core_ready_meta := false;
+  core_ready_synced := false;
   retire();
 end;
 
 rule "rst_n released"
-  !rst_n & (hclk_edges_in_reset = RESET_HCLK_EDGES | VARIANT = 3)
+  !rst_n & rst_n_clk_edges = RESET_CLK_EDGES & rst_n_hclk_edges = RESET_HCLK_EDGES
 ==>
 begin
   rst_n := true;
+  rst_n_clk_edges := 0;
+  rst_n_hclk_edges := 0;
 end;
 
 -- no more resets from here, so that the liveness check cannot lean on them
@@ -390,16 +526,22 @@ begin
 end;
 
 liveness "every transfer finishes once resets stop"
-  !resets_allowed & hresetn & rst_n & core_running & !core_reset_flag
-  & slave = SLAVE_IDLE & !request & !ack_sync & core = CORE_IDLE;
+  !resets_allowed & hresetn & rst_n & core_rst_n & core_ready & slave = SLAVE_READY
+  & !request & !acknowledge_synced & armed & !serving & !acknowledge;
 
 -- cases that must be reachable
 cover "read returns a written value"
-  slave = SLAVE_REQUEST & request & ack_sync & bus.direction = READ
+  slave = SLAVE_WAIT & request & acknowledge_synced & core_ready & bus.direction = READ
   & !isundefined(response) & response != 0;
-cover "a transfer waits for a request left over from a bus reset"
-  hresetn & slave = SLAVE_DATA & request;
-cover "a write cut by a bus reset is performed afterwards"
-  core = CORE_COPIED & !isundefined(copy.id) & aborted[copy.id];
+cover "a request cut by a bus reset is performed"
+  serving & !isundefined(copy.id) & cut[copy.id];
+cover "a request cut by a bus reset falls before its response"
+  serving & armed & !isundefined(copy.id) & cut[copy.id];
+cover "a request cut by a bus reset is acknowledged"
+  acknowledge & !isundefined(response_id) & cut[response_id];
+cover "a transfer after a bus reset waits for an old acknowledge"
+  hresetn & settle_count = SETTLE_CYCLES & slave = SLAVE_WAIT & !request & acknowledge_synced;
 cover "a waiting transfer meets the core reset flag"
-  hresetn & slave != SLAVE_IDLE & core_reset_flag & core_running;
+  hresetn & slave = SLAVE_WAIT & !core_ready & core_running;
+cover "a transfer completes after rst_n has fallen"
+  !rst_n & slave = SLAVE_WAIT & request & acknowledge_synced & core_ready;

@@ -7,6 +7,10 @@ SYNTH := gatesyn
 PNR := laypnr -threads $(PNR_THREADS) -no_splash
 SIM := poppy
 SIM_FLAGS := --threads $(SIM_THREADS)
+# $(call SIM_RUN,LIST,TOP) compiles and runs a file list. SIM_GATE_FLAGS runs the kit's
+# cell models of a netlist without their timing.
+SIM_RUN = $(SIM) sim $(SIM_FLAGS) -f $(1) --top $(2)
+SIM_GATE_FLAGS := -nospecify
 EQUIV := eqcheck
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref

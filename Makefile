@@ -8,6 +8,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/gate/gate.mk
 
 model:
 	$(MAKE) -C model/murphi all

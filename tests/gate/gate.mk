@@ -1,0 +1,59 @@
+GATE_NETLIST ?= $(BUILD)/place/rce.v
+GATE_DIR ?= $(BUILD)/gate
+
+CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach sram,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/verilog/$(sram).v)
+
+# the SRAM models hold their behaviour under FUNCTIONAL
+GATE_DEFINES := +define+FUNCTIONAL $(if $(LANES),+define+RCE_LANES=$(LANES))
+GATE_PLUSARGS := $(if $(LANES),+lanes=$(LANES))
+
+.PHONY: scan-sim xprop-sim
+
+# file list: defines, models, design, testbench
+define gate_list
+	@mkdir -p $(dir $(1))
+	@for file in $(CELL_MODELS) $(SRAM_MODELS) $(2); do \
+	  test -f $$file || { echo "$@: no $$file"; exit 1; }; done
+	@printf '%s\n' $(GATE_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(2) $(3) > $(1)
+endef
+
+# name, top, file list, arguments. The verdict is the last PASS or FAIL line of the log, and a
+# run that ends without one fails.
+define gate_run
+	@start=$$(date +%s%N); \
+	$(call SIM_RUN,$(3),$(2)) $(4) > $(GATE_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	echo "$$(( ($$(date +%s%N) - start) / 1000000 ))" | awk '{printf "%.1f\n", $$1 / 1000}' > $(GATE_DIR)/$(1).seconds; \
+	verdict=$$(grep -h -E '^[A-Z]+ (PASS|FAIL)' $(GATE_DIR)/$(1).log | tail -n 1); \
+	echo "$$verdict" > $(GATE_DIR)/$(1).verdict; \
+	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q ' PASS'; then \
+	  grep -h -i -E 'error|fatal' $(GATE_DIR)/$(1).log | head -n 12; \
+	  echo "$(1): FAIL (exit $$status, $${verdict:-no verdict}), see $(GATE_DIR)/$(1).log"; \
+	  exit 1; \
+	fi
+endef
+
+# scan shift through every chain of the stitched netlist
+$(GATE_DIR)/chains.txt: $(GATE_NETLIST) tests/gate/chains.py
+	@mkdir -p $(@D)
+	python3 tests/gate/chains.py $(GATE_NETLIST) --table $@ --order $(GATE_DIR)/chain_order.txt \
+	  > $(GATE_DIR)/chains.log 2>&1 || { cat $(GATE_DIR)/chains.log; rm -f $@; exit 1; }
+
+scan-sim: $(GATE_DIR)/chains.txt $(GATE_NETLIST)
+	$(call gate_list,$(GATE_DIR)/scan.f,$(GATE_NETLIST),tests/gate/scan_shift_tb.sv)
+	$(call gate_run,scan,scan_shift_tb,$(GATE_DIR)/scan.f,$(SIM_GATE_FLAGS) +chains=$(GATE_DIR)/chains.txt)
+	@echo "scan-sim: PASS, chain lengths $$(awk '$$1 == "chain" {printf "%s%s", separator, $$4; separator = " "}' $(GATE_DIR)/chains.txt)" \
+	  "in $$(cat $(GATE_DIR)/scan.seconds) s ($(GATE_NETLIST))"
+
+# four-state reset of the netlist and of the RTL
+xprop-sim: $(GATE_NETLIST) $(RTL_FILES)
+	$(call gate_list,$(GATE_DIR)/xprop_netlist.f,$(GATE_NETLIST),tests/gate/reset_xprop_tb.sv)
+	$(call gate_list,$(GATE_DIR)/xprop_rtl.f,$(RTL_FILES),tests/gate/reset_xprop_tb.sv)
+	$(call gate_run,xprop_netlist,reset_xprop_tb,$(GATE_DIR)/xprop_netlist.f,$(SIM_GATE_FLAGS) $(GATE_PLUSARGS))
+	$(call gate_run,xprop_rtl,reset_xprop_tb,$(GATE_DIR)/xprop_rtl.f,$(GATE_PLUSARGS))
+	@echo "xprop-sim: PASS, netlist and RTL with no unknown control output after reset," \
+	  "$$(cat $(GATE_DIR)/xprop_netlist.seconds) and $$(cat $(GATE_DIR)/xprop_rtl.seconds) s ($(GATE_NETLIST))"

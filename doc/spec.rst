@@ -369,7 +369,9 @@ jitter and drift included, so that every ``hclk`` period holds at least one
 released through a two-flop reset synchronizer. It must stay low for at least
 50 ns. ``hresetn`` resets the ``hclk`` domain, asserted asynchronously and
 released synchronously to ``hclk`` as AMBA defines it. In scan mode every reset
-synchronizer is bypassed. The interface document gives what each reset alone
+synchronizer is bypassed, so ``rst_n`` reaches every ``clk`` flip-flop
+directly. Both resets must then stay high while the chains shift, and the test
+program asserts and releases ``rst_n`` with both clocks stopped. The interface document gives what each reset alone
 does at the ports.
 
 Revisions

@@ -147,11 +147,20 @@ module rce_issue
 
   // one lane takes the lane 1 address in the second slot
   if (LANES == 2) begin : g_two_lanes
+    assign slot = 1'b0;
     assign agu_step = issue;
     assign final_slot = 1'b1;
     assign issued_address[0] = address0;
     assign issued_address[1] = address1;
   end else begin : g_one_lane
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot <= 1'b0;
+      end else if (issue) begin
+        slot <= ~slot;
+      end
+    end
+
     assign agu_step = issue & slot;
     assign final_slot = slot;
     assign issued_address[0] = slot ? address1 : address0;
@@ -178,7 +187,6 @@ module rce_issue
       span_mask <= '0;
       window_base <= '0;
       keep_mask <= '0;
-      slot <= 1'b0;
     end else begin
       pass_active <= set_load | (pass_active & ~last_issue);
       if (set_load) begin
@@ -189,9 +197,6 @@ module rce_issue
         span_mask <= 4'((8'd1 << set_span_log2) - 8'd1);
         window_base <= set_window_base;
         keep_mask <= ~leg_mask;
-      end
-      if (LANES == 1 && issue) begin
-        slot <= ~slot;
       end
     end
   end

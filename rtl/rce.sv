@@ -498,7 +498,6 @@ module rce
   logic [3:0]  bus_events;
 
   rce_bridge u_bridge (
-    .scan_mode          (scan_mode),
     .hclk               (hclk),
     .hresetn            (hresetn),
     .bus_start          (bus_start),

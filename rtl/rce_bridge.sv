@@ -1,6 +1,4 @@
 module rce_bridge (
-  input  logic        scan_mode,
-
   // hclk half
   input  logic        hclk,
   input  logic        hresetn,
@@ -57,8 +55,8 @@ module rce_bridge (
   // core reset flag
   // The flag is kept as its complement (core_ready), so that every flop here
   // has a plain reset. The synchronizer clears at once with rst_n and sets two
-  // hclk edges after core_running. Scan mode removes its asynchronous reset,
-  // as it does for every reset synchronizer.
+  // hclk edges after core_running. Its output is data, never a reset, so the
+  // raw rst_n port resets it in scan mode too and no gate sits on that reset.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_running <= 1'b0;
@@ -69,7 +67,7 @@ module rce_bridge (
 
   rce_sync u_core_ready_sync (
     .clk   (hclk),
-    .rst_n (rst_n | scan_mode),
+    .rst_n (rst_n),
     .d     (core_running),
     .q     (core_ready_synced)
   );

@@ -1,10 +1,10 @@
 package rce_pkg;
 
-  // sizing; a define sets the other lane count for its own bench build
+  // one lane came nearest 30,000 cells at the first synthesis; a define builds two for their bench
 `ifdef RCE_LANES
   parameter int LANES = `RCE_LANES;
 `else
-  parameter int LANES = 2;
+  parameter int LANES = 1;
 `endif
 
   // cube and banks

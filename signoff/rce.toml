@@ -27,6 +27,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the same bench on the two-lane build, whose map stream must equal the one-lane stream
+[[extra_bench]]
+top = "rce_tb"
+files = ["tb/rce_tb.sv"]
+defines = ["RCE_LANES=2"]
+plusargs = ["+test=workload", "+test=hazard", "+test=backpressure", "+test=back_to_back"]
+
 # clock-domain crossings and the asynchronous core reset
 
 # test mode first: scan_mode bypasses the reset synchronizers
@@ -34,7 +41,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses u_reset_sync and the reset of the core-reset flag, so rst_n clears the clk registers directly; the test program releases it with both clocks stopped"
+reason = "scan_mode bypasses u_reset_sync, so rst_n clears the clk registers directly; the test program holds it high while the chains shift and releases it with both clocks stopped"
 
 [[crossing]]
 scheme = "reset"

@@ -9,6 +9,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tests/gate/gate.mk
+include tb/bench.mk
 
 model:
 	$(MAKE) -C model/murphi all

@@ -27,12 +27,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# the same bench on the two-lane build, whose map stream must equal the one-lane stream
-[[extra_bench]]
-top = "rce_tb"
-files = ["tb/rce_tb.sv"]
-defines = ["RCE_LANES=2"]
-plusargs = ["+test=workload", "+test=hazard", "+test=backpressure", "+test=back_to_back"]
 
 # clock-domain crossings and the asynchronous core reset
 

@@ -119,7 +119,10 @@ ADC stream
 A sample is taken on every rising ``clk`` edge with ``adc_valid`` high. There
 is no ready, so a sample the engine cannot take is dropped, and the
 specification's ingest table says which event, if any, is raised. While the
-``clk`` domain is in reset no sample is taken.
+``clk`` domain is in reset no sample is taken. It leaves reset through the
+two-flop synchronizer, so samples at the first and second rising ``clk`` edges
+after ``rst_n`` rises are dropped, and the sample at the third edge is the
+first that can be taken.
 
 Map stream
 ----------

@@ -273,6 +273,9 @@ starts its chirp 0, whatever ``adc_chirp_start`` says on that sample.
      - a new frame starts with this sample
    * - frame start, engine busy (a frame stored or in processing)
      - overrun event; this frame is dropped up to the next frame start
+   * - frame start after the 8,192nd sample, before processing of that
+       frame has ended
+     - overrun event, as above, also while the last write is still under way
    * - frame start before the 8,192nd sample of the current frame
      - format error (short frame); the partial frame is discarded and a new
        frame starts with this sample

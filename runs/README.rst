@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup at the slow corner
+(1.08 V, 125 C) with 5% derate and the locked uncertainty, from the stage's own
+timing report (placement estimates, or global-route parasitics where marked).
+Hold is not judged before the clock tree. Area is the standard-cell area,
+including scan, buffers and tie cells, and utilization is that area over the
+core less the macro footprints. Records of the runs are in the files named in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells, area (um2)
+     - record
+   * - synthesis, two lanes
+     - ``6959fec`` + tree
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,799 cells
+     - trial-synthesis.rst
+   * - synthesis, one lane
+     - ``6959fec`` + tree
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 27,172 cells
+     - trial-synthesis.rst
+   * - placement, two lanes, no blockage
+     - tree after ``0e95fd9``
+     - global route
+     - +0.86
+     -
+     -
+     - 927
+     -
+     - 38,643 cells
+     - first-placement.rst
+   * - placement, two lanes, 30% cap on the pocket
+     - tree after ``0e95fd9``
+     - global route
+     - -3.19
+     -
+     -
+     - 6,461
+     -
+     - 38,643 cells
+     - first-placement.rst
+   * - placement, two lanes, soft blockage
+     - tree after ``c179718``
+     - global route
+     - +0.36
+     -
+     -
+     - 0
+     -
+     - 38,889 cells, 682,831
+     - first-placement.rst
+   * - ``rec``: placement, one lane
+     - ``cb39c65``
+     - detailed placement, global route
+     - +0.65 (+0.95 GR)
+     - 0
+     -
+     - 0
+     -
+     - 27,188 cells, 528,816 (41.2%)
+     - first-placement.rst

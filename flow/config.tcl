@@ -172,3 +172,32 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_row_band 60.0
 set sync_first_stage {\.stage1([^0-9A-Za-z_]|$)}
+
+# timing corners: name, corner of the cell views, corner of the macro views
+set timing_corners {
+  slow slow_1p08V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+  typ typ_1p20V_25C typ_1p20V_25C
+}
+# Clock-pin slew is judged at the typical corner only, so shift mode leaves it out.
+set mode_corners {func {slow fast typ} shift {slow fast}}
+
+# port buffers and clock tree
+set port_buffer_cell sg13g2_buf_4
+set core_clock_port clk
+set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell sg13g2_buf_16
+set clock_cluster_size 8
+set clock_trunk_layers Metal4-Metal5
+set memory_clock_cell sg13g2_buf_16
+set memory_leaf_cell sg13g2_buf_4
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+set route_setup_limit -0.5
+
+# routing after the clock tree
+set antenna_diode_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -23,11 +23,11 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# stage name, input database or netlist, outputs
+# stage name, input database or netlist, outputs, further settings
 define flow_stage
 	rm -f $(3)
 	@start=$$(date +%s); \
-	$(FLOW_ENV) THREADS=$(THREADS) STAGE=$(1) RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(2) NETLIST=$(2) \
+	$(FLOW_ENV) $(4) THREADS=$(THREADS) STAGE=$(1) RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(2) NETLIST=$(2) \
 	  $(PNR) flow/run.tcl < /dev/null > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/$(1).log; exit 1; }; \
 	echo "$(1): $$(($$(date +%s) - start)) s" | tee $(BUILD)/$(1)/runtime.txt
@@ -66,3 +66,87 @@ check-floorplan: $(BUILD)/place/rce.def
 
 early: $(BUILD)/place/rce.def
 	signoff run signoff/rce.toml -D variant=$(VARIANT) -j $(THREADS) --early $< --out $(BUILD)/early
+
+# clock tree, routing, ECO and the final layout, timed in both modes
+FLOW_SHIFT_SDC := constraints/rce_shift.sdc
+LAYOUT_ENV := SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC)
+LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/scenes.tcl flow/report.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+CTS_INPUTS := $(BUILD)/place/rce.odb $(LAYOUT_COMMON) flow/cts.tcl
+
+.PHONY: cts route eco final views
+
+cts: $(BUILD)/cts/rce.odb
+
+$(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call flow_stamp,$(CTS_INPUTS))
+
+$(BUILD)/cts/rce.odb: $(BUILD)/cts/inputs.sha256
+	$(call flow_stage,cts,$(BUILD)/place/rce.odb,$@,$(LAYOUT_ENV))
+
+ROUTE_INPUTS := $(BUILD)/cts/rce.odb $(LAYOUT_COMMON) flow/route.tcl flow/violations.tcl flow/route_report.tcl
+
+route: $(BUILD)/route/rce.odb
+
+$(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call flow_stamp,$(ROUTE_INPUTS))
+
+$(BUILD)/route/rce.odb $(BUILD)/route/rce.def &: $(BUILD)/route/inputs.sha256
+	$(call flow_stage,route,$(BUILD)/cts/rce.odb,$(BUILD)/route/rce.odb $(BUILD)/route/rce.def,$(LAYOUT_ENV))
+
+ECO_INPUTS := $(BUILD)/route/rce.odb $(LAYOUT_COMMON) flow/eco.tcl flow/violations.tcl flow/route_report.tcl
+
+eco: $(BUILD)/eco/rce.odb
+
+$(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call flow_stamp,$(ECO_INPUTS))
+
+$(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def &: $(BUILD)/eco/inputs.sha256
+	$(call flow_stage,eco,$(BUILD)/route/rce.odb,$(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def,$(LAYOUT_ENV))
+
+# final layout: database, DEF, routed netlist and the GDS with the kit's layouts
+FINAL_INPUTS := $(BUILD)/eco/rce.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(firstword $(wildcard $(FLOW_PLATFORM)/lef/$(sram).lef $(FLOW_SRAMS)/lef/$(sram).lef)))
+MERGE_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+MERGE_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(FLOW_SRAMS)/gds/$(sram).gds)
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+final: $(BUILD)/final/rce.gds $(BUILD)/final/layout.png
+
+$(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call flow_stamp,$(FINAL_INPUTS) $(MERGE_LEFS) $(MERGE_GDS) $(LAYER_MAP))
+
+$(BUILD)/final/rce.gds $(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/final/rce.v &: $(BUILD)/final/inputs.sha256
+	rm -f $(BUILD)/final/rce.gds
+	$(call flow_stage,final,$(BUILD)/eco/rce.odb,$(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/final/rce.v)
+	python3 flow/merge_gds.py --def $(BUILD)/final/rce.def $(addprefix --lef ,$(MERGE_LEFS)) \
+	  $(addprefix --gds ,$(MERGE_GDS)) --map $(LAYER_MAP) --top rce -o $(BUILD)/final/rce.gds \
+	  > $(BUILD)/final/merge.log 2>&1 || { rm -f $(BUILD)/final/rce.gds; tail -n 20 $(BUILD)/final/merge.log; exit 1; }
+	@grep '^merge:' $(BUILD)/final/merge.log
+
+$(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
+
+# hand-off views: netlist, LEF abstract, SPEF, SDC of each mode and a Liberty model at each corner
+VIEW_CORNERS := slow typ fast
+VIEWS_INPUTS := $(BUILD)/final/rce.odb $(FLOW_COMMON) flow/corners.tcl flow/abstract.tcl flow/timing_model.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+VIEWS := $(addprefix $(BUILD)/views/rce,.v .lef .spef _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+views: $(VIEWS)
+
+$(BUILD)/views/inputs.sha256: $(VIEWS_INPUTS) FORCE
+	$(call flow_stamp,$(VIEWS_INPUTS))
+
+# one session for the abstract, the netlist, the SPEF and the SDC, then one for each corner's model
+VIEWS_RUN = $(FLOW_ENV) $(LAYOUT_ENV) THREADS=$(THREADS) RESULTS_DIR=$(BUILD)/views INPUT_DB=$(BUILD)/final/rce.odb
+
+$(VIEWS) &: $(BUILD)/views/inputs.sha256
+	rm -f $(VIEWS)
+	$(VIEWS_RUN) STAGE=abstract $(PNR) flow/run.tcl < /dev/null > $(BUILD)/views/abstract.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/views/abstract.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_RUN) STAGE=timing_model VIEW_CORNER=$$corner $(PNR) flow/run.tcl < /dev/null \
+	    > $(BUILD)/views/timing_model_$$corner.log 2>&1 || { tail -n 40 $(BUILD)/views/timing_model_$$corner.log; exit 1; }; \
+	done
+	@for view in $(VIEWS); do test -s $$view || { echo "views wrote no $$view"; exit 1; }; done

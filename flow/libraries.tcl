@@ -16,6 +16,8 @@ foreach master [list $bank_master $param_master $window_master] {
 }
 
 read_liberty $platform_dir/lib/sg13g2_stdcell_$corner_name.lib
+# the kit's memory Liberty, because the platform's copy of the parameter memory
+# gives its load limit in the wrong unit, which leaves its outputs unrepaired
 foreach master [list $bank_master $param_master $window_master] {
-  read_liberty [macro_view $master lib _$macro_corner_name.lib]
+  read_liberty $sram_dir/lib/${master}_$macro_corner_name.lib
 }

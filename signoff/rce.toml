@@ -7,7 +7,7 @@ variant = "base"
 
 [files]
 synth = "build/rce-$variant/synth/rce.v"
-def = "build/rce-$variant/place/rce.def"
+def = "build/rce-$variant/final/rce.def"
 gds = "build/rce-$variant/final/rce.gds"
 
 [[mode]]
@@ -79,3 +79,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# coverage
+[[coverage.exclude]]
+module = "rce_twiddle"
+text = ["6'd17:", "6'd19:", "6'd23:", "6'd25:", "6'd29:", "6'd31:", "6'd34:", "6'd35:", "6'd37:", "6'd38:", "6'd41:", "6'd43:", "6'd46:", "6'd47:", "6'd49:", "6'd50:", "6'd51:", "6'd53:", "6'd55:", "6'd57:", "6'd58:", "6'd59:", "6'd61:", "6'd62:", "6'd63:"]
+reason = "no parameter set reaches these exponents, because e = ((k * t) << TWIDDLE_SHIFT) mod 64 with leg k at most 3 and span index t at most 15, and test_unreachable_twiddle_exponents in tests/test_model.py enumerates every field value and checks that this list is exactly the complement of the reachable set"
+
+[[coverage.exclude]]
+module = "rce_reset_sync"
+text = ["scan_mode ? rst_n : stage2"]
+reason = "scan_mode is a static test input, held low in the mission mode and in every bench run, so the arm is taken only in scan, which the scan shift simulation under tests/gate (make scan-sim) runs on the netlist with scan_mode high, while the reset simulation there holds it low"

@@ -1,0 +1,431 @@
+Clock tree, routing and hand-off
+================================
+
+The layout flow continues from the placed database with four stages of its
+own, each a script under ``flow/`` with its database in the build folder:
+``cts``, ``route``, ``eco`` and ``final``. A fifth target, ``views``, writes
+the hand-off views from the final database. Every stage after placement times
+the design in both modes at several corners, and every setting named below
+stands in ``flow/config.tcl`` under the stage that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - writes (under ``build/rce-$(VARIANT)``)
+   * - ``make cts``
+     - ``place/rce.odb``
+     - ``cts/rce.odb``, ``figures.txt``, path reports
+   * - ``make route``
+     - ``cts/rce.odb``
+     - ``route/rce.odb``, ``rce.def``, ``rce.spef``, ``route_drc.rpt``,
+       ``antenna.rpt``, ``congestion.rpt``, ``figures.txt``
+   * - ``make eco``
+     - ``route/rce.odb`` and its SPEF
+     - ``eco/rce.odb``, ``rce.def``, ``rce.spef``, ``figures.txt``
+   * - ``make final``
+     - ``eco/rce.odb``
+     - ``final/rce.odb``, ``rce.def``, ``rce.v``, ``rce.gds``,
+       ``layout.png``
+   * - ``make views``
+     - ``final/rce.odb``
+     - ``views/rce.v``, ``rce.lef``, ``rce.spef``, ``rce_func.sdc``,
+       ``rce_shift.sdc``, ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
+
+A stage reruns only when the sum of its inputs changes, as the placement
+stages do.
+
+Timing scenes
+-------------
+
+The stages after placement read both mode constraints and define one scene
+for each mode and corner. Repairs work on all scenes at once. The typical
+corner is read in the mission mode only, because clock-pin slew is judged
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell views
+     - SRAM views
+     - modes
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - ``func``, ``shift``
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - ``func``, ``shift``
+   * - typ
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - ``func``
+
+The SRAM views of these scenes are the kit's own. The platform's copy of the
+parameter memory's Liberty gives its output ``max_capacitance`` as
+``"6.4e-14"`` in picofarads, which no net can meet, so repairs gave up on
+those nets. The kit's view gives 0.064 pF, which is also the limit that
+sign-off applies.
+
+The port budgets count from the mean clock arrival at the registers, which is
+only timed once the scenes exist. The constraints are therefore read a second
+time after the scenes are defined, and again after the tree is built.
+
+The nets behind ``scan_mode``, ``scan_en`` and ``scan_in`` are constant in
+both modes, so the timer gives them no wires and repairs pass them over.
+Their case analysis is lifted while load and slew limits are repaired and
+counted, and the constraints are read again afterwards. Without this, the
+net from ``scan_mode`` to the test enables of the bank output clock gates
+reached a slew of 3.26 ns at the slow corner against the kit's 2.51 ns.
+
+Port buffers
+------------
+
+Every signal port but the two clock inputs gets an ``sg13g2_buf_4`` next to
+its pin at the start of the ``cts`` stage (183 ports). The buffers are kept
+from later repairs, because sign-off requires a buffer at each port that
+switches.
+
+Clock trees
+-----------
+
+``clk`` is rooted at the die centre. The tree builder adds its own buffer at
+the ``clk`` pin on the south edge, between banks 5 and 6, which drives the
+trunk up to a root buffer (``sg13g2_buf_16``) placed at the die centre by the
+script. Clock nets that reach no register or macro pin are given Metal4 and
+Metal5 as their layers (``clock_trunk_layers``). How much of them the router
+put there was not measured. Below the root the builder builds the register
+tree, with clock gates balanced against ungated branches. Leaf clusters hold at most 8 sinks, because the
+kit's Liberty limits every net to a fanout of 8, clock nets included.
+
+The memory clock pins (both ports of the eight banks, and the window and
+parameter memories, 18 pins) are taken off the clock net before the builder
+runs and are hung from the root afterwards on a tree of their own. This tree
+is shallower than the register tree, so the memories are clocked early and
+their read data gain the difference. The write side pays for it and has
+several nanoseconds to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - place
+     - fanout
+   * - tap
+     - ``sg13g2_buf_16``
+     - beside the root
+     - 3 (two channel buffers and the window memory's leaf)
+   * - channel N
+     - ``sg13g2_buf_16``
+     - die centre line, middle of channel N
+     - 5 (banks 0 to 3 and the parameter memory)
+   * - channel S
+     - ``sg13g2_buf_16``
+     - die centre line, middle of channel S
+     - 4 (banks 4 to 7)
+   * - leaf
+     - ``sg13g2_buf_4``
+     - at the macro's clock pins, one halo and one row out
+     - 2 for a bank, 1 otherwise
+
+A macro joins the channel that its clock pins face, found from the pin
+positions. The window memory's pins face neither, so its leaf hangs from the
+tap.
+
+``hclk`` has 122 sinks, all in the AHB slave and the bus half of the bridge
+near the south pins. The builder roots it at the ``hclk`` pin and builds it in
+three levels, with 16 leaf buffers. Every ``hclk`` register lies on a port
+path, so the tree is balanced against the port registers by construction.
+
+After the tree, ``::clock_tree_built`` is set, the constraints are read again
+and timing is repaired in all scenes with a setup margin of 0.05 ns and a hold
+margin of 0.1 ns. The hold margin covers hold into the SRAM inputs at the fast
+corner.
+
+The table gives the trees of the run below. The first two rows come from the
+tree builder on placement estimates, the rest from the sign-off run on
+extracted parasitics. Memory latencies are without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - ``clk`` register latency, builder estimate
+     - 1.355 to 1.437 ns, skew 82 ps, 7 levels
+     -
+     -
+   * - ``hclk`` register latency, builder estimate
+     - 0.433 to 0.436 ns, skew 3 ps, 3 levels
+     -
+     -
+   * - ``clk`` mean arrival at the port registers
+     - 1.460 ns
+     - 0.946 ns
+     - 0.648 ns
+   * - ``clk`` port-register skew (limit 0.5 ns)
+     - 70 ps
+     - 55 ps
+     - 42 ps
+   * - ``hclk`` mean arrival and port-register skew
+     - 0.438 ns, 3 ps
+     - 0.276 ns, 3 ps
+     - 0.188 ns, 3 ps
+   * - register clock skew (sign-off figure)
+     - 146 ps
+     -
+     -
+   * - clock-pin slew (limit 150 ps)
+     -
+     - 54.8 ps
+     -
+   * - bank clock pins, mean register arrival
+     - 0.97 to 0.99 ns, 1.35 ns
+     - 0.63 to 0.64 ns, 0.88 ns
+     - 0.43 to 0.44 ns, 0.60 ns
+
+The tree has 715 buffers from the builder and 13 in the memory tree. An
+earlier run with a buffer distance of 160 um set on the builder gave 31
+levels and 3.9 ns of latency, so no distance is set.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. TopMetal1 carries the power grid and
+TopMetal2 stays empty. Global routing uses the layer adjustments of the
+placement stage (0.3 on Metal2 and Metal3, 0.2 on Metal4 and Metal5) and
+stops the stage on any overflow. Timing is repaired once more on global-route
+parasitics, inside an incremental global route.
+
+Detailed routing is not started when the worst setup slack over all scenes is
+below -0.5 ns after that repair. The check was seen to stop the stage on the
+mission-mode constraints with the clock period changed to 7.5 ns in a scratch
+copy (setup -0.850 ns).
+
+Antenna diodes (``sg13g2_antennanp``) are placed on the global routes with a
+ratio margin of 10%. The router cures the rest with jumpers. Filler cells
+follow detailed routing, with ``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1``
+only, since the kit's decap cells break rule M1.b. ``global_connect`` runs
+after every insertion.
+
+The database and the DEF are written before extraction, which drops the
+router's patches. The router's violations are counted from the report of its
+own check (``drt::check_drc``). On a copy of an earlier routed database the
+count rose from 0 to 4 (three minimum-area markers and a short on Metal1) when
+one routed cell was moved by two sites.
+
+ECO
+---
+
+The ``eco`` stage reads the routed database with the SPEF that the routing
+stage extracted from it, and looks for what is left: negative setup or hold
+slack in any scene, load, slew or fanout violations on any net, and router
+markers. When nothing is left it writes the database unchanged. Otherwise it
+removes the fillers, opens an incremental global route, repairs limits and
+timing, and legalizes. The wires of every net whose pins changed, or whose
+cells were moved or resized, are destroyed. The stage then closes the
+incremental route, routes in detail, fills again and reconnects the supplies.
+
+In the run below the routing stage left one load violation (a repair buffer
+at 0.31 pF against 0.30 pF). The ECO inserted one buffer, resized three cells
+and added 157 hold buffers towards the 0.1 ns margin, rerouted 373 nets and
+ended with nothing left. A scratch run on an earlier routed database with the
+clock period set to 8 ns took the ECO path as well. It rerouted 381 nets to zero
+router violations, while setup stayed at -0.398 ns on the read path of bank 2,
+which the SRAM's clock-to-output bounds.
+
+Final layout
+------------
+
+The ``final`` stage writes the database, the DEF and the routed netlist
+without fillers, and streams the GDS with KLayout (``flow/merge_gds.py``). The
+DEF is read with the flow's technology, cell and macro LEFs named by full
+path, the kit's layer map, and the kit's GDS of the standard cells and the
+three SRAMs in place of their LEF views. Pins go to datatype 2 with their
+labels on datatype 25, as the kit's map gives them.
+
+The merge fails when a placed master has no layout in the GDS files, or when
+the number of placements of any via named in the DEF's wiring differs from
+the GDS. Run without the technology LEF, it failed on the lost vias
+(``Via2_YX: 109649 in the DEF, 0 in the layout``). Run without the SRAM GDS,
+it failed on the three macros.
+
+A small picture of Metal5 and the cells is drawn from the final DEF
+(``final/layout.png``).
+
+With ``scan_en`` held low, the equivalence check proved the routed netlist
+equal to the RTL (``make LANES=1 eqcheck
+EQCHECK_NETLIST=build/rce-base/final/rce.v EQCHECK_DIR=build/backend-eqcheck``,
+21 s on four threads).
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rce.v``
+     - routed netlist without fillers
+   * - ``rce.lef``
+     - abstract of the block
+   * - ``rce.spef``
+     - parasitics extracted with the platform's rules
+   * - ``rce_func.sdc``, ``rce_shift.sdc``
+     - the constraints of each mode as written after the tree, with the port
+       budgets referred to a register clock pin
+   * - ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
+     - timing model at each corner
+
+Each timing model is written in a session that has read that corner's views
+alone, from the mission-mode constraints without the ``set_driving_cell``
+lines (``::skip_driving_cells``), so that the next level does not count the
+port drivers twice. The platform's extraction rules hold one RC model, so the
+one SPEF serves all three corners.
+
+Results
+-------
+
+The figures below are from ``make LANES=1 THREADS=4 final views`` on the base
+netlist at one lane, in ``build/rce-base``, and from the sign-off subset
+below on ``final/rce.def``. Slacks after ``cts`` rest on placement estimates
+and after global routing on global-route estimates. Slack and TNS are in ns,
+and no TNS was below zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts
+     - global route
+     - route
+     - eco
+     - sign-off
+   * - parasitics
+     - placement
+     - global route
+     - extracted
+     - extracted
+     - extracted
+   * - setup WNS, slow
+     - 1.421
+     - 1.460 (worst scene)
+     - 1.509
+     - 1.508
+     - 1.523
+   * - setup WNS, fast
+     - 3.490
+     -
+     - 3.486
+     - 3.503
+     - 3.524
+   * - hold WNS, slow
+     - 0.342
+     -
+     - 0.194
+     - 0.358
+     - 0.383
+   * - hold WNS, fast (both modes)
+     - 0.100
+     - 0.100 (worst scene)
+     - 0.090
+     - 0.121
+     - 0.114
+   * - global-route overflow
+     -
+     - 0
+     -
+     -
+     -
+   * - router violations
+     -
+     -
+     - 0
+     - 0
+     - 0
+   * - antenna violations
+     -
+     -
+     - 0
+     - 0
+     - 0
+   * - load, slew, fanout violations
+     - 0
+     -
+     - 1 (load)
+     - 0
+     - 0
+   * - signal wire length (um)
+     -
+     - 2,954,573
+     - 2,264,195
+     - 2,265,246
+     - 2,255,299
+   * - cells without fill
+     - 33,229
+     -
+     - 33,338
+     - 33,496
+     -
+   * - standard-cell area (um2)
+     - 542,464
+     -
+     - 543,556
+     - 544,725
+     - 544,725
+   * - utilization of the core less the macros
+     - 42.3%
+     -
+     - 42.4%
+     - 42.5%
+     -
+   * - run time on four threads
+     - 39 s
+     -
+     - 43 s
+     - 55 s
+     -
+
+The worst setup path at the slow corner is the read of bank 2 into its
+output register (``B_DOUT[18]`` to ``read_data[18]``). The tightest global
+route cell lies west of the parameter memory at 102% of what detailed
+routing can fill, and no layer is above 28% in use. The final stage took
+under a second and the GDS merge about 14 s, the views about 15 s.
+
+Sign-off of the routed design was run as::
+
+   signoff run build/rce-base/final/rce-final.toml -D variant=base \
+     --only slack,clocks,electrical,placement,macros,grid,routing,antenna \
+     --out build/route_so -j 6
+
+where ``rce-final.toml`` is a copy of ``signoff/rce.toml`` with ``def`` set
+to ``build/rce-$variant/final/rce.def``. It ended with::
+
+   PASS  placement    3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PARTIAL rce-base (not signed off): 8 passed
+
+Open items
+----------
+
+- The utilization is 42.5% against the target of 51.5%, because the outline
+  is not yet set from the one-lane netlist.
+- The parameter memory's pins face the pocket of channel N that a soft
+  blockage keeps free, so its output registers stand up to about 1 mm of wire
+  from its pins. The nets meet the 0.064 pF limit only after buffering.
+- DRC, LVS, IR drop, power and the other sign-off checks were not run on
+  this layout.
+- The SPEF of the views is one nominal extraction, not one for each corner.

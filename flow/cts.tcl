@@ -1,0 +1,180 @@
+source $::env(FLOW_DIR)/config.tcl
+source $flow_dir/corners.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 0
+source $flow_dir/scenes.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
+set results $::env(RESULTS_DIR)
+file delete -force $results/figures.txt
+
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set die [$block getDieArea]
+set centre_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set centre_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set clock_net [[$block findBTerm $core_clock_port] getNet]
+
+# a buffer at every signal port but the clock inputs, next to its pin
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set core_left [ord::dbu_to_microns [$core_box xMin]]
+set core_right [ord::dbu_to_microns [$core_box xMax]]
+set core_bottom [ord::dbu_to_microns [$core_box yMin]]
+set core_top [ord::dbu_to_microns [$core_box yMax]]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {min(max($x, $core_left + $row_height), $core_right - $row_height)}]
+  set y [expr {min(max($y, $core_bottom + $row_height), $core_top - $row_height)}]
+  lappend port_buffers [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+}
+set_dont_touch $port_buffers
+puts "port buffers: [llength $port_buffers]"
+
+# load and slew limits with the kit's macro views, and the new port buffers placed
+release_test_ports
+estimate_parasitics -placement
+repair_design
+read_constraints
+detailed_placement
+global_connect
+
+# The memory clock pins leave the clock net while the tree is built, so that the
+# builder does not balance them against the registers. They hang from the root later.
+set memory_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend memory_clock_pins $iterm
+  }
+}
+foreach iterm $memory_clock_pins {
+  $iterm disconnect
+}
+puts "memory clock pins: [llength $memory_clock_pins]"
+
+# Root buffer at the die centre. The tree builder adds its own buffer at the south pin,
+# which drives the trunk up to the root.
+set root [insert_buffer -net [$clock_net getName] -buffer_cell $clock_root_cell \
+  -location [list $centre_x $centre_y] -buffer_name clk_root -net_name clk_tree]
+set_dont_touch $root
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell \
+  -sink_clustering_size $clock_cluster_size
+report_cts
+
+# memory tree: a tap beside the root, a buffer in each channel and one at each macro's pins
+proc add_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::memory_tree $name
+  return $output
+}
+set memory_tree {}
+set root_net [[[$block findInst [get_full_name $root]] findITerm X] getNet]
+set tap_net [add_clock_buffer clk_memory_tap $memory_clock_cell [expr {$centre_x + 2 * $site_width}] $centre_y $root_net]
+
+# each macro's pins face a channel, or the root's own strip
+set core_y [ord::dbu_to_microns [$core_box yMin]]
+set channels [dict create \
+  north [list [expr {$core_y + $channel_north_bottom - $macro_halo}] [expr {$core_y + $channel_north_top + $macro_halo}]] \
+  south [list [expr {$core_y + $channel_south_bottom - $macro_halo}] [expr {$core_y + $channel_south_top + $macro_halo}]]]
+set macro_pins [dict create]
+foreach iterm $memory_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+set macro_groups [dict create]
+dict for {inst pins} $macro_pins {
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set x [expr {$x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] / [llength $pins]}]
+    set y [expr {$y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $pins]}]
+  }
+  set group root
+  dict for {channel span} $channels {
+    if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+      set group $channel
+    }
+  }
+  # step out of the macro and its halo on the side that the pins face
+  set box [$inst getBBox]
+  set distances [dict create \
+    south [expr {$y - [ord::dbu_to_microns [$box yMin]]}] north [expr {[ord::dbu_to_microns [$box yMax]] - $y}] \
+    west [expr {$x - [ord::dbu_to_microns [$box xMin]]}] east [expr {[ord::dbu_to_microns [$box xMax]] - $x}]]
+  set side [lindex [lsort -stride 2 -index 1 -real $distances] 0]
+  set step [expr {$macro_halo + $row_height}]
+  switch $side {
+    south { set y [expr {$y - $step}] }
+    north { set y [expr {$y + $step}] }
+    west { set x [expr {$x - $step}] }
+    east { set x [expr {$x + $step}] }
+  }
+  dict lappend macro_groups $group [list $inst $pins $x $y]
+}
+
+dict for {group macros} $macro_groups {
+  if {$group eq "root"} {
+    set group_net $tap_net
+  } else {
+    set span [dict get $channels $group]
+    set group_y [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    set group_net [add_clock_buffer clk_memory_$group $memory_clock_cell $centre_x $group_y $tap_net]
+  }
+  foreach macro $macros {
+    lassign $macro inst pins x y
+    set leaf_name clk_memory_[string map {[ _ ] _ . _ \\ {}} [$inst getName]]
+    set leaf_net [add_clock_buffer $leaf_name $memory_leaf_cell $x $y $group_net]
+    foreach iterm $pins {
+      $iterm connect $leaf_net
+    }
+  }
+  puts "memory clock $group: [llength $macros] macros"
+}
+set_dont_touch [get_cells $memory_tree]
+detailed_placement
+global_connect
+
+# timing with the tree: port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+puts "tree built, before repair"
+foreach scene $scenes {
+  puts [format "%-12s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+source $flow_dir/report.tcl
+puts [exec cat $results/figures.txt]
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $results/paths.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 > $results/hold_paths.rpt
+
+write_db $results/$design_name.odb

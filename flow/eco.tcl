@@ -1,0 +1,106 @@
+source $::env(FLOW_DIR)/config.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/violations.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+source $flow_dir/scenes.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
+set results $::env(RESULTS_DIR)
+file delete -force $results/figures.txt
+set block [ord::get_db_block]
+
+# what is left: timing in every scene, limits on every net, and the router's markers
+proc violations {} {
+  set found {}
+  foreach scene $::scenes {
+    foreach {side check} {max setup min hold} {
+      set slack [worst_slack -$side -scene $scene]
+      if {$slack < 0} {
+        lappend found [format "%s %s %.3f" $check $scene $slack]
+      }
+    }
+  }
+  release_test_ports
+  set limits [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  read_constraints
+  lappend limits router [router_violations $::results/eco_drc.rpt]
+  foreach {limit count} $limits {
+    if {$count > 0} {
+      lappend found "$limit $count"
+    }
+  }
+  return $found
+}
+
+# the routing stage's extraction of this very database
+read_spef [file rootname $::env(INPUT_DB)].spef
+set found [violations]
+puts "left after routing: [expr {[llength $found] ? [join $found {, }] : {nothing}}]"
+
+# each net's pins with the master, place and orientation of their cells
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+if {[llength $found]} {
+  set before [net_pins]
+
+  remove_fillers
+  global_route -start_incremental
+  release_test_ports
+  repair_design
+  read_constraints
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  detailed_placement
+
+  # every net whose pins changed or moved is routed again
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "nets routed again: $touched"
+  global_route -end_incremental
+  global_connect
+
+  detailed_route -output_drc $results/route_drc.rpt
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+}
+
+# the router's patches are lost in extraction, so the database is written first
+write_db $results/$design_name.odb
+write_def $results/$design_name.def
+source $flow_dir/route_report.tcl
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/$design_name.spef
+read_spef $results/$design_name.spef
+source $flow_dir/report.tcl
+puts [exec cat $results/figures.txt]
+set found [violations]
+puts "left after the ECO stage: [expr {[llength $found] ? [join $found {, }] : {nothing}}]"

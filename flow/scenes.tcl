@@ -1,0 +1,31 @@
+# one scene for each mode and corner; the caller sets ::clock_tree_built first
+set mode_constraints [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+
+proc read_constraints {} {
+  dict for {mode file} $::mode_constraints {
+    read_sdc -mode $mode $file
+  }
+}
+
+read_constraints
+set scenes {}
+dict for {mode corners} $mode_corners {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+    lappend scenes ${mode}_$corner
+  }
+}
+source $platform_dir/setRC.tcl
+
+# Port budgets count from the mean clock arrival, which is only timed once the scenes exist.
+read_constraints
+
+# Nets behind the test ports are constant in both modes, so timing gives them no wires
+# and repairs pass them over. Their case analysis is lifted while limits are repaired.
+proc release_test_ports {} {
+  set ports [get_ports [list $::scan_mode_port $::scan_enable_port $::scan_in_port*]]
+  dict for {mode file} $::mode_constraints {
+    set_mode $mode
+    unset_case_analysis $ports
+  }
+}

@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/config.tcl
+set corner $::env(VIEW_CORNER)
+set index [lsearch -exact $timing_corners $corner]
+if {$index < 0 || $index % 3} {
+  error "no timing corner $corner"
+}
+lassign [lrange $timing_corners $index+1 $index+2] corner_name macro_corner_name
+
+# this corner's views alone, so that no other corner's delays reach the model
+source $flow_dir/libraries.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(INPUT_DB)
+set results $::env(RESULTS_DIR)
+
+# The model leaves out the port drivers, which the next level adds itself. The SPEF
+# is read again after the constraints, whose port loads would otherwise be timed wrongly.
+set ::clock_tree_built 1
+set ::skip_driving_cells 1
+read_spef $results/$design_name.spef
+read_sdc $::env(SDC_FILE)
+read_spef $results/$design_name.spef
+report_checks -path_delay min_max -format end -group_path_count 3
+write_timing_model -library_name ${design_name}_$corner $results/${design_name}_$corner.lib

@@ -33,7 +33,7 @@ module rce_tb;
   localparam int SAMPLES = 8192;
   localparam int HEADER = 40;
   localparam int MAP_BEATS = 4096;
-  localparam int BAD_PROGRAMS = 15;
+  localparam int BAD_PROGRAMS = 16;
   localparam int ISSUE_CYCLES = 24576;
 
   localparam int ROUND_ROBIN = 0;
@@ -49,11 +49,14 @@ module rce_tb;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_TRICKLE = 2;
 
   // clocks, resets and ports
   string test_name = "workload";
   real clk_period = 10.0;
   real hclk_period = 12.5;
+  real run_clk_period = 10.0;
+  real run_hclk_period = 12.5;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b1;
@@ -136,6 +139,7 @@ module rce_tb;
   int          ready_mode = READY_HIGH;
   int          ready_stretch = 0;
   int          ready_kind = 0;
+  int          ready_gap = 0;
   logic [31:0] adc_seed = 32'h2545f491;
   logic [31:0] ready_seed = 32'h9e3779b9;
   logic [31:0] bench_seed = 32'h6b8b4567;
@@ -153,6 +157,7 @@ module rce_tb;
   int          map_beats = 0;
   int          map_index = 0;
   longint      map_done_edge = 0;
+  longint      beat_edges [MAP_BEATS];
   bit          map_waiting = 1'b0;
   logic [31:0] map_held_data = '0;
   logic        map_held_last = 1'b0;
@@ -235,6 +240,7 @@ module rce_tb;
     end
     if (map_last !== (map_index == map_beats - 1 && !map_open))
       fail($sformatf("map_last is %b on beat %0d of %0d", map_last, map_index, map_beats));
+    beat_edges[map_index] = clk_count;
     map_index = map_index + 1;
     if (map_open && map_index == map_beats)
       map_armed = 1'b0;
@@ -279,6 +285,14 @@ module rce_tb;
     #1;
     if (ready_mode == READY_HIGH) begin
       map_ready = 1'b1;
+    end else if (ready_mode == READY_TRICKLE) begin
+      // one high cycle after 1 to 7 low ones, so that the credits stop short of a butterfly at every count
+      if (ready_stretch == 0) begin
+        ready_gap = ready_gap % 7 + 1;
+        ready_stretch = ready_gap + 1;
+      end
+      ready_stretch = ready_stretch - 1;
+      map_ready = (ready_stretch == 0);
     end else begin
       if (ready_stretch == 0) begin
         ready_seed = next_random(ready_seed);
@@ -436,6 +450,9 @@ module rce_tb;
 
   // test steps and runs
   class Bench;
+
+    // words 64 to 127 of the parameter memory in the bus_reset run
+    logic [31:0] shadow [64];
 
     task automatic bus_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                                 input logic [2:0] size, input logic [1:0] transfer,
@@ -712,6 +729,27 @@ module rce_tb;
       reg_write(CTRL, 32'h1);
     endtask
 
+    // the bridge sweeps run at the run's own clocks, with hclk at exactly 12.5 ns, and with clk at 12.4 ns,
+    // close to the rule that clk is the faster clock
+    task automatic set_clocks(input int setting);
+      @(posedge hclk);
+      case (setting)
+        0: begin
+          clk_period = run_clk_period;
+          hclk_period = run_hclk_period;
+        end
+        1: begin
+          clk_period = run_clk_period;
+          hclk_period = 12.5;
+        end
+        default: begin
+          clk_period = 12.4;
+          hclk_period = 12.5;
+        end
+      endcase
+      repeat (4) @(posedge hclk);
+    endtask
+
     task automatic sample_irq(output logic value);
       @(negedge hclk);
       value = irq;
@@ -754,6 +792,8 @@ module rce_tb;
     endtask
 
     task automatic test_hazard();
+      int latency;
+      longint gap;
       start_up();
       write_window();
       reg_write(IRQ_ENABLE, 32'hf);
@@ -782,6 +822,23 @@ module rce_tb;
       @(posedge clk);
       send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
       finish_frame(3, 1'b1);
+
+      // Set A writes 0, 1, 4 and 5 right after a magnitude pass, and the first butterfly of set B reads 1
+      // and 5. Beat 15 is the last of the magnitude pass and beat 16 the first of B, and map_ready stays
+      // high, so the map adds the same delay to both. A issues for 4 / LANES cycles, B must issue
+      // LATENCY + 1 cycles after A's last issue, and at one lane a beat leaves with the second issue of its pair.
+      write_program("boundary");
+      load_result("w_boundary", 1'b0);
+      arm_map(1'b0);
+      @(posedge clk);
+      send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      finish_frame(4, 1'b1);
+      latency = (lanes == 2) ? 14 : 17;
+      gap = beat_edges[16] - beat_edges[15];
+      $display("note: set B's first beat came %0d cycles after the beat before it", gap);
+      check(gap == 4 / lanes + latency + 1 + (lanes == 1 ? 1 : 0),
+            $sformatf("set B issued %0d cycles after set A's last issue, expected LATENCY + 1 = %0d",
+                      gap - 4 / lanes - (lanes == 1 ? 1 : 0), latency + 1));
     endtask
 
     task automatic test_params();
@@ -845,6 +902,17 @@ module rce_tb;
       wait_map_done(40 * cube_bound);
       ready_mode = READY_HIGH;
       finish_frame(1, 1'b1);
+
+      // credits that fall below one butterfly while its legs issue
+      write_program("check");
+      load_result("w_check", 1'b0);
+      arm_map(1'b0);
+      ready_mode = READY_TRICKLE;
+      @(posedge clk);
+      send_frame(0, REVERSED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      wait_map_done(20 * cube_bound);
+      ready_mode = READY_HIGH;
+      finish_frame(2, 1'b0);
     endtask
 
     task automatic test_ingest();
@@ -949,10 +1017,20 @@ module rce_tb;
       finish_frame(6, 1'b0);
       expect_register(IRQ_STATUS, 32'h0, 32'hf);
 
+      // a frame start at the edge after the last sample of a frame, while that sample is still written
+      arm_map(1'b0);
+      @(posedge clk);
+      send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      send_frame(1, BLOCKED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      wait_event(OVERRUN, 200);
+      reg_write(IRQ_STATUS, 32'h2);
+      finish_frame(7, 1'b0);
+      expect_register(IRQ_STATUS, 32'h0, 32'hf);
+
       arm_map(1'b0);
       @(posedge clk);
       send_frame(0, BLOCKED, 0, SAMPLES, TAMPER_NONE, -1, 0);
-      finish_frame(7, 1'b0);
+      finish_frame(8, 1'b0);
       expect_register(ERROR_INFO, 32'h400, 32'h700);
     endtask
 
@@ -992,6 +1070,143 @@ module rce_tb;
       else
         check(data === memory_word, "a read cut by rst_n changed the memory");
       memory_word = data;
+    endtask
+
+    // rst_n for exactly 50 ns at 0.5 ns steps across the handshake of a transfer. Each transfer starts
+    // eight idle cycles after the last, so that its request rises at the edge after its address phase.
+    task automatic core_reset_sweep(input int setting);
+      logic [31:0] data;
+      logic [31:0] fresh;
+      logic [31:0] words [32];
+      logic error;
+      int waits;
+      int tries;
+      int word;
+      real start;
+      real fall;
+      real reply;
+      int errors;
+      int late;
+      int performed;
+      int dropped;
+      int answered;
+      int steps;
+      set_clocks(setting);
+      for (int index = 0; index < 32; index++)
+        reg_read(PARAMETERS + 16'(4 * (96 + index)), words[index]);
+
+      // A read of CTRL, which holds 1, over the last two hclk cycles of its data phase. It answers ERROR,
+      // or OKAY with the value from before the reset, also where the reset falls before the answer.
+      reg_write_retry(CTRL, 32'h1);
+      repeat (8) @(posedge hclk);
+      bus_immediate = 1'b1;
+      bus_transfer(1'b0, CTRL, 32'h0, WORD, NONSEQ, data, error, waits);
+      check(!error && data[0] === 1'b1, "CTRL did not read back 1");
+      start = hclk_period * (waits - 1.5);
+      errors = 0;
+      late = 0;
+      for (int step = 0; step < 64; step++) begin
+        repeat (8) @(posedge hclk);
+        bus_immediate = 1'b1;
+        fork
+          begin
+            bus_transfer(1'b0, CTRL, 32'h0, WORD, NONSEQ, data, error, waits);
+            reply = $realtime;
+          end
+          begin
+            @(posedge hclk);
+            #(start + 0.5 * step);
+            fall = $realtime;
+            rst_n = 1'b0;
+            #(50.0);
+            rst_n = 1'b1;
+          end
+        join
+        if (error) begin
+          errors = errors + 1;
+        end else begin
+          check(data[0] === 1'b1, $sformatf("a read of CTRL cut by rst_n answered OKAY with %08h", data));
+          if (reply > fall)
+            late = late + 1;
+        end
+        @(posedge hclk);
+        reg_write_retry(CTRL, 32'h1);
+      end
+      $display("note: rst_n sweep of a read at clock setting %0d: %0d ERROR, %0d OKAY after rst_n fell",
+               setting, errors, late);
+      check(errors > 0 && late > 0, "the rst_n sweep of a read never crossed the edge at which the bus side sees the reset");
+
+      // a write of CTRL cut in the hclk cycle after its request rises, before the clk half can see it
+      for (int step = 0; step < 25; step++) begin
+        repeat (8) @(posedge hclk);
+        bus_immediate = 1'b1;
+        fork
+          bus_transfer(1'b1, CTRL, 32'h1, WORD, NONSEQ, data, error, waits);
+          begin
+            repeat (2) @(posedge hclk);
+            #(0.3 + 0.5 * step);
+            rst_n = 1'b0;
+            #(50.0);
+            rst_n = 1'b1;
+          end
+        join
+        check(error, "a write of CTRL cut by rst_n in the cycle after its request got OKAY");
+        @(posedge hclk);
+        reg_read_retry(CTRL, data, tries);
+        check(data[0] === 1'b0, "a write of CTRL cut by rst_n before the clk half saw it was performed after the reset");
+        repeat (20) @(posedge hclk);
+        expect_register(CTRL, 32'h0, 32'h1);
+      end
+
+      // A parameter write cut at every point from its request to the end of its data phase. A write that
+      // got ERROR may have been performed, and one that got OKAY must have been. Neither may land later.
+      repeat (8) @(posedge hclk);
+      bus_immediate = 1'b1;
+      bus_transfer(1'b1, PARAMETERS + 16'(4 * 96), words[0], WORD, NONSEQ, data, error, waits);
+      check(!error, "a parameter write got ERROR");
+      steps = int'(2.0 * hclk_period * waits);
+      performed = 0;
+      dropped = 0;
+      answered = 0;
+      for (int step = 0; step < steps; step++) begin
+        word = step % 32;
+        fresh = 32'h3c00_0000 | 32'(setting << 16) | 32'(step << 4) | 32'(word[3:0]);
+        repeat (8) @(posedge hclk);
+        bus_immediate = 1'b1;
+        fork
+          bus_transfer(1'b1, PARAMETERS + 16'(4 * (96 + word)), fresh, WORD, NONSEQ, data, error, waits);
+          begin
+            repeat (2) @(posedge hclk);
+            #(0.3 + 0.5 * step);
+            rst_n = 1'b0;
+            #(50.0);
+            rst_n = 1'b1;
+          end
+        join
+        @(posedge hclk);
+        reg_read_retry(PARAMETERS + 16'(4 * (96 + word)), data, tries);
+        if (!error) begin
+          check(data === fresh, "a parameter write that got OKAY across rst_n is missing");
+          answered = answered + 1;
+        end else if (data === fresh) begin
+          performed = performed + 1;
+        end else if (data === words[word]) begin
+          dropped = dropped + 1;
+        end else begin
+          fail($sformatf("word %0d reads %08h after a write of %08h cut by rst_n", 96 + word, data, fresh));
+        end
+        words[word] = data;
+        repeat (20) @(posedge hclk);
+        expect_register(PARAMETERS + 16'(4 * (96 + word)), data, 32'hffff_ffff);
+      end
+      for (int index = 0; index < 32; index++)
+        expect_register(PARAMETERS + 16'(4 * (96 + index)), words[index], 32'hffff_ffff);
+      $display("note: rst_n sweep of a write at clock setting %0d: %0d OKAY, %0d ERROR and performed, %0d ERROR and dropped",
+               setting, answered, performed, dropped);
+      check(answered > 0 && performed > 0 && dropped > 0,
+            "the rst_n sweep of a write missed one of its three outcomes");
+      expect_register(CTRL, 32'h0, 32'h1);
+      set_clocks(0);
     endtask
 
     task automatic test_core_reset();
@@ -1043,12 +1258,17 @@ module rce_tb;
       expect_register(IRQ_STATUS, 32'h4, 32'hf);
       wait_idle();
 
-      // a frame start and a bus access in the first cycle after the reset ends
+      // Frame starts at the first and second clk edges after rst_n rises are dropped, and the one at the
+      // third edge starts the frame. A frame started one or two edges early would end short at the third.
       load_result("w_check", 1'b0);
       arm_map(1'b0);
       core_reset(63.7);
       fork
         begin
+          adc_valid = 1'b1;
+          adc_frame_start = 1'b1;
+          adc_channel = 2'd1;
+          adc_data = 32'h8000_7fff;
           @(posedge clk);
           @(posedge clk);
           send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
@@ -1062,6 +1282,8 @@ module rce_tb;
         end
       join
       finish_frame(1, 1'b0);
+      reg_read(ERROR_INFO, data);
+      check(data[10:8] == 3'b000, $sformatf("a frame start at the first or second clk edge after rst_n rose was taken (ERROR_INFO %08h)", data));
 
       // rst_n in each phase of a bus transfer, which also clears the statistics
       for (int delay = 0; delay < 24; delay++)
@@ -1073,6 +1295,11 @@ module rce_tb;
       expect_register(FRAME_COUNT, 0, 32'hffff);
       expect_register(CTRL, 0, 32'h1);
       check_statistics_clear();
+
+      // rst_n at fine steps across the bridge's handshake, at each clock setting
+      for (int setting = 0; setting < 3; setting++)
+        core_reset_sweep(setting);
+      expect_register(IRQ_STATUS, 32'h4, 32'hf);
 
       // rst_n in the first range pass
       write_program("standard");
@@ -1146,8 +1373,123 @@ module rce_tb;
             $sformatf("the first read after hresetn gave %08h, expected %08h", next_data, next_wanted));
     endtask
 
+    // A transfer driven here rather than by the bus master, so that hresetn can cut it. hresetn falls
+    // offset ns after the edge at which the request rises and stays low across exactly one rising hclk
+    // edge, and a read is taken in the first hclk cycle after it rises.
+    task automatic cut_by_bus_reset(input bit write, input logic [15:0] address, input logic [31:0] fresh,
+                                    input real offset, input logic [15:0] next_address,
+                                    output logic [31:0] next_data, output logic next_error, output bit ended);
+      int waits;
+      bit taken;
+      @(posedge hclk);
+      #1;
+      hsel = 1'b1;
+      haddr = address;
+      htrans = NONSEQ;
+      hwrite = write;
+      hsize = WORD;
+      @(negedge hclk);
+      check(hready, "the slave was busy before a transfer of the hresetn sweep");
+      @(posedge hclk);
+      #1;
+      hsel = 1'b0;
+      htrans = IDLE;
+      hwrite = 1'b0;
+      if (write)
+        hwdata = fresh;
+
+      // the request rises at the next edge
+      @(posedge hclk);
+      #(offset);
+      ended = hreadyout;
+      hresetn = 1'b0;
+      @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      hsel = 1'b1;
+      haddr = next_address;
+      htrans = NONSEQ;
+      hwrite = 1'b0;
+      @(negedge hclk);
+      check(hready, "the slave did not take a transfer in the first cycle after hresetn");
+      @(posedge hclk);
+      #1;
+      hsel = 1'b0;
+      htrans = IDLE;
+      waits = 0;
+      taken = 1'b0;
+      while (!taken) begin
+        @(negedge hclk);
+        next_data = hrdata;
+        next_error = hresp;
+        taken = hready;
+        waits = waits + 1;
+        check(waits < 400, "the read after hresetn never completed");
+      end
+      @(posedge hclk);
+    endtask
+
+    // A read of ID, then a read of a word that holds another value, and a write of a word, then a read of
+    // the same word, from the request to the last cycle of the data phase. Each transfer starts eight idle
+    // cycles after the last, so that its request rises at the edge after its address phase.
+    task automatic bus_reset_sweep(input int setting);
+      logic [31:0] data;
+      logic [31:0] fresh;
+      logic error;
+      int waits;
+      int steps;
+      int word;
+      int landed;
+      int dropped;
+      int ended;
+      bit over;
+      landed = 0;
+      dropped = 0;
+      ended = 0;
+      set_clocks(setting);
+      repeat (8) @(posedge hclk);
+      bus_immediate = 1'b1;
+      bus_transfer(1'b0, ID, 32'h0, WORD, NONSEQ, data, error, waits);
+      steps = int'(2.0 * hclk_period * (waits - 1));
+      for (int step = 0; step < steps; step++) begin
+        word = (5 * step + setting) % 64;
+        repeat (8) @(posedge hclk);
+        cut_by_bus_reset(1'b0, ID, 32'h0, 0.3 + 0.5 * step, PARAMETERS + 16'(4 * (64 + word)), data, error, over);
+        ended = ended + int'(over);
+        check(!error && data === shadow[word],
+              $sformatf("read of word %0d after a read cut by hresetn %.1f ns after its request gave %08h, ERROR %b",
+                        word, 0.3 + 0.5 * step, data, error));
+
+        word = (11 * step + 3 + setting) % 64;
+        fresh = 32'h5e00_0001 | 32'(setting << 16) | 32'(step << 8);
+        repeat (8) @(posedge hclk);
+        cut_by_bus_reset(1'b1, PARAMETERS + 16'(4 * (64 + word)), fresh, 0.3 + 0.5 * step,
+                         PARAMETERS + 16'(4 * (64 + word)), data, error, over);
+        ended = ended + int'(over);
+        check(!error, "the read after a write cut by hresetn got ERROR");
+        if (data === fresh)
+          landed = landed + 1;
+        else if (data === shadow[word])
+          dropped = dropped + 1;
+        else
+          fail($sformatf("word %0d reads %08h after a write of %08h cut by hresetn %.1f ns after its request",
+                         word, data, fresh, 0.3 + 0.5 * step));
+        shadow[word] = data;
+
+        // a write performed late or at another address shows here
+        repeat (20) @(posedge hclk);
+        expect_register(PARAMETERS + 16'(4 * (64 + word)), data, 32'hffff_ffff);
+        expect_register(CTRL, 32'h0, 32'h1);
+      end
+      for (int index = 0; index < 64; index++)
+        expect_register(PARAMETERS + 16'(4 * (64 + index)), shadow[index], 32'hffff_ffff);
+      $display("note: hresetn sweep at clock setting %0d: %0d points, %0d cut writes performed, %0d dropped, %0d transfers ended first",
+               setting, steps, landed, dropped, ended);
+      check(landed > 0 && dropped > 0, "the hresetn sweep never crossed the edge at which the clk half takes a request");
+      set_clocks(0);
+    endtask
+
     task automatic test_bus_reset();
-      logic [31:0] memory [64];
       logic [31:0] data;
       logic [31:0] fresh;
       logic error;
@@ -1156,8 +1498,8 @@ module rce_tb;
       start_up();
       set_up("check");
       for (int index = 0; index < 64; index++) begin
-        memory[index] = 32'hb0b0_0000 | 32'(index * 131);
-        reg_write(PARAMETERS + 16'(4 * (64 + index)), memory[index]);
+        shadow[index] = 32'hb0b0_0000 | 32'(index * 131);
+        reg_write(PARAMETERS + 16'(4 * (64 + index)), shadow[index]);
       end
 
       // each phase of a read and a write while idle
@@ -1166,21 +1508,26 @@ module rce_tb;
         other = (word + 29) % 64;
         fresh = 32'h0f00_0000 | 32'(delay << 8);
         bus_reset_in_transfer(delay / 2, delay[0], PARAMETERS + 16'(4 * (64 + word)), fresh,
-                              PARAMETERS + 16'(4 * (64 + other)), memory[other], data, error);
+                              PARAMETERS + 16'(4 * (64 + other)), shadow[other], data, error);
         expect_register(IRQ_ENABLE, 32'h0, 32'hf);
         reg_read(PARAMETERS + 16'(4 * (64 + word)), data);
         if (delay[0])
-          check(data === memory[word] || data === fresh, $sformatf("word %0d reads %08h after a cut write", word, data));
+          check(data === shadow[word] || data === fresh, $sformatf("word %0d reads %08h after a cut write", word, data));
         else
-          check(data === memory[word], "a read cut by hresetn changed the memory");
-        memory[word] = data;
+          check(data === shadow[word], "a read cut by hresetn changed the memory");
+        shadow[word] = data;
 
         // a replayed write would show here
         fresh = ~fresh;
         reg_write(PARAMETERS + 16'(4 * (64 + word)), fresh);
         expect_register(PARAMETERS + 16'(4 * (64 + word)), fresh, 32'hffff_ffff);
-        memory[word] = fresh;
+        shadow[word] = fresh;
       end
+
+      // hresetn for one edge at every point of the first 40 ns of a request, at each clock setting
+      reg_write(CTRL, 32'h0);
+      for (int setting = 0; setting < 3; setting++)
+        bus_reset_sweep(setting);
 
       // hresetn while the core takes and processes a frame
       reg_write(CTRL, 32'h1);
@@ -1588,6 +1935,8 @@ module rce_tb;
       hclk_period = 12.5;
     else
       hclk_period = 12.5 * 1.0031;
+    run_clk_period = clk_period;
+    run_hclk_period = hclk_period;
 
     case (test_name)
       "workload":     limit_us = 2000;

@@ -1,10 +1,13 @@
 import os
+import re
 import sys
+import tomllib
 
 import numpy as np
 import pytest
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases
 import rce_model as model
@@ -192,3 +195,101 @@ def test_ingest_outcomes():
     ingest = model.Ingest()
     assert stream_events(ingest, stream + stream[1:200]) == [("stored", None)]
     assert ingest.cube == frame
+
+
+def reachable_exponents():
+    """Every twiddle exponent that the fields of a set allow: ((k * t) << TWIDDLE_SHIFT) mod 64 for
+    each leg k below COUNT0, span index t below 2**min(SPAN_LOG2, 4) and TWIDDLE_SHIFT from 0 to 7.
+    This is a superset of what legal sets reach, so its complement is never reached."""
+    exponents = {0}
+    for count0 in (2, 4):
+        for span_log2 in range(8):
+            for shift in range(8):
+                for leg in range(count0):
+                    for span_index in range(1 << min(span_log2, 4)):
+                        exponents.add(((leg * span_index) << shift) % 64)
+    return exponents
+
+
+def twiddle_exclusions():
+    """Exponents of the twiddle table's case items that the coverage check excludes."""
+    with open(os.path.join(ROOT, "signoff", "rce.toml"), "rb") as handle:
+        config = tomllib.load(handle)
+    texts = []
+    for entry in config.get("coverage", {}).get("exclude", []):
+        if entry["module"] == "rce_twiddle":
+            texts += entry["text"]
+    return texts
+
+
+def twiddle_case_items():
+    with open(os.path.join(ROOT, "rtl", "rce_twiddle.sv")) as handle:
+        return [line.strip() for line in handle if re.match(r"\s*6'd\d+: (cosine|sine) =", line)]
+
+
+def exclusion_faults(texts, items, reachable):
+    """Ways in which excluded texts differ from the unreachable case items."""
+    faults = []
+    excluded = set()
+    for text in texts:
+        match = re.fullmatch(r"6'd(\d+):", text)
+        if not match:
+            faults.append("text %r names no exponent" % text)
+            continue
+        hits = [item for item in items if text in item]
+        if len(hits) != 2:
+            faults.append("text %r matches %d case items, not the cosine and the sine" % (text, len(hits)))
+        excluded.add(int(match.group(1)))
+    unreachable = set(range(64)) - reachable
+    if excluded - unreachable:
+        faults.append("reachable exponents excluded: %s" % sorted(excluded - unreachable))
+    if unreachable - excluded:
+        faults.append("unreachable exponents not excluded: %s" % sorted(unreachable - excluded))
+    return faults
+
+
+def test_unreachable_twiddle_exponents():
+    items = twiddle_case_items()
+    assert len(items) == 128
+    reachable = reachable_exponents()
+    assert len(reachable) == 39
+    assert exclusion_faults(twiddle_exclusions(), items, reachable) == []
+
+
+def test_twiddle_exclusion_check_fails_on_a_bad_list():
+    items = twiddle_case_items()
+    reachable = reachable_exponents()
+    texts = twiddle_exclusions()
+    assert exclusion_faults(texts + ["6'd45:"], items, reachable)
+    assert exclusion_faults(texts[1:], items, reachable)
+    assert exclusion_faults(texts + ["6'd4"], items, reachable)
+
+
+def test_chain_program_saturates_the_window():
+    """The window set of the chain program reads samples of -32768 in I and in Q, with coefficient -32768."""
+    window = model.window_image(gen_cases.window_coefficients())
+    cube = model.ingest_frame(gen_cases.frame_w())
+    program = gen_cases.chain_program()
+    model.run_pass(cube, window, program[0], model.Result())
+    window_set = program[1]
+    assert window_set.window_en and window_set.fft_log2 == 0 and window_set.broken_rule() == 0
+    assert model.window_coefficient(window, window_set.window_base) == -32768
+    step = 1 << window_set.lane_bit
+    samples = [model.unpack_sample(cube[(address + lane * step) & model.ADDRESS_MASK])
+               for legs in window_set.butterflies() for address in legs for lane in range(2)]
+    assert any(real == -32768 for real, _ in samples)
+    assert any(imag == -32768 for _, imag in samples)
+    assert model.window_multiply((-32768, -32768), -32768) == (32767, 32767)
+
+
+def test_boundary_program():
+    """Set B's first butterfly reads 1 and 5, which set A writes in its last issue."""
+    magnitude_pass, set_a, set_b = gen_cases.boundary_program()
+    assert all(parameter_set.broken_rule() == 0 for parameter_set in (magnitude_pass, set_a, set_b))
+    assert magnitude_pass.magnitude_en and not magnitude_pass.last
+    assert magnitude_pass.issue_cycles(lanes=2) >= 8
+    written = {address + lane * (1 << set_a.lane_bit) for legs in set_a.butterflies() for address in legs
+               for lane in range(2)}
+    assert written == {0, 1, 4, 5}
+    legs = next(set_b.butterflies())
+    assert {legs[0], legs[0] + (1 << set_b.lane_bit)} == {1, 5}

@@ -10,17 +10,18 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/gate/gate.mk
 include tb/bench.mk
+include flow/targets.mk
 
 model:
 	$(MAKE) -C model/murphi all
 
-# sign-off of the sources: lock, design, bench and mutants
+# sign-off of the sources: lock, design, bench, coverage and mutants
 SIGNOFF_CONFIG := signoff/rce.toml
 
 .PHONY: bench test ci
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 test: $(BUILD)/place/rce.def
 	python3 -m pytest -q tests

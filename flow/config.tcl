@@ -44,6 +44,7 @@ set macro_halo 20.0
 set outline_frozen 0
 set utilization_target 0.515
 set utilization_cap 0.56
+set utilization_tolerance 0.005
 set channel_height 180.0
 set south_pin_gap 82.0
 set core_margin_x [expr {10 * $site_width}]

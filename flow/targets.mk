@@ -1,0 +1,24 @@
+# the targets that the sign-off command does not measure
+TARGETS_DIR := $(BUILD)/targets
+LATENCY_BOUND ?= 20
+
+.PHONY: targets latency-bound utilization-skew
+
+targets: latency-bound utilization-skew
+
+latency-bound: rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv
+	@mkdir -p $(TARGETS_DIR)
+	@printf '%s\n' $(if $(LANES),+define+RCE_LANES=$(LANES)) rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv > $(TARGETS_DIR)/latency.f
+	@$(call SIM_RUN,$(TARGETS_DIR)/latency.f,latency_bound_tb) +bound=$(LATENCY_BOUND) > $(TARGETS_DIR)/latency.log 2>&1; \
+	status=$$?; \
+	grep -h '^TARGET' $(TARGETS_DIR)/latency.log; \
+	test $$status -eq 0 && grep -q '^TARGET PASS' $(TARGETS_DIR)/latency.log
+
+utilization-skew: $(BUILD)/final/rce.odb $(BUILD)/eco/rce.spef flow/targets.tcl
+	@mkdir -p $(TARGETS_DIR)
+	$(FLOW_ENV) THREADS=$(THREADS) STAGE=targets RESULTS_DIR=$(TARGETS_DIR) INPUT_DB=$(BUILD)/final/rce.odb \
+	  SPEF_FILE=$(BUILD)/eco/rce.spef VARIANT=$(VARIANT) \
+	  $(PNR) flow/run.tcl < /dev/null > $(TARGETS_DIR)/targets.log 2>&1; \
+	status=$$?; \
+	cat $(TARGETS_DIR)/targets.txt 2>/dev/null; \
+	test $$status -eq 0 || { grep -h 'Error' $(TARGETS_DIR)/targets.log | tail -n 3; exit 1; }

@@ -1,0 +1,67 @@
+source $::env(FLOW_DIR)/config.tcl
+source $flow_dir/libraries.tcl
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(SPEF_FILE)
+set block [ord::get_db_block]
+set report [open $::env(RESULTS_DIR)/targets.txt w]
+set misses 0
+
+# standard cells over the core less the macro footprints; fill, decap and taps are left out
+set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $square}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {_(fill|decap)_} [$master getName]]} {
+    continue
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $square}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set low [expr {100.0 * ($utilization_target - $utilization_tolerance)}]
+set high [expr {100.0 * ($::env(VARIANT) eq "base" ? $utilization_target + $utilization_tolerance : $utilization_cap)}]
+set verdict [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "MISS"}]
+if {$verdict ne "PASS"} {
+  incr misses
+}
+puts $report [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of core less macros), allowed %.1f to %.1f%%: %s" \
+  $utilization $cell_area [expr {$core_area - $macro_area}] $low $high $verdict]
+
+# insertion delay and skew at the slow corner, late arrivals with derates, registers and macros apart
+foreach clock {clk hclk} {
+  foreach kind {registers memories} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set memory [[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]]
+      if {($kind eq "memories") != $memory} {
+        continue
+      }
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $report [format "%s %s: %d clock pins, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
+      $clock $kind [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+      [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  }
+}
+
+close $report
+set handle [open $::env(RESULTS_DIR)/targets.txt]
+puts -nonewline [read $handle]
+close $handle
+if {$misses} {
+  error "$misses target(s) missed"
+}

@@ -52,13 +52,13 @@ $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
 $(BUILD)/place/rce.def $(BUILD)/place/rce.odb $(BUILD)/place/rce.v &: $(BUILD)/place/inputs.sha256
 	$(call flow_stage,place,$(BUILD)/global_place/rce.odb,$(BUILD)/place/rce.def $(BUILD)/place/rce.odb $(BUILD)/place/rce.v)
 
-# picture of the placed layout for the documents
+# picture of the routed layout for the documents
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/place/rce.def flow/picture.tcl
-	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/place/picture.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/place/picture.log; exit 1; }
+doc/layout.png: $(BUILD)/final/rce.def flow/picture.tcl
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture_doc.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/picture_doc.log; exit 1; }
 
 check-floorplan: $(BUILD)/place/rce.def
 	$(FLOW_ENV) python3 flow/check_floorplan.py --def $< --config flow/config.tcl \

@@ -6,7 +6,11 @@ read_def $::env(PICTURE_DEF)
 set options {}
 foreach {control value} {
     "Layers/*" false
+    "Layers/Metal2" true
+    "Layers/Metal3" true
+    "Layers/Metal4" true
     "Layers/Metal5" true
+    "Layers/TopMetal1" true
     "Instances/*" true
     "Misc/Instances/Names" false
     "Misc/Instances/Pins" false

@@ -41,7 +41,7 @@ foreach clock {clk hclk} {
   foreach kind {registers memories} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      set memory [[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]]
+      set memory [expr {[get_property [get_cells -of_objects $pin] ref_name] in [list $bank_master $param_master $window_master]}]
       if {($kind eq "memories") != $memory} {
         continue
       }

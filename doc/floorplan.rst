@@ -324,3 +324,51 @@ clock tree and timing repair, and five regions are above 70%. The outline is
 set from the measured cell area once the netlist is complete. At 51.5% of the
 core less the macros the current cell area needs channels of about 190 um, and
 about 218 um with another 10% of cells from the clock tree and repair.
+
+Proposed outline for freeze
+---------------------------
+
+The outline above is the plan's, sized before any netlist existed. At the
+first full pass (one lane, ``make final``, run ``full`` in runs/) the routed
+base netlist holds 542,821 um2 of standard cells, with scan, clock tree, port
+and repair buffers and without fill. The target of 51.5% asks for a core less
+macros of 542,821 / 0.515 = 1,054,021 um2, and with the macros' 2,213,316 um2
+for a core of 3,267,337 um2. At 3:2 that is 2,213.8 by 1,475.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - derivation
+     - value (um)
+   * - core width
+     - 4,612 sites of 0.48
+     - 2,213.76
+   * - core height
+     - 390 rows of 3.78
+     - 1,474.20
+   * - channel S and channel N
+     - (1,474.20 - 3 x 385.37) / 2
+     - 159.05
+   * - south gaps
+     - (2,213.76 - 3 x 685.49) / 2, between macro edges
+     - 78.65
+   * - die
+     - core with 4.80 um at the sides and 3.78 um at the top and bottom
+     - 2,223.36 x 1,481.76 (3.29 mm2)
+
+The core is 3,263,524 um2, which leaves 1,050,208 um2 besides the macros and
+gives the base netlist 51.7% (390 rows; 391 rows would give 51.3%). The aspect
+is 1.50. The 20 um halos leave 38.65 um of each south gap for cells, so the bus
+and scan pins must span the whole gap between the macro edges, where two
+tracks between pins on each of two layers hold 163 pins against the 95 of the
+bus group.
+
+The mitigation unit synthesized alone (2,162 cells, 30,243 um2, see runs/)
+grows by the base netlist's own factor from synthesis to routing (427,607 to
+542,821 um2, 1.27 with scan, clock tree and repair) to about 38,400 um2, and
+its changes to ingest, registers and crossbar add an estimated 7,400 um2. The
+mitigation revision then comes to about 588,600 um2, 56.0% of this outline, at
+the cap. This is an estimate from the unit's synthesis and the base's growth
+factor, and its margin is small: the unit's own notes list three ways to
+recover about 3,800 um2 if the measured figure comes out over.

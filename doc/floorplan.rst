@@ -345,21 +345,21 @@ for a core of 3,267,337 um2. At 3:2 that is 2,213.8 by 1,475.9 um.
      - 4,612 sites of 0.48
      - 2,213.76
    * - core height
-     - 390 rows of 3.78
-     - 1,474.20
+     - 391 rows of 3.78
+     - 1,477.98
    * - channel S and channel N
-     - (1,474.20 - 3 x 385.37) / 2
-     - 159.05
+     - (1,477.98 - 3 x 385.37) / 2
+     - 160.94
    * - south gaps
      - (2,213.76 - 3 x 685.49) / 2, between macro edges
      - 78.65
    * - die
      - core with 4.80 um at the sides and 3.78 um at the top and bottom
-     - 2,223.36 x 1,481.76 (3.29 mm2)
+     - 2,223.36 x 1,485.54 (3.30 mm2)
 
-The core is 3,263,524 um2, which leaves 1,050,208 um2 besides the macros and
-gives the base netlist 51.7% (390 rows; 391 rows would give 51.3%). The aspect
-is 1.50. The 20 um halos leave 38.65 um of each south gap for cells, so the bus
+The core is 3,271,893 um2, which leaves 1,058,577 um2 besides the macros and
+gives the base netlist 51.3%. One row less would give 51.7%, but would leave
+the mitigation revision over its cap (below). The aspect is 1.50. The 20 um halos leave 38.65 um of each south gap for cells, so the bus
 and scan pins must span the whole gap between the macro edges, where two
 tracks between pins on each of two layers hold 163 pins against the 95 of the
 bus group.

@@ -368,7 +368,9 @@ The mitigation unit synthesized alone (2,162 cells, 30,243 um2, see runs/)
 grows by the base netlist's own factor from synthesis to routing (427,607 to
 542,821 um2, 1.27 with scan, clock tree and repair) to about 38,400 um2, and
 its changes to ingest, registers and crossbar add an estimated 7,400 um2. The
-mitigation revision then comes to about 588,600 um2, 56.0% of this outline, at
-the cap. This is an estimate from the unit's synthesis and the base's growth
-factor, and its margin is small: the unit's own notes list three ways to
-recover about 3,800 um2 if the measured figure comes out over.
+mitigation revision then comes to about 588,600 um2, 55.6% of this outline,
+under the cap of 56%. This is an estimate from the unit's synthesis and the
+base's growth factor, and its margin is small (about 4,200 um2). Three ways to
+recover about 3,800 um2 are known if the measured figure comes out over: clock
+gating of the unit's per-channel limit registers, a 6-bit threshold, and
+sharing the ingest's address pipeline.

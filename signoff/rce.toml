@@ -90,3 +90,8 @@ reason = "no parameter set reaches these exponents, because e = ((k * t) << TWID
 module = "rce_reset_sync"
 text = ["scan_mode ? rst_n : stage2"]
 reason = "scan_mode is a static test input, held low in the mission mode and in every bench run, so the arm is taken only in scan, which the scan shift simulation under tests/gate (make scan-sim) runs on the netlist with scan_mode high, while the reset simulation there holds it low"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and answers IDLE and BUSY alike, so only htrans[1] decides a transfer"

@@ -28,3 +28,15 @@ test: $(BUILD)/place/rce.def
 
 # the checks of every landing, in this order
 ci: bench place eqcheck early check-floorplan test
+
+# every stage to GDS, the sign-off command and the project's own checks; each runs, and any failure fails the target
+.PHONY: signoff
+
+signoff: final views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) || failed="$$failed signoff"; \
+	for check in scan-sim xprop-sim latency-bound utilization-skew; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"

@@ -29,6 +29,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$open_supplies} {
   error "$open_supplies supply pins are unconnected"
 }
+# every macro fixed, on the manufacturing grid, inside the core and clear of the others
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [expr {round($manufacturing_grid * [$block getDbUnitsPerMicron])}]
+set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] ""]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend illegal "[$inst getName] is not fixed"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend illegal "[$inst getName] is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$inst getName] leaves the core"
+  }
+  foreach other $macros {
+    set second [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] &&
+        [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+if {[llength $illegal]} {
+  error "illegal macros: [join $illegal {; }]"
+}
+
 check_setup -verbose > $results/check_setup.rpt
 if {[file size $results/check_setup.rpt]} {
   error "constraints leave gaps, see $results/check_setup.rpt"

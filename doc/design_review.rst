@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. The swizzle, the lane bank separation on all six
 standard passes, the cycle count, the SRAM read path, the port budgets and a
 first IR-drop estimate were worked through without a fault. Each finding below
-was fixed in the plan. The last column names the test or run that covers it
-and whether that run passes at the commit named in runs/.
+was fixed in the plan. The last column names the test or run that covers it.
+Every run named here passes in run ``full`` of runs/ unless the row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,8 @@ and whether that run passes at the commit named in runs/.
      - Issue is decided once per butterfly at leg 0, against pending writes
        with the leg bits masked. Every sample has the fixed latency
        ``LATENCY`` (14 cycles at two lanes, 17 at one). The sequencer checks
-       each set when it fetches it.
+       each set when it fetches it, including that no loop field overlaps
+       another or ``BASE``.
      - bench runs ``test=hazard`` (with the review's own case) and
        ``test=params``; RTL assertion on issue-to-write latency in
        ``rce_issue``; Murphi model of the issue pipeline
@@ -53,7 +55,8 @@ and whether that run passes at the commit named in runs/.
      - At one lane the map beat holds Doppler positions 0 and 1, so the map
        format depends on the lane count.
      - With one lane the lane takes both lane addresses on alternate cycles.
-     - bench build with one lane (``RCE_LANES=1``), same expected map
+     - the testbench at both lane counts with the same expected map: the
+       sign-off bench at one lane and ``make bench-lanes2`` at two
    * - R5
      - serious
      - ``hresetn`` alone while the acknowledge of a read is high lets the
@@ -63,8 +66,10 @@ and whether that run passes at the commit named in runs/.
        acknowledge is low, held address and data without reset and copied on
        the request's rising edge, each half reset by its own domain, core
        reset flag on the bus side answering ERROR.
-     - Murphi model of the bridge with either reset at every step; bench
-       runs ``test=core_reset`` and ``test=bus_reset``
+     - Murphi model of the bridge as built, with either reset at every step
+       and the real clock ratio (``make model``); bench runs
+       ``test=core_reset`` and ``test=bus_reset`` with reset sweeps across
+       every handshake phase
    * - R6
      - serious
      - A second frame overwrites a stored frame that waits for the enable,
@@ -82,7 +87,10 @@ and whether that run passes at the commit named in runs/.
      - No delay line. Preceding neighbours are zeroed later on port B and the
        frame is stored after the last of them. The mitigation unit is
        synthesized alone before the outline is frozen.
-     - mitigation bench runs and the unit's trial synthesis (not yet run)
+     - the unit's trial synthesis alone (runs/trial-synthesis.rst: 2,162
+       cells, an estimated 55.6% in the proposed outline) and its unit tests
+       against its model; the mitigation revision's bench runs are not written
+       yet
    * - R8
      - serious
      - Lanes, issue and control in the logic core and channel centres reach
@@ -90,7 +98,8 @@ and whether that run passes at the commit named in runs/.
      - Each region keeps to about 65%. Sequencer, statistics and map buffer
        move out along the channels, and both small memories leave the logic
        core.
-     - first placement: density by region and congestion map in runs/
+     - first placement: density by region and congestion in
+       runs/first-placement.rst; region bound in ``make check-floorplan``
    * - R9
      - serious
      - The parameter memory along the core's north edge leaves 144.5 um for
@@ -98,7 +107,7 @@ and whether that run passes at the commit named in runs/.
      - The parameter memory lies in channel N against bank 4's north face and
        the window memory is turned against bank 3's east side. Halos are
        20 um.
-     - global route overflow at the first placement
+     - global route overflow at the first placement (0) and at routing (0)
    * - M1
      - minor
      - Scoreboard entries freed only by a write leave stale entries after the
@@ -116,13 +125,15 @@ and whether that run passes at the commit named in runs/.
      - In scan mode only the ``rst_n`` synchronizer was bypassed, so shifting
        through others would reset bridge flops.
      - ``scan_mode`` bypasses every reset synchronizer.
-     - scan shift simulation through every chain (not yet written)
+     - scan shift simulation through every chain (``make scan-sim``) and
+       the four-state reset simulation (``make xprop-sim``)
    * - M4
      - minor
      - A bus write to the parameter memory can meet the first fetch of a
        frame.
      - The interface document states that the bus wins.
-     - bench run ``test=back_to_back``
+     - bench run ``test=back_to_back`` (a sweep across the cycle in which the
+       frame is stored)
    * - M5
      - minor
      - ``rst_n`` during the map ends it without ``map_last``.

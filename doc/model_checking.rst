@@ -371,12 +371,12 @@ Steps are counted from the start of the trace, and ``c`` and ``h`` mark the
 Testbench cases
 ~~~~~~~~~~~~~~~
 
-These cases are to be added to the bench runs ``test=bus_reset`` and
-``test=core_reset``. Each checks the outcome against the interface document
-and, inside the design, that every access performed in the ``clk`` domain is
-one that the master issued, at its address, at most once. The bench's
-``bus_reset_in_transfer`` moves ``hresetn`` in steps of half an ``hclk``
-period and holds it for two ``hclk`` edges, which can miss the windows below.
+These cases are in the bench runs ``test=bus_reset`` and ``test=core_reset``,
+as the case table of the testbench's README lists. The bench sees only the
+ports, so an access performed in the ``clk`` domain is judged by reading back
+the register or memory word it would have changed, not inside the design.
+Each sweep moves the reset in steps of 0.5 ns across the handshake and holds
+``hresetn`` across exactly one ``hclk`` edge.
 
 1. Acknowledge of a cut request (from ``bridge_two_settle_cycles``). Read
    register ``ID``, and assert ``hresetn`` for exactly one rising ``hclk``
@@ -565,11 +565,12 @@ and lane 1.
 Testbench cases
 ~~~~~~~~~~~~~~~
 
-These cases are to be added to the bench runs ``test=hazard`` and
-``test=params``, at two lanes, where ``LATENCY`` is 14. Each checks, with a
-shadow of the pending writes in the testbench, that no bank read meets a
-pending write to its address, and, with the assertion in ``rce_issue``, that
-every sample is written back ``LATENCY`` cycles after its issue.
+These cases are in the bench runs ``test=hazard``, ``test=backpressure`` and
+``test=params``, as the case table of the testbench's README lists. They were
+worked out at two lanes (``LATENCY`` 14) and run at both lane counts. The
+bench sees only the ports, so the order of reads and pending writes is judged
+from the map stream against the model and from its timing, and the assertions
+in ``rce_issue`` hold every write-back to ``LATENCY`` cycles after its issue.
 
 1. Write in the cycle before a new pass (from ``issue_registered_stall``).
    Set A has ``BASE`` 0, loop 0 of 2x1, no other loop and ``LANE_BIT`` 2, so

@@ -22,3 +22,9 @@ utilization-skew: $(BUILD)/final/rce.odb $(BUILD)/eco/rce.spef flow/targets.tcl
 	status=$$?; \
 	cat $(TARGETS_DIR)/targets.txt 2>/dev/null; \
 	test $$status -eq 0 || { grep -h 'Error' $(TARGETS_DIR)/targets.log | tail -n 3; exit 1; }
+
+# feed points for the sign-off command's IR drop, at the integration notes' TopMetal2 crossings
+.PHONY: power-sources
+
+power-sources: $(BUILD)/final/rce.def flow/power_sources.py
+	python3 flow/power_sources.py --def $< --out signoff/power_sources.toml

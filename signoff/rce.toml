@@ -1,4 +1,4 @@
-include = "signoff/rce.limits.toml"
+include = ["signoff/rce.limits.toml", "signoff/power_sources.toml"]
 name = "rce-$variant"
 design = "design.json"
 

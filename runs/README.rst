@@ -82,3 +82,43 @@ the last column.
      -
      - 27,188 cells, 528,816 (41.2%)
      - first-placement.rst
+   * - ``full``: first full pass, one lane
+     - ``5884a89`` (flow), ``43cd9ac`` (sign-off)
+     - GDS, full sign-off (27 passed, 3 failed)
+     - +1.598
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0
+     - 33,249 placed cells, 542,821 (42.3%)
+     - full-pass.rst
+   * - ``fix``: structure and rtl after the two fixes
+     - ``7d77197``
+     - sign-off ``--only structure,rtl``, both pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - full-pass.rst
+   * - ``ir``: IR drop at the TopMetal2 crossings
+     - tree after ``7d77197``
+     - sign-off ``--only power,ir``: 0.072% at 30.4 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - full-pass.rst
+   * - ``outline``: proposed outline, scratch settings
+     - ``7d77197`` + settings
+     - GDS (flow only)
+     - +1.541
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 545,942 (51.6%)
+     - full-pass.rst

@@ -87,7 +87,7 @@ otherwise.
      - No delay line. Preceding neighbours are zeroed later on port B and the
        frame is stored after the last of them. The mitigation unit is
        synthesized alone before the outline is frozen.
-     - the unit's trial synthesis alone (runs/trial-synthesis.rst: 2,162
+     - the unit's trial synthesis alone (the trial synthesis record in runs/: 2,162
        cells, an estimated 55.6% in the proposed outline) and its unit tests
        against its model; the mitigation revision's bench runs are not written
        yet
@@ -99,7 +99,7 @@ otherwise.
        move out along the channels, and both small memories leave the logic
        core.
      - first placement: density by region and congestion in
-       runs/first-placement.rst; region bound in ``make check-floorplan``
+       the first placement record in runs/; region bound in ``make check-floorplan``
    * - R9
      - serious
      - The parameter memory along the core's north edge leaves 144.5 um for

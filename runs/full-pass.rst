@@ -77,7 +77,7 @@ core is still the plan's. It stays open until the outline is frozen.
 Proposed outline
 ----------------
 
-Run ``outline`` tried the proposed outline of doc/floorplan.rst (channels of
+Run ``outline`` tried the proposed outline of the floorplan document (channels of
 160.9 um, south gaps of 78.65 um between macros, pins across the whole gap)
 on a scratch copy of the settings at commit ``7d77197``, through ``make
 final``. It routed with no violation at 51.6% utilization, setup +1.541 ns and

@@ -35,7 +35,10 @@ ci: bench place eqcheck early check-floorplan test
 signoff: final views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) || failed="$$failed signoff"; \
-	for check in scan-sim xprop-sim latency-bound utilization-skew; do \
+	for check in scan-sim xprop-sim; do \
+	  $(MAKE) --no-print-directory $$check GATE_NETLIST=$(BUILD)/final/rce.v GATE_DIR=$(BUILD)/gate-final || failed="$$failed $$check"; \
+	done; \
+	for check in latency-bound utilization-skew; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

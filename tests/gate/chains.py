@@ -181,20 +181,23 @@ class Netlist:
         return found
 
     def reaches_port(self, net, port):
-        pending = [net]
+        # through buffers and inverter pairs that repair put in, with the polarity kept
+        pending = [(net, False)]
         seen = set()
         while pending:
-            net = pending.pop()
-            if net == port:
+            net, inverted = pending.pop()
+            if net == port and not inverted:
                 return True
-            if net in seen:
+            if (net, inverted) in seen:
                 continue
-            seen.add(net)
+            seen.add((net, inverted))
             for instance, pin in self.loads.get(net, []):
                 if instance == "assign":
-                    pending.append(pin)
+                    pending.append((pin, inverted))
                 elif pin == "A" and PASS_CELLS.fullmatch(self.master(instance)):
-                    pending.append(self.pin(instance, "X"))
+                    pending.append((self.pin(instance, "X"), inverted))
+                elif pin == "A" and re.fullmatch(r"sg13g2_inv_\d+", self.master(instance)):
+                    pending.append((self.pin(instance, "Y"), not inverted))
         return False
 
 

@@ -122,3 +122,13 @@ the last column.
      - 0
      - 545,942 (51.6%)
      - full-pass.rst
+   * - ``record``: full sign-off with ``--record``
+     - ``7d77197``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed)
+     - +1.598
+     - 0
+     - +0.076 (fast)
+     -
+     - 0
+     - 542,821 (42.3%)
+     - record.rst

@@ -20,9 +20,10 @@ the grid.
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from run `full` of the run table in [runs/](runs/): the flow at commit
-`5884a89` (`make final views`) and `signoff run signoff/rce.toml` at commit
-`43cd9ac`, unless the row names another run.
+figures come from runs `full` and `record` of the run table in
+[runs/](runs/): the flow at commit `5884a89` (`make final views`) and
+`signoff run signoff/rce.toml` at commit `7d77197`, unless the row names
+another run.
 
 | target | specification | measured | status |
 | --- | --- | --- | --- |
@@ -37,10 +38,10 @@ figures come from run `full` of the run table in [runs/](runs/): the flow at com
 | DRC, LVS, antennas | clean | 0 DRC markers (density not checked), LVS clean, no antenna violation | met |
 | verification | self-checking bench, coverage 90%, mutants | 10 runs pass; 100% of lines and branches with 52 points excluded; mutants 30 of 30 and 20 of 20 | met |
 
-The design is **not signed off**. Run `full` ended `SIGNOFF FAIL` on two
-configuration items, both fixed and passing since (run `fix`), and on the
-missing record, which run `record` writes. The utilization target waits for
-the outline, which is frozen with the limits. Every open item stands in
+The sign-off command passes: run `record` (commit `7d77197`, the layout of
+run `full`) ends `SIGNOFF PASS rce-base: 29 passed`. The design is still **not
+signed off**, because the project's own utilization check misses its target
+until the outline is frozen. Every open item stands in
 [signoff/pending](signoff/pending).
 
 ## State

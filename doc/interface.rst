@@ -239,12 +239,12 @@ Register map
      - bin ``n`` at 0x0100 + 4n, [15:0] count
    * - 0x1000 to 0x11FC
      - parameter memory
-     - read/write while idle
+     - read/write outside processing
      - word ``w`` of set ``s``: bits [31:0] at 0x1000 + 32s + 8w, bits [63:32]
        4 bytes above
    * - 0x2000 to 0x23FC
      - window memory
-     - read/write while idle
+     - read/write outside processing
      - word ``n`` at 0x2000 + 4n
 
 Other addresses from 0x0000 to 0x00FF read as zero and ignore writes. Writes
@@ -264,14 +264,20 @@ Where requests meet
 
    * - requests
      - outcome
-   * - bus access to the parameter or window memory while the engine is busy
+   * - bus access to the parameter or window memory while a frame is
+       processed (``STATUS.PROCESSING``)
      - ERROR, memory unchanged
-   * - bus access to the parameter memory in the cycle in which the frame is
-       stored and processing starts
-     - the bus wins. The ``clk`` half decides on the busy state registered
-       before that cycle, so the access completes and a write is seen by the
-       frame. The first fetch waits a cycle. An access one cycle later gets
-       ERROR.
+   * - bus access to the parameter or window memory while a stored frame
+       waits for ``CTRL.RUN`` (``STATUS.WAITING``)
+     - performed as when idle. The frame is processed with the memory
+       contents at its start.
+   * - bus access to the parameter memory in the ``clk`` cycle in which
+       processing starts (the cycle in which the frame is stored with ``RUN``
+       set, or the first cycle with ``RUN`` set while a frame waits)
+     - the bus wins. The ``clk`` half decides on the processing state
+       registered before that cycle, so the access completes and a write is
+       seen by the frame. The first fetch waits a cycle. An access one cycle
+       later gets ERROR.
    * - ``CTRL.RUN`` cleared during processing
      - the frame in processing completes; the next stored frame waits
    * - frame start while the engine is busy
@@ -298,24 +304,27 @@ Resets
      - the ``clk`` domain clears: ingest waits for a frame start, a frame in
        processing is lost, ``map_valid`` falls, statistics and ``FRAME_COUNT``
        clear. Bank and memory contents are kept. The ``hclk`` side sets a flag
-       at its next edge, and while it is set every transfer to the ``clk`` domain,
+       two or three ``hclk`` edges after ``rst_n`` falls, through a two-flop
+       synchronizer, and while it is set every transfer to the ``clk`` domain,
        including one already waiting, gets ERROR. A write answered with ERROR
        in this way may already have reached a memory whose contents the reset
-       keeps. A transfer whose acknowledge arrived before that edge completes
-       with OKAY and the data from before the reset. Interrupt registers are
-       kept and answer as usual. The flag clears one ``clk`` and three
-       ``hclk`` edges after the ``clk`` domain leaves reset (about 50 to 65 ns
-       after ``rst_n`` rises). An event whose crossing was under way may
-       be lost.
+       keeps. A transfer whose acknowledge arrived before the flag is set
+       completes with OKAY and the data from before the reset. Interrupt
+       registers are kept and answer as usual. The flag clears one ``clk`` and
+       four ``hclk`` edges after the ``clk`` domain leaves reset (about 55 to
+       80 ns after ``rst_n`` rises). The reset raises no event of its own. An
+       event whose crossing was under way may be lost.
    * - ``hresetn`` alone
      - the ``hclk`` domain clears: ``hreadyout`` is high, ``hresp`` low, ``irq``
        low, ``IRQ_STATUS`` and ``IRQ_ENABLE`` zero. A transfer whose request
        was raised before the reset completes in the ``clk`` domain (a write
        takes effect) and its response is lost. A transfer is taken in the
        first ``hclk`` cycle after ``hresetn`` rises. If it goes to the ``clk``
-       domain it can see extra wait states until the handshake left over from
-       before the reset has closed. Events during the reset and in the three
-       ``hclk`` cycles after it are lost. A request counts as raised once the
+       domain it waits at least three ``hclk`` cycles, and more until the
+       handshake left over from before the reset has closed, so a response
+       from before the reset is never taken for it. The reset can be as short
+       as one ``hclk`` edge. Events during the reset are lost, and the reset
+       raises no event of its own. A request counts as raised once the
        ``clk`` half's synchronizer has seen it. One that the reset cuts before
        then is dropped by the ``clk`` half without an acknowledge.
    * - both

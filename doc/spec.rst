@@ -296,9 +296,15 @@ frame. A sample that breaks two rules sets both cause bits. Banks
 hold the discarded samples until they are overwritten.
 
 A frame is stored once its last bank write has completed. From then on the
-engine is busy. If ``CTRL.RUN`` is set, or as soon as it is set, processing
-starts. When processing ends the engine is idle again and a new frame start is
-accepted.
+engine is busy and drops new frames. If ``CTRL.RUN`` is set, or as soon as it
+is set, processing starts. When processing ends the engine is idle again and a
+new frame start is accepted.
+
+The bus can read and write the parameter and window memories at any time
+except during processing, which runs from the first fetch of a parameter set
+to the end of the frame. A frame stored before the memories are loaded, or
+while ``RUN`` is cleared to change the program, therefore waits without
+locking the memories, and is processed with their contents at its start.
 
 Processing
 ----------
@@ -371,7 +377,11 @@ jitter and drift included, so that every ``hclk`` period holds at least one
 ``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
 released through a two-flop reset synchronizer. It must stay low for at least
 50 ns. ``hresetn`` resets the ``hclk`` domain, asserted asynchronously and
-released synchronously to ``hclk`` as AMBA defines it. In scan mode every reset
+released synchronously to ``hclk`` as AMBA defines it, and may be as short
+as one ``hclk`` edge. At power-up both clocks must run while their resets are
+low, for at least four ``hclk`` cycles before ``hresetn`` rises, because the
+bridge's synchronizers on the ``hclk`` side have no reset and take their
+value from the ``clk`` domain's reset state. In scan mode every reset
 synchronizer is bypassed, so ``rst_n`` reaches every ``clk`` flip-flop
 directly. Both resets must then stay high while the chains shift, and the test
 program asserts and releases ``rst_n`` with both clocks stopped. The interface document gives what each reset alone

@@ -3,6 +3,7 @@
   "files": [
     "rtl/rce_pkg.sv",
     "rtl/rce_sync.sv",
+    "rtl/rce_level_sync.sv",
     "rtl/rce_reset_sync.sv",
     "rtl/rce_clock_gate.sv",
     "rtl/rce_sram_bank.sv",

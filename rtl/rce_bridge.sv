@@ -53,10 +53,13 @@ module rce_bridge (
   logic [3:0]  event_toggle;
 
   // core reset flag
-  // The flag is kept as its complement (core_ready), so that every flop here
-  // has a plain reset. The synchronizer clears at once with rst_n and sets two
-  // hclk edges after core_running. Its output is data, never a reset, so the
-  // raw rst_n port resets it in scan mode too and no gate sits on that reset.
+  // The flag is kept as its complement (core_ready). u_core_ready_sync
+  // clears at once with rst_n and sets two hclk edges after core_running.
+  // Because it clears asynchronously, its output passes two more hclk stages
+  // before any transfer or event logic sees it. Those stages have no reset,
+  // so a bus reset does not show a core reset that did not happen. The raw
+  // rst_n port resets u_core_ready_sync in scan mode too, since its output is
+  // data, never a reset.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_running <= 1'b0;
@@ -72,15 +75,11 @@ module rce_bridge (
     .q     (core_ready_synced)
   );
 
-  // The synchronizer output falls asynchronously, so it is registered once
-  // before any transfer logic sees it.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      core_ready <= 1'b0;
-    end else begin
-      core_ready <= core_ready_synced;
-    end
-  end
+  rce_level_sync u_core_reset_sync (
+    .clk (hclk),
+    .d   (core_ready_synced),
+    .q   (core_ready)
+  );
 
   assign core_reset = ~core_ready;
 
@@ -198,24 +197,24 @@ module rce_bridge (
     end
   end
 
+  // The toggles clear with rst_n, and the hclk side has no reset. A core
+  // reset therefore shows as a change, which the flag hides because it is
+  // set no later than the change arrives through three stages. A bus reset
+  // leaves the history in step with the toggles.
   for (genvar i = 0; i < 4; i++) begin : g_event
-    rce_sync u_event_sync (
-      .clk   (hclk),
-      .rst_n (hresetn),
-      .d     (event_toggle[i]),
-      .q     (event_synced[i])
+    rce_level_sync #(
+      .STAGES (3)
+    ) u_event_sync (
+      .clk (hclk),
+      .d   (event_toggle[i]),
+      .q   (event_synced[i])
     );
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      event_previous <= 4'd0;
-    end else begin
-      event_previous <= event_synced;
-    end
+  always_ff @(posedge hclk) begin
+    event_previous <= event_synced;
   end
 
-  // a level change seen while settling or under a core reset is not an event
-  assign bus_events = (event_synced ^ event_previous) & {4{settled & ~core_reset}};
+  assign bus_events = (event_synced ^ event_previous) & {4{~core_reset}};
 
 endmodule

@@ -35,7 +35,7 @@ module rce_regs #(
   output logic [4:0]  histogram_index,
   input  logic [15:0] histogram_count,
 
-  // parameter and window memory access while idle
+  // parameter and window memory access outside processing
   output logic        memory_request,
   output logic        memory_window,
   output logic        memory_write,
@@ -83,16 +83,18 @@ module rce_regs #(
     end
   end
 
-  // memory access, refused while the engine is busy
-  assign memory_request = request_valid & memory_access & ~busy;
+  // memory access, refused during processing
+  // A stored frame that waits for RUN leaves the memories open, so that
+  // software can load a program after the ADC has started streaming.
+  assign memory_request = request_valid & memory_access & ~processing;
   assign memory_window = request_address[13];
   assign memory_write = request_write;
   assign memory_word = request_address[9:2];
   assign memory_write_data = request_write_data;
 
   // registers answer in the request cycle, memories on memory_done
-  assign response_valid = (request_valid & (~memory_access | busy)) | (memory_waiting & memory_done);
-  assign response_error = request_valid & memory_access & busy;
+  assign response_valid = (request_valid & (~memory_access | processing)) | (memory_waiting & memory_done);
+  assign response_error = request_valid & memory_access & processing;
   assign response_read_data = memory_waiting ? memory_read_data : register_read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -46,7 +46,8 @@ reason = "rst_n asserts at once and reaches only u_reset_sync (clk) and the core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.core_running"]
-reason = "rises once the clk domain has left reset, and clears the core-reset flag on the bus side two hclk edges later"
+stages = 4
+reason = "rises once the clk domain has left reset and clears the core-reset flag on the bus side four hclk edges later; rst_n clears the second stage at once, so two more stages stand between that asynchronous edge and the transfer and event logic"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -61,7 +62,8 @@ reason = "acknowledge of the four-phase handshake, a level that stays high until
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.event_toggle"]
-reason = "each event flips its own toggle once, and the hclk side takes a change of the synchronized level as the event"
+stages = 3
+reason = "each event flips its own toggle once, and the hclk side takes a change of the synchronized level as the event; the third stage keeps a change from a core reset behind the core-reset flag"
 
 [[crossing]]
 scheme = "qualified"

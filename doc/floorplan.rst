@@ -12,7 +12,9 @@ Outline
 -------
 
 The core is three bank heights and two channels tall, and three bank widths
-and two south pin gaps wide. Each pin gap carries a halo on both sides.
+and two south pin gaps wide. Each pin gap carries a halo on both sides. The
+outline was set at the first full pass from the routed cell area of the base
+netlist (see Outline sizing below).
 
 .. list-table::
    :header-rows: 1
@@ -21,31 +23,34 @@ and two south pin gaps wide. Each pin gap carries a halo on both sides.
      - derivation
      - value (um)
    * - core height
-     - 3 x 385.37 + 2 x 180, up to whole rows of 3.78
-     - 1519.56 (402 rows)
+     - 3 x 385.37 + 2 x 162.82, up to whole rows of 3.78
+     - 1,481.76 (392 rows)
    * - core width
-     - 3 x 685.49 + 2 x (82 + 2 x 20), up to whole sites of 0.48
-     - 2300.64 (4793 sites)
+     - 3 x 685.49 + 2 x (38.64 + 2 x 20), up to whole sites of 0.48
+     - 2,213.76 (4,612 sites)
    * - die
      - core with 4.80 um at the sides and 3.78 um at the top and bottom
-     - 2310.24 x 1527.12
+     - 2,223.36 x 1,489.32 (3.31 mm2)
    * - channel S and channel N
-     - middle strip on row 150, midway between the outer strips
-     - 181.63 each
+     - middle strip on row 145, midway between the outer strips
+     - 162.73 each
+   * - south gaps, between bank edges
+     - middle bank on the site nearest the core's centre
+     - 78.19 (banks 5 and 6), 78.67 (banks 6 and 7)
    * - logic core
      - middle strip between the window memory's halo and bank 4's halo
-     - 750.34 x 385.37
+     - 663.46 x 385.37
 
-The die is 1.51 times as wide as it is tall. Banks on the north and east edges
+The die is 1.49 times as wide as it is tall. Banks on the north and east edges
 stand on the row and site grid, so they stop 0.19 um below the core's top and
 0.43 um short of its east edge. Every other bank edge on the boundary is flush
 with the core.
 
-The core is 3,495,961 um2, of which the macros take 2,213,316 um2. The
-1,282,645 um2 left is the base of the utilization target. The 20 um halos cut
-the rows down to 1,005,433 um2, so a utilization of 51.5% of the core less the
-macros is a row density of 65.7%, and the cap of 56% is 71.4%. The outline
-grows by 4,601 um2 of core for each micrometre of channel height, and all of
+The core is 3,280,261 um2, of which the macros take 2,213,316 um2. The
+1,066,945 um2 left is the base of the utilization target. The 20 um halos cut
+the rows down to 789,734 um2, so a utilization of 51.5% of the core less the
+macros is a row density of 69.6%, and the cap of 56% is 75.7%. The outline
+grows by 4,427 um2 of core for each micrometre of channel height, and all of
 it is rows.
 
 Macros
@@ -68,31 +73,31 @@ the channel that carries their traffic.
      - north
      - R0
      - 0
-     - 1134.00
+     - 1,096.20
      - channel N
    * - bank 1
      - north
      - R0
-     - 807.36
-     - 1134.00
+     - 763.68
+     - 1,096.20
      - channel N
    * - bank 2
      - north
      - R0
-     - 1614.72
-     - 1134.00
+     - 1,527.84
+     - 1,096.20
      - channel N
    * - bank 3
      - middle, west end
      - MX
      - 0
-     - 567.00
+     - 548.10
      - channel N
    * - bank 4
      - middle, east end
      - R0
-     - 1614.72
-     - 567.00
+     - 1,527.84
+     - 548.10
      - channel S
    * - bank 5
      - south
@@ -103,37 +108,37 @@ the channel that carries their traffic.
    * - bank 6
      - south
      - MX
-     - 807.36
+     - 763.68
      - 0
      - channel S
    * - bank 7
      - south
      - MX
-     - 1614.72
+     - 1,527.84
      - 0
      - channel S
    * - window memory
      - middle, east of bank 3
      - R90
      - 705.60
-     - 548.10
+     - 529.20
      - logic core (east)
    * - parameter memory
      - channel N, on bank 4
      - MX
-     - 1515.84
-     - 975.24
+     - 1,428.96
+     - 956.34
      - channel N (north)
 
 The window memory is 416.64 um long when turned, 31.27 um longer than a bank,
 so it reaches 18.90 um into channel S and 12.37 um into channel N. It stands
 20.11 um from bank 3's pinless east side. The parameter memory lies 22.87 um
-above bank 4's pinless north face and leaves 94.40 um of channel N between
+above bank 4's pinless north face and leaves 75.50 um of channel N between
 its pins and bank 2's.
 
 Every macro has a halo of 20 um. The rows are cut around it, so no cell can
-stand in it. A halo over 33.8 um would leave too little of the south gaps for
-the 113 south pins at one pin every 0.96 um.
+stand in it. Pins may stand below a halo, since the halo keeps out cells, not
+wires.
 
 Pins
 ----
@@ -150,30 +155,32 @@ Pins
    * - ADC
      - ``adc_*``
      - west end of channel S
-     - y 405.37 to 547.00
+     - y 405.37 to 528.10
      - Metal3
      - 37
    * - map
      - ``map_*``
      - east end of channel S
-     - y 405.37 to 547.00
+     - y 405.37 to 528.10
      - Metal3
      - 35
    * - bus
      - ``h*``, ``irq``, ``clk``, ``rst_n``
      - south, between banks 5 and 6
-     - x 705.49 to 787.36
+     - x 685.49 to 763.68
      - Metal2, Metal4
      - 95
    * - scan
      - ``scan_*``
      - south, between banks 6 and 7
-     - x 1512.85 to 1594.72
+     - x 1449.17 to 1527.84
      - Metal2, Metal4
      - 18
 
-Each south gap is 121.87 um between banks and 81.87 um between halos. At two
-tracks between pins on each of two layers it holds 170 pins. The ADC input
+The south gaps are 78.19 and 78.67 um between banks, and only 38.19 and
+38.67 um between halos, which is too narrow for the 95 bus pins. The bus and
+scan pins therefore take the whole gap between the bank edges. At two tracks
+between pins on each of two layers a gap holds 162 pins. The ADC input
 registers and the map output registers are kept in strips 40 um deep at their
 pins by placement groups (37 and 34 registers).
 
@@ -231,19 +238,25 @@ Metal5 strap would meet only the stripe it lies on. The TopMetal1 straps cross
 the window's stripes instead and reach each of them through a via stack.
 
 The straps leave 91.3% of the Metal5 track length free for signals over each
-bank, 87.8% over the parameter memory, 97.8% over the window memory and 94.0%
-over the whole core, against the 85% that the crossbar needs. Static IR drop has not been
-analysed yet.
+bank, 87.8% over the parameter memory, 97.8% over the window memory and 93.7%
+over the whole core, against the 85% that the crossbar needs. Static IR drop is
+given in runs/.
 
 Placement
 ---------
 
 Global placement is timing-driven with a target density of 0.65 everywhere,
-raised to what the cells need where that is higher (0.69 in the first
-placement). The port register strips and a soft blockage are set before it.
+raised to what the cells need where that is higher. The port register strips
+and a soft blockage are set before it.
+
+The rows are 69.6% full on average at the utilization target and 75.7% at the
+cap, so the plan's aim of about 65% in every region cannot be kept at this
+utilization. The floorplan check holds every region to 80% instead, which
+keeps the spread between regions to a few points and stays well below the
+87% of the review's crowded logic core (R8).
 
 Channel N above the parameter memory is closed at its east end, so all its
-wiring leaves through a mouth 94 um tall. The soft blockage keeps logic out of
+wiring leaves through a mouth 75.5 um tall. The soft blockage keeps logic out of
 it, and only bank 2's own pin logic is placed there. Without the blockage, the
 first global route of the base netlist (38,643 cells) ended with an overflow of
 927 tracks at that mouth, beside the parameter memory and along the die's west
@@ -273,16 +286,17 @@ the first placement below.
      - flops in each
    * - 0 to 6
      - ``clk``
-     - 701
+     - 612 or 613
    * - 7
      - ``hclk``
-     - 122
+     - 127
 
 First placement
 ---------------
 
-The figures below are from ``make place`` on the base netlist of 38,889 cells
-and 5,029 registers from synthesis, and from ``make check-floorplan`` on its
+The figures below are from the first placement, in the plan's outline of
+2,300.64 by 1,519.56 um and on the two-lane base netlist of 38,889 cells and
+5,029 registers from synthesis, and from ``make check-floorplan`` on its
 result. Setup is at the slow corner (1.08 V, 125 C) with the mission-mode
 constraints, ideal clocks, 5% derate and wires estimated from the platform's
 layer values.
@@ -319,58 +333,35 @@ The worst paths run from bank 2's read port into its output registers
 (``g_bank[2].u_bank.read_data[24]`` at +0.60 ns). On ``hclk`` the worst path
 runs from ``haddr`` into the AHB slave at +4.50 ns.
 
-The cell area at placement is already above the utilization target, before the
-clock tree and timing repair, and five regions are above 70%. The outline is
-set from the measured cell area once the netlist is complete. At 51.5% of the
-core less the macros the current cell area needs channels of about 190 um, and
-about 218 um with another 10% of cells from the clock tree and repair.
+At two lanes the cell area at placement was already above the utilization
+target, before the clock tree and timing repair. One lane was chosen after
+this placement (see runs/), and the outline was then sized from the routed
+one-lane netlist.
 
-Proposed outline for freeze
----------------------------
+Outline sizing
+--------------
 
-The outline above is the plan's, sized before any netlist existed. At the
-first full pass (one lane, ``make final``, run ``full`` in runs/) the routed
-base netlist holds 542,821 um2 of standard cells, with scan, clock tree, port
-and repair buffers and without fill. The target of 51.5% asks for a core less
-macros of 542,821 / 0.515 = 1,054,021 um2, and with the macros' 2,213,316 um2
-for a core of 3,267,337 um2. At 3:2 that is 2,213.8 by 1,475.9 um.
+At the first full pass, in the plan's outline, the routed one-lane base
+netlist held 542,821 um2 of standard cells, with scan, clock tree, port and
+repair buffers and without fill (run ``full`` in runs/). The target of 51.5%
+then asks for 1,054,021 um2 of core less macros, and with the macros'
+2,213,316 um2 for a core of 3,267,337 um2, which at 3:2 is about 2,214 by
+1,476 um. The width follows from the banks and two south gaps, and the
+height from the banks and two channels, in whole sites and rows.
 
-.. list-table::
-   :header-rows: 1
-
-   * - size
-     - derivation
-     - value (um)
-   * - core width
-     - 4,612 sites of 0.48
-     - 2,213.76
-   * - core height
-     - 391 rows of 3.78
-     - 1,477.98
-   * - channel S and channel N
-     - (1,477.98 - 3 x 385.37) / 2
-     - 160.94
-   * - south gaps
-     - (2,213.76 - 3 x 685.49) / 2, between macro edges
-     - 78.65
-   * - die
-     - core with 4.80 um at the sides and 3.78 um at the top and bottom
-     - 2,223.36 x 1,485.54 (3.30 mm2)
-
-The core is 3,271,893 um2, which leaves 1,058,577 um2 besides the macros and
-gives the base netlist 51.3%. One row less would give 51.7%, but would leave
-the mitigation revision over its cap (below). The aspect is 1.50. The 20 um halos leave 38.65 um of each south gap for cells, so the bus
-and scan pins must span the whole gap between the macro edges, where two
-tracks between pins on each of two layers hold 163 pins against the 95 of the
-bus group.
+With 391 rows (channels of 160.94 um) the routed base came to 51.8% (run
+``rows-391`` in runs/), but the mitigation revision's estimate (below) came
+to 56.1%, over its cap. With 392 rows the base came to 51.2% (run
+``rows-392``) and the mitigation revision's estimate to 55.5%, so the outline
+has 392 rows.
 
 The mitigation unit synthesized alone (2,162 cells, 30,243 um2, see runs/)
-grows by the base netlist's own factor from synthesis to routing (427,607 to
-542,821 um2, 1.27 with scan, clock tree and repair) to about 38,400 um2, and
-its changes to ingest, registers and crossbar add an estimated 7,400 um2. The
-mitigation revision then comes to about 588,600 um2, 55.6% of this outline,
-under the cap of 56%. This is an estimate from the unit's synthesis and the
-base's growth factor, and its margin is small (about 4,200 um2). Three ways to
-recover about 3,800 um2 are known if the measured figure comes out over: clock
-gating of the unit's per-channel limit registers, a 6-bit threshold, and
-sharing the ingest's address pipeline.
+grows by the base netlist's own factor from synthesis to routing (1.27 with
+scan, clock tree and repair) to about 38,400 um2, and its changes to ingest,
+registers and crossbar add an estimated 7,400 um2. On the routed base of
+546,802 um2 the mitigation revision then comes to about 592,600 um2, 55.5% of
+this outline, under the cap of 56%. This is an estimate from the unit's
+synthesis and the base's growth factor, and its margin is small (about
+4,900 um2). Three ways to recover about 3,800 um2 are known if the measured
+figure comes out over: clock gating of the unit's per-channel limit
+registers, a 6-bit threshold, and sharing the ingest's address pipeline.

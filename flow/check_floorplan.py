@@ -394,8 +394,8 @@ def check_pins(design, settings, macros, core, halo, report):
     spans = {
         "adc": ("left", bank[5].y1 + halo, bank[3].y0 - halo),
         "map": ("right", bank[7].y1 + halo, bank[4].y0 - halo),
-        "bus": ("bottom", bank[5].x1 + halo, bank[6].x0 - halo),
-        "scan": ("bottom", bank[6].x1 + halo, bank[7].x0 - halo),
+        "bus": ("bottom", bank[5].x1, bank[6].x0),
+        "scan": ("bottom", bank[6].x1, bank[7].x0),
     }
     expected_edges = {"adc": "left", "map": "right", "bus": "bottom", "scan": "bottom"}
     groups = {}

@@ -39,14 +39,15 @@ set window_height 118.78
 set macro_halo 20.0
 
 # floorplan
-# The outline is sized from the measured cell area at the first full pass; until
-# then the utilization target is reported but not held.
-set outline_frozen 0
+# The outline was sized from the routed cell area of the first full pass, so
+# the floorplan check now holds the utilization target. The south pin gap is
+# the free width between the halos of the south banks.
+set outline_frozen 1
 set utilization_target 0.515
 set utilization_cap 0.56
 set utilization_tolerance 0.005
-set channel_height 180.0
-set south_pin_gap 82.0
+set channel_height 162.82
+set south_pin_gap 38.64
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height
 
@@ -94,6 +95,8 @@ set param_x [snap_down [expr {$core_width - $param_width}] $site_width]
 set param_y [snap_up [expr {$channel_north_bottom + $macro_halo}] $row_height]
 
 # pins
+# The bus and scan pins take the whole gap between the south banks, halos
+# included, because the gap between the halos is narrower than their pitch needs.
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_groups [dict create \
@@ -104,8 +107,8 @@ set pin_groups [dict create \
 set pin_spans [dict create \
   adc [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]] \
   map [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]] \
-  bus [list [expr {$column_west_x + $bank_width + $macro_halo}] [expr {$column_middle_x - $macro_halo}]] \
-  scan [list [expr {$column_middle_x + $bank_width + $macro_halo}] [expr {$column_east_x - $macro_halo}]]]
+  bus [list [expr {$column_west_x + $bank_width}] $column_middle_x] \
+  scan [list [expr {$column_middle_x + $bank_width}] $column_east_x]]
 
 # strips at the ADC and map pins that hold the port registers
 set port_register_depth 40.0
@@ -137,7 +140,7 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2}
 
 # placement
 set place_density 0.65
-set region_density_max 0.70
+set region_density_max 0.80
 
 # Channel N above the parameter memory is a dead end that only bank 2's own pin
 # logic needs. A soft blockage keeps other logic out of it and off its mouth.

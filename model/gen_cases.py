@@ -158,6 +158,11 @@ def small_pass(base):
     return ParameterSet((2,), (1,), base=base, lane_bit=1, scale=1, butterfly_en=1, twiddle_en=1)
 
 
+def last_write_64():
+    """One radix-2 butterfly on 0 and 64, so that lane 0 writes 64 last."""
+    return ParameterSet((2,), (64,), base=0, lane_bit=0, scale=1, butterfly_en=1, twiddle_en=1)
+
+
 def bad_programs():
     """(program, set, rule) for every rule of the parameter check."""
     cases = []
@@ -191,6 +196,15 @@ def bad_programs():
     cases.append(([ParameterSet((2,), (8,), base=4, lane_bit=0, scale=1, butterfly_en=1, twiddle_en=1),
                    ParameterSet((2,), (2,), base=2, lane_bit=0, scale=1, butterfly_en=1, twiddle_en=1,
                                 last=1)], 1, 2))
+
+    # Leg 3 of BASE 16 with leg stride 16 is address 64, which differs from leg 0 outside the leg bits,
+    # so the masked compare would miss the pending write of 64 from the pass before.
+    cases.append(([last_write_64(), ParameterSet((4,), (16,), base=16, lane_bit=0, scale=1, butterfly_en=1,
+                                                 twiddle_en=1, magnitude_en=1, last=1)], 1, 2))
+
+    # loop 1 of 8 x 4 sets bit 4, which is a leg bit of a leg loop of 4 x 16
+    cases.append(([last_write_64(), ParameterSet((4, 8), (16, 4), lane_bit=0, scale=1, butterfly_en=1,
+                                                 twiddle_en=1, magnitude_en=1, last=1)], 1, 2))
 
     for program, index, rule in cases:
         assert program[index].broken_rule() == rule, (index, rule)
@@ -256,7 +270,7 @@ def main():
     bad_expect = []
     for program, index, rule in bad_programs():
         bad_image += model.program_image(program)
-        beats = any(parameter_set.magnitude_en for parameter_set in program)
+        beats = any(parameter_set.magnitude_en for parameter_set in program[:index])
         bad_expect.append(index | rule << 4 | beats << 8)
     write_hex(os.path.join(out, "prog_bad.hex"), bad_image, "parameter memory images, 128 words each")
     write_hex(os.path.join(out, "bad_expect.hex"), bad_expect, "set in [3:0], rule in [5:4], beats of result_w_tiny without map_last in [8]")

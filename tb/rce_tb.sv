@@ -33,7 +33,7 @@ module rce_tb;
   localparam int SAMPLES = 8192;
   localparam int HEADER = 40;
   localparam int MAP_BEATS = 4096;
-  localparam int BAD_PROGRAMS = 16;
+  localparam int BAD_PROGRAMS = 18;
   localparam int ISSUE_CYCLES = 24576;
 
   localparam int ROUND_ROBIN = 0;
@@ -880,6 +880,8 @@ module rce_tb;
         end
       end
 
+      $display("note: %0d programs with a broken set, each ended with its parameter error", BAD_PROGRAMS);
+
       // a good program whose unused loop has a stride that is no power of two
       write_program("check_odd");
       load_result("w_check", 1'b0);
@@ -917,6 +919,38 @@ module rce_tb;
 
     task automatic test_ingest();
       logic [31:0] data;
+      start_up();
+
+      // A frame stored before the memories are loaded waits for RUN, and the bus loads them meanwhile
+      map_armed = 1'b0;
+      @(posedge clk);
+      send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      wait_busy();
+      expect_register(STATUS, 32'h9, 32'hd);
+      write_window();
+      write_program("standard");
+      for (int word = 0; word < 128; word++)
+        expect_register(PARAMETERS + 16'(4 * word), program_image[word], 32'hffff_ffff);
+      for (int word = 0; word < 256; word += 15)
+        expect_register(WINDOW + 16'(4 * word), window_image[word], 32'hffff_ffff);
+      expect_register(STATUS, 32'h9, 32'hd);
+      load_result("w_standard", 1'b0);
+      arm_map(1'b0);
+      reg_write(IRQ_ENABLE, 32'hf);
+      reg_write(CTRL, 32'h1);
+
+      // processing has started, so the memories refuse the bus and keep their words
+      expect_register(STATUS, 32'h5, 32'hd);
+      expect_error(1'b0, PARAMETERS + 16'h4, WORD);
+      expect_error(1'b1, PARAMETERS + 16'h4, WORD);
+      expect_error(1'b0, WINDOW + 16'h8, WORD);
+      expect_error(1'b1, WINDOW + 16'h8, WORD);
+      expect_register(STATUS, 32'h5, 32'hd);
+      finish_frame(1, 1'b1);
+      expect_register(PARAMETERS + 16'h4, program_image[1], 32'hffff_ffff);
+      expect_register(WINDOW + 16'h8, window_image[2], 32'hffff_ffff);
+
+      // the checks below count frames from a fresh reset
       start_up();
       set_up("check");
       load_result("w_check", 1'b0);
@@ -1001,10 +1035,19 @@ module rce_tb;
       wait_event(OVERRUN, 200);
       reg_write(IRQ_STATUS, 32'h2);
       expect_register(FRAME_COUNT, 4, 32'hffff);
-      expect_register(STATUS, 32'h1, 32'h1);
+      expect_register(STATUS, 32'h9, 32'hd);
+
+      // another program loaded while the frame waits, which the frame then runs
+      write_program("tiny");
+      for (int word = 0; word < 128; word++)
+        expect_register(PARAMETERS + 16'(4 * word), program_image[word], 32'hffff_ffff);
+      expect_register(STATUS, 32'h9, 32'hd);
+      load_result("w_tiny", 1'b0);
       arm_map(1'b0);
       reg_write(CTRL, 32'h1);
       finish_frame(5, 1'b0);
+      write_program("check");
+      load_result("w_check", 1'b0);
 
       // a frame start while the frame is processed, which drops the rest of that frame too
       arm_map(1'b0);
@@ -1095,17 +1138,19 @@ module rce_tb;
       for (int index = 0; index < 32; index++)
         reg_read(PARAMETERS + 16'(4 * (96 + index)), words[index]);
 
-      // A read of CTRL, which holds 1, over the last two hclk cycles of its data phase. It answers ERROR,
-      // or OKAY with the value from before the reset, also where the reset falls before the answer.
+      // A read of CTRL, which holds 1, over the last three hclk cycles of its data phase. It answers ERROR,
+      // or OKAY with the value from before the reset, also where the reset falls before the answer. The
+      // flag sets two hclk edges after rst_n falls, so an acknowledge that has reached the first stage of
+      // its synchronizer by then still completes, and only a reset before that gives ERROR.
       reg_write_retry(CTRL, 32'h1);
       repeat (8) @(posedge hclk);
       bus_immediate = 1'b1;
       bus_transfer(1'b0, CTRL, 32'h0, WORD, NONSEQ, data, error, waits);
       check(!error && data[0] === 1'b1, "CTRL did not read back 1");
-      start = hclk_period * (waits - 1.5);
+      start = hclk_period * (waits - 2.5);
       errors = 0;
       late = 0;
-      for (int step = 0; step < 64; step++) begin
+      for (int step = 0; step < 80; step++) begin
         repeat (8) @(posedge hclk);
         bus_immediate = 1'b1;
         fork
@@ -1209,6 +1254,89 @@ module rce_tb;
       set_clocks(0);
     endtask
 
+    // The core-reset flag sets two or three hclk edges after rst_n falls, and clears one clk and four hclk
+    // edges after the clk domain leaves reset at the second clk edge after rst_n rises.
+    task automatic core_reset_flag_timing(input int setting);
+      logic [31:0] data;
+      logic error;
+      int waits;
+      int tries;
+      int edges;
+      int third_edge;
+      int fourth_edge;
+      real fall;
+      string outcome;
+      set_clocks(setting);
+
+      // A parameter read waits when rst_n falls, at 25 points over the cycle after its request rises. The
+      // clk half is reset before it can answer, so the flag alone ends the read, and its ERROR response
+      // starts at the edge after the flag is set.
+      third_edge = 0;
+      fourth_edge = 0;
+      for (int step = 0; step < 25; step++) begin
+        repeat (8) @(posedge hclk);
+        bus_immediate = 1'b1;
+        fork
+          bus_transfer(1'b0, PARAMETERS + 16'(4 * (96 + step)), 32'h0, WORD, NONSEQ, data, error, waits);
+          begin
+            repeat (2) @(posedge hclk);
+            #(0.3 + 0.5 * step);
+            fall = $realtime;
+            rst_n = 1'b0;
+            edges = 0;
+            do begin
+              @(posedge hclk);
+              edges = edges + 1;
+              @(negedge hclk);
+            end while (!(hresp && !hreadyout) && edges < 8);
+            if ($realtime < fall + 50.0)
+              #(fall + 50.0 - $realtime);
+            rst_n = 1'b1;
+          end
+        join
+        check(error, "a read that waited when rst_n fell got OKAY");
+        check(edges == 3 || edges == 4,
+              $sformatf("a read that waited when rst_n fell got its ERROR at the hclk edge %0d after the fall, expected the third or fourth", edges));
+        if (edges == 3)
+          third_edge = third_edge + 1;
+        else
+          fourth_edge = fourth_edge + 1;
+        @(posedge hclk);
+        reg_read_retry(CTRL, data, tries);
+      end
+
+      // A read of CTRL whose address phase is at the hclk edge k after the first clk edge out of reset. Up
+      // to the second it meets the flag and gets ERROR, from the fourth on the flag is clear. At the third
+      // the flag clears within its first data cycle, so either answer is allowed.
+      for (int k = 2; k <= 7; k++) begin
+        repeat (8) @(posedge hclk);
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        #(50.0 + 0.37 * k + 1.3 * setting);
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        repeat (k - 1) @(posedge hclk);
+        bus_immediate = 1'b1;
+        bus_transfer(1'b0, CTRL, 32'h0, WORD, NONSEQ, data, error, waits);
+        if (k == 2)
+          check(error, "a read whose address phase was at the second hclk edge after the clk domain left reset got OKAY, the flag must still be set");
+        if (k >= 4)
+          check(!error && data[0] === 1'b0,
+                $sformatf("a read whose address phase was at hclk edge %0d after the clk domain left reset got ERROR or %08h", k, data));
+        if (k == 3) begin
+          outcome = "OKAY";
+          if (error)
+            outcome = "ERROR";
+          $display("note: core-reset flag at clock setting %0d: ERROR began at the third hclk edge after rst_n fell at %0d of 25 points and at the fourth at %0d, a read at the third edge after release got %s",
+                   setting, third_edge, fourth_edge, outcome);
+        end
+        @(posedge hclk);
+        reg_read_retry(CTRL, data, tries);
+      end
+      set_clocks(0);
+    endtask
+
     task automatic test_core_reset();
       logic [31:0] data;
       logic [31:0] pattern [32];
@@ -1300,6 +1428,9 @@ module rce_tb;
       for (int setting = 0; setting < 3; setting++)
         core_reset_sweep(setting);
       expect_register(IRQ_STATUS, 32'h4, 32'hf);
+      for (int setting = 0; setting < 3; setting++)
+        core_reset_flag_timing(setting);
+      expect_register(IRQ_STATUS, 32'h4, 32'hf);
 
       // rst_n in the first range pass
       write_program("standard");
@@ -1374,11 +1505,13 @@ module rce_tb;
     endtask
 
     // A transfer driven here rather than by the bus master, so that hresetn can cut it. hresetn falls
-    // offset ns after the edge at which the request rises and stays low across exactly one rising hclk
-    // edge, and a read is taken in the first hclk cycle after it rises.
+    // offset ns after the edge at which the request rises and stays low across exactly the given number
+    // of rising hclk edges, and a read is taken in the first hclk cycle after it rises. That read goes to
+    // the clk domain and must wait at least three cycles.
     task automatic cut_by_bus_reset(input bit write, input logic [15:0] address, input logic [31:0] fresh,
-                                    input real offset, input logic [15:0] next_address,
-                                    output logic [31:0] next_data, output logic next_error, output bit ended);
+                                    input real offset, input int edges, input logic [15:0] next_address,
+                                    output logic [31:0] next_data, output logic next_error, output bit ended,
+                                    output int next_waits);
       int waits;
       bit taken;
       @(posedge hclk);
@@ -1403,7 +1536,7 @@ module rce_tb;
       #(offset);
       ended = hreadyout;
       hresetn = 1'b0;
-      @(posedge hclk);
+      repeat (edges) @(posedge hclk);
       #1;
       hresetn = 1'b1;
       hsel = 1'b1;
@@ -1417,6 +1550,7 @@ module rce_tb;
       hsel = 1'b0;
       htrans = IDLE;
       waits = 0;
+      next_waits = 0;
       taken = 1'b0;
       while (!taken) begin
         @(negedge hclk);
@@ -1424,8 +1558,11 @@ module rce_tb;
         next_error = hresp;
         taken = hready;
         waits = waits + 1;
+        if (!hready)
+          next_waits = next_waits + 1;
         check(waits < 400, "the read after hresetn never completed");
       end
+      check(next_waits >= 3, $sformatf("the read in the first cycle after hresetn waited only %0d cycles", next_waits));
       @(posedge hclk);
     endtask
 
@@ -1454,7 +1591,8 @@ module rce_tb;
       for (int step = 0; step < steps; step++) begin
         word = (5 * step + setting) % 64;
         repeat (8) @(posedge hclk);
-        cut_by_bus_reset(1'b0, ID, 32'h0, 0.3 + 0.5 * step, PARAMETERS + 16'(4 * (64 + word)), data, error, over);
+        cut_by_bus_reset(1'b0, ID, 32'h0, 0.3 + 0.5 * step, 1, PARAMETERS + 16'(4 * (64 + word)), data, error, over,
+                         waits);
         ended = ended + int'(over);
         check(!error && data === shadow[word],
               $sformatf("read of word %0d after a read cut by hresetn %.1f ns after its request gave %08h, ERROR %b",
@@ -1463,8 +1601,8 @@ module rce_tb;
         word = (11 * step + 3 + setting) % 64;
         fresh = 32'h5e00_0001 | 32'(setting << 16) | 32'(step << 8);
         repeat (8) @(posedge hclk);
-        cut_by_bus_reset(1'b1, PARAMETERS + 16'(4 * (64 + word)), fresh, 0.3 + 0.5 * step,
-                         PARAMETERS + 16'(4 * (64 + word)), data, error, over);
+        cut_by_bus_reset(1'b1, PARAMETERS + 16'(4 * (64 + word)), fresh, 0.3 + 0.5 * step, 1,
+                         PARAMETERS + 16'(4 * (64 + word)), data, error, over, waits);
         ended = ended + int'(over);
         check(!error, "the read after a write cut by hresetn got ERROR");
         if (data === fresh)
@@ -1486,6 +1624,55 @@ module rce_tb;
       $display("note: hresetn sweep at clock setting %0d: %0d points, %0d cut writes performed, %0d dropped, %0d transfers ended first",
                setting, steps, landed, dropped, ended);
       check(landed > 0 && dropped > 0, "the hresetn sweep never crossed the edge at which the clk half takes a request");
+      set_clocks(0);
+    endtask
+
+    // A parameter read of word A cut by hresetn across one, two or three hclk edges, from the edge after its
+    // address phase to the end of its data phase, then a read of word B in the first cycle after. B must not
+    // take the acknowledge of A, which the clk half may still be serving.
+    task automatic bus_reset_read_sweep(input int setting);
+      logic [31:0] data;
+      logic error;
+      int waits;
+      int steps;
+      int word;
+      int other;
+      int ended;
+      int shortest;
+      int longest;
+      bit over;
+      set_clocks(setting);
+      for (int index = 0; index < 64; index++) begin
+        shadow[index] = 32'ha5a5_0000 | 32'(index * 257) | 32'(setting << 14);
+        reg_write(PARAMETERS + 16'(4 * (64 + index)), shadow[index]);
+      end
+      repeat (8) @(posedge hclk);
+      bus_immediate = 1'b1;
+      bus_transfer(1'b0, PARAMETERS + 16'(4 * 64), 32'h0, WORD, NONSEQ, data, error, waits);
+      steps = int'(2.0 * hclk_period * waits);
+      for (int edges = 1; edges <= 3; edges++) begin
+        ended = 0;
+        shortest = 1000;
+        longest = 0;
+        for (int step = 0; step < steps; step++) begin
+          word = (7 * step + 13 * edges + setting) % 64;
+          other = (word + 1 + step % 63) % 64;
+          repeat (8) @(posedge hclk);
+          cut_by_bus_reset(1'b0, PARAMETERS + 16'(4 * (64 + word)), 32'h0, 0.3 + 0.5 * step, edges,
+                           PARAMETERS + 16'(4 * (64 + other)), data, error, over, waits);
+          check(!error && data === shadow[other],
+                $sformatf("read of word %0d after a read of word %0d cut by hresetn for %0d edges %.1f ns after its request gave %08h, ERROR %b, expected %08h",
+                          other, word, edges, 0.3 + 0.5 * step, data, error, shadow[other]));
+          ended = ended + int'(over);
+          shortest = (waits < shortest) ? waits : shortest;
+          longest = (waits > longest) ? waits : longest;
+        end
+        $display("note: %0d-edge hresetn in a parameter read at clock setting %0d: %0d points, %0d reads had ended, %0d cut, the next read waited %0d to %0d cycles",
+                 edges, setting, steps, ended, steps - ended, shortest, longest);
+        check(ended > 0 && ended < steps, "the hresetn sweep of a parameter read never crossed the end of its data phase");
+      end
+      for (int index = 0; index < 64; index++)
+        expect_register(PARAMETERS + 16'(4 * (64 + index)), shadow[index], 32'hffff_ffff);
       set_clocks(0);
     endtask
 
@@ -1528,6 +1715,8 @@ module rce_tb;
       reg_write(CTRL, 32'h0);
       for (int setting = 0; setting < 3; setting++)
         bus_reset_sweep(setting);
+      for (int setting = 0; setting < 3; setting++)
+        bus_reset_read_sweep(setting);
 
       // hresetn while the core takes and processes a frame
       reg_write(CTRL, 32'h1);
@@ -1592,10 +1781,112 @@ module rce_tb;
       @(posedge hclk);
     endtask
 
+    // leaves one event of the kind in IRQ_STATUS and clears it, so that its toggle in the design flips once
+    task automatic raise_event(input int kind);
+      case (kind)
+        FRAME_DONE: begin
+          write_program("tiny");
+          load_result("w_tiny", 1'b0);
+          arm_map(1'b0);
+          reg_write(CTRL, 32'h1);
+          @(posedge clk);
+          send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
+          wait_map_done(cube_bound);
+        end
+        OVERRUN: begin
+          reg_write(CTRL, 32'h0);
+          map_armed = 1'b0;
+          @(posedge clk);
+          send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
+          wait_busy();
+          @(posedge clk);
+          send_frame(1, ROUND_ROBIN, 0, 64, TAMPER_NONE, -1, 0);
+        end
+        FORMAT_ERROR: begin
+          @(posedge clk);
+          send_frame(1, ROUND_ROBIN, 0, 40, TAMPER_ADD_CHIRP, 20, 0);
+        end
+        default: begin
+          for (int word = 0; word < 8; word++)
+            reg_write(PARAMETERS + 16'(4 * word), bad_images[word]);
+          reg_write(CTRL, 32'h1);
+          map_armed = 1'b0;
+          @(posedge clk);
+          send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
+        end
+      endcase
+      wait_event(kind, 400);
+      if (kind != OVERRUN)
+        wait_idle();
+      expect_register(IRQ_STATUS, 32'(1 << kind), 32'hf);
+      reg_write(IRQ_STATUS, 32'hf);
+      expect_register(IRQ_STATUS, 32'h0, 32'hf);
+    endtask
+
+    // hresetn falls offset ns after an hclk edge, stays low across the given number of rising edges and
+    // rises 1 ns after the last of them
+    task automatic bus_reset_pulse(input real offset, input int edges);
+      @(posedge hclk);
+      #(offset);
+      hresetn = 1'b0;
+      repeat (edges) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+    endtask
+
+    task automatic expect_no_event(input string what);
+      logic [31:0] status;
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        @(negedge hclk);
+        if (irq !== 1'b0)
+          fail($sformatf("irq rose %0d hclk cycles after %s", cycle, what));
+      end
+      reg_read(IRQ_STATUS, status);
+      if (status[3:0] !== 4'h0)
+        fail($sformatf("IRQ_STATUS reads %h after %s", status[3:0], what));
+    endtask
+
+    // A reset of one domain alone while one event kind has flipped its toggle an odd number of times. After
+    // a core reset every toggle is back at 0, so the event is raised again before the longer pulse.
+    task automatic reset_without_event(input int setting);
+      string name;
+      set_clocks(setting);
+      reg_write(IRQ_ENABLE, 32'hf);
+      for (int kind = 0; kind < 4; kind++) begin
+        name = $sformatf("one event of kind %0d at clock setting %0d", kind, setting);
+        raise_event(kind);
+        bus_reset_pulse(1.1 + 2.3 * kind + 1.7 * setting, 1);
+        fork
+          reg_write(IRQ_ENABLE, 32'hf);
+          expect_no_event({"hresetn across one edge with ", name});
+        join
+        bus_reset_pulse(9.7 - 2.3 * kind + 0.6 * setting, 4);
+        fork
+          reg_write(IRQ_ENABLE, 32'hf);
+          expect_no_event({"hresetn across four edges with ", name});
+        join
+        core_reset(50.0);
+        expect_no_event({"rst_n for 50 ns with ", name});
+        expect_register(IRQ_ENABLE, 32'hf, 32'hf);
+        raise_event(kind);
+        core_reset(317.0 + 3.1 * kind);
+        expect_no_event({"rst_n for 317 ns or more with ", name});
+      end
+      set_clocks(0);
+    endtask
+
     task automatic test_irq();
       logic irq_value;
       start_up();
       load_bad_programs();
+
+      // no event from a reset of one domain alone, at each clock setting
+      for (int setting = 0; setting < 3; setting++)
+        reset_without_event(setting);
+      $display("note: no event after resets of one domain with each event kind pending an odd number of times");
+
+      // the checks below start from a fresh reset with the memories still loaded
+      start_up();
       for (int word = 0; word < 8; word++)
         reg_write(PARAMETERS + 16'(4 * word), bad_images[word]);
       reg_write(IRQ_ENABLE, 32'h0);
@@ -1610,10 +1901,15 @@ module rce_tb;
       @(posedge clk);
       send_frame(0, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
       wait_busy();
-      expect_error(1'b0, PARAMETERS + 16'h8, WORD);
-      expect_error(1'b1, PARAMETERS + 16'h8, WORD);
-      expect_error(1'b0, WINDOW + 16'h4, WORD);
-      expect_error(1'b1, WINDOW + 16'h4, WORD);
+
+      // a stored frame that waits for RUN leaves the memories open
+      expect_register(STATUS, 32'h9, 32'hd);
+      expect_register(PARAMETERS + 16'h8, bad_images[2], 32'hffff_ffff);
+      reg_write(PARAMETERS + 16'h8, 32'hdead_beef);
+      expect_register(PARAMETERS + 16'h8, 32'hdead_beef, 32'hffff_ffff);
+      reg_write(PARAMETERS + 16'h8, bad_images[2]);
+      reg_write(WINDOW + 16'h4, 32'hdead_beef);
+      expect_register(WINDOW + 16'h4, 32'hdead_beef, 32'hffff_ffff);
 
       @(posedge clk);
       send_frame(1, ROUND_ROBIN, 0, 64, TAMPER_NONE, -1, 0);
@@ -1946,7 +2242,7 @@ module rce_tb;
       "ingest":       limit_us = 6000;
       "core_reset":   limit_us = 6000;
       "bus_reset":    limit_us = 3000;
-      "irq":          limit_us = 3000;
+      "irq":          limit_us = 5000;
       "back_to_back": limit_us = 8000;
       "registers":    limit_us = 2000;
       default:        limit_us = 1;

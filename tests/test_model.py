@@ -140,6 +140,26 @@ def test_parameter_rules():
     assert ParameterSet((4, 4), (4, 1), base=16, lane_bit=5).broken_rule() == 0
 
 
+def test_sets_that_would_hide_a_hazard():
+    """Leg 3 of BASE 16 with leg stride 16 carries into bit 6, so with the leg bits masked it no longer
+    matches leg 0, and a pending write of 64 from the pass before would go unseen."""
+    leg_bits = model.loop_bits(4, 16)
+    carried = ParameterSet((4,), (16,), base=16, lane_bit=0)
+    legs = next(carried.butterflies())
+    assert legs == [16, 32, 48, 64]
+    assert legs[3] & ~leg_bits != legs[0] & ~leg_bits
+    assert carried.broken_rule() == 2
+    assert ParameterSet((4, 8), (16, 4), lane_bit=0).broken_rule() == 2
+    cases = gen_cases.bad_programs()
+    for program, index, rule in cases[-2:]:
+        assert (index, rule) == (1, 2)
+        assert program[1].magnitude_en and not program[0].magnitude_en
+        last_legs = list(program[0].butterflies())[-1]
+        assert last_legs[-1] == 64
+    assert cases[-2][0][1].encode() == ParameterSet((4,), (16,), base=16, lane_bit=0, scale=1, butterfly_en=1,
+                                                    twiddle_en=1, magnitude_en=1, last=1).encode()
+
+
 def test_rule_check_fails_on_a_bad_set():
     good = gen_cases.check_program()[0]
     assert good.broken_rule() == 0

@@ -145,3 +145,84 @@ otherwise.
        6 and 7.
      - Halos are 20 um.
      - floorplan check in CI
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised the cases
+below. Each was run on the design as it stood. S1 and S2 held for the RTL and
+were fixed. S3 to S5 held for the plan but the RTL already handled them, so
+the design was left alone and the specification now states the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - The ADC streams before software has loaded the engine. The first frame
+       is stored and counts as busy, so every access to the parameter and
+       window memories gets ERROR, and the frame can only leave by being
+       processed with whatever the memories hold. Clearing ``RUN`` to change
+       the program has the same effect.
+     - The memories are locked only during processing, from the first fetch
+       of a parameter set to the end of the frame. A stored frame still
+       blocks new frames.
+     - bench runs ``test=ingest`` (a frame stored before set-up, and a new
+       program loaded while a frame waits) and ``test=irq``. Both failed on
+       the earlier RTL with ERROR for the first memory write.
+   * - S2
+     - serious
+     - The core-reset flag is set asynchronously by ``rst_n`` and reaches the
+       transfer flops of the ``hclk`` side in their setup window, so
+       ``hresp`` and ``hreadyout`` can disagree (a one-cycle ERROR) or the
+       slave can reach an illegal state. The RTL registered the flag once,
+       which is a synchronizer of one stage.
+     - Two more ``hclk`` stages without reset stand between the
+       asynchronously cleared flop and any logic. The flag is set two or
+       three ``hclk`` edges after ``rst_n`` falls, and the request still falls
+       before the ``clk`` half leaves reset.
+     - sign-off crossings with four stages on the flag's synchronizer, which
+       failed on the earlier layout; bench run ``test=core_reset`` (the
+       flag's timing at each clock setting); Murphi model of the bridge
+   * - S3
+     - serious
+     - A reset of one domain alone changes the level that an event toggle
+       synchronizer sees (``rst_n`` clears the toggle, ``hresetn`` clears the
+       history), so an odd count of earlier events gives a false interrupt.
+     - The RTL already masked changes under the core-reset flag and for three
+       cycles after a bus reset. With S2's later flag the event
+       synchronizers now have three stages and, with their history, no
+       reset, so a bus reset leaves them in step and a core reset's change
+       arrives no earlier than the flag.
+     - bench run ``test=irq`` (each event kind at an odd count, each reset
+       alone, three clock settings); sign-off crossings with three stages on
+       the event synchronizers; Murphi model of the bridge
+   * - S4
+     - serious
+     - After a bus reset shorter than the ``clk`` half's access, a new read
+       raises its request before the old access ends, and the old
+       acknowledge completes the new read with the old word.
+     - Already handled. The ``hclk`` half raises no request in the first
+       three cycles after a bus reset, so the request stays low for more
+       than two ``clk`` periods and the ``clk`` half drops the old access
+       without an acknowledge. The specification now allows a bus reset as
+       short as one ``hclk`` edge.
+     - bench run ``test=bus_reset`` (a parameter read cut by a reset of one,
+       two and three edges at 0.5 ns steps, then a read of another word);
+       Murphi known-bad model ``bridge_two_settle_cycles``
+   * - S5
+     - serious
+     - A set with ``BASE`` 16, leg loop 4 x 16 and lane bit 0 passes the
+       plan's listed checks, but its leg bits are set by ``BASE`` too, so
+       the masked compare misses a pending write to address 64 and a leg
+       reads the old value.
+     - Already handled. Rule 2 refuses a set whose ``BASE`` has a bit that a
+       used loop sets, and loops whose bits overlap, the leg loop included.
+     - bench run ``test=params`` (the case's set, and one whose loop 1 runs
+       into the leg bits, each after a pass that writes address 64)

@@ -189,8 +189,10 @@ Register map
    * - 0x0004
      - ``STATUS``
      - read
-     - [0] ``BUSY``, [1] ``INGEST``, [2] ``PROCESSING``, [3] ``WAITING``,
-       [7:4] current parameter set
+     - [0] ``BUSY``: a frame is stored or processed, [1] ``INGEST``: a
+       frame is being received, [2] ``PROCESSING``: from the first fetch of
+       a parameter set to the end of the frame, [3] ``WAITING``: a stored
+       frame waits for ``RUN``, [7:4] current parameter set
    * - 0x0008
      - ``IRQ_STATUS``
      - read, write 1 to clear

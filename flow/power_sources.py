@@ -24,7 +24,8 @@ def stripes(def_text, layer):
         pattern = r"(?:ROUTED|NEW) " + layer + r" \d+ [^(]*\( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)"
         for x1, y1, x2, y2 in re.findall(pattern, entry):
             if x2 == "*" or x2 == x1:
-                found.setdefault(net, set()).add(int(x1) / units)
+                low, high = sorted((int(y1), int(y1) if y2 == "*" else int(y2)))
+                found.setdefault(net, []).append((int(x1) / units, low / units, high / units))
     return found, height
 
 
@@ -50,13 +51,15 @@ def main():
             sys.exit(f"power_sources: no {args.layer} stripes on {net}")
         points = []
         y = first
+        # a strap cut short by a macro grid gets feed points only where it runs
         while y < height:
-            points.extend(f'["{args.layer}", {x:.2f}, {y:.2f}]' for x in sorted(found[net]))
+            xs = sorted({x for x, low, high in found[net] if low <= y <= high})
+            points.extend(f'["{args.layer}", {x:.2f}, {y:.2f}]' for x in xs)
             y += args.pitch
         if not points:
             sys.exit(f"power_sources: no crossing on {net}")
         lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
-        print(f"{net}: {len(found[net])} straps, {len(points)} feed points")
+        print(f"{net}: {len({x for x, _, _ in found[net]})} straps, {len(points)} feed points")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -1,7 +1,8 @@
-# output folder, thread count and NAME=VALUE defines, from tools.mk
+# output folder, thread count, design file and NAME=VALUE defines, from tools.mk
 set out [lindex $argv 0]
 set_thread_count [lindex $argv 1]
-set defines [lrange $argv 2 end]
+set design_file [lindex $argv 2]
+set defines [lrange $argv 3 end]
 
 # slow corner, macros last
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -22,12 +23,12 @@ set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_eb
 # pads are never read here, but must not be picked up as buffers if their library ever is
 set_dont_use -quiet {sg13g2_IOPad*}
 
-# sources in the order of design.json
-set handle [open design.json]
+# sources in the order of the design file
+set handle [open $design_file]
 set design [read $handle]
 close $handle
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> listed]} {
-    error "design.json has no file list"
+    error "$design_file has no file list"
 }
 set files [lmap quoted [regexp -all -inline {"[^"]*"} $listed] { string trim $quoted {"} }]
 set options {}

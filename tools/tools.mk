@@ -18,16 +18,22 @@ SLOW_CELLS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_SRAMS := $(foreach sram,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# each revision has its own design file, with its files and defines
+DESIGN_FILE := $(if $(filter base,$(VARIANT)),design.json,design-$(VARIANT).json)
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error no design file $(DESIGN_FILE) for VARIANT=$(VARIANT))
+endif
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines", [])))')
 
 # LANES=1 builds the one-lane engine
-SYNTH_DEFINES := $(if $(LANES),RCE_LANES=$(LANES))
+SYNTH_DEFINES := $(if $(LANES),RCE_LANES=$(LANES)) $(RTL_DEFINES)
 
 .PHONY: synth eqcheck FORCE
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/rce_func.sdc
+SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl constraints/rce_func.sdc
 
 synth: $(SYNTH_DIR)/rce.v
 
@@ -40,7 +46,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 
 $(SYNTH_DIR)/rce.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $@
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_DEFINES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(DESIGN_FILE) $(SYNTH_DEFINES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -e 'FLOW-04[0-6]' -e 'PROOF-001' $(SYNTH_DIR)/synth.log
 

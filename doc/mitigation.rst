@@ -189,15 +189,19 @@ What the ingest and the banks must do
    Samples that it drops or rejects are not presented.
 2. The port A write of a sample accepted in cycle ``t`` is at the bank pins in
    cycle ``t + 2``, one cycle later than in ``base``, and its data are zero
-   when ``zero_sample`` is high in that cycle.
+   when ``zero_sample`` is high in that cycle. The crossbar forces the ingest
+   input of the port A write multiplexer to zero.
 3. A frame is stored in the cycle after the first cycle, from that of its last
    port A write on, in which ``pending`` is low. Until then the frame counts
-   as busy, so a frame start in that time is an overrun.
+   as busy, so a frame start in that time is an overrun. ``STATUS`` shows
+   neither ``INGEST`` nor ``BUSY`` in that time.
 4. Bank ``zero_bank`` gets ``zero_enable`` from ``zero_write`` and its port B
-   row from ``zero_row``. Port B reads only during processing, so the two
-   never meet. A zero write always targets a sample whose port A write
-   reached the banks at least two cycles before, so no cycle accesses one
-   address on both ports.
+   row from ``zero_row``, which the crossbar selects in place of the read
+   row. The macro then sees ``B_MEN`` and ``B_WEN`` high, ``B_REN`` low, all
+   mask bits set and zero data, and the bank output register is not loaded.
+   Port B reads only during processing, so the two never meet. A zero write
+   always targets a sample whose port A write reached the banks at least two
+   cycles before, so no cycle accesses one address on both ports.
 5. The register block holds ``MIT_CTRL`` and ``MIT_THRESHOLD`` and reads
    ``MIT_COUNT`` from ``zeroed_count``.
 

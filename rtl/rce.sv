@@ -62,25 +62,70 @@ module rce
   logic [2:0]          format_error_cause;
   logic                busy;
 
+  logic                 accepted_valid;
+  logic                 accepted_frame_start;
+  logic [ADDR_BITS-1:0] accepted_address;
+  logic [31:0]          accepted_data;
+  logic                 mitigation_enable;
+  logic [7:0]           mitigation_threshold;
+  logic                 zero_sample;
+  logic                 zero_write;
+  logic [2:0]           zero_bank;
+  logic [ROW_BITS-1:0]  zero_row;
+  logic                 zero_pending;
+  logic [13:0]          zeroed_count;
+
   rce_ingest u_ingest (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .adc_valid          (adc_valid),
-    .adc_data           (adc_data),
-    .adc_channel        (adc_channel),
-    .adc_chirp_start    (adc_chirp_start),
-    .adc_frame_start    (adc_frame_start),
-    .engine_busy        (busy),
-    .write_valid        (ingest_write),
-    .write_bank         (ingest_bank),
-    .write_row          (ingest_row),
-    .write_data         (ingest_data),
-    .in_frame           (ingest_active),
-    .frame_stored       (frame_stored),
-    .overrun            (overrun),
-    .format_error       (format_error),
-    .format_error_cause (format_error_cause)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .adc_valid            (adc_valid),
+    .adc_data             (adc_data),
+    .adc_channel          (adc_channel),
+    .adc_chirp_start      (adc_chirp_start),
+    .adc_frame_start      (adc_frame_start),
+    .engine_busy          (busy),
+    .accepted_valid       (accepted_valid),
+    .accepted_frame_start (accepted_frame_start),
+    .accepted_address     (accepted_address),
+    .accepted_data        (accepted_data),
+    .zero_pending         (zero_pending),
+    .write_valid          (ingest_write),
+    .write_bank           (ingest_bank),
+    .write_row            (ingest_row),
+    .write_data           (ingest_data),
+    .in_frame             (ingest_active),
+    .frame_stored         (frame_stored),
+    .overrun              (overrun),
+    .format_error         (format_error),
+    .format_error_cause   (format_error_cause)
   );
+
+  // interference mitigation
+  if (MITIGATION) begin : g_mitigation
+    rce_mitigation u_mitigation (
+      .clk                (clk),
+      .rst_n              (core_rst_n),
+      .enable             (mitigation_enable),
+      .threshold          (mitigation_threshold),
+      .sample_valid       (accepted_valid),
+      .sample_frame_start (accepted_frame_start),
+      .sample_address     (accepted_address),
+      .sample_data        (accepted_data),
+      .zero_sample        (zero_sample),
+      .zero_write         (zero_write),
+      .zero_bank          (zero_bank),
+      .zero_row           (zero_row),
+      .pending            (zero_pending),
+      .zeroed_count       (zeroed_count)
+    );
+  end else begin : g_no_mitigation
+    assign zero_sample = 1'b0;
+    assign zero_write = 1'b0;
+    assign zero_bank = '0;
+    assign zero_row = '0;
+    assign zero_pending = 1'b0;
+    assign zeroed_count = '0;
+  end
 
   // sequencer and its memories
   logic                 run;
@@ -276,6 +321,7 @@ module rce
   logic                bank_read_enable [BANKS];
   logic [ROW_BITS-1:0] bank_read_row [BANKS];
   logic [31:0]         bank_read_data [BANKS];
+  logic                bank_zero_enable [BANKS];
   logic [2:0]          bank_write_select [BANKS];
   logic [ROW_BITS-1:0] source_row [3];
   logic [31:0]         source_data [3];
@@ -319,6 +365,11 @@ module rce
     .ingest_bank       (ingest_bank),
     .ingest_row        (ingest_row),
     .ingest_data       (ingest_data),
+    .ingest_zero       (zero_sample),
+    .zero_write        (zero_write),
+    .zero_bank         (zero_bank),
+    .zero_row          (zero_row),
+    .bank_zero_enable  (bank_zero_enable),
     .bank_write_select (bank_write_select),
     .source_row        (source_row),
     .source_data       (source_data)
@@ -334,6 +385,7 @@ module rce
       .source_row   (source_row),
       .source_data  (source_data),
       .read_enable  (bank_read_enable[b]),
+      .zero_enable  (bank_zero_enable[b]),
       .read_row     (bank_read_row[b]),
       .read_data    (bank_read_data[b])
     );
@@ -450,41 +502,46 @@ module rce
   logic        response_error;
   logic [31:0] response_read_data;
 
-  rce_regs u_regs (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .request_valid      (request_valid),
-    .request_write      (request_write),
-    .request_address    (request_address),
-    .request_write_data (request_write_data),
-    .response_valid     (response_valid),
-    .response_error     (response_error),
-    .response_read_data (response_read_data),
-    .run                (run),
-    .busy               (busy),
-    .ingest             (ingest_active),
-    .processing         (processing),
-    .waiting            (busy & ~processing),
-    .current_set        (current_set),
-    .frame_count        (frame_count),
-    .param_error_set    (param_error_set),
-    .param_error_rule   (param_error_rule),
-    .format_error_cause (format_error_cause),
-    .cycles             (cycles),
-    .peak               (peak),
-    .peak_range         (peak_range),
-    .peak_doppler       (peak_doppler),
-    .peak_channel       (peak_channel),
-    .sum                (sum),
-    .histogram_index    (histogram_index),
-    .histogram_count    (histogram_count),
-    .memory_request     (memory_request),
-    .memory_window      (memory_window),
-    .memory_write       (memory_write),
-    .memory_word        (memory_word),
-    .memory_write_data  (memory_write_data),
-    .memory_done        (memory_done),
-    .memory_read_data   (memory_read_data)
+  rce_regs #(
+    .MITIGATION (MITIGATION)
+  ) u_regs (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .request_valid        (request_valid),
+    .request_write        (request_write),
+    .request_address      (request_address),
+    .request_write_data   (request_write_data),
+    .response_valid       (response_valid),
+    .response_error       (response_error),
+    .response_read_data   (response_read_data),
+    .run                  (run),
+    .busy                 (busy),
+    .ingest               (ingest_active),
+    .processing           (processing),
+    .waiting              (busy & ~processing),
+    .current_set          (current_set),
+    .frame_count          (frame_count),
+    .param_error_set      (param_error_set),
+    .param_error_rule     (param_error_rule),
+    .format_error_cause   (format_error_cause),
+    .cycles               (cycles),
+    .peak                 (peak),
+    .peak_range           (peak_range),
+    .peak_doppler         (peak_doppler),
+    .peak_channel         (peak_channel),
+    .sum                  (sum),
+    .histogram_index      (histogram_index),
+    .histogram_count      (histogram_count),
+    .mitigation_enable    (mitigation_enable),
+    .mitigation_threshold (mitigation_threshold),
+    .zeroed_count         (zeroed_count),
+    .memory_request       (memory_request),
+    .memory_window        (memory_window),
+    .memory_write         (memory_write),
+    .memory_word          (memory_word),
+    .memory_write_data    (memory_write_data),
+    .memory_done          (memory_done),
+    .memory_read_data     (memory_read_data)
   );
 
   // bus bridge and ahb-lite slave

@@ -11,8 +11,9 @@ module rce_bank
   input  logic [ROW_BITS-1:0] source_row [3],
   input  logic [31:0]         source_data [3],
 
-  // port B reads
+  // port B reads, and zero writes in the mitigation revision
   input  logic                read_enable,
+  input  logic                zero_enable,
   input  logic [ROW_BITS-1:0] read_row,
   output logic [31:0]         read_data
 );
@@ -43,7 +44,7 @@ module rce_bank
     .write_row    (write_row),
     .write_data   (write_data),
     .read_enable  (read_enable),
-    .zero_enable  (1'b0),
+    .zero_enable  (zero_enable),
     .read_row     (read_row),
     .read_data    (memory_data)
   );

@@ -1,31 +1,40 @@
 module rce_ingest
   import rce_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
 
   // adc stream
-  input  logic                adc_valid,
-  input  logic [31:0]         adc_data,
-  input  logic [1:0]          adc_channel,
-  input  logic                adc_chirp_start,
-  input  logic                adc_frame_start,
+  input  logic                 adc_valid,
+  input  logic [31:0]          adc_data,
+  input  logic [1:0]           adc_channel,
+  input  logic                 adc_chirp_start,
+  input  logic                 adc_frame_start,
 
   // a frame stored or in processing
-  input  logic                engine_busy,
+  input  logic                 engine_busy,
+
+  // accepted sample to the mitigation unit, in the cycle of acceptance
+  output logic                 accepted_valid,
+  output logic                 accepted_frame_start,
+  output logic [ADDR_BITS-1:0] accepted_address,
+  output logic [31:0]          accepted_data,
+
+  // zero writes of the mitigation unit still to come
+  input  logic                 zero_pending,
 
   // bank port A request
-  output logic                write_valid,
-  output logic [2:0]          write_bank,
-  output logic [ROW_BITS-1:0] write_row,
-  output logic [31:0]         write_data,
+  output logic                 write_valid,
+  output logic [2:0]           write_bank,
+  output logic [ROW_BITS-1:0]  write_row,
+  output logic [31:0]          write_data,
 
   // status and events
-  output logic                in_frame,
-  output logic                frame_stored,
-  output logic                overrun,
-  output logic                format_error,
-  output logic [2:0]          format_error_cause
+  output logic                 in_frame,
+  output logic                 frame_stored,
+  output logic                 overrun,
+  output logic                 format_error,
+  output logic [2:0]           format_error_cause
 );
 
   typedef enum logic [1:0] {
@@ -56,6 +65,12 @@ module rce_ingest
   logic                 accept;
   logic [5:0]           range;
   logic [ADDR_BITS-1:0] address;
+
+  logic                 request_valid;
+  logic                 request_last;
+  logic [ADDR_BITS-1:0] request_address;
+  logic [31:0]          request_data;
+  logic                 store;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,6 +145,60 @@ module rce_ingest
 
   assign in_frame = (state == FRAME);
 
+  assign accepted_valid = accept;
+  assign accepted_frame_start = start_frame;
+  assign accepted_address = address;
+  assign accepted_data = sample_data;
+
+  if (MITIGATION) begin : g_mitigation
+    logic                 delayed_valid;
+    logic                 delayed_last;
+    logic [ADDR_BITS-1:0] delayed_address;
+    logic [31:0]          delayed_data;
+    logic                 draining;
+    logic                 last_written;
+
+    // The write waits one cycle so that it reaches the banks together with the
+    // unit's zero decision for the same sample.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delayed_valid <= 1'b0;
+        delayed_last <= 1'b0;
+      end else begin
+        delayed_valid <= accept;
+        delayed_last <= accept & ~start_frame & (sample_count == 13'(SAMPLES - 1));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      delayed_address <= address;
+      delayed_data <= sample_data;
+    end
+
+    assign request_valid = delayed_valid;
+    assign request_last = delayed_last;
+    assign request_address = delayed_address;
+    assign request_data = delayed_data;
+
+    // stored once the last port A write is made and no zero write is left
+    assign last_written = (write_valid & write_last) | draining;
+    assign store = last_written & ~zero_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        draining <= 1'b0;
+      end else begin
+        draining <= last_written & zero_pending;
+      end
+    end
+  end else begin : g_base
+    assign request_valid = accept;
+    assign request_last = accept & ~start_frame & (sample_count == 13'(SAMPLES - 1));
+    assign request_address = address;
+    assign request_data = sample_data;
+    assign store = write_valid & write_last;
+  end
+
   // bank write through the swizzle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,16 +206,16 @@ module rce_ingest
       write_last <= 1'b0;
       frame_stored <= 1'b0;
     end else begin
-      write_valid <= accept;
-      write_last <= accept & ~start_frame & (sample_count == 13'(SAMPLES - 1));
-      frame_stored <= write_valid & write_last;
+      write_valid <= request_valid;
+      write_last <= request_last;
+      frame_stored <= store;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_bank <= bank_of(address);
-    write_row <= address[ADDR_BITS-1:3];
-    write_data <= sample_data;
+    write_bank <= bank_of(request_address);
+    write_row <= request_address[ADDR_BITS-1:3];
+    write_data <= request_data;
   end
 
 endmodule

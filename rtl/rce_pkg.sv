@@ -7,6 +7,13 @@ package rce_pkg;
   parameter int LANES = 1;
 `endif
 
+  // the mitigation revision adds rce_mitigation on the ingest path
+`ifdef RCE_MITIGATION
+  parameter logic MITIGATION = 1'b1;
+`else
+  parameter logic MITIGATION = 1'b0;
+`endif
+
   // cube and banks
   localparam int ADDR_BITS = 13;
   localparam int ROW_BITS = 10;

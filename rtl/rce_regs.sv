@@ -35,6 +35,11 @@ module rce_regs #(
   output logic [4:0]  histogram_index,
   input  logic [15:0] histogram_count,
 
+  // mitigation settings and count
+  output logic        mitigation_enable,
+  output logic [7:0]  mitigation_threshold,
+  input  logic [13:0] zeroed_count,
+
   // parameter and window memory access outside processing
   output logic        memory_request,
   output logic        memory_window,
@@ -51,6 +56,7 @@ module rce_regs #(
   logic        memory_waiting;
   logic        control_write;
   logic [31:0] register_read_data;
+  logic [31:0] mitigation_read_data;
   logic        unused_address;
 
   // The bridge holds the request fields until it has the response, so the
@@ -78,9 +84,44 @@ module rce_regs #(
         6'h08: register_read_data = sum;
         6'h09: register_read_data = cycles;
         6'h0A: register_read_data[4:0] = {MITIGATION, 2'b00, LANE_COUNT};
+        6'h10, 6'h11, 6'h12: register_read_data = mitigation_read_data;
         default: register_read_data = '0;
       endcase
     end
+  end
+
+  // mitigation registers, reserved in base
+  if (MITIGATION) begin : g_mitigation
+    logic mitigation_write;
+
+    assign mitigation_write = request_valid & request_write & ~memory_access & (request_address[8:3] == 6'h08);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mitigation_enable <= 1'b0;
+        mitigation_threshold <= '0;
+      end else if (mitigation_write) begin
+        if (request_address[2]) begin
+          mitigation_threshold <= request_write_data[7:0];
+        end else begin
+          mitigation_enable <= request_write_data[0];
+        end
+      end
+    end
+
+    always_comb begin
+      mitigation_read_data = '0;
+      case (request_address[3:2])
+        2'd0: mitigation_read_data[0] = mitigation_enable;
+        2'd1: mitigation_read_data[7:0] = mitigation_threshold;
+        2'd2: mitigation_read_data[13:0] = zeroed_count;
+        default: mitigation_read_data = '0;
+      endcase
+    end
+  end else begin : g_reserved
+    assign mitigation_enable = 1'b0;
+    assign mitigation_threshold = '0;
+    assign mitigation_read_data = '0;
   end
 
   // memory access, refused during processing

@@ -43,6 +43,13 @@ module rce_xbar
   input  logic [2:0]           ingest_bank,
   input  logic [ROW_BITS-1:0]  ingest_row,
   input  logic [31:0]          ingest_data,
+  input  logic                 ingest_zero,
+
+  // zero writes on port B
+  input  logic                 zero_write,
+  input  logic [2:0]           zero_bank,
+  input  logic [ROW_BITS-1:0]  zero_row,
+  output logic                 bank_zero_enable [BANKS],
 
   // bank port A selects and the three sources
   output logic [2:0]           bank_write_select [BANKS],
@@ -50,19 +57,33 @@ module rce_xbar
   output logic [31:0]          source_data [3]
 );
 
-  logic [2:0] write_bank [LANES];
+  logic [2:0]          write_bank [LANES];
+  logic [ROW_BITS-1:0] lane_row [BANKS];
 
   // read routing, the lane rule keeps the two lanes in different banks
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_read_enable[b] = 1'b0;
-      bank_read_row[b] = read_address[0][ADDR_BITS-1:3];
+      lane_row[b] = read_address[0][ADDR_BITS-1:3];
       for (int l = 0; l < LANES; l++) begin
         if (read_valid[l] && read_bank[l] == 3'(b)) begin
           bank_read_enable[b] = 1'b1;
-          bank_read_row[b] = read_address[l][ADDR_BITS-1:3];
+          lane_row[b] = read_address[l][ADDR_BITS-1:3];
         end
       end
+    end
+  end
+
+  // zero writes share the port B row, since reads come only during processing
+  for (genvar b = 0; b < BANKS; b++) begin : g_port_b
+    if (MITIGATION) begin : g_zero
+      assign bank_zero_enable[b] = zero_write & (zero_bank == 3'(b));
+      assign bank_read_row[b] = bank_zero_enable[b] ? zero_row : lane_row[b];
+
+      assert property (@(posedge clk) disable iff (!rst_n) !(bank_zero_enable[b] && bank_read_enable[b]));
+    end else begin : g_read
+      assign bank_zero_enable[b] = 1'b0;
+      assign bank_read_row[b] = lane_row[b];
     end
   end
 
@@ -99,7 +120,12 @@ module rce_xbar
   end
 
   assign source_row[2] = ingest_row;
-  assign source_data[2] = ingest_data;
+
+  if (MITIGATION) begin : g_zero_sample
+    assign source_data[2] = ingest_zero ? '0 : ingest_data;
+  end else begin : g_sample
+    assign source_data[2] = ingest_data;
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import rce_mitigation_model as mitigation
 import rce_model as model
 from rce_model import ParameterSet
 
@@ -212,6 +213,192 @@ def bad_programs():
     return cases
 
 
+# interference cases of the mitigation revision
+
+THRESHOLD = 0x20
+LATER_THRESHOLD = 0x30
+PAUSE_AT = 1000
+RESET_CHIRP = 3
+LOUD = model.pack_sample(-32768, -32768)
+ORDERS = ("round_robin", "blocked", "reversed", "mixed")
+
+# (chirp, channel, first range, length) of loud samples written over frame w
+BURSTS = [
+    (0, 0, 4, 1),
+    (0, 1, 20, 1),
+    (0, 2, 61, 1),
+    (0, 3, 30, 3),
+    (1, 0, 8, 1),
+    (1, 0, 14, 1),
+    (1, 1, 1, 3),
+    (1, 2, 62, 2),
+    (1, 3, 4, 6),
+    (RESET_CHIRP, 0, 63, 1),
+    (RESET_CHIRP, 1, 63, 1),
+    (RESET_CHIRP, 2, 63, 1),
+    (RESET_CHIRP, 3, 63, 1),
+    (7, 2, 20, 1),
+    (7, 2, 26, 1),
+    (7, 2, 31, 1),
+    (12, 0, 32, 1),
+    (12, 1, 32, 1),
+    (12, 2, 32, 1),
+    (12, 3, 32, 1),
+    (20, 3, 50, 14),
+    (30, 2, 58, 1),
+    (30, 2, 61, 1),
+    (31, 1, 40, 5),
+    (31, 2, 10, 2),
+    (31, 0, 63, 1),
+    (31, 1, 63, 1),
+    (31, 2, 63, 1),
+    (31, 3, 63, 1),
+]
+
+# Range 4 of channel 0 in chirp 2 equals the limit (twice the magnitude of ranges 0 to 3 at MIT_THRESHOLD)
+# and is not flagged, and range 4 of channel 2 lies one above it and is.
+LEVELS = [
+    (2, 0, 0, 4, model.pack_sample(1500, 0)),
+    (2, 0, 4, 1, model.pack_sample(0, -3000)),
+    (2, 0, 5, 8, model.pack_sample(100, 0)),
+    (2, 2, 0, 4, model.pack_sample(-3000, 0)),
+    (2, 2, 4, 1, model.pack_sample(6001, 0)),
+]
+
+
+def overlay():
+    """(address, word) of every sample written over frame w."""
+    samples = [(chirp, channel, first, length, LOUD) for chirp, channel, first, length in BURSTS] + LEVELS
+    return [(model.sample_address(chirp, channel, first + offset), word)
+            for chirp, channel, first, length, word in samples for offset in range(length)]
+
+
+def frame_m():
+    frame = frame_w()
+    for address, word in overlay():
+        frame[address] = word
+    return frame
+
+
+def pass_through(base, counts, strides, lane_bit, last=0):
+    return ParameterSet(counts, strides, base=base, lane_bit=lane_bit, magnitude_en=1, last=last)
+
+
+def mitigation_program(small):
+    """Magnitudes of the samples as stored. Set 0 reads the last ranges of channels 2 and 3 of the
+    last chirp, which the final zero writes of a frame reach, at the start of processing."""
+    chirp_end = pass_through(0x1FB8, (4, 2), (1, 4), lane_bit=6)
+    if not small:
+        return [chirp_end, pass_through(0, (4, 8, 128), (1, 4, 64), lane_bit=5, last=1)]
+    return [chirp_end,
+            pass_through(0x1F00, (4, 8, 4), (1, 4, 64), lane_bit=5),
+            pass_through(0, (4, 8, 8), (1, 4, 64), lane_bit=5, last=1)]
+
+
+def stream_addresses(order):
+    return [model.sample_address(chirp, *model.interleave(order, chirp, index))
+            for chirp in range(32) for index in range(model.CHIRP_SAMPLES)]
+
+
+def mitigated(frame, enable, threshold, order="round_robin"):
+    samples = [(address, frame[address]) for address in stream_addresses(order)]
+    written, count = mitigation.mitigate(samples, enable, threshold)
+    return [written[address] for address in range(model.SAMPLES)], count
+
+
+def store_delay(frame, threshold):
+    """Cycles by which the frame is stored later than with ENABLE clear, for a stream without gaps
+    in round-robin order."""
+    unit = mitigation.MitigationUnit()
+    for index, address in enumerate(stream_addresses("round_robin")):
+        output = unit.clock((address, frame[address], index == 0), True, threshold)
+    delay = 0
+    while output.pending:
+        output = unit.clock()
+        delay += 1
+    return delay
+
+
+def count_after(frame, threshold, samples):
+    unit = mitigation.Mitigation()
+    for index, address in enumerate(stream_addresses("round_robin")[:samples]):
+        unit.sample(address, frame[address], index == 0, True, threshold)
+    return unit.count
+
+
+def mitigation_cases(window, programs):
+    """Expected results of the mitigation runs, and the scalars that the bench checks."""
+    frames = {"m": frame_m(), "w": frame_w()}
+    settings = {"t1": (True, THRESHOLD), "t2": (True, LATER_THRESHOLD), "off": (False, THRESHOLD),
+                "zero": (True, 0)}
+    counts = {}
+    results = {}
+    for frame_name, setting, program_name in [("m", "t1", "mit"), ("m", "t1", "mit_small"),
+                                              ("m", "t2", "mit_small"), ("m", "off", "mit_small"),
+                                              ("m", "zero", "mit_small"), ("w", "t1", "mit_small")]:
+        enable, threshold = settings[setting]
+        cube, count = mitigated(frames[frame_name], enable, threshold)
+        for order in ORDERS[1:]:
+            assert mitigated(frames[frame_name], enable, threshold, order) == (cube, count)
+        counts[frame_name, setting] = count
+        results["%s_%s_%s" % (frame_name, setting, program_name)] = run_case(cube, window, programs[program_name])
+
+    # the loud samples of the first four ranges and of range 4 meet the rules they are placed for
+    loud, _ = mitigated(frames["m"], True, THRESHOLD)
+    assert loud[model.sample_address(0, 0, 4)] == 0 and loud[model.sample_address(0, 0, 0)] == 0
+    assert all(loud[model.sample_address(1, 1, r)] == LOUD for r in range(1, 4))
+    assert all(loud[model.sample_address(1, 2, r)] != 0 for r in range(4))
+    assert all(loud[model.sample_address(2, 0, r)] != 0 for r in range(9))
+    assert loud[model.sample_address(2, 2, 4)] == 0 and loud[model.sample_address(2, 2, 0)] == 0
+    assert counts["m", "off"] == 0
+    assert counts["m", "zero"] == model.SAMPLES and not any(mitigated(frames["m"], True, 0)[0])
+    assert counts["m", "t1"] != counts["m", "t2"]
+    small = [results["m_%s_mit_small" % setting].beats for setting in ("t1", "t2", "off")]
+    assert small[0] != small[1] and small[0] != small[2]
+
+    # the first four samples of channel 0 in chirp 0 stay in frame w, so a zero write left over from
+    # a discarded frame shows in its map
+    plain, _ = mitigated(frames["w"], True, THRESHOLD)
+    assert all(plain[model.sample_address(0, 0, r)] != 0 for r in range(4))
+
+    # four channels flag their last sample of a chirp in four consecutive cycles, the queue's worst case
+    delay = store_delay(frames["m"], THRESHOLD)
+    assert delay == 14, delay
+    for chirp in (RESET_CHIRP, 31):
+        for channel in range(4):
+            assert all(loud[model.sample_address(chirp, channel, r)] == 0 for r in range(59, 64))
+            assert frames["m"][model.sample_address(chirp, channel, 58)] == loud[model.sample_address(chirp, channel, 58)]
+
+    scalars = [
+        (THRESHOLD, "MIT_THRESHOLD of frames m and w"),
+        (LATER_THRESHOLD, "MIT_THRESHOLD written during the ingest of frame m"),
+        (counts["m", "t1"], "MIT_COUNT, frame m at MIT_THRESHOLD"),
+        (counts["m", "t2"], "MIT_COUNT, frame m at the later MIT_THRESHOLD"),
+        (counts["m", "zero"], "MIT_COUNT, frame m at threshold 0"),
+        (counts["w", "t1"], "MIT_COUNT, frame w at MIT_THRESHOLD"),
+        (PAUSE_AT, "samples of frame m before a pause, round robin"),
+        (count_after(frames["m"], THRESHOLD, PAUSE_AT), "MIT_COUNT in that pause"),
+        (delay, "cycles by which frame m is stored later than with ENABLE clear, round robin"),
+        (RESET_CHIRP, "chirp at whose end every channel of frame m flags its last sample"),
+    ]
+    return results, scalars
+
+
+def write_bursts(path):
+    samples = overlay()
+    words = [len(samples)]
+    for address, word in samples:
+        words += [address, word]
+    write_hex(path, words, "count, then address and word of each sample written over frame w")
+
+
+def write_scalars(path, scalars):
+    with open(path, "w") as handle:
+        handle.write(GENERATED + "\n")
+        for value, meaning in scalars:
+            handle.write("%08x // %s\n" % (value, meaning))
+
+
 def write_hex(path, words, note=None):
     with open(path, "w") as handle:
         handle.write(GENERATED + "\n")
@@ -261,6 +448,8 @@ def main():
         "tiny": tiny_program(0),
         "tiny_alt": tiny_program(0x1820),
         "boundary": boundary_program(),
+        "mit": mitigation_program(small=False),
+        "mit_small": mitigation_program(small=True),
     }
     for name, program in programs.items():
         write_hex(os.path.join(out, "prog_%s.hex" % name), model.program_image(program),
@@ -283,6 +472,14 @@ def main():
                   result_words(result),
                   "beats, peak, location, sum, histogram, issue cycles, then the map beats from word %d"
                   % HEADER_WORDS)
+
+    results, scalars = mitigation_cases(window, programs)
+    for name, result in results.items():
+        write_hex(os.path.join(out, "result_%s.hex" % name), result_words(result),
+                  "beats, peak, location, sum, histogram, issue cycles, then the map beats from word %d"
+                  % HEADER_WORDS)
+    write_bursts(os.path.join(out, "bursts_m.hex"))
+    write_scalars(os.path.join(out, "mit_expect.hex"), scalars)
 
 
 if __name__ == "__main__":

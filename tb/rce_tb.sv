@@ -15,6 +15,9 @@ module rce_tb;
   localparam logic [15:0] CYCLES        = 16'h0024;
   localparam logic [15:0] ID            = 16'h0028;
   localparam logic [15:0] MITIGATION    = 16'h0040;
+  localparam logic [15:0] MIT_CTRL      = 16'h0040;
+  localparam logic [15:0] MIT_THRESHOLD = 16'h0044;
+  localparam logic [15:0] MIT_COUNT     = 16'h0048;
   localparam logic [15:0] HISTOGRAM     = 16'h0100;
   localparam logic [15:0] PARAMETERS    = 16'h1000;
   localparam logic [15:0] WINDOW        = 16'h2000;
@@ -33,6 +36,9 @@ module rce_tb;
   localparam int SAMPLES = 8192;
   localparam int HEADER = 40;
   localparam int MAP_BEATS = 4096;
+  // the mitigation program reads eight beats ahead of the whole cube
+  localparam int MOST_BEATS = MAP_BEATS + 8;
+  localparam int MOST_BURSTS = 128;
   localparam int BAD_PROGRAMS = 18;
   localparam int ISSUE_CYCLES = 24576;
 
@@ -46,6 +52,22 @@ module rce_tb;
   localparam int TAMPER_ADD_CHIRP = 2;
   localparam int TAMPER_CHANNEL = 3;
   localparam int TAMPER_CHANNEL_CHIRP = 4;
+
+  localparam int FRAME_W = 0;
+  localparam int FRAME_X = 1;
+  localparam int FRAME_M = 2;
+
+  // words of mit_expect.hex
+  localparam int EXPECT_THRESHOLD = 0;
+  localparam int EXPECT_LATER_THRESHOLD = 1;
+  localparam int EXPECT_COUNT = 2;
+  localparam int EXPECT_LATER_COUNT = 3;
+  localparam int EXPECT_ZERO_COUNT = 4;
+  localparam int EXPECT_COUNT_W = 5;
+  localparam int EXPECT_PAUSE_AT = 6;
+  localparam int EXPECT_PAUSE_COUNT = 7;
+  localparam int EXPECT_STORE_DELAY = 8;
+  localparam int EXPECT_RESET_CHIRP = 9;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -126,11 +148,15 @@ module rce_tb;
   logic [31:0] program_image [128];
   logic [31:0] bad_images [BAD_PROGRAMS * 128];
   logic [31:0] bad_expect [BAD_PROGRAMS];
-  logic [31:0] expect_a [HEADER + MAP_BEATS];
-  logic [31:0] expect_b [HEADER + MAP_BEATS];
+  logic [31:0] expect_a [HEADER + MOST_BEATS];
+  logic [31:0] expect_b [HEADER + MOST_BEATS];
+  logic [31:0] frame_m [SAMPLES];
+  logic [31:0] bursts [1 + 2 * MOST_BURSTS];
+  logic [31:0] mitigation_expect [10];
 
   // bench state
   int          lanes = 0;
+  bit          mitigation_revision = 1'b0;
   int          cube_bound = 0;
   longint      clk_count = 0;
   longint      last_sample_edge = 0;
@@ -157,7 +183,7 @@ module rce_tb;
   int          map_beats = 0;
   int          map_index = 0;
   longint      map_done_edge = 0;
-  longint      beat_edges [MAP_BEATS];
+  longint      beat_edges [MOST_BEATS];
   bit          map_waiting = 1'b0;
   logic [31:0] map_held_data = '0;
   logic        map_held_last = 1'b0;
@@ -406,8 +432,12 @@ module rce_tb;
         end else if (stream_order == REVERSED || (stream_order == MIXED && chirp % 3 == 1)) begin
           channel = 3 - (index & 3);
         end
-        data = (stream_which == 0) ? frame_w[{chirp[4:0], channel[1:0], range_index[5:0]}]
-                                   : frame_x[{chirp[4:0], channel[1:0], range_index[5:0]}];
+        if (stream_which == FRAME_M)
+          data = frame_m[{chirp[4:0], channel[1:0], range_index[5:0]}];
+        else if (stream_which == FRAME_X)
+          data = frame_x[{chirp[4:0], channel[1:0], range_index[5:0]}];
+        else
+          data = frame_w[{chirp[4:0], channel[1:0], range_index[5:0]}];
         chirp_start = (index == 0 && chirp > 0);
         if (n == stream_tamper_at && stream_tamper == TAMPER_DROP_CHIRP)
           chirp_start = 1'b0;
@@ -718,6 +748,10 @@ module rce_tb;
       check(lanes == 1 || lanes == 2, $sformatf("ID gives %0d lanes", lanes));
   `ifdef RCE_LANES
       check(lanes == `RCE_LANES, $sformatf("ID gives %0d lanes, the build has %0d", lanes, `RCE_LANES));
+  `endif
+      mitigation_revision = data[4];
+  `ifdef RCE_MITIGATION
+      check(mitigation_revision, "ID[4] is clear in a build with RCE_MITIGATION");
   `endif
       cube_bound = (lanes == 2) ? 26000 : 52000;
     endtask
@@ -2215,6 +2249,296 @@ module rce_tb;
       expect_register(STATUS, 0, 32'hff);
     endtask
 
+    // mitigation revision
+    task automatic load_mitigation_cases();
+      int count;
+      require_file("tests/cases/bursts_m.hex");
+      require_file("tests/cases/mit_expect.hex");
+      $readmemh("tests/cases/bursts_m.hex", bursts);
+      $readmemh("tests/cases/mit_expect.hex", mitigation_expect);
+      count = int'(bursts[0]);
+      check(count > 0 && count <= MOST_BURSTS, $sformatf("bursts_m.hex lists %0d samples", count));
+      frame_m = frame_w;
+      for (int n = 0; n < count; n++)
+        frame_m[bursts[1 + 2 * n][12:0]] = bursts[2 + 2 * n];
+    endtask
+
+    task automatic set_mitigation(input bit enable, input logic [7:0] threshold);
+      reg_write(MIT_CTRL, 32'(enable));
+      reg_write(MIT_THRESHOLD, 32'(threshold));
+      expect_register(MIT_CTRL, 32'(enable), 32'h1);
+      expect_register(MIT_THRESHOLD, 32'(threshold), 32'hff);
+    endtask
+
+    task automatic expect_count(input logic [31:0] wanted, input string when);
+      logic [31:0] data;
+      reg_read(MIT_COUNT, data);
+      if (data[13:0] !== wanted[13:0])
+        fail($sformatf("MIT_COUNT reads %0d %s, expected %0d", data[13:0], when, wanted));
+    endtask
+
+    // the base revision reserves the mitigation registers
+    task automatic check_mitigation_reserved();
+      for (int offset = 0; offset < 16; offset += 4)
+        expect_register(MITIGATION + 16'(offset), 0, 32'hffff_ffff);
+      for (int offset = 0; offset < 16; offset += 4) begin
+        reg_write(MITIGATION + 16'(offset), 32'hffff_ffff);
+        expect_register(MITIGATION + 16'(offset), 0, 32'hffff_ffff);
+        reg_write(MITIGATION + 16'(offset), 32'h0000_00a5);
+        expect_register(MITIGATION + 16'(offset), 0, 32'hffff_ffff);
+      end
+    endtask
+
+    task automatic check_mitigation_registers();
+      expect_register(MIT_CTRL, 0, 32'h1);
+      expect_register(MIT_THRESHOLD, 0, 32'hff);
+      expect_register(MIT_COUNT, 0, 32'h3fff);
+      expect_register(MITIGATION + 16'hc, 0, 32'hffff_ffff);
+      reg_write(MIT_CTRL, 32'hffff_ffff);
+      expect_register(MIT_CTRL, 32'h1, 32'h1);
+      reg_write(MIT_CTRL, 32'hffff_fffe);
+      expect_register(MIT_CTRL, 32'h0, 32'h1);
+      reg_write(MIT_THRESHOLD, 32'hffff_ffff);
+      expect_register(MIT_THRESHOLD, 32'hff, 32'hff);
+      reg_write(MIT_THRESHOLD, 32'h0000_035a);
+      expect_register(MIT_THRESHOLD, 32'h5a, 32'hff);
+      reg_write(MIT_COUNT, 32'hffff_ffff);
+      expect_register(MIT_COUNT, 0, 32'h3fff);
+      reg_write(MITIGATION + 16'hc, 32'hffff_ffff);
+      expect_register(MITIGATION + 16'hc, 0, 32'hffff_ffff);
+      expect_register(MIT_THRESHOLD, 32'h5a, 32'hff);
+    endtask
+
+    task automatic test_mitigation();
+      logic [7:0] threshold;
+      logic [7:0] later_threshold;
+      logic [31:0] data;
+      int pause_at;
+      int tries;
+      start_up();
+      load_mitigation_cases();
+      threshold = mitigation_expect[EXPECT_THRESHOLD][7:0];
+      later_threshold = mitigation_expect[EXPECT_LATER_THRESHOLD][7:0];
+      pause_at = int'(mitigation_expect[EXPECT_PAUSE_AT]);
+
+      // in base the loud samples are stored as sent, whatever was written
+      if (!mitigation_revision) begin
+        check_mitigation_reserved();
+        set_up("mit_small");
+        reg_write(MIT_CTRL, 32'h1);
+        reg_write(MIT_THRESHOLD, 32'(threshold));
+        load_result("m_off_mit_small", 1'b0);
+        arm_map(1'b0);
+        @(posedge clk);
+        send_frame(FRAME_M, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
+        finish_frame(1, 1'b1);
+        check_mitigation_reserved();
+        $display("note: base revision, the mitigation registers read zero and ignore writes");
+        return;
+      end
+      check_mitigation_registers();
+
+      // loud samples over the whole cube, with MIT_COUNT read in a pause of the ingest and a new
+      // threshold written there, which waits for the next frame
+      set_up("mit");
+      set_mitigation(1'b1, threshold);
+      load_result("m_t1_mit", 1'b0);
+      arm_map(1'b0);
+      @(posedge clk);
+      send_frame(FRAME_M, ROUND_ROBIN, 0, pause_at, TAMPER_NONE, -1, 0);
+      repeat (40) @(posedge clk);
+      expect_count(mitigation_expect[EXPECT_PAUSE_COUNT], $sformatf("after %0d samples", pause_at));
+      reg_write(MIT_THRESHOLD, 32'(later_threshold));
+      expect_register(MIT_THRESHOLD, 32'(later_threshold), 32'hff);
+      @(posedge clk);
+      send_frame(FRAME_M, ROUND_ROBIN, pause_at, SAMPLES, TAMPER_NONE, -1, 0);
+      repeat (40) @(posedge clk);
+      expect_register(STATUS, 32'h5, 32'h5);
+      expect_count(mitigation_expect[EXPECT_COUNT], "during processing");
+      expect_register(STATUS, 32'h5, 32'h5);
+      finish_frame(1, 1'b1);
+      expect_count(mitigation_expect[EXPECT_COUNT], "after the frame");
+
+      // the later threshold, and ENABLE cleared during the ingest
+      write_program("mit_small");
+      load_result("m_t2_mit_small", 1'b0);
+      arm_map(1'b0);
+      samples_sent = 0;
+      fork
+        begin
+          @(posedge clk);
+          send_frame(FRAME_M, BLOCKED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+        end
+        begin
+          wait (samples_sent >= 300);
+          reg_write(MIT_CTRL, 32'h0);
+          expect_register(MIT_CTRL, 32'h0, 32'h1);
+        end
+      join
+      finish_frame(2, 1'b1);
+      expect_count(mitigation_expect[EXPECT_LATER_COUNT], "after the frame at the later threshold");
+
+      // ENABLE clear: nothing is zeroed and the count starts again from zero. ENABLE and the first
+      // threshold, written during the ingest, wait for the next frame.
+      load_result("m_off_mit_small", 1'b0);
+      arm_map(1'b0);
+      samples_sent = 0;
+      fork
+        begin
+          @(posedge clk);
+          send_frame(FRAME_M, REVERSED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+        end
+        begin
+          wait (samples_sent >= 300);
+          expect_count(0, "during the ingest of a frame with ENABLE clear");
+          reg_write(MIT_CTRL, 32'h1);
+          reg_write(MIT_THRESHOLD, 32'(threshold));
+          check(samples_sent < SAMPLES - 100, "the settings were written after the ingest");
+        end
+      join
+      finish_frame(3, 1'b1);
+      expect_count(0, "after a frame with ENABLE clear");
+
+      // the first setting again, with the channels in a mixed order over the whole cube
+      write_program("mit");
+      load_result("m_t1_mit", 1'b0);
+      arm_map(1'b0);
+      @(posedge clk);
+      send_frame(FRAME_M, MIXED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      repeat (40) @(posedge clk);
+      expect_count(mitigation_expect[EXPECT_COUNT], "during processing of the mixed order");
+      expect_register(STATUS, 32'h5, 32'h5);
+      finish_frame(4, 1'b1);
+
+      // threshold 0 flags every nonzero sample from range 4 on, so the whole frame is zeroed
+      write_program("mit_small");
+      reg_write(MIT_THRESHOLD, 32'h0);
+      load_result("m_zero_mit_small", 1'b0);
+      arm_map(1'b0);
+      @(posedge clk);
+      send_frame(FRAME_M, BLOCKED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      finish_frame(5, 1'b1);
+      expect_count(mitigation_expect[EXPECT_ZERO_COUNT], "after a frame at threshold 0");
+
+      // the core reset clears all three
+      reg_write(MIT_THRESHOLD, 32'(later_threshold));
+      core_reset(60.0);
+      @(posedge hclk);
+      reg_read_retry(MIT_CTRL, data, tries);
+      check(data[0] === 1'b0, "MIT_CTRL.ENABLE survived the core reset");
+      expect_register(MIT_THRESHOLD, 0, 32'hff);
+      expect_register(MIT_COUNT, 0, 32'h3fff);
+    endtask
+
+    // Frame m in round-robin order with one-sample frame starts at the edge after its last sample and
+    // late + 2 edges after it, then the cycles from the edge of its last sample to its first beat
+    task automatic frame_end_starts(input int late, output longint first_beat);
+      longint last_edge;
+      @(posedge clk);
+      send_frame(FRAME_M, ROUND_ROBIN, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      last_edge = last_sample_edge;
+      send_frame(FRAME_X, ROUND_ROBIN, 0, 1, TAMPER_NONE, -1, 0);
+      repeat (late) @(posedge clk);
+      send_frame(FRAME_X, ROUND_ROBIN, 0, 1, TAMPER_NONE, -1, 0);
+      for (int cycle = 0; map_index == 0; cycle++) begin
+        check(cycle < 4 * cube_bound, "no map beat after the frame");
+        @(posedge clk);
+      end
+      first_beat = beat_edges[0] - last_edge;
+      wait_event(OVERRUN, 200);
+      reg_write(IRQ_STATUS, 32'h2);
+    endtask
+
+    task automatic test_mitigation_edges();
+      logic [7:0] threshold;
+      logic [31:0] data;
+      longint plain_beat;
+      longint zeroed_beat;
+      int delay;
+      int chirp_end;
+      int tries;
+      start_up();
+      load_mitigation_cases();
+      if (!mitigation_revision) begin
+        check_mitigation_reserved();
+        $display("note: base revision, the mitigation registers read zero and ignore writes");
+        return;
+      end
+      threshold = mitigation_expect[EXPECT_THRESHOLD][7:0];
+      delay = int'(mitigation_expect[EXPECT_STORE_DELAY]);
+      chirp_end = 256 * (int'(mitigation_expect[EXPECT_RESET_CHIRP]) + 1);
+      set_up("mit_small");
+
+      // Every channel flags its last sample of the frame, so the final zero writes keep the frame from
+      // being stored for delay cycles. Frame starts before it is stored are overruns and change nothing,
+      // and set 0 reads the last zeroed samples as processing starts.
+      set_mitigation(1'b0, threshold);
+      load_result("m_off_mit_small", 1'b0);
+      arm_map(1'b0);
+      frame_end_starts(0, plain_beat);
+      finish_frame(1, 1'b1);
+      expect_count(0, "after a frame with ENABLE clear");
+
+      set_mitigation(1'b1, threshold);
+      load_result("m_t1_mit_small", 1'b0);
+      arm_map(1'b0);
+      frame_end_starts(delay, zeroed_beat);
+      finish_frame(2, 1'b1);
+      expect_count(mitigation_expect[EXPECT_COUNT], "after frame starts refused at its end");
+      $display("note: first beat %0d cycles after the last sample with ENABLE clear, %0d with the final zero writes",
+               plain_beat, zeroed_beat);
+      check(zeroed_beat - plain_beat == delay,
+            $sformatf("the final zero writes delayed processing by %0d cycles, expected %0d",
+                      zeroed_beat - plain_beat, delay));
+
+      // rst_n three cycles after every channel flagged its last sample of a chirp, with zero writes queued
+      map_armed = 1'b0;
+      @(posedge clk);
+      send_frame(FRAME_M, ROUND_ROBIN, 0, chirp_end, TAMPER_NONE, -1, 0);
+      repeat (2) @(posedge clk);
+      core_reset(60.0);
+      @(posedge hclk);
+      reg_read_retry(MIT_CTRL, data, tries);
+      check(data[0] === 1'b0, "MIT_CTRL.ENABLE survived the core reset");
+      expect_register(MIT_THRESHOLD, 0, 32'hff);
+      expect_register(MIT_COUNT, 0, 32'h3fff);
+      reg_write(CTRL, 32'h1);
+      set_mitigation(1'b1, threshold);
+      load_result("m_t1_mit_small", 1'b0);
+      arm_map(1'b0);
+      @(posedge clk);
+      send_frame(FRAME_M, BLOCKED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      finish_frame(1, 1'b1);
+      expect_count(mitigation_expect[EXPECT_COUNT], "after the core reset");
+
+      // a frame discarded by a missing chirp start while the same chirp-end writes are queued, and the
+      // next frame at the following edge
+      load_result("w_t1_mit_small", 1'b0);
+      arm_map(1'b0);
+      @(posedge clk);
+      send_frame(FRAME_M, ROUND_ROBIN, 0, chirp_end + 1, TAMPER_DROP_CHIRP, chirp_end, 0);
+      send_frame(FRAME_W, BLOCKED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      wait_event(FORMAT_ERROR, 200);
+      expect_register(ERROR_INFO, 32'h200, 32'h700);
+      reg_write(IRQ_STATUS, 32'h4);
+      finish_frame(2, 1'b1);
+      expect_count(mitigation_expect[EXPECT_COUNT_W], "after a frame that followed a discarded one");
+
+      // Range 4 of channel 0 flags as the fifth sample in blocked order, and the sixth has a misplaced
+      // chirp start. The next frame writes ranges 0 to 3 of channel 0 while the discarded frame's zero
+      // writes to them would still be queued, so one that is not dropped shows in its map.
+      arm_map(1'b0);
+      @(posedge clk);
+      send_frame(FRAME_M, BLOCKED, 0, 6, TAMPER_ADD_CHIRP, 5, 0);
+      send_frame(FRAME_W, BLOCKED, 0, SAMPLES, TAMPER_NONE, -1, 0);
+      wait_event(FORMAT_ERROR, 200);
+      expect_register(ERROR_INFO, 32'h200, 32'h700);
+      reg_write(IRQ_STATUS, 32'h4);
+      finish_frame(3, 1'b1);
+      expect_count(mitigation_expect[EXPECT_COUNT_W], "after a frame that followed a discarded one");
+      expect_register(IRQ_STATUS, 32'h0, 32'hf);
+    endtask
+
   endclass
 
   // test selection, clocks and watchdog
@@ -2245,6 +2569,8 @@ module rce_tb;
       "irq":          limit_us = 5000;
       "back_to_back": limit_us = 8000;
       "registers":    limit_us = 2000;
+      "mitigation":   limit_us = 2000;
+      "mitigation_edges": limit_us = 2000;
       default:        limit_us = 1;
     endcase
 
@@ -2277,6 +2603,8 @@ module rce_tb;
       "irq":          bench.test_irq();
       "back_to_back": bench.test_back_to_back();
       "registers":    bench.test_registers();
+      "mitigation":   bench.test_mitigation();
+      "mitigation_edges": bench.test_mitigation_edges();
       default:        fail({"unknown test ", test_name});
     endcase
     repeat (10) @(posedge clk);

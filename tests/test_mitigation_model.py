@@ -253,3 +253,25 @@ def test_frame_start_flushes_the_queue():
     assert output.zero_write is None
     assert not output.pending
     assert output.count == 0
+
+
+# the bench's interference frame
+
+@pytest.mark.parametrize("threshold", [gen_cases.THRESHOLD, gen_cases.LATER_THRESHOLD, 0])
+def test_bench_frame_follows_the_rules(threshold):
+    frame = gen_cases.frame_m()
+    written, count = mitigation.mitigate(stream_of(frame, "round_robin"), threshold=threshold)
+    check_zeroing(frame, written, count, threshold)
+
+
+def test_bench_frame_reaches_the_queue_bound():
+    assert gen_cases.store_delay(gen_cases.frame_m(), gen_cases.THRESHOLD) == 14
+    assert gen_cases.store_delay(gen_cases.frame_w(), gen_cases.THRESHOLD) == 0
+
+
+def test_limit_itself_is_not_flagged():
+    zeros, _, limits, _ = channel_run([1500] * 4 + [3000] + [100] * 4, threshold=0x20)
+    assert limits[3] == 3000
+    assert not any(zeros)
+    zeros, _, _, _ = channel_run([1500] * 4 + [3001] + [100] * 4, threshold=0x20)
+    assert zeros[4:] == [True] * 5

@@ -12,7 +12,9 @@ to fail.
 
 ``make model`` calls ``make -C model/murphi``, which generates each verifier,
 compiles it with ``cc -O2 -mcx16`` and pthreads, and runs it with at most four
-threads (``THREADS``) and a limit of 300 s (``TIME_LIMIT``). The target fails
+threads (``THREADS``) and a limit of 300 s (``TIME_LIMIT``). The bridge model
+is run twice, once for its transfers (``bridge``) and once for its events
+(``bridge_events``), with constants set by the Makefile. The target fails
 when a model reports an error, a cover goal is not reached, the liveness
 property is not proved, the verifier exits with any other status, or the run
 times out. ``make -C model/murphi bad`` runs the known-bad versions on one
@@ -27,8 +29,8 @@ The figures below come from one run of ``make -C model/murphi all`` and one of
 ``make -C model/murphi bad`` on a clean ``build/model``, with Rumur
 v2025.02.02-1. Times are Rumur's own count in whole seconds, and they vary by
 a second or two from run to run. The whole of ``make -C model/murphi all``
-took 21.8 s of wall time, with generation and compilation, and the ``bad``
-target 98.1 s.
+took 50.4 s of wall time, with generation and compilation, and the ``bad``
+target 168.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -40,60 +42,75 @@ target 98.1 s.
      - time
      - result
    * - ``bridge``
-     - 323,280
-     - 953,694
-     - 7 s
-     - no error, liveness proved, seven covers reached
+     - 433,812
+     - 1,360,965
+     - 23 s
+     - no error, liveness proved, eight covers reached
+   * - ``bridge_events``
+     - 19,824
+     - 61,386
+     - 0 s
+     - no error, liveness proved, four covers reached
    * - ``issue``
      - 33,283
      - 102,918
      - 4 s
      - no error, liveness proved, four covers reached
    * - ``bridge_unbounded_ratio``
-     - 10,517
-     - 32,484
+     - 15,442
+     - 51,389
      - 0 s
      - held registers changed within a clk period of their copy
    * - ``bridge_slow_clk``
-     - 20,352
-     - 54,747
+     - 30,427
+     - 86,084
      - 1 s
      - acknowledge rose with no request raised
    * - ``bridge_two_settle_cycles``
-     - 9,015
-     - 22,742
+     - 14,277
+     - 37,631
      - 0 s
      - acknowledge rose with no request raised
    * - ``bridge_two_settle_cycles_data``
-     - 15,039
-     - 38,709
+     - 22,673
+     - 59,832
      - 0 s
      - read did not return the last completed write
    * - ``bridge_held_reset``
-     - 5,731
-     - 16,019
+     - 10,585
+     - 30,838
      - 0 s
      - core half performed a transfer that no master issued, or one twice
    * - ``bridge_short_core_reset``
-     - 6,842
-     - 18,061
-     - 0 s
+     - 16,741
+     - 48,468
+     - 1 s
      - request rose with nothing new in the held registers
    * - ``bridge_early_request``
-     - 27,543
-     - 72,116
-     - 0 s
+     - 41,693
+     - 113,348
+     - 1 s
      - transfer completed with the response of another transfer
    * - ``bridge_stuck_acknowledge``
-     - 304,020
-     - 898,404
-     - 13 s
+     - 414,552
+     - 1,282,875
+     - 47 s
      - liveness property "every transfer finishes once resets stop" violated
    * - ``bridge_short_request``
-     - 5,170
-     - 14,866
-     - 1 s
+     - 9,550
+     - 28,164
+     - 0 s
      - request fell before the acknowledge
+   * - ``bridge_event_bus_reset``
+     - 7,451
+     - 22,893
+     - 0 s
+     - hclk half took an event that the clk half did not raise
+   * - ``bridge_two_event_stages``
+     - 10,242
+     - 26,977
+     - 0 s
+     - hclk half took an event that the clk half did not raise
    * - ``issue_registered_stall``
      - 2,714
      - 6,062
@@ -107,22 +124,24 @@ target 98.1 s.
    * - ``issue_per_leg_unchecked``
      - 2,551
      - 3,607
-     - 1 s
+     - 0 s
      - read overtook a pending write
    * - ``issue_without_field_checks``
      - 1,728
      - 3,484
-     - 0 s
+     - 1 s
      - read overtook a pending write
 
 Bus bridge
 ----------
 
-The model (``model/murphi/bridge.m``) has one rule for an ``hclk`` edge and
-one for a ``clk`` edge. Each rule computes the combinational signals of its
-domain (``raise``, ``bus_done``, ``start``, ``response_valid``) from the state
-before the edge and then updates every flop of that domain, as the RTL does.
-The RTL passes every check of the model.
+The model (``model/murphi/bridge.m``) has one group of rules for an ``hclk``
+edge and one for a ``clk`` edge, which differ only in the free choices made
+at the edge (a new transfer, a first synchronizer stage taking its input one
+edge late, a core event). Each rule computes the combinational signals of its
+domain (``raise``, ``bus_done``, ``bus_event``, ``start``, ``response_valid``)
+from the state before the edge and then updates every flop of that domain, as
+the RTL does. The RTL passes every check of the model.
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +156,9 @@ The RTL passes every check of the model.
    * - ``u_core_ready_sync`` (two flops)
      - ``core_ready_meta``, ``core_ready_synced``
      - ``rst_n``
-   * - ``core_ready``
-     - ``core_ready``
-     - ``hresetn``, to 0
+   * - ``u_core_reset_sync`` (two flops), whose output is ``core_ready``
+     - ``core_reset_sync``
+     - none
    * - ``u_acknowledge_sync`` (two flops)
      - ``acknowledge_meta``, ``acknowledge_synced``
      - ``hresetn``, to 0
@@ -151,6 +170,12 @@ The RTL passes every check of the model.
      - ``hresetn``
    * - ``held_write``, ``held_address``, ``held_write_data``
      - ``held``
+     - none
+   * - ``u_event_sync`` of one event kind (three flops)
+     - ``event_synced``
+     - none
+   * - ``event_previous`` of that kind
+     - ``event_previous``
      - none
    * - ``u_reset_sync`` in ``rce``
      - ``reset_meta``, ``core_rst_n``
@@ -173,6 +198,9 @@ The RTL passes every check of the model.
    * - ``response_error_held``, ``response_read_data_held``
      - ``response``
      - none
+   * - ``event_toggle`` of that kind
+     - ``event_toggle``
+     - ``core_rst_n``
 
 The clocks are bounded by their ratio. Between two ``hclk`` edges there are
 one or two ``clk`` edges (``CLK_EDGES_MIN``, ``CLK_EDGES_MAX``), and between
@@ -183,12 +211,25 @@ the two kinds of edge interleave freely. A flop that samples the other domain
 takes the value from before or after the other domain's edge, which stands
 for a synchronizer flop resolving either way.
 
+Two first stages also see a change that the order of edges cannot stand for,
+and may take it one edge late. The first flop of ``u_core_reset_sync`` may
+keep 1 for one more edge when ``rst_n`` has cleared ``u_core_ready_sync``
+since the last ``hclk`` edge, because that clear is asynchronous. The first
+flop of ``u_event_sync`` may keep the toggle's old value when the toggle
+changed at the last ``clk`` edge or through ``rst_n`` since the last ``hclk``
+edge. In both cases the other flops of the ``hclk`` half take the new values
+at the same edge. A change made a whole ``clk`` period before the ``hclk``
+edge is taken as settled.
+
 ``hresetn`` can be asserted at every step. It clears its flops at once and
 rises just after an ``hclk`` edge, after at least one ``hclk`` edge low.
 ``rst_n`` can also be asserted at every step. It rises only after at least
 five ``clk`` edges and four ``hclk`` edges low, which the specification's
-50 ns gives. The start state is power-up, with both resets low and the held,
-copied and response registers unknown.
+50 ns gives. The start state is power-up after the four ``hclk`` cycles that
+the specification requires before ``hresetn`` first rises, with both resets
+still low. The flops without reset in the ``hclk`` half then hold what the
+reset state of the ``clk`` domain gives them (flag set, event stages and
+history at 0), and the held, copied and response registers are unknown.
 
 A bus master issues single reads and writes to two addresses with data 1 or
 2, and the slave takes a transfer only with ``hreadyout`` high. Address 0
@@ -224,7 +265,9 @@ the slave answers. The model checks:
   by a bus reset that is performed, one that falls before its response, one
   that is acknowledged, a transfer after a bus reset waiting for an old
   acknowledge, a waiting transfer meeting the core reset flag, and a
-  transfer completing with OKAY after ``rst_n`` has fallen.
+  transfer completing with OKAY after ``rst_n`` has fallen. An eighth, the
+  first flag stage taking a core reset one edge late, is reached in both
+  runs.
 
 To keep the state space small, a register that no later edge can read is
 undefined: the held registers once the request and its synchronizer are all
@@ -232,6 +275,41 @@ low, the copy after its response, and the response once the acknowledge and
 its synchronizer are all low. A later read of an undefined register is an
 error, so this can only add failures. Three tags suffice, and the model
 asserts that no tag is reused while its transfer can still be performed.
+
+Events
+~~~~~~
+
+One event kind is modelled, because the four are alike and independent. A
+core event may fire at any ``clk`` edge while the ``clk`` domain is out of
+reset, and it flips the toggle, which ``rst_n`` clears. The toggle passes
+three ``hclk`` stages and the history flop, none of them reset. The ``hclk``
+half takes an event at an edge where the last stage differs from the history
+and the flag is clear, as ``bus_events`` does. One taken while ``hresetn`` is
+low is lost, because the interrupt status is then held in reset. Either reset
+can be asserted at every step, as for the transfers.
+
+Beside each stage a reference bit, which is not hardware, records whether an
+event fired between that stage's sample and the sample in the stage after it
+(``event_previous`` after the last). When a stage takes the toggle one edge
+late, the event that made the last change stays unsampled. The model checks
+that every event the ``hclk`` half takes with ``hresetn`` high has such a
+record. A change that a reset alone made, by clearing the toggle or a
+stage, therefore fails. An event raised before a clearing write or a bus
+reset and taken after it passes, and so do events lost under the flag or
+cancelled by a second toggle before they were sampled, since the check is on
+false events only. Three cover goals are reached: an event reaching the
+interrupt status, a toggle change from a core reset meeting the flag, and an
+event raised after a core reset being lost to the flag.
+
+The transfers and the events read none of each other's registers, and both
+read the flag, which each run contains whole. They are therefore checked in
+two runs of the same file, ``bridge`` with the bus master and without events
+(``TRANSFERS``), and ``bridge_events`` with events and without the bus master
+(``EVENTS``). Each run reaches the covers of the other part trivially, so that
+one cover list serves both. Together they would run past the time limit: a
+copy with both parts and without the liveness property explored 14,688,240
+states in 122 s and found no error, and with the liveness property it had
+not finished within 300 s.
 
 Clock and reset rules
 ~~~~~~~~~~~~~~~~~~~~~
@@ -248,10 +326,20 @@ The bridge relies on the following, which the integration must keep.
   the three settling cycles have ended, and the next transfer takes that
   acknowledge.
 * ``rst_n`` must stay low for 50 ns, as the specification states. The bridge
-  alone needs less. A copy of the model passes with ``rst_n`` low across one
-  ``clk`` edge and one ``hclk`` edge, and fails with one ``clk`` edge and no
-  ``hclk`` edge (``bridge_short_core_reset``).
+  needs it low across three ``hclk`` edges, so the four edges that 50 ns give
+  at 12.5 ns leave one edge of margin. A copy of the model fails with two.
+  The first flag stage takes the fall one edge late, so the flag is set only
+  at the third ``hclk`` edge after ``rst_n`` falls. By then the ``clk`` half
+  has left reset, a waiting transfer raises its request in that same edge,
+  the ``clk`` half performs it, and the ``hclk`` half answers ERROR and later
+  sees the acknowledge rise with no request raised. With no ``hclk`` edge at
+  all the failure is ``bridge_short_core_reset``.
 * ``hresetn`` must be low across one rising ``hclk`` edge, and needs no more.
+* At power-up the flops without reset must be flushed before ``hresetn``
+  first rises. The specification asks for four ``hclk`` cycles with both
+  resets low. A copy of the model that starts with those flops unknown
+  passes when ``hresetn`` first rises after two ``hclk`` edges, and takes a
+  false event when it rises after one.
 
 Copies of the model found the margins below. None of them is part of
 ``make model``.
@@ -263,18 +351,43 @@ Copies of the model found the margins below. None of them is part of
    * - change in a copy of the model
      - result
    * - ``SETTLE_CYCLES`` 0, 1 or 2
-     - acknowledge rose with no request raised (5,713, 5,874 and 9,015 states)
+     - acknowledge rose with no request raised (9,168, 9,638 and 14,277 states)
    * - ``CLK_EDGES_MAX`` 1 (equal clocks, no drift), 3 or 6
-     - no error (197,442, 460,980 and 850,896 states)
-   * - ``rst_n`` low for one ``clk`` and one ``hclk`` edge, or two ``clk`` edges and no ``hclk`` edge
-     - no error (328,608 and 356,004 states)
+     - no error (246,024, 635,712 and 1,118,580 states)
+   * - ``rst_n`` low across three ``hclk`` edges (``RESET_HCLK_EDGES`` 3, with
+       ``RESET_CLK_EDGES`` 1 or 5)
+     - no error (313,008 and 434,316 states)
+   * - ``rst_n`` low across two ``hclk`` edges, or one
+     - acknowledge rose with no request raised (4,707 and 4,349 states)
    * - ``acknowledge`` loaded with ``request_synced`` alone, without ``~armed``
-     - no error (323,280 states), so under the ratio the ``~armed`` term never decides
+     - no error (433,812 states), so under the ratio the ``~armed`` term never decides
    * - acknowledge synchronizer reset to 1
-     - no error (514,804 states)
+     - no error (774,552 states)
    * - unbounded ratio with the edge checks off, and with the tag check off as well
-     - transfer completed with the response of another transfer, and read did not
-       return the last completed write
+     - transfer completed with the response of another transfer (24,148 states), and
+       read did not return the last completed write (26,368 states)
+   * - the flag and event path of the RTL before the two flag stages were added:
+       event synchronizers of two stages, the flag through one stage, and
+       ``hresetn`` clearing the flag, the event synchronizers and the history,
+       with events masked while settling
+     - no error in either run (398,418 states with transfers, 3,948 with events)
+   * - flag taken straight from ``u_core_ready_sync``
+     - no error in either run (319,284 states with transfers, 10,680 with
+       events). The covers of a transfer completing after ``rst_n`` has fallen
+       and of an event lost to the flag are no longer reached
+   * - events raised only while ``hresetn`` is low
+     - no error, and an event reaches the interrupt status after the reset
+       (15,942 states)
+   * - start with the flops without reset unknown, ``hresetn`` first rising after
+       one, two or four ``hclk`` edges
+     - hclk half took an event that the clk half did not raise (580 states), no
+       error (20,380 states), no error (20,380 states)
+   * - status bit and software clear added, and the check replaced by "the status
+       sets only if an event fired since it was last cleared or since the last
+       bus reset"
+     - fails (13,389 states): an event raised before a clearing write is taken
+       after it. Without software clear it fails the same way across a bus reset
+       (22,526 states)
 
 Three settling cycles are the least that pass, so the count has no margin in
 cycles. The counterexample of ``bridge_two_settle_cycles`` below is possible
@@ -296,7 +409,39 @@ What the model leaves out
 * ERROR for the parameter and window memories while the engine is busy, a
   bus access meeting the first parameter prefetch of a frame, and memory
   latencies other than two cycles.
-* The event toggle synchronizers and ``bus_events``, and scan mode.
+* Three of the four event kinds, the interrupt status and enable registers,
+  their clearing write and ``irq``. Every event that reaches the status input
+  is checked instead, which covers every edge at which a status bit can set.
+* A metastable value that reaches several flops differently. The two flag
+  stages exist to keep an asynchronously set flag from reaching the transfer
+  flops (``hresp``, ``hreadyout``, the request) in their setup window, where
+  some would see it and some not. The model treats each flop as taking one
+  clean value, so it cannot show that hazard. With the flag taken straight
+  from ``u_core_ready_sync`` every check still passes (see the copies above).
+* Scan mode.
+
+Choices in the model
+~~~~~~~~~~~~~~~~~~~~
+
+* A false event is a change taken by the ``hclk`` half that no event made
+  since the previous sample. The simpler rule that the status may set only
+  if an event fired since it was last cleared or since the last bus reset
+  fails on the design, because an event raised up to four ``hclk`` cycles
+  before a clearing write or a bus reset is still crossing and sets the
+  status after it. That event is real, so the model checks the stronger rule
+  on reset-made changes and accepts late events.
+* Late capture is allowed only at the first stage of a synchronizer and only
+  for a change at the last ``clk`` edge or through a reset since the last
+  ``hclk`` edge. A later stage sees only its own clock's flops.
+* The transfers and the events run separately, as described above. This
+  rests on reasoning. No check and no rule of one part reads the other
+  part's registers, so every trace of the full model, with the other part's
+  registers dropped, is a trace of each run, and a path to idle found
+  without events is also one with them.
+* The start state is taken after the power-up cycles, so that the model does
+  not report the power-up rule, which a copy checks on its own.
+* The RTL before the two flag stages, and a flag without them, pass every
+  check, so they are margins of the model and not known-bad variants.
 
 Known-bad variants
 ~~~~~~~~~~~~~~~~~~
@@ -351,8 +496,9 @@ Steps are counted from the start of the trace, and ``c`` and ``h`` mark the
      - A read raises its request and ``rst_n`` pulses across one ``clk`` edge.
        The ``clk`` half leaves reset two ``clk`` edges after ``rst_n`` rises
        and takes the request into its synchronizer before the ``hclk`` half,
-       which sees the flag one edge late, drops it. The ``clk`` half then
-       starts on a transfer that the core reset has closed.
+       which sees the flag only at its second edge after the fall, drops it.
+       The ``clk`` half then starts on a transfer that the core reset has
+       closed.
    * - ``bridge_early_request``
      - a request is raised without waiting for the acknowledge to fall
      - Read R0 completes. Read R1 raises its request while the synchronized
@@ -367,12 +513,35 @@ Steps are counted from the start of the trace, and ``c`` and ``h`` mark the
      - A read raises its request, which falls at the next ``hclk`` edge. The
        ``clk`` half sees it high in its second synchronizer flop and then low,
        before any acknowledge, with no bus reset.
+   * - ``bridge_event_bus_reset``
+     - ``hresetn`` clears the event synchronizer and the history
+     - The ``clk`` domain raises an event at its first edge out of reset, and
+       the change reaches the history while the flag is still set, so it is
+       lost (see the findings). ``hresetn`` then clears the three stages and
+       the history while the toggle stands at 1. After the reset the toggle
+       crosses again, and at the fourth ``hclk`` edge the ``hclk`` half takes
+       the change as a new event.
+   * - ``bridge_two_event_stages``
+     - event synchronizers of two stages
+     - The ``clk`` domain raises an event at its first edge out of reset, and
+       ``u_core_ready_sync`` sets its output at the next ``hclk`` edge.
+       ``rst_n`` falls just after it and clears the toggle, and the first flag
+       stage takes the old 1 at the next edge. The flag therefore clears for
+       one ``hclk`` cycle two edges later. The event's change reaches the
+       history under the flag and is lost, and the toggle's return to 0 from
+       the reset reaches the last stage in the cycle without the flag and is
+       taken as an event. With three stages it arrives one edge later, when
+       the flag is set again.
+
+The counterexamples of the other bridge variants have one more pair of edges
+at start-up than with the flag of one stage, and are otherwise unchanged.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
 
-These cases are in the bench runs ``test=bus_reset`` and ``test=core_reset``,
-as the case table of the testbench's README lists. The bench sees only the
+Cases 1 to 5 are in the bench runs ``test=bus_reset`` and ``test=core_reset``,
+as the case table of the testbench's README lists, case 6 is in ``test=irq``,
+and case 7 is not in the bench. The bench sees only the
 ports, so an access performed in the ``clk`` domain is judged by reading back
 the register or memory word it would have changed, not inside the design.
 Each sweep moves the reset in steps of 0.5 ns across the handshake and holds
@@ -403,6 +572,23 @@ Each sweep moves the reset in steps of 0.5 ns across the handshake and holds
 5. Clock ratio. Run ``bus_reset`` and ``core_reset`` once with ``hclk`` at
    exactly 12.5 ns, and once with ``clk`` at 12.4 ns (``+period_ns``), near
    the limit of the clock rule. Both must pass.
+6. Bus reset with a toggle at 1 (from ``bridge_event_bus_reset``). Raise one
+   event of a kind so that its toggle stands at 1, let it set its status bit
+   and clear the bit. Assert ``hresetn`` alone across one ``hclk`` edge, and
+   again across four. ``IRQ_STATUS`` must stay zero for 200 ``hclk`` cycles
+   after each. The bench run ``test=irq`` contains this case for each event
+   kind at three clock settings.
+7. Flag taken one edge late with a toggle at 1 (from
+   ``bridge_two_event_stages``). This case is not in the bench, because RTL
+   simulation has no metastability. Prepare the toggle as in case 6, then
+   assert ``rst_n`` for 50 ns, falling less than 1 ns before a rising
+   ``hclk`` edge, and for that one edge force the first flop of
+   ``u_bridge.u_core_reset_sync`` to keep 1. ``IRQ_STATUS`` must stay zero
+   for 200 ``hclk`` cycles, and a read waiting when ``rst_n`` falls must get
+   ERROR at the fourth ``hclk`` edge after the fall. With event synchronizers
+   of two stages the bit of that kind would set at the third edge, and a
+   copy of the model that lets events fire only while the flag is clear
+   finds this form of the failure (4,914 states).
 
 Read issue and write-back
 -------------------------
@@ -604,17 +790,31 @@ Findings for the specification
   both in bank 1. A check that ``BASE`` has no bit in the field of any used
   loop would exclude this. The standard program meets it, since its bases
   are 0.
-* The bridge is correct only while ``clk`` is faster than ``hclk`` (see Clock
-  and reset rules above). The specification gives both frequencies but not
-  this rule, which the integration notes must carry.
-* The core reset flag is set one ``hclk`` edge after ``rst_n`` falls, because
-  ``core_ready`` registers the synchronizer output. A transfer whose
-  acknowledge has already reached the ``hclk`` half can complete in that edge
-  with OKAY and data from before the reset. The interface document
-  (Resets) says that the flag is set at once.
-* The interface document (Resets) still says that ``rst_n`` must be low at
-  power-up because the request flop takes its first value from the core
-  reset flag. In the RTL ``hresetn`` clears the request.
+* The core reset flag is set at the second ``hclk`` edge after ``rst_n``
+  falls, or at the third when its first stage takes the fall one edge late,
+  as the interface document (Resets) states. The bridge then needs ``rst_n``
+  low across three ``hclk`` edges (see Clock and reset rules). The
+  specification's 50 ns gives four, so the margin is one ``hclk`` edge, where
+  the flag of one stage had three.
+* The interface document (Resets) says that events during a bus reset are
+  lost. The event synchronizers and history now have no reset, so an event
+  raised while ``hresetn`` is low, or raised before it and still crossing,
+  can set its status bit after ``hresetn`` rises. Copies of the model reach
+  both cases. Only events whose change reaches the history while
+  ``hresetn`` is low are lost. The interface should say that such events may
+  be lost.
+* An event raised in the ``hclk`` cycle in which ``core_running`` rises, that
+  is at the first one or two ``clk`` edges out of reset, is lost, because its
+  change reaches the history before the flag clears (the cover of an event
+  lost to the flag). The interface document names only events whose crossing
+  was under way at the reset. Whether the ``clk`` domain can raise an event
+  that early depends on the ingest and the sequencer, which the model leaves
+  out.
+* The interface document (Where requests meet) covers an event in the same
+  ``hclk`` cycle as the clearing write. An event raised up to four ``hclk``
+  cycles before the clearing write can also set the bit after it, because it
+  is still crossing. This is the right outcome, since the event is new to
+  software, but the document does not state it.
 * A request cut by ``hresetn`` after the ``clk`` half has taken it into its
   synchronizer is performed, and its acknowledge may rise while the ``hclk``
   half settles. A request cut earlier is dropped. The first transfer after

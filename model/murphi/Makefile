@@ -8,10 +8,18 @@ MODEL_CFLAGS := -O2 -mcx16
 
 MODELS := bridge issue
 
+# further runs of a model with some of its constants set
+RUNS := bridge_events
+
+bridge_events_SOURCE := bridge
+bridge_events_SET := TRANSFERS=false EVENTS=true
+
+CHECKS := $(MODELS) $(RUNS)
+
 # known-bad variants: source model, constants to set, and the error the checker must report
 VARIANTS := bridge_unbounded_ratio bridge_slow_clk bridge_two_settle_cycles bridge_two_settle_cycles_data \
             bridge_held_reset bridge_short_core_reset bridge_early_request bridge_stuck_acknowledge \
-            bridge_short_request \
+            bridge_short_request bridge_event_bus_reset bridge_two_event_stages \
             issue_registered_stall issue_per_leg issue_per_leg_unchecked issue_without_field_checks
 
 bridge_unbounded_ratio_SOURCE := bridge
@@ -50,6 +58,14 @@ bridge_short_request_SOURCE := bridge
 bridge_short_request_SET := VARIANT=4
 bridge_short_request_EXPECT := request fell before the acknowledge
 
+bridge_event_bus_reset_SOURCE := bridge
+bridge_event_bus_reset_SET := TRANSFERS=false EVENTS=true VARIANT=5
+bridge_event_bus_reset_EXPECT := hclk half took an event that the clk half did not raise
+
+bridge_two_event_stages_SOURCE := bridge
+bridge_two_event_stages_SET := TRANSFERS=false EVENTS=true EVENT_STAGES=2
+bridge_two_event_stages_EXPECT := hclk half took an event that the clk half did not raise
+
 issue_registered_stall_SOURCE := issue
 issue_registered_stall_SET := VARIANT=1
 issue_registered_stall_EXPECT := read overtook a pending write
@@ -66,29 +82,39 @@ issue_without_field_checks_SOURCE := issue
 issue_without_field_checks_SET := PROGRAM_SET=1
 issue_without_field_checks_EXPECT := read overtook a pending write
 
-.PHONY: all bad clean $(MODELS:%=check-%) $(VARIANTS:%=bad-%)
+.PHONY: all bad clean $(CHECKS:%=check-%) $(VARIANTS:%=bad-%)
 .SECONDARY:
 .SECONDEXPANSION:
 
-all: $(MODELS:%=check-%)
+all: $(CHECKS:%=check-%)
 
 bad: $(VARIANTS:%=bad-%)
 
-$(BUILD) $(BUILD)/bad:
+$(BUILD) $(BUILD)/runs $(BUILD)/bad:
 	mkdir -p $@
+
+define set_constants
+cp $< $@.tmp
+for setting in $($*_SET); do \
+  name=$${setting%%=*}; value=$${setting#*=}; \
+  sed -i "s/^  $$name : [^;]*;/  $$name : $$value;/" $@.tmp; \
+  grep -q "^  $$name : $$value;" $@.tmp || { echo "$@: constant $$name not found"; exit 1; }; \
+done
+mv $@.tmp $@
+endef
 
 # generate and compile
 $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
+$(BUILD)/runs/%.m: $$($$*_SOURCE).m | $(BUILD)/runs
+	$(set_constants)
+
+$(BUILD)/%.c: $(BUILD)/runs/%.m | $(BUILD)
+	$(RUMUR) --threads $(THREADS) --output $@ $<
+
 $(BUILD)/bad/%.m: $$($$*_SOURCE).m | $(BUILD)/bad
-	cp $< $@.tmp
-	for setting in $($*_SET); do \
-	  name=$${setting%%=*}; value=$${setting#*=}; \
-	  sed -i "s/^  $$name : [^;]*;/  $$name : $$value;/" $@.tmp; \
-	  grep -q "^  $$name : $$value;" $@.tmp || { echo "$@: constant $$name not found"; exit 1; }; \
-	done
-	mv $@.tmp $@
+	$(set_constants)
 
 # one thread, so that the search is breadth-first and the first error is the shortest
 $(BUILD)/bad/%.c: $(BUILD)/bad/%.m
@@ -98,7 +124,7 @@ $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
 # run
-$(MODELS:%=check-%): check-%: $(BUILD)/%
+$(CHECKS:%=check-%): check-%: $(BUILD)/%
 	@cd $(BUILD) && status=0; \
 	timeout $(TIME_LIMIT) ./$* > $*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] && grep -q 'No error found' $*.log; then \

@@ -2,8 +2,14 @@ const
   -- 0 is the design. the others are known bad: 1 clears the held address
   -- with hresetn, 2 raises a request without waiting for the acknowledge to
   -- fall, 3 never drops the acknowledge when the request falls, 4 drops the
-  -- request after one hclk cycle.
+  -- request after one hclk cycle, 5 clears the event synchronizers and
+  -- history with hresetn.
   VARIANT : 0;
+  -- The transfers and the events read none of each other's registers, so
+  -- they are checked in separate runs. A cover of the part left out counts
+  -- as reached.
+  TRANSFERS : true;
+  EVENTS : false;
   -- false lets a known-bad version run on to the data checks
   CHECK_MESSAGES : true;
   CHECK_TAGS : true;
@@ -16,6 +22,9 @@ const
   CLK_EDGES_MAX : 2;
   HCLK_EDGES_MAX : 1;
   SETTLE_CYCLES : 3;
+  -- hclk stages after u_core_ready_sync, and in each event synchronizer
+  FLAG_STAGES : 2;
+  EVENT_STAGES : 3;
   RESET_CLK_EDGES : 5;
   RESET_HCLK_EDGES : 4;
   ADDRESSES : 2;
@@ -35,6 +44,8 @@ type
     id : id_t;
   end;
   slave_t : enum { SLAVE_READY, SLAVE_START, SLAVE_WAIT, SLAVE_ERROR };
+  flag_stage_t : 1..FLAG_STAGES;
+  event_stage_t : 1..EVENT_STAGES;
 
 var
   -- hclk half, with the slave's transfer state
@@ -44,12 +55,14 @@ var
   bus : transfer_t;
   core_ready_meta : boolean;
   core_ready_synced : boolean;
-  core_ready : boolean;
+  core_reset_sync : array [flag_stage_t] of boolean;
   acknowledge_meta : boolean;
   acknowledge_synced : boolean;
   settle_count : 0..SETTLE_CYCLES;
   request : boolean;
   held : transfer_t;
+  event_synced : array [event_stage_t] of boolean;
+  event_previous : boolean;
 
   -- clk half, with the register block's response
   rst_n : boolean;
@@ -70,6 +83,13 @@ var
   response : value_t;
   response_id : id_t;
   storage : array [address_t] of value_t;
+  event_toggle : boolean;
+
+  -- inputs that changed since the last hclk edge, which the first stage may
+  -- still take at their old value: the toggle at the last clk edge or by
+  -- rst_n, and core_ready_synced by rst_n
+  toggle_moved : boolean;
+  ready_dropped : boolean;
 
   -- edges of each clock since the last edge of the other
   clk_edges : 0..CLK_EDGES_MAX;
@@ -86,6 +106,12 @@ var
   before_reset : array [id_t] of boolean;
   next_id : id_t;
   resets_allowed : boolean;
+  -- an event fired between the samples of a stage and of the stage after it
+  -- (event_previous after the last), or since the first stage last sampled
+  -- but before the latest toggle change, and whether that change was an event
+  event_between : array [event_stage_t] of boolean;
+  event_unsampled : boolean;
+  moved_by_event : boolean;
 
 -- the reference takes a write into the expected memory once
 procedure apply(id : id_t);
@@ -94,6 +120,11 @@ begin
     expected[issued[id].address] := issued[id].data;
   endif;
   applied[id] := true;
+end;
+
+function core_ready() : boolean;
+begin
+  return core_reset_sync[FLAG_STAGES];
 end;
 
 -- Registers that no later edge can read are undefined. A cut transfer that
@@ -110,6 +141,16 @@ begin
     undefine response;
     undefine response_id;
   endif;
+
+  for stage : event_stage_t do
+    if stage = EVENT_STAGES then
+      if event_synced[stage] = event_previous then
+        event_between[stage] := false;
+      endif;
+    elsif event_synced[stage] = event_synced[stage + 1] then
+      event_between[stage] := false;
+    endif;
+  endfor;
 
   for id : id_t do
     held_here := (slave = SLAVE_WAIT & !isundefined(bus.id) & bus.id = id)
@@ -129,22 +170,32 @@ begin
   endfor;
 end;
 
-procedure hclk_edge(take : boolean; direction : direction_t; address : address_t; data : value_t);
+procedure hclk_edge(take : boolean; direction : direction_t; address : address_t; data : value_t;
+                    event_late : boolean; flag_late : boolean);
 var
   core_reset : boolean;
   settled : boolean;
   waiting : boolean;
   bus_done : boolean;
   raise : boolean;
+  bus_event : boolean;
+  flag_input : boolean;
+  flag_output : boolean;
 begin
-  core_reset := !core_ready;
+  core_reset := !core_ready();
   settled := settle_count = SETTLE_CYCLES;
   waiting := slave = SLAVE_WAIT;
+  bus_event := event_synced[EVENT_STAGES] != event_previous & !core_reset;
   bus_done := waiting & (core_reset | (request & acknowledge_synced));
   raise := (slave = SLAVE_START | waiting) & !request & (!acknowledge_synced | VARIANT = 2)
            & !core_reset & settled;
 
   if hresetn then
+    -- events into the interrupt status
+    if bus_event then
+      assert event_between[EVENT_STAGES] "hclk half took an event that the clk half did not raise";
+    endif;
+
     -- acknowledge messages
     if CHECK_MESSAGES & !acknowledge_synced & acknowledge_meta & settled then
       assert request "acknowledge rose with no request raised";
@@ -207,12 +258,43 @@ begin
     if !settled then
       settle_count := settle_count + 1;
     endif;
-    core_ready := core_ready_synced;
     acknowledge_synced := acknowledge_meta;
     acknowledge_meta := acknowledge;
   else
     hresetn_edges := 1;
   endif;
+
+  -- event synchronizers and history, without reset
+  if hresetn | VARIANT != 5 then
+    event_previous := event_synced[EVENT_STAGES];
+    for stage := EVENT_STAGES - 1 to 1 by -1 do
+      event_synced[stage + 1] := event_synced[stage];
+      event_between[stage + 1] := event_between[stage];
+    endfor;
+    -- taken late, the toggle's last change stays unsampled
+    if event_late then
+      event_synced[1] := !event_toggle;
+      event_between[1] := event_unsampled;
+      event_unsampled := moved_by_event;
+    else
+      event_synced[1] := event_toggle;
+      event_between[1] := event_unsampled | (toggle_moved & moved_by_event);
+      event_unsampled := false;
+    endif;
+  else
+    event_unsampled := event_unsampled | (toggle_moved & moved_by_event);
+  endif;
+  toggle_moved := false;
+  moved_by_event := false;
+
+  -- core reset flag stages, without reset
+  flag_input := flag_late | core_ready_synced;
+  for stage : flag_stage_t do
+    flag_output := core_reset_sync[stage];
+    core_reset_sync[stage] := flag_input;
+    flag_input := flag_output;
+  endfor;
+  ready_dropped := false;
 
   -- core reset flag synchronizer, cleared by rst_n
   if rst_n then
@@ -248,7 +330,7 @@ begin
   done[id] := true;
 end;
 
-procedure clk_edge();
+procedure clk_edge(fire : boolean);
 var
   start : boolean;
   response_valid : boolean;
@@ -260,6 +342,11 @@ begin
   if !rst_n & rst_n_clk_edges < RESET_CLK_EDGES then
     rst_n_clk_edges := rst_n_clk_edges + 1;
   endif;
+
+  -- a toggle change one clk edge back is settled by the next hclk edge
+  event_unsampled := event_unsampled | (toggle_moved & moved_by_event);
+  toggle_moved := false;
+  moved_by_event := false;
 
   -- reset synchronizer, the rest of the half stays in reset for this edge
   if !core_rst_n then
@@ -337,24 +424,46 @@ begin
   request_meta := request;
   core_running := true;
   held_loaded := false;
+
+  -- event toggle
+  if fire then
+    event_toggle := !event_toggle;
+    toggle_moved := true;
+    moved_by_event := true;
+  endif;
   retire();
 end;
 
 startstate
 begin
-  -- power-up: both resets low, the flops without reset unknown
+  -- power-up: both resets low, the held, copied and response registers unknown
   hresetn := false;
   hresetn_edges := 0;
   slave := SLAVE_READY;
   undefine bus;
   core_ready_meta := false;
   core_ready_synced := false;
-  core_ready := false;
   acknowledge_meta := false;
   acknowledge_synced := false;
   settle_count := 0;
   request := false;
   undefine held;
+
+  -- the flops without reset after the four hclk cycles that the
+  -- specification requires before hresetn first rises
+  for stage : flag_stage_t do
+    core_reset_sync[stage] := false;
+  endfor;
+  for stage : event_stage_t do
+    event_synced[stage] := false;
+    event_between[stage] := false;
+  endfor;
+  event_previous := false;
+  event_toggle := false;
+  toggle_moved := false;
+  ready_dropped := false;
+  event_unsampled := false;
+  moved_by_event := false;
 
   rst_n := false;
   rst_n_clk_edges := 0;
@@ -400,37 +509,49 @@ begin
   return !RATIO_BOUND | (clk_edges >= CLK_EDGES_MIN & hclk_edges < HCLK_EDGES_MAX);
 end;
 
-rule "hclk edge"
-  hclk_allowed()
-==>
+-- the first stage of a synchronizer may take a changed input one edge late
+function late_allowed(event_late : boolean; flag_late : boolean) : boolean;
 begin
-  hclk_edge(false, READ, 0, 0);
+  return (!event_late | toggle_moved) & (!flag_late | ready_dropped);
 end;
 
-ruleset address : address_t do
-  rule "hclk edge, master starts a read"
-    hclk_allowed() & hresetn & slave = SLAVE_READY
+ruleset event_late : boolean; flag_late : boolean do
+  rule "hclk edge"
+    hclk_allowed() & late_allowed(event_late, flag_late)
   ==>
   begin
-    hclk_edge(true, READ, address, 0);
+    hclk_edge(false, READ, 0, 0, event_late, flag_late);
   end;
 
-  ruleset data : value_t do
-    rule "hclk edge, master starts a write"
-      hclk_allowed() & hresetn & slave = SLAVE_READY & data != 0
+  ruleset address : address_t do
+    rule "hclk edge, master starts a read"
+      TRANSFERS & hclk_allowed() & late_allowed(event_late, flag_late) & hresetn & slave = SLAVE_READY
     ==>
     begin
-      hclk_edge(true, WRITE, address, data);
+      hclk_edge(true, READ, address, 0, event_late, flag_late);
     end;
+
+    ruleset data : value_t do
+      rule "hclk edge, master starts a write"
+        TRANSFERS & hclk_allowed() & late_allowed(event_late, flag_late) & hresetn & slave = SLAVE_READY
+        & data != 0
+      ==>
+      begin
+        hclk_edge(true, WRITE, address, data, event_late, flag_late);
+      end;
+    endruleset;
   endruleset;
 endruleset;
 
-rule "clk edge"
-  !RATIO_BOUND | clk_edges < CLK_EDGES_MAX
-==>
-begin
-  clk_edge();
-end;
+-- a core event may fire at any clk edge outside the clk domain's reset
+ruleset fire : boolean do
+  rule "clk edge"
+    (!RATIO_BOUND | clk_edges < CLK_EDGES_MAX) & (!fire | (EVENTS & core_rst_n))
+  ==>
+  begin
+    clk_edge(fire);
+  end;
+endruleset;
 
 -- resets
 rule "hresetn asserted"
@@ -447,13 +568,21 @@ begin
   hresetn_edges := 0;
   slave := SLAVE_READY;
   undefine bus;
-  core_ready := false;
   acknowledge_meta := false;
   acknowledge_synced := false;
   settle_count := 0;
   request := false;
   if VARIANT = 1 & !isundefined(held.id) then
     held.address := 0;
+  endif;
+  -- an event that the cleared stages held is still owed
+  if VARIANT = 5 then
+    for stage : event_stage_t do
+      event_unsampled := event_unsampled | event_between[stage];
+      event_synced[stage] := false;
+      event_between[stage] := false;
+    endfor;
+    event_previous := false;
   endif;
   retire();
 end;
@@ -503,6 +632,15 @@ begin
   undefine copy;
   memory_stage := 0;
   undefine read_data;
+  if event_toggle then
+    event_unsampled := event_unsampled | (toggle_moved & moved_by_event);
+    toggle_moved := true;
+    moved_by_event := false;
+    event_toggle := false;
+  endif;
+  if core_ready_synced then
+    ready_dropped := true;
+  endif;
   core_ready_meta := false;
   core_ready_synced := false;
   retire();
@@ -526,22 +664,31 @@ begin
 end;
 
 liveness "every transfer finishes once resets stop"
-  !resets_allowed & hresetn & rst_n & core_rst_n & core_ready & slave = SLAVE_READY
+  !resets_allowed & hresetn & rst_n & core_rst_n & core_ready() & slave = SLAVE_READY
   & !request & !acknowledge_synced & armed & !serving & !acknowledge;
 
 -- cases that must be reachable
 cover "read returns a written value"
-  slave = SLAVE_WAIT & request & acknowledge_synced & core_ready & bus.direction = READ
-  & !isundefined(response) & response != 0;
+  !TRANSFERS | (slave = SLAVE_WAIT & request & acknowledge_synced & core_ready() & bus.direction = READ
+                & !isundefined(response) & response != 0);
 cover "a request cut by a bus reset is performed"
-  serving & !isundefined(copy.id) & cut[copy.id];
+  !TRANSFERS | (serving & !isundefined(copy.id) & cut[copy.id]);
 cover "a request cut by a bus reset falls before its response"
-  serving & armed & !isundefined(copy.id) & cut[copy.id];
+  !TRANSFERS | (serving & armed & !isundefined(copy.id) & cut[copy.id]);
 cover "a request cut by a bus reset is acknowledged"
-  acknowledge & !isundefined(response_id) & cut[response_id];
+  !TRANSFERS | (acknowledge & !isundefined(response_id) & cut[response_id]);
 cover "a transfer after a bus reset waits for an old acknowledge"
-  hresetn & settle_count = SETTLE_CYCLES & slave = SLAVE_WAIT & !request & acknowledge_synced;
+  !TRANSFERS | (hresetn & settle_count = SETTLE_CYCLES & slave = SLAVE_WAIT & !request & acknowledge_synced);
 cover "a waiting transfer meets the core reset flag"
-  hresetn & slave = SLAVE_WAIT & !core_ready & core_running;
+  !TRANSFERS | (hresetn & slave = SLAVE_WAIT & !core_ready() & core_running);
 cover "a transfer completes after rst_n has fallen"
-  !rst_n & slave = SLAVE_WAIT & request & acknowledge_synced & core_ready;
+  !TRANSFERS | (!rst_n & slave = SLAVE_WAIT & request & acknowledge_synced & core_ready());
+cover "the first flag stage takes a core reset one edge late"
+  core_reset_sync[1] & !core_ready_synced & !ready_dropped;
+cover "an event reaches the interrupt status"
+  !EVENTS | (hresetn & event_synced[EVENT_STAGES] != event_previous & core_ready());
+cover "a toggle change from a core reset meets the flag"
+  !EVENTS | (event_synced[EVENT_STAGES] != event_previous & !event_between[EVENT_STAGES] & !core_ready());
+cover "an event raised after a core reset is lost to the flag"
+  !EVENTS | (hresetn & core_running & event_synced[EVENT_STAGES] != event_previous
+             & event_between[EVENT_STAGES] & !core_ready());

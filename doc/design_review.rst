@@ -189,7 +189,8 @@ the design was left alone and the specification now states the rule.
        before the ``clk`` half leaves reset.
      - sign-off crossings with four stages on the flag's synchronizer, which
        failed on the earlier layout; bench run ``test=core_reset`` (the
-       flag's timing at each clock setting); Murphi model of the bridge
+       flag's timing at each clock setting). The Murphi model of the bridge
+       follows the new stages but cannot show a metastable flag.
    * - S3
      - serious
      - A reset of one domain alone changes the level that an event toggle

@@ -288,6 +288,9 @@ Where requests meet
      - the bit stays set once; nothing counts them
    * - event and clearing write in one ``hclk`` cycle
      - the bit stays set
+   * - event raised in the ``clk`` domain up to four ``hclk`` cycles before a
+       clearing write
+     - it may still be crossing, and then sets the bit after the write
    * - ``map_ready`` low
      - issue stalls at the next magnitude butterfly once the buffer's credits
        run out; nothing is lost
@@ -315,7 +318,8 @@ Resets
        registers are kept and answer as usual. The flag clears one ``clk`` and
        four ``hclk`` edges after the ``clk`` domain leaves reset (about 55 to
        80 ns after ``rst_n`` rises). The reset raises no event of its own. An
-       event whose crossing was under way may be lost.
+       event whose crossing was under way may be lost, and so may one raised
+       before the flag has cleared.
    * - ``hresetn`` alone
      - the ``hclk`` domain clears: ``hreadyout`` is high, ``hresp`` low, ``irq``
        low, ``IRQ_STATUS`` and ``IRQ_ENABLE`` zero. A transfer whose request
@@ -325,8 +329,9 @@ Resets
        domain it waits at least three ``hclk`` cycles, and more until the
        handshake left over from before the reset has closed, so a response
        from before the reset is never taken for it. The reset can be as short
-       as one ``hclk`` edge. Events during the reset are lost, and the reset
-       raises no event of its own. A request counts as raised once the
+       as one ``hclk`` edge. An event raised during the reset, or shortly
+       before it and still crossing, may be lost or may set its status bit
+       after the reset. The reset raises no event of its own. A request counts as raised once the
        ``clk`` half's synchronizer has seen it. One that the reset cuts before
        then is dropped by the ``clk`` half without an acknowledge.
    * - both

@@ -19,7 +19,7 @@ SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPS
 SLOW_SRAMS := $(foreach sram,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
 # each revision has its own design file, with its files and defines
-DESIGN_FILE := $(if $(filter base,$(VARIANT)),design.json,design-$(VARIANT).json)
+DESIGN_FILE := design-$(VARIANT).json
 ifeq ($(wildcard $(DESIGN_FILE)),)
 $(error no design file $(DESIGN_FILE) for VARIANT=$(VARIANT))
 endif

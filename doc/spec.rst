@@ -400,6 +400,6 @@ during ingest, and a frame is stored only after the last of them.
 The revision is chosen when the RTL is read. The define ``RCE_MITIGATION``
 sets the package parameter ``MITIGATION``, and every difference between the
 revisions follows from it, so ``base`` is built without the unit and with
-port B writes tied off. ``design.json`` describes ``base`` and
+port B writes tied off. ``design-base.json`` describes ``base`` and
 ``design-mitigation.json`` the other revision, with the unit's file and the
 define.

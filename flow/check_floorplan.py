@@ -204,9 +204,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", required=True, help="standard-cell LEF, for pin directions")
+    parser.add_argument("--variant", default="base", choices=("base", "mitigation"),
+                        help="the base revision is held to the utilization target, the other to the cap alone")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
+    settings["variant"] = arguments.variant
     design = Def(arguments.def_path)
     outputs = read_lef_outputs(arguments.lef)
     report = Report()
@@ -347,10 +350,10 @@ def main():
     print(f"standard-cell utilization of the core less the macros: {100 * utilization:.1f}%")
     report.check(utilization <= settings["utilization_cap"],
                  f"utilization {100 * utilization:.1f}% is over the cap of {100 * settings['utilization_cap']:.0f}%")
-    if settings["outline_frozen"]:
+    if settings["outline_frozen"] and settings["variant"] == "base":
         report.check(abs(utilization - settings["utilization_target"]) <= 0.02,
                      f"utilization {100 * utilization:.1f}% is not within 2 points of {100 * settings['utilization_target']:.1f}%")
-    else:
+    elif not settings["outline_frozen"]:
         report.note(f"outline not frozen: utilization against {100 * settings['utilization_target']:.1f}% not held")
 
     # density by region

@@ -64,7 +64,7 @@ doc/layout.png: $(BUILD)/final/rce.def flow/picture.tcl
 
 check-floorplan: $(BUILD)/place/rce.def
 	$(FLOW_ENV) python3 flow/check_floorplan.py --def $< --config flow/config.tcl \
-	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
+	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --variant $(VARIANT)
 
 early: $(BUILD)/place/rce.def
 	signoff run signoff/rce.toml -D variant=$(VARIANT) -j $(THREADS) --early $< --out $(BUILD)/early

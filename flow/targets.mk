@@ -8,7 +8,7 @@ targets: latency-bound utilization-skew
 
 latency-bound: rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv
 	@mkdir -p $(TARGETS_DIR)
-	@printf '%s\n' $(if $(LANES),+define+RCE_LANES=$(LANES)) rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv > $(TARGETS_DIR)/latency.f
+	@printf '%s\n' $(if $(LANES),+define+RCE_LANES=$(LANES)) $(RTL_DEFINES:%=+define+%) rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv > $(TARGETS_DIR)/latency.f
 	@$(call SIM_RUN,$(TARGETS_DIR)/latency.f,latency_bound_tb) +bound=$(LATENCY_BOUND) > $(TARGETS_DIR)/latency.log 2>&1; \
 	status=$$?; \
 	grep -h '^TARGET' $(TARGETS_DIR)/latency.log; \

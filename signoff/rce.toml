@@ -1,6 +1,6 @@
 include = ["signoff/rce.limits.toml", "signoff/power_sources.toml"]
 name = "rce-$variant"
-design = "design.json"
+design = "design-$variant.json"
 
 [vars]
 variant = "base"

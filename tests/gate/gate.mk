@@ -8,7 +8,7 @@ SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_
   $(foreach sram,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/verilog/$(sram).v)
 
 # the SRAM models hold their behaviour under FUNCTIONAL
-GATE_DEFINES := +define+FUNCTIONAL $(if $(LANES),+define+RCE_LANES=$(LANES))
+GATE_DEFINES := +define+FUNCTIONAL $(if $(LANES),+define+RCE_LANES=$(LANES)) $(RTL_DEFINES:%=+define+%)
 GATE_PLUSARGS := $(if $(LANES),+lanes=$(LANES))
 
 .PHONY: scan-sim xprop-sim

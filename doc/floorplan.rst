@@ -127,14 +127,17 @@ the channel that carries their traffic.
      - channel N, on bank 4
      - MX
      - 1,428.96
-     - 956.34
+     - 937.44
      - channel N (north)
 
 The window memory is 416.64 um long when turned, 31.27 um longer than a bank,
 so it reaches 18.90 um into channel S and 12.37 um into channel N. It stands
-20.11 um from bank 3's pinless east side. The parameter memory lies 22.87 um
-above bank 4's pinless north face and leaves 75.50 um of channel N between
-its pins and bank 2's.
+20.11 um from bank 3's pinless east side. The parameter memory lies one row
+(3.97 um) above bank 4's pinless north face, so their halos overlap, and
+leaves 94.40 um of channel N between its pins and bank 2's. Every wire of
+bank 2 and the parameter memory passes through that mouth. With a full halo
+between the two macros the mouth was 75.50 um, and global routing overflowed
+there (see runs/).
 
 Every macro has a halo of 20 um. The rows are cut around it, so no cell can
 stand in it. Pins may stand below a halo, since the halo keeps out cells, not
@@ -256,7 +259,7 @@ keeps the spread between regions to a few points and stays well below the
 87% of the review's crowded logic core (R8).
 
 Channel N above the parameter memory is closed at its east end, so all its
-wiring leaves through a mouth 75.5 um tall. The soft blockage keeps logic out of
+wiring leaves through a mouth 94.4 um tall. The soft blockage keeps logic out of
 it, and only bank 2's own pin logic is placed there. Without the blockage, the
 first global route of the base netlist (38,643 cells) ended with an overflow of
 927 tracks at that mouth, beside the parameter memory and along the die's west

@@ -309,8 +309,8 @@ def main():
     param = macros["param"]["box"]
     report.check(macros["param"]["orient"] == ORIENTATIONS[settings["param_orient"]] == "FS",
                  f"parameter memory is {macros['param']['orient']}, not FS (MX, pins north)")
-    report.check(halo <= param.y0 - bank[4].y1 <= halo + row_height,
-                 f"parameter memory is {um(param.y0 - bank[4].y1):.2f} um above bank 4, not one halo")
+    report.check(0 < param.y0 - bank[4].y1 <= 2 * row_height,
+                 f"parameter memory is {um(param.y0 - bank[4].y1):.2f} um above bank 4, not within two rows")
     report.check(param.y1 + halo <= bank[2].y0 and param.x1 > bank[4].x0 and flush_right(param),
                  "parameter memory is not in channel N on bank 4's north face")
 

@@ -90,9 +90,13 @@ set window_x [snap_up [expr {$column_west_x + $bank_width + $macro_halo}] $site_
 set window_y [snap_down [expr {$strip_middle_y + ($bank_height - $window_width) / 2}] $row_height]
 
 # parameter memory in channel N on the north face of bank 4, pins north
+# Both faces are pinless, so one row between them is enough, and the height
+# saved goes to the mouth of the pocket above, which carries every wire of bank 2
+# and the parameter memory.
 set param_orient MX
+set param_gap $row_height
 set param_x [snap_down [expr {$core_width - $param_width}] $site_width]
-set param_y [snap_up [expr {$channel_north_bottom + $macro_halo}] $row_height]
+set param_y [snap_up [expr {$channel_north_bottom + $param_gap}] $row_height]
 
 # pins
 # The bus and scan pins take the whole gap between the south banks, halos

@@ -315,11 +315,16 @@ def main():
                  "parameter memory is not in channel N on bank 4's north face")
 
     boxes = [macro["box"] for macro in macros.values()]
-    for first in range(len(boxes)):
-        for second in range(first + 1, len(boxes)):
-            a, b = boxes[first], boxes[second]
+
+    # the parameter memory and bank 4 face each other with pinless sides, held above
+    names = list(macros)
+    for first in range(len(names)):
+        for second in range(first + 1, len(names)):
+            if {names[first], names[second]} == {"bank4", "param"}:
+                continue
+            a, b = macros[names[first]]["box"], macros[names[second]]["box"]
             grown = Box(a.x0 - halo, a.y0 - halo, a.x1 + halo, a.y1 + halo)
-            report.check(not overlap(grown, b), f"macros {first} and {second} are closer than one halo")
+            report.check(not overlap(grown, b), f"macros {names[first]} and {names[second]} are closer than one halo")
 
     # halos: rows are cut and no cell stands in them
     halo_boxes = [Box(b.x0 - halo, b.y0 - halo, b.x1 + halo, b.y1 + halo) for b in boxes]

@@ -353,18 +353,19 @@ then asks for 1,054,021 um2 of core less macros, and with the macros'
 height from the banks and two channels, in whole sites and rows.
 
 With 391 rows (channels of 160.94 um) the routed base came to 51.8% (run
-``rows-391`` in runs/), but the mitigation revision's estimate (below) came
-to 56.1%, over its cap. With 392 rows the base came to 51.2% (run
-``rows-392``) and the mitigation revision's estimate to 55.5%, so the outline
-has 392 rows.
+``rows-391`` in runs/), which left the mitigation revision's estimate at
+56.1%, over its cap. The estimate took the mitigation unit synthesized alone
+(2,162 cells, 30,243 um2), grown by the base netlist's own factor from
+synthesis to routing (1.27), and about 7,400 um2 for its changes to ingest,
+registers and crossbar. The outline was therefore given 392 rows, where the
+base came to 51.2% (run ``rows-392``).
 
-The mitigation unit synthesized alone (2,162 cells, 30,243 um2, see runs/)
-grows by the base netlist's own factor from synthesis to routing (1.27 with
-scan, clock tree and repair) to about 38,400 um2, and its changes to ingest,
-registers and crossbar add an estimated 7,400 um2. On the routed base of
-546,802 um2 the mitigation revision then comes to about 592,600 um2, 55.5% of
-this outline, under the cap of 56%. This is an estimate from the unit's
-synthesis and the base's growth factor, and its margin is small (about
-4,900 um2). Three ways to recover about 3,800 um2 are known if the measured
-figure comes out over: clock gating of the unit's per-channel limit
-registers, a 6-bit threshold, and sharing the ingest's address pipeline.
+With the parameter memory one row above bank 4 (see Macros), the routed base
+holds 548,996 um2, 51.5% of the core less the macros, and the routed
+mitigation revision 593,831 um2, 55.7%, under its cap of 56% by 3,659 um2
+(runs ``param-row`` and ``mitigation-row`` in runs/). The integration cost
+more than estimated (9,077 um2 at synthesis), and the two revisions differ
+by 44,835 um2 routed. Three ways to recover about 3,800 um2 are known if the
+mitigation revision grows: clock gating of the unit's per-channel limit
+registers, a 6-bit threshold, and sharing the address register that the
+ingest and the unit both hold.

@@ -132,3 +132,63 @@ the last column.
      - 0
      - 542,821 (42.3%)
      - record.rst
+   * - ``bench-s2``: sign-off of the sources after the second review's fixes
+     - ``e7c0733``
+     - sign-off ``--only lock,design,bench,coverage,mutants``, all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - second-review.rst
+   * - ``rows-391``: outline of 391 rows
+     - ``f2f08a4`` + 391 rows
+     - GDS (flow only)
+     - +1.320
+     - 0
+     - +0.072 (fast)
+     - not kept
+     - 0
+     - 548,128 (51.8%)
+     - outline.rst
+   * - ``rows-392``: outline of 392 rows
+     - ``c5ed612``
+     - GDS (flow only)
+     - +1.374
+     - 0
+     - +0.061 (fast)
+     - 724
+     - 0
+     - 546,802 (51.2%)
+     - outline.rst
+   * - ``mitigation-halo``: mitigation revision, 392 rows
+     - ``321cf56``
+     - GDS (flow only)
+     - +1.288
+     - 0
+     - +0.099 (fast)
+     - 468
+     - 0
+     - 595,372 (55.8%)
+     - outline.rst
+   * - ``param-row``: parameter memory one row above bank 4
+     - ``8dbe5de``
+     - GDS (flow only)
+     - +1.329
+     - 0
+     - +0.074 (fast)
+     - 61
+     - 0
+     - 548,996 (51.5%)
+     - outline.rst
+   * - ``mitigation-row``: mitigation revision, as ``param-row``
+     - ``8dbe5de``
+     - GDS (flow only)
+     - +0.876
+     - 0
+     - +0.106 (fast)
+     - 174
+     - 0
+     - 593,831 (55.7%)
+     - outline.rst

@@ -293,9 +293,10 @@ one SPEF serves all three corners.
 Results
 -------
 
-The figures below are from ``make LANES=1 THREADS=4 final views`` on the base
-netlist at one lane, in ``build/rce-base``, and from the sign-off subset
-below on ``final/rce.def``. Slacks after ``cts`` rest on placement estimates
+The figures below are from the first routed run, ``make LANES=1 THREADS=4
+final views`` on the base netlist at one lane in the plan's outline, in
+``build/rce-base``, and from the sign-off subset below on ``final/rce.def``.
+Runs in the set outline and of the mitigation revision are in runs/. Slacks after ``cts`` rest on placement estimates
 and after global routing on global-route estimates. Slack and TNS are in ns,
 and no TNS was below zero.
 
@@ -421,11 +422,11 @@ to ``build/rce-$variant/final/rce.def``. It ended with::
 Open items
 ----------
 
-- The utilization is 42.5% against the target of 51.5%, because the outline
-  is not yet set from the one-lane netlist.
+- The last global route leaves an overflow of 61 tracks (base) and 174
+  (mitigation) around the mouth of the pocket above the parameter memory and
+  in the north gap between banks 0 and 1, each edge over by one or two
+  tracks. Detailed routing clears it, with no violation.
 - The parameter memory's pins face the pocket of channel N that a soft
   blockage keeps free, so its output registers stand up to about 1 mm of wire
   from its pins. The nets meet the 0.064 pF limit only after buffering.
-- DRC, LVS, IR drop, power and the other sign-off checks were not run on
-  this layout.
 - The SPEF of the views is one nominal extraction, not one for each corner.

@@ -32,3 +32,67 @@ What the command noted as left out or estimated, in its own words where short:
 The sign-off command passes, but the design is not signed off: the project's
 own utilization check (``make utilization-skew``) misses its target, 42.3%
 against 51.5%, until the outline is frozen.
+
+Both revisions in the set outline
+---------------------------------
+
+Runs ``signoff-base`` and ``signoff-mitigation`` repeated the full sign-off
+on the layouts of runs ``param-row`` and ``mitigation-row`` (``signoff run
+signoff/rce.toml -j 7 --record`` and the same with ``-D variant=mitigation``,
+at commit ``b7aa251``, side by side, 41 and 43 min). They ended::
+
+   SIGNOFF PASS rce-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rce-mitigation: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote their figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - mitigation
+   * - synthesized cells
+     - 27,229
+     - 30,008
+   * - standard-cell area (um2), utilization
+     - 548,996, 51.5%
+     - 593,831, 55.7%
+   * - setup slack, both modes, all corners (ns)
+     - +1.273
+     - +0.829
+   * - hold slack (ns)
+     - +0.058
+     - +0.088
+   * - port-register skew, ``clk`` / ``hclk`` (ps)
+     - 23 / 7
+     - 40 / 4
+   * - power, workload run, typical corner (mW)
+     - 31.1
+     - 32.7
+   * - static IR drop, VDD / VSS
+     - 0.051% / 0.065%
+     - 0.057% / 0.047%
+   * - DRC markers, LVS, antennas
+     - 0, clean, 0
+     - 0, clean, 0
+   * - mutants caught, all / control
+     - 28 of 30 / 20 of 20
+     - 29 of 30 / 20 of 20
+   * - cube cycles at one lane
+     - 49,182
+     - 49,183
+
+The command noted as before that DRC density was not checked and that the
+SRAMs are black boxes, that shift mode was not searched for crossings, and
+that 186 (base) and 221 (mitigation) of about 16,000 compare points of the
+rtl check rest on random cycles, all of them lane delay-line registers. The
+mutants that survived are the two that the testbench README describes as
+equal to the design at the ports (the mitigation run drew only one of them).
+
+The project's own checks passed on both final netlists (``make scan-sim
+xprop-sim latency-bound utilization-skew check-floorplan``, with
+``VARIANT=mitigation`` for the other): eight chains of 612 or 613 flops on
+``clk`` and 127 on ``hclk`` (657 or 658 in the mitigation revision), no
+unknown control output after reset, 17 cycles from read issue to write-back,
+51.5% and 55.7% utilization, and the floorplan check with no miss.

@@ -39,7 +39,7 @@ Both revisions in the set outline
 Runs ``signoff-base`` and ``signoff-mitigation`` repeated the full sign-off
 on the layouts of runs ``param-row`` and ``mitigation-row`` (``signoff run
 signoff/rce.toml -j 7 --record`` and the same with ``-D variant=mitigation``,
-at commit ``b7aa251``, side by side, 41 and 43 min). They ended::
+at commit ``8dbe5de``, side by side, 41 and 43 min). They ended::
 
    SIGNOFF PASS rce-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS rce-mitigation: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

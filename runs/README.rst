@@ -192,3 +192,23 @@ the last column.
      - 0
      - 593,831 (55.7%)
      - outline.rst
+   * - ``signoff-base``: full sign-off with ``--record``
+     - ``8dbe5de``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed)
+     - +1.273
+     - 0
+     - +0.058 (fast)
+     - 61
+     - 0
+     - 548,996 (51.5%)
+     - record.rst
+   * - ``signoff-mitigation``: full sign-off with ``--record``
+     - ``8dbe5de``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed)
+     - +0.829
+     - 0
+     - +0.088 (fast)
+     - 174
+     - 0
+     - 593,831 (55.7%)
+     - record.rst

@@ -29,17 +29,28 @@ test: $(BUILD)/place/rce.def
 # the checks of every landing, in this order
 ci: bench place eqcheck early check-floorplan test
 
-# every stage to GDS, the sign-off command and the project's own checks; each runs, and any failure fails the target
-.PHONY: signoff
+# every stage to GDS, the sign-off command and the project's own checks, for both revisions
+REVISIONS := base mitigation
 
-signoff: final views
+.PHONY: signoff signoff-revision
+
+signoff:
+	@failed=""; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-revision VARIANT=$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed in:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed in both revisions"
+
+# one revision; each check runs, and any failure fails the target
+signoff-revision: final views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) || failed="$$failed signoff"; \
 	for check in scan-sim xprop-sim; do \
 	  $(MAKE) --no-print-directory $$check GATE_NETLIST=$(BUILD)/final/rce.v GATE_DIR=$(BUILD)/gate-final || failed="$$failed $$check"; \
 	done; \
-	for check in latency-bound utilization-skew; do \
+	for check in latency-bound utilization-skew check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every check passed"
+	if [ -n "$$failed" ]; then echo "make signoff, $(VARIANT): failed:$$failed"; exit 1; fi; \
+	echo "make signoff, $(VARIANT): every check passed"

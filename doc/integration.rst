@@ -3,8 +3,12 @@ Integration notes
 
 The radar cube engine is delivered as a hard block with its GDS, a LEF
 abstract, Liberty timing models at the slow, typical and fast corners, the
-routed netlist, SPEF and the SDC of each mode (``make views``). This note
-lists what the SoC must provide and what it can rely on.
+routed netlist, SPEF and the SDC of each mode (``make views``), in two
+revisions, ``base`` (``build/rce-base/views``) and ``mitigation``
+(``make views VARIANT=mitigation``, ``build/rce-mitigation/views``). The
+revisions share the outline, pins, macro placement and power grid, so either
+drops into the same place in the SoC, and ``ID[4]`` tells them apart. This
+note lists what the SoC must provide and what it can rely on.
 
 Placement and pins
 ------------------
@@ -30,7 +34,11 @@ block's static IR drop is computed with feed points at such crossings: one
 south edge and ``VSS`` 100 um above that (``flow/power_sources.py``). A SoC
 grid with fewer crossings gives more drop than the block's figure. The block's
 drop adds to the SoC grid's own drop up to those crossings, so the SoC must
-budget its grid for the rest of the supply's allowance.
+budget its grid for the rest of the supply's allowance. The block's own share
+is under 0.07% of the supply in both revisions (runs ``signoff-base`` and
+``signoff-mitigation`` in runs/), against its limit of 3%. Feed points are
+placed only where a TopMetal1 strap runs, since the window memory's grid cuts
+a few straps.
 
 Clocks and resets
 -----------------
@@ -40,7 +48,10 @@ the bus bridge relies on ``clk`` staying faster than ``hclk`` at all times,
 jitter and drift included. ``rst_n`` must be low for at least 50 ns and reaches
 the ``clk`` domain through a two-flop synchronizer. ``hresetn`` is taken as
 AMBA defines it, asserted asynchronously and released synchronously to
-``hclk``. The interface document gives what each reset alone does at the
+``hclk``, and may be as short as one ``hclk`` edge. At power-up both clocks
+must run while the resets are low, for at least four ``hclk`` cycles before
+``hresetn`` rises, because some synchronizers on the ``hclk`` side have no
+reset. The interface document gives what each reset alone does at the
 ports. A receiver of the map that is not reset with the engine must take a map
 that ends without ``map_last`` as lost.
 

@@ -234,7 +234,10 @@ Register map
    * - 0x0040 to 0x004C
      - mitigation
      - read/write
-     - reserved in ``base``: read as zero, writes ignored
+     - in ``mitigation``: ``MIT_CTRL`` at 0x0040 ([0] ``ENABLE``),
+       ``MIT_THRESHOLD`` at 0x0044 ([7:0]), ``MIT_COUNT`` at 0x0048 (read,
+       [13:0]), 0x004C reads zero, as the mitigation document gives them.
+       Reserved in ``base``: read as zero, writes ignored
    * - 0x0100 to 0x017C
      - ``HISTOGRAM``
      - read

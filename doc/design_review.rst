@@ -6,8 +6,8 @@ requirements and the plan. The swizzle, the lane bank separation on all six
 standard passes, the cycle count, the SRAM read path, the port budgets and a
 first IR-drop estimate were worked through without a fault. Each finding below
 was fixed in the plan. The last column names the test or run that covers it.
-Every run named here passes in run ``full`` of runs/ unless the row says
-otherwise.
+Every run named here passes in runs ``signoff-base`` and
+``signoff-mitigation`` of runs/ unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +87,9 @@ otherwise.
      - No delay line. Preceding neighbours are zeroed later on port B and the
        frame is stored after the last of them. The mitigation unit is
        synthesized alone before the outline is frozen.
-     - the unit's trial synthesis alone (the trial synthesis record in runs/: 2,162
-       cells, an estimated 55.6% in the proposed outline) and its unit tests
-       against its model; the mitigation revision's bench runs are not written
-       yet
+     - bench runs ``test=mitigation`` and ``test=mitigation_edges`` (flags
+       at chirp and frame ends, the store after the last port B write); the
+       routed mitigation revision at 55.7% (run ``mitigation-row``)
    * - R8
      - serious
      - Lanes, issue and control in the logic core and channel centres reach

@@ -59,38 +59,39 @@ proc net_pins {} {
   return $pins
 }
 
-if {[llength $found]} {
-  set before [net_pins]
+# The round runs even with nothing left, because repair_design on the extracted
+# parasitics also mends the nets ahead of set and reset pins that a switching
+# neighbour could flip, which no limit reports.
+set before [net_pins]
 
-  remove_fillers
-  global_route -start_incremental
-  release_test_ports
-  repair_design
-  read_constraints
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-  detailed_placement
+remove_fillers
+global_route -start_incremental
+release_test_ports
+repair_design
+read_constraints
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
 
-  # every net whose pins changed or moved is routed again
-  set touched 0
-  dict for {name pins} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-      continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
+# every net whose pins changed or moved is routed again
+set touched 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
   }
-  puts "nets routed again: $touched"
-  global_route -end_incremental
-  global_connect
-
-  detailed_route -output_drc $results/route_drc.rpt
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
 }
+puts "nets routed again: $touched"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $results/route_drc.rpt
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
 
 # the router's patches are lost in extraction, so the database is written first
 write_db $results/$design_name.odb

@@ -430,3 +430,7 @@ Open items
   blockage keeps free, so its output registers stand up to about 1 mm of wire
   from its pins. The nets meet the 0.064 pF limit only after buffering.
 - The SPEF of the views is one nominal extraction, not one for each corner.
+- The ECO stage runs its repair round on every layout, because repair on the
+  extracted parasitics also mends nets ahead of set and reset pins that the
+  router's noise estimate flags (three in the base). No sign-off limit covers
+  crosstalk, so nothing checks that none is left after the round.

@@ -212,3 +212,23 @@ the last column.
      - 0
      - 593,831 (55.7%)
      - record.rst
+   * - ``signoff-base-eco``: ECO round on every layout, full sign-off with ``--record``
+     - ``a0ea662``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed)
+     - +1.272
+     - 0
+     - +0.128 (fast)
+     - 61
+     - 0
+     - 550,255 (51.6%)
+     - record.rst
+   * - ``signoff-mitigation-eco``: the same, mitigation revision
+     - ``a0ea662``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed)
+     - +0.813
+     - 0
+     - +0.125 (fast)
+     - 174
+     - 0
+     - 595,130 (55.8%)
+     - record.rst

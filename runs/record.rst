@@ -96,3 +96,74 @@ xprop-sim latency-bound utilization-skew check-floorplan``, with
 ``clk`` and 127 on ``hclk`` (657 or 658 in the mitigation revision), no
 unknown control output after reset, 17 cycles from read issue to write-back,
 51.5% and 55.7% utilization, and the floorplan check with no miss.
+
+ECO round on every layout
+-------------------------
+
+The router's timing repair warned on both layouts of the runs above that a
+switching neighbour could flip nets ahead of set or reset pins::
+
+   [WARNING RSZ-9971] Switching neighbours could flip 3 net(s) ahead of set or reset pins:
+   net9540 may move by 0.72 of the supply. Stronger drivers, buffers or space for the wires cure it.
+
+``net9540`` is a branch of the ``scan_mode`` buffer tree, which reaches the
+reset pins through the reset synchronizers' scan bypass. No limit of the
+sign-off command covers it. The ECO stage ran its repair round only when a
+limit or a slack was missed, so it left these nets alone. A trial on the
+routed base (``repair_design`` on the routing stage's extraction) mended all
+three, with two cells resized and one buffer, so the ECO stage now runs its
+round on every layout (commit ``a0ea662``). In that round the hold repair,
+which aims at a margin of 0.1 ns, also added 166 hold buffers in the base and
+176 in the mitigation revision, and 333 and 418 nets were routed again::
+
+   [INFO RSZ-9970] Found 3 net(s) ahead of set or reset pins or into blocks that switching neighbours could flip.
+   [INFO RSZ-0039] Resized 2 instances.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0032] Inserted 166 hold buffers.
+
+Runs ``signoff-base-eco`` and ``signoff-mitigation-eco`` repeated the full
+sign-off on the new layouts (``--record``, commit ``a0ea662``, 40 and 42 min
+side by side), and both ended with ``SIGNOFF PASS ... 29 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, before
+     - base, after
+     - mitigation, before
+     - mitigation, after
+   * - setup slack (ns)
+     - +1.273
+     - +1.272
+     - +0.829
+     - +0.813
+   * - hold slack (ns)
+     - +0.058
+     - +0.128
+     - +0.088
+     - +0.125
+   * - standard-cell area (um2)
+     - 548,996
+     - 550,255
+     - 593,831
+     - 595,130
+   * - utilization
+     - 51.5%
+     - 51.6%
+     - 55.7%
+     - 55.8%
+   * - power (mW)
+     - 31.1
+     - 31.1
+     - 32.7
+     - 32.7
+   * - static IR drop, worst rail
+     - 0.065%
+     - 0.065%
+     - 0.057%
+     - 0.057%
+
+The mitigation revision keeps 2,360 um2 under its cap. The project's own
+checks passed again on both final netlists, with the same chains, latency and
+floorplan figures as above.

@@ -6,8 +6,8 @@ requirements and the plan. The swizzle, the lane bank separation on all six
 standard passes, the cycle count, the SRAM read path, the port budgets and a
 first IR-drop estimate were worked through without a fault. Each finding below
 was fixed in the plan. The last column names the test or run that covers it.
-Every run named here passes in runs ``signoff-base`` and
-``signoff-mitigation`` of runs/ unless the row says otherwise.
+Every run named here passes in runs ``signoff-base-eco`` and
+``signoff-mitigation-eco`` of runs/ unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1

@@ -35,8 +35,8 @@ south edge and ``VSS`` 100 um above that (``flow/power_sources.py``). A SoC
 grid with fewer crossings gives more drop than the block's figure. The block's
 drop adds to the SoC grid's own drop up to those crossings, so the SoC must
 budget its grid for the rest of the supply's allowance. The block's own share
-is under 0.07% of the supply in both revisions (runs ``signoff-base`` and
-``signoff-mitigation`` in runs/), against its limit of 3%. Feed points are
+is under 0.07% of the supply in both revisions (runs ``signoff-base-eco`` and
+``signoff-mitigation-eco`` in runs/), against its limit of 3%. Feed points are
 placed only where a TopMetal1 strap runs, since the window memory's grid cuts
 a few straps.
 

@@ -71,3 +71,9 @@ load_ff = 10
 figure = "cube_lane_cycles"
 value = "bench_cube_cycles * bench_lanes"
 max = 52000
+
+# outline set at RTL freeze from the routed base area at 51.5% utilization:
+# die 2,223.36 x 1,489.32 um, shared by both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 3311300

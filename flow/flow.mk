@@ -55,11 +55,15 @@ $(BUILD)/place/rce.def $(BUILD)/place/rce.odb $(BUILD)/place/rce.v &: $(BUILD)/p
 	$(call flow_stage,place,$(BUILD)/global_place/rce.odb,$(BUILD)/place/rce.def $(BUILD)/place/rce.odb $(BUILD)/place/rce.v)
 
 # picture of the routed layout for the documents
+# `make picture` generates doc/layout.png from the final layout, and the result is committed.
+# The labels need the GUI, which runs without a display on the offscreen platform.
+# In a much narrower picture the cells are less than a pixel high and the viewer leaves
+# them out, so the script stops there.
 picture: doc/layout.png
 
 doc/layout.png: $(BUILD)/final/rce.def flow/picture.tcl
-	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture_doc.log 2>&1 \
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture_doc.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/picture_doc.log; exit 1; }
 
 check-floorplan: $(BUILD)/place/rce.def
@@ -126,8 +130,8 @@ $(BUILD)/final/rce.gds $(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/fi
 	@grep '^merge:' $(BUILD)/final/merge.log
 
 $(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl
-	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture.log 2>&1 \
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 
 # hand-off views: netlist, LEF abstract, SPEF, SDC of each mode and a Liberty model at each corner

@@ -9,7 +9,7 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/rce.v $(FLOW_COMMON) flow/floorplan.tcl flow/
 GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan/rce.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(FLOW_SDC)
 PLACE_INPUTS := $(BUILD)/global_place/rce.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl $(FLOW_SDC)
 
-.PHONY: floorplan global_place place picture check-floorplan early FORCE
+.PHONY: floorplan global_place place picture congestion-picture check-floorplan early FORCE
 
 floorplan: $(BUILD)/floorplan/rce.odb
 global_place: $(BUILD)/global_place/rce.odb
@@ -61,10 +61,27 @@ $(BUILD)/place/rce.def $(BUILD)/place/rce.odb $(BUILD)/place/rce.v &: $(BUILD)/p
 # them out, so the script stops there.
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/final/rce.def flow/picture.tcl
+doc/layout.png: $(BUILD)/final/rce.def flow/picture.tcl flow/picture_labels.tcl
 	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture_doc.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/picture_doc.log; exit 1; }
+
+# over-capacity gcell edges of a global route, marked in one window of the routed layout
+# CONGESTION_WINDOW is x0 y0 x1 y1 in um. The counts of edges and tracks over capacity in
+# the window and in the whole die are printed, and the window's are also in the picture.
+CONGESTION_DEF ?= $(BUILD)/route/rce.def
+CONGESTION_REPORT ?= $(BUILD)/route/congestion.rpt
+CONGESTION_FILE ?= $(BUILD)/congestion/congestion.png
+CONGESTION_LOG = $(BUILD)/congestion/$(basename $(notdir $(CONGESTION_FILE))).log
+
+congestion-picture: flow/congestion_picture.tcl flow/picture_labels.tcl
+	@test -n "$(CONGESTION_WINDOW)" || { echo "congestion-picture: set CONGESTION_WINDOW to x0 y0 x1 y1 in um"; exit 1; }
+	@mkdir -p $(BUILD)/congestion $(dir $(CONGESTION_FILE))
+	$(FLOW_ENV) CONGESTION_DEF=$(CONGESTION_DEF) CONGESTION_REPORT=$(CONGESTION_REPORT) \
+	  CONGESTION_WINDOW="$(CONGESTION_WINDOW)" CONGESTION_FILE=$(CONGESTION_FILE) CONGESTION_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -gui -no_splash -exit flow/congestion_picture.tcl \
+	  < /dev/null > $(CONGESTION_LOG) 2>&1 || { tail -n 20 $(CONGESTION_LOG); exit 1; }
+	@grep '^congestion:' $(CONGESTION_LOG)
 
 check-floorplan: $(BUILD)/place/rce.def
 	$(FLOW_ENV) python3 flow/check_floorplan.py --def $< --config flow/config.tcl \
@@ -129,7 +146,7 @@ $(BUILD)/final/rce.gds $(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/fi
 	  > $(BUILD)/final/merge.log 2>&1 || { rm -f $(BUILD)/final/rce.gds; tail -n 20 $(BUILD)/final/merge.log; exit 1; }
 	@grep '^merge:' $(BUILD)/final/merge.log
 
-$(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl
+$(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl flow/picture_labels.tcl
 	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/config.tcl
 source $flow_dir/libraries.tcl
+source $flow_dir/picture_labels.tcl
 read_def $::env(PICTURE_DEF)
 
 set block [ord::get_db_block]
@@ -25,30 +26,21 @@ foreach {control value} {
   gui::set_display_controls $control visible $value
 }
 
-# macros by master, banks by the index in their name
+# macros, labelled by master and bank index
 set labels {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set name [$inst getName]
-  if {$master eq $bank_master} {
-    if {![regexp $bank_index_pattern $name -> index]} {
-      error "bank $name has no bank index"
-    }
-    set text "bank $index"
-  } elseif {$master eq $param_master} {
-    set text "parameter memory"
-  } elseif {$master eq $window_master} {
-    set text "window memory"
-  } else {
+  set text [macro_label $inst]
+  if {$text eq ""} {
     continue
   }
+  set name [$inst getName]
   gui::highlight_inst $name 7
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set anchor center
   # The window memory is narrower than its name, which goes beside it in the logic core.
-  if {$master eq $window_master} {
+  if {[[$inst getMaster] getName] eq $window_master} {
     set x [ord::dbu_to_microns [$box xMax]]
     set anchor "left center"
   }
@@ -147,17 +139,7 @@ dict for {group boxes} $pin_boxes {
   lappend labels [list $x $y $text $anchor $colour]
 }
 
-# Each label is drawn in black one pixel off on four sides and then in colour, so
-# that it stays legible over the cells.
-set count 0
-foreach label $labels {
-  lassign $label x y text anchor colour
-  foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
-    gui::add_label [expr {$x + $dx * $scale}] [expr {$y + $dy * $scale}] $text $anchor black $text_size \
-      [format label%03d [incr count]]
-  }
-  gui::add_label $x $y $text $anchor $colour $text_size [format label%03d [incr count]]
-}
+draw_labels $labels $scale $text_size
 
 # save_image only warns when it cannot write the file
 file delete -force $::env(PICTURE_FILE)

@@ -29,7 +29,7 @@ RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 # LANES=1 builds the one-lane engine
 SYNTH_DEFINES := $(if $(LANES),RCE_LANES=$(LANES)) $(RTL_DEFINES)
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equivalence FORCE
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -51,26 +51,26 @@ $(SYNTH_DIR)/rce.v: $(SYNTH_DIR)/inputs.sha256
 	@grep -h -e 'FLOW-04[0-6]' -e 'PROOF-001' $(SYNTH_DIR)/synth.log
 
 # equivalence of a netlist with the RTL, by default the last netlist of the placement flow
-EQCHECK_NETLIST ?= $(BUILD)/place/rce.v
-EQCHECK_DIR := $(BUILD)/eqcheck
-EQCHECK_WALL_S := 3600
+EQUIVALENCE_NETLIST ?= $(BUILD)/place/rce.v
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_WALL_S := 3600
 comma := ,
-EQCHECK_LIBS := $(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),'$(lib)')
+EQUIVALENCE_LIBS := $(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),'$(lib)')
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/rce.v
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/rce.v
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTH) ref --top rce $(addprefix -D ,$(SYNTH_DEFINES)) --lib $(SLOW_CELLS) $(addprefix --lib ,$(SLOW_SRAMS)) \
-	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v \
-	  $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 30 $(EQCHECK_DIR)/ref.log; exit 1; }
-	python3 tools/drop_outputs.py scan_out < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/rce.v
-	real=$$(cd $(EQCHECK_DIR) && pwd -P); \
+	  --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v \
+	  $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	python3 tools/drop_outputs.py scan_out < $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/in/rce.v
+	real=$$(cd $(EQUIVALENCE_DIR) && pwd -P); \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/rce.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'rce'"; \
 	  echo "verilog_design2_top: 'rce'"; \
-	  echo "liberty_files: [$(subst ' ','$(comma) ',$(EQCHECK_LIBS))]"; \
+	  echo "liberty_files: [$(subst ' ','$(comma) ',$(EQUIVALENCE_LIBS))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -80,7 +80,7 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/rce.v
 	  echo "hints: ['$$(cd $(SYNTH_DIR) && pwd -P)/stages']"; \
 	  echo "report_json: eqcheck.json"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; } > $$real/job.yaml; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; } > $$real/job.yaml; \
 	cd $$real && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -n 5 eqcheck.log; \
 	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi

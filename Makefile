@@ -18,7 +18,7 @@ model:
 # sign-off of the sources: lock, design, bench, coverage and mutants
 SIGNOFF_CONFIG := signoff/rce.toml
 
-.PHONY: bench test ci
+.PHONY: bench test ci ci-revision
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
@@ -26,12 +26,43 @@ bench:
 test: $(BUILD)/place/rce.def
 	python3 -m pytest -q tests
 
-# the checks of every landing, in this order
-ci: bench place eqcheck early check-floorplan test
-
-# every stage to GDS, the sign-off command and the project's own checks, for both revisions
 REVISIONS := base mitigation
 
+# checks of every landing, both revisions side by side with THREADS each, then the Python tests
+CI_STEPS := bench place equivalence early check-floorplan
+
+# The status of a pipeline is that of sed, so each revision writes its own exit code to
+# ci.status, and a missing one fails.
+ci:
+	@for revision in $(REVISIONS); do mkdir -p build/rce-$$revision; rm -f build/rce-$$revision/ci.status; done
+	@for revision in $(REVISIONS); do \
+	  { $(MAKE) --no-print-directory ci-revision VARIANT=$$revision BUILD=build/rce-$$revision THREADS=$(THREADS) 2>&1; \
+	    echo $$? > build/rce-$$revision/ci.status; } \
+	  | tee build/rce-$$revision/ci.log | sed -u "s/^/$$revision | /" & \
+	done; \
+	wait
+	@failed=""; \
+	for revision in $(REVISIONS); do \
+	  status=$$(cat build/rce-$$revision/ci.status 2>/dev/null); \
+	  if [ "$$status" != 0 ]; then \
+	    failed="$$failed $$revision"; \
+	    echo "make ci, $$revision: failed (exit $${status:-unknown}), last lines of build/rce-$$revision/ci.log:"; \
+	    tail -n 30 build/rce-$$revision/ci.log; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci: failed in:$$failed"; exit 1; fi; \
+	echo "make ci: $(CI_STEPS) passed in both revisions"
+	@$(MAKE) --no-print-directory test VARIANT=base BUILD=build/rce-base
+
+# one revision, step by step; the first failure ends it and is named
+ci-revision:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "make ci, $(VARIANT): $$step failed"; exit 1; }; \
+	  echo "make ci, $(VARIANT): $$step passed, $$(($$(date +%s) - start)) s"; \
+	done
+
+# every stage to GDS, the sign-off command and the project's own checks, for both revisions
 .PHONY: signoff signoff-revision
 
 signoff:

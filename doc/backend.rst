@@ -260,8 +260,8 @@ A small picture of Metal5 and the cells is drawn from the final DEF
 (``final/layout.png``).
 
 With ``scan_en`` held low, the equivalence check proved the routed netlist
-equal to the RTL (``make LANES=1 eqcheck
-EQCHECK_NETLIST=build/rce-base/final/rce.v EQCHECK_DIR=build/backend-eqcheck``,
+equal to the RTL (``make LANES=1 equivalence
+EQUIVALENCE_NETLIST=build/rce-base/final/rce.v EQUIVALENCE_DIR=build/backend-equivalence``,
 21 s on four threads).
 
 Hand-off views

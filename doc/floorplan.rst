@@ -278,7 +278,7 @@ synchronizer's first stage or on a flop that takes its data from the other
 clock. ``scan_en`` reaches every flop's ``SCE`` through a buffer tree, and a
 buffer from each chain's last flop replaces the tie on its ``scan_out``. The
 stitched netlist is ``place/rce.v`` in the build folder. With ``scan_en`` held
-low, the equivalence check (``make eqcheck``) proved it equal to the RTL for
+low, the equivalence check (``make equivalence``) proved it equal to the RTL for
 the first placement below.
 
 .. list-table::

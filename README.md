@@ -83,16 +83,23 @@ The test command, run by CI on every landing:
 
     make ci
 
-It runs the sign-off command on the sources (`lock`, `design`, `bench`,
-`coverage`, `mutants`), synthesis and the flow through placement, the
-equivalence check of the placed netlist against the RTL, `signoff run --early`
-on the placed design, the floorplan and scan check, and the Python tests, on
-the base revision.
+For each revision it runs the sign-off command on the sources (`lock`,
+`design`, `bench`, `coverage`, `mutants`), synthesis and the flow through
+placement, the equivalence check of the placed netlist against the RTL,
+`signoff run --early` on the placed design, and the floorplan and scan check.
+The two revisions run side by side with `THREADS` each (CI passes 4, so eight
+threads in all). Every line of output starts with its revision, and each
+revision's full log is kept in `build/rce-base/ci.log` and
+`build/rce-mitigation/ci.log`. The first failed step ends that revision's run,
+and `make ci` then fails with a line that names the revision and the step,
+followed by the last lines of its log. When both revisions pass, the Python
+tests run on the base revision.
 
 | target | what it builds or checks |
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage to GDS and the hand-off views (netlist, LEF, Liberty at three corners, SPEF, SDC) under `build/rce-base/` |
 | `make signoff` | both revisions: every stage, the full sign-off run and the project's own checks |
+| `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL |
 | `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset |
 | `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure |
 | `make bench-lanes2` | the testbench on the two-lane build |

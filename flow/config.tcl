@@ -151,6 +151,13 @@ set region_density_max 0.80
 set soft_blockages [dict create \
   param_pocket [list $param_x [expr {$param_y + $param_height}] $core_width $strip_north_y]]
 
+# The north gaps between the banks hold no pins and end at the die edge, so every
+# wire of a cell placed in them leaves by the gap's mouth on the channel. Filled like
+# the channels, their wires overflowed the mouths. Global placement holds them to half
+# the density, which leaves the channel beside them under the region limit.
+set dead_end_regions {gap_north_west gap_north_east}
+set dead_end_density_max 50
+
 # regions for the density reports
 set logic_core_west [expr {$window_x + $window_height + $macro_halo}]
 set logic_core_east [expr {$column_east_x - $macro_halo}]

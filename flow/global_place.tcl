@@ -19,7 +19,24 @@ dict for {name box} $soft_blockages {
     [expr {$x0 + $x_offset}] [expr {$y0 + $y_offset}] [expr {$x1 + $x_offset}] [expr {$y1 + $y_offset}]]
 }
 
+# The cap on the dead ends holds for global placement alone, since legalization would
+# take it for a full blockage and empty them.
+set dead_end_blockages {}
+foreach name $dead_end_regions {
+  lassign [dict get $regions $name] x0 y0 x1 y1
+  lappend dead_end_blockages [create_blockage -max_density $dead_end_density_max -region [list \
+    [expr {$x0 + $x_offset}] [expr {$y0 + $y_offset}] [expr {$x1 + $x_offset}] [expr {$y1 + $y_offset}]]]
+}
+
+# the placer judges routes against the capacities that the router will have
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -density $place_density -timing_driven
+
+foreach blockage $dead_end_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 source $flow_dir/scan_stitch.tcl
 global_connect

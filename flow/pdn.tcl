@@ -36,3 +36,14 @@ define_pdn_grid -name window -macro -cells $window_master -halo $macro_halo -vol
 add_pdn_connect -grid window -layers [list Metal4 $strap_layer]
 
 pdngen
+
+# Signal wires that crossed the window memory on Metal5 came down through the slot
+# between it and bank 3 at either end and overflowed it. Metal5 over the window
+# memory is left to its supply straps.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $window_master} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer Metal5] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}

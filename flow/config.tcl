@@ -199,6 +199,10 @@ set mode_corners {func {slow fast typ} shift {slow fast}}
 
 # port buffers and clock tree
 set port_buffer_cell sg13g2_buf_4
+set reset_branch_ports {rst_n scan_mode}
+set reset_branch_cell sg13g2_buf_4
+set reset_branch_spacing 150.0
+set reset_branch_group 60.0
 set core_clock_port clk
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell sg13g2_buf_16

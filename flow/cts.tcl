@@ -52,6 +52,176 @@ read_constraints
 detailed_placement
 global_connect
 
+# Reset branches. rst_n and scan_mode reach the reset of the core through the
+# synchronizer's bypass, and a glitch on either resets it. The repairs give each port
+# one chain of mostly small buffers, with wires of up to a millimetre among switching
+# nets. The loads behind which a reset pin lies are taken off that chain and get
+# branches of their own from the port buffer, with strong buffers at most a set
+# distance apart.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_reset_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getName] in {RESET_B SET_B}}]
+}
+
+proc reaches_reset {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_reset_pin $iterm]} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [output_net $inst] ne "NULL" && [reaches_reset [output_net $inst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+      lappend leaves {*}[tree_leaves [output_net $inst]]
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# buffers along the path up from the driver, then across to the loads' centre
+proc add_branch {net from loads} {
+  set block [ord::get_db_block]
+  lassign $from from_x from_y
+  set to_x 0.0
+  set to_y 0.0
+  foreach iterm $loads {
+    lassign [inst_centre [$iterm getInst]] x y
+    set to_x [expr {$to_x + $x / [llength $loads]}]
+    set to_y [expr {$to_y + $y / [llength $loads]}]
+  }
+  set rise [expr {$to_y - $from_y}]
+  set run [expr {$to_x - $from_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set count [expr {max(1, int(ceil($length / $::reset_branch_spacing)) - 1)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$index * $length / ($count + 1)}]
+    if {$distance <= abs($rise)} {
+      set x $from_x
+      set y [expr {$from_y + ($rise < 0 ? -$distance : $distance)}]
+    } else {
+      set x [expr {$from_x + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}]
+      set y $to_y
+    }
+    set name reset_branch_[llength $::reset_branch_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::reset_branch_cell] $name]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $net
+    lappend ::reset_branch_buffers $name
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return [list $length $count]
+}
+
+set reset_branch_buffers {}
+foreach port $reset_branch_ports {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "$port has no port buffer"
+  }
+  set source [output_net $port_buffer]
+
+  # loads that are reset pins or lie ahead of one
+  set loads {}
+  foreach leaf [tree_leaves $source] {
+    set leaf_output [output_net [$leaf getInst]]
+    if {[is_reset_pin $leaf] || ($leaf_output ne "NULL" && [reaches_reset $leaf_output])} {
+      lappend loads $leaf
+    }
+  }
+  if {![llength $loads]} {
+    error "$port reaches no reset pin"
+  }
+
+  # off the repair's chain, with the buffers left without loads
+  foreach leaf $loads {
+    set old_net [$leaf getNet]
+    $leaf disconnect
+    while {[llength [$old_net getITerms]] == 1 && [[lindex [$old_net getITerms] 0] isOutputSignal]
+           && ![llength [$old_net getBTerms]]} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      if {$driver eq $port_buffer || ![is_buffer $driver]} {
+        break
+      }
+      set input_net [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $input_net
+    }
+  }
+
+  # loads near one another share a branch
+  set groups {}
+  foreach leaf $loads {
+    lassign [inst_centre [$leaf getInst]] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) <= $reset_branch_group && [llength $members] < $clock_cluster_size} {
+        lset groups $index 2 [concat $members [list $leaf]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $leaf]]
+    }
+  }
+  foreach group $groups {
+    lassign [add_branch $source [inst_centre $port_buffer] [lindex $group 2]] length count
+    puts [format "reset branch from %s: %d loads, %.0f um, %d buffers" $port [llength [lindex $group 2]] $length $count]
+  }
+}
+set_dont_touch [get_cells $reset_branch_buffers]
+
+detailed_placement
+global_connect
+
 # The memory clock pins leave the clock net while the tree is built, so that the
 # builder does not balance them against the registers. They hang from the root later.
 set memory_clock_pins {}

@@ -10,11 +10,27 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tru
 set results $::env(RESULTS_DIR)
 file delete -force $results/figures.txt
 
-# global route, which fails on any overflow
+# Markers of an earlier global route stay in the database, and a route without
+# overflow stores none, so the report would hold the old ones. They are removed first.
+proc route_markers {remove} {
+  set count 0
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] eq "Global route"} {
+      set count [$category getMarkerCount]
+      if {$remove} {
+        odb::dbMarkerCategory_destroy $category
+      }
+    }
+  }
+  return $count
+}
+
+# global route, which fails on edges short of tracks
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete -force $results/congestion.rpt
+route_markers 1
 global_route -verbose -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 puts "global route, before repair"
@@ -26,9 +42,24 @@ foreach scene $scenes {
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+file delete -force $results/congestion.rpt
+route_markers 1
 global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
+
+# gcell edges over the adjusted capacity after the last global route, with an empty
+# report where there are none
+set overflow_edges [route_markers 0]
+if {![file exists $results/congestion.rpt]} {
+  if {$overflow_edges} {
+    error "$overflow_edges gcell edges over capacity, but no congestion report"
+  }
+  close [open $results/congestion.rpt w]
+}
+set figures [open $results/figures.txt a]
+puts $figures "global_route_overflow_edges $overflow_edges"
+close $figures
 
 # Detailed routing is not started on a design that still misses setup by more than the limit.
 set setup_slack [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]

@@ -38,12 +38,40 @@ add_pdn_connect -grid window -layers [list Metal4 $strap_layer]
 pdngen
 
 # Signal wires that crossed the window memory on Metal5 came down through the slot
-# between it and bank 3 at either end and overflowed it. Metal5 over the window
-# memory is left to its supply straps.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq $window_master} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer Metal5] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+# between it and bank 3 at either end and overflowed it. Metal5 over the window memory
+# is kept from signal wires, but for a clearance around the TopMetal1 straps, whose
+# vias land on it.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set clearance [ord::microns_to_dbu 1.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $window_master} {
+    continue
   }
+  set box [$inst getBBox]
+  set cuts {}
+  foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $strap_layer} {
+          continue
+        }
+        if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax]} {
+          lappend cuts [list [expr {[$wire xMin] - $clearance}] [expr {[$wire xMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  set x [$box xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut left right
+    if {$left > $x} {
+      odb::dbObstruction_create $block $metal5 $x [$box yMin] $left [$box yMax]
+    }
+    set x [expr {max($x, $right)}]
+  }
+  if {$x < [$box xMax]} {
+    odb::dbObstruction_create $block $metal5 $x [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "window memory: Metal5 kept from signal wires but for [llength $cuts] straps"
 }

@@ -232,3 +232,103 @@ the last column.
      - 0
      - 595,130 (55.8%)
      - record.rst
+   * - ``gap-empty``: north gaps emptied, scan_mode branch, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +1.439 / +1.443
+     - 0
+     - +0.089 / +0.085 (fast)
+     - 4 / 23
+     - 0 / 0
+     - 546,280 (51.2%) / 589,216 (55.2%)
+     - closure.rst
+   * - ``gap-cap-40``: north gaps at 40% in global placement, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +1.147 / +0.662
+     - 0
+     - +0.114 / +0.090 (fast)
+     - 2 / 18
+     - 0 / 0
+     - 548,470 (51.4%) / 593,153 (55.6%)
+     - closure.rst
+   * - ``placer-capacity``: the placer sees the router's adjustments, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +1.421 / +0.711
+     - 0
+     - +0.096 / +0.098 (fast)
+     - 1 / 8
+     - 0 / 0
+     - 550,520 (51.6%) / 593,603 (55.6%)
+     - closure.rst
+   * - ``ingest-region``: ingest's write registers in a region, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +1.679 / +1.312
+     - 0
+     - +0.085 / +0.101 (fast)
+     - 6 / 5
+     - 0 / 0
+     - 549,780 (51.5%) / 593,156 (55.6%)
+     - closure.rst
+   * - ``window-metal5``: Metal5 kept off the window memory, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +1.509 / +0.594
+     - 0
+     - +0.111 / +0.082 (fast)
+     - 0 / 6
+     - 108 / 108
+     - 546,290 (51.2%) / 593,594 (55.6%)
+     - closure.rst
+   * - ``gap-cap-50``: north gaps at 50%, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +1.298 / +1.559
+     - 0
+     - +0.092 / +0.076 (fast)
+     - 0 / 0
+     - 108 / 108
+     - 549,589 (51.5%) / 590,760 (55.4%)
+     - closure.rst
+   * - ``reset-buffers``: every buffer ahead of a reset pin at least buf_4, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +0.790 / +1.448
+     - 0
+     - +0.110 / +0.094 (fast)
+     - 2 / 9
+     - 108 / 108
+     - 554,063 (51.9%) / 602,003 (56.4%)
+     - closure.rst
+   * - ``reset-branches``: rst_n and scan_mode on branches of their own, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +1.213 / +1.517
+     - 0
+     - +0.108 / +0.089 (fast)
+     - 0 / 3
+     - 108 / 108
+     - 549,400 (51.5%) / 589,809 (55.3%)
+     - closure.rst
+   * - ``routing-target``: the placer aims at 0.9 of capacity, base / mitigation
+     - ``10d3f9a`` + tree
+     - routing (flow only)
+     - +0.706 / +1.480
+     - 0
+     - +0.110 / +0.100 (fast)
+     - 1 / 28
+     - 108 / 108
+     - 550,745 (51.6%) / 589,656 (55.3%)
+     - closure.rst
+   * - ``closure``: the committed flow, base / mitigation
+     - ``22d195f``
+     - GDS (flow only)
+     - +1.514 / +1.531
+     - 0
+     - +0.120 / +0.133 (fast)
+     - 1 / 0
+     - 0 / 0
+     - 546,318 (51.2%) / 591,917 (55.5%)
+     - closure.rst

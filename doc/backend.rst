@@ -89,6 +89,26 @@ its pin at the start of the ``cts`` stage (183 ports). The buffers are kept
 from later repairs, because sign-off requires a buffer at each port that
 switches.
 
+Reset branches
+--------------
+
+``rst_n`` and ``scan_mode`` reach the core's reset through the bypass
+multiplexer of the reset synchronizer, so a glitch on either resets the core.
+The constraints hold ``scan_mode`` constant in both modes, and the repair of
+limits, which runs with that case analysis lifted, buffered both ports for
+slew alone, with chains of ``sg13g2_buf_1`` and wires of up to 1.3 mm. The
+router's noise estimate flagged nets of those chains.
+
+After the port buffers, the ``cts`` stage takes every load of these two
+ports behind which a set or reset pin lies off the repair's chain, removes
+the buffers left without loads, and drives the loads from the port buffer
+through branches of ``sg13g2_buf_4`` at most 150 um apart, one branch for
+loads within 60 um of one another. The branch buffers are kept from later
+repairs. The other loads of ``scan_mode`` (clock-gate test inputs and
+scan-out gates) keep the repair's tree. The routing stage then flags no net
+ahead of a set or reset pin in either revision (runs/, closure record). No
+sign-off limit covers crosstalk, so this rests on the router's own estimate.
+
 Clock trees
 -----------
 
@@ -200,8 +220,16 @@ Routing
 Signals are routed on Metal2 to Metal5. TopMetal1 carries the power grid and
 TopMetal2 stays empty. Global routing uses the layer adjustments of the
 placement stage (0.3 on Metal2 and Metal3, 0.2 on Metal4 and Metal5) and
-stops the stage on any overflow. Timing is repaired once more on global-route
-parasitics, inside an incremental global route.
+stops the stage on any gcell edge short of tracks. Timing is repaired once
+more on global-route parasitics, inside an incremental global route.
+
+The router keeps the markers of an earlier global route in the database and
+writes them into the report of a route that has none, so the stage removes
+them before each route. The number of gcell edges over the adjusted capacity
+after the last global route goes into the stage's figures
+(``global_route_overflow_edges``), with an empty congestion report when there
+are none. ``make congestion-picture`` marks the edges of a report on a window
+of the layout.
 
 Detailed routing is not started when the worst setup slack over all scenes is
 below -0.5 ns after that repair. The check was seen to stop the stage on the
@@ -256,8 +284,9 @@ the GDS. Run without the technology LEF, it failed on the lost vias
 (``Via2_YX: 109649 in the DEF, 0 in the layout``). Run without the SRAM GDS,
 it failed on the three macros.
 
-A small picture of Metal5 and the cells is drawn from the final DEF
-(``final/layout.png``).
+A picture of the macros, the cells and the pin groups, without the power
+grid, is drawn from the final DEF (``final/layout.png``); ``make picture``
+writes the one in doc/ from the base revision.
 
 With ``scan_en`` held low, the equivalence check proved the routed netlist
 equal to the RTL (``make LANES=1 equivalence
@@ -422,15 +451,16 @@ to ``build/rce-$variant/final/rce.def``. It ended with::
 Open items
 ----------
 
-- The last global route leaves an overflow of 61 tracks (base) and 174
-  (mitigation) around the mouth of the pocket above the parameter memory and
-  in the north gap between banks 0 and 1, each edge over by one or two
-  tracks. Detailed routing clears it, with no violation.
+- The last global route of the base revision leaves one gcell edge one track
+  over the adjusted capacity, at the die's west edge beside the north-west
+  corner of bank 3, with free tracks. The mitigation revision has none.
+  Detailed routing of both ends with no violation (runs/, closure record).
 - The parameter memory's pins face the pocket of channel N that a soft
   blockage keeps free, so its output registers stand up to about 1 mm of wire
   from its pins. The nets meet the 0.064 pF limit only after buffering.
 - The SPEF of the views is one nominal extraction, not one for each corner.
-- The ECO stage runs its repair round on every layout, because repair on the
-  extracted parasitics also mends nets ahead of set and reset pins that the
-  router's noise estimate flags (three in the base). No sign-off limit covers
-  crosstalk, so nothing checks that none is left after the round.
+- No sign-off limit covers crosstalk. The router's noise estimate flags no net
+  ahead of a set or reset pin after the reset branches, and the ECO stage still
+  runs its repair round on every layout, but nothing else checks it.
+- The ECO round's hold repair aims past its 0.1 ns margin, so most of its
+  buffers pad ends that already meet it (runs/, closure record).

@@ -241,9 +241,14 @@ Metal5 strap would meet only the stripe it lies on. The TopMetal1 straps cross
 the window's stripes instead and reach each of them through a via stack.
 
 The straps leave 91.3% of the Metal5 track length free for signals over each
-bank, 87.8% over the parameter memory, 97.8% over the window memory and 93.7%
-over the whole core, against the 85% that the crossbar needs. Static IR drop is
-given in runs/.
+bank, 87.8% over the parameter memory and 93.7% over the whole core, against
+the 85% that the crossbar needs. Static IR drop is given in runs/.
+
+Signal wires are kept off Metal5 over the window memory, but for a clearance
+of 1 um around each TopMetal1 strap, where the straps' vias land. Wires that
+crossed the window memory there from the logic core had to come down through
+the 20 um slot between it and bank 3 at the slot's north end, which
+overflowed the global route (runs/, closure record).
 
 Placement
 ---------
@@ -257,6 +262,17 @@ cap, so the plan's aim of about 65% in every region cannot be kept at this
 utilization. The floorplan check holds every region to 80% instead, which
 keeps the spread between regions to a few points and stays well below the
 87% of the review's crowded logic core (R8).
+
+The north gaps between banks 0, 1 and 2 hold no pins and end at the die's
+north edge, so each wire of a cell placed in them leaves by the gap's 78 um
+mouth. Filled like the channels (67% and 52% in the base), their mouths
+overflowed the global route. Global placement holds both gaps to half the
+placement density, and the cap is lifted before legalization, which would
+take it for a full blockage and empty them. The gaps end at 31% and 20% in
+the base (35% and 23% in the mitigation revision), and channel N west, where
+their logic goes instead, at 73.3% (79.1%). The placer also judges its routes
+against the capacities that the router will have, with the same layer
+adjustments.
 
 Channel N above the parameter memory is closed at its east end, so all its
 wiring leaves through a mouth 94.4 um tall. The soft blockage keeps logic out of

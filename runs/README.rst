@@ -332,3 +332,23 @@ the last column.
      - 0 / 0
      - 546,318 (51.2%) / 591,917 (55.5%)
      - closure.rst
+   * - ``signoff-base-closure``: full sign-off with ``--record`` on the layout of ``closure``
+     - ``22d195f``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed)
+     - +1.430
+     - 0
+     - +0.107 (fast)
+     - 1
+     - 0
+     - 546,318 (51.2%)
+     - closure.rst
+   * - ``signoff-mitigation-closure``: the same, mitigation revision
+     - ``22d195f``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed)
+     - +1.519
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 591,917 (55.5%)
+     - closure.rst

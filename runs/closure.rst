@@ -307,6 +307,48 @@ sign-off run of its own. On the sign-off layouts of commit ``a0ea662`` the
 same classification gave the same picture (155 of 166 and 175 of 176 ECO
 buffers padding, no tree-caused group).
 
+Sign-off
+--------
+
+Runs ``signoff-base-closure`` and ``signoff-mitigation-closure`` took the
+layouts of ``closure`` through the full sign-off, side by side on six threads
+each (``signoff run signoff/rce.toml -j 6 --record``, and ``-D
+variant=mitigation``, 43 and 46 min). Both ended::
+
+   SIGNOFF PASS rce-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rce-mitigation: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, before / after
+     - mitigation, before / after
+   * - setup slack (ns)
+     - +1.272 / +1.430
+     - +0.813 / +1.519
+   * - hold slack (ns)
+     - +0.128 / +0.107
+     - +0.125 / +0.114
+   * - cell area (um2)
+     - 550,255 / 546,318
+     - 595,130 / 591,917
+   * - power (mW)
+     - 31.1 / 30.8
+     - 32.7 / 32.7
+   * - IR drop, worse rail
+     - 0.065% / 0.052%
+     - 0.057% / 0.072%
+   * - global-route overflow (tracks)
+     - 61 / 1
+     - 174 / 0
+
+The project's own checks pass on both final netlists: scan shift through all
+eight chains, the four-state reset, the latency bound (17 cycles), utilization
+(51.2% and 55.5%) and the floorplan check. Utilization fell by 0.4 and 0.3
+points with fewer buffers, and stays within the base target's band of 51.0 to
+52.0%; the mitigation revision is 5,572 um2 under its cap.
+
 What was not checked
 --------------------
 

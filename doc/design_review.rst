@@ -6,8 +6,8 @@ requirements and the plan. The swizzle, the lane bank separation on all six
 standard passes, the cycle count, the SRAM read path, the port budgets and a
 first IR-drop estimate were worked through without a fault. Each finding below
 was fixed in the plan. The last column names the test or run that covers it.
-Every run named here passes in runs ``signoff-base-eco`` and
-``signoff-mitigation-eco`` of runs/ unless the row says otherwise.
+Every run named here passes in runs ``signoff-base-closure`` and
+``signoff-mitigation-closure`` of runs/ unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,9 @@ Every run named here passes in runs ``signoff-base-eco`` and
      - The parameter memory lies in channel N against bank 4's north face and
        the window memory is turned against bank 3's east side. Halos are
        20 um.
-     - global route overflow at the first placement (0) and at routing (0)
+     - global route overflow at the first placement (0); at routing one
+       track in the base and none in the mitigation revision (run
+       ``closure``), all with free tracks
    * - M1
      - minor
      - Scoreboard entries freed only by a write leave stale entries after the

@@ -380,9 +380,10 @@ With the parameter memory one row above bank 4 (see Macros), the routed base
 holds 548,996 um2, 51.5% of the core less the macros, and the routed
 mitigation revision 593,831 um2, 55.7% (runs ``param-row`` and
 ``mitigation-row`` in runs/). The ECO round that now runs on every layout
-adds hold buffers, which brings them to 550,255 um2 (51.6%) and 595,130 um2
-(55.8%), under the cap of 56% by 2,360 um2 (runs ``signoff-base-eco`` and
-``signoff-mitigation-eco``). The integration cost more than estimated (9,077
+adds hold buffers. With the closure changes (gap caps, the Metal5 keep-out
+over the window memory and the reset branches), the routed revisions hold
+546,318 um2 (51.2%) and 591,917 um2 (55.5%), under the cap of 56% by
+5,572 um2 (runs ``signoff-base-closure`` and ``signoff-mitigation-closure``). The integration cost more than estimated (9,077
 um2 at synthesis), and the two revisions differ by about 45,000 um2 routed. Three ways to recover about 3,800 um2 are known if the
 mitigation revision grows: clock gating of the unit's per-channel limit
 registers, a 6-bit threshold, and sharing the address register that the

@@ -35,8 +35,8 @@ south edge and ``VSS`` 100 um above that (``flow/power_sources.py``). A SoC
 grid with fewer crossings gives more drop than the block's figure. The block's
 drop adds to the SoC grid's own drop up to those crossings, so the SoC must
 budget its grid for the rest of the supply's allowance. The block's own share
-is under 0.07% of the supply in both revisions (runs ``signoff-base-eco`` and
-``signoff-mitigation-eco`` in runs/), against its limit of 3%. Feed points are
+is under 0.08% of the supply in both revisions (runs ``signoff-base-closure``
+and ``signoff-mitigation-closure`` in runs/), against its limit of 3%. Feed points are
 placed only where a TopMetal1 strap runs, since the window memory's grid cuts
 a few straps.
 
@@ -62,8 +62,8 @@ Test
 it bypasses the reset synchronizers, opens the clock gates' test pins and holds
 ``scan_out`` live (``scan_out`` is low whenever ``scan_mode`` is low). The
 eight chains are ``scan_in[0..6]`` to ``scan_out[0..6]`` on ``clk`` (612 or
-613 flip-flops each) and ``scan_in[7]`` to ``scan_out[7]`` on ``hclk``
-(122 flip-flops). Shift runs at 25 MHz with both resets held high, and the
+613 flip-flops each in the base, 657 or 658 in the mitigation revision) and
+``scan_in[7]`` to ``scan_out[7]`` on ``hclk`` (127 flip-flops). Shift runs at 25 MHz with both resets held high, and the
 test program asserts and releases ``rst_n`` with both clocks stopped. Every
 SRAM's memory enable is held low while ``scan_en`` is high, so the memories
 are not tested by the chains.

@@ -13,42 +13,46 @@ on the ingest path in the same outline, pins, macro placement and power grid.
 ![routed layout](doc/layout.png)
 
 Routed base revision, one lane, 2,223 x 1,489 um die, from run
-`signoff-base-eco` of the run table in [runs/](runs/). The banks stand in three strips with the
-logic in the channels between them and the middle strip; TopMetal1 carries
-the grid.
+`closure` of the run table in [runs/](runs/), drawn by `make picture` without
+the power grid. The banks stand in three strips with the logic in the
+channels between them and the middle strip; the pins of the ADC stream are on
+the west edge, the map on the east and the bus and scan on the south.
 
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from the sign-off runs `signoff-base-eco` and
-`signoff-mitigation-eco` of the run table in [runs/](runs/), at commit
-`a0ea662` (`make final views` and `signoff run signoff/rce.toml --record`,
-with `VARIANT=mitigation` and `-D variant=mitigation` for the other), unless
-the row names another run.
+figures come from the sign-off runs `signoff-base-closure` and
+`signoff-mitigation-closure` of the run table in [runs/](runs/), at commit
+`22d195f` (`make final views THREADS=4` and `signoff run signoff/rce.toml -j 6
+--record`, with `VARIANT=mitigation` and `-D variant=mitigation` for the
+other), unless the row names another run.
 
 | target | specification | base | mitigation | status |
 | --- | --- | --- | --- | --- |
-| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.272 ns, hold +0.128 ns | setup +0.813 ns, hold +0.125 ns | met (both modes, all corners, extracted parasitics) |
-| port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass; port-register skew 23 ps (`clk`) | pass; 40 ps | met |
+| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.430 ns, hold +0.107 ns | setup +1.519 ns, hold +0.114 ns | met (both modes, all corners, extracted parasitics) |
+| port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass; port-register skew 38 ps (`clk`, slow corner) | pass; 54 ps | met |
 | cube throughput | at most 52,000 cycles at one lane (26,000 at two) | 49,182; 24,603 at two lanes (`make bench-lanes2`) | 49,183; 24,604 at two lanes | met |
 | read issue to write-back | at most 20 cycles | 17 cycles (`make latency-bound`), held by an assertion in every bench run | 17 cycles | met |
 | size | about 30,000 cells; 32,500 after the drop | 27,229 cells synthesized at one lane | 30,008 cells | met, one lane |
-| utilization | 51.5% on base, at most 56% after the drop, same outline | 51.6% of the core less the macros (`make utilization-skew`) | 55.8% | met |
-| static IR drop | 3% per rail | 0.051% (VDD), 0.065% (VSS) at 31.1 mW | 0.057% (VDD), 0.047% (VSS) at 32.7 mW | met, fed at the assumed TopMetal2 crossings |
+| utilization | 51.5% on base, at most 56% after the drop, same outline | 51.2% of the core less the macros (`make utilization-skew`) | 55.5% | met |
+| static IR drop | 3% per rail | 0.052% (VDD), 0.048% (VSS) at 30.8 mW | 0.072% (VDD), 0.065% (VSS) at 32.7 mW | met, fed at the assumed TopMetal2 crossings |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built (`make check-floorplan`, sign-off `routing`) | as built | met |
 | DRC, LVS, antennas | clean | 0 markers (density not checked by the command), LVS clean, 0 antenna violations | the same | met |
 | verification | self-checking bench, coverage 90%, mutants | 12 runs pass; 100% of lines and branches with 52 points excluded; mutants 28 of 30 and 20 of 20 | 12 runs; 100%; 29 of 30 and 20 of 20 | met |
 
-Both revisions are **signed off**: `signoff-base-eco` ends `SIGNOFF PASS
-rce-base: 29 passed` and `signoff-mitigation-eco` ends `SIGNOFF PASS
+Both revisions are **signed off**: `signoff-base-closure` ends `SIGNOFF PASS
+rce-base: 29 passed` and `signoff-mitigation-closure` ends `SIGNOFF PASS
 rce-mitigation: 29 passed`, and the project's own checks (scan shift through
 all eight chains, four-state reset, latency bound, utilization and skew, the
-floorplan check) pass on both final netlists. Nothing stands in
-`signoff/pending`.
+floorplan check) pass on both final netlists. One row of the project's own
+stands in `signoff/pending`: the base revision's last global route ends one
+track over the router's adjusted capacity on one gcell edge, with free
+tracks, and detailed routing leaves no violation (closure record in
+[runs/](runs/)). The mitigation revision's global route has no overflow.
 
 The outline is 2,223.36 x 1,489.32 um (core 2,213.76 x 1,481.76 um, 392
 rows), set from the routed base area at the first full pass. The derivation
-and the mitigation revision's margin (2,360 um2 under its cap) are in the
+and the mitigation revision's margin (5,572 um2 under its cap) are in the
 floorplan document in [doc/](doc/).
 
 ## State
@@ -62,14 +66,23 @@ floorplan document in [doc/](doc/).
   `MITIGATION` (define `RCE_MITIGATION`, design file
   `design-mitigation.json`), in the same outline, pins, macro placement and
   power grid. The base logic is unchanged by it.
+- Closed in the locked outline (closure record in [runs/](runs/)): the
+  north bank gaps are held to half density in global placement and the
+  placer sees the router's capacities, Metal5 over the window memory is left
+  to its supply, and `rst_n` and `scan_mode` reach their reset loads through
+  branches of strong buffers. The last global route went from 61 and 174
+  tracks over the adjusted capacity to 1 and 0, and the routing stage's noise
+  estimate flags no net ahead of a reset pin in either revision. The hold
+  buffers were classified by the paths they serve; the clock tree causes two
+  of them.
 - Known weaknesses:
-  - The last global route leaves 61 (base) and 174 (mitigation) tracks over
-    the adjusted capacity around the pocket above the parameter memory, all
-    with free tracks; detailed routing clears them.
-  - The router's noise estimate flagged three nets ahead of reset pins in
-    the base (two in the mitigation revision), the worst a buffered branch of
-    `scan_mode` at 0.72 of the supply. The ECO round mends them, but no
-    sign-off check judges crosstalk, so none confirms that none is left.
+  - The base revision's last global route leaves one gcell edge one track
+    over the adjusted capacity (listed in `signoff/pending`). Small changes
+    to the flow moved such single edges from place to place.
+  - No sign-off check judges crosstalk, so only the router's own estimate
+    says that no net ahead of a reset pin can be flipped.
+  - The ECO round's hold repair pads ends past its 0.1 ns margin: 223 of its
+    226 buffers in the base and 139 of 143 in the mitigation revision.
   - Scan chains are checked by shifting only, without ATPG. DRC density is
     not checked. The SPEF is one nominal extraction.
   - The bridge relies on `clk` staying faster than `hclk`, as the

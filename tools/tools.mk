@@ -12,6 +12,8 @@ SIM_FLAGS := --threads $(SIM_THREADS)
 SIM_RUN = $(SIM) sim $(SIM_FLAGS) -f $(1) --top $(2)
 SIM_GATE_FLAGS := -nospecify
 EQUIV := eqcheck
+# the layout tool's log line for a constraint that matches nothing
+PNR_UNMATCHED := '^\[WARNING STA-[0-9]+\] .* not found'
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELLS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

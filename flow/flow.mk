@@ -30,7 +30,7 @@ define flow_stage
 	$(FLOW_ENV) $(4) THREADS=$(THREADS) STAGE=$(1) RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(2) NETLIST=$(2) \
 	  $(PNR) flow/run.tcl < /dev/null > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/$(1).log; exit 1; }; \
-	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(1)/$(1).log; then \
+	if grep -E $(PNR_UNMATCHED) $(BUILD)/$(1)/$(1).log; then \
 	  echo "$(1): a constraint matches nothing"; rm -f $(3); exit 1; fi; \
 	echo "$(1): $$(($$(date +%s) - start)) s" | tee $(BUILD)/$(1)/runtime.txt
 	@for output in $(3); do test -s $$output || { echo "$(1) wrote no $$output"; exit 1; }; done

@@ -12,10 +12,9 @@ Global-route overflow
 ---------------------
 
 The last global route of the sign-off layouts ended over the adjusted
-capacity by 61 tracks (base) and 174 tracks (mitigation)::
-
-   [INFO GRT-9010] 59 gcell edges exceed the adjusted capacity by 61 tracks; all have free tracks.
-   [INFO GRT-9010] 80 gcell edges exceed the adjusted capacity by 174 tracks; all have free tracks.
+capacity by 61 tracks on 59 gcell edges (base) and 174 tracks on 80 edges
+(mitigation), all with free tracks. The router's lines are quoted in the
+README of tools/, section "Router messages quoted by the run records".
 
 The report of the mitigation revision put 132 of the 174 tracks at the mouth
 of the north gap between banks 0 and 1 and 40 at the mouth of the north gap
@@ -35,7 +34,8 @@ three), with the flow scripts of the working tree between
 commits ``10d3f9a`` and ``1de926c``. Overflow is that of the stage's last
 global route, after the repair on global-route parasitics. Setup and hold are
 the routing stage's own figures on its extraction, before the ECO stage.
-Noise is the number of ``RSZ-9971`` warnings of the routing stage.
+Noise is the number of the routing stage's warnings that switching
+neighbours could flip nets ahead of set or reset pins.
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +152,7 @@ each time at a different place with free tracks. The committed flow
 beside the north-west corner of bank 3, where a column of the global route's
 grid is mostly the 4.8 um core margin (capacity 13, usage 14). It carries part
 of ingest's write data from channel S to channel N round the west side of
-bank 3::
-
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+bank 3.
 
 The mitigation revision's last global route has no overflow. The base
 revision's edge is listed in ``signoff/pending`` under
@@ -162,7 +160,8 @@ revision's edge is listed in ``signoff/pending`` under
 violation.
 
 The global router keeps the markers of an earlier route in the database, and
-a route that stores none writes the old ones into its report (``GRT-1279``).
+a route that stores none writes the old ones into its report, with a
+warning.
 The routing stage now removes them before each route, writes an empty report
 when there is no overflow, and puts the count into its figures
 (``global_route_overflow_edges``).
@@ -170,12 +169,10 @@ when there is no overflow, and puts the count into its figures
 Noise on reset pins
 -------------------
 
-The routing stage of the sign-off layouts warned::
-
-   base:       [WARNING RSZ-9971] Switching neighbours could flip 3 net(s) ahead of set or reset pins:
-               net9540 may move by 0.72 of the supply. Stronger drivers, buffers or space for the wires cure it.
-   mitigation: [WARNING RSZ-9971] Switching neighbours could flip 2 net(s) ahead of set or reset pins:
-               net9681 may move by 0.65 of the supply. ...
+The routing stage of the sign-off layouts warned that switching neighbours
+could flip three nets ahead of set or reset pins in the base, the worst
+``net9540`` by 0.72 of the supply, and two in the mitigation revision, the
+worst ``net9681`` by 0.65.
 
 ``scan_mode`` enters at the scan pins between banks 6 and 7 and selects the
 core reset in the bypass multiplexer of the reset synchronizer, about 1 mm

@@ -61,11 +61,9 @@ edges, 87 of the 148 reported edges at the west end of the pocket above the
 parameter memory (around x 1,430 um, y 1,025 um), and most of the rest over
 bank 3 along the west edge. The mitigation revision added a second spot in
 channel N between banks 0 and 1. The detailed router cleared all of it, but
-the margin was gone::
-
-   [INFO GRT-9038] Overflow: 724 tracks on 486 gcell edges, 216 edges short of tracks.
-   comment: capacity:20 usage:25 congestion:5
-   bbox = (1425.6000, 1022.4000) - (1432.8000, 1029.6000)
+the margin was gone: 216 of the edges had no free track left, and the worst
+edge of the pocket, at x 1,425.6 um, y 1,022.4 um, carried 25 wires for a
+capacity of 20 (quoted in the README of tools/).
 
 Every wire of bank 2 and the parameter memory passes through the pocket's
 mouth, which the tighter outline had cut from 94 to 75.5 um. The parameter

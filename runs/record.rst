@@ -101,10 +101,9 @@ ECO round on every layout
 -------------------------
 
 The router's timing repair warned on both layouts of the runs above that a
-switching neighbour could flip nets ahead of set or reset pins::
-
-   [WARNING RSZ-9971] Switching neighbours could flip 3 net(s) ahead of set or reset pins:
-   net9540 may move by 0.72 of the supply. Stronger drivers, buffers or space for the wires cure it.
+switching neighbour could flip nets ahead of set or reset pins, three in the
+base, the worst ``net9540`` by 0.72 of the supply (quoted in the README of
+tools/).
 
 ``net9540`` is a branch of the ``scan_mode`` buffer tree, which reaches the
 reset pins through the reset synchronizers' scan bypass. No limit of the
@@ -114,12 +113,9 @@ routed base (``repair_design`` on the routing stage's extraction) mended all
 three, with two cells resized and one buffer, so the ECO stage now runs its
 round on every layout (commit ``a0ea662``). In that round the hold repair,
 which aims at a margin of 0.1 ns, also added 166 hold buffers in the base and
-176 in the mitigation revision, and 333 and 418 nets were routed again::
-
-   [INFO RSZ-9970] Found 3 net(s) ahead of set or reset pins or into blocks that switching neighbours could flip.
-   [INFO RSZ-0039] Resized 2 instances.
-   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
-   [INFO RSZ-0032] Inserted 166 hold buffers.
+176 in the mitigation revision, and 333 and 418 nets were routed again. In
+the base the round found the three nets, resized two cells and inserted one
+buffer besides the hold buffers.
 
 Runs ``signoff-base-eco`` and ``signoff-mitigation-eco`` repeated the full
 sign-off on the new layouts (``--record``, commit ``a0ea662``, 40 and 42 min

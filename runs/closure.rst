@@ -128,23 +128,22 @@ the placement density during global placement only, which leaves them at
 left at either gap's mouth.
 
 The next hot spot was the 20 um slot between bank 3 and the window memory,
-which carries the ingest unit's writes from channel S to banks 0 and 3. In
-the mitigation revision of ``placer-capacity`` it held 44 wires at
-mid-height, but 58 to 62 at its ends. Twenty wires passed its north end
-without reaching mid-height; the five of them that were read came from the
-logic core across the window memory on Metal5 and climbed through the slot's
-north end into channel N. Metal5
-over the window memory now carries only its supply (commit ``41bf988``), and
-those wires climb in the logic core instead. The first keep-out also covered
-the landings of the TopMetal1 straps' vias, and the router's own check counted
-108 shorts against it in the runs from ``window-metal5`` to
-``routing-target``. A clearance of 1 um around the straps removed them
-(commit ``22d195f``, 0 in ``closure``). A region that moved ingest's 47 write registers
-towards the logic core (``ingest-region``) did not shorten the slot's
-traffic at its ends and took channel N west over 80%, so it was dropped. The
-placer's aim (``routing-target``) and 100 rounds of the global router in place
-of its own early end (both revisions on the clock trees of
-``reset-branches``: 0 and 3 edges, no change) gave nothing either.
+which carries the ingest unit's writes from channel S to banks 0 and 3. In the
+mitigation revision of ``placer-capacity`` it held 44 wires at mid-height, but
+58 to 62 at its ends. Twenty wires passed its north end without reaching
+mid-height; the five of them that were read came from the logic core across
+the window memory on Metal5 and climbed through the slot's north end into
+channel N. Metal5 over the window memory now carries only its supply (commit
+``41bf988``), and those wires climb in the logic core instead. The first
+keep-out also covered the landings of the TopMetal1 straps' vias, and the
+router's own check counted 108 shorts against it in the runs from
+``window-metal5`` to ``routing-target``. A clearance of 1 um around the straps
+removed them (commit ``22d195f``, 0 in ``closure``). A region that moved
+ingest's 47 write registers towards the logic core (``ingest-region``) did not
+shorten the slot's traffic at its ends and took channel N west over 80%, so it
+was dropped. The placer's aim (``routing-target``) and 100 rounds of the
+global router in place of its own early end (both revisions on the clock trees
+of ``reset-branches``: 0 and 3 edges, no change) gave nothing either.
 
 The last runs differ by one to three edges from one small change to the next,
 each time at a different place with free tracks. The committed flow
@@ -159,9 +158,8 @@ revision's edge is listed in ``signoff/pending`` under
 ``global_route_overflow``. Detailed routing of both revisions ends with no
 violation.
 
-The global router keeps the markers of an earlier route in the database, and
-a route that stores none writes the old ones into its report, with a
-warning.
+The global router keeps the markers of an earlier route in the database, and a
+route that stores none writes the old ones into its report, with a warning.
 The routing stage now removes them before each route, writes an empty report
 when there is no overflow, and puts the count into its figures
 (``global_route_overflow_edges``).
@@ -177,16 +175,16 @@ worst ``net9681`` by 0.65.
 ``scan_mode`` enters at the scan pins between banks 6 and 7 and selects the
 core reset in the bypass multiplexer of the reset synchronizer, about 1 mm
 away beside the synchronizer in channel S. It also drives the clock gates'
-test inputs and the scan-out gates. The constraints hold it at a
-constant in both modes, so the clock-tree stage lifts that case analysis for
-the repair of limits, and the repair buffered it for slew alone: the port
-buffer, then a chain of six ``sg13g2_buf_1`` cells with wires of 275, 194,
-118, 114, 116 and 17 um to the multiplexer's select, one branch of which runs
-1,311 um up the north gap between banks 1 and 2 (``net9541``). ``net9540`` is
-the 275 um link up the gap between banks 6 and 7. ``rst_n`` reached the
-multiplexer's other input through a chain of the repair as well. In one trial run (``window-metal5``) the multiplexer's output
-was flagged instead, with ``rst_n``'s chain holding a ``sg13g2_buf_1`` on
-a 102 um wire.
+test inputs and the scan-out gates. The constraints hold it at a constant in
+both modes, so the clock-tree stage lifts that case analysis for the repair of
+limits, and the repair buffered it for slew alone: the port buffer, then a
+chain of six ``sg13g2_buf_1`` cells with wires of 275, 194, 118, 114, 116 and
+17 um to the multiplexer's select, one branch of which runs 1,311 um up the
+north gap between banks 1 and 2 (``net9541``). ``net9540`` is the 275 um link
+up the gap between banks 6 and 7. ``rst_n`` reached the multiplexer's other
+input through a chain of the repair as well. In one trial run
+(``window-metal5``) the multiplexer's output was flagged instead, with
+``rst_n``'s chain holding a ``sg13g2_buf_1`` on a 102 um wire.
 
 The clock-tree stage now takes every load of ``rst_n`` and ``scan_mode``
 behind which a reset pin lies off the repair's chain, removes the buffers left

@@ -62,26 +62,71 @@ ci-revision:
 	  echo "make ci, $(VARIANT): $$step passed, $$(($$(date +%s) - start)) s"; \
 	done
 
-# every stage to GDS, the sign-off command and the project's own checks, for both revisions
-.PHONY: signoff signoff-revision
+# every stage to GDS, the sign-off command and the project's own checks, both revisions side
+# by side with THREADS each. Each revision's outputs go to $(BUILD)/checks/, its console to
+# signoff.log there, and its exit code to signoff.status, whose absence fails.
+.PHONY: signoff signoff-revision release release-revision handoff
 
-signoff:
+CHECKS_DIR := $(BUILD)/checks
+SIGNOFF_FLAGS ?=
+
+# revisions side by side: target, log name
+define each_revision
+	@for revision in $(REVISIONS); do mkdir -p build/rce-$$revision/checks; rm -f build/rce-$$revision/checks/$(2).status; done
+	@for revision in $(REVISIONS); do \
+	  { $(MAKE) --no-print-directory $(1) VARIANT=$$revision BUILD=build/rce-$$revision THREADS=$(THREADS) 2>&1; \
+	    echo $$? > build/rce-$$revision/checks/$(2).status; } \
+	  | tee build/rce-$$revision/checks/$(2).log | sed -u "s/^/$$revision | /" & \
+	done; \
+	wait
 	@failed=""; \
 	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory signoff-revision VARIANT=$$revision || failed="$$failed $$revision"; \
+	  status=$$(cat build/rce-$$revision/checks/$(2).status 2>/dev/null); \
+	  if [ "$$status" != 0 ]; then failed="$$failed $$revision"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed in:$$failed"; exit 1; fi; \
-	echo "make signoff: every check passed in both revisions"
+	if [ -n "$$failed" ]; then echo "make $@: failed in:$$failed, see build/rce-*/checks/$(2).log"; exit 1; fi; \
+	echo "make $@: every check passed in both revisions"
+endef
 
-# one revision; each check runs, and any failure fails the target
+signoff:
+	$(call each_revision,signoff-revision,signoff)
+
+# one revision; each check runs, its output is kept, and any failure fails the target
 signoff-revision: final views
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) || failed="$$failed signoff"; \
+	@mkdir -p $(CHECKS_DIR); failed=""; \
+	{ signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(CHECKS_DIR)/command.status; } \
+	  | tee $(CHECKS_DIR)/command.txt; \
+	test "$$(cat $(CHECKS_DIR)/command.status)" = 0 || failed="$$failed signoff"; \
 	for check in scan-sim xprop-sim; do \
-	  $(MAKE) --no-print-directory $$check GATE_NETLIST=$(BUILD)/final/rce.v GATE_DIR=$(BUILD)/gate-final || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check GATE_NETLIST=$(BUILD)/final/rce.v GATE_DIR=$(BUILD)/gate-final \
+	    > $(CHECKS_DIR)/$$check.txt 2>&1; \
+	  echo $$? > $(CHECKS_DIR)/$$check.status; \
+	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
 	for check in latency-bound utilization-skew check-floorplan; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.txt 2>&1; \
+	  echo $$? > $(CHECKS_DIR)/$$check.status; \
+	  cat $(CHECKS_DIR)/$$check.txt; \
+	done; \
+	for check in scan-sim xprop-sim latency-bound utilization-skew check-floorplan; do \
+	  test "$$(cat $(CHECKS_DIR)/$$check.status)" = 0 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff, $(VARIANT): failed:$$failed"; exit 1; fi; \
 	echo "make signoff, $(VARIANT): every check passed"
+
+# release: the whole sign-off, then the command's release bars and the hand-off package of
+# each revision. The release run's report is the one that the package carries.
+release: signoff
+	$(call each_revision,release-revision,release)
+
+release-revision:
+	$(MAKE) --no-print-directory signoff-revision SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
+
+# hand-off package of one revision from its last full sign-off run
+HANDOFF_DIR := $(BUILD)/handoff
+SIGNOFF_REPORT_DIR := build/signoff/rce-$(VARIANT)
+
+handoff: final views
+	python3 flow/handoff.py --variant $(VARIANT) --build $(BUILD) --report $(SIGNOFF_REPORT_DIR) \
+	  --checks $(CHECKS_DIR) --out $(HANDOFF_DIR)

@@ -11,6 +11,7 @@ include flow/flow.mk
 include tests/gate/gate.mk
 include tb/bench.mk
 include flow/targets.mk
+include flow/handoff_checks.mk
 
 model:
 	$(MAKE) -C model/murphi all

@@ -1,0 +1,39 @@
+# the hand-off views tried as the chip's integration would use them
+.PHONY: abstract-trial abstract-trial-bad
+
+# abstract in a scratch top level, and its coverage of the routed layout
+TRIAL_DIR := $(BUILD)/abstract_trial
+TRIAL_LEF ?= $(BUILD)/views/rce.lef
+TRIAL_ENV = $(FLOW_ENV) THREADS=$(THREADS) RESULTS_DIR=$(TRIAL_DIR) ABSTRACT_LEF=$(TRIAL_LEF) \
+  PORT_NETLIST=$(BUILD)/views/rce.v LAYOUT_DEF=$(BUILD)/final/rce.def
+
+abstract-trial: $(BUILD)/views/rce.lef $(BUILD)/views/rce.v $(BUILD)/final/rce.def $(BUILD)/final/rce.odb \
+    flow/abstract_trial.tcl flow/abstract_cover.tcl flow/config.tcl
+	@mkdir -p $(TRIAL_DIR)
+	@rm -f $(TRIAL_DIR)/trial.txt $(TRIAL_DIR)/cover.txt
+	@$(TRIAL_ENV) STAGE=abstract_trial $(PNR) flow/run.tcl < /dev/null > $(TRIAL_DIR)/trial.log 2>&1; \
+	trial=$$?; \
+	$(TRIAL_ENV) STAGE=abstract_cover INPUT_DB=$(BUILD)/final/rce.odb $(PNR) flow/run.tcl < /dev/null > $(TRIAL_DIR)/cover.log 2>&1; \
+	cover=$$?; \
+	cat $(TRIAL_DIR)/trial.txt $(TRIAL_DIR)/cover.txt 2>/dev/null | tee $(TRIAL_DIR)/report.txt; \
+	test $$trial -eq 0 || { echo "abstract-trial, $(VARIANT): the scratch top failed (exit $$trial), see $(TRIAL_DIR)/trial.log"; exit 1; }; \
+	test $$cover -eq 0 || { echo "abstract-trial, $(VARIANT): the coverage check failed (exit $$cover), see $(TRIAL_DIR)/cover.log"; exit 1; }; \
+	echo "abstract-trial, $(VARIANT): every item passed"
+
+# A hand-written abstract with an ADC pin on the south edge and a shape on TopMetal2
+# must fail exactly those items, while its outline passes.
+BAD_LEF := tests/cases/abstract_bad.lef
+BAD_DIR := $(BUILD)/abstract_trial_bad
+
+abstract-trial-bad: $(BAD_LEF) $(BUILD)/views/rce.v $(BUILD)/final/rce.def flow/abstract_trial.tcl
+	@mkdir -p $(BAD_DIR)
+	@rm -f $(BAD_DIR)/trial.txt
+	@$(FLOW_ENV) THREADS=$(THREADS) RESULTS_DIR=$(BAD_DIR) ABSTRACT_LEF=$(BAD_LEF) PORT_NETLIST=$(BUILD)/views/rce.v \
+	  LAYOUT_DEF=$(BUILD)/final/rce.def STAGE=abstract_trial $(PNR) flow/run.tcl < /dev/null > $(BAD_DIR)/trial.log 2>&1; \
+	status=$$?; \
+	cat $(BAD_DIR)/trial.txt; \
+	test $$status -ne 0 || { echo "abstract-trial-bad: the bad abstract passed"; exit 1; }; \
+	for item in 'FAIL pins adc: side' 'FAIL topmetal2' 'PASS size'; do \
+	  grep -q "^$$item" $(BAD_DIR)/trial.txt || { echo "abstract-trial-bad: no line '$$item'"; exit 1; }; \
+	done; \
+	echo "abstract-trial-bad: the bad abstract failed as expected"

@@ -20,20 +20,25 @@ abstract-trial: $(BUILD)/views/rce.lef $(BUILD)/views/rce.v $(BUILD)/final/rce.d
 	test $$cover -eq 0 || { echo "abstract-trial, $(VARIANT): the coverage check failed (exit $$cover), see $(TRIAL_DIR)/cover.log"; exit 1; }; \
 	echo "abstract-trial, $(VARIANT): every item passed"
 
-# A hand-written abstract with an ADC pin on the south edge and a shape on TopMetal2
-# must fail exactly those items, while its outline passes.
+# A hand-written abstract with an ADC pin on the south edge, a shape on TopMetal2 and
+# two supply straps must fail exactly those items and the cover of the TopMetal1 straps,
+# while its outline passes.
 BAD_LEF := tests/cases/abstract_bad.lef
 BAD_DIR := $(BUILD)/abstract_trial_bad
+BAD_ENV = $(FLOW_ENV) THREADS=$(THREADS) RESULTS_DIR=$(BAD_DIR) ABSTRACT_LEF=$(BAD_LEF) \
+  PORT_NETLIST=$(BUILD)/views/rce.v LAYOUT_DEF=$(BUILD)/final/rce.def
 
-abstract-trial-bad: $(BAD_LEF) $(BUILD)/views/rce.v $(BUILD)/final/rce.def flow/abstract_trial.tcl
+abstract-trial-bad: $(BAD_LEF) $(BUILD)/views/rce.v $(BUILD)/final/rce.def $(BUILD)/final/rce.odb \
+    flow/abstract_trial.tcl flow/abstract_cover.tcl
 	@mkdir -p $(BAD_DIR)
-	@rm -f $(BAD_DIR)/trial.txt
-	@$(FLOW_ENV) THREADS=$(THREADS) RESULTS_DIR=$(BAD_DIR) ABSTRACT_LEF=$(BAD_LEF) PORT_NETLIST=$(BUILD)/views/rce.v \
-	  LAYOUT_DEF=$(BUILD)/final/rce.def STAGE=abstract_trial $(PNR) flow/run.tcl < /dev/null > $(BAD_DIR)/trial.log 2>&1; \
-	status=$$?; \
-	cat $(BAD_DIR)/trial.txt; \
-	test $$status -ne 0 || { echo "abstract-trial-bad: the bad abstract passed"; exit 1; }; \
-	for item in 'FAIL pins adc: side' 'FAIL topmetal2' 'PASS size'; do \
-	  grep -q "^$$item" $(BAD_DIR)/trial.txt || { echo "abstract-trial-bad: no line '$$item'"; exit 1; }; \
+	@rm -f $(BAD_DIR)/trial.txt $(BAD_DIR)/cover.txt
+	@$(BAD_ENV) STAGE=abstract_trial $(PNR) flow/run.tcl < /dev/null > $(BAD_DIR)/trial.log 2>&1; \
+	trial=$$?; \
+	$(BAD_ENV) STAGE=abstract_cover INPUT_DB=$(BUILD)/final/rce.odb $(PNR) flow/run.tcl < /dev/null > $(BAD_DIR)/cover.log 2>&1; \
+	cover=$$?; \
+	cat $(BAD_DIR)/trial.txt $(BAD_DIR)/cover.txt; \
+	test $$trial -ne 0 -a $$cover -ne 0 || { echo "abstract-trial-bad: the bad abstract passed"; exit 1; }; \
+	for item in 'FAIL pins adc: side' 'FAIL topmetal2' 'FAIL cover TopMetal1' 'PASS size'; do \
+	  grep -q "^$$item" $(BAD_DIR)/trial.txt $(BAD_DIR)/cover.txt || { echo "abstract-trial-bad: no line '$$item'"; exit 1; }; \
 	done; \
 	echo "abstract-trial-bad: the bad abstract failed as expected"

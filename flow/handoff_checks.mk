@@ -1,5 +1,5 @@
 # the hand-off views tried as the chip's integration would use them
-.PHONY: abstract-trial abstract-trial-bad
+.PHONY: abstract-trial abstract-trial-bad density
 
 # abstract in a scratch top level, and its coverage of the routed layout
 TRIAL_DIR := $(BUILD)/abstract_trial
@@ -42,3 +42,20 @@ abstract-trial-bad: $(BAD_LEF) $(BUILD)/views/rce.v $(BUILD)/final/rce.def $(BUI
 	  grep -q "^$$item" $(BAD_DIR)/trial.txt $(BAD_DIR)/cover.txt || { echo "abstract-trial-bad: no line '$$item'"; exit 1; }; \
 	done; \
 	echo "abstract-trial-bad: the bad abstract failed as expected"
+
+# kit's density rules on the block's GDS, which has no fill, in a folder of their own
+# Failing rules are information for the chip's fill. Only a run that does not finish,
+# or a figure that cannot be read, fails the target.
+DENSITY_DIR := $(BUILD)/density
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_TIMEOUT := 1800
+
+density: $(BUILD)/final/rce.gds flow/density_report.py
+	@test -n "$(PYTHON_EXE)" || { echo "density: PYTHON_EXE is not set"; exit 1; }
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	@timeout $(DENSITY_TIMEOUT) $(PYTHON_EXE) $(DENSITY_DECK) --path=$(abspath $<) --topcell=rce \
+	  --run_dir=$(abspath $(DENSITY_DIR))/run --density_only --density_thr=$(THREADS) --mp=1 \
+	  < /dev/null > $(DENSITY_DIR)/density.log 2>&1; \
+	python3 flow/density_report.py --log $(DENSITY_DIR)/density.log --run-dir $(DENSITY_DIR)/run \
+	  --status $$? --out $(DENSITY_DIR)/density.txt

@@ -12,6 +12,7 @@ include tests/gate/gate.mk
 include tb/bench.mk
 include flow/targets.mk
 include flow/model_compare.mk
+include flow/handoff_checks.mk
 
 model:
 	$(MAKE) -C model/murphi all

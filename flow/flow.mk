@@ -152,8 +152,10 @@ $(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl flow/picture_
 	  || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 
 # hand-off views: netlist, LEF abstract, SPEF, SDC of each mode and a Liberty model at each corner
+# The abstract's TopMetal1 obstruction is redrawn clear of the supply pins.
 VIEW_CORNERS := slow typ fast
-VIEWS_INPUTS := $(BUILD)/final/rce.odb $(FLOW_COMMON) flow/corners.tcl flow/abstract.tcl flow/timing_model.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+VIEWS_INPUTS := $(BUILD)/final/rce.odb $(FLOW_COMMON) flow/corners.tcl flow/abstract.tcl flow/abstract_obstruction.py \
+  flow/timing_model.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 VIEWS := $(addprefix $(BUILD)/views/rce,.v .lef .spef _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 
 views: $(VIEWS)
@@ -168,6 +170,8 @@ $(VIEWS) &: $(BUILD)/views/inputs.sha256
 	rm -f $(VIEWS)
 	$(VIEWS_RUN) STAGE=abstract $(PNR) flow/run.tcl < /dev/null > $(BUILD)/views/abstract.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/views/abstract.log; exit 1; }
+	python3 flow/abstract_obstruction.py --lef $(BUILD)/views/rce.lef --tech-lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef \
+	  --layer TopMetal1 --macro rce
 	@for corner in $(VIEW_CORNERS); do \
 	  $(VIEWS_RUN) STAGE=timing_model VIEW_CORNER=$$corner $(PNR) flow/run.tcl < /dev/null \
 	    > $(BUILD)/views/timing_model_$$corner.log 2>&1 || { tail -n 40 $(BUILD)/views/timing_model_$$corner.log; exit 1; }; \

@@ -55,8 +55,11 @@ minute, and every item passed in both revisions.
    * - obstruction share of the block, Metal1 to Metal5
      - 91.2, 95.1, 94.4, 92.4, 31.9%
      - 91.2, 95.9, 94.3, 92.7, 33.9%
-   * - obstruction on TopMetal1
-     - 98.8% (one rectangle, x 23.2 to 2,218.8 um)
+   * - obstruction on TopMetal1, as first written
+     - 98.8% (one rectangle, x 23.2 to 2,218.8 um, over the pins)
+     - the same
+   * - obstruction on TopMetal1, redrawn
+     - 82.5% (68 rectangles, 1.64 um clear of every pin shape)
      - the same
    * - shapes on TopMetal2
      - none
@@ -166,15 +169,22 @@ Not checked and weaknesses
   bus gap routes under a real SoC's congestion.
 - The cover check takes cells on Metal1 and macros on the layers of their
   views as their footprints, and leaves via enclosures out.
-- The TopMetal1 obstruction is one rectangle over the straps and the space
-  between them, and overlaps the supply pins. The grid generator still put a
-  TopVia2 at every crossing, but another tool may refuse vias on pins under an
-  obstruction. TopMetal1 is closed to the SoC over the block except for strips
-  of 23.2 um at the west edge and 4.56 um at the east edge.
+- The abstract writer drew the TopMetal1 obstruction as one rectangle over
+  the straps and the space between them, overlapping the supply pins. The grid
+  generator still put a TopVia2 at every crossing, but another tool may refuse
+  vias on pins under an obstruction. ``flow/abstract_obstruction.py`` now
+  redraws it, as part of ``make views``, as the rest of the outline held one
+  TopMetal1 spacing (1.64 um, read from the technology LEF) clear of every pin
+  shape, so TopMetal1 stays closed to the SoC between the straps and the pins
+  are free. Both revisions' trials and covers passed again on the redrawn
+  abstracts at commit ``0f8a1ee`` with the change, with the same figures but
+  for the TopMetal1 obstruction row above.
 - The VSS pin holds four TopMetal1 pieces off the strap grid, 409.5 um long,
   at x 728.96 and 1,483.64 um in the south and north gaps between the banks.
-  The Power grid table does not list them. SoC straps across them join them too
-  (they are counted in the 468 vias).
+  The rails in those gaps reach no full VSS strap, since the straps beside the
+  gaps stand over the macro halos, so the grid generator adds one in the
+  middle of each gap. SoC straps across them join them too (they are counted
+  in the 468 vias).
 - Every one of the 59 straps runs die edge to die edge, also over the window
   memory, so no strap is cut there.
 - The abstract's output pins give partial antenna ratios of up to 343 (base,

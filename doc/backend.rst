@@ -36,6 +36,16 @@ stands in ``flow/config.tcl`` under the stage that uses it.
 A stage reruns only when the sum of its inputs changes, as the placement
 stages do.
 
+``make handoff`` collects the final GDS and the views, with the report of the
+revision's last full sign-off run and the outputs of the project's own checks,
+into ``build/rce-$(VARIANT)/handoff/``, and ``flow/handoff.py`` writes the
+manifest there. It refuses a report whose judged GDS or DEF differs, by
+SHA-256, from the one in the package. ``make release`` runs ``make signoff``
+for both revisions side by side, then the sign-off command's release run and
+``make handoff`` for each. ``make model-compare`` times each corner's Liberty
+model against the flat netlist and its SPEF, as the integration notes
+describe.
+
 Timing scenes
 -------------
 

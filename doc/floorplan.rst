@@ -221,6 +221,12 @@ pins join ``VDD`` and its ``VSS!`` pins join ``VSS``.
      - 2.0
      - 40
      - ``VDD`` at 8 and 48, ``VSS`` at 28 from its lower edge
+   * - TopMetal1
+     - ``VSS`` straps in the bank gaps, added by the grid generator
+     - 3.2
+     - one a gap
+     - x 728.96 and 1,483.64 from the die's west edge, 409.5 long, in the south
+       and north strips
    * - TopMetal2
      - none, left to the SoC
      -

@@ -1,77 +1,332 @@
 Integration notes
 =================
 
-The radar cube engine is delivered as a hard block with its GDS, a LEF
-abstract, Liberty timing models at the slow, typical and fast corners, the
-routed netlist, SPEF and the SDC of each mode (``make views``), in two
-revisions, ``base`` (``build/rce-base/views``) and ``mitigation``
-(``make views VARIANT=mitigation``, ``build/rce-mitigation/views``). The
-revisions share the outline, pins, macro placement and power grid, so either
-drops into the same place in the SoC, and ``ID[4]`` tells them apart. This
-note lists what the SoC must provide and what it can rely on.
+The radar cube engine is delivered as a hard block in two revisions, ``base``
+and ``mitigation``. Both share the outline (2,223.36 x 1,489.32 um), the pins,
+the macro placement and the power grid, so either revision drops into the same
+place in the SoC, and the ``ID`` register tells them apart (bit 4 is set in
+``mitigation``). Release 1.0 is the commit named in the release record in
+runs/, and every figure below comes from that record's runs unless another run
+is named.
 
-Placement and pins
-------------------
-
-The block is a rectangle of about 3:2 with the ADC stream on the west edge
-(the west end of channel S), the map on the east edge (the east end of
-channel S), and the AHB-Lite slave, ``irq``, ``clk`` and ``rst_n`` in the gap
-between banks 5 and 6 on the south edge, with the scan ports in the gap between
-banks 6 and 7. The front end of the ADC abuts the west edge, and the DMA that
-takes the map sits across the die, as the port budgets assume (ADC 4.5 ns and
-map 5.0 ns, AHB 5.5 ns in and 6.0 ns out, each from the mean clock arrival at
-the port registers). Signals use Metal1 to Metal5 inside the block. TopMetal2
-is free for the SoC over the whole block.
-
-Power
+Views
 -----
 
-The block's supply pins are its TopMetal1 straps, vertical over the whole
-block (``VDD`` and ``VSS`` alternating, one pair every 75.6 um). The SoC must
-cross them with TopMetal2 straps and join the two layers at every crossing. The
-block's static IR drop is computed with feed points at such crossings: one
-``VDD`` and one ``VSS`` strap every 200 um, ``VDD`` 100 um above the block's
-south edge and ``VSS`` 100 um above that (``flow/power_sources.py``). A SoC
-grid with fewer crossings gives more drop than the block's figure. The block's
-drop adds to the SoC grid's own drop up to those crossings, so the SoC must
-budget its grid for the rest of the supply's allowance. The block's own share
-is under 0.08% of the supply in both revisions (runs ``signoff-base-closure``
-and ``signoff-mitigation-closure`` in runs/), against its limit of 3%. Feed points are
-placed only where a TopMetal1 strap runs, since the window memory's grid cuts
-a few straps.
+``make release`` rebuilds both revisions from a clean checkout, runs the full
+sign-off and its release bars, and writes one hand-off package per revision
+into ``build/rce-base/handoff/`` and ``build/rce-mitigation/handoff/``.
+``make handoff VARIANT=base`` (or ``mitigation``) writes one package again from
+the revision's last full sign-off run, and fails when that run is older than
+the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rce.gds``
+     - the merged layout, standard cells and SRAMs included, without metal fill
+   * - ``rce.v``
+     - the routed netlist, without filler cells
+   * - ``rce.lef``
+     - the abstract: outline, signal pins with antenna data, supply pins on
+       TopMetal1, obstructions on Metal1 to Metal5 and on TopMetal1 between
+       the supply pins
+   * - ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``rce.spef``
+     - parasitics of the routed layout, one nominal extraction
+   * - ``rce_func.sdc``, ``rce_shift.sdc``
+     - the constraints of the mission mode and of scan shift, as timed in
+       sign-off
+   * - ``reports/``
+     - the sign-off command's report and console output of the revision's
+       release run, and the outputs of the project's own checks
+   * - ``MANIFEST.txt``, ``MANIFEST.json``
+     - every file with its size and SHA-256, the commit and the sign-off
+       verdict, written by ``flow/handoff.py``
+
+Pins and layers
+---------------
+
+The block is placed in R0. Pins are on the die edge, in four groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - span from the die's lower-left corner (um)
+     - layers
+     - pins
+   * - ADC
+     - ``adc_*``
+     - west
+     - y 409.15 to 531.88
+     - Metal3
+     - 37
+   * - map
+     - ``map_*``
+     - east
+     - y 409.15 to 531.88
+     - Metal3
+     - 35
+   * - bus
+     - ``h*``, ``irq``, ``clk``, ``rst_n``
+     - south, between banks 5 and 6
+     - x 690.29 to 768.48
+     - Metal2, Metal4
+     - 95
+   * - scan
+     - ``scan_*``
+     - south, between banks 6 and 7
+     - x 1,453.97 to 1,532.64
+     - Metal2, Metal4
+     - 18
+
+The front end of the ADC abuts the west edge and the DMA that takes the map
+sits across the die, as the port budgets assume (ADC 4.5 ns, map 5.0 ns, AHB
+5.5 ns in and 6.0 ns out, each counted from the mean clock arrival at the port
+registers). Signals and the macro supply use Metal1 to Metal5 inside the block,
+and the abstract obstructs those layers where the block uses them (91 to 96%
+of the outline on Metal1 to Metal4, 32 to 34% on Metal5). TopMetal1 holds the
+supply straps and is obstructed between them, one spacing clear of the pins.
+TopMetal2 is free for the SoC over the whole block.
+
+The abstract was placed as a fixed macro in a scratch top level with the
+place-and-route tool (``make abstract-trial``). Every signal pin stood on the
+side, layer and span above, a wire from the scratch die's edge was routed to
+each of the 185 pins with no router or antenna violation, and TopMetal2
+straps of the top reached every TopMetal1 supply pin that they crossed. A
+second session showed that every shape of the routed layout lies under an
+obstruction or a pin of the abstract. The trial's figures are in the record
+of the hand-off views in runs/.
+
+Every input pin carries its gate area and every output pin its diffusion
+area. The partial antenna ratios that the abstract gives on Metal5 reach 343 at
+an output (``map_data[29]`` in the base) and 106 at an input. The chip's
+antenna check must therefore count the block's own wire on its output nets.
+No antenna rule was run on a chip-level GDS.
 
 Clocks and resets
 -----------------
 
-``clk`` (100 MHz) and ``hclk`` (80 MHz) are asynchronous to each other, but
-the bus bridge relies on ``clk`` staying faster than ``hclk`` at all times,
-jitter and drift included. ``rst_n`` must be low for at least 50 ns and reaches
-the ``clk`` domain through a two-flop synchronizer. ``hresetn`` is taken as
-AMBA defines it, asserted asynchronously and released synchronously to
-``hclk``, and may be as short as one ``hclk`` edge. At power-up both clocks
-must run while the resets are low, for at least four ``hclk`` cycles before
-``hresetn`` rises, because some synchronizers on the ``hclk`` side have no
-reset. The interface document gives what each reset alone does at the
-ports. A receiver of the map that is not reset with the engine must take a map
-that ends without ``map_last`` as lost.
+``clk`` (100 MHz) and ``hclk`` (80 MHz) are asynchronous to each other. The bus
+bridge relies on ``clk`` staying faster than ``hclk`` at all times, jitter and
+drift included, so that every ``hclk`` period holds at least one rising ``clk``
+edge. At 100 and 80 MHz the margin is 2.5 ns of the period. ``rst_n`` must be low
+for at least 50 ns and reaches the ``clk`` domain through a two-flop
+synchronizer. ``hresetn`` is taken as AMBA defines it, asserted asynchronously
+and released synchronously to ``hclk``, and may be as short as one ``hclk``
+edge.
 
-Test
+At power-up both clocks must run while both resets are low, for at least four
+``hclk`` cycles before ``hresetn`` rises, because some synchronizers on the
+``hclk`` side have no reset. The interface document gives what each reset alone
+does at the ports. A receiver of the map that is not reset with the engine must
+take a map that ends without ``map_last`` as lost.
+
+Scan
 ----
 
 ``scan_mode`` is static: low in the mission mode, high for scan. In scan mode
-it bypasses the reset synchronizers, opens the clock gates' test pins and holds
-``scan_out`` live (``scan_out`` is low whenever ``scan_mode`` is low). The
-eight chains are ``scan_in[0..6]`` to ``scan_out[0..6]`` on ``clk`` (612 or
-613 flip-flops each in the base, 657 or 658 in the mitigation revision) and
-``scan_in[7]`` to ``scan_out[7]`` on ``hclk`` (127 flip-flops). Shift runs at 25 MHz with both resets held high, and the
-test program asserts and releases ``rst_n`` with both clocks stopped. Every
-SRAM's memory enable is held low while ``scan_en`` is high, so the memories
-are not tested by the chains.
+it bypasses the reset synchronizers and opens the clock gates' test pins, and
+``scan_out`` is live (it is low whenever ``scan_mode`` is low). ``scan_en``
+selects shift. Shift runs at 25 MHz on both clock pins, with ``scan_mode`` and
+``scan_en`` high and both resets held high. The test program asserts and
+releases ``rst_n`` with both clocks stopped. Every SRAM's memory enable is held
+low while ``scan_en`` is high, so the memories are not tested by the chains.
 
-Timing views
-------------
+.. list-table::
+   :header-rows: 1
 
-The Liberty models are written one corner to a session from the mission-mode
-SDC without its driving cells, so a port's arc holds no cell of the SoC's. The
-SoC must time the ports against the models at each corner and keep its own
-clock insertion to the block's ports within the budgets above.
+   * - chain
+     - clock
+     - flip-flops, base
+     - flip-flops, mitigation
+   * - ``scan_in[0]`` to ``scan_out[0]``, up to ``[3]``
+     - ``clk``
+     - 613 each
+     - 658, then 657 each
+   * - ``scan_in[4]`` to ``scan_out[4]``, up to ``[6]``
+     - ``clk``
+     - 612 each
+     - 657 each
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``hclk``
+     - 127
+     - 127
+
+The lengths are read from the final netlists by the scan shift simulation
+(``make scan-sim``), which shifts a pattern through every chain.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. The block's supply pins are its TopMetal1
+straps, vertical over the whole block, 3.2 um wide, ``VDD`` and ``VSS``
+alternating 37.8 um apart, one pair every 75.6 um, 59 straps from x 24.8 um,
+each running from the die's south edge to its north edge. The ``VSS`` pin also
+holds four shorter straps, 409.5 um long, in the middle of the south and
+north gaps between the banks (x 728.96 and 1,483.64 um), which the grid
+generator adds because the rails there reach no full strap. The SoC must cross
+the straps with TopMetal2 straps and join the two layers at every crossing.
+
+The block's static IR drop is computed with feed points at assumed crossings:
+horizontal TopMetal2 straps one pair every 200 um, ``VDD`` 100 um above the
+block's south edge and ``VSS`` 100 um above that (``flow/power_sources.py``,
+which writes ``signoff/power_sources.toml``), one at every crossing of such a
+strap with a TopMetal1 strap, the short ``VSS`` straps included. A SoC
+grid with fewer crossings gives more drop than the block's figure. The block's
+drop adds to the SoC grid's own drop up to the crossings, so the SoC must keep
+its grid to the rest of the supply's 3% allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - mitigation
+   * - power (typical corner, workload run)
+     - 30.8 mW
+     - 32.7 mW
+   * - static IR drop, ``VDD``
+     - 0.052%
+     - 0.072%
+   * - static IR drop, ``VSS``
+     - 0.048%
+     - 0.065%
+
+Fill and density
+----------------
+
+The block's GDS carries no fill on any layer. The kit's density rules were
+run on it once per revision with ``make density``, outside sign-off, with the
+die as the chip area (record of the hand-off views in runs/). The SoC's fill
+must bring the layers that fail to their minimum, and should lift Metal3,
+Metal4 and Activ, which stand within a point of theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - minimum
+     - base
+     - mitigation
+   * - Activ
+     - 35%
+     - 35.59%
+     - 35.80%
+   * - GatPoly
+     - 15%
+     - 18.02%
+     - 17.76%
+   * - Metal1
+     - 35%
+     - 32.43%, fails
+     - 32.84%, fails
+   * - Metal2
+     - 35%
+     - 30.65%, fails
+     - 30.87%, fails
+   * - Metal3
+     - 35%
+     - 35.08%
+     - 35.22%
+   * - Metal4
+     - 35%
+     - 34.89%, fails
+     - 35.16%
+   * - Metal5
+     - 35%
+     - 8.35%, fails
+     - 8.46%, fails
+   * - TopMetal1
+     - 25%
+     - 8.65%, fails
+     - 8.65%, fails
+   * - TopMetal2
+     - 25%
+     - 0%, fails
+     - 0%, fails
+
+Every maximum passes. In the kit's windows of 800 by 800 um (25% minimum),
+Metal2 fails in 3 windows (lowest 16.3%), Metal3 in 1 (20.2%), Metal4 in 2 in
+the base and 1 in the mitigation revision (19.4%) and Metal5 in 15 (6.9%). The
+failing Metal2 to Metal4 windows lie over the middle strip and the channels
+(y 400 to 1,200 um). The block's routing is dense there, so fill on Metal1 to
+Metal5 must keep the kit's spacing to the block's wires, which the GDS
+carries, and TopMetal1 fill must keep clear of the straps.
+
+Timing models
+-------------
+
+Each Liberty model is written in a session of its own, with only that corner's
+libraries loaded, from the mission-mode SDC without its driving cells, so an
+arc holds no cell of the SoC's. Its arcs include the block's clock insertion
+delay and the 5% derate on the check arcs, and leave out the clock
+uncertainty, the port drivers (the clock ports' included) and the
+``set_max_delay`` bounds of the clock-domain crossings, which the SoC applies
+or constrains itself.
+
+``make model-compare`` timed each model against the flat routed netlist with
+its SPEF, in the same mission-mode SDC, at the slow and fast corners, one
+session each. It compares the setup and hold requirement at every input and
+the clock-to-output time at every output of the ADC, map, AHB and ``irq``
+groups, with the requirements taken at the pin relative to the clock edge at
+the clock port. Integration may rely on the model to within 0.120 ns on the
+pessimistic side and 0.020 ns on the optimistic side, the largest differences
+measured in both revisions plus about 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - largest difference, model less flat
+   * - setup requirement at an input
+     - +0.097 ns at ``haddr[2]`` (mitigation, slow), +0.043 ns at ``hwrite``
+       (base, slow), within 0.019 ns elsewhere
+   * - hold requirement at an input
+     - within 0.004 ns
+   * - clock-to-output, late
+     - within 0.006 ns
+   * - clock-to-output, early
+     - at most 0.004 ns optimistic
+
+The three larger setup differences are pessimistic and their cause was not
+found. The typical corner, the shift mode, the scan ports, ``rst_n`` and the
+inputs bounded by ``set_max_delay`` were not compared (record in runs/).
+
+SRAM models
+-----------
+
+The ten SRAMs are the kit's macros. Their Liberty models (NLDM tables at the
+three corners) set the read path, the setup and hold of every macro input, and
+the macros' share of the power figure (1.8 mW in both revisions, from their
+Liberty power tables). Their LEF gives the pins and
+obstructions, and their layout enters DRC and LVS as a whole. The Verilog model
+used in every simulation is the kit's behavioural one, which ignores
+``A_DLY``, ``B_DLY`` and the BIST pins and gives no result for a read and write
+of one address on both ports, so the design never does that. The models hold
+no noise or crosstalk data, and the macros' internal supply drop is not part of
+the IR figure, which stops at their supply pins. Every macro has a view at
+each corner, so no figure of this block rests on a typical-only model.
+
+Known weaknesses
+----------------
+
+- The bridge relies on ``clk`` staying faster than ``hclk``.
+- No ATPG was run. The chains are checked by shifting only, and the SRAMs are
+  not tested by them.
+- The SPEF is one nominal extraction, and no sign-off check judges crosstalk.
+  Only the router's own estimate says that no net ahead of a reset pin can be
+  flipped.
+- Density and fill are left to the chip, as above.
+- The Liberty models' setup requirements at ``haddr[2]`` and ``hwrite`` are up
+  to 0.097 ns pessimistic for a reason not found.
+- The core-reset flag's synchronizer is held by the sign-off crossings check.
+  A metastable flag cannot be shown in RTL simulation.
+- The interrupt status window after a mitigation frame's last sample, and the
+  one ``hclk`` edge of ``rst_n`` margin in the bridge's model, are described
+  in the interface document and the model-checking document.

@@ -111,7 +111,10 @@ tests run on the base revision.
 | target | what it builds or checks |
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage to GDS and the hand-off views (netlist, LEF, Liberty at three corners, SPEF, SDC) under `build/rce-base/` |
-| `make signoff` | both revisions: every stage, the full sign-off run and the project's own checks |
+| `make signoff` | both revisions side by side: every stage, the full sign-off run and the project's own checks, with each check's output in `build/rce-*/checks/` |
+| `make release` | `make signoff`, then the sign-off command's release run and the hand-off package of each revision |
+| `make handoff` | the hand-off package (GDS, netlist, LEF, Liberty at three corners, SPEF, SDC of both modes, reports, manifest) in `build/rce-base/handoff/` from the last full sign-off run |
+| `make abstract-trial`, `model-compare`, `density` | the views tried as integration uses them: the abstract in a scratch top, the timing models against the flat netlist, the kit's density rules on the GDS |
 | `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL |
 | `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset |
 | `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure |

@@ -352,3 +352,43 @@ the last column.
      - 0
      - 591,917 (55.5%)
      - closure.rst
+   * - ``release-trial``: the release run on a rebuild of ``7f5262f`` on a new machine, base / mitigation
+     - ``7f5262f``
+     - release run, ``SIGNOFF PASS`` (30 passed) with the pending row in place
+     - +1.430 / +1.519
+     - 0
+     - +0.107 / +0.114 (fast)
+     - 1 / 0
+     - 0 / 0
+     - 546,318 (51.2%) / 591,917 (55.5%)
+     - release-1.0.rst
+   * - ``views``: abstract trial, model comparison and density on the views of ``release-trial``
+     - ``8239f84``, ``1c4afd1``, ``ccb6fa9``
+     - view trials (abstract obstruction redrawn)
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-abstract-density.rst, views-model-compare.rst
+   * - ``release-1.0``: ``make release THREADS=6`` in a fresh clone, base / mitigation
+     - ``d735632``
+     - GDS, full sign-off and release run, ``SIGNOFF PASS`` (30 passed), hand-off packages
+     - +1.430 / +1.519
+     - 0
+     - +0.107 / +0.114 (fast)
+     - 1 / 0
+     - 0 / 0
+     - 546,318 (51.2%) / 591,917 (55.5%)
+     - release-1.0.rst
+   * - ``lanes2-1.0``: the testbench at two lanes in the release clone, base / mitigation
+     - ``d735632``
+     - RTL simulation, 12 of 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     - 24,603 / 24,604 cube cycles
+     - release-1.0.rst

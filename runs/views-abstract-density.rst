@@ -177,7 +177,7 @@ Not checked and weaknesses
   TopMetal1 spacing (1.64 um, read from the technology LEF) clear of every pin
   shape, so TopMetal1 stays closed to the SoC between the straps and the pins
   are free. Both revisions' trials and covers passed again on the redrawn
-  abstracts at commit ``0f8a1ee`` with the change, with the same figures but
+  abstracts at commit ``8239f84``, with the same figures but
   for the TopMetal1 obstruction row above.
 - The VSS pin holds four TopMetal1 pieces off the strap grid, 409.5 um long,
   at x 728.96 and 1,483.64 um in the south and north gaps between the banks.

@@ -10,84 +10,82 @@ behind a 32-bit AHB-Lite slave. It is one flat block in IHP SG13G2 at 100 MHz,
 in two revisions: `base`, and `mitigation`, which adds interference mitigation
 on the ingest path in the same outline, pins, macro placement and power grid.
 
+Release 1.0 of both revisions is commit `d735632`, signed off by run
+`release-1.0` (record in [runs/](runs/)).
+
 ![routed layout](doc/layout.png)
 
-Routed base revision, one lane, 2,223 x 1,489 um die, from run
-`closure` of the run table in [runs/](runs/), drawn by `make picture` without
-the power grid. The banks stand in three strips with the logic in the
-channels between them and the middle strip; the pins of the ADC stream are on
-the west edge, the map on the east and the bus and scan on the south.
+Routed base revision, one lane, 2,223 x 1,489 um die, drawn by `make picture`
+from the layout of run `release-1.0`, without the power grid. The banks stand
+in three strips with the logic in the channels between them and in the middle
+strip. The ADC stream enters on the west edge, the map leaves on the east, and
+the bus and scan pins are on the south.
 
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from the sign-off runs `signoff-base-closure` and
-`signoff-mitigation-closure` of the run table in [runs/](runs/), at commit
-`22d195f` (`make final views THREADS=4` and `signoff run signoff/rce.toml -j 6
---record`, with `VARIANT=mitigation` and `-D variant=mitigation` for the
-other), unless the row names another run.
+figures come from run `release-1.0` at commit `d735632` (`make release
+THREADS=6` in a fresh clone: the full sign-off of both revisions, then the
+sign-off command's release run of each), unless the row names another target.
+They equal those of runs/signoff.csv.
 
 | target | specification | base | mitigation | status |
 | --- | --- | --- | --- | --- |
 | clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.430 ns, hold +0.107 ns | setup +1.519 ns, hold +0.114 ns | met (both modes, all corners, extracted parasitics) |
-| port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass; port-register skew 38 ps (`clk`, slow corner) | pass; 54 ps | met |
-| cube throughput | at most 52,000 cycles at one lane (26,000 at two) | 49,182; 24,603 at two lanes (`make bench-lanes2`) | 49,183; 24,604 at two lanes | met |
+| port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass; port-register skew 38 ps (`clk`, slow corner) | pass; 61 ps | met |
+| cube throughput | at most 52,000 cycles at one lane (26,000 at two) | 49,182; 24,603 at two lanes (`make bench-lanes2` at `d735632`, run `lanes2-1.0`) | 49,183; 24,604 at two lanes | met |
 | read issue to write-back | at most 20 cycles | 17 cycles (`make latency-bound`), held by an assertion in every bench run | 17 cycles | met |
 | size | about 30,000 cells; 32,500 after the drop | 27,229 cells synthesized at one lane | 30,008 cells | met, one lane |
 | utilization | 51.5% on base, at most 56% after the drop, same outline | 51.2% of the core less the macros (`make utilization-skew`) | 55.5% | met |
-| static IR drop | 3% per rail | 0.052% (VDD), 0.048% (VSS) at 30.8 mW | 0.072% (VDD), 0.065% (VSS) at 32.7 mW | met, fed at the assumed TopMetal2 crossings |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built (`make check-floorplan`, sign-off `routing`) | as built | met |
-| DRC, LVS, antennas | clean | 0 markers (density not checked by the command), LVS clean, 0 antenna violations | the same | met |
-| verification | self-checking bench, coverage 90%, mutants | 12 runs pass; 100% of lines and branches with 52 points excluded; mutants 28 of 30 and 20 of 20 | 12 runs; 100%; 29 of 30 and 20 of 20 | met |
+| static IR drop | 3% per rail | 0.052% at 30.8 mW | 0.072% at 32.7 mW | met, fed at the assumed TopMetal2 crossings |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built (`make check-floorplan`, sign-off `routing`, `make abstract-trial`) | as built | met |
+| DRC, LVS, antennas | clean | 0 markers (the kit's extra rules and density not run in the release), LVS clean, 0 antenna violations | the same | met |
+| verification | self-checking bench, coverage 90%, mutants | bench 16 of 16 items pass; 100% of lines and branches with 52 points excluded; mutants 28 of 30 | 100%; 29 of 30 | met |
+| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | `make handoff` package of 16 files with manifest; Liberty within 0.120 ns of the flat netlist (`make model-compare`) | the same | delivered |
 
-Both revisions are **signed off**: `signoff-base-closure` ends `SIGNOFF PASS
-rce-base: 29 passed` and `signoff-mitigation-closure` ends `SIGNOFF PASS
-rce-mitigation: 29 passed`, and the project's own checks (scan shift through
-all eight chains, four-state reset, latency bound, utilization and skew, the
-floorplan check) pass on both final netlists. One row of the project's own
-stands in `signoff/pending`: the base revision's last global route ends one
-track over the router's adjusted capacity on one gcell edge, with free
-tracks, and detailed routing leaves no violation (closure record in
-[runs/](runs/)). The mitigation revision's global route has no overflow.
+Both revisions are **signed off**: the release runs end `SIGNOFF PASS
+rce-base: 30 passed` and `SIGNOFF PASS rce-mitigation: 30 passed`, and the
+project's own checks (scan shift through all eight chains, four-state reset,
+latency bound, utilization and skew, the floorplan check) pass on both final
+netlists. One row of the project's own stands in `signoff/pending`: the base
+revision's last global route ends one track over the router's adjusted
+capacity on one gcell edge, with free tracks, and detailed routing leaves no
+violation (closure record in [runs/](runs/)).
 
 The outline is 2,223.36 x 1,489.32 um (core 2,213.76 x 1,481.76 um, 392
 rows), set from the routed base area at the first full pass. The derivation
 and the mitigation revision's margin (5,572 um2 under its cap) are in the
-floorplan document in [doc/](doc/).
+floorplan document in [doc/](doc/). What chip integration receives and must
+provide is in the integration notes there.
 
 ## State
 
-- The base revision's RTL was frozen at commit `cb39c65` and changed since
-  only for the faults of the second plan review (the review table in
-  [doc/](doc/), rows S1 to S5): the parameter and window memories are open
-  while a stored frame waits, and the core-reset flag and the interrupt
-  events cross through longer synchronizers without reset.
-- The mitigation revision is integrated behind the package parameter
-  `MITIGATION` (define `RCE_MITIGATION`, design file
+- Closed for release 1.0: both revisions sign off with the release bars, the
+  hand-off package of each builds from a clean checkout, and the views were
+  tried as integration uses them (records of the hand-off views, the model
+  comparison and release 1.0 in [runs/](runs/)). The abstract's TopMetal1
+  obstruction now leaves the supply pins clear.
+- The mitigation revision is built from the same RTL behind the package
+  parameter `MITIGATION` (define `RCE_MITIGATION`, design file
   `design-mitigation.json`), in the same outline, pins, macro placement and
   power grid. The base logic is unchanged by it.
-- Closed in the locked outline (closure record in [runs/](runs/)): the
-  north bank gaps are held to half density in global placement and the
-  placer sees the router's capacities, Metal5 over the window memory is left
-  to its supply, and `rst_n` and `scan_mode` reach their reset loads through
-  branches of strong buffers. The last global route went from 61 and 174
-  tracks over the adjusted capacity to 1 and 0, and the routing stage's noise
-  estimate flags no net ahead of a reset pin in either revision. The hold
-  buffers were classified by the paths they serve; the clock tree causes two
-  of them.
-- Known weaknesses:
+- Open, and known weaknesses:
   - The base revision's last global route leaves one gcell edge one track
     over the adjusted capacity (listed in `signoff/pending`). Small changes
     to the flow moved such single edges from place to place.
+  - The block's GDS has no fill. Metal1, Metal2, Metal5, TopMetal1 and
+    TopMetal2 (and Metal4 in the base) are under the kit's minimum density
+    and are left to the chip's fill (`make density`).
+  - The Liberty models' setup requirements at `haddr[2]` and `hwrite` are up
+    to 0.097 ns pessimistic, for a reason not found.
   - No sign-off check judges crosstalk, so only the router's own estimate
-    says that no net ahead of a reset pin can be flipped.
-  - The ECO round's hold repair pads ends past its 0.1 ns margin: 223 of its
-    226 buffers in the base and 139 of 143 in the mitigation revision.
-  - Scan chains are checked by shifting only, without ATPG. DRC density is
-    not checked. The SPEF is one nominal extraction.
+    says that no net ahead of a reset pin can be flipped. The SPEF is one
+    nominal extraction.
+  - The ECO round's hold repair pads ends past its 0.1 ns margin.
+  - Scan chains are checked by shifting only, without ATPG.
   - The bridge relies on `clk` staying faster than `hclk`, as the
     integration notes state. A metastable core-reset flag cannot be shown in
-    RTL simulation; its synchronizer's structure is held by the sign-off
+    RTL simulation. Its synchronizer's structure is held by the sign-off
     crossings check.
 
 ## Building and testing

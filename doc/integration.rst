@@ -16,8 +16,8 @@ Views
 sign-off and its release bars, and writes one hand-off package per revision
 into ``build/rce-base/handoff/`` and ``build/rce-mitigation/handoff/``.
 ``make handoff VARIANT=base`` (or ``mitigation``) writes one package again from
-the revision's last full sign-off run, and fails when that run is older than
-the layout.
+the revision's last full sign-off run, and fails when that run judged another
+layout (a GDS or DEF whose SHA-256 differs from the one packaged).
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,11 @@ the layout.
    * - ``rce.spef``
      - parasitics of the routed layout, one nominal extraction
    * - ``rce_func.sdc``, ``rce_shift.sdc``
-     - the constraints of the mission mode and of scan shift, as timed in
-       sign-off
+     - the constraints of the mission mode and of scan shift for the flat
+       netlist, written after the clock tree from the project's SDC. Each port
+       budget names, as its reference pin, the clock pin of the register
+       whose arrival at the slow corner is nearest the mean arrival of its
+       clock's registers
    * - ``reports/``
      - the sign-off command's report and console output of the revision's
        release run, and the outputs of the project's own checks

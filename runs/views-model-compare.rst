@@ -131,6 +131,16 @@ is 0.3 to 0.4 ns. The cause of the pessimism at those inputs was not found,
 and ``flow/timing_model.tcl`` was left unchanged, so the views were not
 rebuilt.
 
+A later probe of ``haddr[2]`` in the mitigation revision at slow, on the views
+of run ``release-1.0``, timed a rising and a falling input apart
+(``report_checks -rise_from`` and ``-fall_from`` in both views). In the flat
+netlist the two differ by 10 ps (slack 5.29 and 5.28 ns, both into
+``u_ahb.hrdata``). In the model the falling input agrees with the flat view to
+within 10 ps once the flat view's reference latency (0.503 ns) is taken out,
+while the rising input's setup arc is about 100 ps larger. The pessimism
+therefore lies in the model's rise constraint of that pin alone. Why the model
+writer gave it that value was not found.
+
 The limits derive from the largest differences of both revisions at both
 corners, with about 20 ps of margin: the model may be at most 0.120 ns
 pessimistic and at most 0.020 ns optimistic (``MODEL_PESSIMISM``,

@@ -5,6 +5,8 @@ SIM_THREADS := $(THREADS)
 EQUIV_THREADS := $(THREADS)
 SYNTH := gatesyn
 PNR := laypnr -threads $(PNR_THREADS) -no_splash
+# settings that only laypnr takes, sourced at the end of flow/config.tcl
+PNR_HOOKS := tools/pnr_hooks.tcl
 SIM := poppy
 SIM_FLAGS := --threads $(SIM_THREADS)
 # $(call SIM_RUN,LIST,TOP) compiles and runs a file list. SIM_GATE_FLAGS runs the kit's

@@ -215,8 +215,23 @@ set memory_leaf_cell sg13g2_buf_4
 set setup_margin 0.05
 set hold_margin 0.1
 set route_setup_limit -0.5
+set hold_buffer_pattern {^hold[0-9]+$}
+# Hold is repaired where the wires are known well enough. After the clock tree the misses
+# are mostly port budgets, which no skew cures. Global-route estimates made tree branches
+# 0.04 to 0.09 ns later than extraction did, so the routing stage repairs setup alone and
+# leaves hold to the extracted ECO round.
+set hold_repair_stages {cts eco}
+
+# Options of the hold repair that only the place-and-route tool has. Its hook file,
+# named by the make include, sets them; with another tool the list stays empty.
+set hold_repair_options {}
 
 # routing after the clock tree
 set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# the place-and-route tool's own settings
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}

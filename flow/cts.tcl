@@ -336,7 +336,12 @@ foreach scene $scenes {
   puts [format "%-12s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set hold_buffers_before [hold_buffers]
+if {$::env(STAGE) in $hold_repair_stages} {
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -69,7 +69,12 @@ global_route -start_incremental
 release_test_ports
 repair_design
 read_constraints
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set hold_buffers_before [hold_buffers]
+if {$::env(STAGE) in $hold_repair_stages} {
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 
 # every net whose pins changed or moved is routed again

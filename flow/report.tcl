@@ -37,6 +37,38 @@ puts $figures [format "clock_cells %d" $clock_buffers]
 puts $figures [format "cell_area_um2 %.0f" $cell_area]
 puts $figures [format "utilization_pct %.1f" [expr {100 * $cell_area / ($core_area - $macro_area)}]]
 
+# hold buffers of this stage's repair and of all stages so far
+if {[info exists hold_buffers_before]} {
+  set inserted 0
+  set inserted_area 0.0
+  set total_area 0.0
+  set all_hold [hold_buffers]
+  foreach name $all_hold {
+    set master [[$block findInst $name] getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $square}]
+    set total_area [expr {$total_area + $area}]
+    if {$name ni $hold_buffers_before} {
+      incr inserted
+      set inserted_area [expr {$inserted_area + $area}]
+    }
+  }
+  puts $figures [format "hold_buffers_inserted %d" $inserted]
+  puts $figures [format "hold_buffer_area_inserted_um2 %.1f" $inserted_area]
+  puts $figures [format "hold_buffers %d" [llength $all_hold]]
+  puts $figures [format "hold_buffer_area_um2 %.1f" $total_area]
+}
+
+# power at the typical corner with the default switching activity, an estimate to compare
+# stages by; sign-off's figure comes from the workload
+report_power -scene func_typ -digits 5 -format json > $results/power.json
+set power_file [open $results/power.json]
+set power_text [read $power_file]
+close $power_file
+if {![regexp {"Total":\s*\{[^\}]*"total":\s*([-+0-9.eE]+)} $power_text -> total_power]} {
+  error "no total in $results/power.json"
+}
+puts $figures [format "power_default_activity_mw %.2f" [expr {1000 * $total_power}]]
+
 # limits on every net, the constant nets behind the test ports too
 release_test_ports
 puts $figures "slew_violations [sta::max_slew_violation_count]"

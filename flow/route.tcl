@@ -40,7 +40,12 @@ foreach scene $scenes {
 
 # timing repair on global-route parasitics
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set hold_buffers_before [hold_buffers]
+if {$::env(STAGE) in $hold_repair_stages} {
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 file delete -force $results/congestion.rpt
 route_markers 1

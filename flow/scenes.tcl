@@ -29,3 +29,14 @@ proc release_test_ports {} {
     unset_case_analysis $ports
   }
 }
+
+# hold buffers by name, for the count of each stage's repair
+proc hold_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::hold_buffer_pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}

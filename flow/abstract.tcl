@@ -9,6 +9,7 @@ write_verilog -remove_cells $filler_cells $results/$design_name.v
 write_abstract_lef $results/$design_name.lef
 
 # The platform's rules hold one RC model, so one SPEF serves every corner.
+use_kit_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/$design_name.spef
 read_spef $results/$design_name.spef

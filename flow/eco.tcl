@@ -37,7 +37,7 @@ proc violations {} {
 }
 
 # the routing stage's extraction of this very database
-read_spef [file rootname $::env(INPUT_DB)].spef
+read_corner_spefs [file rootname $::env(INPUT_DB)].spef
 set found [violations]
 puts "left after routing: [expr {[llength $found] ? [join $found {, }] : {nothing}}]"
 
@@ -103,9 +103,10 @@ write_db $results/$design_name.odb
 write_def $results/$design_name.def
 source $flow_dir/route_report.tcl
 
+use_kit_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/$design_name.spef
-read_spef $results/$design_name.spef
+read_corner_spefs $results/$design_name.spef
 source $flow_dir/report.tcl
 puts [exec cat $results/figures.txt]
 set found [violations]

@@ -93,9 +93,10 @@ source $flow_dir/violations.tcl
 source $flow_dir/route_report.tcl
 
 # timing on extracted parasitics
+use_kit_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/$design_name.spef
-read_spef $results/$design_name.spef
+read_corner_spefs $results/$design_name.spef
 source $flow_dir/report.tcl
 puts [exec cat $results/figures.txt]
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $results/paths.rpt

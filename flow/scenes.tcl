@@ -40,3 +40,32 @@ proc hold_buffers {} {
   }
   return $names
 }
+
+# Sign-off times the slow corner with the extracted capacitance raised by 12% and the
+# fast corner with it lowered by 12%, where a nominal SPEF left hold at the fast corner
+# up to 0.04 ns better than sign-off found it. Each scene reads a copy scaled alike.
+set corner_capacitance_scales {slow 1.12 fast 0.88 typ 1.0}
+
+proc read_corner_spefs {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "$spef does not give capacitance in units of 1 pF"
+  }
+  read_spef $spef
+  dict for {corner scale} $::corner_capacitance_scales {
+    if {$scale == 1.0} {
+      continue
+    }
+    set scaled $::results/[file tail [file rootname $spef]]_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+    foreach scene $::scenes {
+      if {[string match *_$corner $scene]} {
+        read_spef -corner $scene $scaled
+      }
+    }
+  }
+}

@@ -173,8 +173,10 @@ path, so the tree is balanced against the port registers by construction.
 
 After the tree, ``::clock_tree_built`` is set, the constraints are read again
 and timing is repaired in all scenes with a setup margin of 0.05 ns and a hold
-margin of 0.1 ns. The hold margin covers hold into the SRAM inputs at the fast
-corner.
+margin of 0.1 ns. The hold margin is measured on the slack, which already
+holds the 0.05 ns hold uncertainty, and covers hold into the SRAM inputs at
+the fast corner. Hold repair pads only the ends under the margin (the tool's
+option for this is set in its hook under tools/).
 
 The table gives the trees of the run below. The first two rows come from the
 tree builder on placement estimates, the rest from the sign-off run on
@@ -230,8 +232,12 @@ Routing
 Signals are routed on Metal2 to Metal5. TopMetal1 carries the power grid and
 TopMetal2 stays empty. Global routing uses the layer adjustments of the
 placement stage (0.3 on Metal2 and Metal3, 0.2 on Metal4 and Metal5) and
-stops the stage on any gcell edge short of tracks. Timing is repaired once
-more on global-route parasitics, inside an incremental global route.
+stops the stage on any gcell edge short of tracks. Setup is repaired once
+more on global-route parasitics, inside an incremental global route. Hold is
+not repaired there, because the global-route estimate made some branches of
+the clock tree 0.04 to 0.09 ns later than extraction did, and the hold buffers
+that followed were mostly not needed on the extracted layout. Hold misses left
+after the tree are repaired in the ECO stage.
 
 The router keeps the markers of an earlier global route in the database and
 writes them into the report of a route that has none, so the stage removes
@@ -253,7 +259,15 @@ only, since the kit's decap cells break rule M1.b. ``global_connect`` runs
 after every insertion.
 
 The database and the DEF are written before extraction, which drops the
-router's patches. The router's violations are counted from the report of its
+router's patches. Extraction uses the platform's rules with the cut
+resistances of the technology LEF (20 ohms for Via1 to Via4), because the
+platform's wire settings, which every stage sources for its estimates, store a
+tenth of that in the database. Sign-off times the slow corner with the
+extracted capacitance raised by 12% and the fast corner with it lowered by
+12%, so each scene of the routing and ECO stages reads a copy of the SPEF with
+its capacitance unit scaled alike (``read_corner_spefs``). With one nominal
+SPEF and the platform's cut resistances, the flow had read hold at the fast
+corner up to 0.04 ns better than sign-off. The router's violations are counted from the report of its
 own check (``drt::check_drc``). On a copy of an earlier routed database the
 count rose from 0 to 4 (three minimum-area markers and a short on Metal1) when
 one routed cell was moved by two sites.
@@ -326,8 +340,9 @@ Hand-off views
 Each timing model is written in a session that has read that corner's views
 alone, from the mission-mode constraints without the ``set_driving_cell``
 lines (``::skip_driving_cells``), so that the next level does not count the
-port drivers twice. The platform's extraction rules hold one RC model, so the
-one SPEF serves all three corners.
+port drivers twice. The SPEF and the three models rest on the nominal
+extraction. Sign-off's RC corners (capacitance 12% up at the slow corner and
+12% down at the fast one) are applied in the flow's own timing only.
 
 Results
 -------
@@ -472,5 +487,6 @@ Open items
 - No sign-off limit covers crosstalk. The router's noise estimate flags no net
   ahead of a set or reset pin after the reset branches, and the ECO stage still
   runs its repair round on every layout, but nothing else checks it.
-- The ECO round's hold repair aims past its 0.1 ns margin, so most of its
-  buffers pad ends that already meet it (runs/, closure record).
+- Sign-off reads hold on a few register-to-register ends up to 2 ps under
+  the flow's timer on the same parasitics, so the worst hold slack at sign-off
+  can lie just under the 0.1 ns margin that the repair aims at.

@@ -203,6 +203,14 @@ set reset_branch_ports {rst_n scan_mode}
 set reset_branch_cell sg13g2_buf_4
 set reset_branch_spacing 150.0
 set reset_branch_group 60.0
+# core reset tree; cell loads and repeater spacing keep its slew to 0.15 ns at the slow corner
+set reset_sync_output u_reset_sync.stage2
+set reset_tree_fanout 7
+set reset_tree_leaf_cells {sg13g2_buf_4 sg13g2_buf_8}
+set reset_tree_cells {sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_cell_loads {sg13g2_buf_4 0.082 sg13g2_buf_8 0.170 sg13g2_buf_16 0.338}
+set reset_tree_repeater_cell sg13g2_buf_8
+set reset_tree_spacing 500.0
 set core_clock_port clk
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell sg13g2_buf_16

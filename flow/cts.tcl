@@ -222,6 +222,311 @@ set_dont_touch [get_cells $reset_branch_buffers]
 detailed_placement
 global_connect
 
+# Core reset tree. The synchronizer's output reaches every reset pin of the clk domain,
+# and the repairs left it chains of 20 and more small buffers. The chains are replaced by a
+# tree of strong buffers over clusters of nearby pins, with repeaters on long links.
+proc find_bypass {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_mux2_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+      return $inst
+    }
+    if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+      set found [find_bypass [output_net $inst]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_buffer $inst] && [output_net $inst] ne "NULL"} {
+      lappend buffers $inst {*}[tree_buffers [output_net $inst]]
+    }
+  }
+  return $buffers
+}
+
+# Points inside a macro or its halo go to the nearest place clear of them all, found
+# among the edges of the boxes that they fall in, so that legalization does not carry
+# the cell far away. The parameter memory and bank 4 are one row apart, so one step
+# can land in the next box.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {$macro_halo + $row_height}]
+    lappend macro_boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] \
+      [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]]
+  }
+}
+
+proc macro_box_at {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc clear_of_macros {x y} {
+  set x [expr {min(max($x, $::core_left + $::row_height), $::core_right - $::row_height)}]
+  set y [expr {min(max($y, $::core_bottom + $::row_height), $::core_top - $::row_height)}]
+  set points [list [list $x $y]]
+  set best ""
+  for {set step 0} {$step < 4 && $best eq ""} {incr step} {
+    set next {}
+    foreach point $points {
+      lassign $point point_x point_y
+      set box [macro_box_at $point_x $point_y]
+      if {$box eq ""} {
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $point_x $point_y]
+        }
+        continue
+      }
+      lassign $box left bottom right top
+      lappend next [list $left $point_y] [list $right $point_y] [list $point_x $bottom] [list $point_x $top]
+    }
+    set points [lmap point $next {
+      lassign $point point_x point_y
+      if {$point_x < $::core_left || $point_x > $::core_right || $point_y < $::core_bottom || $point_y > $::core_top} {
+        continue
+      }
+      set point
+    }]
+  }
+  if {$best eq ""} {
+    return [list $x $y]
+  }
+  return [lrange $best 1 2]
+}
+
+proc add_tree_buffer {master x y input} {
+  set block [ord::get_db_block]
+  set name reset_tree_[llength $::reset_tree_buffers]
+  set cell [[ord::get_db] findMaster $master]
+  set buffer [odb::dbInst_create $block $cell $name]
+  $buffer setLocation [ord::microns_to_dbu [expr {$x - [ord::dbu_to_microns [$cell getWidth]] / 2}]] \
+    [ord::microns_to_dbu [expr {$y - $::row_height / 2}]]
+  $buffer setPlacementStatus PLACED
+  if {$input ne "NULL"} {
+    [$buffer findITerm A] connect $input
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $net
+  lappend ::reset_tree_buffers $name
+  lappend ::reset_tree_nets ${name}_net
+  return $buffer
+}
+
+# Repeaters are spread evenly along the link, up and across or across and up,
+# whichever leaves them nearer to their places outside the macros.
+proc link_points {from to vertical_first} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set rise [expr {$to_y - $from_y}]
+  set run [expr {$to_x - $from_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set count [expr {int(ceil($length / $::reset_tree_spacing)) - 1}]
+  set points {}
+  set shift 0.0
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$index * $length / ($count + 1)}]
+    if {$vertical_first && $distance <= abs($rise)} {
+      set point [list $from_x [expr {$from_y + ($rise < 0 ? -$distance : $distance)}]]
+    } elseif {$vertical_first} {
+      set point [list [expr {$from_x + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}] $to_y]
+    } elseif {$distance <= abs($run)} {
+      set point [list [expr {$from_x + ($run < 0 ? -$distance : $distance)}] $from_y]
+    } else {
+      set point [list $to_x [expr {$from_y + ($rise < 0 ? -1 : 1) * ($distance - abs($run))}]]
+    }
+    set clear [clear_of_macros {*}$point]
+    set shift [expr {$shift + abs([lindex $clear 0] - [lindex $point 0]) + abs([lindex $clear 1] - [lindex $point 1])}]
+    lappend points $clear
+  }
+  return [list $shift $points]
+}
+
+proc add_link {net from to iterm} {
+  set up [link_points $from $to 1]
+  set across [link_points $from $to 0]
+  set points [lindex [expr {[lindex $across 0] < [lindex $up 0] ? $across : $up}] 1]
+  foreach point $points {
+    set net [[[add_tree_buffer $::reset_tree_repeater_cell {*}$point $net] findITerm X] getNet]
+    incr ::reset_tree_repeaters
+  }
+  $iterm connect $net
+}
+
+proc sum {values} {
+  return [tcl::mathop::+ 0.0 {*}$values]
+}
+
+# split the items into count groups of at most the fanout, halving across the wider side
+proc split_groups {items count} {
+  if {$count == 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -real -index [expr {$wide >= $high ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set second [expr {$count - $first}]
+  set size [expr {round([llength $items] * double($first) / $count)}]
+  set size [expr {min($first * $::reset_tree_fanout, max([llength $items] - $second * $::reset_tree_fanout, $size))}]
+  return [concat [split_groups [lrange $items 0 $size-1] $first] [split_groups [lrange $items $size end] $second]]
+}
+
+set sync_output ""
+foreach inst [$block getInsts] {
+  if {[string match "$reset_sync_output\$*" [$inst getName]] || [$inst getName] eq $reset_sync_output} {
+    set sync_output [output_net $inst]
+  }
+}
+if {$sync_output eq "" || $sync_output eq "NULL"} {
+  error "no register $reset_sync_output"
+}
+set bypass [find_bypass $sync_output]
+if {$bypass eq ""} {
+  error "$reset_sync_output reaches no bypass multiplexer"
+}
+set reset_root [output_net $bypass]
+
+# off the repair's buffers
+set loads [tree_leaves $reset_root]
+set old_buffers [tree_buffers $reset_root]
+foreach iterm $loads {
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  set net [output_net $inst]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# A driver's load is estimated as a star of wires from its centre, each link cut short
+# at its first repeater, and the input pins at their ends.
+set wire_capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e6}]
+
+proc input_capacitance {master pin} {
+  return [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
+}
+
+proc group_load {group x y linked} {
+  set load 0.0
+  foreach item $group {
+    lassign $item item_x item_y iterm
+    set length [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    set count [expr {int(ceil($length / $::reset_tree_spacing))}]
+    if {$linked && $count > 1} {
+      set master [[ord::get_db] findMaster $::reset_tree_repeater_cell]
+      set pin A
+      set length [expr {$length / $count}]
+    }
+    set load [expr {$load + $length * $::wire_capacitance + [input_capacitance [$master getName] $pin]}]
+  }
+  return $load
+}
+
+# centre of a group clear of the macros, and the smallest cell that drives its load
+proc group_driver {group cells linked} {
+  set x [expr {[sum [lmap item $group {lindex $item 0}]] / [llength $group]}]
+  set y [expr {[sum [lmap item $group {lindex $item 1}]] / [llength $group]}]
+  lassign [clear_of_macros $x $y] x y
+  set load [group_load $group $x $y $linked]
+  set master ""
+  foreach cell $cells {
+    if {$load <= [dict get $::reset_tree_cell_loads $cell]} {
+      set master $cell
+      break
+    }
+  }
+  return [list $x $y $master]
+}
+
+# a leaf whose load is beyond the larger cell is split in two
+proc fit_leaves {groups} {
+  set fitted {}
+  foreach group $groups {
+    if {[lindex [group_driver $group $::reset_tree_leaf_cells 0] 2] eq "" && [llength $group] > 1} {
+      lappend fitted {*}[fit_leaves [split_groups $group 2]]
+    } else {
+      lappend fitted $group
+    }
+  }
+  return $fitted
+}
+
+# Leaves are built first, then each level over the one below, until one buffer is left,
+# which stands beside the multiplexer.
+set reset_tree_buffers {}
+set reset_tree_nets [list [$reset_root getName]]
+set reset_tree_repeaters 0
+set items [lmap iterm $loads {concat [inst_centre [$iterm getInst]] [list $iterm]}]
+set levels 0
+while {$levels == 0 || [llength $items] > 1} {
+  set count [expr {int(ceil([llength $items] / double($reset_tree_fanout)))}]
+  set groups [split_groups $items $count]
+  set cells $reset_tree_cells
+  if {$levels == 0} {
+    set groups [fit_leaves $groups]
+    set cells $reset_tree_leaf_cells
+  }
+  set next {}
+  foreach group $groups {
+    lassign [group_driver $group $cells [expr {$levels > 0}]] x y master
+    if {$master eq ""} {
+      set master [lindex $cells end]
+    }
+    if {[llength $groups] == 1} {
+      lassign [inst_centre $bypass] x y
+      set master [lindex $cells end]
+    }
+    set buffer [add_tree_buffer $master $x $y NULL]
+    set net [[$buffer findITerm X] getNet]
+    foreach item $group {
+      lassign $item item_x item_y iterm
+      if {$levels == 0} {
+        $iterm connect $net
+      } else {
+        add_link $net [list $x $y] [list $item_x $item_y] $iterm
+      }
+    }
+    lappend next [list $x $y [$buffer findITerm A]]
+  }
+  set items $next
+  incr levels
+}
+[lindex $items 0 2] connect $reset_root
+set_dont_touch [get_cells $reset_tree_buffers]
+set_dont_touch [get_nets $reset_tree_nets]
+puts [format "reset tree from %s: %d loads, %d buffers in %d levels and %d repeaters, replacing %d" \
+  [$bypass getName] [llength $loads] [expr {[llength $reset_tree_buffers] - $reset_tree_repeaters}] $levels \
+  $reset_tree_repeaters [llength $old_buffers]]
+
+detailed_placement
+global_connect
+
 # The memory clock pins leave the clock net while the tree is built, so that the
 # builder does not balance them against the registers. They hang from the root later.
 set memory_clock_pins {}

@@ -126,6 +126,21 @@ $(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
 $(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def &: $(BUILD)/eco/inputs.sha256
 	$(call flow_stage,eco,$(BUILD)/route/rce.odb,$(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def,$(LAYOUT_ENV))
 
+# figures of the core reset tree on the ECO stage's database and extraction
+.PHONY: reset-tree-report reset-tree-sizes
+
+reset-tree-report: $(BUILD)/eco/rce.odb flow/reset_tree_report.tcl
+	@mkdir -p $(BUILD)/reset_tree
+	$(FLOW_ENV) $(LAYOUT_ENV) THREADS=$(THREADS) STAGE=reset_tree_report RESULTS_DIR=$(BUILD)/reset_tree INPUT_DB=$< \
+	  $(PNR) flow/run.tcl < /dev/null > $(BUILD)/reset_tree/reset_tree.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_tree/reset_tree.log; exit 1; }
+	@cat $(BUILD)/reset_tree/figures.txt
+
+# load limits and longest links of the tree's buffers at its slew target
+reset-tree-sizes:
+	python3 flow/reset_tree_sizes.py --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --rc $(FLOW_PLATFORM)/setRC.tcl
+
 # final layout: database, DEF, routed netlist and the GDS with the kit's layouts
 FINAL_INPUTS := $(BUILD)/eco/rce.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py
 MACRO_LEFS := $(foreach sram,$(SRAMS),$(firstword $(wildcard $(FLOW_PLATFORM)/lef/$(sram).lef $(FLOW_SRAMS)/lef/$(sram).lef)))

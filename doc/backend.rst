@@ -119,6 +119,79 @@ scan-out gates) keep the repair's tree. The routing stage then flags no net
 ahead of a set or reset pin in either revision (runs/, closure record). No
 sign-off limit covers crosstalk, so this rests on the router's own estimate.
 
+Core reset tree
+---------------
+
+The synchronized core reset leaves ``u_reset_sync`` through its bypass
+multiplexer and reaches the ``RESET_B`` pins of the ``clk`` registers (1,126
+in the base revision, 1,173 in the mitigation revision). The repair of limits
+buffered this net for slew alone, with chains of 20 and more buffers, most of
+them ``sg13g2_buf_1`` and ``sg13g2_buf_2``.
+
+After the reset branches, the ``cts`` stage finds the multiplexer behind the
+output of ``u_reset_sync.stage2``, takes every buffer between its output and
+the reset pins off the net, and builds a tree in their place. The pins are
+split into clusters of at most seven by halving the set across its wider side
+until each part is small enough, and each cluster is driven by a leaf buffer
+at its centre. The leaves are clustered in the same way, level by level, until
+one buffer is left, and that buffer is placed beside the multiplexer. Each
+driver gets the smallest cell whose load limit covers its estimated load,
+which is a star of wires from the driver to its members plus their input pins:
+``sg13g2_buf_4`` or ``sg13g2_buf_8`` at the leaves, ``sg13g2_buf_8`` or
+``sg13g2_buf_16`` above them, and ``sg13g2_buf_16`` at the top. A leaf cluster
+beyond the limit of ``sg13g2_buf_8`` is split in two. A link longer than the
+repeater spacing gets ``sg13g2_buf_8`` repeaters at even distances along it,
+run up and then across or the other way, whichever moves them less to keep
+them off the macros. A buffer that would fall on a macro or its halo is placed
+at the nearest point clear of them. The tree's buffers and nets are kept from
+later repairs.
+
+The fanout is seven, one under the kit's limit. With eight, the mitigation
+revision's last global route ended one gcell edge over capacity, and with
+seven neither revision had any. Such single edges have moved with every small
+change to the flow (closure record in runs/).
+
+The tree is sized for a slew of 0.15 ns at the slow corner, against the kit's
+2.51 ns at ``RESET_B``. Wires are taken at the flow's signal RC of 2.07 ohm and
+0.173 fF per um. For a link of length L into one input of capacitance C, the
+slew at its far end is estimated as the root sum of squares of the driver's
+output slew, read from the slow corner's Liberty at the load cL + C and an
+input slew of 0.15 ns, and ln 4 times the Elmore delay of the wire,
+rL(cL/2 + C). The factor ln 4 is used because the kit's slews run from 20 to
+80% of the swing. The load limit of a cell is the load at which its own output
+slew reaches 0.15 ns. The repeater spacing is 500 um, a tenth under the
+shortest ``sg13g2_buf_8`` link, which leaves room for detours of the route and
+for the larger RC of the slow corner's extraction. ``make reset-tree-sizes``
+prints the table below. Its figures are estimates from this model. The slews
+of the built tree are in the reset tree record in runs/, taken with ``make
+reset-tree-report`` on each revision's ECO database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - input capacitance
+     - load limit
+     - longest link into ``sg13g2_buf_8``
+     - longest link into ``sg13g2_buf_16``
+   * - ``sg13g2_buf_4``
+     - 3.5 fF
+     - 82 fF
+     - 390 um
+     - 350 um
+   * - ``sg13g2_buf_8``
+     - 8.0 fF
+     - 170 fF
+     - 600 um
+     - 550 um
+   * - ``sg13g2_buf_16``
+     - 15.9 fF
+     - 338 fF
+     - 680 um
+     - 630 um
+
+A ``RESET_B`` pin of ``sg13g2_sdfrbpq_1`` adds 4.8 fF.
+
 Clock trees
 -----------
 

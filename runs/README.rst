@@ -392,3 +392,13 @@ the last column.
      -
      - 24,603 / 24,604 cube cycles
      - release-1.0.rst
+   * - ``reset-tree``: the core reset on a planned tree, base / mitigation
+     - ``2315e24``
+     - GDS (flow only), sign-off of timing and electrical, ``SIGNOFF PARTIAL`` (8 passed)
+     - +1.571 / +1.402
+     - 0
+     - +0.106 / +0.124 (fast)
+     - 0 / 0
+     - 0 / 0
+     - 548,255 (51.4%) / 595,521 (55.8%)
+     - reset-tree.rst

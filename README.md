@@ -65,6 +65,11 @@ provide is in the integration notes there.
   tried as integration uses them (records of the hand-off views, the model
   comparison and release 1.0 in [runs/](runs/)). The abstract's TopMetal1
   obstruction now leaves the supply pins clear.
+- Since release 1.0 the clock-tree stage drives the core reset from the
+  synchronizer through a planned tree of strong buffers in place of the
+  repair's chains (reset tree record in [runs/](runs/)). Those layouts pass
+  the sign-off command's timing and electrical checks and have not had a full
+  sign-off run.
 - The mitigation revision is built from the same RTL behind the package
   parameter `MITIGATION` (define `RCE_MITIGATION`, design file
   `design-mitigation.json`), in the same outline, pins, macro placement and
@@ -116,6 +121,7 @@ tests run on the base revision.
 | `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL |
 | `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset |
 | `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure |
+| `make reset-tree-report`, `reset-tree-sizes` | figures of the core reset tree on the ECO database, and the buffer sizes it is built to |
 | `make bench-lanes2` | the testbench on the two-lane build |
 | `make model` | the Murphi models (outside CI) |
 

@@ -34,7 +34,8 @@ The figures after the change come from ``make reset-tree-report`` (commit
 extraction. The figures before come from the same queries in a probe script
 kept outside the repository, run on the release 1.0 databases before they
 were rebuilt. On the new layouts the probe and the target gave the same
-figures. Area, utilization, slack and violations are the stages' own figures
+figures. The target ended with an error on a scratch copy of the settings
+that named ``u_reset_sync.stage3``, a register that does not exist. Area, utilization, slack and violations are the stages' own figures
 (``eco/figures.txt``, and the overflow from ``route/figures.txt``). Times are
 in ns.
 

@@ -174,6 +174,89 @@ set regions [dict create \
   gap_south_west [list $bank_width 0 $column_middle_x $bank_height] \
   gap_south_east [list [expr {$column_middle_x + $bank_width}] 0 $column_east_x $bank_height]]
 
+# spare cells
+# Groups of spare cells for metal-only changes, placed fixed at the end of the floorplan.
+# Every logic cell but those in the parameter memory's pocket lies within spare_reach
+# (Manhattan) of a group's centre. A group may move by up to spare_shift to stand between
+# two TopMetal1 straps, so the grids are laid out for the reach less that shift.
+set spare_prefix spare_
+set spare_reach 250.0
+set spare_shift [expr {$strap_pitch / 4}]
+set spare_masters [dict create \
+  flop sg13g2_sdfrbpq_1 \
+  mux2 sg13g2_mux2_1 \
+  a21oi sg13g2_a21oi_1 \
+  o21ai sg13g2_o21ai_1 \
+  buf sg13g2_buf_2 \
+  nand2 sg13g2_nand2_1 \
+  nor2 sg13g2_nor2_1 \
+  inv sg13g2_inv_1 \
+  tielo sg13g2_tielo]
+set spare_rows {{flop} {mux2 a21oi o21ai buf tielo tielo} {nand2 nand2 nor2 nor2 inv inv tielo}}
+set spare_tie_fanout 8
+
+# areas by group code: boxes in core coordinates, each with the clock of its flops. The
+# channels are their rows between the halos, channel N up to the pocket. The port groups
+# stand in strips as deep as the port-register strips, on their inner side. The south-west
+# gap holds the bus pins and the AHB slave, so its flop is on hclk.
+lassign [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]] \
+  south_rows_bottom south_rows_top
+lassign [list [expr {$channel_north_bottom + $macro_halo}] [expr {$channel_north_top - $macro_halo}]] \
+  north_rows_bottom north_rows_top
+proc gap_rows {name clock} {
+  lassign [dict get $::regions $name] x0 y0 x1 y1
+  return [list [expr {$x0 + $::macro_halo}] $y0 [expr {$x1 - $::macro_halo}] $y1 $clock]
+}
+set spare_areas [dict create \
+  ad [list [list $port_register_depth $south_rows_bottom [expr {2 * $port_register_depth}] $south_rows_top clk]] \
+  cs [list [list 0 $south_rows_bottom $core_width $south_rows_top clk]] \
+  lc [list [list {*}[dict get $regions logic_core] clk]] \
+  cn [list [list 0 $north_rows_bottom $param_x $north_rows_top clk]] \
+  gs [list [gap_rows gap_south_west hclk] [gap_rows gap_south_east clk]] \
+  gn [list [gap_rows gap_north_west clk] [gap_rows gap_north_east clk]] \
+  mp [list [list [expr {$core_width - 2 * $port_register_depth}] $south_rows_bottom \
+    [expr {$core_width - $port_register_depth}] $south_rows_top clk]]]
+
+# Each box gets the fewest groups on an even grid whose cells reach no farther than the
+# reach, and of those the grid with the shortest reach.
+proc spare_grid {x0 y0 x1 y1 reach} {
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set best {}
+  for {set rows 1} {$rows <= 8} {incr rows} {
+    set across [expr {$reach - $height / (2.0 * $rows)}]
+    if {$across <= 0} {
+      continue
+    }
+    set columns [expr {max(1, int(ceil($width / (2 * $across) - 1e-9)))}]
+    set count [expr {$rows * $columns}]
+    set spread [expr {$width / (2.0 * $columns) + $height / (2.0 * $rows)}]
+    if {![llength $best] || $count < [lindex $best 0] || ($count == [lindex $best 0] && $spread < [lindex $best 1])} {
+      set best [list $count $spread $columns $rows]
+    }
+  }
+  lassign $best count spread columns rows
+  set centres {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend centres [list [expr {$x0 + ($column + 0.5) * $width / $columns}] [expr {$y0 + ($row + 0.5) * $height / $rows}]]
+    }
+  }
+  return $centres
+}
+
+# groups by name: code, target centre, area box and clock
+set spare_groups [dict create]
+dict for {code boxes} $spare_areas {
+  set index 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1 clock
+    foreach centre [spare_grid $x0 $y0 $x1 $y1 [expr {$spare_reach - $spare_shift}]] {
+      dict set spare_groups [format %s%02d $code [incr index]] [list $code {*}$centre $x0 $y0 $x1 $y1 $clock]
+    }
+  }
+}
+
 # scan
 set scan_masters [dict create \
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/config.tcl
+source $flow_dir/spare_check.tcl
 source $flow_dir/corners.tcl
 set_thread_count $::env(THREADS)
 
@@ -166,9 +167,12 @@ foreach port $reset_branch_ports {
   }
   set source [output_net $port_buffer]
 
-  # loads that are reset pins or lie ahead of one
+  # loads that are reset pins or lie ahead of one, spares aside
   set loads {}
   foreach leaf [tree_leaves $source] {
+    if {[string match ${spare_prefix}* [[$leaf getInst] getName]]} {
+      continue
+    }
     set leaf_output [output_net [$leaf getInst]]
     if {[is_reset_pin $leaf] || ($leaf_output ne "NULL" && [reaches_reset $leaf_output])} {
       lappend loads $leaf
@@ -347,4 +351,5 @@ puts [exec cat $results/figures.txt]
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $results/paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 > $results/hold_paths.rpt
 
+check_spares
 write_db $results/$design_name.odb

@@ -42,6 +42,13 @@ source $flow_dir/scan_replace.tcl
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl
 
+# spare groups between the straps, fixed before global placement
+source $flow_dir/spares.tcl
+source $flow_dir/spare_check.tcl
 set results $::env(RESULTS_DIR)
+set handle [open $results/spares.txt w]
+puts $handle [join [spare_record] \n]
+close $handle
+
 write_db $results/$design_name.odb
 write_def $results/$design_name.def

@@ -4,8 +4,8 @@ FLOW_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SDC := constraints/rce_func.sdc
 FLOW_ENV = FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) SRAM_DIR=$(FLOW_SRAMS) SDC_FILE=$(FLOW_SDC)
 
-FLOW_COMMON := flow/config.tcl flow/libraries.tcl flow/run.tcl
-FLOORPLAN_INPUTS := $(BUILD)/synth/rce.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl
+FLOW_COMMON := flow/config.tcl flow/libraries.tcl flow/run.tcl flow/spare_check.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth/rce.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl
 GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan/rce.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(FLOW_SDC)
 PLACE_INPUTS := $(BUILD)/global_place/rce.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl $(FLOW_SDC)
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/config.tcl
+source $flow_dir/spare_check.tcl
 source $flow_dir/libraries.tcl
 set_thread_count $::env(THREADS)
 
@@ -42,4 +43,5 @@ source $flow_dir/scan_stitch.tcl
 global_connect
 
 set results $::env(RESULTS_DIR)
+check_spares
 write_db $results/$design_name.odb

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/config.tcl
+source $flow_dir/spare_check.tcl
 source $flow_dir/libraries.tcl
 set_thread_count $::env(THREADS)
 
@@ -84,6 +85,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
+check_spares
 write_db $results/$design_name.odb
 write_def $results/$design_name.def
 write_verilog $results/$design_name.v

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
     set output [$inst getFirstOutput]
-    if {$output ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
       incr clock_buffers
     }
   }

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/config.tcl
+source $flow_dir/spare_check.tcl
 source $flow_dir/corners.tcl
 set_thread_count $::env(THREADS)
 
@@ -81,6 +82,7 @@ global_connect
 check_placement -verbose
 
 # the router's patches are lost in extraction, so the database is written first
+check_spares
 write_db $results/$design_name.odb
 write_def $results/$design_name.def
 

@@ -97,11 +97,11 @@ proc port_net {block name} {
   return $net
 }
 
-# scan flops by clock domain, with their places
+# scan flops by clock domain, with their places; spare flops join no chain
 set domains {}
 set flop_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_master_names} {
+  if {[[$inst getMaster] getName] ni $scan_master_names || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set clock [clock_root [[$inst findITerm CLK] getNet]]

@@ -61,7 +61,41 @@ def read_settings(path):
                               for group, spec in dictionary("pin_groups").items()}
     settings["regions"] = {name: Box(*map(float, tcl.splitlist(box))) for name, box in dictionary("regions").items()}
     settings["bank_places"] = {int(index): tcl.splitlist(place)[2] for index, place in dictionary("bank_places").items()}
+    settings["soft_blockages"] = {name: Box(*map(float, tcl.splitlist(box)))
+                                  for name, box in dictionary("soft_blockages").items()}
+    settings["spare_prefix"] = value("spare_prefix")
+    settings["spare_reach"] = number("spare_reach")
+    settings["spare_tie_fanout"] = int(number("spare_tie_fanout"))
+    settings["spare_masters"] = dictionary("spare_masters")
+    settings["spare_rows"] = [list(tcl.splitlist(row)) for row in tcl.splitlist(value("spare_rows"))]
+    settings["spare_groups"] = {}
+    for name, group in dictionary("spare_groups").items():
+        code, x, y, x0, y0, x1, y1, clock = tcl.splitlist(group)
+        settings["spare_groups"][name] = {"code": code, "target": (float(x), float(y)),
+                                          "area": Box(float(x0), float(y0), float(x1), float(y1)), "clock": clock}
     return settings
+
+
+def read_lef_pins(path):
+    """Signal pins of each cell with their directions."""
+    pins = collections.defaultdict(dict)
+    macro = pin = direction = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "PIN" and macro:
+                pin, direction = words[1], None
+            elif words[0] == "DIRECTION" and pin:
+                direction = words[1]
+            elif words[0] == "USE" and pin and words[1] in ("SIGNAL", "CLOCK"):
+                pins[macro][pin] = direction
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return pins
 
 
 def read_lef_outputs(path):
@@ -381,6 +415,7 @@ def main():
     check_grid(design, settings, macros, core, report)
     check_scan(design, settings, outputs, report)
     check_port_registers(design, settings, outputs, report)
+    check_spares(design, settings, core, lef_sizes, read_lef_pins(arguments.lef), macros, report)
     return finish(report)
 
 
@@ -522,7 +557,8 @@ def check_scan(design, settings, outputs, report):
             if inst != "PIN":
                 instance_pins[inst][pin] = net
     port_nets = {name: pin["net"] for name, pin in design.pins.items()}
-    flops = {name for name, c in design.components.items() if c["master"] in scan_masters}
+    flops = {name for name, c in design.components.items()
+             if c["master"] in scan_masters and not name.startswith(settings["spare_prefix"])}
     plain = [name for name, c in design.components.items() if c["master"] in plain_masters]
     report.check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
 
@@ -636,6 +672,125 @@ def check_port_registers(design, settings, outputs, report):
         if distance > PORT_REGISTER_REACH_UM * design.units:
             far.append(f"{name} {distance / design.units:.0f} um")
     report.check(not far, f"port registers far from their pins: {far[:5]}")
+
+
+def check_spares(design, settings, core, sizes, lef_pins, macros, report):
+    units = design.units
+    prefix = settings["spare_prefix"]
+    groups = settings["spare_groups"]
+    name_pattern = re.compile(rf"{re.escape(prefix)}([a-z]+[0-9]+)_([a-z0-9]+)_([0-9]+)$")
+    contents = collections.Counter(kind for row in settings["spare_rows"] for kind in row)
+    tie_masters = {master for kind, master in settings["spare_masters"].items() if kind.startswith("tie")}
+
+    members = collections.defaultdict(dict)
+    for name, component in design.components.items():
+        if not name.startswith(prefix):
+            continue
+        match = name_pattern.match(name)
+        if not report.check(match and match.group(1) in groups, f"spare cell {name} belongs to no spare group"):
+            continue
+        members[match.group(1)][name] = (match.group(2), component)
+    report.check(len(members) == len(groups), f"{len(members)} spare groups are placed, the settings ask for {len(groups)}")
+
+    instance_pins = collections.defaultdict(dict)
+    driver = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                if design.pins.get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = ("PIN", pin)
+                continue
+            instance_pins[inst][pin] = net
+            if lef_pins.get(design.components[inst]["master"], {}).get(pin) == "OUTPUT":
+                driver[net] = (inst, pin)
+
+    def clock_of(net):
+        for _ in range(64):
+            if net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return pin
+            pins = instance_pins[source]
+            net = pins.get("CLK", pins.get("A"))
+        return None
+
+    centres = {}
+    area = 0
+    for group, setting in sorted(groups.items()):
+        cells = members.get(group, {})
+        if not report.check(cells, f"spare group {group} is missing"):
+            continue
+        kinds = collections.Counter(kind for kind, _ in cells.values())
+        report.check(kinds == contents, f"spare group {group} holds {dict(kinds)}, not {dict(contents)}")
+        region = setting["area"]
+        region = Box(core.x0 + round(region.x0 * units), core.y0 + round(region.y0 * units),
+                     core.x0 + round(region.x1 * units), core.y0 + round(region.y1 * units))
+        boxes = []
+        for name, (kind, component) in sorted(cells.items()):
+            master = settings["spare_masters"].get(kind)
+            report.check(component["master"] == master, f"spare cell {name} is {component['master']}, not {master}")
+            report.check(component["status"] == "FIXED", f"spare cell {name} is {component['status']}, not FIXED")
+            if component["x"] is None or component["master"] not in sizes:
+                continue
+            width, height = sizes[component["master"]]
+            box = Box(component["x"], component["y"], component["x"] + width, component["y"] + height)
+            boxes.append(box)
+            area += width * height
+            report.check(region.x0 <= box.x0 and box.x1 <= region.x1 and region.y0 <= box.y0 and box.y1 <= region.y1,
+                         f"spare cell {name} lies outside the area of group {group}")
+
+            # inputs on the group's own ties within their fanout, outputs open, flops on the area's clock
+            for pin, direction in lef_pins.get(component["master"], {}).items():
+                net = instance_pins[name].get(pin)
+                if direction == "OUTPUT":
+                    loads = [c for c in design.nets.get(net, []) if c != (name, pin)]
+                    if component["master"] in tie_masters:
+                        report.check(0 < len(loads) <= settings["spare_tie_fanout"],
+                                     f"spare tie {name} drives {len(loads)} pins")
+                        report.check(all(inst in cells for inst, _ in loads), f"spare tie {name} drives cells of other groups")
+                    else:
+                        report.check(not loads, f"spare cell {name} drives {loads[:2]}")
+                elif pin == "CLK":
+                    clock = clock_of(net)
+                    report.check(clock == setting["clock"], f"spare flop {name} is clocked by {clock}, not {setting['clock']}")
+                else:
+                    source = driver.get(net, ("", ""))[0]
+                    report.check(source in cells and cells[source][1]["master"] in tie_masters,
+                                 f"spare cell {name} pin {pin} is not tied in its own group")
+        if boxes:
+            centres[group] = ((min(b.x0 for b in boxes) + max(b.x1 for b in boxes)) / 2,
+                              (min(b.y0 for b in boxes) + max(b.y1 for b in boxes)) / 2)
+
+    # every logic cell within reach of a group, but those in a soft blockage
+    reach = settings["spare_reach"] * units
+    blocked = [Box(core.x0 + round(b.x0 * units), core.y0 + round(b.y0 * units),
+                   core.x0 + round(b.x1 * units), core.y0 + round(b.y1 * units)) for b in settings["soft_blockages"].values()]
+    macro_names = {macro["name"] for macro in macros.values()}
+    farthest = (0, None)
+    blocked_farthest = (0, None)
+    blocked_count = 0
+    beyond = []
+    for name, component in design.components.items():
+        if name in macro_names or name.startswith(prefix) or component["x"] is None or component["master"] not in sizes:
+            continue
+        width, height = sizes[component["master"]]
+        x, y = component["x"] + width / 2, component["y"] + height / 2
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=math.inf)
+        if any(b.x0 <= x < b.x1 and b.y0 <= y < b.y1 for b in blocked):
+            blocked_count += 1
+            blocked_farthest = max(blocked_farthest, (distance, name))
+            continue
+        farthest = max(farthest, (distance, name))
+        if distance > reach:
+            beyond.append(f"{name} {distance / units:.0f} um")
+    report.check(not beyond, f"{len(beyond)} logic cells lie farther than {settings['spare_reach']:.0f} um "
+                             f"from a spare group, such as {beyond[:3]}")
+    print(f"spare groups: {len(centres)} of {len(groups)}, "
+          f"{sum(len(cells) for cells in members.values())} cells, {area / units ** 2:.0f} um2")
+    print(f"spare reach: farthest logic cell {farthest[0] / units:.1f} um from a group ({farthest[1]}), "
+          f"limit {settings['spare_reach']:.0f} um; {blocked_count} cells in soft blockages, "
+          f"farthest {blocked_farthest[0] / units:.1f} um")
 
 
 def finish(report):

@@ -77,3 +77,15 @@ def test_plain_flop_fails(tmp_path, placed):
     result = run_check(path)
     assert result.returncode == 1
     assert "MISS: 1 flops are not scan flops" in result.stdout
+
+
+def test_missing_spare_group_fails(tmp_path, placed):
+    text, cells = re.subn(r"^\s*- spare_lc03_\S+ \S+ \+ FIXED .*;\n", "", placed, flags=re.M)
+    assert cells == 14, f"the damage removed {cells} cells of group lc03, not 14"
+    text = re.sub(r" \( spare_lc03_\S+ \S+ \)", "", text)
+    path = tmp_path / "damaged.def"
+    path.write_text(text)
+    result = run_check(path)
+    assert result.returncode == 1
+    assert "MISS: spare group lc03 is missing" in result.stdout
+    assert "MISS: 23 spare groups are placed, the settings ask for 24" in result.stdout

@@ -239,6 +239,7 @@ def main():
     parser.add_argument("--order", required=True, help="flop order of every chain")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells, which join no chain")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
@@ -250,8 +251,11 @@ def main():
     # scan flops by the clock port that reaches them
     domains = defaultdict(list)
     clocks = {}
+    spares = 0
     for instance in netlist.cells:
-        if netlist.is_scan_flop(instance):
+        if netlist.is_scan_flop(instance) and instance.startswith(arguments.spare_prefix):
+            spares += 1
+        elif netlist.is_scan_flop(instance):
             clock = netlist.clock_root(netlist.pin(instance, "CLK"))
             if clock is None:
                 print(f"chains: no clock port reaches {instance}", file=sys.stderr)
@@ -277,6 +281,7 @@ def main():
     for clock in sorted(domains):
         table.append(f"domain {clock} {len(domains[clock])}")
         print(f"domain {clock}: {len(domains[clock])} scan flops")
+    print(f"spare flops, in no chain: {spares}")
 
     with open(arguments.table, "w") as output:
         output.write("\n".join(table) + "\n")

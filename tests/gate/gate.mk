@@ -37,10 +37,13 @@ define gate_run
 	fi
 endef
 
-# scan shift through every chain of the stitched netlist
-$(GATE_DIR)/chains.txt: $(GATE_NETLIST) tests/gate/chains.py
+# scan shift through every chain of the stitched netlist, spare flops aside
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/config.tcl)
+
+$(GATE_DIR)/chains.txt: $(GATE_NETLIST) tests/gate/chains.py flow/config.tcl
 	@mkdir -p $(@D)
-	python3 tests/gate/chains.py $(GATE_NETLIST) --table $@ --order $(GATE_DIR)/chain_order.txt \
+	@test -n "$(SPARE_PREFIX)" || { echo "no spare_prefix in flow/config.tcl"; exit 1; }
+	python3 tests/gate/chains.py $(GATE_NETLIST) --spare-prefix $(SPARE_PREFIX) --table $@ --order $(GATE_DIR)/chain_order.txt \
 	  > $(GATE_DIR)/chains.log 2>&1 || { cat $(GATE_DIR)/chains.log; rm -f $@; exit 1; }
 
 scan-sim: $(GATE_DIR)/chains.txt $(GATE_NETLIST)

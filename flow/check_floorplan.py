@@ -32,8 +32,9 @@ class Report:
         print(f"note: {message}")
 
 
-def read_settings(path):
+def read_settings(path, variant):
     tcl = tkinter.Tcl()
+    tcl.eval(f"set ::env(VARIANT) {variant}")
     tcl.eval(f"source {{{path}}}")
 
     def value(name):
@@ -242,7 +243,7 @@ def main():
                         help="the base revision is held to the utilization target, the other to the cap alone")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.config)
+    settings = read_settings(arguments.config, arguments.variant)
     settings["variant"] = arguments.variant
     design = Def(arguments.def_path)
     outputs = read_lef_outputs(arguments.lef)

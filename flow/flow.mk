@@ -2,7 +2,7 @@ OPENROAD ?= openroad
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SDC := constraints/rce_func.sdc
-FLOW_ENV = FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) SRAM_DIR=$(FLOW_SRAMS) SDC_FILE=$(FLOW_SDC)
+FLOW_ENV = FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) SRAM_DIR=$(FLOW_SRAMS) SDC_FILE=$(FLOW_SDC) VARIANT=$(VARIANT)
 
 FLOW_COMMON := flow/config.tcl flow/libraries.tcl flow/run.tcl flow/spare_check.tcl
 FLOORPLAN_INPUTS := $(BUILD)/synth/rce.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl

@@ -18,7 +18,7 @@ def run_check(def_path):
                        SRAM_DIR=str(Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram"))
     return subprocess.run(
         [sys.executable, "flow/check_floorplan.py", "--def", str(def_path), "--config", "flow/config.tcl",
-         "--lef", str(PLATFORM / "lef/sg13g2_stdcell.lef")],
+         "--lef", str(PLATFORM / "lef/sg13g2_stdcell.lef"), "--variant", VARIANT],
         cwd=ROOT, env=environment, capture_output=True, text=True)
 
 
@@ -80,12 +80,13 @@ def test_plain_flop_fails(tmp_path, placed):
 
 
 def test_missing_spare_group_fails(tmp_path, placed):
-    text, cells = re.subn(r"^\s*- spare_lc03_\S+ \S+ \+ FIXED .*;\n", "", placed, flags=re.M)
-    assert cells == 14, f"the damage removed {cells} cells of group lc03, not 14"
-    text = re.sub(r" \( spare_lc03_\S+ \S+ \)", "", text)
+    text, cells = re.subn(r"^\s*- spare_gs01_\S+ \S+ \+ FIXED .*;\n", "", placed, flags=re.M)
+    assert cells == 14, f"the damage removed {cells} cells of group gs01, not 14"
+    text = re.sub(r" \( spare_gs01_\S+ \S+ \)", "", text)
     path = tmp_path / "damaged.def"
     path.write_text(text)
     result = run_check(path)
     assert result.returncode == 1
-    assert "MISS: spare group lc03 is missing" in result.stdout
-    assert "MISS: 23 spare groups are placed, the settings ask for 24" in result.stdout
+    assert "MISS: spare group gs01 is missing" in result.stdout
+    count = re.search(r"MISS: (\d+) spare groups are placed, the settings ask for (\d+)", result.stdout)
+    assert count and int(count.group(1)) == int(count.group(2)) - 1

@@ -34,7 +34,9 @@ stands in ``flow/config.tcl`` under the stage that uses it.
        ``rce_shift.sdc``, ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
 
 A stage reruns only when the sum of its inputs changes, as the placement
-stages do.
+stages do. Each stage also compares the spare cells with the list that the
+floorplan stage wrote, and fails if any has lost its master, place, status,
+dont_touch flag or tie nets (see the floorplan document, Spare cells).
 
 ``make handoff`` collects the final GDS and the views, with the report of the
 revision's last full sign-off run and the outputs of the project's own checks,
@@ -128,7 +130,8 @@ trunk up to a root buffer (``sg13g2_buf_16``) placed at the die centre by the
 script. Clock nets that reach no register or macro pin are given Metal4 and
 Metal5 as their layers (``clock_trunk_layers``). How much of them the router
 put there was not measured. Below the root the builder builds the register
-tree, with clock gates balanced against ungated branches. Leaf clusters hold at most 8 sinks, because the
+tree, with clock gates balanced against ungated branches. The spare flops are
+sinks of the ``clk`` and ``hclk`` trees like the others. Leaf clusters hold at most 8 sinks, because the
 kit's Liberty limits every net to a fanout of 8, clock nets included.
 
 The memory clock pins (both ports of the eight banks, and the window and

@@ -316,6 +316,296 @@ the first placement below.
      - ``hclk``
      - 127
 
+Spare cells
+-----------
+
+Both revisions carry groups of spare cells, so that a functional change after
+the base layers are fixed (a wrong condition or enable, a missing term on a
+status, interrupt or control path, an inverted polarity or one more state
+bit) can be made in metal alone. Every group holds the same 14 cells in three
+rows, with the flop in the lowest row. The widest row is the flop, 16.80 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+     - area (um2)
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 14.52
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 14.52
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 3
+     - 21.77
+   * - group
+     -
+     - 14
+     - 170.55
+
+The flop is the scan flop with asynchronous reset that the scan swap gives
+most registers (4,322 of the base revision's 4,415), so a new state bit has
+the timing of its neighbours.
+
+Names
+~~~~~
+
+Each spare cell is named ``spare_GROUP_KIND_INDEX``, where ``GROUP`` is the
+code of its area with a two-digit number, ``KIND`` is the kind in the table
+above and ``INDEX`` counts from 1 within the group (``spare_cs03_nand2_2``).
+The net of each tie is the tie's name with ``_net`` appended. The codes are
+given with the areas below. Names and codes follow from the settings
+``spare_prefix``, ``spare_masters``, ``spare_rows`` and ``spare_areas`` in
+``flow/config.tcl``.
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+Every logic cell lies within a reach D (Manhattan distance to the centre of a
+group) of a group, except the cells in the soft-blocked pocket above the
+parameter memory, where no group may stand. D is 250 um in the base revision.
+
+Each area is a box in core coordinates. It gets the fewest groups on an even
+grid of columns and rows for which a group at the centre of each grid cell
+reaches the cell's corners, that is w / (2 nx) + h / (2 ny) <= D - s for a box
+of width w and height h. Of grids with equally few groups, the one with the
+shortest reach is taken. The allowance s is a quarter of the strap pitch
+(18.9 um), which is how far a group may move to stand between two TopMetal1
+straps. The channels are taken as the rows between the bank halos, and the
+gaps as the rows between the halos of their two banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - area
+     - box (um)
+     - flop clock
+     - base, D = 250 um
+     - mitigation, D = 450 um
+   * - ``ad``
+     - beside the ADC port-register strip, on its inner side
+     - 40.00 x 122.73
+     - ``clk``
+     - 1
+     - 1
+   * - ``cs``
+     - channel S, the whole width
+     - 2,213.76 x 122.73
+     - ``clk``
+     - 7, pitch 316.3
+     - 3, pitch 737.9
+   * - ``lc``
+     - logic core
+     - 663.46 x 385.37
+     - ``clk``
+     - 3 x 2, pitch 221.2 x 192.7
+     - 2 x 1, pitch 331.7
+   * - ``cn``
+     - channel N, from the west edge to the pocket
+     - 1,428.96 x 122.73
+     - ``clk``
+     - 5, pitch 285.8
+     - 2, pitch 714.5
+   * - ``gs``
+     - the south gaps: 01 holds the bus pins and the AHB slave, 02 the scan pins
+     - 38.19 x 385.37 each
+     - ``hclk`` (01), ``clk`` (02)
+     - 1 each
+     - 1 each
+   * - ``gn``
+     - the north gaps, 01 west and 02 east
+     - 38.19 x 385.56 each
+     - ``clk``
+     - 1 each
+     - 1 each
+   * - ``mp``
+     - beside the map port-register strip, on its inner side
+     - 40.00 x 122.73
+     - ``clk``
+     - 1
+     - 1
+   * - total
+     -
+     -
+     -
+     - 24 groups, 336 cells
+     - 13 groups, 182 cells
+
+The mitigation revision has the same areas at D = 450 um. With 20 to 24
+groups it ended over its utilization cap in every placement that was tried,
+while 13 groups leave it under (runs/, spare cells record).
+
+Places
+~~~~~~
+
+The groups are made at the end of the floorplan stage (``flow/spares.tcl``),
+after the power grid and before global placement, and are placed FIXED.
+Each group starts from the centre of its grid cell and goes to the nearest
+spot on the site and row grid whose three rows lie in placement rows inside
+the area's box and clear of the TopMetal1 straps and of the other groups. The
+straps are read from the database. In the east gaps the straps leave no
+window as wide as the flop, so groups ``gs02`` and ``gn02`` stand under a
+strap, as other cells do. As the rows are cut around the macros, no group
+stands in a halo, and no area reaches into the pocket. The port groups stand
+59.5 um (ADC) and 51.4 um (map) from the core's west and east edges, and the
+bus-pin group 185 um above its south edge, so no group stands in front of a
+pin.
+
+The lower-left corners of the groups in core coordinates, from run
+``spares`` (commit ``25cf659``, ``make final views THREADS=4`` for each
+revision), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - base x, y (um)
+     - mitigation x, y (um)
+   * - ``ad01``
+     - 59.52, 461.16
+     - 59.52, 461.16
+   * - ``cs01`` to ``cs07``
+     - x 149.76, 475.20, 782.40, 1,097.76, 1,420.32, 1,730.88, 2,042.40, y 461.16
+     - x 361.92, 1,097.76, 1,836.48 (``cs01`` to ``cs03``), y 461.16
+   * - ``lc01`` to ``lc03``
+     - x 946.56, 1,167.84, 1,388.64, y 638.82
+     - x 1,004.64, 1,324.32 (``lc01``, ``lc02``), y 733.32
+   * - ``lc04`` to ``lc06``
+     - x 946.56, 1,167.84, 1,388.64, y 831.60
+     -
+   * - ``cn01`` to ``cn05``
+     - x 135.36, 417.12, 706.08, 984.00, 1,277.76, y 1,009.26
+     - x 341.76, 1,059.84 (``cn01``, ``cn02``), y 1,009.26
+   * - ``gs01``, ``gs02``
+     - 705.60 and 1,480.32, 185.22
+     - the same
+   * - ``gn01``, ``gn02``
+     - 705.60 and 1,480.32, 1,285.20
+     - the same
+   * - ``mp01``
+     - 2,145.60, 461.16
+     - 2,145.60, 461.16
+
+Tie-offs and clocks
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a group is tied low through the group's own three
+``sg13g2_tielo`` cells, eight pins on each, which is the fanout limit of the
+kit's Liberty. The flop's ``D``, ``SCD`` and ``SCE`` are tied low, and so is
+its ``RESET_B``. The flop is then held in reset and its ``Q`` is low from
+power-up without a clock edge, so four-state simulation and the power
+workload see a constant. A change that uses the flop must connect
+``RESET_B`` to its domain's reset in any case. Outputs are left open.
+
+The flop's ``CLK`` is on the clock of its area: ``hclk`` in the bus-pin gap
+and ``clk`` everywhere else. The flops are sinks of the clock trees from the
+start, so one more state bit needs no change of the tree. The tree builder
+accepted the spare flops with their dont_touch set, so it is never lifted.
+With these choices the sign-off checks of the timing and logic groups pass
+without an entry for the spares.
+
+Handling through the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare cell and every tie net is dont_touch, so no repair, buffering or
+sizing changes them, and the flag is kept in the database. Scan stitching
+skips the ``spare_`` names, so the spare flops join no chain and the chain
+lengths are those without spares. The reset branches of the clock-tree stage
+skip them too. The floorplan stage writes each spare cell's master, place,
+orientation, status, flag and the nets of all its pins but ``CLK`` to
+``floorplan/spares.txt`` in the build folder. Each later stage, from global
+placement to the final database, compares the database with that list before
+it writes its own, and fails on any difference.
+
+The floorplan check (``make check-floorplan``) holds the count of groups that
+the settings derive, each group's cells and masters, every cell FIXED and
+inside its area, each input on a tie of its own group with at most eight pins
+on a tie, open outputs, each flop on its area's clock, and every logic cell
+outside the soft blockages within D of a group's centre. It fails on a placed
+design without group ``gs01`` (``tests/test_check_floorplan.py``).
+
+Use in an ECO
+~~~~~~~~~~~~~
+
+An ECO script finds the groups by name (``get_cells spare_*_flop_1`` lists
+the flops, ``get_cells spare_cs03_*`` one group) and takes the group whose
+centre is nearest the logic to change. For each spare cell it uses, it
+disconnects the inputs from the tie net and connects them, and the output,
+to the nets of the change, then leaves the ties with their remaining loads.
+The spare cells are fixed, so only the changed nets need new wires. The ECO
+round of the flow (``flow/eco.tcl``) shows the steps, an incremental global
+route around the edits with the wires of each changed net destroyed,
+followed by detailed routing and fill.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Figures of run ``spares`` above, from the ECO stage's ``figures.txt``. The
+utilization is that of the core less the macros, and the release figures
+are those of run ``release-1.0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - mitigation
+   * - groups, cells
+     - 24, 336
+     - 13, 182
+   * - spare area (um2)
+     - 4,093
+     - 2,217
+   * - cell area (um2), release 1.0 / with spares
+     - 546,318 / 552,741
+     - 591,917 / 597,264
+   * - utilization, release 1.0 / with spares
+     - 51.2% / 51.8%
+     - 55.5% / 55.98%
+   * - farthest logic cell from a group (placed design)
+     - 217.7 um
+     - 405.9 um
+   * - cells in the pocket, farthest from a group
+     - 600, 692.9 um
+     - 633, 744.3 um
+
+Each revision grew by more than its spare area, by 2,330 um2 more in the
+base and 3,130 um2 more in the mitigation revision, because the spares change
+the placement that the repairs start from (runs/, spare cells record). The
+base revision stays within its band of 51.0 to 52.0%, and the mitigation
+revision is 225 um2 under its cap.
+
 First placement
 ---------------
 

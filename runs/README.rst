@@ -382,6 +382,16 @@ the last column.
      - 0 / 0
      - 546,318 (51.2%) / 591,917 (55.5%)
      - release-1.0.rst
+   * - ``spares``: spare cells, 24 groups in the base and 13 in the mitigation revision, base / mitigation
+     - ``25cf659``
+     - GDS, full sign-off with ``--record``, ``SIGNOFF PASS`` (28 passed)
+     - +1.403 / +0.673
+     - 0
+     - +0.119 / +0.121 (fast)
+     - 1 / 2
+     - 0 / 0
+     - 552,741 (51.8%) / 597,264 (55.98%)
+     - spares.rst
    * - ``lanes2-1.0``: the testbench at two lanes in the release clone, base / mitigation
      - ``d735632``
      - RTL simulation, 12 of 12 runs pass

@@ -27,7 +27,8 @@ Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
 figures come from run `release-1.0` at commit `d735632` (`make release
 THREADS=6` in a fresh clone: the full sign-off of both revisions, then the
 sign-off command's release run of each), unless the row names another target.
-They equal those of runs/signoff.csv.
+runs/signoff.csv has since been recorded anew by the full sign-off of run
+`spares`, with the spare cells.
 
 | target | specification | base | mitigation | status |
 | --- | --- | --- | --- | --- |
@@ -65,14 +66,25 @@ provide is in the integration notes there.
   tried as integration uses them (records of the hand-off views, the model
   comparison and release 1.0 in [runs/](runs/)). The abstract's TopMetal1
   obstruction now leaves the supply pins clear.
+- Since release 1.0 the flow places spare cells for metal-only changes:
+  24 groups of 14 cells in the base revision (4,093 um2, utilization 51.8%)
+  and 13 in the mitigation revision (2,217 um2, 55.98%), named
+  `spare_GROUP_KIND_INDEX` and fixed before global placement (floorplan
+  document, Spare cells; run record in [runs/](runs/)). The table above
+  keeps the release figures.
 - The mitigation revision is built from the same RTL behind the package
   parameter `MITIGATION` (define `RCE_MITIGATION`, design file
   `design-mitigation.json`), in the same outline, pins, macro placement and
   power grid. The base logic is unchanged by it.
 - Open, and known weaknesses:
   - The base revision's last global route leaves one gcell edge one track
-    over the adjusted capacity (listed in `signoff/pending`). Small changes
-    to the flow moved such single edges from place to place.
+    over the adjusted capacity, and the mitigation revision two since the
+    spares (listed in `signoff/pending`). Small changes to the flow moved
+    such single edges from place to place.
+  - With its spares the mitigation revision is 225 um2 under its cap of 56%.
+    Its release margin of 5,572 um2 came from a favourable placement, and
+    other placements left about 2,500 um2.
+  - No metal-only change has yet been made with the spare cells.
   - The block's GDS has no fill. Metal1, Metal2, Metal5, TopMetal1 and
     TopMetal2 (and Metal4 in the base) are under the kit's minimum density
     and are left to the chip's fill (`make density`).

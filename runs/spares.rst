@@ -224,6 +224,41 @@ figures were written to runs/signoff.csv.
 
 The spare flops add no timed endpoint, as their data and reset pins are tied.
 
+The project's own checks
+------------------------
+
+``make ci-revision`` passed for both revisions (bench, place, equivalence,
+early, check-floorplan), and ``make test`` on the base revision ran 60 tests
+without a failure. On the final netlists of run ``spares``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - mitigation
+   * - ``make equivalence`` with ``EQUIVALENCE_NETLIST`` the final netlist
+     - equivalent
+     - equivalent
+   * - ``make scan-sim``, chain lengths
+     - pass, 613 613 613 613 612 612 612 127
+     - pass, 658 657 657 657 657 657 657 127
+   * - spare flops outside the chains (``chains.py``)
+     - 24
+     - 13
+   * - ``make xprop-sim``
+     - pass
+     - pass
+   * - ``make utilization-skew``
+     - 51.8%, within 51.0 to 52.0%
+     - 55.98%, at most 56.0%
+   * - ``clk`` register skew, ``hclk`` skew (ns)
+     - 0.162, 0.010
+     - 0.165, 0.006
+
+The ``clk`` and ``hclk`` trees count 4,311 and 128 register clock pins in the
+base revision, the spare flops among them.
+
 What was not checked
 --------------------
 

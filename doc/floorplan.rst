@@ -532,8 +532,11 @@ The flop's ``CLK`` is on the clock of its area: ``hclk`` in the bus-pin gap
 and ``clk`` everywhere else. The flops are sinks of the clock trees from the
 start, so one more state bit needs no change of the tree. The tree builder
 accepted the spare flops with their dont_touch set, so it is never lifted.
-With these choices the sign-off checks of the timing and logic groups pass
-without an entry for the spares.
+With these choices every sign-off check passes without an entry for the
+spares (runs/, spare cells record).
+
+Every input of a spare cell is routed to its tie, so the router has reached
+each input pin once. The outputs are not routed.
 
 Handling through the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -262,9 +262,9 @@ base revision, the spare flops among them.
 What was not checked
 --------------------
 
-- No metal-only change was made with the spares. That their pins can be
-  reached by the router was not tried, in particular for ``gs02`` and
-  ``gn02``, which stand under a TopMetal1 strap.
+- No metal-only change was made with the spares. Their inputs are routed
+  to their ties with no router violation, also in ``gs02`` and ``gn02``,
+  which stand under a TopMetal1 strap, but no output pin was routed.
 - The pocket's cells are exempt from the reach. A change to bank 2's pin
   logic has its nearest spares up to 693 um away in the base.
 - The mitigation revision's margin under its cap rests on one placement.

@@ -536,7 +536,8 @@ With these choices every sign-off check passes without an entry for the
 spares (runs/, spare cells record).
 
 Every input of a spare cell is routed to its tie, so the router has reached
-each input pin once. The outputs are not routed.
+each input pin once. The outputs are open, and those of three groups, two of
+them under a strap, were routed in a trial (runs/, spare cells record).
 
 Handling through the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,9 +564,12 @@ Use in an ECO
 
 An ECO script finds the groups by name (``get_cells spare_*_flop_1`` lists
 the flops, ``get_cells spare_cs03_*`` one group) and takes the group whose
-centre is nearest the logic to change. For each spare cell it uses, it
-disconnects the inputs from the tie net and connects them, and the output,
-to the nets of the change, then leaves the ties with their remaining loads.
+centre is nearest the logic to change. The database refuses to connect a
+pin of a dont_touch cell, so the script first lifts dont_touch from the spare
+cells it uses and from their tie nets (``unset_dont_touch``). For each of
+these cells it disconnects the inputs from the tie net and connects them, and
+the output, to the nets of the change, then leaves the ties with their
+remaining loads.
 The spare cells are fixed, so only the changed nets need new wires. The ECO
 round of the flow (``flow/eco.tcl``) shows the steps, an incremental global
 route around the edits with the wires of each changed net destroyed,

@@ -259,12 +259,26 @@ without a failure. On the final netlists of run ``spares``:
 The ``clk`` and ``hclk`` trees count 4,311 and 128 register clock pins in the
 base revision, the spare flops among them.
 
+Spare outputs routed
+--------------------
+
+A scratch session on the base revision's final database tried the outputs.
+In groups ``gs02`` and ``gn02``, which stand under a strap, and ``cs04``, it
+removed the fillers, opened an incremental global route, lifted dont_touch
+from the three groups' cells and tie nets, and connected six outputs of each
+group to an input of another cell of the same group, taken off its tie
+(18 new nets). It then closed the incremental route and routed in detail.
+All 18 nets were routed, and the router ended with 0 violations after its
+second pass, in about a second on four threads. Without lifting dont_touch
+the database refused the first connection. The session was not kept as a
+script, and the edited database was not written.
+
 What was not checked
 --------------------
 
-- No metal-only change was made with the spares. Their inputs are routed
-  to their ties with no router violation, also in ``gs02`` and ``gn02``,
-  which stand under a TopMetal1 strap, but no output pin was routed.
+- No functional change was made with the spares, and no sign-off check ran
+  on a layout that uses them. The routing trial above did not time the new
+  nets, check antennas or rerun the fill.
 - The pocket's cells are exempt from the reach. A change to bank 2's pin
   logic has its nearest spares up to 693 um away in the base.
 - The mitigation revision's margin under its cap rests on one placement.

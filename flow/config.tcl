@@ -178,11 +178,9 @@ set regions [dict create \
 # Groups of spare cells for metal-only changes, placed fixed at the end of the floorplan.
 # Every logic cell but those in the parameter memory's pocket lies within spare_reach
 # (Manhattan) of a group's centre. A group may move by up to spare_shift to stand between
-# two TopMetal1 straps, so the grids are laid out for the reach less that shift. The
-# mitigation revision has about 3,000 um2 left under its cap in a typical placement, too
-# little for the base revision's groups, so its groups stand farther apart.
+# two TopMetal1 straps, so the grids are laid out for the reach less that shift.
 set spare_prefix spare_
-set spare_reach [dict get {base 250.0 mitigation 450.0} $::env(VARIANT)]
+set spare_reach 250.0
 set spare_shift [expr {$strap_pitch / 4}]
 set spare_masters [dict create \
   flop sg13g2_sdfrbpq_1 \
@@ -306,6 +304,8 @@ set memory_leaf_cell sg13g2_buf_4
 
 # timing repair
 set setup_margin 0.05
+# setup slack that power recovery after the clock tree leaves on every path
+set recovery_setup_margin 0.6
 set hold_margin 0.1
 set route_setup_limit -0.5
 set hold_buffer_pattern {^hold[0-9]+$}

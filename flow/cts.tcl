@@ -645,6 +645,16 @@ foreach scene $scenes {
   puts [format "%-12s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 
+# The slew repair before the tree leaves buffers and large cells on paths with slack to
+# spare, and only a setup repair takes them out again. Power recovery gives up setup
+# slack down to its margin for area, so the outcome no longer rests on whether setup
+# repair happens to run.
+repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
+puts "after power recovery"
+foreach scene $scenes {
+  puts [format "%-12s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+
 set hold_buffers_before [hold_buffers]
 if {$::env(STAGE) in $hold_repair_stages} {
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options

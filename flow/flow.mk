@@ -126,6 +126,14 @@ $(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
 $(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def &: $(BUILD)/eco/inputs.sha256
 	$(call flow_stage,eco,$(BUILD)/route/rce.odb,$(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def,$(LAYOUT_ENV))
 
+# workload power of each stage's hold buffers, from the last full sign-off run
+.PHONY: hold-power
+HOLD_STAGES := cts route eco
+
+hold-power:
+	python3 flow/hold_power.py --instances build/signoff/rce-$(VARIANT)/power/instances.tsv \
+	  $(foreach stage,$(HOLD_STAGES),$(stage)=$(BUILD)/$(stage)/hold_buffers.txt)
+
 # figures of the core reset tree on the ECO stage's database and extraction
 .PHONY: reset-tree-report reset-tree-sizes
 

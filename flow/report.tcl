@@ -53,21 +53,17 @@ if {[info exists hold_buffers_before]} {
     }
   }
   puts $figures [format "hold_buffers_inserted %d" $inserted]
+  set names_file [open $results/hold_buffers.txt w]
+  foreach name $all_hold {
+    if {$name ni $hold_buffers_before} {
+      puts $names_file $name
+    }
+  }
+  close $names_file
   puts $figures [format "hold_buffer_area_inserted_um2 %.1f" $inserted_area]
   puts $figures [format "hold_buffers %d" [llength $all_hold]]
   puts $figures [format "hold_buffer_area_um2 %.1f" $total_area]
 }
-
-# power at the typical corner with the default switching activity, an estimate to compare
-# stages by; sign-off's figure comes from the workload
-report_power -scene func_typ -digits 5 -format json > $results/power.json
-set power_file [open $results/power.json]
-set power_text [read $power_file]
-close $power_file
-if {![regexp {"Total":\s*\{[^\}]*"total":\s*([-+0-9.eE]+)} $power_text -> total_power]} {
-  error "no total in $results/power.json"
-}
-puts $figures [format "power_default_activity_mw %.2f" [expr {1000 * $total_power}]]
 
 # limits on every net, the constant nets behind the test ports too
 release_test_ports

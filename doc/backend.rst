@@ -247,8 +247,14 @@ near the south pins. The builder roots it at the ``hclk`` pin and builds it in
 three levels, with 16 leaf buffers. Every ``hclk`` register lies on a port
 path, so the tree is balanced against the port registers by construction.
 
-After the tree, ``::clock_tree_built`` is set, the constraints are read again
-and timing is repaired in all scenes with a setup margin of 0.05 ns and a hold
+After the tree, ``::clock_tree_built`` is set and the constraints are read
+again. Power recovery then gives up setup slack down to 0.6 ns on every path,
+on placement estimates, for area: it takes out buffers that the slew repair
+left on paths with slack to spare and sizes cells down. Before, those buffers
+were taken out only when the setup repair that follows happened to run, and
+whether it ran moved the mitigation revision's cell area by 3,000 to
+6,000 um2 from one placement to the next (runs/, spare cells record). Timing
+is then repaired in all scenes with a setup margin of 0.05 ns and a hold
 margin of 0.1 ns. The hold margin is measured on the slack, which already
 holds the 0.05 ns hold uncertainty, and covers hold into the SRAM inputs at
 the fast corner. Hold repair pads only the ends under the margin (the tool's

@@ -393,7 +393,9 @@ Reach and count
 
 Every logic cell lies within a reach D (Manhattan distance to the centre of a
 group) of a group, except the cells in the soft-blocked pocket above the
-parameter memory, where no group may stand. D is 250 um in the base revision.
+parameter memory, where no group may stand. D is 250 um in both revisions,
+which gives 24 groups of 336 cells, about 1% of the base revision's 34,000
+cells.
 
 Each area is a box in core coordinates. It gets the fewest groups on an even
 grid of columns and rows for which a group at the centre of each grid cell
@@ -411,60 +413,53 @@ gaps as the rows between the halos of their two banks.
      - area
      - box (um)
      - flop clock
-     - base, D = 250 um
-     - mitigation, D = 450 um
+     - groups at D = 250 um
    * - ``ad``
      - beside the ADC port-register strip, on its inner side
      - 40.00 x 122.73
      - ``clk``
-     - 1
      - 1
    * - ``cs``
      - channel S, the whole width
      - 2,213.76 x 122.73
      - ``clk``
      - 7, pitch 316.3
-     - 3, pitch 737.9
    * - ``lc``
      - logic core
      - 663.46 x 385.37
      - ``clk``
      - 3 x 2, pitch 221.2 x 192.7
-     - 2 x 1, pitch 331.7
    * - ``cn``
      - channel N, from the west edge to the pocket
      - 1,428.96 x 122.73
      - ``clk``
      - 5, pitch 285.8
-     - 2, pitch 714.5
    * - ``gs``
      - the south gaps: 01 holds the bus pins and the AHB slave, 02 the scan pins
      - 38.19 x 385.37 each
      - ``hclk`` (01), ``clk`` (02)
-     - 1 each
      - 1 each
    * - ``gn``
      - the north gaps, 01 west and 02 east
      - 38.19 x 385.56 each
      - ``clk``
      - 1 each
-     - 1 each
    * - ``mp``
      - beside the map port-register strip, on its inner side
      - 40.00 x 122.73
      - ``clk``
-     - 1
      - 1
    * - total
      -
      -
      -
      - 24 groups, 336 cells
-     - 13 groups, 182 cells
 
-The mitigation revision has the same areas at D = 450 um. With 20 to 24
-groups it ended over its utilization cap in every placement that was tried,
-while 13 groups leave it under (runs/, spare cells record).
+The mitigation revision first carried 13 groups at D = 450 um, because with
+more it ended over its utilization cap. Power recovery after the clock tree
+(back-end document) took out about 4,000 um2 of the slew repair's buffers,
+and the mitigation revision now carries the same 24 groups (runs/, spare
+cells record).
 
 Places
 ~~~~~~
@@ -482,39 +477,29 @@ stands in a halo, and no area reaches into the pocket. The port groups stand
 bus-pin group 185 um above its south edge, so no group stands in front of a
 pin.
 
-The lower-left corners of the groups in core coordinates, from run
-``spares`` (commit ``25cf659``, ``make final views THREADS=4`` for each
-revision), are:
+The lower-left corners of the groups in core coordinates are the same in both
+revisions (``floorplan/spares.txt`` of run ``release-1.1``):
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - base x, y (um)
-     - mitigation x, y (um)
+     - x, y (um)
    * - ``ad01``
-     - 59.52, 461.16
      - 59.52, 461.16
    * - ``cs01`` to ``cs07``
      - x 149.76, 475.20, 782.40, 1,097.76, 1,420.32, 1,730.88, 2,042.40, y 461.16
-     - x 361.92, 1,097.76, 1,836.48 (``cs01`` to ``cs03``), y 461.16
    * - ``lc01`` to ``lc03``
      - x 946.56, 1,167.84, 1,388.64, y 638.82
-     - x 1,004.64, 1,324.32 (``lc01``, ``lc02``), y 733.32
    * - ``lc04`` to ``lc06``
      - x 946.56, 1,167.84, 1,388.64, y 831.60
-     -
    * - ``cn01`` to ``cn05``
      - x 135.36, 417.12, 706.08, 984.00, 1,277.76, y 1,009.26
-     - x 341.76, 1,059.84 (``cn01``, ``cn02``), y 1,009.26
    * - ``gs01``, ``gs02``
      - 705.60 and 1,480.32, 185.22
-     - the same
    * - ``gn01``, ``gn02``
      - 705.60 and 1,480.32, 1,285.20
-     - the same
    * - ``mp01``
-     - 2,145.60, 461.16
      - 2,145.60, 461.16
 
 Tie-offs and clocks
@@ -578,40 +563,14 @@ followed by detailed routing and fill.
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-Figures of run ``spares`` above, from the ECO stage's ``figures.txt``. The
-utilization is that of the core less the macros, and the release figures
-are those of run ``release-1.0``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - base
-     - mitigation
-   * - groups, cells
-     - 24, 336
-     - 13, 182
-   * - spare area (um2)
-     - 4,093
-     - 2,217
-   * - cell area (um2), release 1.0 / with spares
-     - 546,318 / 552,741
-     - 591,917 / 597,264
-   * - utilization, release 1.0 / with spares
-     - 51.2% / 51.8%
-     - 55.5% / 55.98%
-   * - farthest logic cell from a group (placed design)
-     - 217.7 um
-     - 405.9 um
-   * - cells in the pocket, farthest from a group
-     - 600, 692.9 um
-     - 633, 744.3 um
-
-Each revision grew by more than its spare area, by 2,330 um2 more in the
-base and 3,130 um2 more in the mitigation revision, because the spares change
-the placement that the repairs start from (runs/, spare cells record). The
-base revision stays within its band of 51.0 to 52.0%, and the mitigation
-revision is 225 um2 under its cap.
+Each revision carries 24 groups, 336 cells and 4,093 um2 of spares. In run
+``spares`` (base) the base revision grew by 6,423 um2 with them, 2,330 um2
+more than their own area, because the spares change the placement that the
+repairs start from. The release figures of utilization, with the planned
+reset tree and the hold and power recovery changes, are in the release 1.1
+record in runs/. The floorplan check of those layouts finds the farthest
+logic cell 217.7 um (base) and 218.7 um (mitigation) from a group, and 600
+and 639 cells in the pocket, up to 692.9 and 691.0 um away.
 
 First placement
 ---------------

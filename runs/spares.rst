@@ -273,6 +273,61 @@ second pass, in about a second on four threads. Without lifting dont_touch
 the database refused the first connection. The session was not kept as a
 script, and the edited database was not written.
 
+Mitigation revision at the base's reach
+---------------------------------------
+
+After the hold repair and the core reset tree were merged (hold repair and
+reset tree records), the mitigation revision with 13 groups ended at
+596,671 um2 (55.92%), with setup at +0.554 ns in the flow's timing and 12
+gcell edges over capacity at the last global route (run ``integration-1``,
+merge ``82181ea``, ``make final views THREADS=5``). The tree stage's repair
+again found no setup miss and ran no buffer removal.
+
+Power recovery right after the tree, before the repair, now gives up setup
+slack for area on every path down to a margin (back-end document). Runs
+``recovery-full`` and ``recovery-0.6`` took both revisions from the floorplan
+with margins of 0.05 and 0.6 ns (the latter at commit ``02038a5`` for the
+base revision), and run ``recovery-0.6-24`` the mitigation revision at the
+base's reach of 250 um. Figures of the ECO stage, setup at the slow corner
+with the flow's scaled extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - groups, base / mitigation
+     - cell area (um2)
+     - setup (ns)
+     - gcell edges over
+   * - ``integration-1``, no recovery
+     - 24 / 13
+     - 551,686 / 596,671
+     - +1.441 / +0.554
+     - 1 / 12
+   * - ``recovery-full``, margin 0.05 ns
+     - 24 / 13
+     - 548,274 / 587,935
+     - +0.866 / +0.102
+     - 1 / 7
+   * - ``recovery-0.6``, margin 0.6 ns
+     - 24 / 13
+     - 547,943 / 589,500
+     - +0.486 / +0.550
+     - 1 / 2
+   * - ``recovery-0.6-24``, margin 0.6 ns
+     - 24 / 24
+     - 547,943 / 592,801
+     - +0.486 / +0.555
+     - 1 / 2
+
+Recovery to 0.05 ns left the mitigation revision 0.1 ns of setup, too little
+to carry into sign-off, so the margin was set to 0.6 ns. Recovery took 1,385
+buffers out of the mitigation revision and added 725 at 0.05 ns. At 0.6 ns
+the mitigation revision has room for the base's 24 groups and ends 4,688 um2
+under its cap, and both revisions now carry the same spare set. The base
+revision gave up setup slack from +1.441 to +0.486 ns for 3,743 um2. Its worst
+path at the tree stage is set by the recovery margin, not by its logic.
+
 What was not checked
 --------------------
 
@@ -281,4 +336,5 @@ What was not checked
   nets, check antennas or rerun the fill.
 - The pocket's cells are exempt from the reach. A change to bank 2's pin
   logic has its nearest spares up to 693 um away in the base.
-- The mitigation revision's margin under its cap rests on one placement.
+- The mitigation revision's margin under its cap rests on one placement,
+  now 4,688 um2 in the flow's figures.

@@ -164,6 +164,36 @@ low while ``scan_en`` is high, so the memories are not tested by the chains.
 The lengths are read from the final netlists by the scan shift simulation
 (``make scan-sim``), which shifts a pattern through every chain.
 
+The 24 spare flops below are scan flops outside every chain, with ``SCE`` and
+``SCD`` tied low.
+
+Spare cells
+-----------
+
+Both revisions carry the same 24 groups of spare cells for changes in metal
+alone, fixed in place before global placement: along channels S and N, in the
+logic core, in the four gaps between the south and north banks (the bus-pin
+gap among them) and beside the ADC and map port registers. Every logic cell
+outside the pocket above the parameter memory lies within 250 um of a group.
+Each group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1`` and ``sg13g2_buf_2``, one ``sg13g2_sdfrbpq_1`` and three
+``sg13g2_tielo`` that tie its inputs. Outputs are open.
+
+The cells are named ``spare_GROUP_KIND_INDEX`` (``spare_cs03_nand2_2``), and
+the floorplan document lists the groups with their places. The flops are held
+in reset by their ties, and their clock pins are sinks of the clock trees from
+the start: ``hclk`` in the bus-pin gap, ``clk`` elsewhere, so a new state bit
+needs no change of a tree. An ECO lifts dont_touch from the cells and tie nets
+it uses, moves inputs from the ties to the nets of the change, connects
+``RESET_B`` to its domain's reset, and routes only the changed nets. The
+spares pass every sign-off check as they stand, without an entry of their
+own, and count in the utilization figures.
+
+The synchronized core reset reaches the ``clk`` registers through a planned
+tree of ``sg13g2_buf_4`` to ``sg13g2_buf_16`` cells, kept from later repairs,
+rather than through the repair's chains (back-end document).
+
 Power
 -----
 

@@ -5,7 +5,7 @@ The radar cube engine is delivered as a hard block in two revisions, ``base``
 and ``mitigation``. Both share the outline (2,223.36 x 1,489.32 um), the pins,
 the macro placement and the power grid, so either revision drops into the same
 place in the SoC, and the ``ID`` register tells them apart (bit 4 is set in
-``mitigation``). Release 1.0 is the commit named in the release record in
+``mitigation``). Release 1.1 is the commit named in its release record in
 runs/, and every figure below comes from that record's runs unless another run
 is named.
 
@@ -222,21 +222,21 @@ its grid to the rest of the supply's 3% allowance.
      - base
      - mitigation
    * - power (typical corner, workload run)
-     - 30.8 mW
-     - 32.7 mW
+     - 30.7 mW
+     - 32.9 mW
    * - static IR drop, ``VDD``
-     - 0.052%
-     - 0.072%
+     - 0.070%
+     - 0.082%
    * - static IR drop, ``VSS``
-     - 0.048%
-     - 0.065%
+     - 0.045%
+     - 0.074%
 
 Fill and density
 ----------------
 
 The block's GDS carries no fill on any layer. The kit's density rules were
 run on it once per revision with ``make density``, outside sign-off, with the
-die as the chip area (record of the hand-off views in runs/). The SoC's fill
+die as the chip area (run ``views-1.1`` in the release 1.1 record in runs/). The SoC's fill
 must bring the layers that fail to their minimum, and should lift Metal3,
 Metal4 and Activ, which stand within a point of theirs.
 
@@ -249,32 +249,32 @@ Metal4 and Activ, which stand within a point of theirs.
      - mitigation
    * - Activ
      - 35%
-     - 35.59%
-     - 35.80%
+     - 35.60%
+     - 35.79%
    * - GatPoly
      - 15%
      - 18.02%
-     - 17.76%
+     - 17.75%
    * - Metal1
      - 35%
-     - 32.43%, fails
-     - 32.84%, fails
+     - 32.45%, fails
+     - 32.85%, fails
    * - Metal2
      - 35%
-     - 30.65%, fails
+     - 30.62%, fails
      - 30.87%, fails
    * - Metal3
      - 35%
-     - 35.08%
-     - 35.22%
+     - 35.09%
+     - 35.31%
    * - Metal4
      - 35%
      - 34.89%, fails
-     - 35.16%
+     - 35.22%
    * - Metal5
      - 35%
      - 8.35%, fails
-     - 8.46%, fails
+     - 8.59%, fails
    * - TopMetal1
      - 25%
      - 8.65%, fails
@@ -285,8 +285,9 @@ Metal4 and Activ, which stand within a point of theirs.
      - 0%, fails
 
 Every maximum passes. In the kit's windows of 800 by 800 um (25% minimum),
-Metal2 fails in 3 windows (lowest 16.3%), Metal3 in 1 (20.2%), Metal4 in 2 in
-the base and 1 in the mitigation revision (19.4%) and Metal5 in 15 (6.9%). The
+Metal2 fails in 4 windows in the base and 3 in the mitigation revision (lowest
+16.1%), Metal3 in 1 (20.2%), Metal4 in 2 and 1 (19.5%) and Metal5 in 15
+(7.0%). The
 failing Metal2 to Metal4 windows lie over the middle strip and the channels
 (y 400 to 1,200 um). The block's routing is dense there, so fill on Metal1 to
 Metal5 must keep the kit's spacing to the block's wires, which the GDS
@@ -318,17 +319,17 @@ measured in both revisions plus about 20 ps.
    * - figure
      - largest difference, model less flat
    * - setup requirement at an input
-     - +0.097 ns at ``haddr[2]`` (mitigation, slow), +0.043 ns at ``hwrite``
-       (base, slow), within 0.019 ns elsewhere
+     - +0.105 ns at ``haddr[2]`` (mitigation, slow), +0.057 ns at ``hwrite``
+       (base, slow), at most 0.006 ns optimistic elsewhere
    * - hold requirement at an input
-     - within 0.004 ns
+     - within 0.007 ns
    * - clock-to-output, late
-     - within 0.006 ns
+     - within 0.010 ns
    * - clock-to-output, early
-     - at most 0.004 ns optimistic
+     - at most 0.007 ns optimistic
 
-The three larger setup differences are pessimistic and their cause was not
-found. The typical corner, the shift mode, the scan ports, ``rst_n`` and the
+The two larger setup differences are pessimistic and their cause was not
+found. In release 1.0 they were +0.097 and +0.043 ns. The typical corner, the shift mode, the scan ports, ``rst_n`` and the
 inputs bounded by ``set_max_delay`` were not compared (record in runs/).
 
 SRAM models
@@ -352,12 +353,16 @@ Known weaknesses
 - The bridge relies on ``clk`` staying faster than ``hclk``.
 - No ATPG was run. The chains are checked by shifting only, and the SRAMs are
   not tested by them.
-- The SPEF is one nominal extraction, and no sign-off check judges crosstalk.
+- The SPEF is one nominal extraction, and the timing models rest on it,
+  while sign-off and the flow time the slow and fast corners with 12% more and
+  less capacitance. No sign-off check judges crosstalk.
   Only the router's own estimate says that no net ahead of a reset pin can be
   flipped.
 - Density and fill are left to the chip, as above.
 - The Liberty models' setup requirements at ``haddr[2]`` and ``hwrite`` are up
-  to 0.097 ns pessimistic for a reason not found.
+  to 0.105 ns pessimistic for a reason not found.
+- No functional change has been made with the spare cells yet, and the cells
+  in the pocket above the parameter memory lie up to 693 um from a group.
 - The core-reset flag's synchronizer is held by the sign-off crossings check.
   A metastable flag cannot be shown in RTL simulation.
 - The interrupt status window after a mitigation frame's last sample, and the

@@ -402,6 +402,66 @@ the last column.
      -
      - 24,603 / 24,604 cube cycles
      - release-1.0.rst
+   * - ``hold-1.0``: release 1.0's flow with each stage's hold buffers counted, base / mitigation
+     - ``0d22372`` and the counts
+     - GDS (flow only)
+     - +1.514 / +1.531
+     - 0
+     - +0.120 / +0.133 (fast, flow)
+     - 1 / 0
+     - 0 / 0
+     - 546,318 (51.2%) / 591,917 (55.5%); 318 / 269 hold buffers
+     - hold-repair.rst
+   * - ``hold-no-route``: hold repair pads only ends under the margin, none at global route
+     - ``1d1fba9``
+     - GDS, sign-off of slack and electrical
+     - +1.422 / +1.520
+     - 0
+     - +0.092 / +0.083 (fast)
+     - 1 / 0
+     - 0 / 0
+     - 544,532 / 590,498; 74 / 75 hold buffers
+     - hold-repair.rst
+   * - ``hold-rc-corners``: the technology LEF's cut resistances and sign-off's RC corners in the flow
+     - ``7f82cdb``
+     - GDS, sign-off of slack and electrical
+     - +1.422 / +1.520
+     - 0
+     - +0.0997 / +0.0982 (fast)
+     - 1 / 0
+     - 0 / 0
+     - 544,454 / 590,618; 61 / 91 hold buffers
+     - hold-repair.rst
+   * - ``integration-1``: hold, reset tree and spares merged, 24 / 13 groups
+     - ``82181ea``
+     - GDS (flow only)
+     - +1.441 / +0.554 (flow)
+     - 0
+     - +0.104 / +0.102 (fast, flow)
+     - 1 / 12
+     - 0 / 0
+     - 551,686 (51.7%) / 596,671 (55.9%)
+     - spares.rst
+   * - ``recovery-0.6-24``: power recovery after the tree to 0.6 ns, 24 groups in both revisions
+     - ``75be190``
+     - GDS, full sign-off (``record`` failed on the old figures of the base), own checks pass
+     - +0.630 / +0.720
+     - 0
+     - +0.099 / +0.098 (fast)
+     - 1 / 2
+     - 0 / 0
+     - 547,943 (51.4%) / 592,801 (55.6%)
+     - spares.rst, release-1.1.rst
+   * - ``record-1.1``: full sign-off with ``--record`` on the same layouts
+     - ``75be190``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed), runs/signoff.csv written
+     - +0.630 / +0.720
+     - 0
+     - +0.099 / +0.098 (fast)
+     - 1 / 2
+     - 0 / 0
+     - 547,943 (51.4%) / 592,801 (55.6%)
+     - release-1.1.rst
    * - ``reset-tree``: the core reset on a planned tree, base / mitigation
      - ``2315e24``
      - GDS (flow only), sign-off of timing and electrical, ``SIGNOFF PARTIAL`` (8 passed)
@@ -412,3 +472,23 @@ the last column.
      - 0 / 0
      - 548,255 (51.4%) / 595,521 (55.8%)
      - reset-tree.rst
+   * - ``release-1.1``: ``make release THREADS=6`` in a fresh clone, base / mitigation
+     - ``e7c63a2``
+     - GDS, full sign-off and release run, ``SIGNOFF PASS`` (30 passed), hand-off packages
+     - +0.630 / +0.720
+     - 0
+     - +0.099 / +0.098 (fast)
+     - 1 / 2
+     - 0 / 0
+     - 547,943 (51.4%) / 592,801 (55.6%)
+     - release-1.1.rst
+   * - ``views-1.1``: abstract trial, model comparison and density on the views of ``release-1.1``
+     - ``e7c63a2``
+     - view trials in the release clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.1.rst

@@ -14,7 +14,7 @@ Release 1.1 of both revisions is commit `e7c63a2`, signed off by run
 `release-1.1`. It adds groups of spare cells for metal-only changes, a planned
 tree for the synchronized core reset, and hold repair held to its margin, with
 the RTL, testbench, outline, pins, macro placement and power grid of release
-1.0. Release 1.0 is commit `d735632` (tag `release-1.0`, run `release-1.0`).
+1.0. Release 1.0 is commit `d735632` (run `release-1.0`).
 Records of both are in [runs/](runs/).
 
 ![routed layout](doc/layout.png)
@@ -67,9 +67,9 @@ the spare groups and their places are in the floorplan document in
 [doc/](doc/). What chip integration receives and must provide is in the
 integration notes there.
 
-To rebuild release 1.0, check out its tag and run the same command:
+To rebuild release 1.0, check out its commit and run the same command:
 
-    git checkout release-1.0 && make release THREADS=6
+    git checkout d735632 && make release THREADS=6
 
 ## State
 

@@ -149,7 +149,13 @@ sign-off lies 1 to 3 ps under the repair's 0.1 ns aim, on scan hops that the
 flow's timer reads that much better on the same parasitics. Clock skew rose
 by about 0.1 ns in both revisions. Its extremes are ordinary registers
 (``u_issue.u_agu.loop_done[3]`` at 1.433 ns and the lane's delay line at
-1.657 ns in the base), and no spare flop is among them. The cause was not
+1.657 ns in the base), and no spare flop is among them. ``make
+utilization-skew`` on the base revision's layouts of the earlier runs, on the
+flow's nominal extraction, gave a register skew of 0.127 ns for ``hold-1.0``,
+0.121 ns after the hold changes, 0.132 ns with the reset tree alone,
+0.162 ns with the spares alone (run ``spares``), 0.207 ns with the spares and
+power recovery to 0.05 ns, and 0.222 ns for this release. The spares and the
+power recovery each add part of it. How they move the tree's branches was not
 traced.
 
 Hand-off and views

@@ -30,6 +30,10 @@ through a full sign-off twice in the working checkout (runs
 check, on the base revision's setup slack against the figures of run
 ``spares``; the second wrote runs/signoff.csv with ``--record``.
 
+Release 1.0 stays buildable from its commit: the CI script (``.ci/run``) on a
+clean clone of ``d735632``, with the same machine and tools, passed in both
+revisions after this release.
+
 Verdicts
 --------
 

@@ -645,7 +645,10 @@ mitigation revision 593,831 um2, 55.7% (runs ``param-row`` and
 adds hold buffers. With the closure changes (gap caps, the Metal5 keep-out
 over the window memory and the reset branches), the routed revisions hold
 546,318 um2 (51.2%) and 591,917 um2 (55.5%), under the cap of 56% by
-5,572 um2 (runs ``signoff-base-closure`` and ``signoff-mitigation-closure``). The integration cost more than estimated (9,077
+5,572 um2 (runs ``signoff-base-closure`` and ``signoff-mitigation-closure``). In release 1.1, with the spare
+groups, the planned reset tree, fewer hold buffers and power recovery after
+the tree, they hold 547,943 um2 (51.4%) and 592,801 um2 (55.6%), 4,688 um2
+under the cap (run ``release-1.1``). The integration cost more than estimated (9,077
 um2 at synthesis), and the two revisions differ by about 45,000 um2 routed. Three ways to recover about 3,800 um2 are known if the
 mitigation revision grows: clock gating of the unit's per-channel limit
 registers, a 6-bit threshold, and sharing the address register that the

@@ -56,6 +56,7 @@ module rce
   logic [ROW_BITS-1:0] ingest_row;
   logic [31:0]         ingest_data;
   logic                ingest_active;
+  logic                status_busy;
   logic                frame_stored;
   logic                overrun;
   logic                format_error;
@@ -94,6 +95,7 @@ module rce
     .write_row            (ingest_row),
     .write_data           (ingest_data),
     .in_frame             (ingest_active),
+    .status_busy          (status_busy),
     .frame_stored         (frame_stored),
     .overrun              (overrun),
     .format_error         (format_error),
@@ -515,7 +517,7 @@ module rce
     .response_error       (response_error),
     .response_read_data   (response_read_data),
     .run                  (run),
-    .busy                 (busy),
+    .busy                 (status_busy),
     .ingest               (ingest_active),
     .processing           (processing),
     .waiting              (busy & ~processing),

@@ -197,6 +197,14 @@ module rce_bridge (
     end
   end
 
+  // Each toggle must hold every level for at least two clk cycles, so that
+  // an hclk edge samples it away from both of its changes (two clk periods
+  // exceed one hclk period and the synchronizer's window). The event
+  // sources pulse for one cycle and never in two adjacent cycles.
+  for (genvar i = 0; i < 4; i++) begin : g_event_spacing
+    assert property (@(posedge clk) disable iff (!core_rst_n) $changed(event_toggle[i]) |=> $stable(event_toggle[i]));
+  end
+
   // The toggles clear with rst_n, and the hclk side has no reset. A core
   // reset therefore shows as a change, which the flag hides because it is
   // set no later than the change arrives through three stages. A bus reset

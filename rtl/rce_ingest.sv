@@ -31,6 +31,7 @@ module rce_ingest
 
   // status and events
   output logic                 in_frame,
+  output logic                 status_busy,
   output logic                 frame_stored,
   output logic                 overrun,
   output logic                 format_error,
@@ -90,6 +91,11 @@ module rce_ingest
   // a complete frame counts as busy until the engine has taken it
   assign busy_view = engine_busy | (state == FULL);
 
+  // STATUS.BUSY reads the same view, so that it is already set while the
+  // complete frame's last write is under way and a frame start then is an
+  // overrun
+  assign status_busy = busy_view;
+
   // frame and chirp rules
   assign start_frame = sample_valid & sample_frame_start & ~busy_view;
   assign in_chirp = sample_valid & ~sample_frame_start & (state == FRAME);
@@ -111,8 +117,13 @@ module rce_ingest
       format_error <= 1'b0;
       format_error_cause <= '0;
     end else begin
-      overrun <= sample_valid & sample_frame_start & busy_view;
-      format_error <= error_short | error_chirp_start | error_overflow;
+      // An event pulses for one cycle and never in two adjacent cycles: the
+      // bridge passes it as a toggle, whose every level must last two clk
+      // cycles to be seen in the hclk domain. A second event of the kind in
+      // the next cycle merges with the first, as the status bit would merge
+      // them anyway; the cause still records it.
+      overrun <= sample_valid & sample_frame_start & busy_view & ~overrun;
+      format_error <= (error_short | error_chirp_start | error_overflow) & ~format_error;
       if (error_short || error_chirp_start || error_overflow) begin
         format_error_cause <= {error_overflow, error_chirp_start, error_short};
       end

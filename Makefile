@@ -13,6 +13,7 @@ include tb/bench.mk
 include flow/targets.mk
 include flow/model_compare.mk
 include flow/handoff_checks.mk
+include flow/patch.mk
 
 model:
 	$(MAKE) -C model/murphi all
@@ -71,6 +72,8 @@ ci-revision:
 
 CHECKS_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
+# a patched revision's netlist is also proved against the new RTL, and keeps the start's chains
+PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged)
 
 # revisions side by side: target, log name
 define each_revision
@@ -105,12 +108,13 @@ signoff-revision: final views
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
-	for check in latency-bound utilization-skew check-floorplan; do \
-	  $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.txt 2>&1; \
+	for check in latency-bound utilization-skew check-floorplan $(PATCH_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check FLOORPLAN_DEF=$(BUILD)/final/rce.def \
+	    EQUIVALENCE_NETLIST=$(BUILD)/final/rce.v > $(CHECKS_DIR)/$$check.txt 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
-	for check in scan-sim xprop-sim latency-bound utilization-skew check-floorplan; do \
+	for check in scan-sim xprop-sim latency-bound utilization-skew check-floorplan $(PATCH_CHECKS); do \
 	  test "$$(cat $(CHECKS_DIR)/$$check.status)" = 0 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff, $(VARIANT): failed:$$failed"; exit 1; fi; \

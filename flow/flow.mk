@@ -83,9 +83,13 @@ congestion-picture: flow/congestion_picture.tcl flow/picture_labels.tcl
 	  < /dev/null > $(CONGESTION_LOG) 2>&1 || { tail -n 20 $(CONGESTION_LOG); exit 1; }
 	@grep '^congestion:' $(CONGESTION_LOG)
 
-check-floorplan: $(BUILD)/place/rce.def
+# the placed layout by default; sign-off passes the final one, and a patched revision's spares
+FLOORPLAN_DEF ?= $(BUILD)/place/rce.def
+FLOORPLAN_USED_SPARES = $(if $(and $(filter $(VARIANT),$(PATCHED_REVISIONS)),$(filter $(BUILD)/final/%,$(FLOORPLAN_DEF))),--used-spares $(PATCH_FILE))
+
+check-floorplan: $(FLOORPLAN_DEF)
 	$(FLOW_ENV) python3 flow/check_floorplan.py --def $< --config flow/config.tcl \
-	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --variant $(VARIANT)
+	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --variant $(VARIANT) $(FLOORPLAN_USED_SPARES)
 
 early: $(BUILD)/place/rce.def
 	signoff run signoff/rce.toml -D variant=$(VARIANT) -j $(THREADS) --early $< --out $(BUILD)/early
@@ -149,8 +153,17 @@ reset-tree-sizes:
 	python3 flow/reset_tree_sizes.py --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --rc $(FLOW_PLATFORM)/setRC.tcl
 
-# final layout: database, DEF, routed netlist and the GDS with the kit's layouts
-FINAL_INPUTS := $(BUILD)/eco/rce.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py
+# final layout: database, DEF, routed netlist and the GDS with the kit's layouts. A revision
+# that takes a metal-only change ends with the patch on its start layout (flow/patch.mk).
+PATCHED_REVISIONS := base
+ifneq ($(filter $(VARIANT),$(PATCHED_REVISIONS)),)
+LAYOUT_DIR := $(BUILD)/patch
+FINAL_ENV = $(PATCH_ENV)
+else
+LAYOUT_DIR := $(BUILD)/eco
+FINAL_ENV :=
+endif
+FINAL_INPUTS := $(LAYOUT_DIR)/rce.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py
 MACRO_LEFS := $(foreach sram,$(SRAMS),$(firstword $(wildcard $(FLOW_PLATFORM)/lef/$(sram).lef $(FLOW_SRAMS)/lef/$(sram).lef)))
 MERGE_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 MERGE_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(FLOW_SRAMS)/gds/$(sram).gds)
@@ -163,7 +176,7 @@ $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 
 $(BUILD)/final/rce.gds $(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/final/rce.v &: $(BUILD)/final/inputs.sha256
 	rm -f $(BUILD)/final/rce.gds
-	$(call flow_stage,final,$(BUILD)/eco/rce.odb,$(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/final/rce.v)
+	$(call flow_stage,final,$(LAYOUT_DIR)/rce.odb,$(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/final/rce.v,$(FINAL_ENV))
 	python3 flow/merge_gds.py --def $(BUILD)/final/rce.def $(addprefix --lef ,$(MERGE_LEFS)) \
 	  $(addprefix --gds ,$(MERGE_GDS)) --map $(LAYER_MAP) --top rce -o $(BUILD)/final/rce.gds \
 	  > $(BUILD)/final/merge.log 2>&1 || { rm -f $(BUILD)/final/rce.gds; tail -n 20 $(BUILD)/final/merge.log; exit 1; }

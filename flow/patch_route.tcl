@@ -1,0 +1,308 @@
+source $::env(FLOW_DIR)/config.tcl
+source $flow_dir/libraries.tcl
+source $flow_dir/spare_patch.tcl
+set_thread_count $::env(THREADS)
+
+# The router moves the wires of neighbouring nets whatever their status, so the
+# patch is routed in a session of its own on the start layout's DEF, in which
+# every wire that stays is held as special wiring. A net that only loses pins
+# keeps its wires but the branches to those pins. A net that gains a pin keeps
+# its wires too, and is routed from the new pin to a tap on its nearest wire
+# segment. New nets, and nets drawn only on the patch's layers and below, are
+# routed whole.
+read_def $::env(START_DEF)
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set patch_layers [split $::env(PATCH_LAYERS) -]
+lassign $patch_layers patch_bottom patch_top
+
+set operations [read_patch $::env(PATCH_FILE)]
+
+# layers on which dead branches may be cut back: the patch's own and those below
+set trim_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  lappend trim_layers [$layer getName]
+  if {[$layer getName] eq $patch_top} {
+    break
+  }
+}
+
+# wires and open ends of the nets that the patch changes, before it
+set before [dict create]
+foreach operation $operations {
+  set nets {}
+  switch [lindex $operation 0] {
+    cut { lappend nets [[patch_pin $block [lindex $operation 1]] getNet] }
+    join {
+      lappend nets [$block findNet [lindex $operation 2]] [[patch_pin $block [lindex $operation 1]] getNet]
+    }
+  }
+  foreach net $nets {
+    if {$net eq "NULL" || [dict exists $before [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set elements [wire_elements [$net getWire]]
+    dict set before [$net getName] [list $elements [open_ends $elements [net_pin_boxes $net]]]
+  }
+}
+
+set touched [apply_patch $block $operations]
+puts "patch: nets changed: [llength $touched] ([join $touched {, }])"
+
+# every other net's wires as special wiring, patches included
+proc hold_net {net special} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set count 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          error "[$net getName]: block via [[$shape getVia] getName] is not handled"
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr count
+    }
+  }
+  set tech [[$net getBlock] getTech]
+  foreach element [wire_elements $wire] {
+    if {[lindex $element 0] eq "rect"} {
+      lassign $element - layer - x y x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+        [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      incr count
+    }
+  }
+  odb::dbWire_destroy $wire
+  if {$special} {
+    $net setSpecial
+  }
+  return $count
+}
+
+# the box of a segment as drawn: its width, and half of it beyond each end
+proc segment_box {element} {
+  lassign $element - layer - x1 y1 ext1 x2 y2 ext2
+  set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2}]
+  foreach name {ext1 ext2} {
+    if {[set $name] eq ""} {
+      set $name $half
+    }
+  }
+  if {$y1 == $y2} {
+    return [list [expr {min($x1 - $ext1, $x2 - $ext2)}] [expr {$y1 - $half}] \
+      [expr {max($x1 + $ext1, $x2 + $ext2)}] [expr {$y1 + $half}]]
+  }
+  return [list [expr {$x1 - $half}] [expr {min($y1 - $ext1, $y2 - $ext2)}] \
+    [expr {$x1 + $half}] [expr {max($y1 + $ext1, $y2 + $ext2)}]]
+}
+
+set kept_wires [dict create]
+set kept_open [dict create]
+set apart {}
+set taps 0
+set pin_boxes [dict create]
+set routed {}
+set record [open $results/patch_trim.txt w]
+foreach name $touched {
+  set net [$block findNet $name]
+  set boxes [net_pin_boxes $net]
+  dict set pin_boxes $name $boxes
+  if {![dict exists $before $name]} {
+    lappend routed $name
+    continue
+  }
+  lassign [dict get $before $name] elements open
+
+  # a net drawn only on the trim layers is routed again whole
+  set low 1
+  foreach layer [element_layers $elements] {
+    if {$layer ni $trim_layers} {
+      set low 0
+    }
+  }
+  if {$low} {
+    puts $record "$name: [llength $elements] shapes on [join [element_layers $elements] { }], routed again whole"
+    write_elements $net {}
+    lappend routed $name
+    continue
+  }
+  lassign [trim_elements $elements $boxes $open $trim_layers] kept removed
+  dict set kept_wires $name $kept
+  set stub_ends [open_ends $kept $boxes]
+  dict set kept_open $name [lmap item $stub_ends {lindex $kept [lindex $item 0]}]
+  puts $record "$name: [llength $elements] shapes, [llength $removed] removed on [join [element_layers $removed] { }]"
+  foreach element $removed {
+    puts $record "  removed $element"
+  }
+  foreach item $stub_ends {
+    puts $record "  open end of a stub that stays: [lindex $item 1]"
+  }
+
+  # pins that no kept wire reaches
+  set reached {}
+  foreach element $kept {
+    foreach end [element_ends $element] {
+      lappend reached [end_on_pin $end $boxes]
+    }
+  }
+  set loose {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getName] ni $reached} {
+      lappend loose $iterm
+    }
+  }
+  write_elements $net $kept
+  if {![llength $loose]} {
+    hold_net $net 1
+    continue
+  }
+
+  # the tap: the kept segment on the patch's layers nearest the loose pins
+  set best ""
+  foreach iterm $loose {
+    lassign [$iterm getAvgXY] - px py
+    foreach element $kept {
+      if {[lindex $element 0] ne "seg" || [lindex $element 1] ni $patch_layers} {
+        continue
+      }
+      lassign [segment_box $element] x1 y1 x2 y2
+      set distance [expr {max(0, $x1 - $px, $px - $x2) + max(0, $y1 - $py, $py - $y2)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $element]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "patch: $name has no wire on $patch_layers to tap"
+  }
+  lassign $best distance tap
+  puts $record "  tap on $tap, [format %.1f [expr {$distance / 1000.0}]] um from the new pin"
+  # The kept pins leave the net for this session, so that only the new pin is
+  # routed. The router then reports those pins under the held vias as shorts
+  # and small Metal1 areas, which the layout does not have.
+  hold_net $net 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && $iterm ni $loose} {
+      foreach box $boxes {
+        if {[lindex $box 5] eq [$iterm getName]} {
+          lappend apart [list $name [$iterm getName] {*}[lrange $box 1 4]]
+        }
+      }
+      $iterm disconnect
+    }
+  }
+  set bterm [odb::dbBTerm_create $net eco_tap_[incr ::taps]]
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer [lindex $tap 1]] {*}[segment_box $tap]
+  $bpin setPlacementStatus FIRM
+  lappend routed $name
+}
+close $record
+
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $touched || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr shapes [hold_net $net 1]
+  incr held
+}
+puts "patch: nets held as special wiring: $held, $shapes shapes"
+puts "patch: nets to route: [join $routed {, }]"
+
+set_routing_layers -signal $::env(PATCH_LAYERS)
+global_route -verbose
+detailed_route -bottom_routing_layer $patch_bottom -top_routing_layer $patch_top \
+  -output_drc $results/patch_drc.rpt -verbose 1
+
+# The router's markers: those on the pins that left their net for this
+# session are set aside, every other one stops the run.
+set markers 0
+set set_aside 0
+set handle [open $results/patch_drc.rpt]
+set report [read $handle]
+close $handle
+foreach {- kind sources x1 y1 x2 y2 layer} [regexp -all -inline \
+    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)} \
+    $report] {
+  incr markers
+  set nets [lsort -unique [regexp -all -inline {net:\S+} $sources]]
+  set pins [regexp -all -inline {iterm:\S+} $sources]
+  set explained 0
+  foreach item $apart {
+    lassign $item net pin px1 py1 px2 py2
+    set inside [expr {$x2 * 1000 >= $px1 && $x1 * 1000 <= $px2 && $y2 * 1000 >= $py1 && $y1 * 1000 <= $py2}]
+    set pin_text [string map {\\ {}} [join $pins]]
+    if {$layer eq "Metal1" && $inside && $nets eq [list net:$net]
+        && ($pin_text eq "" || $pin_text eq [string map {\\ {}} "iterm:$pin"])} {
+      set explained 1
+      break
+    }
+  }
+  if {$explained} {
+    incr set_aside
+  } else {
+    error "patch: the router left $kind on $layer at ($x1 $y1) ($x2 $y2) from $sources"
+  }
+}
+if {$markers != [regexp -all {violation type:} $report]} {
+  error "patch: $results/patch_drc.rpt has markers that were not read"
+}
+puts "patch: router markers: $markers, all on pins that left their net for this session"
+
+# Each changed net's wire is its kept shapes and the new route. They must reach
+# every pin with no open end.
+set handle [open $results/patch_wires.tcl w]
+puts $handle "# wires of the patched nets, written by the patch's routing session"
+foreach name $touched {
+  set net [$block findNet $name]
+  set elements {}
+  set allowed {}
+  if {[dict exists $kept_wires $name]} {
+    set elements [dict get $kept_wires $name]
+    set allowed [dict get $kept_open $name]
+  }
+  set added {}
+  if {$name in $routed} {
+    if {[$net getWire] eq "NULL"} {
+      error "patch: $name was not routed"
+    }
+    set added [wire_elements [$net getWire]]
+  }
+  set all [concat $elements $added]
+  set boxes [dict get $pin_boxes $name]
+  set open [open_ends $all $boxes]
+  foreach item $open {
+    if {[lindex $all [lindex $item 0]] ni $allowed} {
+      error "patch: $name has an open end at [lindex $item 1]"
+    }
+  }
+  set reached {}
+  foreach element $all {
+    foreach end [element_ends $element] {
+      lappend reached [end_on_pin $end $boxes]
+    }
+  }
+  foreach pin [lsort -unique [lmap box $boxes {lindex $box 5}]] {
+    if {$pin ni $reached} {
+      error "patch: no wire of $name reaches $pin"
+    }
+  }
+  puts "patch: $name keeps [llength $elements] shapes and adds [llength $added] on [join [element_layers $added] { }]"
+  puts $handle [list dict set patch_wires $name $all]
+}
+close $handle

@@ -1,4 +1,4 @@
-include = ["signoff/rce.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/rce.limits.toml", "signoff/power_sources.toml", "signoff/rce-$variant.toml"]
 name = "rce-$variant"
 design = "design-$variant.json"
 

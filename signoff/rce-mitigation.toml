@@ -1,0 +1,1 @@
+# mitigation revision: built from the RTL through the whole flow, with nothing frozen

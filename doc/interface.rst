@@ -189,10 +189,11 @@ Register map
    * - 0x0004
      - ``STATUS``
      - read
-     - [0] ``BUSY``: a frame is stored or processed, [1] ``INGEST``: a
-       frame is being received, [2] ``PROCESSING``: from the first fetch of
-       a parameter set to the end of the frame, [3] ``WAITING``: a stored
-       frame waits for ``RUN``, [7:4] current parameter set
+     - [0] ``BUSY``: a frame is complete, stored or processed, [1]
+       ``INGEST``: a frame is being received, [2] ``PROCESSING``: from the
+       first fetch of a parameter set to the end of the frame, [3]
+       ``WAITING``: a stored frame waits for ``RUN``, [7:4] current parameter
+       set
    * - 0x0008
      - ``IRQ_STATUS``
      - read, write 1 to clear
@@ -256,10 +257,46 @@ Other addresses from 0x0000 to 0x00FF read as zero and ignore writes. Writes
 to read-only registers are ignored with an OKAY response. Registers reset to
 zero with their domain's reset, and the statistics with the core reset.
 
+``STATUS.BUSY`` is set from the cycle after a frame's last sample is accepted,
+while the frame's last write is still under way, and a frame start from then
+on is an overrun. Until the frame is stored, ``STATUS`` reads ``BUSY`` 1 and
+``INGEST``, ``PROCESSING`` and ``WAITING`` 0. This lasts two ``clk`` cycles in
+``base``. In ``mitigation`` it lasts at least three, and longer until the last
+zero write has been made. Once the frame is stored, ``PROCESSING`` rises if
+``CTRL.RUN`` is set and ``WAITING`` if it is clear. ``BUSY`` clears when
+processing of the frame ends.
+
 The interrupt line ``irq`` is the registered OR of the status bits whose
 enable bits are set. A write of 1 clears a status bit, so ``irq`` falls in the
 cycle after the clearing write's data phase. An event in the same cycle as the
 clearing write sets the bit again.
+
+Each event kind crosses from the ``clk`` domain to ``hclk`` as a toggle that
+changes once per event. Events of one kind are raised at least two ``clk``
+cycles apart, so every toggle level lasts at least two ``clk`` periods. Two
+``clk`` periods must exceed one ``hclk`` period plus the setup and hold window
+of the synchronizer's first stage. At 10 ns and 12.5 ns this leaves 7.5 ns,
+so some ``hclk`` edge samples every toggle level at least 3.75 ns from both of
+its changes. Causes of one kind can meet in adjacent ``clk`` cycles only as
+the table below gives, and the second then merges with the first (see Where
+requests meet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - causes in adjacent ``clk`` cycles
+   * - frame done, parameter error
+     - never. Each ends the processing of a frame, and processing cannot end
+       in two adjacent cycles.
+   * - overrun
+     - ``adc_frame_start`` on samples at two adjacent ``clk`` edges while
+       ``STATUS.BUSY`` is set
+   * - format error
+     - a format error on samples at two adjacent ``clk`` edges, for example a
+       frame start that cuts a frame short followed by ``adc_chirp_start`` on
+       the next sample. The frame that the first sample started is then
+       dropped.
 
 Where requests meet
 -------------------
@@ -285,10 +322,13 @@ Where requests meet
        later gets ERROR.
    * - ``CTRL.RUN`` cleared during processing
      - the frame in processing completes; the next stored frame waits
-   * - frame start while the engine is busy
+   * - frame start while the engine is busy (``STATUS.BUSY``)
      - overrun, the frame is dropped whole
    * - two events of one kind before the status is cleared
      - the bit stays set once; nothing counts them
+   * - two events of one kind in adjacent ``clk`` cycles
+     - they merge into one event, which sets the bit once. ``ERROR_INFO``
+       gives the cause of the later format error.
    * - event and clearing write in one ``hclk`` cycle
      - the bit stays set
    * - event raised in the ``clk`` domain up to four ``hclk`` cycles before a

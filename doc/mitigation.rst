@@ -192,9 +192,10 @@ What the ingest and the banks must do
    when ``zero_sample`` is high in that cycle. The crossbar forces the ingest
    input of the port A write multiplexer to zero.
 3. A frame is stored in the cycle after the first cycle, from that of its last
-   port A write on, in which ``pending`` is low. Until then the frame counts
-   as busy, so a frame start in that time is an overrun. ``STATUS`` shows
-   neither ``INGEST`` nor ``BUSY`` in that time.
+   port A write on, in which ``pending`` is low. From the cycle after its
+   last sample is accepted until then, the frame counts as busy, so a frame
+   start in that time is an overrun. ``STATUS`` reads ``BUSY`` in that time,
+   with ``INGEST``, ``PROCESSING`` and ``WAITING`` clear.
 4. Bank ``zero_bank`` gets ``zero_enable`` from ``zero_write`` and its port B
    row from ``zero_row``, which the crossbar selects in place of the read
    row. The macro then sees ``B_MEN`` and ``B_WEN`` high, ``B_REN`` low, all

@@ -271,7 +271,7 @@ starts its chirp 0, whatever ``adc_chirp_start`` says on that sample.
      - outcome
    * - frame start, engine idle
      - a new frame starts with this sample
-   * - frame start, engine busy (a frame stored or in processing)
+   * - frame start, engine busy (a frame complete, stored or in processing)
      - overrun event; this frame is dropped up to the next frame start
    * - frame start after the 8,192nd sample, before processing of that
        frame has ended
@@ -295,10 +295,20 @@ a frame start that cuts a frame short, which is the first sample of the new
 frame. A sample that breaks two rules sets both cause bits. Banks
 hold the discarded samples until they are overwritten.
 
-A frame is stored once its last bank write has completed. From then on the
-engine is busy and drops new frames. If ``CTRL.RUN`` is set, or as soon as it
-is set, processing starts. When processing ends the engine is idle again and a
-new frame start is accepted.
+An overrun or format error is never raised in the cycle right after one of
+its kind, because the bridge needs each kind's events at least two ``clk``
+cycles apart (see Clocks and resets). A second one in that cycle merges with
+the first, as the status bit would merge them anyway, and the cause bits
+record the later one.
+
+A frame is complete in the cycle after its 8,192nd sample is accepted. From
+then on the engine is busy and drops new frames, also while the last write is
+still under way, and ``STATUS.BUSY`` reads this busy state. The frame is
+stored once its last bank write has completed. Between the two, ``STATUS``
+reads ``INGEST``, ``PROCESSING`` and ``WAITING`` as 0, and the interface
+document (Register map) gives how long this lasts in each revision. If
+``CTRL.RUN`` is set, or as soon as it is set, processing starts. When processing ends the
+engine is idle again and a new frame start is accepted.
 
 The bus can read and write the parameter and window memories at any time
 except during processing, which runs from the first fetch of a parameter set
@@ -373,6 +383,15 @@ Clocks and resets
 The bus bridge relies on ``clk`` being faster than ``hclk`` at all times,
 jitter and drift included, so that every ``hclk`` period holds at least one
 ``clk`` edge. The SoC must keep that order of the two clocks.
+
+Events cross to ``hclk`` as one toggle per kind, through a synchronizer of
+three stages, and the ``hclk`` side takes an event at every change that
+reaches its last stage. No event kind is raised in two adjacent ``clk``
+cycles, so every toggle level lasts at least two ``clk`` periods. Those must
+exceed one ``hclk`` period plus the setup and hold window of the first stage.
+This bounds the ``hclk`` frequency from below, as the order above bounds it
+from above. The interface document (Register map) gives the margin at 100 and
+80 MHz.
 
 ``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
 released through a two-flop reset synchronizer. It must stay low for at least

@@ -118,17 +118,37 @@ Clocks and resets
 ``clk`` (100 MHz) and ``hclk`` (80 MHz) are asynchronous to each other. The bus
 bridge relies on ``clk`` staying faster than ``hclk`` at all times, jitter and
 drift included, so that every ``hclk`` period holds at least one rising ``clk``
-edge. At 100 and 80 MHz the margin is 2.5 ns of the period. ``rst_n`` must be low
-for at least 50 ns and reaches the ``clk`` domain through a two-flop
-synchronizer. ``hresetn`` is taken as AMBA defines it, asserted asynchronously
-and released synchronously to ``hclk``, and may be as short as one ``hclk``
-edge.
+edge. At 100 and 80 MHz the margin is 2.5 ns of the period. The events need
+a bound the other way. Each event toggle holds every level for at least two
+``clk`` periods, and those must exceed one ``hclk`` period plus the setup and
+hold window of the synchronizer's first stage. The ``hclk`` period must
+therefore stay below two ``clk`` periods less that window, and the interface
+document (Register map) gives the margin at 100 and 80 MHz.
+
+``rst_n`` must be low for at least 50 ns and reaches the ``clk`` domain
+through a two-flop synchronizer. ``hresetn`` is taken as AMBA defines it,
+asserted asynchronously and released synchronously to ``hclk``, and may be as
+short as one ``hclk`` edge.
 
 At power-up both clocks must run while both resets are low, for at least four
 ``hclk`` cycles before ``hresetn`` rises, because some synchronizers on the
 ``hclk`` side have no reset. The interface document gives what each reset alone
 does at the ports. A receiver of the map that is not reset with the engine must
 take a map that ends without ``map_last`` as lost.
+
+Status and interrupts
+---------------------
+
+Firmware that polls for an idle engine must wait until ``STATUS.BUSY`` reads
+0. From the cycle after a frame's last sample is accepted until the frame is
+stored, ``BUSY`` reads 1 while ``INGEST``, ``PROCESSING`` and ``WAITING`` all
+read 0, and a frame start in that time is an overrun. A test of the other
+three bits alone can therefore take an engine that is about to store a frame
+for an idle one.
+
+Two events of one kind in adjacent ``clk`` cycles give one event. A short
+frame followed by a chirp start error on the next sample, for example, sets
+``IRQ_STATUS[2]`` once, and ``ERROR_INFO`` shows the chirp start error.
 
 Scan
 ----
@@ -350,7 +370,9 @@ each corner, so no figure of this block rests on a typical-only model.
 Known weaknesses
 ----------------
 
-- The bridge relies on ``clk`` staying faster than ``hclk``.
+- The bridge relies on ``clk`` staying faster than ``hclk``, and its event
+  crossing on two ``clk`` periods exceeding one ``hclk`` period plus the
+  synchronizer's window.
 - No ATPG was run. The chains are checked by shifting only, and the SRAMs are
   not tested by them.
 - The SPEF is one nominal extraction, and the timing models rest on it,
@@ -365,6 +387,5 @@ Known weaknesses
   in the pocket above the parameter memory lie up to 693 um from a group.
 - The core-reset flag's synchronizer is held by the sign-off crossings check.
   A metastable flag cannot be shown in RTL simulation.
-- The interrupt status window after a mitigation frame's last sample, and the
-  one ``hclk`` edge of ``rst_n`` margin in the bridge's model, are described
-  in the interface document and the model-checking document.
+- The bridge's model leaves one ``hclk`` edge of margin on the ``rst_n``
+  width, as the model-checking document describes.

@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. The swizzle, the lane bank separation on all six
 standard passes, the cycle count, the SRAM read path, the port budgets and a
-first IR-drop estimate were worked through without a fault. Each finding below
-was fixed in the plan. The last column names the test or run that covers it.
-Every run named here passes in runs ``signoff-base-closure`` and
-``signoff-mitigation-closure`` of runs/ unless the row says otherwise.
+first IR-drop estimate were worked through without a fault. Each finding in
+the table below was fixed in the plan. The last column names the test or run
+that covers it. Every run named in the tables of the two plan reviews passes
+in runs ``signoff-base-closure`` and ``signoff-mitigation-closure`` of runs/
+unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,62 @@ the design was left alone and the specification now states the rule.
        used loop sets, and loops whose bits overlap, the leg loop included.
      - bench run ``test=params`` (the case's set, and one whose loop 1 runs
        into the leg bits, each after a pass that writes address 64)
+
+Release 1.1 against the interface
+---------------------------------
+
+A reading of the interface document against the RTL of release 1.1 found the
+two faults below. Both were fixed in the RTL. The closure runs named above
+predate the fixes and say nothing about these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - An event is lost between the clocks. Each event kind crosses to
+       ``hclk`` as a toggle. When one kind is raised in two adjacent ``clk``
+       cycles, its toggle changes and changes back 10 ns apart. With
+       ``hclk`` at 12.5 ns, no ``hclk`` edge falls inside that level in a
+       fifth of the phases between the clocks, and neither change is seen.
+       A frame start that cuts a frame short, followed by
+       ``adc_chirp_start`` on the next sample, raises a format error in two
+       adjacent cycles. ``IRQ_STATUS[2]`` may then never
+       set, and the frame is lost with no interrupt and only ``ERROR_INFO``
+       changed. A frame start on two adjacent samples while the engine is
+       busy does the same to ``IRQ_STATUS[1]``. The interface document says
+       that two events of one kind before the status is cleared leave the
+       bit set once.
+     - Overrun and format error are no longer raised in the cycle after one
+       of their kind. An event there merges with the first, and
+       ``ERROR_INFO`` still records the later cause. Every toggle level then
+       lasts at least two ``clk`` periods, which exceed one ``hclk`` period
+       plus the synchronizer's window. Frame done and parameter error come
+       from the end of processing, which cannot fall in two adjacent cycles,
+       and are unchanged. The ``base`` revision takes the change in metal
+       alone with spare cells on release 1.1's layout, and the ``mitigation``
+       revision takes it from the RTL.
+     - bench run ``test=irq`` (the format error pair and the overrun pair,
+       each at all five ``clk``-to-``hclk`` alignments); RTL assertion in
+       ``rce_bridge`` that no event toggle changes in two adjacent ``clk``
+       cycles; the event delivery property of the Murphi model run
+       ``bridge_events`` and its known-bad variant
+       ``bridge_adjacent_events``
+   * - E2
+     - minor
+     - ``STATUS`` reads idle for a complete frame. From the cycle after a
+       frame's last sample is accepted until the frame is stored (two ``clk``
+       cycles in ``base``, more in ``mitigation``), the ingest already
+       counts the frame as busy and takes a frame start as an overrun, yet
+       ``BUSY``, ``INGEST``, ``PROCESSING`` and ``WAITING`` all read 0.
+     - ``STATUS.BUSY`` reads the ingest's busy view. In those cycles
+       ``STATUS`` reads ``BUSY`` 1 and the other three bits 0. The ``base``
+       revision takes the change in metal alone with spare cells on release
+       1.1's layout, and the ``mitigation`` revision takes it from the RTL.
+     - bench run ``test=ingest``

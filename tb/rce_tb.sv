@@ -41,6 +41,9 @@ module rce_tb;
   localparam int MOST_BURSTS = 128;
   localparam int BAD_PROGRAMS = 18;
   localparam int ISSUE_CYCLES = 24576;
+  localparam int STATUS_FRAMES = 7;
+  localparam int STATUS_LEAD = 2;
+  localparam int STATUS_READS = 3;
 
   localparam int ROUND_ROBIN = 0;
   localparam int BLOCKED = 1;
@@ -305,6 +308,11 @@ module rce_tb;
 
   always @(negedge hresetn)
     bus_resets = bus_resets + 1;
+
+  realtime hclk_rise = 0.0;
+
+  always @(posedge hclk)
+    hclk_rise = $realtime;
 
   // map_ready patterns
   always @(posedge clk) begin
@@ -784,6 +792,49 @@ module rce_tb;
       repeat (4) @(posedge hclk);
     endtask
 
+    // The run's hclk drifts against clk, and may leave its edges a few picoseconds from those of clk.
+    // This waits for a clk edge 0.5 to 0.75 ns after an hclk edge, modulo 1.25 ns, and then holds hclk at
+    // exactly 12.5 ns, so that the edges of the two clocks stay at least 0.5 ns apart.
+    task automatic settle_phase();
+      real spare;
+      for (int cycle = 0; cycle < 2000; cycle++) begin
+        @(posedge clk);
+        spare = ($realtime - hclk_rise) - 1.25 * $floor(($realtime - hclk_rise) / 1.25);
+        if (spare >= 0.5 && spare <= 0.75) begin
+          set_clocks(1);
+          return;
+        end
+      end
+      fail("the edges of clk and hclk never came 0.5 ns apart");
+    endtask
+
+    // At exact periods of 10 and 12.5 ns a clk edge takes one of five alignments to hclk, which repeat
+    // every fifth edge. Returns 1 ns after an edge whose count from base is the alignment, modulo 5.
+    task automatic wait_alignment(input longint base, input int alignment);
+      @(posedge clk);
+      while ((clk_count - base) % 5 != alignment)
+        @(posedge clk);
+      #1;
+    endtask
+
+    // one sample, driven 1 ns after an edge, returning 1 ns after the edge that takes it and that edge's
+    // time after the last hclk edge
+    task automatic drive_sample(input logic [1:0] channel, input logic chirp_start, input logic frame_start,
+                                output real offset);
+      adc_seed = next_random(adc_seed);
+      adc_valid = 1'b1;
+      adc_data = adc_seed;
+      adc_channel = channel;
+      adc_chirp_start = chirp_start;
+      adc_frame_start = frame_start;
+      @(posedge clk);
+      offset = $realtime - hclk_rise;
+      #1;
+      adc_valid = 1'b0;
+      adc_chirp_start = 1'b0;
+      adc_frame_start = 1'b0;
+    endtask
+
     task automatic sample_irq(output logic value);
       @(negedge hclk);
       value = irq;
@@ -1109,6 +1160,72 @@ module rce_tb;
       send_frame(0, BLOCKED, 0, SAMPLES, TAMPER_NONE, -1, 0);
       finish_frame(8, 1'b0);
       expect_register(ERROR_INFO, 32'h400, 32'h700);
+      status_after_last_sample();
+    endtask
+
+    // The stream pauses before the last sample of a frame, and back-to-back STATUS reads begin. The last
+    // sample comes two clk edges later in each frame than in the one before. Reads are taken 11 to 13
+    // cycles apart, so over seven frames one of them falls in any two cycles after the last sample. A core
+    // reset drops each stored frame but the last, which RUN then starts.
+    task automatic status_after_last_sample();
+      logic [31:0] status;
+      longint base;
+      int phase;
+      int tries;
+      int counts [3];
+      counts = '{0, 0, 0};
+      reg_write(CTRL, 32'h0);
+      settle_phase();
+      base = clk_count;
+      for (int frame = 0; frame < STATUS_FRAMES; frame++) begin
+        send_frame(0, ROUND_ROBIN, 0, SAMPLES - 1, TAMPER_NONE, -1, 0);
+        wait_alignment(base, 0);
+        phase = 0;
+        fork
+          begin
+            repeat (STATUS_LEAD + 2 * frame) @(posedge clk);
+            send_frame(0, ROUND_ROBIN, SAMPLES - 1, SAMPLES, TAMPER_NONE, -1, 0);
+          end
+          for (int read = 0; read < STATUS_READS; read++) begin
+            reg_read(STATUS, status);
+            case (status[3:0])
+              4'h2: check(phase == 0, $sformatf("STATUS reads INGEST again after the last sample, read %0d of frame %0d", read, frame));
+              4'h1: begin
+                check(phase <= 1, $sformatf("STATUS reads BUSY alone after WAITING, read %0d of frame %0d", read, frame));
+                phase = 1;
+              end
+              4'h9: phase = 2;
+              4'h0:
+                fail($sformatf("STATUS reads BUSY, INGEST, PROCESSING and WAITING all 0 after the last sample of a frame, read %0d of frame %0d (last sample %0d clk edges after the first read was requested)",
+                               read, frame, STATUS_LEAD + 2 * frame));
+              default:
+                fail($sformatf("STATUS[3:0] reads %h around the last sample of a frame, read %0d of frame %0d",
+                               status[3:0], read, frame));
+            endcase
+            counts[phase] = counts[phase] + 1;
+          end
+        join
+        check(phase == 2, $sformatf("STATUS.WAITING is clear after the last read of frame %0d", frame));
+        if (frame < STATUS_FRAMES - 1) begin
+          core_reset(50.0);
+          reg_read_retry(STATUS, status, tries);
+          check(status[3:0] == 4'h0, "STATUS shows a frame after the core reset");
+        end
+      end
+      $display("note: STATUS around the last sample of %0d frames: %0d reads INGEST, %0d BUSY alone, %0d BUSY and WAITING",
+               STATUS_FRAMES, counts[0], counts[1], counts[2]);
+      check(counts[1] > 0, "no STATUS read fell between the last sample and the store");
+      set_clocks(0);
+
+      // the last frame is processed as usual, with BUSY set until its last beat
+      arm_map(1'b0);
+      reg_write(CTRL, 32'h1);
+      while (!map_done) begin
+        reg_read(STATUS, status);
+        if (!map_done && status[3:0] != 4'h5 && status[3:0] != 4'h9)
+          fail($sformatf("STATUS[3:0] reads %h while a frame is processed", status[3:0]));
+      end
+      finish_frame(1, 1'b0);
     endtask
 
     // one transfer to the clk domain cut by rst_n after delay half cycles of hclk
@@ -1909,6 +2026,81 @@ module rce_tb;
       set_clocks(0);
     endtask
 
+    // the sweep must put its first sample at every alignment, with no edge near one of hclk
+    function automatic void check_alignments(real offsets [5], string what);
+      bit [4:0] seen;
+      real spare;
+      string list;
+      seen = '0;
+      list = "";
+      for (int alignment = 0; alignment < 5; alignment++) begin
+        spare = offsets[alignment] - 1.25 * $floor(offsets[alignment] / 1.25);
+        if (spare < 0.4 || spare > 0.85)
+          fail($sformatf("%s: a clk edge %.3f ns after an hclk edge is too close to an edge of hclk",
+                         what, offsets[alignment]));
+        seen[int'($floor(offsets[alignment] / 2.5))] = 1'b1;
+        list = {list, $sformatf(" %.2f", offsets[alignment])};
+      end
+      if (seen != 5'b11111)
+        fail($sformatf("%s did not take all five alignments of clk to hclk:%s ns", what, list));
+      $display("note: %s at clk edges%s ns after an hclk edge", what, list);
+    endfunction
+
+    // Format errors in adjacent clk cycles: a frame start inside a frame (short frame), then a chirp start
+    // on the next sample, the second of the new frame. They must set IRQ_STATUS[2], and the later cause
+    // stays in ERROR_INFO.
+    task automatic format_error_pairs();
+      real offsets [5];
+      real offset;
+      longint base;
+      logic [31:0] status;
+      settle_phase();
+      base = clk_count;
+      for (int alignment = 0; alignment < 5; alignment++) begin
+        wait_alignment(base, alignment);
+        drive_sample(2'd0, 1'b0, 1'b1, offset);
+        for (int channel = 1; channel < 4; channel++)
+          drive_sample(2'(channel), 1'b0, 1'b0, offset);
+        drive_sample(2'd0, 1'b0, 1'b1, offsets[alignment]);
+        drive_sample(2'd1, 1'b1, 1'b0, offset);
+        repeat (12) @(posedge hclk);
+        reg_read(IRQ_STATUS, status);
+        if (!status[FORMAT_ERROR])
+          fail($sformatf("IRQ_STATUS[2] is clear after format errors in adjacent clk cycles, alignment %0d of 5 (short frame taken %.2f ns after an hclk edge)",
+                         alignment, offsets[alignment]));
+        expect_register(ERROR_INFO, 32'h200, 32'h700);
+        reg_write(IRQ_STATUS, 32'h4);
+        expect_register(IRQ_STATUS, 32'h0, 32'h4);
+      end
+      check_alignments(offsets, "format error pairs");
+      set_clocks(0);
+    endtask
+
+    // Frame starts on two adjacent samples while a stored frame waits, each an overrun. They must set
+    // IRQ_STATUS[1].
+    task automatic overrun_pairs();
+      real offsets [5];
+      real offset;
+      longint base;
+      logic [31:0] status;
+      settle_phase();
+      base = clk_count;
+      for (int alignment = 0; alignment < 5; alignment++) begin
+        wait_alignment(base, alignment);
+        drive_sample(2'd0, 1'b0, 1'b1, offsets[alignment]);
+        drive_sample(2'd0, 1'b0, 1'b1, offset);
+        repeat (12) @(posedge hclk);
+        reg_read(IRQ_STATUS, status);
+        if (!status[OVERRUN])
+          fail($sformatf("IRQ_STATUS[1] is clear after overruns in adjacent clk cycles, alignment %0d of 5 (first frame start taken %.2f ns after an hclk edge)",
+                         alignment, offsets[alignment]));
+        reg_write(IRQ_STATUS, 32'h2);
+        expect_register(IRQ_STATUS, 32'h0, 32'h2);
+      end
+      check_alignments(offsets, "overrun pairs");
+      set_clocks(0);
+    endtask
+
     task automatic test_irq();
       logic irq_value;
       start_up();
@@ -1925,6 +2117,7 @@ module rce_tb;
         reg_write(PARAMETERS + 16'(4 * word), bad_images[word]);
       reg_write(IRQ_ENABLE, 32'h0);
       irq_must_be_low = 1'b1;
+      format_error_pairs();
 
       // events while disabled set status only
       @(posedge clk);
@@ -1944,6 +2137,8 @@ module rce_tb;
       reg_write(PARAMETERS + 16'h8, bad_images[2]);
       reg_write(WINDOW + 16'h4, 32'hdead_beef);
       expect_register(WINDOW + 16'h4, 32'hdead_beef, 32'hffff_ffff);
+      overrun_pairs();
+      expect_register(STATUS, 32'h9, 32'hd);
 
       @(posedge clk);
       send_frame(1, ROUND_ROBIN, 0, 64, TAMPER_NONE, -1, 0);

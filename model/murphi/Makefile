@@ -20,6 +20,7 @@ CHECKS := $(MODELS) $(RUNS)
 VARIANTS := bridge_unbounded_ratio bridge_slow_clk bridge_two_settle_cycles bridge_two_settle_cycles_data \
             bridge_held_reset bridge_short_core_reset bridge_early_request bridge_stuck_acknowledge \
             bridge_short_request bridge_event_bus_reset bridge_two_event_stages \
+            bridge_adjacent_events bridge_events_slow_hclk \
             issue_registered_stall issue_per_leg issue_per_leg_unchecked issue_without_field_checks
 
 bridge_unbounded_ratio_SOURCE := bridge
@@ -65,6 +66,14 @@ bridge_event_bus_reset_EXPECT := hclk half took an event that the clk half did n
 bridge_two_event_stages_SOURCE := bridge
 bridge_two_event_stages_SET := TRANSFERS=false EVENTS=true EVENT_STAGES=2
 bridge_two_event_stages_EXPECT := hclk half took an event that the clk half did not raise
+
+bridge_adjacent_events_SOURCE := bridge
+bridge_adjacent_events_SET := TRANSFERS=false EVENTS=true ADJACENT_EVENTS=true
+bridge_adjacent_events_EXPECT := clk half raised an event that the hclk half did not take
+
+bridge_events_slow_hclk_SOURCE := bridge
+bridge_events_slow_hclk_SET := TRANSFERS=false EVENTS=true LATE_CLK_EDGES_MAX=2
+bridge_events_slow_hclk_EXPECT := clk half raised an event that the hclk half did not take
 
 issue_registered_stall_SOURCE := issue
 issue_registered_stall_SET := VARIANT=1

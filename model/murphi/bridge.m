@@ -21,10 +21,18 @@ const
   CLK_EDGES_MIN : 1;
   CLK_EDGES_MAX : 2;
   HCLK_EDGES_MAX : 1;
+  -- The events also need an hclk period plus the first stage's window to be
+  -- shorter than two clk periods. Every toggle level then holds an hclk edge
+  -- clear of both its changes. An hclk edge that takes an event's change late
+  -- lies in the window after that clk edge, so at most LATE_CLK_EDGES_MAX clk
+  -- edges come before the next hclk edge. 2 drops the assumption.
+  LATE_CLK_EDGES_MAX : 1;
   SETTLE_CYCLES : 3;
   -- hclk stages after u_core_ready_sync, and in each event synchronizer
   FLAG_STAGES : 2;
   EVENT_STAGES : 3;
+  -- true lets one kind's events fire at adjacent clk edges
+  ADJACENT_EVENTS : false;
   RESET_CLK_EDGES : 5;
   RESET_HCLK_EDGES : 4;
   ADDRESSES : 2;
@@ -46,6 +54,8 @@ type
   slave_t : enum { SLAVE_READY, SLAVE_START, SLAVE_WAIT, SLAVE_ERROR };
   flag_stage_t : 1..FLAG_STAGES;
   event_stage_t : 1..EVENT_STAGES;
+  -- 2 stands for two or more
+  event_count_t : 0..2;
 
 var
   -- hclk half, with the slave's transfer state
@@ -84,6 +94,7 @@ var
   response_id : id_t;
   storage : array [address_t] of value_t;
   event_toggle : boolean;
+  event_fired : boolean;
 
   -- inputs that changed since the last hclk edge, which the first stage may
   -- still take at their old value: the toggle at the last clk edge or by
@@ -94,6 +105,8 @@ var
   -- edges of each clock since the last edge of the other
   clk_edges : 0..CLK_EDGES_MAX;
   hclk_edges : 0..HCLK_EDGES_MAX;
+  -- the last hclk edge took an event's change late
+  late_event_edge : boolean;
 
   -- reference, not hardware
   held_loaded : boolean;
@@ -106,12 +119,15 @@ var
   before_reset : array [id_t] of boolean;
   next_id : id_t;
   resets_allowed : boolean;
-  -- an event fired between the samples of a stage and of the stage after it
+  -- events fired between the samples of a stage and of the stage after it
   -- (event_previous after the last), or since the first stage last sampled
   -- but before the latest toggle change, and whether that change was an event
-  event_between : array [event_stage_t] of boolean;
-  event_unsampled : boolean;
+  event_between : array [event_stage_t] of event_count_t;
+  event_unsampled : event_count_t;
   moved_by_event : boolean;
+  -- rst_n, or hresetn in variant 5, fell while those events crossed, so they may be lost
+  event_hidden : array [event_stage_t] of boolean;
+  unsampled_hidden : boolean;
 
 -- the reference takes a write into the expected memory once
 procedure apply(id : id_t);
@@ -125,6 +141,17 @@ end;
 function core_ready() : boolean;
 begin
   return core_reset_sync[FLAG_STAGES];
+end;
+
+function events_added(first : event_count_t; second : event_count_t) : event_count_t;
+begin
+  return (first + second > 2) ? 2 : first + second;
+end;
+
+-- the event behind the toggle's latest change, if the first stage has not sampled it
+function event_moved() : event_count_t;
+begin
+  return (toggle_moved & moved_by_event) ? 1 : 0;
 end;
 
 -- Registers that no later edge can read are undefined. A cut transfer that
@@ -143,14 +170,13 @@ begin
   endif;
 
   for stage : event_stage_t do
-    if stage = EVENT_STAGES then
-      if event_synced[stage] = event_previous then
-        event_between[stage] := false;
-      endif;
-    elsif event_synced[stage] = event_synced[stage + 1] then
-      event_between[stage] := false;
+    if event_between[stage] = 0 then
+      event_hidden[stage] := false;
     endif;
   endfor;
+  if event_unsampled = 0 & event_moved() = 0 then
+    unsampled_hidden := false;
+  endif;
 
   for id : id_t do
     held_here := (slave = SLAVE_WAIT & !isundefined(bus.id) & bus.id = id)
@@ -193,7 +219,11 @@ begin
   if hresetn then
     -- events into the interrupt status
     if bus_event then
-      assert event_between[EVENT_STAGES] "hclk half took an event that the clk half did not raise";
+      assert event_between[EVENT_STAGES] > 0 "hclk half took an event that the clk half did not raise";
+    endif;
+    if !core_reset & !event_hidden[EVENT_STAGES] then
+      assert event_between[EVENT_STAGES] = 0 | (event_between[EVENT_STAGES] = 1 & bus_event)
+        "clk half raised an event that the hclk half did not take";
     endif;
 
     -- acknowledge messages
@@ -265,24 +295,29 @@ begin
   endif;
 
   -- event synchronizers and history, without reset
+  late_event_edge := event_late & moved_by_event;
   if hresetn | VARIANT != 5 then
     event_previous := event_synced[EVENT_STAGES];
     for stage := EVENT_STAGES - 1 to 1 by -1 do
       event_synced[stage + 1] := event_synced[stage];
       event_between[stage + 1] := event_between[stage];
+      event_hidden[stage + 1] := event_hidden[stage];
     endfor;
+    event_hidden[1] := unsampled_hidden;
     -- taken late, the toggle's last change stays unsampled
     if event_late then
       event_synced[1] := !event_toggle;
       event_between[1] := event_unsampled;
-      event_unsampled := moved_by_event;
+      event_unsampled := event_moved();
     else
       event_synced[1] := event_toggle;
-      event_between[1] := event_unsampled | (toggle_moved & moved_by_event);
-      event_unsampled := false;
+      event_between[1] := events_added(event_unsampled, event_moved());
+      event_unsampled := 0;
+      unsampled_hidden := false;
     endif;
   else
-    event_unsampled := event_unsampled | (toggle_moved & moved_by_event);
+    event_unsampled := events_added(event_unsampled, event_moved());
+    unsampled_hidden := event_unsampled > 0;
   endif;
   toggle_moved := false;
   moved_by_event := false;
@@ -344,9 +379,10 @@ begin
   endif;
 
   -- a toggle change one clk edge back is settled by the next hclk edge
-  event_unsampled := event_unsampled | (toggle_moved & moved_by_event);
+  event_unsampled := events_added(event_unsampled, event_moved());
   toggle_moved := false;
   moved_by_event := false;
+  event_fired := fire;
 
   -- reset synchronizer, the rest of the half stays in reset for this edge
   if !core_rst_n then
@@ -456,14 +492,17 @@ begin
   endfor;
   for stage : event_stage_t do
     event_synced[stage] := false;
-    event_between[stage] := false;
+    event_between[stage] := 0;
+    event_hidden[stage] := false;
   endfor;
   event_previous := false;
   event_toggle := false;
+  event_fired := false;
   toggle_moved := false;
   ready_dropped := false;
-  event_unsampled := false;
+  event_unsampled := 0;
   moved_by_event := false;
+  unsampled_hidden := false;
 
   rst_n := false;
   rst_n_clk_edges := 0;
@@ -489,6 +528,7 @@ begin
 
   clk_edges := CLK_EDGES_MIN;
   hclk_edges := 0;
+  late_event_edge := false;
 
   held_loaded := false;
   for id : id_t do
@@ -543,10 +583,12 @@ ruleset event_late : boolean; flag_late : boolean do
   endruleset;
 endruleset;
 
--- a core event may fire at any clk edge outside the clk domain's reset
+-- a core event may fire at any clk edge outside the clk domain's reset, and
+-- not at two adjacent edges
 ruleset fire : boolean do
   rule "clk edge"
-    (!RATIO_BOUND | clk_edges < CLK_EDGES_MAX) & (!fire | (EVENTS & core_rst_n))
+    (!RATIO_BOUND | clk_edges < (late_event_edge ? LATE_CLK_EDGES_MAX : CLK_EDGES_MAX))
+    & (!fire | (EVENTS & core_rst_n & (ADJACENT_EVENTS | !event_fired)))
   ==>
   begin
     clk_edge(fire);
@@ -575,13 +617,15 @@ begin
   if VARIANT = 1 & !isundefined(held.id) then
     held.address := 0;
   endif;
-  -- an event that the cleared stages held is still owed
+  -- an event that the cleared stages held is still owed, and may be lost
   if VARIANT = 5 then
     for stage : event_stage_t do
-      event_unsampled := event_unsampled | event_between[stage];
+      event_unsampled := events_added(event_unsampled, event_between[stage]);
       event_synced[stage] := false;
-      event_between[stage] := false;
+      event_between[stage] := 0;
+      event_hidden[stage] := false;
     endfor;
+    unsampled_hidden := event_unsampled > 0 | event_moved() > 0;
     event_previous := false;
   endif;
   retire();
@@ -632,12 +676,17 @@ begin
   undefine copy;
   memory_stage := 0;
   undefine read_data;
+  event_fired := false;
   if event_toggle then
-    event_unsampled := event_unsampled | (toggle_moved & moved_by_event);
+    event_unsampled := events_added(event_unsampled, event_moved());
     toggle_moved := true;
     moved_by_event := false;
     event_toggle := false;
   endif;
+  for stage : event_stage_t do
+    event_hidden[stage] := event_between[stage] > 0;
+  endfor;
+  unsampled_hidden := event_unsampled > 0 | event_moved() > 0;
   if core_ready_synced then
     ready_dropped := true;
   endif;
@@ -687,8 +736,13 @@ cover "the first flag stage takes a core reset one edge late"
   core_reset_sync[1] & !core_ready_synced & !ready_dropped;
 cover "an event reaches the interrupt status"
   !EVENTS | (hresetn & event_synced[EVENT_STAGES] != event_previous & core_ready());
+cover "an event reaches the interrupt status while the next one crosses"
+  !EVENTS | (hresetn & event_synced[EVENT_STAGES] != event_previous & core_ready()
+             & exists stage : event_stage_t do stage < EVENT_STAGES & event_between[stage] > 0 endexists);
+cover "the first event stage takes an event one edge late"
+  !EVENTS | late_event_edge;
 cover "a toggle change from a core reset meets the flag"
-  !EVENTS | (event_synced[EVENT_STAGES] != event_previous & !event_between[EVENT_STAGES] & !core_ready());
+  !EVENTS | (event_synced[EVENT_STAGES] != event_previous & event_between[EVENT_STAGES] = 0 & !core_ready());
 cover "an event raised after a core reset is lost to the flag"
   !EVENTS | (hresetn & core_running & event_synced[EVENT_STAGES] != event_previous
-             & event_between[EVENT_STAGES] & !core_ready());
+             & event_between[EVENT_STAGES] > 0 & !core_ready());

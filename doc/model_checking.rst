@@ -29,8 +29,8 @@ The figures below come from one run of ``make -C model/murphi all`` and one of
 ``make -C model/murphi bad`` on a clean ``build/model``, with Rumur
 v2025.02.02-1. Times are Rumur's own count in whole seconds, and they vary by
 a second or two from run to run. The whole of ``make -C model/murphi all``
-took 50.4 s of wall time, with generation and compilation, and the ``bad``
-target 168.2 s.
+took 38.8 s of wall time, with generation and compilation, and the ``bad``
+target 124.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -44,17 +44,17 @@ target 168.2 s.
    * - ``bridge``
      - 433,812
      - 1,360,965
-     - 23 s
+     - 20 s
      - no error, liveness proved, eight covers reached
    * - ``bridge_events``
-     - 19,824
-     - 61,386
+     - 16,140
+     - 45,762
      - 0 s
-     - no error, liveness proved, four covers reached
+     - no error, liveness proved, six covers reached
    * - ``issue``
      - 33,283
      - 102,918
-     - 4 s
+     - 3 s
      - no error, liveness proved, four covers reached
    * - ``bridge_unbounded_ratio``
      - 15,442
@@ -64,12 +64,12 @@ target 168.2 s.
    * - ``bridge_slow_clk``
      - 30,427
      - 86,084
-     - 1 s
+     - 0 s
      - acknowledge rose with no request raised
    * - ``bridge_two_settle_cycles``
      - 14,277
      - 37,631
-     - 0 s
+     - 1 s
      - acknowledge rose with no request raised
    * - ``bridge_two_settle_cycles_data``
      - 22,673
@@ -84,7 +84,7 @@ target 168.2 s.
    * - ``bridge_short_core_reset``
      - 16,741
      - 48,468
-     - 1 s
+     - 0 s
      - request rose with nothing new in the held registers
    * - ``bridge_early_request``
      - 41,693
@@ -94,23 +94,33 @@ target 168.2 s.
    * - ``bridge_stuck_acknowledge``
      - 414,552
      - 1,282,875
-     - 47 s
+     - 39 s
      - liveness property "every transfer finishes once resets stop" violated
    * - ``bridge_short_request``
      - 9,550
      - 28,164
-     - 0 s
+     - 1 s
      - request fell before the acknowledge
    * - ``bridge_event_bus_reset``
-     - 7,451
-     - 22,893
+     - 10,779
+     - 30,098
      - 0 s
      - hclk half took an event that the clk half did not raise
    * - ``bridge_two_event_stages``
-     - 10,242
-     - 26,977
+     - 7,525
+     - 17,531
      - 0 s
      - hclk half took an event that the clk half did not raise
+   * - ``bridge_adjacent_events``
+     - 17,697
+     - 34,958
+     - 0 s
+     - clk half raised an event that the hclk half did not take
+   * - ``bridge_events_slow_hclk``
+     - 12,914
+     - 26,905
+     - 0 s
+     - clk half raised an event that the hclk half did not take
    * - ``issue_registered_stall``
      - 2,714
      - 6,062
@@ -124,12 +134,12 @@ target 168.2 s.
    * - ``issue_per_leg_unchecked``
      - 2,551
      - 3,607
-     - 0 s
+     - 1 s
      - read overtook a pending write
    * - ``issue_without_field_checks``
      - 1,728
      - 3,484
-     - 1 s
+     - 0 s
      - read overtook a pending write
 
 Bus bridge
@@ -201,6 +211,10 @@ the RTL does. The RTL passes every check of the model.
    * - ``event_toggle`` of that kind
      - ``event_toggle``
      - ``core_rst_n``
+   * - the source of that kind (``overrun`` or ``format_error`` in
+       ``rce_ingest``, ``frame_done`` or ``param_error`` in ``rce_seq``)
+     - ``event_fired``
+     - ``core_rst_n``
 
 The clocks are bounded by their ratio. Between two ``hclk`` edges there are
 one or two ``clk`` edges (``CLK_EDGES_MIN``, ``CLK_EDGES_MAX``), and between
@@ -211,6 +225,21 @@ the two kinds of edge interleave freely. A flop that samples the other domain
 takes the value from before or after the other domain's edge, which stands
 for a synchronizer flop resolving either way.
 
+The events need a tighter bound. An event toggle holds each level for at
+least two ``clk`` periods, and a level crosses only if an ``hclk`` edge falls
+inside it far enough from both of its changes for the first synchronizer
+stage to take it cleanly. The ratio bound alone does not give this, because
+it allows an ``hclk`` period of up to two ``clk`` periods, and the only
+``hclk`` edge within a level can then fall just after its first change. The
+events run therefore assumes that an ``hclk`` period plus the sampling window
+of the first stage is shorter than two ``clk`` periods. At 10 ns and 12.5 ns
+this leaves 7.5 ns for the window, jitter and drift. In the model the
+assumption is an order of edges (``LATE_CLK_EDGES_MAX`` of 1). An ``hclk`` edge
+that takes an event's change late lies in the window after that ``clk``
+edge, and the next ``hclk`` edge then comes before the second ``clk`` edge
+after it. Every other ``hclk`` edge may be followed by two ``clk`` edges, as
+above.
+
 Two first stages also see a change that the order of edges cannot stand for,
 and may take it one edge late. The first flop of ``u_core_reset_sync`` may
 keep 1 for one more edge when ``rst_n`` has cleared ``u_core_ready_sync``
@@ -220,6 +249,16 @@ changed at the last ``clk`` edge or through ``rst_n`` since the last ``hclk``
 edge. In both cases the other flops of the ``hclk`` half take the new values
 at the same edge. A change made a whole ``clk`` period before the ``hclk``
 edge is taken as settled.
+
+An ``hclk`` edge close to a toggle change may therefore take either level.
+Close after the change, it follows the ``clk`` edge and takes the new level,
+or the old one late. Close before the change, it precedes the ``clk`` edge
+and takes the old level. If it resolves to the new level instead, the
+outcome is that of the order with the ``clk`` edge first and no late sample,
+which the model also explores. Under the clock assumption the ``clk`` edge
+that such an ``hclk`` edge precedes is at most the second after the previous
+``hclk`` edge, or the first after a late one, so the order with the ``clk``
+edge first is always within the bound.
 
 ``hresetn`` can be asserted at every step. It clears its flops at once and
 rises just after an ``hclk`` edge, after at least one ``hclk`` edge low.
@@ -281,25 +320,47 @@ Events
 
 One event kind is modelled, because the four are alike and independent. A
 core event may fire at any ``clk`` edge while the ``clk`` domain is out of
-reset, and it flips the toggle, which ``rst_n`` clears. The toggle passes
-three ``hclk`` stages and the history flop, none of them reset. The ``hclk``
-half takes an event at an edge where the last stage differs from the history
-and the flag is clear, as ``bus_events`` does. One taken while ``hresetn`` is
-low is lost, because the interrupt status is then held in reset. Either reset
-can be asserted at every step, as for the transfers.
+reset, but never at two adjacent edges (``ADJACENT_EVENTS``), as the sources
+in ``rce_ingest`` and ``rce_seq`` ensure and ``rce_bridge`` asserts in every
+bench run. It flips the toggle, which ``rst_n`` clears. The toggle
+passes three ``hclk`` stages and the history flop, none of them reset. The
+``hclk`` half takes an event at an edge where the last stage differs from the
+history and the flag is clear, as ``bus_events`` does. One taken while
+``hresetn`` is low is lost, because the interrupt status is then held in
+reset. Either reset can be asserted at every step, as for the transfers.
 
-Beside each stage a reference bit, which is not hardware, records whether an
-event fired between that stage's sample and the sample in the stage after it
-(``event_previous`` after the last). When a stage takes the toggle one edge
-late, the event that made the last change stays unsampled. The model checks
-that every event the ``hclk`` half takes with ``hresetn`` high has such a
-record. A change that a reset alone made, by clearing the toggle or a
-stage, therefore fails. An event raised before a clearing write or a bus
-reset and taken after it passes, and so do events lost under the flag or
-cancelled by a second toggle before they were sampled, since the check is on
-false events only. Three cover goals are reached: an event reaching the
-interrupt status, a toggle change from a core reset meeting the flag, and an
-event raised after a core reset being lost to the flag.
+Beside each stage a reference count, which is not hardware, records how many
+events fired between that stage's sample and the sample in the stage after
+it (``event_previous`` after the last), with two standing for two or more.
+When a stage takes the toggle one edge late, the event that made the last
+change stays unsampled and is counted in the next interval. At every
+``hclk`` edge with ``hresetn`` high the model checks the interval that the
+history is about to take:
+
+* no false event. An event that the ``hclk`` half takes has at least one
+  event counted. A change that a reset alone made, by clearing the toggle or
+  a stage, therefore fails. An event raised before a clearing write or a bus
+  reset and taken after it passes.
+* delivery. Unless the flag is set, or ``rst_n`` fell while the events of
+  the interval crossed, the interval holds no event, or exactly one that the
+  ``hclk`` half takes. Every event therefore makes a ``bus_events`` pulse of
+  its own, which sets its bit in ``IRQ_STATUS``. Two events that cancel in
+  the toggle, or that reach the history as one change, fail.
+
+The interface document (Resets) allows an event to be lost when it was
+crossing as ``rst_n`` fell or was raised before the flag cleared, and the
+delivery check exempts the first case and an event that reaches the history
+under the flag. In the design the flag alone hides every event that
+``rst_n`` cancels, since a copy without the ``rst_n`` exemption also passes
+(see the copies below). An event raised during a bus reset or shortly
+before it must still reach the status unless its change reaches the history
+while ``hresetn`` is low. This is stronger than the interface document
+(Resets) asks, and the design meets it.
+
+Five cover goals are reached: an event reaching the interrupt status, one
+reaching it while the next event crosses, the first stage taking an event's
+change one edge late, a toggle change from a core reset meeting the flag,
+and an event raised after a core reset being lost to the flag.
 
 The transfers and the events read none of each other's registers, and both
 read the flag, which each run contains whole. They are therefore checked in
@@ -319,12 +380,19 @@ The bridge relies on the following, which the integration must keep.
 * ``clk`` must be faster than ``hclk`` at every moment, so that every
   ``hclk`` period holds at least one rising ``clk`` edge, with jitter and
   drift included. At the specification's 100 MHz and 80 MHz this holds with
-  a 2.5 ns margin on the period. A slower ``hclk`` is safe as far as checked,
-  since the model passes with up to six ``clk`` edges per ``hclk`` period. It
-  fails (``bridge_slow_clk``) when an ``hclk`` period may pass without a
-  ``clk`` edge. A request cut by a bus reset can then be acknowledged after
-  the three settling cycles have ended, and the next transfer takes that
-  acknowledge.
+  a 2.5 ns margin on the period. The model fails (``bridge_slow_clk``) when
+  an ``hclk`` period may pass without a ``clk`` edge. A request cut by a bus
+  reset can then be acknowledged after the three settling cycles have ended,
+  and the next transfer takes that acknowledge.
+* An ``hclk`` period plus the sampling window of the first event
+  synchronizer stage must be shorter than two ``clk`` periods at every
+  moment, jitter and drift included. At 100 MHz and 80 MHz this leaves
+  7.5 ns. The transfers alone would allow a slower ``hclk``, since
+  ``bridge`` passes with up to six ``clk`` edges per ``hclk`` period, but
+  the events do not. An event is lost when an ``hclk`` edge that takes its
+  change late may be followed by two ``clk`` edges
+  (``bridge_events_slow_hclk``), and when three ``clk`` edges may fall
+  between two ``hclk`` edges (a copy, below).
 * ``rst_n`` must stay low for 50 ns, as the specification states. The bridge
   needs it low across three ``hclk`` edges, so the four edges that 50 ns give
   at 12.5 ns leave one edge of margin. A copy of the model fails with two.
@@ -352,8 +420,11 @@ Copies of the model found the margins below. None of them is part of
      - result
    * - ``SETTLE_CYCLES`` 0, 1 or 2
      - acknowledge rose with no request raised (9,168, 9,638 and 14,277 states)
-   * - ``CLK_EDGES_MAX`` 1 (equal clocks, no drift), 3 or 6
+   * - ``CLK_EDGES_MAX`` 1 (equal clocks, no drift), 3 or 6, in ``bridge``
      - no error (246,024, 635,712 and 1,118,580 states)
+   * - ``CLK_EDGES_MAX`` 1 or 3 in ``bridge_events``
+     - no error (6,588 states), and clk half raised an event that the hclk
+       half did not take (21,960 states)
    * - ``rst_n`` low across three ``hclk`` edges (``RESET_HCLK_EDGES`` 3, with
        ``RESET_CLK_EDGES`` 1 or 5)
      - no error (313,008 and 434,316 states)
@@ -388,6 +459,21 @@ Copies of the model found the margins below. None of them is part of
      - fails (13,389 states): an event raised before a clearing write is taken
        after it. Without software clear it fails the same way across a bus reset
        (22,526 states)
+   * - ``bridge_events`` with the delivery check exempting only the flag, not
+       events that were crossing when ``rst_n`` fell
+     - no error (16,140 states)
+   * - ``bridge_events`` with the delivery check exempting only ``rst_n``, not
+       the flag
+     - clk half raised an event that the hclk half did not take (2,653
+       states). An event raised at the first ``clk`` edge out of reset reaches
+       the history one ``hclk`` edge before the flag clears (see the findings)
+   * - ``bridge_adjacent_events`` with the delivery check removed, which
+       leaves the false event check only
+     - no error (48,144 states)
+   * - ``bridge_adjacent_events`` with no late sample at the first event stage
+     - clk half raised an event that the hclk half did not take (16,496
+       states). Two events at the two ``clk`` edges between two ``hclk`` edges
+       cancel in the toggle
 
 Three settling cycles are the least that pass, so the count has no margin in
 cycles. The counterexample of ``bridge_two_settle_cycles`` below is possible
@@ -412,6 +498,14 @@ What the model leaves out
 * Three of the four event kinds, the interrupt status and enable registers,
   their clearing write and ``irq``. Every event that reaches the status input
   is checked instead, which covers every edge at which a status bit can set.
+* The event sources in ``rce_ingest`` and ``rce_seq``. The model takes from
+  them only that one kind never pulses in two adjacent ``clk`` cycles, which
+  the RTL asserts in every bench run. Whether a second cause in the next
+  cycle is merged into the first, and ``ERROR_INFO``, are not checked here.
+* Times. The clock assumption of the events enters only as an order of
+  edges, so the model does not check the 7.5 ns margin against the real
+  window of the first stage or the clock jitter. That rests on the
+  arithmetic above.
 * A metastable value that reaches several flops differently. The two flag
   stages exist to keep an asynchronously set flag from reaching the transfer
   flops (``hresp``, ``hreadyout``, the request) in their setup window, where
@@ -433,6 +527,16 @@ Choices in the model
 * Late capture is allowed only at the first stage of a synchronizer and only
   for a change at the last ``clk`` edge or through a reset since the last
   ``hclk`` edge. A later stage sees only its own clock's flops.
+* An ``hclk`` edge that takes an event's change late is taken to lie in the
+  first stage's window after that ``clk`` edge, and only such an edge
+  tightens the clock order. An edge close to a change that resolves to the
+  new level is not told apart from one clear of it and leaves the order as
+  loose as before, so the model explores more orders than the clocks allow.
+* The delivery check asks for one ``bus_events`` pulse per event, which is
+  stronger than the status needs, since a status bit that is already set
+  would hide two events taken as one. The design meets the stronger rule,
+  and it also catches the loss of a whole pair, which the status cannot
+  hide.
 * The transfers and the events run separately, as described above. This
   rests on reasoning. No check and no rule of one part reads the other
   part's registers, so every trace of the full model, with the other part's
@@ -532,6 +636,23 @@ Steps are counted from the start of the trace, and ``c`` and ``h`` mark the
        the reset reaches the last stage in the cycle without the flag and is
        taken as an event. With three stages it arrives one edge later, when
        the flag is set again.
+   * - ``bridge_adjacent_events``
+     - events of one kind may fire at adjacent ``clk`` edges, as in release 1.1
+     - Both resets rise and the ``clk`` domain leaves reset. An event fires at
+       a ``clk`` edge, and the next ``hclk`` edge takes its change late. A
+       second event fires at the next ``clk`` edge and flips the toggle back,
+       so the ``hclk`` edge after it takes the old level again. Three
+       ``hclk`` edges later the pair reaches the history with the flag clear
+       and no change, and no status bit sets.
+   * - ``bridge_events_slow_hclk``
+     - an ``hclk`` edge that takes an event's change late may be followed by
+       two ``clk`` edges, that is an ``hclk`` period of up to two ``clk``
+       periods
+     - An event fires at a ``clk`` edge, and the next ``hclk`` edge takes its
+       change late. Two ``clk`` edges follow before the next ``hclk`` edge, and
+       a second event fires at the second of them. The level between the two
+       events lasted two ``clk`` periods and held only the late ``hclk`` edge,
+       so neither change crosses.
 
 The counterexamples of the other bridge variants have one more pair of edges
 at start-up than with the flag of one stage, and are otherwise unchanged.
@@ -541,7 +662,7 @@ Testbench cases
 
 Cases 1 to 5 are in the bench runs ``test=bus_reset`` and ``test=core_reset``,
 as the case table of the testbench's README lists, case 6 is in ``test=irq``,
-and case 7 is not in the bench. The bench sees only the
+and cases 7 and 8 are not in the bench. The bench sees only the
 ports, so an access performed in the ``clk`` domain is judged by reading back
 the register or memory word it would have changed, not inside the design.
 Each sweep moves the reset in steps of 0.5 ns across the handshake and holds
@@ -589,6 +710,17 @@ Each sweep moves the reset in steps of 0.5 ns across the handshake and holds
    of two stages the bit of that kind would set at the third edge, and a
    copy of the model that lets events fire only while the flag is clear
    finds this form of the failure (4,914 states).
+8. Two events of one kind in adjacent ``clk`` cycles (from
+   ``bridge_adjacent_events``). While a frame is received, send a sample
+   with ``adc_frame_start`` and then, on the next valid sample in the next
+   cycle, ``adc_chirp_start``. Repeat with ``adc_frame_start`` on two
+   adjacent samples while the engine is busy. Move the pair in steps of
+   0.5 ns over one ``hclk`` period. ``IRQ_STATUS[2]``, and ``IRQ_STATUS[1]``
+   for the second pair, must set at every point, and the spacing assertion
+   in ``rce_bridge`` must hold. With the sources of release 1.1 about one
+   point in five would lose the bit, because no ``hclk`` edge falls within
+   the 10 ns for which the toggle holds its new level. This was worked out
+   by hand and not simulated.
 
 Read issue and write-back
 -------------------------
@@ -803,6 +935,12 @@ Findings for the specification
   both cases. Only events whose change reaches the history while
   ``hresetn`` is low are lost. The interface should say that such events may
   be lost.
+* The specification (Clocks and resets) and the integration notes (Clocks
+  and resets) ask only that ``clk`` be faster than ``hclk``. The event
+  crossing also needs an ``hclk`` period plus the first stage's sampling
+  window to be shorter than two ``clk`` periods, so ``hclk`` must stay above
+  about half the ``clk`` frequency. At 100 MHz and 80 MHz the margin is
+  7.5 ns. Neither document states this bound.
 * An event raised in the ``hclk`` cycle in which ``core_running`` rises, that
   is at the first one or two ``clk`` edges out of reset, is lost, because its
   change reaches the history before the flag clears (the cover of an event

@@ -935,12 +935,13 @@ Findings for the specification
   both cases. Only events whose change reaches the history while
   ``hresetn`` is low are lost. The interface should say that such events may
   be lost.
-* The specification (Clocks and resets) and the integration notes (Clocks
-  and resets) ask only that ``clk`` be faster than ``hclk``. The event
-  crossing also needs an ``hclk`` period plus the first stage's sampling
-  window to be shorter than two ``clk`` periods, so ``hclk`` must stay above
-  about half the ``clk`` frequency. At 100 MHz and 80 MHz the margin is
-  7.5 ns. Neither document states this bound.
+* The event crossing needs an ``hclk`` period plus the first stage's
+  sampling window to be shorter than two ``clk`` periods, so ``hclk`` must
+  stay above about half the ``clk`` frequency. At 100 MHz and 80 MHz the
+  margin is 7.5 ns. The specification, the interface document and the
+  integration notes (Clocks and resets) state this bound beside the order
+  of the two clocks since release 1.2; before, they asked only that ``clk``
+  be faster than ``hclk``.
 * An event raised in the ``hclk`` cycle in which ``core_running`` rises, that
   is at the first one or two ``clk`` edges out of reset, is lost, because its
   change reaches the history before the flag clears (the cover of an event

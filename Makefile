@@ -72,8 +72,9 @@ ci-revision:
 
 CHECKS_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
-# a patched revision's netlist is also proved against the new RTL, and keeps the start's chains
-PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged)
+# a patched revision's netlist is also proved against the new RTL, keeps the start's chains,
+# and its patched nets' coupling is screened
+PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged patch-coupling)
 
 # revisions side by side: target, log name
 define each_revision

@@ -16,7 +16,7 @@ PATCH_ROUTE_DIR := $(BUILD)/patch_route
 PATCH_DIR := $(BUILD)/patch
 PATCH_ENV := PATCH_FILE=$(PATCH_FILE) SPARE_RECORD=$(START_DIR)/spares.txt
 
-.PHONY: start patch patch-cones chains-unchanged
+.PHONY: start patch patch-cones chains-unchanged patch-coupling
 
 start: $(START_DIR)/rce.odb
 
@@ -25,12 +25,12 @@ $(START_DIR)/stamp: FORCE
 	@echo "$(START_COMMIT) THREADS=$(START_THREADS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/spares.txt &: $(START_DIR)/stamp $(START_SUM)
+$(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/rce.spef $(START_DIR)/spares.txt &: $(START_DIR)/stamp $(START_SUM)
 	@git cat-file -e $(START_COMMIT)^{commit} 2>/dev/null || { \
 	  echo "start: this checkout lacks release 1.1's commit $(START_COMMIT), from which the base revision's"; \
 	  echo "start: layout is rebuilt. Clone the repository with its full history (not shallow) and run make again."; \
 	  exit 1; }
-	rm -rf $(START_TREE) $(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/spares.txt
+	rm -rf $(START_TREE) $(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/rce.spef $(START_DIR)/spares.txt
 	mkdir -p $(START_TREE)
 	git archive $(START_COMMIT) | tar -x -C $(START_TREE)
 	@start=$$(date +%s); \
@@ -41,6 +41,7 @@ $(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/spares
 	  || { echo "start: the rebuilt layout is not release 1.1's"; exit 1; }
 	cp $(START_BUILD)/final/rce.odb $(START_BUILD)/final/rce.def $(START_BUILD)/final/rce.v $(START_DIR)/
 	cp $(START_BUILD)/floorplan/spares.txt $(START_DIR)/spares.txt
+	cp $(START_BUILD)/eco/rce.spef $(START_DIR)/rce.spef
 
 # registers whose cone inputs differ between the start netlist and the new RTL's, from
 # which the patch is written
@@ -84,3 +85,8 @@ chains-unchanged: $(START_DIR)/rce.v $(BUILD)/final/rce.v tests/gate/chains.py
 	  || { echo "chains-unchanged: the patched netlist's chains differ from the start's"; \
 	       diff $(BUILD)/chains/start_order.txt $(BUILD)/chains/final_order.txt | head -n 10; exit 1; }
 	@echo "chains-unchanged: PASS, $$(grep -c . $(BUILD)/chains/final_order.txt) scan flops in the start's order"
+
+# Sign-off does not judge crosstalk. This screen of the patched nets' coupling stands in.
+patch-coupling: $(PATCH_DIR)/rce.spef $(START_DIR)/rce.spef flow/coupling_report.py
+	python3 flow/coupling_report.py --spef $(PATCH_DIR)/rce.spef --start-spef $(START_DIR)/rce.spef \
+	  --nets $(PATCH_DIR)/nets.txt

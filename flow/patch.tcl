@@ -77,6 +77,68 @@ if {$cells_after ne $cells_before} {
   error "patch: cells were added, removed, moved or resized"
 }
 
+# Each used spare must come from the group nearest the pins that it drives,
+# among the groups with a free cell of its master.
+proc spare_group {name} {
+  return [lindex [split [string range $name [string length $::spare_prefix] end] _] 0]
+}
+set centres [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend centres [spare_group [$inst getName]] [list $x $y]
+  }
+}
+dict for {group points} $centres {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  dict set centres $group [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+set handle [open $results/spares.txt w]
+foreach name $::patch_used_spares {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $iterm} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  set ranking {}
+  dict for {group centre} $centres {
+    set free [llength [lsearch -all -inline -glob [lmap other [$block getInsts] {
+      expr {[string match ${spare_prefix}${group}_* [$other getName]] && [[$other getMaster] getName] eq $master
+        && ([$other getName] eq $name || [$other getName] ni $::patch_used_spares) ? [$other getName] : [continue]}
+    }] *]]
+    if {!$free} {
+      continue
+    }
+    set distance 0
+    foreach load $loads {
+      lassign [$load getAvgXY] - px py
+      set distance [expr {max($distance, abs($px - [lindex $centre 0]) + abs($py - [lindex $centre 1]))}]
+    }
+    lappend ranking [list $distance $group]
+  }
+  set ranking [lsort -real -index 0 $ranking]
+  lassign [lindex $ranking 0] nearest_distance nearest
+  set own [lsearch -inline -index 1 $ranking [spare_group $name]]
+  set line [format "%s %s drives %s, %.1f um from its group's centre; nearest group %s at %.1f um" $name $master \
+    [join [lmap load $loads {$load getName}] {, }] [ord::dbu_to_microns [lindex $own 0]] $nearest \
+    [ord::dbu_to_microns $nearest_distance]]
+  puts "patch: $line"
+  puts $handle $line
+  if {[lindex $own 0] > $nearest_distance} {
+    error "patch: $name is not from the group nearest the pins that it drives ($nearest)"
+  }
+}
+close $handle
+
 check_spares
 write_db $results/$design_name.odb
 write_def $results/$design_name.def
@@ -86,6 +148,9 @@ puts $figures "patch_nets [llength $touched]"
 puts $figures "patch_spares [llength $::patch_used_spares]"
 puts $figures "patch_layers_changed [join $layers_changed ,]"
 close $figures
+set results_handle [open $results/nets.txt w]
+puts $results_handle [join [lsort $touched] \n]
+close $results_handle
 set results_handle [open $results/layers.txt w]
 puts $results_handle "changed [join $layers_changed { }]"
 puts $results_handle "unchanged [join $layers_kept { }]"

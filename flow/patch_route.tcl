@@ -20,8 +20,12 @@ set operations [read_patch $::env(PATCH_FILE)]
 
 # layers on which dead branches may be cut back: the patch's own and those below
 set trim_layers {}
+set patch_layers_all {}
 foreach layer [[ord::get_db_tech] getLayers] {
   lappend trim_layers [$layer getName]
+  if {[$layer getName] eq $patch_bottom || [llength $patch_layers_all]} {
+    lappend patch_layers_all [$layer getName]
+  }
   if {[$layer getName] eq $patch_top} {
     break
   }
@@ -223,6 +227,17 @@ foreach net [$block getNets] {
 }
 puts "patch: nets held as special wiring: $held, $shapes shapes"
 puts "patch: nets to route: [join $routed {, }]"
+
+# Twice the minimum spacing keeps the patch's coupling onto the held
+# neighbours near what they had before.
+create_ndr -name patch_spacing -spacing [join [lmap layer $trim_layers {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  expr {[$tech_layer getType] eq "ROUTING" && $layer in $patch_layers_all ?
+    "$layer [expr {2 * [ord::dbu_to_microns [$tech_layer getSpacing]]}]" : [continue]}
+}]]
+foreach name $routed {
+  assign_ndr -ndr patch_spacing -net $name
+}
 
 set_routing_layers -signal $::env(PATCH_LAYERS)
 global_route -verbose

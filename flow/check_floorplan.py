@@ -167,8 +167,8 @@ class Def:
         self.nets = {}
         for statement in statements(self._section(text, "NETS")):
             name = statement.split()[0]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
-            self.nets[name] = [(inst, pin) for inst, pin in self.nets[name] if not re.match(r"-?\d+$", inst)]
+            connections = statement.split(" + ")[0]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
 
     @staticmethod
     def _section(text, name):

@@ -241,6 +241,8 @@ def main():
     parser.add_argument("--lef", required=True, help="standard-cell LEF, for pin directions")
     parser.add_argument("--variant", default="base", choices=("base", "mitigation"),
                         help="the base revision is held to the utilization target, the other to the cap alone")
+    parser.add_argument("--used-spares", action="append", default=[], metavar="PATCH",
+                        help="metal-only patch whose use lines name the spare cells it connects; may be repeated")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config, arguments.variant)
@@ -416,7 +418,8 @@ def main():
     check_grid(design, settings, macros, core, report)
     check_scan(design, settings, outputs, report)
     check_port_registers(design, settings, outputs, report)
-    check_spares(design, settings, core, lef_sizes, read_lef_pins(arguments.lef), macros, report)
+    patches = read_patches(arguments.used_spares, report) if arguments.used_spares else None
+    check_spares(design, settings, core, lef_sizes, read_lef_pins(arguments.lef), macros, report, patches)
     return finish(report)
 
 
@@ -675,13 +678,52 @@ def check_port_registers(design, settings, outputs, report):
     report.check(not far, f"port registers far from their pins: {far[:5]}")
 
 
-def check_spares(design, settings, core, sizes, lef_pins, macros, report):
+def read_patches(paths, report):
+    """Spares that metal-only patches use, and the net each patch line puts on a pin."""
+    used = {}
+    pin_nets = collections.defaultdict(dict)
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lines = handle.readlines()
+        except OSError as error:
+            report.check(False, f"patch file {path} cannot be read: {error.strerror}")
+            continue
+        count = 0
+        for number, line in enumerate(lines, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            place = f"{path}:{number}"
+            keyword, fields = words[0], words[1:]
+            pins = {"use": [], "cut": fields, "join": fields[:1], "new": fields[1:]}.get(keyword)
+            sizes = {"use": (1, 1), "cut": (1, 1), "join": (2, 2), "new": (3, None)}.get(keyword, (1, 0))
+            understood = (pins is not None and sizes[0] <= len(fields) and (sizes[1] is None or len(fields) <= sizes[1])
+                          and all(re.fullmatch(r"[^/]+/[^/]+", pin) for pin in pins))
+            if not report.check(understood, f"{place}: line not understood: {line.strip()}"):
+                continue
+            count += 1
+            if keyword == "use":
+                report.check(fields[0] not in used, f"{place}: {fields[0]} is listed as used twice")
+                used.setdefault(fields[0], place)
+                continue
+            net = {"cut": None, "join": fields[-1], "new": fields[0]}[keyword]
+            for pin in pins:
+                instance, name = pin.split("/")
+                pin_nets[instance][name] = (net, place)
+        report.check(count, f"patch file {path} holds no patch lines")
+    return used, pin_nets
+
+
+def check_spares(design, settings, core, sizes, lef_pins, macros, report, patches=None):
     units = design.units
     prefix = settings["spare_prefix"]
     groups = settings["spare_groups"]
     name_pattern = re.compile(rf"{re.escape(prefix)}([a-z]+[0-9]+)_([a-z0-9]+)_([0-9]+)$")
     contents = collections.Counter(kind for row in settings["spare_rows"] for kind in row)
     tie_masters = {master for kind, master in settings["spare_masters"].items() if kind.startswith("tie")}
+    used, pin_nets = patches or ({}, {})
+    plain = lambda name: name.replace("\\", "") if name else name
 
     members = collections.defaultdict(dict)
     for name, component in design.components.items():
@@ -692,6 +734,15 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
             continue
         members[match.group(1)][name] = (match.group(2), component)
     report.check(len(members) == len(groups), f"{len(members)} spare groups are placed, the settings ask for {len(groups)}")
+
+    # the patches name spares of the groups, and touch no spare they do not list
+    spare_names = {name for cells in members.values() for name in cells}
+    for name, place in used.items():
+        report.check(name in spare_names, f"{place}: {name} is listed as used but is no spare cell of the layout")
+    for instance, pins in pin_nets.items():
+        if instance.startswith(prefix) and instance not in used:
+            places = sorted({place for _, place in pins.values()})
+            report.check(False, f"{places[0]}: the patch connects {instance}, which no use line lists")
 
     instance_pins = collections.defaultdict(dict)
     driver = {}
@@ -717,6 +768,7 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
         return None
 
     centres = {}
+    free = collections.defaultdict(list)
     area = 0
     for group, setting in sorted(groups.items()):
         cells = members.get(group, {})
@@ -727,6 +779,7 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
         region = setting["area"]
         region = Box(core.x0 + round(region.x0 * units), core.y0 + round(region.y0 * units),
                      core.x0 + round(region.x1 * units), core.y0 + round(region.y1 * units))
+        group_used = any(name in used for name in cells)
         boxes = []
         for name, (kind, component) in sorted(cells.items()):
             master = settings["spare_masters"].get(kind)
@@ -740,44 +793,84 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
             area += width * height
             report.check(region.x0 <= box.x0 and box.x1 <= region.x1 and region.y0 <= box.y0 and box.y1 <= region.y1,
                          f"spare cell {name} lies outside the area of group {group}")
+            is_tie = component["master"] in tie_masters
+            if name not in used and not is_tie:
+                free[kind].append(((box.x0 + box.x1) / 2, (box.y0 + box.y1) / 2))
 
-            # inputs on the group's own ties within their fanout, outputs open, flops on the area's clock
+            # inputs on the group's ties and outputs open, but for the pins a patch gives a used cell
+            named = pin_nets.get(name, {}) if name in used else {}
+            misses = []
+            connected = False
             for pin, direction in lef_pins.get(component["master"], {}).items():
                 net = instance_pins[name].get(pin)
                 if direction == "OUTPUT":
                     loads = [c for c in design.nets.get(net, []) if c != (name, pin)]
-                    if component["master"] in tie_masters:
-                        report.check(0 < len(loads) <= settings["spare_tie_fanout"],
+                    outside = [load for load in loads if load[0] not in cells]
+                    if is_tie and name in used:
+                        connected = connected or bool(outside)
+                    elif is_tie:
+                        fewest = 0 if group_used else 1
+                        report.check(fewest <= len(loads) <= settings["spare_tie_fanout"],
                                      f"spare tie {name} drives {len(loads)} pins")
-                        report.check(all(inst in cells for inst, _ in loads), f"spare tie {name} drives cells of other groups")
-                    else:
-                        report.check(not loads, f"spare cell {name} drives {loads[:2]}")
+                        if outside:
+                            misses.append(f"spare tie {name} drives cells of other groups")
+                    elif name in used:
+                        connected = connected or bool(loads)
+                        report.check(loads, f"spare cell {name} is listed as used but its output {pin} is open")
+                    elif loads:
+                        misses.append(f"spare cell {name} drives {loads[:2]}")
                 elif pin == "CLK":
                     clock = clock_of(net)
                     report.check(clock == setting["clock"], f"spare flop {name} is clocked by {clock}, not {setting['clock']}")
                 else:
                     source = driver.get(net, ("", ""))[0]
-                    report.check(source in cells and cells[source][1]["master"] in tie_masters,
-                                 f"spare cell {name} pin {pin} is not tied in its own group")
+                    tied = source in cells and cells[source][1]["master"] in tie_masters
+                    connected = connected or not tied
+                    if pin in named:
+                        report.check(not tied, f"spare cell {name} pin {pin} is named in the patch but still tied")
+                        wanted, place = named[pin]
+                        report.check(plain(net) == plain(wanted),
+                                     f"spare cell {name} pin {pin} is on {net or 'no net'}, {place} puts it on {wanted or 'no net'}")
+                    elif not tied:
+                        misses.append(f"spare cell {name} pin {pin} is not tied in its own group")
+            for pin in sorted(set(named) - set(lef_pins.get(component["master"], {}))):
+                report.check(False, f"{named[pin][1]}: {name} has no pin {pin}")
+            for miss in misses:
+                report.check(False, miss)
+            if name in used:
+                report.check(connected, f"spare cell {name} is listed as used but is still tied")
+            elif patches and misses:
+                report.check(False, f"spare cell {name} is connected but no patch lists it as used")
         if boxes:
             centres[group] = ((min(b.x0 for b in boxes) + max(b.x1 for b in boxes)) / 2,
                               (min(b.y0 for b in boxes) + max(b.y1 for b in boxes)) / 2)
 
-    # every logic cell within reach of a group, but those in a soft blockage
+    placed = sum(len(cells) for cells in members.values())
+    expected = len(groups) * sum(contents.values()) - len(used)
+    remaining = placed - len(used.keys() & spare_names)
+    report.check(remaining == expected, f"{remaining} spare cells are free, not {expected}")
+    free_groups = {group for group, cells in members.items()
+                   if any(name not in used and cell[1]["master"] not in tie_masters for name, cell in cells.items())}
+    open_centres = [centre for group, centre in centres.items() if group in free_groups]
+
+    # every logic cell within reach of a group with free cells, but those in a soft blockage
     reach = settings["spare_reach"] * units
     blocked = [Box(core.x0 + round(b.x0 * units), core.y0 + round(b.y0 * units),
                    core.x0 + round(b.x1 * units), core.y0 + round(b.y1 * units)) for b in settings["soft_blockages"].values()]
     macro_names = {macro["name"] for macro in macros.values()}
+    logic_masters = {master for master, pins in lef_pins.items() if "OUTPUT" in pins.values()}
     farthest = (0, None)
     blocked_farthest = (0, None)
     blocked_count = 0
     beyond = []
+    kind_farthest = {kind: (0, None) for kind in free}
     for name, component in design.components.items():
-        if name in macro_names or name.startswith(prefix) or component["x"] is None or component["master"] not in sizes:
+        if (name in macro_names or name.startswith(prefix) or component["x"] is None
+                or component["master"] not in sizes or component["master"] not in logic_masters):
             continue
         width, height = sizes[component["master"]]
         x, y = component["x"] + width / 2, component["y"] + height / 2
-        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=math.inf)
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in open_centres), default=math.inf)
         if any(b.x0 <= x < b.x1 and b.y0 <= y < b.y1 for b in blocked):
             blocked_count += 1
             blocked_farthest = max(blocked_farthest, (distance, name))
@@ -785,13 +878,24 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
         farthest = max(farthest, (distance, name))
         if distance > reach:
             beyond.append(f"{name} {distance / units:.0f} um")
+        for kind, points in free.items():
+            nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in points)
+            if nearest > kind_farthest[kind][0]:
+                kind_farthest[kind] = (nearest, name)
     report.check(not beyond, f"{len(beyond)} logic cells lie farther than {settings['spare_reach']:.0f} um "
-                             f"from a spare group, such as {beyond[:3]}")
-    print(f"spare groups: {len(centres)} of {len(groups)}, "
-          f"{sum(len(cells) for cells in members.values())} cells, {area / units ** 2:.0f} um2")
-    print(f"spare reach: farthest logic cell {farthest[0] / units:.1f} um from a group ({farthest[1]}), "
+                             f"from a spare group with free cells, such as {beyond[:3]}")
+    print(f"spare groups: {len(centres)} of {len(groups)}, {placed} cells, {area / units ** 2:.0f} um2")
+    print(f"spare cells: {len(used)} used, {remaining} free, in {len(free_groups)} groups with free cells")
+    print(f"spare reach: farthest logic cell {farthest[0] / units:.1f} um from a group with free cells ({farthest[1]}), "
           f"limit {settings['spare_reach']:.0f} um; {blocked_count} cells in soft blockages, "
           f"farthest {blocked_farthest[0] / units:.1f} um")
+    for kind in settings["spare_masters"]:
+        if kind in contents and settings["spare_masters"][kind] not in tie_masters:
+            if kind in kind_farthest:
+                distance, name = kind_farthest[kind]
+                print(f"spare reach of {kind}: farthest logic cell {distance / units:.1f} um from a free one ({name})")
+            else:
+                print(f"spare reach of {kind}: no free {kind} left")
 
 
 def finish(report):

@@ -90,3 +90,159 @@ def test_missing_spare_group_fails(tmp_path, placed):
     assert "MISS: spare group gs01 is missing" in result.stdout
     count = re.search(r"MISS: (\d+) spare groups are placed, the settings ask for (\d+)", result.stdout)
     assert count and int(count.group(1)) == int(count.group(2)) - 1
+
+
+# spare cells against the patches of metal-only changes, on a layout of group cs03 alone
+sys.path.insert(0, str(ROOT / "flow"))
+import check_floorplan  # noqa: E402
+
+CASES = ROOT / "tests/cases"
+SPARES_DEF = CASES / "spares_tied.def"
+SPARES_PATCH = CASES / "spares_patch.txt"
+SPARE_LOGIC = ["flop_1", "mux2_1", "a21oi_1", "o21ai_1", "buf_1", "nand2_1", "nand2_2", "nor2_1", "nor2_2",
+               "inv_1", "inv_2"]
+
+
+@pytest.fixture(scope="module")
+def spare_setting():
+    for name, value in (("FLOW_DIR", str(ROOT / "flow")), ("PLATFORM_DIR", str(PLATFORM)),
+                        ("SRAM_DIR", str(Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram"))):
+        os.environ.setdefault(name, value)
+    settings = check_floorplan.read_settings(str(ROOT / "flow/config.tcl"), VARIANT)
+    settings["spare_groups"] = {"cs03": settings["spare_groups"]["cs03"]}
+    lef = PLATFORM / "lef/sg13g2_stdcell.lef"
+    return settings, check_floorplan.read_lef_pins(lef), lef
+
+
+def connect(text, instance, pin, net):
+    """Move a pin of the layout onto a net, made if it is new, or off every net when net is None."""
+    text, count = re.subn(rf" \( {re.escape(instance)} {re.escape(pin)} \)", "", text)
+    assert count <= 1
+    if net is None:
+        return text
+    line = re.compile(rf"^(    - {re.escape(net)} .*?)( \+ USE)", re.M | re.S)
+    if line.search(text):
+        return line.sub(lambda match: f"{match.group(1)} ( {instance} {pin} ){match.group(2)}", text, count=1)
+    return text.replace("END NETS", f"    - {net} ( {instance} {pin} ) + USE SIGNAL ;\nEND NETS")
+
+
+def applied(text, *patches):
+    _, pin_nets = check_floorplan.read_patches([str(path) for path in patches], check_floorplan.Report())
+    for instance, pins in pin_nets.items():
+        for pin, (net, _) in pins.items():
+            text = connect(text, instance, pin, net)
+    return text
+
+
+def test_routed_net_reads_pins_only():
+    design = check_floorplan.Def(str(SPARES_DEF))
+    assert design.nets["_21500_"] == [("_44298_", "Y"), ("_44299_", "B")]
+
+
+def spare_check(tmp_path, setting, text, patches=None):
+    settings, lef_pins, lef = setting
+    path = tmp_path / "spares.def"
+    path.write_text(text)
+    design = check_floorplan.Def(str(path))
+    sizes = check_floorplan.read_lef_sizes(str(lef), design.units)
+    core = check_floorplan.Box(min(r[0] for r in design.rows), min(r[1] for r in design.rows), 0, 0)
+    report = check_floorplan.Report()
+    used = check_floorplan.read_patches([str(p) for p in patches], report) if patches is not None else None
+    check_floorplan.check_spares(design, settings, core, sizes, lef_pins, {}, report, used)
+    return report.misses
+
+
+def patch_file(tmp_path, text, name="patch.txt"):
+    path = tmp_path / name
+    path.write_text(text)
+    return path
+
+
+def test_tied_spares_pass(tmp_path, spare_setting, capsys):
+    assert spare_check(tmp_path, spare_setting, SPARES_DEF.read_text()) == []
+    printed = capsys.readouterr().out
+    assert "spare cells: 0 used, 14 free, in 1 groups with free cells" in printed
+    assert re.search(r"spare reach of mux2: farthest logic cell [\d.]+ um from a free one", printed)
+
+
+def test_used_spare_listed_passes(tmp_path, spare_setting, capsys):
+    text = applied(SPARES_DEF.read_text(), SPARES_PATCH)
+    assert spare_check(tmp_path, spare_setting, text, [SPARES_PATCH]) == []
+    assert "spare cells: 1 used, 13 free, in 1 groups with free cells" in capsys.readouterr().out
+
+
+def test_patches_in_two_files_pass(tmp_path, spare_setting):
+    second = patch_file(tmp_path, "use spare_cs03_inv_1\njoin spare_cs03_inv_1/A _21510_\n"
+                                  "new eco_inverted spare_cs03_inv_1/Y _44310_/A\n")
+    text = applied(SPARES_DEF.read_text(), SPARES_PATCH, second)
+    assert spare_check(tmp_path, spare_setting, text, [SPARES_PATCH, second]) == []
+
+
+@pytest.mark.parametrize("instance, pin, net", [
+    ("spare_cs03_nand2_2", "A", "_21500_"),
+    ("spare_cs03_nor2_1", "Y", "_21510_"),
+    ("spare_cs03_tielo_3", "L_LO", "_21500_"),
+])
+def test_unlisted_connected_spare_fails(tmp_path, spare_setting, instance, pin, net):
+    text = connect(applied(SPARES_DEF.read_text(), SPARES_PATCH), instance, pin, net)
+    misses = spare_check(tmp_path, spare_setting, text, [SPARES_PATCH])
+    assert f"spare cell {instance} is connected but no patch lists it as used" in misses
+
+
+def test_listed_spare_still_tied_fails(tmp_path, spare_setting):
+    misses = spare_check(tmp_path, spare_setting, SPARES_DEF.read_text(), [SPARES_PATCH])
+    assert "spare cell spare_cs03_mux2_1 is listed as used but is still tied" in misses
+    assert "spare cell spare_cs03_mux2_1 is listed as used but its output X is open" in misses
+
+
+@pytest.mark.parametrize("pin, net, miss", [
+    ("A0", "spare_cs03_tielo_1_net", "spare cell spare_cs03_mux2_1 pin A0 is named in the patch but still tied"),
+    ("A0", "_21500_", f"spare cell spare_cs03_mux2_1 pin A0 is on _21500_, {SPARES_PATCH}:4 puts it on _21503_"),
+    ("A1", "_21500_", "spare cell spare_cs03_mux2_1 pin A1 is not tied in its own group"),
+    ("X", None, "spare cell spare_cs03_mux2_1 is listed as used but its output X is open"),
+])
+def test_used_spare_off_its_patch_fails(tmp_path, spare_setting, pin, net, miss):
+    text = connect(applied(SPARES_DEF.read_text(), SPARES_PATCH), "spare_cs03_mux2_1", pin, net)
+    assert miss in spare_check(tmp_path, spare_setting, text, [SPARES_PATCH])
+
+
+@pytest.mark.parametrize("lines, miss", [
+    ("uses spare_cs03_mux2_1\n", "patch.txt:1: line not understood: uses spare_cs03_mux2_1"),
+    ("join spare_cs03_mux2_1/A0\n", "patch.txt:1: line not understood: join spare_cs03_mux2_1/A0"),
+    ("new eco_net spare_cs03_mux2_1/X\n", "patch.txt:1: line not understood: new eco_net spare_cs03_mux2_1/X"),
+    ("use spare_cs03_mux2_1\nuse spare_cs03_mux2_1\n", "patch.txt:2: spare_cs03_mux2_1 is listed as used twice"),
+    ("use spare_cs09_mux2_1\n", "patch.txt:1: spare_cs09_mux2_1 is listed as used but is no spare cell of the layout"),
+    ("join spare_cs03_nand2_1/A _21500_\n", "patch.txt:1: the patch connects spare_cs03_nand2_1, which no use line lists"),
+    ("use spare_cs03_nand2_1\njoin spare_cs03_nand2_1/C _21500_\n", "patch.txt:2: spare_cs03_nand2_1 has no pin C"),
+    ("# nothing\n", "holds no patch lines"),
+    ("use spare_cs03_tielo_3\n", "spare cell spare_cs03_tielo_3 is listed as used but is still tied"),
+])
+def test_bad_patch_fails(tmp_path, spare_setting, lines, miss):
+    path = patch_file(tmp_path, lines)
+    misses = spare_check(tmp_path, spare_setting, SPARES_DEF.read_text(), [path])
+    assert any(miss in text for text in misses), misses
+
+
+def test_missing_patch_fails(tmp_path, spare_setting):
+    misses = spare_check(tmp_path, spare_setting, SPARES_DEF.read_text(), [tmp_path / "absent.txt"])
+    assert any("absent.txt cannot be read" in miss for miss in misses), misses
+
+
+def test_free_count_fails(tmp_path, spare_setting):
+    text = applied(SPARES_DEF.read_text(), SPARES_PATCH)
+    text, count = re.subn(r"^    - spare_cs03_inv_2 .*\n| \( spare_cs03_inv_2 A \)", "", text, flags=re.M)
+    assert count == 2
+    assert "12 spare cells are free, not 13" in spare_check(tmp_path, spare_setting, text, [SPARES_PATCH])
+
+
+def test_group_without_free_cells_leaves_reach(tmp_path, spare_setting, capsys):
+    path = patch_file(tmp_path, "".join(f"use spare_cs03_{cell}\n" for cell in SPARE_LOGIC))
+    misses = spare_check(tmp_path, spare_setting, SPARES_DEF.read_text(), [path])
+    assert "5 logic cells lie farther than 250 um from a spare group with free cells, such as" in " ".join(misses)
+    assert "spare reach of mux2: no free mux2 left" in capsys.readouterr().out
+
+
+def test_used_tie_passes(tmp_path, spare_setting):
+    second = patch_file(tmp_path, "use spare_cs03_tielo_3\njoin _44310_/A spare_cs03_tielo_3_net\n")
+    text = applied(SPARES_DEF.read_text(), SPARES_PATCH, second)
+    assert spare_check(tmp_path, spare_setting, text, [SPARES_PATCH, second]) == []

@@ -544,6 +544,28 @@ on a tie, open outputs, each flop on its area's clock, and every logic cell
 outside the soft blockages within D of a group's centre. It fails on a placed
 design without group ``gs01`` (``tests/test_check_floorplan.py``).
 
+After a metal-only change the check is given the change's patch file
+(``--used-spares``, once for each file). A patch names each spare cell it
+takes on a ``use`` line and moves pins with ``cut``, ``join`` and ``new``
+lines. A listed cell must carry the nets that the patch puts on its pins,
+keep its other inputs on its tie and drive a load from every output. A listed
+cell that is still fully tied fails, and so does a connected cell that no
+patch lists, because every other spare is held to the rules above. The free
+cells must number the settings' count less the listed cells, and every logic
+cell outside the soft blockages must lie within D of a group that still has a
+free cell other than a tie. For each cell kind the check also prints the
+farthest logic cell from a free spare of that kind, which is not held to a
+limit. A DEF carries no dont_touch flag, so the check cannot tell whether a
+patch lifted it.
+
+The check also reads a routed DEF, but there the utilization and density
+count the fill cells, and the scan and port-register checks do not trace
+through the delay cells and port buffers that later stages add, so only the
+spare checks give a useful result on a final layout.
+The tests of the patch rules run on a layout of group ``cs03`` alone
+(``tests/cases/spares_tied.def``), with the patch in
+``tests/cases/spares_patch.txt`` applied to it by the test.
+
 Use in an ECO
 ~~~~~~~~~~~~~
 

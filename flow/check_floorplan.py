@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import collections
@@ -14,6 +14,9 @@ GRID_WIRE_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 METAL5_SPACING_UM = 0.21
 METAL5_WIDTH_UM = 0.20
 PORT_REGISTER_REACH_UM = 150.0
+PORT_REGISTER_STAGES = 3
+RELAY_MASTERS = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*)_\d+$")
+INVERTER_MASTERS = re.compile(r"sg13g2_inv_\d+$")
 SCAN_ENABLE_FANOUT_MAX = 16
 
 Box = collections.namedtuple("Box", "x0 y0 x1 y1")
@@ -50,7 +53,7 @@ def read_settings(path, variant):
     settings = {name: number(name) for name in (
         "site_width", "row_height", "manufacturing_grid", "macro_halo", "bank_width", "bank_height",
         "param_width", "param_height", "window_width", "window_height", "utilization_target",
-        "utilization_cap", "outline_frozen", "region_density_max", "metal5_free_min")}
+        "utilization_cap", "utilization_tolerance", "outline_frozen", "region_density_max", "metal5_free_min")}
     for name in ("bank_master", "bank_index_pattern", "param_master", "window_master", "window_orient", "param_orient",
                  "signal_layer_min", "signal_layer_max", "rail_layer", "strap_layer", "macro_strap_layer",
                  "scan_enable_port", "scan_mode_port", "scan_in_port", "scan_out_port", "sync_first_stage", "power_net",
@@ -64,6 +67,7 @@ def read_settings(path, variant):
     settings["bank_places"] = {int(index): tcl.splitlist(place)[2] for index, place in dictionary("bank_places").items()}
     settings["soft_blockages"] = {name: Box(*map(float, tcl.splitlist(box)))
                                   for name, box in dictionary("soft_blockages").items()}
+    settings["filler_cells"] = set(tcl.splitlist(value("filler_cells")))
     settings["spare_prefix"] = value("spare_prefix")
     settings["spare_reach"] = number("spare_reach")
     settings["spare_tie_fanout"] = int(number("spare_tie_fanout"))
@@ -97,6 +101,20 @@ def read_lef_pins(path):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return pins
+
+
+def read_relays(lef_pins):
+    """One-input one-output cells that pass a signal on, buffers and delay cells, and inverters."""
+    relays = {}
+    for master, pins in lef_pins.items():
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        if len(inputs) == 1 and len(outputs) == 1 and len(pins) == 2:
+            if RELAY_MASTERS.match(master):
+                relays[master] = (inputs[0], outputs[0], False)
+            elif INVERTER_MASTERS.match(master):
+                relays[master] = (inputs[0], outputs[0], True)
+    return relays
 
 
 def read_lef_outputs(path):
@@ -165,10 +183,12 @@ class Def:
             }
         self.special = self._special(self._section(text, "SPECIALNETS"))
         self.nets = {}
+        self.routed = False
         for statement in statements(self._section(text, "NETS")):
             name = statement.split()[0]
             connections = statement.split(" + ")[0]
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
+            self.routed = self.routed or " + ROUTED " in statement
 
     @staticmethod
     def _section(text, name):
@@ -371,6 +391,7 @@ def main():
                      f"row at ({um(x)}, {um(y)}) reaches into a macro halo")
     cell_boxes = {}
     cell_area = 0
+    fill_count = fill_area = 0
     lef_sizes = read_lef_sizes(arguments.lef, units)
     for name, component in design.components.items():
         if component["master"] in masters:
@@ -381,18 +402,33 @@ def main():
             continue
         width, height = lef_sizes[component["master"]]
         box = Box(component["x"], component["y"], component["x"] + width, component["y"] + height)
+        report.check(not any(overlap(box, h) for h in halo_boxes), f"cell {name} stands in a macro halo")
+        if component["master"] in settings["filler_cells"] or re.search(r"_decap_\d+$", component["master"]):
+            fill_count += 1
+            fill_area += width * height
+            continue
         cell_boxes[name] = box
         cell_area += width * height
-        report.check(not any(overlap(box, h) for h in halo_boxes), f"cell {name} stands in a macro halo")
 
     # utilization of the core less the macro footprints
     core_area = (core.x1 - core.x0) * (core.y1 - core.y0)
     macro_area = sum((b.x1 - b.x0) * (b.y1 - b.y0) for b in boxes)
     utilization = cell_area / (core_area - macro_area)
-    print(f"standard-cell utilization of the core less the macros: {100 * utilization:.1f}%")
+    print(f"standard-cell utilization of the core less the macros: {100 * utilization:.1f}% "
+          f"({cell_area / units ** 2:.0f} um2, {'routed' if design.routed else 'placed'} layout)")
+    print(f"fill and decap cells left out of utilization and density: {fill_count}, {fill_area / units ** 2:.0f} um2")
     report.check(utilization <= settings["utilization_cap"],
                  f"utilization {100 * utilization:.1f}% is over the cap of {100 * settings['utilization_cap']:.0f}%")
-    if settings["outline_frozen"] and settings["variant"] == "base":
+
+    # the routed layout is held to the band of the flow's targets report
+    if settings["outline_frozen"] and design.routed:
+        low = settings["utilization_target"] - settings["utilization_tolerance"]
+        high = settings["utilization_target"] + settings["utilization_tolerance"]
+        if settings["variant"] != "base":
+            high = settings["utilization_cap"]
+        report.check(low <= utilization <= high,
+                     f"utilization {100 * utilization:.1f}% of the routed layout is not within {100 * low:.1f} to {100 * high:.1f}%")
+    elif settings["outline_frozen"] and settings["variant"] == "base":
         report.check(abs(utilization - settings["utilization_target"]) <= 0.02,
                      f"utilization {100 * utilization:.1f}% is not within 2 points of {100 * settings['utilization_target']:.1f}%")
     elif not settings["outline_frozen"]:
@@ -416,8 +452,9 @@ def main():
 
     check_pins(design, settings, macros, core, halo, report)
     check_grid(design, settings, macros, core, report)
-    check_scan(design, settings, outputs, report)
-    check_port_registers(design, settings, outputs, report)
+    relays = read_relays(read_lef_pins(arguments.lef))
+    check_scan(design, settings, outputs, relays, report)
+    check_port_registers(design, settings, relays, report)
     patches = read_patches(arguments.used_spares, report) if arguments.used_spares else None
     check_spares(design, settings, core, lef_sizes, read_lef_pins(arguments.lef), macros, report, patches)
     return finish(report)
@@ -526,33 +563,55 @@ def check_grid(design, settings, macros, core, report):
     print("Metal5 tracks free: " + ", ".join(f"{kind} {100 * share:.1f}%" for kind, share in shares.items()))
 
 
-def trace_loads(design, net, outputs, instance_pins, wanted):
-    """Pins of kind `wanted` reached from a net, through buffers."""
+def passed_from(design, relays, instance_pins, driver, net, stages=256):
+    """The cell that drives a net, looking back through buffers, delay cells and inverters, and whether it is inverted."""
+    source = driver.get(net, ("", ""))[0]
+    inverted = False
+    for _ in range(stages):
+        relay = relays.get(design.components.get(source, {}).get("master"))
+        if not relay:
+            break
+        inverted ^= relay[2]
+        source = driver.get(instance_pins[source].get(relay[0]), ("", ""))[0]
+    return source, inverted
+
+
+def trace_loads(design, net, outputs, instance_pins, wanted, relays, stages=None):
+    """Pins of kind `wanted` reached from a net through buffers, delay cells and inverter pairs, the nets
+    reached with their inversion, and the pins of kind `wanted` behind an odd number of inverters."""
     found = []
-    stack = [net]
+    inverted_loads = []
+    queue = collections.deque([(net, False, 0)])
     seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
+    while queue:
+        net, inverted, depth = queue.popleft()
+        if (net, inverted) in seen:
             continue
-        seen.add(net)
+        seen.add((net, inverted))
+        onward_depth = depth + 1 if stages is None or depth < stages else None
         for inst, pin in design.nets.get(net, []):
             if inst == "PIN":
                 continue
             master = design.components[inst]["master"]
             if pin in outputs.get(master, ()):
                 continue
-            # buffers, and the gate that holds scan_out low outside scan
-            if re.match(r"sg13g2_buf_", master) or (re.match(r"scan_out_gate_\d+$", inst) and pin == "A"):
-                output = instance_pins[inst].get("X")
-                if output:
-                    stack.append(output)
+            relay = relays.get(master)
+            if relay and pin == relay[0]:
+                onward = instance_pins[inst].get(relay[1])
+                if onward and onward_depth:
+                    queue.append((onward, inverted ^ relay[2], onward_depth))
+
+            # the gate that holds scan_out low outside scan
+            elif re.match(r"scan_out_gate_\d+$", inst) and pin == "A":
+                onward = instance_pins[inst].get("X")
+                if onward and onward_depth:
+                    queue.append((onward, inverted, onward_depth))
             elif pin in wanted:
-                found.append((inst, pin))
-    return found, seen
+                (inverted_loads if inverted else found).append((inst, pin))
+    return found, seen, inverted_loads
 
 
-def check_scan(design, settings, outputs, report):
+def check_scan(design, settings, outputs, relays, report):
     scan_masters = set(settings["scan_masters"].values())
     plain_masters = set(settings["scan_masters"])
     instance_pins = collections.defaultdict(dict)
@@ -588,14 +647,16 @@ def check_scan(design, settings, outputs, report):
         return None
 
     clocks = {flop: clock_of(flop) for flop in flops.union(plain)}
+    _, mode_nets, _ = trace_loads(design, port_nets.get(settings["scan_mode_port"]), outputs, instance_pins, set(), relays)
     sync = re.compile(settings["sync_first_stage"])
     chains = {}
     for index, clock in enumerate(settings["scan_clocks"]):
         chain = []
         net = port_nets.get(f"{settings['scan_in_port']}[{index}]")
         while net:
-            loads, _ = trace_loads(design, net, outputs, instance_pins, {"SCD"})
+            loads, _, inverted = trace_loads(design, net, outputs, instance_pins, {"SCD"}, relays)
             loads = [inst for inst, pin in loads]
+            report.check(not inverted, f"chain {index} reaches {inverted[:2]} through an odd number of inverters")
             if not loads:
                 break
             if not report.check(len(loads) == 1, f"chain {index} splits after {chain[-1:] or 'scan_in'}: {loads[:3]}"):
@@ -607,20 +668,17 @@ def check_scan(design, settings, outputs, report):
         chains[index] = chain
         if not report.check(chain, f"chain {index} has no flops"):
             continue
-        _, reached = trace_loads(design, instance_pins[chain[-1]].get("Q"), outputs, instance_pins, set())
+        _, reached, _ = trace_loads(design, instance_pins[chain[-1]].get("Q"), outputs, instance_pins, set(), relays)
         out_net = port_nets.get(f"{settings['scan_out_port']}[{index}]")
-        report.check(out_net in reached, f"chain {index} does not end on {settings['scan_out_port']}[{index}]")
+        report.check((out_net, False) in reached, f"chain {index} does not end on {settings['scan_out_port']}[{index}]")
         gate = f"scan_out_gate_{index}"
-        mode_net = port_nets.get(settings["scan_mode_port"])
-        report.check(gate in instance_pins and instance_pins[gate].get("B") == mode_net,
+        report.check(gate in instance_pins and (instance_pins[gate].get("B"), False) in mode_nets,
                      f"{settings['scan_out_port']}[{index}] is not gated by {settings['scan_mode_port']}")
         wrong = [flop for flop in chain if clocks.get(flop) != clock]
         report.check(not wrong, f"chain {index} on {clock} holds {len(wrong)} flops of other clocks, such as {wrong[:2]}")
         # a first stage is named so in the synchronizer wrappers; a capture flop takes D from another clock's flop
         last = chain[-1]
-        source = driver.get(instance_pins[last].get("D"), ("", ""))[0]
-        while source in design.components and design.components[source]["master"].startswith("sg13g2_buf_"):
-            source = driver.get(instance_pins[source].get("A"), ("", ""))[0]
+        source, _ = passed_from(design, relays, instance_pins, driver, instance_pins[last].get("D"))
         crossing = source in clocks and clocks[source] != clocks.get(last)
         report.check(not (sync.search(last) or crossing),
                      f"chain {index} ends on a synchronizer's first stage or a crossing's capture flop, {last}")
@@ -636,40 +694,39 @@ def check_scan(design, settings, outputs, report):
 
     # scan enable through a buffer tree to every flop
     enable = port_nets.get(settings["scan_enable_port"])
-    loads, nets = trace_loads(design, enable, outputs, instance_pins, {"SCE"})
+    loads, nets, inverted = trace_loads(design, enable, outputs, instance_pins, {"SCE"}, relays)
     report.check({inst for inst, pin in loads} == flops, "scan enable does not reach every scan flop")
+    report.check(not inverted, f"scan enable reaches {len(inverted)} flops through an odd number of inverters")
+    nets = {net for net, _ in nets}
     widest = max(len(design.nets[net]) - 1 for net in nets)
     print(f"scan enable tree: {len(nets)} nets, widest drives {widest} pins")
     report.check(widest <= SCAN_ENABLE_FANOUT_MAX,
                  f"scan enable has no buffer tree: a net of its tree drives {widest} pins")
 
 
-def check_port_registers(design, settings, outputs, report):
+def check_port_registers(design, settings, relays, report):
     instance_pins = collections.defaultdict(dict)
+    driver = {}
     for net, connections in design.nets.items():
         for inst, pin in connections:
-            if inst != "PIN":
-                instance_pins[inst][pin] = net
+            if inst == "PIN":
+                continue
+            instance_pins[inst][pin] = net
+            relay = relays.get(design.components[inst]["master"])
+            if pin == "Q" or (relay and pin == relay[1]):
+                driver[net] = (inst, pin)
     scan_masters = set(settings["scan_masters"].values())
     far = []
     for name, pin in design.pins.items():
         base = name.split("[")[0]
         if not (base.startswith("adc_") or base in ("map_valid", "map_data", "map_last")):
             continue
-        flops = []
-        nets = {pin["net"]}
-        for _ in range(4):
-            grown = set(nets)
-            for net in nets:
-                for inst, inst_pin in design.nets.get(net, []):
-                    if inst == "PIN":
-                        continue
-                    master = design.components[inst]["master"]
-                    if master in scan_masters and inst_pin in ("D", "Q"):
-                        flops.append(inst)
-                    elif re.match(r"sg13g2_buf_", master):
-                        grown.update(instance_pins[inst].values())
-            nets = grown
+        if pin["direction"] == "OUTPUT":
+            source, inverted = passed_from(design, relays, instance_pins, driver, pin["net"], PORT_REGISTER_STAGES)
+            flops = [source] if design.components.get(source, {}).get("master") in scan_masters and not inverted else []
+        else:
+            loads, _, _ = trace_loads(design, pin["net"], {}, instance_pins, {"D"}, relays, PORT_REGISTER_STAGES)
+            flops = [inst for inst, _ in loads if design.components[inst]["master"] in scan_masters]
         if not report.check(flops, f"port {name} has no register at its pin"):
             continue
         distance = min(math.hypot(design.components[f]["x"] - pin["x"], design.components[f]["y"] - pin["y"]) for f in flops)

@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import subprocess
@@ -246,3 +247,134 @@ def test_used_tie_passes(tmp_path, spare_setting):
     second = patch_file(tmp_path, "use spare_cs03_tielo_3\njoin _44310_/A spare_cs03_tielo_3_net\n")
     text = applied(SPARES_DEF.read_text(), SPARES_PATCH, second)
     assert spare_check(tmp_path, spare_setting, text, [SPARES_PATCH, second]) == []
+
+
+# the cells that the stages after placement add, put into the placed layout
+LEF_PINS = check_floorplan.read_lef_pins(PLATFORM / "lef/sg13g2_stdcell.lef")
+LEF_SIZES = check_floorplan.read_lef_sizes(PLATFORM / "lef/sg13g2_stdcell.lef", 1000)
+
+
+def relayed(text, net, masters, keep):
+    """Put a row of new cells into a net, with every pin of the net but `keep` moved behind them."""
+    statement = re.search(rf"^    - {re.escape(net)} (\(.*?) ;\n", text, re.M | re.S)
+    assert statement, f"no net {net}"
+    connections = re.findall(r"\( (\S+) (\S+) \)", statement.group(1).split(" + ")[0])
+    assert keep in connections
+    row = re.search(r"^ROW \S+ \S+ (\d+) (\d+) ", text, re.M)
+    components, nets = [], []
+    previous = [keep]
+    names = [f"added_net_{index}" for index in range(len(masters) + 1)]
+
+    # the net keeps its name on the side of its port
+    names[0 if keep[0] == "PIN" else -1] = net
+    for index, master in enumerate(masters):
+        name = f"added_{index}"
+        source = next(pin for pin, direction in LEF_PINS[master].items() if direction == "INPUT")
+        drain = next(pin for pin, direction in LEF_PINS[master].items() if direction == "OUTPUT")
+        components.append(f"    - {name} {master} + PLACED ( {row.group(1)} {row.group(2)} ) N ;\n")
+        nets.append((names[index], previous + [(name, source)]))
+        previous = [(name, drain)]
+    nets.append((names[-1], previous + [c for c in connections if c != keep]))
+    lines = "".join(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE SIGNAL ;\n"
+                    for name, pins in nets)
+    text = text[:statement.start()] + lines + text[statement.end():]
+    return text.replace("END COMPONENTS", "".join(components) + "END COMPONENTS", 1)
+
+
+def with_cells(text, master, count):
+    """Spread new unconnected cells evenly over the length of the rows."""
+    rows = [tuple(map(int, match.groups())) for match in
+            re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+    width = LEF_SIZES[master][0]
+    lines = []
+    usable = [(x, y, sites - math.ceil(width / step) + 1, step) for x, y, sites, step in rows]
+    pitch = sum(room for _, _, room, _ in usable) / count if count else 0
+    start = 0
+    for x, y, room, step in usable:
+        while len(lines) < count and (len(lines) + 0.5) * pitch < start + room:
+            site = int((len(lines) + 0.5) * pitch - start)
+            lines.append(f"    - extra_{len(lines)} {master} + PLACED ( {x + site * step} {y} ) N ;\n")
+        start += room
+    assert len(lines) == count
+    return text.replace("END COMPONENTS", "".join(lines) + "END COMPONENTS", 1)
+
+
+def routed(text):
+    """Give one net a wire, which makes the layout a routed one for the check."""
+    text, count = re.subn(r"^(    - scan_in\[0\] \(.*?) ;\n", r"\1 + ROUTED Metal2 ( 1457760 360 ) ( 1457760 5000 ) ;\n",
+                          text, count=1, flags=re.M)
+    assert count == 1
+    return text
+
+
+def written(tmp_path, text):
+    path = tmp_path / "changed.def"
+    path.write_text(text)
+    return path
+
+
+@pytest.fixture(scope="module")
+def placed_output():
+    return run_check(PLACED_DEF).stdout
+
+
+def utilization_of(output):
+    return float(re.search(r"utilization of the core less the macros: ([\d.]+)%", output).group(1))
+
+
+@pytest.mark.parametrize("master, passes", [("sg13g2_fill_8", True), ("sg13g2_decap_8", True), ("sg13g2_buf_8", False)])
+def test_fill_cells_left_out(tmp_path, placed, placed_output, master, passes):
+    result = run_check(written(tmp_path, with_cells(placed, master, 5000)))
+    if passes:
+        assert result.returncode == 0, result.stdout
+        assert utilization_of(result.stdout) == utilization_of(placed_output)
+        assert re.findall(r"^density .*$", result.stdout, re.M) == re.findall(r"^density .*$", placed_output, re.M)
+        assert "fill and decap cells left out of utilization and density: 5000," in result.stdout
+    else:
+        assert result.returncode == 1
+        assert re.search(r"MISS: utilization [\d.]+% is over the cap of 56%", result.stdout)
+
+
+@pytest.mark.skipif(VARIANT != "base", reason="the mitigation revision's band ends at the cap, as on a placed layout")
+@pytest.mark.parametrize("cells, miss", [
+    (0, "of the routed layout is not within 51.0 to 52.0%"),
+    (540, None),
+    (1300, "of the routed layout is not within 51.0 to 52.0%"),
+])
+def test_routed_utilization_band(tmp_path, placed, cells, miss):
+    text = with_cells(placed, "sg13g2_buf_8", cells)
+    assert run_check(written(tmp_path, text)).returncode == 0
+    result = run_check(written(tmp_path, routed(text)))
+    assert "routed layout" in result.stdout
+    if miss:
+        assert re.search(rf"MISS: utilization [\d.]+% {miss}", result.stdout), result.stdout
+    else:
+        assert result.returncode == 0, result.stdout
+
+
+@pytest.mark.parametrize("net, keep, masters, miss", [
+    ("scan_in[0]", ("PIN", "scan_in[0]"), ["sg13g2_dlygate4sd3_1"], None),
+    ("scan_in[0]", ("PIN", "scan_in[0]"), ["sg13g2_buf_4", "sg13g2_dlygate4sd1_1", "sg13g2_buf_1"], None),
+    ("scan_in[0]", ("PIN", "scan_in[0]"), ["sg13g2_inv_1", "sg13g2_inv_2"], None),
+    ("scan_in[0]", ("PIN", "scan_in[0]"), ["sg13g2_inv_1"], "chain 0 reaches"),
+    ("scan_in[0]", ("PIN", "scan_in[0]"), ["sg13g2_and2_1"], "chain 0 has no flops"),
+    ("scan_out[0]", ("scan_out_gate_0", "X"), ["sg13g2_buf_4"], None),
+    ("scan_out[0]", ("scan_out_gate_0", "X"), ["sg13g2_inv_1"], "chain 0 does not end on scan_out[0]"),
+    ("scan_mode", ("PIN", "scan_mode"), ["sg13g2_buf_4", "sg13g2_dlygate4sd2_1"], None),
+    ("scan_mode", ("PIN", "scan_mode"), ["sg13g2_inv_1"], "scan_out[0] is not gated by scan_mode"),
+    ("scan_en", ("PIN", "scan_en"), ["sg13g2_inv_4", "sg13g2_inv_2"], None),
+    ("scan_en", ("PIN", "scan_en"), ["sg13g2_inv_4"], "scan enable reaches"),
+    ("adc_valid", ("PIN", "adc_valid"), ["sg13g2_buf_4", "sg13g2_dlygate4sd1_1"], None),
+    ("adc_valid", ("PIN", "adc_valid"), ["sg13g2_buf_4", "sg13g2_inv_1", "sg13g2_inv_1"], None),
+    ("adc_valid", ("PIN", "adc_valid"), ["sg13g2_buf_4", "sg13g2_inv_1"], "port adc_valid has no register at its pin"),
+    ("adc_valid", ("PIN", "adc_valid"), ["sg13g2_buf_4"] * 4, "port adc_valid has no register at its pin"),
+    ("map_valid", ("u_map.map_valid$_DFF_PP0_", "Q"), ["sg13g2_dlygate4sd3_1", "sg13g2_buf_4"], None),
+    ("map_valid", ("u_map.map_valid$_DFF_PP0_", "Q"), ["sg13g2_inv_1"], "port map_valid has no register at its pin"),
+])
+def test_cells_added_in_a_net(tmp_path, placed, net, keep, masters, miss):
+    result = run_check(written(tmp_path, relayed(placed, net, masters, keep)))
+    if miss:
+        assert result.returncode == 1
+        assert f"MISS: {miss}" in result.stdout, result.stdout
+    else:
+        assert result.returncode == 0, result.stdout

@@ -558,13 +558,54 @@ farthest logic cell from a free spare of that kind, which is not held to a
 limit. A DEF carries no dont_touch flag, so the check cannot tell whether a
 patch lifted it.
 
-The check also reads a routed DEF, but there the utilization and density
-count the fill cells, and the scan and port-register checks do not trace
-through the delay cells and port buffers that later stages add, so only the
-spare checks give a useful result on a final layout.
 The tests of the patch rules run on a layout of group ``cs03`` alone
 (``tests/cases/spares_tied.def``), with the patch in
 ``tests/cases/spares_patch.txt`` applied to it by the test.
+
+Routed layouts
+~~~~~~~~~~~~~~
+
+The check also runs on a routed DEF, where the base revision's metal-only
+changes are checked. The fill cells of the settings' filler list and any
+decap cells are left out of the utilization and the region densities. A
+layout with wired nets is held to the band of the flow's targets report, the
+target within 0.5 points in the base and from 0.5 points under the target to
+the cap in the mitigation revision. A placed layout keeps the band of 2 points
+around the target, because the clock tree, the port buffers and the hold and
+repair buffers are still to come. The scan chains, the scan enable tree, the
+gating of ``scan_out`` and the port registers are traced through buffers,
+delay cells and pairs of inverters. A path through an odd number of
+inverters fails, and a port register may stand behind at most three such
+cells. The tests add fill cells, wiring and such cells to the placed layout
+and see each rule fail on a wrong one.
+
+On the final layouts of release 1.1 (run ``release-1.1``) the check finds
+every chain at its placed length, the scan enable tree and every port
+register, and the utilization of 51.4% (base) and 55.6% (mitigation) is
+within its band. Three region densities are over the 80% limit, so the check
+fails on both final layouts. The port buffers of the bus pins (1,350 um2) and
+the clock and reset trees fill the south-west gap, and the clock tree adds
+about 1,900 um2 to channel N west in the mitigation revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - revision
+     - placed
+     - final
+   * - gap south-west
+     - base
+     - 70.5%
+     - 83.5%
+   * - gap south-west
+     - mitigation
+     - 76.4%
+     - 89.1%
+   * - channel N west
+     - mitigation
+     - 79.7%
+     - 80.6%
 
 Use in an ECO
 ~~~~~~~~~~~~~

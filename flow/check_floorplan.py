@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import collections
@@ -14,6 +14,9 @@ GRID_WIRE_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 METAL5_SPACING_UM = 0.21
 METAL5_WIDTH_UM = 0.20
 PORT_REGISTER_REACH_UM = 150.0
+PORT_REGISTER_STAGES = 3
+RELAY_MASTERS = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*)_\d+$")
+INVERTER_MASTERS = re.compile(r"sg13g2_inv_\d+$")
 SCAN_ENABLE_FANOUT_MAX = 16
 
 Box = collections.namedtuple("Box", "x0 y0 x1 y1")
@@ -50,7 +53,7 @@ def read_settings(path, variant):
     settings = {name: number(name) for name in (
         "site_width", "row_height", "manufacturing_grid", "macro_halo", "bank_width", "bank_height",
         "param_width", "param_height", "window_width", "window_height", "utilization_target",
-        "utilization_cap", "outline_frozen", "region_density_max", "metal5_free_min")}
+        "utilization_cap", "utilization_tolerance", "outline_frozen", "region_density_max", "metal5_free_min")}
     for name in ("bank_master", "bank_index_pattern", "param_master", "window_master", "window_orient", "param_orient",
                  "signal_layer_min", "signal_layer_max", "rail_layer", "strap_layer", "macro_strap_layer",
                  "scan_enable_port", "scan_mode_port", "scan_in_port", "scan_out_port", "sync_first_stage", "power_net",
@@ -64,6 +67,7 @@ def read_settings(path, variant):
     settings["bank_places"] = {int(index): tcl.splitlist(place)[2] for index, place in dictionary("bank_places").items()}
     settings["soft_blockages"] = {name: Box(*map(float, tcl.splitlist(box)))
                                   for name, box in dictionary("soft_blockages").items()}
+    settings["filler_cells"] = set(tcl.splitlist(value("filler_cells")))
     settings["spare_prefix"] = value("spare_prefix")
     settings["spare_reach"] = number("spare_reach")
     settings["spare_tie_fanout"] = int(number("spare_tie_fanout"))
@@ -97,6 +101,20 @@ def read_lef_pins(path):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return pins
+
+
+def read_relays(lef_pins):
+    """One-input one-output cells that pass a signal on, buffers and delay cells, and inverters."""
+    relays = {}
+    for master, pins in lef_pins.items():
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        if len(inputs) == 1 and len(outputs) == 1 and len(pins) == 2:
+            if RELAY_MASTERS.match(master):
+                relays[master] = (inputs[0], outputs[0], False)
+            elif INVERTER_MASTERS.match(master):
+                relays[master] = (inputs[0], outputs[0], True)
+    return relays
 
 
 def read_lef_outputs(path):
@@ -165,10 +183,12 @@ class Def:
             }
         self.special = self._special(self._section(text, "SPECIALNETS"))
         self.nets = {}
+        self.routed = False
         for statement in statements(self._section(text, "NETS")):
             name = statement.split()[0]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
-            self.nets[name] = [(inst, pin) for inst, pin in self.nets[name] if not re.match(r"-?\d+$", inst)]
+            connections = statement.split(" + ")[0]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
+            self.routed = self.routed or " + ROUTED " in statement
 
     @staticmethod
     def _section(text, name):
@@ -241,6 +261,8 @@ def main():
     parser.add_argument("--lef", required=True, help="standard-cell LEF, for pin directions")
     parser.add_argument("--variant", default="base", choices=("base", "mitigation"),
                         help="the base revision is held to the utilization target, the other to the cap alone")
+    parser.add_argument("--used-spares", action="append", default=[], metavar="PATCH",
+                        help="metal-only patch whose use lines name the spare cells it connects; may be repeated")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config, arguments.variant)
@@ -369,6 +391,7 @@ def main():
                      f"row at ({um(x)}, {um(y)}) reaches into a macro halo")
     cell_boxes = {}
     cell_area = 0
+    fill_count = fill_area = 0
     lef_sizes = read_lef_sizes(arguments.lef, units)
     for name, component in design.components.items():
         if component["master"] in masters:
@@ -379,18 +402,33 @@ def main():
             continue
         width, height = lef_sizes[component["master"]]
         box = Box(component["x"], component["y"], component["x"] + width, component["y"] + height)
+        report.check(not any(overlap(box, h) for h in halo_boxes), f"cell {name} stands in a macro halo")
+        if component["master"] in settings["filler_cells"] or re.search(r"_decap_\d+$", component["master"]):
+            fill_count += 1
+            fill_area += width * height
+            continue
         cell_boxes[name] = box
         cell_area += width * height
-        report.check(not any(overlap(box, h) for h in halo_boxes), f"cell {name} stands in a macro halo")
 
     # utilization of the core less the macro footprints
     core_area = (core.x1 - core.x0) * (core.y1 - core.y0)
     macro_area = sum((b.x1 - b.x0) * (b.y1 - b.y0) for b in boxes)
     utilization = cell_area / (core_area - macro_area)
-    print(f"standard-cell utilization of the core less the macros: {100 * utilization:.1f}%")
+    print(f"standard-cell utilization of the core less the macros: {100 * utilization:.1f}% "
+          f"({cell_area / units ** 2:.0f} um2, {'routed' if design.routed else 'placed'} layout)")
+    print(f"fill and decap cells left out of utilization and density: {fill_count}, {fill_area / units ** 2:.0f} um2")
     report.check(utilization <= settings["utilization_cap"],
                  f"utilization {100 * utilization:.1f}% is over the cap of {100 * settings['utilization_cap']:.0f}%")
-    if settings["outline_frozen"] and settings["variant"] == "base":
+
+    # the routed layout is held to the band of the flow's targets report
+    if settings["outline_frozen"] and design.routed:
+        low = settings["utilization_target"] - settings["utilization_tolerance"]
+        high = settings["utilization_target"] + settings["utilization_tolerance"]
+        if settings["variant"] != "base":
+            high = settings["utilization_cap"]
+        report.check(low <= utilization <= high,
+                     f"utilization {100 * utilization:.1f}% of the routed layout is not within {100 * low:.1f} to {100 * high:.1f}%")
+    elif settings["outline_frozen"] and settings["variant"] == "base":
         report.check(abs(utilization - settings["utilization_target"]) <= 0.02,
                      f"utilization {100 * utilization:.1f}% is not within 2 points of {100 * settings['utilization_target']:.1f}%")
     elif not settings["outline_frozen"]:
@@ -414,9 +452,11 @@ def main():
 
     check_pins(design, settings, macros, core, halo, report)
     check_grid(design, settings, macros, core, report)
-    check_scan(design, settings, outputs, report)
-    check_port_registers(design, settings, outputs, report)
-    check_spares(design, settings, core, lef_sizes, read_lef_pins(arguments.lef), macros, report)
+    relays = read_relays(read_lef_pins(arguments.lef))
+    check_scan(design, settings, outputs, relays, report)
+    check_port_registers(design, settings, relays, report)
+    patches = read_patches(arguments.used_spares, report) if arguments.used_spares else None
+    check_spares(design, settings, core, lef_sizes, read_lef_pins(arguments.lef), macros, report, patches)
     return finish(report)
 
 
@@ -523,33 +563,55 @@ def check_grid(design, settings, macros, core, report):
     print("Metal5 tracks free: " + ", ".join(f"{kind} {100 * share:.1f}%" for kind, share in shares.items()))
 
 
-def trace_loads(design, net, outputs, instance_pins, wanted):
-    """Pins of kind `wanted` reached from a net, through buffers."""
+def passed_from(design, relays, instance_pins, driver, net, stages=256):
+    """The cell that drives a net, looking back through buffers, delay cells and inverters, and whether it is inverted."""
+    source = driver.get(net, ("", ""))[0]
+    inverted = False
+    for _ in range(stages):
+        relay = relays.get(design.components.get(source, {}).get("master"))
+        if not relay:
+            break
+        inverted ^= relay[2]
+        source = driver.get(instance_pins[source].get(relay[0]), ("", ""))[0]
+    return source, inverted
+
+
+def trace_loads(design, net, outputs, instance_pins, wanted, relays, stages=None):
+    """Pins of kind `wanted` reached from a net through buffers, delay cells and inverter pairs, the nets
+    reached with their inversion, and the pins of kind `wanted` behind an odd number of inverters."""
     found = []
-    stack = [net]
+    inverted_loads = []
+    queue = collections.deque([(net, False, 0)])
     seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
+    while queue:
+        net, inverted, depth = queue.popleft()
+        if (net, inverted) in seen:
             continue
-        seen.add(net)
+        seen.add((net, inverted))
+        onward_depth = depth + 1 if stages is None or depth < stages else None
         for inst, pin in design.nets.get(net, []):
             if inst == "PIN":
                 continue
             master = design.components[inst]["master"]
             if pin in outputs.get(master, ()):
                 continue
-            # buffers, and the gate that holds scan_out low outside scan
-            if re.match(r"sg13g2_buf_", master) or (re.match(r"scan_out_gate_\d+$", inst) and pin == "A"):
-                output = instance_pins[inst].get("X")
-                if output:
-                    stack.append(output)
+            relay = relays.get(master)
+            if relay and pin == relay[0]:
+                onward = instance_pins[inst].get(relay[1])
+                if onward and onward_depth:
+                    queue.append((onward, inverted ^ relay[2], onward_depth))
+
+            # the gate that holds scan_out low outside scan
+            elif re.match(r"scan_out_gate_\d+$", inst) and pin == "A":
+                onward = instance_pins[inst].get("X")
+                if onward and onward_depth:
+                    queue.append((onward, inverted, onward_depth))
             elif pin in wanted:
-                found.append((inst, pin))
-    return found, seen
+                (inverted_loads if inverted else found).append((inst, pin))
+    return found, seen, inverted_loads
 
 
-def check_scan(design, settings, outputs, report):
+def check_scan(design, settings, outputs, relays, report):
     scan_masters = set(settings["scan_masters"].values())
     plain_masters = set(settings["scan_masters"])
     instance_pins = collections.defaultdict(dict)
@@ -585,14 +647,16 @@ def check_scan(design, settings, outputs, report):
         return None
 
     clocks = {flop: clock_of(flop) for flop in flops.union(plain)}
+    _, mode_nets, _ = trace_loads(design, port_nets.get(settings["scan_mode_port"]), outputs, instance_pins, set(), relays)
     sync = re.compile(settings["sync_first_stage"])
     chains = {}
     for index, clock in enumerate(settings["scan_clocks"]):
         chain = []
         net = port_nets.get(f"{settings['scan_in_port']}[{index}]")
         while net:
-            loads, _ = trace_loads(design, net, outputs, instance_pins, {"SCD"})
+            loads, _, inverted = trace_loads(design, net, outputs, instance_pins, {"SCD"}, relays)
             loads = [inst for inst, pin in loads]
+            report.check(not inverted, f"chain {index} reaches {inverted[:2]} through an odd number of inverters")
             if not loads:
                 break
             if not report.check(len(loads) == 1, f"chain {index} splits after {chain[-1:] or 'scan_in'}: {loads[:3]}"):
@@ -604,20 +668,17 @@ def check_scan(design, settings, outputs, report):
         chains[index] = chain
         if not report.check(chain, f"chain {index} has no flops"):
             continue
-        _, reached = trace_loads(design, instance_pins[chain[-1]].get("Q"), outputs, instance_pins, set())
+        _, reached, _ = trace_loads(design, instance_pins[chain[-1]].get("Q"), outputs, instance_pins, set(), relays)
         out_net = port_nets.get(f"{settings['scan_out_port']}[{index}]")
-        report.check(out_net in reached, f"chain {index} does not end on {settings['scan_out_port']}[{index}]")
+        report.check((out_net, False) in reached, f"chain {index} does not end on {settings['scan_out_port']}[{index}]")
         gate = f"scan_out_gate_{index}"
-        mode_net = port_nets.get(settings["scan_mode_port"])
-        report.check(gate in instance_pins and instance_pins[gate].get("B") == mode_net,
+        report.check(gate in instance_pins and (instance_pins[gate].get("B"), False) in mode_nets,
                      f"{settings['scan_out_port']}[{index}] is not gated by {settings['scan_mode_port']}")
         wrong = [flop for flop in chain if clocks.get(flop) != clock]
         report.check(not wrong, f"chain {index} on {clock} holds {len(wrong)} flops of other clocks, such as {wrong[:2]}")
         # a first stage is named so in the synchronizer wrappers; a capture flop takes D from another clock's flop
         last = chain[-1]
-        source = driver.get(instance_pins[last].get("D"), ("", ""))[0]
-        while source in design.components and design.components[source]["master"].startswith("sg13g2_buf_"):
-            source = driver.get(instance_pins[source].get("A"), ("", ""))[0]
+        source, _ = passed_from(design, relays, instance_pins, driver, instance_pins[last].get("D"))
         crossing = source in clocks and clocks[source] != clocks.get(last)
         report.check(not (sync.search(last) or crossing),
                      f"chain {index} ends on a synchronizer's first stage or a crossing's capture flop, {last}")
@@ -633,40 +694,39 @@ def check_scan(design, settings, outputs, report):
 
     # scan enable through a buffer tree to every flop
     enable = port_nets.get(settings["scan_enable_port"])
-    loads, nets = trace_loads(design, enable, outputs, instance_pins, {"SCE"})
+    loads, nets, inverted = trace_loads(design, enable, outputs, instance_pins, {"SCE"}, relays)
     report.check({inst for inst, pin in loads} == flops, "scan enable does not reach every scan flop")
+    report.check(not inverted, f"scan enable reaches {len(inverted)} flops through an odd number of inverters")
+    nets = {net for net, _ in nets}
     widest = max(len(design.nets[net]) - 1 for net in nets)
     print(f"scan enable tree: {len(nets)} nets, widest drives {widest} pins")
     report.check(widest <= SCAN_ENABLE_FANOUT_MAX,
                  f"scan enable has no buffer tree: a net of its tree drives {widest} pins")
 
 
-def check_port_registers(design, settings, outputs, report):
+def check_port_registers(design, settings, relays, report):
     instance_pins = collections.defaultdict(dict)
+    driver = {}
     for net, connections in design.nets.items():
         for inst, pin in connections:
-            if inst != "PIN":
-                instance_pins[inst][pin] = net
+            if inst == "PIN":
+                continue
+            instance_pins[inst][pin] = net
+            relay = relays.get(design.components[inst]["master"])
+            if pin == "Q" or (relay and pin == relay[1]):
+                driver[net] = (inst, pin)
     scan_masters = set(settings["scan_masters"].values())
     far = []
     for name, pin in design.pins.items():
         base = name.split("[")[0]
         if not (base.startswith("adc_") or base in ("map_valid", "map_data", "map_last")):
             continue
-        flops = []
-        nets = {pin["net"]}
-        for _ in range(4):
-            grown = set(nets)
-            for net in nets:
-                for inst, inst_pin in design.nets.get(net, []):
-                    if inst == "PIN":
-                        continue
-                    master = design.components[inst]["master"]
-                    if master in scan_masters and inst_pin in ("D", "Q"):
-                        flops.append(inst)
-                    elif re.match(r"sg13g2_buf_", master):
-                        grown.update(instance_pins[inst].values())
-            nets = grown
+        if pin["direction"] == "OUTPUT":
+            source, inverted = passed_from(design, relays, instance_pins, driver, pin["net"], PORT_REGISTER_STAGES)
+            flops = [source] if design.components.get(source, {}).get("master") in scan_masters and not inverted else []
+        else:
+            loads, _, _ = trace_loads(design, pin["net"], {}, instance_pins, {"D"}, relays, PORT_REGISTER_STAGES)
+            flops = [inst for inst, _ in loads if design.components[inst]["master"] in scan_masters]
         if not report.check(flops, f"port {name} has no register at its pin"):
             continue
         distance = min(math.hypot(design.components[f]["x"] - pin["x"], design.components[f]["y"] - pin["y"]) for f in flops)
@@ -675,13 +735,52 @@ def check_port_registers(design, settings, outputs, report):
     report.check(not far, f"port registers far from their pins: {far[:5]}")
 
 
-def check_spares(design, settings, core, sizes, lef_pins, macros, report):
+def read_patches(paths, report):
+    """Spares that metal-only patches use, and the net each patch line puts on a pin."""
+    used = {}
+    pin_nets = collections.defaultdict(dict)
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lines = handle.readlines()
+        except OSError as error:
+            report.check(False, f"patch file {path} cannot be read: {error.strerror}")
+            continue
+        count = 0
+        for number, line in enumerate(lines, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            place = f"{path}:{number}"
+            keyword, fields = words[0], words[1:]
+            pins = {"use": [], "cut": fields, "join": fields[:1], "new": fields[1:]}.get(keyword)
+            sizes = {"use": (1, 1), "cut": (1, 1), "join": (2, 2), "new": (3, None)}.get(keyword, (1, 0))
+            understood = (pins is not None and sizes[0] <= len(fields) and (sizes[1] is None or len(fields) <= sizes[1])
+                          and all(re.fullmatch(r"[^/]+/[^/]+", pin) for pin in pins))
+            if not report.check(understood, f"{place}: line not understood: {line.strip()}"):
+                continue
+            count += 1
+            if keyword == "use":
+                report.check(fields[0] not in used, f"{place}: {fields[0]} is listed as used twice")
+                used.setdefault(fields[0], place)
+                continue
+            net = {"cut": None, "join": fields[-1], "new": fields[0]}[keyword]
+            for pin in pins:
+                instance, name = pin.split("/")
+                pin_nets[instance][name] = (net, place)
+        report.check(count, f"patch file {path} holds no patch lines")
+    return used, pin_nets
+
+
+def check_spares(design, settings, core, sizes, lef_pins, macros, report, patches=None):
     units = design.units
     prefix = settings["spare_prefix"]
     groups = settings["spare_groups"]
     name_pattern = re.compile(rf"{re.escape(prefix)}([a-z]+[0-9]+)_([a-z0-9]+)_([0-9]+)$")
     contents = collections.Counter(kind for row in settings["spare_rows"] for kind in row)
     tie_masters = {master for kind, master in settings["spare_masters"].items() if kind.startswith("tie")}
+    used, pin_nets = patches or ({}, {})
+    plain = lambda name: name.replace("\\", "") if name else name
 
     members = collections.defaultdict(dict)
     for name, component in design.components.items():
@@ -692,6 +791,15 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
             continue
         members[match.group(1)][name] = (match.group(2), component)
     report.check(len(members) == len(groups), f"{len(members)} spare groups are placed, the settings ask for {len(groups)}")
+
+    # the patches name spares of the groups, and touch no spare they do not list
+    spare_names = {name for cells in members.values() for name in cells}
+    for name, place in used.items():
+        report.check(name in spare_names, f"{place}: {name} is listed as used but is no spare cell of the layout")
+    for instance, pins in pin_nets.items():
+        if instance.startswith(prefix) and instance not in used:
+            places = sorted({place for _, place in pins.values()})
+            report.check(False, f"{places[0]}: the patch connects {instance}, which no use line lists")
 
     instance_pins = collections.defaultdict(dict)
     driver = {}
@@ -717,6 +825,7 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
         return None
 
     centres = {}
+    free = collections.defaultdict(list)
     area = 0
     for group, setting in sorted(groups.items()):
         cells = members.get(group, {})
@@ -727,6 +836,7 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
         region = setting["area"]
         region = Box(core.x0 + round(region.x0 * units), core.y0 + round(region.y0 * units),
                      core.x0 + round(region.x1 * units), core.y0 + round(region.y1 * units))
+        group_used = any(name in used for name in cells)
         boxes = []
         for name, (kind, component) in sorted(cells.items()):
             master = settings["spare_masters"].get(kind)
@@ -740,44 +850,84 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
             area += width * height
             report.check(region.x0 <= box.x0 and box.x1 <= region.x1 and region.y0 <= box.y0 and box.y1 <= region.y1,
                          f"spare cell {name} lies outside the area of group {group}")
+            is_tie = component["master"] in tie_masters
+            if name not in used and not is_tie:
+                free[kind].append(((box.x0 + box.x1) / 2, (box.y0 + box.y1) / 2))
 
-            # inputs on the group's own ties within their fanout, outputs open, flops on the area's clock
+            # inputs on the group's ties and outputs open, but for the pins a patch gives a used cell
+            named = pin_nets.get(name, {}) if name in used else {}
+            misses = []
+            connected = False
             for pin, direction in lef_pins.get(component["master"], {}).items():
                 net = instance_pins[name].get(pin)
                 if direction == "OUTPUT":
                     loads = [c for c in design.nets.get(net, []) if c != (name, pin)]
-                    if component["master"] in tie_masters:
-                        report.check(0 < len(loads) <= settings["spare_tie_fanout"],
+                    outside = [load for load in loads if load[0] not in cells]
+                    if is_tie and name in used:
+                        connected = connected or bool(outside)
+                    elif is_tie:
+                        fewest = 0 if group_used else 1
+                        report.check(fewest <= len(loads) <= settings["spare_tie_fanout"],
                                      f"spare tie {name} drives {len(loads)} pins")
-                        report.check(all(inst in cells for inst, _ in loads), f"spare tie {name} drives cells of other groups")
-                    else:
-                        report.check(not loads, f"spare cell {name} drives {loads[:2]}")
+                        if outside:
+                            misses.append(f"spare tie {name} drives cells of other groups")
+                    elif name in used:
+                        connected = connected or bool(loads)
+                        report.check(loads, f"spare cell {name} is listed as used but its output {pin} is open")
+                    elif loads:
+                        misses.append(f"spare cell {name} drives {loads[:2]}")
                 elif pin == "CLK":
                     clock = clock_of(net)
                     report.check(clock == setting["clock"], f"spare flop {name} is clocked by {clock}, not {setting['clock']}")
                 else:
                     source = driver.get(net, ("", ""))[0]
-                    report.check(source in cells and cells[source][1]["master"] in tie_masters,
-                                 f"spare cell {name} pin {pin} is not tied in its own group")
+                    tied = source in cells and cells[source][1]["master"] in tie_masters
+                    connected = connected or not tied
+                    if pin in named:
+                        report.check(not tied, f"spare cell {name} pin {pin} is named in the patch but still tied")
+                        wanted, place = named[pin]
+                        report.check(plain(net) == plain(wanted),
+                                     f"spare cell {name} pin {pin} is on {net or 'no net'}, {place} puts it on {wanted or 'no net'}")
+                    elif not tied:
+                        misses.append(f"spare cell {name} pin {pin} is not tied in its own group")
+            for pin in sorted(set(named) - set(lef_pins.get(component["master"], {}))):
+                report.check(False, f"{named[pin][1]}: {name} has no pin {pin}")
+            for miss in misses:
+                report.check(False, miss)
+            if name in used:
+                report.check(connected, f"spare cell {name} is listed as used but is still tied")
+            elif patches and misses:
+                report.check(False, f"spare cell {name} is connected but no patch lists it as used")
         if boxes:
             centres[group] = ((min(b.x0 for b in boxes) + max(b.x1 for b in boxes)) / 2,
                               (min(b.y0 for b in boxes) + max(b.y1 for b in boxes)) / 2)
 
-    # every logic cell within reach of a group, but those in a soft blockage
+    placed = sum(len(cells) for cells in members.values())
+    expected = len(groups) * sum(contents.values()) - len(used)
+    remaining = placed - len(used.keys() & spare_names)
+    report.check(remaining == expected, f"{remaining} spare cells are free, not {expected}")
+    free_groups = {group for group, cells in members.items()
+                   if any(name not in used and cell[1]["master"] not in tie_masters for name, cell in cells.items())}
+    open_centres = [centre for group, centre in centres.items() if group in free_groups]
+
+    # every logic cell within reach of a group with free cells, but those in a soft blockage
     reach = settings["spare_reach"] * units
     blocked = [Box(core.x0 + round(b.x0 * units), core.y0 + round(b.y0 * units),
                    core.x0 + round(b.x1 * units), core.y0 + round(b.y1 * units)) for b in settings["soft_blockages"].values()]
     macro_names = {macro["name"] for macro in macros.values()}
+    logic_masters = {master for master, pins in lef_pins.items() if "OUTPUT" in pins.values()}
     farthest = (0, None)
     blocked_farthest = (0, None)
     blocked_count = 0
     beyond = []
+    kind_farthest = {kind: (0, None) for kind in free}
     for name, component in design.components.items():
-        if name in macro_names or name.startswith(prefix) or component["x"] is None or component["master"] not in sizes:
+        if (name in macro_names or name.startswith(prefix) or component["x"] is None
+                or component["master"] not in sizes or component["master"] not in logic_masters):
             continue
         width, height = sizes[component["master"]]
         x, y = component["x"] + width / 2, component["y"] + height / 2
-        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=math.inf)
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in open_centres), default=math.inf)
         if any(b.x0 <= x < b.x1 and b.y0 <= y < b.y1 for b in blocked):
             blocked_count += 1
             blocked_farthest = max(blocked_farthest, (distance, name))
@@ -785,13 +935,24 @@ def check_spares(design, settings, core, sizes, lef_pins, macros, report):
         farthest = max(farthest, (distance, name))
         if distance > reach:
             beyond.append(f"{name} {distance / units:.0f} um")
+        for kind, points in free.items():
+            nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in points)
+            if nearest > kind_farthest[kind][0]:
+                kind_farthest[kind] = (nearest, name)
     report.check(not beyond, f"{len(beyond)} logic cells lie farther than {settings['spare_reach']:.0f} um "
-                             f"from a spare group, such as {beyond[:3]}")
-    print(f"spare groups: {len(centres)} of {len(groups)}, "
-          f"{sum(len(cells) for cells in members.values())} cells, {area / units ** 2:.0f} um2")
-    print(f"spare reach: farthest logic cell {farthest[0] / units:.1f} um from a group ({farthest[1]}), "
+                             f"from a spare group with free cells, such as {beyond[:3]}")
+    print(f"spare groups: {len(centres)} of {len(groups)}, {placed} cells, {area / units ** 2:.0f} um2")
+    print(f"spare cells: {len(used)} used, {remaining} free, in {len(free_groups)} groups with free cells")
+    print(f"spare reach: farthest logic cell {farthest[0] / units:.1f} um from a group with free cells ({farthest[1]}), "
           f"limit {settings['spare_reach']:.0f} um; {blocked_count} cells in soft blockages, "
           f"farthest {blocked_farthest[0] / units:.1f} um")
+    for kind in settings["spare_masters"]:
+        if kind in contents and settings["spare_masters"][kind] not in tie_masters:
+            if kind in kind_farthest:
+                distance, name = kind_farthest[kind]
+                print(f"spare reach of {kind}: farthest logic cell {distance / units:.1f} um from a free one ({name})")
+            else:
+                print(f"spare reach of {kind}: no free {kind} left")
 
 
 def finish(report):

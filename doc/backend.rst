@@ -374,6 +374,69 @@ clock period set to 8 ns took the ECO path as well. It rerouted 381 nets to zero
 router violations, while setup stayed at -0.398 ns on the read path of bank 2,
 which the SRAM's clock-to-output bounds.
 
+Metal-only change
+-----------------
+
+From release 1.2 the base revision is not laid out from its RTL. Its layout
+is release 1.1's, with a functional change made in metal on the spare cells
+(``flow/patch.mk``). The ``start`` target rebuilds release 1.1's base layout
+from that release's commit, named by its full hash, in a tree of its own under
+``build/start-1.1`` at six threads, the thread count of release 1.1's run,
+since the router's result follows it. The final DEF must match the checksum in
+``runs/release-1.1-base.sha256``, or the target fails. A checkout without the
+commit (a shallow clone, for example) fails with a message that says so.
+
+The patch is written by hand in ``eco/release-1.2.txt``: the spares that it
+uses, and the pins that it cuts from their nets and joins to others. It is
+derived from the new RTL's netlist. ``make patch-cones`` traces each
+register's next-state cone in the start netlist and in the newly synthesized
+one, and lists the registers whose cone inputs differ, with both cones gate by
+gate. Equal cone inputs do not prove equal functions, so the patched netlist
+is also proved equal to the new RTL's netlist (sign-off ``equiv``) and to the
+RTL (``rtl`` and ``make equivalence``).
+
+The patch is routed in two sessions, because the router moves the wires of
+nets that it was not asked to route, whatever their status:
+
+1. ``patch_route`` reads the start DEF and applies the patch. Every net that
+   the patch does not change keeps its wires as special wiring, which the
+   router cannot move. A changed net that loses pins keeps its wires except
+   the branches that led only to those pins. These are cut back only on the
+   patch's layers (Metal2 and Metal3) and below, so a dead branch that climbs
+   higher stays as a stub on its live net. A changed net whose wires lie only
+   on those layers is routed again whole. A net that gains a pin keeps its
+   wires, and the new pin is routed to a tap on the kept segment nearest to
+   it. The global route and the detailed route then run on the changed nets
+   alone, on Metal2 and Metal3, at twice the minimum spacing. The session's
+   own markers on the pins that leave their net for it (shorts and small
+   Metal1 areas under the held vias) are set aside by rule; any other marker
+   stops the run. Each changed net's wire must reach every pin with no open
+   end but those of the kept stubs.
+2. ``patch`` reads the start database, applies the patch again, lifts
+   ``dont_touch`` on the used spares and frees their named inputs from their
+   ties, and writes each changed net's wire from the first session. It fails
+   if any cell was added, removed, moved or resized, or if a used spare is
+   not from the group nearest the pins that it drives among the groups with a
+   free cell of its master. It lists the layers whose shapes changed, runs a
+   global route of the patched design with the routing stage's settings for
+   the overflow figure (not saved), and extracts and times the layout.
+
+The ``final`` stage then writes the base revision's database, DEF, netlist
+and GDS from the patch stage's database, as it does from the ``eco`` stage
+for the mitigation revision.
+
+The sign-off configuration of the base revision holds the result to the
+rebuilt start by a ``[frozen]`` table: ports, placement, base layers, pins,
+pin order, outline and clock tree, and every layer from Via3 up. Sign-off
+does not judge crosstalk. ``make patch-coupling`` stands in for the patched
+nets: it takes each changed net's largest coupling to one neighbour, and each
+neighbour's largest coupling to one changed net, from the extraction, and
+fails where the charge-sharing bound VDD x Cc / C passes 0.4 VDD and is higher
+than in the start's extraction. The bound ignores the victim's driver and
+timing windows, so it is a screen, not a noise analysis. In a trial without
+the wider spacing, one neighbour rose from 0.12 to 0.40 of its capacitance
+on a changed net and failed the screen; with it, none did.
+
 Final layout
 ------------
 

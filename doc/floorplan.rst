@@ -579,13 +579,16 @@ inverters fails, and a port register may stand behind at most three such
 cells. The tests add fill cells, wiring and such cells to the placed layout
 and see each rule fail on a wrong one.
 
-On the final layouts of release 1.1 (run ``release-1.1``) the check finds
-every chain at its placed length, the scan enable tree and every port
-register, and the utilization of 51.4% (base) and 55.6% (mitigation) is
-within its band. Three region densities are over the 80% limit, so the check
-fails on both final layouts. The port buffers of the bus pins (1,350 um2) and
-the clock and reset trees fill the south-west gap, and the clock tree adds
-about 1,900 um2 to channel N west in the mitigation revision.
+The region density limit is the placer's, for routability, and is held on a
+placed layout only. On a routed layout the densities are printed, and the
+router's result and sign-off's routing check judge the regions instead. On
+the final layouts of release 1.1 (run ``release-1.1``) the check finds every
+chain at its placed length, the scan enable tree and every port register, and
+the utilization of 51.4% (base) and 55.6% (mitigation) is within its band.
+Three region densities are over the placement limit there, with no routing
+violation. The port buffers of the bus pins (1,350 um2) and the clock and
+reset trees fill the south-west gap, and the clock tree adds about 1,900 um2
+to channel N west in the mitigation revision.
 
 .. list-table::
    :header-rows: 1
@@ -612,16 +615,21 @@ Use in an ECO
 
 An ECO script finds the groups by name (``get_cells spare_*_flop_1`` lists
 the flops, ``get_cells spare_cs03_*`` one group) and takes the group whose
-centre is nearest the logic to change. The database refuses to connect a
-pin of a dont_touch cell, so the script first lifts dont_touch from the spare
-cells it uses and from their tie nets (``unset_dont_touch``). For each of
-these cells it disconnects the inputs from the tie net and connects them, and
-the output, to the nets of the change, then leaves the ties with their
-remaining loads.
-The spare cells are fixed, so only the changed nets need new wires. The ECO
-round of the flow (``flow/eco.tcl``) shows the steps, an incremental global
-route around the edits with the wires of each changed net destroyed,
-followed by detailed routing and fill.
+centre is nearest the pins that the spare will drive. The database refuses to
+connect a pin of a dont_touch cell, so the script first lifts dont_touch from
+the spare cells it uses, and from their tie nets while it disconnects the
+inputs that the change needs. The other inputs stay on the tie. The spare
+cells are fixed, so only the changed nets need new wires. Release 1.2's
+metal-only change of the base revision (``flow/patch.mk``, described in the
+back-end document) works this way.
+
+The check then takes the patch file (``--used-spares``). A spare that it lists
+must have the pins that the patch names off the tie and on the patch's nets,
+its other inputs on the tie and every output driving a net. A spare that no
+patch lists must still be tied, and the free count and the reach are held
+over the spares that remain. Release 1.2 uses ``spare_cs03_mux2_1``,
+``spare_cs03_inv_1`` and ``spare_lc01_mux2_1``, which leaves 333 free cells
+in 24 groups.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~

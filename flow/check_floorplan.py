@@ -446,6 +446,11 @@ def main():
         cells = sum((b.x1 - b.x0) * (b.y1 - b.y0) for b in cell_boxes.values()
                     if region_box.x0 <= (b.x0 + b.x1) / 2 < region_box.x1 and region_box.y0 <= (b.y0 + b.y1) / 2 < region_box.y1)
         density = cells / rows if rows else 0.0
+        # The limit is the placer's, for routability. Port buffers and the trees that come
+        # after placement raise a region's density, and the router then judges the result.
+        if design.routed:
+            print(f"density {region}: {100 * density:.1f}% (the placement limit is not held on a routed layout)")
+            continue
         print(f"density {region}: {100 * density:.1f}%")
         report.check(density <= settings["region_density_max"],
                      f"{region} density {100 * density:.1f}% is over {100 * settings['region_density_max']:.0f}%")

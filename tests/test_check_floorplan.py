@@ -14,11 +14,11 @@ PLATFORM = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
 BANK = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 
-def run_check(def_path):
+def run_check(def_path, config="flow/config.tcl"):
     environment = dict(os.environ, FLOW_DIR="flow", PLATFORM_DIR=str(PLATFORM),
                        SRAM_DIR=str(Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram"))
     return subprocess.run(
-        [sys.executable, "flow/check_floorplan.py", "--def", str(def_path), "--config", "flow/config.tcl",
+        [sys.executable, "flow/check_floorplan.py", "--def", str(def_path), "--config", str(config),
          "--lef", str(PLATFORM / "lef/sg13g2_stdcell.lef"), "--variant", VARIANT],
         cwd=ROOT, env=environment, capture_output=True, text=True)
 
@@ -378,3 +378,16 @@ def test_cells_added_in_a_net(tmp_path, placed, net, keep, masters, miss):
         assert f"MISS: {miss}" in result.stdout, result.stdout
     else:
         assert result.returncode == 0, result.stdout
+
+
+
+def test_region_density_held_when_placed_only(tmp_path, placed):
+    """With the region limit lowered under today's densities, the placed layout fails and the routed one passes."""
+    config = tmp_path / "config.tcl"
+    text = (ROOT / "flow/config.tcl").read_text()
+    config.write_text(re.sub(r"^set region_density_max .*$", "set region_density_max 0.30", text, count=1, flags=re.M))
+    failed = run_check(PLACED_DEF, config)
+    assert re.search(r"MISS: \S+ density [\d.]+% is over 30%", failed.stdout), failed.stdout
+    passed = run_check(written(tmp_path, routed(placed)), config)
+    assert not re.search(r"MISS: \S+ density", passed.stdout), passed.stdout
+    assert "the placement limit is not held on a routed layout" in passed.stdout

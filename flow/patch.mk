@@ -2,7 +2,8 @@
 
 # The start is rebuilt from release 1.1's commit at the thread count of its
 # release run, since the router's result follows the count. Its final DEF must
-# match the checksum that release 1.1 recorded.
+# match the checksum that release 1.1 recorded. The inner make takes none of
+# this one's command-line settings.
 START_COMMIT := e7c63a279a414a4f3f0a85851af769242aca596d
 START_THREADS := 6
 START_DIR := build/start-1.1
@@ -34,7 +35,8 @@ $(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/rce.sp
 	mkdir -p $(START_TREE)
 	git archive $(START_COMMIT) | tar -x -C $(START_TREE)
 	@start=$$(date +%s); \
-	$(MAKE) -C $(START_TREE) final VARIANT=base THREADS=$(START_THREADS) > $(START_DIR)/build.log 2>&1 \
+	MAKEFLAGS= $(MAKE) -C $(START_TREE) final VARIANT=base BUILD=build/rce-base THREADS=$(START_THREADS) \
+	  > $(START_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(START_DIR)/build.log; exit 1; }; \
 	echo "start: release 1.1's base layout rebuilt in $$(($$(date +%s) - start)) s"
 	cd $(START_BUILD)/final && sha256sum -c $(CURDIR)/$(START_SUM) \

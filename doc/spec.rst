@@ -353,6 +353,12 @@ broken set would have started, the frame is discarded and a parameter error
 event follows in place of frame done. The map of such a frame has no
 ``map_last``.
 
+Frame done and parameter error are registered from the cycle in which
+processing ends. That cycle needs the processing state, and ends it at the
+same edge, and processing can restart at the earliest one cycle later. So the
+end of processing never falls in two adjacent cycles, and neither event can
+be raised in two adjacent cycles, as the bridge requires.
+
 The read and write addresses of a pass come from one loop-nest generator. The
 write address of every sample is its read address, carried in the scoreboard
 entry, because every pass works in place. A second generator would hold the

@@ -5,9 +5,12 @@ The radar cube engine is delivered as a hard block in two revisions, ``base``
 and ``mitigation``. Both share the outline (2,223.36 x 1,489.32 um), the pins,
 the macro placement and the power grid, so either revision drops into the same
 place in the SoC, and the ``ID`` register tells them apart (bit 4 is set in
-``mitigation``). Release 1.1 is the commit named in its release record in
+``mitigation``). Release 1.2 is the commit named in its release record in
 runs/, and every figure below comes from that record's runs unless another run
-is named.
+is named. Its base revision is release 1.1's layout with a metal-only change
+(ECO record in runs/): the same cells in the same places, the same pins,
+clock tree and masks from Via3 up, with 12 nets rerouted on Metal1 to Metal3
+and three spare cells in use.
 
 Views
 -----
@@ -210,6 +213,11 @@ it uses, moves inputs from the ties to the nets of the change, connects
 spares pass every sign-off check as they stand, without an entry of their
 own, and count in the utilization figures.
 
+Release 1.2's base revision uses three of them: ``spare_cs03_mux2_1``,
+``spare_cs03_inv_1`` and ``spare_lc01_mux2_1`` (``eco/release-1.2.txt``). The
+other 333 stay tied, and every logic cell outside the pocket still lies within
+250 um of a group with free cells. The mitigation revision uses none.
+
 The synchronized core reset reaches the ``clk`` registers through a planned
 tree of ``sg13g2_buf_4`` to ``sg13g2_buf_16`` cells, kept from later repairs,
 rather than through the repair's chains (back-end document).
@@ -246,17 +254,17 @@ its grid to the rest of the supply's 3% allowance.
      - 32.9 mW
    * - static IR drop, ``VDD``
      - 0.070%
-     - 0.082%
+     - 0.055%
    * - static IR drop, ``VSS``
      - 0.045%
-     - 0.074%
+     - 0.061%
 
 Fill and density
 ----------------
 
 The block's GDS carries no fill on any layer. The kit's density rules were
 run on it once per revision with ``make density``, outside sign-off, with the
-die as the chip area (run ``views-1.1`` in the release 1.1 record in runs/). The SoC's fill
+die as the chip area (run ``views-1.2`` in the release 1.2 record in runs/). The SoC's fill
 must bring the layers that fail to their minimum, and should lift Metal3,
 Metal4 and Activ, which stand within a point of theirs.
 
@@ -274,27 +282,27 @@ Metal4 and Activ, which stand within a point of theirs.
    * - GatPoly
      - 15%
      - 18.02%
-     - 17.75%
+     - 17.76%
    * - Metal1
      - 35%
      - 32.45%, fails
-     - 32.85%, fails
+     - 32.84%, fails
    * - Metal2
      - 35%
      - 30.62%, fails
-     - 30.87%, fails
+     - 30.83%, fails
    * - Metal3
      - 35%
-     - 35.09%
-     - 35.31%
+     - 35.10%
+     - 35.36%
    * - Metal4
      - 35%
      - 34.89%, fails
-     - 35.22%
+     - 35.04%
    * - Metal5
      - 35%
      - 8.35%, fails
-     - 8.59%, fails
+     - 8.61%, fails
    * - TopMetal1
      - 25%
      - 8.65%, fails
@@ -305,7 +313,7 @@ Metal4 and Activ, which stand within a point of theirs.
      - 0%, fails
 
 Every maximum passes. In the kit's windows of 800 by 800 um (25% minimum),
-Metal2 fails in 4 windows in the base and 3 in the mitigation revision (lowest
+Metal2 fails in 3 windows in both revisions (lowest
 16.1%), Metal3 in 1 (20.2%), Metal4 in 2 and 1 (19.5%) and Metal5 in 15
 (7.0%). The
 failing Metal2 to Metal4 windows lie over the middle strip and the channels
@@ -339,17 +347,18 @@ measured in both revisions plus about 20 ps.
    * - figure
      - largest difference, model less flat
    * - setup requirement at an input
-     - +0.105 ns at ``haddr[2]`` (mitigation, slow), +0.057 ns at ``hwrite``
-       (base, slow), at most 0.006 ns optimistic elsewhere
+     - +0.057 ns at ``hwrite`` (base, slow), +0.035 ns at ``haddr[2]``
+       (mitigation, slow), at most 0.008 ns optimistic elsewhere
    * - hold requirement at an input
-     - within 0.007 ns
+     - within 0.008 ns
    * - clock-to-output, late
-     - within 0.010 ns
+     - within 0.011 ns
    * - clock-to-output, early
-     - at most 0.007 ns optimistic
+     - at most 0.008 ns optimistic
 
 The two larger setup differences are pessimistic and their cause was not
-found. In release 1.0 they were +0.097 and +0.043 ns. The typical corner, the shift mode, the scan ports, ``rst_n`` and the
+found. In release 1.1 they were +0.057 ns (base) and +0.105 ns (mitigation),
+in release 1.0 +0.043 and +0.097 ns. The typical corner, the shift mode, the scan ports, ``rst_n`` and the
 inputs bounded by ``set_max_delay`` were not compared (record in runs/).
 
 SRAM models
@@ -383,8 +392,11 @@ Known weaknesses
 - Density and fill are left to the chip, as above.
 - The Liberty models' setup requirements at ``haddr[2]`` and ``hwrite`` are up
   to 0.105 ns pessimistic for a reason not found.
-- No functional change has been made with the spare cells yet, and the cells
-  in the pocket above the parameter memory lie up to 693 um from a group.
+- The cells in the pocket above the parameter memory lie up to 693 um from a
+  spare group. In the base revision, with two multiplexers used, logic lies
+  up to 360 um from a free ``mux2``.
+- The base revision's patch was screened for coupling against release 1.1's
+  extraction (``make patch-coupling``), not analysed for noise.
 - The core-reset flag's synchronizer is held by the sign-off crossings check.
   A metastable flag cannot be shown in RTL simulation.
 - The bridge's model leaves one ``hclk`` edge of margin on the ``rst_n``

@@ -492,3 +492,73 @@ the last column.
      -
      -
      - release-1.1.rst
+   * - ``patch-min-spacing``: base revision, the patch on release 1.1's layout routed at the minimum spacing
+     - ``e65fcba``
+     - GDS, full sign-off ``SIGNOFF PASS`` (31 passed, ``frozen`` among them); the coupling screen failed on one neighbour
+     - +0.630
+     - 0
+     - +0.099 (fast)
+     - 0 (patch stage)
+     - 0
+     - 547,943 (51.4%)
+     - eco-1.2.rst
+   * - ``mitigation-1.2-t4``: mitigation revision from the new RTL, four threads
+     - ``11dd3a1``
+     - GDS, full sign-off ``SIGNOFF PASS`` (30 passed)
+     - +0.851
+     - 0
+     - +0.101 (fast)
+     - 2
+     - 0
+     - 592,153 (55.5%)
+     - release-1.2.rst
+   * - ``eco-1.2``: base revision, the patch at twice the minimum spacing, ``--record``
+     - ``adc4e68``
+     - GDS, full sign-off ``SIGNOFF PASS`` (30 passed, ``record`` written)
+     - +0.630
+     - 0
+     - +0.099 (fast)
+     - 0 (patch stage)
+     - 0
+     - 547,943 (51.4%)
+     - eco-1.2.rst
+   * - ``mitigation-1.2``: mitigation revision from the new RTL, six threads, ``--record``
+     - ``f4112cb``
+     - GDS, full sign-off ``SIGNOFF PASS`` (29 passed, ``record`` written); the same DEF as ``mitigation-1.2-t4``
+     - +0.851
+     - 0
+     - +0.101 (fast)
+     - 2
+     - 0
+     - 592,153 (55.5%)
+     - release-1.2.rst
+   * - ``lanes2-1.2``: ``make bench-lanes2``, both revisions
+     - ``518cfee``
+     - testbench on the two-lane build, 12 of 12 runs pass in each revision
+     -
+     -
+     -
+     -
+     -
+     - 24,603 / 24,604 cycles a cube
+     - release-1.2.rst
+   * - ``release-1.2``: ``make release THREADS=6`` in a fresh clone, base / mitigation
+     - ``518cfee``
+     - GDS, full sign-off and release run, ``SIGNOFF PASS`` (31 / 30 passed), hand-off packages
+     - +0.630 / +0.851
+     - 0
+     - +0.099 / +0.101 (fast)
+     - 0 (patch stage) / 2
+     - 0 / 0
+     - 547,943 (51.4%) / 592,153 (55.5%)
+     - release-1.2.rst
+   * - ``views-1.2``: abstract trial, model comparison and density on the views of ``release-1.2``
+     - ``518cfee``
+     - view trials in the release clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.2.rst

@@ -190,7 +190,8 @@ Results
 
 Sign-off of the patched base revision, run ``eco-1.2`` (full run with
 ``--record`` in the working checkout), against release 1.1 (run
-``release-1.1``):
+``release-1.1``). The release run ``release-1.2`` built the same DEF in a
+fresh clone and gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -200,13 +201,13 @@ Sign-off of the patched base revision, run ``eco-1.2`` (full run with
      - release 1.2 base
    * - verdict
      - ``SIGNOFF PASS`` (30 passed)
-     - RESULT_VERDICT
+     - ``SIGNOFF PASS`` (30 passed, ``record`` written); 31 with ``record`` in ``release-1.2``
    * - setup slack (ns)
      - +0.630
-     - RESULT_SETUP
+     - +0.630 (+0.629882, against +0.629883)
    * - hold slack (ns)
      - +0.099
-     - RESULT_HOLD
+     - +0.099 (+0.098939, against +0.098938)
    * - cells added, removed, moved, resized
      - 
      - 0, 0, 0, 0
@@ -218,10 +219,10 @@ Sign-off of the patched base revision, run ``eco-1.2`` (full run with
      - 547,943, 51.4%
    * - signal wire length (um)
      - 2,290,653
-     - RESULT_WIRE
+     - 2,292,326
    * - power (mW)
      - 30.655
-     - RESULT_POWER
+     - 30.655
    * - global route, edges over capacity
      - 1 (routing stage)
      - 0 (patch stage, whole patched design)
@@ -239,9 +240,12 @@ start's (+0.486 and +0.101 ns in the flow's own timing).
 
 Also checked once on a bad input: a checkout without release 1.1's commit
 (a shallow clone) stops ``make start`` with its message; ``make
-chains-unchanged`` fails on the mitigation revision's netlist; the coupling
-screen fails at a limit of 0.25 VDD on twelve nets; the equivalence check of
-the unpatched start netlist against the new RTL RESULT_EQSTART.
+chains-unchanged`` fails on the mitigation revision's netlist put in place of
+the patched one; the coupling screen fails on the first trial's layout at
+its limit of 0.4 VDD (above); and the equivalence check of the unpatched start
+netlist against the new RTL (``make equivalence`` with the start netlist)
+fails within a minute, naming three points that differ and the format-error
+and overrun flops' data as suspects.
 
 Open
 ----

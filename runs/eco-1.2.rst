@@ -68,7 +68,10 @@ Fix and patch
 
 In the RTL, ingest masks the next state of ``overrun`` and ``format_error``
 with the flop's own output, so neither pulses in two adjacent cycles, and
-exports its busy view, which ``STATUS.BUSY`` now reads. ``frame_done`` and
+exports its busy view, which ``STATUS.BUSY`` now reads. The first fix is one
+two-input gate for each kind (synthesis of the new RTL gives a ``nor2`` and a
+``nor2b``); the second adds no gate in the RTL, since the busy view exists
+already, and no flop is added. ``frame_done`` and
 ``param_error`` come from the end of processing, which cannot happen in two
 adjacent cycles, so they needed no change. Synthesis of the new RTL changes
 the next-state cones of three registers (``make patch-cones``):
@@ -239,7 +242,9 @@ worst paths do not pass through the patch, and its worst figures equal the
 start's (+0.486 and +0.101 ns in the flow's own timing).
 
 Also checked once on a bad input: a checkout without release 1.1's commit
-(a shallow clone) stops ``make start`` with its message; ``make
+(a shallow clone) stops ``make start`` with its message; with a wrong
+checksum file (``START_SUM``) the rebuilt start is refused ("the rebuilt
+layout is not release 1.1's"); ``make
 chains-unchanged`` fails on the mitigation revision's netlist put in place of
 the patched one; the coupling screen fails on the first trial's layout at
 its limit of 0.4 VDD (above); and the equivalence check of the unpatched start

@@ -412,6 +412,116 @@ directly. Both resets must then stay high while the chains shift, and the test
 program asserts and releases ``rst_n`` with both clocks stopped. The interface document gives what each reset alone
 does at the ports.
 
+Clock gating
+------------
+
+Registers that load only in some cycles are clocked through a clock gate
+instead of holding their value through an enable multiplexer. Every gate is an
+instance of ``rce_clock_gate``, which wraps the kit's latch-based gate with a
+test enable (``sg13g2_slgcp_1``). The latch takes the enable while the clock
+is low, so the gated clock has no glitch as long as the enable settles before
+the rising edge at the gate. Each enable is formed from registers of the
+gate's own clock domain, and every register behind a gate is clocked by the
+gate's clock. The test enable of every gate is ``scan_mode``, so every gate is
+open in scan shift and capture.
+
+The RTL freeze is lifted for release 1.3 for this change alone. A gated register loads exactly in the cycles in which it loaded
+through its multiplexer before, so no register changes behaviour in the
+mission mode, and the testbench is unchanged.
+
+.. list-table:: Clock gates of release 1.3
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - registers
+     - flip-flops
+   * - ``g_lane[l].u_lane_gate``
+     - ``clk``
+     - ``processing``
+     - the lane
+     - 907
+   * - ``g_bank[b].u_bank.u_output_gate`` (8)
+     - ``clk``
+     - ``read_strobe``
+     - bank output register
+     - 32 each
+   * - ``u_stats.u_stage_gate``
+     - ``clk``
+     - ``processing``
+     - beat and pair registers of the statistics
+     - 116
+   * - ``u_stats.u_total_gate``
+     - ``clk``
+     - ``processing`` and (``clear`` or ``pair_valid``)
+     - peak, peak address, sum and histogram
+     - 574
+   * - ``u_map.g_entry[e].u_gate`` (31)
+     - ``clk``
+     - ``beat_valid`` and ``write_pointer`` = e
+     - map buffer entry e
+     - 32 each
+   * - ``u_map.u_beat_gate``
+     - ``clk``
+     - ``beat_next``
+     - beat magnitudes and addresses
+     - 58
+   * - ``u_map.g_one_lane.u_half_gate``
+     - ``clk``
+     - ``result_magnitude[0]`` and not ``result_slot``
+     - first half of a beat (one lane only)
+     - 29
+   * - ``u_seq.g_word[w].u_gate`` (3)
+     - ``clk``
+     - ``fetch_stage[1][2]`` and word w (w = 2 takes words 2 and 3)
+     - fields of the fetched parameter set
+     - 46, 54, 54
+   * - ``u_seq.u_result_gate``
+     - ``clk``
+     - ``finish`` and not ``error_stop_seen``
+     - frame count and cycles
+     - 48
+   * - ``u_issue.u_config_gate``
+     - ``clk``
+     - ``set_load``
+     - pass settings and the address generator's loop settings
+     - 141
+   * - ``u_bridge.u_held_gate``
+     - ``hclk``
+     - ``raise``
+     - held write flag, address and write data
+     - 43
+   * - ``u_bridge.u_request_gate``
+     - ``clk``
+     - ``start``
+     - copy of the held fields
+     - 43
+   * - ``u_bridge.u_response_gate``
+     - ``clk``
+     - ``serving`` and ``response_valid``
+     - held response
+     - 33
+   * - ``g_mitigation.u_mitigation.g_channel[c].u_gate`` (4, ``mitigation`` only)
+     - ``clk``
+     - ``measure_valid`` and channel c
+     - limit and distance of channel c
+     - 24 each
+
+The base revision has 52 gates in front of 3,394 of its 4,415 flip-flops, and
+the mitigation revision 56 in front of 3,490 of 4,727 (counts of the
+synthesized netlists). The statistics totals are gated with the conjunction of
+both enables rather than by a second gate behind the first, so that no clock
+passes two gates.
+
+An asynchronous reset can change an enable at any time while it asserts. The
+registers behind such a gate are either cleared by the same reset, or have no
+reset and are loaded again before they are read (map buffer entries, beat
+registers, fetched set fields, the bridge's held fields, copies and
+response), as they were with the multiplexer. In capture, with every gate
+open, a gated register loads its input in every cycle, so the enable logic
+itself is observed by no scan test.
+
 Revisions
 ---------
 

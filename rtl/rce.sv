@@ -107,6 +107,7 @@ module rce
     rce_mitigation u_mitigation (
       .clk                (clk),
       .rst_n              (core_rst_n),
+      .scan_mode          (scan_mode),
       .enable             (mitigation_enable),
       .threshold          (mitigation_threshold),
       .sample_valid       (accepted_valid),
@@ -185,6 +186,7 @@ module rce
   rce_seq u_seq (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .run               (run),
     .frame_stored      (frame_stored),
     .busy              (busy),
@@ -281,6 +283,7 @@ module rce
   rce_issue u_issue (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
     .issue_enable     (issue_enable),
     .set_ready        (set_ready),
     .set_end          (set_end),
@@ -439,6 +442,7 @@ module rce
   rce_map u_map (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_mode            (scan_mode),
     .result_magnitude     (result_magnitude),
     .result_address       (result_address),
     .result_slot          (result_slot),
@@ -460,8 +464,7 @@ module rce
     .map_last             (map_last)
   );
 
-  // statistics, clocked while a frame is processed
-  logic        stats_clk;
+  // statistics
   logic [15:0] peak;
   logic [5:0]  peak_range;
   logic [4:0]  peak_doppler;
@@ -470,16 +473,11 @@ module rce
   logic [4:0]  histogram_index;
   logic [15:0] histogram_count;
 
-  rce_clock_gate u_stats_gate (
-    .clk         (clk),
-    .enable      (processing),
-    .test_enable (scan_mode),
-    .gated_clk   (stats_clk)
-  );
-
   rce_stats u_stats (
-    .clk             (stats_clk),
+    .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
+    .processing      (processing),
     .clear           (stats_clear),
     .beat_valid      (beat_valid),
     .beat_magnitude0 (beat_magnitude0),
@@ -559,6 +557,7 @@ module rce
   rce_bridge u_bridge (
     .hclk               (hclk),
     .hresetn            (hresetn),
+    .scan_mode          (scan_mode),
     .bus_start          (bus_start),
     .bus_write          (bus_write),
     .bus_address        (bus_address),

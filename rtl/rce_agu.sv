@@ -4,7 +4,8 @@ module rce_agu
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // new loop nest, taken at the end of a cycle with load
+  // new loop nest, taken at the end of a cycle with load; config_clk runs only then
+  input  logic                 config_clk,
   input  logic                 load,
   input  logic [ADDR_BITS-1:0] base,
   input  logic [3:0]           lane_bit,
@@ -70,29 +71,37 @@ module rce_agu
     assign count_minus_one[k] = ADDR_BITS'(count[k] - 14'd1);
   end
 
+  // loop settings
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leg_last <= '0;
+      reload <= '{default: '0};
+      loop_stride <= '{default: '0};
+      lane_offset <= '0;
+    end else begin
+      leg_last <= radix2 ? 2'd1 : 2'd3;
+      reload <= count_minus_one;
+      loop_stride <= stride;
+      lane_offset <= load_offset;
+    end
+  end
+
+  // counters and addresses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       leg <= '0;
-      leg_last <= '0;
       remaining <= '{default: '0};
       loop_done <= '{default: 1'b0};
-      reload <= '{default: '0};
-      loop_stride <= '{default: '0};
       loop_base <= '{default: '0};
-      lane_offset <= '0;
       address0 <= '0;
       address1 <= '0;
     end else if (load) begin
       leg <= '0;
-      leg_last <= radix2 ? 2'd1 : 2'd3;
       remaining <= count_minus_one;
       for (int k = 1; k < 4; k++) begin
         loop_done[k] <= (count_minus_one[k] == '0);
       end
-      reload <= count_minus_one;
-      loop_stride <= stride;
       loop_base <= '{default: base};
-      lane_offset <= load_offset;
       address0 <= base;
       address1 <= base + load_offset;
     end else if (step) begin

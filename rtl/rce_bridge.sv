@@ -2,6 +2,7 @@ module rce_bridge (
   // hclk half
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_mode,
   input  logic        bus_start,
   input  logic        bus_write,
   input  logic [15:0] bus_address,
@@ -35,6 +36,7 @@ module rce_bridge (
   logic        waiting;
   logic        request;
   logic        raise;
+  logic        held_clk;
   logic        held_write;
   logic [15:0] held_address;
   logic [31:0] held_write_data;
@@ -47,6 +49,8 @@ module rce_bridge (
   logic        armed;
   logic        serving;
   logic        acknowledge;
+  logic        request_clk;
+  logic        response_clk;
   logic        start;
   logic        response_error_held;
   logic [31:0] response_read_data_held;
@@ -125,12 +129,17 @@ module rce_bridge (
 
   // rce_ahb keeps the transfer on its outputs until bus_done, so the load can
   // wait for the acknowledge of the previous transfer to fall
-  always_ff @(posedge hclk) begin
-    if (raise) begin
-      held_write <= bus_write;
-      held_address <= bus_address;
-      held_write_data <= bus_write_data;
-    end
+  rce_clock_gate u_held_gate (
+    .clk         (hclk),
+    .enable      (raise),
+    .test_enable (scan_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= bus_write;
+    held_address <= bus_address;
+    held_write_data <= bus_write_data;
   end
 
   // request handshake, clk side
@@ -172,20 +181,30 @@ module rce_bridge (
   end
 
   // copy of the held fields, kept until the next request
-  always_ff @(posedge clk) begin
-    if (start) begin
-      request_write <= held_write;
-      request_address <= held_address;
-      request_write_data <= held_write_data;
-    end
+  rce_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= held_write;
+    request_address <= held_address;
+    request_write_data <= held_write_data;
   end
 
   // response, read by the hclk half while the acknowledge is high
-  always_ff @(posedge clk) begin
-    if (serving && response_valid) begin
-      response_error_held <= response_error;
-      response_read_data_held <= response_read_data;
-    end
+  rce_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (serving & response_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_error_held <= response_error;
+    response_read_data_held <= response_read_data;
   end
 
   // events cross as toggles

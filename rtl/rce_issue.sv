@@ -3,6 +3,7 @@ module rce_issue
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_mode,
 
   // next set from the sequencer
   input  logic                 issue_enable,
@@ -52,6 +53,7 @@ module rce_issue
 );
 
   // current pass
+  logic                 config_clk;
   logic                 pass_active;
   logic                 pass_end;
   pass_cfg_t            cfg;
@@ -108,20 +110,21 @@ module rce_issue
   pass_cfg_t            stage2_cfg;
 
   rce_agu u_agu (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .load      (set_load),
-    .base      (set_base),
-    .lane_bit  (set_lane_bit),
-    .radix2    (set_cfg.radix2),
-    .count     (set_count),
-    .stride    (set_stride),
-    .step      (agu_step),
-    .address0  (address0),
-    .address1  (address1),
-    .leg       (leg),
-    .leg_first (leg_first),
-    .last      (nest_last)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .config_clk (config_clk),
+    .load       (set_load),
+    .base       (set_base),
+    .lane_bit   (set_lane_bit),
+    .radix2     (set_cfg.radix2),
+    .count      (set_count),
+    .stride     (set_stride),
+    .step       (agu_step),
+    .address0   (address0),
+    .address1   (address1),
+    .leg        (leg),
+    .leg_first  (leg_first),
+    .last       (nest_last)
   );
 
   // hazard compare against every pending write of both lanes, leg bits masked
@@ -180,6 +183,21 @@ module rce_issue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
+    end else begin
+      pass_active <= set_load | (pass_active & ~last_issue);
+    end
+  end
+
+  // pass settings, with those of the address generator, clocked only at a set load
+  rce_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (set_load),
+    .test_enable (scan_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pass_end <= 1'b0;
       cfg <= '0;
       fft_shift <= '0;
@@ -188,16 +206,13 @@ module rce_issue
       window_base <= '0;
       keep_mask <= '0;
     end else begin
-      pass_active <= set_load | (pass_active & ~last_issue);
-      if (set_load) begin
-        pass_end <= set_end;
-        cfg <= set_cfg;
-        fft_shift <= set_fft_shift;
-        fft_mask <= 7'((8'd1 << set_fft_log2) - 8'd1);
-        span_mask <= 4'((8'd1 << set_span_log2) - 8'd1);
-        window_base <= set_window_base;
-        keep_mask <= ~leg_mask;
-      end
+      pass_end <= set_end;
+      cfg <= set_cfg;
+      fft_shift <= set_fft_shift;
+      fft_mask <= 7'((8'd1 << set_fft_log2) - 8'd1);
+      span_mask <= 4'((8'd1 << set_span_log2) - 8'd1);
+      window_base <= set_window_base;
+      keep_mask <= ~leg_mask;
     end
   end
 

@@ -3,6 +3,7 @@ module rce_map
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_mode,
 
   // magnitudes at cycle LATENCY
   input  logic                 result_magnitude [LANES],
@@ -36,6 +37,7 @@ module rce_map
 
   logic                 beat_last;
   logic                 beat_next;
+  logic                 beat_clk;
   logic                 beat_next_last;
 
   logic [31:0]          store [STORE_DEPTH];
@@ -63,13 +65,11 @@ module rce_map
 
     assert property (@(posedge clk) disable iff (!rst_n) result_magnitude[0] |-> !result_slot);
 
-    always_ff @(posedge clk) begin
-      if (beat_next) begin
-        beat_magnitude0 <= lane_magnitude[0];
-        beat_magnitude1 <= lane_magnitude[1];
-        beat_address0 <= result_address[0];
-        beat_address1 <= result_address[1];
-      end
+    always_ff @(posedge beat_clk) begin
+      beat_magnitude0 <= lane_magnitude[0];
+      beat_magnitude1 <= lane_magnitude[1];
+      beat_address0 <= result_address[0];
+      beat_address1 <= result_address[1];
     end
   end else begin : g_one_lane
     logic [15:0]          half_magnitude;
@@ -79,19 +79,34 @@ module rce_map
     assign beat_next = result_magnitude[0] & result_slot;
     assign beat_next_last = result_last;
 
-    always_ff @(posedge clk) begin
-      if (result_magnitude[0] && !result_slot) begin
-        half_magnitude <= lane_magnitude[0];
-        half_address <= result_address[0];
-      end
-      if (beat_next) begin
-        beat_magnitude0 <= half_magnitude;
-        beat_magnitude1 <= lane_magnitude[0];
-        beat_address0 <= half_address;
-        beat_address1 <= result_address[0];
-      end
+    logic                 half_clk;
+
+    rce_clock_gate u_half_gate (
+      .clk         (clk),
+      .enable      (result_magnitude[0] & ~result_slot),
+      .test_enable (scan_mode),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      half_magnitude <= lane_magnitude[0];
+      half_address <= result_address[0];
+    end
+
+    always_ff @(posedge beat_clk) begin
+      beat_magnitude0 <= half_magnitude;
+      beat_magnitude1 <= lane_magnitude[0];
+      beat_address0 <= half_address;
+      beat_address1 <= result_address[0];
     end
   end
+
+  rce_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_next),
+    .test_enable (scan_mode),
+    .gated_clk   (beat_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,10 +118,19 @@ module rce_map
     end
   end
 
-  // buffer store
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      store[write_pointer] <= {beat_magnitude1, beat_magnitude0};
+  // buffer store, one clock gate an entry
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    rce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid & (write_pointer == 5'(entry))),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store[entry] <= {beat_magnitude1, beat_magnitude0};
     end
   end
 

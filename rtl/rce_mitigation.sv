@@ -3,6 +3,7 @@ module rce_mitigation
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_mode,
 
   // MIT_CTRL.ENABLE and MIT_THRESHOLD
   input  logic                 enable,
@@ -148,17 +149,27 @@ module rce_mitigation
   assign step = 21'($signed(difference) >>> shift);
   assign updated = current_limit + step[19:0];
 
-  always_ff @(posedge clk) begin
-    if (measure_valid) begin
+  // limit and distance of each channel, clocked only by its own samples
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    logic channel_clk;
+
+    rce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (measure_valid & (channel == 2'(c))),
+      .test_enable (scan_mode),
+      .gated_clk   (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
       if (first) begin
-        limit[channel] <= measure_product;
+        limit[c] <= measure_product;
       end else if (!flag) begin
-        limit[channel] <= updated;
+        limit[c] <= updated;
       end
       if (flag) begin
-        distance[channel] <= 4'd1;
+        distance[c] <= 4'd1;
       end else if (current_distance != 4'd9) begin
-        distance[channel] <= current_distance + 4'd1;
+        distance[c] <= current_distance + 4'd1;
       end
     end
   end

@@ -3,6 +3,7 @@ module rce_seq
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_mode,
 
   // frame control
   input  logic                 run,
@@ -138,11 +139,9 @@ module rce_seq
       issue_enable <= 1'b0;
       error_stop_seen <= 1'b0;
       current_set <= '0;
-      frame_count <= '0;
       param_error_set <= '0;
       param_error_rule <= '0;
       cycle_count <= '0;
-      cycles <= '0;
       frame_done <= 1'b0;
       param_error <= 1'b0;
       stats_clear <= 1'b0;
@@ -182,11 +181,27 @@ module rce_seq
       if (finish) begin
         busy <= 1'b0;
         processing <= 1'b0;
-        if (!error_stop_seen) begin
-          frame_count <= frame_count + 16'd1;
-          cycles <= cycle_count + 32'd1;
-        end
       end
+    end
+  end
+
+  // frame count and cycles, clocked only at the end of a good frame
+  logic result_clk;
+
+  rce_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finish & ~error_stop_seen),
+    .test_enable (scan_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+      cycles <= '0;
+    end else begin
+      frame_count <= frame_count + 16'd1;
+      cycles <= cycle_count + 32'd1;
     end
   end
 
@@ -242,36 +257,47 @@ module rce_seq
     end
   end
 
-  // words of the fetched set
-  always_ff @(posedge clk) begin
-    if (fetch_stage[1][2]) begin
-      case (fetch_stage[1][1:0])
-        2'd0: begin
-          set_base <= param_data[12:0];
-          set_lane_bit <= param_data[19:16];
-          set_fft_shift <= param_data[23:20];
-          set_fft_log2 <= param_data[26:24];
-          set_span_log2 <= param_data[30:28];
-          twiddle_shift <= param_data[34:32];
-          scale <= param_data[37:36];
-          stage_enables <= param_data[43:40];
-          set_last <= param_data[44];
-          set_window_base <= param_data[56:48];
-        end
-        2'd1: begin
-          count0 <= param_data[13:0];
-          set_stride[0] <= param_data[28:16];
-          set_count[1] <= param_data[45:32];
-          set_stride[1] <= param_data[60:48];
-        end
-        default: begin
-          set_count[2] <= param_data[13:0];
-          set_stride[2] <= param_data[28:16];
-          set_count[3] <= param_data[45:32];
-          set_stride[3] <= param_data[60:48];
-        end
-      endcase
-    end
+  // words of the fetched set, each behind its own clock gate
+  logic [2:0] word_clk;
+
+  for (genvar word = 0; word < 3; word++) begin : g_word
+    logic selected;
+
+    assign selected = (word == 2) ? (fetch_stage[1][1:0] >= 2'd2) : (fetch_stage[1][1:0] == 2'(word));
+
+    rce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_stage[1][2] & selected),
+      .test_enable (scan_mode),
+      .gated_clk   (word_clk[word])
+    );
+  end
+
+  always_ff @(posedge word_clk[0]) begin
+    set_base <= param_data[12:0];
+    set_lane_bit <= param_data[19:16];
+    set_fft_shift <= param_data[23:20];
+    set_fft_log2 <= param_data[26:24];
+    set_span_log2 <= param_data[30:28];
+    twiddle_shift <= param_data[34:32];
+    scale <= param_data[37:36];
+    stage_enables <= param_data[43:40];
+    set_last <= param_data[44];
+    set_window_base <= param_data[56:48];
+  end
+
+  always_ff @(posedge word_clk[1]) begin
+    count0 <= param_data[13:0];
+    set_stride[0] <= param_data[28:16];
+    set_count[1] <= param_data[45:32];
+    set_stride[1] <= param_data[60:48];
+  end
+
+  always_ff @(posedge word_clk[2]) begin
+    set_count[2] <= param_data[13:0];
+    set_stride[2] <= param_data[28:16];
+    set_count[3] <= param_data[45:32];
+    set_stride[3] <= param_data[60:48];
   end
 
   assign set_cfg.window_en = stage_enables[0];

@@ -1,6 +1,8 @@
 module rce_stats (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        processing,
   input  logic        clear,
 
   // beats entering the map buffer
@@ -20,6 +22,25 @@ module rce_stats (
   output logic [15:0] histogram_count
 );
 
+  // clocks, the totals only at a clear or a beat pair
+  logic        stage_clk;
+  logic        total_clk;
+  logic        pair_valid;
+
+  rce_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (processing),
+    .test_enable (scan_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  rce_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (processing & (clear | pair_valid)),
+    .test_enable (scan_mode),
+    .gated_clk   (total_clk)
+  );
+
   // beat register
   logic        beat_valid_q;
   logic [15:0] magnitude0;
@@ -27,7 +48,7 @@ module rce_stats (
   logic [12:0] address0;
   logic [12:0] address1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
     end else begin
@@ -35,7 +56,7 @@ module rce_stats (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     magnitude0 <= beat_magnitude0;
     magnitude1 <= beat_magnitude1;
     address0 <= beat_address0;
@@ -43,7 +64,6 @@ module rce_stats (
   end
 
   // larger of the beat, magnitude 0 on a tie
-  logic        pair_valid;
   logic [15:0] pair_peak;
   logic [12:0] pair_address;
   logic [16:0] pair_sum;
@@ -51,7 +71,7 @@ module rce_stats (
   logic [4:0]  pair_bin1;
 
   // a beat that is still in the pipe when clear arrives belongs to the frame before
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
     end else begin
@@ -59,7 +79,7 @@ module rce_stats (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (magnitude1 > magnitude0) begin
       pair_peak <= magnitude1;
       pair_address <= address1;
@@ -76,7 +96,7 @@ module rce_stats (
   logic        peak_seen;
   logic [12:0] peak_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_seen <= 1'b0;
       peak <= 16'd0;
@@ -85,7 +105,7 @@ module rce_stats (
       peak_seen <= 1'b0;
       peak <= 16'd0;
       peak_address <= 13'd0;
-    end else if (pair_valid && (!peak_seen || pair_peak > peak)) begin
+    end else if (!peak_seen || pair_peak > peak) begin
       peak_seen <= 1'b1;
       peak <= pair_peak;
       peak_address <= pair_address;
@@ -98,12 +118,12 @@ module rce_stats (
   assign peak_doppler = {peak_address[8], peak_address[10:9], peak_address[12:11]};
 
   // sum
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= 32'd0;
     end else if (clear) begin
       sum <= 32'd0;
-    end else if (pair_valid) begin
+    end else begin
       sum <= sum + 32'(pair_sum);
     end
   end
@@ -111,7 +131,7 @@ module rce_stats (
   // histogram, both magnitudes of a beat may land in one bin
   logic [15:0] histogram [0:31];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int bin = 0; bin < 32; bin++) begin
         histogram[bin] <= 16'd0;
@@ -120,7 +140,7 @@ module rce_stats (
       for (int bin = 0; bin < 32; bin++) begin
         histogram[bin] <= 16'd0;
       end
-    end else if (pair_valid) begin
+    end else begin
       for (int bin = 0; bin < 32; bin++) begin
         histogram[bin] <= histogram[bin] + 16'(pair_bin0 == 5'(bin)) + 16'(pair_bin1 == 5'(bin));
       end

@@ -46,7 +46,7 @@ set outline_frozen 1
 set utilization_target 0.515
 set utilization_cap 0.56
 set utilization_tolerance 0.005
-set channel_height 162.82
+set channel_height 153.37
 set south_pin_gap 38.64
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height

@@ -155,7 +155,8 @@ reset-tree-sizes:
 
 # final layout: database, DEF, routed netlist and the GDS with the kit's layouts. A revision
 # that takes a metal-only change ends with the patch on its start layout (flow/patch.mk).
-PATCHED_REVISIONS := base
+# Release 1.3 lays out both revisions from the RTL, so none is patched.
+PATCHED_REVISIONS :=
 ifneq ($(filter $(VARIANT),$(PATCHED_REVISIONS)),)
 LAYOUT_DIR := $(BUILD)/patch
 FINAL_ENV = $(PATCH_ENV)

@@ -570,9 +570,10 @@ changes are checked. The fill cells of the settings' filler list and any
 decap cells are left out of the utilization and the region densities. A
 layout with wired nets is held to the band of the flow's targets report, the
 target within 0.5 points in the base and from 0.5 points under the target to
-the cap in the mitigation revision. A placed layout keeps the band of 2 points
-around the target, because the clock tree, the port buffers and the hold and
-repair buffers are still to come. The scan chains, the scan enable tree, the
+the cap in the mitigation revision. A placed base layout must lie between 3
+points under the target and 2 points over it, because the clock tree, the port
+buffers and the hold and repair buffers are still to come. With a subtree for
+each of the 52 clock gates they add 2.2 points in release 1.3's base revision. The scan chains, the scan enable tree, the
 gating of ``scan_out`` and the port registers are traced through buffers,
 delay cells and pairs of inverters. A path through an odd number of
 inverters fails, and a port register may stand behind at most three such

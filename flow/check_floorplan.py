@@ -429,8 +429,10 @@ def main():
         report.check(low <= utilization <= high,
                      f"utilization {100 * utilization:.1f}% of the routed layout is not within {100 * low:.1f} to {100 * high:.1f}%")
     elif settings["outline_frozen"] and settings["variant"] == "base":
-        report.check(abs(utilization - settings["utilization_target"]) <= 0.02,
-                     f"utilization {100 * utilization:.1f}% is not within 2 points of {100 * settings['utilization_target']:.1f}%")
+        low = settings["utilization_target"] - 0.03
+        high = settings["utilization_target"] + 0.02
+        report.check(low <= utilization <= high,
+                     f"utilization {100 * utilization:.1f}% of the placed layout is not within {100 * low:.1f} to {100 * high:.1f}%")
     elif not settings["outline_frozen"]:
         report.note(f"outline not frozen: utilization against {100 * settings['utilization_target']:.1f}% not held")
 

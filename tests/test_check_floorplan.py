@@ -335,13 +335,25 @@ def test_fill_cells_left_out(tmp_path, placed, placed_output, master, passes):
         assert re.search(r"MISS: utilization [\d.]+% is over the cap of 56%", result.stdout)
 
 
+def cells_to_reach(output, master, utilization):
+    """Cells of a master that take the placed layout to a utilization, from the check's own figures."""
+    placed_utilization = utilization_of(output) / 100
+    cell_area = float(re.search(r"utilization of the core less the macros: [\d.]+% \((\d+) um2", output).group(1))
+    free_area = cell_area / placed_utilization
+    width, height = (size / 1000 for size in LEF_SIZES[master])
+    return max(0, round((utilization - placed_utilization) * free_area / (width * height)))
+
+
 @pytest.mark.skipif(VARIANT != "base", reason="the mitigation revision's band ends at the cap, as on a placed layout")
-@pytest.mark.parametrize("cells, miss", [
-    (0, "of the routed layout is not within 51.0 to 52.0%"),
-    (540, None),
-    (1300, "of the routed layout is not within 51.0 to 52.0%"),
+@pytest.mark.parametrize("utilization, miss", [
+    (None, "of the routed layout is not within 51.0 to 52.0%"),
+    (0.515, None),
+    (0.525, "of the routed layout is not within 51.0 to 52.0%"),
 ])
-def test_routed_utilization_band(tmp_path, placed, cells, miss):
+def test_routed_utilization_band(tmp_path, placed, placed_output, utilization, miss):
+    if utilization is None:
+        assert utilization_of(placed_output) < 51.0
+    cells = cells_to_reach(placed_output, "sg13g2_buf_8", utilization) if utilization else 0
     text = with_cells(placed, "sg13g2_buf_8", cells)
     assert run_check(written(tmp_path, text)).returncode == 0
     result = run_check(written(tmp_path, routed(text)))
@@ -391,3 +403,11 @@ def test_region_density_held_when_placed_only(tmp_path, placed):
     passed = run_check(written(tmp_path, routed(placed)), config)
     assert not re.search(r"MISS: \S+ density", passed.stdout), passed.stdout
     assert "the placement limit is not held on a routed layout" in passed.stdout
+
+
+@pytest.mark.skipif(VARIANT != "base", reason="the mitigation revision is held to the cap alone")
+def test_placed_utilization_band(tmp_path, placed, placed_output):
+    cells = cells_to_reach(placed_output, "sg13g2_buf_8", 0.540)
+    result = run_check(written(tmp_path, with_cells(placed, "sg13g2_buf_8", cells)))
+    assert "placed layout" in result.stdout
+    assert re.search(r"MISS: utilization [\d.]+% of the placed layout is not within 48.5 to 53.5%", result.stdout), result.stdout

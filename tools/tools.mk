@@ -88,3 +88,5 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/rce.v
 	cd $$real && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -n 5 eqcheck.log; \
 	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+
+include tools/power.mk

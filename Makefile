@@ -14,6 +14,7 @@ include flow/targets.mk
 include flow/model_compare.mk
 include flow/handoff_checks.mk
 include flow/patch.mk
+include flow/power.mk
 
 model:
 	$(MAKE) -C model/murphi all

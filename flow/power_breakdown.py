@@ -623,7 +623,7 @@ def breakdown(args):
         toggle_text = f"{100 * sum(toggles) / len(toggles):.2f} %" if toggles else "–"
         row = [f"``{group}``", style, "/".join(clocks), str(len(members)), mw(group_power),
                f"{1e6 * group_power / len(members):.2f}", duty_text, toggle_text]
-        (rows if len(members) >= 8 else small).append((row, members))
+        (rows if len(members) >= args.min_flops else small).append((row, members))
     rest_flops = sum(len(members) for _, members in small)
     rest_power = sum(total_of(members) for _, members in small)
     table_rows = [row for row, _ in rows]
@@ -633,7 +633,7 @@ def breakdown(args):
     enabled_all = sum(1 for name in flops if "$_DFFE_" in name)
     out.append(
         "Register groups are the flip-flops of one RTL register: the instance name without its bit index and its "
-        "``$_...`` suffix, array indices as ``[]``. Every group of 8 or more flops is listed, by power. The enable "
+        f"``$_...`` suffix, array indices as ``[]``. Every group of {args.min_flops} or more flops is listed, by power. The enable "
         "duty is the fraction of the clock's rising edges in the workload run at which the register loads (its RTL "
         "enable is true), measured in an RTL simulation of the testbench's ``+test=workload`` run"
         + (" (" + ", ".join(f"{edges} edges of ``{clock}``" for clock, edges in sorted(duty_edges.items())) + ")"
@@ -656,6 +656,7 @@ def main():
     parser.add_argument("--activity", required=True, help="sign-off's activity/activity.tcl")
     parser.add_argument("--netlist", required=True, help="the routed netlist")
     parser.add_argument("--duty", help="flow/power_duty.py's table of enable loads")
+    parser.add_argument("--min-flops", type=int, default=8, help="the smallest register group listed")
     parser.add_argument("--out", help="the reStructuredText, else standard output")
     args = parser.parse_args()
     try:

@@ -28,3 +28,21 @@ utilization-skew: $(BUILD)/final/rce.odb $(LAYOUT_DIR)/rce.spef flow/targets.tcl
 
 power-sources: $(BUILD)/final/rce.def flow/power_sources.py
 	python3 flow/power_sources.py --def $< --out signoff/power_sources.toml
+
+# earliest and latest clock pins of one clock with their tree branches, on a routed layout
+ARRIVALS_DEF ?= $(BUILD)/final/rce.def
+ARRIVALS_SPEF ?= $(LAYOUT_DIR)/rce.spef
+ARRIVALS_CLOCK ?= clk
+ARRIVALS_COUNT ?= 10
+ARRIVALS_DIR := $(BUILD)/clock_arrivals
+
+.PHONY: clock-arrivals
+
+clock-arrivals: flow/clock_arrivals.tcl
+	@mkdir -p $(ARRIVALS_DIR)
+	@$(FLOW_ENV) STAGE=clock_arrivals ARRIVALS_DEF=$(ARRIVALS_DEF) ARRIVALS_SPEF=$(ARRIVALS_SPEF) \
+	  ARRIVALS_CLOCK=$(ARRIVALS_CLOCK) ARRIVALS_COUNT=$(ARRIVALS_COUNT) ARRIVALS_FILE=$(ARRIVALS_DIR)/$(ARRIVALS_CLOCK).tsv \
+	  $(OPENROAD) -threads 1 -no_splash -exit flow/run.tcl < /dev/null > $(ARRIVALS_DIR)/$(ARRIVALS_CLOCK).log 2>&1; \
+	status=$$?; \
+	sed -n '/register clock pins/,$$p' $(ARRIVALS_DIR)/$(ARRIVALS_CLOCK).log; \
+	test $$status -eq 0 || { grep -h 'Error' $(ARRIVALS_DIR)/$(ARRIVALS_CLOCK).log | tail -n 3; exit 1; }

@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/gate/gate.mk
 include tb/bench.mk
+include tests/gating/gating.mk
 include flow/targets.mk
 include flow/model_compare.mk
 include flow/handoff_checks.mk

@@ -88,3 +88,36 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/rce.v
 	cd $$real && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -n 5 eqcheck.log; \
 	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+
+# the netlist against the RTL before clock gating, with scan held off, so that a gate that loads
+# in another cycle than the old multiplexer shows at the outputs
+GATING_EQUIVALENCE_DIR := $(BUILD)/gating-equivalence
+
+.PHONY: gating-equivalence
+
+gating-equivalence: $(EQUIVALENCE_NETLIST)
+	rm -rf $(GATING_EQUIVALENCE_DIR)
+	mkdir -p $(GATING_EQUIVALENCE_DIR)/in $(GATING_EQUIVALENCE_DIR)/before
+	git archive $(GATING_BEFORE) rtl | tar -x -C $(GATING_EQUIVALENCE_DIR)/before
+	cd $(GATING_EQUIVALENCE_DIR)/before && $(SYNTH) ref --top rce $(addprefix -D ,$(SYNTH_DEFINES)) --lib $(SLOW_CELLS) \
+	  $(addprefix --lib ,$(SLOW_SRAMS)) --remove-port scan_out --findings ../in/before.findings -o ../in/before.v \
+	  $(RTL_FILES) > ../ref.log 2>&1 || { tail -n 30 ../ref.log; exit 1; }
+	python3 tools/drop_outputs.py scan_out < $(EQUIVALENCE_NETLIST) > $(GATING_EQUIVALENCE_DIR)/in/rce.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/before.v', 'in/before.v.boxes']"; \
+	  echo "  - ['in/rce.v', 'in/before.v.boxes']"; \
+	  echo "verilog_design1_top: 'rce'"; \
+	  echo "verilog_design2_top: 'rce'"; \
+	  echo "liberty_files: [$(subst ' ','$(comma) ',$(EQUIVALENCE_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "report_json: eqcheck.json"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; } > $(GATING_EQUIVALENCE_DIR)/job.yaml
+	cd $(GATING_EQUIVALENCE_DIR) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -n 2 eqcheck.log; \
+	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi

@@ -47,7 +47,7 @@ set utilization_target 0.515
 set utilization_cap 0.56
 set utilization_tolerance 0.005
 set channel_height 153.37
-set south_pin_gap 38.64
+set south_pin_gap 37.20
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height
 
@@ -113,6 +113,11 @@ set pin_spans [dict create \
   map [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]] \
   bus [list [expr {$column_west_x + $bank_width}] $column_middle_x] \
   scan [list [expr {$column_middle_x + $bank_width}] $column_east_x]]
+
+# the AHB slave's registers, in the lower half of the gap of the bus pins
+set bus_slave_pattern {u_ahb.*}
+set bus_region_gap gap_south_west
+set bus_region_share 0.5
 
 # strips at the ADC and map pins that hold the port registers
 set port_register_depth 40.0
@@ -298,6 +303,9 @@ set core_clock_port clk
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell sg13g2_buf_16
 set clock_cluster_size 8
+# A leaf cluster once took in registers on both sides of a bank, and its buffer drove
+# 450 um of wire across it, which set the skew of release 1.1.
+set clock_cluster_diameter 100.0
 set clock_trunk_layers Metal4-Metal5
 set memory_clock_cell sg13g2_buf_16
 set memory_leaf_cell sg13g2_buf_4

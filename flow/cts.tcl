@@ -554,7 +554,7 @@ global_connect
 
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell \
-  -sink_clustering_size $clock_cluster_size
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts
 
 # memory tree: a tap beside the root, a buffer in each channel and one at each macro's pins

@@ -129,9 +129,14 @@ module rce_map
       .gated_clk   (entry_clk)
     );
 
+    // one register an entry rather than a memory, since each has its own clock
+    logic [31:0] data;
+
     always_ff @(posedge entry_clk) begin
-      store[entry] <= {beat_magnitude1, beat_magnitude0};
+      data <= {beat_magnitude1, beat_magnitude0};
     end
+
+    assign store[entry] = data;
   end
 
   assign can_load = (fill != '0);

@@ -160,18 +160,24 @@ module rce_mitigation
       .gated_clk   (channel_clk)
     );
 
+    logic [19:0] channel_limit;
+    logic [3:0]  channel_distance;
+
     always_ff @(posedge channel_clk) begin
       if (first) begin
-        limit[c] <= measure_product;
+        channel_limit <= measure_product;
       end else if (!flag) begin
-        limit[c] <= updated;
+        channel_limit <= updated;
       end
       if (flag) begin
-        distance[c] <= 4'd1;
+        channel_distance <= 4'd1;
       end else if (current_distance != 4'd9) begin
-        distance[c] <= current_distance + 4'd1;
+        channel_distance <= current_distance + 4'd1;
       end
     end
+
+    assign limit[c] = channel_limit;
+    assign distance[c] = channel_distance;
   end
 
   // zeroed sample count

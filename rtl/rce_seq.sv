@@ -286,19 +286,36 @@ module rce_seq
     set_window_base <= param_data[56:48];
   end
 
+  // loop fields as plain registers, since the two words have their own clocks
+  logic [ADDR_BITS-1:0] stride0;
+  logic [ADDR_BITS-1:0] stride1;
+  logic [ADDR_BITS-1:0] stride2;
+  logic [ADDR_BITS-1:0] stride3;
+  logic [13:0]          count1;
+  logic [13:0]          count2;
+  logic [13:0]          count3;
+
   always_ff @(posedge word_clk[1]) begin
     count0 <= param_data[13:0];
-    set_stride[0] <= param_data[28:16];
-    set_count[1] <= param_data[45:32];
-    set_stride[1] <= param_data[60:48];
+    stride0 <= param_data[28:16];
+    count1 <= param_data[45:32];
+    stride1 <= param_data[60:48];
   end
 
   always_ff @(posedge word_clk[2]) begin
-    set_count[2] <= param_data[13:0];
-    set_stride[2] <= param_data[28:16];
-    set_count[3] <= param_data[45:32];
-    set_stride[3] <= param_data[60:48];
+    count2 <= param_data[13:0];
+    stride2 <= param_data[28:16];
+    count3 <= param_data[45:32];
+    stride3 <= param_data[60:48];
   end
+
+  assign set_stride[0] = stride0;
+  assign set_stride[1] = stride1;
+  assign set_stride[2] = stride2;
+  assign set_stride[3] = stride3;
+  assign set_count[1] = count1;
+  assign set_count[2] = count2;
+  assign set_count[3] = count3;
 
   assign set_cfg.window_en = stage_enables[0];
   assign set_cfg.butterfly_en = stage_enables[1];

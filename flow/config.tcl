@@ -311,7 +311,9 @@ set memory_clock_cell sg13g2_buf_16
 set memory_leaf_cell sg13g2_buf_4
 
 # timing repair
-set setup_margin 0.05
+# The lane's twiddle path came out of the tree 0.07 ns from the clock in the mitigation
+# revision, under the setup repair's aim of 0.05 ns, so the repair left it alone.
+set setup_margin 0.25
 # setup slack that power recovery after the clock tree leaves on every path
 set recovery_setup_margin 0.6
 set hold_margin 0.1

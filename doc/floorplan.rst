@@ -14,7 +14,8 @@ Outline
 The core is three bank heights and two channels tall, and three bank widths
 and two south pin gaps wide. Each pin gap carries a halo on both sides. The
 outline was set at the first full pass from the routed cell area of the base
-netlist (see Outline sizing below).
+netlist, and was derived again in the same way for release 1.3 (see Outline
+sizing below).
 
 .. list-table::
    :header-rows: 1
@@ -23,42 +24,45 @@ netlist (see Outline sizing below).
      - derivation
      - value (um)
    * - core height
-     - 3 x 385.37 + 2 x 162.82, up to whole rows of 3.78
-     - 1,481.76 (392 rows)
+     - 3 x 385.37 + 2 x 153.37, up to whole rows of 3.78
+     - 1,462.86 (387 rows)
    * - core width
-     - 3 x 685.49 + 2 x (38.64 + 2 x 20), up to whole sites of 0.48
-     - 2,213.76 (4,612 sites)
+     - 3 x 685.49 + 2 x (37.20 + 2 x 20), up to whole sites of 0.48
+     - 2,210.88 (4,606 sites)
    * - die
      - core with 4.80 um at the sides and 3.78 um at the top and bottom
-     - 2,223.36 x 1,489.32 (3.31 mm2)
+     - 2,220.48 x 1,470.42 (3.27 mm2)
    * - channel S and channel N
-     - middle strip on row 145, midway between the outer strips
-     - 162.73 each
+     - north strip on row 285, middle strip on row 142, half of it rounded
+       down
+     - 151.39 (S), 155.17 (N)
    * - south gaps, between bank edges
-     - middle bank on the site nearest the core's centre
-     - 78.19 (banks 5 and 6), 78.67 (banks 6 and 7)
+     - middle bank on the site at or west of the core's centre
+     - 76.75 (banks 5 and 6), 77.23 (banks 6 and 7)
    * - logic core
      - middle strip between the window memory's halo and bank 4's halo
-     - 663.46 x 385.37
+     - 660.58 x 385.37
 
-The die is 1.49 times as wide as it is tall. Banks on the north and east edges
-stand on the row and site grid, so they stop 0.19 um below the core's top and
-0.43 um short of its east edge. Every other bank edge on the boundary is flush
-with the core.
+The die is 1.51 times as wide as it is tall, and its 3,265,038 um2 lie
+46,262 um2 under the sign-off goal of at most 3,311,300 um2. Banks on the north
+and east edges stand on the row and site grid, so they stop 0.19 um below the
+core's top and 0.43 um short of its east edge. Every other bank edge on the
+boundary is flush with the core.
 
-The core is 3,280,261 um2, of which the macros take 2,213,316 um2. The
-1,066,945 um2 left is the base of the utilization target. The 20 um halos cut
-the rows down to 789,734 um2, so a utilization of 51.5% of the core less the
-macros is a row density of 69.6%, and the cap of 56% is 75.7%. The outline
-grows by 4,427 um2 of core for each micrometre of channel height, and all of
+The core is 3,234,208 um2, of which the macros take 2,213,316 um2. The
+1,020,892 um2 left is the base of the utilization target. The 20 um halos cut
+the rows down to 757,026 um2, so a utilization of 51.5% of the core less the
+macros is a row density of 69.5%, and the cap of 56% is 75.5%. The outline
+grows by 4,422 um2 of core for each micrometre of channel height, and all of
 it is rows.
 
 Macros
 ------
 
 All ten macros are fixed, on the manufacturing grid and on placement sites.
-Coordinates are the lower-left corner from the core's origin. Bank pins face
-the channel that carries their traffic.
+Coordinates are the lower-left corner from the core's origin, as placed in
+the final layouts of run ``layout-1.3``. Bank pins face the channel that
+carries their traffic.
 
 .. list-table::
    :header-rows: 1
@@ -73,31 +77,31 @@ the channel that carries their traffic.
      - north
      - R0
      - 0
-     - 1,096.20
+     - 1,077.30
      - channel N
    * - bank 1
      - north
      - R0
-     - 763.68
-     - 1,096.20
+     - 762.24
+     - 1,077.30
      - channel N
    * - bank 2
      - north
      - R0
-     - 1,527.84
-     - 1,096.20
+     - 1,524.96
+     - 1,077.30
      - channel N
    * - bank 3
      - middle, west end
      - MX
      - 0
-     - 548.10
+     - 536.76
      - channel N
    * - bank 4
      - middle, east end
      - R0
-     - 1,527.84
-     - 548.10
+     - 1,524.96
+     - 536.76
      - channel S
    * - bank 5
      - south
@@ -108,33 +112,33 @@ the channel that carries their traffic.
    * - bank 6
      - south
      - MX
-     - 763.68
+     - 762.24
      - 0
      - channel S
    * - bank 7
      - south
      - MX
-     - 1,527.84
+     - 1,524.96
      - 0
      - channel S
    * - window memory
      - middle, east of bank 3
      - R90
      - 705.60
-     - 529.20
+     - 517.86
      - logic core (east)
    * - parameter memory
      - channel N, on bank 4
      - MX
-     - 1,428.96
-     - 937.44
+     - 1,426.08
+     - 926.10
      - channel N (north)
 
 The window memory is 416.64 um long when turned, 31.27 um longer than a bank,
 so it reaches 18.90 um into channel S and 12.37 um into channel N. It stands
 20.11 um from bank 3's pinless east side. The parameter memory lies one row
 (3.97 um) above bank 4's pinless north face, so their halos overlap, and
-leaves 94.40 um of channel N between its pins and bank 2's. Every wire of
+leaves 86.84 um of channel N between its pins and bank 2's. Every wire of
 bank 2 and the parameter memory passes through that mouth. With a full halo
 between the two macros the mouth was 75.50 um, and global routing overflowed
 there (see runs/).
@@ -158,34 +162,34 @@ Pins
    * - ADC
      - ``adc_*``
      - west end of channel S
-     - y 405.37 to 528.10
+     - y 405.37 to 516.76
      - Metal3
      - 37
    * - map
      - ``map_*``
      - east end of channel S
-     - y 405.37 to 528.10
+     - y 405.37 to 516.76
      - Metal3
      - 35
    * - bus
      - ``h*``, ``irq``, ``clk``, ``rst_n``
      - south, between banks 5 and 6
-     - x 685.49 to 763.68
+     - x 685.49 to 762.24
      - Metal2, Metal4
      - 95
    * - scan
      - ``scan_*``
      - south, between banks 6 and 7
-     - x 1449.17 to 1527.84
+     - x 1,447.73 to 1,524.96
      - Metal2, Metal4
      - 18
 
-The south gaps are 78.19 and 78.67 um between banks, and only 38.19 and
-38.67 um between halos, which is too narrow for the 95 bus pins. The bus and
+The south gaps are 76.75 and 77.23 um between banks, and only 36.75 and
+37.23 um between halos, which is too narrow for the 95 bus pins. The bus and
 scan pins therefore take the whole gap between the bank edges. At two tracks
-between pins on each of two layers a gap holds 162 pins. The ADC input
-registers and the map output registers are kept in strips 40 um deep at their
-pins by placement groups (37 and 34 registers).
+between pins on each of two layers the narrower gap holds 158 pins. The ADC
+input registers and the map output registers are kept in strips 40 um deep at
+their pins by placement groups (37 and 34 registers).
 
 Power grid
 ----------
@@ -225,8 +229,8 @@ pins join ``VDD`` and its ``VSS!`` pins join ``VSS``.
      - ``VSS`` straps in the bank gaps, added by the grid generator
      - 3.2
      - one a gap
-     - x 728.96 and 1,483.64 from the die's west edge, 409.5 long, in the south
-       and north strips
+     - x 728.96 and 1,490.48 from the die's west edge, 409.5 long in the south
+       gaps and 412.9 long in the north gaps
    * - TopMetal2
      - none, left to the SoC
      -
@@ -246,9 +250,10 @@ The window memory is turned, so its Metal4 stripes run along Metal5 and a
 Metal5 strap would meet only the stripe it lies on. The TopMetal1 straps cross
 the window's stripes instead and reach each of them through a via stack.
 
-The straps leave 91.3% of the Metal5 track length free for signals over each
-bank, 87.8% over the parameter memory and 93.7% over the whole core, against
-the 85% that the crossbar needs. Static IR drop is given in runs/.
+In the floorplan check of run ``layout-1.3`` the straps leave 91.3% of the
+Metal5 track length free for signals over each bank (92.0% over bank 4),
+91.9% over the parameter memory and 93.8% over the whole core, against the 85%
+that the crossbar needs. Static IR drop is given in runs/.
 
 Signal wires are kept off Metal5 over the window memory, but for a clearance
 of 1 um around each TopMetal1 strap, where the straps' vias land. Wires that
@@ -274,18 +279,34 @@ north edge, so each wire of a cell placed in them leaves by the gap's 78 um
 mouth. Filled like the channels (67% and 52% in the base), their mouths
 overflowed the global route. Global placement holds both gaps to half the
 placement density, and the cap is lifted before legalization, which would
-take it for a full blockage and empty them. The gaps end at 31% and 20% in
-the base (35% and 23% in the mitigation revision), and channel N west, where
-their logic goes instead, at 73.3% (79.1%). The placer also judges its routes
-against the capacities that the router will have, with the same layer
-adjustments.
+take it for a full blockage and empty them. In the final layouts of run
+``layout-1.3`` the gaps end at 34.1% and 22.9% in the base (36.6% and 18.0% in
+the mitigation revision), and channel N west, where their logic goes instead,
+at 72.5% (78.1%). The placer also judges its routes against the capacities
+that the router will have, with the same layer adjustments.
 
 Channel N above the parameter memory is closed at its east end, so all its
-wiring leaves through a mouth 94.4 um tall. The soft blockage keeps logic out of
+wiring leaves through a mouth 86.8 um tall. The soft blockage keeps logic out of
 it, and only bank 2's own pin logic is placed there. Without the blockage, the
 first global route of the base netlist (38,643 cells) ended with an overflow of
 927 tracks at that mouth, beside the parameter memory and along the die's west
 edge. With it, the overflow was 0.
+
+The registers of the AHB slave (``u_ahb.*``, 58 flops) are held by a placement
+region to the lower half of the bus-pin gap, from the core's south edge to
+192.7 um above it (``bus_slave_pattern`` and ``bus_region_share``). Placed
+freely, the slave and the bridge went into the logic core in the base
+revision (runs ``trial-1.3-b``, ``trial-1.3-e2`` and ``trial-1.3-e4``), and
+the slave's port nets then overflowed the global route at the gap's mouth in
+channel S (532 edges in ``trial-1.3-b``) and in the halo between bank 3 and
+the window memory. With every ``hclk`` register held in the whole gap
+(``trial-1.3-c``) or its lower 80% (``trial-1.3-d``) the gap itself
+overflowed, mostly on its vertical edges (369 of 494 edges in
+``trial-1.3-d``). Its lower half alone could not hold all ``hclk`` registers
+(8,096 um2 of cells for 7,185 um2 of rows). With the slave's registers alone
+in the lower half, the last global route leaves 2 edges over capacity in each
+revision, just above the region and one or two tracks over (run
+``layout-1.3``).
 
 Scan
 ----
@@ -416,37 +437,37 @@ gaps as the rows between the halos of their two banks.
      - groups at D = 250 um
    * - ``ad``
      - beside the ADC port-register strip, on its inner side
-     - 40.00 x 122.73
+     - 40.00 x 111.39
      - ``clk``
      - 1
    * - ``cs``
      - channel S, the whole width
-     - 2,213.76 x 122.73
+     - 2,210.88 x 111.39
      - ``clk``
-     - 7, pitch 316.3
+     - 7, pitch 315.8
    * - ``lc``
      - logic core
-     - 663.46 x 385.37
+     - 660.58 x 385.37
      - ``clk``
-     - 3 x 2, pitch 221.2 x 192.7
+     - 3 x 2, pitch 220.2 x 192.7
    * - ``cn``
      - channel N, from the west edge to the pocket
-     - 1,428.96 x 122.73
+     - 1,426.08 x 115.17
      - ``clk``
-     - 5, pitch 285.8
+     - 5, pitch 285.2
    * - ``gs``
      - the south gaps: 01 holds the bus pins and the AHB slave, 02 the scan pins
-     - 38.19 x 385.37 each
+     - 36.75 (01) and 37.23 (02) x 385.37
      - ``hclk`` (01), ``clk`` (02)
      - 1 each
    * - ``gn``
      - the north gaps, 01 west and 02 east
-     - 38.19 x 385.56 each
+     - 36.75 (01) and 37.23 (02) x 385.56
      - ``clk``
      - 1 each
    * - ``mp``
      - beside the map port-register strip, on its inner side
-     - 40.00 x 122.73
+     - 40.00 x 111.39
      - ``clk``
      - 1
    * - total
@@ -478,7 +499,7 @@ bus-pin group 185 um above its south edge, so no group stands in front of a
 pin.
 
 The lower-left corners of the groups in core coordinates are the same in both
-revisions (``floorplan/spares.txt`` of run ``release-1.1``):
+revisions (``floorplan/spares.txt`` of run ``layout-1.3``):
 
 .. list-table::
    :header-rows: 1
@@ -486,21 +507,21 @@ revisions (``floorplan/spares.txt`` of run ``release-1.1``):
    * - group
      - x, y (um)
    * - ``ad01``
-     - 59.52, 461.16
+     - 59.52, 453.60
    * - ``cs01`` to ``cs07``
-     - x 149.76, 475.20, 782.40, 1,097.76, 1,420.32, 1,730.88, 2,042.40, y 461.16
+     - x 149.76, 475.20, 781.44, 1,097.28, 1,420.32, 1,728.96, 2,042.40, y 453.60
    * - ``lc01`` to ``lc03``
-     - x 946.56, 1,167.84, 1,388.64, y 638.82
+     - x 946.08, 1,166.40, 1,386.24, y 627.48
    * - ``lc04`` to ``lc06``
-     - x 946.56, 1,167.84, 1,388.64, y 831.60
+     - x 946.08, 1,166.40, 1,386.24, y 820.26
    * - ``cn01`` to ``cn05``
-     - x 135.36, 417.12, 706.08, 984.00, 1,277.76, y 1,009.26
+     - x 135.36, 417.12, 704.64, 984.00, 1,274.88, y 994.14
    * - ``gs01``, ``gs02``
-     - 705.60 and 1,480.32, 185.22
+     - 705.60 and 1,477.92, 185.22
    * - ``gn01``, ``gn02``
-     - 705.60 and 1,480.32, 1,285.20
+     - 705.60 and 1,477.92, 1,266.30
    * - ``mp01``
-     - 2,145.60, 461.16
+     - 2,142.72, 453.60
 
 Tie-offs and clocks
 ~~~~~~~~~~~~~~~~~~~
@@ -611,6 +632,32 @@ to channel N west in the mitigation revision.
      - 79.7%
      - 80.6%
 
+On the final layouts of release 1.3 (run ``layout-1.3``) the check passes in
+both revisions with a utilization of 51.1% (base) and 55.4% (mitigation). No
+region of the base revision is over the placement limit, the highest being
+channel S east at 79.7%. Three regions of the mitigation revision are over
+it, with no router violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - revision
+     - placed
+     - final
+   * - channel S centre
+     - mitigation
+     - 78.5%
+     - 81.0%
+   * - channel S east
+     - mitigation
+     - 77.7%
+     - 86.0%
+   * - gap south-east
+     - mitigation
+     - 75.3%
+     - 81.9%
+
 Use in an ECO
 ~~~~~~~~~~~~~
 
@@ -628,9 +675,10 @@ The check then takes the patch file (``--used-spares``). A spare that it lists
 must have the pins that the patch names off the tie and on the patch's nets,
 its other inputs on the tie and every output driving a net. A spare that no
 patch lists must still be tied, and the free count and the reach are held
-over the spares that remain. Release 1.2 uses ``spare_cs03_mux2_1``,
-``spare_cs03_inv_1`` and ``spare_lc01_mux2_1``, which leaves 333 free cells
-in 24 groups.
+over the spares that remain. Release 1.2's base revision used
+``spare_cs03_mux2_1``, ``spare_cs03_inv_1`` and ``spare_lc01_mux2_1``, which
+left 333 free cells in 24 groups. Release 1.3 lays out both revisions from the
+RTL, and all 336 cells are free.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -642,7 +690,11 @@ repairs start from. The release figures of utilization, with the planned
 reset tree and the hold and power recovery changes, are in the release 1.1
 record in runs/. The floorplan check of those layouts finds the farthest
 logic cell 217.7 um (base) and 218.7 um (mitigation) from a group, and 600
-and 639 cells in the pocket, up to 692.9 and 691.0 um away.
+and 639 cells in the pocket, up to 692.9 and 691.0 um away. On the final
+layouts of run ``layout-1.3`` it finds the farthest logic cell 214.7 um (base)
+and 215.2 um (mitigation) from a group, and 628 and 624 cells in the pocket,
+up to 688.0 and 688.4 um away. The farthest logic cell from a free spare of
+one kind is 224.5 um away at most (``nand2``, mitigation).
 
 First placement
 ---------------
@@ -721,7 +773,108 @@ over the window memory and the reset branches), the routed revisions hold
 groups, the planned reset tree, fewer hold buffers and power recovery after
 the tree, they hold 547,943 um2 (51.4%) and 592,801 um2 (55.6%), 4,688 um2
 under the cap (run ``release-1.1``). The integration cost more than estimated (9,077
-um2 at synthesis), and the two revisions differ by about 45,000 um2 routed. Three ways to recover about 3,800 um2 are known if the
-mitigation revision grows: clock gating of the unit's per-channel limit
-registers, a 6-bit threshold, and sharing the address register that the
-ingest and the unit both hold.
+um2 at synthesis), and the two revisions differ by about 45,000 um2 routed.
+Three ways to recover about 3,800 um2 were known if the mitigation revision
+grew: clock gating of the unit's per-channel limit registers, a 6-bit
+threshold, and sharing the address register that the ingest and the unit
+both hold. The first is part of release 1.3's clock gating.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 clocks most registers through clock gates instead of enable
+multiplexers (specification, section Clock gating). At synthesis, macros
+included, the base revision fell from 2,641,088.9 to 2,604,811.9 um2
+(36,277 um2, and from 27,265 to 22,900 cells) and the mitigation revision
+from 2,678,258.9 to 2,641,962.9 um2 (36,296 um2). The outline was therefore
+derived again from the base revision's routed area, as at the first full
+pass.
+
+In release 1.2's outline the gated base revision held 524,151 um2 routed,
+49.1% of the core less the macros (run ``trial-1.3-a``). The target of 51.5%
+then asks for 1,017,769 um2 of core less macros, and with the macros'
+2,213,316 um2 (their footprints, the sign-off figure ``macro_area_um2``) for a
+core of about 3,231,000 um2. At the width of three banks and two pin gaps of
+38.64 um (2,213.76 um) that is about 1,459.5 um high, between 386 and 387
+rows.
+
+The routed cell area moves by several thousand um2 from one run to the next,
+between 521,386 and 530,088 um2 in the base revision and between 561,894 and
+570,859 um2 in the mitigation revision over the runs of release 1.3. At 386 rows the
+mitigation revision can pass its cap (56.1% in ``trial-1.3-e2``), and at 387
+rows with pin gaps of 38.64 um the base revision can fall under its band
+(50.95% in ``trial-1.3-c``). Both pin gaps were therefore narrowed by three
+sites (1.44 um) to 37.20 um, which puts the core area about half a row between
+the two. Pin sides, macro arrangement and grid are those of release 1.2, and
+the same scripts place them.
+
+Every run below is ``make final`` from synthesis. Overflow counts the gcell
+edges over capacity at the last global route, and setup is the flow's ECO
+stage at the slow corner. Runs ``trial-1.3-a`` to ``trial-1.3-d`` and
+``layout-1.3`` ran at six threads, and ``trial-1.3-e1`` to ``trial-1.3-e5`` at
+four. ``trial-1.3-e3`` gave the same figures as ``layout-1.3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline
+     - AHB slave and clock tree
+     - overflow, base / mitigation
+     - utilization, base / mitigation
+     - setup (ns), base / mitigation
+   * - ``trial-1.3-a``
+     - 392 rows, pin gaps 38.64 (release 1.2)
+     - placed freely, tree as in release 1.2
+     - 154 / 0
+     - 49.1% / 53.3%
+     - +0.454 / +0.386
+   * - ``trial-1.3-b``
+     - 387 rows, pin gaps 38.64
+     - placed freely, tree as in release 1.2
+     - 532 / 1
+     - 51.4% / 54.8%
+     - +0.053 / +0.107
+   * - ``trial-1.3-c``
+     - 387 rows, pin gaps 38.64
+     - every ``hclk`` register in the whole bus-pin gap, leaf clusters at most
+       100 um across
+     - 370 / 293
+     - 50.95% / 54.9%
+     - +0.535 / +0.585
+   * - ``trial-1.3-d``
+     - 386 rows, pin gaps 38.64
+     - as ``trial-1.3-c`` in the lower 80% of the gap
+     - 494 / 355
+     - 51.8% / 55.4%
+     - +0.515 / +0.190
+   * - ``trial-1.3-e1``
+     - 386 rows, pin gaps 38.64
+     - as ``trial-1.3-d``, tree as in release 1.2
+     - 561 / 384
+     - not recorded
+     - not recorded
+   * - ``trial-1.3-e2``
+     - 386 rows, pin gaps 38.64
+     - placed freely, leaf clusters 100 um
+     - 202 / 3
+     - 51.9% / 56.1%
+     - +0.682 / +0.193
+   * - ``trial-1.3-e4``
+     - 387 rows, pin gaps 37.20
+     - placed freely, leaf clusters 100 um
+     - 459 / 3
+     - 51.9% / 55.7%
+     - +0.744 / +0.330
+   * - ``layout-1.3``
+     - 387 rows, pin gaps 37.20
+     - the slave's 58 registers in the lower half of the gap, leaf clusters
+       100 um
+     - 2 / 2
+     - 51.1% / 55.4%
+     - +0.276 / +0.074
+
+In run ``layout-1.3`` the routed base revision holds 521,386 um2 (51.1%) and
+the mitigation revision 565,460 um2 (55.4%), 6,239 um2 under the cap. Run
+``trial-1.3-e5``, without power recovery after the clock tree, is described in
+the back-end document (Clock trees).

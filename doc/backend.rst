@@ -204,8 +204,27 @@ script. Clock nets that reach no register or macro pin are given Metal4 and
 Metal5 as their layers (``clock_trunk_layers``). How much of them the router
 put there was not measured. Below the root the builder builds the register
 tree, with clock gates balanced against ungated branches. The spare flops are
-sinks of the ``clk`` and ``hclk`` trees like the others. Leaf clusters hold at most 8 sinks, because the
-kit's Liberty limits every net to a fanout of 8, clock nets included.
+sinks of the ``clk`` and ``hclk`` trees like the others. Leaf clusters hold at
+most 8 sinks, because the kit's Liberty limits every net to a fanout of 8,
+clock nets included.
+
+Leaf clusters are also at most 100 um across (``clock_cluster_diameter``).
+Release 1.1 raised the register clock skew at sign-off from 0.122 to 0.225 ns
+in the base revision and from 0.157 to 0.243 ns in the mitigation revision.
+In each revision one leaf cluster took in registers on both sides of a bank,
+and its buffer, standing in one channel, drove about 450 um of wire across
+the bank to the registers in the other, so that every register on that leaf
+was the latest of the design. ``make clock-arrivals`` traced this on release
+1.1's routed layouts. It lists every register clock pin of a clock on a routed DEF
+and SPEF with its arrival, cell, place, tree stages and branch wire.
+
+Each clock gate (52 in the base revision, 56 in the mitigation revision, see
+the specification, section Clock gating) gets a subtree of its own below it,
+built by the tree builder. The placer puts each gate at the centre of its
+loads, so the gates stand beside their flops. In run ``layout-1.3`` the
+builder reports for the base revision 4,311 ``clk`` sinks, 1,153 buffers,
+897 of them leaves, 8 to 9 levels and a latency of 1.464 to 1.570 ns (skew
+106 ps), all on placement estimates.
 
 The memory clock pins (both ports of the eight banks, and the window and
 parameter memories, 18 pins) are taken off the clock net before the builder
@@ -242,27 +261,38 @@ A macro joins the channel that its clock pins face, found from the pin
 positions. The window memory's pins face neither, so its leaf hangs from the
 tap.
 
-``hclk`` has 122 sinks, all in the AHB slave and the bus half of the bridge
-near the south pins. The builder roots it at the ``hclk`` pin and builds it in
-three levels, with 16 leaf buffers. Every ``hclk`` register lies on a port
-path, so the tree is balanced against the port registers by construction.
+``hclk`` has 128 sinks, all in the AHB slave and the bus half of the bridge
+near the south pins, with the spare flop of the bus-pin gap. The builder roots
+it at the ``hclk`` pin. In run ``layout-1.3`` it built the tree in four levels
+with 20 leaf buffers, and 43 of its registers (the bridge's held fields) lie
+behind the clock gate ``u_bridge.u_held_gate``. Every ``hclk`` register lies
+on a port path, so the tree is balanced against the port registers by
+construction.
 
 After the tree, ``::clock_tree_built`` is set and the constraints are read
 again. Power recovery then gives up setup slack down to 0.6 ns on every path,
 on placement estimates, for area: it takes out buffers that the slew repair
 left on paths with slack to spare and sizes cells down. Before, those buffers
 were taken out only when the setup repair that follows happened to run, and
-whether it ran moved the mitigation revision's cell area by 3,000 to
-6,000 um2 from one placement to the next (runs/, spare cells record). Timing
-is then repaired in all scenes with a setup margin of 0.05 ns and a hold
-margin of 0.1 ns. The hold margin is measured on the slack, which already
-holds the 0.05 ns hold uncertainty, and covers hold into the SRAM inputs at
-the fast corner. Hold repair pads only the ends under the margin (the tool's
-option for this is set in its hook under tools/).
+whether it ran moved the mitigation revision's cell area by 3,000 to 6,000 um2
+from one placement to the next (runs/, spare cells record). Timing is then
+repaired in all scenes with a setup margin of 0.05 ns and a hold margin of 0.1
+ns. The hold margin is measured on the slack, which already holds the 0.05 ns
+hold uncertainty, and covers hold into the SRAM inputs at the fast corner.
+Hold repair pads only the ends under the margin (the tool's option for this is
+set in its hook under tools/).
 
-The table gives the trees of the run below. The first two rows come from the
-tree builder on placement estimates, the rest from the sign-off run on
-extracted parasitics. Memory latencies are without derates.
+Power recovery was kept for release 1.3. Without it (run ``trial-1.3-e5``,
+otherwise as ``layout-1.3``) the base revision ended with +1.273 ns of setup
+slack instead of +0.276 ns and 3,161 um2 more cells (0.3 points), and the
+mitigation revision with +0.084 ns instead of +0.074 ns and 5,399 um2 more
+(0.5 points, to 55.9% against its cap of 56%). The workload power of
+``trial-1.3-e5`` was not measured.
+
+The table gives the trees of the first routed run (see Results), before
+release 1.3 added 42 clock gates. The first two rows come from the tree
+builder on placement estimates, the rest from the sign-off run on extracted
+parasitics. Memory latencies are without derates.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +407,13 @@ which the SRAM's clock-to-output bounds.
 Metal-only change
 -----------------
 
-From release 1.2 the base revision is not laid out from its RTL. Its layout
+Release 1.3 lays out both revisions from the RTL through every stage
+(``PATCHED_REVISIONS`` in ``flow/flow.mk`` is empty), and the sign-off
+configuration of the base revision freezes nothing. Release 1.2's base
+revision is rebuilt from its own commit, 518cfee. This section records how
+that base revision was built.
+
+In release 1.2 the base revision was not laid out from its RTL. Its layout
 is release 1.1's, with a functional change made in metal on the spare cells
 (``flow/patch.mk``). The ``start`` target rebuilds release 1.1's base layout
 from that release's commit, named by its full hash, in a tree of its own under
@@ -621,10 +657,20 @@ to ``build/rce-$variant/final/rce.def``. It ended with::
 Open items
 ----------
 
-- The last global route of the base revision leaves one gcell edge one track
-  over the adjusted capacity, at the die's west edge beside the north-west
-  corner of bank 3, with free tracks. The mitigation revision has none.
-  Detailed routing of both ends with no violation (runs/, closure record).
+- In run ``layout-1.3`` the last global route leaves two gcell edges over the
+  adjusted capacity in each revision, just above the AHB slave's region in
+  the bus-pin gap, one or two tracks over. Detailed routing of both ends with
+  no violation. Such single edges have moved with every small change to the
+  flow (runs/, closure record).
+- The clock skew with leaf clusters of at most 100 um was measured only on run
+  ``trial-1.3-c`` (``make utilization-skew``, flow's extraction): 0.179 ns
+  (base) and 0.246 ns (mitigation) on the ``clk`` registers, and 0.224 and
+  0.102 ns on the ``hclk`` registers. The ``clk`` figures are well above the
+  0.13 ns of release 1.0 that the cap on the cluster span was meant to
+  restore. The skew of run
+  ``layout-1.3`` awaits its sign-off run, and ``make clock-arrivals`` was not
+  run on release 1.3's layouts, so whether a leaf still drives a load across
+  a bank is not known.
 - The parameter memory's pins face the pocket of channel N that a soft
   blockage keeps free, so its output registers stand up to about 1 mm of wire
   from its pins. The nets meet the 0.064 pF limit only after buffering.

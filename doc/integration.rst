@@ -2,15 +2,16 @@ Integration notes
 =================
 
 The radar cube engine is delivered as a hard block in two revisions, ``base``
-and ``mitigation``. Both share the outline (2,223.36 x 1,489.32 um), the pins,
-the macro placement and the power grid, so either revision drops into the same
-place in the SoC, and the ``ID`` register tells them apart (bit 4 is set in
-``mitigation``). Release 1.2 is the commit named in its release record in
-runs/, and every figure below comes from that record's runs unless another run
-is named. Its base revision is release 1.1's layout with a metal-only change
-(ECO record in runs/): the same cells in the same places, the same pins,
-clock tree and masks from Via3 up, with 12 nets rerouted on Metal1 to Metal3
-and three spare cells in use.
+and ``mitigation``. Both share the outline (die 2,220.48 x 1,470.42 um, core
+2,210.88 x 1,462.86 um from (4.80, 3.78) um), the pins, the macro placement
+and the power grid, so either revision drops into the same place in the SoC,
+and the ``ID`` register tells them apart (bit 4 is set in ``mitigation``).
+The outline of release 1.3 is smaller than release 1.2's (2,223.36 x
+1,489.32 um), with the same pin sides and macro arrangement, so a SoC
+floorplan made for release 1.2 must be adjusted. In release 1.3 both
+revisions are laid out from the RTL, which clocks most registers through clock
+gates (specification, section Clock gating). Layout figures below come from
+the final layouts of run ``layout-1.3`` unless another run is named.
 
 Views
 -----
@@ -63,57 +64,60 @@ The block is placed in R0. Pins are on the die edge, in four groups.
    * - group
      - ports
      - edge
-     - span from the die's lower-left corner (um)
+     - pin centres from the die's lower-left corner (um)
      - layers
      - pins
    * - ADC
      - ``adc_*``
      - west
-     - y 409.15 to 531.88
+     - y 420.42 to 496.86
      - Metal3
      - 37
    * - map
      - ``map_*``
      - east
-     - y 409.15 to 531.88
+     - y 423.78 to 520.38
      - Metal3
      - 35
    * - bus
      - ``h*``, ``irq``, ``clk``, ``rst_n``
      - south, between banks 5 and 6
-     - x 690.29 to 768.48
+     - x 690.72 to 747.36
      - Metal2, Metal4
      - 95
    * - scan
      - ``scan_*``
      - south, between banks 6 and 7
-     - x 1,453.97 to 1,532.64
+     - x 1,452.96 to 1,490.40
      - Metal2, Metal4
      - 18
 
-The front end of the ADC abuts the west edge and the DMA that takes the map
-sits across the die, as the port budgets assume (ADC 4.5 ns, map 5.0 ns, AHB
-5.5 ns in and 6.0 ns out, each counted from the mean clock arrival at the port
-registers). Signals and the macro supply use Metal1 to Metal5 inside the block,
-and the abstract obstructs those layers where the block uses them (91 to 96%
-of the outline on Metal1 to Metal4, 32 to 34% on Metal5). TopMetal1 holds the
+The positions are those of the final DEF of run ``layout-1.3``, the same in
+both revisions. ``clk`` is at x 731.04 um on Metal2, ``hclk`` at x 692.64 um
+and ``rst_n`` at x 691.68 um on Metal4. The front end of the ADC abuts the
+west edge and the DMA that takes the map sits across the die, as the port
+budgets assume (ADC 4.5 ns, map 5.0 ns, AHB 5.5 ns in and 6.0 ns out, each
+counted from the mean clock arrival at the port registers). Signals and the
+macro supply use Metal1 to Metal5 inside the block, and the abstract obstructs
+those layers where the block uses them (91 to 96% of the outline on Metal1 to
+Metal4, 32 to 34% on Metal5, in release 1.2's abstract). TopMetal1 holds the
 supply straps and is obstructed between them, one spacing clear of the pins.
 TopMetal2 is free for the SoC over the whole block.
 
-The abstract was placed as a fixed macro in a scratch top level with the
-place-and-route tool (``make abstract-trial``). Every signal pin stood on the
-side, layer and span above, a wire from the scratch die's edge was routed to
-each of the 185 pins with no router or antenna violation, and TopMetal2
-straps of the top reached every TopMetal1 supply pin that they crossed. A
-second session showed that every shape of the routed layout lies under an
-obstruction or a pin of the abstract. The trial's figures are in the record
-of the hand-off views in runs/.
+Release 1.2's abstract was placed as a fixed macro in a scratch top level with
+the place-and-route tool (``make abstract-trial``). Every signal pin stood on
+its group's side and layer, a wire from the scratch die's edge was routed to
+each of the 185 pins with no router or antenna violation, and TopMetal2 straps
+of the top reached every TopMetal1 supply pin that they crossed. A second
+session showed that every shape of the routed layout lies under an obstruction
+or a pin of the abstract. The trial's figures are in the record of the
+hand-off views in runs/. The trial was not repeated on release 1.3's abstract.
 
-Every input pin carries its gate area and every output pin its diffusion
-area. The partial antenna ratios that the abstract gives on Metal5 reach 343 at
-an output (``map_data[29]`` in the base) and 106 at an input. The chip's
-antenna check must therefore count the block's own wire on its output nets.
-No antenna rule was run on a chip-level GDS.
+Every input pin carries its gate area and every output pin its diffusion area.
+The partial antenna ratios that release 1.2's abstract gives on Metal5 reach
+343 at an output (``map_data[29]`` in the base) and 106 at an input. The
+chip's antenna check must therefore count the block's own wire on its output
+nets. No antenna rule was run on a chip-level GDS.
 
 Clocks and resets
 -----------------
@@ -158,11 +162,13 @@ Scan
 
 ``scan_mode`` is static: low in the mission mode, high for scan. In scan mode
 it bypasses the reset synchronizers and opens the clock gates' test pins, and
-``scan_out`` is live (it is low whenever ``scan_mode`` is low). ``scan_en``
-selects shift. Shift runs at 25 MHz on both clock pins, with ``scan_mode`` and
-``scan_en`` high and both resets held high. The test program asserts and
-releases ``rst_n`` with both clocks stopped. Every SRAM's memory enable is held
-low while ``scan_en`` is high, so the memories are not tested by the chains.
+``scan_out`` is live (it is low whenever ``scan_mode`` is low). With every
+gate open, a gated register loads in every capture cycle, so capture observes
+none of the gates' enable logic. ``scan_en`` selects shift. Shift runs at 25
+MHz on both clock pins, with ``scan_mode`` and ``scan_en`` high and both
+resets held high. The test program asserts and releases ``rst_n`` with both
+clocks stopped. Every SRAM's memory enable is held low while ``scan_en`` is
+high, so the memories are not tested by the chains.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +190,10 @@ low while ``scan_en`` is high, so the memories are not tested by the chains.
      - 127
      - 127
 
-The lengths are read from the final netlists by the scan shift simulation
-(``make scan-sim``), which shifts a pattern through every chain.
+The floorplan check finds these lengths on the final layouts of run
+``layout-1.3``. The scan shift simulation (``make scan-sim``) shifts a pattern
+through every chain of a final netlist. Clock gating left every chain length
+as it was.
 
 The 24 spare flops below are scan flops outside every chain, with ``SCE`` and
 ``SCD`` tied low.
@@ -213,10 +221,9 @@ it uses, moves inputs from the ties to the nets of the change, connects
 spares pass every sign-off check as they stand, without an entry of their
 own, and count in the utilization figures.
 
-Release 1.2's base revision uses three of them: ``spare_cs03_mux2_1``,
-``spare_cs03_inv_1`` and ``spare_lc01_mux2_1`` (``eco/release-1.2.txt``). The
-other 333 stay tied, and every logic cell outside the pocket still lies within
-250 um of a group with free cells. The mitigation revision uses none.
+In release 1.3 both revisions are laid out from the RTL and use none of them.
+Every logic cell outside the pocket lies within 214.7 um (base) and 215.2 um
+(mitigation) of a group (run ``layout-1.3``).
 
 The synchronized core reset reaches the ``clk`` registers through a planned
 tree of ``sg13g2_buf_4`` to ``sg13g2_buf_16`` cells, kept from later repairs,
@@ -225,23 +232,25 @@ rather than through the repair's chains (back-end document).
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``. The block's supply pins are its TopMetal1
-straps, vertical over the whole block, 3.2 um wide, ``VDD`` and ``VSS``
-alternating 37.8 um apart, one pair every 75.6 um, 59 straps from x 24.8 um,
-each running from the die's south edge to its north edge. The ``VSS`` pin also
-holds four shorter straps, 409.5 um long, in the middle of the south and
-north gaps between the banks (x 728.96 and 1,483.64 um), which the grid
+The supplies are ``VDD`` and ``VSS``. The block's supply pins are its
+TopMetal1 straps, vertical over the whole block, 3.2 um wide, ``VDD`` and
+``VSS`` alternating 37.8 um apart, one pair every 75.6 um, 58 straps from x
+24.8 um to x 2,179.4 um, each running from the die's south edge to its north
+edge. The ``VSS`` pin also holds four shorter straps in the middle of the
+south and north gaps between the banks (x 728.96 and 1,490.48 um), 409.5 um
+long in the south gaps and 412.9 um in the north gaps, which the grid
 generator adds because the rails there reach no full strap. The SoC must cross
 the straps with TopMetal2 straps and join the two layers at every crossing.
 
 The block's static IR drop is computed with feed points at assumed crossings:
 horizontal TopMetal2 straps one pair every 200 um, ``VDD`` 100 um above the
 block's south edge and ``VSS`` 100 um above that (``flow/power_sources.py``,
-which writes ``signoff/power_sources.toml``), one at every crossing of such a
-strap with a TopMetal1 strap, the short ``VSS`` straps included. A SoC
-grid with fewer crossings gives more drop than the block's figure. The block's
-drop adds to the SoC grid's own drop up to the crossings, so the SoC must keep
-its grid to the rest of the supply's 3% allowance.
+which writes ``signoff/power_sources.toml`` from the final DEF), one at every
+crossing of such a strap with a TopMetal1 strap, the short ``VSS`` straps
+included. In release 1.3's outline these are 203 ``VDD`` and 211 ``VSS`` feed
+points. A SoC grid with fewer crossings gives more drop than the block's
+figure. The block's drop adds to the SoC grid's own drop up to the crossings,
+so the SoC must keep its grid to the rest of the supply's 3% allowance.
 
 .. list-table::
    :header-rows: 1
@@ -250,21 +259,23 @@ its grid to the rest of the supply's 3% allowance.
      - base
      - mitigation
    * - power (typical corner, workload run)
-     - 30.7 mW
-     - 32.9 mW
+     -
+     -
    * - static IR drop, ``VDD``
-     - 0.070%
-     - 0.055%
+     -
+     -
    * - static IR drop, ``VSS``
-     - 0.045%
-     - 0.061%
+     -
+     -
 
 Fill and density
 ----------------
 
-The block's GDS carries no fill on any layer. The kit's density rules were
-run on it once per revision with ``make density``, outside sign-off, with the
-die as the chip area (run ``views-1.2`` in the release 1.2 record in runs/). The SoC's fill
+The block's GDS carries no fill on any layer. The kit's density rules were run
+on release 1.2's GDS once per revision with ``make density``, outside
+sign-off, with the die as the chip area (run ``views-1.2`` in the release 1.2
+record in runs/). They have not been run on release 1.3's layouts, whose
+outline is smaller, so the figures below are release 1.2's. The SoC's fill
 must bring the layers that fail to their minimum, and should lift Metal3,
 Metal4 and Activ, which stand within a point of theirs.
 
@@ -332,14 +343,15 @@ uncertainty, the port drivers (the clock ports' included) and the
 ``set_max_delay`` bounds of the clock-domain crossings, which the SoC applies
 or constrains itself.
 
-``make model-compare`` timed each model against the flat routed netlist with
-its SPEF, in the same mission-mode SDC, at the slow and fast corners, one
-session each. It compares the setup and hold requirement at every input and
-the clock-to-output time at every output of the ADC, map, AHB and ``irq``
-groups, with the requirements taken at the pin relative to the clock edge at
-the clock port. Integration may rely on the model to within 0.120 ns on the
-pessimistic side and 0.020 ns on the optimistic side, the largest differences
-measured in both revisions plus about 20 ps.
+In release 1.2, ``make model-compare`` timed each model against the flat
+routed netlist with its SPEF, in the same mission-mode SDC, at the slow and
+fast corners, one session each. It compares the setup and hold requirement at
+every input and the clock-to-output time at every output of the ADC, map, AHB
+and ``irq`` groups, with the requirements taken at the pin relative to the
+clock edge at the clock port. Integration may rely on the model to within
+0.120 ns on the pessimistic side and 0.020 ns on the optimistic side, the
+largest differences measured in both revisions of release 1.2 plus about 20
+ps. The comparison has not been repeated on release 1.3's models.
 
 .. list-table::
    :header-rows: 1
@@ -366,15 +378,15 @@ SRAM models
 
 The ten SRAMs are the kit's macros. Their Liberty models (NLDM tables at the
 three corners) set the read path, the setup and hold of every macro input, and
-the macros' share of the power figure (1.8 mW in both revisions, from their
-Liberty power tables). Their LEF gives the pins and
-obstructions, and their layout enters DRC and LVS as a whole. The Verilog model
-used in every simulation is the kit's behavioural one, which ignores
-``A_DLY``, ``B_DLY`` and the BIST pins and gives no result for a read and write
-of one address on both ports, so the design never does that. The models hold
-no noise or crosstalk data, and the macros' internal supply drop is not part of
-the IR figure, which stops at their supply pins. Every macro has a view at
-each corner, so no figure of this block rests on a typical-only model.
+the macros' share of the power figure, from their Liberty power tables. Their
+LEF gives the pins and obstructions, and their layout enters DRC and LVS as a
+whole. The Verilog model used in every simulation is the kit's behavioural
+one, which ignores ``A_DLY``, ``B_DLY`` and the BIST pins and gives no result
+for a read and write of one address on both ports, so the design never does
+that. The models hold no noise or crosstalk data, and the macros' internal
+supply drop is not part of the IR figure, which stops at their supply pins.
+Every macro has a view at each corner, so no figure of this block rests on a
+typical-only model.
 
 Known weaknesses
 ----------------
@@ -392,11 +404,12 @@ Known weaknesses
 - Density and fill are left to the chip, as above.
 - The Liberty models' setup requirements at ``haddr[2]`` and ``hwrite`` are up
   to 0.105 ns pessimistic for a reason not found.
-- The cells in the pocket above the parameter memory lie up to 693 um from a
-  spare group. In the base revision, with two multiplexers used, logic lies
-  up to 360 um from a free ``mux2``.
-- The base revision's patch was screened for coupling against release 1.1's
-  extraction (``make patch-coupling``), not analysed for noise.
+- The cells in the pocket above the parameter memory lie up to 688.4 um from a
+  spare group (run ``layout-1.3``).
+- Scan capture observes none of the clock gates' enable logic, because every
+  gate is open in scan mode. A stuck enable, for example one that never loads
+  a map buffer entry, passes every scan pattern (design review, section Clock
+  gating of release 1.3, row G12).
 - The core-reset flag's synchronizer is held by the sign-off crossings check.
   A metastable flag cannot be shown in RTL simulation.
 - The bridge's model leaves one ``hclk`` edge of margin on the ``rst_n``

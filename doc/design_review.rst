@@ -288,3 +288,205 @@ predate the fixes and say nothing about these rows.
        revision takes the change in metal alone with spare cells on release
        1.1's layout, and the ``mitigation`` revision takes it from the RTL.
      - bench run ``test=ingest``
+
+Clock gating of release 1.3
+---------------------------
+
+The clock gates of release 1.3 (specification, section Clock gating) were
+read against the RTL before them. Every gate was worked through for its
+enable, its clock domain, its registers with and without reset, each reset
+alone, scan and glitches. No fault of the mission mode, of either reset or of
+scan shift was found, and one weakness was (G12).
+
+The runs were the locked testbench on the change, ``make gating-compare``,
+``make gating-equivalence``, ``make scan-sim`` and ``make xprop-sim`` on
+placed netlists of the base revision at one and two lanes and of the
+mitigation revision, and ``make equivalence`` on the placed base netlist.
+``make gating-compare`` runs the gated engine beside the RTL before the change
+under the locked testbench. It passed all twelve tests in each of the three
+builds with no mismatch, and failed on two damaged copies (the result gate
+enabled by ``finish`` alone, the request gate by ``start | request_valid``),
+the second of which the locked testbench alone passes. ``make
+gating-equivalence`` proved the placed netlist of each build equal to the RTL
+before the change at the outputs, with ``scan_en`` and ``scan_mode`` at 0
+(39 to 46 s a build), and did not prove a netlist of the damaged result gate.
+The GATE pins were timed on the placed base database (slow corner, ideal
+clocks, placement parasitics), and the GATE and test-pin cones were traced in
+the placed netlists, with scripts that were not kept. The sign-off ``slack``
+check, which times the gates' setup and hold with propagated clocks, was not
+run for the review and is named where the release run covers a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - G1
+     - none
+     - A map buffer entry, beat or half gate pulses in a cycle other than the
+       old multiplexer's select.
+     - None needed. Each enable is the old select (``beat_valid`` and
+       ``write_pointer`` = e, ``beat_next``, ``result_magnitude[0]`` and not
+       ``result_slot``), formed from ``clk`` registers cleared by the core
+       reset. The pointer never reaches 31, so one entry gate opens per beat.
+     - ``make gating-compare`` in three builds (all 31 entries loaded); bench
+       runs ``test=workload`` and ``test=backpressure``; sign-off ``slack``
+       (release run)
+   * - G2
+     - none
+     - The statistics lose a clear or take a pair in the wrong cycle through
+       ``u_stage_gate`` or ``u_total_gate``.
+     - None needed. The total gate's enable is the old clock enable with its
+       priority (clear, then ``pair_valid``). ``clear`` is registered from
+       ``start`` and is high in a cycle with ``processing`` high. A pair still
+       in the pipe when ``processing`` falls is dropped by the next clear, as
+       before. ``pair_valid`` is launched on the stage's gated clock, so its
+       enable path starts late in the tree and has less setup margin than a
+       path from a ``clk`` flop.
+     - ``make gating-compare`` (up to 37,130 loads of the total gate in a
+       run); GATE-pin timing on placement (at least 7.46 ns); sign-off
+       ``slack`` (release run)
+   * - G3
+     - none
+     - A word gate of the sequencer or ``u_result_gate`` pulses on another
+       fetch or finish.
+     - None needed. The word gates take ``fetch_stage[1][2]`` and word 0, 1 or
+       at least 2, as the old ``case`` with its default. The result gate
+       takes ``finish`` and not ``error_stop_seen``, all from ``clk``
+       registers.
+     - ``make gating-compare`` (``params`` with broken sets that must not
+       count); bench runs ``test=params`` and ``test=registers``
+   * - G4
+     - none
+     - ``u_config_gate`` loads pass or loop settings at another set load.
+     - None needed. ``set_load`` is the old condition of both the pass
+       settings and the address generator's loop settings, formed from
+       ``clk`` registers.
+     - ``make gating-compare`` (up to 81 loads in a run); bench runs
+       ``test=hazard`` and ``test=params``
+   * - G5
+     - none
+     - A mitigation channel gate has an unknown enable after reset, because
+       ``measure_address`` has no reset.
+     - None needed. ``measure_valid`` is cleared by the core reset, so every
+       channel enable is known and low after either reset.
+     - ``make gating-compare``, mitigation build (about 10,000 loads a
+       channel); bench runs ``test=mitigation`` and ``test=mitigation_edges``
+   * - G6
+     - none
+     - ``u_held_gate`` (``hclk``) takes a port input or a change of ``rst_n``
+       between edges, or the ``clk`` side copies the held fields while they
+       change.
+     - None needed. ``raise`` comes from ``hclk`` registers cleared by
+       ``hresetn`` and from the last stage of the core-reset synchronizer, so
+       ``rst_n`` reaches it only at ``hclk`` edges. Ports reach only data
+       pins. The copy is taken at least two ``clk`` edges after the fields
+       load, and the fields cannot change again until ``request`` and
+       ``acknowledge_synced`` have fallen. The held flops stay on ``hclk``, so
+       the crossing keeps its 10 ns bound.
+     - ``make gating-compare`` (22 to 7,567 loads a run, pulse for pulse with
+       the old ``raise``); bench runs ``test=registers``, ``test=bus_reset``
+       and ``test=core_reset``; cone trace of the placed netlists
+   * - G7
+     - none
+     - ``u_request_gate`` or ``u_response_gate`` loads while the bus side
+       reads the registers across the crossing.
+     - None needed. While the acknowledge is high, ``serving`` is low and
+       ``start`` is blocked, so neither enable can move.
+     - ``make gating-compare`` (22 to 7,392 loads a run), which fails on the
+       damaged request gate; bench runs ``test=registers`` and ``test=irq``
+   * - G8
+     - none
+     - ``rst_n`` alone in mid-traffic leaves a gated register stale.
+     - None needed. The core reset clears the sources of every enable. Gated
+       registers with a reset clear at once, and the others are loaded again
+       before they are read (G10).
+     - ``make gating-compare``, ``core_reset`` in three builds (no mismatch
+       over 150,000 to 185,000 ``clk`` cycles, ``rst_n`` at 0.4 to 0.9 of an
+       ``hclk`` period); bench run ``test=core_reset``
+   * - G9
+     - none
+     - ``hresetn`` alone in mid-traffic leaves the held fields stale.
+     - None needed. ``raise`` is low while ``settled`` is low, so the held
+       gate is closed through the reset and three cycles after it, and the
+       next ``raise`` loads the fields before any copy. No ``clk`` gate's
+       enable depends on ``hresetn``.
+     - ``make gating-compare``, ``bus_reset`` in three builds (no mismatch);
+       bench run ``test=bus_reset``
+   * - G10
+     - none
+     - A gated register without reset is read before its first load after a
+       reset.
+     - None needed. Map entries, beat and half registers, statistics beat and
+       pair data, fetched set fields, held fields, request copy, response and
+       the mitigation limits are each loaded before they are read, as with the
+       multiplexer.
+     - ``make gating-compare`` (four-state compare from the first reset);
+       ``make xprop-sim`` on the placed netlists and the RTL of three builds
+   * - G11
+     - none
+     - A gate is closed in scan shift, or a gated flop joins a chain of the
+       other clock.
+     - None needed. Every test pin is ``scan_mode``. Scan stitching traces the
+       clock through ``sg13g2_slgcp_1``, and the one ``hclk`` gate drives only
+       ``hclk`` flops. The chain lengths equal those before the change.
+     - ``make scan-sim`` on the placed netlists of the three builds and on the
+       base revision before the change
+   * - G12
+     - minor
+     - Scan capture observes none of the enable logic. With ``scan_mode`` high
+       a gated register loads in every capture cycle whatever its enable. The
+       placed base netlist has 52 cells whose outputs reach only gate enables,
+       besides the GATE pins of the 42 new gates, where capture used to
+       observe the multiplexer selects. A stuck-at-0 on the enable of
+       ``u_map.g_entry[5].u_gate`` passes every scan pattern, and in the
+       mission mode entry 5 then never loads.
+     - Not fixed. The scan plan opens every test pin with ``scan_mode``, and
+       the specification (section Clock gating) states the loss. Taking
+       ``scan_en`` on the test pins would let capture observe the enables,
+       but changes the scan plan. Fault coverage was not measured, because the
+       project has no test pattern generation.
+     - none
+   * - G13
+     - none
+     - A gated clock glitches in the mission mode.
+     - None needed. The latch is transparent while the clock is low, and
+       every enable comes from registers of the gate's own clock, so it moves
+       only while the latch is closed. Otherwise only an asserting
+       ``core_rst_n`` or ``hresetn`` changes an enable. A reset edge in a
+       gate's setup window can clip that pulse, as it made the old
+       multiplexer's flop metastable, and the registers behind the gate are
+       cleared by that reset or loaded again before they are read (G10).
+     - ``make gating-compare`` pulse check (zero delay, so a clipped pulse
+       cannot show); sign-off ``slack`` (release run) for the gates' setup and
+       hold
+   * - G14
+     - none
+     - A gated clock glitches in scan.
+     - None needed. ``scan_mode`` is static in both modes, is latched with
+       the enable and is the only source of the test pins (netlist trace), so
+       the gated clocks follow ``clk`` and ``hclk``.
+     - ``make scan-sim``; sign-off ``slack`` (release run) in shift mode
+   * - G15
+     - none
+     - A gated register loads in other cycles than before in the mission
+       mode.
+     - None needed. Rows G1 to G7 give the argument for each gate.
+     - ``make gating-compare``, every gate at every edge and every gated
+       register and output, all twelve tests at one and two lanes and in the
+       mitigation revision; ``make gating-equivalence`` at the outputs
+   * - G16
+     - none
+     - An enable misses the setup or hold of its gate.
+     - None needed. The GATE pins are timed by the setup and hold arcs of
+       ``sg13g2_slgcp_1``, a full cycle from a rising-edge launch. With ideal
+       clocks the worst setup slack is 5.32 ns (``set_load`` into
+       ``u_config_gate``) and the worst hold slack 0.33 ns. The skew between
+       a gate's clock pin and a launching flop deep in a gated tree
+       (``pair_valid``) enters only with propagated clocks, which the review
+       did not time.
+     - sign-off ``slack`` (release run); GATE-pin timing on placement

@@ -510,6 +510,13 @@ def breakdown(args):
         f"{figures['macro_power_mw']:.3f} mW; here clock tree and gates are {clock_kinds * 1e3:.3f} mW, flip-flops "
         f"{total_of(by_kind.get('flop', [])) * 1e3:.3f} mW, combinational logic {total_of(by_kind.get('logic', [])) * 1e3:.3f} mW "
         f"and macros {total_of(by_kind.get('macro', [])) * 1e3:.3f} mW.\n")
+    per_clock = []
+    for clock in CLOCKS:
+        buffers = [name for name, root in tree.items() if root == clock]
+        clock_gates = [name for name, root in gates.items() if root == clock]
+        per_clock.append(f"``{clock}`` {total_of(buffers + clock_gates) * 1e3:.3f} mW ({len(buffers)} buffers and "
+                         f"inverters, {len(clock_gates)} gates)")
+    out.append("By clock, the tree and its gates take " + ", ".join(per_clock) + ".\n")
 
     units, by_driver = assign_units(instances, drivers, loads, kinds, register_clocks)
     order = [unit for unit, _ in UNITS] + [MACROS, CLOCK_TREE, UNASSIGNED]

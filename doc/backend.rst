@@ -222,8 +222,8 @@ Each clock gate (52 in the base revision, 56 in the mitigation revision, see
 the specification, section Clock gating) gets a subtree of its own below it,
 built by the tree builder. The placer puts each gate at the centre of its
 loads, so the gates stand beside their flops. In run ``layout-1.3`` the
-builder reports for the base revision 4,311 ``clk`` sinks, 1,153 buffers,
-897 of them leaves, 8 to 9 levels and a latency of 1.464 to 1.570 ns (skew
+builder reports for the base revision 4,311 ``clk`` sinks, 1,172 buffers,
+922 of them leaves, 8 to 9 levels and a latency of 1.457 to 1.563 ns (skew
 106 ps), all on placement estimates.
 
 The memory clock pins (both ports of the eight banks, and the window and
@@ -264,7 +264,7 @@ tap.
 ``hclk`` has 128 sinks, all in the AHB slave and the bus half of the bridge
 near the south pins, with the spare flop of the bus-pin gap. The builder roots
 it at the ``hclk`` pin. In run ``layout-1.3`` it built the tree in four levels
-with 20 leaf buffers, and 43 of its registers (the bridge's held fields) lie
+with 22 leaf buffers, and 43 of its registers (the bridge's held fields) lie
 behind the clock gate ``u_bridge.u_held_gate``. Every ``hclk`` register lies
 on a port path, so the tree is balanced against the port registers by
 construction.
@@ -283,7 +283,7 @@ Hold repair pads only the ends under the margin (the tool's option for this is
 set in its hook under tools/).
 
 Power recovery was kept for release 1.3. Without it (run ``trial-1.3-e5``,
-otherwise as ``layout-1.3``) the base revision ended with +1.273 ns of setup
+otherwise as ``trial-1.3-f``) the base revision ended with +1.273 ns of setup
 slack instead of +0.276 ns and 3,161 um2 more cells (0.3 points), and the
 mitigation revision with +0.084 ns instead of +0.074 ns and 5,399 um2 more
 (0.5 points, to 55.9% against its cap of 56%). The workload power of
@@ -657,20 +657,20 @@ to ``build/rce-$variant/final/rce.def``. It ended with::
 Open items
 ----------
 
-- In run ``layout-1.3`` the last global route leaves two gcell edges over the
-  adjusted capacity in each revision, just above the AHB slave's region in
-  the bus-pin gap, one or two tracks over. Detailed routing of both ends with
-  no violation. Such single edges have moved with every small change to the
-  flow (runs/, closure record).
-- The clock skew with leaf clusters of at most 100 um was measured only on run
-  ``trial-1.3-c`` (``make utilization-skew``, flow's extraction): 0.179 ns
-  (base) and 0.246 ns (mitigation) on the ``clk`` registers, and 0.224 and
-  0.102 ns on the ``hclk`` registers. The ``clk`` figures are well above the
-  0.13 ns of release 1.0 that the cap on the cluster span was meant to
-  restore. The skew of run
-  ``layout-1.3`` awaits its sign-off run, and ``make clock-arrivals`` was not
-  run on release 1.3's layouts, so whether a leaf still drives a load across
-  a bank is not known.
+- In run ``layout-1.3`` the last global route leaves 3 gcell edges over the
+  adjusted capacity in the base revision (in channel S beside bank 4, and at
+  the east edge of channel N) and 11 in the mitigation revision, just above
+  the AHB slave's region in the bus-pin gap, one to three tracks over.
+  Detailed routing of both ends with no violation. Such edges have moved with
+  every small change to the flow (runs/, power record of release 1.3).
+- The cap on the leaf clusters' span did not restore release 1.0's skew of
+  0.13 ns. In run ``signoff-1.3`` the sign-off register skew is 0.220 ns
+  (base) and 0.303 ns (mitigation), and the mitigation revision's
+  port-register skew 0.227 ns (0.029 ns in release 1.2); ``make
+  utilization-skew`` gives 0.217 and 0.300 ns on the ``clk`` registers and
+  0.061 and 0.075 ns on the ``hclk`` registers. Both pass sign-off
+  ``clocks``. ``make clock-arrivals`` was not run on release 1.3's layouts,
+  so the pins at either end are not known.
 - The parameter memory's pins face the pocket of channel N that a soft
   blockage keeps free, so its output registers stand up to about 1 mm of wire
   from its pins. The nets meet the 0.064 pF limit only after buffering.

@@ -280,9 +280,9 @@ mouth. Filled like the channels (67% and 52% in the base), their mouths
 overflowed the global route. Global placement holds both gaps to half the
 placement density, and the cap is lifted before legalization, which would
 take it for a full blockage and empty them. In the final layouts of run
-``layout-1.3`` the gaps end at 34.1% and 22.9% in the base (36.6% and 18.0% in
+``layout-1.3`` the gaps end at 30.1% and 16.6% in the base (37.4% and 20.7% in
 the mitigation revision), and channel N west, where their logic goes instead,
-at 72.5% (78.1%). The placer also judges its routes against the capacities
+at 73.3% (79.5%). The placer also judges its routes against the capacities
 that the router will have, with the same layer adjustments.
 
 Channel N above the parameter memory is closed at its east end, so all its
@@ -304,9 +304,10 @@ the window memory. With every ``hclk`` register held in the whole gap
 overflowed, mostly on its vertical edges (369 of 494 edges in
 ``trial-1.3-d``). Its lower half alone could not hold all ``hclk`` registers
 (8,096 um2 of cells for 7,185 um2 of rows). With the slave's registers alone
-in the lower half, the last global route leaves 2 edges over capacity in each
+in the lower half, the last global route left 2 edges over capacity in each
 revision, just above the region and one or two tracks over (run
-``layout-1.3``).
+``trial-1.3-f``), and 3 (base) and 11 (mitigation) in the final layout of run
+``layout-1.3``, one to three tracks over.
 
 Scan
 ----
@@ -633,10 +634,11 @@ to channel N west in the mitigation revision.
      - 80.6%
 
 On the final layouts of release 1.3 (run ``layout-1.3``) the check passes in
-both revisions with a utilization of 51.1% (base) and 55.4% (mitigation). No
+both revisions with a utilization of 51.1% (base) and 55.8% (mitigation). No
 region of the base revision is over the placement limit, the highest being
-channel S east at 79.7%. Three regions of the mitigation revision are over
-it, with no router violation.
+channel S east at 78.9%. Four regions of the mitigation revision are over it
+(channel S west, centre and east at 80.4%, 80.4% and 86.2%, and the
+south-east gap at 83.3%), with no router violation.
 
 .. list-table::
    :header-rows: 1
@@ -691,10 +693,10 @@ reset tree and the hold and power recovery changes, are in the release 1.1
 record in runs/. The floorplan check of those layouts finds the farthest
 logic cell 217.7 um (base) and 218.7 um (mitigation) from a group, and 600
 and 639 cells in the pocket, up to 692.9 and 691.0 um away. On the final
-layouts of run ``layout-1.3`` it finds the farthest logic cell 214.7 um (base)
-and 215.2 um (mitigation) from a group, and 628 and 624 cells in the pocket,
-up to 688.0 and 688.4 um away. The farthest logic cell from a free spare of
-one kind is 224.5 um away at most (``nand2``, mitigation).
+layouts of run ``layout-1.3`` it finds the farthest logic cell 212.3 um (base)
+and 215.2 um (mitigation) from a group, and 659 and 642 cells in the pocket,
+up to 688.0 um away. The farthest logic cell from a free spare of one kind is
+224.5 um away at most (``nand2``, mitigation).
 
 First placement
 ---------------
@@ -808,73 +810,9 @@ sites (1.44 um) to 37.20 um, which puts the core area about half a row between
 the two. Pin sides, macro arrangement and grid are those of release 1.2, and
 the same scripts place them.
 
-Every run below is ``make final`` from synthesis. Overflow counts the gcell
-edges over capacity at the last global route, and setup is the flow's ECO
-stage at the slow corner. Runs ``trial-1.3-a`` to ``trial-1.3-d`` and
-``layout-1.3`` ran at six threads, and ``trial-1.3-e1`` to ``trial-1.3-e5`` at
-four. ``trial-1.3-e3`` gave the same figures as ``layout-1.3``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - outline
-     - AHB slave and clock tree
-     - overflow, base / mitigation
-     - utilization, base / mitigation
-     - setup (ns), base / mitigation
-   * - ``trial-1.3-a``
-     - 392 rows, pin gaps 38.64 (release 1.2)
-     - placed freely, tree as in release 1.2
-     - 154 / 0
-     - 49.1% / 53.3%
-     - +0.454 / +0.386
-   * - ``trial-1.3-b``
-     - 387 rows, pin gaps 38.64
-     - placed freely, tree as in release 1.2
-     - 532 / 1
-     - 51.4% / 54.8%
-     - +0.053 / +0.107
-   * - ``trial-1.3-c``
-     - 387 rows, pin gaps 38.64
-     - every ``hclk`` register in the whole bus-pin gap, leaf clusters at most
-       100 um across
-     - 370 / 293
-     - 50.95% / 54.9%
-     - +0.535 / +0.585
-   * - ``trial-1.3-d``
-     - 386 rows, pin gaps 38.64
-     - as ``trial-1.3-c`` in the lower 80% of the gap
-     - 494 / 355
-     - 51.8% / 55.4%
-     - +0.515 / +0.190
-   * - ``trial-1.3-e1``
-     - 386 rows, pin gaps 38.64
-     - as ``trial-1.3-d``, tree as in release 1.2
-     - 561 / 384
-     - not recorded
-     - not recorded
-   * - ``trial-1.3-e2``
-     - 386 rows, pin gaps 38.64
-     - placed freely, leaf clusters 100 um
-     - 202 / 3
-     - 51.9% / 56.1%
-     - +0.682 / +0.193
-   * - ``trial-1.3-e4``
-     - 387 rows, pin gaps 37.20
-     - placed freely, leaf clusters 100 um
-     - 459 / 3
-     - 51.9% / 55.7%
-     - +0.744 / +0.330
-   * - ``layout-1.3``
-     - 387 rows, pin gaps 37.20
-     - the slave's 58 registers in the lower half of the gap, leaf clusters
-       100 um
-     - 2 / 2
-     - 51.1% / 55.4%
-     - +0.276 / +0.074
-
-In run ``layout-1.3`` the routed base revision holds 521,386 um2 (51.1%) and
-the mitigation revision 565,460 um2 (55.4%), 6,239 um2 under the cap. Run
-``trial-1.3-e5``, without power recovery after the clock tree, is described in
-the back-end document (Clock trees).
+The trial runs, each ``make final`` from synthesis, are recorded in the power
+record of release 1.3 in runs/ (section Placement and routing trials). In run
+``layout-1.3``, the final layout, the routed base revision holds 521,800 um2
+(51.1%) and the mitigation revision 569,466 um2 (55.8%), 2,234 um2 under the
+cap. Power recovery after the clock tree (``trial-1.3-e5``) is described in the
+back-end document (Clock trees).

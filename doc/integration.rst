@@ -222,7 +222,7 @@ spares pass every sign-off check as they stand, without an entry of their
 own, and count in the utilization figures.
 
 In release 1.3 both revisions are laid out from the RTL and use none of them.
-Every logic cell outside the pocket lies within 214.7 um (base) and 215.2 um
+Every logic cell outside the pocket lies within 212.3 um (base) and 215.2 um
 (mitigation) of a group (run ``layout-1.3``).
 
 The synchronized core reset reaches the ``clk`` registers through a planned
@@ -259,14 +259,17 @@ so the SoC must keep its grid to the rest of the supply's 3% allowance.
      - base
      - mitigation
    * - power (typical corner, workload run)
-     -
-     -
+     - 20.74 mW
+     - 22.01 mW
    * - static IR drop, ``VDD``
-     -
-     -
+     - 0.129% (1.55 mV)
+     - 0.064% (0.77 mV)
    * - static IR drop, ``VSS``
-     -
-     -
+     - 0.098% (1.18 mV)
+     - 0.091% (1.10 mV)
+
+The figures come from run ``signoff-1.3``. Both worst points lie in the
+bus-pin gap, where the AHB slave and the ``hclk`` tree are packed.
 
 Fill and density
 ----------------
@@ -378,7 +381,8 @@ SRAM models
 
 The ten SRAMs are the kit's macros. Their Liberty models (NLDM tables at the
 three corners) set the read path, the setup and hold of every macro input, and
-the macros' share of the power figure, from their Liberty power tables. Their
+the macros' share of the power figure, from their Liberty power tables
+(1.84 mW of the base revision's 20.74 mW in run ``signoff-1.3``). Their
 LEF gives the pins and obstructions, and their layout enters DRC and LVS as a
 whole. The Verilog model used in every simulation is the kit's behavioural
 one, which ignores ``A_DLY``, ``B_DLY`` and the BIST pins and gives no result
@@ -404,7 +408,7 @@ Known weaknesses
 - Density and fill are left to the chip, as above.
 - The Liberty models' setup requirements at ``haddr[2]`` and ``hwrite`` are up
   to 0.105 ns pessimistic for a reason not found.
-- The cells in the pocket above the parameter memory lie up to 688.4 um from a
+- The cells in the pocket above the parameter memory lie up to 688.0 um from a
   spare group (run ``layout-1.3``).
 - Scan capture observes none of the clock gates' enable logic, because every
   gate is open in scan mode. A stuck enable, for example one that never loads

@@ -257,9 +257,11 @@ verdict [expr {!$topmetal2_obstructions && !$topmetal2_pins}] topmetal2 \
   "$topmetal2_obstructions obstruction shapes and $topmetal2_pins pin shapes"
 
 # supply straps against the power grid settings
+# The grid generator places a strap only where its centre lies inside the core.
 set first_centre [expr {$core_margin_x + $strap_offset}]
 set half_pitch [expr {$strap_pitch / 2}]
-set positions [expr {int(floor(($width - $strap_width / 2 - $first_centre) / $half_pitch + 1e-6)) + 1}]
+set core_right [expr {$core_margin_x + $core_width}]
+set positions [expr {int(floor(($core_right - $first_centre) / $half_pitch + 1e-6)) + 1}]
 set grid [dict create]
 foreach net [list $power_net $ground_net] {
   set shapes [expr {[dict exists $supplies $net] ? [dict get $supplies $net] : {}}]

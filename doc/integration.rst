@@ -100,22 +100,23 @@ budgets assume (ADC 4.5 ns, map 5.0 ns, AHB 5.5 ns in and 6.0 ns out, each
 counted from the mean clock arrival at the port registers). Signals and the
 macro supply use Metal1 to Metal5 inside the block, and the abstract obstructs
 those layers where the block uses them (91 to 96% of the outline on Metal1 to
-Metal4, 32 to 34% on Metal5, in release 1.2's abstract). TopMetal1 holds the
+Metal4, 32% on Metal5, in release 1.3's abstract, run ``views-1.3``). TopMetal1 holds the
 supply straps and is obstructed between them, one spacing clear of the pins.
 TopMetal2 is free for the SoC over the whole block.
 
-Release 1.2's abstract was placed as a fixed macro in a scratch top level with
+Release 1.3's abstract was placed as a fixed macro in a scratch top level with
 the place-and-route tool (``make abstract-trial``). Every signal pin stood on
 its group's side and layer, a wire from the scratch die's edge was routed to
 each of the 185 pins with no router or antenna violation, and TopMetal2 straps
 of the top reached every TopMetal1 supply pin that they crossed. A second
 session showed that every shape of the routed layout lies under an obstruction
-or a pin of the abstract. The trial's figures are in the record of the
-hand-off views in runs/. The trial was not repeated on release 1.3's abstract.
+or a pin of the abstract. The trial passed 33 items and the cover check 7 in
+both revisions (run ``views-1.3``, release 1.3 record in runs/).
 
 Every input pin carries its gate area and every output pin its diffusion area.
 The partial antenna ratios that release 1.2's abstract gives on Metal5 reach
-343 at an output (``map_data[29]`` in the base) and 106 at an input. The
+343 at an output (``map_data[29]`` in the base) and 106 at an input; they were
+not read again from release 1.3's abstract. The
 chip's antenna check must therefore count the block's own wire on its output
 nets. No antenna rule was run on a chip-level GDS.
 
@@ -275,12 +276,11 @@ Fill and density
 ----------------
 
 The block's GDS carries no fill on any layer. The kit's density rules were run
-on release 1.2's GDS once per revision with ``make density``, outside
-sign-off, with the die as the chip area (run ``views-1.2`` in the release 1.2
-record in runs/). They have not been run on release 1.3's layouts, whose
-outline is smaller, so the figures below are release 1.2's. The SoC's fill
-must bring the layers that fail to their minimum, and should lift Metal3,
-Metal4 and Activ, which stand within a point of theirs.
+on release 1.3's GDS once per revision with ``make density``, outside
+sign-off, with the die as the chip area (run ``views-1.3`` in the release 1.3
+record in runs/). The SoC's fill must bring the layers that fail to their
+minimum, and should lift Metal3, Metal4 and Activ, which stand within a point
+of theirs.
 
 .. list-table::
    :header-rows: 1
@@ -291,45 +291,44 @@ Metal4 and Activ, which stand within a point of theirs.
      - mitigation
    * - Activ
      - 35%
-     - 35.60%
-     - 35.79%
+     - 35.59%
+     - 35.81%
    * - GatPoly
      - 15%
-     - 18.02%
-     - 17.76%
+     - 17.97%
+     - 17.68%
    * - Metal1
      - 35%
-     - 32.45%, fails
-     - 32.84%, fails
+     - 32.51%, fails
+     - 32.95%, fails
    * - Metal2
      - 35%
-     - 30.62%, fails
-     - 30.83%, fails
+     - 31.08%, fails
+     - 31.16%, fails
    * - Metal3
      - 35%
-     - 35.10%
-     - 35.36%
+     - 35.56%
+     - 35.73%
    * - Metal4
      - 35%
-     - 34.89%, fails
-     - 35.04%
+     - 35.39%
+     - 35.55%
    * - Metal5
      - 35%
-     - 8.35%, fails
-     - 8.61%, fails
+     - 8.58%, fails
+     - 8.64%, fails
    * - TopMetal1
      - 25%
-     - 8.65%, fails
-     - 8.65%, fails
+     - 8.52%, fails
+     - 8.52%, fails
    * - TopMetal2
      - 25%
      - 0%, fails
      - 0%, fails
 
 Every maximum passes. In the kit's windows of 800 by 800 um (25% minimum),
-Metal2 fails in 3 windows in both revisions (lowest
-16.1%), Metal3 in 1 (20.2%), Metal4 in 2 and 1 (19.5%) and Metal5 in 15
-(7.0%). The
+Metal2 fails in 3 windows in both revisions (lowest 17.1%), Metal3 in 1
+(20.7%), Metal4 in 1 (20.4%) and Metal5 in 15 (6.8%). The
 failing Metal2 to Metal4 windows lie over the middle strip and the channels
 (y 400 to 1,200 um). The block's routing is dense there, so fill on Metal1 to
 Metal5 must keep the kit's spacing to the block's wires, which the GDS
@@ -346,7 +345,7 @@ uncertainty, the port drivers (the clock ports' included) and the
 ``set_max_delay`` bounds of the clock-domain crossings, which the SoC applies
 or constrains itself.
 
-In release 1.2, ``make model-compare`` timed each model against the flat
+In release 1.3, ``make model-compare`` timed each model against the flat
 routed netlist with its SPEF, in the same mission-mode SDC, at the slow and
 fast corners, one session each. It compares the setup and hold requirement at
 every input and the clock-to-output time at every output of the ADC, map, AHB
@@ -354,7 +353,8 @@ and ``irq`` groups, with the requirements taken at the pin relative to the
 clock edge at the clock port. Integration may rely on the model to within
 0.120 ns on the pessimistic side and 0.020 ns on the optimistic side, the
 largest differences measured in both revisions of release 1.2 plus about 20
-ps. The comparison has not been repeated on release 1.3's models.
+ps. Release 1.3's models stay within it (run ``views-1.3``), the mitigation
+revision's by less than a picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -362,18 +362,19 @@ ps. The comparison has not been repeated on release 1.3's models.
    * - figure
      - largest difference, model less flat
    * - setup requirement at an input
-     - +0.057 ns at ``hwrite`` (base, slow), +0.035 ns at ``haddr[2]``
-       (mitigation, slow), at most 0.008 ns optimistic elsewhere
+     - +0.108 ns at ``haddr[2]`` (base, slow), +0.120 ns at ``haddr[2]``
+       (mitigation, slow), at most 0.006 ns optimistic elsewhere
    * - hold requirement at an input
-     - within 0.008 ns
+     - within 0.007 ns
    * - clock-to-output, late
-     - within 0.011 ns
+     - within 0.010 ns
    * - clock-to-output, early
-     - at most 0.008 ns optimistic
+     - within 0.007 ns
 
 The two larger setup differences are pessimistic and their cause was not
-found. In release 1.1 they were +0.057 ns (base) and +0.105 ns (mitigation),
-in release 1.0 +0.043 and +0.097 ns. The typical corner, the shift mode, the scan ports, ``rst_n`` and the
+found. In release 1.2 they were +0.057 ns (base, ``hwrite``) and +0.035 ns
+(mitigation), in release 1.1 +0.057 and +0.105 ns, in release 1.0 +0.043 and
++0.097 ns. The typical corner, the shift mode, the scan ports, ``rst_n`` and the
 inputs bounded by ``set_max_delay`` were not compared (record in runs/).
 
 SRAM models
@@ -406,8 +407,9 @@ Known weaknesses
   Only the router's own estimate says that no net ahead of a reset pin can be
   flipped.
 - Density and fill are left to the chip, as above.
-- The Liberty models' setup requirements at ``haddr[2]`` and ``hwrite`` are up
-  to 0.105 ns pessimistic for a reason not found.
+- The Liberty models' setup requirement at ``haddr[2]`` is up to 0.120 ns
+  pessimistic (mitigation, run ``views-1.3``), at the comparison's bound, for a
+  reason not found.
 - The cells in the pocket above the parameter memory lie up to 688.0 um from a
   spare group (run ``layout-1.3``).
 - Scan capture observes none of the clock gates' enable logic, because every

@@ -562,3 +562,63 @@ the last column.
      -
      -
      - release-1.2.rst
+   * - ``trial-1.3-a``: gated RTL in release 1.2's outline, both revisions
+     - ``329f574`` + outline unchanged
+     - GDS (flow only)
+     - +0.454 / +0.386
+     - 0
+     - +0.089 / +0.102 (fast)
+     - 154 / 0
+     - 0
+     - 524,151 (49.1%) / 568,976 (53.3%)
+     - power-1.3.rst
+   * - ``trial-1.3-b`` to ``trial-1.3-e6``: outline, bus-slave region, tree leaf span, power recovery and repair aim
+     - ``96300d7`` to ``de8f436`` and scratch checkouts
+     - GDS (flow only)
+     - +0.053 to +1.273
+     - 0
+     - +0.097 to +0.101 (fast)
+     - 2 to 561
+     - 0
+     - 521,386 to 530,088 / 561,894 to 570,859
+     - power-1.3.rst
+   * - ``signoff-1.3``: ``make signoff THREADS=6 SIGNOFF_FLAGS=--record``, base / mitigation (layouts of ``layout-1.3``)
+     - ``de8f436``
+     - GDS, full sign-off ``SIGNOFF PASS`` (29 / 29 passed, ``record`` written), every own check passes
+     - +0.492 / +0.576
+     - 0
+     - +0.086 / +0.102 (fast)
+     - 3 / 11
+     - 0 / 0
+     - 521,800 (51.1%) / 569,466 (55.8%)
+     - power-1.3.rst
+   * - ``release-1.3``: ``make release THREADS=6`` in a fresh clone, base / mitigation
+     - ``8f8ec51``
+     - GDS, full sign-off and release run, ``SIGNOFF PASS`` (30 / 30 passed), hand-off packages
+     - +0.492 / +0.576
+     - 0
+     - +0.086 / +0.102 (fast)
+     - 3 / 11
+     - 0 / 0
+     - 521,800 (51.1%) / 569,466 (55.8%)
+     - release-1.3.rst
+   * - ``lanes2-1.3``: ``make bench-lanes2``, both revisions
+     - ``8f8ec51``
+     - testbench on the two-lane build, 12 of 12 runs pass in each revision
+     -
+     -
+     -
+     -
+     -
+     - 24,603 / 24,604 cycles a cube
+     - release-1.3.rst
+   * - ``views-1.3``: abstract trial, model comparison and density on the views of ``release-1.3``
+     - ``853db94``
+     - view trials in the working checkout, on layouts equal to the release's
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3.rst

@@ -10,7 +10,7 @@ behind a 32-bit AHB-Lite slave. It is one flat block in IHP SG13G2 at 100 MHz,
 in two revisions: `base`, and `mitigation`, which adds interference mitigation
 on the ingest path in the same outline, pins, macro placement and power grid.
 
-Release 1.3 is the production revision of both, commit `RELEASE_COMMIT`,
+Release 1.3 is the production revision of both, commit `8f8ec51`,
 signed off by run `release-1.3`. It clocks every register group that held its
 value through an enable multiplexer at a low duty through a clock gate (52
 gates in the base revision before 3,394 of its 4,415 flip-flops), which takes
@@ -34,7 +34,7 @@ east, and the bus and scan pins are on the south.
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from run `release-1.3` at commit `RELEASE_COMMIT` (`make release
+figures come from run `release-1.3` at commit `8f8ec51` (`make release
 THREADS=6` in a fresh clone: the full sign-off of both revisions, then the
 sign-off command's release run of each), unless the row names another target.
 They equal those of runs/signoff.csv.
@@ -54,7 +54,7 @@ They equal those of runs/signoff.csv.
 | DRC, LVS, antennas | clean | 0 markers (the kit's extra rules and density not run in the release), LVS clean, 0 antenna violations | the same | met |
 | verification | self-checking bench, coverage 90%, mutants | bench 16 of 16 items pass; 100% of lines and branches with 52 points excluded; mutants 28 of 30; the gated engine beside the ungated RTL in every bench test (`make gating-compare`) | the same | met |
 | spare cells | ready for metal-only changes | 336 of 336 free in 24 groups; every logic cell outside the parameter memory's pocket within 250 um of a group (`make check-floorplan`) | 336 free | delivered |
-| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | `make handoff` package of 16 files with manifest; Liberty against the flat netlist (`make model-compare`, run `views-1.3`) | the same | delivered |
+| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | `make handoff` package of 16 files with manifest; Liberty within 0.108 ns of the flat netlist (`make model-compare`, run `views-1.3`) | the same; within 0.120 ns | delivered |
 
 Both revisions are **signed off**: the release runs end `SIGNOFF PASS
 rce-base: 30 passed` and `SIGNOFF PASS rce-mitigation: 30 passed`, and the
@@ -76,7 +76,7 @@ base revision starts from release 1.1's layout, which its build rebuilds from
 commit `e7c63a2` and checks against its recorded checksum, so its checkout
 needs the full history:
 
-    git checkout RELEASE_COMMIT && make release THREADS=6
+    git checkout 8f8ec51 && make release THREADS=6
     git checkout 518cfee && make release THREADS=6
     git checkout e7c63a2 && make release THREADS=6
     git checkout d735632 && make release THREADS=6
@@ -113,8 +113,10 @@ needs the full history:
   - The block's GDS has no fill. Several layers are under the kit's minimum
     density and are left to the chip's fill (`make density`, run
     `views-1.3`).
-  - The Liberty models' setup requirements at some bus inputs are pessimistic
-    against the flat netlist, for a reason not found (run `views-1.3`).
+  - The Liberty models' setup requirement at `haddr[2]` is 0.108 ns (base)
+    and 0.120 ns (mitigation) pessimistic against the flat netlist, the
+    latter at the comparison's bound, for a reason not found (run
+    `views-1.3`).
   - The hand-off SPEF and timing models rest on one nominal extraction.
   - The bridge needs `clk` faster than `hclk`, and an `hclk` period plus the
     synchronizer's window shorter than two `clk` periods, as the

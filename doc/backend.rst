@@ -276,9 +276,13 @@ left on paths with slack to spare and sizes cells down. Before, those buffers
 were taken out only when the setup repair that follows happened to run, and
 whether it ran moved the mitigation revision's cell area by 3,000 to 6,000 um2
 from one placement to the next (runs/, spare cells record). Timing is then
-repaired in all scenes with a setup margin of 0.05 ns and a hold margin of 0.1
-ns. The hold margin is measured on the slack, which already holds the 0.05 ns
-hold uncertainty, and covers hold into the SRAM inputs at the fast corner.
+repaired in all scenes with a setup margin of 0.25 ns and a hold margin of 0.1
+ns. The setup margin was 0.05 ns up to release 1.2. In release 1.3 the lane's
+twiddle path of the mitigation revision came out of the tree at +0.066 ns,
+which that margin left alone. With the wider margin the mitigation revision
+ends at +0.433 ns of setup in the flow's figures (run ``layout-1.3``). The hold
+margin is measured on the slack, which already holds the 0.05 ns hold
+uncertainty, and covers hold into the SRAM inputs at the fast corner.
 Hold repair pads only the ends under the margin (the tool's option for this is
 set in its hook under tools/).
 

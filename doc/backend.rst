@@ -673,8 +673,11 @@ Open items
   port-register skew 0.227 ns (0.029 ns in release 1.2); ``make
   utilization-skew`` gives 0.217 and 0.300 ns on the ``clk`` registers and
   0.061 and 0.075 ns on the ``hclk`` registers. Both pass sign-off
-  ``clocks``. ``make clock-arrivals`` was not run on release 1.3's layouts,
-  so the pins at either end are not known.
+  ``clocks``. ``make clock-arrivals`` finds the mitigation revision's latest
+  pins at bank 3's output register, whose branch crosses bank 3 from a
+  ``buf_16`` in channel S to a ``buf_8`` in channel N (245 fF of wire), one
+  level above the leaves that the cluster cap holds. The base revision's
+  latest pins are the scoreboard's entries at the mouth of the bus-pin gap.
 - The parameter memory's pins face the pocket of channel N that a soft
   blockage keeps free, so its output registers stand up to about 1 mm of wire
   from its pins. The nets meet the 0.064 pF limit only after buffering.

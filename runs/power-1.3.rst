@@ -711,10 +711,23 @@ The leaf-cluster limit did not bring the register skew back to release 1.0's
 0.12 ns. Each of the 42 new gates carries a subtree of its own, which the
 tree builder balances against the free branches only coarsely, and the
 mitigation revision's skew rose to 0.300 ns, its port-register skew to
-0.227 ns. Both pass the sign-off ``clocks`` check, and neither was traced to
-its pins (``make clock-arrivals`` was not run on these layouts). The
-``hclk`` tree, which had no gate before, now runs from the pin through
-``u_held_gate`` and is 0.2 ns longer.
+0.227 ns. Both pass the sign-off ``clocks`` check. ``make clock-arrivals`` on
+the final layouts (flow's nominal extraction) names the ends:
+
+- mitigation: the latest pins are bank 3's output register (1.888 ns), in
+  channel N. The branch to bank 3's output gate again crosses bank 3: a
+  ``buf_16`` at (416.9, 516.0) um in channel S drives 245 fF of wire to a
+  ``buf_8`` at (484.1, 958.2) um beside the gate, the defect of release 1.1
+  one level above the leaves, where the cap on the leaf clusters does not
+  reach. The earliest pin is a spare flop in the logic core (1.588 ns).
+- base: the latest pins are the scoreboard's entries of lane 0 at the mouth
+  of the bus-pin gap (1.795 ns), nine levels deep behind two ``buf_2``
+  stages; the earliest are a spare flop and ``u_seq.param_data`` at the
+  parameter memory (1.578 ns).
+
+Holding the tree's upper links to a channel, as the leaves are, was not
+tried. The ``hclk`` tree, which had no gate before, now runs from the pin
+through ``u_held_gate`` and is 0.2 ns longer.
 
 What was not done or not checked
 --------------------------------
@@ -723,8 +736,9 @@ What was not done or not checked
   Fault coverage is not measured, since the project has no ATPG.
 - The workload power of the run without power recovery (``trial-1.3-e5``)
   was not measured.
-- The skew of release 1.3 was measured but not traced, and the mitigation
-  revision's port-register skew rose from 0.029 to 0.227 ns.
+- The skew of release 1.3 was traced to its ends but not mended: a branch
+  above the leaves still crosses bank 3 in the mitigation revision, whose
+  port-register skew rose from 0.029 to 0.227 ns.
 - The last global route leaves 3 (base) and 11 (mitigation) gcell edges over
   capacity, listed in ``signoff/pending``. Detailed routing is clean.
 - Register groups below about 30 flip-flops, the bus slave's registers and

@@ -102,9 +102,10 @@ needs the full history:
     `scan_mode` opens every gate (review row G12); no ATPG measures the
     coverage.
   - The register clock skew is 0.220 ns (base) and 0.303 ns (mitigation), and
-    the mitigation revision's port-register skew 0.227 ns (0.029 ns in 1.2),
-    measured but not traced to their pins. Limiting the leaf clusters to
-    100 um did not restore release 1.0's 0.12 ns.
+    the mitigation revision's port-register skew 0.227 ns (0.029 ns in 1.2).
+    Limiting the leaf clusters to 100 um did not restore release 1.0's
+    0.12 ns: in the mitigation revision a branch one level above the leaves
+    still crosses bank 3 (`make clock-arrivals`).
   - The mitigation revision ends 2,234 um2 under its utilization cap.
   - Power recovery after the clock tree gives up setup slack down to 0.6 ns
     for area; it saves 3,161 um2 (base) and 5,399 um2 (mitigation), and its

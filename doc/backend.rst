@@ -290,8 +290,11 @@ Power recovery was kept for release 1.3. Without it (run ``trial-1.3-e5``,
 otherwise as ``trial-1.3-f``) the base revision ended with +1.273 ns of setup
 slack instead of +0.276 ns and 3,161 um2 more cells (0.3 points), and the
 mitigation revision with +0.084 ns instead of +0.074 ns and 5,399 um2 more
-(0.5 points, to 55.9% against its cap of 56%). The workload power of
-``trial-1.3-e5`` was not measured.
+(0.5 points, to 55.9% against its cap of 56%). Taken out of the final layout
+(run ``trial-1.3-norec``), it saved 0.152 mW and 2,948 um2 in the base
+revision for 1.2 ns of setup, and nothing in the mitigation revision, whose
+run without it came out 1,116 um2 smaller. It stays in the flow, as the
+release was signed off with it (power record of release 1.3).
 
 The table gives the trees of the first routed run (see Results), before
 release 1.3 added 42 clock gates. The first two rows come from the tree

@@ -622,3 +622,13 @@ the last column.
      -
      -
      - release-1.3.rst
+   * - ``trial-1.3-norec``: the final layout without power recovery, both revisions, ``signoff run --only power``
+     - ``18d86fa`` + recovery left out
+     - GDS (flow), sign-off power only
+     - +1.547 / +1.254
+     - 0
+     -
+     -
+     -
+     - 524,748 / 568,350; 20.892 / 21.977 mW
+     - power-1.3.rst

@@ -454,33 +454,50 @@ Power recovery after the clock tree
 -----------------------------------
 
 Recovery gives up setup slack down to 0.6 ns on placement estimates for cell
-area (back-end document). ``trial-1.3-e5`` left it out of the final layout's
-flow:
+area (back-end document). It was left out twice: in ``trial-1.3-e5`` against
+``trial-1.3-f``, and in ``trial-1.3-norec`` against the final layout
+(``layout-1.3``, commit ``18d86fa`` with the recovery line taken out of the
+tree stage), whose workload power was measured by ``signoff run --only
+power`` on its final layout. Setup is the flow's, power the sign-off
+command's.
 
 .. list-table::
    :header-rows: 1
 
-   * - revision
-     - with recovery (f)
-     - without (e5)
+   * - revision, pair of runs
+     - with recovery
+     - without
      - recovery saves
      - recovery costs
-   * - base
+   * - base, f / e5
      - 521,386 um2, +0.276 ns
      - 524,547 um2, +1.273 ns
      - 3,161 um2 (0.3 points)
      - 1.0 ns of setup
-   * - mitigation
+   * - mitigation, f / e5
      - 565,460 um2, +0.074 ns
      - 570,859 um2, +0.084 ns
      - 5,399 um2 (0.5 points)
      - 0.01 ns of setup
+   * - base, layout-1.3 / norec
+     - 521,800 um2, +0.332 ns, 20.740 mW
+     - 524,748 um2, +1.547 ns, 20.892 mW
+     - 2,948 um2, 0.152 mW (0.7%)
+     - 1.2 ns of setup
+   * - mitigation, layout-1.3 / norec
+     - 569,466 um2, +0.433 ns, 22.011 mW
+     - 568,350 um2, +1.254 ns, 21.977 mW
+     - nothing: the run without it has 1,116 um2 and 0.034 mW less
+     - 0.8 ns of setup
 
-Recovery stays: it saves area in both revisions, takes the mitigation
-revision 0.5 points further from its cap, and costs only slack that the base
-revision has to spare. The workload power of e5 was not measured, so the
-power it saves is not known. In release 1.1 it saved 3,743 um2 for 0.96 ns in
-the base revision (spare cells record).
+Recovery now saves little: 0.15 mW and about 3,000 um2 in the base revision,
+and in the mitigation revision it saved 5,399 um2 in one placement and
+nothing in another, which is within the run-to-run spread of the placement.
+It costs 0.8 to 1.2 ns of setup slack. It was kept for release 1.3, because
+both revisions meet every target with it and a change would have meant
+laying out and signing off both revisions again for no change in a target.
+Leaving it out is the first step of any later timing change. In release 1.1
+it saved 3,743 um2 for 0.96 ns in the base revision (spare cells record).
 
 Clock tree of release 1.1
 -------------------------
@@ -734,8 +751,9 @@ What was not done or not checked
 
 - Scan capture observes none of the gates' enable logic (review row G12).
   Fault coverage is not measured, since the project has no ATPG.
-- The workload power of the run without power recovery (``trial-1.3-e5``)
-  was not measured.
+- Power recovery was measured in one pair of runs only, and it saves less
+  than the spread between placements; it is kept (section Power recovery
+  after the clock tree).
 - The skew of release 1.3 was traced to its ends but not mended: a branch
   above the leaves still crosses bank 3 in the mitigation revision, whose
   port-register skew rose from 0.029 to 0.227 ns.

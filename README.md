@@ -107,9 +107,10 @@ needs the full history:
     0.12 ns: in the mitigation revision a branch one level above the leaves
     still crosses bank 3 (`make clock-arrivals`).
   - The mitigation revision ends 2,234 um2 under its utilization cap.
-  - Power recovery after the clock tree gives up setup slack down to 0.6 ns
-    for area; it saves 3,161 um2 (base) and 5,399 um2 (mitigation), and its
-    power saving was not measured.
+  - Power recovery after the clock tree gives up 0.8 to 1.2 ns of setup
+    slack and now saves only 0.15 mW and about 3,000 um2 in the base
+    revision, nothing beyond the placement's spread in the mitigation
+    revision (run `trial-1.3-norec`). It is kept for release 1.3.
   - No noise analysis. Sign-off does not judge crosstalk.
   - The block's GDS has no fill. Several layers are under the kit's minimum
     density and are left to the chip's fill (`make density`, run

@@ -16,6 +16,7 @@ include flow/model_compare.mk
 include flow/handoff_checks.mk
 include flow/patch.mk
 include flow/power.mk
+include flow/path_groups.mk
 
 model:
 	$(MAKE) -C model/murphi all

@@ -17,6 +17,7 @@ include flow/handoff_checks.mk
 include flow/patch.mk
 include flow/power.mk
 include flow/clock_checks.mk
+include flow/path_groups.mk
 
 model:
 	$(MAKE) -C model/murphi all

@@ -188,23 +188,33 @@ $(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl flow/picture_
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 
-# hand-off views: netlist, LEF abstract, SPEF, SDC of each mode and a Liberty model at each corner
-# The abstract's TopMetal1 obstruction is redrawn clear of the supply pins.
+# hand-off views: netlist, LEF abstract, SDC of each mode, and a SPEF and a Liberty model at
+# each corner. The abstract's TopMetal1 obstruction is redrawn clear of the supply pins.
 VIEW_CORNERS := slow typ fast
-VIEWS_INPUTS := $(BUILD)/final/rce.odb $(FLOW_COMMON) flow/corners.tcl flow/abstract.tcl flow/abstract_obstruction.py \
-  flow/timing_model.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-VIEWS := $(addprefix $(BUILD)/views/rce,.v .lef .spef _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+VIEWS_INPUTS := $(BUILD)/final/rce.odb $(BUILD)/final/rce.def $(FLOW_COMMON) flow/corners.tcl flow/abstract.tcl \
+  flow/abstract_obstruction.py flow/extract_corners.tcl flow/spef_capacitance.py flow/timing_model.tcl \
+  $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+VIEWS := $(addprefix $(BUILD)/views/rce,.v .lef _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
 
 views: $(VIEWS)
 
 $(BUILD)/views/inputs.sha256: $(VIEWS_INPUTS) FORCE
 	$(call flow_stamp,$(VIEWS_INPUTS))
 
-# one session for the abstract, the netlist, the SPEF and the SDC, then one for each corner's model
+# Each RC corner's SPEF comes from one OpenROAD session on the final DEF, extracted as
+# sign-off extracts and scaled to its corner by adjust_rc (flow/extract_corners.tcl), and
+# each corner's total must stand to the typical one as sign-off's factors. Then one session
+# for the abstract, the netlist and the SDCs, and one for each corner's model, on its SPEF.
 VIEWS_RUN = $(FLOW_ENV) $(LAYOUT_ENV) THREADS=$(THREADS) RESULTS_DIR=$(BUILD)/views INPUT_DB=$(BUILD)/final/rce.odb
 
 $(VIEWS) &: $(BUILD)/views/inputs.sha256
-	rm -f $(VIEWS)
+	rm -f $(VIEWS) $(BUILD)/views/rce.spef
+	$(VIEWS_RUN) STAGE=extract_corners LAYOUT_DEF=$(BUILD)/final/rce.def $(OPENROAD) -threads $(THREADS) -no_splash \
+	  -exit flow/run.tcl < /dev/null > $(BUILD)/views/extract_corners.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/views/extract_corners.log; exit 1; }
+	python3 flow/spef_capacitance.py $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(BUILD)/views/rce_$(corner).spef) \
+	  --label $(VARIANT) > $(BUILD)/views/capacitance.txt || { cat $(BUILD)/views/capacitance.txt; exit 1; }
+	@cat $(BUILD)/views/capacitance.txt
 	$(VIEWS_RUN) STAGE=abstract $(PNR) flow/run.tcl < /dev/null > $(BUILD)/views/abstract.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/views/abstract.log; exit 1; }
 	python3 flow/abstract_obstruction.py --lef $(BUILD)/views/rce.lef --tech-lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef \

@@ -16,7 +16,9 @@ VIEWS = [
     ("timing model, slow corner", "views/rce_slow.lib", "rce_slow.lib"),
     ("timing model, typical corner", "views/rce_typ.lib", "rce_typ.lib"),
     ("timing model, fast corner", "views/rce_fast.lib", "rce_fast.lib"),
-    ("parasitics", "views/rce.spef", "rce.spef"),
+    ("parasitics, slow corner (max RC)", "views/rce_slow.spef", "rce_slow.spef"),
+    ("parasitics, typical corner (nominal RC)", "views/rce_typ.spef", "rce_typ.spef"),
+    ("parasitics, fast corner (min RC)", "views/rce_fast.spef", "rce_fast.spef"),
     ("constraints, func mode", "views/rce_func.sdc", "rce_func.sdc"),
     ("constraints, shift mode", "views/rce_shift.sdc", "rce_shift.sdc"),
 ]

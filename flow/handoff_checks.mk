@@ -1,5 +1,5 @@
 # the hand-off views tried as the chip's integration would use them
-.PHONY: abstract-trial abstract-trial-bad density
+.PHONY: abstract-trial abstract-trial-bad density views-capacitance
 
 # abstract in a scratch top level, and its coverage of the routed layout
 TRIAL_DIR := $(BUILD)/abstract_trial
@@ -59,3 +59,10 @@ density: $(BUILD)/final/rce.gds flow/density_report.py
 	  < /dev/null > $(DENSITY_DIR)/density.log 2>&1; \
 	python3 flow/density_report.py --log $(DENSITY_DIR)/density.log --run-dir $(DENSITY_DIR)/run \
 	  --status $$? --out $(DENSITY_DIR)/density.txt
+
+# wire capacitance of each corner's SPEF against a sign-off run that judged the same final DEF
+CAPACITANCE_REPORT ?= build/signoff/rce-$(VARIANT)/report.json
+
+views-capacitance: $(VIEWS) $(BUILD)/final/rce.def flow/spef_capacitance.py
+	python3 flow/spef_capacitance.py $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(BUILD)/views/rce_$(corner).spef) \
+	  --report $(CAPACITANCE_REPORT) --def $(BUILD)/final/rce.def --label $(VARIANT)

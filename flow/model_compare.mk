@@ -1,6 +1,6 @@
 # Liberty models against the flat routed netlist with its SPEF, one session a view and corner
 MODEL_COMPARE_DIR := $(BUILD)/model_compare
-MODEL_COMPARE_CORNERS := slow fast
+MODEL_COMPARE_CORNERS := slow typ fast
 MODEL_COMPARE_SDC := constraints/rce_func.sdc
 MODEL_COMPARE_SCRIPTS := flow/model_compare.tcl flow/model_compare.py flow/model_wrapper.py flow/corners.tcl flow/libraries.tcl flow/config.tcl
 # Limits on the difference of the model from the flat netlist, from the largest of both

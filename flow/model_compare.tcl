@@ -13,15 +13,16 @@ set_thread_count $::env(THREADS)
 set views $::env(VIEWS_DIR)
 
 # The model session also holds the kit's cells of this corner, for the SDC's driving cell.
-# The flat session reads the SPEF again after the constraints, as the model session did,
-# because the SDC's port loads would otherwise be timed wrongly.
+# The flat session reads this corner's SPEF, the one that the model was written from, and
+# reads it again after the constraints, as the model session did, because the SDC's port
+# loads would otherwise be timed wrongly.
 set ::clock_tree_built 1
 if {$view eq "flat"} {
   read_verilog $views/$design_name.v
   link_design $design_name
-  read_spef $views/$design_name.spef
+  read_spef $views/${design_name}_$corner.spef
   read_sdc $::env(SDC_FILE)
-  read_spef $views/$design_name.spef
+  read_spef $views/${design_name}_$corner.spef
 } elseif {$view eq "model"} {
   read_lef $views/$design_name.lef
   read_liberty $::env(MODEL_LIB)

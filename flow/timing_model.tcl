@@ -13,12 +13,14 @@ set_thread_count $::env(THREADS)
 read_db $::env(INPUT_DB)
 set results $::env(RESULTS_DIR)
 
-# The model leaves out the port drivers, which the next level adds itself. The SPEF
-# is read again after the constraints, whose port loads would otherwise be timed wrongly.
+# The model leaves out the port drivers, which the next level adds itself. It is timed
+# on its own corner's parasitics (max RC at slow, min RC at fast). The SPEF is read again
+# after the constraints, whose port loads would otherwise be timed wrongly.
 set ::clock_tree_built 1
 set ::skip_driving_cells 1
-read_spef $results/$design_name.spef
+set spef $results/${design_name}_$corner.spef
+read_spef $spef
 read_sdc $::env(SDC_FILE)
-read_spef $results/$design_name.spef
+read_spef $spef
 report_checks -path_delay min_max -format end -group_path_count 3
 write_timing_model -library_name ${design_name}_$corner $results/${design_name}_$corner.lib

@@ -3,10 +3,9 @@ MODEL_COMPARE_DIR := $(BUILD)/model_compare
 MODEL_COMPARE_CORNERS := slow typ fast
 MODEL_COMPARE_SDC := constraints/rce_func.sdc
 MODEL_COMPARE_SCRIPTS := flow/model_compare.tcl flow/model_compare.py flow/model_wrapper.py flow/corners.tcl flow/libraries.tcl flow/config.tcl
-# Limits on the difference of the model from the flat netlist, from the largest of both
-# revisions at both corners: 97 ps pessimistic (a setup requirement of the mitigation
-# revision at slow) and 5 ps optimistic, each with about 20 ps of margin.
-MODEL_PESSIMISM ?= 0.120
+# Limits on the difference of the model from the flat netlist. With the outputs limited
+# in the model, both revisions came within 11 ps on either side at all three corners.
+MODEL_PESSIMISM ?= 0.060
 MODEL_OPTIMISM ?= 0.020
 
 .PHONY: model-compare model-compare-damaged

@@ -1,5 +1,5 @@
 # the hand-off views tried as the chip's integration would use them
-.PHONY: abstract-trial abstract-trial-bad density views-capacitance
+.PHONY: abstract-trial abstract-trial-bad abstract-trial-strap density views-capacitance
 
 # abstract in a scratch top level, and its coverage of the routed layout
 TRIAL_DIR := $(BUILD)/abstract_trial
@@ -42,6 +42,27 @@ abstract-trial-bad: $(BAD_LEF) $(BUILD)/views/rce.v $(BUILD)/final/rce.def $(BUI
 	  grep -q "^$$item" $(BAD_DIR)/trial.txt $(BAD_DIR)/cover.txt || { echo "abstract-trial-bad: no line '$$item'"; exit 1; }; \
 	done; \
 	echo "abstract-trial-bad: the bad abstract failed as expected"
+
+# The abstract with its last TopMetal1 strap taken out must fail the trial's strap count,
+# and that item alone, since the other straps keep their pitch.
+STRAP_DIR := $(BUILD)/abstract_trial_strap
+STRAP_LEF := $(STRAP_DIR)/rce_strap_removed.lef
+STRAP_ENV = $(FLOW_ENV) THREADS=$(THREADS) RESULTS_DIR=$(STRAP_DIR) ABSTRACT_LEF=$(STRAP_LEF) \
+  PORT_NETLIST=$(BUILD)/views/rce.v LAYOUT_DEF=$(BUILD)/final/rce.def
+
+abstract-trial-strap: $(BUILD)/views/rce.lef $(BUILD)/views/rce.v $(BUILD)/final/rce.def \
+    flow/abstract_trial.tcl flow/abstract_remove_strap.py flow/config.tcl
+	@mkdir -p $(STRAP_DIR)
+	@rm -f $(STRAP_DIR)/trial.txt $(STRAP_LEF)
+	python3 flow/abstract_remove_strap.py --lef $(BUILD)/views/rce.lef --layer TopMetal1 -o $(STRAP_LEF)
+	@$(STRAP_ENV) STAGE=abstract_trial $(PNR) flow/run.tcl < /dev/null > $(STRAP_DIR)/trial.log 2>&1; \
+	trial=$$?; \
+	test -s $(STRAP_DIR)/trial.txt || { echo "abstract-trial-strap: the trial wrote no report, see $(STRAP_DIR)/trial.log"; exit 1; }; \
+	grep -E '^(FAIL|abstract-trial:)' $(STRAP_DIR)/trial.txt; \
+	test $$trial -ne 0 || { echo "abstract-trial-strap: the abstract without a strap passed"; exit 1; }; \
+	test "$$(grep -c '^FAIL' $(STRAP_DIR)/trial.txt)" = 1 || { echo "abstract-trial-strap: other items failed too"; exit 1; }; \
+	grep -q '^FAIL supply straps: ' $(STRAP_DIR)/trial.txt || { echo "abstract-trial-strap: the strap count did not fail"; exit 1; }; \
+	echo "abstract-trial-strap: the strap count failed, and no other item"
 
 # kit's density rules on the block's GDS, which has no fill, in a folder of their own
 # Failing rules are information for the chip's fill. Only a run that does not finish,

@@ -37,9 +37,10 @@ layout (a GDS or DEF whose SHA-256 differs from the one packaged).
        TopMetal1, obstructions on Metal1 to Metal5 and on TopMetal1 between
        the supply pins
    * - ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
-   * - ``rce.spef``
-     - parasitics of the routed layout, one nominal extraction
+     - timing models, one for each corner in the table below
+   * - ``rce_slow.spef``, ``rce_typ.spef``, ``rce_fast.spef``
+     - parasitics of the routed layout, one for each RC corner in the table
+       below
    * - ``rce_func.sdc``, ``rce_shift.sdc``
      - the constraints of the mission mode and of scan shift for the flat
        netlist, written after the clock tree from the project's SDC. Each port
@@ -52,6 +53,58 @@ layout (a GDS or DEF whose SHA-256 differs from the one packaged).
    * - ``MANIFEST.txt``, ``MANIFEST.json``
      - every file with its size and SHA-256, the commit and the sign-off
        verdict, written by ``flow/handoff.py``
+
+A chip-level run at one corner reads that corner's model, or the netlist with
+that corner's SPEF where the block is timed flat. Each model was written from
+the SPEF of its own corner. ``rce.gds``, ``rce.v``, ``rce.lef`` and both SDCs
+serve all three corners, and the SDCs' reference pins were chosen on
+``rce_slow.spef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - Liberty model
+     - SPEF
+     - cells and SRAMs
+     - RC corner
+   * - slow
+     - ``rce_slow.lib``
+     - ``rce_slow.spef``
+     - 1.08 V, 125 C
+     - max RC, the extracted capacitance times 1.12
+   * - typical
+     - ``rce_typ.lib``
+     - ``rce_typ.spef``
+     - 1.20 V, 25 C
+     - nominal, as extracted
+   * - fast
+     - ``rce_fast.lib``
+     - ``rce_fast.spef``
+     - 1.32 V, -40 C (SRAMs -55 C)
+     - min RC, the extracted capacitance times 0.88
+
+The SPEFs are extracted from the final DEF with the kit's rules and the
+technology LEF's via resistances, as sign-off extracts them, and the
+capacitance is scaled in the extractor before each file is written. Resistance
+is the same in all three. On release 1.3's layouts the totals equal sign-off's
+wire capacitance at each corner (run ``views-1.4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire capacitance (pF)
+     - base
+     - mitigation
+   * - ``rce_slow.spef``
+     - 424.69
+     - 444.34
+   * - ``rce_typ.spef``
+     - 379.19
+     - 396.73
+   * - ``rce_fast.spef``
+     - 333.69
+     - 349.12
 
 Pins and layers
 ---------------
@@ -338,23 +391,34 @@ Timing models
 -------------
 
 Each Liberty model is written in a session of its own, with only that corner's
-libraries loaded, from the mission-mode SDC without its driving cells, so an
-arc holds no cell of the SoC's. Its arcs include the block's clock insertion
-delay and the 5% derate on the check arcs, and leave out the clock
-uncertainty, the port drivers (the clock ports' included) and the
-``set_max_delay`` bounds of the clock-domain crossings, which the SoC applies
-or constrains itself.
+libraries and that corner's SPEF loaded, from the mission-mode SDC without its
+driving cells, so an arc holds no cell of the SoC's. Its arcs include the
+block's clock insertion delay and the 5% derate on the check arcs, and leave
+out the clock uncertainty, the port drivers (the clock ports' included) and
+the ``set_max_delay`` bounds of the clock-domain crossings, which the SoC
+applies or constrains itself.
 
-In release 1.3, ``make model-compare`` timed each model against the flat
-routed netlist with its SPEF, in the same mission-mode SDC, at the slow and
+Every output pin of the models carries a ``max_capacitance`` of 0.1 pF, which
+the SoC's load on each output must meet. In 69 of the 77 outputs (all but
+``scan_out``) logic of the block reads the output net behind the port buffer,
+for the AHB read data the register's own hold path, so the load on an output
+also slows paths from the inputs to that register. A model cannot tie an input's
+setup arc to an output's load, and the model writer takes the outputs' largest
+allowed load for those arcs. Without the limit that was the buffer's 1.2 pF,
+which made the setup requirement at ``haddr[2]`` 0.121 ns pessimistic at slow
+(mitigation) and that at ``map_ready`` 0.083 ns. With the limit, the flat
+netlist with 0.1 pF on every output lies within 0.011 ns of the models at the
+slow corner.
+
+``make model-compare`` times each model against the flat routed netlist on
+the same corner's SPEF, in the same mission-mode SDC, at the slow, typical and
 fast corners, one session each. It compares the setup and hold requirement at
 every input and the clock-to-output time at every output of the ADC, map, AHB
 and ``irq`` groups, with the requirements taken at the pin relative to the
-clock edge at the clock port. Integration may rely on the model to within
-0.120 ns on the pessimistic side and 0.020 ns on the optimistic side, the
-largest differences measured in both revisions of release 1.2 plus about 20
-ps. Release 1.3's models stay within it (run ``views-1.3``), the mitigation
-revision's by less than a picosecond.
+clock edge at the clock port. Integration may rely on the models to within
+0.060 ns on the pessimistic side and 0.020 ns on the optimistic side. Release
+1.3's layouts with the views of run ``views-1.4`` stay well within both, in
+both revisions and at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -362,20 +426,17 @@ revision's by less than a picosecond.
    * - figure
      - largest difference, model less flat
    * - setup requirement at an input
-     - +0.108 ns at ``haddr[2]`` (base, slow), +0.120 ns at ``haddr[2]``
-       (mitigation, slow), at most 0.006 ns optimistic elsewhere
+     - -0.008 ns (``haddr[8]``, mitigation, slow) to +0.005 ns
+       (``haddr[8]``, mitigation, typical)
    * - hold requirement at an input
-     - within 0.007 ns
+     - +0.004 to +0.007 ns
    * - clock-to-output, late
-     - within 0.010 ns
+     - +0.004 to +0.011 ns
    * - clock-to-output, early
-     - within 0.007 ns
+     - +0.003 to +0.008 ns
 
-The two larger setup differences are pessimistic and their cause was not
-found. In release 1.2 they were +0.057 ns (base, ``hwrite``) and +0.035 ns
-(mitigation), in release 1.1 +0.057 and +0.105 ns, in release 1.0 +0.043 and
-+0.097 ns. The typical corner, the shift mode, the scan ports, ``rst_n`` and the
-inputs bounded by ``set_max_delay`` were not compared (record in runs/).
+The shift mode, the scan ports, ``rst_n`` and the inputs bounded by
+``set_max_delay`` were not compared (record in runs/).
 
 SRAM models
 -----------
@@ -401,15 +462,14 @@ Known weaknesses
   synchronizer's window.
 - No ATPG was run. The chains are checked by shifting only, and the SRAMs are
   not tested by them.
-- The SPEF is one nominal extraction, and the timing models rest on it,
-  while sign-off and the flow time the slow and fast corners with 12% more and
-  less capacitance. No sign-off check judges crosstalk.
-  Only the router's own estimate says that no net ahead of a reset pin can be
-  flipped.
+- No sign-off check judges crosstalk. Only the router's own estimate says
+  that no net ahead of a reset pin can be flipped.
 - Density and fill are left to the chip, as above.
-- The Liberty models' setup requirement at ``haddr[2]`` is up to 0.120 ns
-  pessimistic (mitigation, run ``views-1.3``), at the comparison's bound, for a
-  reason not found.
+- Most output nets are also read inside the block, so an output load above
+  the 10 fF of the sign-off constraints lengthens some input paths, which the
+  models do not show. With 0.1 pF, the models' limit, on every output, the
+  flat netlist's setup requirements at slow grow by up to 0.009 ns
+  (``map_ready``, mitigation, run ``views-1.4``).
 - The cells in the pocket above the parameter memory lie up to 688.0 um from a
   spare group (run ``layout-1.3``).
 - Scan capture observes none of the clock gates' enable logic, because every

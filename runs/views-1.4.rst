@@ -90,6 +90,14 @@ SPEF, the SDCs of the views take their reference pins on the slow SPEF, and
 ``make model-compare`` reads the corner's SPEF in the flat session and now
 covers the typical corner too.
 
+The slow SPEF moved the reference pins of the written SDCs, which name the
+register nearest the mean clock arrival at slow. In the base revision's
+``rce_func.sdc`` they are now ``g_lane[0].u_lane.delay[5][21]`` for ``clk``
+(144 port delays) and ``spare_gs01_flop_1``, a spare flop on the ``hclk``
+tree, for ``hclk`` (184), where the nominal SPEF gave
+``u_map.g_entry[30].data[13]`` and ``u_bridge.settle_count[0]``. The
+mitigation revision's SDCs were not compared with their earlier form.
+
 The setup requirement at haddr[2]
 ---------------------------------
 

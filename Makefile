@@ -113,13 +113,13 @@ signoff-revision: final views
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
-	for check in latency-bound utilization-skew check-floorplan $(PATCH_CHECKS); do \
+	for check in latency-bound utilization-skew check-floorplan clock-crossings $(PATCH_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_DEF=$(BUILD)/final/rce.def \
 	    EQUIVALENCE_NETLIST=$(BUILD)/final/rce.v > $(CHECKS_DIR)/$$check.txt 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
-	for check in scan-sim xprop-sim latency-bound utilization-skew check-floorplan $(PATCH_CHECKS); do \
+	for check in scan-sim xprop-sim latency-bound utilization-skew check-floorplan clock-crossings $(PATCH_CHECKS); do \
 	  test "$$(cat $(CHECKS_DIR)/$$check.status)" = 0 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff, $(VARIANT): failed:$$failed"; exit 1; fi; \

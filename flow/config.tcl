@@ -306,7 +306,9 @@ set clock_cluster_size 8
 # A leaf cluster once took in registers on both sides of a bank, and its buffer drove
 # 450 um of wire across it, which set the skew of release 1.1.
 set clock_cluster_diameter 100.0
-set clock_trunk_layers Metal4-Metal5
+# The macros block Metal1 to Metal4, so trunks kept below Metal5 never cross one.
+# On Metal5 the router ran trunks up to 1.2 um inside a bank's edge (run clock-crossings).
+set clock_trunk_layers Metal3-Metal4
 set memory_clock_cell sg13g2_buf_16
 set memory_leaf_cell sg13g2_buf_4
 
@@ -314,9 +316,9 @@ set memory_leaf_cell sg13g2_buf_4
 # The lane's twiddle path came out of the tree 0.07 ns from the clock in the mitigation
 # revision, under the setup repair's aim of 0.05 ns, so the repair left it alone.
 set setup_margin 0.25
-# setup slack that power recovery after the clock tree leaves on every path
-set recovery_setup_margin 0.6
-set hold_margin 0.1
+# The ECO round repairs hold on the routed wires and then routes the touched nets
+# again, which moved the fast corner's hold by up to 20 ps (runs clock-tree-1.4).
+set hold_margin 0.12
 set route_setup_limit -0.5
 set hold_buffer_pattern {^hold[0-9]+$}
 # Hold is repaired where the wires are known well enough. After the clock tree the misses
@@ -325,9 +327,11 @@ set hold_buffer_pattern {^hold[0-9]+$}
 # leaves hold to the extracted ECO round.
 set hold_repair_stages {cts eco}
 
-# Options of the hold repair that only the place-and-route tool has. Its hook file,
-# named by the make include, sets them; with another tool the list stays empty.
+# Options of the hold repair and the tree builder that only the place-and-route tool
+# has. Its hook file, named by the make include, sets them; with another tool the lists
+# stay empty.
 set hold_repair_options {}
+set clock_tree_options {}
 
 # routing after the clock tree
 set antenna_diode_cell sg13g2_antennanp

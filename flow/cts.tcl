@@ -553,7 +553,7 @@ detailed_placement
 global_connect
 
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell \
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell {*}$clock_tree_options \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts
 
@@ -641,16 +641,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 puts "tree built, before repair"
-foreach scene $scenes {
-  puts [format "%-12s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-}
-
-# The slew repair before the tree leaves buffers and large cells on paths with slack to
-# spare, and only a setup repair takes them out again. Power recovery gives up setup
-# slack down to its margin for area, so the outcome no longer rests on whether setup
-# repair happens to run.
-repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
-puts "after power recovery"
 foreach scene $scenes {
   puts [format "%-12s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }

@@ -37,8 +37,12 @@ proc violations {} {
   return $found
 }
 
-# the routing stage's extraction of this very database
-read_corner_spefs [file rootname $::env(INPUT_DB)].spef
+# The routed layout's parasitics at each corner, as sign-off extracts them. The flow's
+# own extraction read 1.6% more capacitance, which left hold at the fast corner 14 ps
+# better in the flow than at sign-off in release 1.3.
+foreach scene $scenes {
+  read_spef -corner $scene $results/routed/${design_name}_[lindex [split $scene _] end].spef
+}
 set found [violations]
 puts "left after routing: [expr {[llength $found] ? [join $found {, }] : {nothing}}]"
 

@@ -23,7 +23,7 @@ VIEWS = [
     ("constraints, shift mode", "views/rce_shift.sdc", "rce_shift.sdc"),
 ]
 
-OWN_CHECKS = ["scan-sim", "xprop-sim", "latency-bound", "utilization-skew", "check-floorplan"]
+OWN_CHECKS = ["scan-sim", "xprop-sim", "latency-bound", "utilization-skew", "check-floorplan", "clock-crossings"]
 
 
 def fail(message):

@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parents[1]
 CORNERS = ["slow", "typ", "fast"]
 VIEWS = ["rce.v", "rce.lef", "rce_func.sdc", "rce_shift.sdc"] + [
     f"rce_{corner}.{kind}" for corner in CORNERS for kind in ("spef", "lib")]
-CHECKS = ["scan-sim", "xprop-sim", "latency-bound", "utilization-skew", "check-floorplan"]
+CHECKS = ["scan-sim", "xprop-sim", "latency-bound", "utilization-skew", "check-floorplan", "clock-crossings"]
 
 
 def write_build(folder, views=VIEWS):

@@ -14,10 +14,11 @@ latency-bound: rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv
 	grep -h '^TARGET' $(TARGETS_DIR)/latency.log; \
 	test $$status -eq 0 && grep -q '^TARGET PASS' $(TARGETS_DIR)/latency.log
 
-utilization-skew: $(BUILD)/final/rce.odb $(LAYOUT_DIR)/rce.spef flow/targets.tcl
+# skew and insertion at the slow corner, on its own extraction (max RC)
+utilization-skew: $(BUILD)/final/rce.odb $(BUILD)/views/rce_slow.spef flow/targets.tcl
 	@mkdir -p $(TARGETS_DIR)
 	$(FLOW_ENV) THREADS=$(THREADS) STAGE=targets RESULTS_DIR=$(TARGETS_DIR) INPUT_DB=$(BUILD)/final/rce.odb \
-	  SPEF_FILE=$(LAYOUT_DIR)/rce.spef \
+	  SPEF_FILE=$(BUILD)/views/rce_slow.spef \
 	  $(PNR) flow/run.tcl < /dev/null > $(TARGETS_DIR)/targets.log 2>&1; \
 	status=$$?; \
 	cat $(TARGETS_DIR)/targets.txt 2>/dev/null; \

@@ -58,6 +58,42 @@ foreach clock {clk hclk} {
   }
 }
 
+# each memory's clock against its read-data registers, which a later clock gives time
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst ref_name] ni [list $bank_master $param_master $window_master]} {
+    continue
+  }
+  set clock_pins [get_pins -of_objects $inst -filter "direction == input && is_clock"]
+  set memory_arrival [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+  set register_arrivals {}
+  set pins [get_pins -of_objects $inst -filter "direction == output"]
+  while {[llength $pins]} {
+    set next {}
+    foreach pin $pins {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set clock_pins [get_pins -of_objects $cell -filter "is_clock"]
+        if {[llength $clock_pins]} {
+          lappend register_arrivals [get_property [lindex $clock_pins 0] arrival_max_rise]
+        } elseif {[regexp {^sg13g2_buf_} [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set pins $next
+  }
+  if {![llength $register_arrivals]} {
+    error "[get_full_name $inst] has no read-data registers"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  puts $report [format "read clock %s: memory %.3f ns, %d read-data registers %.3f ns (mean), gain %.3f ns" \
+    [get_full_name $inst] $memory_arrival [llength $register_arrivals] $mean [expr {$mean - $memory_arrival}]]
+}
+
 close $report
 set handle [open $::env(RESULTS_DIR)/targets.txt]
 puts -nonewline [read $handle]

@@ -8,7 +8,7 @@ END UNITS
 MACRO rce
   FOREIGN rce 0 0 ;
   CLASS BLOCK ;
-  SIZE 2223.36 BY 1489.32 ;
+  SIZE 2220.48 BY 1470.42 ;
   PIN adc_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -24,7 +24,7 @@ MACRO rce
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT  2222.64 450.08 2223.36 450.28 ;
+        RECT  2219.76 450.08 2220.48 450.28 ;
     END
   END map_valid
   PIN hclk
@@ -50,7 +50,7 @@ MACRO rce
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT  23.2 0 26.4 1489.32 ;
+        RECT  23.2 0 26.4 1470.42 ;
     END
   END VDD
   PIN VSS
@@ -58,20 +58,20 @@ MACRO rce
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  61.0 0 64.2 1489.32 ;
+        RECT  61.0 0 64.2 1470.42 ;
     END
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  4.8 3.78 2218.56 1485.54 ;
+     RECT  4.8 3.78 2215.68 1466.64 ;
     LAYER Metal2 ;
-     RECT  1.0 1.0 2222.36 1488.32 ;
+     RECT  1.0 1.0 2219.48 1469.42 ;
     LAYER Metal3 ;
-     RECT  1.0 1.0 2222.36 1488.32 ;
+     RECT  1.0 1.0 2219.48 1469.42 ;
     LAYER Metal4 ;
-     RECT  1.0 1.0 2222.36 1488.32 ;
+     RECT  1.0 1.0 2219.48 1469.42 ;
     LAYER Metal5 ;
-     RECT  1.0 1.0 2222.36 1488.32 ;
+     RECT  1.0 1.0 2219.48 1469.42 ;
     LAYER TopMetal2 ;
      RECT  100.0 100.0 200.0 200.0 ;
   END

@@ -200,10 +200,19 @@ Clock trees
 ``clk`` is rooted at the die centre. The tree builder adds its own buffer at
 the ``clk`` pin on the south edge, between banks 5 and 6, which drives the
 trunk up to a root buffer (``sg13g2_buf_16``) placed at the die centre by the
-script. Clock nets that reach no register or macro pin are given Metal4 and
-Metal5 as their layers (``clock_trunk_layers``). How much of them the router
-put there was not measured. Below the root the builder builds the register
-tree, with clock gates balanced against ungated branches. The spare flops are
+script. Clock nets that reach no register or macro pin (the trunk and every
+level above the leaf buffers) are routed on Metal3 and Metal4
+(``clock_trunk_layers``). The macros block Metal1 to Metal4, so these nets
+cannot cross a macro. Up to release 1.3 they were given Metal4 and Metal5, and
+the router ran some of them on Metal5 up to 1.2 um inside a bank's edge, which
+``make clock-crossings`` reports. Below the root the builder builds the
+register tree, with clock gates balanced against ungated branches. The
+builder is given a skew bound of 0.08 ns (an option of the builder, set in its
+hook under tools/), without which it spends skew on timing. It keeps about
+0.11 ns in reserve for legalization and routing, reports 0.113 to 0.119 ns of
+skew for its own tree, and counts registers only. The register skew after
+routing is 0.16 to 0.17 ns (Results), and neither the memories nor the clock
+gates are held to the bound. The spare flops are
 sinks of the ``clk`` and ``hclk`` trees like the others. Leaf clusters hold at
 most 8 sinks, because the kit's Liberty limits every net to a fanout of 8,
 clock nets included.
@@ -270,31 +279,40 @@ on a port path, so the tree is balanced against the port registers by
 construction.
 
 After the tree, ``::clock_tree_built`` is set and the constraints are read
-again. Power recovery then gives up setup slack down to 0.6 ns on every path,
-on placement estimates, for area: it takes out buffers that the slew repair
-left on paths with slack to spare and sizes cells down. Before, those buffers
-were taken out only when the setup repair that follows happened to run, and
-whether it ran moved the mitigation revision's cell area by 3,000 to 6,000 um2
-from one placement to the next (runs/, spare cells record). Timing is then
-repaired in all scenes with a setup margin of 0.25 ns and a hold margin of 0.1
-ns. The setup margin was 0.05 ns up to release 1.2. In release 1.3 the lane's
-twiddle path of the mitigation revision came out of the tree at +0.066 ns,
-which that margin left alone. With the wider margin the mitigation revision
-ends at +0.433 ns of setup in the flow's figures (run ``layout-1.3``). The hold
-margin is measured on the slack, which already holds the 0.05 ns hold
-uncertainty, and covers hold into the SRAM inputs at the fast corner.
-Hold repair pads only the ends under the margin (the tool's option for this is
-set in its hook under tools/).
+again. Timing is then repaired in all scenes with a setup margin of 0.25 ns
+and a hold margin of 0.12 ns. The hold margin is measured on the slack, which
+already holds the 0.05 ns hold uncertainty, and covers hold into the SRAM
+inputs at the fast corner. It was 0.1 ns up to release 1.3. The ECO round
+repairs hold on the routed wires and then routes the touched nets again,
+which moved the fast corner's hold by up to 20 ps, so the margin is an aim of
+the repair and not a figure the layout keeps. Hold repair pads only the ends
+under the margin (the tool's option for this is set in its hook under
+tools/).
 
-Power recovery was kept for release 1.3. Without it (run ``trial-1.3-e5``,
-otherwise as ``trial-1.3-f``) the base revision ended with +1.273 ns of setup
-slack instead of +0.276 ns and 3,161 um2 more cells (0.3 points), and the
-mitigation revision with +0.084 ns instead of +0.074 ns and 5,399 um2 more
-(0.5 points, to 55.9% against its cap of 56%). Taken out of the final layout
-(run ``trial-1.3-norec``), it saved 0.152 mW and 2,948 um2 in the base
-revision for 1.2 ns of setup, and nothing in the mitigation revision, whose
-run without it came out 1,116 um2 smaller. It stays in the flow, as the
-release was signed off with it (power record of release 1.3).
+The ECO round repairs the routed layout on parasitics extracted from its DEF
+as sign-off extracts them, one SPEF per RC corner (``flow/extract_corners.tcl``,
+capacitance times 1.12 at the slow corner and 0.88 at the fast one). Up to
+release 1.3 it used the layout tool's own extraction, which reads 1.6% more
+capacitance on the same layout (run ``views-1.4``), so hold at the fast corner
+looked 14 ps better in the flow than at sign-off (+0.100 against +0.086 ns in
+the base revision of release 1.3). The round's own figures after its
+rerouting still come from the layout tool's extraction.
+
+Up to release 1.3 power recovery ran after the tree and gave up setup slack
+down to 0.6 ns on every path for area. It saved 0.152 mW and 2,948 um2 in the
+base revision of release 1.3 for 1.2 ns of setup slack, and nothing in the
+mitigation revision (run ``trial-1.3-norec``), so release 1.4 leaves it out
+and keeps the margin for later changes.
+
+A tree whose upper levels are placed by script (a trunk up the bus-pin gap
+and along channel S to the root, hubs in both channels and the middle strip,
+a branch for every two taps, and a tap for each of nine zones, with gates
+copied into every zone that holds their loads) was built and measured in
+eight forms in release 1.4. None came under the builder's own tree for
+register skew, and every form with the builder working net by net below the
+taps took the mitigation revision over its utilization cap. The trials are in
+runs/, clock tree trials of release 1.4, and the planned tree is not part of
+the flow.
 
 The table gives the trees of the first routed run (see Results), before
 release 1.3 added 42 clock gates. The first two rows come from the tree

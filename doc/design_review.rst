@@ -490,3 +490,78 @@ run for the review and is named where the release run covers a row.
        (``pair_valid``) enters only with propagated clocks, which the review
        did not time.
      - sign-off ``slack`` (release run); GATE-pin timing on placement
+
+Clock structure of release 1.4
+------------------------------
+
+The clock structure of release 1.4 (back-end document, Clock trees) was read
+against the floorplan and the routed layouts of run ``layout-1.4``, with the
+figures recomputed from the DEFs, the tree builder's log and the targets
+report. The planned tree of the release plan was not built into the flow
+(runs/, clock tree trials of release 1.4), so this reading covers the tree
+as built. No clock net above the leaf buffers lies over a macro in either
+layout, every memory gains read-data time from its early clock, and the AHB
+slave's registers all stand in their region. The rows below are weaknesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - minor
+     - The back-end document said the builder's skew is bounded at 0.08 ns.
+       The builder keeps 108 ps (base) and 113 ps (mitigation) in reserve,
+       reports 118.9 and 112.8 ps for its tree, counts registers only, and the
+       routed register skew is about 0.16 and 0.17 ns.
+     - The document now says what the bound does. The register skew target of
+       0.15 ns is not met (release record 1.4).
+     - ``make utilization-skew``; the builder's log
+   * - C2
+     - minor
+     - Only nets that reach no register or gate are held to Metal3 and
+       Metal4. Five nets per revision above the leaf buffers that reach clock
+       gates run on Metal5, which the macros do not block (``clknet_0_hclk``
+       has 280 um there, 0.91 um from bank 5's edge), so they could cross a
+       macro in another layout.
+     - Not fixed. ``make clock-crossings`` passes on both layouts and runs in
+       every sign-off. Holding these nets to the trunk layers needs a
+       per-net layer setting that the flow does not yet make.
+     - ``make clock-crossings`` (signoff-revision)
+   * - C3
+     - minor
+     - The document said the ECO round times the layout on sign-off's
+       extraction. It repairs on it, and its last figures after rerouting
+       come from the layout tool's extraction.
+     - The document says so. The figures of the release come from sign-off.
+     - sign-off ``slack``
+   * - C4
+     - minor
+     - The hold margin of 0.12 ns is not kept after the ECO round's rerouting
+       in the mitigation revision: +0.1165 ns at the fast corner at sign-off,
+       on a register-to-register path.
+     - The document calls the margin an aim of the repair. The target of
+       +0.10 ns at sign-off is met in both revisions.
+     - sign-off ``slack``
+   * - C5
+     - minor
+     - ``make utilization-skew`` timed the nominal extraction with the slow
+       library, not the slow corner's max RC.
+     - It now reads the slow corner's SPEF of the views (capacitance times
+       1.12). The register skew moves by about 5 ps.
+     - ``make utilization-skew``
+   * - C6
+     - minor
+     - In the base revision the hclk tree reaches 16 event synchronizer flops
+       of the bus bridge in channel S west, down to x 292 um, about 400 um
+       from the bus-pin gap, through a ``sg13g2_buf_2`` driving 370 um of
+       wire. In the mitigation revision every hclk sink lies at x 705.6 um or
+       more.
+     - Not fixed. A placement region for the bridge's event synchronizers in
+       the gap would keep the tree there, at the risk of the gap's mouth,
+       which overflowed in release 1.3 when all hclk registers stood in the
+       gap.
+     - ``make clock-arrivals ARRIVALS_CLOCK=hclk``

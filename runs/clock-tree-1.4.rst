@@ -82,6 +82,44 @@ routing.
      - 51.8% / 56.7%
      - 1,538
 
+Two more forms kept the nine zones with one tap each and let the builder make
+the whole tree below the plan in one call, gates included, so that it could
+hang gates high in the tree as it does from the root. In ``trial-1.4-j`` the
+nets above the taps were held fixed (dont_touch) while the builder ran, and the
+taps were then evened out by chains and size to within 0.047 ns of each other
+on placement estimates. The spread below each tap (0.09 to 0.20 ns) set the
+skew. In ``trial-1.4-k`` the builder was free to add buffers on the plan's nets,
+which it did between hubs and branches, so the upper levels were no longer the
+script's alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - form
+     - skew base (ns)
+     - insertion, mean (ns)
+     - utilization base
+     - crossings
+   * - ``trial-1.4-j``
+     - nine taps, builder below them in one call, plan nets held
+     - 0.233
+     - 2.201
+     - 51.8%
+     - 0
+   * - ``trial-1.4-k``
+     - as j, plan nets free to the builder
+     - 0.181
+     - 2.178
+     - 51.7%
+     - 0
+
+Both passed the crossing check, with the trunks on Metal3 and Metal4 as in
+``trial-1.4-h`` below, and both stayed behind the builder's own tree (0.157 ns
+in ``layout-1.4``): the trunk up the bus-pin gap, the root at the die centre
+and the hub and branch levels add about 0.35 ns of insertion delay, and the
+subtrees below fixed taps are less even than the builder's tree from the root.
+
 Release 1.3 had 1,216 clock cells in the base revision. The clock power of the
 trials was not measured, since none was signed off.
 

@@ -207,12 +207,12 @@ cannot cross a macro. Up to release 1.3 they were given Metal4 and Metal5, and
 the router ran some of them on Metal5 up to 1.2 um inside a bank's edge, which
 ``make clock-crossings`` reports. Below the root the builder builds the
 register tree, with clock gates balanced against ungated branches. The
-builder is given a skew bound of 0.08 ns (an option of the builder, set in its
-hook under tools/), without which it spends skew on timing. It keeps about
-0.11 ns in reserve for legalization and routing, reports 0.113 to 0.119 ns of
-skew for its own tree, and counts registers only. The register skew after
-routing is 0.16 to 0.17 ns (Results), and neither the memories nor the clock
-gates are held to the bound. The spare flops are
+builder is given no skew bound. A bound of 0.08 ns took the register skew at
+sign-off from 0.181 to 0.155 ns in the base revision, but the builder sized its
+tree up for it, and clock power rose by 0.3 mW, which took the workload power
+over the release's limit (runs/, clock tree trials of release 1.4). The bound
+counted registers only, and the builder kept about 0.11 ns of it in reserve
+for legalization and routing. The spare flops are
 sinks of the ``clk`` and ``hclk`` trees like the others. Leaf clusters hold at
 most 8 sinks, because the kit's Liberty limits every net to a fanout of 8,
 clock nets included.

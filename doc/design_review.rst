@@ -517,8 +517,10 @@ slave's registers all stand in their region. The rows below are weaknesses.
        The builder keeps 108 ps (base) and 113 ps (mitigation) in reserve,
        reports 118.9 and 112.8 ps for its tree, counts registers only, and the
        routed register skew is about 0.16 and 0.17 ns.
-     - The document now says what the bound does. The register skew target of
-       0.15 ns is not met (release record 1.4).
+     - The builder now gets no bound, because the bound also raised clock
+       power by 0.3 mW (runs/, clock tree trials of release 1.4), and the
+       document says what it did. The register skew target of 0.15 ns is not
+       met (release record 1.4).
      - ``make utilization-skew``; the builder's log
    * - C2
      - minor

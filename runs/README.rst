@@ -632,3 +632,23 @@ the last column.
      -
      - 524,748 / 568,350; 20.892 / 21.977 mW
      - power-1.3.rst
+   * - ``trial-1.4-a`` to ``trial-1.4-f``: a clock tree with upper levels placed by script, taps in nine or three zones, both revisions where judged
+     - ``af2d06d`` + scratch scripts
+     - GDS (flow only)
+     - +0.445 to +1.840
+     - 0
+     - +0.079 to +0.120 (fast)
+     -
+     - 0
+     - 51.6% to 53.1% / 55.6% to 56.7%; register skew 0.204 to 0.673 / 0.311
+     - clock-tree-1.4.rst
+   * - ``trial-1.4-g`` to ``trial-1.4-k``: the builder's tree with a skew bound, trunks on Metal3 and Metal4, nine taps with the builder below them
+     - ``af2d06d`` to ``13cee9e`` + scratch settings
+     - GDS (flow only)
+     - +1.237 to +1.437
+     - 0
+     - +0.097 to +0.120 (fast)
+     - 2 to 8
+     - 0
+     - 51.5% to 51.8% / 55.6% to 56.4%; register skew 0.151 to 0.271
+     - clock-tree-1.4.rst

@@ -140,8 +140,7 @@ the register skew fell further, as the trunks no longer share Metal5 with the
 crossbar. ``trial-1.4-i`` bounded the skew at 0.05 ns and raised the hold
 margin to 0.12 ns: the base revision gained nothing, and the mitigation
 revision reached 0.151 ns at the price of 150 more clock cells and 56.4%
-utilization, over its cap. Release 1.4 takes the bound of 0.08 ns with the
-hold margin of 0.12 ns (run ``layout-1.4``).
+utilization, over its cap.
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +176,74 @@ hold margin of 0.12 ns (run ``layout-1.4``).
      - 0 / 0
      - 51.8% / 56.4%
 
-Every figure of this record is from the flow's own extraction (``make final
+The figures of this table are from the flow's own extraction (``make final
 utilization-skew clock-crossings`` at two revisions side by side, six threads
 each), not from a sign-off run.
+
+Skew bound against power
+------------------------
+
+``trial-1.4-l`` is ``trial-1.4-h`` with the hold margin at 0.12 ns, taken
+through the full sign-off (``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` at
+commit ``4fb6a97``). Both revisions ended ``SIGNOFF PASS``, with register skew
+at 0.155 and 0.165 ns, but the base revision's workload power came to 21.157
+mW against the limit of 21.15 mW (release 1.3 plus 2%), and its clock power to
+4.700 mW against 4.424 mW in release 1.3. The power breakdown puts 4.473 mW of
+it in the ``clk`` tree and gates (4.18 mW in release 1.3). The bound made the
+builder size its tree up: 293 ``sg13g2_buf_8`` and 192 ``sg13g2_buf_2``,
+against 221 and 462 in release 1.3.
+
+``trial-1.4-m`` set the bound to 0.15 ns, which the builder reports as enough
+room for its reserve. The base revision came out identical, cell for cell, and
+the mitigation revision within 35 uW. ``trial-1.4-n`` brought power recovery
+back with a setup margin of 1.0 ns. It took the flow's setup slack to +0.523
+ns (base) and +0.280 ns (mitigation), below that margin, and the base revision
+grew by 2,500 um2, so it was dropped. ``trial-1.4-p`` ran the base revision
+with another seed for global placement and nothing else changed. It came out
+at 537,719 um2 (52.7%), 12,000 um2 more, out of the base window: the spread
+between placements is larger than anything power recovery gave in release 1.3.
+
+``trial-1.4-o`` builds the tree without a bound. It meets both power limits and
+gives back the clock power, and it keeps most of the skew gained by the trunk
+layers. Release 1.4 takes it (run ``layout-1.4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - skew bound
+     - register skew, sign-off (ns)
+     - port-register skew (ns)
+     - workload power (mW)
+     - clock power (mW)
+   * - ``release-1.3``
+     - none, trunks on Metal4 and Metal5
+     - 0.220 / 0.303
+     - 0.057 / 0.227
+     - 20.740 / 22.011
+     - 4.424 / 4.715
+   * - ``trial-1.4-l``
+     - 0.08 ns
+     - 0.155 / 0.165
+     - 0.055 / 0.077
+     - 21.157 / 22.121
+     - 4.700 / 4.845
+   * - ``trial-1.4-m``
+     - 0.15 ns
+     - 0.155 / 0.168
+     - 0.055 / 0.062
+     - 21.157 / 22.156
+     - 4.700 / 4.853
+   * - ``trial-1.4-o``
+     - none
+     - 0.181 / 0.195
+     - 0.065 / 0.052
+     - 20.860 / 21.893
+     - 4.401 / 4.618
+
+The figures of ``trial-1.4-m`` and ``trial-1.4-o`` come from ``signoff run
+--only power,clocks`` on each layout, those of ``release-1.3`` and
+``trial-1.4-l`` from full sign-off runs.
 
 Not done
 --------

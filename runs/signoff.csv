@@ -1,33 +1,33 @@
 name,figure,value
 rce-base,bench_cube_cycles,49182
 rce-base,bench_lanes,1
-rce-base,cell_area_um2,521800
+rce-base,cell_area_um2,525690
 rce-base,core_area_um2,3.23421e+06
 rce-base,cube_lane_cycles,49182
 rce-base,die_area_um2,3.26504e+06
 rce-base,excepted_endpoints,2614
 rce-base,exceptions,17
-rce-base,hold_slack_ns,0.085993
+rce-base,hold_slack_ns,0.120628
 rce-base,max_delays_ns,62.5
 rce-base,period_ns,10
-rce-base,power_mw,20.74
-rce-base,setup_slack_ns,0.491671
+rce-base,power_mw,20.8601
+rce-base,setup_slack_ns,1.20871
 rce-base,synth_cells,22890
 rce-base,timed_endpoints,20881
-rce-base,wire_length_um,2.31977e+06
+rce-base,wire_length_um,2.3222e+06
 rce-mitigation,bench_cube_cycles,49183
 rce-mitigation,bench_lanes,1
-rce-mitigation,cell_area_um2,569466
+rce-mitigation,cell_area_um2,570442
 rce-mitigation,core_area_um2,3.23421e+06
 rce-mitigation,cube_lane_cycles,49183
 rce-mitigation,die_area_um2,3.26504e+06
 rce-mitigation,excepted_endpoints,2708
 rce-mitigation,exceptions,17
-rce-mitigation,hold_slack_ns,0.101933
+rce-mitigation,hold_slack_ns,0.120218
 rce-mitigation,max_delays_ns,62.5
 rce-mitigation,period_ns,10
-rce-mitigation,power_mw,22.0109
-rce-mitigation,setup_slack_ns,0.576438
+rce-mitigation,power_mw,21.8926
+rce-mitigation,setup_slack_ns,1.39929
 rce-mitigation,synth_cells,25545
 rce-mitigation,timed_endpoints,22239
-rce-mitigation,wire_length_um,2.39157e+06
+rce-mitigation,wire_length_um,2.34423e+06

@@ -114,6 +114,9 @@ set pin_spans [dict create \
   bus [list [expr {$column_west_x + $bank_width}] $column_middle_x] \
   scan [list [expr {$column_middle_x + $bank_width}] $column_east_x]]
 
+# signal pin positions of both revisions, written by make pin-positions
+set pin_positions_file $flow_dir/pin_positions.tcl
+
 # the AHB slave's registers, in the lower half of the gap of the bus pins
 set bus_slave_pattern {u_ahb.*}
 set bus_region_gap gap_south_west

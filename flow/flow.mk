@@ -5,7 +5,8 @@ FLOW_SDC := constraints/rce_func.sdc
 FLOW_ENV = FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) SRAM_DIR=$(FLOW_SRAMS) SDC_FILE=$(FLOW_SDC) VARIANT=$(VARIANT) PNR_HOOKS=$(PNR_HOOKS)
 
 FLOW_COMMON := flow/config.tcl flow/libraries.tcl flow/run.tcl flow/spare_check.tcl $(PNR_HOOKS)
-FLOORPLAN_INPUTS := $(BUILD)/synth/rce.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth/rce.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl \
+  flow/pin_positions.tcl flow/pdn.tcl flow/spares.tcl
 GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan/rce.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(FLOW_SDC)
 PLACE_INPUTS := $(BUILD)/global_place/rce.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl $(FLOW_SDC)
 
@@ -53,6 +54,13 @@ $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
 
 $(BUILD)/place/rce.def $(BUILD)/place/rce.odb $(BUILD)/place/rce.v &: $(BUILD)/place/inputs.sha256
 	$(call flow_stage,place,$(BUILD)/global_place/rce.odb,$(BUILD)/place/rce.def $(BUILD)/place/rce.odb $(BUILD)/place/rce.v)
+
+# Pin positions of both revisions from the base revision's floorplan, placed by the pin
+# placer when flow/pin_positions.tcl is absent. The file is committed.
+.PHONY: pin-positions
+
+pin-positions: build/rce-base/floorplan/rce.def flow/pin_positions.py
+	python3 flow/pin_positions.py --def $< --out flow/pin_positions.tcl --source "the base revision's floorplan"
 
 # picture of the routed layout for the documents
 # `make picture` generates doc/layout.png from the final layout, and the result is committed.

@@ -34,4 +34,36 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# Both revisions take the pin positions committed from the base revision's
+# floorplan, because the pin placer, working from each netlist, put 181 of 185
+# pins of the mitigation revision elsewhere. Without the file the placer places
+# them, and make pin-positions writes it again.
+if {![file exists $pin_positions_file]} {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+} else {
+  source $pin_positions_file
+}
+
+# every pin on its group's edge and within its span
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set group [dict get $grouped [$bterm getName]]
+  lassign [dict get $pin_groups $group] edge
+  lassign [dict get $pin_spans $group] low high
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    error "port [$bterm getName] has [llength $bpins] pins after $pin_positions_file"
+  }
+  set box [[lindex $bpins 0] getBBox]
+  set along [expr {$edge in {left right} ? ([$box yMin] + [$box yMax]) / 2 - [$core yMin] : ([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]
+  set along [ord::dbu_to_microns $along]
+  set touches [dict get [dict create left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}] \
+    bottom [expr {[$box yMin] == [$die yMin]}] top [expr {[$box yMax] == [$die yMax]}]] $edge]
+  if {!$touches || $along < $low || $along > $high} {
+    error "port [$bterm getName] lies off its group $group ($edge, $low to $high um)"
+  }
+}
+puts "pins: [llength [$block getBTerms]] ports on their groups' edges and spans"

@@ -30,8 +30,9 @@ stands in ``flow/config.tcl`` under the stage that uses it.
        ``layout.png``
    * - ``make views``
      - ``final/rce.odb``
-     - ``views/rce.v``, ``rce.lef``, ``rce.spef``, ``rce_func.sdc``,
-       ``rce_shift.sdc``, ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
+     - ``views/rce.v``, ``rce.lef``, ``rce_slow.spef``, ``rce_typ.spef``,
+       ``rce_fast.spef``, ``rce_func.sdc``, ``rce_shift.sdc``,
+       ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
 
 A stage reruns only when the sum of its inputs changes, as the placement
 stages do. Each stage also compares the spare cells with the list that the
@@ -535,8 +536,9 @@ Hand-off views
      - routed netlist without fillers
    * - ``rce.lef``
      - abstract of the block
-   * - ``rce.spef``
-     - parasitics extracted with the platform's rules
+   * - ``rce_slow.spef``, ``rce_typ.spef``, ``rce_fast.spef``
+     - parasitics of each RC corner (max RC, typical, min RC), extracted from
+       the final DEF as sign-off extracts
    * - ``rce_func.sdc``, ``rce_shift.sdc``
      - the constraints of each mode as written after the tree, with the port
        budgets referred to a register clock pin
@@ -546,12 +548,21 @@ Hand-off views
 Each timing model is written in a session that has read that corner's views
 alone, from the mission-mode constraints without the ``set_driving_cell``
 lines (``::skip_driving_cells``), so that the next level does not count the
-port drivers twice. The SPEF and the three models rest on the nominal
-extraction. Sign-off's RC corners (capacitance 12% up at the slow corner and
-12% down at the fast one) are applied in the flow's own timing only.
+port drivers twice. Each model is written from its own corner's SPEF, and
+the models hold every output to 0.1 pF (integration notes). The SPEFs come
+from one extraction in OpenROAD, scaled to sign-off's RC corners
+(capacitance 12% up at the slow corner and 12% down at the fast one), because
+the layout tool has no such scaling and its own extraction reads 1.6% more
+capacitance (run ``views-1.4``).
 
 Results
 -------
+
+Release 1.4's figures, set against release 1.3's, are in its release record
+in runs/: register skew 0.190 ns (base) and 0.205 ns (mitigation) at the slow
+corner with max RC, insertion 1.90 and 2.05 ns at the registers and 1.20 and
+1.23 ns at the memories, setup +1.209 and +1.399 ns and hold +0.121 and
++0.120 ns at sign-off (run ``signoff-1.4``).
 
 The figures below are from the first routed run, ``make LANES=1 THREADS=4
 final views`` on the base netlist at one lane in the plan's outline, in

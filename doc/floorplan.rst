@@ -191,6 +191,14 @@ between pins on each of two layers the narrower gap holds 158 pins. The ADC
 input registers and the map output registers are kept in strips 40 um deep at
 their pins by placement groups (37 and 34 registers).
 
+The pin placer chooses each pin's place within its group's span from the
+netlist, so up to release 1.3 it placed 181 of the 185 pins of the mitigation
+revision elsewhere than the base revision's. From release 1.4 both revisions
+take the positions of the base revision's floorplan, written as place_pin
+commands into ``flow/pin_positions.tcl`` by ``make pin-positions``, and the
+floorplan stage stops on a pin that is not on its group's edge and span. The
+pin placer runs only when that file is absent, for a new outline.
+
 Power grid
 ----------
 

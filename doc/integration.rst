@@ -3,15 +3,18 @@ Integration notes
 
 The radar cube engine is delivered as a hard block in two revisions, ``base``
 and ``mitigation``. Both share the outline (die 2,220.48 x 1,470.42 um, core
-2,210.88 x 1,462.86 um from (4.80, 3.78) um), the pins, the macro placement
-and the power grid, so either revision drops into the same place in the SoC,
-and the ``ID`` register tells them apart (bit 4 is set in ``mitigation``).
-The outline of release 1.3 is smaller than release 1.2's (2,223.36 x
-1,489.32 um), with the same pin sides and macro arrangement, so a SoC
-floorplan made for release 1.2 must be adjusted. In release 1.3 both
-revisions are laid out from the RTL, which clocks most registers through clock
-gates (specification, section Clock gating). Layout figures below come from
-the final layouts of run ``layout-1.3`` unless another run is named.
+2,210.88 x 1,462.86 um from (4.80, 3.78) um), the pin groups, the macro
+placement and the power grid, so either revision drops into the same place in
+the SoC, and the ``ID`` register tells them apart (bit 4 is set in
+``mitigation``). Every pin stands at the same position and on the same layer in
+both revisions (see Pins and layers). The outline of
+release 1.3 is smaller than release 1.2's (2,223.36 x 1,489.32 um), with the
+same pin sides and macro arrangement, so a SoC floorplan made for release 1.2
+must be adjusted. Release 1.4 keeps release 1.3's outline, macros and grid and
+changes the clock tree and the hand-off views. Both revisions are laid out from
+the RTL, which clocks most registers through clock gates (specification,
+section Clock gating). Layout figures below come from the final layouts of run
+``layout-1.4`` unless another run is named.
 
 Views
 -----
@@ -87,8 +90,9 @@ serve all three corners, and the SDCs' reference pins were chosen on
 The SPEFs are extracted from the final DEF with the kit's rules and the
 technology LEF's via resistances, as sign-off extracts them, and the
 capacitance is scaled in the extractor before each file is written. Resistance
-is the same in all three. On release 1.3's layouts the totals equal sign-off's
-wire capacitance at each corner (run ``views-1.4``).
+is the same in all three. On release 1.4's layouts the totals agree with the
+wire capacitance of run ``signoff-1.4`` to 0.0001 pF at each corner (run
+``views-1.4b``).
 
 .. list-table::
    :header-rows: 1
@@ -97,14 +101,14 @@ wire capacitance at each corner (run ``views-1.4``).
      - base
      - mitigation
    * - ``rce_slow.spef``
-     - 424.69
-     - 444.34
+     - 429.60
+     - 434.53
    * - ``rce_typ.spef``
-     - 379.19
-     - 396.73
+     - 383.57
+     - 387.97
    * - ``rce_fast.spef``
-     - 333.69
-     - 349.12
+     - 337.54
+     - 341.42
 
 Pins and layers
 ---------------
@@ -123,53 +127,61 @@ The block is placed in R0. Pins are on the die edge, in four groups.
    * - ADC
      - ``adc_*``
      - west
-     - y 420.42 to 496.86
+     - y 427.98 to 500.22
      - Metal3
      - 37
    * - map
      - ``map_*``
      - east
-     - y 423.78 to 520.38
+     - y 450.66 to 520.38
      - Metal3
      - 35
    * - bus
      - ``h*``, ``irq``, ``clk``, ``rst_n``
      - south, between banks 5 and 6
-     - x 690.72 to 747.36
+     - x 690.72 to 757.92
      - Metal2, Metal4
      - 95
    * - scan
      - ``scan_*``
      - south, between banks 6 and 7
-     - x 1,452.96 to 1,490.40
+     - x 1,452.96 to 1,487.52
      - Metal2, Metal4
      - 18
 
-The positions are those of the final DEF of run ``layout-1.3``, the same in
-both revisions. ``clk`` is at x 731.04 um on Metal2, ``hclk`` at x 692.64 um
-and ``rst_n`` at x 691.68 um on Metal4. The front end of the ADC abuts the
-west edge and the DMA that takes the map sits across the die, as the port
-budgets assume (ADC 4.5 ns, map 5.0 ns, AHB 5.5 ns in and 6.0 ns out, each
-counted from the mean clock arrival at the port registers). Signals and the
-macro supply use Metal1 to Metal5 inside the block, and the abstract obstructs
-those layers where the block uses them (91 to 96% of the outline on Metal1 to
-Metal4, 32% on Metal5, in release 1.3's abstract, run ``views-1.3``). TopMetal1 holds the
-supply straps and is obstructed between them, one spacing clear of the pins.
-TopMetal2 is free for the SoC over the whole block.
+The positions are those of the final DEFs of run ``layout-1.4``, the same in
+both revisions: both take the positions written from the base revision's
+floorplan (``flow/pin_positions.tcl``, floorplan document, section Pins).
+In release 1.3 the pin placer chose them from each revision's netlist, and 181
+of the 185 pins of the mitigation revision stood elsewhere than the base's, 49
+of them on the other layer, although this document called them the same. The
+base revision's pins are release 1.3's. ``clk`` is at x 730.08 um on Metal2,
+``hclk`` at x 715.68 um and ``rst_n`` at x 690.72 um, both on Metal2. The front end of the ADC abuts the west edge and the DMA
+that takes the map sits across the die, as the port budgets assume (ADC 4.5 ns,
+map 5.0 ns, AHB 5.5 ns in and 6.0 ns out, each counted from the mean clock
+arrival at the port registers). At the slow corner that arrival is 1.807 ns for
+``clk`` and 0.734 ns for ``hclk`` in the base revision, and 1.947 and 0.730 ns
+in the mitigation revision (run ``signoff-1.4``). Signals and the macro supply
+use Metal1 to Metal5 inside the block, and the abstract obstructs those layers
+where the block uses them (91 to 96% of the outline on Metal1 to Metal4, 31 to
+32% on Metal5, in release 1.4's abstracts, run ``views-1.4b``). TopMetal1 holds
+the supply straps and is obstructed between them, one spacing clear of the
+pins. TopMetal2 is free for the SoC over the whole block.
 
-Release 1.3's abstract was placed as a fixed macro in a scratch top level with
+Release 1.4's abstract was placed as a fixed macro in a scratch top level with
 the place-and-route tool (``make abstract-trial``). Every signal pin stood on
 its group's side and layer, a wire from the scratch die's edge was routed to
 each of the 185 pins with no router or antenna violation, and TopMetal2 straps
 of the top reached every TopMetal1 supply pin that they crossed. A second
 session showed that every shape of the routed layout lies under an obstruction
 or a pin of the abstract. The trial passed 33 items and the cover check 7 in
-both revisions (run ``views-1.3``, release 1.3 record in runs/).
+both revisions (run ``views-1.4b``). With one ``VDD`` strap taken out of the
+abstract, the trial failed the strap count and no other item in both.
 
 Every input pin carries its gate area and every output pin its diffusion area.
 The partial antenna ratios that release 1.2's abstract gives on Metal5 reach
-343 at an output (``map_data[29]`` in the base) and 106 at an input; they were
-not read again from release 1.3's abstract. The
+343 at an output (``map_data[29]`` in the base) and 106 at an input. They were
+not read again from the abstracts of release 1.3 or 1.4. The
 chip's antenna check must therefore count the block's own wire on its output
 nets. No antenna rule was run on a chip-level GDS.
 
@@ -245,7 +257,7 @@ high, so the memories are not tested by the chains.
      - 127
 
 The floorplan check finds these lengths on the final layouts of run
-``layout-1.3``. The scan shift simulation (``make scan-sim``) shifts a pattern
+``layout-1.4``. The scan shift simulation (``make scan-sim``) shifts a pattern
 through every chain of a final netlist. Clock gating left every chain length
 as it was.
 
@@ -275,9 +287,9 @@ it uses, moves inputs from the ties to the nets of the change, connects
 spares pass every sign-off check as they stand, without an entry of their
 own, and count in the utilization figures.
 
-In release 1.3 both revisions are laid out from the RTL and use none of them.
-Every logic cell outside the pocket lies within 212.3 um (base) and 215.2 um
-(mitigation) of a group (run ``layout-1.3``).
+In release 1.4 both revisions are laid out from the RTL and use none of them.
+Every logic cell outside the pocket lies within 215.4 um (base) and 215.2 um
+(mitigation) of a group (run ``layout-1.4``).
 
 The synchronized core reset reaches the ``clk`` registers through a planned
 tree of ``sg13g2_buf_4`` to ``sg13g2_buf_16`` cells, kept from later repairs,
@@ -301,10 +313,11 @@ horizontal TopMetal2 straps one pair every 200 um, ``VDD`` 100 um above the
 block's south edge and ``VSS`` 100 um above that (``flow/power_sources.py``,
 which writes ``signoff/power_sources.toml`` from the final DEF), one at every
 crossing of such a strap with a TopMetal1 strap, the short ``VSS`` straps
-included. In release 1.3's outline these are 203 ``VDD`` and 211 ``VSS`` feed
-points. A SoC grid with fewer crossings gives more drop than the block's
-figure. The block's drop adds to the SoC grid's own drop up to the crossings,
-so the SoC must keep its grid to the rest of the supply's 3% allowance.
+included. In the outline of releases 1.3 and 1.4 these are 203 ``VDD`` and 211
+``VSS`` feed points. A SoC grid with fewer crossings gives more drop than the
+block's figure. The block's drop adds to the SoC grid's own drop up to the
+crossings, so the SoC must keep its grid to the rest of the supply's 3%
+allowance.
 
 .. list-table::
    :header-rows: 1
@@ -313,17 +326,18 @@ so the SoC must keep its grid to the rest of the supply's 3% allowance.
      - base
      - mitigation
    * - power (typical corner, workload run)
-     - 20.74 mW
-     - 22.01 mW
+     - 20.86 mW
+     - 21.89 mW
    * - static IR drop, ``VDD``
-     - 0.129% (1.55 mV)
-     - 0.064% (0.77 mV)
+     - 0.085% (1.02 mV)
+     - 0.081% (0.97 mV)
    * - static IR drop, ``VSS``
-     - 0.098% (1.18 mV)
-     - 0.091% (1.10 mV)
+     - 0.064% (0.77 mV)
+     - 0.116% (1.39 mV)
 
-The figures come from run ``signoff-1.3``. Both worst points lie in the
-bus-pin gap, where the AHB slave and the ``hclk`` tree are packed.
+The figures come from run ``signoff-1.4``. In both revisions the worst points
+of both supplies lie in the bus-pin gap, where the AHB slave and the ``hclk``
+tree are packed.
 
 Fill and density
 ----------------
@@ -333,7 +347,8 @@ on release 1.3's GDS once per revision with ``make density``, outside
 sign-off, with the die as the chip area (run ``views-1.3`` in the release 1.3
 record in runs/). The SoC's fill must bring the layers that fail to their
 minimum, and should lift Metal3, Metal4 and Activ, which stand within a point
-of theirs.
+of theirs. The density rules were not run on release 1.4's GDS, whose routing
+differs from release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +423,8 @@ allowed load for those arcs. Without the limit that was the buffer's 1.2 pF,
 which made the setup requirement at ``haddr[2]`` 0.121 ns pessimistic at slow
 (mitigation) and that at ``map_ready`` 0.083 ns. With the limit, the flat
 netlist with 0.1 pF on every output lies within 0.011 ns of the models at the
-slow corner.
+slow corner (run ``views-1.4`` on release 1.3's layouts, not repeated on
+release 1.4's).
 
 ``make model-compare`` times each model against the flat routed netlist on
 the same corner's SPEF, in the same mission-mode SDC, at the slow, typical and
@@ -417,8 +433,8 @@ every input and the clock-to-output time at every output of the ADC, map, AHB
 and ``irq`` groups, with the requirements taken at the pin relative to the
 clock edge at the clock port. Integration may rely on the models to within
 0.060 ns on the pessimistic side and 0.020 ns on the optimistic side. Release
-1.3's layouts with the views of run ``views-1.4`` stay well within both, in
-both revisions and at all three corners.
+1.4's layouts with their own views stay well within both, in both revisions
+and at all three corners (run ``views-1.4b``).
 
 .. list-table::
    :header-rows: 1
@@ -426,17 +442,18 @@ both revisions and at all three corners.
    * - figure
      - largest difference, model less flat
    * - setup requirement at an input
-     - -0.008 ns (``haddr[8]``, mitigation, slow) to +0.005 ns
-       (``haddr[8]``, mitigation, typical)
+     - -0.007 ns (``haddr[14]``, mitigation, slow) to +0.007 ns
+       (``haddr[13]``, mitigation, slow)
    * - hold requirement at an input
-     - +0.004 to +0.007 ns
+     - +0.003 to +0.009 ns
    * - clock-to-output, late
-     - +0.004 to +0.011 ns
+     - +0.004 to +0.012 ns
    * - clock-to-output, early
-     - +0.003 to +0.008 ns
+     - +0.003 to +0.009 ns
 
 The shift mode, the scan ports, ``rst_n`` and the inputs bounded by
-``set_max_delay`` were not compared (record in runs/).
+``set_max_delay`` were not compared (record in runs/). ``htrans[0]``, which
+the design does not read, is untimed in both views.
 
 SRAM models
 -----------
@@ -444,7 +461,7 @@ SRAM models
 The ten SRAMs are the kit's macros. Their Liberty models (NLDM tables at the
 three corners) set the read path, the setup and hold of every macro input, and
 the macros' share of the power figure, from their Liberty power tables
-(1.84 mW of the base revision's 20.74 mW in run ``signoff-1.3``). Their
+(1.84 mW of the base revision's 20.86 mW in run ``signoff-1.4``). Their
 LEF gives the pins and obstructions, and their layout enters DRC and LVS as a
 whole. The Verilog model used in every simulation is the kit's behavioural
 one, which ignores ``A_DLY``, ``B_DLY`` and the BIST pins and gives no result
@@ -469,9 +486,9 @@ Known weaknesses
   the 10 fF of the sign-off constraints lengthens some input paths, which the
   models do not show. With 0.1 pF, the models' limit, on every output, the
   flat netlist's setup requirements at slow grow by up to 0.009 ns
-  (``map_ready``, mitigation, run ``views-1.4``).
+  (``map_ready``, mitigation, run ``views-1.4`` on release 1.3's layouts).
 - The cells in the pocket above the parameter memory lie up to 688.0 um from a
-  spare group (run ``layout-1.3``).
+  spare group (run ``layout-1.4``).
 - Scan capture observes none of the clock gates' enable logic, because every
   gate is open in scan mode. A stuck enable, for example one that never loads
   a map buffer entry, passes every scan pattern (design review, section Clock

@@ -17,17 +17,17 @@ rce-base,timed_endpoints,20881
 rce-base,wire_length_um,2.3222e+06
 rce-mitigation,bench_cube_cycles,49183
 rce-mitigation,bench_lanes,1
-rce-mitigation,cell_area_um2,570442
+rce-mitigation,cell_area_um2,571556
 rce-mitigation,core_area_um2,3.23421e+06
 rce-mitigation,cube_lane_cycles,49183
 rce-mitigation,die_area_um2,3.26504e+06
 rce-mitigation,excepted_endpoints,2708
 rce-mitigation,exceptions,17
-rce-mitigation,hold_slack_ns,0.120218
+rce-mitigation,hold_slack_ns,0.120274
 rce-mitigation,max_delays_ns,62.5
 rce-mitigation,period_ns,10
-rce-mitigation,power_mw,21.8926
-rce-mitigation,setup_slack_ns,1.39929
+rce-mitigation,power_mw,22.0045
+rce-mitigation,setup_slack_ns,1.34226
 rce-mitigation,synth_cells,25545
 rce-mitigation,timed_endpoints,22239
-rce-mitigation,wire_length_um,2.34423e+06
+rce-mitigation,wire_length_um,2.32134e+06

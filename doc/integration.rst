@@ -102,13 +102,13 @@ wire capacitance of run ``signoff-1.4`` to 0.0001 pF at each corner (run
      - mitigation
    * - ``rce_slow.spef``
      - 429.60
-     - 434.53
+     - 424.36
    * - ``rce_typ.spef``
      - 383.57
-     - 387.97
+     - 378.90
    * - ``rce_fast.spef``
      - 337.54
-     - 341.42
+     - 333.43
 
 Pins and layers
 ---------------
@@ -160,7 +160,7 @@ base revision's pins are release 1.3's. ``clk`` is at x 730.08 um on Metal2,
 that takes the map sits across the die, as the port budgets assume (ADC 4.5 ns,
 map 5.0 ns, AHB 5.5 ns in and 6.0 ns out, each counted from the mean clock
 arrival at the port registers). At the slow corner that arrival is 1.807 ns for
-``clk`` and 0.734 ns for ``hclk`` in the base revision, and 1.947 and 0.730 ns
+``clk`` and 0.734 ns for ``hclk`` in the base revision, and 1.779 and 0.735 ns
 in the mitigation revision (run ``signoff-1.4``). Signals and the macro supply
 use Metal1 to Metal5 inside the block, and the abstract obstructs those layers
 where the block uses them (91 to 96% of the outline on Metal1 to Metal4, 31 to
@@ -288,7 +288,7 @@ spares pass every sign-off check as they stand, without an entry of their
 own, and count in the utilization figures.
 
 In release 1.4 both revisions are laid out from the RTL and use none of them.
-Every logic cell outside the pocket lies within 215.4 um (base) and 215.2 um
+Every logic cell outside the pocket lies within 215.4 um (base) and 213.7 um
 (mitigation) of a group (run ``layout-1.4``).
 
 The synchronized core reset reaches the ``clk`` registers through a planned
@@ -327,17 +327,18 @@ allowance.
      - mitigation
    * - power (typical corner, workload run)
      - 20.86 mW
-     - 21.89 mW
+     - 22.00 mW
    * - static IR drop, ``VDD``
      - 0.085% (1.02 mV)
-     - 0.081% (0.97 mV)
+     - 0.120% (1.44 mV)
    * - static IR drop, ``VSS``
      - 0.064% (0.77 mV)
-     - 0.116% (1.39 mV)
+     - 0.075% (0.89 mV)
 
-The figures come from run ``signoff-1.4``. In both revisions the worst points
-of both supplies lie in the bus-pin gap, where the AHB slave and the ``hclk``
-tree are packed.
+The figures come from run ``signoff-1.4``. The worst points lie in the
+bus-pin gap, where the AHB slave and the ``hclk`` tree are packed, except the
+mitigation revision's ``VDD``, whose worst point is a clock buffer at the
+north-west corner of the logic core (857.5, 937.9 um).
 
 Fill and density
 ----------------
@@ -442,14 +443,14 @@ and at all three corners (run ``views-1.4b``).
    * - figure
      - largest difference, model less flat
    * - setup requirement at an input
-     - -0.007 ns (``haddr[14]``, mitigation, slow) to +0.007 ns
-       (``haddr[13]``, mitigation, slow)
+     - -0.012 ns (``haddr[13]``, mitigation, slow) to +0.005 ns
+       (``haddr[13]``, base, slow)
    * - hold requirement at an input
-     - +0.003 to +0.009 ns
+     - +0.004 to +0.007 ns
    * - clock-to-output, late
-     - +0.004 to +0.012 ns
+     - +0.005 to +0.011 ns
    * - clock-to-output, early
-     - +0.003 to +0.009 ns
+     - +0.003 to +0.008 ns
 
 The shift mode, the scan ports, ``rst_n`` and the inputs bounded by
 ``set_max_delay`` were not compared (record in runs/). ``htrans[0]``, which
@@ -487,7 +488,7 @@ Known weaknesses
   models do not show. With 0.1 pF, the models' limit, on every output, the
   flat netlist's setup requirements at slow grow by up to 0.009 ns
   (``map_ready``, mitigation, run ``views-1.4`` on release 1.3's layouts).
-- The cells in the pocket above the parameter memory lie up to 688.0 um from a
+- The cells in the pocket above the parameter memory lie up to 688.0 um (base) and 688.4 um (mitigation) from a
   spare group (run ``layout-1.4``).
 - Scan capture observes none of the clock gates' enable logic, because every
   gate is open in scan mode. A stuck enable, for example one that never loads

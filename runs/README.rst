@@ -632,6 +632,36 @@ the last column.
      -
      - 524,748 / 568,350; 20.892 / 21.977 mW
      - power-1.3.rst
+   * - ``clock-crossings``: the clock crossing check on release 1.3's final layouts
+     - ``1f2bd8e``
+     - check fails as it must, 3 (base) and 2 (mitigation) trunk nets on Metal5 over a bank's edge
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock-crossings.rst
+   * - ``path-groups-1.3``: setup and hold of each path group on release 1.3's layouts and sign-off's SPEFs
+     - ``18e95ad``
+     - worst of the groups equal to sign-off's in 24 of 24 cases
+     - +0.492 / +0.576
+     -
+     - +0.086 / +0.102 (fast)
+     -
+     -
+     -
+     - path-groups-1.3.rst
+   * - ``views-1.4``: a SPEF and a model for each RC corner, the trace at ``haddr[2]``, the strap trial, on release 1.3's layouts
+     - ``60f1043`` to ``8dbb2af``
+     - view trials in a scratch checkout, models within +0.011 / -0.008 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-1.4.rst
    * - ``trial-1.4-a`` to ``trial-1.4-f``: a clock tree with upper levels placed by script, taps in nine or three zones, both revisions where judged
      - ``af2d06d`` + scratch scripts
      - GDS (flow only)
@@ -652,3 +682,53 @@ the last column.
      - 0
      - 51.5% to 51.8% / 55.6% to 56.4%; register skew 0.151 to 0.271
      - clock-tree-1.4.rst
+   * - ``trial-1.4-l`` to ``trial-1.4-p``: skew bound of 0.08 / 0.15 ns with full or partial sign-off, power recovery at 1.0 ns, another placement seed, no bound
+     - ``13cee9e`` to ``4fb6a97`` + scratch settings
+     - GDS; full sign-off ``SIGNOFF PASS`` for l, ``signoff run --only power,clocks`` for m and o
+     - +0.280 to +1.462
+     - 0
+     - +0.116 to +0.121 (fast)
+     - 0 to 7
+     - 0
+     - 51.5% to 52.7% / 55.5% to 55.9%; 20.860 to 21.157 / 21.893 to 22.156 mW
+     - clock-tree-1.4.rst
+   * - ``signoff-1.4a``: ``make signoff THREADS=6 SIGNOFF_FLAGS=--record``, base / mitigation, before the pins of the two revisions were made the same
+     - ``4fa5b4b``
+     - GDS, full sign-off ``SIGNOFF PASS`` (29 / 29 passed, ``record`` written), every own check passes
+     - +1.209 / +1.399
+     - 0
+     - +0.121 / +0.120 (fast)
+     - 0 / 7
+     - 0 / 0
+     - 525,690 (51.5%) / 570,442 (55.9%)
+     - release-1.4.rst
+   * - ``signoff-1.4``: ``make signoff THREADS=6 SIGNOFF_FLAGS=--record``, base / mitigation, the pins of both revisions the same (layouts of ``layout-1.4``)
+     - ``f7283e6``
+     - GDS, full sign-off ``SIGNOFF PASS`` (29 / 29 passed, ``record`` written), every own check passes
+     - +1.209 / +1.342
+     - 0
+     - +0.121 / +0.120 (fast)
+     - 0 / 4
+     - 0 / 0
+     - 525,690 (51.5%) / 571,556 (56.0%)
+     - release-1.4.rst
+   * - ``views-1.4b``: model comparison at three corners, abstract and strap trials, bad abstract and damaged model, capacitance, path groups and power breakdown on the views of ``signoff-1.4``
+     - ``0af4bb6``
+     - view trials in the working checkout, every target passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.4.rst
+   * - ``release-1.4``: ``make release THREADS=6`` in a fresh clone, base / mitigation
+     - ``878be67``
+     - GDS, full sign-off and release run, ``SIGNOFF PASS`` (30 / 30 passed), hand-off packages of 19 files
+     - +1.209 / +1.342
+     - 0
+     - +0.121 / +0.120 (fast)
+     - 0 / 4
+     - 0 / 0
+     - 525,690 (51.5%) / 571,556 (56.0%)
+     - release-1.4.rst

@@ -205,7 +205,10 @@ between placements is larger than anything power recovery gave in release 1.3.
 
 ``trial-1.4-o`` builds the tree without a bound. It meets both power limits and
 gives back the clock power, and it keeps most of the skew gained by the trunk
-layers. Release 1.4 takes it (run ``layout-1.4``).
+layers. Release 1.4 takes it, with the pins of the mitigation revision moved to
+the base revision's positions (run ``layout-1.4``, signed off by
+``signoff-1.4``: register skew 0.181 / 0.174 ns at sign-off, workload power
+20.860 / 22.004 mW, release record 1.4).
 
 .. list-table::
    :header-rows: 1

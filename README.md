@@ -10,23 +10,28 @@ behind a 32-bit AHB-Lite slave. It is one flat block in IHP SG13G2 at 100 MHz,
 in two revisions: `base`, and `mitigation`, which adds interference mitigation
 on the ingest path in the same outline, pins, macro placement and power grid.
 
-Release 1.3 is the production revision of both, commit `8f8ec51`,
-signed off by run `release-1.3`. It clocks every register group that held its
-value through an enable multiplexer at a low duty through a clock gate (52
-gates in the base revision before 3,394 of its 4,415 flip-flops), which takes
-the workload power from 30.66 to 20.74 mW (base) and from 32.89 to 22.01 mW
-(mitigation). The freed area put the base revision under its utilization
-window, so the outline was derived again from the routed base area and is
-1.4% smaller. Both revisions are laid out from the RTL. Release 1.2 (commit
-`518cfee`) stays the early-sample layout of the base revision: release 1.1's
-layout with a metal-only change. Release 1.1 is commit `e7c63a2` and release
-1.0 commit `d735632`. The records of all four are in [runs/](runs/), the
-power work in the power record of release 1.3.
+Release 1.4 is the production revision of both, commit `878be67`,
+signed off by run `release-1.4`. It keeps release 1.3's RTL, outline, macros
+and power grid, puts the mitigation revision's pins where the base revision's
+stand (the pin placer had moved 181 of 185 of them), and changes the clock
+tree and the hand-off views. The trunk of the `clk` tree runs on Metal3 and
+Metal4, which every macro blocks, so no clock net above the leaf buffers
+crosses a macro, and the
+register skew at sign-off fell from 0.220 to 0.181 ns (base) and from 0.303
+to 0.174 ns (mitigation). Power recovery after the tree is gone, which leaves
+more than 1.2 ns of setup slack for later changes, and the ECO round repairs
+hold on sign-off's extraction. The hand-off package carries a SPEF and a
+Liberty model for each RC corner. A tree with its upper levels placed by
+script was built in eight forms and none beat the builder's own tree (clock
+tree trials in [runs/](runs/)), so that part of the release plan stays open.
+Release 1.3 is commit `8f8ec51`, release 1.2 (commit `518cfee`) the
+early-sample layout of the base revision, release 1.1 commit `e7c63a2` and
+release 1.0 commit `d735632`. The records of all five are in [runs/](runs/).
 
 ![routed layout](doc/layout.png)
 
 Routed base revision, one lane, 2,220 x 1,470 um die, drawn by `make picture`
-from the layout of run `release-1.3`, without the power grid. The banks stand
+from the layout of run `release-1.4`, without the power grid. The banks stand
 in three strips with the logic in the channels between them and in the
 middle strip. The ADC stream enters on the west edge, the map leaves on the
 east, and the bus and scan pins are on the south.
@@ -34,36 +39,42 @@ east, and the bus and scan pins are on the south.
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from run `release-1.3` at commit `8f8ec51` (`make release
+figures come from run `release-1.4` at commit `878be67` (`make release
 THREADS=6` in a fresh clone: the full sign-off of both revisions, then the
 sign-off command's release run of each), unless the row names another target.
-They equal those of runs/signoff.csv.
+They equal those of runs/signoff.csv (run `signoff-1.4`). Release 1.3's
+figures are in brackets.
 
 | target | specification | base | mitigation | status |
 | --- | --- | --- | --- | --- |
-| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +0.492 ns, hold +0.086 ns (release 1.2: +0.630, +0.099) | setup +0.576 ns, hold +0.102 ns (1.2: +0.851, +0.101) | met (both modes, all corners, extracted parasitics at sign-off's RC corners, clock-gating checks included) |
-| workload power | at least 15% under release 1.2: base at most 26.06 mW, mitigation at most 27.96 mW | 20.74 mW, 32.3% under 1.2's 30.66 mW | 22.01 mW, 33.1% under 1.2's 32.89 mW | met |
-| port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass; port-register skew 57 ps (`clk`, slow corner) | pass; 227 ps | met |
-| cube throughput | at most 52,000 cycles at one lane (26,000 at two) | 49,182; 24,603 at two lanes (`make bench-lanes2`, run `lanes2-1.3`) | 49,183; 24,604 at two lanes | met |
+| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.209 ns, hold +0.121 ns (+0.492, +0.086) | setup +1.342 ns, hold +0.120 ns (+0.576, +0.102) | met (both modes, all corners, extracted parasitics at sign-off's RC corners, clock-gating checks included) |
+| setup and hold margin | release 1.4: setup at least +0.5 ns, hold at least +0.10 ns at sign-off | as above; worst setup per path group in the release record (`make path-groups`) | as above | met |
+| workload power | release 1.4: at most 2% over release 1.3, base at most 21.15 mW, mitigation at most 22.45 mW | 20.860 mW (20.740) | 22.004 mW (22.011) | met |
+| clock tree | release 1.4: `clk` register skew at most 0.15 ns, port-register skew at most 0.06 ns, clock power no higher than release 1.3's | register skew 0.190 ns (0.230), port-register skew 0.065 ns in the shift mode, 0.047 ns in the mission mode (0.057), `clk` tree and gates 4.172 mW (4.180) | 0.183 ns (0.318), 0.044 ns (0.227), 4.542 mW (4.576) | not met: register skew in both, port-register skew in the base revision's shift mode; clock power met |
+| clock crossings | release 1.4: no clock net above the leaf buffers over a macro | none (`make clock-crossings`; 3 in release 1.3) | none (2 in release 1.3) | met |
+| port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass | pass | met |
+| cube throughput | at most 52,000 cycles at one lane (26,000 at two) | 49,182; 24,603 at two lanes (`make bench-lanes2`, run `lanes2-1.3`, same RTL) | 49,183; 24,604 at two lanes | met |
 | read issue to write-back | at most 20 cycles | 17 cycles (`make latency-bound`), held by an assertion in every bench run | 17 cycles | met |
-| size | about 30,000 cells; 32,500 after the drop | 22,890 cells synthesized from the RTL at one lane (27,265 in release 1.2, the enable multiplexers gone) | 25,545 cells | met, one lane |
-| utilization | 51.5% on base, at most 56% after the drop, same outline | 51.1% of the core less the macros (`make utilization-skew`) | 55.8% | met |
-| outline | a rectangle of about 3:2; die-area goal at most 3,311,300 um2 | 2,220.48 x 1,470.42 um, 3,265,038 um2 (release 1.2: 2,223.36 x 1,489.32 um) | the same | met |
-| static IR drop | 3% per rail | 0.129% at 20.7 mW | 0.091% at 22.0 mW | met, fed at the assumed TopMetal2 crossings |
+| size | about 30,000 cells; 32,500 after the drop, for the planned two lanes | 22,890 cells synthesized at one lane | 25,545 cells | not met as written: the figure is the two-lane plan's (38,799 cells in the trial synthesis); one lane, which the requirements accept after trial synthesis, was chosen, and its planned size is about 27,300 cells before clock gating and 22,900 after, which release 1.3 took out of 4,400 enable multiplexers |
+| utilization | 51.5% on base, at most 56% after the drop, same outline | 51.5% of the core less the macros (`make utilization-skew`; 51.1%) | 56.0% (55.8%), 144 um2 under the cap | met |
+| outline | a rectangle of about 3:2; die-area goal at most 3,311,300 um2 | 2,220.48 x 1,470.42 um, 3,265,038 um2, as in release 1.3 | the same | met |
+| static IR drop | 3% per rail | 0.085% at 20.9 mW | 0.120% at 22.0 mW | met, fed at the assumed TopMetal2 crossings |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built (`make check-floorplan`, sign-off `routing`, `make abstract-trial`) | as built | met |
 | DRC, LVS, antennas | clean | 0 markers (the kit's extra rules and density not run in the release), LVS clean, 0 antenna violations | the same | met |
 | verification | self-checking bench, coverage 90%, mutants | bench 16 of 16 items pass; 100% of lines and branches with 52 points excluded; mutants 28 of 30; the gated engine beside the ungated RTL in every bench test (`make gating-compare`) | the same | met |
 | spare cells | ready for metal-only changes | 336 of 336 free in 24 groups; every logic cell outside the parameter memory's pocket within 250 um of a group (`make check-floorplan`) | 336 free | delivered |
-| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | `make handoff` package of 16 files with manifest; Liberty within 0.108 ns of the flat netlist (`make model-compare`, run `views-1.3`) | the same; within 0.120 ns | delivered |
+| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | `make handoff` package with a SPEF and a Liberty model for each RC corner; every port's model within 0.060 ns of the flat netlist at slow, typical and fast (`make model-compare`, run `views-1.4b`) | the same | delivered |
 
 Both revisions are **signed off**: the release runs end `SIGNOFF PASS
 rce-base: 30 passed` and `SIGNOFF PASS rce-mitigation: 30 passed`, and the
 project's own checks pass on both final netlists: scan shift through all
-eight chains, four-state reset, latency bound, utilization and skew, and the
-floorplan check. One row of the project's own stands in `signoff/pending`:
-the last global route leaves 3 (base) and 11 (mitigation) gcell edges one to
-three tracks over the router's adjusted capacity, and detailed routing leaves
-no violation.
+eight chains, four-state reset, latency bound, utilization and skew, the
+floorplan check and the clock crossing check. The clock-tree targets of
+release 1.4 that the sign-off command does not judge are missed as the table
+says. One row of the project's own stands in `signoff/pending`: the last
+global route of the mitigation revision leaves 4 gcell edges one or two tracks over
+the router's adjusted capacity (none in the base revision), and detailed
+routing leaves no violation.
 
 The outline is 2,220.48 x 1,470.42 um (core 2,210.88 x 1,462.86 um, 387
 rows), derived again from the routed base area of the gated RTL. The
@@ -76,6 +87,7 @@ base revision starts from release 1.1's layout, which its build rebuilds from
 commit `e7c63a2` and checks against its recorded checksum, so its checkout
 needs the full history:
 
+    git checkout 878be67 && make release THREADS=6
     git checkout 8f8ec51 && make release THREADS=6
     git checkout 518cfee && make release THREADS=6
     git checkout e7c63a2 && make release THREADS=6
@@ -83,43 +95,46 @@ needs the full history:
 
 ## State
 
-- Closed for release 1.3: clock gating of the register groups that held their
-  value through an enable multiplexer (map buffer entries, statistics totals,
-  fetched parameter set, pass and loop settings, frame results, the bridge's
-  held fields, copies and response, the mitigation limits), with a plan,
-  breakdown and results in the power record, and rows G1 to G16 in the review
-  table. The testbench is unchanged, and a bench of the gated engine beside
-  the ungated RTL and an equivalence proof against it hold the load cycles of
-  every gated register.
+- Closed for release 1.4: both revisions on the same pin positions, which
+  the pin placer had chosen apart in release 1.3 (181 of 185 pins); the
+  clock tree's trunk held to Metal3 and Metal4
+  with a check that no clock net above the leaves crosses a macro, power
+  recovery taken out, hold repaired on sign-off's extraction, and hand-off
+  views for each RC corner with the models within 0.060 ns of the flat
+  netlist. The reasons, trials and figures are in the clock tree trials,
+  the views record and the release record of release 1.4 in runs/, and rows
+  C1 to C6 in the review table.
 - The mitigation revision is built from the same RTL behind the package
   parameter `MITIGATION` (define `RCE_MITIGATION`, design file
   `design-mitigation.json`), in the same outline, pins, macro placement and
   power grid. The base logic is unchanged by it.
 - Open, and known weaknesses:
-  - The last global route leaves 3 (base) and 11 (mitigation) gcell edges one
-    to three tracks over the adjusted capacity (listed in `signoff/pending`).
+  - The `clk` register skew is 0.190 ns (base) and 0.183 ns (mitigation)
+    against the release's aim of 0.15 ns, and the base revision's
+    port-register skew 0.065 ns (shift mode) against 0.06 ns. The tree with upper levels
+    placed by script, which the release plan asked for, was not adopted:
+    none of its eight forms came under the builder's tree, and the forms that
+    lowered the skew took the mitigation revision over its area cap. A skew
+    bound on the builder gave 0.155 / 0.165 ns at sign-off for 0.3 mW more
+    clock power, over the power limit (runs/, clock tree trials).
+  - No review of a planned tree was made, since none was adopted. The review
+    of the tree as built (rows C1 to C6) left clock nets that reach clock
+    gates free to use Metal5 (C2) and the base revision's `hclk` tree
+    reaching 16 bridge synchronizers 400 um from the bus-pin gap (C6).
+  - The mitigation revision ends 144 um2 under its utilization cap of 56%,
+    so any change to its layout must give back area.
+  - The last global route of the mitigation revision leaves 4 gcell edges one
+    or two tracks over the adjusted capacity (listed in `signoff/pending`).
   - Scan capture observes none of the clock gates' enable logic, since
     `scan_mode` opens every gate (review row G12); no ATPG measures the
     coverage.
-  - The register clock skew is 0.220 ns (base) and 0.303 ns (mitigation), and
-    the mitigation revision's port-register skew 0.227 ns (0.029 ns in 1.2).
-    Limiting the leaf clusters to 100 um did not restore release 1.0's
-    0.12 ns: in the mitigation revision a branch one level above the leaves
-    still crosses bank 3 (`make clock-arrivals`).
-  - The mitigation revision ends 2,234 um2 under its utilization cap.
-  - Power recovery after the clock tree gives up 0.8 to 1.2 ns of setup
-    slack and now saves only 0.15 mW and about 3,000 um2 in the base
-    revision, nothing beyond the placement's spread in the mitigation
-    revision (run `trial-1.3-norec`). It is kept for release 1.3.
+  - In 69 of 77 outputs, logic inside the block reads the output's port net
+    behind its port buffer; the models limit the outputs to 0.1 pF because of
+    it (views record of release 1.4).
   - No noise analysis. Sign-off does not judge crosstalk.
   - The block's GDS has no fill. Several layers are under the kit's minimum
     density and are left to the chip's fill (`make density`, run
-    `views-1.3`).
-  - The Liberty models' setup requirement at `haddr[2]` is 0.108 ns (base)
-    and 0.120 ns (mitigation) pessimistic against the flat netlist, the
-    latter at the comparison's bound, for a reason not found (run
-    `views-1.3`).
-  - The hand-off SPEF and timing models rest on one nominal extraction.
+    `views-1.3`; not run again on release 1.4's layouts).
   - The bridge needs `clk` faster than `hclk`, and an `hclk` period plus the
     synchronizer's window shorter than two `clk` periods, as the
     integration notes state. A metastable core-reset flag cannot be shown in

@@ -59,7 +59,7 @@ def test_moved_bank_fails(tmp_path, placed):
 
 
 def test_pin_on_wrong_edge_fails(tmp_path, placed):
-    path = damaged(tmp_path, placed, r"^(\s*- adc_data\[0\] .*\n(?:.*\n)*?\s*\+ PLACED \( )(-?\d+) (-?\d+)",
+    path = damaged(tmp_path, placed, r"^(\s*- adc_data\[0\] .*\n(?:.*\n)*?\s*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)",
                    lambda match: f"{match.group(1)}{match.group(2)} 1527120")
     result = run_check(path)
     assert result.returncode == 1

@@ -1,0 +1,77 @@
+# radar cube engine, two-lane derivative (dual-base and dual-mitigation)
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 72000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 10
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.4]
+
+# port budgets in the mission mode
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["map_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["h*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 6.0]
+
+# port budgets in scan shift, a quarter of the shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# drivers and loads for every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the derivative runs two lanes
+[[goal]]
+figure = "bench_lanes"
+min = 2
+
+# a full cube with no ingest takes at most 26,000 cycles at two lanes
+[[goal]]
+figure = "bench_cube_cycles"
+max = 26000

@@ -2,6 +2,15 @@ VARIANT ?= base
 BUILD := build/rce-$(VARIANT)
 THREADS ?= 4
 
+# the one-lane revisions and the two-lane derivative, each with its own limits
+ONE_LANE_REVISIONS := base mitigation
+DUAL_REVISIONS := dual-base dual-mitigation
+ifneq ($(filter $(VARIANT),$(DUAL_REVISIONS)),)
+SIGNOFF_CONFIG := signoff/rce-dual.toml
+else
+SIGNOFF_CONFIG := signoff/rce.toml
+endif
+
 .PHONY: all model
 
 all: place
@@ -23,8 +32,6 @@ model:
 	$(MAKE) -C model/murphi all
 
 # sign-off of the sources: lock, design, bench, coverage and mutants
-SIGNOFF_CONFIG := signoff/rce.toml
-
 .PHONY: bench test ci ci-revision
 
 bench:
@@ -33,9 +40,9 @@ bench:
 test: $(BUILD)/place/rce.def
 	python3 -m pytest -q tests
 
-REVISIONS := base mitigation
+REVISIONS ?= $(ONE_LANE_REVISIONS) $(DUAL_REVISIONS)
 
-# checks of every landing, both revisions side by side with THREADS each, then the Python tests
+# checks of every landing, every revision side by side with THREADS each, then the Python tests
 CI_STEPS := bench place equivalence early check-floorplan
 
 # The status of a pipeline is that of sed, so each revision writes its own exit code to
@@ -58,7 +65,7 @@ ci:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make ci: failed in:$$failed"; exit 1; fi; \
-	echo "make ci: $(CI_STEPS) passed in both revisions"
+	echo "make ci: $(CI_STEPS) passed in $(REVISIONS)"
 	@$(MAKE) --no-print-directory test VARIANT=base BUILD=build/rce-base
 
 # one revision, step by step; the first failure ends it and is named
@@ -69,7 +76,7 @@ ci-revision:
 	  echo "make ci, $(VARIANT): $$step passed, $$(($$(date +%s) - start)) s"; \
 	done
 
-# every stage to GDS, the sign-off command and the project's own checks, both revisions side
+# every stage to GDS, the sign-off command and the project's own checks, the revisions side
 # by side with THREADS each. Each revision's outputs go to $(BUILD)/checks/, its console to
 # signoff.log there, and its exit code to signoff.status, whose absence fails.
 .PHONY: signoff signoff-revision release release-revision handoff
@@ -95,7 +102,7 @@ define each_revision
 	  if [ "$$status" != 0 ]; then failed="$$failed $$revision"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make $@: failed in:$$failed, see build/rce-*/checks/$(2).log"; exit 1; fi; \
-	echo "make $@: every check passed in both revisions"
+	echo "make $@: every check passed in $(REVISIONS)"
 endef
 
 signoff:

@@ -100,7 +100,7 @@ check-floorplan: $(FLOORPLAN_DEF)
 	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --variant $(VARIANT) $(FLOORPLAN_USED_SPARES)
 
 early: $(BUILD)/place/rce.def
-	signoff run signoff/rce.toml -D variant=$(VARIANT) -j $(THREADS) --early $< --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --early $< --out $(BUILD)/early
 
 # clock tree, routing, ECO and the final layout, timed in both modes
 FLOW_SHIFT_SDC := constraints/rce_shift.sdc

@@ -27,8 +27,11 @@ utilization-skew: $(BUILD)/final/rce.odb $(BUILD)/views/rce_slow.spef flow/targe
 # feed points for the sign-off command's IR drop, at the integration notes' TopMetal2 crossings
 .PHONY: power-sources
 
+# the one-lane revisions share an outline and one file, and so do the two-lane ones
+POWER_SOURCES := signoff/power_sources$(if $(filter $(VARIANT),$(DUAL_REVISIONS)),-dual).toml
+
 power-sources: $(BUILD)/final/rce.def flow/power_sources.py
-	python3 flow/power_sources.py --def $< --out signoff/power_sources.toml
+	python3 flow/power_sources.py --def $< --out $(POWER_SOURCES)
 
 # earliest and latest clock pins of one clock with their tree branches, on a routed layout
 ARRIVALS_DEF ?= $(BUILD)/final/rce.def

@@ -1,0 +1,1 @@
+# dual-base revision: two lanes, built from the RTL through the whole flow, with nothing frozen

@@ -567,3 +567,181 @@ slave's registers all stand in their region. The rows below are weaknesses.
        which overflowed in release 1.3 when all hclk registers stood in the
        gap.
      - ``make clock-arrivals ARRIVALS_CLOCK=hclk``
+
+Floorplan plan of the two-lane derivative
+-----------------------------------------
+
+The floorplan document's section Two-lane derivative was read against the RTL
+at two lanes, the synthesis reports of ``rce-dual-base`` and
+``rce-dual-mitigation`` and the layouts of release 1.4. Each unit's area was
+taken from the synthesized two-lane netlists by giving every combinational
+cell to the registers whose inputs it reaches (scripts not kept). A lane holds
+about 123,000 um2 of the base's 526,655 um2. Placed areas below are estimates.
+They add 14.51 um2 for each register's scan flop to the synthesis area and grow
+the sum by 1.097, as release 1.4's base grew up to placement (391,496 um2 at
+synthesis, 503,817 um2 placed with 4,093 um2 of spares). Rows were counted in
+the plan's outline with channels of 195 um (core 2,319.84 by 1,549.80 um, 20 um
+halos). Region behaviour, unit places and the ``hclk`` clock pins were read
+from the placed database of release 1.4's base revision, and the channel S cut
+was counted again with ``flow/channel_demand.py`` on its final DEF, which gives
+the plan's 232 and 166 nets. The two-lane netlist was not placed.
+
+The outline arithmetic (areas, growth factors, core, gap and logic core
+widths, aspect ratio, 51.5% in the base and an estimated 54.8% in the
+mitigation revision), the bus pins (95 slots a layer in the 91.6 um between
+the halos at two tracks), the trunk layer rule with a buffer ahead of each
+clock gate, the memory clock tap, the read path from the bank output
+registers to the read multiplexers (at most about 1.6 mm), the window
+memory's place, the grid rules and the spare groups (30 groups of 420 cells
+by the same settings) were worked through without a fault. The rows below are
+faults of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - serious
+     - A placement region of this flow keeps every cell outside its group
+       out once the legalizer has run. In release 1.4's placed base the bus
+       slave's region holds its 67 members and 7 fixed spare cells, and all
+       69 cells that drive its registers' inputs stand outside it (17 of 60
+       stood inside after global placement). The ADC register strip shows the
+       same (15 of 15 outside). A lane's group made from its instance names
+       holds its 679 registers alone, because the synthesized netlist names
+       no combinational cell after its unit (about 90,000 um2 of each lane).
+       The two lane regions cover the whole logic core and both channel
+       centres (561,600 um2 of rows), so the lanes' logic, the issue and
+       scoreboard, the read multiplexers and the pin logic of banks 1 and 6
+       are put out of them. About 560,000 um2 of placed cells then meet about
+       449,000 um2 of rows outside the regions (pocket left out, north gaps
+       at half), 125%, while the regions stand near 16%.
+     - Put every cell of a lane in its group, found from the input cones of
+       its registers, and size each box for about 146,000 um2 placed at 70%
+       (about 209,000 um2 of rows). Keep a seam band outside both regions
+       across the logic core for the issue, scoreboard, address generators,
+       read side and clock root (about 98,000 um2 placed), for example the
+       middle 180 um of the middle strip (138,500 um2 of rows, 71%). The lane
+       boxes then hold 74% (lane 0) and 67% (lane 1). Banks 1 and 6 keep
+       their pin logic in a strip along their pins outside the boxes.
+     - first placement: non-member cells inside each lane box and lane
+       cells outside it, region densities with the lane boxes and the seam
+       band as regions of ``flow/regions.tcl``; ``make check-floorplan``
+   * - D2
+     - serious
+     - Channel S east cannot hold the map buffer and the statistics. It has
+       110,400 um2 of rows, 104,200 um2 besides the map register strip. The
+       two units hold 119,700 um2 at synthesis with 1,804 registers, about
+       160,000 um2 placed, and the pin logic of banks 4 and 7 adds about
+       8,000 um2, 159% of the rows. At the 80% bound about 82,000 um2 must go
+       elsewhere. After the south-east gap (35,300 um2 of rows) the rest can
+       only go into lane 1's region, which then holds about 249,000 of
+       286,200 um2 (87%) if other cells may stand there, and cannot take it
+       at all under D1. In release 1.4's placed base, channel S east held
+       none of the statistics' 692 named cells (all west of x 1,496 um, in
+       the logic core and channel S centre) and 541 of the map buffer's
+       1,176.
+     - Plan the statistics' place from the rows. Channel S east with the
+       south-east gap holds the map buffer and the pin logic of banks 4 and
+       7 (about 99,000 um2 placed in 139,500 um2 of rows, 71%). The
+       statistics (about 69,000 um2 placed, 92,000 um2 of rows at 75%) do
+       not fit in the middle beside the lanes and the seam band of D1, so
+       they need channel N west (132,000 um2 of rows with only bank pin
+       logic planned) or a wider outline, and the magnitude stream's length
+       is then timed at the first placement.
+     - first placement: density of channel S east and of the lane 1 box,
+       centres of ``u_map`` and ``u_stats`` against the table; placed setup
+       of the statistics
+   * - D3
+     - minor
+     - The sequencer's place, channel N east at the parameter memory's
+       pins, has no rows. The parameter memory and its halo fill the
+       channel's lower 88 um from x 1,515 um to the east edge, and above them
+       lies the pocket, where the soft blockage admits only bank 2's pin
+       logic. The sequencer (26,600 um2 at synthesis, about 35,000 um2
+       placed) therefore lands in the east end of lane 0's region, raising it
+       from about 73% to 86% if other cells may stand there, or beyond the
+       lane boxes, 700 to 1,500 um from the memory's pins. In release 1.4's
+       placed base its registers were centred at x 1,125, y 688 um in the
+       logic core. The lane 0 box also reaches 79 um over the parameter
+       memory and into the pocket (x 1,535 to 1,614 um).
+     - Either place the sequencer in the pocket by a region of its own, with
+       the soft blockage cut back to the rest, and confirm the pocket's mouth
+       (about 128 um at channels of 195 um) at global route, or plan it
+       outside the lane boxes and count its area there. End the lane 0 box at
+       the parameter memory's halo (x 1,515 um).
+     - first placement: centre of ``u_seq`` against the table, density of
+       the pocket and the lane 0 box; global route overflow at the pocket's
+       mouth
+   * - D4
+     - minor
+     - The clock root cannot stand at the die's centre. The clock tree stage
+       inserts it there and then legalizes, and the centre lies on the line
+       between the two lane boxes, so with D1's regions the root and the
+       memory tap two sites east of it are moved out of both. The nearest
+       rows outside them lie in channel S west and channel N west, about
+       530 um away (x under 844 um, y under 562 or over 987 um), so the trunk
+       and the memory branches to banks 2, 4 and 7 start from the core's west
+       side.
+     - Keep the die's centre in the seam band outside the lane regions
+       (D1's fix), and report the root's place after the clock tree stage.
+     - place of ``clk_root`` and ``clk_memory_tap`` after the clock tree
+       stage; ``make clock-arrivals``; the tree builder's log
+   * - D5
+     - minor
+     - Taken by the net on their clock pins, the region gets 84 of the 127
+       ``hclk`` registers (85 flop clock pins on ``hclk`` in release 1.4's
+       placed base, one of them the spare flop). The bridge's 43 held
+       fields (``held_write``, ``held_address``, ``held_write_data``) are
+       clocked through ``u_held_gate`` and stay out of the region. In
+       release 1.4's placed base they stood at y 285 to 429 um, in the
+       gap's upper half and in channel S, so the ``hclk`` tree still leaves
+       the lower gap through the gate's subtree.
+     - Trace each clock pin through buffers and clock gates, as scan
+       stitching does, so that the region takes the 127 flops of the
+       ``hclk`` chain. The lower half of the wider gap (17,600 um2 of rows)
+       holds them at about 46%.
+     - first placement: members of the slave's region against the ``hclk``
+       chain's length; ``make clock-arrivals ARRIVALS_CLOCK=hclk``
+   * - D6
+     - minor
+     - ``signoff/power_sources-dual.toml``, which the two-lane sign-off
+       configuration includes, is the one-lane file unchanged. In the dual
+       die (about 2,329 by 1,557 um) it has no feed point on the TopMetal1
+       straps east of x 2,180 um (``VDD`` at 2,255.0, ``VSS`` at 2,217.2 and
+       2,292.8 um) or on the SoC's ``VDD`` strap at y 1,500 um. It puts
+       ``VSS`` points at x 728.96 and 1,490.48 um, on the one-lane gap
+       straps, where the dual grid has no strap (its gap straps lie near x
+       756 and 1,573 um). The plan's IR estimate rests on feed points of the
+       dual grid that the file does not yet hold.
+     - Write the file with ``flow/power_sources.py`` from the dual
+       floorplan's DEF, which already holds the straps, before the first IR
+       run, and keep the IR item pending until then.
+     - sign-off static IR on the first dual layout; the file's points
+       against the DEF's TopMetal1 straps
+   * - D7
+     - minor
+     - The channel demand is not the RTL's. At two lanes each bank's pins
+       take 172 nets in the base (``write_select`` 3, ``source_row``
+       3 x 10, ``source_data`` 3 x 32, ``read_enable``, ``read_row`` 10,
+       ``read_data`` 32), and 129 at one lane, where the write multiplexer
+       already takes lane 0 and the ingest. That is a factor of 1.33, not 90
+       to 134. The three sources are buses that every bank shares, so a cut
+       line carries each of them once. At the channel S cut the second lane
+       adds lane 1's 42-net source bus, a select for each bank east of the
+       cut and lane 1's magnitude stream (17 nets), about 61 nets on the 398
+       (15%), not 50%. The 6% margin is also left on Metal5 for clock trunks
+       that the plan and ``flow/config.tcl`` hold to Metal3 and Metal4. The
+       taller channels narrow the core, and with it the logic core that D1
+       and D2 lack.
+     - Derive each cut's demand from the nets that the two-lane netlist adds
+       there (about 459 nets on Metal3 and Metal5 at the channel S cut),
+       leave the trunk margin on Metal3, and set the channel height from
+       that and the rows the channels must hold.
+     - ``flow/channel_demand.py`` on the first two-lane global route and
+       routed layout; global route overflow

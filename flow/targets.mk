@@ -24,6 +24,19 @@ utilization-skew: $(BUILD)/final/rce.odb $(BUILD)/views/rce_slow.spef flow/targe
 	cat $(TARGETS_DIR)/targets.txt 2>/dev/null; \
 	test $$status -eq 0 || { grep -h 'Error' $(TARGETS_DIR)/targets.log | tail -n 3; exit 1; }
 
+# cells, registers and clock gates of every level's synthesis against its planned size
+COUNT_LEVELS ?= $(ONE_LANE_REVISIONS) $(DUAL_REVISIONS)
+COUNT_FILE := build/synth_counts.txt
+
+.PHONY: synth-counts
+
+synth-counts: flow/synth_counts.py
+	@for level in $(COUNT_LEVELS); do \
+	  $(MAKE) --no-print-directory synth VARIANT=$$level BUILD=build/rce-$$level THREADS=$(THREADS) || exit 1; \
+	done
+	@mkdir -p $(dir $(COUNT_FILE))
+	python3 flow/synth_counts.py $(foreach level,$(COUNT_LEVELS),--level $(level) build/rce-$(level)/synth) --out $(COUNT_FILE)
+
 # feed points for the sign-off command's IR drop, at the integration notes' TopMetal2 crossings
 .PHONY: power-sources
 

@@ -123,3 +123,4 @@ gating-equivalence: $(EQUIVALENCE_NETLIST)
 	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
 
 include tools/power.mk
+include tools/frozen.mk

@@ -732,3 +732,23 @@ the last column.
      - 0 / 0
      - 525,690 (51.5%) / 571,556 (56.0%)
      - release-1.4.rst
+   * - ``synth-counts``: ``make synth-counts THREADS=2``, the four levels at release 1.4's synthesis settings, base / mitigation / dual-base / dual-mitigation
+     - ``4c028f7``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 22,900 / 25,555 / 34,456 / 37,097 cells; 391,496 / 428,647 / 526,655 / 564,490
+     - synth-counts.rst
+   * - ``frozen-1.4``: ``make frozen-netlists`` and ``frozen-netlists-bad``, the one-lane netlists against release 1.4's, base / mitigation
+     - ``4c028f7``
+     - synthesis, both byte-identical and proved equal; the netlist with one gate changed fails
+     -
+     -
+     -
+     -
+     -
+     - 22,900 / 25,555 cells
+     - synth-counts.rst

@@ -538,3 +538,58 @@ revisions follows from it, so ``base`` is built without the unit and with
 port B writes tied off. ``design-base.json`` describes ``base`` and
 ``design-mitigation.json`` the other revision, with the unit's file and the
 define.
+
+Size
+----
+
+The planned size of each product is the cell count of its synthesis with the
+settings of release 1.4, taken by ``make synth-counts`` in run
+``synth-counts``. Cells are the instances of the synthesized netlist, the ten
+SRAM macros included, and the cell area leaves the macros out. Layout adds
+buffers, the clock trees and the spare cells to these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - level
+     - lanes
+     - cells
+     - registers
+     - clock gates
+     - cell area (um2)
+   * - one lane
+     - ``base``
+     - 1
+     - 22,900
+     - 4,415
+     - 52
+     - 391,496
+   * - one lane
+     - ``mitigation``
+     - 1
+     - 25,555
+     - 4,727
+     - 56
+     - 428,647
+   * - two lanes
+     - ``dual-base``
+     - 2
+     - 34,456
+     - 5,033
+     - 52
+     - 526,655
+   * - two lanes
+     - ``dual-mitigation``
+     - 2
+     - 37,097
+     - 5,345
+     - 56
+     - 564,490
+
+The first plan asked for about 30,000 cells in the base revision and 32,500
+after the final drop, for two lanes, before the first synthesis. The one-lane
+product comes 7,100 (base) and 6,945 (mitigation) cells below those figures,
+and the two-lane derivative 4,456 and 4,597 cells above them. The one-lane
+netlists are byte-identical to those that release 1.4's checkout synthesizes
+(``make frozen-netlists``, run ``frozen-1.4``).

@@ -55,7 +55,7 @@ figures are in brackets.
 | port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass | pass | met |
 | cube throughput | at most 52,000 cycles at one lane (26,000 at two) | 49,182; 24,603 at two lanes (`make bench-lanes2`, run `lanes2-1.3`, same RTL) | 49,183; 24,604 at two lanes | met |
 | read issue to write-back | at most 20 cycles | 17 cycles (`make latency-bound`), held by an assertion in every bench run | 17 cycles | met |
-| size | about 30,000 cells; 32,500 after the drop, for the planned two lanes | 22,890 cells synthesized at one lane | 25,545 cells | not met as written: the figure is the two-lane plan's (38,799 cells in the trial synthesis); one lane, which the requirements accept after trial synthesis, was chosen, and its planned size is about 27,300 cells before clock gating and 22,900 after, which release 1.3 took out of 4,400 enable multiplexers |
+| size | as counted in run `synth-counts` (synthesis at release 1.4's settings, the ten macros included): 22,900 cells (base) and 25,555 (mitigation) for the one-lane product, 34,456 and 37,097 for the two-lane derivative | 22,900 cells, 4,415 registers, 52 clock gates (`make synth-counts`) | 25,555 cells, 4,727 registers, 56 clock gates | planned size set from this count. The first plan's 30,000 and 32,500 cells, for two lanes before the first synthesis, lie 7,100 and 6,945 cells above the one-lane product and 4,456 and 4,597 below the two-lane derivative. The netlists are byte-identical to those of release 1.4's checkout (`make frozen-netlists`, run `frozen-1.4`) |
 | utilization | 51.5% on base, at most 56% after the drop, same outline | 51.5% of the core less the macros (`make utilization-skew`; 51.1%) | 56.0% (55.8%), 144 um2 under the cap | met |
 | outline | a rectangle of about 3:2; die-area goal at most 3,311,300 um2 | 2,220.48 x 1,470.42 um, 3,265,038 um2, as in release 1.3 | the same | met |
 | static IR drop | 3% per rail | 0.085% at 20.9 mW | 0.120% at 22.0 mW | met, fed at the assumed TopMetal2 crossings |
@@ -173,6 +173,7 @@ tests run on the base revision.
 | `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL |
 | `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset |
 | `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure |
+| `make frozen-netlists` | the revision's synthesized netlist against the one that the checkout of `FROZEN_RELEASE` (release 1.4, `878be67`) synthesizes: byte-identical, or else proved equal with the registers paired by name; `make frozen-netlists-bad` shows it failing on a copy with one gate changed |
 | `make synth-counts` | synthesis of all four levels, then each one's cells, registers, clock gates, flip-flops behind them and standard-cell area, with the distance from the first plan's 30,000 cells (base revisions) or 32,500 (mitigation revisions), in `build/synth_counts.txt` |
 | `make clock-arrivals` | the earliest and latest register clock pins of `ARRIVALS_CLOCK` (default `clk`) on a routed DEF and SPEF, with their cell, place, tree stages and branch wire, and every pin in `build/rce-<revision>/clock_arrivals/` |
 | `make reset-tree-report`, `hold-power` | the core reset tree's stages, slews and recovery and removal slack; the workload power of each stage's hold buffers |

@@ -233,7 +233,7 @@ def reachable_exponents():
 
 def twiddle_exclusions():
     """Exponents of the twiddle table's case items that the coverage check excludes."""
-    with open(os.path.join(ROOT, "signoff", "rce.toml"), "rb") as handle:
+    with open(os.path.join(ROOT, "signoff", "rce-common.toml"), "rb") as handle:
         config = tomllib.load(handle)
     texts = []
     for entry in config.get("coverage", {}).get("exclude", []):

@@ -35,6 +35,10 @@ class Report:
         print(f"note: {message}")
 
 
+# the revisions whose routed area set their outline
+TARGET_REVISIONS = ("base", "dual-base")
+
+
 def read_settings(path, variant):
     tcl = tkinter.Tcl()
     tcl.eval(f"set ::env(VARIANT) {variant}")
@@ -259,8 +263,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", required=True, help="standard-cell LEF, for pin directions")
-    parser.add_argument("--variant", default="base", choices=("base", "mitigation"),
-                        help="the base revision is held to the utilization target, the other to the cap alone")
+    parser.add_argument("--variant", default="base", choices=("base", "mitigation", "dual-base", "dual-mitigation"),
+                        help="a base revision is held to the utilization target, the others to the cap alone")
     parser.add_argument("--used-spares", action="append", default=[], metavar="PATCH",
                         help="metal-only patch whose use lines name the spare cells it connects; may be repeated")
     arguments = parser.parse_args()
@@ -424,11 +428,11 @@ def main():
     if settings["outline_frozen"] and design.routed:
         low = settings["utilization_target"] - settings["utilization_tolerance"]
         high = settings["utilization_target"] + settings["utilization_tolerance"]
-        if settings["variant"] != "base":
+        if settings["variant"] not in TARGET_REVISIONS:
             high = settings["utilization_cap"]
         report.check(low <= utilization <= high,
                      f"utilization {100 * utilization:.1f}% of the routed layout is not within {100 * low:.1f} to {100 * high:.1f}%")
-    elif settings["outline_frozen"] and settings["variant"] == "base":
+    elif settings["outline_frozen"] and settings["variant"] in TARGET_REVISIONS:
         low = settings["utilization_target"] - 0.03
         high = settings["utilization_target"] + 0.02
         report.check(low <= utilization <= high,

@@ -42,12 +42,21 @@ set macro_halo 20.0
 # The outline was sized from the routed cell area of the first full pass, so
 # the floorplan check now holds the utilization target. The south pin gap is
 # the free width between the halos of the south banks.
+set dual [string match dual-* $::env(VARIANT)]
 set outline_frozen 1
 set utilization_target 0.515
 set utilization_cap 0.56
 set utilization_tolerance 0.005
 set channel_height 153.37
 set south_pin_gap 37.20
+
+# The two-lane outline is estimated from synthesis until its first routed layout.
+# Channel height follows the channels' horizontal wiring, the gaps the cell area.
+if {$dual} {
+  set outline_frozen 0
+  set channel_height 195.0
+  set south_pin_gap 91.6
+}
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height
 
@@ -114,13 +123,15 @@ set pin_spans [dict create \
   bus [list [expr {$column_west_x + $bank_width}] $column_middle_x] \
   scan [list [expr {$column_middle_x + $bank_width}] $column_east_x]]
 
-# signal pin positions of both revisions, written by make pin-positions
-set pin_positions_file $flow_dir/pin_positions.tcl
+# signal pin positions of both revisions of a product, written by make pin-positions
+set pin_positions_file $flow_dir/pin_positions[expr {$dual ? "-dual" : ""}].tcl
 
 # the AHB slave's registers, in the lower half of the gap of the bus pins
+# With two lanes every register on hclk joins them, the bridge's synchronizers too.
 set bus_slave_pattern {u_ahb.*}
 set bus_region_gap gap_south_west
 set bus_region_share 0.5
+set bus_region_clock [expr {$dual ? "hclk" : ""}]
 
 # strips at the ADC and map pins that hold the port registers
 set port_register_depth 40.0
@@ -181,6 +192,43 @@ set regions [dict create \
   gap_north_east [list [expr {$column_middle_x + $bank_width}] $strip_north_y $column_east_x $core_height] \
   gap_south_west [list $bank_width 0 $column_middle_x $bank_height] \
   gap_south_east [list [expr {$column_middle_x + $bank_width}] 0 $column_east_x $bank_height]]
+
+# Unit regions of the two-lane engine, held for global placement alone. The ingest, with
+# the mitigation unit where there is one, keeps the west end of channel S at the ADC pins,
+# in as much of it as holds them at the given density. Apart, the running mean missed
+# setup by 1.9 ns at placement. The lane and seam regions of the plan are kept for trials
+# only. With the lanes in the two halves of the logic core, the wires between the west
+# banks and the centre had only channel N past the window memory's north end, and the
+# global route overflowed by 33 to 1,261 gcell edges there, against 1 to 5 with the lanes
+# placed freely (runs dual-placement).
+set unit_regions {}
+set cone_stop_masters {^sg13g2_(s?df|dl|s?lgcp|tie)}
+# For trials in build folders of their own, UNIT_REGIONS in the environment names the
+# regions to make (none for a free placement), and UNIT_REGIONS_KEEP=1 keeps them
+# after global placement.
+set unit_regions_keep [expr {[info exists ::env(UNIT_REGIONS_KEEP)] ? $::env(UNIT_REGIONS_KEEP) : 0}]
+if {$dual} {
+  set seam_height 180.0
+  set unit_pin_strip 40.0
+  set ingest_density 0.65
+  set seam_bottom [expr {$strip_middle_y + ($bank_height - $seam_height) / 2}]
+  set seam_top [expr {$seam_bottom + $seam_height}]
+  set param_halo_west [expr {$param_x - $macro_halo}]
+  set param_halo_bottom [expr {$param_y - $macro_halo}]
+  set unit_regions [dict create \
+    lane_north [list {^g_lane\\?\[0\\?\]\.} {} \
+      [list $logic_core_west $seam_top $param_halo_west [expr {$channel_north_top - $macro_halo - $unit_pin_strip}]] \
+      [list $param_halo_west $seam_top $logic_core_east $param_halo_bottom]] \
+    lane_south [list {^g_lane\\?\[1\\?\]\.} {} \
+      [list $logic_core_west [expr {$channel_south_bottom + $macro_halo + $unit_pin_strip}] $logic_core_east $seam_bottom]] \
+    seam [list {^(u_issue|u_xbar)\.} {} \
+      [list $logic_core_west $seam_bottom $logic_core_east $seam_top]] \
+    ingest [list {^(u_ingest|g_mitigation)\.} $ingest_density \
+      [list $port_register_depth [expr {$channel_south_bottom + $macro_halo + $unit_pin_strip}] \
+        $logic_core_west [expr {$channel_south_top - $macro_halo}]]]]
+  set unit_region_names [expr {[info exists ::env(UNIT_REGIONS)] ? $::env(UNIT_REGIONS) : {ingest}}]
+  set unit_regions [dict filter $unit_regions script {name setting} {expr {$name in $unit_region_names}}]
+}
 
 # spare cells
 # Groups of spare cells for metal-only changes, placed fixed at the end of the floorplan.
@@ -290,6 +338,9 @@ set mode_corners {func {slow fast typ} shift {slow fast}}
 
 # port buffers and clock tree
 set port_buffer_cell sg13g2_buf_4
+set port_loads_on_register_side $dual
+set port_buffers_in_regions $dual
+set model_output_max_capacitance [expr {$dual ? "" : 0.1}]
 set reset_branch_ports {rst_n scan_mode}
 set reset_branch_cell sg13g2_buf_4
 set reset_branch_spacing 150.0
@@ -306,6 +357,9 @@ set core_clock_port clk
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell sg13g2_buf_16
 set clock_cluster_size 8
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_buffers $dual
+set clock_gate_buffer_cell sg13g2_buf_4
 # A leaf cluster once took in registers on both sides of a bank, and its buffer drove
 # 450 um of wire across it, which set the skew of release 1.1.
 set clock_cluster_diameter 100.0

@@ -30,6 +30,7 @@ set core_right [ord::dbu_to_microns [$core_box xMax]]
 set core_bottom [ord::dbu_to_microns [$core_box yMin]]
 set core_top [ord::dbu_to_microns [$core_box yMax]]
 set port_buffers {}
+set moved_loads 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [$bterm getName] in $clock_ports} {
     continue
@@ -39,11 +40,40 @@ foreach bterm [$block getBTerms] {
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set x [expr {min(max($x, $core_left + $row_height), $core_right - $row_height)}]
   set y [expr {min(max($y, $core_bottom + $row_height), $core_top - $row_height)}]
-  lappend port_buffers [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell \
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell \
     -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+  lappend port_buffers $buffer
+
+  # A region keeps out every cell outside its group, so a buffer at a pin under one joins it,
+  # or legalization would push it away from its pin.
+  if {$port_buffers_in_regions} {
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set point [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {[lindex $point 0] >= [$box xMin] && [lindex $point 0] <= [$box xMax]
+            && [lindex $point 1] >= [$box yMin] && [lindex $point 1] <= [$box yMax]} {
+          [$block findGroup [$region getName]] addInst $buffer_inst
+        }
+      }
+    }
+  }
+
+  # logic that reads an output takes the register side, so the port's load stays off its paths
+  if {$port_loads_on_register_side && [$bterm getIoType] eq "OUTPUT"} {
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set register_net [[$buffer_inst findITerm A] getNet]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer_inst} {
+        $iterm disconnect
+        $iterm connect $register_net
+        incr moved_loads
+      }
+    }
+  }
 }
 set_dont_touch $port_buffers
-puts "port buffers: [llength $port_buffers]"
+puts "port buffers: [llength $port_buffers], loads moved to the register side: $moved_loads"
 
 # load and slew limits with the kit's macro views, and the new port buffers placed
 release_test_ports
@@ -556,6 +586,34 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell {*}$clock_tree_options \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts
+
+# A clock gate on a net that also drives tree buffers makes that net a leaf, which the
+# router may take up to Metal5 over a macro. Such a gate gets a buffer of its own beside it.
+set gate_buffers {}
+if {$clock_gate_buffers} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    set drives_buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_cells} {
+        set drives_buffers 1
+      }
+    }
+    if {!$drives_buffers} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend gate_buffers [insert_buffer -buffer_cell $clock_gate_buffer_cell \
+      -load_pins [list [get_full_name [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]]] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]] \
+      -buffer_name clk_gate_buffer -net_name clk_gate_net]
+  }
+  puts "clock gate buffers: [llength $gate_buffers]"
+}
 
 # memory tree: a tap beside the root, a buffer in each channel and one at each macro's pins
 proc add_clock_buffer {name master x y input} {

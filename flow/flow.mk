@@ -6,11 +6,11 @@ FLOW_ENV = FLOW_DIR=flow PLATFORM_DIR=$(FLOW_PLATFORM) SRAM_DIR=$(FLOW_SRAMS) SD
 
 FLOW_COMMON := flow/config.tcl flow/libraries.tcl flow/run.tcl flow/spare_check.tcl $(PNR_HOOKS)
 FLOORPLAN_INPUTS := $(BUILD)/synth/rce.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/scan_replace.tcl flow/pins.tcl \
-  flow/pin_positions.tcl flow/pdn.tcl flow/spares.tcl
+  $(wildcard flow/pin_positions$(if $(filter $(VARIANT),$(DUAL_REVISIONS)),-dual).tcl) flow/pdn.tcl flow/spares.tcl
 GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan/rce.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(FLOW_SDC)
 PLACE_INPUTS := $(BUILD)/global_place/rce.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl $(FLOW_SDC)
 
-.PHONY: floorplan global_place place picture congestion-picture check-floorplan early FORCE
+.PHONY: floorplan global_place place picture congestion-picture check-floorplan unit-places early FORCE
 
 floorplan: $(BUILD)/floorplan/rce.odb
 global_place: $(BUILD)/global_place/rce.odb
@@ -59,8 +59,11 @@ $(BUILD)/place/rce.def $(BUILD)/place/rce.odb $(BUILD)/place/rce.v &: $(BUILD)/p
 # placer when flow/pin_positions.tcl is absent. The file is committed.
 .PHONY: pin-positions
 
-pin-positions: build/rce-base/floorplan/rce.def flow/pin_positions.py
-	python3 flow/pin_positions.py --def $< --out flow/pin_positions.tcl --source "the base revision's floorplan"
+PIN_PRODUCT := $(if $(filter $(VARIANT),$(DUAL_REVISIONS)),dual-base,base)
+PIN_POSITIONS := flow/pin_positions$(if $(filter $(VARIANT),$(DUAL_REVISIONS)),-dual).tcl
+
+pin-positions: build/rce-$(PIN_PRODUCT)/floorplan/rce.def flow/pin_positions.py
+	python3 flow/pin_positions.py --def $< --out $(PIN_POSITIONS) --source "the $(PIN_PRODUCT) revision's floorplan"
 
 # picture of the routed layout for the documents
 # `make picture` generates doc/layout.png from the final layout, and the result is committed.
@@ -98,6 +101,10 @@ FLOORPLAN_USED_SPARES = $(if $(and $(filter $(VARIANT),$(PATCHED_REVISIONS)),$(f
 check-floorplan: $(FLOORPLAN_DEF)
 	$(FLOW_ENV) python3 flow/check_floorplan.py --def $< --config flow/config.tcl \
 	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --variant $(VARIANT) $(FLOORPLAN_USED_SPARES)
+
+# each unit's registers against the floorplan's regions, on the placed layout by default
+unit-places: $(FLOORPLAN_DEF) flow/unit_places.py
+	$(FLOW_ENV) python3 flow/unit_places.py --def $< --config flow/config.tcl --variant $(VARIANT)
 
 early: $(BUILD)/place/rce.def
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --early $< --out $(BUILD)/early
@@ -198,8 +205,11 @@ $(BUILD)/final/rce.gds $(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/fi
 	  > $(BUILD)/final/merge.log 2>&1 || { rm -f $(BUILD)/final/rce.gds; tail -n 20 $(BUILD)/final/merge.log; exit 1; }
 	@grep '^merge:' $(BUILD)/final/merge.log
 
+# the two-lane die is wider, and its rows need more pixels to be drawn
+LAYOUT_PICTURE_WIDTH := $(if $(filter $(VARIANT),$(DUAL_REVISIONS)),960,800)
+
 $(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl flow/picture_labels.tcl
-	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 

@@ -39,6 +39,18 @@ foreach blockage $dead_end_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Unit regions hold for global placement alone. Legalization, the tree and every repair
+# would push the buffers that they add, which join no group, out of them.
+set block [ord::get_db_block]
+dict for {name setting} [expr {$unit_regions_keep ? {} : $unit_regions}] {
+  set group [$block findGroup $name]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion $name]
+}
+
 source $flow_dir/scan_stitch.tcl
 global_connect
 

@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set scan_master_names [dict values $scan_masters]
+source $flow_dir/clock_trace.tcl
 
 # flops on a port's net, through buffers
 proc port_flops {net flop_masters direction} {
@@ -56,9 +57,109 @@ odb::dbBox_create $region \
 set group [odb::dbGroup_create $region bus_slave]
 set count 0
 foreach inst [$block getInsts] {
+  set clock_iterm [$inst findITerm CLK]
   if {[string match $bus_slave_pattern [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  } elseif {$bus_region_clock ne "" && $clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"
+            && ![string match ${spare_prefix}* [$inst getName]] && [clock_root [$clock_iterm getNet]] eq $bus_region_clock} {
     $group addInst $inst
     incr count
   }
 }
 puts "bus_slave: $count registers"
+
+# Unit regions of the two-lane engine. A region keeps out every cell that is not in its
+# group, so each unit's group holds its registers and clock gates and the logic that feeds
+# them alone, found back from their inputs to other registers, macros, ports and ties.
+# A region with a density is cut back from its east end to hold its group at that density.
+proc unit_cone {seeds} {
+  set cone [dict create]
+  set seed_set [dict create]
+  foreach seed $seeds {
+    dict set seed_set $seed 1
+  }
+  set queue $seeds
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $cone $inst]} {
+      continue
+    }
+    dict set cone $inst 1
+    if {![dict exists $seed_set $inst] && [regexp $::cone_stop_masters [[$inst getMaster] getName]]} {
+      dict set cone $inst 0
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set driver_inst [$driver getInst]
+        if {[[$driver getMTerm] getIoType] eq "OUTPUT" && ![[$driver getInst] isFixed]
+            && ![[$driver_inst getMaster] isBlock]} {
+          lappend queue $driver_inst
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+set unit_cones [dict create]
+dict for {name setting} $unit_regions {
+  set pattern [lindex $setting 0]
+  set seeds {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend seeds $inst
+    }
+  }
+  if {![llength $seeds]} {
+    error "$name: no instance matches $pattern"
+  }
+  dict set unit_cones $name [list $seeds [unit_cone $seeds]]
+}
+dict for {name setting} $unit_regions {
+  lassign [dict get $unit_cones $name] seeds cone
+  set members {}
+  set shared 0
+  set area 0.0
+  dict for {inst member} $cone {
+    if {!$member} {
+      continue
+    }
+    set elsewhere 0
+    dict for {other other_cone} $unit_cones {
+      if {$other ne $name && [dict exists [lindex $other_cone 1] $inst] && [dict get [lindex $other_cone 1] $inst]} {
+        set elsewhere 1
+      }
+    }
+    if {$elsewhere} {
+      incr shared
+      continue
+    }
+    lappend members $inst
+    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+  }
+  set area [expr {$area / [$block getDbUnitsPerMicron] ** 2}]
+
+  lassign $setting pattern density
+  set region [odb::dbRegion_create $block $name]
+  foreach box [lrange $setting 2 end] {
+    lassign $box x0 y0 x1 y1
+    if {$density ne ""} {
+      set x1 [expr {min($x1, $x0 + $area / ($density * ($y1 - $y0)))}]
+    }
+    odb::dbBox_create $region \
+      [expr {[$core xMin] + [ord::microns_to_dbu $x0]}] [expr {[$core yMin] + [ord::microns_to_dbu $y0]}] \
+      [expr {[$core xMin] + [ord::microns_to_dbu $x1]}] [expr {[$core yMin] + [ord::microns_to_dbu $y1]}]
+    puts [format "%s: box %.1f %.1f %.1f %.1f" $name $x0 $y0 $x1 $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "%s: %d cells, %.0f um2, %d in the cone of another unit left out" $name [llength $members] $area $shared]
+}

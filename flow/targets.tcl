@@ -28,7 +28,7 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $square}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set low [expr {100.0 * ($utilization_target - $utilization_tolerance)}]
-set high [expr {100.0 * ($::env(VARIANT) eq "base" ? $utilization_target + $utilization_tolerance : $utilization_cap)}]
+set high [expr {100.0 * ($::env(VARIANT) in {base dual-base} ? $utilization_target + $utilization_tolerance : $utilization_cap)}]
 set verdict [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "MISS"}]
 if {$verdict ne "PASS"} {
   incr misses

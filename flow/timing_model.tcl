@@ -24,9 +24,12 @@ read_sdc $::env(SDC_FILE)
 read_spef $spef
 report_checks -path_delay min_max -format end -group_path_count 3
 
-# Outputs are limited to 0.1 pF. The hold logic of most output registers reads the port
-# net behind its port buffer, and the model writer times every input arc with the outputs
-# at their largest load (1.2 pF unlimited, 0.13 ns on haddr[2] at slow), which no arc of an
-# input can carry back to the load that the chip really puts on an output.
-set_max_capacitance 0.1 [current_design]
+# In the one-lane revisions outputs are limited to 0.1 pF. The hold logic of most output
+# registers reads the port net behind its port buffer, and the model writer times every
+# input arc with the outputs at their largest load (1.2 pF unlimited, 0.13 ns on haddr[2]
+# at slow), which no arc of an input can carry back to the load that the chip really puts
+# on an output. The two-lane revisions read the register side and need no such limit.
+if {$model_output_max_capacitance ne ""} {
+  set_max_capacitance $model_output_max_capacitance [current_design]
+}
 write_timing_model -library_name ${design_name}_$corner $results/${design_name}_$corner.lib

@@ -621,14 +621,13 @@ faults of the plan.
        are put out of them. About 560,000 um2 of placed cells then meet about
        449,000 um2 of rows outside the regions (pocket left out, north gaps
        at half), 125%, while the regions stand near 16%.
-     - Put every cell of a lane in its group, found from the input cones of
-       its registers, and size each box for about 146,000 um2 placed at 70%
-       (about 209,000 um2 of rows). Keep a seam band outside both regions
-       across the logic core for the issue, scoreboard, address generators,
-       read side and clock root (about 98,000 um2 placed), for example the
-       middle 180 um of the middle strip (138,500 um2 of rows, 71%). The lane
-       boxes then hold 74% (lane 0) and 67% (lane 1). Banks 1 and 6 keep
-       their pin logic in a strip along their pins outside the boxes.
+     - Fixed as proposed, then dropped. The lane groups took each lane's
+       registers, clock gates and unshared input cones (10,160 cells, 132,903
+       um2 a lane), with a seam band and pin strips, and held for global
+       placement alone. The global routes of those placements overflowed at
+       the window memory's north end (33 to 1,261 gcell edges, 3,881 to 9,712
+       with the seam as a region), against 1 to 5 with the lanes placed
+       freely, so the lanes are placed freely and the plan says so.
      - first placement: non-member cells inside each lane box and lane
        cells outside it, region densities with the lane boxes and the seam
        band as regions of ``flow/regions.tcl``; ``make check-floorplan``
@@ -646,14 +645,9 @@ faults of the plan.
        none of the statistics' 692 named cells (all west of x 1,496 um, in
        the logic core and channel S centre) and 541 of the map buffer's
        1,176.
-     - Plan the statistics' place from the rows. Channel S east with the
-       south-east gap holds the map buffer and the pin logic of banks 4 and
-       7 (about 99,000 um2 placed in 139,500 um2 of rows, 71%). The
-       statistics (about 69,000 um2 placed, 92,000 um2 of rows at 75%) do
-       not fit in the middle beside the lanes and the seam band of D1, so
-       they need channel N west (132,000 um2 of rows with only bank pin
-       logic planned) or a wider outline, and the magnitude stream's length
-       is then timed at the first placement.
+     - The plan keeps the map buffer in channel S east and leaves the
+       statistics to the placer, which puts them in channel S west or
+       centre. Their setup is judged at placement.
      - first placement: density of channel S east and of the lane 1 box,
        centres of ``u_map`` and ``u_stats`` against the table; placed setup
        of the statistics
@@ -670,11 +664,9 @@ faults of the plan.
        placed base its registers were centred at x 1,125, y 688 um in the
        logic core. The lane 0 box also reaches 79 um over the parameter
        memory and into the pocket (x 1,535 to 1,614 um).
-     - Either place the sequencer in the pocket by a region of its own, with
-       the soft blockage cut back to the rest, and confirm the pocket's mouth
-       (about 128 um at channels of 195 um) at global route, or plan it
-       outside the lane boxes and count its area there. End the lane 0 box at
-       the parameter memory's halo (x 1,515 um).
+     - The sequencer is left to the placer, which puts it in the logic
+       core. The lane 0 box of the trials ends at the parameter memory's
+       halo.
      - first placement: centre of ``u_seq`` against the table, density of
        the pocket and the lane 0 box; global route overflow at the pocket's
        mouth
@@ -688,8 +680,9 @@ faults of the plan.
        530 um away (x under 844 um, y under 562 or over 987 um), so the trunk
        and the memory branches to banks 2, 4 and 7 start from the core's west
        side.
-     - Keep the die's centre in the seam band outside the lane regions
-       (D1's fix), and report the root's place after the clock tree stage.
+     - With no lane regions the die's centre is free rows of the logic
+       core, and the root stays there. Its place is reported after the
+       clock tree stage.
      - place of ``clk_root`` and ``clk_memory_tap`` after the clock tree
        stage; ``make clock-arrivals``; the tree builder's log
    * - D5
@@ -702,10 +695,9 @@ faults of the plan.
        release 1.4's placed base they stood at y 285 to 429 um, in the
        gap's upper half and in channel S, so the ``hclk`` tree still leaves
        the lower gap through the gate's subtree.
-     - Trace each clock pin through buffers and clock gates, as scan
-       stitching does, so that the region takes the 127 flops of the
-       ``hclk`` chain. The lower half of the wider gap (17,600 um2 of rows)
-       holds them at about 46%.
+     - Fixed as proposed. The region takes every register whose clock pin
+       traces back to ``hclk`` (``flow/clock_trace.tcl``, shared with scan
+       stitching), 128 registers in the dual base.
      - first placement: members of the slave's region against the ``hclk``
        chain's length; ``make clock-arrivals ARRIVALS_CLOCK=hclk``
    * - D6
@@ -719,9 +711,8 @@ faults of the plan.
        straps, where the dual grid has no strap (its gap straps lie near x
        756 and 1,573 um). The plan's IR estimate rests on feed points of the
        dual grid that the file does not yet hold.
-     - Write the file with ``flow/power_sources.py`` from the dual
-       floorplan's DEF, which already holds the straps, before the first IR
-       run, and keep the IR item pending until then.
+     - Fixed as proposed. ``make power-sources`` writes the two-lane file
+       from the dual grid (240 ``VDD`` and 217 ``VSS`` points).
      - sign-off static IR on the first dual layout; the file's points
        against the DEF's TopMetal1 straps
    * - D7
@@ -739,9 +730,8 @@ faults of the plan.
        that the plan and ``flow/config.tcl`` hold to Metal3 and Metal4. The
        taller channels narrow the core, and with it the logic core that D1
        and D2 lack.
-     - Derive each cut's demand from the nets that the two-lane netlist adds
-       there (about 459 nets on Metal3 and Metal5 at the channel S cut),
-       leave the trunk margin on Metal3, and set the channel height from
-       that and the rows the channels must hold.
+     - The plan gives the RTL's count. The 459 nets need a channel of about
+       129 um, so the channels' 195 um are set by the rows they hold, not by
+       their wiring, and the plan says so.
      - ``flow/channel_demand.py`` on the first two-lane global route and
        routed layout; global route overflow

@@ -832,9 +832,11 @@ The two-lane derivative (levels ``rce-dual-base`` and ``rce-dual-mitigation``)
 keeps the arrangement of the one-lane engine: the same ten macros in the same
 three strips and orientations, the same pin edges, layers and grid rules, and
 the same scripts, which take the derivative's sizes from ``flow/config.tcl``
-when ``VARIANT`` is ``dual-base`` or ``dual-mitigation``. This section is the
-plan from which those sizes and placement settings were written. Both dual
-revisions share one outline, one set of pin positions and one grid.
+when ``VARIANT`` is ``dual-base`` or ``dual-mitigation``. Both dual revisions
+share one outline, one set of pin positions and one grid. This section was
+written as the plan before any script, read against the data flow (design
+review, rows D1 to D7), and then corrected where the review and the first
+placements showed a fault. Each correction is stated where it applies.
 
 Data flow
 ~~~~~~~~~
@@ -850,12 +852,14 @@ edge, at the east end of channel S, and pass the statistics on the way. The
 parameter memory feeds the sequencer, and the window memory feeds both lanes
 with one word a cycle.
 
-Two lanes double the lane logic and the crossbar's write side. Each bank's
-write multiplexer takes two lane results and the ingest instead of one result
-and the ingest, and the read data of every bank goes to two read multiplexers.
-Counted per bank at the pins, a bank's channel traffic grows from about 90
-wires (32 read data, 32 write data, addresses and controls) to about 134,
-a factor of 1.5.
+Two lanes double the lane logic and add a source to every bank's write
+multiplexer. At the pins a bank takes 172 nets at two lanes against 129 at
+one (three write sources of a select, a 10-bit row and 32 data bits each, and
+the read enable, row and data). The write sources are buses that every bank
+shares, so a cut line across a channel carries each of them once. The second
+lane adds about 61 nets to the 398 that cross the busiest cut of channel S in
+release 1.4's base layout, 15% more (design review, row D7; the plan first
+assumed 50%).
 
 Unit placement
 ~~~~~~~~~~~~~~
@@ -865,87 +869,96 @@ Unit placement
 
    * - unit
      - place
-     - reason
-   * - lane 0 (``g_lane[0]``)
-     - north half of the logic core and the centre of channel N, between the
-       window memory's halo and bank 4's halo
-     - reads banks 0 to 3 through channel N and banks 4 to 7 through the
-       logic core's south half
-   * - lane 1 (``g_lane[1]``)
-     - south half of the logic core and the centre of channel S
-     - the mirror of lane 0
-   * - crossbar read side, issue and scoreboard, address generators
-     - the seam between the two lanes in the middle of the logic core
-     - the 80 comparators read the write addresses of both lanes, and the
-       stall reaches both lanes' counters in the issue cycle
+     - how it is held there
+   * - lanes (``g_lane[0]``, ``g_lane[1]``)
+     - one lane in the logic core, the other in channel N west around the
+       window memory's north end
+     - timing-driven placement (see below)
+   * - crossbar read side, issue and scoreboard, address generators,
+       sequencer
+     - logic core, between the lanes
+     - timing-driven placement
    * - bank output registers and write multiplexers (``g_bank``)
      - at each bank's pins along its channel
-     - the read path leaves about 1.5 ns after the macro's clock-to-output
+     - timing-driven placement, which the read path's 1.5 ns after the
+       macro's clock-to-output holds there
    * - window memory
      - turned against bank 3's pinless east side, pins facing the logic
        core, as in the one-lane engine
-     - it feeds both lanes from the logic core's west end
+     - fixed
    * - ingest and the mitigation unit
-     - channel S west, against bank 3's pinless south face
-     - the ADC pins enter there
-   * - sequencer
-     - channel N east, at the parameter memory's pins
-     - it is the only reader of the parameter memory
-   * - map buffer and statistics
-     - channel S east, at the map pins
-     - both take the magnitude stream of the lanes
-   * - AHB slave and the bus bridge's ``hclk`` registers
-     - lower part of the bus-pin gap between banks 5 and 6
-     - the slave's port nets and the ``hclk`` tree stay at the pins
-   * - registers (``u_regs``)
-     - channel S, at the mouth of the bus-pin gap
-     - between the bridge and the units that it reads
+     - channel S west, against bank 3's pinless south face, next to the ADC
+       register strip
+     - a region during global placement, cut back from its east end to hold
+       its cells at 65%
+   * - map buffer
+     - channel S east and the south-east gap, at the map pins
+     - the map register strip and timing-driven placement
+   * - statistics
+     - channel S, west or centre
+     - timing-driven placement
+   * - AHB slave and every ``hclk`` register
+     - lower half of the bus-pin gap between banks 5 and 6
+     - a region, with each register's clock traced through buffers and
+       clock gates to ``hclk``, and the port buffers of the pins under it
 
-Each lane is held to its half by a placement region over the lane's
-registers, which the lane's logic follows. The region of lane 0 runs from the
-middle of the middle strip to the top of channel N, and that of lane 1 from
-the bottom of channel S to the middle of the middle strip, both between the
-window memory's halo and bank 4's halo. Other cells may stand in the lane
-regions, so the issue logic and the read multiplexers can take the seam. The
-other units are placed by the timing-driven placer, and their registers'
-centres are reported against this table after the first placement. The
-one-lane engine's ``g_lane`` registers spread from x 5 to 1,358 um and y 416
-to 1,338 um in release 1.4's base revision, so without regions two lanes
-would be expected to interleave across the whole middle of the core.
+The plan held each lane to one half of the logic core and the channel centre
+beside it, by a placement region over its registers. A region keeps every
+cell outside its group out of its box once the legalizer has run, and the
+netlist names no combinational cell after its unit (row D1). The lane groups
+were therefore made of each lane's registers and clock gates and every cell
+in their input cones that no other unit's cone shares, found back to other
+registers, macros, ports and ties (10,160 cells and 132,903 um2 a lane in the
+dual base). Held so, the lanes took the logic core and both channel centres,
+and all the wiring between the west banks and the centre had only channel N
+past the window memory's north end. The placements' global routes overflowed
+there, from 33 gcell edges (dual base) to 1,261 (dual mitigation), and a
+seam region for the issue logic between the lanes made it worse (9,712 edges
+in the dual base, 3,881 in the dual mitigation revision). Placed freely, the lanes take the logic core and channel N
+west, on both sides of the window memory, and the global routes end with 1
+to 5 edges over (runs ``dual-placement`` in runs/). The lane and seam regions
+are therefore not used, and stay in ``flow/config.tcl`` for the trials.
+
+The ingest and the mitigation unit do keep a region. Without it the
+placement of the dual mitigation revision split the running mean from the
+ingest across bank 3, and setup missed by 1.9 ns at placement. The region
+holds for global placement alone, like the cap on the dead-end gaps, so
+that the buffers that the tree and the repairs add later are not pushed out.
+The statistics were planned for channel S east with the map buffer, which
+holds only about two thirds of the two units (row D2). The sequencer's
+planned place at the parameter memory's pins has no rows (row D3). Both are
+left to the placer, and ``make unit-places`` reports where every unit's
+registers stand.
 
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-Channel height is set by the horizontal wiring that the channels carry, and
-the width by the area that the cells need. In release 1.4's base layout the
-routed nets across vertical cut lines in the channels used at most 232 of the
-360 Metal5 tracks and 166 of the Metal3 tracks of channel S (at x 1,600 um
-from the core's west edge, between the map buffer and the bank 6 and 7
-boundary), and 188 and 150 in channel N (at x 600 um). The script that counts
-them is ``flow/channel_demand.py``. With the per-bank traffic grown by 1.5,
-channel S needs 348 Metal5 nets. The global router keeps 80% of Metal5 and 70%
-of Metal3 (adjustments 0.2 and 0.3), which asks for 435 tracks on Metal5, a
-channel of 183 um, and 354 tracks on Metal3, 149 um. Both channels are given
-195 um, which leaves about 6% of Metal5 for the clock trunks and for error in
-the factor.
+The channels' wiring does not set their height. In release 1.4's base layout
+the busiest cut of channel S carries 398 nets on Metal3 and Metal5 (232 and
+166), counted by ``flow/channel_demand.py``. With the second lane's 61 nets it
+needs about 459. The global router keeps 70% of Metal3 and 80% of Metal5, so
+a channel of 129 um would carry them. The channels hold rows as well, for the
+pin logic of the banks and for the units that cannot stand in the logic core,
+and the gaps between bank columns are dead ends in the north and pin gaps in
+the south. The outline's added area is therefore given mostly to the
+channels, at 195 um each, and the width is what the cell area leaves.
 
 The cell area is estimated from synthesis at the head. The two-lane base
 netlist holds 526,655 um2 of standard cells, and release 1.4's base grew by
 1.343 from synthesis to its routed layout (391,496 to 525,690 um2). That gives
 about 707,200 um2 routed, which at 51.5% asks for 1,373,200 um2 of core less
 the macros, and a core of about 3,586,500 um2 with the macros' 2,213,316 um2.
-With channels of 195 um the core is 1,546.1 um tall, and its width is then
-2,319.7 um, so each gap between bank columns is 131.6 um between the bank edges
-(91.6 um between their halos). The die is then 1.50 times as wide as it is
-tall. The logic core is 769 um wide, 109 um wider than in the one-lane engine.
-The two-lane mitigation netlist holds 564,490 um2 at synthesis, which grown by
-the one-lane mitigation factor (1.333) gives an estimated 54.8% in the same
-outline, under the cap of 56%.
+With channels of 195 um the core is 1,549.8 um tall (410 rows), its width is
+then 2,319.84 um, and each gap between bank columns is 131.6 um between the
+bank edges (91.6 um between their halos). The die is 2,329.44 by 1,557.36 um,
+1.50 times as wide as it is tall. The logic core is 769.5 um wide, 109 um
+wider than in the one-lane engine. The two-lane mitigation netlist holds
+564,490 um2 at synthesis, which grown by the one-lane mitigation factor
+(1.333) gives an estimated 54.8% in the same outline, under the cap of 56%.
 
-The outline of the first full pass is this estimate. After it, the outline is
-derived again from the routed two-lane base area at 51.5%, keeping the channel
-heights that the routing demand set and taking the width from the area. The
-channels are confirmed by the same cut-line count on the first routed layout.
+The first full pass uses this outline. Its routed base area then sets the
+outline again at 51.5%, keeping the channel heights and taking the width from
+the area (see Outline of the two-lane derivative below).
 
 Pins
 ~~~~
@@ -954,31 +967,35 @@ The pins keep their edges and spans by the same rules: ADC pins at the west
 end of channel S, map pins at its east end, the bus, interrupt, clock and
 reset pins in the gap between banks 5 and 6, and the scan pins in the gap
 between banks 6 and 7. The wider gaps give the 95 bus pins 91.6 um between the
-halos, against 37.2 um in the one-lane engine. The pin placer places them in
-the first floorplan of the dual base revision, and both dual revisions then
-take these positions from ``flow/pin_positions-dual.tcl``.
+halos, against 37.2 um in the one-lane engine. The pin placer placed them in
+the first floorplan of the dual base revision, and both dual revisions take
+these positions from ``flow/pin_positions-dual.tcl``. A port buffer whose
+pin lies under a placement region joins that region's group, so that the
+legalizer keeps it at its pin. In the first clock-tree run without this, the
+buffer of ``rst_n`` was pushed out of the bus slave's region, and the repair
+put a buffer between it and its pin.
 
 Clock plan
 ~~~~~~~~~~
 
 The ``clk`` tree is built as in release 1.4. Its root buffer stands at the
-die's centre, which lies on the seam between the lanes, and the tree builder
-makes the tree below it without a skew bound. Every clock net above the leaf
-buffers is routed on Metal3 and Metal4, which the macros block, so no such net
-crosses a macro. In release 1.4 a net that drove a clock gate as well as
-buffers counted as a leaf and could use Metal5 (review row C2). In the dual
-revisions every clock gate on such a net gets a buffer of its own beside it
-after the tree is built, so every net above the leaves drives buffers only
-and keeps to Metal3 and Metal4. The memory clocks hang from an early tap
-beside the root, with one buffer in each channel and one at each macro's
-pins, so read data keep their useful skew.
+die's centre, in the logic core, and the tree builder makes the tree below it
+without a skew bound. Every clock net above the leaf buffers is routed on
+Metal3 and Metal4, which the macros block, so no such net crosses a macro.
+In release 1.4 a net that drove a clock gate as well as buffers counted as a
+leaf and could use Metal5 (review row C2). In the dual revisions every clock
+gate on such a net gets a buffer of its own beside it after the tree is built,
+so every net above the leaves drives buffers only and keeps to Metal3 and
+Metal4. The memory clocks hang from an early tap beside the root, with one
+buffer in each channel and one at each macro's pins, so read data keep their
+useful skew.
 
 The ``hclk`` tree stays in the bus-pin gap. In release 1.4's base revision it
 reached 16 event synchronizer flops of the bus bridge up to 400 um away
-(review row C6). In the dual revisions every register clocked by ``hclk``
-(the slave and the bridge's ``hclk`` half, found by the net on its clock pin)
-joins the slave's region in the lower part of the gap, which the wider gap
-now has room for.
+(review row C6). In the dual revisions every register whose clock pin traces
+back to ``hclk`` through buffers and clock gates, the bridge's held fields
+behind their gate included (row D5), joins the slave's region in the lower
+half of the gap (128 registers in the dual base).
 
 Power grid and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -986,19 +1003,18 @@ Power grid and spare cells
 The grid follows the one-lane rules unchanged: Metal1 rails, TopMetal1 straps
 over the whole block at the same width and pitch, and Metal5 straps over each
 SRAM. The feed points for the static IR drop are the crossings with the SoC's
-TopMetal2 straps as the integration notes give them, written for the dual
-outline into ``signoff/power_sources-dual.toml``. The drop is expected to stay
-far under the 3% per rail (0.085% in release 1.4's base) with about a third
-more power. The spare groups follow the same rules, so the larger channels and
-gaps get more groups at the same reach of 250 um.
+TopMetal2 straps as the integration notes give them. They are written for the
+dual outline into ``signoff/power_sources-dual.toml`` by ``make
+power-sources`` (240 ``VDD`` and 217 ``VSS`` points, row D6). The spare groups
+follow the same rules, which give the dual outline 30 groups of 420 cells at
+the reach of 250 um.
 
 Judging the floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan is judged at placement and at global route, before any
 detailed routing, by the density of each region against the floorplan
-check's bound, the global route's overflow, the unit centres against the
-table above, and placed setup at the slow corner with scan flops, clock gates,
-5% OCV and the uncertainty, which must lie within 5% of the period (a worst
-slack of -0.5 ns or better). The congestion map and the layout picture of the
-first placement are kept in runs/.
+check's bound, the global route's overflow, the unit places, and placed
+setup at the slow corner with scan flops, clock gates, 5% OCV and the
+uncertainty, which must lie within 5% of the period (a worst slack of -0.5 ns
+or better). The congestion map and the layout picture are kept in runs/.

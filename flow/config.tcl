@@ -50,12 +50,11 @@ set utilization_tolerance 0.005
 set channel_height 153.37
 set south_pin_gap 37.20
 
-# The two-lane outline is estimated from synthesis until its first routed layout.
-# Channel height follows the channels' horizontal wiring, the gaps the cell area.
+# The two-lane outline keeps the plan's channels, which hold rows more than wiring, and
+# takes its width from the routed base area of the first full pass at the target.
 if {$dual} {
-  set outline_frozen 0
   set channel_height 195.0
-  set south_pin_gap 91.6
+  set south_pin_gap 76.0
 }
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y $row_height

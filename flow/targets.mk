@@ -2,17 +2,45 @@
 TARGETS_DIR := $(BUILD)/targets
 LATENCY_BOUND ?= 20
 
+# read issue to write-back of every sample under the locked testbench, with the banks of both
+# lanes, pending writes and ingest; LATENCY_FILES takes a copy of the sources
+LATENCY_TESTS ?= $(BENCH_TESTS)
+LATENCY_FILES ?= $(RTL_FILES)
+LANES_BUILT = $(or $(LANES),$(patsubst RCE_LANES=%,%,$(filter RCE_LANES=%,$(RTL_DEFINES))),1)
+
 .PHONY: targets latency-bound utilization-skew
 
 targets: latency-bound utilization-skew
 
-latency-bound: rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv
+latency-bound: rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv tests/targets/issue_monitor_tb.sv $(LATENCY_FILES) tb/rce_tb.sv
 	@mkdir -p $(TARGETS_DIR)
 	@printf '%s\n' $(if $(LANES),+define+RCE_LANES=$(LANES)) $(RTL_DEFINES:%=+define+%) rtl/rce_pkg.sv tests/targets/latency_bound_tb.sv > $(TARGETS_DIR)/latency.f
-	@$(call SIM_RUN,$(TARGETS_DIR)/latency.f,latency_bound_tb) +bound=$(LATENCY_BOUND) > $(TARGETS_DIR)/latency.log 2>&1; \
+	@for file in $(CELL_MODELS) $(SRAM_MODELS); do test -f $$file || { echo "$@: no $$file"; exit 1; }; done
+	@printf '%s\n' $(GATE_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(LATENCY_FILES) tb/rce_tb.sv tests/targets/issue_monitor_tb.sv > $(TARGETS_DIR)/monitor.f
+	@failed=0; samples=0; paired=0; \
+	$(call SIM_RUN,$(TARGETS_DIR)/latency.f,latency_bound_tb) +bound=$(LATENCY_BOUND) > $(TARGETS_DIR)/latency.log 2>&1; \
 	status=$$?; \
 	grep -h '^TARGET' $(TARGETS_DIR)/latency.log; \
-	test $$status -eq 0 && grep -q '^TARGET PASS' $(TARGETS_DIR)/latency.log
+	if [ $$status -ne 0 ] || ! grep -q '^TARGET PASS' $(TARGETS_DIR)/latency.log; then failed=1; fi; \
+	for test in $(LATENCY_TESTS); do \
+	  $(call SIM_RUN,$(TARGETS_DIR)/monitor.f,issue_monitor_tb) +test=$$test +bound=$(LATENCY_BOUND) > $(TARGETS_DIR)/monitor-$$test.log 2>&1; \
+	  status=$$?; \
+	  count=$$(sed -n 's/^monitor: .*, samples \([0-9]*\),.*/\1/p' $(TARGETS_DIR)/monitor-$$test.log); \
+	  samples=$$((samples + $${count:-0})); \
+	  count=$$(sed -n 's/^monitor: .*, paired issues \([0-9]*\),.*/\1/p' $(TARGETS_DIR)/monitor-$$test.log); \
+	  paired=$$((paired + $${count:-0})); \
+	  if [ $$status -eq 0 ] && grep -q '^TARGET PASS' $(TARGETS_DIR)/monitor-$$test.log && ! grep -q '^BENCH FAIL' $(TARGETS_DIR)/monitor-$$test.log \
+	    && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(TARGETS_DIR)/monitor-$$test.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "test=$$test: $$(grep -h '^TARGET' $(TARGETS_DIR)/monitor-$$test.log)"; \
+	  else \
+	    grep -h -E '^(monitor|TARGET|BENCH)' $(TARGETS_DIR)/monitor-$$test.log | head -n 12; \
+	    echo "TARGET FAIL: test=$$test (exit $$status), see $(TARGETS_DIR)/monitor-$$test.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$samples samples written back, $$paired issues of both lanes with write-back"; \
+	if [ $$samples -eq 0 ]; then echo "TARGET FAIL: no run wrote a sample back"; failed=$$((failed + 1)); fi; \
+	if [ $(LANES_BUILT) -eq 2 ] && [ $$paired -eq 0 ]; then echo "TARGET FAIL: no run issued both lanes"; failed=$$((failed + 1)); fi; \
+	test $$failed -eq 0
 
 # skew and insertion at the slow corner, on its own extraction (max RC)
 utilization-skew: $(BUILD)/final/rce.odb $(BUILD)/views/rce_slow.spef flow/targets.tcl

@@ -172,7 +172,7 @@ tests run on the base revision.
 | `make gating-compare`, `gating-equivalence` | the gated engine beside the RTL before clock gating under every bench test; the placed netlist proved equal at its outputs to that RTL |
 | `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL |
 | `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset |
-| `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure |
+| `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure; the latency bound is measured for every sample of every bench test, with the banks of both lanes, pending writes and ingest checked beside it (`tests/targets/issue_monitor_tb.sv`) |
 | `make clock-arrivals` | the earliest and latest register clock pins of `ARRIVALS_CLOCK` (default `clk`) on a routed DEF and SPEF, with their cell, place, tree stages and branch wire, and every pin in `build/rce-<revision>/clock_arrivals/` |
 | `make reset-tree-report`, `hold-power` | the core reset tree's stages, slews and recovery and removal slack; the workload power of each stage's hold buffers |
 | `make reset-tree-report`, `reset-tree-sizes` | figures of the core reset tree on the ECO database, and the buffer sizes it is built to |

@@ -30,7 +30,9 @@ The figures below come from one run of ``make -C model/murphi all`` and one of
 v2025.02.02-1. Times are Rumur's own count in whole seconds, and they vary by
 a second or two from run to run. The whole of ``make -C model/murphi all``
 took 38.8 s of wall time, with generation and compilation, and the ``bad``
-target 124.5 s.
+target 124.5 s. The row of ``issue_without_lane_rule`` comes from a later run
+(``model-dual-1``) of ``check-issue`` and the five issue variants alone, in
+which ``issue`` and the other four gave the counts below unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +143,11 @@ target 124.5 s.
      - 3,484
      - 0 s
      - read overtook a pending write
+   * - ``issue_without_lane_rule``
+     - 819
+     - 1,510
+     - 0 s
+     - lanes read one bank in one cycle
 
 Bus bridge
 ----------
@@ -763,6 +770,7 @@ program base    legs  leg stride outer loops  lane bit   write-back
 8       6       2     8          none         0          yes
 9       0       2     1          2x1, 2x4     3          yes
 10      2       2     2          none         0          yes
+11      6       2     1          none         0          no
 ======= ======= ===== ========== ============ ========== ==========
 
 Programs 0 to 8 cover radix 4 and radix 2, leg strides from 1 to 8, whole
@@ -771,7 +779,8 @@ the sequencer's checks of the specification, which the model asserts for every
 set it chooses. Programs 9 and 10 break rule 2 of those checks, with an outer
 loop (9) or the base (10) on a leg bit. They run only in
 ``issue_without_field_checks``, which drops the two parts of rule 2 that reject
-them.
+them. Program 11 breaks rule 3, because its lane bit is the leg loop's bit. It
+runs only in ``issue_without_lane_rule``, which drops rule 3.
 
 The model checks:
 
@@ -810,6 +819,11 @@ Rules for the RTL
    covers every leg of a butterfly only when no carry leaves the leg bits.
    Variant ``issue_without_field_checks`` shows a read overtaking a pending
    write with program 10, whose base sets a leg bit.
+6. The sequencer rejects a set whose lane bit is set by its base or by a used
+   loop (rule 3 of the specification). Only then does lane 1's address differ
+   from lane 0's in the lane bit alone, which puts it in another bank. Variant
+   ``issue_without_lane_rule`` shows both lanes reading one bank with
+   program 11.
 
 Program 9 alone, where an outer loop sets the leg bit, passed in a copy of the
 model with ``PROGRAM_SET`` 1 and ``PROGRAMS`` 10 (57,670 states, no error),
@@ -879,6 +893,13 @@ and lane 1.
        Masked on bit 1 these are 0 and 1, and no entry matches, so it issues. In
        cycle 10 its leg 1 reads 4 and 5, which are written back in cycles 11 and
        13.
+   * - ``issue_without_lane_rule``
+     - program 11 may also be chosen, and the sequencer does not check the lane bit
+     - Program 8 issues (6, 7) and (14, 15) in cycles 0 and 1. Program 11
+       starts in cycle 2 and waits for the writes of 6 and 7 and for the map
+       credit until cycle 7, where its leg 0 issues (6, 7). In cycle 8 its leg
+       1 reads 7 and 8, both in bank 2, because the carry out of the lane bit
+       also changes bits 1 to 3.
 
 Testbench cases
 ~~~~~~~~~~~~~~~

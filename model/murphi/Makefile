@@ -21,7 +21,8 @@ VARIANTS := bridge_unbounded_ratio bridge_slow_clk bridge_two_settle_cycles brid
             bridge_held_reset bridge_short_core_reset bridge_early_request bridge_stuck_acknowledge \
             bridge_short_request bridge_event_bus_reset bridge_two_event_stages \
             bridge_adjacent_events bridge_events_slow_hclk \
-            issue_registered_stall issue_per_leg issue_per_leg_unchecked issue_without_field_checks
+            issue_registered_stall issue_per_leg issue_per_leg_unchecked issue_without_field_checks \
+            issue_without_lane_rule
 
 bridge_unbounded_ratio_SOURCE := bridge
 bridge_unbounded_ratio_SET := RATIO_BOUND=false
@@ -90,6 +91,10 @@ issue_per_leg_unchecked_EXPECT := read overtook a pending write
 issue_without_field_checks_SOURCE := issue
 issue_without_field_checks_SET := PROGRAM_SET=1
 issue_without_field_checks_EXPECT := read overtook a pending write
+
+issue_without_lane_rule_SOURCE := issue
+issue_without_lane_rule_SET := LANE_RULE=false
+issue_without_lane_rule_EXPECT := lanes read one bank in one cycle
 
 .PHONY: all bad clean $(CHECKS:%=check-%) $(VARIANTS:%=bad-%)
 .SECONDARY:

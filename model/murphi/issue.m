@@ -7,8 +7,11 @@ const
   -- 1 adds sets whose base or outer loop sets a leg bit, and drops the
   -- sequencer checks that reject them
   PROGRAM_SET : 0;
+  -- false adds a set whose lane bit lies in its leg loop, and drops the
+  -- sequencer's lane check that rejects it
+  LANE_RULE : true;
   LATENCY : 6;
-  PROGRAMS : 11;
+  PROGRAMS : 12;
   LEGAL_PROGRAMS : 9;
   AGE_LIMIT : 4;
 
@@ -56,8 +59,8 @@ var
   bank_age : array [address_t] of age_t;
   writer_age : array [address_t] of age_t;
 
--- pass programs. in the last two an outer loop (9) or the base (10) sets a
--- leg bit, which the sequencer rejects.
+-- pass programs. in 9 and 10 an outer loop (9) or the base (10) sets a leg
+-- bit, and in 11 the leg loop sets the lane bit, which the sequencer rejects.
 procedure define(var s : setting_t; base : address_t; legs : address_t; leg_stride : address_t;
                  count1 : address_t; stride1 : address_t; count2 : address_t; stride2 : address_t;
                  lane_stride : address_t; writes_back : boolean);
@@ -91,13 +94,14 @@ begin
   case 8:  define(s,      6,   2,   8,   1,    1,     1,    1,     1,  true);
   case 9:  define(s,      0,   2,   1,   2,    1,     2,    4,     8,  true);
   case 10: define(s,      2,   2,   2,   1,    1,     1,    1,     1,  true);
+  case 11: define(s,      6,   2,   1,   1,    1,     1,    1,     1,  false);
   endswitch;
   return s;
 end;
 
 function legal(p : program_t) : boolean;
 begin
-  return p < LEGAL_PROGRAMS | PROGRAM_SET = 1;
+  return p < LEGAL_PROGRAMS | (PROGRAM_SET = 1 & p < 11) | (!LANE_RULE & p = 11);
 end;
 
 -- the sequencer's checks at fetch: leg count, power-of-two strides, loop
@@ -111,7 +115,7 @@ end;
 
 function loop_clear(count : address_t; stride : address_t; lane : address_t) : boolean;
 begin
-  return count = 1 | (power_of_two(stride) & (lane < stride | lane >= stride * count));
+  return count = 1 | (power_of_two(stride) & (!LANE_RULE | lane < stride | lane >= stride * count));
 end;
 
 function fields_apart(count_a : address_t; stride_a : address_t; count_b : address_t; stride_b : address_t) : boolean;
@@ -125,7 +129,7 @@ var
 begin
   s := settings(p);
   return (s.legs = 2 | s.legs = 4) & power_of_two(s.lane_stride)
-    & (s.base / s.lane_stride) % 2 = 0
+    & (!LANE_RULE | (s.base / s.lane_stride) % 2 = 0)
     & loop_clear(s.legs, s.leg_stride, s.lane_stride)
     & loop_clear(s.count1, s.stride1, s.lane_stride)
     & loop_clear(s.count2, s.stride2, s.lane_stride)

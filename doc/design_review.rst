@@ -567,3 +567,116 @@ slave's registers all stand in their region. The rows below are weaknesses.
        which overflowed in release 1.3 when all hclk registers stood in the
        gap.
      - ``make clock-arrivals ARRIVALS_CLOCK=hclk``
+
+Two-lane derivative
+-------------------
+
+What two lanes add was worked through ``rce_issue``, ``rce_xbar``,
+``rce_seq``, ``rce_ingest`` and ``rce`` at ``LANES`` 2 (``LATENCY`` 14):
+both lanes reading and writing in one cycle, pending writes of both lanes
+across chained passes, and the crossbar's port A, which has no arbiter. No
+fault of the RTL was found. D4 and D5 are weaknesses of the verification.
+
+The runs were the sign-off of the sources at both levels (runs
+``bench-dual-1`` and ``bench-dual-2``), ``make latency-bound`` at both levels
+(runs ``latency-dual-1`` and ``latency-dual-2``), whose monitor checks every
+issue and write-back of the twelve bench tests, the same target on damaged
+copies of the RTL, and the issue model (run ``model-dual-1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - D1
+     - none
+     - Both lanes read one bank in one cycle. A set with ``LANE_BIT`` 13 gives
+       lane 1 an offset of 0 in 13 bits, so both lanes read the same address.
+       A set with ``BASE`` 31 and ``LANE_BIT`` 0 gives addresses 31 and 32,
+       both in bank 4. The crossbar gives the bank's row to lane 1, both lane
+       input registers take that word, and nothing fails until write-back,
+       where both lanes select one bank and ``rce_bank`` writes the OR of the
+       two rows and words. A magnitude pass would only show wrong beats.
+     - None needed. ``rce_seq`` refuses the set at its fetch with rule 3
+       (lane bit above bit 12, set in ``BASE``, or inside a used loop's
+       field), so issue stops before the set loads. With rules 2 and 3 no
+       address of lane 0 has the lane bit set and no loop carries into it, so
+       lane 1's address differs in that bit alone, and a change of one address
+       bit always changes the bank. The crossbar checks only the writers of a
+       bank, so a collision of reads is seen by the monitor alone.
+     - bench run ``test=params`` (lane bit 6 in ``BASE`` 64, lane bit 5 in
+       loop 1's field of 4 x 16, lane bit 13, each ending with rule 3); the
+       monitor of ``make latency-bound``, which failed on a copy of ``rce_seq``
+       without the check of a lane bit above 12 (both lanes read address 0,
+       then 1, 2 and on, and the crossbar's one-writer assertion failed at
+       their write-back); issue model variant
+       ``issue_without_lane_rule``
+   * - D2
+     - none
+     - A read of one lane overtakes a pending write of the other across
+       chained passes. Set A (``BASE`` 0, leg loop 2 x 1, ``LANE_BIT`` 2)
+       issues (0, 4) and (1, 5) in cycles 0 and 1. Set B (``BASE`` 4, leg
+       loop 2 x 1, ``LANE_BIT`` 3) follows, and its lane 0 reads 4 and 5,
+       which A's lane 1 writes back in cycles 14 and 15. A compare against a
+       lane's own entries alone would issue B as soon as it loads, before
+       those writes land.
+     - None needed. ``rce_issue`` compares the leg-0 address of each lane with
+       every valid entry of both lanes in the same cycle, masked with the leg
+       bits of the new pass, which load with the set. B stalls until lane 1's
+       entry of 5 has left the scoreboard and issues in cycle 16, ``LATENCY``
+       + 1 cycles after A's last issue.
+     - bench run ``test=hazard`` (lane 0 after lane 1 in the chain, and issue
+       case 1 of the model checking document, 17 cycles between the beats);
+       the monitor's check that no read meets a write of either lane in
+       flight, which failed on a copy of ``rce_issue`` that compares lane 0's
+       entries only (lane 0 read 79, 95, 111 and 127 during lane 1's writes,
+       and the bench failed at map beat 94); issue model at two lanes
+   * - D3
+     - none
+     - An ingest write and a lane write-back meet at one bank. The crossbar
+       has no arbiter for port A, and ``rce_bank`` would write the OR of both
+       rows and words. A frame start taken during the last range pass would
+       write address 0 of its channel c in bank c, two cycles later, among
+       the write-backs.
+     - None needed. The ingest takes a frame start only while no frame is
+       stored or processed (``busy_view``). ``busy`` rises after the frame's
+       last port A write (after the last zero write in ``mitigation``), so
+       processing starts two cycles later and the first write-back comes
+       ``LATENCY`` cycles after the first issue. ``busy`` falls only at
+       ``finish``, which needs ``issue_idle``, so the next ingest write comes
+       at least three cycles after the last write-back.
+     - the crossbar's one-writer assertion (a meeting at one bank in one
+       cycle only); bench runs ``test=ingest`` and ``test=irq``; the monitor's
+       check that no ingest or zero write comes while a frame is stored,
+       processed or in flight, which failed on a copy of ``rce_ingest`` that
+       takes every frame start (17 writes into a stored frame in
+       ``test=irq``, which the bench passed) and on a ``mitigation`` copy that
+       stores the frame before its zero writes end (zero writes during
+       processing in ``test=mitigation``, which the bench passed)
+   * - D4
+     - minor
+     - The bench cannot tell a compare that leaves out lane 1's entry 6 for
+       lane 0's address (mutant 105, which survives in ``bench-dual-1`` and
+       ``bench-dual-2``). Its stall is always held by another entry as well.
+       Set A (``BASE`` 0, leg loop 2 x 1, loop 1 of 4 x 4, ``LANE_BIT`` 1)
+       issues its last pair (13, 15) in cycle 7. Set B (``BASE`` 15, leg loop
+       2 x 16, ``LANE_BIT`` 5) then matches on lane 0 only lane 1's write of
+       15. In cycle 14 that entry is entry 6, so the mutant issues B, and lane
+       0 reads 15 six cycles before the write lands in cycle 21.
+     - Not fixed. The testbench is locked, so the case above is not run. The
+       control bar of the mutant check is met (19 of 20 caught).
+     - none
+   * - D5
+     - minor
+     - The bench makes a frame start while a frame is processed only in
+       ``test=ingest``, after checks of ``STATUS``. A copy of ``rce_seq``
+       whose ``busy`` falls once processing starts passed ``test=back_to_back``
+       in both the bench and the monitor, and failed ``test=ingest`` on
+       ``STATUS`` before any frame start met processing.
+     - Not fixed. The testbench is locked. The monitor's ingest check was seen
+       to fail on the frame starts of ``test=irq`` instead (D3).
+     - none

@@ -655,8 +655,9 @@ copies of the RTL, and the issue model (run ``model-dual-1``).
        processed or in flight, which failed on a copy of ``rce_ingest`` that
        takes every frame start (17 writes into a stored frame in
        ``test=irq``, which the bench passed) and on a ``mitigation`` copy that
-       stores the frame before its zero writes end (zero writes during
-       processing in ``test=mitigation``, which the bench passed)
+       stores the frame before its zero writes end (27 zero writes during
+       processing in ``test=mitigation``, where the bench printed ``BENCH
+       PASS`` and only the crossbar's port B assertion failed once)
    * - D4
      - minor
      - The bench cannot tell a compare that leaves out lane 1's entry 6 for

@@ -732,3 +732,73 @@ the last column.
      - 0 / 0
      - 525,690 (51.5%) / 571,556 (56.0%)
      - release-1.4.rst
+   * - ``bench-dual-1`` / ``bench-dual-2``: ``make bench THREADS=4``, ``VARIANT=dual-base`` / ``dual-mitigation``
+     - ``3f4c94e``
+     - sign-off ``--only lock,design,bench,coverage,mutants``, all pass; mutant 105 survives
+     -
+     -
+     -
+     -
+     -
+     - 24,603 / 24,604 cycles a cube
+     - verify-dual.rst
+   * - ``goals-dual-1`` / ``goals-dual-2``: sign-off ``--only bench,goals``, both two-lane levels
+     - ``3f4c94e``
+     - both goals pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - verify-dual.rst
+   * - ``latency-dual-1`` / ``latency-dual-2``: ``make latency-bound``, both two-lane levels
+     - ``44adaf0``
+     - 12 of 12 tests, every sample written back 14 cycles after issue
+     -
+     -
+     -
+     -
+     -
+     -
+     - verify-dual.rst
+   * - ``latency-one-lane``: ``make latency-bound``, base / mitigation
+     - ``44adaf0``
+     - 12 of 12 tests, every sample written back 17 cycles after issue
+     -
+     -
+     -
+     -
+     -
+     -
+     - verify-dual.rst
+   * - ``latency-damage``: ``make latency-bound`` on a bound of 13 and on four damaged copies of the RTL, two lanes
+     - ``44adaf0`` + damaged copies
+     - fails on every input, as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     - verify-dual.rst
+   * - ``gating-dual-1`` / ``gating-dual-2``: ``make gating-compare THREADS=4``, both two-lane levels
+     - ``3f4c94e``
+     - 12 of 12 tests, no mismatch
+     -
+     -
+     -
+     -
+     -
+     -
+     - verify-dual.rst
+   * - ``model-dual-1``: ``make -C model/murphi check-issue`` and the five issue variants
+     - ``b9f9e8b``
+     - no error in ``issue``, each variant its expected error
+     -
+     -
+     -
+     -
+     -
+     -
+     - verify-dual.rst

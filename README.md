@@ -172,7 +172,7 @@ tests run on the base revision.
 | `make gating-compare`, `gating-equivalence` | the gated engine beside the RTL before clock gating under every bench test; the placed netlist proved equal at its outputs to that RTL |
 | `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL |
 | `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset |
-| `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure |
+| `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure; the latency bound is measured for every sample of every bench test, with the banks of both lanes, pending writes and ingest checked beside it (`tests/targets/issue_monitor_tb.sv`) |
 | `make frozen-netlists` | the revision's synthesized netlist against the one that the checkout of `FROZEN_RELEASE` (release 1.4, `878be67`) synthesizes: byte-identical, or else proved equal with the registers paired by name; `make frozen-netlists-bad` shows it failing on a copy with one gate changed |
 | `make synth-counts` | synthesis of all four levels, then each one's cells, registers, clock gates, flip-flops behind them and standard-cell area, with the distance from the first plan's 30,000 cells (base revisions) or 32,500 (mitigation revisions), in `build/synth_counts.txt` |
 | `make clock-arrivals` | the earliest and latest register clock pins of `ARRIVALS_CLOCK` (default `clk`) on a routed DEF and SPEF, with their cell, place, tree stages and branch wire, and every pin in `build/rce-<revision>/clock_arrivals/` |

@@ -1018,3 +1018,47 @@ check's bound, the global route's overflow, the unit places, and placed
 setup at the slow corner with scan flops, clock gates, 5% OCV and the
 uncertainty, which must lie within 5% of the period (a worst slack of -0.5 ns
 or better). The congestion map and the layout picture are kept in runs/.
+
+Outline of the two-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass of both dual revisions ran in the estimated outline
+(core 2,319.84 by 1,549.80 um). Its routed and repaired base revision held
+686,687 um2 of standard cells, 49.7% of the core less the macros, and the
+mitigation revision 728,418 um2, 52.7% (run ``dual-pass-a`` in runs/). The
+synthesis estimate of 707,200 um2 was 3% high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - derivation
+     - value (um)
+   * - core less macros
+     - 686,687 um2 / 0.515
+     - 1,333,373 um2
+   * - core
+     - with the macros' 2,213,316 um2
+     - 3,546,689 um2
+   * - core height
+     - the plan's channels, 3 x 385.37 + 2 x 195, up to whole rows
+     - 1,549.80 (410 rows)
+   * - core width
+     - 3 x 685.49 + 2 x (76.0 + 2 x 20), up to whole sites
+     - 2,288.64 (4,768 sites)
+   * - die
+     - core with 4.80 um at the sides and 3.78 um at the top and bottom
+     - 2,298.24 x 1,557.36 (3.58 mm2)
+   * - gaps between bank columns
+     - middle bank on the site at or west of the core's centre
+     - 115.87 (76.0 between the halos)
+   * - logic core
+     - middle strip between the window memory's halo and bank 4's halo
+     - 738.34 x 385.37
+
+The die is 1.48 times as wide as it is tall. Its core is 3,546,934 um2, of
+which 1,333,618 um2 lie outside the macros. In this outline the routed base
+revision holds 682,292 um2 (51.2%) and the mitigation revision 728,922 um2
+(54.7%, 17,900 um2 under the cap), with no global-route overflow in either
+(run ``dual-pass-b``). The dual revisions' floorplan check holds the routed
+base revision to 51.0 to 52.0% and the mitigation revision to the cap.

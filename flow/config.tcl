@@ -116,9 +116,16 @@ set pin_groups [dict create \
   map {right {map_*}} \
   bus {bottom {h* irq clk rst_n}} \
   scan {bottom {scan_*}}]
+# The two-lane channel is taller than the floorplan check's reach from a pin to its
+# register, so the ADC and map pins and their register strips keep to its middle 100 um.
+set stream_span [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]]
+if {$dual} {
+  set stream_middle [expr {($channel_south_bottom + $channel_south_top) / 2}]
+  set stream_span [list [expr {$stream_middle - 50.0}] [expr {$stream_middle + 50.0}]]
+}
 set pin_spans [dict create \
-  adc [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]] \
-  map [list [expr {$channel_south_bottom + $macro_halo}] [expr {$channel_south_top - $macro_halo}]] \
+  adc $stream_span \
+  map $stream_span \
   bus [list [expr {$column_west_x + $bank_width}] $column_middle_x] \
   scan [list [expr {$column_middle_x + $bank_width}] $column_east_x]]
 

@@ -72,6 +72,7 @@ puts "bus_slave: $count registers"
 # Unit regions of the two-lane engine. A region keeps out every cell that is not in its
 # group, so each unit's group holds its registers and clock gates and the logic that feeds
 # them alone, found back from their inputs to other registers, macros, ports and ties.
+# Port registers keep the strip at their pins.
 # A region with a density is cut back from its east end to hold its group at that density.
 proc unit_cone {seeds} {
   set cone [dict create]
@@ -127,7 +128,7 @@ dict for {name setting} $unit_regions {
   set shared 0
   set area 0.0
   dict for {inst member} $cone {
-    if {!$member} {
+    if {!$member || [$inst getGroup] ne "NULL"} {
       continue
     }
     set elsewhere 0

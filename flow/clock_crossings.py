@@ -28,6 +28,10 @@ class ParseError(Exception):
     pass
 
 
+# the one signal layer that the macros do not block
+TOP_SIGNAL_LAYER = "Metal5"
+
+
 def kind_of(master):
     for kind, pattern, inputs, output in CELL_KINDS:
         if pattern.match(master):
@@ -473,6 +477,7 @@ def main():
         above = [net for net in nets if net["above"]]
         length = 0
         crossing_nets = set()
+        top_layer_nets = set()
         for net in above:
             try:
                 shapes = routing(design["nets"][net["name"]], design, widths, layer_types, lef_vias)
@@ -483,6 +488,8 @@ def main():
                 report.miss(f"net {net['name']} of clock {clock} has no routing; a routed DEF is needed")
                 continue
             length += sum(shape[2] for shape in shapes)
+            if any(layer == TOP_SIGNAL_LAYER and kind in ("wire", "patch") for layer, _, _, kind in shapes):
+                top_layer_nets.add(net["name"])
             over = collections.defaultdict(lambda: [0, 0, 0])
             for layer, box, centre, shape_kind in shapes:
                 for macro, (master, macro_box) in macros.items():
@@ -497,7 +504,7 @@ def main():
                 crossing_nets.add(net["name"])
                 crossings.append((clock, net, macro, layer, wire_length, vias, inside))
         print(f"clock {clock}: {len(nets)} nets, {len(above)} above the leaves with {um(length, units):.1f} um "
-              f"of wire, {len(crossing_nets)} crossing a macro")
+              f"of wire, {len(crossing_nets)} crossing a macro, {len(top_layer_nets)} with wire on {TOP_SIGNAL_LAYER}")
 
     for clock, net, macro, layer, wire_length, vias, inside in crossings:
         instance, pin = net["driver"]

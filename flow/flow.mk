@@ -70,10 +70,15 @@ pin-positions: build/rce-$(PIN_PRODUCT)/floorplan/rce.def flow/pin_positions.py
 # The labels need the GUI, which runs without a display on the offscreen platform.
 # In a much narrower picture the cells are less than a pixel high and the viewer leaves
 # them out, so the script stops there.
-picture: doc/layout.png
+# The two-lane derivative's picture is doc/layout-dual.png, from the dual base revision,
+# wider because its rows need more pixels to be drawn.
+DOC_PICTURE := doc/layout$(if $(filter $(VARIANT),$(DUAL_REVISIONS)),-dual).png
+DOC_PICTURE_WIDTH := $(if $(filter $(VARIANT),$(DUAL_REVISIONS)),960,800)
 
-doc/layout.png: $(BUILD)/final/rce.def flow/picture.tcl flow/picture_labels.tcl
-	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+picture: $(DOC_PICTURE)
+
+$(DOC_PICTURE): $(BUILD)/final/rce.def flow/picture.tcl flow/picture_labels.tcl
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(DOC_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture_doc.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/picture_doc.log; exit 1; }
 
@@ -205,11 +210,8 @@ $(BUILD)/final/rce.gds $(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/fi
 	  > $(BUILD)/final/merge.log 2>&1 || { rm -f $(BUILD)/final/rce.gds; tail -n 20 $(BUILD)/final/merge.log; exit 1; }
 	@grep '^merge:' $(BUILD)/final/merge.log
 
-# the two-lane die is wider, and its rows need more pixels to be drawn
-LAYOUT_PICTURE_WIDTH := $(if $(filter $(VARIANT),$(DUAL_REVISIONS)),960,800)
-
 $(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl flow/picture_labels.tcl
-	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	$(FLOW_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(DOC_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl < /dev/null > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 

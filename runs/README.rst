@@ -822,3 +822,43 @@ the last column.
      -
      -
      - verify-dual.rst
+   * - ``dual-placement``: ``make place`` with ``UNIT_REGIONS`` / ``UNIT_REGIONS_KEEP`` in folders of their own, trials v1 to v4, f0, i0, i1, dual-base / dual-mitigation
+     - ``3280924``
+     - placement and its global route
+     - +0.66 / +0.69 (i0, global route)
+     -
+     -
+     - 1 / 3 edges (i0); 33 to 9,712 with lane regions
+     -
+     - about 656,000 / 700,000 placed
+     - dual-placement.rst
+   * - ``dual-pass-a``: ``make final``, estimated outline, dual-base / dual-mitigation
+     - ``259fd6c``
+     - final
+     - +1.679 / +1.324 (route)
+     - 0 / 0
+     - +0.121 / +0.114 (fast)
+     - 0 / 3
+     - 0 / 0
+     - 686,687 (49.7%) / 728,418 (52.7%)
+     - dual-first-pass.rst
+   * - ``dual-pass-b``: ``make final``, derived outline, dual-base / dual-mitigation
+     - ``edb8ac8``
+     - final; floorplan check failed (ADC registers)
+     - +1.236 / +1.300 (route)
+     - 0 / 0
+     - +0.118 / +0.118 (fast)
+     - 0 / 0
+     - 0 / 0
+     - 682,292 (51.2%) / 728,922 (54.7%)
+     - dual-first-pass.rst
+   * - ``dual-pass-c``: ``make signoff REVISIONS="dual-base dual-mitigation" THREADS=6 SIGNOFF_FLAGS=--record``, dual-base / dual-mitigation
+     - ``d46b21d``
+     - sign-off, SIGNOFF PASS (29 passed) in both, every own check passing
+     - +1.215 / +1.384
+     - 0 / 0
+     - +0.121 / +0.120 (fast)
+     - 8 / 0
+     - 0 / 0
+     - 684,310 (51.3%) / 728,545 (54.6%)
+     - dual-first-pass.rst

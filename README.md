@@ -93,6 +93,46 @@ needs the full history:
     git checkout e7c63a2 && make release THREADS=6
     git checkout d735632 && make release THREADS=6
 
+## Two-lane derivative
+
+The two-lane derivative runs both processing lanes (`LANES=2`) for twice the
+cube rate, a full cube in 24,603 cycles against 49,182 at one lane. Its
+levels are `rce-dual-base` and `rce-dual-mitigation` (`VARIANT=dual-base`,
+`dual-mitigation`), with the same RTL, clocks, modes, port budgets, layers and
+pin edges as the one-lane revisions, their own limits
+(`signoff/rce-dual.limits.toml`) and an outline of their own. The one-lane
+RTL is unchanged, and the one-lane final layouts at the head are identical to
+release 1.4's. The floorplan plan, its review (rows D1 to D7), the placement
+trials that dropped the plan's lane regions and the outline's derivation are
+in the floorplan document and in [runs/](runs/) (`dual-placement`,
+`dual-first-pass`).
+
+![routed two-lane layout](doc/layout-dual.png)
+
+Routed dual base revision, 2,298 x 1,557 um die, drawn by `make picture
+VARIANT=dual-base` from the layout of run `dual-pass-c`.
+
+The first full pass (run `dual-pass-c`, `make signoff REVISIONS="dual-base
+dual-mitigation" THREADS=6 SIGNOFF_FLAGS=--record` at commit `d46b21d`) ends
+`SIGNOFF PASS rce-dual-base: 29 passed` and `SIGNOFF PASS
+rce-dual-mitigation: 29 passed`, and every project check passes on both. It
+is a first pass, not a release: closure and the release follow.
+
+| target | specification | dual-base | dual-mitigation | status |
+| --- | --- | --- | --- | --- |
+| clocks | as the one-lane revisions | setup +1.215 ns, hold +0.121 ns | setup +1.384 ns, hold +0.120 ns | met |
+| cube throughput | at most 26,000 cycles at two lanes | 24,603 cycles, 2 lanes (sign-off goals) | 24,604 | met |
+| read issue to write-back | at most 20 cycles | 14 cycles for every sample of every bench test (`make latency-bound`) | 14 | met |
+| size | 34,456 and 37,097 cells as counted (run `synth-counts`) | 34,446 cells at sign-off's count, 5,033 registers | 37,087, 5,345 | as planned |
+| utilization | 51.5% on the base, at most 56% for the mitigation revision, same outline | 51.3% (`make utilization-skew`) | 54.6% | met |
+| outline | about 3:2, derived from the routed base area at 51.5% | 2,298.24 x 1,557.36 um (1.48:1), 3,579,187 um2 | the same | derived; the lock has no outline goal yet |
+| static IR drop | 3% per rail | 0.373% at 28.0 mW | 0.303% at 29.3 mW | met |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | met |
+| global route | no overflow | 8 gcell edges one track over; detailed routing clean | 0 | open in the base |
+| clock tree | as release 1.4's aims | `clk` skew 0.314 ns, port-register skew 0.130 ns | 0.281 ns, 0.174 ns | not met, for closure |
+| verification | bench, coverage, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 of 30 (mutant 105 survives) | 29 of 30 | met, one listed survivor |
+| hand-off | GDS, netlist, LEF, Liberty, reports | `make handoff`, 19 files; models within 0.060 ns of the flat netlist (`make model-compare`) | the same | built |
+
 ## State
 
 - Closed for release 1.4: both revisions on the same pin positions, which
@@ -108,6 +148,14 @@ needs the full history:
   parameter `MITIGATION` (define `RCE_MITIGATION`, design file
   `design-mitigation.json`), in the same outline, pins, macro placement and
   power grid. The base logic is unchanged by it.
+- Open in the two-lane derivative after its first pass (run record
+  dual-first-pass): the base revision's last global route leaves 8 gcell
+  edges one track over at the window memory's corners; the `clk` skew (0.31
+  and 0.28 ns) and port-register skew (0.13 and 0.17 ns) are far from release
+  1.4's; mutant 105 (lane 1's scoreboard entry 6 left out of the compare)
+  survives the locked testbench; the plan's lane regions were dropped after
+  the placement trials; density, the abstract trial and the power breakdown
+  were not run on its layouts.
 - Open, and known weaknesses:
   - The `clk` register skew is 0.190 ns (base) and 0.183 ns (mitigation)
     against the release's aim of 0.15 ns, and the base revision's
@@ -130,7 +178,8 @@ needs the full history:
     coverage.
   - In 69 of 77 outputs, logic inside the block reads the output's port net
     behind its port buffer; the models limit the outputs to 0.1 pF because of
-    it (views record of release 1.4).
+    it (views record of release 1.4). The two-lane revisions read the
+    register side instead and need no such limit.
   - No noise analysis. Sign-off does not judge crosstalk.
   - The block's GDS has no fill. Several layers are under the kit's minimum
     density and are left to the chip's fill (`make density`, run
@@ -147,22 +196,22 @@ The test command, run by CI on every landing:
 
     make ci
 
-For each revision it runs the sign-off command on the sources (`lock`,
+For each of the four levels (`base`, `mitigation`, `dual-base`,
+`dual-mitigation`) it runs the sign-off command on the sources (`lock`,
 `design`, `bench`, `coverage`, `mutants`), synthesis and the flow through
 placement, the equivalence check of the placed netlist against the RTL,
 `signoff run --early` on the placed design, and the floorplan and scan check.
-The two revisions run side by side with `THREADS` each (CI passes 4, so eight
-threads in all). Every line of output starts with its revision, and each
-revision's full log is kept in `build/rce-base/ci.log` and
-`build/rce-mitigation/ci.log`. The first failed step ends that revision's run,
-and `make ci` then fails with a line that names the revision and the step,
-followed by the last lines of its log. When both revisions pass, the Python
-tests run on the base revision.
+The levels run side by side with `THREADS` each (CI passes 3, so twelve
+threads in all). Every line of output starts with its level, and each
+level's full log is kept in `build/rce-<level>/ci.log`. The first failed
+step ends that level's run, and `make ci` then fails with a line that names
+the level and the step, followed by the last lines of its log. When all pass,
+the Python tests run on the base revision.
 
 | target | what it builds or checks |
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage to GDS and the hand-off views (netlist, LEF, Liberty at three corners, SPEF, SDC) under `build/rce-base/` |
-| `make signoff` | both revisions side by side: every stage, the full sign-off run and the project's own checks, with each check's output in `build/rce-*/checks/` |
+| `make signoff` | the levels of `REVISIONS` (default all four; `REVISIONS="dual-base dual-mitigation"` for the derivative) side by side: every stage, the full sign-off run and the project's own checks, with each check's output in `build/rce-*/checks/` |
 | `make release` | `make signoff`, then the sign-off command's release run and the hand-off package of each revision |
 | `make handoff` | the hand-off package (GDS, netlist, LEF, Liberty at three corners, SPEF, SDC of both modes, reports, manifest) in `build/rce-base/handoff/` from the last full sign-off run |
 | `make abstract-trial`, `model-compare`, `density` | the views tried as integration uses them: the abstract in a scratch top, the timing models against the flat netlist, the kit's density rules on the GDS |
@@ -179,10 +228,13 @@ tests run on the base revision.
 | `make reset-tree-report`, `hold-power` | the core reset tree's stages, slews and recovery and removal slack; the workload power of each stage's hold buffers |
 | `make reset-tree-report`, `reset-tree-sizes` | figures of the core reset tree on the ECO database, and the buffer sizes it is built to |
 | `make bench-lanes2` | the testbench on the two-lane build |
+| `make unit-places`, `congestion-picture` | where each unit's registers stand against the floorplan's regions; overflowed gcell edges of a global route drawn on the layout |
+| `make pin-positions`, `power-sources` | the pin positions of a product's revisions from its base revision's floorplan (`flow/pin_positions.tcl`, `flow/pin_positions-dual.tcl`), and its supply feed points for sign-off |
 | `make model` | the Murphi models (outside CI) |
 
-`VARIANT=mitigation` selects the other revision (its design file and build
-folder). `build/` may be a link to a cache folder.
+`VARIANT=mitigation`, `dual-base` or `dual-mitigation` selects another
+level (its design file, sign-off configuration and build folder). `build/`
+may be a link to a cache folder.
 
 ## Tools
 

@@ -28,6 +28,14 @@ revisions side by side (six and five or six threads).
      - the ADC registers kept out of the ingest region, ADC and map pins in
        the middle 100 um of channel S
 
+The placement of ``dual-pass-c``'s base revision left one gcell edge one
+track over in its global route. Its congestion map, drawn by ``make
+congestion-picture`` from the placed DEF, is ``dual-base-placement-congestion.png``
+here, and the routed layout's picture is the derivative's picture in doc/.
+
+.. image:: dual-base-placement-congestion.png
+   :width: 600
+
 ``dual-pass-b`` was not signed off. Its floorplan check failed on the dual
 mitigation revision's placement: the ingest region had taken five ADC
 registers from their strip, and they stood 408 to 568 um from their pins.

@@ -263,6 +263,17 @@ timing models carry no special output limit. ``make model-compare`` then
 found every port of both models within the bound of 0.060 ns of the flat
 netlist at slow, typical and fast (978 figures a revision, no failure).
 
+One-lane revisions
+------------------
+
+The flow changes of the derivative are switched by the level, and their
+shared parts (the clock trace moved to its own file, the unit regions'
+code) leave the one-lane layouts as they were. ``make final VARIANT=base``
+and ``VARIANT=mitigation`` (three threads each, flow of ``d46b21d``) gave
+final DEFs with the SHA-256 sums of run ``signoff-1.4`` (``5dec0218...``
+and ``731e36f9...``), so release 1.4's sign-off stands for them and they were
+not signed off again.
+
 Open after the first pass
 -------------------------
 

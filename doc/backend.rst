@@ -720,3 +720,34 @@ Open items
 - Sign-off reads hold on a few register-to-register ends up to 2 ps under
   the flow's timer on the same parasitics, so the worst hold slack at sign-off
   can lie just under the 0.1 ns margin that the repair aims at.
+
+Two-lane derivative
+-------------------
+
+The dual revisions run the same stages with a few settings of their own in
+``flow/config.tcl``, switched by the level (``dual``):
+
+- Global placement holds the ingest and the mitigation unit in a region at
+  the west end of channel S, made of their registers and unshared input cones
+  and cut back from its east end to hold them at 65%. The region is removed
+  after global placement, like the cap on the dead-end gaps, because the
+  legalizer would push every buffer added later out of it.
+- Every register whose clock pin traces back to ``hclk`` joins the AHB
+  slave's region in the bus-pin gap (``flow/clock_trace.tcl``), the bridge's
+  held fields behind their clock gate included.
+- A port buffer whose pin lies under a placement region joins that region's
+  group. Without this, the legalizer pushed the buffer of ``rst_n`` out of the
+  bus slave's region, and the repair put a buffer between it and its pin,
+  which the reset branches then took for the port buffer.
+- Logic that reads an output takes the register side of the output's port
+  buffer. The ``cts`` stage moves every load but the port buffer from the port
+  net to the register's net (139 loads in each dual revision), so the timing
+  models need no output limit (``model_output_max_capacitance``).
+- After the tree is built, a clock gate on a net that also drives tree
+  buffers gets a ``sg13g2_buf_4`` of its own beside it (17 in the dual base,
+  30 in the dual mitigation revision of run ``dual-pass-c``). Every net above
+  the leaf buffers then drives buffers alone, and the router keeps it on
+  Metal3 and Metal4 (review row C2).
+
+The final layout's picture is 960 pixels wide for the larger die, since at 800
+the rows were narrower than a pixel and the viewer refused to draw them.

@@ -498,3 +498,22 @@ Known weaknesses
   A metastable flag cannot be shown in RTL simulation.
 - The bridge's model leaves one ``hclk`` edge of margin on the ``rst_n``
   width, as the model-checking document describes.
+
+Two-lane derivative
+-------------------
+
+The dual revisions (``rce-dual-base`` and ``rce-dual-mitigation``) share an
+outline of their own, 2,298.24 x 1,557.36 um (core 2,288.64 x 1,549.80 um
+from (4.80, 3.78) um), with the same ports, pin edges, layers, clocks and
+modes as the one-lane revisions. Pins stand at the positions of
+``flow/pin_positions-dual.tcl``, the same in both dual revisions. The ADC and
+map pins keep to the middle 100 um of channel S, from y 437.5 to 537.5 um on the die.
+``make handoff VARIANT=dual-base`` (or ``dual-mitigation``) writes the package
+into ``build/rce-dual-base/handoff/`` with the same files as the one-lane
+revisions. The static IR drop is computed with the feed points of
+``signoff/power_sources-dual.toml``, at the same assumed TopMetal2 crossings
+(240 ``VDD`` and 217 ``VSS`` points). In the dual revisions no logic reads an
+output's port net, so the timing models carry no special output limit, only
+the port buffer's own (``make model-compare``: every port within 0.060 ns of
+the flat netlist at three corners). These figures come from
+run ``dual-pass-c``, the derivative's first pass, which is not a release.

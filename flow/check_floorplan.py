@@ -57,7 +57,8 @@ def read_settings(path, variant):
     settings = {name: number(name) for name in (
         "site_width", "row_height", "manufacturing_grid", "macro_halo", "bank_width", "bank_height",
         "param_width", "param_height", "window_width", "window_height", "utilization_target",
-        "utilization_cap", "utilization_tolerance", "outline_frozen", "region_density_max", "metal5_free_min")}
+        "utilization_cap", "utilization_tolerance", "outline_frozen", "region_density_max", "metal5_free_min",
+        "port_loads_on_register_side")}
     for name in ("bank_master", "bank_index_pattern", "param_master", "window_master", "window_orient", "param_orient",
                  "signal_layer_min", "signal_layer_max", "rail_layer", "strap_layer", "macro_strap_layer",
                  "scan_enable_port", "scan_mode_port", "scan_in_port", "scan_out_port", "sync_first_stage", "power_net",
@@ -744,6 +745,14 @@ def check_port_registers(design, settings, relays, report):
         if distance > PORT_REGISTER_REACH_UM * design.units:
             far.append(f"{name} {distance / design.units:.0f} um")
     report.check(not far, f"port registers far from their pins: {far[:5]}")
+
+    # where the flow moves every load of an output to the register side of its port
+    # buffer, no cell but that buffer may stay on the port's net once it is routed
+    if settings["port_loads_on_register_side"] and design.routed:
+        read_back = sorted(name for name, pin in design.pins.items() if pin["direction"] == "OUTPUT"
+                           and sum(1 for inst, _ in design.nets.get(pin["net"], []) if inst != "PIN") > 1)
+        report.check(not read_back, f"outputs read inside the block on their port net: {len(read_back)} "
+                                    f"({', '.join(read_back[:5])})")
 
 
 def read_patches(paths, report):

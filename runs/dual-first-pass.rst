@@ -262,6 +262,11 @@ register side of its port buffer (139 loads in each revision), and their
 timing models carry no special output limit. ``make model-compare`` then
 found every port of both models within the bound of 0.060 ns of the flat
 netlist at slow, typical and fast (978 figures a revision, no failure).
+The floorplan check now fails a routed layout of a level with this setting
+when any cell but the port buffer stays on an output's port net. It passes
+on both final DEFs of ``dual-pass-c``, and on release 1.4's base layout under
+the dual settings it reports ``outputs read inside the block on their port
+net: 69`` (a pytest case holds the same on the placed base layout).
 
 One-lane revisions
 ------------------

@@ -411,3 +411,19 @@ def test_placed_utilization_band(tmp_path, placed, placed_output):
     result = run_check(written(tmp_path, with_cells(placed, "sg13g2_buf_8", cells)))
     assert "placed layout" in result.stdout
     assert re.search(r"MISS: utilization [\d.]+% of the placed layout is not within 48.5 to 53.5%", result.stdout), result.stdout
+
+
+def test_output_read_back_held_when_set(tmp_path, placed):
+    """A routed layout whose outputs are read on their port nets fails once the flow is set to move those loads."""
+    routed = re.sub(r"^(\s*- map_valid .*?)( ;)$", r"\1 + ROUTED Metal2 ( 1000 1000 ) ( 1000 2000 )\2",
+                    placed, count=1, flags=re.M)
+    assert routed != placed, "no net map_valid to mark as routed"
+    path = tmp_path / "routed.def"
+    path.write_text(routed)
+    config = tmp_path / "config.tcl"
+    text = (ROOT / "flow/config.tcl").read_text()
+    config.write_text(re.sub(r"^set port_loads_on_register_side .*$", "set port_loads_on_register_side 1", text,
+                             count=1, flags=re.M))
+    result = run_check(path, config)
+    assert "MISS: outputs read inside the block on their port net" in result.stdout, result.stdout
+    assert "MISS: outputs read inside the block" not in run_check(path).stdout

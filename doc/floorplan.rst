@@ -963,11 +963,14 @@ the area (see Outline of the two-lane derivative below).
 Pins
 ~~~~
 
-The pins keep their edges and spans by the same rules: ADC pins at the west
-end of channel S, map pins at its east end, the bus, interrupt, clock and
-reset pins in the gap between banks 5 and 6, and the scan pins in the gap
-between banks 6 and 7. The wider gaps give the 95 bus pins 91.6 um between the
-halos, against 37.2 um in the one-lane engine. The pin placer placed them in
+The pins keep their edges by the same rules: ADC pins at the west end of
+channel S, map pins at its east end, the bus, interrupt, clock and reset pins
+in the gap between banks 5 and 6, and the scan pins in the gap between banks
+6 and 7. The ADC and map pins, and the strips that hold their registers, keep
+to the middle 100 um of channel S. Over the channel's full 157 um between the
+halos, one ADC register was placed 156 um from its pin, beyond the floorplan
+check's reach of 150 um. The wider gaps give the 95 bus pins 76.0 um between
+the halos in the derived outline, against 37.2 um in the one-lane engine. The pin placer placed them in
 the first floorplan of the dual base revision, and both dual revisions take
 these positions from ``flow/pin_positions-dual.tcl``. A port buffer whose
 pin lies under a placement region joins that region's group, so that the

@@ -268,6 +268,15 @@ on both final DEFs of ``dual-pass-c``, and on release 1.4's base layout under
 the dual settings it reports ``outputs read inside the block on their port
 net: 69`` (a pytest case holds the same on the placed base layout).
 
+Rebuild
+-------
+
+``make final VARIANT=dual-base`` and ``VARIANT=dual-mitigation`` (six threads
+each) in a fresh clone of ``4debaa2``, with an empty build folder and home,
+gave the final DEFs of ``dual-pass-c`` byte for byte (SHA-256 ``86ae518a...``
+and ``088cbe33...``), so the committed pin positions and settings rebuild the
+signed-off layouts.
+
 One-lane revisions
 ------------------
 

@@ -272,7 +272,7 @@ Rebuild
 -------
 
 ``make final VARIANT=dual-base`` and ``VARIANT=dual-mitigation`` (six threads
-each) in a fresh clone of ``4debaa2``, with an empty build folder and home,
+each) in a fresh clone of ``ad5d383``, with an empty build folder and home,
 gave the final DEFs of ``dual-pass-c`` byte for byte (SHA-256 ``86ae518a...``
 and ``088cbe33...``), so the committed pin positions and settings rebuild the
 signed-off layouts.

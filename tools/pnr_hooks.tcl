@@ -7,3 +7,8 @@ set hold_repair_options {-hold_missed_only}
 # and the workload power to 21.157 mW, over release 1.4's limit of 21.15 mW (runs
 # trial-1.4-h, trial-1.4-l, trial-1.4-o). The tree is built without a bound.
 set clock_tree_options {}
+# The planned-tree trials j and k ran while the builder was bounded at 0.08 ns. make
+# clock-plan-trial PLAN_SKEW_BOUND=0.08 bounds it again for a rebuild of theirs.
+if {[info exists ::env(PLAN_SKEW_BOUND)] && $::env(PLAN_SKEW_BOUND) ne ""} {
+  set clock_tree_options [list -max_skew $::env(PLAN_SKEW_BOUND)]
+}

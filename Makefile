@@ -27,6 +27,7 @@ include flow/patch.mk
 include flow/power.mk
 include flow/clock_checks.mk
 include flow/path_groups.mk
+include flow/trials/clock_plan.mk
 
 model:
 	$(MAKE) -C model/murphi all

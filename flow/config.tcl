@@ -314,6 +314,9 @@ set clock_cluster_diameter 100.0
 set clock_trunk_layers Metal3-Metal4
 set memory_clock_cell sg13g2_buf_16
 set memory_leaf_cell sg13g2_buf_4
+# PLAN_FORM names a form of the planned tree that release 1.4 tried (flow/trials), whose
+# script places the upper levels of the clk tree. The shipped flow leaves it empty.
+set plan_form [expr {[info exists ::env(PLAN_FORM)] ? $::env(PLAN_FORM) : ""}]
 
 # timing repair
 # The lane's twiddle path came out of the tree 0.07 ns from the clock in the mitigation

@@ -549,13 +549,20 @@ puts "memory clock pins: [llength $memory_clock_pins]"
 set root [insert_buffer -net [$clock_net getName] -buffer_cell $clock_root_cell \
   -location [list $centre_x $centre_y] -buffer_name clk_root -net_name clk_tree]
 set_dont_touch $root
+if {$plan_form ne ""} {
+  source $flow_dir/trials/clock_plan.tcl
+}
 detailed_placement
 global_connect
 
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell {*}$clock_tree_options \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-report_cts
+if {$plan_form eq ""} {
+  clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell {*}$clock_tree_options \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  report_cts
+} else {
+  source $flow_dir/trials/clock_plan_tree.tcl
+}
 
 # memory tree: a tap beside the root, a buffer in each channel and one at each macro's pins
 proc add_clock_buffer {name master x y input} {

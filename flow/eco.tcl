@@ -71,6 +71,9 @@ set before [net_pins]
 
 remove_fillers
 global_route -start_incremental
+if {$plan_form ne ""} {
+  source $flow_dir/trials/clock_plan_eco.tcl
+}
 release_test_ports
 repair_design
 read_constraints

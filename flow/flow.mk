@@ -106,7 +106,9 @@ early: $(BUILD)/place/rce.def
 FLOW_SHIFT_SDC := constraints/rce_shift.sdc
 LAYOUT_ENV := SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC)
 LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/scenes.tcl flow/report.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-CTS_INPUTS := $(BUILD)/place/rce.odb $(LAYOUT_COMMON) flow/cts.tcl
+# a trial of the clock tree may start from another build's placement
+CTS_PLACED ?= $(BUILD)/place/rce.odb
+CTS_INPUTS := $(CTS_PLACED) $(LAYOUT_COMMON) flow/cts.tcl
 
 .PHONY: cts route eco final views
 
@@ -116,7 +118,7 @@ $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call flow_stamp,$(CTS_INPUTS))
 
 $(BUILD)/cts/rce.odb: $(BUILD)/cts/inputs.sha256
-	$(call flow_stage,cts,$(BUILD)/place/rce.odb,$@,$(LAYOUT_ENV))
+	$(call flow_stage,cts,$(CTS_PLACED),$@,$(LAYOUT_ENV))
 
 ROUTE_INPUTS := $(BUILD)/cts/rce.odb $(LAYOUT_COMMON) flow/route.tcl flow/violations.tcl flow/route_report.tcl
 

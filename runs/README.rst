@@ -732,3 +732,33 @@ the last column.
      - 0 / 0
      - 525,690 (51.5%) / 571,556 (56.0%)
      - release-1.4.rst
+   * - ``trial-1.4-rebuild-j``, ``-k``: forms j and k of the planned tree from the committed scripts on the released flow (``make clock-plan-trial``), base
+     - ``f57c3ad``
+     - GDS and views (flow only); register skew 0.333 / 0.189 ns on the ECO extraction, the crossing check fails on j; ``signoff run --only power``
+     - +1.322 / +1.574
+     - 0
+     - +0.119 / +0.119 (fast)
+     - 4 / 3
+     - 0 / 0
+     - 526,174 (51.5%) / 528,625 (51.8%); clock 4.602 / 5.244 mW, workload 20.938 / 21.638 mW
+     - clock-tree-1.4.rst
+   * - ``trial-1.4-rebuild-j-bound``, ``-k-bound``: the same with the tree builder bounded at 0.08 ns, as when j and k ran, base
+     - ``f57c3ad``
+     - GDS and views (flow only); register skew 0.233 / 0.181 ns on the ECO extraction, equal to the record
+     - +1.415 / +1.437
+     - 0
+     - +0.119 / +0.119 (fast)
+     - 2 / 7
+     - 0 / 0
+     - 528,658 (51.8%) / 528,085 (51.7%)
+     - clock-tree-1.4.rst
+   * - ``trial-1.4-rebuild-c`` to ``-f``: forms c to f from the committed scripts on the released flow, which is not the flow they were recorded on, base
+     - ``f57c3ad``
+     - GDS and views (flow only); register skew 0.198 to 0.342 ns on the ECO extraction; e and f over the utilization window, the crossing check unjudged on c, e and f
+     - +1.199 to +1.831
+     - 0
+     - +0.102 to +0.118 (fast)
+     - 3 to 29
+     - 0
+     - 527,412 (51.7%) to 544,712 (53.4%)
+     - clock-tree-1.4.rst

@@ -20,7 +20,7 @@ the builder's skew is bounded. Section 1 of the release plan stays open.
 Planned tree
 ------------
 
-The script (kept out of the release) placed a trunk of ``sg13g2_buf_16``
+The script (kept out of the release, committed since in ``flow/trials``) placed a trunk of ``sg13g2_buf_16``
 repeaters from the ``clk`` pin up the bus-pin gap, along channel S and up the
 middle strip to the root at the die centre. It found the channels, the logic
 core and the pocket above the parameter memory from the macros' boxes, cut them
@@ -248,12 +248,239 @@ The figures of ``trial-1.4-m`` and ``trial-1.4-o`` come from ``signoff run
 --only power,clocks`` on each layout, those of ``release-1.3`` and
 ``trial-1.4-l`` from full sign-off runs.
 
+Rebuilding the trials
+---------------------
+
+The scripts of the planned tree survived outside the repository in a scratch
+folder: five plan scripts, three copies of the clock-tree stage, one balance
+script and the flow files as they stood for form f. They are now committed in
+``flow/trials``. One plan script takes the zone count, shared or split taps
+and held plan nets as settings, and ``flow/trials/clock_plan_config.tcl`` lists
+the settings of each form. The clock-tree and ECO stages source the scripts
+only when ``PLAN_FORM`` is set. With it unset, the base revision's final DEF
+is the same file as before, byte for byte.
+
+.. code-block:: text
+
+   make clock-plan-trial PLAN_FORM=j VARIANT=base THREADS=3
+   make clock-plan-trial PLAN_FORM=j PLAN_SKEW_BOUND=0.08 VARIANT=base THREADS=3
+
+The target lays a form out from the released placement
+(``build/rce-base/place``) into ``build/rce-base-plan-j`` (with
+``-bound-0.08`` appended when bounded), through the views, and reads the
+register skew twice: on the views' slow SPEF, as ``make utilization-skew``
+does now, and on the ECO stage's own extraction, from which the figures of the
+planned tree above were read. It fails when a form misses the utilization
+window or the crossing check. ``PLAN_SKEW_BOUND`` bounds the tree builder as
+the flow did when forms j and k ran. A form that is not recorded stops the
+clock-tree stage.
+
+Each form was matched to its scripts by running the scratch files on exports
+of the commits the trials started from: ``af2d06d`` for a to f, with power
+recovery taken out as in those trials, and ``13cee9e`` for j and k, whose hook
+then bounded the builder at 0.08 ns. A form counts as matched only where
+every figure that the record gives for it came out equal, and the cell area
+equal to that of the scratch run logs, which survive for c to f. Four of the matches needed a small edit of a saved file, found by
+trial, and no other combination that was tried gave the recorded figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - scratch files
+     - edit needed
+     - base revision, rebuilt on the old commit
+   * - c
+     - ``clock_plan.9zone.tcl``, with ``clock_balance.tcl``, ``cts.tcl``,
+       ``eco.tcl`` and ``config.tcl`` of ``plan-trial``
+     - the saved tap-net pattern names three-zone taps only, and the ECO round
+       stops on it, so a pattern for the nine-zone names was put in
+     - 0.245 ns, 528,107 um2 (51.7%), 1,761 clock cells, equal
+   * - d
+     - ``clock_plan.3zone.tcl`` (its own balance, buffers only, with tap
+       sizes), ``cts.tcl`` and ``eco.tcl`` of ``plan-trial``
+     - the balance called without an argument, as that script defines it
+     - 0.383 ns, 528,297 um2 (51.7%), 1,402, equal
+   * - e
+     - ``cts.v1.tcl`` (gate taps built in a call of their own without
+       insertion delay) with ``clock_plan.9zone.tcl`` and the balance and
+       ECO files of ``plan-trial``
+     - the balance called gate by gate (``balance_taps 1``)
+     - 0.521 ns, 542,210 um2 (53.1%), 2,051, equal
+   * - f
+     - ``plan-trial`` as saved
+     - none
+     - 0.673 ns, 528,769 um2 (51.8%), 1,538, equal
+   * - j
+     - ``clock_plan.frozen.tcl``, ``cts.frozen.tcl`` and the balance of
+       ``plan-trial``
+     - none
+     - 0.233 ns, 2.201 ns mean, 528,658 um2 (51.8%), no crossing, equal
+   * - k
+     - as j
+     - plan nets not held, and no balance after the builder
+     - 0.181 ns, 2.178 ns mean, 528,085 um2 (51.7%), no crossing, equal
+
+The committed scripts give the same figures for c to f on the export of
+``af2d06d``, and for j and k on the released flow with
+``PLAN_SKEW_BOUND=0.08``. The final DEF of j is then the old commit's, apart
+from the pins, which the released floorplan marks fixed. The record of k above
+omits that its balance after the builder was left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - skew, ECO extraction (ns)
+     - skew, slow SPEF (ns)
+     - insertion, mean (ns)
+     - utilization
+     - clock cells
+     - crossings
+     - clock / workload power (mW)
+   * - ``trial-1.4-j`` (record)
+     - 0.233
+     -
+     - 2.201
+     - 51.8%
+     -
+     - 0
+     - not measured
+   * - ``trial-1.4-rebuild-j-bound``
+     - 0.233
+     - 0.222
+     - 2.201
+     - 51.8%
+     - 1,293
+     - 0
+     - not measured
+   * - ``trial-1.4-rebuild-j``
+     - 0.333
+     - 0.321
+     - 2.080
+     - 51.5%
+     - 1,229
+     - 1
+     - 4.602 / 20.938
+   * - ``trial-1.4-k`` (record)
+     - 0.181
+     -
+     - 2.178
+     - 51.7%
+     -
+     - 0
+     - not measured
+   * - ``trial-1.4-rebuild-k-bound``
+     - 0.181
+     - 0.179
+     - 2.178
+     - 51.7%
+     - 1,295
+     - 0
+     - not measured
+   * - ``trial-1.4-rebuild-k``
+     - 0.189
+     - 0.190
+     - 2.173
+     - 51.8%
+     - 1,295
+     - 0
+     - 5.244 / 21.638
+   * - release 1.4, rebuilt alongside
+     - 0.198
+     - 0.190
+     - 1.840
+     - 51.5%
+     - 1,163
+     - 0
+     - 4.401 / 20.860
+
+Insertion is read on the ECO extraction. The powers come from ``signoff run
+--only power`` on each layout, with a scratch copy of the configuration that
+points at the trial's DEF. Without the bound, the builder spread the subtrees
+below j's taps further (0.296 ns on placement estimates after the balance,
+against 0.203 ns with it), and a subtree root net below the tap in the pocket
+runs 39.5 um over bank 2 on Metal5:
+
+.. code-block:: text
+
+   MISS: clock clk net clknet_0_clk_tap_north_2_net driven by clkbuf_0_clk_tap_north_2_net (sg13g2_buf_8) crosses g_bank\[2\].u_bank.u_sram.u_sram on Metal5: 39.50 um of wire, up to 0.52 um inside its edge
+
+Form k on the released flow reaches the skew of the release's own tree but
+not the power: 0.84 mW more in the clock and a workload of 21.638 mW, over the
+limit of 21.15 mW. The record compared j and k with the builder's tree at
+0.157 ns, which was read with the bound in place (commit ``13cee9e``).
+
+Forms c to f also run with the target, on the released flow, but that flow is
+not the one they were recorded on. Their trunks then ran on Metal4 and Metal5,
+hold was repaired to a margin of 0.10 ns, and the ECO round timed the routing
+stage's own extraction. The figures below are therefore new, and do not
+check the record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - skew, ECO extraction (ns)
+     - skew, slow SPEF (ns)
+     - utilization
+     - clock cells
+     - crossing check
+   * - ``trial-1.4-rebuild-c``
+     - 0.198
+     - 0.221
+     - 52.0%
+     - 1,697
+     - fails, 5 delay cells
+   * - ``trial-1.4-rebuild-d``
+     - 0.199
+     - 0.212
+     - 51.7%
+     - 1,505
+     - passes
+   * - ``trial-1.4-rebuild-e``
+     - 0.342
+     - 0.376
+     - 53.4%
+     - 2,069
+     - fails, 53 delay cells
+   * - ``trial-1.4-rebuild-f``
+     - 0.262
+     - 0.307
+     - 52.4%
+     - 1,605
+     - fails, 4 delay cells
+
+The crossing check fails on c, e and f because it does not trace through
+``sg13g2_dlygate4sd3_1``, a clock load of a kind it does not know, so those
+three stay unjudged for crossings. No traced net crossed a macro.
+
+What could not be rebuilt:
+
+- Forms a and b. The record describes b as c without the delay cells and a as
+  b without the ECO round's balance. c's scripts with the delay cells switched
+  off gave 0.258 ns, 51.8% and 1,799 clock cells against b's 0.204 ns, 51.9%
+  and 1,720, and with the ECO round's balance off as well 0.328 ns, 51.5% and
+  1,566 against a's 0.295 ns, 51.6% and 1,554. ``cts.tcl.keep``, which leaves the large
+  buffers free to the builder below the taps, with ``clock_plan.v1.tcl`` gave
+  53.9%, and ``clock_plan.v1.tcl`` with its own ``cts.v1.tcl`` 52.6% to 52.8%.
+  The balance script of a and b is taken as lost, the committed scripts have no
+  form for them, and ``clock_plan.v1.tcl`` and ``cts.tcl.keep`` are not
+  committed. The 518 ``sg13g2_buf_16`` of the first form could not be checked.
+- The mitigation revision of any form, which was not rebuilt.
+- The exact record of c to f through the make target, for the reason above.
+  Those figures were matched only on the export of ``af2d06d``.
+- One scratch log holds a base layout at 0.220 ns and 52.0% that matches no
+  recorded form. It was not looked into.
+
 Not done
 --------
 
 - The plan of the planned tree was not written into the back-end document
-  before its script, and no review of it was made. The script is not in the
-  repository.
+  before its script, and no review of it was made. The scripts were
+  committed after the release, from scratch copies (section Rebuilding the
+  trials).
 - A finer step than one buffer (about 0.13 ns), which the planned tree would
   need, was not found among the kit's cells.
-- The clock power of the trials was not measured.
+- The clock power of the trials was not measured. Only the rebuilds of j and
+  k on the released flow were measured.

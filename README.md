@@ -173,6 +173,7 @@ tests run on the base revision.
 | `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL |
 | `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset |
 | `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure |
+| `make clock-plan-trial PLAN_FORM=j` | a form of the planned clock tree that release 1.4 tried (c, d, e, f, j or k), rebuilt from the released placement in `build/rce-base-plan-<form>/` through the views, with the register skew on both extractions and the crossing check; `PLAN_SKEW_BOUND=0.08` bounds the tree builder as when j and k ran |
 | `make clock-arrivals` | the earliest and latest register clock pins of `ARRIVALS_CLOCK` (default `clk`) on a routed DEF and SPEF, with their cell, place, tree stages and branch wire, and every pin in `build/rce-<revision>/clock_arrivals/` |
 | `make reset-tree-report`, `hold-power` | the core reset tree's stages, slews and recovery and removal slack; the workload power of each stage's hold buffers |
 | `make reset-tree-report`, `reset-tree-sizes` | figures of the core reset tree on the ECO database, and the buffer sizes it is built to |

@@ -313,7 +313,10 @@ eight forms in release 1.4. None came under the builder's own tree for
 register skew, and every form with the builder working net by net below the
 taps took the mitigation revision over its utilization cap. The trials are in
 runs/, clock tree trials of release 1.4, and the planned tree is not part of
-the flow.
+the shipped flow. Its scripts stand in ``flow/trials``, where the clock-tree
+and ECO stages take them only when ``PLAN_FORM`` names a recorded form, and
+``make clock-plan-trial`` rebuilds that form from the released placement.
+Forms a and b cannot be rebuilt, since their balance script was lost.
 
 The table gives the trees of the first routed run (see Results), before
 release 1.3 added 42 clock gates. The first two rows come from the tree

@@ -71,8 +71,7 @@ proc tap_above {inst} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
-# Units are the register taps and either the gate taps whole or every gate below them.
-# A unit is delayed as a whole by buffers in front of its input pin.
+# units of the balance, each delayed as a whole at its input pin
 proc balance_units {by_gate} {
   set block [ord::get_db_block]
   set units [dict create]

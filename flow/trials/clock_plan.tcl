@@ -214,8 +214,7 @@ dict for {inst zones} $gate_zones {
 }
 puts "clock plan: [dict size $gate_zones] gates, $gate_copies copies"
 
-# Trunk from the clk pin up the bus-pin gap, along channel S and up the middle strip
-# to the root, with a repeater at the pin and then evenly spaced.
+# trunk from the clk pin up the bus-pin gap, along channel S and up the middle strip
 set clock_bterm [$block findBTerm $core_clock_port]
 lassign [pin_centre [lindex [$clock_bterm getBPins] 0]] pin_x pin_y
 set trunk_points [list [list $pin_x [expr {$core_bottom + $row_height}]] [list $pin_x $south_y] \
@@ -246,8 +245,7 @@ for {set index 0} {$index < $trunk_count} {incr index} {
 }
 puts [format "clock plan: trunk of %.0f um with %d repeaters" $trunk_length $trunk_count]
 
-# Taps stand at the centre of their sinks, held inside the zone's rows. Split taps give
-# the registers and the gates of a zone a tap each, side by side.
+# taps at the centre of their sinks, inside the zone's rows
 proc add_zone_taps {zone input} {
   set registers [expr {[dict exists $::zone_pins $zone] ? [dict get $::zone_pins $zone] : {}}]
   set gates [expr {[dict exists $::zone_gates $zone] ? [dict get $::zone_gates $zone] : {}}]
@@ -276,9 +274,7 @@ if {$plan_zones == 3} {
     add_zone_taps $zone $root_net
   }
 } else {
-  # The root feeds a hub in each channel and one in the middle strip, and each hub a
-  # branch buffer for every pair of taps along it, so that every tap is three buffers
-  # below the root.
+  # hubs in both channels and the middle strip, a branch for every two taps
   set taps [dict create]
   foreach zone [lsort -unique [concat [dict keys $zone_pins] [dict keys $zone_gates]]] {
     set pins [concat [expr {[dict exists $zone_pins $zone] ? [dict get $zone_pins $zone] : {}}] \

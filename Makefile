@@ -21,6 +21,7 @@ include tests/gate/gate.mk
 include tb/bench.mk
 include tests/gating/gating.mk
 include flow/targets.mk
+include tests/issue/issue.mk
 include flow/model_compare.mk
 include flow/handoff_checks.mk
 include flow/patch.mk

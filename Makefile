@@ -44,8 +44,10 @@ test: $(BUILD)/place/rce.def
 
 REVISIONS ?= $(ONE_LANE_REVISIONS) $(DUAL_REVISIONS)
 
-# checks of every landing, every revision side by side with THREADS each, then the Python tests
-CI_STEPS := bench place equivalence early check-floorplan
+# checks of every landing, every revision side by side with THREADS each, then the Python tests.
+# The issue unit test needs two lanes, so only the two-lane levels run it.
+CI_DUAL_STEPS := issue-test
+CI_STEPS := $(strip bench $(if $(filter $(VARIANT),$(DUAL_REVISIONS)),$(CI_DUAL_STEPS)) place equivalence early check-floorplan)
 
 # The status of a pipeline is that of sed, so each revision writes its own exit code to
 # ci.status, and a missing one fails.
@@ -67,7 +69,7 @@ ci:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make ci: failed in:$$failed"; exit 1; fi; \
-	echo "make ci: $(CI_STEPS) passed in $(REVISIONS)"
+	echo "make ci: $(CI_STEPS) passed in $(REVISIONS)$(if $(filter $(DUAL_REVISIONS),$(REVISIONS)),$(comma) $(CI_DUAL_STEPS) in $(filter $(DUAL_REVISIONS),$(REVISIONS)))"
 	@$(MAKE) --no-print-directory test VARIANT=base BUILD=build/rce-base
 
 # one revision, step by step; the first failure ends it and is named

@@ -198,8 +198,9 @@ The test command, run by CI on every landing:
 
 For each of the four levels (`base`, `mitigation`, `dual-base`,
 `dual-mitigation`) it runs the sign-off command on the sources (`lock`,
-`design`, `bench`, `coverage`, `mutants`), synthesis and the flow through
-placement, the equivalence check of the placed netlist against the RTL,
+`design`, `bench`, `coverage`, `mutants`), the issue unit test on the two
+two-lane levels only (`make issue-test`, which needs two lanes), synthesis and
+the flow through placement, the equivalence check of the placed netlist against the RTL,
 `signoff run --early` on the placed design, and the floorplan and scan check.
 The levels run side by side with `THREADS` each (CI passes 3, so twelve
 threads in all). Every line of output starts with its level, and each
@@ -229,6 +230,7 @@ the Python tests run on the base revision.
 | `make reset-tree-report`, `hold-power` | the core reset tree's stages, slews and recovery and removal slack; the workload power of each stage's hold buffers |
 | `make reset-tree-report`, `reset-tree-sizes` | figures of the core reset tree on the ECO database, and the buffer sizes it is built to |
 | `make bench-lanes2` | the testbench on the two-lane build |
+| `make issue-test`, `issue-test-damage` | the issue unit alone at two lanes, chained sets checked cycle by cycle against a model of both lanes' pending writes and the write-back latency (`tests/issue/`); the same on damaged copies of `rce_issue`, mutant 105 among them, each of which must fail |
 | `make unit-places`, `congestion-picture` | where each unit's registers stand against the floorplan's regions; overflowed gcell edges of a global route drawn on the layout |
 | `make pin-positions`, `power-sources` | the pin positions of a product's revisions from its base revision's floorplan (`flow/pin_positions.tcl`, `flow/pin_positions-dual.tcl`), and its supply feed points for sign-off |
 | `make model` | the Murphi models (outside CI) |

@@ -743,13 +743,17 @@ What two lanes add was worked through ``rce_issue``, ``rce_xbar``,
 ``rce_seq``, ``rce_ingest`` and ``rce`` at ``LANES`` 2 (``LATENCY`` 14):
 both lanes reading and writing in one cycle, pending writes of both lanes
 across chained passes, and the crossbar's port A, which has no arbiter. No
-fault of the RTL was found. V4 and V5 are weaknesses of the verification.
+fault of the RTL was found. V4 and V5 are weaknesses of the verification,
+and V4 is now answered by a unit test of the issue unit.
 
 The runs were the sign-off of the sources at both levels (runs
 ``bench-dual-1`` and ``bench-dual-2``), ``make latency-bound`` at both levels
 (runs ``latency-dual-1`` and ``latency-dual-2``), whose monitor checks every
 issue and write-back of the twelve bench tests, the same target on damaged
-copies of the RTL, and the issue model (run ``model-dual-1``).
+copies of the RTL, and the issue model (run ``model-dual-1``). The issue unit
+test ``make issue-test`` ran at both levels (runs ``issue-test-1`` and
+``issue-test-2``) and on damaged copies of ``rce_issue`` (runs
+``issue-test-mutant105`` and ``issue-test-damage``).
 
 .. list-table::
    :header-rows: 1
@@ -836,9 +840,19 @@ copies of the RTL, and the issue model (run ``model-dual-1``).
        2 x 16, ``LANE_BIT`` 5) then matches on lane 0 only lane 1's write of
        15. In cycle 14 that entry is entry 6, so the mutant issues B, and lane
        0 reads 15 six cycles before the write lands in cycle 21.
-     - Not fixed. The testbench is locked, so the case above is not run. The
-       control bar of the mutant check is met (19 of 20 caught).
-     - none
+     - Killed by the unit test ``make issue-test`` (``tests/issue/``), which
+       runs the case above as chain ``v4``. On the RTL, B issues in cycle 22,
+       ``LATENCY`` + 1 cycles after A's last issue (run ``issue-test-1``). On a
+       copy with the mutation, B issues in cycle 14 and the test fails on lane
+       0's read of 15 while lane 1's write lands in cycle 21, and on seven of
+       the offset chains (run ``issue-test-mutant105``). The sign-off
+       command's mutant check runs only the locked testbench, so it still
+       reports mutant 105 as a survivor (not run again). Its control bar is
+       met (19 of 20 caught).
+     - ``make issue-test``, chains ``v4`` and ``offset-lane0-25`` to ``-31``
+       (runs ``issue-test-1``, ``issue-test-2`` and ``issue-test-mutant105``).
+       Over the test's chains each of the 56 scoreboard terms holds a stall
+       alone in some cycle
    * - V5
      - minor
      - The bench makes a frame start while a frame is processed only in

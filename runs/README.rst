@@ -802,6 +802,26 @@ the last column.
      -
      -
      - verify-dual.rst
+   * - ``issue-test-1`` / ``issue-test-2``: ``make issue-test THREADS=2``, dual-base / dual-mitigation
+     - ``6c85976``
+     - pass, 71 chains, every write-back 14 cycles after issue, 56 of 56 scoreboard terms alone in a stall
+     -
+     -
+     -
+     -
+     -
+     -
+     - verify-dual.rst
+   * - ``issue-test-mutant105``, ``issue-test-damage``: ``make issue-test-damage``, mutant 105, lane 0's entries left out, leg bits unmasked, dual-base
+     - ``6c85976`` + damaged copies
+     - fails on every copy, as it must; mutant 105 in chain ``v4``, as the design review has it
+     -
+     -
+     -
+     -
+     -
+     -
+     - verify-dual.rst
    * - ``gating-dual-1`` / ``gating-dual-2``: ``make gating-compare THREADS=4``, both two-lane levels
      - ``3f4c94e``
      - 12 of 12 tests, no mismatch

@@ -166,12 +166,102 @@ needed no change. All 31 map entries loaded in ``workload``.
 ``model-dual-1``) gave ``issue`` 33,283 states with no error, as before, and
 the new variant ``issue_without_lane_rule`` its expected error in 819 states.
 
+Issue unit test
+---------------
+
+Mutant 105 survived the sign-off draw because, in every stall of the locked
+testbench that its missing term would end, another entry of the same
+butterfly still matched. The testbench is locked, so the case of the Design
+review (section Verification of the two-lane derivative, row V4) was run in a
+unit test of the issue unit instead. ``make issue-test`` runs
+``tests/issue/issue_tb.sv``, which drives ``rce_issue`` at two lanes as the
+sequencer presents sets and checks each cycle against its own model of the
+pass and of both lanes' pending writes. It fails when a read meets a write of
+either lane that has not landed, when issue comes earlier or later than the
+masked compare allows, and when a write-back is not exactly ``LATENCY`` cycles
+after its issue. Among its 71 chains are the V4 and V2 cases and two loops of
+32 base offsets, in which each of the 56 scoreboard terms (2 lanes, 14
+entries, 2 leg-0 addresses) holds a stall alone in some cycle. The test
+counts these terms and fails unless all 56 are reached. No RTL changed.
+
+The runs were made on commit ``6c85976`` with ``THREADS=2``. Runs
+``issue-test-mutant105`` and ``issue-test-damage`` are ``make
+issue-test-damage VARIANT=dual-base`` with ``ISSUE_DAMAGES=mutant105`` and
+``ISSUE_DAMAGES="lane0-out unmasked"``, which write the damaged copies of
+``rce_issue.sv`` into the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - result
+     - wall time
+   * - ``issue-test-1``
+     - ``dual-base``
+     - pass; 71 chains, 1,272 issues, 2,528 samples written back 14 cycles
+       after issue, 56 of 56 terms reached; in ``v4``, B issues in cycle 22
+       and in ``v2`` in cycle 16
+     - 0.5 s
+   * - ``issue-test-2``
+     - ``dual-mitigation``
+     - the same
+     - 0.5 s
+   * - ``issue-test-mutant105``
+     - lane 1's entry 6 left out of the compare with lane 0's leg-0 address
+     - fails, 16 faults in ``v4`` and ``offset-lane0-25`` to ``-31``
+     - 1.1 s
+   * - ``issue-test-damage``
+     - lane 0's entries left out of both compares
+     - fails, 61 faults in ``radix4-legs`` and 28 offset chains
+     - 1.8 s for both
+   * - ``issue-test-damage``
+     - leg bits not masked in either compare
+     - fails, 21 faults in ``v2``, ``radix4-legs`` and ``range``
+     -
+
+The passing run and the mutant printed::
+
+    chain v4: 2 sets, first issues 0 22, last issues 7 23, 14 stall cycles, 0 faults
+    issue-test: PASS in 1 s, 71 chains, every read clear of pending writes, 2528 samples written back 14 cycles after issue, 56 of 56 terms held a stall alone
+
+    issue-test-damage, mutant105: fails as it must, ISSUE FAIL: 16 faults in 71 chains at 2 lanes
+    issue: v4, cycle 14: lanes issue 15 and 47 while the model stalls: lane 0's leg-0 address 15 meets lane 1's write of 15 in entry 6
+    issue: v4, cycle 14: lane 0 reads 15 while lane 1's write of it, issued in cycle 7, lands in cycle 21
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant 105
+     - before
+     - after
+   * - locked testbench, sign-off mutant check
+     - survives (``bench-dual-1``, ``bench-dual-2``)
+     - survives; the check runs only the locked testbench and was not run again
+   * - project's own checks
+     - none ran the V4 case
+     - killed by ``make issue-test`` (``issue-test-mutant105``)
+
+In the unmasked copy, ``v2`` fails only on the model's stall check: B issues
+in cycle 15, in the cycle in which A's write of 5 lands, and its read of 5
+comes one cycle later. ``make issue-test VARIANT=base`` fails at once with
+``it needs two lanes and VARIANT=base builds 1``, so ``make ci`` runs the
+test on the two-lane levels only (commit ``34c9eab``, where ``make ci-revision
+VARIANT=dual-base CI_STEPS=issue-test`` passed in 1 s). The whole ``make ci``
+was not run.
+
 Not checked
 -----------
 
 - The damaged copies reach the monitor only through the locked testbench's
-  stimulus. The chained case of mutant 105 and a frame start during a pass
-  were not run.
+  stimulus. The chained case of mutant 105 was run only in the issue unit
+  test, with the unit alone, and a frame start during a pass was not run.
+- Of the 56 scoreboard terms, only mutant 105's was left out of a copy and
+  run. That a copy without any other one fails rests on the test's count of
+  the terms that hold a stall alone.
+- The issue unit test does not check the tags, the window reads or the slot,
+  does not drop ``issue_enable`` during a pass, and does not reset the unit
+  with writes pending. It was run in the simulator only, not in Verilator.
 - The monitor takes the issue event from the issue unit's own decision
   (``issue``, ``sample_write``, ``issued_address``) and checks the rest at the
   crossbar and the bank pins. It does not check the data written.

@@ -130,7 +130,7 @@ is a first pass, not a release: closure and the release follow.
 | DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | met |
 | global route | no overflow | 8 gcell edges one track over; detailed routing clean | 0 | open in the base |
 | clock tree | as release 1.4's aims | `clk` skew 0.314 ns, port-register skew 0.130 ns | 0.281 ns, 0.174 ns | not met, for closure |
-| verification | bench, coverage, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 of 30 (mutant 105 survives) | 29 of 30 | met, one listed survivor |
+| verification | bench, coverage, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 of 30 (mutant 105 survives the locked testbench; `make issue-test` kills it) | 29 of 30 | met, one listed survivor in the sign-off check |
 | hand-off | GDS, netlist, LEF, Liberty, reports | `make handoff`, 19 files; models within 0.060 ns of the flat netlist (`make model-compare`) | the same | built |
 
 ## State
@@ -153,7 +153,9 @@ is a first pass, not a release: closure and the release follow.
   edges one track over at the window memory's corners; the `clk` skew (0.31
   and 0.28 ns) and port-register skew (0.13 and 0.17 ns) are far from release
   1.4's; mutant 105 (lane 1's scoreboard entry 6 left out of the compare)
-  survives the locked testbench; the plan's lane regions were dropped after
+  survives the locked testbench, so the sign-off command's mutant check still
+  reports it, although the issue unit test kills it (`make issue-test-damage`,
+  run `issue-test-mutant105`); the plan's lane regions were dropped after
   the placement trials; density, the abstract trial and the power breakdown
   were not run on its layouts.
 - Open, and known weaknesses:

@@ -296,8 +296,13 @@ Open after the first pass
   corners and beside the parameter memory's west end. Detailed routing
   ends with no violation, and sign-off's routing check passes.
 - Register skew and port-register skew, as above.
-- Mutant 105 survives at two lanes (run record verify-dual).
+- Mutant 105 survives the locked testbench at two lanes, so the sign-off
+  mutant check reports it; the issue unit test kills it (run record
+  verify-dual).
 - The placement region of the plan for each lane was dropped (runs
   dual-placement). The lanes are placed by the timing-driven placer.
-- Not run on the dual layouts: density, the abstract trial, path-group
-  comparison with sign-off's report, the power breakdown by unit.
+- Not run on the dual layouts: density, path-group comparison with
+  sign-off's report, the power breakdown by unit.
+
+``make abstract-trial`` passed on both dual revisions' views of
+``dual-pass-c`` (33 items and the cover check's 7 in each).

@@ -625,9 +625,11 @@ faults of the plan.
        registers, clock gates and unshared input cones (10,160 cells, 132,903
        um2 a lane), with a seam band and pin strips, and held for global
        placement alone. The global routes of those placements overflowed at
-       the window memory's north end (33 to 1,261 gcell edges, 3,881 to 9,712
-       with the seam as a region), against 1 to 5 with the lanes placed
-       freely, so the lanes are placed freely and the plan says so.
+       the window memory's north end (10 to 62 gcell edges in the dual base,
+       795 and 1,261 in the dual mitigation revision with the ingest region,
+       3,881 and 9,712 with the seam as a region), against 1 to 5 with the
+       lanes placed freely, so the lanes are placed freely and the plan says
+       so.
      - first placement: non-member cells inside each lane box and lane
        cells outside it, region densities with the lane boxes and the seam
        band as regions of ``flow/regions.tcl``; ``make check-floorplan``

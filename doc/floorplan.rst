@@ -912,11 +912,13 @@ registers, macros, ports and ties (10,160 cells and 132,903 um2 a lane in the
 dual base). Held so, the lanes took the logic core and both channel centres,
 and all the wiring between the west banks and the centre had only channel N
 past the window memory's north end. The placements' global routes overflowed
-there, from 33 gcell edges (dual base) to 1,261 (dual mitigation), and a
-seam region for the issue logic between the lanes made it worse (9,712 edges
-in the dual base, 3,881 in the dual mitigation revision). Placed freely, the lanes take the logic core and channel N
-west, on both sides of the window memory, and the global routes end with 1
-to 5 edges over (runs ``dual-placement`` in runs/). The lane and seam regions
+there by 10 to 62 gcell edges in the dual base and by 795 and 1,261 in the
+dual mitigation revision once the ingest region was added, and a seam region
+for the issue logic between the lanes made it worse (9,712 edges in the dual
+base, 3,881 in the dual mitigation revision). Placed freely, the lanes take
+the logic core and channel N west, on both sides of the window memory, and
+the global routes end with 1 to 5 edges over (runs ``dual-placement`` in
+runs/). The lane and seam regions
 are therefore not used, and stay in ``flow/config.tcl`` for the trials.
 
 The ingest and the mitigation unit do keep a region. Without it the

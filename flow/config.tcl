@@ -205,8 +205,9 @@ set regions [dict create \
 # setup by 1.9 ns at placement. The lane and seam regions of the plan are kept for trials
 # only. With the lanes in the two halves of the logic core, the wires between the west
 # banks and the centre had only channel N past the window memory's north end, and the
-# global route overflowed by 33 to 1,261 gcell edges there, against 1 to 5 with the lanes
-# placed freely (runs dual-placement).
+# global route overflowed there by 10 to 62 gcell edges in the dual base and up to 1,261
+# in the dual mitigation revision, against 1 to 5 with the lanes placed freely (runs
+# dual-placement).
 set unit_regions {}
 set cone_stop_masters {^sg13g2_(s?df|dl|s?lgcp|tie)}
 # For trials in build folders of their own, UNIT_REGIONS in the environment names the

@@ -301,8 +301,18 @@ Open after the first pass
   verify-dual).
 - The placement region of the plan for each lane was dropped (runs
   dual-placement). The lanes are placed by the timing-driven placer.
-- Not run on the dual layouts: density, path-group comparison with
-  sign-off's report, the power breakdown by unit.
+- No fill. ``make density`` (four threads each, on the GDS of
+  ``dual-pass-c``) fails 11 of the kit's 37 density rules in both revisions,
+  the same rules as release 1.3's GDS. Metal1 to Metal4 stand at 29 to 34%
+  against a minimum of 35%, Metal5 at 8.7 / 8.5%, TopMetal1 at 8.5% and
+  TopMetal2 at 0%, and Activ just over its minimum (35.6 / 35.8%). The fill is
+  left to the chip, as for the one-lane revisions.
+- Not run on the dual layouts: the path-group comparison with sign-off's
+  report.
 
 ``make abstract-trial`` passed on both dual revisions' views of
-``dual-pass-c`` (33 items and the cover check's 7 in each).
+``dual-pass-c`` (33 items and the cover check's 7 in each). ``make
+power-breakdown`` gives the ``clk`` tree and its gates 4.896 mW (base, 1,088
+buffers and inverters, 51 gates) and 5.382 mW (mitigation, 1,216 and 55), and
+the ``hclk`` tree 0.192 and 0.208 mW, against 4.172 and 4.542 mW for ``clk``
+in release 1.4.

@@ -156,8 +156,9 @@ is a first pass, not a release: closure and the release follow.
   survives the locked testbench, so the sign-off command's mutant check still
   reports it, although the issue unit test kills it (`make issue-test-damage`,
   run `issue-test-mutant105`); the plan's lane regions were dropped after
-  the placement trials; density and the power breakdown were not run on its
-  layouts (the abstract trial passed on both).
+  the placement trials; its GDS has no fill and fails 11 of the kit's
+  density rules, as the one-lane GDS does (the abstract trial passed on
+  both).
 - Open, and known weaknesses:
   - The `clk` register skew is 0.190 ns (base) and 0.183 ns (mitigation)
     against the release's aim of 0.15 ns, and the base revision's

@@ -75,3 +75,9 @@ min = 2
 [[goal]]
 figure = "bench_cube_cycles"
 max = 26000
+
+# outline derived from the routed two-lane base at 51.5% utilization:
+# die 2,298.24 x 1,557.36 um, shared by both two-lane revisions
+[[goal]]
+figure = "die_area_um2"
+max = 3579200

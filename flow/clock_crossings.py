@@ -6,10 +6,17 @@ import collections
 import re
 import sys
 
-# cell kinds by master, with the pins that take the clock and the output that passes it on
+# cell kinds by master, with the pins that take the clock and the output that passes it on.
+# The tree kinds are every cell of the kit's library that passes one input on, as it is or
+# inverted (buffers, inverters, delay cells, the tri-state buffers and inverters), and the
+# clock gates. A master that no pattern takes is of no known kind, and a clock net that
+# reaches one fails the check, since the nets behind it cannot be judged.
 CELL_KINDS = [
     ("buffer", re.compile(r"sg13g2_buf_\d+$"), {"A"}, "X"),
     ("inverter", re.compile(r"sg13g2_inv_\d+$"), {"A"}, "Y"),
+    ("delay cell", re.compile(r"sg13g2_dlygate4sd\d_\d+$"), {"A"}, "X"),
+    ("tri-state buffer", re.compile(r"sg13g2_ebufn_\d+$"), {"A"}, "Z"),
+    ("tri-state inverter", re.compile(r"sg13g2_einvn_\d+$"), {"A"}, "Z"),
     ("clock gate", re.compile(r"sg13g2_s?lgcp_\d+$"), {"CLK"}, "GCLK"),
     ("register", re.compile(r"sg13g2_s?df\w+_\d+$"), {"CLK"}, None),
     ("latch", re.compile(r"sg13g2_dlh\w*_\d+$"), {"GATE"}, None),
@@ -17,7 +24,7 @@ CELL_KINDS = [
     ("macro", re.compile(r"RM_IHPSG13_\w+$"), {"A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"}, None),
     ("antenna diode", re.compile(r"sg13g2_antennanp$"), {"A"}, None),
 ]
-TREE_KINDS = {"buffer", "inverter", "clock gate"}
+TREE_KINDS = {"buffer", "inverter", "delay cell", "tri-state buffer", "tri-state inverter", "clock gate"}
 CLOCK_PORTS = ["clk", "hclk"]
 ROTATED = {"W", "E", "FW", "FE"}
 
@@ -372,7 +379,7 @@ def trace(design, clocks, report):
                 kind, inputs, output = kind_of(master)
                 if kind is None:
                     report.miss(f"clock {clock} reaches {instance} ({master}) on net {net}, "
-                                f"whose kind of cell is not known")
+                                f"whose kind of cell is not known, so the nets behind it are not judged")
                     continue
                 if pin not in inputs:
                     report.miss(f"clock {clock} reaches pin {pin} of {instance} ({kind}) on net {net}, "
@@ -505,6 +512,10 @@ def main():
                 crossings.append((clock, net, macro, layer, wire_length, vias, inside))
         print(f"clock {clock}: {len(nets)} nets, {len(above)} above the leaves with {um(length, units):.1f} um "
               f"of wire, {len(crossing_nets)} crossing a macro, {len(top_layer_nets)} with wire on {TOP_SIGNAL_LAYER}")
+        cells = collections.Counter(kind_of(net["master"])[0] for net in nets if net["driver"][0] != "PIN")
+        print(f"clock {clock}: traced through "
+              + (", ".join(f"{count} {kind}{'s' if count > 1 else ''}" for kind, count in sorted(cells.items()))
+                 or "no cells"))
 
     for clock, net, macro, layer, wire_length, vias, inside in crossings:
         instance, pin = net["driver"]

@@ -86,7 +86,7 @@ def test_unrouted_net_fails(tmp_path, case):
 
 
 @pytest.mark.parametrize("old, new, miss", [
-    ("sg13g2_buf_8", "sg13g2_dlygate4sd3_1", "reaches clkbuf_0_clk (sg13g2_dlygate4sd3_1) on net clk, whose kind of cell is not known"),
+    ("sg13g2_buf_8", "sg13g2_mux2_1", "reaches clkbuf_0_clk (sg13g2_mux2_1) on net clk, whose kind of cell is not known"),
     ("( reg_b CLK )", "( reg_b D )", "reaches pin D of reg_b (register) on net clknet_0_clk, not a clock input"),
     ("- clk + NET clk", "- ref_clk + NET clk", "clock port clk is not in the DEF"),
     ("RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED", "RM_IHPSG13_1P_64x32_c2_bm_bist + FIXED", "has no size in the LEF files given"),

@@ -256,3 +256,26 @@ def test_kit_clock_pins_are_known():
         assert pins <= inputs, f"{name}: clock pins {pins}, traced inputs {inputs}"
         if kind in clock_crossings.TREE_KINDS:
             assert cells[name].get(output, {}).get("direction") == "output", f"{name} has no output {output}"
+
+
+def test_damage_script_moves_a_run_over_a_macro(tmp_path):
+    """tests/cases/damage_clock_crossing.py, run on the real layout in runs/clock-crossings-trace.rst,
+    moves a buffer's Metal3 run beside the memory onto Metal5 inside it and makes the buffer a delay cell."""
+    text = delay_case(route=DELAY_DETOUR_ROUTE)
+    text = changed(text, "NEW Metal3 ( 953000 20000 ) Via3_XY ;",
+                   "NEW Metal3 ( 953000 20000 ) Via3_XY\n      NEW Metal3 ( 500000 95000 ) ( 900000 * ) ;")
+    source = tmp_path / "source.def"
+    source.write_text(text)
+    damaged = tmp_path / "damaged.def"
+    damage = subprocess.run(
+        [sys.executable, "tests/cases/damage_clock_crossing.py", "--delay", "--def", str(source),
+         "--lef", str(CASE_LEF), str(damaged)], cwd=ROOT, capture_output=True, text=True)
+    assert damage.returncode == 0, damage.stdout + damage.stderr
+    assert ("net clknet_0_clk (driven by clkbuf_0_clk): Metal3 ( 500000 95000 ) ( 900000 * ) moved onto Metal5 "
+            "at y 105000, 5.0 um inside u_mem, 5.00 um from it before") in damage.stdout
+    assert run_check(tmp_path, source.read_text()).returncode == 0
+    result = run_check(tmp_path, damaged.read_text())
+    assert result.returncode == 1
+    assert ("MISS: clock clk net clknet_0_clk driven by clkbuf_0_clk (sg13g2_dlygate4sd3_1) crosses u_mem on Metal5: "
+            "384.58 um of wire, up to 5.10 um inside its edge") in result.stdout
+    assert "clock clk: traced through 1 buffer, 2 delay cells" in result.stdout

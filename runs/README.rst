@@ -912,3 +912,13 @@ the last column.
      - 0
      - 527,412 (51.7%) to 544,712 (53.4%)
      - clock-tree-1.4.rst
+   * - ``clock-crossings-trace``: the clock crossing check, tracing through delay cells, on dual-base's final layout and two damaged copies of it
+     - ``21f77b0`` to ``9786b12``
+     - check passes on the layout (no delay cell on a clock net); fails on the copies with ``clknet_0__00647_`` on Metal5 over bank 2, behind a buffer and behind a delay cell, where the previous check stops unjudged
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock-crossings-trace.rst

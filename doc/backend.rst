@@ -206,7 +206,11 @@ level above the leaf buffers) are routed on Metal3 and Metal4
 (``clock_trunk_layers``). The macros block Metal1 to Metal4, so these nets
 cannot cross a macro. Up to release 1.3 they were given Metal4 and Metal5, and
 the router ran some of them on Metal5 up to 1.2 um inside a bank's edge, which
-``make clock-crossings`` reports. Below the root the builder builds the
+``make clock-crossings`` reports. That check follows ``clk`` and ``hclk`` from
+their ports through buffers, inverters, delay cells, tri-state buffers and
+inverters and clock gates down to the registers, latches and memory clock
+pins. A clock net that reaches a cell of any other kind fails the check
+(runs/clock-crossings-trace.rst). Below the root the builder builds the
 register tree, with clock gates balanced against ungated branches. The
 builder is given no skew bound. A bound of 0.08 ns took the register skew at
 sign-off from 0.181 to 0.155 ns in the base revision, but the builder sized its

@@ -11,6 +11,9 @@ box of one of the ten memories. Shapes are the DEF's paths with the
 non-default rule's widths or the technology LEF's, extended by half a width at
 each end.
 
+Since commit ``21f77b0`` the check also traces through delay cells and the
+tri-state buffers and inverters (runs/clock-crossings-trace.rst).
+
 The check was run on the final layouts of release 1.3, saved outside the
 repository, one revision after the other::
 

@@ -454,6 +454,8 @@ check the record:
 The crossing check fails on c, e and f because it does not trace through
 ``sg13g2_dlygate4sd3_1``, a clock load of a kind it does not know, so those
 three stay unjudged for crossings. No traced net crossed a macro.
+The check traces through delay cells since commit ``21f77b0``. c, e and f
+were not rerun with it (runs/clock-crossings-trace.rst).
 
 What could not be rebuilt:
 

@@ -63,10 +63,10 @@ The real layout and the damaged copies
 --------------------------------------
 
 The two-lane base revision's routed layout
-(``/var/cache/rce/build/rce-dual-base/final/rce.def``, read only), with the
+(``build/rce-dual-base/final/rce.def``), with the
 LEF arguments of ``flow/clock_checks.mk``::
 
-   make clock-crossings VARIANT=dual-base CROSSINGS_DEF=/var/cache/rce/build/rce-dual-base/final/rce.def
+   make clock-crossings VARIANT=dual-base CROSSINGS_DEF=build/rce-dual-base/final/rce.def
 
    clock clk: 1140 nets, 304 above the leaves with 80264.7 um of wire, 0 crossing a macro, 0 with wire on Metal5
    clock clk: traced through 1088 buffers, 51 clock gates
@@ -79,14 +79,14 @@ layout holds 194 delay cells (108, 57 and 29 of ``sd1``, ``sd2`` and
 ``sd3``), but none is on a clock net, and no ``clk`` net
 above the leaves has wire on Metal5. The ``hclk`` net on Metal5 crosses no memory.
 
-Two damaged copies were written to the worktree's own build folder. Each has
+Two damaged copies were written to a scratch build folder. Each has
 the Metal3 run of net ``clknet_0__00647_`` (driven by ``clkbuf_0__00647_``,
 a ``sg13g2_buf_16``), which runs 0.42 um below bank 2's edge, moved onto
 Metal5 at 5 um inside bank 2. In the second copy the buffer is also made a
 ``sg13g2_dlygate4sd3_1``::
 
-   python3 tests/cases/damage_clock_crossing.py --def /var/cache/rce/build/rce-dual-base/final/rce.def $LEFS build/xtrace/rce-buffer-damaged.def
-   python3 tests/cases/damage_clock_crossing.py --delay --def /var/cache/rce/build/rce-dual-base/final/rce.def $LEFS build/xtrace/rce-delay-damaged.def
+   python3 tests/cases/damage_clock_crossing.py --def build/rce-dual-base/final/rce.def $LEFS build/xtrace/rce-buffer-damaged.def
+   python3 tests/cases/damage_clock_crossing.py --delay --def build/rce-dual-base/final/rce.def $LEFS build/xtrace/rce-delay-damaged.def
    python3 flow/clock_crossings.py --def build/xtrace/rce-delay-damaged.def $LEFS
 
 Here ``$LEFS`` stands for the four ``--lef`` arguments of ``make

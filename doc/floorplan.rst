@@ -1067,3 +1067,94 @@ revision holds 682,292 um2 (51.2%) and the mitigation revision 728,922 um2
 (54.7%, 17,900 um2 under the cap), with no global-route overflow in either
 (run ``dual-pass-b``). The dual revisions' floorplan check holds the routed
 base revision to 51.0 to 52.0% and the mitigation revision to the cap.
+
+Clock tree of the two-lane die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass built both trees as release 1.4 does (Clock plan above).
+At sign-off (run ``dual-pass-c``) the ``clk`` register skew is 0.314 ns in
+the dual base and 0.281 ns in the dual mitigation revision, and the
+port-register skew 0.130 and 0.174 ns, against 0.181 / 0.174 and 0.065 /
+0.044 ns in release 1.4. The aims are a ``clk`` register skew of at most
+0.20 ns and a port-register skew of at most 0.10 ns in both modes, with no
+more ``clk`` tree and gate power than the first pass (4.896 / 5.382 mW,
+``make power-breakdown``). The early memory clocks, the trunks off Metal5 and
+the ``hclk`` registers in the bus-pin gap are kept.
+
+Diagnosis
+^^^^^^^^^
+
+The arrivals below are those of ``make clock-arrivals`` on the routed layouts
+of ``dual-pass-c`` (slow corner, extracted parasitics), grouped by the clock
+gate that each register lies behind.
+
+In the dual base the 4,930 ``clk`` registers arrive from 1.786 to 2.094 ns.
+The earliest are bank 2's read-data registers in the north-east gap and
+channel N east, behind bank 2's output gate. Ten cells stand between them and
+the port: the builder's buffer at the ``clk`` pin and one more on the way up
+the bus-pin gap, the root at the die's centre, two branch buffers up the east
+side of the logic core, a leaf buffer beside the gate, the gate, and the
+gate's own subtree of three levels. The latest are pipeline registers of
+lane 1 in channel S west, behind lane 1's gate in channel N west. Eleven
+cells stand between them and the port: the same three at the top, a branch
+buffer in channel S, a ``sg13g2_buf_4`` that drives the gate alone, the gate,
+and four levels below it, the last of which drives 190 fF of wire from
+channel N past bank 3 down to a leaf buffer in channel S.
+
+Within the group behind one gate the registers lie within 0.02 to 0.09 ns of
+each other. The skew lies between the groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - dual base: count, mean arrival (ns)
+     - dual mitigation: count, mean arrival (ns)
+   * - gates with a buffer of their own
+     - 16, 1.980 to 2.074
+     - 29, 2.007 to 2.099
+   * - other gates
+     - 35, 1.810 to 1.911
+     - 26, 1.876 to 1.939
+   * - ungated registers
+     - 1,157, 1.793 to 1.954 (single registers)
+     - 1,373, 1.818 to 1.968 (single registers)
+
+The late groups are exactly the gates that got a buffer of their own after
+the tree was built (17 in the dual base and 30 in the dual mitigation
+revision, one of them on ``hclk``). That buffer keeps a net that also drives
+tree buffers free of the gate, so that the net stays off Metal5. It adds one
+stage, 0.13 to 0.19 ns, to every register behind the gate, and the builder,
+which balances branches behind gates against the rest of the tree, never saw
+it. The ``hclk`` tree shows the same fault. Its 80 ungated registers arrive
+at 0.759 to 0.822 ns, the bridge's 48 held-field registers behind their
+buffered gate at 0.983 to 0.994 ns, and the port-register skew of 0.130 ns is
+that of ``u_bridge.held_write_data[28]`` against the ``hclk`` mean. On
+``clk`` the port registers spread less: the latest-placed map output register
+is 0.122 ns early against the mean.
+
+Plan
+^^^^
+
+The fix is to let the builder see every stage that it has to balance.
+
+1. Every clock gate gets its buffer before the tree is built, not after, so
+   that the builder balances the branch behind the buffer and the gate
+   against the rest of the tree. A buffer takes each gate, not only those
+   that land on a trunk net, since which gates do is known only once the
+   tree stands. The buffer is a ``sg13g2_buf_2``, which drives the one
+   clock pin of the gate beside it, so the added cells cost little power
+   (about 53 in the dual base, against 17 ``sg13g2_buf_4`` now). The nets
+   above the leaves then drive buffers alone and stay on Metal3 and Metal4.
+2. If the branches still differ by more than the aim, the standing tree is
+   evened out by the tool's own command for it after the builder and before
+   the memory clocks are hung on, so that the memories' early tap is not
+   evened out with the registers.
+3. If the skew still misses, the builder is given a skew bound (as in release
+   1.4's trials, where it cost about 7% more clock power), and the clock power
+   is weighed against the aim.
+
+Each attempt runs the flow from the placed database to the final layout in a
+build of its own, and is judged by ``make utilization-skew`` and ``make
+clock-arrivals`` on the extracted layout, by ``make clock-crossings``, and by
+the sign-off items for clocks and power before the full sign-off.

@@ -865,3 +865,92 @@ test ``make issue-test`` ran at both levels (runs ``issue-test-1`` and
      - Not fixed. The testbench is locked. The monitor's ingest check was seen
        to fail on the frame starts of ``test=irq`` instead (V3).
      - none
+
+Clock tree of the two-lane die
+------------------------------
+
+The plan in the floorplan document's section Clock tree of the two-lane die was
+read before the first trial, against the arrival tables of run
+``dual-pass-c`` (``make clock-arrivals``), its sign-off reports and tree
+builder log, release 1.4's clock tree record and the cell libraries. No tool
+was run for the reading. The diagnosis was recomputed from the tables and
+holds: the gates buffered after the tree are exactly the late groups (16 and
+29), with no overlap in arrival with the other groups. Bringing them back to
+the others gives a ``clk`` spread of about 0.17 / 0.15 ns. No leaf net in
+either layout drives both registers and buffers, so buffered gates keep the
+nets above them on Metal3 and Metal4. The builder counts the time behind the
+design's own buffers, and the bank read paths keep more than 1.5 ns with the
+read-data registers earlier. The rows below are faults of the plan as first
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - C7
+     - serious
+     - Step 2 evened out the standing tree with the tool's own command
+       before the memory clocks were hung on. That command keeps a tree
+       built without a skew bound unless the layout is routed and a bound is
+       given, and by then the memory tree stands (0.86 to 0.90 ns, against
+       1.8 to 2.1 ns at the registers), so it would be evened out with them.
+     - Step dropped.
+     - floorplan document, plan
+   * - C8
+     - minor
+     - The trigger of step 2 could only be judged on the builder's own skew
+       figure, which in the first pass read 110.8 ps over all sinks, while
+       the 2,962 registers that no late buffer touched spread 0.168 ns once
+       extracted.
+     - Every attempt is judged on the extracted layout.
+     - ``make utilization-skew``, ``make clock-arrivals`` on each trial
+   * - C9
+     - serious
+     - Step 3, a skew bound for the builder, raised the ``clk`` tree and
+       gate power by 7% in release 1.4, and a bound of 0.15 ns gave the same
+       tree as 0.08 ns. Scaled to the dual die that is about 5.24 / 5.76 mW
+       against the aim of 4.896 / 5.382 mW (estimate).
+     - Step dropped. A miss after the other attempts is listed with its
+       cause.
+     - floorplan document, plan
+   * - C10
+     - serious
+     - Step 1 put a buffer ahead of every gate (51 on ``clk`` and 1 on
+       ``hclk`` in the dual base). Each toggles every cycle, about 2.3 uW for
+       a ``sg13g2_buf_2`` (typical Liberty, estimate), which gives about
+       0.05 mW more than the 16 buffers of the first pass, against an aim
+       with no headroom.
+     - The tree is built, only the gates found on trunk nets get a buffer,
+       and the tree is built again with them held, up to three builds. A
+       buffer on every gate is the second attempt.
+     - ``make power-breakdown`` on the trials
+   * - C11
+     - minor
+     - The plan named only ``hclk`` for the port-register skew. On ``clk``
+       ``u_map.map_valid`` is 0.122 ns from the mean in the dual base, and in
+       the dual mitigation revision ``u_ingest.sample_data[4]`` 0.121 ns
+       (``func``) and ``u_map.beat_magnitude1[9]`` 0.136 ns (``shift``). With
+       the buffered groups realigned, about 0.07 ns is left.
+     - Named in the diagnosis. The ``port_skew`` items of both modes decide.
+     - sign-off ``clocks``
+   * - C12
+     - minor
+     - Figures of the diagnosis disagreed with the tables: 85 ungated and 43
+       held-field ``hclk`` registers (not 80 and 48), five levels below lane
+       1's gate (not four), a spread of up to 0.107 ns within a group, and a
+       held group 0.25 ns after the ungated ``hclk`` registers in the dual
+       mitigation revision, partly from wire.
+     - Corrected.
+     - ``make clock-arrivals ARRIVALS_CLOCK=hclk`` on the trials
+   * - C13
+     - minor
+     - The aim named the register skew "in both modes", but sign-off gives
+       the register skew as one figure (``clock_skew_ns``), and only the
+       port-register skew by mode.
+     - The plan says which figure decides.
+     - sign-off ``clock_skew_ns``

@@ -1078,7 +1078,9 @@ port-register skew 0.130 and 0.174 ns, against 0.181 / 0.174 and 0.065 /
 0.044 ns in release 1.4. The aims are a ``clk`` register skew of at most
 0.20 ns and a port-register skew of at most 0.10 ns in both modes, with no
 more ``clk`` tree and gate power than the first pass (4.896 / 5.382 mW,
-``make power-breakdown``). The early memory clocks, the trunks off Metal5 and
+``make power-breakdown``). The register skew is sign-off's one figure
+``clock_skew_ns``, and the port-register skew its ``port_skew`` items, which
+are given for each mode, corner and clock. The early memory clocks, the trunks off Metal5 and
 the ``hclk`` registers in the bus-pin gap are kept.
 
 Diagnosis
@@ -1098,10 +1100,10 @@ gate's own subtree of three levels. The latest are pipeline registers of
 lane 1 in channel S west, behind lane 1's gate in channel N west. Eleven
 cells stand between them and the port: the same three at the top, a branch
 buffer in channel S, a ``sg13g2_buf_4`` that drives the gate alone, the gate,
-and four levels below it, the last of which drives 190 fF of wire from
-channel N past bank 3 down to a leaf buffer in channel S.
+and five levels below it, the fourth of which drives 190 fF of wire from
+channel N past bank 3 down to the leaf buffer in channel S.
 
-Within the group behind one gate the registers lie within 0.02 to 0.09 ns of
+Within the group behind one gate the registers lie within 0.02 to 0.11 ns of
 each other. The skew lies between the groups:
 
 .. list-table::
@@ -1126,35 +1128,48 @@ revision, one of them on ``hclk``). That buffer keeps a net that also drives
 tree buffers free of the gate, so that the net stays off Metal5. It adds one
 stage, 0.13 to 0.19 ns, to every register behind the gate, and the builder,
 which balances branches behind gates against the rest of the tree, never saw
-it. The ``hclk`` tree shows the same fault. Its 80 ungated registers arrive
-at 0.759 to 0.822 ns, the bridge's 48 held-field registers behind their
-buffered gate at 0.983 to 0.994 ns, and the port-register skew of 0.130 ns is
-that of ``u_bridge.held_write_data[28]`` against the ``hclk`` mean. On
-``clk`` the port registers spread less: the latest-placed map output register
-is 0.122 ns early against the mean.
+it. The ``hclk`` tree shows the same fault. In the dual base its 85 ungated
+registers arrive at 0.759 to 0.822 ns and the bridge's 43 held-field registers
+behind their buffered gate at 0.983 to 0.994 ns. The port-register skew of
+0.130 ns is that of ``u_bridge.held_write_data[28]`` against the ``hclk``
+mean. In the dual mitigation revision the held group is 0.25 ns after the
+ungated registers, with 88 fF of wire on its path against 52 fF, so part of
+it is wire. On ``clk`` the port registers miss the aim too. In the dual base
+``u_map.map_valid`` is 0.122 ns early against the mean in both modes. In the
+dual mitigation revision ``u_ingest.sample_data[4]`` is 0.121 ns early in
+``func``, and in ``shift`` ``u_map.beat_magnitude1[9]``, behind the buffered
+beat gate, is 0.136 ns late. Bringing the buffered groups back to the others
+leaves about 0.07 ns on these registers, which the ``port_skew`` items of
+both modes show.
 
 Plan
 ^^^^
 
 The fix is to let the builder see every stage that it has to balance.
 
-1. Every clock gate gets its buffer before the tree is built, not after, so
-   that the builder balances the branch behind the buffer and the gate
-   against the rest of the tree. A buffer takes each gate, not only those
-   that land on a trunk net, since which gates do is known only once the
-   tree stands. The buffer is a ``sg13g2_buf_2``, which drives the one
-   clock pin of the gate beside it, so the added cells cost little power
-   (about 53 in the dual base, against 17 ``sg13g2_buf_4`` now). The nets
-   above the leaves then drive buffers alone and stay on Metal3 and Metal4.
-2. If the branches still differ by more than the aim, the standing tree is
-   evened out by the tool's own command for it after the builder and before
-   the memory clocks are hung on, so that the memories' early tap is not
-   evened out with the registers.
-3. If the skew still misses, the builder is given a skew bound (as in release
-   1.4's trials, where it cost about 7% more clock power), and the clock power
-   is weighed against the aim.
+1. The tree is built, each clock gate that landed on a net driving tree
+   buffers gets its buffer, held with ``set_dont_touch``, and the tree is
+   built again, so that the builder balances the branches behind these
+   buffers against the rest. A gate that lands on a trunk net in the new
+   tree gets its buffer in turn, up to three builds. Only the gates that need
+   a buffer get one, because each buffer above a gate toggles every cycle
+   (about 2 to 4 uW at 100 MHz, estimate from the typical Liberty), and the
+   power aim leaves no room for one on each of the 52 gates of the dual base.
+2. If gates still land on trunk nets after three builds, or the skew misses,
+   every gate gets its buffer before the first build, and the power is
+   measured against the aim.
+3. A skew bound for the builder is not used. In release 1.4 it raised the
+   clock power by 7%, and a bound of 0.15 ns gave the same tree as one of
+   0.08 ns, so no milder bound exists. If the first two attempts miss an aim,
+   the best tree is kept and the miss is listed with its cause.
 
-Each attempt runs the flow from the placed database to the final layout in a
-build of its own, and is judged by ``make utilization-skew`` and ``make
-clock-arrivals`` on the extracted layout, by ``make clock-crossings``, and by
-the sign-off items for clocks and power before the full sign-off.
+The tool's command that evens out a standing tree is not used before the
+memory clocks are hung on, because it keeps a tree built without a skew bound
+as it is (review row C7).
+
+Each attempt runs the flow to the final layout in a build of its own, and is
+judged on the extracted layout by ``make utilization-skew`` and ``make
+clock-arrivals``, not on the builder's own figure, which read 0.06 ns low in
+the first pass (row C8). It is also judged by ``make clock-crossings``, and by
+sign-off's clock and power items before the full sign-off. One review read
+this plan before the first trial (design review, rows C7 to C13).

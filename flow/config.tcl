@@ -97,6 +97,14 @@ set window_orient R90
 set window_x [snap_up [expr {$column_west_x + $bank_width + $macro_halo}] $site_width]
 set window_y [snap_down [expr {$strip_middle_y + ($bank_height - $window_width) / 2}] $row_height]
 
+# With two lanes the crossbar's write side, the bridge and the window memory's own nets turn
+# north into the logic core at the window memory's south-east corner, and its 15.6 um in
+# channel S left the global route one track over there. Level with bank 3's south face, it
+# stands in channel N instead (run overflow-window).
+if {$dual} {
+  set window_y $strip_middle_y
+}
+
 # parameter memory in channel N on the north face of bank 4, pins north
 # Both faces are pinless, so one row between them is enough, and the height
 # saved goes to the mouth of the pocket above, which carries every wire of bank 2
@@ -182,6 +190,11 @@ set soft_blockages [dict create \
 # the density, which leaves the channel beside them under the region limit.
 set dead_end_regions {gap_north_west gap_north_east}
 set dead_end_density_max 50
+# The north-east gap's mouth lies over the parameter memory's west end, round which all the
+# memory's nets reach the core. With two lanes the gap's cells at 50% overflowed that corner
+# by a track (run overflow-gap).
+set dead_end_density [dict create gap_north_west $dead_end_density_max \
+  gap_north_east [expr {$dual ? 30 : $dead_end_density_max}]]
 
 # regions for the density reports
 set logic_core_west [expr {$window_x + $window_height + $macro_halo}]

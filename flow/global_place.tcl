@@ -25,7 +25,7 @@ dict for {name box} $soft_blockages {
 set dead_end_blockages {}
 foreach name $dead_end_regions {
   lassign [dict get $regions $name] x0 y0 x1 y1
-  lappend dead_end_blockages [create_blockage -max_density $dead_end_density_max -region [list \
+  lappend dead_end_blockages [create_blockage -max_density [dict get $dead_end_density $name] -region [list \
     [expr {$x0 + $x_offset}] [expr {$y0 + $y_offset}] [expr {$x1 + $x_offset}] [expr {$y1 + $y_offset}]]]
 }
 

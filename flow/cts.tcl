@@ -597,6 +597,7 @@ if {$plan_form eq ""} {
 # A clock gate on a net that also drives tree buffers makes that net a leaf, which the
 # router may take up to Metal5 over a macro. Such a gate gets a buffer of its own beside it.
 set gate_buffers {}
+set gate_buffers_moved_up 0
 if {$clock_gate_buffers} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} {
@@ -614,12 +615,30 @@ if {$clock_gate_buffers} {
       continue
     }
     set box [$inst getBBox]
-    lappend gate_buffers [insert_buffer -buffer_cell $clock_gate_buffer_cell \
+    set buffer [insert_buffer -buffer_cell $clock_gate_buffer_cell \
       -load_pins [list [get_full_name [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]]] \
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]] \
       -buffer_name clk_gate_buffer -net_name clk_gate_net]
+    lappend gate_buffers $buffer
+
+    # The buffer adds a stage that the builder did not balance, which put 16 gated groups
+    # of the dual base 0.13 to 0.19 ns late (run dual-pass-c). It takes its clock from the
+    # net ahead of the tree buffer that drove the gate instead, one stage earlier.
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] in $clock_cells} {
+      set upstream [[$driver findITerm A] getNet]
+      set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect $upstream
+      incr gate_buffers_moved_up
+    }
   }
-  puts "clock gate buffers: [llength $gate_buffers]"
+  puts "clock gate buffers: [llength $gate_buffers], $gate_buffers_moved_up of them on the net one stage up"
 }
 
 # memory tree: a tap beside the root, a buffer in each channel and one at each macro's pins

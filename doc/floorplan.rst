@@ -991,7 +991,9 @@ In release 1.4 a net that drove a clock gate as well as buffers counted as a
 leaf and could use Metal5 (review row C2). In the dual revisions every clock
 gate on such a net gets a buffer of its own beside it after the tree is built,
 so every net above the leaves drives buffers only and keeps to Metal3 and
-Metal4. The memory clocks hang from an early tap beside the root, with one
+Metal4. The buffer takes its clock from the net one stage above the one that
+drove the gate, so that its own stage does not make the gated registers late
+(Clock tree of the two-lane die, below). The memory clocks hang from an early tap beside the root, with one
 buffer in each channel and one at each macro's pins, so read data keep their
 useful skew.
 
@@ -1166,6 +1168,19 @@ The fix is to let the builder see every stage that it has to balance.
 The tool's command that evens out a standing tree is not used before the
 memory clocks are hung on, because it keeps a tree built without a skew bound
 as it is (review row C7).
+
+Outcome
+^^^^^^^
+
+Step 1 did not converge: each build hung other gates on trunk nets, and the
+last build's buffers were again unbalanced. Step 2 met both skew aims but
+raised the clock power by 23% and the workload power by about 3%, over the
+bound of 2% (runs/, two-lane clock tree record). A third form, written after
+these trials, keeps the gate buffers after the tree as in the first pass but
+feeds each from the net one stage up, ahead of the tree buffer that drove the
+gate, which takes out the unbalanced stage with no new cells. The release
+takes that form (run ``clock-c4``: ``clk`` skew 0.198 / 0.201 ns on the
+flow's extraction).
 
 Each attempt runs the flow to the final layout in a build of its own, and is
 judged on the extracted layout by ``make utilization-skew`` and ``make

@@ -922,3 +922,23 @@ the last column.
      -
      -
      - clock-crossings-trace.rst
+   * - ``overflow-window``, ``overflow-gap``, ``overflow-both``: the window memory level with bank 3's south face, the north-east gap at 30%, and both, dual base
+     - ``af1c797`` + change
+     - global route after repair (six threads); both also dual mitigation and ECO round
+     - +1.355 / +1.646 / +1.470
+     - 0
+     - +0.071 / +0.060 / +0.084 (fast, before the ECO round)
+     - 1 / 4 / 0
+     -
+     - 51.0% / 51.4% / 51.5%
+     - dual-overflow.rst
+   * - ``clock-c1`` to ``clock-c6``: two-lane clock tree trials, dual base / dual mitigation
+     - ``ff428ee`` + patch
+     - GDS and views (flow only); ``clk`` skew 0.149 to 0.475 ns on the flow's extraction; c1 and c2 also ``signoff run --only power,clocks``
+     - +1.134 to +1.663 (ECO round)
+     - 0
+     - +0.119 / +0.120 (fast)
+     - 0, c1 base 1
+     - 0
+     - 51.2% to 51.5% / 54.4% to 54.7%
+     - dual-clock-tree.rst

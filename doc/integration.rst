@@ -14,7 +14,8 @@ must be adjusted. Release 1.4 keeps release 1.3's outline, macros and grid and
 changes the clock tree and the hand-off views. Both revisions are laid out from
 the RTL, which clocks most registers through clock gates (specification,
 section Clock gating). Layout figures below come from the final layouts of run
-``layout-1.4`` unless another run is named.
+``layout-1.4`` unless another run is named. The two-lane derivative has an
+outline and pins of its own (see Two-lane derivative).
 
 Views
 -----
@@ -502,18 +503,215 @@ Known weaknesses
 Two-lane derivative
 -------------------
 
-The dual revisions (``rce-dual-base`` and ``rce-dual-mitigation``) share an
-outline of their own, 2,298.24 x 1,557.36 um (core 2,288.64 x 1,549.80 um
-from (4.80, 3.78) um), with the same ports, pin edges, layers, clocks and
-modes as the one-lane revisions. Pins stand at the positions of
-``flow/pin_positions-dual.tcl``, the same in both dual revisions. The ADC and
-map pins keep to the middle 100 um of channel S, from y 437.5 to 537.5 um on the die.
+The two-lane derivative (levels ``rce-dual-base`` and ``rce-dual-mitigation``)
+has the ports, clocks, modes and register map of the one-lane block, and
+``ID[1:0]`` gives the lane count. Both two-lane revisions share one outline,
+one set of pin positions and one power grid, so either drops into the same
+place in the SoC. The outline and the pin positions differ from the one-lane
+block's, so a SoC floorplan made for one lane must be adjusted.
+
+The die is 2,298.24 x 1,557.36 um (3,579,187 um2) and the core 2,288.64 x
+1,549.80 um from (4.80, 3.78) um, as the floorplan document derives them
+(sections Two-lane derivative and Outline of the two-lane derivative). The
+macros keep the one-lane arrangement and orientations, with taller channels
+and wider gaps. Seen from the die's lower-left corner, the bank columns start
+at x 4.80, 805.92 and 1,607.52 um and the strips at y 3.78, 585.90 and
+1,168.02 um, and channel S runs from y 389.15 to 585.90 um. The parameter memory lies
+on bank 4's north face at (1,508.64, 975.24) um, and the window memory is
+turned against bank 3's east side at (710.40, 585.90) um. In the two-lane
+levels the window memory's south end is level with bank 3's south face, so it
+reaches 31.27 um into channel N and none into channel S (run record
+Global-route overflow of the two-lane base). In run ``dual-pass-c`` it was
+still centred on bank 3, as in the one-lane block.
+
+Layout figures come from run ``dual-pass-c``, the derivative's first pass,
+which passed sign-off in both revisions but is not a release. The floorplan
+and the clock tree have changed since, and the release run ``release-2.0``
+will replace every figure of the table below and of the density table.
+
+.. list-table:: Layout figures of run ``dual-pass-c``
+   :header-rows: 1
+
+   * - figure
+     - dual base
+     - dual mitigation
+   * - power, workload run (of it clock, macros)
+     - 28.010 mW (5.088, 3.211)
+     - 29.283 mW (5.590, 3.213)
+   * - static IR drop
+     - 0.373% (4.47 mV)
+     - 0.303% (3.63 mV)
+   * - ``clk`` register skew, port-register skew (sign-off)
+     - 0.314 ns, 0.130 ns
+     - 0.281 ns, 0.174 ns
+   * - mean insertion at slow, ``clk`` registers, ``clk`` memories, ``hclk``
+       registers (``make utilization-skew``)
+     - 2.006, 1.227, 0.871 ns
+     - 2.025, 1.277, 0.933 ns
+   * - model figures compared, outside the bounds (``make model-compare``)
+     - 978, 0
+     - 978, 0
+   * - wire capacitance at slow (sign-off)
+     - 546.3 pF
+     - 516.9 pF
+
+Views
+~~~~~
+
 ``make handoff VARIANT=dual-base`` (or ``dual-mitigation``) writes the package
-into ``build/rce-dual-base/handoff/`` with the same files as the one-lane
-revisions. The static IR drop is computed with the feed points of
+into ``build/rce-dual-base/handoff/`` (or ``build/rce-dual-mitigation/``),
+with the files, corners and SPEF scaling of the one-lane Views section. In run
+``dual-pass-c`` it wrote 19 files for each revision. The two-lane levels are
+constrained by the same project SDC as the one-lane revisions, with the same
+clock periods and port budgets.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The block is placed in R0. Pins stand at the positions of
+``flow/pin_positions-dual.tcl``, written from the dual base revision's
+floorplan and the same in both two-lane revisions. Each pin is 0.20 um wide
+and reaches 0.72 um in from the die edge. The bus and scan spans run from
+bank edge to bank edge, halos included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - span on the die (um)
+     - pin centres (um)
+     - layers (pins)
+   * - ADC
+     - ``adc_*``
+     - west, middle 100 um of channel S
+     - y 437.5 to 537.5
+     - y 506.94 to 537.18
+     - Metal3 (37)
+   * - map
+     - ``map_*``
+     - east, middle 100 um of channel S
+     - y 437.5 to 537.5
+     - y 453.18 to 537.18
+     - Metal3 (35)
+   * - bus
+     - ``h*``, ``irq``, ``clk``, ``rst_n``
+     - south, between banks 5 and 6
+     - x 690.29 to 805.92
+     - x 690.72 to 796.32
+     - Metal2 (57), Metal4 (38)
+   * - scan
+     - ``scan_*``
+     - south, between banks 6 and 7
+     - x 1,491.41 to 1,607.52
+     - x 1,492.32 to 1,545.12
+     - Metal2 (11), Metal4 (7)
+
+``clk`` is at x 731.04 um, ``rst_n`` at x 721.44 um, ``hclk`` at x 760.80 um
+and ``hresetn`` at x 761.76 um, all on Metal2. Signals use Metal1 to Metal5
+inside the block, and the abstract is written as for one lane, with TopMetal1
+obstructed between the supply straps and TopMetal2 free for the SoC over the
+whole block. ``make abstract-trial`` passed 33 items and the cover check 7 on
+both revisions' views of run ``dual-pass-c``. The obstructed share of each
+layer and the pins' antenna ratios were not read from the two-lane abstracts,
+and the chip's antenna check must count the block's own wire on its output
+nets, as for one lane.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The clock, reset and scan ports work as in the one-lane revisions, and every
+requirement of the one-lane Clocks and resets section holds unchanged. The ``clk`` tree's root buffer
+stands at the die's centre, in the logic core. The memories take their clock
+from an early tap beside the root, through one buffer in each channel and one
+at each macro's pins, so that read data keep their useful skew. Every
+register whose clock pin traces back to ``hclk`` stands with the AHB slave in
+the lower half of the bus-pin gap (128 registers in the dual base). In run
+``dual-pass-c`` both skews missed the aims of 0.20 and 0.10 ns (floorplan
+document, section Clock tree of the two-lane die). The ``clk`` scan chains
+hold 700 or 701 flops in the dual base and 745 or 746 in the dual mitigation
+revision, and the ``hclk`` chain 127 in both.
+
+Power
+~~~~~
+
+The grid follows the one-lane rules. The supply pins are TopMetal1 straps 3.2
+um wide, ``VDD`` and ``VSS`` alternating 37.8 um apart, one pair every 75.6
+um, the first centred 20.0 um from the core's west edge. Over the two-lane
+core that gives 61 straps, 31 ``VSS`` from x 24.8 to 2,292.8 um and 30 ``VDD``
+from x 62.6 to 2,255.0 um, each from the die's south edge to its north edge.
+Every gap between banks holds a full ``VSS`` strap over its rows, so the
+two-lane grid has none of the one-lane grid's short ``VSS`` straps.
+
+The static IR drop is computed with the feed points of
 ``signoff/power_sources-dual.toml``, at the same assumed TopMetal2 crossings
-(240 ``VDD`` and 217 ``VSS`` points). In the dual revisions no logic reads an
-output's port net, so the timing models carry no special output limit, only
-the port buffer's own (``make model-compare``: every port within 0.060 ns of
-the flat netlist at three corners). These figures come from
-run ``dual-pass-c``, the derivative's first pass, which is not a release.
+as for one lane (horizontal straps one pair every 200 um, ``VDD`` at y 100 um
+and ``VSS`` 100 um above it). These are 240 ``VDD`` points (8 crossings on
+each of 30 straps) and 217 ``VSS`` points (7 on each of 31 straps). The SoC
+must cross the straps at this pitch or denser and join the two layers at
+every crossing, and keep its own grid to what the block's drop leaves of the
+supply's 3% allowance. The run record gives one drop for each revision, and
+which supply it belongs to and where the worst points lie were not recorded.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The GDS carries no fill on any layer. ``make density`` ran on the GDS of run
+``dual-pass-c`` outside sign-off. 11 of the kit's 37 density rules fail in
+both revisions, of the same kinds as on the one-lane GDS. The run record gives
+the figures below, but neither Metal1 to Metal4 layer by layer, nor GatPoly,
+nor the failing windows. Metal3 and Metal4, which passed narrowly on release
+1.3's one-lane GDS, lie under their minimum here. The SoC's fill must bring
+every failing layer to its minimum, keeping the kit's spacing to the block's
+wires on Metal1 to Metal5 and clear of the TopMetal1 straps, and should lift
+Activ, which stands within a point of its minimum.
+
+.. list-table:: Density of run ``dual-pass-c``, without fill
+   :header-rows: 1
+
+   * - layer
+     - minimum
+     - dual base, dual mitigation
+   * - Activ
+     - 35%
+     - 35.6%, 35.8%
+   * - Metal1 to Metal4
+     - 35%
+     - 29 to 34% in both, fail
+   * - Metal5
+     - 35%
+     - 8.7%, 8.5%, fails
+   * - TopMetal1
+     - 25%
+     - 8.5% in both, fails
+   * - TopMetal2
+     - 25%
+     - 0% in both, fails
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written as for one lane, with one difference at the outputs.
+In the two-lane levels no logic reads an output's port net. Every load of a
+port net was moved to the register side of its port buffer (139 loads in each
+revision in run ``dual-pass-c``), and the floorplan check fails a routed
+two-lane layout on which any cell but the port buffer stays on an output's
+port net. The load on an output therefore changes only that output's
+clock-to-output time, which the models show, so they carry no special output
+limit, only the port buffer's own. ``make model-compare`` applies the
+one-lane bounds (0.060 ns pessimistic, 0.020 ns optimistic). The largest
+differences, and the SPEF totals of each corner against sign-off, were not
+recorded for the two-lane levels.
+
+Known weaknesses of the two-lane levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every layout figure above is from run ``dual-pass-c``, not a release. In
+  that run the skews miss their aims, one ``hclk`` net of the dual base has
+  wire on Metal5, and the dual base's last global route left 8 gcell edges
+  one track over, with no router violation after detailed routing.
+- Figures not recorded for the two-lane levels are named in their sections.
+- Mutant 105 survives the locked testbench at two lanes, and only the issue
+  unit test kills it.
+- The one-lane weaknesses hold as well, except the one on output loads.

@@ -98,7 +98,7 @@ set window_x [snap_up [expr {$column_west_x + $bank_width + $macro_halo}] $site_
 set window_y [snap_down [expr {$strip_middle_y + ($bank_height - $window_width) / 2}] $row_height]
 
 # With two lanes the crossbar's write side, the bridge and the window memory's own nets turn
-# north into the logic core at the window memory's south-east corner, and its 15.6 um in
+# north into the logic core at the window memory's south-east corner, and its 18.9 um in
 # channel S left the global route one track over there. Level with bank 3's south face, it
 # stands in channel N instead (run overflow-window).
 if {$dual} {

@@ -14,7 +14,8 @@ each edge were listed from the congestion report and the routed database.
   lane 1 pipeline registers placed on both sides.
 - Three edges lie under the window memory's south-east corner (x 828 to 857
   um, y 562 to 569 um). The window memory is 31 um taller than bank 3, and
-  centred on it, so it stood 15.6 um into channel S, with its halo 35.6 um.
+  was centred on it, down to the next row, so it stood 18.9 um into channel S,
+  with its halo 38.9 um.
   Channel S west, the bridge's registers in the bus-pin gap below and the
   window memory's own pins all turn north into the logic core at that corner.
 - Two edges lie beside the parameter memory's west end (x 1,490 to 1,512 um,

@@ -303,7 +303,8 @@ Open after the first pass
   dual-placement). The lanes are placed by the timing-driven placer.
 - No fill. ``make density`` (four threads each, on the GDS of
   ``dual-pass-c``) fails 11 of the kit's 37 density rules in both revisions,
-  the same rules as release 1.3's GDS. Metal1 to Metal4 stand at 29 to 34%
+  all of them minimum densities as on release 1.3's GDS, where Metal3 and
+  Metal4 passed, though. Metal1 to Metal4 stand at 29 to 34%
   against a minimum of 35%, Metal5 at 8.7 / 8.5%, TopMetal1 at 8.5% and
   TopMetal2 at 0%, and Activ just over its minimum (35.6 / 35.8%). The fill is
   left to the chip, as for the one-lane revisions.

@@ -386,6 +386,9 @@ set clock_cluster_diameter 100.0
 # The macros block Metal1 to Metal4, so trunks kept below Metal5 never cross one.
 # On Metal5 the router ran trunks up to 1.2 um inside a bank's edge (run clock-crossings).
 set clock_trunk_layers Metal3-Metal4
+# Left to the router, two nets of the dual base that drive only clock gates took Metal5 for
+# 480 and 840 um (run clock-c4), though over no macro.
+set clock_gate_net_layers $dual
 set memory_clock_cell sg13g2_buf_16
 set memory_leaf_cell sg13g2_buf_4
 # PLAN_FORM names a form of the planned tree that release 1.4 tried (flow/trials), whose
@@ -412,6 +415,7 @@ set hold_repair_stages {cts eco}
 # stay empty.
 set hold_repair_options {}
 set clock_tree_options {}
+set net_layers_command {}
 
 # routing after the clock tree
 set antenna_diode_cell sg13g2_antennanp

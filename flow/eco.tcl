@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 source $flow_dir/scenes.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
+source $flow_dir/clock_gate_nets.tcl
+puts "clock gate nets on the trunk layers: [hold_clock_gate_nets]"
 set results $::env(RESULTS_DIR)
 file delete -force $results/figures.txt
 set block [ord::get_db_block]

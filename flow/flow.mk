@@ -132,7 +132,7 @@ $(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
 $(BUILD)/cts/rce.odb: $(BUILD)/cts/inputs.sha256
 	$(call flow_stage,cts,$(CTS_PLACED),$@,$(LAYOUT_ENV))
 
-ROUTE_INPUTS := $(BUILD)/cts/rce.odb $(LAYOUT_COMMON) flow/route.tcl flow/violations.tcl flow/route_report.tcl
+ROUTE_INPUTS := $(BUILD)/cts/rce.odb $(LAYOUT_COMMON) flow/route.tcl flow/clock_gate_nets.tcl flow/violations.tcl flow/route_report.tcl
 
 route: $(BUILD)/route/rce.odb
 
@@ -142,7 +142,7 @@ $(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
 $(BUILD)/route/rce.odb $(BUILD)/route/rce.def &: $(BUILD)/route/inputs.sha256
 	$(call flow_stage,route,$(BUILD)/cts/rce.odb,$(BUILD)/route/rce.odb $(BUILD)/route/rce.def,$(LAYOUT_ENV))
 
-ECO_INPUTS := $(BUILD)/route/rce.odb $(BUILD)/route/rce.def $(LAYOUT_COMMON) flow/eco.tcl flow/extract_corners.tcl \
+ECO_INPUTS := $(BUILD)/route/rce.odb $(BUILD)/route/rce.def $(LAYOUT_COMMON) flow/eco.tcl flow/clock_gate_nets.tcl flow/extract_corners.tcl \
   flow/violations.tcl flow/route_report.tcl
 
 eco: $(BUILD)/eco/rce.odb

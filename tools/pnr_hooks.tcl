@@ -12,3 +12,5 @@ set clock_tree_options {}
 if {[info exists ::env(PLAN_SKEW_BOUND)] && $::env(PLAN_SKEW_BOUND) ne ""} {
   set clock_tree_options [list -max_skew $::env(PLAN_SKEW_BOUND)]
 }
+# laypnr holds a net to a range of layers with set_net_routing (flow/clock_gate_nets.tcl)
+set net_layers_command {set_net_routing -layers}

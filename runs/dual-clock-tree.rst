@@ -39,6 +39,15 @@ utilization-skew clock-crossings VARIANT=dual-base`` (and ``dual-mitigation``).
      - as c4, for every gate that shares its net with another load
    * - ``clock-c6``
      - as c4, for gates on trunk nets and on nets that drive only gates
+   * - ``clock-c7``
+     - c4, with every net into or out of a clock gate held to Metal3 and
+       Metal4 for the router (``flow/clock_gate_nets.tcl``)
+   * - ``clock-c8``
+     - c7, with global placement held to 40% in a box at the logic core's
+       corner beside the window memory's south-east corner
+   * - ``clock-c9``
+     - c4, with each gate's output net and every net that drives only gates
+       held to Metal3 and Metal4
 
 .. list-table:: figures of the flow's own extraction (``make utilization-skew``, ``make clock-crossings``), dual base / dual mitigation
    :header-rows: 1
@@ -99,14 +108,39 @@ utilization-skew clock-crossings VARIANT=dual-base`` (and ``dual-mitigation``).
      - 0 / 1
      - +1.352 / +1.100
      - 51.2% / 54.6%
+   * - ``clock-c7``
+     - 0.194 / 0.203
+     - 0.130 / 0.073
+     - 20 / 18
+     - 1,163 / 1,417
+     - 0 / 0
+     - +1.378 / +1.145
+     - 51.1% / 54.5%
+   * - ``clock-c8``
+     - 0.270 / 0.203
+     - 0.162 / 0.170
+     - 21 / 18
+     - 1,277 / 1,317
+     - 1 / 1
+     - +1.181 / +1.398
+     - 51.7% / 54.5%
+   * - ``clock-c9``
+     - 0.201 / 0.204
+     - 0.126 / 0.070
+     - 20 / 18
+     - 1,163 / 1,417
+     - 0 / 0
+     - +1.311 / +1.155
+     - 51.3% / 54.5%
 
 Every trial passed the crossing check (no clock net above the leaves crosses
 a macro) and ended with no global-route overflow, except ``clock-c1``'s base
-revision (1 edge). c5 and c6 came out identical, since no gate shared a net
+revision (1 edge), ``clock-c7``'s base (2), ``clock-c8`` (2 and 0) and
+``clock-c9``'s mitigation revision (1). c5 and c6 came out identical, since no gate shared a net
 with registers.
 
 Sign-off's clock and power items (``signoff run signoff/rce-dual.toml --only
-power,clocks``) were run on three of the trials.
+power,clocks``, or ``--only power``) were run on three of the trials.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +165,11 @@ power,clocks``) were run on three of the trials.
      - 0.077 / 0.052
      - 6.264 / 6.510
      - 29.040 / 30.127
+   * - ``clock-c4``
+     - not run
+     - not run
+     - 5.143 / 5.847
+     - 27.906 / 29.466
 
 What the trials showed
 ----------------------
@@ -158,5 +197,24 @@ none over a macro. In the base these are leaf buffers of the builder that
 drive only clock gates (two and three gates, with 843 and 482 um of wire). In
 the mitigation revision it is 23 um of lane 0's gate output. Extending the
 rule to gates on gate-only nets (c5, c6) cleared them in the base but made
-those gates 0.25 ns early and the skew 0.475 ns, so it was dropped. The
-release takes c4.
+those gates 0.25 ns early and the skew 0.475 ns, so it was dropped.
+
+In c4 the ``clk`` tree and gates take 4.964 / 5.639 mW (``make
+power-breakdown``), 1.4% and 4.8% over the first pass. The mitigation
+revision's tree has 118 more clock cells than in the first pass, and c4
+itself adds none, so the rise comes with the placement of the overflow fix.
+The workload power stays within 2% (27.906 / 29.466 mW).
+
+The router may take a net up to Metal5 where it counts as a leaf, and a net
+that reaches a clock gate does. c7 held every net into or out of a gate to the
+trunk layers through the place-and-route tool's per-net layer setting (its
+command stands in the tool's hook file), and no ``clk`` net above the leaves
+kept any Metal5, but the extra demand on Metal2 to Metal4 overflowed the
+global route by 2 edges at the window memory's south-east corner. A density
+cap at that corner (c8) moved the placement and the tree (0.270 ns) and still
+left 2 edges. c9 holds only the nets that took Metal5 in c4, by kind: each
+gate's output and the nets that drive gates alone (about 60 nets). It keeps
+every ``clk`` net above the leaves off Metal5 in both revisions, leaves the
+dual base without overflow and the dual mitigation revision with 1 edge in the
+logic core (capacity 9, usage 9). The flow takes c9. Trials c7 to c9 also need
+the hook line that commit ``edd0a68`` adds to the tool's hook file.

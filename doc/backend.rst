@@ -754,7 +754,16 @@ The dual revisions run the same stages with a few settings of their own in
   buffers gets a ``sg13g2_buf_4`` of its own beside it (17 in the dual base,
   30 in the dual mitigation revision of run ``dual-pass-c``). Every net above
   the leaf buffers then drives buffers alone, and the router keeps it on
-  Metal3 and Metal4 (review row C2).
+  Metal3 and Metal4 (review row C2). The buffer takes its clock from the net
+  one stage above the one that drove the gate, because the builder never
+  balanced its stage, which made 16 gated groups of the dual base 0.13 to
+  0.19 ns late (run records dual-first-pass and dual-clock-tree).
+- The router counts a net that reaches a clock gate as a leaf. Each gate's
+  output net and every net that drives gates alone are held to Metal3 and
+  Metal4 in the routing and ECO stages (``flow/clock_gate_nets.tcl``), through
+  the place-and-route tool's per-net layer setting, which its hook file
+  provides. Without it, two such nets of the dual base took 480 and 840 um of
+  Metal5 (run ``clock-c4``).
 
 The final layout's picture is 960 pixels wide for the larger die, since at 800
 the rows were narrower than a pixel and the viewer refused to draw them.

@@ -1178,9 +1178,12 @@ raised the clock power by 23% and the workload power by about 3%, over the
 bound of 2% (runs/, two-lane clock tree record). A third form, written after
 these trials, keeps the gate buffers after the tree as in the first pass but
 feeds each from the net one stage up, ahead of the tree buffer that drove the
-gate, which takes out the unbalanced stage with no new cells. The release
-takes that form (run ``clock-c4``: ``clk`` skew 0.198 / 0.201 ns on the
-flow's extraction).
+gate, which takes out the unbalanced stage with no new cells (run
+``clock-c4``: ``clk`` skew 0.198 / 0.201 ns on the flow's extraction). In
+that run three nets that reach only clock gates took Metal5, so each gate's
+output net and every net that drives gates alone are now held to Metal3 and
+Metal4 for the router (run ``clock-c9``, 0.201 / 0.204 ns, no ``clk`` net
+above the leaves on Metal5).
 
 Each attempt runs the flow to the final layout in a build of its own, and is
 judged on the extracted layout by ``make utilization-skew`` and ``make

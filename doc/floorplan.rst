@@ -884,7 +884,8 @@ Unit placement
        macro's clock-to-output holds there
    * - window memory
      - turned against bank 3's pinless east side, pins facing the logic
-       core, as in the one-lane engine
+       core, as in the one-lane engine, with its south end level with bank
+       3's south face (it is 31.3 um taller than the bank)
      - fixed
    * - ingest and the mitigation unit
      - channel S west, against bank 3's pinless south face, next to the ADC
@@ -1015,6 +1016,23 @@ dual outline into ``signoff/power_sources-dual.toml`` by ``make
 power-sources`` (240 ``VDD`` and 217 ``VSS`` points, row D6). The spare groups
 follow the same rules, which give the dual outline 30 groups of 420 cells at
 the reach of 250 um.
+
+Global route at the macro corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass left the dual base's last global route 8 gcell edges one
+track over, at the window memory's south-west and south-east corners and
+beside the parameter memory's west end (runs/, overflow record). Channel S's
+nets to the logic core, the bridge's nets from the bus-pin gap and the window
+memory's own nets all turn north at the window memory's south-east corner,
+where the memory, centred on bank 3, stood 18.9 um into channel S. Its south
+end is now level with bank 3's south face, so it stands 31.3 um into channel
+N, beside bank 3's pin logic. The north-east gap's mouth lies over the
+parameter memory's west end, round which every net of that memory reaches the
+core, so global placement holds that gap to 30% density and the north-west
+gap to 50% as before. Both revisions then routed without overflow, until the
+clock-tree changes moved the routes again (runs/, clock tree record: 0 or 1
+edges in the later trials).
 
 Judging the floorplan
 ~~~~~~~~~~~~~~~~~~~~~

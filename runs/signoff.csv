@@ -17,34 +17,34 @@ rce-base,timed_endpoints,20881
 rce-base,wire_length_um,2.3222e+06
 rce-dual-base,bench_cube_cycles,24603
 rce-dual-base,bench_lanes,2
-rce-dual-base,cell_area_um2,684310
+rce-dual-base,cell_area_um2,683577
 rce-dual-base,core_area_um2,3.54693e+06
 rce-dual-base,die_area_um2,3.57919e+06
 rce-dual-base,excepted_endpoints,2658
 rce-dual-base,exceptions,17
-rce-dual-base,hold_slack_ns,0.120641
+rce-dual-base,hold_slack_ns,0.120427
 rce-dual-base,max_delays_ns,62.5
 rce-dual-base,period_ns,10
-rce-dual-base,power_mw,28.0104
-rce-dual-base,setup_slack_ns,1.21505
+rce-dual-base,power_mw,27.9329
+rce-dual-base,setup_slack_ns,1.4529
 rce-dual-base,synth_cells,34446
 rce-dual-base,timed_endpoints,23397
-rce-dual-base,wire_length_um,3.00786e+06
+rce-dual-base,wire_length_um,2.86098e+06
 rce-dual-mitigation,bench_cube_cycles,24604
 rce-dual-mitigation,bench_lanes,2
-rce-dual-mitigation,cell_area_um2,728545
+rce-dual-mitigation,cell_area_um2,727164
 rce-dual-mitigation,core_area_um2,3.54693e+06
 rce-dual-mitigation,die_area_um2,3.57919e+06
 rce-dual-mitigation,excepted_endpoints,2752
 rce-dual-mitigation,exceptions,17
-rce-dual-mitigation,hold_slack_ns,0.120349
+rce-dual-mitigation,hold_slack_ns,0.120572
 rce-dual-mitigation,max_delays_ns,62.5
 rce-dual-mitigation,period_ns,10
-rce-dual-mitigation,power_mw,29.2832
-rce-dual-mitigation,setup_slack_ns,1.38414
+rce-dual-mitigation,power_mw,29.4772
+rce-dual-mitigation,setup_slack_ns,1.30167
 rce-dual-mitigation,synth_cells,37087
 rce-dual-mitigation,timed_endpoints,24755
-rce-dual-mitigation,wire_length_um,2.85201e+06
+rce-dual-mitigation,wire_length_um,2.93155e+06
 rce-mitigation,bench_cube_cycles,49183
 rce-mitigation,bench_lanes,1
 rce-mitigation,cell_area_um2,571556

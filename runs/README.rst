@@ -942,3 +942,23 @@ the last column.
      - 0
      - 51.2% to 51.5% / 54.4% to 54.7%
      - dual-clock-tree.rst
+   * - ``dual-pass-d``: both two-lane revisions with the overflow fix and the clock tree of ``clock-c9``, full sign-off (``make signoff REVISIONS="dual-base dual-mitigation" THREADS=6 SIGNOFF_FLAGS=--record``)
+     - ``1a9c20b`` to ``71c07aa`` (flow as ``04bbbbf``)
+     - SIGNOFF PASS, 29 items each; ``clk`` skew 0.192 / 0.194 ns, port-register skew 0.098 / 0.084 ns
+     - +1.453 / +1.302
+     - 0
+     - +0.120 / +0.121 (fast)
+     - 0 / 1
+     - 0 / 0
+     - 683,577 (51.3%) / 727,164 (54.5%); workload 27.933 / 29.477 mW
+     - release-2.0.rst
+   * - ``path-groups-dual``: setup and hold by path group on ``dual-pass-d``'s layouts, against sign-off's report
+     - ``04bbbbf``
+     - every session's worst slack equal to sign-off's within 0.05 ps
+     - +1.453 / +1.302
+     - 0
+     - +0.120 / +0.121 (fast)
+     -
+     -
+     -
+     - path-groups-dual.rst

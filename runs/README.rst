@@ -943,7 +943,7 @@ the last column.
      - 51.2% to 51.5% / 54.4% to 54.7%
      - dual-clock-tree.rst
    * - ``dual-pass-d``: both two-lane revisions with the overflow fix and the clock tree of ``clock-c9``, full sign-off (``make signoff REVISIONS="dual-base dual-mitigation" THREADS=6 SIGNOFF_FLAGS=--record``)
-     - ``1a9c20b`` to ``71c07aa`` (flow as ``04bbbbf``)
+     - ``edd0a68`` (flow as in ``04bbbbf``)
      - SIGNOFF PASS, 29 items each; ``clk`` skew 0.192 / 0.194 ns, port-register skew 0.098 / 0.084 ns
      - +1.453 / +1.302
      - 0

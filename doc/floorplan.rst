@@ -1014,8 +1014,11 @@ SRAM. The feed points for the static IR drop are the crossings with the SoC's
 TopMetal2 straps as the integration notes give them. They are written for the
 dual outline into ``signoff/power_sources-dual.toml`` by ``make
 power-sources`` (240 ``VDD`` and 217 ``VSS`` points, row D6). The spare groups
-follow the same rules, which give the dual outline 30 groups of 420 cells at
-the reach of 250 um.
+follow the same rules. The plan counted 30 groups of 14 cells (420) in the
+estimated outline. The derived outline, with narrower gaps, takes 25 groups
+(350 cells), and every logic cell outside the parameter memory's pocket lies
+within 230 um of one in both dual revisions (``make check-floorplan``, runs
+``dual-pass-c`` and ``dual-pass-d``), under the reach of 250 um.
 
 Global route at the macro corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

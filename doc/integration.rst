@@ -521,47 +521,46 @@ on bank 4's north face at (1,508.64, 975.24) um, and the window memory is
 turned against bank 3's east side at (710.40, 585.90) um. In the two-lane
 levels the window memory's south end is level with bank 3's south face, so it
 reaches 31.27 um into channel N and none into channel S (run record
-Global-route overflow of the two-lane base). In run ``dual-pass-c`` it was
-still centred on bank 3, as in the one-lane block.
+Global-route overflow of the two-lane base). In the first pass (run
+``dual-pass-c``) it was still centred on bank 3, as in the one-lane block.
 
-Layout figures come from run ``dual-pass-c``, the derivative's first pass,
-which passed sign-off in both revisions but is not a release. The floorplan
-and the clock tree have changed since, and the release run ``release-2.0``
-will replace every figure of the table below and of the density table.
+Layout figures come from run ``release-2.0`` (release 2.0, commit
+``04bbbbf``), whose two-lane layouts equal those of run ``dual-pass-d``.
 
-.. list-table:: Layout figures of run ``dual-pass-c``
+.. list-table:: Layout figures of release 2.0
    :header-rows: 1
 
    * - figure
      - dual base
      - dual mitigation
    * - power, workload run (of it clock, macros)
-     - 28.010 mW (5.088, 3.211)
-     - 29.283 mW (5.590, 3.213)
-   * - static IR drop
-     - 0.373% (4.47 mV)
-     - 0.303% (3.63 mV)
+     - 27.933 mW (5.143, 3.217)
+     - 29.477 mW (5.850, 3.218)
+   * - static IR drop, worst rail
+     - 0.139% (1.67 mV), ``VDD``
+     - 0.159% (1.91 mV), ``VDD``
    * - ``clk`` register skew, port-register skew (sign-off)
-     - 0.314 ns, 0.130 ns
-     - 0.281 ns, 0.174 ns
+     - 0.192 ns, 0.098 ns
+     - 0.194 ns, 0.084 ns
    * - mean insertion at slow, ``clk`` registers, ``clk`` memories, ``hclk``
        registers (``make utilization-skew``)
-     - 2.006, 1.227, 0.871 ns
-     - 2.025, 1.277, 0.933 ns
-   * - model figures compared, outside the bounds (``make model-compare``)
-     - 978, 0
-     - 978, 0
+     - 1.860, 1.229, 0.895 ns
+     - 1.953, 1.208, 0.901 ns
+   * - model figures compared, outside the bounds, largest pessimism
+       (``make model-compare``)
+     - 978, 0, +0.011 ns
+     - 978, 0, +0.012 ns
    * - wire capacitance at slow (sign-off)
-     - 546.3 pF
-     - 516.9 pF
+     - 502.5 pF
+     - 533.9 pF
 
 Views
 ~~~~~
 
 ``make handoff VARIANT=dual-base`` (or ``dual-mitigation``) writes the package
 into ``build/rce-dual-base/handoff/`` (or ``build/rce-dual-mitigation/``),
-with the files, corners and SPEF scaling of the one-lane Views section. In run
-``dual-pass-c`` it wrote 19 files for each revision. The two-lane levels are
+with the files, corners and SPEF scaling of the one-lane Views section, 19
+files for each revision in run ``release-2.0``. The two-lane levels are
 constrained by the same project SDC as the one-lane revisions, with the same
 clock periods and port budgets.
 
@@ -613,7 +612,7 @@ and ``hresetn`` at x 761.76 um, all on Metal2. Signals use Metal1 to Metal5
 inside the block, and the abstract is written as for one lane, with TopMetal1
 obstructed between the supply straps and TopMetal2 free for the SoC over the
 whole block. ``make abstract-trial`` passed 33 items and the cover check 7 on
-both revisions' views of run ``dual-pass-c``. The obstructed share of each
+both revisions' views of the release layouts. The obstructed share of each
 layer and the pins' antenna ratios were not read from the two-lane abstracts,
 and the chip's antenna check must count the block's own wire on its output
 nets, as for one lane.
@@ -627,9 +626,11 @@ stands at the die's centre, in the logic core. The memories take their clock
 from an early tap beside the root, through one buffer in each channel and one
 at each macro's pins, so that read data keep their useful skew. Every
 register whose clock pin traces back to ``hclk`` stands with the AHB slave in
-the lower half of the bus-pin gap (128 registers in the dual base). In run
-``dual-pass-c`` both skews missed the aims of 0.20 and 0.10 ns (floorplan
-document, section Clock tree of the two-lane die). The ``clk`` scan chains
+the lower half of the bus-pin gap (128 registers in the dual base). A clock
+gate that shares a trunk net gets a buffer of its own, fed from the net one
+stage up, and no ``clk`` net above the leaf buffers has wire on Metal5
+(floorplan document, section Clock tree of the two-lane die). Clock arrivals
+at the port registers lie within 0.098 ns of each clock's mean in both modes. The ``clk`` scan chains
 hold 700 or 701 flops in the dual base and 745 or 746 in the dual mitigation
 revision, and the ``hclk`` chain 127 in both.
 
@@ -651,43 +652,71 @@ and ``VSS`` 100 um above it). These are 240 ``VDD`` points (8 crossings on
 each of 30 straps) and 217 ``VSS`` points (7 on each of 31 straps). The SoC
 must cross the straps at this pitch or denser and join the two layers at
 every crossing, and keep its own grid to what the block's drop leaves of the
-supply's 3% allowance. The run record gives one drop for each revision, and
-which supply it belongs to and where the worst points lie were not recorded.
+supply's 3% allowance. The worst points lie at the ``clk`` and ``hclk`` tree
+buffers next to the bus pins (x 718 to 783 um, y 200 to 204 um), on ``VDD``
+0.139% / 0.159% and on ``VSS`` 0.102% / 0.123% (dual base / dual mitigation).
 
 Fill and density
 ~~~~~~~~~~~~~~~~
 
-The GDS carries no fill on any layer. ``make density`` ran on the GDS of run
-``dual-pass-c`` outside sign-off. 11 of the kit's 37 density rules fail in
-both revisions, of the same kinds as on the one-lane GDS. The run record gives
-the figures below, but neither Metal1 to Metal4 layer by layer, nor GatPoly,
-nor the failing windows. Metal3 and Metal4, which passed narrowly on release
-1.3's one-lane GDS, lie under their minimum here. The SoC's fill must bring
-every failing layer to its minimum, keeping the kit's spacing to the block's
-wires on Metal1 to Metal5 and clear of the TopMetal1 straps, and should lift
-Activ, which stands within a point of its minimum.
+The GDS carries no fill on any layer. ``make density`` ran on the GDS of the
+release layouts outside sign-off, with the die as the chip area. 11 of the
+kit's 37 density rules fail in both revisions, all of them minimum densities.
+Metal3 and Metal4, which passed narrowly on release 1.3's one-lane GDS, lie
+under their minimum here. The SoC's fill must bring every failing layer to its
+minimum, keeping the kit's spacing to the block's wires on Metal1 to Metal5
+and clear of the TopMetal1 straps, and should lift Activ, which stands within
+a point of its minimum. Every maximum passes.
 
-.. list-table:: Density of run ``dual-pass-c``, without fill
+.. list-table:: Density of the release layouts, without fill
    :header-rows: 1
 
    * - layer
      - minimum
-     - dual base, dual mitigation
+     - dual base
+     - dual mitigation
    * - Activ
      - 35%
-     - 35.6%, 35.8%
-   * - Metal1 to Metal4
+     - 35.65%
+     - 35.81%
+   * - GatPoly
+     - 15%
+     - 18.57%
+     - 18.31%
+   * - Metal1
      - 35%
-     - 29 to 34% in both, fail
+     - 32.00%, fails
+     - 32.35%, fails
+   * - Metal2
+     - 35%
+     - 29.04%, fails
+     - 28.88%, fails
+   * - Metal3
+     - 35%
+     - 33.30%, fails
+     - 33.71%, fails
+   * - Metal4
+     - 35%
+     - 33.28%, fails
+     - 33.34%, fails
    * - Metal5
      - 35%
-     - 8.7%, 8.5%, fails
+     - 8.54%, fails
+     - 8.67%, fails
    * - TopMetal1
      - 25%
-     - 8.5% in both, fails
+     - 8.49%, fails
+     - 8.49%, fails
    * - TopMetal2
      - 25%
-     - 0% in both, fails
+     - 0%, fails
+     - 0%, fails
+
+In the kit's windows of 800 by 800 um (25% minimum), the dual base fails on
+Metal2 in 6 windows (lowest 12.68%), Metal3 in 3 (16.48%), Metal4 in 3
+(17.02%) and Metal5 in 15 (6.96%), and the dual mitigation revision on
+Metal2 in 7 (12.42%), Metal3 in 3 (18.15%), Metal4 in 3 (17.54%) and Metal5
+in 15 (6.46%).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -695,22 +724,23 @@ Timing models
 The models are written as for one lane, with one difference at the outputs.
 In the two-lane levels no logic reads an output's port net. Every load of a
 port net was moved to the register side of its port buffer (139 loads in each
-revision in run ``dual-pass-c``), and the floorplan check fails a routed
+revision), and the floorplan check fails a routed
 two-lane layout on which any cell but the port buffer stays on an output's
 port net. The load on an output therefore changes only that output's
 clock-to-output time, which the models show, so they carry no special output
 limit, only the port buffer's own. ``make model-compare`` applies the
-one-lane bounds (0.060 ns pessimistic, 0.020 ns optimistic). The largest
-differences, and the SPEF totals of each corner against sign-off, were not
-recorded for the two-lane levels.
+one-lane bounds (0.060 ns pessimistic, 0.020 ns optimistic), and every port
+lies within them on the release layouts (most pessimistic port +0.011 /
++0.012 ns, most optimistic +0.009 ns, dual base / dual mitigation). The SPEF totals of each corner against sign-off were not
+compared for the two-lane levels.
 
 Known weaknesses of the two-lane levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Every layout figure above is from run ``dual-pass-c``, not a release. In
-  that run the skews miss their aims, one ``hclk`` net of the dual base has
-  wire on Metal5, and the dual base's last global route left 8 gcell edges
-  one track over, with no router violation after detailed routing.
+- The ``clk`` tree and gate power is 1.4% / 4.8% above the first pass's,
+  and the dual mitigation revision's last global route leaves 1 gcell edge
+  one track over, with no router violation after detailed routing (README,
+  State).
 - Figures not recorded for the two-lane levels are named in their sections.
 - Mutant 105 survives the locked testbench at two lanes, and only the issue
   unit test kills it.

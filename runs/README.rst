@@ -962,3 +962,13 @@ the last column.
      -
      -
      - path-groups-dual.rst
+   * - ``release-2.0``: release 2.0, all four levels (``make release THREADS=6`` in a fresh clone)
+     - ``04bbbbf``
+     - SIGNOFF PASS at every level, full and release runs, every project check passing; one-lane DEFs equal release 1.4's, two-lane DEFs equal ``dual-pass-d``'s
+     - +1.453 / +1.302 (two lanes), +1.209 / +1.342 (one lane)
+     - 0
+     - +0.120 / +0.121, +0.121 / +0.120 (fast)
+     - 0 / 1, 0 / 4
+     - 0
+     - 683,577 (51.3%) / 727,164 (54.5%); 525,690 (51.5%) / 571,556 (56.0%)
+     - release-2.0.rst

@@ -7,191 +7,131 @@ SRAM banks, runs three radix-4 range passes and a radix-4, radix-4, radix-2
 Doppler sequence in place from sixteen programmable parameter sets, streams
 the magnitudes out on a valid/ready port and keeps frame statistics, all
 behind a 32-bit AHB-Lite slave. It is one flat block in IHP SG13G2 at 100 MHz,
-in two revisions: `base`, and `mitigation`, which adds interference mitigation
-on the ingest path in the same outline, pins, macro placement and power grid.
+each product in two revisions: `base`, and `mitigation`, which adds
+interference mitigation on the ingest path in the same outline, pins, macro
+placement and power grid.
 
-Release 1.4 is the production revision of both, commit `878be67`,
-signed off by run `release-1.4`. It keeps release 1.3's RTL, outline, macros
-and power grid, puts the mitigation revision's pins where the base revision's
-stand (the pin placer had moved 181 of 185 of them), and changes the clock
-tree and the hand-off views. The trunk of the `clk` tree runs on Metal3 and
-Metal4, which every macro blocks, so no clock net above the leaf buffers
-crosses a macro, and the
-register skew at sign-off fell from 0.220 to 0.181 ns (base) and from 0.303
-to 0.174 ns (mitigation). Power recovery after the tree is gone, which leaves
-more than 1.2 ns of setup slack for later changes, and the ECO round repairs
-hold on sign-off's extraction. The hand-off package carries a SPEF and a
-Liberty model for each RC corner. A tree with its upper levels placed by
-script was built in eight forms and none beat the builder's own tree (clock
-tree trials in [runs/](runs/)), so that part of the release plan stays open.
-Release 1.3 is commit `8f8ec51`, release 1.2 (commit `518cfee`) the
-early-sample layout of the base revision, release 1.1 commit `e7c63a2` and
-release 1.0 commit `d735632`. The records of all five are in [runs/](runs/).
+There are two products of the same RTL:
 
-![routed layout](doc/layout.png)
+- **Two lanes**, the specification's planned size (34,456 cells in the base
+  revision and 37,097 in the mitigation revision at synthesis, run
+  `synth-counts`), a full cube in 24,603 cycles. Levels `rce-dual-base` and
+  `rce-dual-mitigation` (`VARIANT=dual-base`, `dual-mitigation`), die
+  2,298.24 x 1,557.36 um. Released as **2.0**.
+- **One lane**, a full cube in 49,182 cycles, as released in 1.4 (commit
+  `878be67`): levels `rce-base` and `rce-mitigation`, die 2,220.48 x 1,470.42
+  um. Release 2.0 rebuilds and signs off these layouts unchanged.
 
-Routed base revision, one lane, 2,220 x 1,470 um die, drawn by `make picture`
-from the layout of run `release-1.4`, without the power grid. The banks stand
-in three strips with the logic in the channels between them and in the
-middle strip. The ADC stream enters on the west edge, the map leaves on the
-east, and the bus and scan pins are on the south.
+Release 2.0 is commit `04bbbbf`, signed off by run `release-2.0` (`make
+release THREADS=6` in a fresh clone with an empty build folder and home: the
+full sign-off of all four levels with the project's own checks, then the
+sign-off command's release run and the hand-off package of each). The record
+is [runs/release-2.0.rst](runs/release-2.0.rst). Earlier releases are 1.4
+(`878be67`), 1.3 (`8f8ec51`), 1.2 (`518cfee`), 1.1 (`e7c63a2`) and 1.0
+(`d735632`), with their records in [runs/](runs/).
+
+![routed two-lane layout](doc/layout-dual.png)
+
+Routed two-lane base revision, 2,298 x 1,557 um die, drawn by `make picture
+VARIANT=dual-base` from the layout of run `release-2.0`, without the power
+grid. The banks stand in three strips with the logic in the channels between
+them and in the middle strip. The ADC stream enters on the west edge, the map
+leaves on the east, and the bus and scan pins are on the south.
 
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from run `release-1.4` at commit `878be67` (`make release
-THREADS=6` in a fresh clone: the full sign-off of both revisions, then the
-sign-off command's release run of each), unless the row names another target.
-They equal those of runs/signoff.csv (run `signoff-1.4`). Release 1.3's
-figures are in brackets.
+figures come from run `release-2.0` at commit `04bbbbf`, base / mitigation
+revision in each cell, unless the row names another run. The two-lane
+figures equal those of run `dual-pass-d` (runs/signoff.csv), whose layouts
+the release rebuilt byte for byte; the one-lane figures equal release 1.4's.
 
-| target | specification | base | mitigation | status |
+| target | specification | two lanes (release 2.0) | one lane (as release 1.4) | status |
 | --- | --- | --- | --- | --- |
-| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.209 ns, hold +0.121 ns (+0.492, +0.086) | setup +1.342 ns, hold +0.120 ns (+0.576, +0.102) | met (both modes, all corners, extracted parasitics at sign-off's RC corners, clock-gating checks included) |
-| setup and hold margin | release 1.4: setup at least +0.5 ns, hold at least +0.10 ns at sign-off | as above; worst setup per path group in the release record (`make path-groups`) | as above | met |
-| workload power | release 1.4: at most 2% over release 1.3, base at most 21.15 mW, mitigation at most 22.45 mW | 20.860 mW (20.740) | 22.004 mW (22.011) | met |
-| clock tree | release 1.4: `clk` register skew at most 0.15 ns, port-register skew at most 0.06 ns, clock power no higher than release 1.3's | register skew 0.190 ns (0.230), port-register skew 0.065 ns in the shift mode, 0.047 ns in the mission mode (0.057), `clk` tree and gates 4.172 mW (4.180) | 0.183 ns (0.318), 0.044 ns (0.227), 4.542 mW (4.576) | not met: register skew in both, port-register skew in the base revision's shift mode; clock power met |
-| clock crossings | release 1.4: no clock net above the leaf buffers over a macro | none (`make clock-crossings`; 3 in release 1.3) | none (2 in release 1.3) | met |
+| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.453 / +1.302 ns, hold +0.120 / +0.121 ns | setup +1.209 / +1.342 ns, hold +0.121 / +0.120 ns | met, both modes, all corners, extracted parasitics |
+| margins held through closure | setup at least +0.5 ns, hold at least +0.10 ns | as above | as above | met |
+| workload power | two lanes: at most 2% over the first pass (28.57 / 29.87 mW) | 27.933 / 29.477 mW | 20.860 / 22.004 mW | met |
+| `clk` register skew | two lanes: at most 0.20 ns | 0.192 / 0.194 ns | 0.181 / 0.174 ns | met |
+| port-register skew | two lanes: at most 0.10 ns in both modes | 0.098 / 0.084 ns (worst mode and corner) | 0.065 / 0.044 ns | met |
+| `clk` tree and gate power | two lanes: no higher than the first pass (4.896 / 5.382 mW) | 4.963 / 5.642 mW (`make power-breakdown`) | 4.172 / 4.542 mW | not met, +1.4% / +4.8% |
+| clock crossings | no clock net above the leaves over a macro; no `clk` net above the leaves on Metal5 | none, none (`make clock-crossings`) | none | met |
+| global route | no overflow at the last global route | 0 / 1 gcell edges (one track) | 0 / 4 edges | not met in both mitigation revisions (`signoff/pending`); detailed routing clean |
 | port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass | pass | met |
-| cube throughput | at most 52,000 cycles at one lane (26,000 at two) | 49,182; 24,603 at two lanes (`make bench-lanes2`, run `lanes2-1.3`, same RTL) | 49,183; 24,604 at two lanes | met |
-| read issue to write-back | at most 20 cycles | 17 cycles (`make latency-bound`), held by an assertion in every bench run | 17 cycles | met |
-| size | as counted in run `synth-counts` (synthesis at release 1.4's settings, the ten macros included): 22,900 cells (base) and 25,555 (mitigation) for the one-lane product, 34,456 and 37,097 for the two-lane derivative | 22,900 cells, 4,415 registers, 52 clock gates (`make synth-counts`) | 25,555 cells, 4,727 registers, 56 clock gates | planned size set from this count. The first plan's 30,000 and 32,500 cells, for two lanes before the first synthesis, lie 7,100 and 6,945 cells above the one-lane product and 4,456 and 4,597 below the two-lane derivative. The netlists are byte-identical to those of release 1.4's checkout (`make frozen-netlists`, run `frozen-1.4`) |
-| utilization | 51.5% on base, at most 56% after the drop, same outline | 51.5% of the core less the macros (`make utilization-skew`; 51.1%) | 56.0% (55.8%), 144 um2 under the cap | met |
-| outline | a rectangle of about 3:2; die-area goal at most 3,311,300 um2 | 2,220.48 x 1,470.42 um, 3,265,038 um2, as in release 1.3 | the same | met |
-| static IR drop | 3% per rail | 0.085% at 20.9 mW | 0.120% at 22.0 mW | met, fed at the assumed TopMetal2 crossings |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built (`make check-floorplan`, sign-off `routing`, `make abstract-trial`) | as built | met |
-| DRC, LVS, antennas | clean | 0 markers (the kit's extra rules and density not run in the release), LVS clean, 0 antenna violations | the same | met |
-| verification | self-checking bench, coverage 90%, mutants | bench 16 of 16 items pass; 100% of lines and branches with 52 points excluded; mutants 28 of 30; the gated engine beside the ungated RTL in every bench test (`make gating-compare`) | the same | met |
-| spare cells | ready for metal-only changes | 336 of 336 free in 24 groups; every logic cell outside the parameter memory's pocket within 250 um of a group (`make check-floorplan`) | 336 free | delivered |
-| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | `make handoff` package with a SPEF and a Liberty model for each RC corner; every port's model within 0.060 ns of the flat netlist at slow, typical and fast (`make model-compare`, run `views-1.4b`) | the same | delivered |
+| cube throughput | at most 26,000 cycles at two lanes | 24,603 / 24,604 cycles | 49,182 / 49,183 (one lane doubles the bound) | met |
+| read issue to write-back | at most 20 cycles | 14 cycles (`make latency-bound`) | 17 cycles | met |
+| size | 34,456 / 37,097 cells, as counted (run `synth-counts`) | 34,446 / 37,087 cells at sign-off's count | 22,900 / 25,555 cells | as planned |
+| utilization | 51.5% on the base, at most 56% for the mitigation revision, same outline | 51.3% / 54.5% (`make utilization-skew`) | 51.5% / 56.0% | met |
+| outline | about 3:2; two lanes: die area at most 3,579,200 um2 | 2,298.24 x 1,557.36 um (1.48:1), 3,579,187 um2 | 2,220.48 x 1,470.42 um, 3,265,038 um2 | met |
+| static IR drop | 3% per rail | 0.139% / 0.159% | 0.085% / 0.120% | met, fed at the assumed TopMetal2 crossings |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built | as built | met |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | met |
+| verification | self-checking bench, coverage 90%, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 / 29 of 30 | 16 of 16, 100%, 28 of 30 | met; mutant 105 listed below |
+| spare cells | ready for metal-only changes | 350 cells in 25 groups, all free; every logic cell outside the parameter memory's pocket within 230 um of a group, reach 250 um (`make check-floorplan`) | 336 cells in 24 groups | delivered |
+| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 19 files each; models within 0.060 ns of the flat netlist (`make model-compare`); abstract trial passes | the same | delivered |
 
-Both revisions are **signed off**: the release runs end `SIGNOFF PASS
-rce-base: 30 passed` and `SIGNOFF PASS rce-mitigation: 30 passed`, and the
-project's own checks pass on both final netlists: scan shift through all
-eight chains, four-state reset, latency bound, utilization and skew, the
-floorplan check and the clock crossing check. The clock-tree targets of
-release 1.4 that the sign-off command does not judge are missed as the table
-says. One row of the project's own stands in `signoff/pending`: the last
-global route of the mitigation revision leaves 4 gcell edges one or two tracks over
-the router's adjusted capacity (none in the base revision), and detailed
-routing leaves no violation.
+All four levels are **signed off**: every release run ends `SIGNOFF PASS`,
+and the project's own checks pass on every final netlist (scan shift through
+all eight chains, four-state reset, latency bound, utilization and skew, the
+floorplan check and the clock crossing check).
 
-The outline is 2,220.48 x 1,470.42 um (core 2,210.88 x 1,462.86 um, 387
-rows), derived again from the routed base area of the gated RTL. The
-derivation, the spare groups and their places are in the floorplan document
-in [doc/](doc/). What chip integration receives and must provide is in the
-integration notes there.
+## State
+
+- Closed in release 2.0 (two lanes): the outline goal joined the locked
+  limits; the base revision's global-route overflow (8 edges at the window
+  memory's and the parameter memory's corners) removed at its causes, by the
+  window memory's place and the north-east gap's density (runs/, overflow
+  record); the `clk` tree's late gated groups, which the gates' own buffers
+  made one stage late, brought back by feeding those buffers from one stage
+  up, and the nets that reach clock gates held off Metal5 (runs/, clock tree
+  record; floorplan document, Clock tree of the two-lane die; review rows C7
+  to C13); the clock crossing check traces through delay cells; the
+  path-group comparison with sign-off's report run on both two-lane layouts.
+- Open, and known weaknesses:
+  - The `clk` tree and gate power is 1.4% / 4.8% above the first pass's in
+    the two-lane revisions. The feeding from one stage up adds no cells. The
+    mitigation revision's tree holds 118 more clock cells than in the first
+    pass with the placement of the overflow fix. A buffer on every gate met
+    the skew aims with 23% more clock power and broke the workload power
+    bound, and rebuilding the tree did not converge (runs/, clock tree record).
+  - The last global route of both mitigation revisions leaves gcell edges one
+    track over the adjusted capacity: 1 in the two-lane one, 4 in the one-lane
+    one (`signoff/pending`). Detailed routing ends with no violation.
+  - Mutant 105 (lane 1's scoreboard entry 6 left out of the compare) survives
+    the locked testbench, so the sign-off command's mutant check reports it.
+    The issue unit test kills it (`make issue-test-damage`, run
+    `issue-test-mutant105`).
+  - The lanes are placed by the timing-driven placer, not in regions of their
+    own (runs/, two-lane placement record).
+  - The one-lane `clk` register skew is 0.181 / 0.174 ns against release
+    1.4's aim of 0.15 ns (runs/, clock tree trials of release 1.4).
+  - The one-lane mitigation revision ends 144 um2 under its utilization cap.
+  - Scan capture observes none of the clock gates' enable logic, since
+    `scan_mode` opens every gate (review row G12); no ATPG measures the
+    coverage.
+  - No noise analysis. Sign-off does not judge crosstalk.
+  - No GDS has fill. Several layers are under the kit's minimum density and
+    are left to the chip's fill (`make density`; integration notes).
+  - The bridge needs `clk` faster than `hclk`, and an `hclk` period plus the
+    synchronizer's window shorter than two `clk` periods, as the
+    integration notes state. A metastable core-reset flag cannot be shown in
+    RTL simulation. Its synchronizer's structure is held by the sign-off
+    crossings check.
+
+The floorplans, the outline derivations, the spare groups and their places
+are in the floorplan document in [doc/](doc/). What chip integration receives
+and must provide is in the integration notes there.
 
 Each release is rebuilt from its commit by the same command. Release 1.2's
 base revision starts from release 1.1's layout, which its build rebuilds from
 commit `e7c63a2` and checks against its recorded checksum, so its checkout
 needs the full history:
 
+    git checkout 04bbbbf && make release THREADS=6
     git checkout 878be67 && make release THREADS=6
     git checkout 8f8ec51 && make release THREADS=6
     git checkout 518cfee && make release THREADS=6
     git checkout e7c63a2 && make release THREADS=6
     git checkout d735632 && make release THREADS=6
-
-## Two-lane derivative
-
-The two-lane derivative runs both processing lanes (`LANES=2`) for twice the
-cube rate, a full cube in 24,603 cycles against 49,182 at one lane. Its
-levels are `rce-dual-base` and `rce-dual-mitigation` (`VARIANT=dual-base`,
-`dual-mitigation`), with the same RTL, clocks, modes, port budgets, layers and
-pin edges as the one-lane revisions, their own limits
-(`signoff/rce-dual.limits.toml`) and an outline of their own. The one-lane
-RTL is unchanged, and the one-lane final layouts at the head are identical to
-release 1.4's. The floorplan plan, its review (rows D1 to D7), the placement
-trials that dropped the plan's lane regions and the outline's derivation are
-in the floorplan document and in [runs/](runs/) (`dual-placement`,
-`dual-first-pass`).
-
-![routed two-lane layout](doc/layout-dual.png)
-
-Routed dual base revision, 2,298 x 1,557 um die, drawn by `make picture
-VARIANT=dual-base` from the layout of run `dual-pass-c`.
-
-The first full pass (run `dual-pass-c`, `make signoff REVISIONS="dual-base
-dual-mitigation" THREADS=6 SIGNOFF_FLAGS=--record` at commit `d46b21d`) ends
-`SIGNOFF PASS rce-dual-base: 29 passed` and `SIGNOFF PASS
-rce-dual-mitigation: 29 passed`, and every project check passes on both. It
-is a first pass, not a release: closure and the release follow.
-
-| target | specification | dual-base | dual-mitigation | status |
-| --- | --- | --- | --- | --- |
-| clocks | as the one-lane revisions | setup +1.215 ns, hold +0.121 ns | setup +1.384 ns, hold +0.120 ns | met |
-| cube throughput | at most 26,000 cycles at two lanes | 24,603 cycles, 2 lanes (sign-off goals) | 24,604 | met |
-| read issue to write-back | at most 20 cycles | 14 cycles for every sample of every bench test (`make latency-bound`) | 14 | met |
-| size | 34,456 and 37,097 cells as counted (run `synth-counts`) | 34,446 cells at sign-off's count, 5,033 registers | 37,087, 5,345 | as planned |
-| utilization | 51.5% on the base, at most 56% for the mitigation revision, same outline | 51.3% (`make utilization-skew`) | 54.6% | met |
-| outline | about 3:2, derived from the routed base area at 51.5% | 2,298.24 x 1,557.36 um (1.48:1), 3,579,187 um2 | the same | derived; the lock has no outline goal yet |
-| static IR drop | 3% per rail | 0.373% at 28.0 mW | 0.303% at 29.3 mW | met |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | met |
-| global route | no overflow | 8 gcell edges one track over; detailed routing clean | 0 | open in the base |
-| clock tree | as release 1.4's aims | `clk` skew 0.314 ns, port-register skew 0.130 ns | 0.281 ns, 0.174 ns | not met, for closure |
-| verification | bench, coverage, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 of 30 (mutant 105 survives the locked testbench; `make issue-test` kills it) | 29 of 30 | met, one listed survivor in the sign-off check |
-| hand-off | GDS, netlist, LEF, Liberty, reports | `make handoff`, 19 files; models within 0.060 ns of the flat netlist (`make model-compare`) | the same | built |
-
-## State
-
-- Closed for release 1.4: both revisions on the same pin positions, which
-  the pin placer had chosen apart in release 1.3 (181 of 185 pins); the
-  clock tree's trunk held to Metal3 and Metal4
-  with a check that no clock net above the leaves crosses a macro, power
-  recovery taken out, hold repaired on sign-off's extraction, and hand-off
-  views for each RC corner with the models within 0.060 ns of the flat
-  netlist. The reasons, trials and figures are in the clock tree trials,
-  the views record and the release record of release 1.4 in runs/, and rows
-  C1 to C6 in the review table.
-- The mitigation revision is built from the same RTL behind the package
-  parameter `MITIGATION` (define `RCE_MITIGATION`, design file
-  `design-mitigation.json`), in the same outline, pins, macro placement and
-  power grid. The base logic is unchanged by it.
-- Open in the two-lane derivative after its first pass (run record
-  dual-first-pass): the base revision's last global route leaves 8 gcell
-  edges one track over at the window memory's corners; the `clk` skew (0.31
-  and 0.28 ns) and port-register skew (0.13 and 0.17 ns) are far from release
-  1.4's; mutant 105 (lane 1's scoreboard entry 6 left out of the compare)
-  survives the locked testbench, so the sign-off command's mutant check still
-  reports it, although the issue unit test kills it (`make issue-test-damage`,
-  run `issue-test-mutant105`); the plan's lane regions were dropped after
-  the placement trials; its GDS has no fill and fails 11 of the kit's
-  density rules, as the one-lane GDS does (the abstract trial passed on
-  both).
-- Open, and known weaknesses:
-  - The `clk` register skew is 0.190 ns (base) and 0.183 ns (mitigation)
-    against the release's aim of 0.15 ns, and the base revision's
-    port-register skew 0.065 ns (shift mode) against 0.06 ns. The tree with upper levels
-    placed by script, which the release plan asked for, was not adopted:
-    none of its eight forms came under the builder's tree, and the forms that
-    lowered the skew took the mitigation revision over its area cap. A skew
-    bound on the builder gave 0.155 / 0.165 ns at sign-off for 0.3 mW more
-    clock power, over the power limit (runs/, clock tree trials).
-  - No review of a planned tree was made, since none was adopted. The review
-    of the tree as built (rows C1 to C6) left clock nets that reach clock
-    gates free to use Metal5 (C2) and the base revision's `hclk` tree
-    reaching 16 bridge synchronizers 400 um from the bus-pin gap (C6).
-  - The mitigation revision ends 144 um2 under its utilization cap of 56%,
-    so any change to its layout must give back area.
-  - The last global route of the mitigation revision leaves 4 gcell edges one
-    or two tracks over the adjusted capacity (listed in `signoff/pending`).
-  - Scan capture observes none of the clock gates' enable logic, since
-    `scan_mode` opens every gate (review row G12); no ATPG measures the
-    coverage.
-  - In 69 of 77 outputs, logic inside the block reads the output's port net
-    behind its port buffer; the models limit the outputs to 0.1 pF because of
-    it (views record of release 1.4). The two-lane revisions read the
-    register side instead and need no such limit.
-  - No noise analysis. Sign-off does not judge crosstalk.
-  - The block's GDS has no fill. Several layers are under the kit's minimum
-    density and are left to the chip's fill (`make density`, run
-    `views-1.3`; not run again on release 1.4's layouts).
-  - The bridge needs `clk` faster than `hclk`, and an `hclk` period plus the
-    synchronizer's window shorter than two `clk` periods, as the
-    integration notes state. A metastable core-reset flag cannot be shown in
-    RTL simulation. Its synchronizer's structure is held by the sign-off
-    crossings check.
 
 ## Building and testing
 
@@ -248,8 +188,8 @@ The project needs these installed tools; the README of [tools/](tools/)
 gives their versions and which one runs each step.
 
 - `signoff`, the sign-off command, which judges the design
-  (configuration in `signoff/rce.toml`, locked limits in
-  `signoff/rce.limits.toml`)
+  (configuration in `signoff/rce.toml` and `signoff/rce-dual.toml`, locked
+  limits in `signoff/rce.limits.toml` and `signoff/rce-dual.limits.toml`)
 - a synthesis tool, a place-and-route tool, a simulator and an equivalence
   checker, named in `tools/`
 - OpenROAD and KLayout for pictures and the GDS merge, Verilator, Python 3 with

@@ -54,7 +54,7 @@ the release rebuilt byte for byte; the one-lane figures equal release 1.4's.
 | `clk` register skew | two lanes: at most 0.20 ns | 0.192 / 0.194 ns | 0.181 / 0.174 ns | met |
 | port-register skew | two lanes: at most 0.10 ns in both modes | 0.098 / 0.084 ns (worst mode and corner) | 0.065 / 0.044 ns | met |
 | `clk` tree and gate power | two lanes: no higher than the first pass (4.896 / 5.382 mW) | 4.963 / 5.642 mW (`make power-breakdown`) | 4.172 / 4.542 mW | not met, +1.4% / +4.8% |
-| clock crossings | no clock net above the leaves over a macro; no `clk` net above the leaves on Metal5 | none, none (`make clock-crossings`) | none | met |
+| clock crossings | no clock net above the leaves over a macro; two lanes: no `clk` net above the leaves on Metal5 | none, none (`make clock-crossings`) | none over a macro; 5 / 6 `clk` nets with some Metal5 (not held in release 1.4, review row C2) | met |
 | global route | no overflow at the last global route | 0 / 1 gcell edges (one track) | 0 / 4 edges | not met in both mitigation revisions (`signoff/pending`); detailed routing clean |
 | port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass | pass | met |
 | cube throughput | at most 26,000 cycles at two lanes | 24,603 / 24,604 cycles | 49,182 / 49,183 (one lane doubles the bound) | met |

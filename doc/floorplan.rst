@@ -1201,10 +1201,16 @@ these trials, keeps the gate buffers after the tree as in the first pass but
 feeds each from the net one stage up, ahead of the tree buffer that drove the
 gate, which takes out the unbalanced stage with no new cells (run
 ``clock-c4``: ``clk`` skew 0.198 / 0.201 ns on the flow's extraction). In
-that run three nets that reach only clock gates took Metal5, so each gate's
-output net and every net that drives gates alone are now held to Metal3 and
-Metal4 for the router (run ``clock-c9``, 0.201 / 0.204 ns, no ``clk`` net
-above the leaves on Metal5).
+that run three nets took Metal5, two that drive only clock gates and one gate
+output, so each gate's output net and every net that drives gates alone are
+now held to Metal3 and Metal4 for the router (run ``clock-c9``, 0.201 / 0.204
+ns, no ``clk`` net above the leaves on Metal5). At sign-off in release 2.0
+the ``clk`` register skew is 0.192 / 0.194 ns and the port-register skew
+0.098 / 0.084 ns, both within their aims. The ``clk`` tree and gates take
+4.963 / 5.642 mW, 1.4% and 4.8% over the first pass, so the power aim is
+missed. The feeding from one stage up adds no cell, and the dual mitigation
+revision's tree holds 118 more clock cells with the placement of the
+overflow fix.
 
 Each attempt runs the flow to the final layout in a build of its own, and is
 judged on the extracted layout by ``make utilization-skew`` and ``make

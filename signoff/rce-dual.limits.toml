@@ -35,6 +35,21 @@ modes = ["shift"]
 period_ns = 40
 uncertainty_ns = [0.05, 0.4]
 
+# scan capture at the shift clock, where it is timed as a mode of its own
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.3]
+optional = true
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["capture"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.4]
+optional = true
+
 # port budgets in the mission mode
 [[timing.port]]
 name = ["adc_*"]
@@ -59,6 +74,14 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+# port budgets in scan capture, as in shift
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+optional = true
 
 # drivers and loads for every port and mode
 [[timing.port]]

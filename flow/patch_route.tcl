@@ -50,6 +50,20 @@ foreach operation $operations {
   }
 }
 
+# the shapes of each pin that the patch cuts, by the net that it leaves
+set cut_boxes [dict create]
+foreach operation $operations {
+  if {[lindex $operation 0] ne "cut"} {
+    continue
+  }
+  set iterm [patch_pin $block [lindex $operation 1]]
+  foreach box [net_pin_boxes [$iterm getNet]] {
+    if {[lindex $box 5] eq [$iterm getName]} {
+      dict lappend cut_boxes [[$iterm getNet] getName] $box
+    }
+  }
+}
+
 set touched [apply_patch $block $operations]
 puts "patch: nets changed: [llength $touched] ([join $touched {, }])"
 
@@ -112,6 +126,89 @@ proc segment_box {element} {
     [expr {$x1 + $half}] [expr {max($y1 + $ext1, $y2 + $ext2)}]]
 }
 
+# whether an element on Metal1 or Metal2 lies over one of the pin boxes, or
+# within the room that a via on the pin needs
+proc over_pins {element boxes} {
+  set margin [ord::microns_to_dbu 0.2]
+  switch [lindex $element 0] {
+    seg {
+      set layers [list [lindex $element 1]]
+      lassign [segment_box $element] x1 y1 x2 y2
+    }
+    via {
+      set via [[ord::get_db_tech] findVia [lindex $element 1]]
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      lassign [lrange $element 3 4] x1 y1
+      lassign [list $x1 $y1] x2 y2
+    }
+    rect {
+      set layers [list [lindex $element 1]]
+      lassign $element - - - x y dx1 dy1 dx2 dy2
+      lassign [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]] x1 y1 x2 y2
+    }
+    default {
+      return 0
+    }
+  }
+  if {"Metal1" ni $layers && "Metal2" ni $layers} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box - px1 py1 px2 py2
+    if {$x2 >= $px1 - $margin && $x1 <= $px2 + $margin && $y2 >= $py1 - $margin && $y1 <= $py2 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# for each element, the piece of the wire that it belongs to and whether that
+# piece reaches a pin, as {piece reaches}
+proc wire_pieces {elements boxes} {
+  set count [llength $elements]
+  for {set index 0} {$index < $count} {incr index} {
+    set parent($index) $index
+  }
+  proc piece_root {index} {
+    upvar 1 parent parent
+    while {$parent($index) != $index} {
+      set index $parent($index)
+    }
+    return $index
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    foreach end [element_ends [lindex $elements $index]] {
+      for {set other 0} {$other < $count} {incr other} {
+        if {$other != $index && [element_touches [lindex $elements $other] {*}$end]} {
+          set parent([piece_root $index]) [piece_root $other]
+        }
+      }
+    }
+    if {[lindex $elements $index 0] eq "rect"} {
+      lassign [lindex $elements $index] - layer - x y
+      for {set other 0} {$other < $count} {incr other} {
+        if {$other != $index && [lindex $elements $other 0] ne "rect" && [element_touches [lindex $elements $other] $layer $x $y]} {
+          set parent([piece_root $index]) [piece_root $other]
+        }
+      }
+    }
+  }
+  set reaches [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    foreach end [element_ends [lindex $elements $index]] {
+      if {[end_on_pin $end $boxes] ne ""} {
+        dict set reaches [piece_root $index] 1
+      }
+    }
+  }
+  set pieces {}
+  for {set index 0} {$index < $count} {incr index} {
+    set root [piece_root $index]
+    lappend pieces [list $root [dict exists $reaches $root]]
+  }
+  return $pieces
+}
+
 set kept_wires [dict create]
 set kept_open [dict create]
 set apart {}
@@ -154,6 +251,85 @@ foreach name $touched {
     puts $record "  open end of a stub that stays: [lindex $item 1]"
   }
 
+  # A kept wire on Metal1 or Metal2 over a pin that the net lost shuts that pin
+  # in, since a cell pin is reached on the one track above it. Such shapes go,
+  # and the net is routed again across each gap that they leave.
+  set gap_ends {}
+  if {[dict exists $cut_boxes $name]} {
+    set stub_pairs [lmap item $stub_ends {list [lindex $kept [lindex $item 0]] [lindex $item 1]}]
+    set blocking [lmap element $kept {
+      expr {[over_pins $element [dict get $cut_boxes $name]] ? $element : [continue]}
+    }]
+    set removed_over $blocking
+    # A via left at a gap would stand alone on one of its layers, too small
+    # for the minimum area, so the gap ends on the wire beyond it. Patches
+    # whose point no longer carries a shape go too.
+    while {[llength $blocking]} {
+      set kept [lmap element $kept {expr {$element in $blocking ? [continue] : $element}}]
+      set gap_ends {}
+      set blocking {}
+      foreach item [open_ends $kept $boxes] {
+        set pair [list [lindex $kept [lindex $item 0]] [lindex $item 1]]
+        if {$pair in $stub_pairs} {
+          continue
+        }
+        set on_trim 1
+        foreach layer [element_layers [list [lindex $pair 0]]] {
+          if {$layer ni $trim_layers} {
+            set on_trim 0
+          }
+        }
+        if {[lindex $pair 0 0] eq "via" && $on_trim} {
+          lappend blocking [lindex $pair 0]
+        } elseif {[lindex $pair 1 0] ni $patch_layers} {
+          error "patch: $name has a gap end on [lindex $pair 1 0], outside the patch's layers"
+        } else {
+          lappend gap_ends $pair
+        }
+      }
+      lappend removed_over {*}$blocking
+    }
+    set kept [lmap element $kept {
+      if {[lindex $element 0] eq "rect"} {
+        lassign $element - layer - x y
+        set carried 0
+        foreach other $kept {
+          if {[lindex $other 0] ne "rect" && [element_touches $other $layer $x $y]} {
+            set carried 1
+            break
+          }
+        }
+        if {!$carried} {
+          lappend removed_over $element
+          continue
+        }
+      }
+      set element
+    }]
+    set blocking $removed_over
+    if {[llength $blocking]} {
+      dict set kept_wires $name $kept
+
+      # A piece that reaches no pin is a dead stub: its gap ends stay open.
+      set pieces [wire_pieces $kept $boxes]
+      set live_ends {}
+      foreach pair $gap_ends {
+        set piece [lindex $pieces [lsearch -exact $kept [lindex $pair 0]]]
+        if {[lindex $piece 1]} {
+          lappend live_ends $pair
+        } else {
+          dict lappend kept_open $name [lindex $pair 0]
+          puts $record "  open end of a dead piece that stays: [lindex $pair 1]"
+        }
+      }
+      set gap_ends $live_ends
+      puts $record "  [llength $blocking] shapes over its cut pins taken away, [llength $gap_ends] gap ends"
+      foreach element $blocking {
+        puts $record "  over a cut pin: $element"
+      }
+    }
+  }
+
   # pins that no kept wire reaches
   set reached {}
   foreach element $kept {
@@ -168,34 +344,48 @@ foreach name $touched {
     }
   }
   write_elements $net $kept
-  if {![llength $loose]} {
+  if {![llength $loose] && ![llength $gap_ends]} {
     hold_net $net 1
     continue
   }
 
   # the tap: the kept segment on the patch's layers nearest the loose pins
-  set best ""
-  foreach iterm $loose {
-    lassign [$iterm getAvgXY] - px py
-    foreach element $kept {
-      if {[lindex $element 0] ne "seg" || [lindex $element 1] ni $patch_layers} {
-        continue
-      }
-      lassign [segment_box $element] x1 y1 x2 y2
-      set distance [expr {max(0, $x1 - $px, $px - $x2) + max(0, $y1 - $py, $py - $y2)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $element]
+  set terminals {}
+  if {[llength $loose]} {
+    set best ""
+    foreach iterm $loose {
+      lassign [$iterm getAvgXY] - px py
+      foreach element $kept {
+        if {[lindex $element 0] ne "seg" || [lindex $element 1] ni $patch_layers} {
+          continue
+        }
+        lassign [segment_box $element] x1 y1 x2 y2
+        set distance [expr {max(0, $x1 - $px, $px - $x2) + max(0, $y1 - $py, $py - $y2)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $element]
+        }
       }
     }
+    if {$best eq ""} {
+      error "patch: $name has no wire on $patch_layers to tap"
+    }
+    lassign $best distance tap
+    puts $record "  tap on $tap, [format %.1f [expr {$distance / 1000.0}]] um from the new pin"
+    lappend terminals [list [lindex $tap 1] {*}[segment_box $tap]]
   }
-  if {$best eq ""} {
-    error "patch: $name has no wire on $patch_layers to tap"
+
+  # each end at a gap, as a square of the wire's width, so that the new wire
+  # meets the kept one at its end
+  foreach pair $gap_ends {
+    lassign [lindex $pair 1] layer x y
+    set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2}]
+    lappend terminals [list $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    puts $record "  gap end at [lindex $pair 1]"
   }
-  lassign $best distance tap
-  puts $record "  tap on $tap, [format %.1f [expr {$distance / 1000.0}]] um from the new pin"
-  # The kept pins leave the net for this session, so that only the new pin is
-  # routed. The router then reports those pins under the held vias as shorts
-  # and small Metal1 areas, which the layout does not have.
+
+  # The kept pins leave the net for this session, so that only the new pin and
+  # the gaps are routed. The router then reports those pins under the held vias
+  # as shorts and small Metal1 areas, which the layout does not have.
   hold_net $net 0
   foreach iterm [$net getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND} && $iterm ni $loose} {
@@ -207,11 +397,13 @@ foreach name $touched {
       $iterm disconnect
     }
   }
-  set bterm [odb::dbBTerm_create $net eco_tap_[incr ::taps]]
-  $bterm setIoType INOUT
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer [lindex $tap 1]] {*}[segment_box $tap]
-  $bpin setPlacementStatus FIRM
+  foreach terminal $terminals {
+    set bterm [odb::dbBTerm_create $net eco_tap_[incr ::taps]]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer [lindex $terminal 0]] {*}[lrange $terminal 1 4]
+    $bpin setPlacementStatus FIRM
+  }
   lappend routed $name
 }
 close $record

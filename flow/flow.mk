@@ -182,10 +182,10 @@ reset-tree-sizes:
 	python3 flow/reset_tree_sizes.py --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --rc $(FLOW_PLATFORM)/setRC.tcl
 
-# final layout: database, DEF, routed netlist and the GDS with the kit's layouts. A revision
+# final layout: database, DEF, routed netlist and the GDS with the kit's layouts. A level
 # that takes a metal-only change ends with the patch on its start layout (flow/patch.mk).
-# Release 1.3 lays out both revisions from the RTL, so none is patched.
-PATCHED_REVISIONS :=
+# Release 2.1 patches every level on release 2.0's layout.
+PATCHED_REVISIONS := $(ONE_LANE_REVISIONS) $(DUAL_REVISIONS)
 ifneq ($(filter $(VARIANT),$(PATCHED_REVISIONS)),)
 LAYOUT_DIR := $(BUILD)/patch
 FINAL_ENV = $(PATCH_ENV)

@@ -1,64 +1,65 @@
-# metal-only change of the base revision on release 1.1's routed layout
+# metal-only change of every level on release 2.0's routed layout
 
-# The start is rebuilt from release 1.1's commit at the thread count of its
-# release run, since the router's result follows the count. Its final DEF must
-# match the checksum that release 1.1 recorded. The inner make takes none of
-# this one's command-line settings.
-START_COMMIT := e7c63a279a414a4f3f0a85851af769242aca596d
+# The start is release 2.0's layout, which this checkout's flow rebuilds unchanged
+# (the final stage on the ECO stage's database). Its DEF must match the checksum
+# that release 2.0 recorded, which holds at the release's thread count.
 START_THREADS := 6
-START_DIR := build/start-1.1
-START_TREE := $(START_DIR)/tree
-START_BUILD := $(START_TREE)/build/rce-base
-START_SUM := runs/release-1.1-base.sha256
+START_DIR := $(BUILD)/start
+START_SUM := runs/release-2.0-$(VARIANT).sha256
 
-PATCH_FILE := eco/release-1.2.txt
+PATCH_FILE := eco/release-2.1-$(VARIANT).txt
 PATCH_LAYERS := Metal2-Metal3
+# farthest that a moving pin may be from the wire that it joins, in um
+PATCH_REACH := 150
 PATCH_ROUTE_DIR := $(BUILD)/patch_route
 PATCH_DIR := $(BUILD)/patch
-PATCH_ENV := PATCH_FILE=$(PATCH_FILE) SPARE_RECORD=$(START_DIR)/spares.txt
+PATCH_ENV := PATCH_FILE=$(PATCH_FILE)
 
-.PHONY: start patch patch-cones chains-unchanged patch-coupling
+.PHONY: start patch patch-list patch-list-check chains-unchanged patch-coupling
 
 start: $(START_DIR)/rce.odb
 
-$(START_DIR)/stamp: FORCE
-	@mkdir -p $(@D)
-	@echo "$(START_COMMIT) THREADS=$(START_THREADS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+START_INPUTS := $(BUILD)/eco/rce.odb $(FLOW_COMMON) flow/final.tcl
 
-$(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/rce.spef $(START_DIR)/spares.txt &: $(START_DIR)/stamp $(START_SUM)
-	@git cat-file -e $(START_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "start: this checkout lacks release 1.1's commit $(START_COMMIT), from which the base revision's"; \
-	  echo "start: layout is rebuilt. Clone the repository with its full history (not shallow) and run make again."; \
-	  exit 1; }
-	rm -rf $(START_TREE) $(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/rce.spef $(START_DIR)/spares.txt
-	mkdir -p $(START_TREE)
-	git archive $(START_COMMIT) | tar -x -C $(START_TREE)
-	@start=$$(date +%s); \
-	MAKEFLAGS= $(MAKE) -C $(START_TREE) final VARIANT=base BUILD=build/rce-base THREADS=$(START_THREADS) \
-	  > $(START_DIR)/build.log 2>&1 \
-	  || { tail -n 30 $(START_DIR)/build.log; exit 1; }; \
-	echo "start: release 1.1's base layout rebuilt in $$(($$(date +%s) - start)) s"
-	cd $(START_BUILD)/final && sha256sum -c $(CURDIR)/$(START_SUM) \
-	  || { echo "start: the rebuilt layout is not release 1.1's"; exit 1; }
-	cp $(START_BUILD)/final/rce.odb $(START_BUILD)/final/rce.def $(START_BUILD)/final/rce.v $(START_DIR)/
-	cp $(START_BUILD)/floorplan/spares.txt $(START_DIR)/spares.txt
-	cp $(START_BUILD)/eco/rce.spef $(START_DIR)/rce.spef
+$(START_DIR)/inputs.sha256: $(START_INPUTS) FORCE
+	$(call flow_stamp,$(START_INPUTS))
 
-# registers whose cone inputs differ between the start netlist and the new RTL's, from
-# which the patch is written
-patch-cones: $(PATCH_DIR)/cones.txt
-	@grep -E '^(cones|register|  inputs)' $<
+$(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/rce.spef &: $(START_DIR)/inputs.sha256 $(START_SUM)
+	rm -f $(START_DIR)/rce.odb $(START_DIR)/rce.def $(START_DIR)/rce.v $(START_DIR)/rce.spef
+	$(FLOW_ENV) THREADS=$(THREADS) STAGE=final RESULTS_DIR=$(START_DIR) INPUT_DB=$(BUILD)/eco/rce.odb \
+	  $(PNR) flow/run.tcl < /dev/null > $(START_DIR)/start.log 2>&1 || { tail -n 30 $(START_DIR)/start.log; exit 1; }
+	cp $(BUILD)/eco/rce.spef $(START_DIR)/rce.spef
+	@cd $(START_DIR) && sha256sum --quiet -c $(CURDIR)/$(START_SUM) \
+	  || { echo "start: the $(VARIANT) layout is not release 2.0's; it is rebuilt so only at THREADS=$(START_THREADS)"; \
+	       rm -f rce.odb; exit 1; }
+	@echo "start: release 2.0's $(VARIANT) layout, DEF $$(cut -c1-16 $(START_SUM))"
 
-$(PATCH_DIR)/cones.txt: $(START_DIR)/rce.v $(BUILD)/synth/rce.v flow/eco_cones.py
-	@mkdir -p $(@D)
-	python3 flow/eco_cones.py --start $(START_DIR)/rce.v --new $(BUILD)/synth/rce.v \
-	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) > $@.new
-	mv $@.new $@
+# The patch list is written from the start layout and committed. patch-list-check
+# writes it again and fails where the committed one differs.
+PATCH_LIST_ENV = $(FLOW_ENV) THREADS=$(THREADS) STAGE=scan_capture_patch INPUT_DB=$(START_DIR)/rce.odb \
+  PATCH_LAYERS=$(PATCH_LAYERS) PATCH_REACH=$(PATCH_REACH)
+
+patch-list: $(START_DIR)/rce.odb flow/scan_capture_patch.tcl flow/spare_patch.tcl
+	@mkdir -p $(BUILD)/patch_list
+	$(PATCH_LIST_ENV) RESULTS_DIR=$(BUILD)/patch_list PATCH_LIST=$(PATCH_FILE) \
+	  $(PNR) flow/run.tcl < /dev/null > $(BUILD)/patch_list/patch_list.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/patch_list/patch_list.log; exit 1; }
+	@grep '^scan capture patch:' $(BUILD)/patch_list/patch_list.log
+
+patch-list-check: $(START_DIR)/rce.odb flow/scan_capture_patch.tcl flow/spare_patch.tcl $(PATCH_FILE)
+	@mkdir -p $(BUILD)/patch_list
+	$(PATCH_LIST_ENV) RESULTS_DIR=$(BUILD)/patch_list PATCH_LIST=$(BUILD)/patch_list/patch.txt \
+	  $(PNR) flow/run.tcl < /dev/null > $(BUILD)/patch_list/patch_list.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/patch_list/patch_list.log; exit 1; }
+	@grep '^scan capture patch:' $(BUILD)/patch_list/patch_list.log
+	@cmp -s $(BUILD)/patch_list/patch.txt $(PATCH_FILE) \
+	  || { echo "patch-list-check: $(PATCH_FILE) differs from the list that the start layout gives"; \
+	       diff $(PATCH_FILE) $(BUILD)/patch_list/patch.txt | head -n 10; exit 1; }
+	@echo "patch-list-check: PASS, $(PATCH_FILE) is the list that the start layout gives"
 
 # the patch routed in a session of its own on the start DEF, then applied to the start database
 PATCH_ROUTE_INPUTS := $(START_DIR)/rce.def $(PATCH_FILE) $(FLOW_COMMON) flow/spare_patch.tcl flow/patch_route.tcl
-PATCH_INPUTS := $(START_DIR)/rce.odb $(PATCH_ROUTE_DIR)/patch_wires.tcl $(PATCH_FILE) $(PATCH_DIR)/cones.txt $(LAYOUT_COMMON) \
+PATCH_INPUTS := $(START_DIR)/rce.odb $(PATCH_ROUTE_DIR)/patch_wires.tcl $(PATCH_FILE) $(LAYOUT_COMMON) \
   flow/spare_patch.tcl flow/patch.tcl
 
 patch: $(PATCH_DIR)/rce.odb

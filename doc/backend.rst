@@ -440,29 +440,105 @@ which the SRAM's clock-to-output bounds.
 Metal-only change
 -----------------
 
-Release 1.3 lays out both revisions from the RTL through every stage
-(``PATCHED_REVISIONS`` in ``flow/flow.mk`` is empty), and the sign-off
-configuration of the base revision freezes nothing. Release 1.2's base
-revision is rebuilt from its own commit, 518cfee. This section records how
-that base revision was built.
+Release 2.1 takes every level's layout from release 2.0 and changes it in
+metal alone, so that each clock gate's test pin (``SCE``) is driven by
+``scan_en`` instead of ``scan_mode`` (specification, section Scan). A rebuild
+from changed RTL would move the routed area by thousands of um2 from run to
+run, while the one-lane mitigation revision stands 144 um2 under its
+utilization cap. ``PATCHED_REVISIONS`` in ``flow/flow.mk`` names all four
+levels. The RTL in ``rtl/`` and every flow script up to the ``eco`` stage stay
+as release 2.0 has them, and the RTL change is the patch
+``eco/scan-capture.patch``, which make applies to a copy.
 
-In release 1.2 the base revision was not laid out from its RTL. Its layout
-is release 1.1's, with a functional change made in metal on the spare cells
-(``flow/patch.mk``). The ``start`` target rebuilds release 1.1's base layout
-from that release's commit, named by its full hash, in a tree of its own under
-``build/start-1.1`` at six threads, the thread count of release 1.1's run,
-since the router's result follows it. The final DEF must match the checksum in
-``runs/release-1.1-base.sha256``, or the target fails. A checkout without the
-commit (a shallow clone, for example) fails with a message that says so.
+Start layout
+~~~~~~~~~~~~
 
-The patch is written by hand in ``eco/release-1.2.txt``: the spares that it
-uses, and the pins that it cuts from their nets and joins to others. It is
-derived from the new RTL's netlist. ``make patch-cones`` traces each
-register's next-state cone in the start netlist and in the newly synthesized
-one, and lists the registers whose cone inputs differ, with both cones gate by
-gate. Equal cone inputs do not prove equal functions, so the patched netlist
-is also proved equal to the new RTL's netlist (sign-off ``equiv``) and to the
-RTL (``rtl`` and ``make equivalence``).
+``make start`` runs the final stage on the ``eco`` stage's database into
+``start/`` in the build folder. That is release 2.0's layout, and its DEF must
+match the checksum in ``runs/release-2.0-LEVEL.sha256``. The router's result
+follows the thread count, so the flow reproduces it only at six threads, the
+count of release 2.0's run, and the target fails at any other.
+
+Patch list
+~~~~~~~~~~
+
+``make patch-list`` writes ``eco/release-2.1-LEVEL.txt`` from the start
+database with ``flow/scan_capture_patch.tcl``, and ``make patch-list-check``
+writes it again and fails where the committed list differs. The script traces
+the ``scan_mode`` and ``scan_en`` trees from their ports through buffers,
+inverters and delay cells, with the polarity of every net, and gives each net
+of the ``scan_mode`` tree a role:
+
+* A net with the role ``scan_en`` joins the ``scan_en`` tree. A gate's test
+  pin on a net that keeps ``scan_mode`` moves to a ``scan_en`` net, and any
+  other load on a net that turns to ``scan_en`` moves to a ``scan_mode`` net.
+* A buffer or inverter between nets of different roles moves its input pin
+  to a net of its output net's role, so the cells below it follow it.
+* The scan-out gates (one AND gate a chain, inserted by the scan stitching)
+  may take either role. Each passes its chain's last register to ``scan_out``
+  only while its enable is high, and both ``scan_mode`` and ``scan_en`` are
+  high in shift and low in the mission mode.
+* The reset synchronizer bypasses keep ``scan_mode``, and so does the port's
+  own net.
+
+The roles are chosen for the fewest moving pins, from the leaves up, and a tie
+goes to ``scan_en``. A net then keeps its wires together with its gates, and
+no buffer is left without load. A net whose other loads would find no
+``scan_mode`` net within reach keeps ``scan_mode``. Each moving pin joins the
+net of its new role and its own polarity with fewer than eight loads (the
+kit's fanout limit) whose wire on Metal2 or Metal3 lies nearest to it. Pairs
+are taken shortest first while a net has room, and ties go by name, so the
+list follows from the database alone. A pin with no such net within 150 um
+(``PATCH_REACH``) stops the script. A spare buffer would then carry it.
+
+In every level the whole ``scan_mode`` tree below one buffer holds only clock
+gates and scan-out gates, so the list moves one pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - moving pin
+     - below it
+     - ``scan_en`` net joined
+     - distance to its wire
+   * - base
+     - ``rebuffer1349/A`` (``sg13g2_inv_1``)
+     - 52 gates, 8 scan-out gates
+     - ``net9512``
+     - 55.6 um
+   * - mitigation
+     - ``rebuffer1356/A`` (``sg13g2_inv_1``)
+     - 56 gates, 8 scan-out gates
+     - ``port_net8858``
+     - 3.7 um
+   * - dual-base
+     - ``rebuffer1471/A`` (``sg13g2_inv_1``)
+     - 52 gates, 8 scan-out gates
+     - ``net10850``
+     - 31.0 um
+   * - dual-mitigation
+     - ``load_slew11279/A`` (``sg13g2_buf_1``)
+     - 56 gates, 8 scan-out gates
+     - ``net10281``
+     - 4.3 um
+
+The joined net gains one load and stays within the fanout limit. The
+``scan_mode`` tree keeps the reset synchronizer bypasses alone. The buffers
+and wires of the moved subtree are unchanged, and the ``scan_en`` path to a
+gate's test pin now runs through the ``scan_en`` tree and then through that
+subtree, which the ``capture`` mode times (section Timing scenes).
+
+An earlier form of the script moved each gate's test pin on its own (36 pins
+in the base revision). It left the scan-out gates
+alone on long ``scan_mode`` nets, and the base and dual-base layouts then
+broke the antenna rule on Metal4 at a scan-out gate (cumulative ratio 266.5
+and 321.6 against 200), since the gates' area no longer shared the net's
+metal. A net's whole live path from its buffer to that scan-out gate was about
+300 um, so cutting the dead branches back could not have cured it.
+
+Routing of the patch
+~~~~~~~~~~~~~~~~~~~~
 
 The patch is routed in two sessions, because the router moves the wires of
 nets that it was not asked to route, whatever their status:
@@ -472,39 +548,45 @@ nets that it was not asked to route, whatever their status:
    router cannot move. A changed net that loses pins keeps its wires except
    the branches that led only to those pins. These are cut back only on the
    patch's layers (Metal2 and Metal3) and below, so a dead branch that climbs
-   higher stays as a stub on its live net. A changed net whose wires lie only
-   on those layers is routed again whole. A net that gains a pin keeps its
-   wires, and the new pin is routed to a tap on the kept segment nearest to
-   it. The global route and the detailed route then run on the changed nets
-   alone, on Metal2 and Metal3, at twice the minimum spacing. The session's
-   own markers on the pins that leave their net for it (shorts and small
-   Metal1 areas under the held vias) are set aside by rule; any other marker
-   stops the run. Each changed net's wire must reach every pin with no open
-   end but those of the kept stubs.
-2. ``patch`` reads the start database, applies the patch again, lifts
-   ``dont_touch`` on the used spares and frees their named inputs from their
-   ties, and writes each changed net's wire from the first session. It fails
-   if any cell was added, removed, moved or resized, or if a used spare is
-   not from the group nearest the pins that it drives among the groups with a
-   free cell of its master. It lists the layers whose shapes changed, runs a
-   global route of the patched design with the routing stage's settings for
-   the overflow figure (not saved), and extracts and times the layout.
+   higher stays as a stub on its live net. A kept wire on Metal1 or Metal2
+   over a pin that its net loses would shut that pin in, since a cell pin is
+   reached on the one track above it. Such wires are taken away, with any via
+   left alone at the gap, and the net is routed again across the gap. A
+   changed net whose wires lie only on the patch's layers is routed again
+   whole. A net that gains a pin keeps its wires, and the new pin is routed to
+   a tap on the kept segment nearest to it. The global route and the detailed
+   route then run on the changed nets alone, on Metal2 and Metal3, at twice
+   the minimum spacing. The session's own markers on the pins that leave their
+   net for it (shorts and small Metal1 areas under the held vias) are set
+   aside by rule, and any other marker stops the run. Each changed net's wire
+   must reach every pin with no open end but those of the kept stubs.
+2. ``patch`` reads the start database, applies the patch again, and writes
+   each changed net's wire from the first session. It fails if any cell was
+   added, removed, moved or resized, or if a used spare is not from the group
+   nearest the pins that it drives. It lists the layers whose shapes changed,
+   runs a global route with the routing stage's settings for the overflow
+   figure (not saved), checks antennas, and extracts and times the layout.
 
-The ``final`` stage then writes the base revision's database, DEF, netlist
-and GDS from the patch stage's database, as it does from the ``eco`` stage
-for the mitigation revision.
+The ``final`` stage then writes the database, DEF, netlist and GDS from the
+patch stage's database.
 
-The sign-off configuration of the base revision holds the result to the
-rebuilt start by a ``[frozen]`` table: ports, placement, base layers, pins,
-pin order, outline and clock tree, and every layer from Via3 up. Sign-off
-does not judge crosstalk. ``make patch-coupling`` stands in for the patched
-nets: it takes each changed net's largest coupling to one neighbour, and each
-neighbour's largest coupling to one changed net, from the extraction, and
-fails where the charge-sharing bound VDD x Cc / C passes 0.4 VDD and is higher
-than in the start's extraction. The bound ignores the victim's driver and
-timing windows, so it is a screen, not a noise analysis. In a trial without
-the wider spacing, one neighbour rose from 0.12 to 0.40 of its capacitance
-on a changed net and failed the screen; with it, none did.
+The sign-off configuration of each level holds the result to the start by a
+``[frozen]`` table: ports, placement, base layers, pins, pin order, outline
+and clock tree, and every layer from Via3 up. The patch changes Metal1 to
+Metal3 with Via1 and Via2 (Metal1 through the enclosures of the removed
+vias), adds no cell and uses no spare. Sign-off does not judge crosstalk.
+``make patch-coupling`` stands in for the patched nets: it takes each changed
+net's largest coupling to one neighbour, and each neighbour's largest coupling
+to one changed net, from the extraction, and fails where the charge-sharing
+bound VDD x Cc / C passes 0.4 VDD and is higher than in the start's
+extraction. The bound ignores the victim's driver and timing windows, so it is
+a screen, not a noise analysis. ``make chains-unchanged`` requires the same
+scan chains, in the same order, as the start's netlist.
+
+Release 1.2's base revision took a functional change in metal on spare cells
+in the same way, on release 1.1's layout (run record of release 1.2's
+metal-only change), and releases 1.3 to 2.0 laid every level out from the RTL. Release 1.2 is
+rebuilt from its own commit, 518cfee.
 
 Final layout
 ------------

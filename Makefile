@@ -87,9 +87,9 @@ ci-revision:
 
 CHECKS_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
-# a patched revision's netlist is also proved against the new RTL, keeps the start's chains,
-# and its patched nets' coupling is screened
-PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged patch-coupling)
+# a patched level's netlist is also proved against the patched RTL, keeps the start's chains,
+# its patched nets' coupling is screened, and its patch list is the one the start gives
+PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged patch-coupling patch-list-check)
 
 # revisions side by side: target, log name
 define each_revision

@@ -22,51 +22,62 @@ SLOW_CELLS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_SRAMS := $(foreach sram,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
+# files and defines of a design file, read at use, since make may write the file itself
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+design_defines = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("defines", [])))')
+
+# LANES=1 builds the one-lane engine
+synth_defines = $(if $(LANES),RCE_LANES=$(LANES)) $(call design_defines,$(1))
+
 # each revision has its own design file, with its files and defines
-DESIGN_FILE := design-$(VARIANT).json
+DESIGN_FILE ?= design-$(VARIANT).json
 ifeq ($(wildcard $(DESIGN_FILE)),)
 $(error no design file $(DESIGN_FILE) for VARIANT=$(VARIANT))
 endif
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines", [])))')
-
-# LANES=1 builds the one-lane engine
-SYNTH_DEFINES := $(if $(LANES),RCE_LANES=$(LANES)) $(RTL_DEFINES)
+RTL_FILES := $(call design_files,$(DESIGN_FILE))
+RTL_DEFINES := $(call design_defines,$(DESIGN_FILE))
+SYNTH_DEFINES := $(call synth_defines,$(DESIGN_FILE))
 
 .PHONY: synth equivalence FORCE
 
-# synthesis
-SYNTH_DIR := $(BUILD)/synth
-SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl constraints/rce_func.sdc
+# synthesis of a design file into a folder: $(eval $(call synth_rules,DESIGN_FILE,FOLDER))
+define synth_rules
+# the sum changes only with the content of the inputs, so a touched file starts nothing
+$(2)/inputs.sha256: $(1) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(1) $$(call design_files,$(1)) tools/synth.tcl constraints/rce_func.sdc > $$@.new
+	@echo "defines: $$(call synth_defines,$(1))" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(2)/rce.v: $(2)/inputs.sha256
+	rm -rf $(2)/stages $$@
+	$$(SYNTH) tools/synth.tcl $(2) $$(SYNTH_THREADS) $(1) $$(call synth_defines,$(1)) > $(2)/synth.log 2>&1 \
+	  || { tail -n 30 $(2)/synth.log; exit 1; }
+	@grep -h -e 'FLOW-04[0-6]' -e 'PROOF-001' $(2)/synth.log
+endef
+
+SYNTH_DIR ?= $(BUILD)/synth
 
 synth: $(SYNTH_DIR)/rce.v
 
-# the sum changes only with the content of the inputs, so a touched file starts nothing
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@echo "defines: $(SYNTH_DEFINES)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call synth_rules,$(DESIGN_FILE),$(SYNTH_DIR)))
 
-$(SYNTH_DIR)/rce.v: $(SYNTH_DIR)/inputs.sha256
-	rm -rf $(SYNTH_DIR)/stages $@
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(DESIGN_FILE) $(SYNTH_DEFINES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h -e 'FLOW-04[0-6]' -e 'PROOF-001' $(SYNTH_DIR)/synth.log
-
-# equivalence of a netlist with the RTL, by default the last netlist of the placement flow
+# equivalence of a netlist with the RTL of a design file, by default the last netlist of the
+# placement flow and the revision's own design file, with the hints of that file's synthesis
 EQUIVALENCE_NETLIST ?= $(BUILD)/place/rce.v
-EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_DESIGN ?= $(DESIGN_FILE)
+EQUIVALENCE_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 EQUIVALENCE_WALL_S := 3600
 comma := ,
 EQUIVALENCE_LIBS := $(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),'$(lib)')
 
-equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/rce.v
+equivalence: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DESIGN) $(EQUIVALENCE_SYNTH_DIR)/rce.v
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTH) ref --top rce $(addprefix -D ,$(SYNTH_DEFINES)) --lib $(SLOW_CELLS) $(addprefix --lib ,$(SLOW_SRAMS)) \
+	$(SYNTH) ref --top rce $(addprefix -D ,$(call synth_defines,$(EQUIVALENCE_DESIGN))) --lib $(SLOW_CELLS) $(addprefix --lib ,$(SLOW_SRAMS)) \
 	  --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v \
-	  $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	  $(call design_files,$(EQUIVALENCE_DESIGN)) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 	python3 tools/drop_outputs.py scan_out < $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/in/rce.v
 	real=$$(cd $(EQUIVALENCE_DIR) && pwd -P); \
 	{ echo "input_paths:"; \
@@ -81,7 +92,7 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/rce.v
 	  echo "clock: ['clk', 'hclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['$$(cd $(SYNTH_DIR) && pwd -P)/stages']"; \
+	  echo "hints: ['$$(cd $(EQUIVALENCE_SYNTH_DIR) && pwd -P)/stages']"; \
 	  echo "report_json: eqcheck.json"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; } > $$real/job.yaml; \

@@ -16,6 +16,7 @@ endif
 all: place
 
 include tools/tools.mk
+include flow/eco_rtl.mk
 include flow/flow.mk
 include tests/gate/gate.mk
 include tb/bench.mk

@@ -52,11 +52,13 @@ scan-sim: $(GATE_DIR)/chains.txt $(GATE_NETLIST)
 	@echo "scan-sim: PASS, chain lengths $$(awk '$$1 == "chain" {printf "%s%s", separator, $$4; separator = " "}' $(GATE_DIR)/chains.txt)" \
 	  "in $$(cat $(GATE_DIR)/scan.seconds) s ($(GATE_NETLIST))"
 
-# four-state reset of the netlist and of the RTL
-xprop-sim: $(GATE_NETLIST) $(RTL_FILES)
+# four-state reset of the netlist and of the RTL, by default the revision's own
+XPROP_DESIGN ?= $(DESIGN_FILE)
+
+xprop-sim: $(GATE_NETLIST) $(XPROP_DESIGN)
 	$(call gate_list,$(GATE_DIR)/xprop_netlist.f,$(GATE_NETLIST),tests/gate/reset_xprop_tb.sv)
-	$(call gate_list,$(GATE_DIR)/xprop_rtl.f,$(RTL_FILES),tests/gate/reset_xprop_tb.sv)
+	$(call gate_list,$(GATE_DIR)/xprop_rtl.f,$(call design_files,$(XPROP_DESIGN)),tests/gate/reset_xprop_tb.sv)
 	$(call gate_run,xprop_netlist,reset_xprop_tb,$(GATE_DIR)/xprop_netlist.f,$(SIM_GATE_FLAGS) $(GATE_PLUSARGS))
 	$(call gate_run,xprop_rtl,reset_xprop_tb,$(GATE_DIR)/xprop_rtl.f,$(GATE_PLUSARGS))
 	@echo "xprop-sim: PASS, netlist and RTL with no unknown control output after reset," \
-	  "$$(cat $(GATE_DIR)/xprop_netlist.seconds) and $$(cat $(GATE_DIR)/xprop_rtl.seconds) s ($(GATE_NETLIST))"
+	  "$$(cat $(GATE_DIR)/xprop_netlist.seconds) and $$(cat $(GATE_DIR)/xprop_rtl.seconds) s ($(GATE_NETLIST), $(XPROP_DESIGN))"

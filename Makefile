@@ -34,10 +34,10 @@ include flow/trials/clock_plan.mk
 model:
 	$(MAKE) -C model/murphi all
 
-# sign-off of the sources: lock, design, bench, coverage and mutants
+# sign-off of the sources: lock, design, bench, coverage and mutants, on the patched RTL
 .PHONY: bench test ci ci-revision
 
-bench:
+bench: $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 test: $(BUILD)/place/rce.def
@@ -114,7 +114,7 @@ signoff:
 	$(call each_revision,signoff-revision,signoff)
 
 # one revision; each check runs, its output is kept, and any failure fails the target
-signoff-revision: final views
+signoff-revision: final views $(ECO_SYNTH_DIR)/rce.v
 	@mkdir -p $(CHECKS_DIR); failed=""; \
 	{ signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(CHECKS_DIR)/command.status; } \
 	  | tee $(CHECKS_DIR)/command.txt; \

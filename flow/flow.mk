@@ -111,7 +111,8 @@ check-floorplan: $(FLOORPLAN_DEF)
 unit-places: $(FLOORPLAN_DEF) flow/unit_places.py
 	$(FLOW_ENV) python3 flow/unit_places.py --def $< --config flow/config.tcl --variant $(VARIANT)
 
-early: $(BUILD)/place/rce.def
+# the sign-off configuration reads the patched RTL's design file
+early: $(BUILD)/place/rce.def $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --early $< --out $(BUILD)/early
 
 # clock tree, routing, ECO and the final layout, timed in both modes

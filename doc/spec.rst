@@ -13,7 +13,7 @@ sequence, and the last pass forms the magnitudes.
 The engine is one flat level in IHP SG13G2, built in two revisions from the
 same RTL: ``base``, and ``mitigation``, which adds interference mitigation on
 the ingest path. The core clock ``clk`` runs at 100 MHz and the AHB-Lite clock
-``hclk`` at 80 MHz, asynchronous to it.
+``hclk`` at 80 MHz, asynchronous to it. This document describes release 2.1.
 
 Data flow
 ---------
@@ -422,8 +422,8 @@ test enable (``sg13g2_slgcp_1``). The latch takes the enable while the clock
 is low, so the gated clock has no glitch as long as the enable settles before
 the rising edge at the gate. Each enable is formed from registers of the
 gate's own clock domain, and every register behind a gate is clocked by the
-gate's clock. The test enable of every gate is ``scan_mode``, so every gate is
-open in scan shift and capture.
+gate's clock. The test enable (``SCE``) of every gate is ``scan_en``, so a gate
+is open while the chains shift and follows its enable in capture (Scan test).
 
 The RTL freeze is lifted for release 1.3 for this change alone. A gated register loads exactly in the cycles in which it loaded
 through its multiplexer before, so no register changes behaviour in the
@@ -518,9 +518,92 @@ An asynchronous reset can change an enable at any time while it asserts. The
 registers behind such a gate are either cleared by the same reset, or have no
 reset and are loaded again before they are read (map buffer entries, beat
 registers, fetched set fields, the bridge's held fields, copies and
-response), as they were with the multiplexer. In capture, with every gate
-open, a gated register loads its input in every cycle, so the enable logic
-itself is observed by no scan test.
+response), as they were with the multiplexer.
+
+Scan test
+---------
+
+The layout flow replaces every flip-flop with a scan flip-flop and stitches
+all of them but the spares into eight chains, ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
+``hclk``. The RTL leaves ``scan_in`` unread and ties ``scan_out`` low. Two
+inputs put the engine in test.
+
+.. list-table:: Test inputs
+   :header-rows: 1
+
+   * - input
+     - drives
+     - when high
+   * - ``scan_mode``
+     - the reset synchronizer's bypass, the ``scan_out`` gates
+     - ``rst_n`` reaches every ``clk`` flip-flop directly, and the chains
+       drive ``scan_out``
+   * - ``scan_en``
+     - ``SCE`` of every scan flip-flop and every clock gate, the SRAM enables
+     - the chains shift, every clock gate is open, and no SRAM is accessed
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - scan flip-flops
+     - clock gates
+     - SRAMs
+   * - mission
+     - 0
+     - 0
+     - load their functional input
+     - follow their enables
+     - accessed by the engine
+   * - shift
+     - 1
+     - 1
+     - shift along the chain
+     - open
+     - not accessed
+   * - capture
+     - 1
+     - 0
+     - load their functional input
+     - follow their enables
+     - accessed by the engine
+
+In capture each gate follows its functional enable, which is formed from
+scan-loaded registers of its own clock. A gated register then loads only where
+its enable is set, so a fault in the enable logic shows in the unloaded
+response. Release 2.0 and earlier had the test pins of the clock gates on
+``scan_mode``, which held every gate open in capture too.
+
+Test sequence
+~~~~~~~~~~~~~
+
+``scan_mode`` is high from before the first shift until the last response has
+been shifted out. Each pattern is applied in four steps:
+
+1. With ``scan_en`` high, both clocks shift the pattern in and the previous
+   response out.
+2. ``scan_en`` falls. The fall must reach the ``SCE`` pin of every scan
+   flip-flop and every clock gate a setup time before the capture edge,
+   because a gate's latch closes on the rising edge of its clock.
+3. One clock gives a single capture pulse while the other stays stopped.
+   Patterns capture on ``clk`` and on ``hclk`` in turn, so both domains are
+   tested.
+4. ``scan_en`` rises before the next shift edge.
+
+Capture must not rely on what scan does not control, and the response bits
+that depend on it are masked in the compare:
+
+- the SRAM read data, since no chain loads the memories, and
+- a register that captures from the other clock's domain, such as the first
+  stage of a synchronizer.
+
+The eight bank output gates (``g_bank[b].u_bank.u_output_gate``) clock only
+the bank output registers, which load SRAM read data. Those registers are
+masked, so a fault on the enables of these gates cannot be observed in
+capture.
 
 Revisions
 ---------

@@ -141,9 +141,11 @@ The test command, run by CI on every landing:
 
 For each of the four levels (`base`, `mitigation`, `dual-base`,
 `dual-mitigation`) it runs the sign-off command on the sources (`lock`,
-`design`, `bench`, `coverage`, `mutants`), the issue unit test on the two
-two-lane levels only (`make issue-test`, which needs two lanes), synthesis and
-the flow through placement, the equivalence check of the placed netlist against the RTL,
+`design`, `bench`, `coverage`, `mutants`), which are release 2.1's patched RTL
+(`make eco-rtl`), the issue unit test on the two two-lane levels only (`make
+issue-test`, which needs two lanes), synthesis of release 2.0's `rtl/` and
+the flow through placement, the equivalence check of the placed netlist
+against `rtl/`,
 `signoff run --early` on the placed design, and the floorplan and scan check.
 The levels run side by side with `THREADS` each (CI passes 3, so twelve
 threads in all). Every line of output starts with its level, and each
@@ -163,8 +165,9 @@ the Python tests run on the base revision.
 | `make chains-unchanged`, `patch-coupling` | a patched netlist's scan chains in the start's order; the coupling screen of the patched nets |
 | `make power-breakdown`, `power-duty` | the workload power of a sign-off run by kind, unit, clock, holding style and register, with each register's enable duty from an RTL simulation of the workload |
 | `make gating-compare`, `gating-equivalence` | the gated engine beside the RTL before clock gating under every bench test; the placed netlist proved equal at its outputs to that RTL |
-| `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL |
-| `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset |
+| `make equivalence` | the placed netlist, or `EQUIVALENCE_NETLIST`, proved equal to the RTL of the revision's design file, or of `EQUIVALENCE_DESIGN` with the hints of `EQUIVALENCE_SYNTH_DIR` (for the patched RTL `build/rce-base/eco_rtl/design-base.json` and `build/rce-base/eco_synth`) |
+| `make scan-sim`, `xprop-sim` | scan shift through all eight chains, four-state reset (`XPROP_DESIGN` for the RTL run on another design file) |
+| `make eco-rtl`, `eco-synth` | release 2.1's RTL: `rtl/` copied into `build/rce-base/eco_rtl/` with `eco/scan-capture.patch` applied (no fuzz, no reject) and a design file pointed at the copy, which the sign-off configurations read; its synthesis in `build/rce-base/eco_synth/`, the sign-off's `files.synth` |
 | `make latency-bound`, `utilization-skew` | the targets the sign-off command does not measure; the latency bound is measured for every sample of every bench test, with the banks of both lanes, pending writes and ingest checked beside it (`tests/targets/issue_monitor_tb.sv`) |
 | `make frozen-netlists` | the revision's synthesized netlist against the one that the checkout of `FROZEN_RELEASE` (release 1.4, `878be67`) synthesizes: byte-identical, or else proved equal with the registers paired by name; `make frozen-netlists-bad` shows it failing on a copy with one gate changed |
 | `make synth-counts` | synthesis of all four levels, then each one's cells, registers, clock gates, flip-flops behind them and standard-cell area, with the distance from the first plan's 30,000 cells (base revisions) or 32,500 (mitigation revisions), in `build/synth_counts.txt` |

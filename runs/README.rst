@@ -972,3 +972,23 @@ the last column.
      - 0
      - 683,577 (51.3%) / 727,164 (54.5%); 525,690 (51.5%) / 571,556 (56.0%)
      - release-2.0.rst
+   * - ``eco-rtl-2.1``: release 2.1's patched RTL, ``make bench`` at base and dual-base, ``make eco-synth`` and the equivalence checks at all four levels, ``THREADS=3``
+     - ``917cd5c``
+     - synthesis; source sign-off 5 passed at both levels; ``eco_synth`` EQUIVALENT to the patched RTL at every level, release 2.0's final base netlist NOT-EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     - 22,823 / 25,599 / 34,473 / 37,051 cells; 390,572.7 / 429,315.6 / 526,840.4 / 565,020.3
+     - scan-capture-rtl.rst
+   * - ``bench-2.0-base``: ``make bench``'s checks on release 2.0's RTL at the base level, for comparison with ``eco-rtl-2.1``
+     - ``917cd5c``
+     - source sign-off 5 passed; mutants 28 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan-capture-rtl.rst

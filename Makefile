@@ -91,6 +91,8 @@ SIGNOFF_FLAGS ?=
 # a patched level's netlist is also proved against the patched RTL, keeps the start's chains,
 # its patched nets' coupling is screened, and its patch list is the one the start gives
 PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged patch-coupling patch-list-check)
+PATCH_DESIGN_VARS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),EQUIVALENCE_DESIGN=$(ECO_DESIGN) \
+  EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) XPROP_DESIGN=$(ECO_DESIGN))
 
 # revisions side by side: target, log name
 define each_revision
@@ -121,13 +123,13 @@ signoff-revision: final views $(ECO_SYNTH_DIR)/rce.v
 	test "$$(cat $(CHECKS_DIR)/command.status)" = 0 || failed="$$failed signoff"; \
 	for check in scan-sim xprop-sim; do \
 	  $(MAKE) --no-print-directory $$check GATE_NETLIST=$(BUILD)/final/rce.v GATE_DIR=$(BUILD)/gate-final \
-	    > $(CHECKS_DIR)/$$check.txt 2>&1; \
+	    $(PATCH_DESIGN_VARS) > $(CHECKS_DIR)/$$check.txt 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
 	for check in latency-bound utilization-skew check-floorplan clock-crossings $(PATCH_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_DEF=$(BUILD)/final/rce.def \
-	    EQUIVALENCE_NETLIST=$(BUILD)/final/rce.v > $(CHECKS_DIR)/$$check.txt 2>&1; \
+	    EQUIVALENCE_NETLIST=$(BUILD)/final/rce.v $(PATCH_DESIGN_VARS) > $(CHECKS_DIR)/$$check.txt 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \

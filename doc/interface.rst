@@ -101,17 +101,18 @@ Ports
      - in
      - static
      - south
-     - test mode: reset synchronizers bypassed, clock gates open
+     - test mode: reset synchronizers bypassed
    * - ``scan_en``
      - in
      - ``clk``, ``hclk``
      - south
-     - scan shift; SRAM enables are held low
+     - scan shift: clock gates open, SRAM enables held low, chains on
+       ``scan_out``
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - ``clk`` (0 to 6), ``hclk`` (7)
      - south
-     - scan chains; ``scan_out`` is low outside scan
+     - scan chains; ``scan_out`` is low unless ``scan_en`` is high
 
 ADC stream
 ----------

@@ -536,12 +536,13 @@ inputs put the engine in test.
      - drives
      - when high
    * - ``scan_mode``
-     - the reset synchronizer's bypass, the ``scan_out`` gates
-     - ``rst_n`` reaches every ``clk`` flip-flop directly, and the chains
-       drive ``scan_out``
+     - the reset synchronizer's bypass
+     - ``rst_n`` reaches every ``clk`` flip-flop directly
    * - ``scan_en``
-     - ``SCE`` of every scan flip-flop and every clock gate, the SRAM enables
-     - the chains shift, every clock gate is open, and no SRAM is accessed
+     - ``SCE`` of every scan flip-flop and every clock gate, the SRAM enables,
+       the ``scan_out`` gates
+     - the chains shift and drive ``scan_out``, every clock gate is open,
+       and no SRAM is accessed
 
 .. list-table:: Modes
    :header-rows: 1
@@ -574,7 +575,8 @@ inputs put the engine in test.
 In capture each gate follows its functional enable, which is formed from
 scan-loaded registers of its own clock. A gated register then loads only where
 its enable is set, so a fault in the enable logic shows in the unloaded
-response. Release 2.0 and earlier had the test pins of the clock gates on
+response. ``scan_out`` is low in capture as in the mission mode. Release 2.0
+and earlier had the test pins of the clock gates and the ``scan_out`` gates on
 ``scan_mode``, which held every gate open in capture too.
 
 Test sequence

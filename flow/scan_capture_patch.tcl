@@ -164,7 +164,12 @@ proc pool {nets roles role} {
     if {$roles ne "" && [dict get $roles $name] ne $role} {
       continue
     }
+    # A port's own net is left out, since a load there changes what the chip
+    # drives, ahead of the port buffer.
     set net [[ord::get_db_block] findNet $name]
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
     set free [expr {$::fanout_limit - [input_count $net]}]
     set boxes [tap_boxes $net]
     if {$free > 0 && [llength $boxes]} {
@@ -316,6 +321,21 @@ foreach pair $pairs {
   dict incr room $to/$net -1
 }
 
+# every scan-out gate on one tree
+set scan_out_roles [dict create scan_en 0 scan_mode 0]
+dict for {name role} $roles {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && [is_scan_out_pin $iterm]} {
+      dict incr scan_out_roles $role
+    }
+  }
+}
+puts "scan capture patch: scan-out gates on scan_en [dict get $scan_out_roles scan_en], on scan_mode [dict get $scan_out_roles scan_mode]"
+if {[dict get $scan_out_roles scan_mode]} {
+  error "scan capture patch: [dict get $scan_out_roles scan_mode] scan-out gates would stay on scan_mode, so scan_out\
+    would follow two enables"
+}
+
 # the list
 set variant $::env(VARIANT)
 set handle [open $::env(PATCH_LIST) w]
@@ -349,15 +369,6 @@ foreach mover $movers {
 }
 close $handle
 set converted [llength [lmap {name role} $roles {expr {$role eq "scan_en" ? $name : [continue]}}]]
-set scan_out_roles [dict create scan_en 0 scan_mode 0]
-dict for {name role} $roles {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm isInputSignal] && [is_scan_out_pin $iterm]} {
-      dict incr scan_out_roles $role
-    }
-  }
-}
-puts "scan capture patch: scan-out gates on scan_en [dict get $scan_out_roles scan_en], on scan_mode [dict get $scan_out_roles scan_mode]"
 puts [format "scan capture patch: %d gates, %d of %d scan_mode nets to scan_en, %d pins moved, %d nets joined, longest reach %.1f um" \
   $gate_total $converted [dict size $roles] [llength $movers] \
   [llength [lsort -unique [lmap {pin item} $chosen {lindex $item 0}]]] [ord::dbu_to_microns $longest]]

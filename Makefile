@@ -92,7 +92,7 @@ SIGNOFF_FLAGS ?=
 # its patched nets' coupling is screened, and its patch list is the one the start gives
 PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged patch-coupling patch-list-check)
 PATCH_DESIGN_VARS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),EQUIVALENCE_DESIGN=$(ECO_DESIGN) \
-  EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) XPROP_DESIGN=$(ECO_DESIGN))
+  EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) XPROP_DESIGN=$(ECO_DESIGN) SCAN_OUT_ENABLE=scan_en)
 
 # revisions side by side: target, log name
 define each_revision

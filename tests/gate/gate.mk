@@ -46,9 +46,13 @@ $(GATE_DIR)/chains.txt: $(GATE_NETLIST) tests/gate/chains.py flow/config.tcl
 	python3 tests/gate/chains.py $(GATE_NETLIST) --spare-prefix $(SPARE_PREFIX) --table $@ --order $(GATE_DIR)/chain_order.txt \
 	  > $(GATE_DIR)/chains.log 2>&1 || { cat $(GATE_DIR)/chains.log; rm -f $@; exit 1; }
 
+# SCAN_OUT_ENABLE=scan_en also requires every scan_out low while scan_en is low
+SCAN_OUT_ENABLE ?=
+
 scan-sim: $(GATE_DIR)/chains.txt $(GATE_NETLIST)
 	$(call gate_list,$(GATE_DIR)/scan.f,$(GATE_NETLIST),tests/gate/scan_shift_tb.sv)
-	$(call gate_run,scan,scan_shift_tb,$(GATE_DIR)/scan.f,$(SIM_GATE_FLAGS) +chains=$(GATE_DIR)/chains.txt)
+	$(call gate_run,scan,scan_shift_tb,$(GATE_DIR)/scan.f,$(SIM_GATE_FLAGS) +chains=$(GATE_DIR)/chains.txt \
+	  $(if $(SCAN_OUT_ENABLE),+scan_out_enable=$(SCAN_OUT_ENABLE)))
 	@echo "scan-sim: PASS, chain lengths $$(awk '$$1 == "chain" {printf "%s%s", separator, $$4; separator = " "}' $(GATE_DIR)/chains.txt)" \
 	  "in $$(cat $(GATE_DIR)/scan.seconds) s ($(GATE_NETLIST))"
 

@@ -137,6 +137,7 @@ module scan_shift_tb;
     int    domain_sum [string];
     int    domain_shortest [string];
     int    domain_longest [string];
+    string scan_out_enable;
 
     if (!$value$plusargs("chains=%s", table_path)) begin
       $fatal(1, "no +chains=FILE given");
@@ -177,6 +178,21 @@ module scan_shift_tb;
       scan_in = driven[t];
     end
     @(negedge clk);
+
+    // With +scan_out_enable=scan_en, every scan_out must fall with scan_en, within the
+    // low half of the clock, as the scan-out gates take scan_en from release 2.1.
+    if ($value$plusargs("scan_out_enable=%s", scan_out_enable)) begin
+      if (scan_out_enable != "scan_en") begin
+        $fatal(1, "+scan_out_enable=%s is not scan_en", scan_out_enable);
+      end
+      scan_en = 1'b0;
+      #(SHIFT_PERIOD / 4);
+      if (scan_out !== '0) begin
+        fail($sformatf("scan_out is %b with scan_en low", scan_out));
+      end
+      scan_en = 1'b1;
+      @(negedge clk);
+    end
 
     // measured length from the marker
     foreach (measured[i]) begin

@@ -445,12 +445,13 @@ run for the review and is named where the release run covers a row.
        observe the multiplexer selects. A stuck-at-0 on the enable of
        ``u_map.g_entry[5].u_gate`` passes every scan pattern, and in the
        mission mode entry 5 then never loads.
-     - Not fixed. The scan plan opens every test pin with ``scan_mode``, and
-       the specification (section Clock gating) states the loss. Taking
-       ``scan_en`` on the test pins would let capture observe the enables,
-       but changes the scan plan. Fault coverage was not measured, because the
-       project has no test pattern generation.
-     - none
+     - Fixed in release 2.1 but for the eight bank output gates, which stay
+       open (row S3). Every test pin takes ``scan_en``, so each gate follows
+       its enable in capture (specification, section Scan test). The bank
+       output gates clock only registers that load SRAM read data, which
+       capture masks, so their enables are still not observed.
+     - ``make capture-faults`` on each level's final netlist (release record
+       2.1)
    * - G13
      - none
      - A gated clock glitches in the mission mode.
@@ -954,3 +955,147 @@ written.
        port-register skew by mode.
      - The plan says which figure decides.
      - sign-off ``clock_skew_ns``
+
+Scan capture through the clock gates of release 2.1
+---------------------------------------------------
+
+Release 2.1 moves every clock gate's test pin from ``scan_mode`` to
+``scan_en`` (specification, section Scan test) as a metal-only change of
+release 2.0's four layouts. The change was read once against the
+requirements, the plan and the released design. Mission mode, shift, the
+shift-to-capture step, the bridge's gates, resets in scan, the memory enables
+and the setup and hold of ``scan_en`` at the test pins were worked through
+without a fault, and rows S1 to S3 were found.
+
+The patch plan (backend document, section Metal-only change) was then read on
+its own, with the four start layouts, the generated patch lists and a trial
+patch of each level, before the patches of the release were built. The
+reading traced both trees in every start and trial netlist, ran the patch
+list's generator on the start layouts, once with a 10 um reach and once on a
+copy with the port buffer's net filled, ran the floorplan check on the trial
+layouts, and timed the trial layouts at both corners with a stand-in capture
+constraint. It gave rows P1 to P7. The plan had deviated from the plan's first
+form, which cut each gate's test pin on its own: it moves one buffer of the
+``scan_mode`` tree with the whole subtree below it, which also puts the eight
+scan-out gates on ``scan_en``. That was judged on its merits and accepted
+(P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - S1
+     - serious
+     - The one-lane mitigation layout stands 144 um2 under its 56% cap, and
+       routed area moves by thousands of um2 between runs of the same flow
+       (release 1.3's mitigation runs spread over 8,965 um2). A rebuild from
+       changed RTL can land over the cap whatever the ``scan_en`` buffers
+       cost.
+     - Metal-only change of all four released layouts, with the RTL change as
+       a patch in eco/, the start rebuilt by the flow and checked against
+       release 2.0's checksums, and a ``[frozen]`` table in each level's
+       sign-off configuration. No cell is added.
+     - sign-off of each patched level, ``make utilization-skew`` equal to
+       release 2.0's (release record 2.1)
+   * - S2
+     - minor
+     - The floorplan check collects every ``SCE`` pin reached from
+       ``scan_en`` and requires exactly the scan flops. The gate's test pin is
+       also ``SCE``, so every level fails the check after the change.
+     - The rule becomes: ``scan_en`` reaches the ``SCE`` pin of every scan
+       flop and every clock gate, and ``scan_mode`` reaches no gate.
+     - unit tests of the check that fail on a gate left on ``scan_mode`` and
+       on a scan flop without ``scan_en``
+   * - S3
+     - minor
+     - A bank output gate clocks only the register that loads SRAM read data,
+       which scan does not control and the compare masks. A stuck enable of
+       that gate is never seen in capture.
+     - The eight bank output gates are reported apart from the capture fault
+       figure, and row G12 stays open for them. Each capture pulses one
+       clock, and both clocks take their turn.
+     - the capture fault simulation's record
+   * - P1
+     - serious
+     - The plan said that a ``capture`` mode times the new ``scan_en`` path
+       to the gates, but no such mode existed. Both modes held ``scan_en`` by
+       case analysis, and the locked ``capture`` entries are optional, so
+       sign-off would pass with the ``scan_en`` fall at every ``SE`` and
+       ``SCE`` pin and the new ``scan_en`` to ``scan_out`` path untimed. In
+       the trials every report through the changed nets read "No paths
+       found". A stand-in run met everything (worst ``SCE`` setup 19.79 ns,
+       ``SCE`` hold 0.54 ns, ``SE`` hold 0.19 ns).
+     - A third timing mode, ``capture``, with ``scan_en`` timed as an input
+       at a quarter of the 40 ns period, in the sign-off configuration of
+       every level (backend document, section Timing scenes).
+     - sign-off ``slack`` and ``clocks`` in mode ``capture`` at every level;
+       the constraints seen to fail once with a 39 ns ``scan_en`` budget
+   * - P2
+     - serious
+     - The floorplan check failed on all four trial layouts with nine misses
+       each: eight "scan_out[i] is not gated by scan_mode" from the moved
+       scan-out gates, and one "scan enable does not reach every scan flop"
+       (row S2).
+     - ``scan_en`` reaches, with no inversion, the ``SCE`` pins of exactly
+       the scan flops and the clock gates and the enable of every scan-out
+       gate, and ``scan_mode`` reaches no gate. Release 2.0's flow keeps its
+       own rule up to placement, where the gates are still on ``scan_mode``.
+     - ``make check-floorplan`` on the four final layouts; unit tests that
+       fail with a gate or a scan-out gate left on ``scan_mode``
+   * - P3
+     - minor
+     - The deviation changes ``scan_out`` in capture: all eight read 0, and
+       the first unload bit appears only after ``scan_en`` rises, over a new
+       path from ``scan_en`` to ``scan_out``. The integration notes still
+       said that ``scan_out`` is low whenever ``scan_mode`` is low. No check
+       saw which input gates ``scan_out``, and the generator would have
+       accepted the scan-out gates split between the two trees.
+     - Accepted: the change moves one pin a level instead of 52 or 56, leaves
+       no idle buffer and avoids the Metal4 antenna failures of the first
+       form. The specification, the interface document and the integration
+       notes state the new behaviour, the test sequence raises ``scan_en``
+       before the first unload strobe, and the generator stops unless every
+       scan-out gate ends on ``scan_en``.
+     - ``make scan-sim`` with ``SCAN_OUT_ENABLE=scan_en`` on each final
+       netlist (fails on release 2.0's dual-mitigation netlist with
+       ``scan_out`` 11111011), and row P2's rule
+   * - P4
+     - minor
+     - The generator's ``scan_en`` nets included the port's own net, ahead
+       of the port buffer. With the port buffer's net filled to eight loads
+       in a copy of the mitigation start layout, the list joined the subtree
+       to ``scan_en`` itself, which changes the port's input load.
+     - Nets with a block pin are left out of the nets that a pin may join.
+     - the same copy now gives ``join rebuffer1356/A net9660`` (37.5 um)
+   * - P5
+     - none
+     - Roles, polarity and loads in all four levels: the subtree below the
+       moved buffer holds all 52 or 56 gates and the 8 scan-out gates and
+       nothing else, ``scan_mode`` then reaches only the reset synchronizer's
+       multiplexer, no buffer is left without load, every moved pin is
+       non-inverted from ``scan_en``, and the joined nets end at 8, 4, 7 and
+       7 loads. The distances recompute to the plan's, the lists are
+       reproduced byte for byte, and a reach of 10 um stops the base run.
+     - No fault.
+     - ``make patch-list-check``
+   * - P6
+     - none
+     - The gate latch in each mode change: it holds 1 after the ``scan_en``
+       fall until the clock falls, so no glitch comes from it, and a reset in
+       scan is applied with both clocks stopped.
+     - No fault.
+     - the capture fault simulation
+   * - P7
+     - none
+     - Only Metal1 to Metal3, Via1 and Via2 change in the trials, no cell
+       moves and no spare is used, and no antenna is broken. The dead wire
+       left on a live ``scan_mode`` net is none in base and mitigation, a
+       0.48 um Metal3 pad in dual-base and a 75.3 um branch reaching Metal4
+       in dual-mitigation, kept because it climbs above the patch's layers.
+     - As planned. Cutting that branch would change Via3, which is frozen.
+     - sign-off ``frozen`` and ``antenna`` of each patched level

@@ -227,15 +227,38 @@ frame followed by a chirp start error on the next sample, for example, sets
 Scan
 ----
 
-``scan_mode`` is static: low in the mission mode, high for scan. In scan mode
-it bypasses the reset synchronizers and opens the clock gates' test pins, and
-``scan_out`` is live (it is low whenever ``scan_mode`` is low). With every
-gate open, a gated register loads in every capture cycle, so capture observes
-none of the gates' enable logic. ``scan_en`` selects shift. Shift runs at 25
-MHz on both clock pins, with ``scan_mode`` and ``scan_en`` high and both
-resets held high. The test program asserts and releases ``rst_n`` with both
-clocks stopped. Every SRAM's memory enable is held low while ``scan_en`` is
-high, so the memories are not tested by the chains.
+``scan_mode`` is static: low in the mission mode, high for test. It bypasses
+the reset synchronizers and does nothing else. ``scan_en`` switches between
+shift and capture. It drives the ``SCE`` pin of every scan flop and every
+clock gate, holds every SRAM's memory enable low, and gates ``scan_out``, which
+is low whenever ``scan_en`` is low. In release 2.0 and earlier the clock
+gates' test pins and the ``scan_out`` gating were on ``scan_mode``, so every
+gate was open in capture and capture observed none of the enable logic.
+
+A pattern is applied as follows, with ``scan_mode`` high throughout and both
+resets held high:
+
+1. Shift, with ``scan_en`` high, at 25 MHz on both clock pins. The last
+   response comes out on ``scan_out`` while the next pattern goes in.
+2. ``scan_en`` falls within 10 ns (a quarter of the 40 ns test period)
+   of the last shift edge, and the capture edge comes one period after that
+   shift edge. The fall then reaches every ``SE`` and ``SCE`` pin in time
+   (timing mode ``capture``).
+3. One clock gives one capture pulse, and the other stays stopped. Patterns
+   capture on ``clk`` and on ``hclk`` in turn, so that each domain's gates
+   are exercised with the other domain's registers holding their loaded
+   values.
+4. ``scan_en`` rises before the first unload strobe. ``scan_out`` shows the
+   first response bit only after that rise, since it is low while ``scan_en``
+   is low.
+
+In capture each clock gate follows its functional enable. The test program
+must mask the response bits that scan does not control: every register that
+loads SRAM read data, since no chain loads the memories, and every register
+that captures from the other clock's domain, such as a synchronizer's first
+stage. The eight bank output gates clock only registers that load SRAM read
+data, so a fault on their enables cannot be observed in capture. The test
+program asserts and releases ``rst_n`` with both clocks stopped.
 
 .. list-table::
    :header-rows: 1

@@ -13,6 +13,10 @@ sdc = ["constraints/rce_func.sdc"]
 name = "shift"
 sdc = ["constraints/rce_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/rce_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
@@ -29,8 +33,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses u_reset_sync, so rst_n clears the clk registers directly; the test program holds it high while the chains shift and releases it with both clocks stopped"
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses u_reset_sync, so rst_n clears the clk registers directly; the test program holds it high while the chains shift and capture and releases it with both clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bridge.event_toggle[1]"]
+modes = ["capture"]
+reason = "scan_mode opens the scan_out gates, and in the base revision the hclk chain ends on the second stage of event 1's synchronizer, which then also drives scan_out[7]; the tester reads scan_out only while the chains unload, and in the mission mode, where the gate is closed, the synchroniser scheme holds"
 
 [[crossing]]
 scheme = "reset"

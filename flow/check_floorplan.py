@@ -62,7 +62,7 @@ def read_settings(path, variant):
     for name in ("bank_master", "bank_index_pattern", "param_master", "window_master", "window_orient", "param_orient",
                  "signal_layer_min", "signal_layer_max", "rail_layer", "strap_layer", "macro_strap_layer",
                  "scan_enable_port", "scan_mode_port", "scan_in_port", "scan_out_port", "sync_first_stage", "power_net",
-                 "ground_net"):
+                 "ground_net", "clock_gate_cell"):
         settings[name] = value(name)
     settings["scan_clocks"] = list(tcl.splitlist(value("scan_clocks")))
     settings["scan_masters"] = dictionary("scan_masters")
@@ -704,16 +704,40 @@ def check_scan(design, settings, outputs, relays, report):
     print("scan chains: " + ", ".join(f"{index}:{settings['scan_clocks'][index]}:{len(chain)}"
                                       for index, chain in sorted(chains.items())))
 
-    # scan enable through a buffer tree to every flop
+    # scan enable through a buffer tree to every flop and clock gate
+    gates = {name for name, c in design.components.items()
+             if c["master"] == settings["clock_gate_cell"] and not name.startswith(settings["spare_prefix"])}
     enable = port_nets.get(settings["scan_enable_port"])
     loads, nets, inverted = trace_loads(design, enable, outputs, instance_pins, {"SCE"}, relays)
-    report.check({inst for inst, pin in loads} == flops, "scan enable does not reach every scan flop")
-    report.check(not inverted, f"scan enable reaches {len(inverted)} flops through an odd number of inverters")
+    reached = {inst for inst, pin in loads}
+    missed_flops = sorted(flops - reached)
+    missed_gates = sorted(gates - reached)
+    others = sorted(reached - flops - gates)
+    report.check(not missed_flops, f"scan enable misses the SCE pin of {len(missed_flops)} scan flops, "
+                                   f"such as {missed_flops[:3]}")
+    report.check(not others, f"scan enable reaches the SCE pin of {len(others)} cells that are neither scan flops nor "
+                             f"clock gates, such as {others[:3]}")
+    report.check(not inverted, f"scan enable reaches {len(inverted)} SCE pins through an odd number of inverters")
     nets = {net for net, _ in nets}
     widest = max(len(design.nets[net]) - 1 for net in nets)
+    print(f"scan enable: {len(reached & flops)} scan flops and {len(reached & gates)} of {len(gates)} clock gates")
     print(f"scan enable tree: {len(nets)} nets, widest drives {widest} pins")
     report.check(widest <= SCAN_ENABLE_FANOUT_MAX,
                  f"scan enable has no buffer tree: a net of its tree drives {widest} pins")
+
+    # clock gates on scan enable alone, so that capture runs through their enables
+    mode_loads, _, mode_inverted = trace_loads(design, port_nets.get(settings["scan_mode_port"]), outputs, instance_pins,
+                                               {"SCE", "GATE", "CLK"}, relays)
+    held_open = sorted({inst for inst, pin in mode_loads + mode_inverted if inst in gates})
+    # Every level moves its gates' test pins onto scan_en by a metal-only change of its routed
+    # layout, so a placed layout still has them on scan_mode.
+    if design.routed:
+        report.check(not missed_gates, f"scan enable misses the SCE pin of {len(missed_gates)} clock gates, "
+                                       f"such as {missed_gates[:3]}")
+        report.check(not held_open, f"scan mode reaches {len(held_open)} clock gates, such as {held_open[:3]}")
+    elif missed_gates or held_open:
+        report.note(f"{len(missed_gates)} clock gates are off scan enable and {len(held_open)} on scan mode; "
+                    "gates are held to scan enable on a routed layout only")
 
 
 def check_port_registers(design, settings, relays, report):

@@ -1,3 +1,4 @@
+import collections
 import math
 import os
 import re
@@ -249,6 +250,76 @@ def test_used_tie_passes(tmp_path, spare_setting):
     assert spare_check(tmp_path, spare_setting, text, [SPARES_PATCH, second]) == []
 
 
+# scan enable and scan mode at the clock gates, on a routed layout of eight chains of one flop
+SCAN_DEF = CASES / "scan_gates.def"
+
+
+@pytest.fixture(scope="module")
+def scan_setting(spare_setting):
+    _, lef_pins, lef = spare_setting
+    settings = check_floorplan.read_settings(str(ROOT / "flow/config.tcl"), VARIANT)
+    return settings, check_floorplan.read_lef_outputs(str(lef)), check_floorplan.read_relays(lef_pins)
+
+
+def scan_check(tmp_path, setting, text):
+    settings, outputs, relays = setting
+    path = tmp_path / "scan.def"
+    path.write_text(text)
+    report = check_floorplan.Report()
+    check_floorplan.check_scan(check_floorplan.Def(str(path)), settings, outputs, relays, report)
+    return report.misses
+
+
+def unrouted(text):
+    text, count = re.subn(r"\n      \+ ROUTED [^;]*", "", text)
+    assert count == 1
+    return text
+
+
+def test_gates_on_scan_enable_pass(tmp_path, scan_setting, capsys):
+    assert scan_check(tmp_path, scan_setting, SCAN_DEF.read_text()) == []
+    assert "scan enable: 8 scan flops and 2 of 2 clock gates" in capsys.readouterr().out
+
+
+@pytest.mark.parametrize("gate", ["gate_0", "gate_1"])
+def test_gate_left_on_scan_mode_fails(tmp_path, scan_setting, gate):
+    text = connect(SCAN_DEF.read_text(), gate, "SCE", "scan_mode_0")
+    misses = scan_check(tmp_path, scan_setting, text)
+    assert misses == [f"scan enable misses the SCE pin of 1 clock gates, such as ['{gate}']",
+                      f"scan mode reaches 1 clock gates, such as ['{gate}']"]
+
+
+def test_gate_enabled_by_scan_mode_fails(tmp_path, scan_setting):
+    text = connect(SCAN_DEF.read_text(), "gate_0", "GATE", "scan_mode_0")
+    assert scan_check(tmp_path, scan_setting, text) == ["scan mode reaches 1 clock gates, such as ['gate_0']"]
+
+
+@pytest.mark.parametrize("net", [None, "scan_mode_0", "state_2"])
+def test_flop_without_scan_enable_fails(tmp_path, scan_setting, net):
+    text = connect(SCAN_DEF.read_text(), "flop_5", "SCE", net)
+    misses = scan_check(tmp_path, scan_setting, text)
+    assert misses == ["scan enable misses the SCE pin of 1 scan flops, such as ['flop_5']"]
+
+
+def test_spare_flop_on_scan_enable_fails(tmp_path, scan_setting):
+    text = connect(SCAN_DEF.read_text(), "spare_cs01_flop_1", "SCE", "scan_enable_1")
+    misses = scan_check(tmp_path, scan_setting, text)
+    assert misses == ["scan enable reaches the SCE pin of 1 cells that are neither scan flops nor clock gates, "
+                      "such as ['spare_cs01_flop_1']"]
+
+
+def test_gate_on_scan_mode_noted_before_routing(tmp_path, scan_setting, capsys):
+    text = unrouted(connect(SCAN_DEF.read_text(), "gate_0", "SCE", "scan_mode_0"))
+    assert scan_check(tmp_path, scan_setting, text) == []
+    assert "note: 1 clock gates are off scan enable and 1 on scan mode" in capsys.readouterr().out
+
+
+def test_flop_without_scan_enable_fails_before_routing(tmp_path, scan_setting):
+    text = unrouted(connect(SCAN_DEF.read_text(), "flop_5", "SCE", None))
+    assert scan_check(tmp_path, scan_setting, text) == ["scan enable misses the SCE pin of 1 scan flops, "
+                                                        "such as ['flop_5']"]
+
+
 # the cells that the stages after placement add, put into the placed layout
 LEF_PINS = check_floorplan.read_lef_pins(PLATFORM / "lef/sg13g2_stdcell.lef")
 LEF_SIZES = check_floorplan.read_lef_sizes(PLATFORM / "lef/sg13g2_stdcell.lef", 1000)
@@ -318,6 +389,54 @@ def placed_output():
     return run_check(PLACED_DEF).stdout
 
 
+def gates_moved(path):
+    """The layout's text with every clock gate's SCE pin moved onto the scan_en net of fewest pins that
+    already drives SCE pins, as the metal-only change does on the routed layout."""
+    design = check_floorplan.Def(str(path))
+    instance_pins = collections.defaultdict(dict)
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            instance_pins[inst][pin] = net
+    outputs = check_floorplan.read_lef_outputs(str(PLATFORM / "lef/sg13g2_stdcell.lef"))
+    _, reached, _ = check_floorplan.trace_loads(design, design.pins["scan_en"]["net"], outputs, instance_pins, set(),
+                                                check_floorplan.read_relays(LEF_PINS))
+    leaves = {net: len(design.nets[net]) for net, inverted in reached
+              if not inverted and any(pin == "SCE" for _, pin in design.nets[net])}
+    gates = sorted(name for name, component in design.components.items()
+                   if component["master"] == "sg13g2_slgcp_1" and not name.startswith("spare_"))
+    text = path.read_text()
+    for gate in gates:
+        if instance_pins[gate].get("SCE") in leaves:
+            continue
+        leaf = min(leaves, key=lambda net: (leaves[net], net))
+        leaves[leaf] += 1
+        text = text.replace(f" ( {gate} SCE )", "", 1)
+        end = text.index(" + USE", text.index(f"\n    - {leaf} ("))
+        text = text[:end] + f" ( {gate} SCE )" + text[end:]
+    return text
+
+
+@pytest.fixture(scope="module")
+def moved():
+    return gates_moved(PLACED_DEF)
+
+
+def test_routed_gates_on_scan_mode_fail(tmp_path, placed):
+    result = run_check(written(tmp_path, routed(placed)))
+    assert result.returncode == 1
+    assert re.search(r"^MISS: scan mode reaches \d+ clock gates", result.stdout, re.M), result.stdout
+    assert re.search(r"^MISS: scan enable misses the SCE pin of \d+ clock gates", result.stdout, re.M)
+
+
+def test_routed_gates_moved_pass(tmp_path, moved):
+    """A base revision's placed layout is under the routed utilization band, which may be its only miss here."""
+    result = run_check(written(tmp_path, routed(moved)))
+    misses = re.findall(r"^MISS: .*$", result.stdout, re.M)
+    assert [miss for miss in misses if not miss.startswith("MISS: utilization ")] == [], result.stdout
+    gates = re.search(r"^scan enable: \d+ scan flops and (\d+) of (\d+) clock gates", result.stdout, re.M)
+    assert gates and gates.group(1) == gates.group(2) != "0"
+
+
 def utilization_of(output):
     return float(re.search(r"utilization of the core less the macros: ([\d.]+)%", output).group(1))
 
@@ -350,11 +469,11 @@ def cells_to_reach(output, master, utilization):
     (0.515, None),
     (0.525, "of the routed layout is not within 51.0 to 52.0%"),
 ])
-def test_routed_utilization_band(tmp_path, placed, placed_output, utilization, miss):
+def test_routed_utilization_band(tmp_path, moved, placed_output, utilization, miss):
     if utilization is None:
         assert utilization_of(placed_output) < 51.0
     cells = cells_to_reach(placed_output, "sg13g2_buf_8", utilization) if utilization else 0
-    text = with_cells(placed, "sg13g2_buf_8", cells)
+    text = with_cells(moved, "sg13g2_buf_8", cells)
     assert run_check(written(tmp_path, text)).returncode == 0
     result = run_check(written(tmp_path, routed(text)))
     assert "routed layout" in result.stdout

@@ -14,7 +14,7 @@ write_abstract_lef $results/$design_name.lef
 set spef $results/${design_name}_slow.spef
 read_spef $spef
 set ::clock_tree_built 1
-set mode_constraints [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+set mode_constraints [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE) capture $::env(CAPTURE_SDC_FILE)]
 dict for {mode file} $mode_constraints {
   read_sdc -mode $mode $file
   define_scene ${mode}_slow -mode $mode -liberty [dict get $corner_libraries slow]

@@ -219,11 +219,16 @@ $(BUILD)/final/layout.png: $(BUILD)/final/rce.def flow/picture.tcl flow/picture_
 
 # hand-off views: netlist, LEF abstract, SDC of each mode, and a SPEF and a Liberty model at
 # each corner. The abstract's TopMetal1 obstruction is redrawn clear of the supply pins.
+# The layout stages time func and shift. Scan capture is timed at sign-off, and its SDC is
+# only written into the views.
+FLOW_CAPTURE_SDC := constraints/rce_capture.sdc
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift capture
 VIEWS_INPUTS := $(BUILD)/final/rce.odb $(BUILD)/final/rce.def $(FLOW_COMMON) flow/corners.tcl flow/abstract.tcl \
   flow/abstract_obstruction.py flow/extract_corners.tcl flow/spef_capacitance.py flow/timing_model.tcl \
-  $(FLOW_SDC) $(FLOW_SHIFT_SDC)
-VIEWS := $(addprefix $(BUILD)/views/rce,.v .lef _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+  $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC)
+VIEWS := $(addprefix $(BUILD)/views/rce,.v .lef $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
 
 views: $(VIEWS)
 
@@ -234,7 +239,8 @@ $(BUILD)/views/inputs.sha256: $(VIEWS_INPUTS) FORCE
 # sign-off extracts and scaled to its corner by adjust_rc (flow/extract_corners.tcl), and
 # each corner's total must stand to the typical one as sign-off's factors. Then one session
 # for the abstract, the netlist and the SDCs, and one for each corner's model, on its SPEF.
-VIEWS_RUN = $(FLOW_ENV) $(LAYOUT_ENV) THREADS=$(THREADS) RESULTS_DIR=$(BUILD)/views INPUT_DB=$(BUILD)/final/rce.odb
+VIEWS_RUN = $(FLOW_ENV) $(LAYOUT_ENV) CAPTURE_SDC_FILE=$(FLOW_CAPTURE_SDC) THREADS=$(THREADS) RESULTS_DIR=$(BUILD)/views \
+  INPUT_DB=$(BUILD)/final/rce.odb
 
 $(VIEWS) &: $(BUILD)/views/inputs.sha256
 	rm -f $(VIEWS) $(BUILD)/views/rce.spef

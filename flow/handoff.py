@@ -21,6 +21,7 @@ VIEWS = [
     ("parasitics, fast corner (min RC)", "views/rce_fast.spef", "rce_fast.spef"),
     ("constraints, func mode", "views/rce_func.sdc", "rce_func.sdc"),
     ("constraints, shift mode", "views/rce_shift.sdc", "rce_shift.sdc"),
+    ("constraints, capture mode", "views/rce_capture.sdc", "rce_capture.sdc"),
 ]
 
 OWN_CHECKS = ["scan-sim", "xprop-sim", "latency-bound", "utilization-skew", "check-floorplan", "clock-crossings"]

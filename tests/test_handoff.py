@@ -6,7 +6,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 CORNERS = ["slow", "typ", "fast"]
-VIEWS = ["rce.v", "rce.lef", "rce_func.sdc", "rce_shift.sdc"] + [
+MODES = ["func", "shift", "capture"]
+VIEWS = ["rce.v", "rce.lef"] + [f"rce_{mode}.sdc" for mode in MODES] + [
     f"rce_{corner}.{kind}" for corner in CORNERS for kind in ("spef", "lib")]
 CHECKS = ["scan-sim", "xprop-sim", "latency-bound", "utilization-skew", "check-floorplan", "clock-crossings"]
 
@@ -50,6 +51,8 @@ def test_package_holds_every_corner(tmp_path):
         assert files[f"rce_{corner}.spef"].endswith(f"({rc})")
         assert f"rce_{corner}.lib" in files
     assert "rce.spef" not in files
+    for mode in MODES:
+        assert files[f"rce_{mode}.sdc"] == f"constraints, {mode} mode"
 
 
 def test_missing_corner_spef_fails(tmp_path):
@@ -57,4 +60,12 @@ def test_missing_corner_spef_fails(tmp_path):
     result = run_handoff(tmp_path, *write_build(tmp_path, views))
     assert result.returncode == 1
     assert "no parasitics, fast corner (min RC)" in result.stderr
+    assert not (tmp_path / "handoff").exists()
+
+
+def test_missing_capture_sdc_fails(tmp_path):
+    views = [name for name in VIEWS if name != "rce_capture.sdc"]
+    result = run_handoff(tmp_path, *write_build(tmp_path, views))
+    assert result.returncode == 1
+    assert "no constraints, capture mode" in result.stderr
     assert not (tmp_path / "handoff").exists()

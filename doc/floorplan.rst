@@ -610,6 +610,19 @@ inverters fails, and a port register may stand behind at most three such
 cells. The tests add fill cells, wiring and such cells to the placed layout
 and see each rule fail on a wrong one.
 
+Scan capture runs through the clock gates' enables, so on a routed layout
+``scan_en`` must reach the ``SCE`` pin of every scan flop and of every clock
+gate, and ``scan_mode`` must reach no pin of a clock gate. An ``SCE`` pin of
+any other cell on the ``scan_en`` tree fails. Every level moves its gates'
+test pins from ``scan_mode`` to ``scan_en`` by a metal-only change of its
+routed layout, so a placed layout is held to the scan flops alone and the
+check notes how many gates are still on ``scan_mode``. Release 2.0's final
+DEF of the base revision fails with both gate misses, for all 52 gates. The
+unit tests run on a routed layout of eight one-flop chains and two gates
+(``tests/cases/scan_gates.def``), and on the placed layout made routed, once
+with its gates on ``scan_mode`` and once with each gate moved to the
+``scan_en`` net of fewest pins.
+
 The region density limit is the placer's, for routability, and is held on a
 placed layout only. On a routed layout the densities are printed, and the
 router's result and sign-off's routing check judge the regions instead. On

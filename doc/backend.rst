@@ -32,7 +32,8 @@ stands in ``flow/config.tcl`` under the stage that uses it.
      - ``final/rce.odb``
      - ``views/rce.v``, ``rce.lef``, ``rce_slow.spef``, ``rce_typ.spef``,
        ``rce_fast.spef``, ``rce_func.sdc``, ``rce_shift.sdc``,
-       ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
+       ``rce_capture.sdc``, ``rce_slow.lib``, ``rce_typ.lib``,
+       ``rce_fast.lib``
 
 A stage reruns only when the sum of its inputs changes, as the placement
 stages do. Each stage also compares the spare cells with the list that the
@@ -546,7 +547,7 @@ Hand-off views
    * - ``rce_slow.spef``, ``rce_typ.spef``, ``rce_fast.spef``
      - parasitics of each RC corner (max RC, typical, min RC), extracted from
        the final DEF as sign-off extracts
-   * - ``rce_func.sdc``, ``rce_shift.sdc``
+   * - ``rce_func.sdc``, ``rce_shift.sdc``, ``rce_capture.sdc``
      - the constraints of each mode as written after the tree, with the port
        budgets referred to a register clock pin
    * - ``rce_slow.lib``, ``rce_typ.lib``, ``rce_fast.lib``
@@ -561,6 +562,142 @@ from one extraction in OpenROAD, scaled to sign-off's RC corners
 (capacitance 12% up at the slow corner and 12% down at the fast one), because
 the layout tool has no such scaling and its own extraction reads 1.6% more
 capacitance (run ``views-1.4``).
+
+Scan capture mode
+-----------------
+
+In scan capture ``scan_mode`` stays high, ``scan_en`` is low and one clock
+pulses once, so every register loads from its functional input. The clock
+gates' test pins (``SCE`` of ``sg13g2_slgcp_1``) follow ``scan_en`` from
+release 2.1 on, so in capture each gate is open only where its own enable is
+set, and capture observes the enable logic. The fall of ``scan_en`` must then
+reach the scan enable pin (``SCE``) of every scan flop and of every clock gate
+a setup time ahead of the capture edge, and its rise after the pulse must
+meet hold there. Sign-off times this in a mode of its own, ``capture``
+(``constraints/rce_capture.sdc``), listed after ``func`` and ``shift`` in the
+sign-off configuration.
+
+Timing ``scan_en`` as an input in ``shift`` was not chosen, because ``shift``
+holds ``scan_en`` high, which keeps every memory enable low and selects the
+scan data input of every flop. With ``scan_en`` free, ``shift`` would also
+time every functional path and the memory enables at the shift clock, and
+its figures would no longer be those released. A mode of its own
+keeps ``func`` and ``shift`` exactly as released and takes the capture clocks
+and port budgets that the locked limits give for it.
+
+The layout stages time ``func`` and ``shift`` only. The capture mode is timed
+at sign-off and written into the views, so the stages' inputs, and the
+layouts that they rebuild, stay those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - ``shift``
+     - ``capture``
+   * - ``clk``, ``hclk``
+     - 40 ns, setup uncertainty 0.3 and 0.4 ns, hold 0.05 ns
+     - the same
+   * - ``scan_mode``
+     - held at 1
+     - held at 1
+   * - ``scan_en``
+     - held at 1
+     - input on both clocks, 10 ns late and 0 ns early
+   * - other ports
+     - 10 ns late and 0 ns early on their own clock
+     - the same
+
+``scan_en`` has an input delay on each clock, because the capture pulse can
+be of either. Each clock's launch is timed against its own flops, gates and
+memories. The launch on one clock into the other clock's flops falls under
+the bound between the clocks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+   * - ``set_case_analysis 1`` on ``scan_mode``
+     - ``scan_mode`` is static and high throughout test. It bypasses the reset
+       synchronizers and opens the ``scan_out`` gates, as in shift.
+   * - ``set_max_delay 40.0 -ignore_clock_latency -from rst_n``
+     - ``rst_n`` reaches every ``clk`` register past the bypassed
+       synchronizers and stays asynchronous in test, so its paths are
+       bounded by one period instead of a budget.
+   * - ``set_false_path -hold -from rst_n``
+     - The test program releases ``rst_n`` with both clocks stopped.
+   * - ``set_max_delay 40.0 -ignore_clock_latency`` from ``clk`` to ``hclk``
+       and from ``hclk`` to ``clk``
+     - The clocks stay unrelated in test, so the crossings keep a bound of
+       one period, as they keep one destination period in the mission mode.
+   * - ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
+     - The clocks are asynchronous.
+
+The crossing check searches the capture mode with ``scan_en`` held low (the
+``[[inserted]]`` entry). Two entries of scheme ``other`` cover it. The reset
+bypass entry of ``rst_n`` names ``shift`` and ``capture``. In the base
+revision the ``hclk`` chain ends on the second stage of event 1's
+synchronizer, which with ``scan_mode`` high also drives ``scan_out[7]``
+through its gate, so the synchronizer scheme of ``u_bridge.event_toggle[1]``
+fails in capture. An entry for that bit in the capture mode alone takes it.
+The tester reads ``scan_out`` only while the chains unload, and the mission
+mode, where the gate is closed, still holds the bit to the synchroniser
+scheme.
+
+On release 2.0's layouts the gates' test pins are still on ``scan_mode``,
+which is held, so the capture mode there times ``scan_en`` at the scan flops
+and the memory enables alone. The gates' ``SCE`` paths are timed once a
+layout carries the change. Worst slack of the paths from ``scan_en`` in run
+``capture-timing`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - setup, all paths
+     - setup, same clock
+     - hold
+   * - base
+     - slow
+     - 20.716
+     - 21.289
+     - 1.225
+   * - base
+     - typical
+     - 24.468
+     - 24.737
+     - 0.695
+   * - base
+     - fast
+     - 26.529
+     - 26.635
+     - 0.409
+   * - dual base
+     - slow
+     - 18.411
+     - 19.755
+     - 0.623
+   * - dual base
+     - typical
+     - 23.071
+     - 23.783
+     - 0.351
+   * - dual base
+     - fast
+     - 25.656
+     - 26.011
+     - 0.189
+
+The worst setup of each row is the ``clk`` launch into an ``hclk`` flop,
+under the bound between the clocks. The latest ``scan_en`` pin of the base
+revision lies 6.9 ns behind the port at the slow corner, through ten
+``sg13g2_inv_1`` and three ``sg13g2_buf_1``. In ``func`` and ``shift`` no path
+starts at ``scan_en``. The capture mode's worst hold over all paths (0.121 ns
+base, 0.120 ns dual base, fast corner) equals that of ``func``, and every
+``func`` and ``shift`` figure of the run equals that of release 2.0's
+sign-off on the same layouts.
 
 Results
 -------

@@ -972,3 +972,13 @@ the last column.
      - 0
      - 683,577 (51.3%) / 727,164 (54.5%); 525,690 (51.5%) / 571,556 (56.0%)
      - release-2.0.rst
+   * - ``capture-timing``: the scan capture mode on release 2.0's base and dual base layouts (``signoff run ... --only timing,crossings``)
+     - ``0e4a5c3``
+     - SIGNOFF PARTIAL, 9 checks passed at each level; ``func`` and ``shift`` figures equal release 2.0's; worst ``scan_en`` setup +20.716 / +18.411 (slow), hold +0.409 / +0.189 (fast); gates' ``SCE`` not timed (still on ``scan_mode``)
+     - +1.209 / +1.453
+     - 0
+     - +0.121 / +0.120 (fast)
+     -
+     -
+     -
+     - capture-timing.rst

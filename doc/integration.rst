@@ -45,12 +45,12 @@ layout (a GDS or DEF whose SHA-256 differs from the one packaged).
    * - ``rce_slow.spef``, ``rce_typ.spef``, ``rce_fast.spef``
      - parasitics of the routed layout, one for each RC corner in the table
        below
-   * - ``rce_func.sdc``, ``rce_shift.sdc``
-     - the constraints of the mission mode and of scan shift for the flat
-       netlist, written after the clock tree from the project's SDC. Each port
-       budget names, as its reference pin, the clock pin of the register
-       whose arrival at the slow corner is nearest the mean arrival of its
-       clock's registers
+   * - ``rce_func.sdc``, ``rce_shift.sdc``, ``rce_capture.sdc``
+     - the constraints of the mission mode, of scan shift and of scan capture
+       for the flat netlist, written after the clock tree from the project's
+       SDC. Each port budget names, as its reference pin, the clock pin of the
+       register whose arrival at the slow corner is nearest the mean arrival
+       of its clock's registers
    * - ``reports/``
      - the sign-off command's report and console output of the revision's
        release run, and the outputs of the project's own checks

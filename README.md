@@ -157,7 +157,7 @@ the Python tests run on the base revision.
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage to GDS and the hand-off views (netlist, LEF, Liberty at three corners, SPEF, SDC) under `build/rce-base/` |
 | `make signoff` | the levels of `REVISIONS` (default all four; `REVISIONS="dual-base dual-mitigation"` for the derivative) side by side: every stage, the full sign-off run and the project's own checks, with each check's output in `build/rce-*/checks/` |
 | `make release` | `make signoff`, then the sign-off command's release run and the hand-off package of each revision |
-| `make handoff` | the hand-off package (GDS, netlist, LEF, Liberty at three corners, SPEF, SDC of both modes, reports, manifest) in `build/rce-base/handoff/` from the last full sign-off run |
+| `make handoff` | the hand-off package (GDS, netlist, LEF, Liberty at three corners, SPEF, SDC of each mode, reports, manifest) in `build/rce-base/handoff/` from the last full sign-off run |
 | `make abstract-trial`, `model-compare`, `density` | the views tried as integration uses them: the abstract in a scratch top, the timing models against the flat netlist, the kit's density rules on the GDS |
 | `make start`, `patch`, `patch-cones` | release 1.2's metal-only change of the base revision: release 1.1's layout rebuilt from its commit and checked against its checksum, the patch of `eco/release-1.2.txt` routed and applied, the registers whose cones changed; a revision named in `PATCHED_REVISIONS` takes them (none in release 1.3) |
 | `make chains-unchanged`, `patch-coupling` | a patched netlist's scan chains in the start's order; the coupling screen of the patched nets |

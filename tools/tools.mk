@@ -8,7 +8,7 @@ PNR := laypnr -threads $(PNR_THREADS) -no_splash
 # settings that only laypnr takes, sourced at the end of flow/config.tcl
 PNR_HOOKS := tools/pnr_hooks.tcl
 SIM := poppy
-SIM_FLAGS := --threads $(SIM_THREADS)
+SIM_FLAGS = --threads $(SIM_THREADS)
 # $(call SIM_RUN,LIST,TOP) compiles and runs a file list. SIM_GATE_FLAGS runs the kit's
 # cell models of a netlist without their timing.
 SIM_RUN = $(SIM) sim $(SIM_FLAGS) -f $(1) --top $(2)

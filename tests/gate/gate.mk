@@ -60,3 +60,30 @@ xprop-sim: $(GATE_NETLIST) $(RTL_FILES)
 	$(call gate_run,xprop_rtl,reset_xprop_tb,$(GATE_DIR)/xprop_rtl.f,$(GATE_PLUSARGS))
 	@echo "xprop-sim: PASS, netlist and RTL with no unknown control output after reset," \
 	  "$$(cat $(GATE_DIR)/xprop_netlist.seconds) and $$(cat $(GATE_DIR)/xprop_rtl.seconds) s ($(GATE_NETLIST))"
+
+# capture fault simulation of the clock gate enables, on a routed netlist that must exist, since
+# the run never starts the flow to make one
+CAPTURE_NETLIST ?= $(BUILD)/final/rce.v
+CAPTURE_DIR ?= $(BUILD)/capture-faults
+CAPTURE_SEED := 1
+CAPTURE_PATTERNS := 1024
+# at most three threads, whatever THREADS says
+CAPTURE_THREADS := $(if $(filter 1 2,$(THREADS)),$(THREADS),3)
+
+.PHONY: capture-faults
+
+capture-faults: GATE_DIR = $(CAPTURE_DIR)
+capture-faults: SIM_THREADS = $(CAPTURE_THREADS)
+capture-faults:
+	@mkdir -p $(CAPTURE_DIR)
+	@test -f $(CAPTURE_NETLIST) || { echo "capture-faults: FAIL, no netlist $(CAPTURE_NETLIST)"; exit 1; }
+	@test -n "$(SPARE_PREFIX)" || { echo "no spare_prefix in flow/config.tcl"; exit 1; }
+	python3 tests/gate/capture_faults.py $(CAPTURE_NETLIST) --spare-prefix $(SPARE_PREFIX) --table $(CAPTURE_DIR)/faults.txt \
+	  --access $(CAPTURE_DIR)/capture_access.svh --list $(CAPTURE_DIR)/fault_list.txt > $(CAPTURE_DIR)/faults.log 2>&1 \
+	  || { cat $(CAPTURE_DIR)/faults.log; exit 1; }
+	@cat $(CAPTURE_DIR)/faults.log
+	$(call gate_list,$(CAPTURE_DIR)/capture.f,$(CAPTURE_NETLIST),+incdir+$(CAPTURE_DIR) tests/gate/capture_faults_tb.sv)
+	$(call gate_run,capture,capture_faults_tb,$(CAPTURE_DIR)/capture.f,$(SIM_GATE_FLAGS) +table=$(CAPTURE_DIR)/faults.txt \
+	  +report=$(CAPTURE_DIR)/report.txt +seed=$(CAPTURE_SEED) +patterns=$(CAPTURE_PATTERNS))
+	@echo "capture-faults: PASS, $$(sed 's/^CAPTURE PASS: //' $(CAPTURE_DIR)/capture.verdict)," \
+	  "$$(cat $(CAPTURE_DIR)/capture.seconds) s ($(CAPTURE_NETLIST))"

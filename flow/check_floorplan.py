@@ -659,7 +659,14 @@ def check_scan(design, settings, outputs, relays, report):
         return None
 
     clocks = {flop: clock_of(flop) for flop in flops.union(plain)}
-    _, mode_nets, _ = trace_loads(design, port_nets.get(settings["scan_mode_port"]), outputs, instance_pins, set(), relays)
+    # The scan-out gates take scan_mode from the flow and move to scan_en with the clock
+    # gates, so a routed layout must have them on scan_en, and a placed one may have either.
+    gating_ports = [settings["scan_enable_port"]] if design.routed else [settings["scan_mode_port"],
+                                                                         settings["scan_enable_port"]]
+    gating_nets = set()
+    for port in gating_ports:
+        gating_nets |= set(trace_loads(design, port_nets.get(port), outputs, instance_pins, set(), relays)[1])
+    gating_port = " or ".join(gating_ports)
     sync = re.compile(settings["sync_first_stage"])
     chains = {}
     for index, clock in enumerate(settings["scan_clocks"]):
@@ -684,8 +691,8 @@ def check_scan(design, settings, outputs, relays, report):
         out_net = port_nets.get(f"{settings['scan_out_port']}[{index}]")
         report.check((out_net, False) in reached, f"chain {index} does not end on {settings['scan_out_port']}[{index}]")
         gate = f"scan_out_gate_{index}"
-        report.check(gate in instance_pins and (instance_pins[gate].get("B"), False) in mode_nets,
-                     f"{settings['scan_out_port']}[{index}] is not gated by {settings['scan_mode_port']}")
+        report.check(gate in instance_pins and (instance_pins[gate].get("B"), False) in gating_nets,
+                     f"{settings['scan_out_port']}[{index}] is not gated by {gating_port}")
         wrong = [flop for flop in chain if clocks.get(flop) != clock]
         report.check(not wrong, f"chain {index} on {clock} holds {len(wrong)} flops of other clocks, such as {wrong[:2]}")
         # a first stage is named so in the synchronizer wrappers; a capture flop takes D from another clock's flop

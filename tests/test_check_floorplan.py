@@ -271,8 +271,12 @@ def scan_check(tmp_path, setting, text):
 
 
 def unrouted(text):
+    """The case as the flow places it, before the metal-only change: no wire, and the scan-out
+    gates on scan_mode."""
     text, count = re.subn(r"\n      \+ ROUTED [^;]*", "", text)
     assert count == 1
+    for index in range(8):
+        text = connect(text, f"scan_out_gate_{index}", "B", "scan_mode_0")
     return text
 
 
@@ -306,6 +310,22 @@ def test_spare_flop_on_scan_enable_fails(tmp_path, scan_setting):
     misses = scan_check(tmp_path, scan_setting, text)
     assert misses == ["scan enable reaches the SCE pin of 1 cells that are neither scan flops nor clock gates, "
                       "such as ['spare_cs01_flop_1']"]
+
+
+@pytest.mark.parametrize("index", [0, 7])
+def test_scan_out_gate_left_on_scan_mode_fails(tmp_path, scan_setting, index):
+    text = connect(SCAN_DEF.read_text(), f"scan_out_gate_{index}", "B", "scan_mode_0")
+    assert scan_check(tmp_path, scan_setting, text) == [f"scan_out[{index}] is not gated by scan_en"]
+
+
+def test_scan_out_gate_on_either_enable_passes_before_routing(tmp_path, scan_setting):
+    text = connect(unrouted(SCAN_DEF.read_text()), "scan_out_gate_2", "B", "scan_enable_2")
+    assert scan_check(tmp_path, scan_setting, text) == []
+
+
+def test_scan_out_gate_ungated_fails_before_routing(tmp_path, scan_setting):
+    text = connect(unrouted(SCAN_DEF.read_text()), "scan_out_gate_2", "B", "state_5")
+    assert scan_check(tmp_path, scan_setting, text) == ["scan_out[2] is not gated by scan_mode or scan_en"]
 
 
 def test_gate_on_scan_mode_noted_before_routing(tmp_path, scan_setting, capsys):
@@ -390,8 +410,9 @@ def placed_output():
 
 
 def gates_moved(path):
-    """The layout's text with every clock gate's SCE pin moved onto the scan_en net of fewest pins that
-    already drives SCE pins, as the metal-only change does on the routed layout."""
+    """The layout's text with every clock gate's SCE pin and every scan-out gate's enable moved onto the
+    scan_en net of fewest pins that already drives SCE pins, as the metal-only change does on the routed
+    layout."""
     design = check_floorplan.Def(str(path))
     instance_pins = collections.defaultdict(dict)
     for net, connections in design.nets.items():
@@ -413,6 +434,10 @@ def gates_moved(path):
         text = text.replace(f" ( {gate} SCE )", "", 1)
         end = text.index(" + USE", text.index(f"\n    - {leaf} ("))
         text = text[:end] + f" ( {gate} SCE )" + text[end:]
+    for index in range(8):
+        leaf = min(leaves, key=lambda net: (leaves[net], net))
+        leaves[leaf] += 1
+        text = connect(text, f"scan_out_gate_{index}", "B", leaf)
     return text
 
 

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 200000 100000 ) ;
 ROW ROW_0 CoreSite 4800 3780 FS DO 400 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 4800 7560 N DO 400 BY 1 STEP 480 0 ;
-COMPONENTS 22 ;
+COMPONENTS 23 ;
     - flop_0 sg13g2_sdfrbpq_1 + PLACED ( 4800 3780 ) FS ;
     - flop_1 sg13g2_sdfrbpq_1 + PLACED ( 24000 3780 ) FS ;
     - flop_2 sg13g2_sdfrbpq_1 + PLACED ( 43200 3780 ) FS ;
@@ -20,6 +20,7 @@ COMPONENTS 22 ;
     - enable_buffer_0 sg13g2_buf_4 + PLACED ( 24000 7560 ) N ;
     - enable_buffer_1 sg13g2_buf_4 + PLACED ( 28800 7560 ) N ;
     - mode_buffer sg13g2_buf_4 + PLACED ( 33600 7560 ) N ;
+    - out_enable_buffer sg13g2_buf_4 + PLACED ( 38400 7560 ) N ;
     - scan_out_gate_0 sg13g2_and2_2 + PLACED ( 43200 7560 ) N ;
     - scan_out_gate_1 sg13g2_and2_2 + PLACED ( 48000 7560 ) N ;
     - scan_out_gate_2 sg13g2_and2_2 + PLACED ( 52800 7560 ) N ;
@@ -52,17 +53,18 @@ PINS 20 ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
-NETS 32 ;
+NETS 33 ;
     - clk ( PIN clk ) ( flop_0 CLK ) ( flop_3 CLK ) ( flop_4 CLK ) ( flop_5 CLK ) ( flop_6 CLK ) ( gate_0 CLK ) + USE CLOCK
       + ROUTED Metal2 ( 5000 1000 ) ( 5000 9000 ) ;
     - hclk ( PIN hclk ) ( gate_1 CLK ) + USE CLOCK ;
     - gated_clk_0 ( gate_0 GCLK ) ( flop_1 CLK ) ( flop_2 CLK ) + USE CLOCK ;
     - gated_clk_1 ( gate_1 GCLK ) ( flop_7 CLK ) + USE CLOCK ;
-    - scan_en ( PIN scan_en ) ( enable_buffer_0 A ) ( enable_buffer_1 A ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( enable_buffer_0 A ) ( enable_buffer_1 A ) ( out_enable_buffer A ) + USE SIGNAL ;
     - scan_enable_0 ( enable_buffer_0 X ) ( flop_0 SCE ) ( flop_1 SCE ) ( flop_2 SCE ) ( flop_3 SCE ) ( gate_0 SCE ) + USE SIGNAL ;
     - scan_enable_1 ( enable_buffer_1 X ) ( flop_4 SCE ) ( flop_5 SCE ) ( flop_6 SCE ) ( flop_7 SCE ) ( gate_1 SCE ) + USE SIGNAL ;
     - scan_mode ( PIN scan_mode ) ( mode_buffer A ) + USE SIGNAL ;
-    - scan_mode_0 ( mode_buffer X ) ( scan_out_gate_0 B ) ( scan_out_gate_1 B ) ( scan_out_gate_2 B ) ( scan_out_gate_3 B ) ( scan_out_gate_4 B ) ( scan_out_gate_5 B ) ( scan_out_gate_6 B ) ( scan_out_gate_7 B ) + USE SIGNAL ;
+    - scan_mode_0 ( mode_buffer X ) + USE SIGNAL ;
+    - scan_enable_2 ( out_enable_buffer X ) ( scan_out_gate_0 B ) ( scan_out_gate_1 B ) ( scan_out_gate_2 B ) ( scan_out_gate_3 B ) ( scan_out_gate_4 B ) ( scan_out_gate_5 B ) ( scan_out_gate_6 B ) ( scan_out_gate_7 B ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_0 SCD ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( flop_1 SCD ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( flop_2 SCD ) + USE SIGNAL ;

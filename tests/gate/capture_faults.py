@@ -117,7 +117,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells, which join no chain")
     parser.add_argument("--apart", default=r"u_bank\.u_output_gate\.",
-                        help="clock gates whose faults are counted apart from the figure")
+                        help="clock gates that must be among those counted apart, the bank output gates")
     parser.add_argument("--apart-count", type=int, default=8, help="gates that --apart must match")
     parser.add_argument("--table", required=True, help="flops, gates and faults for the testbench")
     parser.add_argument("--access", required=True, help="include file with the testbench's forces and reads")
@@ -149,9 +149,9 @@ def main():
                 elif pin != "CLK" or not FLOP_CELLS.fullmatch(master):
                     print(f"capture_faults: the clock of {gate} reaches {instance}/{pin}", file=sys.stderr)
                     return 1
-    apart = {gate for gate in gates if re.search(arguments.apart, gate)}
-    if len(apart) != arguments.apart_count:
-        print(f"capture_faults: {len(apart)} gates match {arguments.apart}, not {arguments.apart_count}",
+    banks = {gate for gate in gates if re.search(arguments.apart, gate)}
+    if len(banks) != arguments.apart_count:
+        print(f"capture_faults: {len(banks)} gates match {arguments.apart}, not {arguments.apart_count}",
               file=sys.stderr)
         return 1
 
@@ -223,6 +223,17 @@ def main():
             flop_mask[flop] = "crossing"
         else:
             flop_mask[flop] = "-"
+
+    # A gate whose every register is masked cannot be observed by any capture, so its faults
+    # are counted apart. The bank output gates must be among them.
+    apart = set()
+    for gate in gates:
+        clocked = [flop for flop in flops if flop_gate[flop] == gate]
+        if all(flop_mask[flop] != "-" for flop in clocked):
+            apart.add(gate)
+    if not banks <= apart:
+        print(f"capture_faults: bank output gates with a compared register: {sorted(banks - apart)}", file=sys.stderr)
+        return 1
 
     # cell outputs whose every load, through logic, is a gate enable
     reach = {}
@@ -331,7 +342,8 @@ def main():
         for site, value, reached, _, _ in faults:
             group = "apart" if reached <= apart else "figure"
             listing.write(f"fault {site} stuck-at-{value} ({group}): {', '.join(sorted(reached))}\n")
-    print(f"{len(gates)} clock gates ({len(apart)} apart), {len(cone_nets)} enable cone outputs, {len(faults)} faults")
+    print(f"{len(gates)} clock gates ({len(apart)} apart, every register masked: "
+          f"{', '.join(sorted(apart))}), {len(cone_nets)} enable cone outputs, {len(faults)} faults")
     print(f"{len(flops)} scan flops, {masked['-']} compared, {masked['memory']} masked for memory data, "
           f"{masked['crossing']} masked for the other clock's data")
     return 0

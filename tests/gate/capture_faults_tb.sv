@@ -237,9 +237,15 @@ module capture_faults_tb;
     pending = rest;
   endfunction
 
-  task automatic draw_pattern();
+  // Every other pair of patterns sets a register with a chance of 1 in 64, so that the idle and
+  // empty states behind enables such as the sequencer's end of frame come up as well. Its enable
+  // needs one register set and about 80 clear at two lanes, which such a load gives about once
+  // in 230 captures.
+  task automatic draw_pattern(int pattern);
+    bit sparse;
+    sparse = (pattern / CLOCKS) % 2 == 1;
     foreach (load_bits[i]) begin
-      load_bits[i] = $urandom_range(1);
+      load_bits[i] = sparse ? $urandom_range(63) == 0 : $urandom_range(1);
     end
     adc_valid = $urandom_range(1);
     adc_data = $urandom;
@@ -335,7 +341,7 @@ module capture_faults_tb;
       int group [$];
       bit busy [GATES];
       clock = pattern % CLOCKS;
-      draw_pattern();
+      draw_pattern(pattern);
 
       // fault-free load, and the latched enables of each fault before the capture edge. Faults
       // on disjoint sets of gates are injected together, since a fault reaches nothing but the
@@ -513,7 +519,7 @@ module capture_faults_tb;
     $display("%0d patterns (%0d clk, %0d hclk captures), seed %0d, %0d faulty captures%s", patterns, captures[0],
              captures[1], seed, runs, full ? ", none skipped" : "");
     $display("figure: %0d of %0d faults detected", figure_detected, figure_total);
-    $display("bank output gates, apart: %0d of %0d faults detected", apart_detected, apart_total);
+    $display("gates with every register masked, apart: %0d of %0d faults detected", apart_detected, apart_total);
     if (unknown_bits > 0) begin
       $error("%0d compared register bits unknown in the fault-free response, first %s", unknown_bits, first_unknown);
       errors++;
@@ -528,7 +534,7 @@ module capture_faults_tb;
       errors++;
     end
     if (figure_total == 0) begin
-      $error("no fault outside the bank output gates");
+      $error("no fault outside the gates apart");
       errors++;
     end
     if (errors == 0 && figure_detected == figure_total) begin

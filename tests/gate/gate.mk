@@ -72,7 +72,7 @@ xprop-sim: $(GATE_NETLIST) $(XPROP_DESIGN)
 CAPTURE_NETLIST ?= $(BUILD)/final/rce.v
 CAPTURE_DIR ?= $(BUILD)/capture-faults
 CAPTURE_SEED := 1
-CAPTURE_PATTERNS := 1024
+CAPTURE_PATTERNS := 4096
 # at most three threads, whatever THREADS says
 CAPTURE_THREADS := $(if $(filter 1 2,$(THREADS)),$(THREADS),3)
 

@@ -39,7 +39,7 @@ reason = "scan_mode bypasses u_reset_sync, so rst_n clears the clk registers dir
 scheme = "other"
 from = ["u_bridge.event_toggle[1]"]
 modes = ["capture"]
-reason = "scan_mode opens the scan_out gates, and in the base revision the hclk chain ends on the second stage of event 1's synchronizer, which then also drives scan_out[7]; the tester reads scan_out only while the chains unload, and in the mission mode, where the gate is closed, the synchroniser scheme holds"
+reason = "scan_en enables the scan_out gates and is not held in capture, and in the base revision the hclk chain ends on the second stage of event 1's synchronizer, which so also reaches scan_out[7]; scan_out is low while scan_en is low and is read only while the chains unload, and in the mission mode, where scan_en holds the gate closed, the synchroniser scheme holds"
 
 [[crossing]]
 scheme = "reset"

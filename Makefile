@@ -89,8 +89,10 @@ ci-revision:
 CHECKS_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
 # a patched level's netlist is also proved against the patched RTL, keeps the start's chains,
-# its patched nets' coupling is screened, and its patch list is the one the start gives
-PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged patch-coupling patch-list-check)
+# its patched nets' coupling is screened, its patch list is the one the start gives, and
+# capture observes its gates' enables
+PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged patch-coupling patch-list-check \
+  capture-faults)
 PATCH_DESIGN_VARS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),EQUIVALENCE_DESIGN=$(ECO_DESIGN) \
   EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) XPROP_DESIGN=$(ECO_DESIGN) SCAN_OUT_ENABLE=scan_en)
 

@@ -96,15 +96,14 @@ PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chain
 PATCH_DESIGN_VARS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),EQUIVALENCE_DESIGN=$(ECO_DESIGN) \
   EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) XPROP_DESIGN=$(ECO_DESIGN) SCAN_OUT_ENABLE=scan_en)
 
-# revisions side by side: target, log name
+# revisions side by side, as many at a time as THREADS leaves room for on the machine's cores:
+# target, log name
+PARALLEL = $(shell cores=$$(nproc); runs=$$((cores / $(THREADS))); echo $$((runs > 0 ? runs : 1)))
+
 define each_revision
 	@for revision in $(REVISIONS); do mkdir -p build/rce-$$revision/checks; rm -f build/rce-$$revision/checks/$(2).status; done
-	@for revision in $(REVISIONS); do \
-	  { $(MAKE) --no-print-directory $(1) VARIANT=$$revision BUILD=build/rce-$$revision THREADS=$(THREADS) 2>&1; \
-	    echo $$? > build/rce-$$revision/checks/$(2).status; } \
-	  | tee build/rce-$$revision/checks/$(2).log | sed -u "s/^/$$revision | /" & \
-	done; \
-	wait
+	@printf '%s\n' $(REVISIONS) | xargs -P $(PARALLEL) -I '{}' $(MAKE) --no-print-directory one-revision \
+	  ONE_TARGET=$(1) ONE_LOG=$(2) ONE_REVISION='{}' THREADS=$(THREADS)
 	@failed=""; \
 	for revision in $(REVISIONS); do \
 	  status=$$(cat build/rce-$$revision/checks/$(2).status 2>/dev/null); \
@@ -114,8 +113,24 @@ define each_revision
 	echo "make $@: every check passed in $(REVISIONS)"
 endef
 
+# The status of a pipeline is that of sed, so the target's own exit code goes to a file.
+.PHONY: one-revision
+one-revision:
+	@{ $(MAKE) --no-print-directory $(ONE_TARGET) VARIANT=$(ONE_REVISION) BUILD=build/rce-$(ONE_REVISION) \
+	    THREADS=$(THREADS) 2>&1; echo $$? > build/rce-$(ONE_REVISION)/checks/$(ONE_LOG).status; } \
+	  | tee build/rce-$(ONE_REVISION)/checks/$(ONE_LOG).log | sed -u "s/^/$(ONE_REVISION) | /"
+
+# The layouts are built first at the thread count that reproduces release 2.0's start layouts,
+# then judged at THREADS.
 signoff:
+	$(MAKE) --no-print-directory layouts THREADS=$(START_THREADS)
 	$(call each_revision,signoff-revision,signoff)
+
+.PHONY: layouts layout-revision
+layouts:
+	$(call each_revision,layout-revision,layouts)
+
+layout-revision: final views
 
 # one revision; each check runs, its output is kept, and any failure fails the target
 signoff-revision: final views $(ECO_SYNTH_DIR)/rce.v

@@ -528,7 +528,7 @@ The joined net gains one load and stays within the fanout limit. The
 ``scan_mode`` tree keeps the reset synchronizer bypasses alone. The buffers
 and wires of the moved subtree are unchanged, and the ``scan_en`` path to a
 gate's test pin now runs through the ``scan_en`` tree and then through that
-subtree, which the ``capture`` mode times (section Timing scenes).
+subtree, which the ``capture`` mode times (section Scan capture mode).
 
 An earlier form of the script moved each gate's test pin on its own (36 pins
 in the base revision). It left the scan-out gates
@@ -702,7 +702,7 @@ the bound between the clocks below.
      - reason
    * - ``set_case_analysis 1`` on ``scan_mode``
      - ``scan_mode`` is static and high throughout test. It bypasses the reset
-       synchronizers and opens the ``scan_out`` gates, as in shift.
+       synchronizers, as in shift.
    * - ``set_max_delay 40.0 -ignore_clock_latency -from rst_n``
      - ``rst_n`` reaches every ``clk`` register past the bypassed
        synchronizers and stays asynchronous in test, so its paths are
@@ -716,16 +716,17 @@ the bound between the clocks below.
    * - ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
      - The clocks are asynchronous.
 
-The crossing check searches the capture mode with ``scan_en`` held low (the
-``[[inserted]]`` entry). Two entries of scheme ``other`` cover it. The reset
+The crossing check searches each mode with its own case analysis, so in
+capture ``scan_en`` is live. Two entries of scheme ``other`` cover the mode. The reset
 bypass entry of ``rst_n`` names ``shift`` and ``capture``. In the base
 revision the ``hclk`` chain ends on the second stage of event 1's
-synchronizer, which with ``scan_mode`` high also drives ``scan_out[7]``
-through its gate, so the synchronizer scheme of ``u_bridge.event_toggle[1]``
-fails in capture. An entry for that bit in the capture mode alone takes it.
-The tester reads ``scan_out`` only while the chains unload, and the mission
-mode, where the gate is closed, still holds the bit to the synchroniser
-scheme.
+synchronizer, which also reaches ``scan_out[7]`` through its gate, because
+``scan_en``, the gate's enable from release 2.1 on, is not held in capture.
+The synchronizer scheme of ``u_bridge.event_toggle[1]`` then fails in
+capture, and an entry for that bit in the capture mode alone takes it.
+``scan_out`` is low while ``scan_en`` is low and is read only while the
+chains unload, and the mission mode, where ``scan_en`` holds the gate closed,
+still holds the bit to the synchronizer scheme.
 
 On release 2.0's layouts the gates' test pins are still on ``scan_mode``,
 which is held, so the capture mode there times ``scan_en`` at the scan flops

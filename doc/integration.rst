@@ -257,8 +257,21 @@ must mask the response bits that scan does not control: every register that
 loads SRAM read data, since no chain loads the memories, and every register
 that captures from the other clock's domain, such as a synchronizer's first
 stage. The eight bank output gates clock only registers that load SRAM read
-data, so a fault on their enables cannot be observed in capture. The test
-program asserts and releases ``rst_n`` with both clocks stopped.
+data, so a fault on their enables cannot be observed in capture, and neither
+can one on the bus bridge's request gate, whose registers all load data from
+the ``hclk`` half. The test program asserts and releases ``rst_n`` with both
+clocks stopped.
+
+``make capture-faults`` simulates stuck-at faults on every gate's enable pin
+and on every cell output that reaches only gate enables, with 4,096 random
+loads, one capture each and the masks above. On every release 2.1 level it
+detects every such fault outside those nine gates (192 of 192 in the base
+revision, 208 of 208 in the mitigation revision, 188 of 188 and 200 of 200 at
+two lanes, run ``capture-faults-2.1``), and on release 2.0's netlists none.
+The figure shows that capture now observes the gate enables. It is no
+test-pattern-generation coverage: no ATPG was run, faults elsewhere in the
+logic and transition faults were not simulated, and the patterns that the
+SoC's tester applies are its own.
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,12 @@
 # worst setup and hold of each path group on the final layout, one timer session for each
 # mode and corner, each with that corner's views and parasitics alone
 PATH_GROUPS_DIR := $(BUILD)/path_groups
-PATH_GROUPS_MODES := func shift
+PATH_GROUPS_MODES := func shift capture
 PATH_GROUPS_CORNERS := slow typ fast
 PATH_GROUPS_DEF ?= $(BUILD)/final/rce.def
 PATH_GROUPS_SDC_func ?= $(FLOW_SDC)
 PATH_GROUPS_SDC_shift ?= $(FLOW_SHIFT_SDC)
+PATH_GROUPS_SDC_capture ?= $(FLOW_CAPTURE_SDC)
 # one SPEF for each RC corner, which the hand-off views are to carry
 PATH_GROUPS_SPEF_slow ?= $(BUILD)/views/rce_slow.spef
 PATH_GROUPS_SPEF_typ ?= $(BUILD)/views/rce_typ.spef

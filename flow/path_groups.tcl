@@ -35,7 +35,9 @@ read_spef $::env(PATH_GROUPS_SPEF)
 set memory_masters [list $bank_master $param_master $window_master]
 set clock_gate_master sg13g2_slgcp_1
 
-set starts [dict create input [all_inputs -no_clocks] memory {} clk {} hclk {}]
+set scan_enable [get_ports scan_en]
+set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}}]
+set starts [dict create scan_enable $scan_enable input $inputs memory {} clk {} hclk {}]
 set domains [dict create]
 foreach pin [all_registers -clock_pins] {
   set inst [get_cells -of_objects $pin]
@@ -67,6 +69,7 @@ foreach pin [get_pins -of_objects $gate_cells -filter "direction == input"] {
 
 # groups: the first rule that a path meets names its group
 set rules {
+  scan_enable  {scan_enable}     {}
   input        {input}           {}
   output       {memory clk hclk} {output}
   memory_read  {memory}          {memory clock_gate clk hclk}
@@ -100,9 +103,11 @@ lappend groups other
 
 # Shift mode holds every SRAM enable low, which turns off the memories' conditional
 # checks, so nothing is written. The crossings between the clocks have no hold check.
+# Only capture leaves scan_en free.
 set may_be_empty [dict create \
-  func {other} \
-  shift {memory_write other}]
+  func {scan_enable other} \
+  shift {scan_enable memory_write other} \
+  capture {other}]
 
 proc ns {seconds} {
   return [format %.4f [expr {$seconds * 1e9}]]

@@ -445,11 +445,12 @@ run for the review and is named where the release run covers a row.
        observe the multiplexer selects. A stuck-at-0 on the enable of
        ``u_map.g_entry[5].u_gate`` passes every scan pattern, and in the
        mission mode entry 5 then never loads.
-     - Fixed in release 2.1 but for the eight bank output gates, which stay
-       open (row S3). Every test pin takes ``scan_en``, so each gate follows
-       its enable in capture (specification, section Scan test). The bank
-       output gates clock only registers that load SRAM read data, which
-       capture masks, so their enables are still not observed.
+     - Fixed in release 2.1 but for nine gates (rows S3 and S4). Every test
+       pin takes ``scan_en``, so each gate follows its enable in capture
+       (specification, section Scan test). The eight bank output gates clock
+       only registers that load SRAM read data, and the bus bridge's request
+       gate only registers that load ``hclk`` data, all of which capture
+       masks, so their enables are still not observed.
      - ``make capture-faults`` on each level's final netlist (release record
        2.1)
    * - G13
@@ -965,7 +966,8 @@ release 2.0's four layouts. The change was read once against the
 requirements, the plan and the released design. Mission mode, shift, the
 shift-to-capture step, the bridge's gates, resets in scan, the memory enables
 and the setup and hold of ``scan_en`` at the test pins were worked through
-without a fault, and rows S1 to S3 were found.
+without a fault, and rows S1 to S3 were found. Row S4 came later, from the
+capture fault simulation.
 
 The patch plan (backend document, section Metal-only change) was then read on
 its own, with the four start layouts, the generated patch lists and a trial
@@ -974,8 +976,8 @@ reading traced both trees in every start and trial netlist, ran the patch
 list's generator on the start layouts, once with a 10 um reach and once on a
 copy with the port buffer's net filled, ran the floorplan check on the trial
 layouts, and timed the trial layouts at both corners with a stand-in capture
-constraint. It gave rows P1 to P7. The plan had deviated from the plan's first
-form, which cut each gate's test pin on its own: it moves one buffer of the
+constraint. It gave rows P1 to P7. Unlike the plan's first form, which cut
+each gate's test pin on its own, the patch moves one buffer of the
 ``scan_mode`` tree with the whole subtree below it, which also puts the eight
 scan-out gates on ``scan_en``. That was judged on its merits and accepted
 (P3).
@@ -1020,6 +1022,17 @@ scan-out gates on ``scan_en``. That was judged on its merits and accepted
        figure, and row G12 stays open for them. Each capture pulses one
        clock, and both clocks take their turn.
      - the capture fault simulation's record
+   * - S4
+     - minor
+     - Found by the capture fault simulation. The bus bridge's request gate
+       (``u_bridge.u_request_gate``) clocks 43 registers that copy the held
+       fields of the ``hclk`` half, so every one of them captures from the
+       other clock's domain, which the compare masks. Both stuck-at faults of
+       its enable passed every pattern, as the bank output gates' do.
+     - Every gate whose registers are all masked is reported apart from the
+       figure, computed from the netlist, and the eight bank output gates must
+       be among them. Row G12 stays open for the request gate too.
+     - ``make capture-faults`` at every level (9 gates apart)
    * - P1
      - serious
      - The plan said that a ``capture`` mode times the new ``scan_en`` path

@@ -17,18 +17,34 @@ There are two products of the same RTL:
   revision and 37,097 in the mitigation revision at synthesis, run
   `synth-counts`), a full cube in 24,603 cycles. Levels `rce-dual-base` and
   `rce-dual-mitigation` (`VARIANT=dual-base`, `dual-mitigation`), die
-  2,298.24 x 1,557.36 um. Released as **2.0**.
-- **One lane**, a full cube in 49,182 cycles, as released in 1.4 (commit
-  `878be67`): levels `rce-base` and `rce-mitigation`, die 2,220.48 x 1,470.42
-  um. Release 2.0 rebuilds and signs off these layouts unchanged.
+  2,298.24 x 1,557.36 um.
+- **One lane**, a full cube in 49,182 cycles: levels `rce-base` and
+  `rce-mitigation`, die 2,220.48 x 1,470.42 um.
 
-Release 2.0 is commit `04bbbbf`, signed off by run `release-2.0` (`make
-release THREADS=6` in a fresh clone with an empty build folder and home: the
-full sign-off of all four levels with the project's own checks, then the
-sign-off command's release run and the hand-off package of each). The record
-is [runs/release-2.0.rst](runs/release-2.0.rst). Earlier releases are 1.4
-(`878be67`), 1.3 (`8f8ec51`), 1.2 (`518cfee`), 1.1 (`e7c63a2`) and 1.0
-(`d735632`), with their records in [runs/](runs/).
+**Release 2.1** puts every clock gate's test pin on `scan_en`, so that scan
+capture goes through the gates' enables, as a metal-only change of release
+2.0's four layouts. The RTL in `rtl/` and the flow up to the ECO stage stay
+release 2.0's, so make still builds release 2.0's database of every level and
+checks it against its recorded checksum. The RTL change is the patch
+`eco/scan-capture.patch`, which make applies to a copy for the testbench,
+synthesis, the equivalence proofs and the sign-off command. Each level's
+patch (`eco/release-2.1-*.txt`, written by `flow/scan_capture_patch.tcl` from
+the routed database) moves one buffer of the `scan_mode` tree, with the 52 or
+56 clock gates and the 8 scan-out gates below it, onto a `scan_en` tree net,
+on Metal1 to Metal3 alone and with no cell added. A third timing mode,
+`capture`, times the `scan_en` fall at every scan flop and gate, and `make
+capture-faults` shows by simulation that capture now sees the gates' enable
+faults (review rows S1 to S3 and P1 to P7; backend document, Metal-only
+change and Scan capture mode).
+
+Release 2.1 is commit `4a30e39`, signed off by run `release-2.1` (`make
+release THREADS=3` in a fresh clone with an empty build folder and home: the
+layouts at six threads, two at a time, then the full sign-off of all four
+levels with the project's own checks, the sign-off command's release run and
+the hand-off package of each). The record is
+[runs/release-2.1.rst](runs/release-2.1.rst). Earlier releases are 2.0
+(`04bbbbf`), 1.4 (`878be67`), 1.3 (`8f8ec51`), 1.2 (`518cfee`), 1.1
+(`e7c63a2`) and 1.0 (`d735632`), with their records in [runs/](runs/).
 
 ![routed two-lane layout](doc/layout-dual.png)
 
@@ -41,41 +57,54 @@ leaves on the east, and the bus and scan pins are on the south.
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from run `release-2.0` at commit `04bbbbf`, base / mitigation
-revision in each cell, unless the row names another run. The two-lane
-figures equal those of run `dual-pass-d` (runs/signoff.csv), whose layouts
-the release rebuilt byte for byte; the one-lane figures equal release 1.4's.
+figures come from run `release-2.1` at commit `4a30e39`, base / mitigation
+revision in each cell, unless the row names another run. Every figure of the
+mission and shift modes equals release 2.0's (run `release-2.0`, commit
+`04bbbbf`), since the change touches only the scan enables.
 
-| target | specification | two lanes (release 2.0) | one lane (as release 1.4) | status |
+| target | specification | two lanes | one lane | status |
 | --- | --- | --- | --- | --- |
-| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.453 / +1.302 ns, hold +0.120 / +0.121 ns | setup +1.209 / +1.342 ns, hold +0.121 / +0.120 ns | met, both modes, all corners, extracted parasitics |
+| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.453 / +1.302 ns, hold +0.120 / +0.121 ns | setup +1.209 / +1.342 ns, hold +0.121 / +0.120 ns | met, all three modes, all corners, extracted parasitics |
 | margins held through closure | setup at least +0.5 ns, hold at least +0.10 ns | as above | as above | met |
-| workload power | two lanes: at most 2% over the first pass (28.57 / 29.87 mW) | 27.933 / 29.477 mW | 20.860 / 22.004 mW | met |
+| scan capture (release 2.1) | `scan_en` fall timed at every `SE` and `SCE` pin, 40 ns, input budget a quarter period | worst `scan_en` path setup SETUP_DUAL, hold HOLD_DUAL | setup SETUP_ONE, hold HOLD_ONE | met (`make path-groups`, mode `capture`) |
+| capture through the gate enables (release 2.1) | every enable fault outside the gates that capture cannot observe is detected | 188 of 188 / 200 of 200 | 192 of 192 / 208 of 208 | met (`make capture-faults`); 9 gates apart, listed below |
+| metal-only change (release 2.1) | no cell added; ports, placement, pins, outline, clock tree and masks from Via3 up frozen | 1 pin moved a level; Metal1 to Metal3, Via1, Via2 changed | the same | met (sign-off `frozen`) |
+| workload power | two lanes: at most 2% over the first pass (28.57 / 29.87 mW) | 27.933 / 29.477 mW | 20.860 / 22.004 mW | met, equal to release 2.0 |
 | `clk` register skew | two lanes: at most 0.20 ns | 0.192 / 0.194 ns | 0.181 / 0.174 ns | met |
-| port-register skew | two lanes: at most 0.10 ns in both modes | 0.098 / 0.084 ns (worst mode and corner) | 0.065 / 0.044 ns | met |
-| `clk` tree and gate power | two lanes: no higher than the first pass (4.896 / 5.382 mW) | 4.963 / 5.642 mW (`make power-breakdown`) | 4.172 / 4.542 mW | not met, +1.4% / +4.8% |
+| port-register skew | two lanes: at most 0.10 ns in the mission and shift modes | 0.098 / 0.084 ns; capture 0.104 / 0.101 ns | 0.065 / 0.044 ns; capture 0.117 / 0.098 ns | met in the mission and shift modes; capture, where `scan_en` reaches every register, is within sign-off's 0.5 ns only |
+| `clk` tree and gate power | two lanes: no higher than the first pass (4.896 / 5.382 mW) | 4.963 / 5.642 mW (`make power-breakdown`, release 2.0) | 4.172 / 4.542 mW | not met, +1.4% / +4.8% |
 | clock crossings | no clock net above the leaves over a macro; two lanes: no `clk` net above the leaves on Metal5 | none, none (`make clock-crossings`) | none over a macro; 5 / 6 `clk` nets with some Metal5 (not held in release 1.4, review row C2) | met |
-| global route | no overflow at the last global route | 0 / 1 gcell edges (one track) | 0 / 4 edges | not met in both mitigation revisions (`signoff/pending`); detailed routing clean |
+| global route | no overflow at the last global route | 0 / 1 gcell edges (one track), release 2.0's route stage | 0 / 4 edges | not met in both mitigation revisions (`signoff/pending`); detailed routing clean |
 | port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass | pass | met |
 | cube throughput | at most 26,000 cycles at two lanes | 24,603 / 24,604 cycles | 49,182 / 49,183 (one lane doubles the bound) | met |
 | read issue to write-back | at most 20 cycles | 14 cycles (`make latency-bound`) | 17 cycles | met |
 | size | 34,456 / 37,097 cells, as counted (run `synth-counts`) | 34,446 / 37,087 cells at sign-off's count | 22,900 / 25,555 cells | as planned |
-| utilization | 51.5% on the base, at most 56% for the mitigation revision, same outline | 51.3% / 54.5% (`make utilization-skew`) | 51.5% / 56.0% | met |
+| utilization | 51.5% on the base, at most 56% for the mitigation revision, same outline | 51.3% / 54.5% (`make utilization-skew`) | 51.5% / 56.0% | met, equal to release 2.0 |
 | outline | about 3:2; two lanes: die area at most 3,579,200 um2 | 2,298.24 x 1,557.36 um (1.48:1), 3,579,187 um2 | 2,220.48 x 1,470.42 um, 3,265,038 um2 | met |
 | static IR drop | 3% per rail | 0.139% / 0.159% | 0.085% / 0.120% | met, fed at the assumed TopMetal2 crossings |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built | as built | met |
 | DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | met |
-| verification | self-checking bench, coverage 90%, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 / 29 of 30 | 16 of 16, 100%, 28 of 30 | met; mutant 105 listed below |
-| spare cells | ready for metal-only changes | 350 cells in 25 groups, all free; every logic cell outside the parameter memory's pocket within 230 um of a group, reach 250 um (`make check-floorplan`) | 336 cells in 24 groups | delivered |
-| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 19 files each; models within 0.060 ns of the flat netlist (`make model-compare`); abstract trial passes | the same | delivered |
+| verification | self-checking bench, coverage 90%, mutants | 16 of 16 bench items on the patched RTL, 100% lines and branches, mutants MUT_DUAL of 30 | 16 of 16, 100%, MUT_ONE of 30 | met; mutant 105 listed below |
+| spare cells | ready for metal-only changes | 350 cells in 25 groups, all free after the change | 336 cells in 24 groups, all free | delivered |
+| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 20 files each, with the SDC of all three modes; MODEL_DUAL | the same | delivered |
 
 All four levels are **signed off**: every release run ends `SIGNOFF PASS`,
 and the project's own checks pass on every final netlist (scan shift through
-all eight chains, four-state reset, latency bound, utilization and skew, the
-floorplan check and the clock crossing check).
+all eight chains with `scan_out` low while `scan_en` is low, four-state reset
+on the patched RTL and netlist, latency bound, utilization and skew, the
+floorplan and scan check, the clock crossing check, the equivalence proof
+against the patched RTL, the scan chains in release 2.0's order, the coupling
+screen of the patched nets, the patch list regenerated from the start layout,
+and the capture fault simulation).
 
 ## State
 
+- Closed in release 2.1: the clock gates' test pins take `scan_en`, so scan
+  capture observes their enable logic (review row G12, fixed but for nine
+  gates); the capture mode times the `scan_en` fall; the floorplan check holds
+  every gate and scan-out gate on `scan_en` and `scan_mode` on no gate; the
+  capture fault simulation detects every enable fault outside the nine gates
+  apart, and none on release 2.0's netlists.
 - Closed in release 2.0 (two lanes): the outline goal joined the locked
   limits; the base revision's global-route overflow (8 edges at the window
   memory's and the parameter memory's corners) removed at its causes, by the
@@ -105,9 +134,19 @@ floorplan check and the clock crossing check).
   - The one-lane `clk` register skew is 0.181 / 0.174 ns against release
     1.4's aim of 0.15 ns (runs/, clock tree trials of release 1.4).
   - The one-lane mitigation revision ends 144 um2 under its utilization cap.
-  - Scan capture observes none of the clock gates' enable logic, since
-    `scan_mode` opens every gate (review row G12); no ATPG measures the
-    coverage.
+  - Scan capture cannot observe the enables of the eight bank output gates
+    and of the bus bridge's request gate, whose registers all load SRAM or
+    `hclk` data, which capture masks (review rows G12, S3 and S4). No ATPG
+    runs here: `make capture-faults` is a fault simulation of the gate
+    enables with random loads, not test-pattern-generation coverage.
+  - `scan_out` is low during capture and rises with `scan_en`, so the first
+    unload bit comes after `scan_en` rises (review row P3; integration
+    notes). The capture mode's port-register skew, with `scan_en` reaching
+    every register, is 0.104 / 0.101 ns at two lanes, over the 0.10 ns that
+    the mission and shift modes meet, and within sign-off's 0.5 ns.
+  - A 75.3 um dead branch of the `scan_mode` net stays in the dual-mitigation
+    layout, kept because it climbs to Metal4, which the change does not touch
+    (review row P7).
   - No noise analysis. Sign-off does not judge crosstalk.
   - No GDS has fill. Several layers are under the kit's minimum density and
     are left to the chip's fill (`make density`; integration notes).
@@ -121,11 +160,14 @@ The floorplans, the outline derivations, the spare groups and their places
 are in the floorplan document in [doc/](doc/). What chip integration receives
 and must provide is in the integration notes there.
 
-Each release is rebuilt from its commit by the same command. Release 1.2's
-base revision starts from release 1.1's layout, which its build rebuilds from
-commit `e7c63a2` and checks against its recorded checksum, so its checkout
-needs the full history:
+Each release is rebuilt from its commit. Release 2.1 builds its start
+layouts at six threads whatever `THREADS` says, since release 2.0's layouts
+come back byte for byte only at that count. Release 1.2's base revision
+starts from release 1.1's layout, which its build rebuilds from commit
+`e7c63a2` and checks against its recorded checksum, so its checkout needs the
+full history:
 
+    git checkout 4a30e39 && make release THREADS=3
     git checkout 04bbbbf && make release THREADS=6
     git checkout 878be67 && make release THREADS=6
     git checkout 8f8ec51 && make release THREADS=6
@@ -157,11 +199,13 @@ the Python tests run on the base revision.
 | target | what it builds or checks |
 | --- | --- |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` | each stage to GDS and the hand-off views (netlist, LEF, Liberty at three corners, SPEF, SDC) under `build/rce-base/` |
-| `make signoff` | the levels of `REVISIONS` (default all four; `REVISIONS="dual-base dual-mitigation"` for the derivative) side by side: every stage, the full sign-off run and the project's own checks, with each check's output in `build/rce-*/checks/` |
+| `make signoff` | the levels of `REVISIONS` (default all four; `REVISIONS="dual-base dual-mitigation"` for the derivative): the layouts at six threads, two at a time, then the full sign-off run and the project's own checks side by side, as many levels at a time as `THREADS` leaves room for on the cores, with each check's output in `build/rce-*/checks/` |
 | `make release` | `make signoff`, then the sign-off command's release run and the hand-off package of each revision |
 | `make handoff` | the hand-off package (GDS, netlist, LEF, Liberty at three corners, SPEF, SDC of each mode, reports, manifest) in `build/rce-base/handoff/` from the last full sign-off run |
 | `make abstract-trial`, `model-compare`, `density` | the views tried as integration uses them: the abstract in a scratch top, the timing models against the flat netlist, the kit's density rules on the GDS |
-| `make start`, `patch`, `patch-cones` | release 1.2's metal-only change of the base revision: release 1.1's layout rebuilt from its commit and checked against its checksum, the patch of `eco/release-1.2.txt` routed and applied, the registers whose cones changed; a revision named in `PATCHED_REVISIONS` takes them (none in release 1.3) |
+| `make start`, `patch-list`, `patch`, `patch-list-check` | release 2.1's metal-only change: release 2.0's layout built by the flow and checked against its checksum (`runs/release-2.0-*.sha256`), the patch list written from it into `eco/release-2.1-*.txt`, the patch routed and applied, and the committed list compared with a fresh one; every level in `PATCHED_REVISIONS` takes them |
+| `make capture-faults` | the capture fault simulation of the gate enables on the final netlist, or `CAPTURE_NETLIST` |
+| `make path-groups` | worst setup and hold of each path group (the paths from `scan_en` among them) in every mode and corner on the final layout, set beside a sign-off report's figures with `PATH_GROUPS_SIGNOFF` |
 | `make chains-unchanged`, `patch-coupling` | a patched netlist's scan chains in the start's order; the coupling screen of the patched nets |
 | `make power-breakdown`, `power-duty` | the workload power of a sign-off run by kind, unit, clock, holding style and register, with each register's enable duty from an RTL simulation of the workload |
 | `make gating-compare`, `gating-equivalence` | the gated engine beside the RTL before clock gating under every bench test; the placed netlist proved equal at its outputs to that RTL |

@@ -119,7 +119,8 @@ the buffers left without loads, and drives the loads from the port buffer
 through branches of ``sg13g2_buf_4`` at most 150 um apart, one branch for
 loads within 60 um of one another. The branch buffers are kept from later
 repairs. The other loads of ``scan_mode`` (clock-gate test inputs and
-scan-out gates) keep the repair's tree. The routing stage then flags no net
+scan-out gates) keep the repair's tree, which release 2.1's metal-only change
+moves onto ``scan_en`` whole (section Metal-only change). The routing stage then flags no net
 ahead of a set or reset pin in either revision (runs/, closure record). No
 sign-off limit covers crosstalk, so this rests on the router's own estimate.
 

@@ -616,8 +616,11 @@ gate, and ``scan_mode`` must reach no pin of a clock gate. An ``SCE`` pin of
 any other cell on the ``scan_en`` tree fails. Every level moves its gates'
 test pins from ``scan_mode`` to ``scan_en`` by a metal-only change of its
 routed layout, so a placed layout is held to the scan flops alone and the
-check notes how many gates are still on ``scan_mode``. Release 2.0's final
-DEF of the base revision fails with both gate misses, for all 52 gates. The
+check notes how many gates are still on ``scan_mode``. The scan-out gates
+move with the clock gates, so on a routed layout every ``scan_out`` must be
+gated by ``scan_en``, and on a placed one by either input. Release 2.0's final
+DEF of the base revision fails with both gate misses, for all 52 gates, and
+with eight scan-out misses. The
 unit tests run on a routed layout of eight one-flop chains and two gates
 (``tests/cases/scan_gates.def``), and on the placed layout made routed, once
 with its gates on ``scan_mode`` and once with each gate moved to the

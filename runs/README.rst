@@ -1002,3 +1002,43 @@ the last column.
      -
      -
      - capture-timing.rst
+   * - ``patch-trial-2.1``: first form of release 2.1's patch lists, one gate test pin at a time, on release 2.0's four layouts
+     - ``bea2bcd`` + working tree
+     - patch: routing stopped on 4 pins without access (base), then 1 antenna violation each in base and dual base (Metal4, 266.5 and 321.6)
+     - +1.115 / +1.247 / +1.311 / +1.155 (patch stage)
+     - 0
+     - +0.119 / +0.104 / +0.120 / +0.121 (fast, patch stage)
+     - 0
+     -
+     - 525,690 / 571,556 / 683,577 / 727,164
+     - patch-2.1.rst
+   * - ``record-2.1``: ``make signoff THREADS=3 SIGNOFF_FLAGS=--record`` on the four patched levels (one pin moved a level), three modes
+     - ``c559731``
+     - full sign-off, ``SIGNOFF PASS`` (30 passed) at every level, every project check passing, runs/signoff.csv written
+     - +1.209 / +1.342 / +1.453 / +1.302
+     - 0
+     - +0.121 / +0.120 / +0.120 / +0.121
+     - 0 (patch stage's global route)
+     - 0
+     - 525,690 / 571,556 / 683,577 / 727,164
+     - patch-2.1.rst
+   * - ``capture-faults-2.1``: ``make capture-faults THREADS=3`` on the four patched final netlists and on release 2.0's base and dual base netlists
+     - ``3e2c652``
+     - 192 / 208 / 188 / 200 faults of the figure, all detected; release 2.0: 0 of 192 and 0 of 188
+     -
+     -
+     -
+     -
+     -
+     -
+     - tests/gate/README.rst
+   * - ``capture-39ns``: sign-off ``--only timing`` of the patched base with a 39 ns ``scan_en`` budget in a copy of the checkout
+     - ``c559731`` + changed SDC
+     - ``slack`` fails in capture: -8.440 ns at a gate's ``SCE``, -19.055 ns at ``scan_out[7]`` (slow)
+     - -19.055 (capture)
+     -
+     - +0.121
+     -
+     -
+     -
+     - patch-2.1.rst

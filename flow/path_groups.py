@@ -4,7 +4,7 @@ import json
 import sys
 from pathlib import Path
 
-GROUPS = ["scan_enable", "input", "output", "memory_read", "memory_write", "clock_gate", "reg2reg", "bus", "other"]
+GROUPS = ["scan_gate", "scan_enable", "input", "output", "memory_read", "memory_write", "clock_gate", "reg2reg", "bus", "other"]
 CHECKS = ["setup", "hold"]
 
 

@@ -69,6 +69,7 @@ foreach pin [get_pins -of_objects $gate_cells -filter "direction == input"] {
 
 # groups: the first rule that a path meets names its group
 set rules {
+  scan_gate    {scan_enable}     {clock_gate}
   scan_enable  {scan_enable}     {}
   input        {input}           {}
   output       {memory clk hclk} {output}
@@ -105,8 +106,8 @@ lappend groups other
 # checks, so nothing is written. The crossings between the clocks have no hold check.
 # Only capture leaves scan_en free.
 set may_be_empty [dict create \
-  func {scan_enable other} \
-  shift {scan_enable memory_write other} \
+  func {scan_gate scan_enable other} \
+  shift {scan_gate scan_enable memory_write other} \
   capture {other}]
 
 proc ns {seconds} {

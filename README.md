@@ -66,7 +66,7 @@ mission and shift modes equals release 2.0's (run `release-2.0`, commit
 | --- | --- | --- | --- | --- |
 | clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.453 / +1.302 ns, hold +0.120 / +0.121 ns | setup +1.209 / +1.342 ns, hold +0.121 / +0.120 ns | met, all three modes, all corners, extracted parasitics |
 | margins held through closure | setup at least +0.5 ns, hold at least +0.10 ns | as above | as above | met |
-| scan capture (release 2.1) | `scan_en` fall timed at every `SE` and `SCE` pin, 40 ns, input budget a quarter period | worst `scan_en` path setup SETUP_DUAL, hold HOLD_DUAL | setup SETUP_ONE, hold HOLD_ONE | met (`make path-groups`, mode `capture`) |
+| scan capture (release 2.1) | `scan_en` fall timed at every `SE` and `SCE` pin, 40 ns, input budget a quarter period | to a gate's `SCE`: setup +19.770 / +21.210 ns, hold +1.555 / +1.352 ns; all `scan_en` paths: setup +8.871 / +11.202 ns (to `scan_out`), hold +0.189 / +0.320 ns | gate `SCE`: +20.560 / +23.974 ns, hold +1.566 / +0.540 ns; all: +9.945 / +13.453 ns, hold +0.409 / +0.244 ns | met (run `path-groups-2.1`, `make path-groups`, mode `capture`) |
 | capture through the gate enables (release 2.1) | every enable fault outside the gates that capture cannot observe is detected | 188 of 188 / 200 of 200 | 192 of 192 / 208 of 208 | met (`make capture-faults`); 9 gates apart, listed below |
 | metal-only change (release 2.1) | no cell added; ports, placement, pins, outline, clock tree and masks from Via3 up frozen | 1 pin moved a level; Metal1 to Metal3, Via1, Via2 changed | the same | met (sign-off `frozen`) |
 | workload power | two lanes: at most 2% over the first pass (28.57 / 29.87 mW) | 27.933 / 29.477 mW | 20.860 / 22.004 mW | met, equal to release 2.0 |
@@ -84,9 +84,9 @@ mission and shift modes equals release 2.0's (run `release-2.0`, commit
 | static IR drop | 3% per rail | 0.139% / 0.159% | 0.085% / 0.120% | met, fed at the assumed TopMetal2 crossings |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built | as built | met |
 | DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | met |
-| verification | self-checking bench, coverage 90%, mutants | 16 of 16 bench items on the patched RTL, 100% lines and branches, mutants MUT_DUAL of 30 | 16 of 16, 100%, MUT_ONE of 30 | met; mutant 105 listed below |
+| verification | self-checking bench, coverage 90%, mutants | 16 of 16 bench items on the patched RTL, 100% lines and branches, mutants 28 / 28 of 30 | 16 of 16, 100%, 29 / 28 of 30 | met; mutant 105 listed below |
 | spare cells | ready for metal-only changes | 350 cells in 25 groups, all free after the change | 336 cells in 24 groups, all free | delivered |
-| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 20 files each, with the SDC of all three modes; MODEL_DUAL | the same | delivered |
+| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 20 files each, with the SDC of all three modes; models within 0.012 ns of the flat netlist, 978 figures (`make model-compare`); abstract trial passes | the same, within 0.011 ns | delivered |
 
 All four levels are **signed off**: every release run ends `SIGNOFF PASS`,
 and the project's own checks pass on every final netlist (scan shift through

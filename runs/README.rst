@@ -1043,7 +1043,7 @@ the last column.
      -
      - patch-2.1.rst
    * - ``path-groups-2.1``: ``make path-groups`` with ``PATH_GROUPS_SIGNOFF`` on the four layouts of ``record-2.1``, three modes and three corners
-     - ``d3a198d`` + the ``scan_gate`` group
+     - ``9eb4107``
      - every group's worst equal to sign-off's within 0.05 ps (18 figures a level); ``scan_en`` to a gate's ``SCE``: setup +20.560 / +23.974 / +19.770 / +21.210 (slow), hold +1.566 / +0.540 / +1.555 / +1.352 (fast)
      - +8.871 (dual base, ``scan_en`` to ``scan_out[5]``, capture)
      -

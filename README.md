@@ -49,7 +49,8 @@ the hand-off package of each). The record is
 ![routed two-lane layout](doc/layout-dual.png)
 
 Routed two-lane base revision, 2,298 x 1,557 um die, drawn by `make picture
-VARIANT=dual-base` from the layout of run `release-2.0`, without the power
+VARIANT=dual-base` from its release 2.1 layout (run `record-2.1`, whose DEF
+the release rebuilt byte for byte), without the power
 grid. The banks stand in three strips with the logic in the channels between
 them and in the middle strip. The ADC stream enters on the west edge, the map
 leaves on the east, and the bus and scan pins are on the south.

@@ -34,7 +34,7 @@ the routed database) moves one buffer of the `scan_mode` tree, with the 52 or
 on Metal1 to Metal3 alone and with no cell added. A third timing mode,
 `capture`, times the `scan_en` fall at every scan flop and gate, and `make
 capture-faults` shows by simulation that capture now sees the gates' enable
-faults (review rows S1 to S3 and P1 to P7; backend document, Metal-only
+faults (review rows S1 to S4 and P1 to P7; backend document, Metal-only
 change and Scan capture mode).
 
 Release 2.1 is commit `4a30e39`, signed off by run `release-2.1` (`make

@@ -1052,3 +1052,13 @@ the last column.
      -
      -
      - release-2.1.rst
+   * - ``release-2.1``: ``make release THREADS=3`` in a fresh clone with an empty build folder and home (layouts at six threads, two at a time; sign-off four at a time)
+     - ``4a30e39``
+     - full and ``--release`` sign-off, ``SIGNOFF PASS`` (31 passed) at every level, every project check passing, 20-file packages; final DEFs equal ``record-2.1``'s, 6,979 s
+     - +1.209 / +1.342 / +1.453 / +1.302
+     - 0
+     - +0.121 / +0.120 / +0.120 / +0.121
+     - 0 / 4 / 0 / 1 (release 2.0's route stage); 0 at the patch stage
+     - 0
+     - 525,690 / 571,556 / 683,577 / 727,164
+     - release-2.1.rst

@@ -20,7 +20,8 @@ folder and an empty home folder, by one command:
 
    make release THREADS=3
 
-RUN_TIMES It built the layouts at six threads, two levels at a time, then ran
+The run started at 08:54:24 UTC on 2026-12-21 and ended at 10:50:43 UTC,
+6,979 s in all. It built the layouts at six threads, two levels at a time, then ran
 the full sign-off of the four levels with the project's own checks, four at a
 time at three threads each, then the release run of each and the hand-off
 packages. No more than 12 threads ran on the machine's 15 cores at any time.
@@ -29,7 +30,13 @@ Nothing failed and nothing was skipped by the project. The run is
 
 .. code-block:: text
 
-RELEASE_LINES
+   base | SIGNOFF PASS rce-base: 31 passed; not applicable: rebuilt, levels, faults
+   mitigation | SIGNOFF PASS rce-mitigation: 31 passed; not applicable: rebuilt, levels, faults
+   dual-base | SIGNOFF PASS rce-dual-base: 31 passed; not applicable: rebuilt, levels, faults
+   dual-mitigation | SIGNOFF PASS rce-dual-mitigation: 31 passed; not applicable: rebuilt, levels, faults
+   base | handoff: 20 files in build/rce-base/handoff, SIGNOFF PASS rce-base: 31 passed; ...
+   dual-mitigation | handoff: 20 files in build/rce-dual-mitigation/handoff, SIGNOFF PASS rce-dual-mitigation: 31 passed; ...
+   make release: every check passed in base mitigation dual-base dual-mitigation
 
 The lines above are those of the release runs (``--release``). The full runs
 before them ended with the same verdicts. The project's own checks of the full
@@ -37,7 +44,20 @@ run, on the final netlists and layouts:
 
 .. code-block:: text
 
-CHECK_LINES
+   scan-sim: PASS, chain lengths 613 613 613 613 612 612 612 127 (build/rce-base/final/rce.v)
+   scan-sim: PASS, chain lengths 658 657 657 657 657 657 657 127 (build/rce-mitigation/final/rce.v)
+   scan-sim: PASS, chain lengths 701 701 701 701 701 701 700 127 (build/rce-dual-base/final/rce.v)
+   scan-sim: PASS, chain lengths 746 746 746 745 745 745 745 127 (build/rce-dual-mitigation/final/rce.v)
+   xprop-sim: PASS, netlist and RTL with no unknown control output after reset (all four, RTL build/rce-*/eco_rtl)
+   TARGET PASS: read issue to write-back takes 17 cycles at 1 lane(s), bound 20 (one lane)
+   TARGET PASS: read issue to write-back of every sample in 14 to 14 cycles at 2 lane(s), bound 20 (two lanes)
+   utilization 51.5% / 56.0% (one lane), 51.3% / 54.5% (two lanes): PASS
+   check_floorplan: PASS (0 misses), clock_crossings: PASS (0 misses) (all four)
+   eqcheck Verdict: EQUIVALENT (exit 0), final netlist against the patched RTL (all four)
+   chains-unchanged: PASS, 4415 / 4727 / 5033 / 5345 scan flops in the start's order
+   coupling: PASS, every bound under 0.40 VDD (0.432 V) or no higher than in the start (all four)
+   patch-list-check: PASS, eco/release-2.1-LEVEL.txt is the list that the start layout gives (all four)
+   capture-faults: PASS, 192 / 208 / 188 / 200 of as many faults detected, 0 of 18 apart, 4096 patterns, seed 1
 
 ``signoff lock`` passes at the release commit.
 
@@ -226,7 +246,7 @@ Views
 
 Each package holds the GDS, the netlist, the LEF, the SDC of the three modes,
 a SPEF and a Liberty model for each RC corner, and the sign-off reports
-(HANDOFF_FILES files). On the same layouts, in the working checkout:
+(20 files). On the same layouts, in the working checkout:
 
 .. code-block:: text
 

@@ -16,7 +16,6 @@ endif
 all: place
 
 include tools/tools.mk
-include flow/eco_rtl.mk
 include flow/flow.mk
 include tests/gate/gate.mk
 include tb/bench.mk
@@ -25,7 +24,6 @@ include flow/targets.mk
 include tests/issue/issue.mk
 include flow/model_compare.mk
 include flow/handoff_checks.mk
-include flow/patch.mk
 include flow/power.mk
 include flow/clock_checks.mk
 include flow/path_groups.mk
@@ -34,10 +32,10 @@ include flow/trials/clock_plan.mk
 model:
 	$(MAKE) -C model/murphi all
 
-# sign-off of the sources: lock, design, bench, coverage and mutants, on the patched RTL
+# sign-off of the sources: lock, design, bench, coverage and mutants
 .PHONY: bench test ci ci-revision
 
-bench: $(ECO_DESIGN)
+bench:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 test: $(BUILD)/place/rce.def
@@ -88,13 +86,9 @@ ci-revision:
 
 CHECKS_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
-# a patched level's netlist is also proved against the patched RTL, keeps the start's chains,
-# its patched nets' coupling is screened, its patch list is the one the start gives, and
-# capture observes its gates' enables
-PATCH_CHECKS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),equivalence chains-unchanged patch-coupling patch-list-check \
-  capture-faults)
-PATCH_DESIGN_VARS := $(if $(filter $(VARIANT),$(PATCHED_REVISIONS)),EQUIVALENCE_DESIGN=$(ECO_DESIGN) \
-  EQUIVALENCE_SYNTH_DIR=$(ECO_SYNTH_DIR) XPROP_DESIGN=$(ECO_DESIGN) SCAN_OUT_ENABLE=scan_en)
+# capture observes the clock gates' enables, and scan_out is low while scan_en is low
+LEVEL_CHECKS := capture-faults
+LEVEL_DESIGN_VARS := SCAN_OUT_ENABLE=scan_en
 
 # revisions side by side, as many at a time as THREADS leaves room for on the machine's cores:
 # target, log name
@@ -120,10 +114,12 @@ one-revision:
 	    THREADS=$(THREADS) 2>&1; echo $$? > build/rce-$(ONE_REVISION)/checks/$(ONE_LOG).status; } \
 	  | tee build/rce-$(ONE_REVISION)/checks/$(ONE_LOG).log | sed -u "s/^/$(ONE_REVISION) | /"
 
-# The layouts are built first at the thread count that reproduces release 2.0's start layouts,
-# then judged at THREADS.
+# The layouts are built first at the thread count of the release runs, since the router's
+# result follows the count, then judged at THREADS.
+LAYOUT_THREADS := 6
+
 signoff:
-	$(MAKE) --no-print-directory layouts THREADS=$(START_THREADS)
+	$(MAKE) --no-print-directory layouts THREADS=$(LAYOUT_THREADS)
 	$(call each_revision,signoff-revision,signoff)
 
 .PHONY: layouts layout-revision
@@ -133,24 +129,24 @@ layouts:
 layout-revision: final views
 
 # one revision; each check runs, its output is kept, and any failure fails the target
-signoff-revision: final views $(ECO_SYNTH_DIR)/rce.v
+signoff-revision: final views
 	@mkdir -p $(CHECKS_DIR); failed=""; \
 	{ signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(CHECKS_DIR)/command.status; } \
 	  | tee $(CHECKS_DIR)/command.txt; \
 	test "$$(cat $(CHECKS_DIR)/command.status)" = 0 || failed="$$failed signoff"; \
 	for check in scan-sim xprop-sim; do \
 	  $(MAKE) --no-print-directory $$check GATE_NETLIST=$(BUILD)/final/rce.v GATE_DIR=$(BUILD)/gate-final \
-	    $(PATCH_DESIGN_VARS) > $(CHECKS_DIR)/$$check.txt 2>&1; \
+	    $(LEVEL_DESIGN_VARS) > $(CHECKS_DIR)/$$check.txt 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
-	for check in latency-bound utilization-skew check-floorplan clock-crossings $(PATCH_CHECKS); do \
+	for check in latency-bound utilization-skew check-floorplan clock-crossings $(LEVEL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_DEF=$(BUILD)/final/rce.def \
-	    EQUIVALENCE_NETLIST=$(BUILD)/final/rce.v $(PATCH_DESIGN_VARS) > $(CHECKS_DIR)/$$check.txt 2>&1; \
+	    EQUIVALENCE_NETLIST=$(BUILD)/final/rce.v $(LEVEL_DESIGN_VARS) > $(CHECKS_DIR)/$$check.txt 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
-	for check in scan-sim xprop-sim latency-bound utilization-skew check-floorplan clock-crossings $(PATCH_CHECKS); do \
+	for check in scan-sim xprop-sim latency-bound utilization-skew check-floorplan clock-crossings $(LEVEL_CHECKS); do \
 	  test "$$(cat $(CHECKS_DIR)/$$check.status)" = 0 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff, $(VARIANT): failed:$$failed"; exit 1; fi; \

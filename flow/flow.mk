@@ -99,20 +99,18 @@ congestion-picture: flow/congestion_picture.tcl flow/picture_labels.tcl
 	  < /dev/null > $(CONGESTION_LOG) 2>&1 || { tail -n 20 $(CONGESTION_LOG); exit 1; }
 	@grep '^congestion:' $(CONGESTION_LOG)
 
-# the placed layout by default; sign-off passes the final one, and a patched revision's spares
+# the placed layout by default; sign-off passes the final one
 FLOORPLAN_DEF ?= $(BUILD)/place/rce.def
-FLOORPLAN_USED_SPARES = $(if $(and $(filter $(VARIANT),$(PATCHED_REVISIONS)),$(filter $(BUILD)/final/%,$(FLOORPLAN_DEF))),--used-spares $(PATCH_FILE))
 
 check-floorplan: $(FLOORPLAN_DEF)
 	$(FLOW_ENV) python3 flow/check_floorplan.py --def $< --config flow/config.tcl \
-	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --variant $(VARIANT) $(FLOORPLAN_USED_SPARES)
+	  --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --variant $(VARIANT)
 
 # each unit's registers against the floorplan's regions, on the placed layout by default
 unit-places: $(FLOORPLAN_DEF) flow/unit_places.py
 	$(FLOW_ENV) python3 flow/unit_places.py --def $< --config flow/config.tcl --variant $(VARIANT)
 
-# the sign-off configuration reads the patched RTL's design file
-early: $(BUILD)/place/rce.def $(ECO_DESIGN)
+early: $(BUILD)/place/rce.def
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --early $< --out $(BUILD)/early
 
 # clock tree, routing, ECO and the final layout, timed in both modes
@@ -183,17 +181,8 @@ reset-tree-sizes:
 	python3 flow/reset_tree_sizes.py --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --rc $(FLOW_PLATFORM)/setRC.tcl
 
-# final layout: database, DEF, routed netlist and the GDS with the kit's layouts. A level
-# that takes a metal-only change ends with the patch on its start layout (flow/patch.mk).
-# Release 2.1 patches every level on release 2.0's layout.
-PATCHED_REVISIONS := $(ONE_LANE_REVISIONS) $(DUAL_REVISIONS)
-ifneq ($(filter $(VARIANT),$(PATCHED_REVISIONS)),)
-LAYOUT_DIR := $(BUILD)/patch
-FINAL_ENV = $(PATCH_ENV)
-else
+# final layout: database, DEF, routed netlist and the GDS with the kit's layouts
 LAYOUT_DIR := $(BUILD)/eco
-FINAL_ENV :=
-endif
 FINAL_INPUTS := $(LAYOUT_DIR)/rce.odb $(FLOW_COMMON) flow/final.tcl flow/merge_gds.py
 MACRO_LEFS := $(foreach sram,$(SRAMS),$(firstword $(wildcard $(FLOW_PLATFORM)/lef/$(sram).lef $(FLOW_SRAMS)/lef/$(sram).lef)))
 MERGE_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
@@ -207,7 +196,7 @@ $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 
 $(BUILD)/final/rce.gds $(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/final/rce.v &: $(BUILD)/final/inputs.sha256
 	rm -f $(BUILD)/final/rce.gds
-	$(call flow_stage,final,$(LAYOUT_DIR)/rce.odb,$(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/final/rce.v,$(FINAL_ENV))
+	$(call flow_stage,final,$(LAYOUT_DIR)/rce.odb,$(BUILD)/final/rce.def $(BUILD)/final/rce.odb $(BUILD)/final/rce.v)
 	python3 flow/merge_gds.py --def $(BUILD)/final/rce.def $(addprefix --lef ,$(MERGE_LEFS)) \
 	  $(addprefix --gds ,$(MERGE_GDS)) --map $(LAYER_MAP) --top rce -o $(BUILD)/final/rce.gds \
 	  > $(BUILD)/final/merge.log 2>&1 || { rm -f $(BUILD)/final/rce.gds; tail -n 20 $(BUILD)/final/merge.log; exit 1; }

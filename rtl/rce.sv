@@ -107,7 +107,7 @@ module rce
     rce_mitigation u_mitigation (
       .clk                (clk),
       .rst_n              (core_rst_n),
-      .scan_mode          (scan_mode),
+      .scan_en            (scan_en),
       .enable             (mitigation_enable),
       .threshold          (mitigation_threshold),
       .sample_valid       (accepted_valid),
@@ -186,7 +186,7 @@ module rce
   rce_seq u_seq (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .run               (run),
     .frame_stored      (frame_stored),
     .busy              (busy),
@@ -283,7 +283,7 @@ module rce
   rce_issue u_issue (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .issue_enable     (issue_enable),
     .set_ready        (set_ready),
     .set_end          (set_end),
@@ -384,7 +384,6 @@ module rce
     rce_bank u_bank (
       .clk          (clk),
       .rst_n        (core_rst_n),
-      .scan_mode    (scan_mode),
       .scan_en      (scan_en),
       .write_select (bank_write_select[b]),
       .source_row   (source_row),
@@ -408,7 +407,7 @@ module rce
     rce_clock_gate u_lane_gate (
       .clk         (clk),
       .enable      (processing),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
 
@@ -442,7 +441,7 @@ module rce
   rce_map u_map (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .scan_mode            (scan_mode),
+    .scan_en              (scan_en),
     .result_magnitude     (result_magnitude),
     .result_address       (result_address),
     .result_slot          (result_slot),
@@ -476,7 +475,7 @@ module rce
   rce_stats u_stats (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .processing      (processing),
     .clear           (stats_clear),
     .beat_valid      (beat_valid),
@@ -557,7 +556,7 @@ module rce
   rce_bridge u_bridge (
     .hclk               (hclk),
     .hresetn            (hresetn),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .bus_start          (bus_start),
     .bus_write          (bus_write),
     .bus_address        (bus_address),

@@ -3,7 +3,6 @@ module rce_bank
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_mode,
   input  logic                scan_en,
 
   // port A writers: lane 0, lane 1, ingest
@@ -61,7 +60,7 @@ module rce_bank
   rce_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (read_strobe),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 

@@ -2,7 +2,7 @@ module rce_bridge (
   // hclk half
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        bus_start,
   input  logic        bus_write,
   input  logic [15:0] bus_address,
@@ -132,7 +132,7 @@ module rce_bridge (
   rce_clock_gate u_held_gate (
     .clk         (hclk),
     .enable      (raise),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
@@ -184,7 +184,7 @@ module rce_bridge (
   rce_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (start),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -198,7 +198,7 @@ module rce_bridge (
   rce_clock_gate u_response_gate (
     .clk         (clk),
     .enable      (serving & response_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 

@@ -3,7 +3,7 @@ module rce_issue
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_mode,
+  input  logic                 scan_en,
 
   // next set from the sequencer
   input  logic                 issue_enable,
@@ -192,7 +192,7 @@ module rce_issue
   rce_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (set_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
 

@@ -3,7 +3,7 @@ module rce_map
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_mode,
+  input  logic                 scan_en,
 
   // magnitudes at cycle LATENCY
   input  logic                 result_magnitude [LANES],
@@ -84,7 +84,7 @@ module rce_map
     rce_clock_gate u_half_gate (
       .clk         (clk),
       .enable      (result_magnitude[0] & ~result_slot),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (half_clk)
     );
 
@@ -104,7 +104,7 @@ module rce_map
   rce_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (beat_next),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
@@ -125,7 +125,7 @@ module rce_map
     rce_clock_gate u_gate (
       .clk         (clk),
       .enable      (beat_valid & (write_pointer == 5'(entry))),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

@@ -3,7 +3,7 @@ module rce_mitigation
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_mode,
+  input  logic                 scan_en,
 
   // MIT_CTRL.ENABLE and MIT_THRESHOLD
   input  logic                 enable,
@@ -156,7 +156,7 @@ module rce_mitigation
     rce_clock_gate u_gate (
       .clk         (clk),
       .enable      (measure_valid & (channel == 2'(c))),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (channel_clk)
     );
 

@@ -3,7 +3,7 @@ module rce_seq
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_mode,
+  input  logic                 scan_en,
 
   // frame control
   input  logic                 run,
@@ -191,7 +191,7 @@ module rce_seq
   rce_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (finish & ~error_stop_seen),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
@@ -268,7 +268,7 @@ module rce_seq
     rce_clock_gate u_gate (
       .clk         (clk),
       .enable      (fetch_stage[1][2] & selected),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (word_clk[word])
     );
   end

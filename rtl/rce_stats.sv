@@ -1,7 +1,7 @@
 module rce_stats (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        processing,
   input  logic        clear,
 
@@ -30,14 +30,14 @@ module rce_stats (
   rce_clock_gate u_stage_gate (
     .clk         (clk),
     .enable      (processing),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   rce_clock_gate u_total_gate (
     .clk         (clk),
     .enable      (processing & (clear | pair_valid)),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
 

@@ -1,10 +1,6 @@
 include = ["signoff/rce-dual.limits.toml", "signoff/power_sources-dual.toml", "signoff/rce-$variant.toml", "signoff/rce-common.toml"]
 name = "rce-$variant"
-# release 2.1's RTL, patched from release 2.0's by make (flow/eco_rtl.mk)
-design = "build/rce-$variant/eco_rtl/design-$variant.json"
-
-[files]
-synth = "build/rce-$variant/eco_synth/rce.v"
+design = "design-$variant.json"
 
 [vars]
 variant = "dual-base"

@@ -26,8 +26,6 @@ module issue_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  // the unit's test enable is scan_mode in release 2.0's RTL and scan_en in the patched copy
-  logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
 
   // sequencer side

@@ -345,7 +345,7 @@ set scan_mode_port scan_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_row_band 60.0
-set sync_first_stage {\.stage1([^0-9A-Za-z_]|$)}
+set sync_first_stage {\.(clocked_)?stage1([^0-9A-Za-z_]|$)}
 
 # timing corners: name, corner of the cell views, corner of the macro views
 set timing_corners {

@@ -41,13 +41,15 @@ module rce
 );
 
   logic core_rst_n;
+  logic memory_rst_n;
 
   // reset synchronizer, bypassed in scan
   rce_reset_sync u_reset_sync (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_mode    (scan_mode),
-    .synced_rst_n (core_rst_n)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
+    .synced_rst_n  (core_rst_n),
+    .clocked_rst_n (memory_rst_n)
   );
 
   // ingest
@@ -186,6 +188,7 @@ module rce
   rce_seq u_seq (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .memory_rst_n      (memory_rst_n),
     .scan_en           (scan_en),
     .run               (run),
     .frame_stored      (frame_stored),
@@ -283,6 +286,7 @@ module rce
   rce_issue u_issue (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .memory_rst_n     (memory_rst_n),
     .scan_en          (scan_en),
     .issue_enable     (issue_enable),
     .set_ready        (set_ready),
@@ -568,6 +572,7 @@ module rce
     .clk                (clk),
     .rst_n              (rst_n),
     .core_rst_n         (core_rst_n),
+    .memory_rst_n       (memory_rst_n),
     .request_valid      (request_valid),
     .request_write      (request_write),
     .request_address    (request_address),

@@ -16,6 +16,7 @@ module rce_bridge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        memory_rst_n,
   output logic        request_valid,
   output logic        request_write,
   output logic [15:0] request_address,
@@ -159,9 +160,7 @@ module rce_bridge (
       armed <= 1'b0;
       serving <= 1'b0;
       acknowledge <= 1'b0;
-      request_valid <= 1'b0;
     end else begin
-      request_valid <= start;
       if (!request_synced) begin
         armed <= 1'b1;
       end else if (start) begin
@@ -177,6 +176,15 @@ module rce_bridge (
       end else if (!request_synced) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // request_valid reaches the memory pins, so it clears only at a clk edge
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= start;
     end
   end
 

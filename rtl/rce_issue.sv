@@ -3,6 +3,7 @@ module rce_issue
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 memory_rst_n,
   input  logic                 scan_en,
 
   // next set from the sequencer
@@ -271,8 +272,9 @@ module rce_issue
     assign result_address[l] = entry_address[l][LATENCY-1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // window_read reaches the window memory's enable, so it clears only at a clk edge
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       window_read <= 1'b0;
     end else begin
       window_read <= issue & cfg.window_en;

@@ -2,11 +2,14 @@ module rce_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic synced_rst_n
+  output logic synced_rst_n,
+  output logic clocked_rst_n
 );
 
   logic stage1;
   logic stage2;
+  logic clocked_stage1;
+  logic clocked_stage2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -18,7 +21,18 @@ module rce_reset_sync (
     end
   end
 
+  // assertion taken at clk edges
+  always_ff @(posedge clk) begin
+    clocked_stage1 <= stage2;
+    clocked_stage2 <= clocked_stage1;
+  end
+
   // scan drives the raw reset straight through
   assign synced_rst_n = scan_mode ? rst_n : stage2;
+
+  // The memory port registers must never clear between two clk edges, since the
+  // parameter and window memories keep their words through a core reset. Their
+  // reset asserts two edges after rst_n falls and releases with synced_rst_n.
+  assign clocked_rst_n = scan_mode ? rst_n : (stage2 | clocked_stage2);
 
 endmodule

@@ -3,6 +3,7 @@ module rce_seq
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 memory_rst_n,
   input  logic                 scan_en,
 
   // frame control
@@ -135,7 +136,6 @@ module rce_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      processing <= 1'b0;
       issue_enable <= 1'b0;
       error_stop_seen <= 1'b0;
       current_set <= '0;
@@ -155,7 +155,6 @@ module rce_seq
       end
 
       if (start) begin
-        processing <= 1'b1;
         issue_enable <= 1'b1;
         error_stop_seen <= 1'b0;
         current_set <= '0;
@@ -180,8 +179,19 @@ module rce_seq
 
       if (finish) begin
         busy <= 1'b0;
-        processing <= 1'b0;
       end
+    end
+  end
+
+  // processing, bus_stage and the fetch position reach the memory pins, so
+  // they clear only at a clk edge
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      processing <= 1'b0;
+    end else if (start) begin
+      processing <= 1'b1;
+    end else if (finish) begin
+      processing <= 1'b0;
     end
   end
 
@@ -210,9 +220,6 @@ module rce_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_active <= 1'b0;
-      fetch_word <= '0;
-      fetch_index <= '0;
       check_now <= 1'b0;
       set_ready <= 1'b0;
       next_none <= 1'b0;
@@ -224,13 +231,6 @@ module rce_seq
       fetch_stage[1] <= fetch_stage[0];
       check_now <= fetch_stage[1][2] & (fetch_stage[1][1:0] == 2'd2);
 
-      if (fetch_access) begin
-        fetch_word <= fetch_word + 2'd1;
-        if (fetch_word == 2'd2) begin
-          fetch_active <= 1'b0;
-        end
-      end
-
       if (check_now) begin
         set_ready <= (rule == 2'd0);
         next_broken <= (rule != 2'd0);
@@ -238,9 +238,6 @@ module rce_seq
       end
 
       if (start) begin
-        fetch_active <= 1'b1;
-        fetch_word <= '0;
-        fetch_index <= '0;
         set_ready <= 1'b0;
         next_none <= 1'b0;
         next_broken <= 1'b0;
@@ -248,11 +245,32 @@ module rce_seq
         set_ready <= 1'b0;
         if (set_end) begin
           next_none <= 1'b1;
-        end else begin
-          fetch_active <= 1'b1;
-          fetch_word <= '0;
-          fetch_index <= fetch_index + 4'd1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      fetch_active <= 1'b0;
+      fetch_word <= '0;
+      fetch_index <= '0;
+    end else begin
+      if (fetch_access) begin
+        fetch_word <= fetch_word + 2'd1;
+        if (fetch_word == 2'd2) begin
+          fetch_active <= 1'b0;
+        end
+      end
+
+      if (start) begin
+        fetch_active <= 1'b1;
+        fetch_word <= '0;
+        fetch_index <= '0;
+      end else if (set_load && !set_end) begin
+        fetch_active <= 1'b1;
+        fetch_word <= '0;
+        fetch_index <= fetch_index + 4'd1;
       end
     end
   end
@@ -403,8 +421,8 @@ module rce_seq
   end
 
   // done follows the access by two cycles. The pending stages last one cycle longer, so a request held until done is not taken twice.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       bus_stage <= '0;
     end else begin
       bus_stage <= {bus_stage[1:0], bus_access};

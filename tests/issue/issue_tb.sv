@@ -26,7 +26,10 @@ module issue_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic memory_rst_n;
   logic scan_en = 1'b0;
+
+  assign memory_rst_n = rst_n;
 
   // sequencer side
   logic                 issue_enable = 1'b0;

@@ -168,10 +168,12 @@ gets an ERROR response (two cycles, ``hreadyout`` low then high, ``hresp``
 high in both).
 
 Interrupt status and enable are held in the ``hclk`` domain and answer with no
-wait state. Every other address lies in the ``clk`` domain: the slave holds
-``hreadyout`` low until the bridge's acknowledge returns, which takes a few
-cycles of each clock: 6 or 7 ``hclk`` cycles with ``hreadyout`` low for a
-register, 8 or 9 right after another transfer, and more for the memories.
+wait state. Every other address lies in the ``clk`` domain, and the slave
+holds ``hreadyout`` low until the bridge's acknowledge returns, which takes a
+few cycles of each clock. This is 6 or 7 ``hclk`` cycles with ``hreadyout``
+low for a register, 8 to 10 when its address phase is in the last cycle of
+another transfer to the ``clk`` domain answered OKAY, 6 to 9 after one
+answered ERROR, and more for the memories.
 
 Register map
 ------------

@@ -527,10 +527,8 @@ Known weaknesses
   (``map_ready``, mitigation, run ``views-1.4`` on release 1.3's layouts).
 - The cells in the pocket above the parameter memory lie up to 688.0 um (base) and 688.4 um (mitigation) from a
   spare group (run ``layout-1.4``).
-- Scan capture observes none of the clock gates' enable logic, because every
-  gate is open in scan mode. A stuck enable, for example one that never loads
-  a map buffer entry, passes every scan pattern (design review, section Clock
-  gating of release 1.3, row G12).
+- Scan capture cannot observe the enables of the eight bank output gates and
+  of the bus bridge's request gate (see Scan).
 - The core-reset flag's synchronizer is held by the sign-off crossings check.
   A metastable flag cannot be shown in RTL simulation.
 - The bridge's model leaves one ``hclk`` edge of margin on the ``rst_n``

@@ -195,8 +195,8 @@ Register map
      - [0] ``BUSY``: a frame is complete, stored or processed, [1]
        ``INGEST``: a frame is being received, [2] ``PROCESSING``: from the
        first fetch of a parameter set to the end of the frame, [3]
-       ``WAITING``: a stored frame waits for ``RUN``, [7:4] current parameter
-       set
+       ``WAITING``: a stored frame waits for ``RUN``, [7:4] the set of the
+       pass under way, kept after processing ends (0 after a core reset)
    * - 0x0008
      - ``IRQ_STATUS``
      - read, write 1 to clear
@@ -230,7 +230,8 @@ Register map
    * - 0x0024
      - ``CYCLES``
      - read
-     - cycles from the start of processing to frame done, last frame
+     - cycles from the start of processing to frame done, of the last frame
+       done. A parameter error leaves it unchanged.
    * - 0x0028
      - ``ID``
      - read
@@ -256,9 +257,10 @@ Register map
      - read/write outside processing
      - word ``n`` at 0x2000 + 4n
 
-Other addresses from 0x0000 to 0x00FF read as zero and ignore writes. Writes
-to read-only registers are ignored with an OKAY response. Registers reset to
-zero with their domain's reset, and the statistics with the core reset.
+Other addresses from 0x0000 to 0x00FF read as zero and ignore writes. Bits
+that the table does not list read as zero. Writes to read-only registers are
+ignored with an OKAY response. Registers reset to zero with their domain's
+reset, and the statistics with the core reset.
 
 ``STATUS.BUSY`` is set from the cycle after a frame's last sample is accepted,
 while the frame's last write is still under way, and a frame start from then
@@ -267,12 +269,15 @@ on is an overrun. Until the frame is stored, ``STATUS`` reads ``BUSY`` 1 and
 ``base``. In ``mitigation`` it lasts at least three, and longer until the last
 zero write has been made. Once the frame is stored, ``PROCESSING`` rises if
 ``CTRL.RUN`` is set and ``WAITING`` if it is clear. ``BUSY`` clears when
-processing of the frame ends.
+processing of the frame ends. A read takes every ``STATUS`` bit from one
+``clk`` cycle.
 
-The interrupt line ``irq`` is the registered OR of the status bits whose
-enable bits are set. A write of 1 clears a status bit, so ``irq`` falls in the
-cycle after the clearing write's data phase. An event in the same cycle as the
-clearing write sets the bit again.
+The interrupt line ``irq`` is a register that takes the OR of the enabled
+status bits as each ``hclk`` edge updates them. A write of 1 clears a status
+bit, so ``irq`` falls in the cycle after the clearing write's data phase. An
+event in the same cycle as the clearing write sets the bit again. A read of
+``IRQ_STATUS`` or ``IRQ_ENABLE`` returns the register as updated at the edge
+that ends its address phase.
 
 Each event kind crosses from the ``clk`` domain to ``hclk`` as a toggle that
 changes once per event. Events of one kind are raised at least two ``clk``

@@ -321,9 +321,9 @@ Where requests meet
        waits for ``CTRL.RUN`` (``STATUS.WAITING``)
      - performed as when idle. The frame is processed with the memory
        contents at its start.
-   * - bus access to the parameter memory in the ``clk`` cycle in which
-       processing starts (the cycle in which the frame is stored with ``RUN``
-       set, or the first cycle with ``RUN`` set while a frame waits)
+   * - bus access to the parameter or window memory in the ``clk`` cycle in
+       which processing starts (the cycle in which the frame is stored with
+       ``RUN`` set, or the first cycle with ``RUN`` set while a frame waits)
      - the bus wins. The ``clk`` half decides on the processing state
        registered before that cycle, so the access completes and a write is
        seen by the frame. The first fetch waits a cycle. An access one cycle
@@ -332,6 +332,9 @@ Where requests meet
      - the frame in processing completes; the next stored frame waits
    * - frame start while the engine is busy (``STATUS.BUSY``)
      - overrun, the frame is dropped whole
+   * - frame start at the rising ``clk`` edge after the one that takes the
+       last beat
+     - accepted. At the edge that takes the last beat and before, overrun.
    * - two events of one kind before the status is cleared
      - the bit stays set once; nothing counts them
    * - two events of one kind in adjacent ``clk`` cycles

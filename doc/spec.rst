@@ -283,7 +283,7 @@ starts its chirp 0, whatever ``adc_chirp_start`` says on that sample.
        count not a multiple of 256)
      - format error (chirp start); the frame is discarded
    * - a sample that begins a chirp without chirp start
-     - format error (chirp start); the frame is discarded
+     - format error (chirp start only); the frame is discarded
    * - the 65th sample of one channel within a chirp
      - format error (channel overflow); the frame is discarded
    * - samples after the 8,192nd, or outside any frame
@@ -341,14 +341,14 @@ pair on alternate cycles (leg 0 of both, then leg 1 of both, and so on) and
 holds both butterflies. The bank accesses, the results and the map stream are
 the same as with two lanes, one cycle in two.
 
-Processing ends after the last beat of the map has been taken
-(``map_valid`` and ``map_ready`` high), or after the last write-back of a
-program without a magnitude pass. A frame done event follows. ``map_last``
-marks the last beat of a magnitude pass only when that pass is the program's
-last set.
+Processing ends once the last beat of the map has been taken (``map_valid``
+and ``map_ready`` high) and the last write-back made, also when a broken set
+stops the frame. A frame done event follows, except after a broken set.
+``map_last`` marks the last beat of a magnitude pass only when that pass is
+the program's last set.
 
 A set that breaks a rule is never run. The passes before it complete and
-their samples are written back, then processing ends at the point where the
+their samples are written back, then issue stops at the point where the
 broken set would have started, the frame is discarded and a parameter error
 event follows in place of frame done. The map of such a frame has no
 ``map_last``.
@@ -371,8 +371,8 @@ The statistics unit sees every magnitude of the frame in map order. It keeps
 the largest magnitude and its location (the first one in map order on a tie,
 lane 0 before lane 1 within a beat), the 32-bit sum of all magnitudes, and a
 histogram of 32 bins of 16-bit counts, where a magnitude falls in bin
-``m >> 11``. All are cleared when processing of a frame starts and hold their
-values after it ends.
+``m >> 11``. Counts and the sum wrap. All are cleared when processing of a
+frame starts and hold their values after it ends.
 
 Map stream
 ----------

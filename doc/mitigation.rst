@@ -124,10 +124,12 @@ Registers
 ``ENABLE`` and ``THRESHOLD`` are taken when a frame start is accepted and
 apply to that whole frame, so a write during ingest takes effect at the next
 frame. ``MIT_COUNT`` clears when a frame start is accepted and counts during
-ingest. Because a frame start is accepted only while the engine is idle, the
-count of a frame can be read during and after its processing. All three reset
-to zero with the core reset. In ``base`` they read as zero and ignore writes,
-and ``ID[4]`` tells the revisions apart.
+ingest. For a frame that the ingest discards, it counts the zeroed samples
+among those accepted, including the queued port B writes. Because a frame
+start is accepted only while the engine is idle, the count of a frame can be
+read during and after its processing. All three reset to zero with the core
+reset. In ``base`` they read as zero and ignore writes, and ``ID[4]`` tells
+the revisions apart.
 
 A threshold of zero flags every nonzero sample from ``r = 4`` on, so a frame
 without zero samples is zeroed completely. A threshold below 1.0 (``0x10``)

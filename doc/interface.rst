@@ -168,10 +168,12 @@ gets an ERROR response (two cycles, ``hreadyout`` low then high, ``hresp``
 high in both).
 
 Interrupt status and enable are held in the ``hclk`` domain and answer with no
-wait state. Every other address lies in the ``clk`` domain: the slave holds
-``hreadyout`` low until the bridge's acknowledge returns, which takes a few
-cycles of each clock: 6 or 7 ``hclk`` cycles with ``hreadyout`` low for a
-register, 8 or 9 right after another transfer, and more for the memories.
+wait state. Every other address lies in the ``clk`` domain, and the slave
+holds ``hreadyout`` low until the bridge's acknowledge returns, which takes a
+few cycles of each clock. This is 6 or 7 ``hclk`` cycles with ``hreadyout``
+low for a register, 8 to 10 when its address phase is in the last cycle of
+another transfer to the ``clk`` domain answered OKAY, 6 to 9 after one
+answered ERROR, and more for the memories.
 
 Register map
 ------------
@@ -193,8 +195,8 @@ Register map
      - [0] ``BUSY``: a frame is complete, stored or processed, [1]
        ``INGEST``: a frame is being received, [2] ``PROCESSING``: from the
        first fetch of a parameter set to the end of the frame, [3]
-       ``WAITING``: a stored frame waits for ``RUN``, [7:4] current parameter
-       set
+       ``WAITING``: a stored frame waits for ``RUN``, [7:4] the set of the
+       pass under way, kept after processing ends (0 after a core reset)
    * - 0x0008
      - ``IRQ_STATUS``
      - read, write 1 to clear
@@ -228,7 +230,8 @@ Register map
    * - 0x0024
      - ``CYCLES``
      - read
-     - cycles from the start of processing to frame done, last frame
+     - cycles from the start of processing to frame done, of the last frame
+       done. A parameter error leaves it unchanged.
    * - 0x0028
      - ``ID``
      - read
@@ -254,9 +257,10 @@ Register map
      - read/write outside processing
      - word ``n`` at 0x2000 + 4n
 
-Other addresses from 0x0000 to 0x00FF read as zero and ignore writes. Writes
-to read-only registers are ignored with an OKAY response. Registers reset to
-zero with their domain's reset, and the statistics with the core reset.
+Other addresses from 0x0000 to 0x00FF read as zero and ignore writes. Bits
+that the table does not list read as zero. Writes to read-only registers are
+ignored with an OKAY response. Registers reset to zero with their domain's
+reset, and the statistics with the core reset.
 
 ``STATUS.BUSY`` is set from the cycle after a frame's last sample is accepted,
 while the frame's last write is still under way, and a frame start from then
@@ -265,12 +269,15 @@ on is an overrun. Until the frame is stored, ``STATUS`` reads ``BUSY`` 1 and
 ``base``. In ``mitigation`` it lasts at least three, and longer until the last
 zero write has been made. Once the frame is stored, ``PROCESSING`` rises if
 ``CTRL.RUN`` is set and ``WAITING`` if it is clear. ``BUSY`` clears when
-processing of the frame ends.
+processing of the frame ends. A read takes every ``STATUS`` bit from one
+``clk`` cycle.
 
-The interrupt line ``irq`` is the registered OR of the status bits whose
-enable bits are set. A write of 1 clears a status bit, so ``irq`` falls in the
-cycle after the clearing write's data phase. An event in the same cycle as the
-clearing write sets the bit again.
+The interrupt line ``irq`` is a register that takes the OR of the enabled
+status bits as each ``hclk`` edge updates them. A write of 1 clears a status
+bit, so ``irq`` falls in the cycle after the clearing write's data phase. An
+event in the same cycle as the clearing write sets the bit again. A read of
+``IRQ_STATUS`` or ``IRQ_ENABLE`` returns the register as updated at the edge
+that ends its address phase.
 
 Each event kind crosses from the ``clk`` domain to ``hclk`` as a toggle that
 changes once per event. Events of one kind are raised at least two ``clk``
@@ -314,9 +321,9 @@ Where requests meet
        waits for ``CTRL.RUN`` (``STATUS.WAITING``)
      - performed as when idle. The frame is processed with the memory
        contents at its start.
-   * - bus access to the parameter memory in the ``clk`` cycle in which
-       processing starts (the cycle in which the frame is stored with ``RUN``
-       set, or the first cycle with ``RUN`` set while a frame waits)
+   * - bus access to the parameter or window memory in the ``clk`` cycle in
+       which processing starts (the cycle in which the frame is stored with
+       ``RUN`` set, or the first cycle with ``RUN`` set while a frame waits)
      - the bus wins. The ``clk`` half decides on the processing state
        registered before that cycle, so the access completes and a write is
        seen by the frame. The first fetch waits a cycle. An access one cycle
@@ -325,6 +332,9 @@ Where requests meet
      - the frame in processing completes; the next stored frame waits
    * - frame start while the engine is busy (``STATUS.BUSY``)
      - overrun, the frame is dropped whole
+   * - frame start at the rising ``clk`` edge after the one that takes the
+       last beat
+     - accepted. At the edge that takes the last beat and before, overrun.
    * - two events of one kind before the status is cleared
      - the bit stays set once; nothing counts them
    * - two events of one kind in adjacent ``clk`` cycles

@@ -93,3 +93,47 @@ capture-faults:
 	  +report=$(CAPTURE_DIR)/report.txt +seed=$(CAPTURE_SEED) +patterns=$(CAPTURE_PATTERNS))
 	@echo "capture-faults: PASS, $$(sed 's/^CAPTURE PASS: //' $(CAPTURE_DIR)/capture.verdict)," \
 	  "$$(cat $(CAPTURE_DIR)/capture.seconds) s ($(CAPTURE_NETLIST))"
+
+# core reset against bus writes to the parameter and window memories, on the RTL of a design
+# file and on a netlist that must exist, since the run never starts the flow to make one
+MEMORY_RESET_NETLIST ?= $(BUILD)/final/rce.v
+MEMORY_RESET_DESIGN ?= $(DESIGN_FILE)
+MEMORY_RESET_DIR ?= $(BUILD)/memory-reset
+# the RTL before the memory port registers cleared only at clk edges
+MEMORY_RESET_BEFORE ?= 4f9a80d
+MEMORY_RESET_THREADS := $(if $(filter 1 2,$(THREADS)),$(THREADS),3)
+
+.PHONY: memory-reset memory-reset-rtl memory-reset-unfixed
+
+memory-reset memory-reset-rtl memory-reset-unfixed: GATE_DIR = $(MEMORY_RESET_DIR)
+memory-reset memory-reset-rtl memory-reset-unfixed: SIM_THREADS = $(MEMORY_RESET_THREADS)
+
+memory-reset-rtl: $(MEMORY_RESET_DESIGN)
+	$(call gate_list,$(MEMORY_RESET_DIR)/rtl.f,$(call design_files,$(MEMORY_RESET_DESIGN)),tests/gate/memory_reset_tb.sv)
+	$(call gate_run,rtl,memory_reset_tb,$(MEMORY_RESET_DIR)/rtl.f,)
+	@echo "memory-reset-rtl: PASS, $$(sed 's/^MEMRESET PASS: //' $(MEMORY_RESET_DIR)/rtl.verdict)," \
+	  "$$(cat $(MEMORY_RESET_DIR)/rtl.seconds) s ($(MEMORY_RESET_DESIGN))"
+
+memory-reset: memory-reset-rtl
+	@test -f $(MEMORY_RESET_NETLIST) || { echo "memory-reset: FAIL, no netlist $(MEMORY_RESET_NETLIST)"; exit 1; }
+	$(call gate_list,$(MEMORY_RESET_DIR)/netlist.f,$(MEMORY_RESET_NETLIST),tests/gate/memory_reset_tb.sv)
+	$(call gate_run,netlist,memory_reset_tb,$(MEMORY_RESET_DIR)/netlist.f,$(SIM_GATE_FLAGS))
+	@echo "memory-reset: PASS, $$(sed 's/^MEMRESET PASS: //' $(MEMORY_RESET_DIR)/netlist.verdict)," \
+	  "$$(cat $(MEMORY_RESET_DIR)/netlist.seconds) s ($(MEMORY_RESET_NETLIST))"
+
+# The RTL before the fix must fail with pin changes off a clk edge. Its files come from git into
+# the build folder, with the revision's own list of files and defines.
+memory-reset-unfixed:
+	rm -rf $(MEMORY_RESET_DIR)/unfixed
+	mkdir -p $(MEMORY_RESET_DIR)/unfixed
+	git archive $(MEMORY_RESET_BEFORE) rtl | tar -x -C $(MEMORY_RESET_DIR)/unfixed
+	$(call gate_list,$(MEMORY_RESET_DIR)/unfixed.f,$(addprefix $(MEMORY_RESET_DIR)/unfixed/,$(RTL_FILES)),tests/gate/memory_reset_tb.sv)
+	@$(call SIM_RUN,$(MEMORY_RESET_DIR)/unfixed.f,memory_reset_tb) > $(MEMORY_RESET_DIR)/unfixed.log 2>&1; \
+	verdict=$$(grep -h -E '^[A-Z]+ (PASS|FAIL)' $(MEMORY_RESET_DIR)/unfixed.log | tail -n 1); \
+	grep -h '^fault: ' $(MEMORY_RESET_DIR)/unfixed.log | head -n 20; \
+	echo "$$verdict"; \
+	if ! echo "$$verdict" | grep -q -E '^MEMRESET FAIL: [1-9][0-9]* faults \([1-9][0-9]* pin changes'; then \
+	  echo "memory-reset-unfixed: FAIL, $(MEMORY_RESET_BEFORE) did not fail with pin changes off a clk edge, see $(MEMORY_RESET_DIR)/unfixed.log"; \
+	  exit 1; \
+	fi
+	@echo "memory-reset-unfixed: PASS, the RTL of $(MEMORY_RESET_BEFORE) fails as expected"

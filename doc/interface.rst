@@ -362,12 +362,15 @@ Resets
    * - ``rst_n`` alone
      - the ``clk`` domain clears: ingest waits for a frame start, a frame in
        processing is lost, ``map_valid`` falls, statistics and ``FRAME_COUNT``
-       clear. Bank and memory contents are kept. The ``hclk`` side sets a flag
-       two or three ``hclk`` edges after ``rst_n`` falls, through a two-flop
-       synchronizer, and while it is set every transfer to the ``clk`` domain,
-       including one already waiting, gets ERROR. A write answered with ERROR
-       in this way may already have reached a memory whose contents the reset
-       keeps. A transfer whose acknowledge arrived before the flag is set
+       clear. The parameter and window memories keep their words. Bank words
+       are not kept, since a reset in the middle of ingest or processing can
+       change them, and every frame writes each bank word before it is read.
+       The ``hclk`` side sets a flag two or three ``hclk`` edges after
+       ``rst_n`` falls, through a two-flop synchronizer, and while it is set
+       every transfer to the ``clk`` domain, including one already waiting,
+       gets ERROR. A write answered with ERROR in this way may already have
+       written its word of the parameter or window memory, and no other word
+       of either memory changes. A transfer whose acknowledge arrived before the flag is set
        completes with OKAY and the data from before the reset. Interrupt
        registers are kept and answer as usual. The flag clears one ``clk`` and
        four ``hclk`` edges after the ``clk`` domain leaves reset (about 55 to

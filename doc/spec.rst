@@ -401,7 +401,17 @@ from above. The interface document (Register map) gives the margin at 100 and
 
 ``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
 released through a two-flop reset synchronizer. It must stay low for at least
-50 ns. ``hresetn`` resets the ``hclk`` domain, asserted asynchronously and
+50 ns. The registers whose outputs reach the pins of the parameter and window
+memories (the bridge's ``request_valid``, the sequencer's ``processing``, bus
+stages and fetch position, and the window read of the issue unit) must never
+clear between two ``clk`` edges, because the memories keep their words
+through a core reset and a pin that moves during a write cycle can send the
+write to another word. They take a second reset from the synchronizer, which
+asserts at the second ``clk`` edge after ``rst_n`` falls (two more stages
+behind the synchronizer's output) and releases with the first, so every input
+of the two memories changes only after a rising ``clk`` edge. The banks keep
+the plain core reset, because every frame writes each bank word before it is
+read. ``hresetn`` resets the ``hclk`` domain, asserted asynchronously and
 released synchronously to ``hclk`` as AMBA defines it, and may be as short
 as one ``hclk`` edge. At power-up both clocks must run while their resets are
 low, for at least four ``hclk`` cycles before ``hresetn`` rises, because the

@@ -659,14 +659,8 @@ def check_scan(design, settings, outputs, relays, report):
         return None
 
     clocks = {flop: clock_of(flop) for flop in flops.union(plain)}
-    # The scan-out gates take scan_mode from the flow and move to scan_en with the clock
-    # gates, so a routed layout must have them on scan_en, and a placed one may have either.
-    gating_ports = [settings["scan_enable_port"]] if design.routed else [settings["scan_mode_port"],
-                                                                         settings["scan_enable_port"]]
-    gating_nets = set()
-    for port in gating_ports:
-        gating_nets |= set(trace_loads(design, port_nets.get(port), outputs, instance_pins, set(), relays)[1])
-    gating_port = " or ".join(gating_ports)
+    gating_port = settings["scan_enable_port"]
+    gating_nets = set(trace_loads(design, port_nets.get(gating_port), outputs, instance_pins, set(), relays)[1])
     sync = re.compile(settings["sync_first_stage"])
     chains = {}
     for index, clock in enumerate(settings["scan_clocks"]):
@@ -736,15 +730,9 @@ def check_scan(design, settings, outputs, relays, report):
     mode_loads, _, mode_inverted = trace_loads(design, port_nets.get(settings["scan_mode_port"]), outputs, instance_pins,
                                                {"SCE", "GATE", "CLK"}, relays)
     held_open = sorted({inst for inst, pin in mode_loads + mode_inverted if inst in gates})
-    # Every level moves its gates' test pins onto scan_en by a metal-only change of its routed
-    # layout, so a placed layout still has them on scan_mode.
-    if design.routed:
-        report.check(not missed_gates, f"scan enable misses the SCE pin of {len(missed_gates)} clock gates, "
-                                       f"such as {missed_gates[:3]}")
-        report.check(not held_open, f"scan mode reaches {len(held_open)} clock gates, such as {held_open[:3]}")
-    elif missed_gates or held_open:
-        report.note(f"{len(missed_gates)} clock gates are off scan enable and {len(held_open)} on scan mode; "
-                    "gates are held to scan enable on a routed layout only")
+    report.check(not missed_gates, f"scan enable misses the SCE pin of {len(missed_gates)} clock gates, "
+                                   f"such as {missed_gates[:3]}")
+    report.check(not held_open, f"scan mode reaches {len(held_open)} clock gates, such as {held_open[:3]}")
 
 
 def check_port_registers(design, settings, relays, report):

@@ -132,10 +132,9 @@ foreach inst [lmap entry [concat {*}[dict values $domains]] {lindex $entry 0}] {
   [$inst findITerm SCE] connect $enable_net
 }
 
-# chains from scan_in to scan_out, where an and gate with scan_mode replaces the tie, so that
-# scan_out stays low outside scan as the interface states
+# chains from scan_in to scan_out, where an and gate with scan_en replaces the tie, so that
+# scan_out stays low outside shift as the interface states
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
-set mode_net [port_net $block $scan_mode_port]
 dict for {index chain} $chains {
   set previous [port_net $block "$scan_in_port\[$index\]"]
   foreach inst $chain {
@@ -158,7 +157,7 @@ dict for {index chain} $chains {
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect $mode_net
+  [$gate findITerm B] connect $enable_net
   [$gate findITerm X] connect $out_net
   lassign [[lindex $chain end] getLocation] x y
   $gate setLocation $x $y

@@ -1,4 +1,3 @@
-import collections
 import math
 import os
 import re
@@ -271,12 +270,9 @@ def scan_check(tmp_path, setting, text):
 
 
 def unrouted(text):
-    """The case as the flow places it, before the metal-only change: no wire, and the scan-out
-    gates on scan_mode."""
+    """The case as the flow places it: no wire."""
     text, count = re.subn(r"\n      \+ ROUTED [^;]*", "", text)
     assert count == 1
-    for index in range(8):
-        text = connect(text, f"scan_out_gate_{index}", "B", "scan_mode_0")
     return text
 
 
@@ -318,20 +314,20 @@ def test_scan_out_gate_left_on_scan_mode_fails(tmp_path, scan_setting, index):
     assert scan_check(tmp_path, scan_setting, text) == [f"scan_out[{index}] is not gated by scan_en"]
 
 
-def test_scan_out_gate_on_either_enable_passes_before_routing(tmp_path, scan_setting):
-    text = connect(unrouted(SCAN_DEF.read_text()), "scan_out_gate_2", "B", "scan_enable_2")
-    assert scan_check(tmp_path, scan_setting, text) == []
+def test_gates_on_scan_enable_pass_before_routing(tmp_path, scan_setting):
+    assert scan_check(tmp_path, scan_setting, unrouted(SCAN_DEF.read_text())) == []
 
 
-def test_scan_out_gate_ungated_fails_before_routing(tmp_path, scan_setting):
-    text = connect(unrouted(SCAN_DEF.read_text()), "scan_out_gate_2", "B", "state_5")
-    assert scan_check(tmp_path, scan_setting, text) == ["scan_out[2] is not gated by scan_mode or scan_en"]
+@pytest.mark.parametrize("net", ["scan_mode_0", "state_5"])
+def test_scan_out_gate_off_scan_enable_fails_before_routing(tmp_path, scan_setting, net):
+    text = connect(unrouted(SCAN_DEF.read_text()), "scan_out_gate_2", "B", net)
+    assert scan_check(tmp_path, scan_setting, text) == ["scan_out[2] is not gated by scan_en"]
 
 
-def test_gate_on_scan_mode_noted_before_routing(tmp_path, scan_setting, capsys):
+def test_gate_on_scan_mode_fails_before_routing(tmp_path, scan_setting):
     text = unrouted(connect(SCAN_DEF.read_text(), "gate_0", "SCE", "scan_mode_0"))
-    assert scan_check(tmp_path, scan_setting, text) == []
-    assert "note: 1 clock gates are off scan enable and 1 on scan mode" in capsys.readouterr().out
+    assert scan_check(tmp_path, scan_setting, text) == ["scan enable misses the SCE pin of 1 clock gates, such as ['gate_0']",
+                                                        "scan mode reaches 1 clock gates, such as ['gate_0']"]
 
 
 def test_flop_without_scan_enable_fails_before_routing(tmp_path, scan_setting):
@@ -409,53 +405,30 @@ def placed_output():
     return run_check(PLACED_DEF).stdout
 
 
-def gates_moved(path):
-    """The layout's text with every clock gate's SCE pin and every scan-out gate's enable moved onto the
-    scan_en net of fewest pins that already drives SCE pins, as the metal-only change does on the routed
-    layout."""
+def gates_on_scan_mode(path):
+    """The layout's text with every clock gate's SCE pin moved onto the scan_mode port's net."""
     design = check_floorplan.Def(str(path))
-    instance_pins = collections.defaultdict(dict)
-    for net, connections in design.nets.items():
-        for inst, pin in connections:
-            instance_pins[inst][pin] = net
-    outputs = check_floorplan.read_lef_outputs(str(PLATFORM / "lef/sg13g2_stdcell.lef"))
-    _, reached, _ = check_floorplan.trace_loads(design, design.pins["scan_en"]["net"], outputs, instance_pins, set(),
-                                                check_floorplan.read_relays(LEF_PINS))
-    leaves = {net: len(design.nets[net]) for net, inverted in reached
-              if not inverted and any(pin == "SCE" for _, pin in design.nets[net])}
+    mode_net = design.pins["scan_mode"]["net"]
     gates = sorted(name for name, component in design.components.items()
                    if component["master"] == "sg13g2_slgcp_1" and not name.startswith("spare_"))
     text = path.read_text()
     for gate in gates:
-        if instance_pins[gate].get("SCE") in leaves:
-            continue
-        leaf = min(leaves, key=lambda net: (leaves[net], net))
-        leaves[leaf] += 1
         text = text.replace(f" ( {gate} SCE )", "", 1)
-        end = text.index(" + USE", text.index(f"\n    - {leaf} ("))
+        end = text.index(" + USE", text.index(f"\n    - {mode_net} ("))
         text = text[:end] + f" ( {gate} SCE )" + text[end:]
-    for index in range(8):
-        leaf = min(leaves, key=lambda net: (leaves[net], net))
-        leaves[leaf] += 1
-        text = connect(text, f"scan_out_gate_{index}", "B", leaf)
     return text
 
 
-@pytest.fixture(scope="module")
-def moved():
-    return gates_moved(PLACED_DEF)
-
-
-def test_routed_gates_on_scan_mode_fail(tmp_path, placed):
-    result = run_check(written(tmp_path, routed(placed)))
+def test_gates_on_scan_mode_fail(tmp_path, placed):
+    result = run_check(written(tmp_path, gates_on_scan_mode(PLACED_DEF)))
     assert result.returncode == 1
     assert re.search(r"^MISS: scan mode reaches \d+ clock gates", result.stdout, re.M), result.stdout
     assert re.search(r"^MISS: scan enable misses the SCE pin of \d+ clock gates", result.stdout, re.M)
 
 
-def test_routed_gates_moved_pass(tmp_path, moved):
+def test_routed_placed_layout_passes(tmp_path, placed):
     """A base revision's placed layout is under the routed utilization band, which may be its only miss here."""
-    result = run_check(written(tmp_path, routed(moved)))
+    result = run_check(written(tmp_path, routed(placed)))
     misses = re.findall(r"^MISS: .*$", result.stdout, re.M)
     assert [miss for miss in misses if not miss.startswith("MISS: utilization ")] == [], result.stdout
     gates = re.search(r"^scan enable: \d+ scan flops and (\d+) of (\d+) clock gates", result.stdout, re.M)
@@ -494,11 +467,11 @@ def cells_to_reach(output, master, utilization):
     (0.515, None),
     (0.525, "of the routed layout is not within 51.0 to 52.0%"),
 ])
-def test_routed_utilization_band(tmp_path, moved, placed_output, utilization, miss):
+def test_routed_utilization_band(tmp_path, placed, placed_output, utilization, miss):
     if utilization is None:
         assert utilization_of(placed_output) < 51.0
     cells = cells_to_reach(placed_output, "sg13g2_buf_8", utilization) if utilization else 0
-    text = with_cells(moved, "sg13g2_buf_8", cells)
+    text = with_cells(placed, "sg13g2_buf_8", cells)
     assert run_check(written(tmp_path, text)).returncode == 0
     result = run_check(written(tmp_path, routed(text)))
     assert "routed layout" in result.stdout
@@ -517,7 +490,7 @@ def test_routed_utilization_band(tmp_path, moved, placed_output, utilization, mi
     ("scan_out[0]", ("scan_out_gate_0", "X"), ["sg13g2_buf_4"], None),
     ("scan_out[0]", ("scan_out_gate_0", "X"), ["sg13g2_inv_1"], "chain 0 does not end on scan_out[0]"),
     ("scan_mode", ("PIN", "scan_mode"), ["sg13g2_buf_4", "sg13g2_dlygate4sd2_1"], None),
-    ("scan_mode", ("PIN", "scan_mode"), ["sg13g2_inv_1"], "scan_out[0] is not gated by scan_mode"),
+    ("scan_en", ("PIN", "scan_en"), ["sg13g2_inv_1"], "scan_out[0] is not gated by scan_en"),
     ("scan_en", ("PIN", "scan_en"), ["sg13g2_inv_4", "sg13g2_inv_2"], None),
     ("scan_en", ("PIN", "scan_en"), ["sg13g2_inv_4"], "scan enable reaches"),
     ("adc_valid", ("PIN", "adc_valid"), ["sg13g2_buf_4", "sg13g2_dlygate4sd1_1"], None),

@@ -179,8 +179,8 @@ module rce_bridge (
     end
   end
 
-  // request_valid reaches the memory pins, so it clears only at a clk edge
-  always_ff @(posedge clk or negedge memory_rst_n) begin
+  // request_valid reaches the memory pins, so it clears at a clk edge
+  always_ff @(posedge clk) begin
     if (!memory_rst_n) begin
       request_valid <= 1'b0;
     end else begin

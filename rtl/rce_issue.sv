@@ -272,8 +272,8 @@ module rce_issue
     assign result_address[l] = entry_address[l][LATENCY-1];
   end
 
-  // window_read reaches the window memory's enable, so it clears only at a clk edge
-  always_ff @(posedge clk or negedge memory_rst_n) begin
+  // window_read reaches the window memory's enable, so it clears at a clk edge
+  always_ff @(posedge clk) begin
     if (!memory_rst_n) begin
       window_read <= 1'b0;
     end else begin

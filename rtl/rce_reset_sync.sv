@@ -21,18 +21,18 @@ module rce_reset_sync (
     end
   end
 
-  // assertion taken at clk edges
+  // scan drives the raw reset straight through
+  assign synced_rst_n = scan_mode ? rst_n : stage2;
+
+  // The memory port registers must never clear between two clk edges, since the
+  // parameter and window memories keep their words through a core reset. They
+  // take this reset synchronously: it falls two edges after rst_n and rises two
+  // edges after synced_rst_n, each time from one register.
   always_ff @(posedge clk) begin
     clocked_stage1 <= stage2;
     clocked_stage2 <= clocked_stage1;
   end
 
-  // scan drives the raw reset straight through
-  assign synced_rst_n = scan_mode ? rst_n : stage2;
-
-  // The memory port registers must never clear between two clk edges, since the
-  // parameter and window memories keep their words through a core reset. Their
-  // reset asserts two edges after rst_n falls and releases with synced_rst_n.
-  assign clocked_rst_n = scan_mode ? rst_n : (stage2 | clocked_stage2);
+  assign clocked_rst_n = clocked_stage2;
 
 endmodule

@@ -184,8 +184,8 @@ module rce_seq
   end
 
   // processing, bus_stage and the fetch position reach the memory pins, so
-  // they clear only at a clk edge
-  always_ff @(posedge clk or negedge memory_rst_n) begin
+  // they clear at a clk edge
+  always_ff @(posedge clk) begin
     if (!memory_rst_n) begin
       processing <= 1'b0;
     end else if (start) begin
@@ -250,7 +250,7 @@ module rce_seq
     end
   end
 
-  always_ff @(posedge clk or negedge memory_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!memory_rst_n) begin
       fetch_active <= 1'b0;
       fetch_word <= '0;
@@ -421,7 +421,7 @@ module rce_seq
   end
 
   // done follows the access by two cycles. The pending stages last one cycle longer, so a request held until done is not taken twice.
-  always_ff @(posedge clk or negedge memory_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!memory_rst_n) begin
       bus_stage <= '0;
     end else begin

@@ -45,7 +45,7 @@ reason = "scan_en enables the scan_out gates and is not held in capture, and in 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n asserts at once and reaches only u_reset_sync (clk) and the core-reset flag u_bridge.u_core_ready_sync (hclk), which release it synchronously; u_reset_sync takes the assertion through two more clk stages (clocked_stage1, clocked_stage2) into the reset of the registers that drive the parameter and window memory pins, so those registers clear at a clk edge two edges after rst_n falls, and the memory pins change only after rising clk edges"
+reason = "rst_n asserts at once and reaches only u_reset_sync (clk) and the core-reset flag u_bridge.u_core_ready_sync (hclk), which release it synchronously; two more clk stages in u_reset_sync (clocked_stage1, clocked_stage2) take the synchronizer's output into the synchronous clear of the registers that drive the parameter and window memory pins, which therefore clear at the third clk edge after rst_n falls; between the fall and that edge those registers sample logic of registers that rst_n has already cleared, and a fall just before an edge can leave one of them unresolved for the rest of that cycle, about 3.5 ns before the memories' setup at the slow corner"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,7 +94,7 @@ reason = "no parameter set reaches these exponents, because e = ((k * t) << TWID
 
 [[coverage.exclude]]
 module = "rce_reset_sync"
-text = ["scan_mode ? rst_n : stage2", "scan_mode ? rst_n : (stage2 | clocked_stage2)"]
+text = ["scan_mode ? rst_n : stage2"]
 reason = "scan_mode is a static test input, held low in the mission mode and in every bench run, so the arm is taken only in scan, which the scan shift simulation under tests/gate (make scan-sim) runs on the netlist with scan_mode high, while the reset simulation there holds it low"
 
 [[allow]]

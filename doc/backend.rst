@@ -45,10 +45,9 @@ revision's last full sign-off run and the outputs of the project's own checks,
 into ``build/rce-$(VARIANT)/handoff/``, and ``flow/handoff.py`` writes the
 manifest there. It refuses a report whose judged GDS or DEF differs, by
 SHA-256, from the one in the package. ``make release`` runs ``make signoff``
-for both revisions side by side, then the sign-off command's release run and
-``make handoff`` for each. ``make model-compare`` times each corner's Liberty
-model against the flat netlist and its SPEF, as the integration notes
-describe.
+for every level, then the sign-off command's release run and ``make handoff``
+for each. ``make model-compare`` times each corner's Liberty model against
+the flat netlist and its SPEF, as the integration notes describe.
 
 Timing scenes
 -------------
@@ -92,8 +91,9 @@ The nets behind ``scan_mode``, ``scan_en`` and ``scan_in`` are constant in
 both modes, so the timer gives them no wires and repairs pass them over.
 Their case analysis is lifted while load and slew limits are repaired and
 counted, and the constraints are read again afterwards. Without this, the
-net from ``scan_mode`` to the test enables of the bank output clock gates
-reached a slew of 3.26 ns at the slow corner against the kit's 2.51 ns.
+net to the test enables of the bank output clock gates, then driven by
+``scan_mode``, reached a slew of 3.26 ns at the slow corner against the kit's
+2.51 ns.
 
 Port buffers
 ------------
@@ -118,11 +118,11 @@ ports behind which a set or reset pin lies off the repair's chain, removes
 the buffers left without loads, and drives the loads from the port buffer
 through branches of ``sg13g2_buf_4`` at most 150 um apart, one branch for
 loads within 60 um of one another. The branch buffers are kept from later
-repairs. The other loads of ``scan_mode`` (clock-gate test inputs and
-scan-out gates) keep the repair's tree, which release 2.1's metal-only change
-moves onto ``scan_en`` whole (section Metal-only change). The routing stage then flags no net
-ahead of a set or reset pin in either revision (runs/, closure record). No
-sign-off limit covers crosstalk, so this rests on the router's own estimate.
+repairs. The scan-out gates, the only other loads of ``scan_mode``
+(floorplan document, section Scan), keep the repair's tree. The routing stage
+then flags no net ahead of a set or reset pin in either revision (runs/,
+closure record). No sign-off limit covers crosstalk, so this rests on the
+router's own estimate.
 
 Core reset tree
 ---------------
@@ -442,153 +442,13 @@ which the SRAM's clock-to-output bounds.
 Metal-only change
 -----------------
 
-Release 2.1 takes every level's layout from release 2.0 and changes it in
-metal alone, so that each clock gate's test pin (``SCE``) is driven by
-``scan_en`` instead of ``scan_mode`` (specification, section Scan). A rebuild
-from changed RTL would move the routed area by thousands of um2 from run to
-run, while the one-lane mitigation revision stands 144 um2 under its
-utilization cap. ``PATCHED_REVISIONS`` in ``flow/flow.mk`` names all four
-levels. The RTL in ``rtl/`` and every flow script up to the ``eco`` stage stay
-as release 2.0 has them, and the RTL change is the patch
-``eco/scan-capture.patch``, which make applies to a copy.
-
-Start layout
-~~~~~~~~~~~~
-
-``make start`` runs the final stage on the ``eco`` stage's database into
-``start/`` in the build folder. That is release 2.0's layout, and its DEF must
-match the checksum in ``runs/release-2.0-LEVEL.sha256``. The router's result
-follows the thread count, so the flow reproduces it only at six threads, the
-count of release 2.0's run, and the target fails at any other.
-
-Patch list
-~~~~~~~~~~
-
-``make patch-list`` writes ``eco/release-2.1-LEVEL.txt`` from the start
-database with ``flow/scan_capture_patch.tcl``, and ``make patch-list-check``
-writes it again and fails where the committed list differs. The script traces
-the ``scan_mode`` and ``scan_en`` trees from their ports through buffers,
-inverters and delay cells, with the polarity of every net, and gives each net
-of the ``scan_mode`` tree a role:
-
-* A net with the role ``scan_en`` joins the ``scan_en`` tree. A gate's test
-  pin on a net that keeps ``scan_mode`` moves to a ``scan_en`` net, and any
-  other load on a net that turns to ``scan_en`` moves to a ``scan_mode`` net.
-* A buffer or inverter between nets of different roles moves its input pin
-  to a net of its output net's role, so the cells below it follow it.
-* The scan-out gates (one AND gate a chain, inserted by the scan stitching)
-  may take either role. Each passes its chain's last register to ``scan_out``
-  only while its enable is high, and both ``scan_mode`` and ``scan_en`` are
-  high in shift and low in the mission mode.
-* The reset synchronizer bypasses keep ``scan_mode``, and so does the port's
-  own net.
-
-The roles are chosen for the fewest moving pins, from the leaves up, and a tie
-goes to ``scan_en``. A net then keeps its wires together with its gates, and
-no buffer is left without load. A net whose other loads would find no
-``scan_mode`` net within reach keeps ``scan_mode``. Each moving pin joins the
-net of its new role and its own polarity with fewer than eight loads (the
-kit's fanout limit) whose wire on Metal2 or Metal3 lies nearest to it. Pairs
-are taken shortest first while a net has room, and ties go by name, so the
-list follows from the database alone. A pin with no such net within 150 um
-(``PATCH_REACH``) stops the script. A spare buffer would then carry it.
-
-In every level the whole ``scan_mode`` tree below one buffer holds only clock
-gates and scan-out gates, so the list moves one pin:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - moving pin
-     - below it
-     - ``scan_en`` net joined
-     - distance to its wire
-   * - base
-     - ``rebuffer1349/A`` (``sg13g2_inv_1``)
-     - 52 gates, 8 scan-out gates
-     - ``net9512``
-     - 55.6 um
-   * - mitigation
-     - ``rebuffer1356/A`` (``sg13g2_inv_1``)
-     - 56 gates, 8 scan-out gates
-     - ``port_net8858``
-     - 3.7 um
-   * - dual-base
-     - ``rebuffer1471/A`` (``sg13g2_inv_1``)
-     - 52 gates, 8 scan-out gates
-     - ``net10850``
-     - 31.0 um
-   * - dual-mitigation
-     - ``load_slew11279/A`` (``sg13g2_buf_1``)
-     - 56 gates, 8 scan-out gates
-     - ``net10281``
-     - 4.3 um
-
-The joined net gains one load and stays within the fanout limit. The
-``scan_mode`` tree keeps the reset synchronizer bypasses alone. The buffers
-and wires of the moved subtree are unchanged, and the ``scan_en`` path to a
-gate's test pin now runs through the ``scan_en`` tree and then through that
-subtree, which the ``capture`` mode times (section Scan capture mode).
-
-An earlier form of the script moved each gate's test pin on its own (36 pins
-in the base revision). It left the scan-out gates
-alone on long ``scan_mode`` nets, and the base and dual-base layouts then
-broke the antenna rule on Metal4 at a scan-out gate (cumulative ratio 266.5
-and 321.6 against 200), since the gates' area no longer shared the net's
-metal. A net's whole live path from its buffer to that scan-out gate was about
-300 um, so cutting the dead branches back could not have cured it.
-
-Routing of the patch
-~~~~~~~~~~~~~~~~~~~~
-
-The patch is routed in two sessions, because the router moves the wires of
-nets that it was not asked to route, whatever their status:
-
-1. ``patch_route`` reads the start DEF and applies the patch. Every net that
-   the patch does not change keeps its wires as special wiring, which the
-   router cannot move. A changed net that loses pins keeps its wires except
-   the branches that led only to those pins. These are cut back only on the
-   patch's layers (Metal2 and Metal3) and below, so a dead branch that climbs
-   higher stays as a stub on its live net. A kept wire on Metal1 or Metal2
-   over a pin that its net loses would shut that pin in, since a cell pin is
-   reached on the one track above it. Such wires are taken away, with any via
-   left alone at the gap, and the net is routed again across the gap. A
-   changed net whose wires lie only on the patch's layers is routed again
-   whole. A net that gains a pin keeps its wires, and the new pin is routed to
-   a tap on the kept segment nearest to it. The global route and the detailed
-   route then run on the changed nets alone, on Metal2 and Metal3, at twice
-   the minimum spacing. The session's own markers on the pins that leave their
-   net for it (shorts and small Metal1 areas under the held vias) are set
-   aside by rule, and any other marker stops the run. Each changed net's wire
-   must reach every pin with no open end but those of the kept stubs.
-2. ``patch`` reads the start database, applies the patch again, and writes
-   each changed net's wire from the first session. It fails if any cell was
-   added, removed, moved or resized, or if a used spare is not from the group
-   nearest the pins that it drives. It lists the layers whose shapes changed,
-   runs a global route with the routing stage's settings for the overflow
-   figure (not saved), checks antennas, and extracts and times the layout.
-
-The ``final`` stage then writes the database, DEF, netlist and GDS from the
-patch stage's database.
-
-The sign-off configuration of each level holds the result to the start by a
-``[frozen]`` table: ports, placement, base layers, pins, pin order, outline
-and clock tree, and every layer from Via3 up. The patch changes Metal1 to
-Metal3 with Via1 and Via2 (Metal1 through the enclosures of the removed
-vias), adds no cell and uses no spare. Sign-off does not judge crosstalk.
-``make patch-coupling`` stands in for the patched nets: it takes each changed
-net's largest coupling to one neighbour, and each neighbour's largest coupling
-to one changed net, from the extraction, and fails where the charge-sharing
-bound VDD x Cc / C passes 0.4 VDD and is higher than in the start's
-extraction. The bound ignores the victim's driver and timing windows, so it is
-a screen, not a noise analysis. ``make chains-unchanged`` requires the same
-scan chains, in the same order, as the start's netlist.
-
-Release 1.2's base revision took a functional change in metal on spare cells
-in the same way, on release 1.1's layout (run record of release 1.2's
-metal-only change), and releases 1.3 to 2.0 laid every level out from the RTL. Release 1.2 is
-rebuilt from its own commit, 518cfee.
+Every level is laid out from the RTL through all the stages above, and the
+``final`` stage reads the ``eco`` stage's database. Two releases were made in
+metal alone on an earlier release's routed layout instead. Release 1.2 changed
+the base revision on spare cells, and release 2.1 moved the clock gates' test
+pins onto ``scan_en`` at every level. The run records Metal-only change of the
+base revision, release 1.2, and Metal-only change of release 2.1 describe
+them. Release 1.2 is rebuilt from its own commit, 518cfee.
 
 Final layout
 ------------
@@ -650,10 +510,13 @@ Scan capture mode
 -----------------
 
 In scan capture ``scan_mode`` stays high, ``scan_en`` is low and one clock
-pulses once, so every register loads from its functional input. The clock
-gates' test pins (``SCE`` of ``sg13g2_slgcp_1``) follow ``scan_en`` from
-release 2.1 on, so in capture each gate is open only where its own enable is
-set, and capture observes the enable logic. The fall of ``scan_en`` must then
+pulses once, so every register loads from its functional input. The RTL
+puts the clock gates' test pins (``SCE`` of ``sg13g2_slgcp_1``) on
+``scan_en``, so in capture each gate is open only where its own enable is set,
+and capture observes the enable logic. In the RTL ``scan_mode`` drives only
+the two bypass multiplexers of the reset synchronizer (``u_reset_sync``), and
+the scan-out gates that stitching adds must be enabled by ``scan_en`` as well
+(floorplan document, section Scan). The fall of ``scan_en`` must then
 reach the scan enable pin (``SCE``) of every scan flop and of every clock gate
 a setup time ahead of the capture edge, and its rise after the pulse must
 meet hold there. Sign-off times this in a mode of its own, ``capture``
@@ -669,8 +532,7 @@ keeps ``func`` and ``shift`` exactly as released and takes the capture clocks
 and port budgets that the locked limits give for it.
 
 The layout stages time ``func`` and ``shift`` only. The capture mode is timed
-at sign-off and written into the views, so the stages' inputs, and the
-layouts that they rebuild, stay those of release 2.0.
+at sign-off and written into the views.
 
 .. list-table::
    :header-rows: 1
@@ -722,18 +584,17 @@ capture ``scan_en`` is live. Two entries of scheme ``other`` cover the mode. The
 bypass entry of ``rst_n`` names ``shift`` and ``capture``. In the base
 revision the ``hclk`` chain ends on the second stage of event 1's
 synchronizer, which also reaches ``scan_out[7]`` through its gate, because
-``scan_en``, the gate's enable from release 2.1 on, is not held in capture.
+``scan_en``, the gate's enable, is not held in capture.
 The synchronizer scheme of ``u_bridge.event_toggle[1]`` then fails in
 capture, and an entry for that bit in the capture mode alone takes it.
 ``scan_out`` is low while ``scan_en`` is low and is read only while the
 chains unload, and the mission mode, where ``scan_en`` holds the gate closed,
 still holds the bit to the synchronizer scheme.
 
-On release 2.0's layouts the gates' test pins are still on ``scan_mode``,
-which is held, so the capture mode there times ``scan_en`` at the scan flops
-and the memory enables alone. The gates' ``SCE`` paths are timed once a
-layout carries the change. Worst slack of the paths from ``scan_en`` in run
-``capture-timing`` (ns):
+Run ``capture-timing`` timed the capture mode on release 2.0's layouts,
+whose gates' test pins were still on the held ``scan_mode``, so its figures
+cover ``scan_en`` at the scan flops and the memory enables alone and leave out
+the gates' ``SCE`` paths. Worst slack of the paths from ``scan_en`` (ns):
 
 .. list-table::
    :header-rows: 1

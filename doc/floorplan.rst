@@ -327,11 +327,17 @@ its clock pin through buffers and clock gates to ``clk`` or ``hclk``. Within a
 domain the flops are ordered in bands 60 um tall, alternately west to east and
 east to west, and cut into chains of equal length. A chain never ends on a
 synchronizer's first stage or on a flop that takes its data from the other
-clock. ``scan_en`` reaches every flop's ``SCE`` through a buffer tree, and a
-buffer from each chain's last flop replaces the tie on its ``scan_out``. The
-stitched netlist is ``place/rce.v`` in the build folder. With ``scan_en`` held
-low, the equivalence check (``make equivalence``) proved it equal to the RTL for
-the first placement below.
+clock. ``scan_en`` reaches every flop's ``SCE`` through a buffer tree. An AND
+gate (``scan_out_gate_N``) from each chain's last flop replaces the tie on its
+``scan_out``, so that the output stays low outside scan. The stitching script
+connects the gate's other input to ``scan_mode``, while the floorplan check on
+a routed layout (section Spare cells, Routed layouts) and the scan shift
+simulation of ``make signoff`` require ``scan_en`` there. A level laid out by
+the flow as it stands will therefore fail both checks until the stitching
+takes ``scan_en``. This follows from reading the script and the checks, not
+from a run. The stitched netlist is ``place/rce.v`` in the build folder. With
+``scan_en`` held low, the equivalence check (``make equivalence``) proved it
+equal to the RTL for the first placement below.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +580,10 @@ on a tie, open outputs, each flop on its area's clock, and every logic cell
 outside the soft blockages within D of a group's centre. It fails on a placed
 design without group ``gs01`` (``tests/test_check_floorplan.py``).
 
-After a metal-only change the check is given the change's patch file
-(``--used-spares``, once for each file). A patch names each spare cell it
-takes on a ``use`` line and moves pins with ``cut``, ``join`` and ``new``
+For a metal-only change that uses spare cells, the check takes the change's
+patch file (``--used-spares``, once for each file). The flow passes none,
+because every level is laid out from the RTL. A patch names each spare cell
+it takes on a ``use`` line and moves pins with ``cut``, ``join`` and ``new``
 lines. A listed cell must carry the nets that the patch puts on its pins,
 keep its other inputs on its tie and drive a load from every output. A listed
 cell that is still fully tied fails, and so does a connected cell that no
@@ -595,9 +602,9 @@ The tests of the patch rules run on a layout of group ``cs03`` alone
 Routed layouts
 ~~~~~~~~~~~~~~
 
-The check also runs on a routed DEF, where the base revision's metal-only
-changes are checked. The fill cells of the settings' filler list and any
-decap cells are left out of the utilization and the region densities. A
+The check also runs on a routed DEF, and ``make signoff`` runs it on the
+final layout of every level. The fill cells of the settings' filler list and
+any decap cells are left out of the utilization and the region densities. A
 layout with wired nets is held to the band of the flow's targets report, the
 target within 0.5 points in the base and from 0.5 points under the target to
 the cap in the mitigation revision. A placed base layout must lie between 3
@@ -613,18 +620,15 @@ and see each rule fail on a wrong one.
 Scan capture runs through the clock gates' enables, so on a routed layout
 ``scan_en`` must reach the ``SCE`` pin of every scan flop and of every clock
 gate, and ``scan_mode`` must reach no pin of a clock gate. An ``SCE`` pin of
-any other cell on the ``scan_en`` tree fails. Every level moves its gates'
-test pins from ``scan_mode`` to ``scan_en`` by a metal-only change of its
-routed layout, so a placed layout is held to the scan flops alone and the
-check notes how many gates are still on ``scan_mode``. The scan-out gates
-move with the clock gates, so on a routed layout every ``scan_out`` must be
-gated by ``scan_en``, and on a placed one by either input. Release 2.0's final
-DEF of the base revision fails with both gate misses, for all 52 gates, and
-with eight scan-out misses. The
-unit tests run on a routed layout of eight one-flop chains and two gates
-(``tests/cases/scan_gates.def``), and on the placed layout made routed, once
-with its gates on ``scan_mode`` and once with each gate moved to the
-``scan_en`` net of fewest pins.
+any other cell on the ``scan_en`` tree fails. A placed layout is held to the
+scan flops alone, and the check notes how many gates are off ``scan_en`` or on
+``scan_mode``. On a routed layout every ``scan_out`` must be gated by
+``scan_en``, and on a placed one by either input. Release 2.0's final DEF of
+the base revision fails with both gate misses, for all 52 gates, and with
+eight scan-out misses. The unit tests run on a routed layout of eight one-flop
+chains and two gates (``tests/cases/scan_gates.def``), and on the placed
+layout made routed, once with its gates on ``scan_mode`` and once with each
+gate moved to the ``scan_en`` net of fewest pins.
 
 The region density limit is the placer's, for routability, and is held on a
 placed layout only. On a routed layout the densities are printed, and the
@@ -693,18 +697,14 @@ centre is nearest the pins that the spare will drive. The database refuses to
 connect a pin of a dont_touch cell, so the script first lifts dont_touch from
 the spare cells it uses, and from their tie nets while it disconnects the
 inputs that the change needs. The other inputs stay on the tie. The spare
-cells are fixed, so only the changed nets need new wires. Release 1.2's
-metal-only change of the base revision (``flow/patch.mk``, described in the
-back-end document) works this way.
+cells are fixed, so only the changed nets need new wires. The floorplan
+check then takes the change's patch file (Handling through the flow, above).
 
-The check then takes the patch file (``--used-spares``). A spare that it lists
-must have the pins that the patch names off the tie and on the patch's nets,
-its other inputs on the tie and every output driving a net. A spare that no
-patch lists must still be tied, and the free count and the reach are held
-over the spares that remain. Release 1.2's base revision used
+Release 1.2's metal-only change of the base revision worked this way (run
+record Metal-only change of the base revision, release 1.2). It used
 ``spare_cs03_mux2_1``, ``spare_cs03_inv_1`` and ``spare_lc01_mux2_1``, which
-left 333 free cells in 24 groups. Release 1.3 lays out both revisions from the
-RTL, and all 336 cells are free.
+left 333 free cells in 24 groups. No later release has used a spare, and all
+336 cells are free.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~

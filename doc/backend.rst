@@ -118,8 +118,7 @@ ports behind which a set or reset pin lies off the repair's chain, removes
 the buffers left without loads, and drives the loads from the port buffer
 through branches of ``sg13g2_buf_4`` at most 150 um apart, one branch for
 loads within 60 um of one another. The branch buffers are kept from later
-repairs. The scan-out gates, the only other loads of ``scan_mode``
-(floorplan document, section Scan), keep the repair's tree. The routing stage
+repairs. The routing stage
 then flags no net ahead of a set or reset pin in either revision (runs/,
 closure record). No sign-off limit covers crosstalk, so this rests on the
 router's own estimate.
@@ -514,8 +513,8 @@ pulses once, so every register loads from its functional input. The RTL
 puts the clock gates' test pins (``SCE`` of ``sg13g2_slgcp_1``) on
 ``scan_en``, so in capture each gate is open only where its own enable is set,
 and capture observes the enable logic. In the RTL ``scan_mode`` drives only
-the two bypass multiplexers of the reset synchronizer (``u_reset_sync``), and
-the scan-out gates that stitching adds must be enabled by ``scan_en`` as well
+the bypass multiplexer of the reset synchronizer (``u_reset_sync``), and the
+scan-out gates that stitching adds are enabled by ``scan_en`` as well
 (floorplan document, section Scan). The fall of ``scan_en`` must then
 reach the scan enable pin (``SCE``) of every scan flop and of every clock gate
 a setup time ahead of the capture edge, and its rise after the pulse must

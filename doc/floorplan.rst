@@ -329,13 +329,9 @@ east to west, and cut into chains of equal length. A chain never ends on a
 synchronizer's first stage or on a flop that takes its data from the other
 clock. ``scan_en`` reaches every flop's ``SCE`` through a buffer tree. An AND
 gate (``scan_out_gate_N``) from each chain's last flop replaces the tie on its
-``scan_out``, so that the output stays low outside scan. The stitching script
-connects the gate's other input to ``scan_mode``, while the floorplan check on
-a routed layout (section Spare cells, Routed layouts) and the scan shift
-simulation of ``make signoff`` require ``scan_en`` there. A level laid out by
-the flow as it stands will therefore fail both checks until the stitching
-takes ``scan_en``. This follows from reading the script and the checks, not
-from a run. The stitched netlist is ``place/rce.v`` in the build folder. With
+``scan_out``, with ``scan_en`` on its other input, so that the output stays
+low outside shift. The floorplan check and the scan shift simulation of
+``make signoff`` hold every level to that. The stitched netlist is ``place/rce.v`` in the build folder. With
 ``scan_en`` held low, the equivalence check (``make equivalence``) proved it
 equal to the RTL for the first placement below.
 
@@ -617,18 +613,16 @@ inverters fails, and a port register may stand behind at most three such
 cells. The tests add fill cells, wiring and such cells to the placed layout
 and see each rule fail on a wrong one.
 
-Scan capture runs through the clock gates' enables, so on a routed layout
-``scan_en`` must reach the ``SCE`` pin of every scan flop and of every clock
-gate, and ``scan_mode`` must reach no pin of a clock gate. An ``SCE`` pin of
-any other cell on the ``scan_en`` tree fails. A placed layout is held to the
-scan flops alone, and the check notes how many gates are off ``scan_en`` or on
-``scan_mode``. On a routed layout every ``scan_out`` must be gated by
-``scan_en``, and on a placed one by either input. Release 2.0's final DEF of
-the base revision fails with both gate misses, for all 52 gates, and with
-eight scan-out misses. The unit tests run on a routed layout of eight one-flop
-chains and two gates (``tests/cases/scan_gates.def``), and on the placed
-layout made routed, once with its gates on ``scan_mode`` and once with each
-gate moved to the ``scan_en`` net of fewest pins.
+Scan capture runs through the clock gates' enables, so ``scan_en`` must reach
+the ``SCE`` pin of every scan flop and of every clock gate, and ``scan_mode``
+must reach no pin of a clock gate. An ``SCE`` pin of any other cell on the
+``scan_en`` tree fails, and every ``scan_out`` must be gated by ``scan_en``.
+Placed and routed layouts are held to the same rule. Release 2.0's final DEF
+of the base revision fails with both gate misses, for all 52 gates, and with
+eight scan-out misses. The unit tests run on a layout of eight one-flop chains
+and two gates (``tests/cases/scan_gates.def``), with and without its wire, and
+on the placed layout, as it is, made routed, and with its gates moved to
+``scan_mode``.
 
 The region density limit is the placer's, for routability, and is held on a
 placed layout only. On a routed layout the densities are printed, and the

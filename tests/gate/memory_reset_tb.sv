@@ -187,6 +187,18 @@ module memory_reset_tb;
   localparam int      TRANSFER_TIMEOUT = 64;
   localparam int      READY_POLLS = 40;
   localparam int      PASSES = 2;
+  localparam realtime STOPPED_LOW = 60ns;
+  localparam realtime CLK_HOLD_LEAD = 1ns;
+
+  // kinds of reset
+  localparam int SWEPT = 0;
+  localparam int STOPPED = 1;
+  localparam int SHORT = 2;
+
+  // restarts of a stopped clk
+  localparam int AFTER_RELEASE = 0;
+  localparam int LONG_AFTER_RELEASE = 1;
+  localparam int DURING_RESET = 2;
 
   localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] PARAMETER_BASE = 16'h1000;
@@ -213,7 +225,21 @@ module memory_reset_tb;
   wire         irq;
   wire  [7:0]  scan_out;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // While clk_hold is set, clk falls at its next falling edge and stays low. The generator keeps
+  // its 5 ns steps, so clearing clk_hold just before a step of a rising edge restarts clk in
+  // its old phase against hclk.
+  bit      clk_hold = 1'b0;
+  realtime clk_rise = -1.0;
+
+  always #(CLK_PERIOD / 2) begin
+    if (clk || !clk_hold) begin
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
 
   // hclk starts 3.013 ns late, so that none of its edges meets a clk edge or a reset step
   // (both on a 0.05 ns grid), and a stretch lengthens one low phase to drift its phase
@@ -261,17 +287,22 @@ module memory_reset_tb;
     .scan_out        (scan_out)
   );
 
-  // counts
+  // counts, the answers and outcomes by kind of reset
   int resets = 0;
   int words_compared = 0;
   int words_read_back = 0;
   int word_faults = 0;
   int target_faults = 0;
-  int answered_error = 0;
-  int answered_okay = 0;
-  int kept = 0;
+  int answer_faults = 0;
+  int memory_reset_faults = 0;
+  int memory_reset_pulses = 0;
+  int kind_resets [3] = '{0, 0, 0};
+  int kind_faulty [3] = '{0, 0, 0};
+  int answered_error [3] = '{0, 0, 0};
+  int answered_okay [3] = '{0, 0, 0};
+  int kept [3] = '{0, 0, 0};
+  int written [3] = '{0, 0, 0};
   int cut = 0;
-  int written = 0;
   int faulty_trials = 0;
   realtime faulty_first = 0.0;
   realtime faulty_last = 0.0;
@@ -383,8 +414,8 @@ module memory_reset_tb;
   endtask
 
   // every word of both arrays against the shadow; the target may hold its old or its new value
-  task automatic compare_arrays(input int target_memory, input int target_word, input logic [31:0] target_new,
-                                input string trial);
+  task automatic compare_arrays(input int kind, input int target_memory, input int target_word,
+                                input logic [31:0] target_new, input string trial);
     logic [31:0] value;
 
     -> snapshot;
@@ -395,9 +426,9 @@ module memory_reset_tb;
         words_compared++;
         if (memory == target_memory && word == target_word) begin
           if (value === shadow[memory][word]) begin
-            kept++;
+            kept[kind]++;
           end else if (value === target_new) begin
-            written++;
+            written[kind]++;
             shadow[memory][word] = value;
           end else begin
             word_faults++;
@@ -414,6 +445,55 @@ module memory_reset_tb;
       end
     end
   endtask
+
+  // The memory port registers' reset is an internal net, so only the RTL runs check it. Each
+  // low pulse must start and end in the time step of a rising clk edge, and a rising edge must
+  // see it low, because the registers take it as a synchronous clear.
+`ifdef MEMORY_RESET_RTL
+  int memory_reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (dut.memory_rst_n === 1'b0) begin
+      memory_reset_edges++;
+    end
+  end
+
+  always @(dut.memory_rst_n) begin
+    if (armed) begin
+      if ($realtime != clk_rise) begin
+        memory_reset_faults++;
+        report($sformatf("%0.3f ns, memory_rst_n -> %b, %0.3f ns after the clk edge", $realtime, dut.memory_rst_n,
+                         $realtime - clk_rise));
+      end
+      if (dut.memory_rst_n === 1'b0) begin
+        memory_reset_pulses++;
+        memory_reset_edges = 0;
+      end else if (dut.memory_rst_n !== 1'b1) begin
+        memory_reset_faults++;
+        report($sformatf("%0.3f ns, memory_rst_n unknown", $realtime));
+      end else if (memory_reset_edges == 0) begin
+        memory_reset_faults++;
+        report($sformatf("%0.3f ns, memory_rst_n low pulse seen by no clk edge", $realtime));
+      end
+    end
+  end
+`endif
+
+  // exactly one pulse of the memory port reset per core reset, over by the time the bus answers
+  task automatic check_memory_reset(input int pulses_before, input string trial);
+`ifdef MEMORY_RESET_RTL
+    if (memory_reset_pulses - pulses_before != 1 || dut.memory_rst_n !== 1'b1) begin
+      memory_reset_faults++;
+      report($sformatf("%s, %0d memory_rst_n low pulses, memory_rst_n %b after the core reset", trial,
+                       memory_reset_pulses - pulses_before, dut.memory_rst_n));
+    end
+`endif
+  endtask
+
+  // first rising clk edge in the phase of the power-up clock at or after a time
+  function automatic realtime clk_grid_edge(input realtime after);
+    return CLK_PERIOD / 2 + CLK_PERIOD * $ceil((after - CLK_PERIOD / 2) / CLK_PERIOD);
+  endfunction
 
   // Waits for the first falling hclk edge a whole number of repeat periods after base, at
   // least one. At 10 and 12.5 ns both clocks then stand in the same phase as at base.
@@ -432,46 +512,63 @@ module memory_reset_tb;
     end
   endtask
 
-  // One reset against one write. A dry write of the word's present value finds the edge that
-  // puts the write on the pins, and the real write repeats it in the same phase, with rst_n
-  // falling offset ns after that edge.
-  task automatic trial(input int memory, input int word, input realtime offset, input int version);
-    logic [15:0] address;
-    logic [31:0] old_value;
-    logic [31:0] new_value;
-    logic [31:0] read_data;
-    logic        error;
-    realtime     dry_start;
-    realtime     start;
-    realtime     latency;
-    realtime     expected_edge;
-    realtime     reset_time;
-    string       name;
-    int          faults_before;
+  // A dry write of the word's present value finds the edge that puts the write on the pins, as
+  // a delay from the falling hclk edge that started it. The real write repeats it in the same
+  // phase a whole number of repeat periods later, and this returns the predicted write edge.
+  task automatic write_edge_ahead(input int memory, input int word, output realtime expected_edge);
+    realtime dry_start;
+    realtime latency;
 
-    address = word_address(memory, word);
-    old_value = shadow[memory][word];
-    new_value = pattern(memory, word, version);
-
-    // dry write
     @(negedge hclk);
     dry_start = $realtime;
     write_edge[memory] = -1.0;
-    bus_write(address, old_value);
+    bus_write(word_address(memory, word), shadow[memory][word]);
     if (write_edge[memory] < dry_start || write_row[memory] !== 8'(word_row(memory, word))) begin
       finish_run($sformatf("dry write of %s word %0d not seen at the pins (edge %0.3f ns, row %0h)",
                            memory_name(memory), word, write_edge[memory], write_row[memory]));
     end
     latency = write_edge[memory] - dry_start;
-
-    // write under reset
     wait_repeat(dry_start);
-    start = $realtime;
-    expected_edge = start + latency;
+    expected_edge = $realtime + latency;
+    write_edge[memory] = -1.0;
+  endtask
+
+  // after the reset: bus ready, arrays and the memory port reset
+  task automatic close_trial(input int kind, input int memory, input int word, input logic [31:0] new_value,
+                             input logic error, input string name, input int pulses_before);
+    resets++;
+    kind_resets[kind]++;
+    if (error === 1'b1) begin
+      answered_error[kind]++;
+    end else begin
+      answered_okay[kind]++;
+    end
+    wait_core_ready();
+    -> flush;
+    compare_arrays(kind, memory, word, new_value, name);
+    check_memory_reset(pulses_before, name);
+    row_written[memory][word_row(memory, word)] = 1'b1;
+  endtask
+
+  // One reset against one write, rst_n falling offset ns after the predicted write edge.
+  task automatic trial(input int memory, input int word, input realtime offset, input int version);
+    logic [15:0] address;
+    logic [31:0] new_value;
+    logic [31:0] read_data;
+    logic        error;
+    realtime     expected_edge;
+    realtime     reset_time;
+    string       name;
+    int          faults_before;
+    int          pulses_before;
+
+    address = word_address(memory, word);
+    new_value = pattern(memory, word, version);
+    write_edge_ahead(memory, word, expected_edge);
     reset_time = expected_edge + offset;
     faults_before = faults;
+    pulses_before = memory_reset_pulses;
     name = $sformatf("reset at %0.3f ns, %0.1f ns after the write edge at %0.3f ns", reset_time, offset, expected_edge);
-    write_edge[memory] = -1.0;
     fork
       bus_transfer(1'b1, address, new_value, read_data, error);
       begin
@@ -481,12 +578,6 @@ module memory_reset_tb;
         rst_n = 1'b1;
       end
     join
-    resets++;
-    if (error === 1'b1) begin
-      answered_error++;
-    end else begin
-      answered_okay++;
-    end
 
     // a write edge must be where the dry write put it
     if (offset > 0.0 && write_edge[memory] != expected_edge) begin
@@ -497,10 +588,7 @@ module memory_reset_tb;
       cut++;
     end
 
-    wait_core_ready();
-    -> flush;
-    compare_arrays(memory, word, new_value, name);
-    row_written[memory][word_row(memory, word)] = 1'b1;
+    close_trial(SWEPT, memory, word, new_value, error, name, pulses_before);
     if (faults > faults_before) begin
       if (faulty_trials == 0 || offset < faulty_first) begin
         faulty_first = offset;
@@ -512,8 +600,130 @@ module memory_reset_tb;
     end
   endtask
 
+  // The write is on the pins when clk stops low after the write edge, and rst_n falls offset ns
+  // after that edge. clk restarts in its old phase after rst_n rises, long after, or while
+  // rst_n is still low. The bus must answer ERROR, since no acknowledge can cross before the
+  // core leaves reset.
+  task automatic stopped_trial(input int memory, input int word, input realtime offset, input int restart,
+                               input int version);
+    logic [15:0] address;
+    logic [31:0] new_value;
+    logic [31:0] read_data;
+    logic        error;
+    realtime     expected_edge;
+    realtime     reset_time;
+    realtime     restart_edge;
+    string       name;
+    int          faults_before;
+    int          pulses_before;
+
+    address = word_address(memory, word);
+    new_value = pattern(memory, word, version);
+    write_edge_ahead(memory, word, expected_edge);
+    reset_time = expected_edge + offset;
+    faults_before = faults;
+    pulses_before = memory_reset_pulses;
+    name = $sformatf("clk stopped after the write edge at %0.3f ns, reset at %0.3f ns", expected_edge, reset_time);
+    fork
+      bus_transfer(1'b1, address, new_value, read_data, error);
+      begin
+        #(expected_edge + CLK_HOLD_LEAD - $realtime);
+        clk_hold = 1'b1;
+        if (write_edge[memory] != expected_edge) begin
+          target_faults++;
+          report($sformatf("%s, %s word %0d: write not on the pins when clk stopped", name, memory_name(memory), word));
+        end
+        #(reset_time - $realtime);
+        rst_n = 1'b0;
+        if (restart == DURING_RESET) begin
+          restart_edge = clk_grid_edge(reset_time + 2 * CLK_PERIOD);
+          #(restart_edge - CLK_HOLD_LEAD - $realtime);
+          clk_hold = 1'b0;
+          #(reset_time + STOPPED_LOW - $realtime);
+          rst_n = 1'b1;
+        end else begin
+          #(STOPPED_LOW);
+          rst_n = 1'b1;
+          restart_edge = clk_grid_edge($realtime + (restart == AFTER_RELEASE ? 2ns : 200ns));
+          #(restart_edge - CLK_HOLD_LEAD - $realtime);
+          clk_hold = 1'b0;
+        end
+      end
+    join
+    name = $sformatf("%s, clk restarted at %0.3f ns", name, restart_edge);
+
+    // The restart is not on an hclk edge, and a poll started between edges could end before any
+    // rising edge takes it and read the idle bus as OKAY.
+    @(negedge hclk);
+    if (error !== 1'b1) begin
+      answer_faults++;
+      report($sformatf("%s, %s word %0d: write answered hresp %b, ERROR expected", name, memory_name(memory), word,
+                       error));
+    end
+
+    close_trial(STOPPED, memory, word, new_value, error, name, pulses_before);
+    if (faults > faults_before) begin
+      kind_faulty[STOPPED]++;
+    end
+  endtask
+
+  // A rst_n pulse of width ns, offset ns from the write edge, that no rising clk edge meets.
+  // A write answered OKAY must have written its word.
+  task automatic short_trial(input int memory, input int word, input realtime offset, input realtime width,
+                             input int version);
+    logic [15:0] address;
+    logic [31:0] new_value;
+    logic [31:0] read_data;
+    logic        error;
+    realtime     expected_edge;
+    realtime     reset_time;
+    realtime     edge_at_reset;
+    string       name;
+    int          faults_before;
+    int          pulses_before;
+
+    address = word_address(memory, word);
+    new_value = pattern(memory, word, version);
+    write_edge_ahead(memory, word, expected_edge);
+    reset_time = expected_edge + offset;
+    faults_before = faults;
+    pulses_before = memory_reset_pulses;
+    name = $sformatf("%0.2f ns reset at %0.3f ns, %0.1f ns after the write edge at %0.3f ns", width, reset_time,
+                     offset, expected_edge);
+    fork
+      bus_transfer(1'b1, address, new_value, read_data, error);
+      begin
+        #(reset_time - $realtime);
+        rst_n = 1'b0;
+        edge_at_reset = write_edge[memory];
+        #(width);
+        rst_n = 1'b1;
+        if (clk_rise > reset_time) begin
+          finish_run($sformatf("%s: a clk edge at %0.3f ns falls inside the pulse", name, clk_rise));
+        end
+      end
+    join
+    if (offset > 0.0 && edge_at_reset != expected_edge) begin
+      target_faults++;
+      report($sformatf("%s, %s word %0d: write not on the pins at the expected edge", name, memory_name(memory), word));
+    end
+    @(negedge hclk);
+
+    close_trial(SHORT, memory, word, new_value, error, name, pulses_before);
+    if (error === 1'b0 && array_word(memory, word) !== new_value) begin
+      answer_faults++;
+      report($sformatf("%s, %s word %0d: write answered OKAY but not written", name, memory_name(memory), word));
+    end
+    if (faults > faults_before) begin
+      kind_faulty[SHORT]++;
+    end
+  endtask
+
   initial begin
     realtime     offsets [$];
+    realtime     stop_offsets [$];
+    realtime     short_offsets [$];
+    realtime     short_widths [$];
     int          count [2];
     int          rows [2];
     int          version;
@@ -533,6 +743,25 @@ module memory_reset_tb;
     end
     for (int step = 0; step < 10; step++) begin
       offsets.push_back(10.1ns + step * 1.0ns);
+    end
+
+    // clk stopped: rst_n falls in the low phase of the write cycle, either side of the missing
+    // edge, and long after it
+    stop_offsets = '{5.5ns, 9.9ns, 10.1ns, 40.0ns};
+
+    // Pulses of 0.45 ns in every 1 ns of the write cycle and the one before, and of 4 ns where
+    // they fit in a cycle. Both widths end at least 0.05 ns before the next clk edge.
+    for (int step = 0; step < 10; step++) begin
+      short_offsets.push_back(-9.5ns + step * 1.0ns);
+      short_widths.push_back(0.45ns);
+      short_offsets.push_back(0.5ns + step * 1.0ns);
+      short_widths.push_back(0.45ns);
+    end
+    for (int step = 0; step < 6; step++) begin
+      short_offsets.push_back(-9.5ns + step * 1.0ns);
+      short_widths.push_back(4.0ns);
+      short_offsets.push_back(0.5ns + step * 1.0ns);
+      short_widths.push_back(4.0ns);
     end
 
     // power-up, both resets low with the clocks running
@@ -558,7 +787,7 @@ module memory_reset_tb;
         bus_write(word_address(memory, word), shadow[memory][word]);
       end
     end
-    compare_arrays(-1, -1, 32'd0, "after the load");
+    compare_arrays(SWEPT, -1, -1, 32'd0, "after the load");
 
     // Pass 0 keeps the phase of hclk, pass 1 drifts it by DRIFT_STEP before every trial.
     // Words are taken in a stride that starts at the top row of each memory.
@@ -577,6 +806,26 @@ module memory_reset_tb;
           count[memory]++;
           trial(memory, word, offsets[index], version++);
         end
+      end
+    end
+
+    // resets with clk stopped, then pulses shorter than a clk period, in the phase of hclk
+    // that the sweep left
+    foreach (stop_offsets[index]) begin
+      for (int restart = AFTER_RELEASE; restart <= DURING_RESET; restart++) begin
+        for (int memory = 0; memory < 2; memory++) begin
+          word = memory == PARAMETER ? (127 - 45 * count[memory]) & 127 : (255 - 97 * count[memory]) & 255;
+          count[memory]++;
+          stopped_trial(memory, word, stop_offsets[index], restart, version++);
+        end
+      end
+    end
+
+    foreach (short_offsets[index]) begin
+      for (int memory = 0; memory < 2; memory++) begin
+        word = memory == PARAMETER ? (127 - 45 * count[memory]) & 127 : (255 - 97 * count[memory]) & 255;
+        count[memory]++;
+        short_trial(memory, word, short_offsets[index], short_widths[index], version++);
       end
     end
 
@@ -601,21 +850,40 @@ module memory_reset_tb;
       end
     end
     $display("writes under reset: %0d answered ERROR and %0d OKAY, %0d cut before the pins, target word kept %0d and written %0d times",
-             answered_error, answered_okay, cut, kept, written);
+             answered_error[SWEPT], answered_okay[SWEPT], cut, kept[SWEPT], written[SWEPT]);
+    $display("writes under reset with clk stopped: %0d answered ERROR and %0d OKAY, target word kept %0d and written %0d times",
+             answered_error[STOPPED], answered_okay[STOPPED], kept[STOPPED], written[STOPPED]);
+    $display("writes under short resets: %0d answered ERROR and %0d OKAY, target word kept %0d and written %0d times",
+             answered_error[SHORT], answered_okay[SHORT], kept[SHORT], written[SHORT]);
+`ifdef MEMORY_RESET_RTL
+    $display("memory_rst_n: %0d low pulses in %0d resets", memory_reset_pulses, resets);
+`endif
     $display("rows addressed under reset: %0d of 64 parameter, %0d of 256 window", rows[PARAMETER], rows[WINDOW]);
     foreach (pin_counts[pin]) begin
       $display("pin changes off a clk edge, %s: %0d", pin, pin_counts[pin]);
     end
     if (faulty_trials > 0) begin
-      $display("%0d of %0d resets gave faults, at offsets from %0.1f to %0.1f ns after the write edge", faulty_trials,
-               resets, faulty_first, faulty_last);
+      $display("%0d of %0d swept resets gave faults, at offsets from %0.1f to %0.1f ns after the write edge", faulty_trials,
+               kind_resets[SWEPT], faulty_first, faulty_last);
+    end
+    if (kind_faulty[STOPPED] + kind_faulty[SHORT] > 0) begin
+      $display("%0d of %0d resets with clk stopped and %0d of %0d short resets gave faults", kind_faulty[STOPPED],
+               kind_resets[STOPPED], kind_faulty[SHORT], kind_resets[SHORT]);
     end
     if (faults == 0) begin
-      $display("MEMRESET PASS: %0d resets at %0d offsets in %0d passes, %0d words compared, %0d read back, no pin change off a clk edge",
-               resets, offsets.size(), PASSES, words_compared, words_read_back);
+`ifdef MEMORY_RESET_RTL
+      $display("MEMRESET PASS: %0d resets at %0d offsets in %0d passes, %0d with clk stopped, %0d short, %0d words compared, %0d read back, no pin change off a clk edge, one memory_rst_n pulse per reset",
+               kind_resets[SWEPT], offsets.size(), PASSES, kind_resets[STOPPED], kind_resets[SHORT], words_compared,
+               words_read_back);
+`else
+      $display("MEMRESET PASS: %0d resets at %0d offsets in %0d passes, %0d with clk stopped, %0d short, %0d words compared, %0d read back, no pin change off a clk edge",
+               kind_resets[SWEPT], offsets.size(), PASSES, kind_resets[STOPPED], kind_resets[SHORT], words_compared,
+               words_read_back);
+`endif
     end else begin
-      $display("MEMRESET FAIL: %0d faults (%0d pin changes off a clk edge, %0d words changed, %0d writes off the expected edge) in %0d resets at %0d offsets",
-               faults, pin_faults, word_faults, target_faults, resets, offsets.size());
+      $display("MEMRESET FAIL: %0d faults (%0d pin changes off a clk edge, %0d words changed, %0d writes off the expected edge, %0d bus answers, %0d memory_rst_n) in %0d resets, %0d of them swept at %0d offsets",
+               faults, pin_faults, word_faults, target_faults, answer_faults, memory_reset_faults, resets,
+               kind_resets[SWEPT], offsets.size());
     end
     $finish;
   end

@@ -102,6 +102,13 @@ MEMORY_RESET_DIR ?= $(BUILD)/memory-reset
 # the RTL before the memory port registers cleared only at clk edges
 MEMORY_RESET_BEFORE ?= 4f9a80d
 MEMORY_RESET_THREADS := $(if $(filter 1 2,$(THREADS)),$(THREADS),3)
+# MEMORY_RESET_COMMIT runs the RTL test on rtl/ of that commit, with the revision's list of files
+# and defines, instead of the design file's RTL
+MEMORY_RESET_COMMIT ?=
+MEMORY_RESET_RTL = $(if $(MEMORY_RESET_COMMIT),rtl/ of $(MEMORY_RESET_COMMIT),$(MEMORY_RESET_DESIGN))
+MEMORY_RESET_RTL_FILES = $(if $(MEMORY_RESET_COMMIT),$(addprefix $(MEMORY_RESET_DIR)/commit/,$(RTL_FILES)),$(call design_files,$(MEMORY_RESET_DESIGN)))
+# the RTL runs also check the memory port reset, an internal net
+MEMORY_RESET_RTL_TB := +define+MEMORY_RESET_RTL tests/gate/memory_reset_tb.sv
 
 .PHONY: memory-reset memory-reset-rtl memory-reset-unfixed
 
@@ -109,10 +116,15 @@ memory-reset memory-reset-rtl memory-reset-unfixed: GATE_DIR = $(MEMORY_RESET_DI
 memory-reset memory-reset-rtl memory-reset-unfixed: SIM_THREADS = $(MEMORY_RESET_THREADS)
 
 memory-reset-rtl: $(MEMORY_RESET_DESIGN)
-	$(call gate_list,$(MEMORY_RESET_DIR)/rtl.f,$(call design_files,$(MEMORY_RESET_DESIGN)),tests/gate/memory_reset_tb.sv)
+ifneq ($(MEMORY_RESET_COMMIT),)
+	rm -rf $(MEMORY_RESET_DIR)/commit
+	mkdir -p $(MEMORY_RESET_DIR)/commit
+	git archive $(MEMORY_RESET_COMMIT) rtl | tar -x -C $(MEMORY_RESET_DIR)/commit
+endif
+	$(call gate_list,$(MEMORY_RESET_DIR)/rtl.f,$(MEMORY_RESET_RTL_FILES),$(MEMORY_RESET_RTL_TB))
 	$(call gate_run,rtl,memory_reset_tb,$(MEMORY_RESET_DIR)/rtl.f,)
 	@echo "memory-reset-rtl: PASS, $$(sed 's/^MEMRESET PASS: //' $(MEMORY_RESET_DIR)/rtl.verdict)," \
-	  "$$(cat $(MEMORY_RESET_DIR)/rtl.seconds) s ($(MEMORY_RESET_DESIGN))"
+	  "$$(cat $(MEMORY_RESET_DIR)/rtl.seconds) s ($(MEMORY_RESET_RTL))"
 
 memory-reset: memory-reset-rtl
 	@test -f $(MEMORY_RESET_NETLIST) || { echo "memory-reset: FAIL, no netlist $(MEMORY_RESET_NETLIST)"; exit 1; }

@@ -1112,3 +1112,107 @@ scan-out gates on ``scan_en``. That was judged on its merits and accepted
        in dual-mitigation, kept because it climbs above the patch's layers.
      - As planned. Cutting that branch would change Via3, which is frozen.
      - sign-off ``frozen`` and ``antenna`` of each patched level
+
+Core reset at the memory pins of release 2.2
+--------------------------------------------
+
+A core reset that fell while a bus write to the parameter or window memory
+was on the macro pins cleared ``request_valid``, ``processing``, the bus
+stages, the fetch position and the lanes' window read at once, and the
+macros' enables and address moved in the middle of the write cycle (row K1).
+Release 2.2 gives those registers a synchronous clear from the reset
+synchronizer and lays every level out again from the RTL. The first form of
+the change was read against the requirements, the plan and the RTL, and
+traced in simulation: bus writes and reads to both memories with the reset
+in every phase, resets during a frame (parameter fetches, window reads,
+processing start beside a bus access), release and the first access after
+it, power-up with ``rst_n`` low, scan shift and capture, the constraints and
+the crossing entry, and the split of the sequencer's registers into their
+own blocks, whose next-state logic is unchanged. It gave rows K2 to K4. Row
+K5 came from reading the new layouts' flow, row K6 from the requirement that
+each reset alone is specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - K1
+     - serious
+     - A bus write to the parameter memory is on the pins (``A_MEN``, ``A_WEN``
+       high, ``A_ADDR`` its row) and ``rst_n`` falls before the next ``clk``
+       edge. ``request_valid``, ``processing``, ``bus_stage`` and the fetch
+       position clear at once, so ``A_MEN``, ``A_WEN`` and ``A_ADDR`` move up
+       to 9.9 ns into the cycle. A macro that latches the enables still high
+       and an address half moved writes the bus data into another row, row 0
+       of set 0 among them. The window memory does the same through
+       ``window_read`` and ``lane_window_row``.
+     - Every register whose output reaches a pin of the two memories takes a
+       synchronous clear from ``u_reset_sync``, two plain stages behind the
+       synchronizer's output, so it clears at the third ``clk`` edge after
+       ``rst_n`` falls and every memory input changes only after a rising
+       ``clk`` edge (specification, section Clocks and resets).
+     - ``make memory-reset`` on the RTL and the final netlist of every level;
+       ``make memory-reset-unfixed``, which fails on the RTL before the change
+       with pin changes off a ``clk`` edge in every reset from 0.1 to 9.9 ns
+       after the write edge
+   * - K2
+     - minor
+     - The first form drove the registers' asynchronous resets with
+       ``stage2 | clocked_stage2``. When no ``clk`` edge falls while
+       ``rst_n`` is low (``clk`` stopped across the reset, or a pulse shorter
+       than a period), both inputs switch at one edge. In the routed base
+       layout the falling input reaches the OR gate 0.15 to 0.17 ns before
+       the rising one at the slow corner, a runt pulse on the reset of 13
+       registers. With ``clk`` stopped the registers were also never cleared.
+     - A synchronous clear from one register (``clocked_stage2``), which
+       cannot pulse short.
+     - the memory reset simulation's stopped-clock and short-pulse resets and
+       its count of ``memory_rst_n`` pulses on the RTL, which fails on the
+       first form with 80 resets that give no pulse
+   * - K3
+     - minor
+     - In the first form the path from the clocked reset through the
+       registers' clear arcs to the memory pins was untimed, since the timer
+       leaves clear arcs out by default. With them in, it met by 2.485 ns at
+       the slow corner, but a later change could break it unseen.
+     - The synchronous clear makes it an ordinary register-to-register path,
+       timed for setup and hold in every mode and corner.
+     - sign-off ``slack``
+   * - K4
+     - none
+     - Between the fall of ``rst_n`` and the clearing edge these registers
+       still sample logic of registers that ``rst_n`` has already cleared. A
+       fall just before an edge can leave one of them unresolved in that
+       cycle, with about 3.5 ns left before the memories' setup at the slow
+       corner, so a pending write can still land on its own word.
+     - None. The interface document (Resets) allows the addressed word to
+       take the write.
+     - the reason of the ``rst_n`` crossing entry in the sign-off
+       configuration
+   * - K5
+     - minor
+     - Laid out from the RTL, the scan stitching would have put the eight
+       scan-out gates back on ``scan_mode``, since release 2.1 had moved them
+       by its patch and the stitching script still named ``scan_mode``. The
+       floorplan check and the scan shift simulation with ``scan_en`` would
+       have failed at every level.
+     - The stitching connects the scan-out gates to ``scan_en``, and the
+       floorplan check holds placed layouts to the routed layouts' rule.
+     - ``make check-floorplan`` in CI on the placed layouts and in sign-off on
+       the final ones; ``make scan-sim`` with ``SCAN_OUT_ENABLE=scan_en``
+   * - K6
+     - minor
+     - The bank macros have the same structure: ingest, lane and map
+       registers that ``rst_n`` clears at once drive their pins, so the
+       interface document's "Bank and memory contents are kept" was untrue
+       of the banks.
+     - The interface document (Resets) says that bank words are not kept
+       across a core reset. Every frame writes each bank word before it is
+       read, so no frame sees one.
+     - bench run ``core_reset`` (a frame after a reset in the middle of
+       ingest, of each pass and of the map)

@@ -1214,5 +1214,5 @@ each reset alone is specified.
      - The interface document (Resets) says that bank words are not kept
        across a core reset. Every frame writes each bank word before it is
        read, so no frame sees one.
-     - bench run ``core_reset`` (a frame after a reset in the middle of
-       ingest, of each pass and of the map)
+     - bench run ``core_reset`` (a full frame after a reset in the middle of
+       ingest, of the first range pass and of the map)

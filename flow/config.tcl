@@ -196,6 +196,12 @@ set dead_end_density_max 50
 set dead_end_density [dict create gap_north_west $dead_end_density_max \
   gap_north_east [expr {$dual ? 30 : $dead_end_density_max}]]
 
+# Every wire between the AHB slave and the core climbs the bus pins' gap above the slave's
+# region. With one lane the gap is only 37 um wide, and its cells there, filled like the
+# channels, overflowed the halos beside them by up to three tracks. Global placement holds
+# them to half the density.
+set bus_gap_density [expr {$dual ? 0 : 50}]
+
 # regions for the density reports
 set logic_core_west [expr {$window_x + $window_height + $macro_halo}]
 set logic_core_east [expr {$column_east_x - $macro_halo}]

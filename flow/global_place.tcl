@@ -29,6 +29,13 @@ foreach name $dead_end_regions {
     [expr {$x0 + $x_offset}] [expr {$y0 + $y_offset}] [expr {$x1 + $x_offset}] [expr {$y1 + $y_offset}]]]
 }
 
+if {$bus_gap_density > 0} {
+  lassign [dict get $regions $bus_region_gap] x0 y0 x1 y1
+  set y0 [expr {$y0 + $bus_region_share * ($y1 - $y0)}]
+  lappend dead_end_blockages [create_blockage -max_density $bus_gap_density -region [list \
+    [expr {$x0 + $x_offset}] [expr {$y0 + $y_offset}] [expr {$x1 + $x_offset}] [expr {$y1 + $y_offset}]]]
+}
+
 # the placer judges routes against the capacities that the router will have
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -317,6 +317,16 @@ revision, just above the region and one or two tracks over (run
 ``trial-1.3-f``), and 3 (base) and 11 (mitigation) in the final layout of run
 ``layout-1.3``, one to three tracks over.
 
+Every wire between the slave and the core climbs the gap above the slave's
+region, which is 37.2 um wide at one lane. At one lane, global placement holds
+that upper half to half the placement density (``bus_gap_density``), as it
+does the north gaps, and lifts the cap before legalization. Filled like the
+channels, its cells overfilled the halos beside them at the region's top (22
+edges in the mitigation revision of run ``layout-2.2a``). With the cap the
+mitigation revision's last global route has no overflow, and the base
+revision's edges sit at the gap's mouth in channel S instead (59, run
+``layout-2.2``). The two-lane gaps are 76 um wide and keep the plain density.
+
 Scan
 ----
 

@@ -383,6 +383,7 @@ set core_clock_port clk
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell sg13g2_buf_16
 set clock_cluster_size 8
+set clock_fanout_max 8
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_buffers $dual
 set clock_gate_buffer_cell sg13g2_buf_4

@@ -98,6 +98,16 @@ proc output_net {inst} {
   return NULL
 }
 
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
@@ -599,6 +609,29 @@ if {$plan_form eq ""} {
 set gate_buffers {}
 set gate_buffers_moved_up 0
 if {$clock_gate_buffers} {
+  # depth of each net of the clk tree below the port, and its tree buffer loads
+  set net_depth [dict create [$clock_net getName] 0]
+  set level [list $clock_net]
+  set depth 0
+  while {[llength $level]} {
+    incr depth
+    set next {}
+    foreach tree_net $level {
+      foreach iterm [$tree_net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] getName] ni $clock_cells} {
+          continue
+        }
+        set load_net [output_net $load]
+        if {$load_net ne "NULL" && ![dict exists $net_depth [$load_net getName]]} {
+          dict set net_depth [$load_net getName] $depth
+          lappend next $load_net
+        }
+      }
+    }
+    set level $next
+  }
+
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} {
       continue
@@ -623,20 +656,51 @@ if {$clock_gate_buffers} {
 
     # The buffer adds a stage that the builder did not balance, which put 16 gated groups
     # of the dual base 0.13 to 0.19 ns late (run dual-pass-c). It takes its clock from the
-    # net ahead of the tree buffer that drove the gate instead, one stage earlier.
+    # net ahead of the tree buffer that drove the gate instead, one stage earlier. Where
+    # that net already has eight loads, the kit's fanout limit, the nearest net of the
+    # same depth with room serves: both two-lane layouts of run layout-2.2 broke the limit.
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver ne "" && [[$driver getMaster] getName] in $clock_cells} {
-      set upstream [[$driver findITerm A] getNet]
-      set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
-      $buffer_input disconnect
-      $buffer_input connect $upstream
-      incr gate_buffers_moved_up
+    if {$driver eq "" || [[$driver getMaster] getName] ni $clock_cells} {
+      continue
     }
+    set upstream [[$driver findITerm A] getNet]
+    if {[input_loads $upstream] >= $clock_fanout_max} {
+      if {![dict exists $net_depth [$upstream getName]]} {
+        continue
+      }
+      set upstream_depth [dict get $net_depth [$upstream getName]]
+      lassign [$inst getLocation] gate_x gate_y
+      set nearest ""
+      dict for {name depth} $net_depth {
+        set candidate [$block findNet $name]
+        if {$depth != $upstream_depth || [input_loads $candidate] >= $clock_fanout_max} {
+          continue
+        }
+        foreach iterm [$candidate getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+              set nearest $candidate
+              set nearest_distance $distance
+            }
+          }
+        }
+      }
+      if {$nearest eq ""} {
+        continue
+      }
+      set upstream $nearest
+    }
+    set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $upstream
+    incr gate_buffers_moved_up
   }
   puts "clock gate buffers: [llength $gate_buffers], $gate_buffers_moved_up of them on the net one stage up"
 }

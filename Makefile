@@ -105,7 +105,7 @@ define each_revision
 	  if [ "$$status" != 0 ]; then failed="$$failed $$revision"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make $@: failed in:$$failed, see build/rce-*/checks/$(2).log"; exit 1; fi; \
-	echo "make $@: every check passed in $(REVISIONS)"
+	echo "make $@: no check failed in $(REVISIONS); open items, if any, are named on their levels' lines"
 endef
 
 # The status of a pipeline is that of sed, so the target's own exit code goes to a file.
@@ -129,7 +129,9 @@ layouts:
 
 layout-revision: final views
 
-# one revision; each check runs, its output is kept, and any failure fails the target
+# one revision; each check runs, its output is kept, and any failure fails the target but one
+# that signoff/pending lists under CHECK@LEVEL, which stays open, as the sign-off command
+# treats its own pending items
 signoff-revision: final views
 	@mkdir -p $(CHECKS_DIR); failed=""; \
 	{ signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(CHECKS_DIR)/command.status; } \
@@ -147,11 +149,14 @@ signoff-revision: final views
 	  echo $$? > $(CHECKS_DIR)/$$check.status; \
 	  cat $(CHECKS_DIR)/$$check.txt; \
 	done; \
+	open=""; \
 	for check in scan-sim xprop-sim latency-bound utilization-skew check-floorplan clock-crossings $(LEVEL_CHECKS); do \
-	  test "$$(cat $(CHECKS_DIR)/$$check.status)" = 0 || failed="$$failed $$check"; \
+	  test "$$(cat $(CHECKS_DIR)/$$check.status)" = 0 && continue; \
+	  if grep -q "^$$check@$(VARIANT) " signoff/pending; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff, $(VARIANT): failed:$$failed"; exit 1; fi; \
-	echo "make signoff, $(VARIANT): every check passed"
+	if [ -n "$$open" ]; then echo "make signoff, $(VARIANT): open in signoff/pending:$$open; every other check passed"; \
+	else echo "make signoff, $(VARIANT): every check passed"; fi
 
 # release: the whole sign-off, then the command's release bars and the hand-off package of
 # each revision. The release run's report is the one that the package carries.

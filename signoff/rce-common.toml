@@ -1,6 +1,7 @@
 # every level of the engine: layout files, modes, macros, crossings, scan and coverage
 
 [files]
+synth = "build/rce-$variant/synth/rce.v"
 def = "build/rce-$variant/final/rce.def"
 gds = "build/rce-$variant/final/rce.gds"
 

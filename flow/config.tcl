@@ -416,6 +416,7 @@ set hold_buffer_pattern {^hold[0-9]+$}
 # 0.04 to 0.09 ns later than extraction did, so the routing stage repairs setup alone and
 # leaves hold to the extracted ECO round.
 set hold_repair_stages {cts eco}
+set macro_pin_buffer_cell sg13g2_buf_4
 
 # Options of the hold repair and the tree builder that only the place-and-route tool
 # has. Its hook file, named by the make include, sets them; with another tool the lists

@@ -78,6 +78,39 @@ if {$plan_form ne ""} {
 }
 release_test_ports
 repair_design
+
+# A macro input that the repair leaves over its slew limit gets a buffer of its own beside
+# the pin. In run signoff-2.2b a data pin of the dual base's bank 3 read 0.634 ns at the
+# slow corner against 0.595 ns after the repair.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set pin_buffers 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  set box [$iterm getBBox]
+  set load {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin lib_pin_name] eq $pin_name} {
+      lappend load [get_full_name $pin]
+    }
+  }
+  insert_buffer -buffer_cell $macro_pin_buffer_cell -load_pins $load \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name slew_buffer -net_name slew_net
+  incr pin_buffers
+}
+puts "macro pins buffered for slew: $pin_buffers"
 read_constraints
 set hold_buffers_before [hold_buffers]
 if {$::env(STAGE) in $hold_repair_stages} {

@@ -426,7 +426,9 @@ stage extracted from it, and looks for what is left: negative setup or hold
 slack in any scene, load, slew or fanout violations on any net, and router
 markers. When nothing is left it writes the database unchanged. Otherwise it
 removes the fillers, opens an incremental global route, repairs limits and
-timing, and legalizes. The wires of every net whose pins changed, or whose
+timing, and legalizes. A macro input that the repair leaves over its slew
+limit then gets a buffer beside the pin (one data pin of the dual base's
+bank 3 in run ``layout-2.2d``). The wires of every net whose pins changed, or whose
 cells were moved or resized, are destroyed. The stage then closes the
 incremental route, routes in detail, fills again and reconnects the supplies.
 

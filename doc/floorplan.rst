@@ -1220,7 +1220,10 @@ bound of 2% (runs/, two-lane clock tree record). A third form, written after
 these trials, keeps the gate buffers after the tree as in the first pass but
 feeds each from the net one stage up, ahead of the tree buffer that drove the
 gate, which takes out the unbalanced stage with no new cells (run
-``clock-c4``: ``clk`` skew 0.198 / 0.201 ns on the flow's extraction). In
+``clock-c4``: ``clk`` skew 0.198 / 0.201 ns on the flow's extraction). Where
+that net already drives eight loads, the fanout limit, the buffer takes the
+nearest net of the same depth with room instead (runs of release 2.2, layout
+record). In
 that run three nets took Metal5, two that drive only clock gates and one gate
 output, so each gate's output net and every net that drives gates alone are
 now held to Metal3 and Metal4 for the router (run ``clock-c9``, 0.201 / 0.204

@@ -264,10 +264,11 @@ clocks stopped.
 
 ``make capture-faults`` simulates stuck-at faults on every gate's enable pin
 and on every cell output that reaches only gate enables, with 4,096 random
-loads, one capture each and the masks above. On every release 2.1 level it
-detects every such fault outside those nine gates (192 of 192 in the base
-revision, 208 of 208 in the mitigation revision, 188 of 188 and 200 of 200 at
-two lanes, run ``capture-faults-2.1``), and on release 2.0's netlists none.
+loads, one capture each and the masks above. On every release 2.2 level it
+detects every such fault outside those nine gates (196 of 196 in the base
+revision, 206 of 206 in the mitigation revision, 194 of 194 and 202 of 202 at
+two lanes, run ``record-2.2``), and on release 2.0's netlists none (run
+``capture-faults-2.1``).
 The figure shows that capture now observes the gate enables. It is no
 test-pattern-generation coverage: no ATPG was run, faults elsewhere in the
 logic and transition faults were not simulated, and the patterns that the
@@ -363,19 +364,18 @@ allowance.
      - base
      - mitigation
    * - power (typical corner, workload run)
-     - 20.86 mW
-     - 22.00 mW
+     - 20.80 mW
+     - 21.90 mW
    * - static IR drop, ``VDD``
-     - 0.085% (1.02 mV)
-     - 0.120% (1.44 mV)
+     - 0.095% (1.14 mV)
+     - 0.099% (1.19 mV)
    * - static IR drop, ``VSS``
-     - 0.064% (0.77 mV)
-     - 0.075% (0.89 mV)
+     - 0.091% (1.09 mV)
+     - 0.077% (0.92 mV)
 
-The figures come from run ``signoff-1.4``. The worst points lie in the
-bus-pin gap, where the AHB slave and the ``hclk`` tree are packed, except the
-mitigation revision's ``VDD``, whose worst point is a clock buffer at the
-north-west corner of the logic core (857.5, 937.9 um).
+The figures come from run ``record-2.2``, whose layouts release 2.2 rebuilt
+byte for byte. The worst points lie at the foot of the bus-pin gap, where the
+AHB slave, the ``hclk`` tree and the ``clk`` root buffer are packed.
 
 Fill and density
 ----------------
@@ -558,35 +558,35 @@ reaches 31.27 um into channel N and none into channel S (run record
 Global-route overflow of the two-lane base). In the first pass (run
 ``dual-pass-c``) it was still centred on bank 3, as in the one-lane block.
 
-Layout figures come from run ``release-2.0`` (release 2.0, commit
-``04bbbbf``), whose two-lane layouts equal those of run ``dual-pass-d``.
+Layout figures come from run ``record-2.2``, whose layouts release 2.2
+rebuilt byte for byte.
 
-.. list-table:: Layout figures of release 2.0
+.. list-table:: Layout figures of release 2.2
    :header-rows: 1
 
    * - figure
      - dual base
      - dual mitigation
    * - power, workload run (of it clock, macros)
-     - 27.933 mW (5.143, 3.217)
-     - 29.477 mW (5.850, 3.218)
+     - 28.081 mW (5.370, 3.205)
+     - 29.293 mW (5.612, 3.217)
    * - static IR drop, worst rail
-     - 0.139% (1.67 mV), ``VDD``
-     - 0.159% (1.91 mV), ``VDD``
-   * - ``clk`` register skew, port-register skew (sign-off)
-     - 0.192 ns, 0.098 ns
-     - 0.194 ns, 0.084 ns
+     - 0.198% (2.38 mV), ``VDD``
+     - 0.121% (1.45 mV), ``VSS``
+   * - ``clk`` register skew, port-register skew in the mission mode (sign-off)
+     - 0.203 ns, 0.063 ns
+     - 0.360 ns, 0.110 ns
    * - mean insertion at slow, ``clk`` registers, ``clk`` memories, ``hclk``
        registers (``make utilization-skew``)
-     - 1.860, 1.229, 0.895 ns
-     - 1.953, 1.208, 0.901 ns
+     - 1.969, 1.246, 0.865 ns
+     - 1.980, 1.196, 0.805 ns
    * - model figures compared, outside the bounds, largest pessimism
-       (``make model-compare``)
-     - 978, 0, +0.011 ns
-     - 978, 0, +0.012 ns
+       (``make model-compare``, on the same layouts)
+     - 978, 0, +0.010 ns
+     - 978, 0, +0.009 ns
    * - wire capacitance at slow (sign-off)
-     - 502.5 pF
-     - 533.9 pF
+     - 520.9 pF
+     - 540.1 pF
 
 Views
 ~~~~~

@@ -1062,3 +1062,63 @@ the last column.
      - 0
      - 525,690 / 571,556 / 683,577 / 727,164
      - release-2.1.rst
+   * - ``memory-reset-cases``: ``make memory-reset-rtl`` at each level, ``make memory-reset`` on the synthesized base netlist and ``make memory-reset-unfixed``
+     - ``c4f9d57``
+     - 920 resets a level with no pin change off a ``clk`` edge and no other word changed; the RTL before the change fails with pin changes in every swept reset from 0.1 to 9.9 ns after the write edge
+     -
+     -
+     -
+     -
+     -
+     -
+     - tests/gate/README.rst
+   * - ``layout-2.2a``: ``make layouts THREADS=6``, first form of the reset change, scan-out gates on ``scan_mode``
+     - ``d5b5400``
+     - final and views at every level
+     - +1.567 / +0.428 / +1.549 / +1.597
+     - 0
+     - +0.120 / +0.119 / +0.122 / +0.119
+     - 1 / 22 / 3 / 1
+     - 0
+     - utilization 51.6 / 55.9 / 51.5 / 54.9%
+     - layout-2.2.rst
+   * - ``layout-2.2b``: the synchronous clear, scan-out gates on ``scan_en``
+     - ``2a9464c``
+     - final and views; base utilization 52.1%, over its band
+     - +1.384 / +1.194 / +1.543 / +1.257
+     - 0
+     - +0.119 / +0.119 / +0.118 / +0.118
+     - 106 / 4 / 0 / 0
+     - 0
+     - 531,899 (base, routing stage)
+     - layout-2.2.rst
+   * - ``layout-2.2``: the bus-pin gap above the slave's region at half density (one lane), then ``signoff-2.2a`` on it
+     - ``b46b135``
+     - sign-off stopped after its electrical results: fanout limit broken at a clock buffer in both two-lane levels (9 loads)
+     - +1.448 / +1.309 / +1.543 / +1.257
+     - 0
+     - +0.121 / +0.120 / +0.118 / +0.118
+     - 59 / 0 / 0 / 0
+     - 0
+     - utilization 51.7 / 55.8 / 51.0 / 54.8%
+     - layout-2.2.rst
+   * - ``layout-2.2c``: a gate buffer fed one stage up takes the nearest net of that depth with room, then ``signoff-2.2b`` on it
+     - ``e800a68``
+     - sign-off stopped: slew at one data pin of the dual base's bank 3 (0.6345 against 0.5952 ns); ``size``, ``gatesim``, ``equiv`` failed with no synthesized netlist named
+     - +1.448 / +1.309 / +1.613 / +1.310
+     - 0
+     - +0.121 / +0.120 / +0.119 / +0.119
+     - 59 / 0 / 0 / 0
+     - 0
+     - utilization 51.7 / 55.8 / 50.9 / 55.0%
+     - layout-2.2.rst
+   * - ``record-2.2``: ``make signoff THREADS=3 SIGNOFF_FLAGS=--record`` on the layouts of ``layout-2.2d`` (a buffer at a macro input left over its slew limit)
+     - ``4206472`` + ``abce9be``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed) at every level; every project check passing but the dual base's utilization band (open in signoff/pending); runs/signoff.csv written
+     - +1.559 / +1.410 / +1.681 / +1.416
+     - 0
+     - +0.121 / +0.121 / +0.120 / +0.119
+     - 59 / 0 / 0 / 0
+     - 0
+     - 527,629 / 569,889 / 679,317 / 734,019
+     - layout-2.2.rst

@@ -1113,7 +1113,7 @@ the last column.
      - utilization 51.7 / 55.8 / 50.9 / 55.0%
      - layout-2.2.rst
    * - ``record-2.2``: ``make signoff THREADS=3 SIGNOFF_FLAGS=--record`` on the layouts of ``layout-2.2d`` (a buffer at a macro input left over its slew limit)
-     - ``4206472`` + ``abce9be``
+     - ``4206472``
      - full sign-off, ``SIGNOFF PASS`` (29 passed) at every level; every project check passing but the dual base's utilization band (open in signoff/pending); runs/signoff.csv written
      - +1.559 / +1.410 / +1.681 / +1.416
      - 0
@@ -1121,4 +1121,14 @@ the last column.
      - 59 / 0 / 0 / 0
      - 0
      - 527,629 / 569,889 / 679,317 / 734,019
+     - layout-2.2.rst
+   * - ``synth-counts-2.2``: ``make synth-counts`` on release 2.2's RTL
+     - ``fdd3ae6``
+     - synthesis of all four levels: 23,077 / 25,597 / 34,388 / 37,134 cells, 4,417 / 4,729 / 5,035 / 5,347 registers
+     -
+     -
+     -
+     -
+     -
+     - 393,106 / 428,867 / 526,233 / 565,206 (synthesis)
      - layout-2.2.rst

@@ -1123,7 +1123,7 @@ the last column.
      - 527,629 / 569,889 / 679,317 / 734,019
      - layout-2.2.rst
    * - ``synth-counts-2.2``: ``make synth-counts`` on release 2.2's RTL
-     - ``fdd3ae6``
+     - ``4206472``
      - synthesis of all four levels: 23,077 / 25,597 / 34,388 / 37,134 cells, 4,417 / 4,729 / 5,035 / 5,347 registers
      -
      -

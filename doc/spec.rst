@@ -406,10 +406,13 @@ memories (the bridge's ``request_valid``, the sequencer's ``processing``, bus
 stages and fetch position, and the window read of the issue unit) must never
 clear between two ``clk`` edges, because the memories keep their words
 through a core reset and a pin that moves during a write cycle can send the
-write to another word. They take a second reset from the synchronizer, which
-asserts at the second ``clk`` edge after ``rst_n`` falls (two more stages
-behind the synchronizer's output) and releases with the first, so every input
-of the two memories changes only after a rising ``clk`` edge. The banks keep
+write to another word. They are cleared synchronously by a second reset from
+the synchronizer, two plain stages behind its output, so they clear at the
+third ``clk`` edge after ``rst_n`` falls and run again two edges after the
+core reset is released, and every input of the two memories changes only
+after a rising ``clk`` edge. With ``clk`` stopped across the reset they clear
+at the third edge after it restarts, and a write that was on the pins when it
+stopped is made at the first. The banks keep
 the plain core reset, because every frame writes each bank word before it is
 read. ``hresetn`` resets the ``hclk`` domain, asserted asynchronously and
 released synchronously to ``hclk`` as AMBA defines it, and may be as short

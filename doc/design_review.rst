@@ -967,7 +967,9 @@ requirements, the plan and the released design. Mission mode, shift, the
 shift-to-capture step, the bridge's gates, resets in scan, the memory enables
 and the setup and hold of ``scan_en`` at the test pins were worked through
 without a fault, and rows S1 to S3 were found. Row S4 came later, from the
-capture fault simulation.
+capture fault simulation. Release 2.2 lays every level out again from the RTL
+(section Core reset at the memory pins of release 2.2), so the fix of row S1
+and rows P1 to P7 hold for release 2.1's layouts, and the rest for both.
 
 The patch plan (backend document, section Metal-only change) was then read on
 its own, with the four start layouts, the generated patch lists and a trial

@@ -969,7 +969,8 @@ and the setup and hold of ``scan_en`` at the test pins were worked through
 without a fault, and rows S1 to S3 were found. Row S4 came later, from the
 capture fault simulation. Release 2.2 lays every level out again from the RTL
 (section Core reset at the memory pins of release 2.2), so the fix of row S1
-and rows P1 to P7 hold for release 2.1's layouts, and the rest for both.
+and rows P4, P5 and P7, which concern the patch, hold for release 2.1's
+layouts alone.
 
 The patch plan (backend document, section Metal-only change) was then read on
 its own, with the four start layouts, the generated patch lists and a trial

@@ -1117,7 +1117,7 @@ the last column.
      - full sign-off, ``SIGNOFF PASS`` (29 passed) at every level; every project check passing but the dual base's utilization band (open in signoff/pending); runs/signoff.csv written
      - +1.559 / +1.410 / +1.681 / +1.416
      - 0
-     - +0.121 / +0.121 / +0.120 / +0.119
+     - +0.121 / +0.120 / +0.120 / +0.119
      - 59 / 0 / 0 / 0
      - 0
      - 527,629 / 569,889 / 679,317 / 734,019

@@ -593,8 +593,8 @@ Views
 
 ``make handoff VARIANT=dual-base`` (or ``dual-mitigation``) writes the package
 into ``build/rce-dual-base/handoff/`` (or ``build/rce-dual-mitigation/``),
-with the files, corners and SPEF scaling of the one-lane Views section, 19
-files for each revision in run ``release-2.0``. The two-lane levels are
+with the files, corners and SPEF scaling of the one-lane Views section, 20
+files for each revision in run ``release-2.2``. The two-lane levels are
 constrained by the same project SDC as the one-lane revisions, with the same
 clock periods and port budgets.
 

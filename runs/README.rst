@@ -1132,3 +1132,13 @@ the last column.
      -
      - 393,106 / 428,867 / 526,233 / 565,206 (synthesis)
      - layout-2.2.rst
+   * - ``release-2.2``: ``make release THREADS=3`` in a fresh clone with an empty build folder and home (layouts at six threads, two at a time; sign-off four at a time)
+     - ``fdd3ae6``
+     - full and ``--release`` sign-off, ``SIGNOFF PASS`` (30 passed) at every level; every project check passing but the dual base's utilization band (open in signoff/pending); 20-file packages; final DEFs equal ``record-2.2``'s, 5,197 s
+     - +1.559 / +1.410 / +1.681 / +1.416
+     - 0
+     - +0.121 / +0.120 / +0.120 / +0.119
+     - 59 / 0 / 0 / 0
+     - 0
+     - 527,629 / 569,889 / 679,317 / 734,019
+     - release-2.2.rst

@@ -40,11 +40,11 @@ clock gate's buffer fed one stage up stays under the fanout limit, and a
 macro input that the ECO repair leaves over its slew limit gets a buffer
 (runs/, layout record of release 2.2).
 
-Release 2.2 is commit `RELEASE_COMMIT`, run `release-2.2` (`make release
+Release 2.2 is commit `fdd3ae6`, run `release-2.2` (`make release
 THREADS=3` in a fresh clone with an empty build folder and home: the layouts
 at six threads, two at a time, then the full sign-off of all four levels with
 the project's own checks, the sign-off command's release run and the
-hand-off package of each). The record is
+hand-off package of each, 5,197 s). The record is
 [runs/release-2.2.rst](runs/release-2.2.rst). Earlier releases are 2.1
 (`4a30e39`), 2.0 (`04bbbbf`), 1.4 (`878be67`), 1.3 (`8f8ec51`), 1.2
 (`518cfee`), 1.1 (`e7c63a2`) and 1.0 (`d735632`), with their records in
@@ -62,15 +62,15 @@ east, and the bus and scan pins are on the south.
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from run `release-2.2` at commit `RELEASE_COMMIT`, base /
+figures come from run `release-2.2` at commit `fdd3ae6`, base /
 mitigation revision in each cell, unless the row names another run.
 
 | target | specification | two lanes | one lane | status |
 | --- | --- | --- | --- | --- |
-| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.681 / +1.416 ns, hold +0.120 / +0.119 ns | setup +1.559 / +1.410 ns, hold +0.121 / +0.121 ns | met, all three modes, all corners, extracted parasitics |
+| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.681 / +1.416 ns, hold +0.120 / +0.119 ns | setup +1.559 / +1.410 ns, hold +0.121 / +0.120 ns | met, all three modes, all corners, extracted parasitics |
 | margins held through closure | setup at least +0.5 ns, hold at least +0.10 ns | as above | as above | met |
 | core reset at the parameter and window memories | no input of either memory changes between rising `clk` edges, and no word but the one a cut write addresses changes | 920 resets a level: no pin change off a `clk` edge, no other word changed | the same | met (`make memory-reset`, RTL and final netlist) |
-| scan capture | `scan_en` fall timed at every `SE` and `SCE` pin, 40 ns, input budget a quarter period | mode `capture`: setup +11.02 / +11.57 ns, hold +0.120 / +0.119 ns | setup +12.01 / +11.81 ns, hold +0.121 / +0.121 ns | met |
+| scan capture | `scan_en` fall timed at every `SE` and `SCE` pin, 40 ns, input budget a quarter period | mode `capture`: setup +11.02 / +11.57 ns, hold +0.120 / +0.119 ns | setup +12.01 / +11.81 ns, hold +0.121 / +0.120 ns | met |
 | capture through the gate enables | every enable fault outside the gates that capture cannot observe is detected | 194 of 194 / 202 of 202 | 196 of 196 / 206 of 206 | met (`make capture-faults`); 9 gates apart, listed below |
 | workload power | two lanes: at most 2% over the first pass (28.57 / 29.87 mW) | 28.081 / 29.293 mW | 20.798 / 21.896 mW | met |
 | `clk` register skew | two lanes: at most 0.20 ns | 0.203 / 0.360 ns | 0.196 / 0.142 ns | not met at two lanes |
@@ -89,7 +89,7 @@ mitigation revision in each cell, unless the row names another run.
 | DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | met |
 | verification | self-checking bench, coverage 90%, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 / 29 of 30 | 16 of 16, 100%, 28 / 29 of 30 | met; the survivors are listed below |
 | spare cells | ready for metal-only changes | 350 cells in 25 groups, all free | 336 cells in 24 groups, all free | delivered |
-| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | HANDOFF_FILES files each, with the SDC of all three modes; models within 0.010 ns of the flat netlist, 978 figures (`make model-compare`); abstract trial passes | the same, within 0.010 ns | delivered |
+| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 20 files each, with the SDC of all three modes; models within 0.010 ns of the flat netlist, 978 figures (`make model-compare`); abstract trial passes | the same, within 0.010 ns | delivered |
 
 The sign-off command ends `SIGNOFF PASS` at all four levels in the full and
 the release runs, and the project's own checks pass on every final netlist
@@ -165,7 +165,7 @@ starts from release 1.1's layout, which its build rebuilds from commit
 `e7c63a2` and checks against its recorded checksum, so its checkout needs the
 full history:
 
-    git checkout RELEASE_COMMIT && make release THREADS=3
+    git checkout fdd3ae6 && make release THREADS=3
     git checkout 4a30e39 && make release THREADS=3
     git checkout 04bbbbf && make release THREADS=6
     git checkout 878be67 && make release THREADS=6

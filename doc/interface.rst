@@ -171,9 +171,11 @@ Interrupt status and enable are held in the ``hclk`` domain and answer with no
 wait state. Every other address lies in the ``clk`` domain, and the slave
 holds ``hreadyout`` low until the bridge's acknowledge returns, which takes a
 few cycles of each clock. This is 6 or 7 ``hclk`` cycles with ``hreadyout``
-low for a register, 8 to 10 when its address phase is in the last cycle of
-another transfer to the ``clk`` domain answered OKAY, 6 to 9 after one
-answered ERROR, and more for the memories.
+low for a register. When its address phase comes soon after the last cycle of
+another transfer to the ``clk`` domain, it is 8 to 10 in that cycle, 7 to 9
+one cycle later and 6 to 8 two cycles later after one answered OKAY, and 7 to
+9 in that cycle and 6 to 8 one cycle later after one answered ERROR. The
+memories take more.
 
 Register map
 ------------

@@ -328,8 +328,7 @@ Where requests meet
        ``RUN`` set, or the first cycle with ``RUN`` set while a frame waits)
      - the bus wins. The ``clk`` half decides on the processing state
        registered before that cycle, so the access completes and a write is
-       seen by the frame. The first fetch waits a cycle. An access one cycle
-       later gets ERROR.
+       seen by the frame. An access one cycle later gets ERROR.
    * - ``CTRL.RUN`` cleared during processing
      - the frame in processing completes; the next stored frame waits
    * - frame start while the engine is busy (``STATUS.BUSY``)

@@ -334,7 +334,7 @@ Where requests meet
    * - frame start while the engine is busy (``STATUS.BUSY``)
      - overrun, the frame is dropped whole
    * - frame start at the rising ``clk`` edge after the one that takes the
-       last beat
+       last beat, in a program whose last set is its magnitude pass
      - accepted. At the edge that takes the last beat and before, overrun.
    * - two events of one kind before the status is cleared
      - the bit stays set once; nothing counts them

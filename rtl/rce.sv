@@ -510,6 +510,7 @@ module rce
   ) u_regs (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .memory_rst_n         (memory_rst_n),
     .request_valid        (request_valid),
     .request_write        (request_write),
     .request_address      (request_address),

@@ -144,19 +144,26 @@ module rce_bridge (
   end
 
   // request handshake, clk side
-  rce_sync u_request_sync (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (request),
-    .q     (request_synced)
+  // start loads request_valid and the request fields at one edge, and those
+  // reach the memory pins. So no register behind start clears between two clk
+  // edges: the request synchronizer has no reset, and the handshake state
+  // takes the synchronous clear of the memory port registers. A core reset
+  // then cannot change start just before an edge, and every element that
+  // samples start at an edge sees the same level.
+  rce_level_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_synced)
   );
 
   assign start = request_synced & armed & ~serving & ~acknowledge;
 
   // A request that falls before its response is dropped without an
   // acknowledge. Only a bus reset does this, and its transfer is not answered.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The request synchronizer is not cleared, so armed rises only once it has
+  // shown the request low.
+  always_ff @(posedge clk) begin
+    if (!memory_rst_n) begin
       armed <= 1'b0;
       serving <= 1'b0;
       acknowledge <= 1'b0;

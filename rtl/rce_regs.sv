@@ -3,6 +3,7 @@ module rce_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
 
   // requests from the bridge
   input  logic        request_valid,
@@ -141,16 +142,20 @@ module rce_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+    end else if (control_write) begin
+      run <= request_write_data[0];
+    end
+  end
+
+  // memory_waiting is part of response_valid, which the bridge's handshake
+  // samples, so it clears at a clk edge with the handshake
+  always_ff @(posedge clk) begin
+    if (!memory_rst_n) begin
       memory_waiting <= 1'b0;
-    end else begin
-      if (control_write) begin
-        run <= request_write_data[0];
-      end
-      if (memory_request) begin
-        memory_waiting <= 1'b1;
-      end else if (memory_done) begin
-        memory_waiting <= 1'b0;
-      end
+    end else if (memory_request) begin
+      memory_waiting <= 1'b1;
+    end else if (memory_done) begin
+      memory_waiting <= 1'b0;
     end
   end
 

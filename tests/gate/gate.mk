@@ -149,3 +149,39 @@ memory-reset-unfixed:
 	  exit 1; \
 	fi
 	@echo "memory-reset-unfixed: PASS, the RTL of $(MEMORY_RESET_BEFORE) fails as expected"
+
+# core reset at the start of a transfer that follows a refused memory write, with one of the two
+# samplers of the bridge's start delayed, on the RTL of a design file or of a commit
+RESET_SKEW_DESIGN ?= $(DESIGN_FILE)
+RESET_SKEW_DIR ?= $(BUILD)/reset-skew
+# the RTL of release 2.2, before the bridge's handshake cleared only at clk edges
+RESET_SKEW_BEFORE ?= fdd3ae6
+
+.PHONY: reset-skew reset-skew-unfixed
+
+reset-skew reset-skew-unfixed: GATE_DIR = $(RESET_SKEW_DIR)
+reset-skew reset-skew-unfixed: SIM_THREADS = $(MEMORY_RESET_THREADS)
+
+reset-skew: $(RESET_SKEW_DESIGN)
+	$(call gate_list,$(RESET_SKEW_DIR)/rtl.f,$(call design_files,$(RESET_SKEW_DESIGN)),tests/gate/reset_skew_tb.sv)
+	$(call gate_run,rtl,reset_skew_tb,$(RESET_SKEW_DIR)/rtl.f,)
+	@echo "reset-skew: PASS, $$(sed 's/^RESETSKEW PASS: //' $(RESET_SKEW_DIR)/rtl.verdict)," \
+	  "$$(cat $(RESET_SKEW_DIR)/rtl.seconds) s ($(RESET_SKEW_DESIGN))"
+
+# The RTL before the fix must fail with changed words. Its files come from git into the build
+# folder, with the revision's own list of files and defines.
+reset-skew-unfixed:
+	rm -rf $(RESET_SKEW_DIR)/unfixed
+	mkdir -p $(RESET_SKEW_DIR)/unfixed
+	git archive $(RESET_SKEW_BEFORE) rtl | tar -x -C $(RESET_SKEW_DIR)/unfixed
+	$(call gate_list,$(RESET_SKEW_DIR)/unfixed.f,$(addprefix $(RESET_SKEW_DIR)/unfixed/,$(RTL_FILES)),tests/gate/reset_skew_tb.sv)
+	@$(call SIM_RUN,$(RESET_SKEW_DIR)/unfixed.f,reset_skew_tb) > $(RESET_SKEW_DIR)/unfixed.log 2>&1; \
+	verdict=$$(grep -h -E '^[A-Z]+ (PASS|FAIL)' $(RESET_SKEW_DIR)/unfixed.log | tail -n 1); \
+	grep -h '^fault: ' $(RESET_SKEW_DIR)/unfixed.log | head -n 20; \
+	grep -h -E '^(no delay|request_valid late|request gate late): ' $(RESET_SKEW_DIR)/unfixed.log; \
+	echo "$$verdict"; \
+	if ! echo "$$verdict" | grep -q -E '^RESETSKEW FAIL: [1-9][0-9]* faults \([1-9][0-9]* words changed, 0 trials off'; then \
+	  echo "reset-skew-unfixed: FAIL, $(RESET_SKEW_BEFORE) did not fail with changed words alone, see $(RESET_SKEW_DIR)/unfixed.log"; \
+	  exit 1; \
+	fi
+	@echo "reset-skew-unfixed: PASS, the RTL of $(RESET_SKEW_BEFORE) fails as expected"

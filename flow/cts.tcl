@@ -608,6 +608,7 @@ if {$plan_form eq ""} {
 # router may take up to Metal5 over a macro. Such a gate gets a buffer of its own beside it.
 set gate_buffers {}
 set gate_buffers_moved_up 0
+set grown_nets [dict create]
 if {$clock_gate_buffers} {
   # depth of each net of the clk tree below the port, and its tree buffer loads
   set net_depth [dict create [$clock_net getName] 0]
@@ -700,9 +701,26 @@ if {$clock_gate_buffers} {
     set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
     $buffer_input disconnect
     $buffer_input connect $upstream
+    dict set grown_nets [$upstream getName] 1
     incr gate_buffers_moved_up
   }
   puts "clock gate buffers: [llength $gate_buffers], $gate_buffers_moved_up of them on the net one stage up"
+
+  # The builder sized each tree buffer for its own loads. A sg13g2_buf_4 that took six
+  # moved gate buffers up to 880 um away put map buffer entries 0.39 ns late in the dual
+  # mitigation revision (run layout-2.3a), so a driver that gains loads is made the largest.
+  set drivers_upsized 0
+  set largest [[ord::get_db] findMaster [lindex $clock_cells end]]
+  foreach name [dict keys $grown_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $clock_cells && [$driver getMaster] ne $largest} {
+        $driver swapMaster $largest
+        incr drivers_upsized
+      }
+    }
+  }
+  puts "clock tree drivers made [$largest getName] for the gate buffers: $drivers_upsized"
 }
 
 # memory tree: a tap beside the root, a buffer in each channel and one at each macro's pins

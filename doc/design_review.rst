@@ -1187,16 +1187,31 @@ each reset alone is specified.
        timed for setup and hold in every mode and corner.
      - sign-off ``slack``
    * - K4
-     - none
-     - Between the fall of ``rst_n`` and the clearing edge these registers
-       still sample logic of registers that ``rst_n`` has already cleared. A
-       fall just before an edge can leave one of them unresolved in that
-       cycle, with about 3.5 ns left before the memories' setup at the slow
-       corner, so a pending write can still land on its own word.
-     - None. The interface document (Resets) allows the addressed word to
-       take the write.
-     - the reason of the ``rst_n`` crossing entry in the sign-off
-       configuration
+     - serious
+     - Between the fall of ``rst_n`` and the clearing edge the registers at the
+       memory pins, and the request fields that choose what the pins carry,
+       sample logic of registers that ``rst_n`` has already cleared. Two of
+       them that sample one such net at the first edge can take different
+       values (wire delays, a latch's setup against a flip-flop's). When
+       ``request_valid`` takes the bridge's ``start`` from before the fall
+       and ``u_request_gate`` the cleared one, ``request_valid`` rises with
+       the request fields of an earlier write that was refused during
+       processing, and a memory writes that word.
+     - No register behind ``start`` or ``response_valid`` clears between
+       ``clk`` edges. The request synchronizer has no reset, and ``armed``,
+       ``serving``, ``acknowledge`` and ``memory_waiting`` take the
+       synchronous clear, so ``request_valid`` and the request fields always
+       load from one level of ``start``. The registers that still sample
+       cleared logic at the first edge are ``processing`` (``run``, ``busy``,
+       the stored frame, ``issue_enable`` and the idle flags of issue and the
+       map), the fetch position (the same start and ``set_load``) and
+       ``window_read`` (issue). They select reads, or whether the access of
+       the transfer that raised ``request_valid`` reaches its macro, so a
+       disagreement among them can let that transfer write its own word and
+       no other (interface document, Resets).
+     - ``make reset-skew`` at every level, which delays one sampler of
+       ``start`` by 0.3 ns and fails on release 2.2's RTL with 12 refused
+       words written; ``make memory-reset``
    * - K5
      - minor
      - Laid out from the RTL, the scan stitching would have put the eight

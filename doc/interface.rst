@@ -369,9 +369,11 @@ Resets
        The ``hclk`` side sets a flag two or three ``hclk`` edges after
        ``rst_n`` falls, through a two-flop synchronizer, and while it is set
        every transfer to the ``clk`` domain, including one already waiting,
-       gets ERROR. A write answered with ERROR in this way may have written
-       its word of the parameter or window memory, before the answer or, with
-       ``clk`` stopped, at its first edge afterwards, and no other word of
+       gets ERROR. The ``clk`` half of the bridge goes on serving until the
+       third ``clk`` edge after ``rst_n`` falls (with ``clk`` stopped, after
+       it restarts), so a write to the parameter or window memory that was
+       under way may have written its own word, even though it is answered
+       with ERROR. A write refused earlier is never made, and no other word of
        either memory changes. A transfer whose acknowledge arrived before the flag is set
        completes with OKAY and the data from before the reset. Interrupt
        registers are kept and answer as usual. The flag clears one ``clk`` and

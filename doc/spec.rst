@@ -410,9 +410,14 @@ write to another word. They are cleared synchronously by a second reset from
 the synchronizer, two plain stages behind its output, so they clear at the
 third ``clk`` edge after ``rst_n`` falls and run again two edges after the
 core reset is released, and every input of the two memories changes only
-after a rising ``clk`` edge. With ``clk`` stopped across the reset they clear
-at the third edge after it restarts, and a write that was on the pins when it
-stopped is made at the first. The banks keep
+after a rising ``clk`` edge. The bridge's ``start`` loads ``request_valid``
+and the request fields at one edge, so no register behind it clears between
+edges either. The request synchronizer has no reset, and the handshake state
+(``armed``, ``serving``, ``acknowledge``) and the register block's
+``memory_waiting`` take the same synchronous clear. The bridge therefore goes
+on serving a transfer under way up to the third edge. With ``clk`` stopped
+across the reset all of them clear at the third edge after it restarts, and
+a write under way when it stopped can be made at one of the first three. The banks keep
 the plain core reset, because every frame writes each bank word before it is
 read. ``hresetn`` resets the ``hclk`` domain, asserted asynchronously and
 released synchronously to ``hclk`` as AMBA defines it, and may be as short

@@ -46,7 +46,7 @@ reason = "scan_en enables the scan_out gates and is not held in capture, and in 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n asserts at once and reaches only u_reset_sync (clk) and the core-reset flag u_bridge.u_core_ready_sync (hclk), which release it synchronously; two more clk stages in u_reset_sync (clocked_stage1, clocked_stage2) take the synchronizer's output into the synchronous clear of the registers that drive the parameter and window memory pins, which therefore clear at the third clk edge after rst_n falls; between the fall and that edge those registers sample logic of registers that rst_n has already cleared, and a fall just before an edge can leave one of them unresolved for the rest of that cycle, about 3.5 ns before the memories' setup at the slow corner"
+reason = "rst_n asserts at once and reaches only u_reset_sync (clk) and the core-reset flag u_bridge.u_core_ready_sync (hclk), which release it synchronously; two more clk stages in u_reset_sync (clocked_stage1, clocked_stage2) take the synchronizer's output into the synchronous clear of the registers that drive the parameter and window memory pins and of the bridge's handshake behind start (armed, serving, acknowledge, memory_waiting), whose request synchronizer has no reset, so all of them clear at the third clk edge after rst_n falls and request_valid and the request fields always load from one level of start; between the fall and that edge processing, the fetch position and window_read still sample logic that rst_n has already cleared, and one left unresolved or disagreeing with another can only let the transfer that raised request_valid write its own word"
 
 [[crossing]]
 scheme = "synchroniser"

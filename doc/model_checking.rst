@@ -158,7 +158,18 @@ at the edge (a new transfer, a first synchronizer stage taking its input one
 edge late, a core event). Each rule computes the combinational signals of its
 domain (``raise``, ``bus_done``, ``bus_event``, ``start``, ``response_valid``)
 from the state before the edge and then updates every flop of that domain, as
-the RTL does. The RTL passes every check of the model.
+the RTL does. The RTL of release 2.1 passes every check of the model.
+
+The model has not followed the core reset of the ``clk`` half since then.
+From release 2.2 ``request_valid`` and ``bus_stage`` take a synchronous clear
+from ``u_reset_sync`` at the third ``clk`` edge after ``rst_n`` falls, and
+this revision gives that clear to ``armed``, ``serving`` and ``acknowledge``
+too and removes the reset of ``u_request_sync``. The table below gives the
+resets that the model has, and the model was neither changed nor run for
+these releases, because Rumur is not installed on the machine that built
+them. The reset cases are covered by the memory reset and reset skew
+simulations (gate-level simulations README) instead, which are not
+exhaustive.
 
 .. list-table::
    :header-rows: 1

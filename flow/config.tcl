@@ -92,18 +92,15 @@ set bank_places [dict create \
   6 [list $column_middle_x $strip_south_y MX] \
   7 [list $column_east_x $strip_south_y MX]]
 
-# window memory turned against the east side of bank 3, centred on it, pins east
+# window memory turned against the east side of bank 3, pins east
+# The window memory is longer than a bank. Centred on bank 3 it stood 18.9 um into channel S,
+# where channel S's nets to the logic core, the bridge's nets from the bus-pin gap and the
+# window memory's own nets turn north, and the global route overflowed there with two lanes
+# (run overflow-window) and with one (run layout-2.2). Level with bank 3's south face, it
+# stands in channel N instead (run gap-a).
 set window_orient R90
 set window_x [snap_up [expr {$column_west_x + $bank_width + $macro_halo}] $site_width]
-set window_y [snap_down [expr {$strip_middle_y + ($bank_height - $window_width) / 2}] $row_height]
-
-# With two lanes the crossbar's write side, the bridge and the window memory's own nets turn
-# north into the logic core at the window memory's south-east corner, and its 18.9 um in
-# channel S left the global route one track over there. Level with bank 3's south face, it
-# stands in channel N instead (run overflow-window).
-if {$dual} {
-  set window_y $strip_middle_y
-}
+set window_y $strip_middle_y
 
 # parameter memory in channel N on the north face of bank 4, pins north
 # Both faces are pinless, so one row between them is enough, and the height

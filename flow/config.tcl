@@ -137,12 +137,17 @@ set pin_spans [dict create \
 # signal pin positions of both revisions of a product, written by make pin-positions
 set pin_positions_file $flow_dir/pin_positions[expr {$dual ? "-dual" : ""}].tcl
 
-# the AHB slave's registers, in the lower half of the gap of the bus pins
-# With two lanes every register on hclk joins them, the bridge's synchronizers too.
+# the AHB slave's registers, in the lower part of the gap of the bus pins
+# With two lanes every register on hclk joins them, the bridge's synchronizers too. With one
+# lane the logic that feeds the slave's registers joins them instead. That group takes about
+# 5,400 um2 at placement, half the rows of the lower three quarters of the gap, which leaves
+# room for the hclk tree, the output ports' buffers and the repairs (57% after routing, run
+# gap-d).
 set bus_slave_pattern {u_ahb.*}
 set bus_region_gap gap_south_west
-set bus_region_share 0.5
+set bus_region_share [expr {$dual ? 0.5 : 0.75}]
 set bus_region_clock [expr {$dual ? "hclk" : ""}]
+set bus_slave_logic [expr {!$dual}]
 
 # strips at the ADC and map pins that hold the port registers
 set port_register_depth 40.0

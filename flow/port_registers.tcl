@@ -23,57 +23,7 @@ proc port_flops {net flop_masters direction} {
   return $flops
 }
 
-# ADC input and map output registers are kept in a strip at their pins
-dict for {name setting} $port_register_regions {
-  lassign $setting pattern x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region \
-    [expr {[$core xMin] + [ord::microns_to_dbu $x0]}] [expr {[$core yMin] + [ord::microns_to_dbu $y0]}] \
-    [expr {[$core xMin] + [ord::microns_to_dbu $x1]}] [expr {[$core yMin] + [ord::microns_to_dbu $y1]}]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      foreach inst [port_flops [$bterm getNet] $scan_master_names [$bterm getIoType]] {
-        $group addInst $inst
-        incr count
-      }
-    }
-  }
-  puts "$name: $count registers"
-}
-
-# The AHB slave's registers stand in the lower half of the gap of the bus pins, so that
-# the slave and its hclk tree stay at the pins. A free placement once carried the slave
-# into the logic core, and its port nets then crowded the gap's mouth. Over the whole gap,
-# with the bridge's hclk registers too, the cells and the wires through the gap overflowed
-# its upper half.
-lassign [dict get $regions $bus_region_gap] x0 y0 x1 y1
-set y1 [expr {$y0 + $bus_region_share * ($y1 - $y0)}]
-set region [odb::dbRegion_create $block bus_slave]
-odb::dbBox_create $region \
-  [expr {[$core xMin] + [ord::microns_to_dbu $x0]}] [expr {[$core yMin] + [ord::microns_to_dbu $y0]}] \
-  [expr {[$core xMin] + [ord::microns_to_dbu $x1]}] [expr {[$core yMin] + [ord::microns_to_dbu $y1]}]
-set group [odb::dbGroup_create $region bus_slave]
-set count 0
-foreach inst [$block getInsts] {
-  set clock_iterm [$inst findITerm CLK]
-  if {[string match $bus_slave_pattern [$inst getName]]} {
-    $group addInst $inst
-    incr count
-  } elseif {$bus_region_clock ne "" && $clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"
-            && ![string match ${spare_prefix}* [$inst getName]] && [clock_root [$clock_iterm getNet]] eq $bus_region_clock} {
-    $group addInst $inst
-    incr count
-  }
-}
-puts "bus_slave: $count registers"
-
-# Unit regions of the two-lane engine. A region keeps out every cell that is not in its
-# group, so each unit's group holds its registers and clock gates and the logic that feeds
-# them alone, found back from their inputs to other registers, macros, ports and ties.
-# Port registers keep the strip at their pins.
-# A region with a density is cut back from its east end to hold its group at that density.
+# logic back from the inputs of the seeds to other registers, macros, ports and ties
 proc unit_cone {seeds} {
   set cone [dict create]
   set seed_set [dict create]
@@ -108,6 +58,71 @@ proc unit_cone {seeds} {
   return $cone
 }
 
+# ADC input and map output registers are kept in a strip at their pins
+dict for {name setting} $port_register_regions {
+  lassign $setting pattern x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region \
+    [expr {[$core xMin] + [ord::microns_to_dbu $x0]}] [expr {[$core yMin] + [ord::microns_to_dbu $y0]}] \
+    [expr {[$core xMin] + [ord::microns_to_dbu $x1]}] [expr {[$core yMin] + [ord::microns_to_dbu $y1]}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      foreach inst [port_flops [$bterm getNet] $scan_master_names [$bterm getIoType]] {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts "$name: $count registers"
+}
+
+# The AHB slave's registers stand in the lower part of the gap of the bus pins, so that
+# the slave and its hclk tree stay at the pins. A free placement once carried the slave
+# into the logic core, and its port nets then crowded the gap's mouth. Over the whole gap,
+# with the bridge's hclk registers too, the cells and the wires through the gap overflowed
+# its upper half.
+lassign [dict get $regions $bus_region_gap] x0 y0 x1 y1
+set y1 [expr {$y0 + $bus_region_share * ($y1 - $y0)}]
+set region [odb::dbRegion_create $block bus_slave]
+odb::dbBox_create $region \
+  [expr {[$core xMin] + [ord::microns_to_dbu $x0]}] [expr {[$core yMin] + [ord::microns_to_dbu $y0]}] \
+  [expr {[$core xMin] + [ord::microns_to_dbu $x1]}] [expr {[$core yMin] + [ord::microns_to_dbu $y1]}]
+set group [odb::dbGroup_create $region bus_slave]
+set count 0
+foreach inst [$block getInsts] {
+  set clock_iterm [$inst findITerm CLK]
+  if {[string match $bus_slave_pattern [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  } elseif {$bus_region_clock ne "" && $clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"
+            && ![string match ${spare_prefix}* [$inst getName]] && [clock_root [$clock_iterm getNet]] eq $bus_region_clock} {
+    $group addInst $inst
+    incr count
+  }
+}
+puts "bus_slave: $count registers"
+
+# With one lane the logic that feeds the slave's registers joins them. Left above the region,
+# each register's output went up to that logic and its input came back down, and those wires
+# overflowed the global route at the region's top edge (run gap-a).
+if {$bus_slave_logic} {
+  set logic 0
+  dict for {inst member} [unit_cone [$group getInsts]] {
+    if {$member && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr logic
+    }
+  }
+  puts "bus_slave: $logic cells of the logic that feeds them"
+}
+
+# Unit regions of the two-lane engine. A region keeps out every cell that is not in its
+# group, so each unit's group holds its registers and clock gates and the logic that feeds
+# them alone, found back from their inputs to other registers, macros, ports and ties.
+# Port registers keep the strip at their pins.
+# A region with a density is cut back from its east end to hold its group at that density.
 set unit_cones [dict create]
 dict for {name setting} $unit_regions {
   set pattern [lindex $setting 0]

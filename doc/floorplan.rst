@@ -125,7 +125,7 @@ carries their traffic.
      - middle, east of bank 3
      - R90
      - 705.60
-     - 517.86
+     - 536.76
      - logic core (east)
    * - parameter memory
      - channel N, on bank 4
@@ -134,9 +134,13 @@ carries their traffic.
      - 926.10
      - channel N (north)
 
-The window memory is 416.64 um long when turned, 31.27 um longer than a bank,
-so it reaches 18.90 um into channel S and 12.37 um into channel N. It stands
-20.11 um from bank 3's pinless east side. The parameter memory lies one row
+The window memory is 416.64 um long when turned, 31.27 um longer than a bank.
+Its south end is level with bank 3's south face, so it reaches 31.27 um into
+channel N and none into channel S. Centred on bank 3, it stood 18.9 um into
+channel S, where the channel's nets to the logic core, the bridge's nets from
+the bus-pin gap and its own nets turn north, and the last global route
+overflowed there (runs ``layout-2.2`` and ``gap-a``). It stands 20.11 um from
+bank 3's pinless east side. The parameter memory lies one row
 (3.97 um) above bank 4's pinless north face, so their halos overlap, and
 leaves 86.84 um of channel N between its pins and bank 2's. Every wire of
 bank 2 and the parameter memory passes through that mouth. With a full halo
@@ -301,8 +305,13 @@ first global route of the base netlist (38,643 cells) ended with an overflow of
 edge. With it, the overflow was 0.
 
 The registers of the AHB slave (``u_ahb.*``, 58 flops) are held by a placement
-region to the lower half of the bus-pin gap, from the core's south edge to
-192.7 um above it (``bus_slave_pattern`` and ``bus_region_share``). Placed
+region to the lower part of the bus-pin gap (``bus_slave_pattern`` and
+``bus_region_share``): the lower half at two lanes, and the lower three
+quarters, from the core's south edge to 289.1 um above it, at one lane, where
+the logic that feeds them joins them (``bus_slave_logic``). Left above the
+region, that logic took each register's output up and its input back down,
+and those wires overflowed the global route at the region's top edge (run
+``gap-a``). Placed
 freely, the slave and the bridge went into the logic core in the base
 revision (runs ``trial-1.3-b``, ``trial-1.3-e2`` and ``trial-1.3-e4``), and
 the slave's port nets then overflowed the global route at the gap's mouth in
@@ -319,13 +328,11 @@ revision, just above the region and one or two tracks over (run
 
 Every wire between the slave and the core climbs the gap above the slave's
 region, which is 37.2 um wide at one lane. At one lane, global placement holds
-that upper half to half the placement density (``bus_gap_density``), as it
-does the north gaps, and lifts the cap before legalization. Filled like the
+the rest of the gap to half the placement density (``bus_gap_density``), as
+it does the north gaps, and lifts the cap before legalization. Filled like the
 channels, its cells overfilled the halos beside them at the region's top (22
-edges in the mitigation revision of run ``layout-2.2a``). With the cap the
-mitigation revision's last global route has no overflow, and the base
-revision's edges sit at the gap's mouth in channel S instead (59, run
-``layout-2.2``). The two-lane gaps are 76 um wide and keep the plain density.
+edges in the mitigation revision of run ``layout-2.2a``). The two-lane gaps
+are 76 um wide and keep the plain density.
 
 Scan
 ----

@@ -552,11 +552,9 @@ and wider gaps. Seen from the die's lower-left corner, the bank columns start
 at x 4.80, 805.92 and 1,607.52 um and the strips at y 3.78, 585.90 and
 1,168.02 um, and channel S runs from y 389.15 to 585.90 um. The parameter memory lies
 on bank 4's north face at (1,508.64, 975.24) um, and the window memory is
-turned against bank 3's east side at (710.40, 585.90) um. In the two-lane
-levels the window memory's south end is level with bank 3's south face, so it
-reaches 31.27 um into channel N and none into channel S (run record
-Global-route overflow of the two-lane base). In the first pass (run
-``dual-pass-c``) it was still centred on bank 3, as in the one-lane block.
+turned against bank 3's east side at (710.40, 585.90) um. Its south end is
+level with bank 3's south face, so it reaches 31.27 um into channel N and
+none into channel S (run record Global-route overflow of the two-lane base).
 
 Layout figures come from run ``record-2.2``, whose layouts release 2.2
 rebuilt byte for byte.

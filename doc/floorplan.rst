@@ -1230,7 +1230,11 @@ gate, which takes out the unbalanced stage with no new cells (run
 ``clock-c4``: ``clk`` skew 0.198 / 0.201 ns on the flow's extraction). Where
 that net already drives eight loads, the fanout limit, the buffer takes the
 nearest net of the same depth with room instead (runs of release 2.2, layout
-record). In
+record). A tree buffer whose net takes such gate buffers was sized by the
+builder for its own loads, so it is made the largest clock buffer
+(``sg13g2_buf_16``). Left as a ``sg13g2_buf_4`` with six gate buffers up to
+880 um away, one put map buffer entries 0.39 ns late in the dual mitigation
+revision (runs of release 2.3, layout record). In
 that run three nets took Metal5, two that drive only clock gates and one gate
 output, so each gate's output net and every net that drives gates alone are
 now held to Metal3 and Metal4 for the router (run ``clock-c9``, 0.201 / 0.204

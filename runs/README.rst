@@ -1142,3 +1142,63 @@ the last column.
      - 0
      - 527,629 / 569,889 / 679,317 / 734,019
      - release-2.2.rst
+   * - ``layout-2.3a``: ``make layouts THREADS=6``, the bridge's ``clk``-half reset on release 2.2's flow
+     - ``c001702``
+     - final and views at every level; dual mitigation ``clk`` register skew 0.639 ns (``make utilization-skew``)
+     - +1.130 / +1.297 / +1.649 / +0.943
+     - 0
+     - +0.121 / +0.121 (two lanes not read)
+     - 132 / 1 / 6 / 3
+     - 0
+     - utilization 51.9 / 55.4 / 51.3 / 54.7%
+     - layout-2.3.rst
+   * - ``reset-skew-cases``: ``make reset-skew`` and ``make reset-skew-unfixed`` at each level
+     - ``7d981ad``
+     - 144 resets a level with no word changed; the RTL of release 2.2 fails at every level with 12 refused words written
+     -
+     -
+     -
+     -
+     -
+     -
+     - tests/gate/README.rst
+   * - ``memory-reset-2.3``: ``make memory-reset-rtl`` at each level
+     - ``7d981ad``
+     - 920 resets a level with no pin change off a ``clk`` edge and no other word changed; every write under reset reaches its own word
+     -
+     -
+     -
+     -
+     -
+     -
+     - tests/gate/README.rst
+   * - ``layout-2.3b``: a tree buffer that takes moved-up gate buffers is made ``sg13g2_buf_16``, two-lane levels, then ``signoff-2.3b`` on them
+     - ``0570cdc``
+     - sign-off of both two-lane levels: every item but the record passed, every project check passed; ``clk`` register skew 0.199 / 0.377 ns (``make utilization-skew``)
+     - +1.819 / +0.954 (two lanes)
+     - 0
+     - +0.121 / +0.120
+     - 2 / 2
+     - 0
+     - utilization 51.2 / 54.6%
+     - layout-2.3.rst
+   * - ``gap-a`` to ``gap-d``: one-lane floorplan trials at the bus-pin gap, ``THREADS=4``, judged at the routing stage
+     - ``7d981ad`` + trial
+     - routing; ``gap-b`` reached 0 / 1 edges with the mitigation revision at 56.3%, over its cap
+     - +1.429 / +1.213 (``gap-d``)
+     - 0
+     -
+     - 3 / 0 (``gap-d``)
+     - 0
+     - utilization 51.7 / 55.7% (``gap-d``)
+     - layout-2.3.rst
+   * - ``layout-2.3c``: the one-lane window memory level with bank 3's south face, the slave's feeding logic in its region
+     - ``c05f054``
+     - final and views at every level; two-lane DEFs equal ``layout-2.3b``'s
+     - +1.429 / +1.213 / +1.819 / +0.954
+     - 0
+     - +0.120 / +0.118 / +0.121 / +0.120
+     - 3 / 0 / 2 / 2
+     - 0
+     - utilization 51.8 / 55.8 / 51.2 / 54.6%
+     - layout-2.3.rst

@@ -363,6 +363,7 @@ set timing_corners {
 }
 # Clock-pin slew is judged at the typical corner only, so shift mode leaves it out.
 set mode_corners {func {slow fast typ} shift {slow fast}}
+set capture_corners {slow fast}
 
 # port buffers and clock tree
 set port_buffer_cell sg13g2_buf_4
@@ -397,7 +398,7 @@ set clock_cluster_diameter 100.0
 set clock_trunk_layers Metal3-Metal4
 # Left to the router, two nets of the dual base that drive only clock gates took Metal5 for
 # 480 and 840 um (run clock-c4), though over no macro.
-set clock_gate_net_layers $dual
+set clock_gate_net_layers 1
 set memory_clock_cell sg13g2_buf_16
 set memory_leaf_cell sg13g2_buf_4
 # PLAN_FORM names a form of the planned tree that release 1.4 tried (flow/trials), whose

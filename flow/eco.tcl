@@ -7,6 +7,16 @@ set_thread_count $::env(THREADS)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 source $flow_dir/scenes.tcl
+
+# Scan capture times the fall of scan_en at every SE and SCE pin, and sign-off checks its
+# hold. The earlier stages leave it out, and in run record-2.3 the one-lane base met it by
+# 6 ps at the fast corner, so the ECO round repairs it with the other scenes.
+dict set mode_constraints capture $::env(CAPTURE_SDC_FILE)
+read_sdc -mode capture $::env(CAPTURE_SDC_FILE)
+foreach corner $capture_corners {
+  define_scene capture_$corner -mode capture -liberty [dict get $corner_libraries $corner]
+  lappend scenes capture_$corner
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
 source $flow_dir/clock_gate_nets.tcl

@@ -141,7 +141,7 @@ $(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
 $(BUILD)/route/rce.odb $(BUILD)/route/rce.def &: $(BUILD)/route/inputs.sha256
 	$(call flow_stage,route,$(BUILD)/cts/rce.odb,$(BUILD)/route/rce.odb $(BUILD)/route/rce.def,$(LAYOUT_ENV))
 
-ECO_INPUTS := $(BUILD)/route/rce.odb $(BUILD)/route/rce.def $(LAYOUT_COMMON) flow/eco.tcl flow/clock_gate_nets.tcl flow/extract_corners.tcl \
+ECO_INPUTS := $(BUILD)/route/rce.odb $(BUILD)/route/rce.def $(LAYOUT_COMMON) constraints/rce_capture.sdc flow/eco.tcl flow/clock_gate_nets.tcl flow/extract_corners.tcl \
   flow/violations.tcl flow/route_report.tcl
 
 eco: $(BUILD)/eco/rce.odb
@@ -156,7 +156,7 @@ $(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def &: $(BUILD)/eco/inputs.sha256
 	$(FLOW_ENV) THREADS=$(THREADS) STAGE=extract_corners RESULTS_DIR=$(BUILD)/eco/routed LAYOUT_DEF=$(BUILD)/route/rce.def \
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/run.tcl < /dev/null > $(BUILD)/eco/routed/extract_corners.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/eco/routed/extract_corners.log; exit 1; }
-	$(call flow_stage,eco,$(BUILD)/route/rce.odb,$(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def,$(LAYOUT_ENV))
+	$(call flow_stage,eco,$(BUILD)/route/rce.odb,$(BUILD)/eco/rce.odb $(BUILD)/eco/rce.def,$(LAYOUT_ENV) CAPTURE_SDC_FILE=constraints/rce_capture.sdc)
 
 # workload power of each stage's hold buffers, from the last full sign-off run
 .PHONY: hold-power

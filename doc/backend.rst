@@ -532,8 +532,11 @@ its figures would no longer be those released. A mode of its own
 keeps ``func`` and ``shift`` exactly as released and takes the capture clocks
 and port budgets that the locked limits give for it.
 
-The layout stages time ``func`` and ``shift`` only. The capture mode is timed
-at sign-off and written into the views.
+The layout stages time ``func`` and ``shift``, and the ECO stage adds the
+capture mode at the slow and fast corners, so that its hold repair also
+covers the fall of ``scan_en`` at the ``SE`` and ``SCE`` pins. Without it the
+one-lane base met that hold by 6 ps at the fast corner (run ``record-2.3``).
+The capture mode is also timed at sign-off and written into the views.
 
 .. list-table::
    :header-rows: 1

@@ -1021,7 +1021,12 @@ gate on such a net gets a buffer of its own beside it after the tree is built,
 so every net above the leaves drives buffers only and keeps to Metal3 and
 Metal4. The buffer takes its clock from the net one stage above the one that
 drove the gate, so that its own stage does not make the gated registers late
-(Clock tree of the two-lane die, below). The memory clocks hang from an early tap beside the root, with one
+(Clock tree of the two-lane die, below). In every level the router holds
+each gate's output net, a net that drives gates alone and a net that drives
+gates and tree buffers to Metal3 and Metal4, where the place-and-route tool
+can hold a net to layers. At one lane, where gates share nets with tree
+buffers, a net to three map buffer gates and a tree buffer took Metal5 over
+bank 7 without it (run ``record-2.3``). The memory clocks hang from an early tap beside the root, with one
 buffer in each channel and one at each macro's pins, so read data keep their
 useful skew.
 

@@ -47,10 +47,21 @@ dual base / dual mitigation.
      - 51.8 / 55.8 / as 2.3b
      - 0.198 / 0.230 / as 2.3b
      - 3 / 0 / 2 / 2
+   * - ``layout-2.3d``
+     - ``53bf66a``
+     - the clock gate nets held to Metal3 and Metal4 at every level, and the
+       ECO stage repairs hold in scan capture
+     - +1.349 / +1.171 / +1.819 / +0.827
+     - 51.8 / 55.8 / 51.2 / 54.6%
+     - 0.209 / 0.239 / 0.199 / 0.381
+     - 0 / 1 / 2 / 1
 
 The two-lane final DEFs of ``layout-2.3c`` are byte for byte those of
-``layout-2.3b``. Hold at the fast corner is +0.118 to +0.121 ns after the ECO
-stage in every run.
+``layout-2.3b``, and the dual base's of ``layout-2.3d`` too. Hold at the fast
+corner is +0.118 to +0.121 ns after the ECO stage in every run.
+``layout-2.3d`` ran in a scratch checkout of ``53bf66a``, whose tree the
+merge ``59ada81`` keeps unchanged, and its build folder was copied into the
+main build before ``record-2.3b``.
 
 Clock tree of the dual mitigation revision
 ------------------------------------------
@@ -139,6 +150,34 @@ north-east corner and in the dual mitigation revision in the bus-pin gap.
 They came with this release's netlist (6 and 3 edges in ``layout-2.3a``).
 Detailed routing is clean in all four levels. The overflow stays open in
 ``signoff/pending``.
+
+Clock gate nets and capture hold
+--------------------------------
+
+``record-2.3`` was ``make signoff THREADS=3 SIGNOFF_FLAGS=--record`` on the
+layouts of ``layout-2.3c``. The sign-off command passed at every level, but
+two faults came out of it. The crossing check failed in the base revision,
+where a ``clk`` net to three map buffer gates and a tree buffer crossed bank 7
+on Metal5 (65.8 um of wire, up to 0.33 um inside its edge):
+
+.. code-block:: text
+
+   MISS: clock clk net clknet_leaf_8_clk_tree8734 driven by clkbuf_leaf_8_clk_tree8734 (sg13g2_buf_16) crosses g_bank\[7\].u_bank.u_sram.u_sram on Metal5: 65.78 um of wire, up to 0.33 um inside its edge
+
+The router counts a net that reaches a clock gate as a leaf. At two lanes
+every gate on a trunk net gets a buffer of its own, and gate outputs and nets
+to gates alone are held to the trunk layers. At one lane gates share nets
+with tree buffers and nothing was held. The rule now holds at every level,
+with the nets that drive gates and tree buffers added. The two-lane sets are
+unchanged.
+
+The capture mode's hold, the fall of ``scan_en`` at an ``SCE`` pin, was
++0.006 ns in the base and +0.001 ns in the mitigation revision at the fast
+corner, against +0.121 ns in release 2.2. The layout stages timed ``func``
+and ``shift`` alone, so nothing repaired it. The ECO stage now adds the
+capture scenes at the slow and fast corners (``scan_en to
+u_map.g_entry[28].data[24]$_DFF_P_/SCE`` in the base was the worst path).
+``layout-2.3d`` took both changes, and the runs below are on its layouts.
 
 Sign-off runs
 -------------

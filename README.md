@@ -182,8 +182,8 @@ The test command, run by CI on every landing:
 
 For each of the four levels (`base`, `mitigation`, `dual-base`,
 `dual-mitigation`) it runs the sign-off command on the sources (`lock`,
-`design`, `bench`, `coverage`, `mutants`), the memory reset simulation on the
-RTL (`make memory-reset-rtl`), the issue unit test on the two two-lane levels
+`design`, `bench`, `coverage`, `mutants`), the memory reset and reset skew
+simulations on the RTL (`make memory-reset-rtl`, `make reset-skew`), the issue unit test on the two two-lane levels
 only (`make issue-test`, which needs two lanes), synthesis and the flow
 through placement, the equivalence check of the placed netlist against the
 RTL, `signoff run --early` on the placed design, and the floorplan and scan
@@ -204,6 +204,7 @@ the Python tests run on the base revision.
 | `make abstract-trial`, `model-compare`, `density` | the views tried as integration uses them: the abstract in a scratch top, the timing models against the flat netlist, the kit's density rules on the GDS |
 | `make capture-faults` | the capture fault simulation of the gate enables on the final netlist, or `CAPTURE_NETLIST` |
 | `make memory-reset`, `memory-reset-rtl`, `memory-reset-unfixed` | the core reset swept across parameter and window writes, with `clk` stopped and with short pulses, on the RTL and the final netlist, or on the RTL alone; the same on the RTL of the commit before the change, which must fail |
+| `make reset-skew`, `reset-skew-unfixed` | a core reset at the start of a transfer after a refused memory write, with one sampler of the bridge's `start` delayed by 0.3 ns, on the RTL; the same on release 2.2's RTL, which must fail |
 | `make path-groups` | worst setup and hold of each path group (the paths from `scan_en` among them) in every mode and corner on the final layout, set beside a sign-off report's figures with `PATH_GROUPS_SIGNOFF` |
 | `make power-breakdown`, `power-duty` | the workload power of a sign-off run by kind, unit, clock, holding style and register, with each register's enable duty from an RTL simulation of the workload |
 | `make gating-compare`, `gating-equivalence` | the gated engine beside the RTL before clock gating under every bench test; the placed netlist proved equal at its outputs to that RTL |
@@ -220,7 +221,7 @@ the Python tests run on the base revision.
 | `make issue-test`, `issue-test-damage` | the issue unit alone at two lanes, chained sets checked cycle by cycle against a model of both lanes' pending writes and the write-back latency (`tests/issue/`); the same on damaged copies of `rce_issue`, mutant 105 among them, each of which must fail |
 | `make unit-places`, `congestion-picture` | where each unit's registers stand against the floorplan's regions; overflowed gcell edges of a global route drawn on the layout |
 | `make pin-positions`, `power-sources` | the pin positions of a product's revisions from its base revision's floorplan (`flow/pin_positions.tcl`, `flow/pin_positions-dual.tcl`), and its supply feed points for sign-off |
-| `make model` | the Murphi models (outside CI) |
+| `make model` | the Murphi models (outside CI); the bridge model follows release 2.1's `clk`-half reset and was not run for releases 2.2 and 2.3 (model checking document) |
 
 `VARIANT=mitigation`, `dual-base` or `dual-mitigation` selects another
 level (its design file, sign-off configuration and build folder). `build/`

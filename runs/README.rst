@@ -1202,3 +1202,43 @@ the last column.
      - 0
      - utilization 51.8 / 55.8 / 51.2 / 54.6%
      - layout-2.3.rst
+   * - ``record-2.3``: ``make signoff THREADS=3 SIGNOFF_FLAGS=--record`` on the layouts of ``layout-2.3c``
+     - ``be00e81``
+     - ``SIGNOFF PASS`` at every level, but the base failed the crossing check (a clock net over bank 7 on Metal5) and capture hold was +0.006 / +0.001 ns at one lane; its runs/signoff.csv was not kept
+     - +1.538 / +1.335 / +1.913 / +1.044
+     - 0
+     - +0.006 / +0.001 / +0.120 / +0.121
+     - 3 / 0 / 2 / 2
+     - 0
+     - 528,682 / 569,190 / 682,906 / 728,019
+     - layout-2.3.rst
+   * - ``layout-2.3d``: clock gate nets on Metal3 and Metal4 at every level, capture hold repaired in the ECO stage; scratch checkout, build copied into the main build
+     - ``53bf66a``
+     - final and views at every level; dual base DEF unchanged
+     - +1.349 / +1.171 / +1.819 / +0.827
+     - 0
+     - +0.120 / +0.118 / +0.121 / +0.120
+     - 0 / 1 / 2 / 1
+     - 0
+     - utilization 51.8 / 55.8 / 51.2 / 54.6%
+     - layout-2.3.rst
+   * - ``record-2.3b``: ``make signoff THREADS=3 SIGNOFF_FLAGS=--record`` on the layouts of ``layout-2.3d``
+     - ``fc2362a``
+     - full sign-off, ``SIGNOFF PASS`` (29 passed) at every level; every project check passing; runs/signoff.csv written
+     - +1.487 / +1.281 / +1.913 / +0.918
+     - 0
+     - +0.121 / +0.116 / +0.120 / +0.120
+     - 0 / 1 / 2 / 1
+     - 0
+     - 528,836 / 569,154 / 682,906 / 728,126
+     - layout-2.3.rst
+   * - ``handoff-checks-2.3``: ``make model-compare`` and ``make abstract-trial`` at each level, ``THREADS=2``, on the layouts of ``record-2.3b``
+     - ``fc2362a``
+     - 978 figures with no failure at every level, most pessimistic port +0.0111 ns; every abstract-trial item passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - layout-2.3.rst

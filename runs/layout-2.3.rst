@@ -187,3 +187,59 @@ THREADS=3`` on the layouts of ``layout-2.3b``. Every item but the record
 passed at both levels, and every project check passed. The record failed on
 setup slack, excepted endpoints and, in the dual base, wire length against
 release 2.2's figures, as a changed layout does without ``--record``.
+
+``record-2.3b`` was ``make signoff THREADS=3 SIGNOFF_FLAGS=--record`` on the
+layouts of ``layout-2.3d``, and wrote ``runs/signoff.csv``. The sign-off
+command ended ``SIGNOFF PASS`` (29 passed) at every level, and every project
+check passed, the crossing check and both reset simulations among them:
+
+.. code-block:: text
+
+   make signoff, base: every check passed
+   make signoff, mitigation: every check passed
+   make signoff, dual-base: every check passed
+   make signoff, dual-mitigation: every check passed
+   make signoff: no check failed in base mitigation dual-base dual-mitigation; open items, if any, are named on their levels' lines
+
+Its figures, base / mitigation / dual base / dual mitigation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``record-2.3b``
+     - release 2.2
+   * - setup slack, worst of every mode (slow)
+     - +1.487 / +1.281 / +1.913 / +0.918 ns
+     - +1.559 / +1.410 / +1.681 / +1.416 ns
+   * - hold slack, worst of every mode (fast)
+     - +0.121 / +0.116 / +0.120 / +0.120 ns
+     - +0.121 / +0.120 / +0.120 / +0.119 ns
+   * - workload power
+     - 21.006 / 22.170 / 28.110 / 29.608 mW
+     - 20.798 / 21.896 / 28.081 / 29.293 mW
+   * - clock tree and gate power
+     - 4.487 / 4.862 / 5.286 / 5.935 mW
+     - 4.323 / 4.669 / 5.370 / 5.612 mW
+   * - ``clk`` register skew
+     - 0.199 / 0.228 / 0.189 / 0.362 ns
+     - 0.196 / 0.142 / 0.203 / 0.360 ns
+   * - port-register skew, mission / shift
+     - 0.098 / 0.078 / 0.060 / 0.116 ns; 0.098 / 0.078 / 0.075 / 0.204 ns
+     - 0.046 / 0.033 / 0.063 / 0.110 ns; dual mitigation 0.195 ns
+   * - static IR drop, worst rail
+     - 0.092 / 0.108 / 0.133 / 0.125%
+     - 0.095 / 0.099 / 0.198 / 0.121%
+   * - utilization
+     - 51.8 / 55.8 / 51.2 / 54.6%
+     - 51.7 / 55.8 / 50.9 / 55.0%
+   * - capture faults detected
+     - 194 / 204 / 194 / 208, all
+     - 196 / 206 / 194 / 202, all
+
+``make model-compare`` and ``make abstract-trial`` ran on the same layouts at
+two threads (run ``handoff-checks-2.3``): 978 figures with no failure at
+every level, most pessimistic port +0.0104 / +0.0105 / +0.0111 / +0.0111 ns,
+and every abstract-trial item passing. The dual mitigation revision's capture
+fault simulation took 1,018 s, against 213 s in ``signoff-2.3b``, with other
+runs beside it.

@@ -1,5 +1,14 @@
 # Radar cube engine
 
+![routed two-lane layout](doc/layout-dual.png)
+
+Routed two-lane base revision, 2,298 x 1,557 um die, drawn by `make picture
+VARIANT=dual-base` from its release 2.3 layout (run `record-2.3b`), without
+the power grid. The banks stand in three strips with the logic in the
+channels between them and in the middle strip. The ADC stream enters on the
+west edge, the map leaves on the east, and the bus and scan pins are on the
+south.
+
 The radar cube engine (`rce`) of a 60 GHz radar SoC turns a frame of ADC
 samples (64 range bins by 32 chirps by 4 receive channels) into a
 range-Doppler magnitude map. It stores the frame in eight two-port 1024x32
@@ -13,116 +22,115 @@ placement and power grid.
 
 There are two products of the same RTL:
 
-- **Two lanes**, the specification's planned size (34,388 cells in the base
-  revision and 37,134 in the mitigation revision at synthesis, run
-  `synth-counts-2.2`), a full cube in 24,603 cycles. Levels `rce-dual-base`
-  and `rce-dual-mitigation` (`VARIANT=dual-base`, `dual-mitigation`), die
-  2,298.24 x 1,557.36 um.
+- **Two lanes**, the specification's planned size (34,522 cells in the base
+  revision and 36,962 in the mitigation revision at synthesis, as sign-off
+  counts them in run `record-2.3b`), a full cube in 24,603 cycles. Levels
+  `rce-dual-base` and `rce-dual-mitigation` (`VARIANT=dual-base`,
+  `dual-mitigation`), die 2,298.24 x 1,557.36 um.
 - **One lane**, a full cube in 49,182 cycles: levels `rce-base` and
   `rce-mitigation`, die 2,220.48 x 1,470.42 um.
-
-**Release 2.2** mends the core reset at the parameter and window memories. A
-core reset that fell while a bus write was at a memory's pins cleared the
-registers behind those pins at once, so the enables and the address could
-move in the middle of the write cycle and the write could land on another
-word. Those registers now take a synchronous clear from the reset
-synchronizer, three `clk` edges after `rst_n` falls, so every input of the
-two memories changes only after a rising `clk` edge (review rows K1 to K6;
-specification, Clocks and resets; interface document, Resets). `make
-memory-reset` sweeps the reset across writes to both memories, with `clk`
-stopped and with pulses shorter than a period too, on the RTL and on every
-final netlist, and fails on the RTL before the change. The change adds
-registers, so every level is laid out again from the RTL, which now holds
-release 2.1's scan capture change itself (the clock gates' test pins and the
-scan-out gates on `scan_en`). Three flow changes came out of those layouts:
-the bus-pin gap above the AHB slave is held to half density at one lane, a
-clock gate's buffer fed one stage up stays under the fanout limit, and a
-macro input that the ECO repair leaves over its slew limit gets a buffer
-(runs/, layout record of release 2.2).
-
-Release 2.2 is commit `fdd3ae6`, run `release-2.2` (`make release
-THREADS=3` in a fresh clone with an empty build folder and home: the layouts
-at six threads, two at a time, then the full sign-off of all four levels with
-the project's own checks, the sign-off command's release run and the
-hand-off package of each, 5,197 s). The record is
-[runs/release-2.2.rst](runs/release-2.2.rst). Earlier releases are 2.1
-(`4a30e39`), 2.0 (`04bbbbf`), 1.4 (`878be67`), 1.3 (`8f8ec51`), 1.2
-(`518cfee`), 1.1 (`e7c63a2`) and 1.0 (`d735632`), with their records in
-[runs/](runs/).
-
-![routed two-lane layout](doc/layout-dual.png)
-
-Routed two-lane base revision, 2,298 x 1,557 um die, drawn by `make picture
-VARIANT=dual-base` from its release 2.2 layout (run `record-2.2`, whose DEF
-the release rebuilt byte for byte), without the power grid. The banks stand
-in three strips with the logic in the channels between them and in the
-middle strip. The ADC stream enters on the west edge, the map leaves on the
-east, and the bus and scan pins are on the south.
 
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from run `release-2.2` at commit `fdd3ae6`, base /
+figures come from run `record-2.3b` on the layouts of commit `fc2362a`, base /
 mitigation revision in each cell, unless the row names another run.
 
 | target | specification | two lanes | one lane | status |
 | --- | --- | --- | --- | --- |
-| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.681 / +1.416 ns, hold +0.120 / +0.119 ns | setup +1.559 / +1.410 ns, hold +0.121 / +0.120 ns | met, all three modes, all corners, extracted parasitics |
+| clock `clk` / `hclk` | 10 ns / 12.5 ns; setup uncertainty 0.3 / 0.4 ns, hold 50 ps, 5% OCV | setup +1.913 / +0.918 ns, hold +0.120 / +0.120 ns | setup +1.487 / +1.281 ns, hold +0.121 / +0.116 ns | met, all three modes, all corners, extracted parasitics |
 | margins held through closure | setup at least +0.5 ns, hold at least +0.10 ns | as above | as above | met |
-| core reset at the parameter and window memories | no input of either memory changes between rising `clk` edges, and no word but the one a cut write addresses changes | 920 resets a level: no pin change off a `clk` edge, no other word changed | the same | met (`make memory-reset`, RTL and final netlist) |
-| scan capture | `scan_en` fall timed at every `SE` and `SCE` pin, 40 ns, input budget a quarter period | mode `capture`: setup +11.02 / +11.57 ns, hold +0.120 / +0.119 ns | setup +12.01 / +11.81 ns, hold +0.121 / +0.120 ns | met |
-| capture through the gate enables | every enable fault outside the gates that capture cannot observe is detected | 194 of 194 / 202 of 202 | 196 of 196 / 206 of 206 | met (`make capture-faults`); 9 gates apart, listed below |
-| workload power | two lanes: at most 2% over the first pass (28.57 / 29.87 mW) | 28.081 / 29.293 mW | 20.798 / 21.896 mW | met |
-| `clk` register skew | two lanes: at most 0.20 ns | 0.203 / 0.360 ns | 0.196 / 0.142 ns | not met at two lanes |
-| port-register skew | two lanes: at most 0.10 ns in the mission and shift modes | 0.063 / 0.110 ns (mission), 0.063 / 0.195 ns (shift); capture 0.118 / 0.196 ns | 0.046 / 0.033 ns, shift 0.047 / 0.039 ns; capture 0.118 / 0.078 ns | met in the dual base, not in the dual mitigation revision; all within sign-off's limits |
-| `clk` tree and gate power | two lanes: no higher than the first pass (4.896 / 5.382 mW) | 5.370 / 5.612 mW (`make power-breakdown`) | 4.323 / 4.669 mW | not met, +9.7% / +4.3% |
+| core reset at the parameter and window memories | no input of either memory changes between rising `clk` edges; no word but the one a write under way addresses changes, and a refused write is never made | 920 resets a level: no pin change off a `clk` edge, no other word changed; 144 resets with a sampler of `start` 0.3 ns late: no word changed | the same | met (`make memory-reset`, RTL and final netlist; `make reset-skew`, RTL) |
+| scan capture | `scan_en` fall timed at every `SE` and `SCE` pin, 40 ns, input budget a quarter period | mode `capture`: setup +8.40 / +8.71 ns, hold +0.120 / +0.120 ns | setup +9.95 / +9.65 ns, hold +0.121 / +0.116 ns | met |
+| capture through the gate enables | every enable fault outside the gates that capture cannot observe is detected | 194 of 194 / 208 of 208 | 194 of 194 / 204 of 204 | met (`make capture-faults`); 9 gates apart, listed below |
+| workload power | two lanes: at most 2% over the first pass (28.57 / 29.87 mW) | 28.110 / 29.608 mW | 21.006 / 22.170 mW | met |
+| `clk` register skew | two lanes: at most 0.20 ns | 0.189 / 0.362 ns | 0.199 / 0.228 ns | met in the dual base, not in the dual mitigation revision |
+| port-register skew | two lanes: at most 0.10 ns in the mission and shift modes | 0.060 / 0.116 ns (mission), 0.075 / 0.204 ns (shift); capture 0.103 / 0.211 ns | 0.098 / 0.078 ns, shift 0.098 / 0.078 ns; capture 0.115 / 0.090 ns | met in the dual base, not in the dual mitigation revision; all within sign-off's limits |
+| `clk` tree and gate power | two lanes: no higher than the first pass (4.896 / 5.382 mW) | 5.286 / 5.935 mW | 4.487 / 4.862 mW | not met, +8.0% / +10.3% |
 | clock crossings | no clock net above the leaves over a macro; two lanes: no `clk` net above the leaves on Metal5 | none, none (`make clock-crossings`) | none over a macro | met |
-| global route | no overflow at the last global route | 0 / 0 gcell edges | 59 / 0 edges | not met in the base revision (`signoff/pending`); detailed routing clean |
+| global route | no overflow at the last global route | 2 / 1 gcell edges, one track over | 0 / 1 edges | not met but in the base revision (`signoff/pending`); detailed routing clean |
 | port budgets | ADC in 4.5 ns, map 5.0 ns, AHB in 5.5 / out 6.0 ns | sign-off `sdc` and `clocks` pass | pass | met |
 | cube throughput | at most 26,000 cycles at two lanes | 24,603 / 24,604 cycles | 49,182 / 49,183 (one lane doubles the bound) | met |
 | read issue to write-back | at most 20 cycles | 14 cycles (`make latency-bound`) | 17 cycles | met |
-| size | 34,388 / 37,134 cells, as counted (run `synth-counts-2.2`) | 33,128 / 35,707 cells at sign-off's count | 22,145 / 24,561 cells | as planned |
-| utilization | 51.5% on the base, at most 56% for the mitigation revision, same outline | 50.9% / 55.0% (`make utilization-skew`) | 51.7% / 55.8% | met but in the dual base, 828 um2 under its band of 51.0 to 52.0% (`signoff/pending`) |
+| size | 34,388 / 37,134 cells, as counted (run `synth-counts-2.2`) | 33,231 / 35,577 cells at sign-off's count | 21,960 / 24,517 cells | as planned |
+| utilization | 51.5% on the base, at most 56% for the mitigation revision, same outline | 51.2% / 54.6% (`make utilization-skew`) | 51.8% / 55.8% | met |
 | outline | about 3:2; two lanes: die area at most 3,579,200 um2 | 2,298.24 x 1,557.36 um (1.48:1), 3,579,187 um2 | 2,220.48 x 1,470.42 um, 3,265,038 um2 | met |
-| static IR drop | 3% per rail | 0.198% / 0.121% | 0.095% / 0.099% | met, fed at the assumed TopMetal2 crossings |
+| static IR drop | 3% per rail | 0.133% / 0.125% | 0.092% / 0.108% | met, fed at the assumed TopMetal2 crossings |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | as built | as built | met |
 | DRC, LVS, antennas | clean | 0 markers, clean, 0 | the same | met |
-| verification | self-checking bench, coverage 90%, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 / 29 of 30 | 16 of 16, 100%, 28 / 29 of 30 | met; the survivors are listed below |
+| verification | self-checking bench, coverage 90%, mutants | 16 of 16 bench items, 100% lines and branches, mutants 28 / 29 of 30 | 16 of 16, 100%, 29 / 29 of 30 | met; the survivors are listed below |
 | spare cells | ready for metal-only changes | 350 cells in 25 groups, all free | 336 cells in 24 groups, all free | delivered |
-| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 20 files each, with the SDC of all three modes; models within 0.010 ns of the flat netlist, 978 figures (`make model-compare`); abstract trial passes | the same, within 0.010 ns | delivered |
+| hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 20 files each, with the SDC of all three modes; models within 0.011 ns of the flat netlist, 978 figures (`make model-compare`); abstract trial passes | the same, within 0.011 ns | delivered |
 
-The sign-off command ends `SIGNOFF PASS` at all four levels in the full and
-the release runs, and the project's own checks pass on every final netlist
-and layout (scan shift through all eight chains with `scan_out` low while
+The sign-off command ends `SIGNOFF PASS` at all four levels (run
+`record-2.3b`), and the project's own checks pass on every final netlist
+and layout: scan shift through all eight chains with `scan_out` low while
 `scan_en` is low, four-state reset on the RTL and netlist, latency bound,
 utilization and skew, the floorplan and scan check, the clock crossing
-check, the capture fault simulation and the memory reset simulation) but
-one: the dual base's utilization of 50.9% is under the band that the
-utilization check and the floorplan check hold, and stands open in
-`signoff/pending`. The base, mitigation and dual mitigation revisions are
-**signed off**; the dual base is **not signed off in full**.
+check, the capture fault simulation, and the memory reset and reset skew
+simulations. All four levels are **signed off**. The misses above are the
+project's own aims, not sign-off limits, and stand with their causes under
+State.
+
+**Release 2.3** mends a second fault of the core reset at the parameter and
+window memories. When `rst_n` fell just before the `clk` edge that starts a
+bus transfer, the reset could clear the bridge's `start` between the moments
+at which `request_valid` and the request fields' clock gate sample it. A
+memory could then take the fields of an earlier write that had been refused
+during processing. No register behind `start` now clears between `clk`
+edges: the request synchronizer has no reset, and the handshake takes the
+synchronous clear of the memory port registers, so the bridge goes on serving
+a transfer under way up to the third `clk` edge and a refused write is never
+made (review row K4; specification, Clocks and resets; interface document,
+Resets). `make reset-skew` delays one sampler of `start` by 0.3 ns across the
+start of a transfer after a refused write, at every level, and fails on
+release 2.2's RTL. Every level is laid out again. Four flow changes came out
+of those layouts: at one lane the window memory stands level with bank 3's
+south face and the AHB slave's feeding logic joins its region, a tree buffer
+that takes moved-up gate buffers is made the largest, the nets into and out
+of clock gates keep to Metal3 and Metal4 at every level, and the ECO stage
+repairs hold in scan capture too (runs/, layout record of release 2.3).
+
+Release 2.3 is built from the commit that adds this text by `make release
+THREADS=3` (the layouts at six threads, two at a time, then the full
+sign-off of all four levels with the project's own checks, the sign-off
+command's release run and the hand-off package of each). Release 2.2 is
+commit `fdd3ae6`, run `release-2.2` ([runs/release-2.2.rst](runs/release-2.2.rst)).
+Earlier releases are 2.1 (`4a30e39`), 2.0 (`04bbbbf`), 1.4 (`878be67`), 1.3
+(`8f8ec51`), 1.2 (`518cfee`), 1.1 (`e7c63a2`) and 1.0 (`d735632`), with
+their records in [runs/](runs/).
 
 ## State
 
-- Closed in release 2.2: a core reset no longer moves the parameter and
-  window memories' pins in the middle of a write (review rows K1 to K4);
-  the interface document says that bank words are not kept across a core
-  reset (K6); the scan stitching puts the scan-out gates on `scan_en` (K5);
-  the one-lane mitigation revision's last global route has no overflow.
+- Closed in release 2.3: a core reset at the start of a bus transfer can no
+  longer make a memory take a refused write (review row K4); the dual base's
+  utilization is back in its band, its `clk` register skew (0.189 ns) and
+  port-register skew (0.060 / 0.075 ns) meet their aims again, and the
+  one-lane base's last global route has no overflow.
 - Open, and known weaknesses:
-  - The dual base's utilization, 50.9%, is under its band by 828 um2, and
-    the one-lane base's global route leaves 59 gcell edges one or two
-    tracks over at the bus-pin gap's mouth (`signoff/pending`). Detailed
-    routing is clean at every level.
-  - The two-lane `clk` register skew is 0.203 / 0.360 ns against the aim of
-    0.20 ns, and the dual mitigation revision's port-register skew 0.110 ns
-    in the mission mode and 0.195 ns in shift against 0.10 ns. Its latest
-    registers are a map buffer entry's, spread over 550 um behind one clock
-    gate and 0.36 ns later than the earliest (`make clock-arrivals`).
-    Release 2.1's layouts met both aims; every figure here is within
-    sign-off's limits.
-  - The `clk` tree and gate power is 9.7% / 4.3% above the first pass's in
-    the two-lane revisions.
+  - The last global route leaves 1 gcell edge one track over in the
+    mitigation revision, 2 in the dual base and 1 in the dual mitigation
+    revision (`signoff/pending`). Detailed routing is clean at every level.
+  - The dual mitigation revision's `clk` register skew is 0.362 ns against
+    the aim of 0.20 ns, and its port-register skew 0.116 ns in the mission
+    mode and 0.204 ns in shift against 0.10 ns. Its ungated registers alone
+    spread over 0.24 ns in the builder's tree, and the gated groups of map
+    buffer entries 3 to 8 come latest (`make clock-arrivals`; runs/, layout
+    record of release 2.3). Every figure is within sign-off's limits.
+  - The two-lane `clk` tree and gate power is 8.0% / 10.3% above the first
+    pass's.
+  - The one-lane `clk` register skew is 0.199 / 0.228 ns against release
+    1.4's aim of 0.15 ns (runs/, clock tree trials of release 1.4).
+  - Between the fall of `rst_n` and the third `clk` edge, `processing`, the
+    fetch position and `window_read` still sample logic that `rst_n` has
+    already cleared. A disagreement among them can only let the transfer
+    that raised `request_valid` write its own word (review row K4). No
+    simulation makes them disagree; the reset skew test delays the two
+    samplers of the bridge's `start` alone. A core reset can change bank
+    words.
+  - The bridge's Murphi model follows release 2.1's `clk`-half reset. It was
+    neither changed nor run for releases 2.2 and 2.3, since Rumur is not
+    installed on the machine that built them (model checking document).
   - Mutant 105 (lane 1's scoreboard entry 6 left out of the compare)
     survives the locked testbench at two lanes, so the sign-off command's
     mutant check reports it. The issue unit test kills it (`make
@@ -132,8 +140,6 @@ utilization check and the floorplan check hold, and stands open in
     (testbench document).
   - The lanes are placed by the timing-driven placer, not in regions of their
     own (runs/, two-lane placement record).
-  - The one-lane base revision's `clk` register skew is 0.196 ns against
-    release 1.4's aim of 0.15 ns (runs/, clock tree trials of release 1.4).
   - Scan capture cannot observe the enables of the eight bank output gates
     and of the bus bridge's request gate, whose registers all load SRAM or
     `hclk` data, which capture masks (review rows G12, S3 and S4). No ATPG
@@ -142,10 +148,6 @@ utilization check and the floorplan check hold, and stands open in
   - `scan_out` is low during capture and rises with `scan_en`, so the first
     unload bit comes after `scan_en` rises (review row P3; integration
     notes).
-  - Between the fall of `rst_n` and the edge that clears them, the memory
-    port registers still sample logic that `rst_n` has already cleared, so
-    a fall just before an edge can leave one unresolved for part of that
-    cycle (review row K4). A core reset can change bank words.
   - No noise analysis. Sign-off does not judge crosstalk.
   - No GDS has fill. Several layers are under the kit's minimum density and
     are left to the chip's fill (`make density`; integration notes).
@@ -159,7 +161,7 @@ The floorplans, the outline derivations, the spare groups and their places
 are in the floorplan document in [doc/](doc/). What chip integration receives
 and must provide is in the integration notes there.
 
-Each release is rebuilt from its commit. Releases 2.2 and 2.1 build their
+Each release is rebuilt from its commit. Releases 2.3, 2.2 and 2.1 build their
 layouts at six threads whatever `THREADS` says. Release 1.2's base revision
 starts from release 1.1's layout, which its build rebuilds from commit
 `e7c63a2` and checks against its recorded checksum, so its checkout needs the

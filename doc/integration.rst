@@ -264,10 +264,10 @@ clocks stopped.
 
 ``make capture-faults`` simulates stuck-at faults on every gate's enable pin
 and on every cell output that reaches only gate enables, with 4,096 random
-loads, one capture each and the masks above. On every release 2.2 level it
-detects every such fault outside those nine gates (196 of 196 in the base
-revision, 206 of 206 in the mitigation revision, 194 of 194 and 202 of 202 at
-two lanes, run ``record-2.2``), and on release 2.0's netlists none (run
+loads, one capture each and the masks above. On every release 2.3 level it
+detects every such fault outside those nine gates (194 of 194 in the base
+revision, 204 of 204 in the mitigation revision, 194 of 194 and 208 of 208 at
+two lanes, run ``record-2.3b``), and on release 2.0's netlists none (run
 ``capture-faults-2.1``).
 The figure shows that capture now observes the gate enables. It is no
 test-pattern-generation coverage: no ATPG was run, faults elsewhere in the
@@ -364,17 +364,16 @@ allowance.
      - base
      - mitigation
    * - power (typical corner, workload run)
-     - 20.80 mW
-     - 21.90 mW
+     - 21.01 mW
+     - 22.17 mW
    * - static IR drop, ``VDD``
-     - 0.095% (1.14 mV)
-     - 0.099% (1.19 mV)
+     - 0.089% (1.07 mV)
+     - 0.108% (1.29 mV)
    * - static IR drop, ``VSS``
-     - 0.091% (1.09 mV)
-     - 0.077% (0.92 mV)
+     - 0.092% (1.11 mV)
+     - 0.078% (0.94 mV)
 
-The figures come from run ``record-2.2``, whose layouts release 2.2 rebuilt
-byte for byte. The worst points lie at the foot of the bus-pin gap, where the
+The figures come from run ``record-2.3b``. The worst points lie at the foot of the bus-pin gap, where the
 AHB slave, the ``hclk`` tree and the ``clk`` root buffer are packed.
 
 Fill and density
@@ -556,35 +555,34 @@ turned against bank 3's east side at (710.40, 585.90) um. Its south end is
 level with bank 3's south face, so it reaches 31.27 um into channel N and
 none into channel S (run record Global-route overflow of the two-lane base).
 
-Layout figures come from run ``record-2.2``, whose layouts release 2.2
-rebuilt byte for byte.
+Layout figures come from run ``record-2.3b``.
 
-.. list-table:: Layout figures of release 2.2
+.. list-table:: Layout figures of release 2.3
    :header-rows: 1
 
    * - figure
      - dual base
      - dual mitigation
    * - power, workload run (of it clock, macros)
-     - 28.081 mW (5.370, 3.205)
-     - 29.293 mW (5.612, 3.217)
+     - 28.110 mW (5.286, 3.204)
+     - 29.608 mW (5.935, 3.218)
    * - static IR drop, worst rail
-     - 0.198% (2.38 mV), ``VDD``
-     - 0.121% (1.45 mV), ``VSS``
+     - 0.133% (1.59 mV), ``VDD``
+     - 0.125% (1.50 mV), both rails
    * - ``clk`` register skew, port-register skew in the mission mode (sign-off)
-     - 0.203 ns, 0.063 ns
-     - 0.360 ns, 0.110 ns
+     - 0.189 ns, 0.060 ns
+     - 0.362 ns, 0.116 ns
    * - mean insertion at slow, ``clk`` registers, ``clk`` memories, ``hclk``
        registers (``make utilization-skew``)
-     - 1.969, 1.246, 0.865 ns
-     - 1.980, 1.196, 0.805 ns
+     - 1.967, 1.186, 0.893 ns
+     - 1.991, 1.259, 0.922 ns
    * - model figures compared, outside the bounds, largest pessimism
-       (``make model-compare``, on the same layouts)
-     - 978, 0, +0.010 ns
-     - 978, 0, +0.009 ns
+       (``make model-compare``, on the same layouts, run ``handoff-checks-2.3``)
+     - 978, 0, +0.011 ns
+     - 978, 0, +0.011 ns
    * - wire capacitance at slow (sign-off)
-     - 520.9 pF
-     - 540.1 pF
+     - 529.5 pF
+     - 539.6 pF
 
 Views
 ~~~~~
@@ -592,7 +590,7 @@ Views
 ``make handoff VARIANT=dual-base`` (or ``dual-mitigation``) writes the package
 into ``build/rce-dual-base/handoff/`` (or ``build/rce-dual-mitigation/``),
 with the files, corners and SPEF scaling of the one-lane Views section, 20
-files for each revision in run ``release-2.2``. The two-lane levels are
+files for each revision in run ``release-2.3``. The two-lane levels are
 constrained by the same project SDC as the one-lane revisions, with the same
 clock periods and port budgets.
 

@@ -13,7 +13,7 @@ sequence, and the last pass forms the magnitudes.
 The engine is one flat level in IHP SG13G2, built in two revisions from the
 same RTL: ``base``, and ``mitigation``, which adds interference mitigation on
 the ingest path. The core clock ``clk`` runs at 100 MHz and the AHB-Lite clock
-``hclk`` at 80 MHz, asynchronous to it. This document describes release 2.2.
+``hclk`` at 80 MHz, asynchronous to it. This document describes release 2.3.
 
 Data flow
 ---------

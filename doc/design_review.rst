@@ -1133,7 +1133,7 @@ it, power-up with ``rst_n`` low, scan shift and capture, the constraints and
 the crossing entry, and the split of the sequencer's registers into their
 own blocks, whose next-state logic is unchanged. It gave rows K2 to K4. Row
 K5 came from reading the new layouts' flow, row K6 from the requirement that
-each reset alone is specified.
+each reset alone is specified. Row K4 was mended in release 2.3.
 
 .. list-table::
    :header-rows: 1

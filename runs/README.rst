@@ -1242,3 +1242,13 @@ the last column.
      -
      -
      - layout-2.3.rst
+   * - ``release-2.3``: ``make release THREADS=3`` in a fresh clone with an empty build folder and home (layouts at six threads, two at a time; sign-off four at a time)
+     - ``8186f0d``
+     - full and ``--release`` sign-off, ``SIGNOFF PASS`` (30 passed) at every level; every project check passing; 20-file packages; final DEFs equal ``record-2.3b``'s, 5,058 s
+     - +1.487 / +1.281 / +1.913 / +0.918
+     - 0
+     - +0.121 / +0.116 / +0.120 / +0.120
+     - 0 / 1 / 2 / 1
+     - 0
+     - 528,836 / 569,154 / 682,906 / 728,126
+     - release-2.3.rst

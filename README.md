@@ -3,7 +3,8 @@
 ![routed two-lane layout](doc/layout-dual.png)
 
 Routed two-lane base revision, 2,298 x 1,557 um die, drawn by `make picture
-VARIANT=dual-base` from its release 2.3 layout (run `record-2.3b`), without
+VARIANT=dual-base` from its release 2.3 layout (run `record-2.3b`, whose DEF
+the release rebuilt byte for byte), without
 the power grid. The banks stand in three strips with the logic in the
 channels between them and in the middle strip. The ADC stream enters on the
 west edge, the map leaves on the east, and the bus and scan pins are on the
@@ -33,7 +34,7 @@ There are two products of the same RTL:
 ## Targets and results
 
 Slow corner 1.08 V, 125 C; hold also at the fast corner 1.32 V, -40 C. The
-figures come from run `record-2.3b` on the layouts of commit `fc2362a`, base /
+figures come from run `release-2.3` at commit `8186f0d`, base /
 mitigation revision in each cell, unless the row names another run.
 
 | target | specification | two lanes | one lane | status |
@@ -62,8 +63,8 @@ mitigation revision in each cell, unless the row names another run.
 | spare cells | ready for metal-only changes | 350 cells in 25 groups, all free | 336 cells in 24 groups, all free | delivered |
 | hand-off | GDS, netlist, LEF, Liberty, sign-off reports | 20 files each, with the SDC of all three modes; models within 0.011 ns of the flat netlist, 978 figures (`make model-compare`); abstract trial passes | the same, within 0.011 ns | delivered |
 
-The sign-off command ends `SIGNOFF PASS` at all four levels (run
-`record-2.3b`), and the project's own checks pass on every final netlist
+The sign-off command ends `SIGNOFF PASS` at all four levels in the full and
+the release runs, and the project's own checks pass on every final netlist
 and layout: scan shift through all eight chains with `scan_out` low while
 `scan_en` is low, four-state reset on the RTL and netlist, latency bound,
 utilization and skew, the floorplan and scan check, the clock crossing
@@ -91,12 +92,13 @@ that takes moved-up gate buffers is made the largest, the nets into and out
 of clock gates keep to Metal3 and Metal4 at every level, and the ECO stage
 repairs hold in scan capture too (runs/, layout record of release 2.3).
 
-Release 2.3 is built from the commit that adds this text by `make release
-THREADS=3` (the layouts at six threads, two at a time, then the full
-sign-off of all four levels with the project's own checks, the sign-off
-command's release run and the hand-off package of each). Release 2.2 is
-commit `fdd3ae6`, run `release-2.2` ([runs/release-2.2.rst](runs/release-2.2.rst)).
-Earlier releases are 2.1 (`4a30e39`), 2.0 (`04bbbbf`), 1.4 (`878be67`), 1.3
+Release 2.3 is commit `8186f0d`, run `release-2.3` (`make release
+THREADS=3` in a fresh clone with an empty build folder and home: the layouts
+at six threads, two at a time, then the full sign-off of all four levels with
+the project's own checks, the sign-off command's release run and the
+hand-off package of each, 5,058 s). The record is
+[runs/release-2.3.rst](runs/release-2.3.rst). Earlier releases are 2.2
+(`fdd3ae6`), 2.1 (`4a30e39`), 2.0 (`04bbbbf`), 1.4 (`878be67`), 1.3
 (`8f8ec51`), 1.2 (`518cfee`), 1.1 (`e7c63a2`) and 1.0 (`d735632`), with
 their records in [runs/](runs/).
 
@@ -167,6 +169,7 @@ starts from release 1.1's layout, which its build rebuilds from commit
 `e7c63a2` and checks against its recorded checksum, so its checkout needs the
 full history:
 
+    git checkout 8186f0d && make release THREADS=3
     git checkout fdd3ae6 && make release THREADS=3
     git checkout 4a30e39 && make release THREADS=3
     git checkout 04bbbbf && make release THREADS=6

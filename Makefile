@@ -18,6 +18,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tests/gate/gate.mk
+include tests/registers/registers.mk
 include tb/bench.mk
 include tests/gating/gating.mk
 include flow/targets.mk
@@ -46,7 +47,7 @@ REVISIONS ?= $(ONE_LANE_REVISIONS) $(DUAL_REVISIONS)
 # checks of every landing, every revision side by side with THREADS each, then the Python tests.
 # The issue unit test needs two lanes, so only the two-lane levels run it.
 CI_DUAL_STEPS := issue-test
-CI_STEPS := $(strip bench memory-reset-rtl reset-skew $(if $(filter $(VARIANT),$(DUAL_REVISIONS)),$(CI_DUAL_STEPS)) place equivalence early check-floorplan)
+CI_STEPS := $(strip bench memory-reset-rtl reset-skew status-set status-set-fault $(if $(filter $(VARIANT),$(DUAL_REVISIONS)),$(CI_DUAL_STEPS)) place equivalence early check-floorplan)
 
 # The status of a pipeline is that of sed, so each revision writes its own exit code to
 # ci.status, and a missing one fails.
@@ -87,9 +88,9 @@ ci-revision:
 CHECKS_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
 # capture observes the clock gates' enables, a core reset leaves the parameter and window
-# memory pins still between clk edges and makes no refused write, and scan_out is low while
-# scan_en is low
-LEVEL_CHECKS := capture-faults memory-reset reset-skew
+# memory pins still between clk edges and makes no refused write, STATUS shows the set of the
+# pass under way, and scan_out is low while scan_en is low
+LEVEL_CHECKS := capture-faults memory-reset reset-skew status-set
 LEVEL_DESIGN_VARS := SCAN_OUT_ENABLE=scan_en
 
 # revisions side by side, as many at a time as THREADS leaves room for on the machine's cores:

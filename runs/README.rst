@@ -1252,3 +1252,13 @@ the last column.
      - 0
      - 528,836 / 569,154 / 682,906 / 728,126
      - release-2.3.rst
+   * - ``status-set-cases``: ``make status-set status-set-fault THREADS=3`` at each level
+     - ``0f9c4cd``
+     - ``STATUS[7:4]`` as specified in 2,232 to 2,344 reads a level; the copy with ``STATUS[7]`` dropped fails at every level with 705 or 706 faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - tests/registers/README.rst

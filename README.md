@@ -69,7 +69,10 @@ and layout: scan shift through all eight chains with `scan_out` low while
 `scan_en` is low, four-state reset on the RTL and netlist, latency bound,
 utilization and skew, the floorplan and scan check, the clock crossing
 check, the capture fault simulation, and the memory reset and reset skew
-simulations. All four levels are **signed off**. The misses above are the
+simulations. All four levels are **signed off**. The `STATUS` set test
+(`make status-set`) came after the release and is now among the checks of
+`make signoff`. It passes on the release's RTL at all four levels (run
+`status-set-cases`, tests/registers/). The misses above are the
 project's own aims, not sign-off limits, and stand with their causes under
 State.
 
@@ -133,6 +136,9 @@ their records in [runs/](runs/).
   - The bridge's Murphi model follows release 2.1's `clk`-half reset. It was
     neither changed nor run for releases 2.2 and 2.3, since Rumur is not
     installed on the machine that built them (model checking document).
+  - The locked testbench reads `STATUS[3:0]` alone. `STATUS[7:4]` is
+    checked by a bench of its own (`make status-set`), which the sign-off
+    command's bench, coverage and mutant checks do not run.
   - Mutant 105 (lane 1's scoreboard entry 6 left out of the compare)
     survives the locked testbench at two lanes, so the sign-off command's
     mutant check reports it. The issue unit test kills it (`make
@@ -188,7 +194,9 @@ The test command, run by CI on every landing:
 For each of the four levels (`base`, `mitigation`, `dual-base`,
 `dual-mitigation`) it runs the sign-off command on the sources (`lock`,
 `design`, `bench`, `coverage`, `mutants`), the memory reset and reset skew
-simulations on the RTL (`make memory-reset-rtl`, `make reset-skew`), the issue unit test on the two two-lane levels
+simulations on the RTL (`make memory-reset-rtl`, `make reset-skew`), the
+`STATUS` set test on the RTL and on its faulty copy, which must fail (`make
+status-set`, `make status-set-fault`), the issue unit test on the two two-lane levels
 only (`make issue-test`, which needs two lanes), synthesis and the flow
 through placement, the equivalence check of the placed netlist against the
 RTL, `signoff run --early` on the placed design, and the floorplan and scan
@@ -210,6 +218,7 @@ the Python tests run on the base revision.
 | `make capture-faults` | the capture fault simulation of the gate enables on the final netlist, or `CAPTURE_NETLIST` |
 | `make memory-reset`, `memory-reset-rtl`, `memory-reset-unfixed` | the core reset swept across parameter and window writes, with `clk` stopped and with short pulses, on the RTL and the final netlist, or on the RTL alone; the same on the RTL of the commit before the change, which must fail |
 | `make reset-skew`, `reset-skew-unfixed` | a core reset at the start of a transfer after a refused memory write, with one sampler of the bridge's `start` delayed by 0.3 ns, on the RTL; the same on release 2.2's RTL, which must fail |
+| `make status-set`, `status-set-fault` | `STATUS[7:4]` read over the bus through three programs whose last sets are 12, 2 and 1 and a core reset, on the RTL; the same with `STATUS[7]` dropped from the register read, which must fail (`tests/registers/`) |
 | `make path-groups` | worst setup and hold of each path group (the paths from `scan_en` among them) in every mode and corner on the final layout, set beside a sign-off report's figures with `PATH_GROUPS_SIGNOFF` |
 | `make power-breakdown`, `power-duty` | the workload power of a sign-off run by kind, unit, clock, holding style and register, with each register's enable duty from an RTL simulation of the workload |
 | `make gating-compare`, `gating-equivalence` | the gated engine beside the RTL before clock gating under every bench test; the placed netlist proved equal at its outputs to that RTL |
